@@ -1,0 +1,520 @@
+Maribo-IQC specification
+========================
+
+Maribo-IQC corrects the image and flatness errors of the analyzer's 2,048-point FFT output, four bins per
+core cycle, with a fixed latency of 11 cycles. Four identical lane partitions (``iqc_lane``, instances
+``u_lane0`` to ``u_lane3``) each correct one bin per cycle as
+
+.. math::
+
+   y = A \cdot x + B \cdot \overline{x_{image}}
+
+and then subtract a stored spur vector from the result or blank it. The top level (``maribo_iqc``)
+distributes the input beat to the lanes, merges their results, runs the background calibration that
+keeps A and B current, tests every memory with a built-in self-test, and gives a register port indirect
+access to every table. The block is built in IHP SG13G2 and signed off at the slow corner (1.08 V,
+125 C) with hold also at the fast corner.
+
+This document is the design's specification. The port and register level behaviour that a testbench
+checks against is in the interface description, *Maribo-IQC interface*. The fixed-point behaviour is
+modelled bit for bit by the reference model (``model/iqc_model.py``).
+
+Clocks and rates
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - use
+   * - ``clk``
+     - 115.2 MHz (8.68 ns)
+     - datapath, tables, calibration, MBIST, all registers
+   * - ``reg_clk``
+     - 50 MHz (20 ns), asynchronous to ``clk``
+     - register port handshake only
+   * - both, in scan shift
+     - 25 MHz (40 ns)
+     - scan chains
+
+The core clock is the ADC's 460.8 MS/s complex rate divided by four. A 2,048-point frame arrives as
+512 beats of four bins, so the block keeps up with the FFT when it accepts a beat every cycle, which it
+does in every mode but MBIST.
+
+Beat format
+-----------
+
+A beat is 128 bits wide and carries four 32-bit slots. Each slot holds one complex bin with the real
+part (I) in bits 15:0 and the imaginary part (Q) in bits 31:16, both two's complement, so that full
+scale is 32,768. Beat j (0 to 511) of a frame carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot (bits)
+     - bin
+     - corrected by
+     - image slot
+   * - 0 (31:0)
+     - x[2j]
+     - lane 0
+     - 1 (0 in beat 0)
+   * - 1 (63:32)
+     - x[(2048 - 2j) mod 2048]
+     - lane 1
+     - 0 (1 in beat 0)
+   * - 2 (95:64)
+     - x[2j + 1]
+     - lane 2
+     - 3
+   * - 3 (127:96)
+     - x[2047 - 2j]
+     - lane 3
+     - 2
+
+Slots 0 and 1, and slots 2 and 3, are mirror pairs (bins k and 2048 - k). In beat 0, slot 0 carries
+the DC bin and slot 1 the Nyquist bin x[1024]; each is its own image, so lanes 0 and 1 take their own
+slot as the image in that beat. The rule applies to every beat whose index is 0.
+
+``in_frame_start`` together with ``in_valid`` marks beat 0. The beat index counts valid beats from the
+last frame start and wraps from 511 to 0. A frame start restarts the count whatever its value, so short
+frames are accepted, and a long frame simply wraps. After a reset, and after an MBIST run, beats are
+dropped until the first frame start. ``in_frame_start`` without ``in_valid`` is ignored. The table index
+of a beat in every lane is its beat index j, so each lane holds the coefficients of exactly 512 bins.
+
+The output beat uses the same slot order. ``out_valid`` and ``out_frame_start`` follow the input
+markers of the same beat 11 cycles later. ``out_data`` and ``out_frame_start`` are zero in every cycle in
+which ``out_valid`` is low.
+
+Correction
+----------
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - storage
+   * - bin x, image v, result
+     - complex, 16-bit two's complement per part, integer scale
+     - beat slot: I in 15:0, Q in 31:16
+   * - A (flatness and gain)
+     - complex, 16-bit per part, value = integer / 2\ :sup:`14` (unity gain is 16,384)
+     - A word: a_r in 15:0, a_i in 31:16
+   * - B (image term)
+     - complex, ``IMAGE_COEF_WIDTH`` bits per part (W, planned 12), value = integer / 2\ :sup:`14`
+     - B word: b_r in W-1:0, b_i in 16+W-1:16; the other bits are stored and ignored
+   * - spur vector s
+     - complex, 15-bit per part, integer scale
+     - spur word: s_r in 14:0, s_i in 29:15, blank flag in 31, bit 30 stored and ignored
+   * - tone t
+     - complex, 16-bit per part, integer scale
+     - reference list, see Calibration
+
+With W = 12, B spans about ±0.125, which corrects an image down to about -18 dBc. The resolution of both
+coefficients is 2\ :sup:`-14` (about -84 dB).
+
+Arithmetic
+~~~~~~~~~~
+
+For a bin x with image v, each lane computes the two sums of four exact products
+
+.. code-block:: none
+
+   P_r = a_r*x_r - a_i*x_i + b_r*v_r + b_i*v_i
+   P_i = a_r*x_i + a_i*x_r + b_i*v_r - b_r*v_i
+
+then rounds half up and saturates to 16 bits,
+
+.. code-block:: none
+
+   y_r = sat16((P_r + 2^13) >>> 14)
+   y_i = sat16((P_i + 2^13) >>> 14)
+
+where ``>>>`` is an arithmetic shift and sat16 clamps to [-32768, 32767]. The spur stage then gives
+
+.. code-block:: none
+
+   z = 0                                          if the spur word's blank flag is set
+   z_r = sat16(y_r - s_r), z_i = sat16(y_i - s_i)  otherwise
+
+and the lane outputs z, or x unchanged while the ``CTRL.bypass`` bit is set. Bypass is set after reset,
+so the block passes the FFT output through until software has loaded the tables. The latency is the
+same in both cases.
+
+Pipeline
+~~~~~~~~
+
+A beat on ``in_data`` in cycle c leaves on ``out_data`` in cycle c + 11, whatever the traffic, the
+calibration or the register port do. Edge 1 below is the clock edge at the end of cycle c, and each edge
+loads one register stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+   * - 1
+     - input register, beat index
+     - top, west end of the band
+   * - 2
+     - distributor register of each lane (bin, image, index, frame start, tone mark)
+     - top band, under each lane
+   * - 3
+     - lane input register at the pins
+     - lane
+   * - 4
+     - table index sampled by the three SRAMs (port A)
+     - lane
+   * - 5
+     - A, B and spur words captured, one flop per read-data bit
+     - lane, at the macro pins
+   * - 6 to 8
+     - products, carry-save merge, final add with rounding and saturation (y)
+     - lane logic band
+   * - 9
+     - spur subtract or blank, saturation; tap register
+     - lane logic band
+   * - 10
+     - lane output register
+     - lane, at the pins
+   * - 11
+     - output register, fed straight from the lane output registers
+     - top, east end of the band
+
+Seen at the lane's own ports, a bin presented in cycle c gives its result in cycle c + 8 and, for a
+marked tone bin, its taps in cycle c + 7. The tone mark is set by the tone matcher between edges 1
+and 2 (see Calibration).
+
+The SRAM's read data leaves the clock about 6.6 ns into the 8.68 ns period at the slow corner. Each
+read-data bit therefore drives exactly one capture flop placed at the macro pin, through one gate that
+forces it to 0 in ``test_mode``. The datapath, the table port and the MBIST comparators read that flop,
+never the macro pin.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - macro
+     - count
+     - port A
+     - port B
+   * - A, B, spur
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - three per lane, 12 in all
+     - reads index j of every valid beat
+     - table writes and read-back (``tbl_`` port)
+   * - reference list, capture word 0, capture word 1
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 3, at the top
+     - single port, shared by its users
+     -
+
+Every macro sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1 and the bit masks to all ones,
+and that brings out the BIST ports separately. The macros have no collision handling, so two accesses to
+one word of a 512x32 macro in one cycle are never made. The top knows the index that port A reads in
+every cycle and delays by one cycle any ``tbl_`` access that would meet a port A read of the same word
+(any access, read or write). A lane then accepts every ``tbl_`` access in the cycle it arrives. Both
+ports of all three lane tables are driven straight from the lane's pin registers: an access presented at
+the lane pins in cycle c reaches the macro at the edge that ends cycle c + 1, for ``bin_`` and ``tbl_``
+alike. A ``tbl_`` write presented in cycle c is seen by beats presented in cycle c + 1 and later. Read
+data of a ``tbl_`` read presented in cycle c returns on ``tbl_rdata`` in cycle c + 4.
+
+Calibration
+-----------
+
+In background calibration the front end injects tones at up to 64 listed bins per frame, at most one
+tone per beat. Lanes forward the input and the output before the spur stage of each tone bin and of its
+mirror to the calibration engine at the top, which runs one LMS step per tone and frame and writes A and
+B back through the lanes' table ports before that bin is read in the next frame.
+
+Reference list
+~~~~~~~~~~~~~~
+
+Software writes the tone entries into the reference list (one 64-bit row per entry, entries 0 to
+TONE_COUNT - 1), sorted by beat index, and sets ``TONE_COUNT`` (at most 64). An entry holds the bin
+number k in bits 10:0 of its low half, and the expected complex tone t in its high half (t_r in 15:0,
+t_i in 31:16). Other bits are stored and ignored. The beat index j and the tone lane follow from k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bin k
+     - tone lane
+     - beat j
+   * - even, below 1024
+     - 0
+     - k / 2
+   * - odd, below 1024
+     - 2
+     - (k - 1) / 2
+   * - even, above 1024
+     - 1
+     - (2048 - k) / 2
+   * - odd, above 1024
+     - 3
+     - (2047 - k) / 2
+   * - 0 or 1024
+     - none (skipped)
+     - 0
+
+The image lane is the other lane of the pair (lane XOR 1), at the same index j.
+
+Matching
+~~~~~~~~
+
+The tone matcher works on forwarded beats only. At each beat with index 0 it samples ``CTRL.cal_enable``
+and ``TONE_COUNT``; the frame is matched if calibration was enabled, and the entry pointer p returns to
+0. At every forwarded beat with index i of a matched frame, while p is below the count:
+
+- if entry p has beat j equal to i, it is consumed (p advances). If its bin is neither 0 nor 1024 the
+  beat is marked as a tone beat for its tone lane and image lane;
+- if entry p has beat j below i, it is consumed without a mark (an unsorted or duplicate entry);
+- otherwise nothing happens.
+
+At most one entry is consumed per beat. A frame start resets p even when entries are left, and those
+entries are not matched in that frame. The reference list and ``TONE_COUNT`` must be written while
+calibration is disabled; a write while it is enabled takes effect at a frame whose beat 0 comes at least
+8 cycles after the write is acknowledged, and the frame in between may use either.
+
+Capture
+~~~~~~~
+
+Both marked lanes forward, on their ``tap_`` ports, the bin input x and the rounded result y before the
+spur stage, so that blanking or a spur vector at a tone bin does not disturb the loop. For each tone the
+top writes one capture record into the next slot w of a circular buffer of 64 slots, one 64-bit row in
+each capture macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - low half
+     - high half
+   * - capture word 0, slot w
+     - x_tone (tone lane input)
+     - y_tone (tone lane result)
+   * - capture word 1, slot w
+     - y_image (image lane result)
+     - j in 8:0, tone lane in 10:9, entry p in 16:11, other bits 0
+
+If 64 records are waiting, the new record is dropped and ``STATUS.overflow`` is set. This cannot happen
+with frames of 512 beats; it can with many short frames.
+
+Update
+~~~~~~
+
+The engine takes the records in order. For each it reads t from entry p, the A word of the tone lane at
+index j and the B word of the image lane at index j (through the table ports), and computes, with
+mu = 2\ :sup:`-s` and s = ``CTRL.mu_shift``:
+
+.. code-block:: none
+
+   e_r = t_r - y_r                e_i = t_i - y_i
+   GA_r = e_r*x_r + e_i*x_i       GA_i = e_i*x_r - e_r*x_i        (GA = e * conj(x))
+   GB_r = u_r*x_r - u_i*x_i       GB_i = u_r*x_i + u_i*x_r        (GB = u * x, u = y_image)
+   k = 16 + s
+   A_r' = sat16(A_r + ((GA_r + d0) >>> k))      A_i' = sat16(A_i + ((GA_i + d1) >>> k))
+   B_r' = satW(B_r - ((GB_r + d2) >>> k))       B_i' = satW(B_i - ((GB_i + d3) >>> k))
+
+This is A += mu (t - y) conj(x) and B -= mu y_image x in the stored scales. The dither values d0 to d3
+lie in [0, 2\ :sup:`k`) and make the rounding stochastic, so that updates smaller than half an LSB still
+move the coefficient on average. Without them a loop gain of 1/64 leaves B up to 32 LSB short of the
+null for ever. The dither comes from a 32-bit linear feedback shift register r, set to 1 by reset and
+advanced once after each update:
+
+.. code-block:: none
+
+   r' = {r[30:0], r[31] ^ r[21] ^ r[1] ^ r[0]}       (x^32 + x^22 + x^2 + x + 1)
+   d0 = r mod 2^k          d1 = {r[15:0], r[31:16]} mod 2^k
+   d2 = rev(r) mod 2^k     d3 = {rev(r)[15:0], rev(r)[31:16]} mod 2^k
+
+where rev reverses the bit order. The engine writes A' to the tone lane and B' to the image lane, with
+each B part sign-extended to 16 bits in its half word, and counts the update in ``CAL_COUNT``.
+
+Schedule and deadline
+~~~~~~~~~~~~~~~~~~~~~
+
+The engine is pipelined with its table reads included and starts a new tone at most every 6 cycles
+when nothing else holds it. Two updates never touch the same word, because tones lie in distinct beats.
+The update of a tone in beat j must reach the table before beat j of the next frame is read. The worst
+case is 64 tones in consecutive beats with a beat every cycle. Tone n (0 to 63) is captured about
+10 + n cycles after its beat and written about 6n + 20 cycles after the first capture, so the last
+update lands about 100 cycles ahead of its deadline.
+
+The engine's table accesses take priority over the register port's. A register-port table access waits
+at most 8 cycles for the engine and the collision rule together, except during an MBIST run. A register
+write to an A or B word that the engine is updating, between the engine's read and its write, is
+overwritten.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge interface in the ``reg_clk`` domain, with a
+12-bit word address and 32-bit data; the interface description has the protocol and the register map.
+All registers and tables live in the ``clk`` domain. The port captures the address, write flag and write
+data into ``reg_clk`` flops without reset when it accepts a request, and raises a request level that
+crosses into ``clk`` through a two-flop synchronizer. The core samples the held fields once the
+synchronized request is high, executes the access, loads the read data into ``clk`` flops without reset,
+and raises an acknowledge level, which crosses back through a two-flop synchronizer. The port then takes
+the read data into its output register and raises ``reg_ack``. The core also reports a busy level (a
+request seen, an access executing or an acknowledge raised), synchronized into ``reg_clk``.
+
+The core's acknowledge level is not reset by ``rst_n``. A request pending when the core enters reset
+waits, and is executed once the reset ends. An acknowledge already raised when the core enters reset
+stays raised, so the transfer completes with its valid data.
+
+Resets
+------
+
+``rst_n`` is synchronized once at the top, with asynchronous assertion and synchronous release, and
+pipelined by one register to each lane and to the top's own ``clk`` logic, so that all of them leave
+reset on the same edge. ``reg_rst_n`` is synchronized in the same way in ``reg_clk``. In ``test_mode``
+every asynchronous reset, the lanes' included, comes straight from the ``rst_n`` pin, selected after the
+synchronizers and the lane reset registers, so no scan flop drives a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``rst_n`` low
+     - all ``clk`` state returns to its reset value: registers, beat index and lock, matcher, capture
+       buffer pointers, engine, dither register, MBIST status. The tables keep their contents. Beats are
+       dropped. A register request is not executed until the reset ends (see above).
+   * - ``reg_rst_n`` low
+     - ``reg_ack`` and ``reg_rdata`` go low and the port forgets the request it had. An access already
+       executing in the core completes there (a write takes effect, read data is discarded), and one
+       whose request was still crossing may or may not be executed. After the reset ends the port accepts
+       no request until the core's busy level has been low for 4 consecutive ``reg_clk`` cycles, so the
+       acknowledge of a request cut off by the reset is never taken for a new one.
+
+Both resets must be held for at least 2 cycles of their own clock, with the clocks running.
+
+Memory built-in self-test
+-------------------------
+
+A write of 1 to ``MBIST_CTRL`` starts one run, which tests every port of all 15 macros with March C-
+through the macros' BIST ports only:
+
+.. code-block:: none
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+The start first stops the tone matcher and the engine, drops input beats, holds register-port table
+accesses, and waits until every table port is idle. The macros forbid any access in the cycle before and
+after a ``BIST_EN`` change, so ``BIST_EN`` rises on both ports of every macro with all enables low, stays
+high for the whole run, and falls the same way. One controller in each lane tests its three macros in
+parallel, on port A and then on port B. It has a pattern generator and comparators in each of the lane's
+two logic bands (one for the A macro, one for the B and spur macros), so that only start, done and fail
+cross between them. 10 operations on 512 words on two ports take 10,240 cycles. A controller at the top
+tests the three 64x64 macros at the same time in 640 cycles. The run ends with ``MBIST_STATUS.done`` and
+15 fail bits, one per macro, at most 10,400 cycles after the start write was executed (the limit is
+12,000).
+
+Functional traffic is dropped during the run, and the tables must be reloaded after it: their contents,
+the reference list and the capture buffer are lost, and the capture buffer is emptied. Beats are dropped
+after the run until the next frame start.
+
+Test
+----
+
+Full scan uses mux-scan flops inserted by the flow. ``scan_en`` selects shift, and ``test_mode`` is held
+high in both shift and capture. Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with
+``scan_en`` on the test enable. A scan chain never mixes clock domains.
+
+Each top chain that covers the lanes runs through one segment of at most 149 flops in each of the four
+lanes in turn (``u_lane0`` to ``u_lane3``) and ends in one rising-edge flop at the top next to its
+``scan_out`` pin, so no chain exceeds 600 flops. Each lane segment ends in a lockup latch, clocked by that
+lane, at its ``scan_out`` pin, so shift holds between neighbours whatever their clock skew. The top flop
+keeps the latch's half-cycle launch off the 20 ns output budget. The top's own flops sit on chains of
+their own, one for ``reg_clk`` and the rest for ``clk``. With ``test_mode`` set every SRAM read-data capture
+flop loads 0, so capture loads no unknown.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.6:1 (first estimate 3,140 by 1,975 um). The four lanes stand side by
+side across its width in the same orientation, with channels of 20 um between them, so their pins meet
+the band at the same offsets and one set of lane budgets holds in every position. A band about 225 um tall
+along the south edge holds the top logic, and the data flows west to east along it: the input register at
+the west end by the ``in_`` pins, each distributor register under its lane's pins, the output register at
+the east end by the ``out_`` pins. The calibration engine and the three 64x64 macros sit in the middle of
+the band, and the register port block and the test pins on the south edge, with ``clk`` and ``rst_n`` in
+the middle.
+
+The macros block Metal1 to Metal4, and only Metal5, which runs east to west, crosses them. Inside a lane,
+from south to north: the logic band with the ports, the datapath, the table port, the A-side MBIST logic
+and the capture flops of the A macro; the A macro (R0, pins facing south); the B macro (MX, pins facing
+north); a small north band with the B and spur capture flops, their table-port logic and their MBIST
+comparators; the spur macro (R0, pins facing south). Every macro keeps a halo of 10 um. The macros sit
+against one side of the lane and leave a corridor on the other for the nets between the two bands (about
+60 northward and 90 southward), sized from the netlist's crossing count at no more than 60% of its
+Metal2 and Metal4 tracks.
+
+Power grid
+----------
+
+The lane's grid uses Metal1 rails, Metal5 straps across the rows and over the macros' Metal4 supply pins,
+and TopMetal1 straps, which are its supply pins. Lane signals route on Metal1 to Metal5. The top uses
+Metal1 to TopMetal2, and its TopMetal2 straps join the lanes' TopMetal1 pins. The 3% static drop limit
+per rail is shared as 2% inside a lane and 1% in the top's grid, since the drops add. Drop is checked under
+the sustained workload and under the MBIST run with all macros active.
+
+Clock structure
+---------------
+
+The top builds a balanced clock trunk from the ``clk`` pin along the band to the four lanes' clock pins and
+the band's registers, and balances its registers against the lanes' internal latency. The ``reg_clk``
+tree stays inside the register port block. Clock gates sit on the MBIST controllers and the calibration
+engine, which are idle most of the time.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - SRAM read to capture flop
+     - 8.68 - 0.26 uncertainty - 7.0 (read data with 5% OCV) - 0.15 gate - 0.15 setup leaves about
+       1.1 ns for wire and skew
+   * - SRAM input hold
+     - about 1.0 ns (data) and 0.85 ns (address) at slow, 0.40 and 0.34 ns at fast; hold buffers stay
+       under 10% of cell area
+   * - lane ports
+     - registered on both sides, about 4 ns of the period on each side of the pin, one set for all four
+       positions; the lane output to the east output register crosses up to 2.8 mm of the band
+   * - utilization
+     - 56% at each level (standard cells without fill or decap, plus macros, over the core; at the top
+       the lane outlines are left out of both)
+   * - channels between lanes
+     - at most 25 um
+   * - IR drop
+     - 2% in a lane, 1% at the top
+   * - calibration
+     - a new tone at most every 6 cycles, table reads included
+   * - latency
+     - 11 cycles against 12
+   * - lane corridor
+     - at most 60% of its tracks
+   * - MBIST
+     - 10,240 cycles of March C- plus about 20 of start and end, against 12,000
+   * - scan
+     - at most 149 flops per lane segment and 600 per chain
+
+Sizing
+------
+
+``IMAGE_COEF_WIDTH`` (package ``iqc_pkg``) sets the width of B, planned at 12 and accepted from 10 to 14.
+It is chosen at the first synthesis to come nearest 16,000 cells a lane and 15,000 at the top, and the
+outlines are then derived from the measured area.
