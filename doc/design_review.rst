@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases
+through it. A second review of the plan added three cases (S1 to S3). Each row gives the failing case,
+its severity, the fix that the specification now carries, and the test or run that covers it. The state
+of each test is in the README's results table and in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A tone at bin 100 needs x, y_tone, y_image and the A and B words, 152 bits at a B width of 12,
+       but two 64-bit capture words hold 128.
+     - high
+     - Capture only x, y_tone and y_image; the engine reads A and B through the table ports inside a
+       pipelined schedule of at most 6 cycles per tone.
+     - Bench run with 64 tones in consecutive beats and with tones in the last 64 beats, checking every
+       updated word against the model and its deadline.
+   * - R2
+     - A table read is in flight in the core when ``reg_rst_n`` pulses. The port then accepts a write,
+       and the core's acknowledge of the read completes the write, which never executes.
+     - high
+     - The core reports a busy level into ``reg_clk``; after its reset the port accepts nothing until
+       that level has been low for 4 cycles.
+     - Bench reset run: ``reg_rst_n`` during a table read in flight, then a write in the first cycle
+       the port accepts one.
+   * - R3
+     - The register that carries ``rst_n`` to each lane is a scan flop, so shifting 1010 resets the lanes
+       every other cycle.
+     - high
+     - In ``test_mode`` every asynchronous reset comes from the ``rst_n`` pin, selected after the
+       synchronizers and the lane reset registers.
+     - Scan shift simulation through every chain with alternating patterns, on the routed netlist.
+   * - R4
+     - With the datapath north of the macro stack, about 276 to 400 nets had to pass the macros through
+       an 80 um corridor of about 333 Metal2 and Metal4 tracks.
+     - high
+     - The datapath sits in the south logic band with the ports and faces the A macro; B and spur face
+       a small north band with their capture, table-port and MBIST compare logic, so about 150 nets
+       cross.
+     - Lane global route without overflow, the corridor crossing count held to 60% of its tracks by
+       the floorplan check.
+   * - R5
+     - MBIST starts with 64 tones pending; engine write-backs land in words that the March has written
+       and a good macro fails. The macro also forbids an access next to a ``BIST_EN`` change.
+     - medium
+     - The start stops the matcher and engine, holds table accesses and beats, waits for idle ports,
+       and changes ``BIST_EN`` only with all enables low around it.
+     - Bench MBIST run with tones pending and table writes queued, and the macro model's assertion on
+       enables around a ``BIST_EN`` change.
+   * - R6
+     - A register write to A[100] meets the port A read of beat 100 and is held in the lane; the next
+       access finds the hold full and is lost.
+     - medium
+     - The top delays any ``tbl_`` access that would meet a port A read of the same word; lanes accept
+       every access on arrival.
+     - Bench run with register table writes and read-backs during traffic and calibration, and the
+       macro model's assertion that two ports never access one word in one cycle.
+   * - R7
+     - The last element of a chain was lane 3's lockup latch, launching at the falling edge against a
+       20 ns output budget (slack about -0.6 ns).
+     - medium
+     - Each chain ends in a rising-edge flop at the top next to its ``scan_out`` pin.
+     - Shift-mode timing at sign-off, and the scan shift simulation with the lane clocks skewed apart.
+   * - R8
+     - Eleven register stages give 11 cycles, not 10, and registering the index at the lane pin made
+       it 12.
+     - medium
+     - The index is registered at the lane pin and the merge register is dropped; the latency is 11.
+     - Every bench run checks the latency of every beat; the workload run prints it as a figure.
+   * - R9
+     - With a tone bin blanked, y_tone is 0 and A grows without bound; with a spur s = t at the tone
+       bin the loop settles 6 dB off.
+     - medium
+     - The taps carry the rounded result before the spur stage.
+     - Bench calibration run with tone bins blanked and with a spur vector there.
+   * - R10
+     - Three macros and the bands filled the lane to within 0.7 um; two macros abutted with Metal2
+       obstructions 0.06 um apart against a 0.22 um rule.
+     - medium
+     - A 10 um halo around every macro.
+     - The floorplan check (halos and keep-outs) in CI, and DRC at sign-off.
+   * - S1
+     - Only the stored A and B carry state between frames. At mu = 1/4 and a tone at a quarter of full
+       scale the loop gain is 1/64, so a B error of 30 LSB gives an update of 0.47 LSB, which rounds to
+       0 for ever.
+     - medium
+     - Each update adds a pseudo-random fraction from a 32-bit LFSR before the shift, so the rounding is
+       stochastic and small updates act on average. The generator is specified bit for bit.
+     - Bench dither run: B starts 30 LSB from its null at a loop gain of 1/64 and follows the model
+       toward it.
+   * - S2
+     - If B and spur table accesses pass a further register in the north band, a write to B[101] sent
+       with the read of index 100 meets the read of 101 one cycle later, which the collision check
+       does not see.
+     - medium
+     - Both ports of all three macros are driven straight from the lane pin registers, so an access at
+       the pins in cycle c reaches every macro at the end of cycle c + 1.
+     - Bench table-port run with writes to the beat index plus one during traffic, under the macro
+       model's collision assertion.
+   * - S3
+     - A ``reg_rst_n`` while a write waits in the core lets the host change the address and data that
+       the core still samples; a ``rst_n`` while the acknowledge crosses clears the read data before
+       ``reg_ack`` rises.
+     - medium
+     - The request fields are held in ``reg_clk`` flops without reset, loaded once per transfer, and the
+       read data in ``clk`` flops without reset. The core's acknowledge level is not reset by ``rst_n``,
+       so a transfer whose acknowledge is crossing completes with valid data.
+     - Bench reset run: the host drops its fields at ``reg_rst_n`` with a write waiting, and ``rst_n``
+       falls while an acknowledge crosses.
