@@ -1,0 +1,76 @@
+// MBIST controller and comparators of the macros in one lane band
+module iqc_lane_bist #(
+  parameter int MACROS = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   start,
+  output logic                   done,
+  output logic [MACROS-1:0]      fail,
+
+  input  logic [MACROS*64-1:0]   capture,
+
+  output logic                   bist_en,
+  output logic [1:0]             bist_men,
+  output logic                   bist_wen,
+  output logic                   bist_ren,
+  output logic [8:0]             bist_addr,
+  output logic [31:0]            bist_din
+);
+
+  // The controller costs no clock power outside a run.
+  logic busy;
+  logic bist_clk;
+
+  iqc_clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (start | busy),
+    .scan_en  (scan_en),
+    .gated_clk(bist_clk)
+  );
+
+  // Sequencer
+  logic clear;
+  logic [1:0] compare;
+  logic [31:0] expected;
+
+  iqc_march #(
+    .ADDR_WIDTH(9),
+    .DATA_WIDTH(32),
+    .PORTS     (2)
+  ) u_march (
+    .clk      (bist_clk),
+    .rst_n    (rst_n),
+    .start    (start),
+    .busy     (busy),
+    .done     (done),
+    .bist_en  (bist_en),
+    .bist_men (bist_men),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr),
+    .bist_din (bist_din),
+    .clear    (clear),
+    .compare  (compare),
+    .expected (expected)
+  );
+
+  // One comparator per macro
+  for (genvar m = 0; m < MACROS; m++) begin : g_check
+    iqc_march_check #(
+      .DATA_WIDTH(32),
+      .PORTS     (2)
+    ) u_check (
+      .clk     (bist_clk),
+      .rst_n   (rst_n),
+      .clear   (clear),
+      .compare (compare),
+      .expected(expected),
+      .data    (capture[m*64 +: 64]),
+      .fail    (fail[m])
+    );
+  end
+
+endmodule
