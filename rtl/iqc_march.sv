@@ -128,7 +128,11 @@ module iqc_march #(
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
     end else begin
-      bist_en <= state == IDLE ? start : state != LOWER && state != SETTLE && state != FINISHED;
+      case (state)
+        IDLE:              bist_en <= start;
+        RISE, TEST, DRAIN: bist_en <= 1'b1;
+        default:           bist_en <= 1'b0;
+      endcase
       bist_men <= '0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
