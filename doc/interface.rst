@@ -181,7 +181,7 @@ like any other. Bits not listed read as 0.
      - ID
      - RO
      - 31:16 0x4951, 15:8 version 0x01, 7:0 ``IMAGE_COEF_WIDTH``
-     - 0x4951010C
+     - 0x4951010E
      - identification
    * - 0x001
      - CTRL

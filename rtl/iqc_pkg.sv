@@ -2,7 +2,7 @@
 package iqc_pkg;
 
   // Sizing
-  parameter int IMAGE_COEF_WIDTH = 12;
+  parameter int IMAGE_COEF_WIDTH = 14;
   parameter int LANE_SCAN_CHAINS = 12;
   parameter int TOP_SCAN_CHAINS = 4;
   parameter int SCAN_CHAINS = LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
