@@ -1,0 +1,57 @@
+#!/bin/bash
+# Proves a netlist of one level equal to its RTL: equiv.sh LEVEL NETLIST FOLDER
+# The RTL, the libraries and the synthesis stages come from the environment
+# that the Makefile sets (EQUIV_RTL, EQUIV_LIBERTY, EQUIV_MACRO_LIBERTY,
+# EQUIV_STAGES, EQUIV_CLOCKS, EQUIV_BLACKBOX). Macros are compared at their pins.
+set -euo pipefail
+
+level=$1
+netlist=$2
+# The checker refuses paths through links and inputs in its own folder.
+work=$(realpath -m "$3")
+rm -rf "$work"
+mkdir -p "$work/in"
+
+blackbox=()
+for module in ${EQUIV_BLACKBOX:-}; do
+    blackbox+=(--blackbox "$module")
+done
+lib=()
+for file in $EQUIV_LIBERTY ${EQUIV_MACRO_LIBERTY:-}; do
+    lib+=(--lib "$file")
+done
+
+gatesyn ref --top "$level" "${lib[@]}" "${blackbox[@]}" \
+    -o "$work/in/ref.v" --findings "$work/in/findings.txt" $EQUIV_RTL > "$work/ref.log" 2>&1
+cp "$netlist" "$work/in/net.v"
+cp -r "$(realpath "$EQUIV_STAGES")" "$work/in/stages"
+
+clocks=$(printf "'%s', " $EQUIV_CLOCKS)
+libraries=$(printf "'%s', " $EQUIV_LIBERTY ${EQUIV_MACRO_LIBERTY:-})
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [${libraries%, }]
+mode: replace
+reset: {${EQUIV_RESET}: 0}
+reset_cycles: 2
+golden_x: free
+coarse_cells: true
+clock: [${clocks%, }]
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+budget_wall_s: 900
+threads: ${THREADS:-8}
+report_json: 'report.json'
+log_file: 'equiv.log'
+JOB
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+exit $status

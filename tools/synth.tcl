@@ -1,0 +1,38 @@
+# Synthesis of one level, driven by the variables that the Makefile exports
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set_thread_count $::env(THREADS)
+
+# Libraries, slow corner; standard cells first, as they set the units
+foreach lib $::env(SYNTH_LIBERTY) {
+    read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEF) {
+    read_lef $lef
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Design
+set options [list -top $top]
+foreach module $::env(SYNTH_BLACKBOX) {
+    lappend options -blackbox $module
+}
+read_rtl {*}$options {*}$::env(SYNTH_FILES)
+
+# Registers keep their names and polarity so that the sign-off comparison
+# with the RTL can pair them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+
+# Reports and netlist
+report_results > $out/synth_results.txt
+report_cell_usage > $out/synth_cells.txt
+report_estimate > $out/synth_estimate.txt
+report_checks -path_count 20 > $out/synth_paths.txt
+write_netlist $out/synth.v

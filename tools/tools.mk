@@ -1,0 +1,25 @@
+# Commands and options of the team's four tools. The rest of the build names
+# only the variables below, so another tool set replaces this file alone.
+
+TOOLS := $(dir $(lastword $(MAKEFILE_LIST)))
+THREADS ?= 8
+
+# Synthesis
+SYNTH = gatesyn --run-record $(@D)/synth.run.json $(TOOLS)synth.tcl
+
+# Place and route, one stage script a call, in OpenROAD's commands. A stage
+# stops at anything dropped or guessed, a name that matches nothing in the
+# constraints among them, and ends by the checks named for it below.
+PNR = laypnr --no-guess --run-record $(basename $@).run.json -exit -no_splash -threads $(THREADS) $(TOOLS)pnr_stage.tcl
+PNR_CHECKS_floorplan =
+PNR_CHECKS_scan =
+PNR_CHECKS_grid = power_grid
+PNR_CHECKS_global = clocked timed
+PNR_CHECKS_detail = placement power_grid clocked timed
+PNR_CHECKS_abstract =
+
+# Equivalence of a netlist against the RTL
+EQUIV = $(TOOLS)equiv.sh
+
+# Simulation
+SIMULATE = poppy sim
