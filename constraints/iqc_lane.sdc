@@ -1,0 +1,90 @@
+# Maribo-IQC lane partition, every mode
+
+# The mode comes from sign-off or the flow. The flow's own mode, "layout", is
+# func with scan_en and test_mode left free, so that shift paths are timed and
+# repaired at the functional clock too.
+if {[info exists SIGNOFF_MODE]} {
+    set mode $SIGNOFF_MODE
+} elseif {[info exists ::env(IQC_MODE)]} {
+    set mode $::env(IQC_MODE)
+} else {
+    set mode layout
+}
+
+# Clock
+if {$mode eq "shift"} {
+    set period 40.0
+} else {
+    set period 8.68
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+switch $mode {
+    func -
+    mbist {
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    capture {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 1 [get_ports scan_en]
+    }
+}
+
+# Port environment. Timing views of the hardened lane are written without the
+# driving cell, which would otherwise be counted into every arc at the top.
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+if {![info exists ::iqc_abstract]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 $outputs
+
+# Port budgets
+# Every port but clk, rst_n and scan is registered next to its pin inside the
+# lane and driven or loaded by a register in the top band. The budget below is
+# one set for all four placed positions, about half the period on each side.
+# In shift the scan input arrives from the previous lane's lockup latch, half
+# a period late, and the scan output leaves from this lane's latch.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$mode eq "shift"} {
+    set input_budget 20.0
+    set output_budget 16.0
+    set reset_budget 20.0
+} else {
+    set input_budget 4.3
+    set output_budget 4.3
+    set reset_budget 1.5
+}
+set registered_inputs {}
+foreach port $inputs {
+    if {[get_name $port] ne "rst_n"} {
+        lappend registered_inputs $port
+    }
+}
+set_input_delay {*}$outside -max $input_budget $registered_inputs
+set_input_delay {*}$outside -min 0.0 $registered_inputs
+set_output_delay {*}$outside -max $output_budget $outputs
+set_output_delay {*}$outside -min 0.0 $outputs
+
+# Reset
+# rst_n comes from the top's lane reset register next to the pin, through
+# the test_mode select, and spreads over the whole lane. It gets most of the
+# period for the tree, and is timed by recovery and removal against clk.
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
