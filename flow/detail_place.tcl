@@ -1,0 +1,22 @@
+# Detailed placement: legal sites for every cell, then a timing report at the
+# slow corner for setup and the fast corner for hold
+
+source flow/open.tcl
+
+set_routing_layers -signal $routing_layers
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $build/5_setup_ends.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew fanout} > $build/5_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $build/5_hold_ends.txt
+report_checks -path_delay max -scenes slow -format slack_only
+report_checks -path_delay min -scenes fast -format slack_only
+
+write_db $build/5_detail.odb
+write_def $build/5_detail.def
+write_verilog $build/5_detail.v

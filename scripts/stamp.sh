@@ -1,0 +1,11 @@
+#!/bin/sh
+# Rewrites a stamp file only when the content of its inputs has changed, so
+# that make redoes a stage for an edit and never for a touched file.
+stamp=$1
+shift
+sha256sum "$@" > "$stamp.new" || exit 1
+if cmp -s "$stamp.new" "$stamp"; then
+    rm -f "$stamp.new"
+else
+    mv "$stamp.new" "$stamp"
+fi
