@@ -31,15 +31,21 @@ set_timing_derate -late 1.05 -net_delay
 switch $mode {
     func -
     mbist {
+        # Test logic idle in functional and MBIST operation
         set_case_analysis 0 [get_ports test_mode]
+        # Scan muxes pass functional data
         set_case_analysis 0 [get_ports scan_en]
     }
     capture {
+        # In capture the resets come from the pin and read data is forced to 0
         set_case_analysis 1 [get_ports test_mode]
+        # Scan muxes pass functional data for the capture edge
         set_case_analysis 0 [get_ports scan_en]
     }
     shift {
+        # In shift the resets come from the pin, held inactive by the tester
         set_case_analysis 1 [get_ports test_mode]
+        # Scan muxes pass the chain from flop to flop
         set_case_analysis 1 [get_ports scan_en]
     }
 }

@@ -35,3 +35,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains by location; the RTL ties scan_out low"
+
+# Port budgets
+# The lane's own budgets, one set for all four placed positions. Every port
+# but clk, rst_n and scan is registered next to its pin on both sides, and
+# gets about half the period on each side. rst_n comes from the top's lane
+# reset register beside the pin and leaves most of the period to the lane's
+# reset tree. In shift the scan input arrives from the previous lane's
+# lockup latch half a period late.
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
