@@ -1,6 +1,5 @@
-# One layout stage under laypnr: the checks that end the run, then the stage
+# One layout stage under laypnr: the checks that end the run, the messages
+# that may pass, then the stage
 
-# The timing checks of check_run name no corner, which the two corners of a
-# stage would turn into a stop; the stages themselves name theirs.
-check_run -allow STA-1556 $::env(STAGE_CHECKS)
+check_run -allow $::env(PNR_ALLOW) $::env(STAGE_CHECKS)
 source $::env(STAGE_SCRIPT)

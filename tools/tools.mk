@@ -10,13 +10,19 @@ SYNTH = gatesyn --run-record $(@D)/synth.run.json $(TOOLS)synth.tcl
 # Place and route, one stage script a call, in OpenROAD's commands. A stage
 # stops at anything dropped or guessed, a name that matches nothing in the
 # constraints among them, and ends by the checks named for it below.
-PNR = laypnr --no-guess --run-record $(basename $@).run.json -exit -no_splash -threads $(THREADS) $(TOOLS)pnr_stage.tcl
+PNR = PNR_ALLOW="$(PNR_ALLOW)" laypnr --no-guess --run-record $(basename $@).run.json -exit -no_splash -threads $(THREADS) $(TOOLS)pnr_stage.tcl
 PNR_CHECKS_floorplan =
 PNR_CHECKS_scan =
 PNR_CHECKS_grid = power_grid
 PNR_CHECKS_global = clocked timed
 PNR_CHECKS_detail = placement power_grid clocked timed
 PNR_CHECKS_abstract =
+
+# Messages that may pass. The router's end-of-run timing checks name no
+# corner, which a two-corner stage would turn into a stop (STA-1556). The
+# lane's scan outputs have no timing arcs until the chains are stitched, so
+# its timing views leave them without a timing group (STA-9716).
+PNR_ALLOW = STA-1556 STA-9716
 
 # Equivalence of a netlist against the RTL
 EQUIV = $(TOOLS)equiv.sh
