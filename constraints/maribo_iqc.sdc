@@ -108,12 +108,15 @@ if {$mode eq "shift"} {
     set_output_delay {*}$register -max 9.0 $register_outputs
     set_output_delay {*}$register -min 0.0 $register_outputs
 
-    # Test pins, static or idle outside shift: half the period
-    set_input_delay {*}$core -max 4.3 $core_test_inputs
+    # Test pins
+    # Outside shift test_mode and scan_en hold still and scan_in is not
+    # read, so their inputs get a short budget of 1 ns. Their paths reach the
+    # lanes' own test pins unregistered.
+    set_input_delay {*}$core -max 1.0 $core_test_inputs
     set_input_delay {*}$core -min 0.0 $core_test_inputs
     set_output_delay {*}$core -max 4.3 $core_scan_out
     set_output_delay {*}$core -min 0.0 $core_scan_out
-    set_input_delay {*}$register -max 9.0 $register_scan_in
+    set_input_delay {*}$register -max 1.0 $register_scan_in
     set_input_delay {*}$register -min 0.0 $register_scan_in
     set_output_delay {*}$register -max 9.0 $register_scan_out
     set_output_delay {*}$register -min 0.0 $register_scan_out

@@ -138,7 +138,17 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $block_area}]
+# A DEF keeps no core area, so the core is taken as the box around the rows,
+# the macros and the blocks.
+lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] x0 y0 x1 y1
+foreach inst $placed_blocks {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+}
+set core_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu - $block_area}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {$utilization <= $utilization_target}] \
     [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%%" \

@@ -44,3 +44,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains by location; the RTL ties scan_out low"
+
+# Test pins outside shift
+# test_mode and scan_en hold still outside shift, and scan_in is not read
+# there, so their inputs get a short budget of 1 ns. In the layout's own
+# mode, which leaves scan_en free, the scan inputs then reach the first
+# lane's scan pins within the lane's budget.
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 1.0]

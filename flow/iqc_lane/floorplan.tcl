@@ -3,13 +3,16 @@
 source flow/open.tcl
 
 # Outline
+# The rows stand a margin inside the outline, so that no rail or strap end
+# touches the lane's edge and its abstract shows the TopMetal1 straps alone
+# as supply pins.
 set sites [expr {int(ceil($lane_width / $site_width))}]
 set rows [expr {int(ceil($lane_height / $row_height))}]
-set width [expr {$sites * $site_width}]
-set height [expr {$rows * $row_height}]
+set width [expr {$sites * $site_width + 2 * $margin_x}]
+set height [expr {$rows * $row_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $width $height] \
-    -core_area [list 0 0 $width $height]
+    -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 source flow/tracks.tcl
 
 # Macro stack
@@ -21,13 +24,13 @@ set master [[ord::get_db] findMaster $sram_master]
 set macro_width [ord::dbu_to_microns [$master getWidth]]
 set macro_height [ord::dbu_to_microns [$master getHeight]]
 if {$macro_side eq "west"} {
-    set macro_x 0.0
+    set macro_x $margin_x
 } else {
-    set macro_x [expr {floor(($width - $macro_width) / $site_width) * $site_width}]
+    set macro_x [expr {$margin_x + floor(($width - 2 * $margin_x - $macro_width) / $site_width) * $site_width}]
 }
 
 set placed {}
-set y [expr {ceil(($logic_band + $halo) / $row_height) * $row_height}]
+set y [expr {$margin_y + ceil(($logic_band + $halo) / $row_height) * $row_height}]
 foreach {role pattern orientation} $stack {
     set found {}
     foreach inst [$block getInsts] {
@@ -40,12 +43,12 @@ foreach {role pattern orientation} $stack {
     }
     set inst [lindex $found 0]
     if {$role eq [lindex $stack end-2]} {
-        set y [expr {floor(($height - $macro_height) / $row_height) * $row_height}]
+        set y [expr {$margin_y + floor(($height - 2 * $margin_y - $macro_height) / $row_height) * $row_height}]
     }
     place_macro -macro_name [$inst getName] -location [list $macro_x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
     dict set placed $role [list $y [expr {$y + $macro_height}]]
-    set y [expr {ceil(($y + $macro_height + $halo) / $row_height) * $row_height}]
+    set y [expr {$margin_y + ceil(($y - $margin_y + $macro_height + $halo) / $row_height) * $row_height}]
 }
 if {[llength [get_cells -filter "ref_name == $sram_master"]] != [dict size $placed]} {
     error "floorplan: the design has macros of $sram_master outside the stack"

@@ -2,11 +2,13 @@
 
 # Floorplan
 # Outline first estimate. The rows are 3.78 um and the sites 0.48 um, and
-# the outline is rounded up to whole rows and sites.
-set lane_width 770.0
-set lane_height 1750.0
+# the core is rounded up to whole rows and sites inside a small margin.
+set lane_width 768.0
+set lane_height 1742.0
 set site_width 0.48
 set row_height 3.78
+set margin_x 0.96
+set margin_y 3.78
 
 # Macro stack from south to north. The A table feeds the datapath, so it faces
 # the south logic band. B faces the north band that holds its capture flops,

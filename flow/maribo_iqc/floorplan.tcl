@@ -1,0 +1,84 @@
+# Top floorplan: outline from the lane outline, lanes, band macros, halos, pins
+
+source flow/open.tcl
+
+# Outline
+# Four lanes and three channels across, the band and a lane up.
+set block [ord::get_db_block]
+set lane_master [[ord::get_db] findMaster $lane_master_name]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set lane_count [llength $lanes]
+set band [expr {ceil($band_height / $row_height) * $row_height}]
+
+# The lane pitch is rounded up to half a micron, so that the grid's TopMetal1
+# straps, ten to a lane pitch, stay on the manufacturing grid.
+set lane_pitch [expr {ceil(($lane_width + $channel) / 0.5) * 0.5}]
+set width [expr {ceil((($lane_count - 1) * $lane_pitch + $lane_width) / $site_width) * $site_width}]
+set height [expr {ceil(($band + $lane_height) / $row_height) * $row_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $width $height] \
+    -core_area [list 0 0 $width $height]
+source flow/tracks.tcl
+
+# Lanes
+# All four in the same orientation, so that their pins meet the band at the
+# same offsets and one set of lane budgets holds in every position.
+set x 0.0
+foreach name $lanes {
+    if {[$block findInst $name] eq "NULL"} {
+        error "floorplan: no lane $name"
+    }
+    place_macro -macro_name $name -location [list $x $band] -orientation R0 -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    set x [expr {$x + $lane_pitch}]
+}
+
+# Band macros
+set master [[ord::get_db] findMaster $sram_master]
+set macro_width [ord::dbu_to_microns [$master getWidth]]
+set count [expr {[llength $stack] / 3}]
+set row_width [expr {$count * $macro_width + ($count - 1) * $macro_gap}]
+set x [expr {round(($width - $row_width) / 2 / $site_width) * $site_width}]
+set y [expr {ceil($halo / $row_height) * $row_height}]
+foreach {role pattern orientation} $stack {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $sram_master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: $role matches [llength $found] instances of $sram_master by $pattern"
+    }
+    set inst [lindex $found 0]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $macro_width + $macro_gap}]
+}
+
+# Halos
+# Rows stop a halo short of every macro and lane. The channels between the
+# lanes are no wider than two halos, so they hold no rows.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $halo
+
+# Pins
+foreach {group patterns edge start end} $pin_groups {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    if {$edge in {left right}} {
+        set length $height
+    } else {
+        set length $width
+    }
+    set_io_pin_constraint -pin_names $names \
+        -region $edge:[expr {$start * $length}]-[expr {$end * $length}]
+}
+place_pins -hor_layers $pin_layers -ver_layers $pin_layer -corner_avoidance 2.0
+
+write_db $build/1_floorplan.odb
+write_def $build/1_floorplan.def

@@ -1,0 +1,62 @@
+# Top level settings, by stage of the flow
+
+# Floorplan
+# The four lanes stand side by side above a band that holds the top logic.
+# The band is rounded to whole rows so that the lanes sit on the row grid.
+set site_width 0.48
+set row_height 3.78
+set lane_master_name iqc_lane
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set channel 20.0
+set band_height 225.0
+set halo 10.0
+
+# The three 64x64 macros stand in a row along the south edge of the band, in
+# its middle, turned so that their pins face north into the band.
+set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set stack {
+    reference  u_wide_tables.u_reference.*  MX
+    capture0   u_wide_tables.u_capture0.*   MX
+    capture1   u_wide_tables.u_capture1.*   MX
+}
+set macro_gap 40.0
+
+# Pins by edge. A group takes the edge stretch from start to end, as shares
+# of the edge; the beat pins keep to the band on the west and east edges.
+set pin_groups {
+    beat_in   {in_*}                                     left    0.01 0.10
+    beat_out  {out_*}                                    right   0.01 0.10
+    register  {reg_*}                                    bottom  0.01 0.11
+    clock     {clk rst_n}                                bottom  0.49 0.51
+    test      {test_mode scan_en scan_in* scan_out*}     bottom  0.89 0.99
+}
+set pin_layers {Metal3 Metal5}
+set pin_layer Metal2
+
+# Grid
+set rail_width 0.44
+set strap_m5_width 1.8
+set strap_m5_pitch 75.6
+set strap_tm1_width 2.2
+set strap_tm1_per_lane 10
+set strap_tm1_spacing 4.0
+set strap_tm2_width 4.0
+set strap_tm2_pitch 75.6
+
+# Placement
+set place_density 0.66
+set routing_layers Metal2-TopMetal2
+
+# Targets that the floorplan check holds the placed top to
+set utilization_target 56.0
+set chain_limit 600
+set top_signal_layer TopMetal2
+set pin_sides {
+    in_*        west
+    out_*       east
+    clk         {south 0.45 0.55}
+    rst_n       {south 0.45 0.55}
+    reg_*       south
+    test_mode   south
+    scan_*      south
+}
