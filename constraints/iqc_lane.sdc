@@ -1,8 +1,8 @@
 # Maribo-IQC lane partition, every mode
 
 # The mode comes from sign-off or the flow. The flow's own mode, "layout", is
-# func with scan_en and test_mode left free, so that shift paths are timed and
-# repaired at the functional clock too.
+# func with scan_en left free, so that shift paths are timed and repaired at
+# the functional clock too.
 if {[info exists SIGNOFF_MODE]} {
     set mode $SIGNOFF_MODE
 } elseif {[info exists ::env(IQC_MODE)]} {
@@ -47,6 +47,11 @@ switch $mode {
         set_case_analysis 1 [get_ports test_mode]
         # Scan muxes pass the chain from flop to flop
         set_case_analysis 1 [get_ports scan_en]
+    }
+    layout {
+        # test_mode is static in every mode, so the layout times it as in
+        # func and leaves only scan_en free
+        set_case_analysis 0 [get_ports test_mode]
     }
 }
 
