@@ -168,12 +168,14 @@ early-lane: $(EARLY_LANE)
 early-top: $(EARLY_TOP)
 	signoff run signoff/$(TOP).toml --early $<
 
-# Continuous integration: the lane through global placement, its checks,
-# its equivalence with the RTL, and the early checks of both levels, the
-# top on its synthesized netlist
+# Continuous integration: the lane through placement, its floorplan check,
+# the equivalence of its global placement netlist with the RTL, and the early
+# checks of both levels, the top on its synthesized netlist. The floorplan
+# check reads the legalized placement, as global placement alone still
+# leaves cells in the halos.
 ci-flow:
-	$(MAKE) $(BUILD)/$(LANE)/4_global.odb
-	$(MAKE) CHECK_STAGE=4_global.def $(BUILD)/$(LANE)/floorplan_check.txt
+	$(MAKE) $(BUILD)/$(LANE)/placed.def
+	$(MAKE) $(BUILD)/$(LANE)/floorplan_check.txt
 	cat $(BUILD)/$(LANE)/floorplan_check.txt
 	$(MAKE) check-floorplan-case
 	$(MAKE) $(BUILD)/$(LANE)/equiv.txt

@@ -25,9 +25,14 @@ name = "mbist"
 sdc = ["constraints/iqc_lane.sdc"]
 
 # Macros
+# The 64x64 macro is the top's; the lane's bench runs the whole top around it.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+model = ["tb/tb_macro_pkg.sv", "tb/tb_bist_guard.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/tb_macro_pkg.sv", "tb/tb_bist_guard.sv", "tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 # Scan
 [[inserted]]
