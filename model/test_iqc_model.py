@@ -1,0 +1,176 @@
+"""Hand-computed cases for the reference model (python3 model/test_iqc_model.py)."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import iqc_model as m  # noqa: E402
+
+UNITY = m.pack16(16384, 0)
+
+
+class Correction(unittest.TestCase):
+
+    def test_unity_passes_bin(self):
+        x = m.pack16(1234, -567)
+        self.assertEqual(m.correct(x, m.pack16(999, 999), UNITY, 0), x)
+
+    def test_rounds_half_up(self):
+        # A = 0.5 + 0j: 3 * 8192 = 24576, (24576 + 8192) >> 14 = 2
+        self.assertEqual(m.correct(m.pack16(3, -3), 0, m.pack16(8192, 0), 0),
+                         m.pack16(2, -1))
+
+    def test_image_term(self):
+        # B = (0.0625, -0.03125), v = (1000, 2000)
+        # P_r = 1024*1000 + (-512)*2000 = 0
+        # P_i = (-512)*1000 - 1024*2000 = -2560000, (P_i + 8192) >> 14 = -156
+        b = m.pack16(1024, -512)
+        self.assertEqual(m.correct(0, m.pack16(1000, 2000), 0, b),
+                         m.pack16(0, -156))
+
+    def test_b_uses_low_bits_only(self):
+        # bits above W - 1 are ignored: 0x0800 is -2048 at W = 12
+        v = m.pack16(16384, 0)
+        self.assertEqual(m.correct(0, v, 0, 0x7000_F800, width=12), m.pack16(-2048, 0))
+
+    def test_saturates(self):
+        y = m.correct(m.pack16(32767, -32768), 0, m.pack16(32767, 0), 0)
+        self.assertEqual(y, m.pack16(32767, -32768))
+
+    def test_spur_subtract_and_blank(self):
+        y = m.pack16(100, -100)
+        s = (5 & 0x7FFF) | ((-7 & 0x7FFF) << 15)
+        self.assertEqual(m.spur_stage(y, s), m.pack16(95, -93))
+        self.assertEqual(m.spur_stage(y, s | (1 << 31)), 0)
+        self.assertEqual(m.spur_stage(m.pack16(-32768, 0), 1), m.pack16(-32768, 0))
+
+    def test_spur_bit_30_ignored(self):
+        y = m.pack16(10, 10)
+        self.assertEqual(m.spur_stage(y, 1 << 30), y)
+
+
+class Distribution(unittest.TestCase):
+
+    def test_beat_zero_images(self):
+        self.assertEqual([m.image_slot(lane, 0) for lane in range(4)], [0, 1, 3, 2])
+        self.assertEqual([m.image_slot(lane, 5) for lane in range(4)], [1, 0, 3, 2])
+
+    def test_slot_bins(self):
+        self.assertEqual(m.slot_bins(0), [0, 1024, 1, 2047])
+        self.assertEqual(m.slot_bins(50), [100, 1948, 101, 1947])
+
+    def test_tone_place(self):
+        self.assertEqual(m.tone_place(100), (0, 50))
+        self.assertEqual(m.tone_place(101), (2, 50))
+        self.assertEqual(m.tone_place(1948), (1, 50))
+        self.assertEqual(m.tone_place(1947), (3, 50))
+        self.assertEqual(m.tone_place(0), (None, 0))
+        self.assertEqual(m.tone_place(1024), (None, 0))
+        self.assertEqual(m.tone_place(2047), (3, 0))
+
+
+class Update(unittest.TestCase):
+
+    def test_lfsr(self):
+        d = m.Dither()
+        d.advance()
+        self.assertEqual(d.state, 3)
+        d.state = 0x8000_0000
+        d.advance()
+        self.assertEqual(d.state, 1)
+        d.state = 0x0020_0000
+        d.advance()
+        self.assertEqual(d.state, 0x0040_0001)
+
+    def test_dither_values(self):
+        d = m.Dither()
+        d.state = 0x0001_0003
+        # rev = 0xC000_8000, swapped halves 0x0003_0001 and 0x8000_C000
+        self.assertEqual(d.values(20), (0x10003, 0x30001, 0x8000, 0xC000))
+
+    def test_a_step(self):
+        # e = (100, 0), x = (16384, 0): GA = (1638400, 0), k = 16: 25
+        a, b = m.lms_update(UNITY, 0, m.pack16(16384, 0), m.pack16(16284, 0), 0,
+                            m.pack16(16384, 0), 0, (0, 0, 0, 0))
+        self.assertEqual(a, m.pack16(16409, 0))
+        self.assertEqual(b, 0)
+
+    def test_b_step_and_dither(self):
+        # u = (30, 0), x = (16384, 0), k = 20: GB_r = 491520, 0.47 of an LSB
+        x = m.pack16(16384, 0)
+        t = x
+        b_word = m.pack16(30, 0)
+        _, b = m.lms_update(UNITY, b_word, x, x, m.pack16(30, 0), t, 4, (0, 0, 0, 0))
+        self.assertEqual(b, b_word)
+        _, b = m.lms_update(UNITY, b_word, x, x, m.pack16(30, 0), t, 4,
+                            (0, 0, (1 << 20) - 491520, 0))
+        self.assertEqual(b, m.pack16(29, 0))
+
+    def test_b_saturates_at_width(self):
+        x = m.pack16(32767, 0)
+        _, b = m.lms_update(UNITY, m.pack16(2040, 0), x, x, m.pack16(-32768, 0), x, 0,
+                            (0, 0, 0, 0), width=12)
+        self.assertEqual(b, m.pack16(2047, 0))
+
+
+class Registers(unittest.TestCase):
+
+    def test_reset_values(self):
+        block = m.Block(width=12)
+        self.assertEqual(block.read(m.ADDR_ID), 0x4951010C)
+        self.assertEqual(block.read(m.ADDR_CTRL), 0x41)
+        self.assertEqual(block.read(0x7FF), 0)
+
+    def test_window(self):
+        block = m.Block()
+        block.write(m.ADDR_TBL_SELECT, 6)
+        block.write(m.ADDR_TBL_INDEX, 511)
+        block.write(m.ADDR_TBL_DATA, 0xDEADBEEF)
+        self.assertEqual(block.read(m.ADDR_TBL_INDEX), 0)
+        self.assertEqual(block.tables[1][2][511], 0xDEADBEEF)
+
+    def test_wide_halves(self):
+        block = m.Block()
+        block.write(m.ADDR_TBL_SELECT, m.SELECT_REFERENCE)
+        block.write(m.ADDR_TBL_INDEX, 126)
+        block.write(m.ADDR_TBL_DATA, 0x11)
+        block.write(m.ADDR_TBL_DATA, 0x22)
+        self.assertEqual(block.reference[63], 0x22_0000_0011)
+        self.assertEqual(block.read(m.ADDR_TBL_INDEX), 0)
+
+    def test_tone_count_limit(self):
+        block = m.Block()
+        block.write(m.ADDR_TONE_COUNT, 100)
+        self.assertEqual(block.read(m.ADDR_TONE_COUNT), 64)
+
+
+class Matching(unittest.TestCase):
+
+    def frame(self, block, beats=512):
+        for index in range(beats):
+            block.beat(1, index == 0, 0)
+
+    def test_tone_skips_and_order(self):
+        block = m.Block()
+        block.write(m.ADDR_CTRL, 0x02)
+        # bin 0 skipped, bin 8 (beat 4), duplicate of bin 8, bin 6 unsorted, bin 21
+        for p, k in enumerate([0, 8, 8, 6, 21]):
+            block.reference[p] = k
+        block.tone_count = 5
+        self.frame(block)
+        records = [(c >> 32) & 0x1FFFF for c in block.capture[1][:2]]
+        self.assertEqual(records, [4 | (1 << 11), 10 | (2 << 9) | (4 << 11)])
+        self.assertEqual(block.cal_count, 2)
+
+    def test_disabled_frame_not_matched(self):
+        block = m.Block()
+        block.reference[0] = 8
+        block.tone_count = 1
+        self.frame(block)
+        self.assertEqual(block.cal_count, 0)
+
+
+if __name__ == '__main__':
+    unittest.main()
