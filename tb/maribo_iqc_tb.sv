@@ -1,0 +1,1531 @@
+// Maribo-IQC self-checking top-level testbench
+`timescale 1ns / 1ps
+
+module maribo_iqc_tb;
+  import iqc_pkg::*;
+  import tb_iqc_pkg::*;
+
+  localparam int LATENCY = 11;
+  localparam int NO_LANE = -1;
+
+  // Clocks and resets
+
+  realtime clk_half = 4.34;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_half = period / 2.0;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  // The register clock starts 3.3 ns late, so its edges drift across the core clock's
+  initial begin
+    #3.3;
+    forever #10.0 reg_clk = ~reg_clk;
+  end
+
+  // Device under test
+
+  logic in_valid = 1'b0;
+  logic in_frame_start = 1'b0;
+  logic [127:0] in_data = '0;
+  logic out_valid;
+  logic out_frame_start;
+  logic [127:0] out_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  maribo_iqc dut (.*);
+
+  // Inputs change at falling edges, so the bench and the block sample the same values. The runs
+  // set the next values and these module processes apply them, because the simulator did not
+  // always re-evaluate the block's logic after a class method wrote an input directly.
+  logic next_valid = 1'b0;
+  logic next_frame_start = 1'b0;
+  logic [127:0] next_data = '0;
+  logic next_req = 1'b0;
+  logic next_write = 1'b0;
+  logic [11:0] next_addr = '0;
+  logic [31:0] next_wdata = '0;
+
+  always @(negedge clk) begin
+    in_valid <= next_valid;
+    in_frame_start <= next_frame_start;
+    in_data <= next_data;
+  end
+
+  always @(negedge reg_clk) begin
+    reg_req <= next_req;
+    reg_write <= next_write;
+    reg_addr <= next_addr;
+    reg_wdata <= next_wdata;
+  end
+
+  // Errors and run control
+
+  string test_name = "workload";
+  int errors = 0;
+  longint cycle = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR at cycle %0d (%0t): %s", cycle, $realtime, message);
+  endtask
+
+  // Bench model of the block
+
+  logic [31:0] lane_table [4][3][512];
+  bit lane_known [4][3][512];
+  logic [63:0] wide_table [3][64];
+  bit wide_known [3][64];
+
+  logic [31:0] ctrl;
+  int tone_count;
+  int cal_count;
+  bit cal_count_known;
+  bit overflow;
+  logic [3:0] tbl_select;
+  int tbl_index;
+  logic [31:0] low_half;
+  bit low_half_known;
+  logic [31:0] dither;
+  bit dither_known;
+  int capture_slot;
+  bit mbist_done;
+  logic [14:0] mbist_fail;
+  bit mbist_window;
+
+  bit locked;
+  int beat_index;
+  bit matched;
+  int frame_tone_count;
+  int pointer;
+  int release_edges;
+
+  // Register-port table write in flight: beats of its word may see either value
+  bit pending_valid;
+  int pending_lane;
+  int pending_table;
+  int pending_index;
+  logic [31:0] pending_data;
+
+  function automatic void model_core_reset();
+    ctrl = 32'h41;
+    tone_count = 0;
+    cal_count = 0;
+    cal_count_known = 1'b1;
+    overflow = 1'b0;
+    tbl_select = '0;
+    tbl_index = 0;
+    low_half_known = 1'b0;
+    dither = 32'd1;
+    dither_known = 1'b1;
+    capture_slot = 0;
+    mbist_done = 1'b0;
+    mbist_fail = '0;
+    mbist_window = 1'b0;
+    locked = 1'b0;
+    beat_index = 0;
+    matched = 1'b0;
+    frame_tone_count = 0;
+    pointer = 0;
+  endfunction
+
+  function automatic void forget_tables();
+    for (int l = 0; l < 4; l++)
+      for (int t = 0; t < 3; t++)
+        for (int i = 0; i < 512; i++)
+          lane_known[l][t][i] = 1'b0;
+    for (int w = 0; w < 3; w++)
+      for (int i = 0; i < 64; i++)
+        wide_known[w][i] = 1'b0;
+  endfunction
+
+  initial begin
+    forget_tables();
+    model_core_reset();
+    pending_valid = 1'b0;
+    release_edges = 0;
+  end
+
+  // Scoreboard
+
+  typedef struct {
+    longint cycle;
+    bit frame_start;
+    logic [127:0] data;
+    logic [127:0] alternative;
+  } expect_t;
+
+  expect_t expected [$];
+  longint beats_in = 0;
+  longint beats_out = 0;
+  longint first_out = -1;
+  longint last_out = -1;
+  int latency_max = 0;
+  int latency_min = 1000;
+  bit checking = 1'b0;
+  int tone_beats = 0;
+
+  // Python vectors, compared beside the bench's own model
+  logic [129:0] reference_out [$];
+  bit reference_active = 1'b0;
+
+  always @(negedge rst_n) begin
+    expected.delete();
+    model_core_reset();
+    release_edges = 0;
+  end
+
+  bit trace = 1'b0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (trace && (in_valid === 1'b1 || out_valid === 1'b1))
+      $display("cycle %0d in %b %b %h out %b %b %h", cycle, in_valid, in_frame_start, in_data,
+               out_valid, out_frame_start, out_data);
+    if (rst_n === 1'b1 && release_edges < 1000000)
+      release_edges++;
+    if (cycle == 3)
+      checking = 1'b1;
+    if (checking) begin
+      check_output();
+      take_input();
+    end
+  end
+
+  task automatic check_output();
+    expect_t head;
+    int latency;
+    logic [127:0] got;
+    if (out_valid !== 1'b0 && out_valid !== 1'b1) begin
+      fail("out_valid is unknown");
+      return;
+    end
+    if (scan_out !== '0)
+      fail($sformatf("scan_out %h in functional mode", scan_out));
+    while (expected.size() > 0 && expected[0].cycle + LATENCY < cycle) begin
+      fail($sformatf("beat taken in cycle %0d did not come out", expected[0].cycle));
+      void'(expected.pop_front());
+    end
+    if (out_valid) begin
+      beats_out++;
+      if (first_out < 0)
+        first_out = cycle;
+      last_out = cycle;
+      if (expected.size() == 0) begin
+        fail("output beat with no input beat");
+        return;
+      end
+      head = expected.pop_front();
+      latency = int'(cycle - head.cycle);
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency != LATENCY)
+        fail($sformatf("latency %0d cycles", latency));
+      if (out_frame_start !== head.frame_start)
+        fail($sformatf("out_frame_start %b, expected %b", out_frame_start, head.frame_start));
+      got = out_data;
+      for (int l = 0; l < 4; l++)
+        if (got[32*l+:32] !== head.data[32*l+:32] && got[32*l+:32] !== head.alternative[32*l+:32])
+          fail($sformatf("lane %0d of beat from cycle %0d: got %h, expected %h", l, head.cycle,
+                         got[32*l+:32], head.data[32*l+:32]));
+      if (reference_active) begin
+        if (reference_out.size() == 0)
+          fail("more output beats than the vector file holds");
+        else if ({out_frame_start, out_data} !== reference_out[0][128:0])
+          fail($sformatf("vector mismatch: got %b %h, file %h", out_frame_start, out_data,
+                         reference_out[0]));
+        if (reference_out.size() > 0)
+          void'(reference_out.pop_front());
+      end
+    end else if (out_data !== '0 || out_frame_start !== 1'b0) begin
+      fail($sformatf("out_data %h or out_frame_start %b while out_valid is low", out_data,
+                     out_frame_start));
+    end
+  endtask
+
+  task automatic take_input();
+    if (rst_n !== 1'b1 || in_valid !== 1'b1)
+      return;
+    // The first edges after rst_n rises still see the synchronized reset
+    if (release_edges <= 3 || mbist_window)
+      return;
+    if (in_frame_start === 1'b1) begin
+      locked = 1'b1;
+      beat_index = 0;
+    end else if (!locked) begin
+      return;
+    end else begin
+      beat_index = (beat_index + 1) % 512;
+    end
+    process_beat(in_data, in_frame_start, beat_index);
+  endtask
+
+  function automatic logic [31:0] table_word(input int lane, input int t, input int index,
+                                             input bit alternative);
+    if (alternative && pending_valid && pending_lane == lane && pending_table == t
+        && pending_index == index)
+      return pending_data;
+    return lane_table[lane][t][index];
+  endfunction
+
+  task automatic process_beat(input logic [127:0] data, input logic frame_start, input int index);
+    expect_t entry;
+    logic [31:0] results [4];
+    int tone_lane;
+    int tone_pointer;
+    int lane;
+    int entry_index;
+    logic [31:0] x;
+    logic [31:0] v;
+    logic [31:0] y;
+    bit bypass;
+
+    // Tone matcher
+    if (index == 0) begin
+      matched = ctrl[1];
+      frame_tone_count = tone_count;
+      pointer = 0;
+    end
+    tone_lane = NO_LANE;
+    tone_pointer = 0;
+    if (matched && pointer < frame_tone_count) begin
+      if (!wide_known[0][pointer])
+        fail($sformatf("bench: tone entry %0d was never written", pointer));
+      tone_place(int'(wide_table[0][pointer][10:0]), lane, entry_index);
+      if (entry_index <= index) begin
+        if (entry_index == index && lane != NO_LANE) begin
+          tone_lane = lane;
+          tone_pointer = pointer;
+        end
+        pointer++;
+      end
+    end
+
+    // Lanes
+    bypass = ctrl[0];
+    entry.cycle = cycle;
+    entry.frame_start = frame_start;
+    for (int l = 0; l < 4; l++) begin
+      x = data[32*l+:32];
+      v = data[32*image_slot(l, index)+:32];
+      if (!bypass || tone_lane == l || tone_lane == (l ^ 1))
+        for (int t = 0; t < 3; t++)
+          if (!lane_known[l][t][index])
+            fail($sformatf("bench: lane %0d table %0d word %0d read before it was loaded", l, t,
+                           index));
+      y = correct(x, v, table_word(l, 0, index, 0), table_word(l, 1, index, 0));
+      results[l] = y;
+      entry.data[32*l+:32] = bypass ? x : spur_stage(y, table_word(l, 2, index, 0));
+      y = correct(x, v, table_word(l, 0, index, 1), table_word(l, 1, index, 1));
+      entry.alternative[32*l+:32] = bypass ? x : spur_stage(y, table_word(l, 2, index, 1));
+    end
+    expected.push_back(entry);
+    beats_in++;
+
+    if (tone_lane != NO_LANE)
+      update(tone_lane, tone_pointer, index, data[32*tone_lane+:32], results[tone_lane],
+             results[tone_lane ^ 1]);
+  endtask
+
+  // Capture record and LMS step of one tone, applied at once
+  task automatic update(input int lane, input int entry_pointer, input int index,
+                        input logic [31:0] x, input logic [31:0] y, input logic [31:0] u);
+    int image;
+    logic [31:0] new_a;
+    logic [31:0] new_b;
+    logic [16:0] tag;
+    image = lane ^ 1;
+    tone_beats++;
+    if (pending_valid && pending_table < 2 && pending_index == index
+        && (pending_lane == lane || pending_lane == image))
+      fail("bench: a register write in flight meets a tone word");
+    tag = {6'(entry_pointer), 2'(lane), 9'(index)};
+    wide_table[1][capture_slot] = {y, x};
+    wide_table[2][capture_slot] = {15'd0, tag, u};
+    wide_known[1][capture_slot] = 1'b1;
+    wide_known[2][capture_slot] = 1'b1;
+    capture_slot = (capture_slot + 1) % 64;
+    lms(lane_table[lane][0][index], lane_table[image][1][index], x, y, u,
+        wide_table[0][entry_pointer][63:32], int'(ctrl[7:4]), dither, new_a, new_b);
+    lane_table[lane][0][index] = new_a;
+    lane_table[image][1][index] = new_b;
+    dither = lfsr_next(dither);
+    cal_count = (cal_count + 1) % 65536;
+  endtask
+
+  // Register port host
+
+  int reg_timeout = 400;
+  bit host_busy = 1'b0;
+  bit ack_seen = 1'b0;
+  logic ack_previous = 1'b0;
+  logic req_previous = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (checking) begin
+      if (reg_rst_n === 1'b0 && reg_ack !== 1'b0)
+        fail("reg_ack high during reg_rst_n");
+      if (reg_ack === 1'b0 && reg_rdata !== '0)
+        fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+      if (reg_ack === 1'b1 && ack_previous === 1'b0 && req_previous !== 1'b1)
+        fail("reg_ack rose with no request");
+      if (reg_ack === 1'b0 && ack_previous === 1'b1 && req_previous === 1'b1
+          && reg_rst_n === 1'b1)
+        fail("reg_ack fell while the request was held");
+      if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+        fail("reg_ack is unknown");
+    end
+    ack_previous = reg_ack;
+    req_previous = reg_req;
+  end
+
+  function automatic int window_size(input logic [3:0] select);
+    return (select[1:0] == 2'd3 && select != 4'd15) ? 128 : 512;
+  endfunction
+
+  // Register access in the bench model, at the acknowledge; known is 0 where the result is free
+  function automatic logic [31:0] model_access(input bit write, input logic [11:0] address,
+                                               input logic [31:0] data, output bit known);
+    logic [31:0] result;
+    int lane;
+    int t;
+    int row;
+    known = 1'b1;
+    result = '0;
+    case (address)
+      ADDR_ID:
+        result = {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)};
+      ADDR_CTRL: begin
+        if (write)
+          ctrl = data & 32'hF3;
+        result = ctrl;
+      end
+      ADDR_STATUS: begin
+        if (write && data[2])
+          overflow = 1'b0;
+        result = {28'd0, mbist_window, overflow, matched, locked};
+      end
+      ADDR_TONE_COUNT: begin
+        if (write)
+          tone_count = (data[6:0] > 64) ? 64 : int'(data[6:0]);
+        result = tone_count;
+      end
+      ADDR_CAL_COUNT: begin
+        result = cal_count;
+        known = cal_count_known;
+      end
+      ADDR_MBIST_STATUS: begin
+        result = {14'd0, mbist_window, mbist_done, 1'b0, mbist_fail};
+        known = !mbist_window;
+      end
+      ADDR_TBL_SELECT: begin
+        if (write)
+          tbl_select = data[3:0];
+        result = tbl_select;
+      end
+      ADDR_TBL_INDEX: begin
+        if (write)
+          tbl_index = int'(data[8:0]);
+        result = tbl_index;
+      end
+      ADDR_TBL_DATA: begin
+        lane = tbl_select >> 2;
+        t = tbl_select & 3;
+        if (t != 3) begin
+          if (write) begin
+            lane_table[lane][t][tbl_index] = data;
+            lane_known[lane][t][tbl_index] = 1'b1;
+          end
+          result = lane_table[lane][t][tbl_index];
+          known = lane_known[lane][t][tbl_index];
+        end else if (lane != 3) begin
+          row = tbl_index >> 1;
+          if (write && tbl_index[0] == 1'b0) begin
+            low_half = data;
+            low_half_known = 1'b1;
+          end else if (write) begin
+            wide_table[lane][row] = {data, low_half};
+            wide_known[lane][row] = low_half_known;
+          end
+          result = tbl_index[0] ? wide_table[lane][row][63:32] : wide_table[lane][row][31:0];
+          known = wide_known[lane][row];
+        end
+        tbl_index = (tbl_index + 1) % window_size(tbl_select);
+      end
+      default:
+        result = '0;
+    endcase
+    return result;
+  endfunction
+
+  // Host, beat driver and runs. They sit in a class so that the simulator keeps each task as
+  // one routine, where module tasks would be copied into every caller.
+  class bench_runner;
+
+    // One four-phase transfer, driven and sampled at falling reg_clk edges
+    task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic [31:0] model_data,
+                            output bit known, output bit timed_out);
+      int waited;
+      timed_out = 1'b0;
+      if (write && address == ADDR_TBL_DATA && tbl_select[1:0] != 2'd3) begin
+        pending_valid = 1'b1;
+        pending_lane = tbl_select >> 2;
+        pending_table = tbl_select & 3;
+        pending_index = tbl_index;
+        pending_data = data;
+      end
+      @(posedge reg_clk);
+      host_busy = 1'b1;
+      next_req = 1'b1;
+      next_write = write;
+      next_addr = address;
+      next_wdata = write ? data : $urandom;
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < reg_timeout);
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("no acknowledge for %s of %h in %0d reg_clk cycles",
+                       write ? "write" : "read", address, reg_timeout));
+        timed_out = 1'b1;
+      end
+      read_data = reg_rdata;
+      known = 1'b0;
+      if (!timed_out)
+        model_data = model_access(write, address, data, known);
+      pending_valid = 1'b0;
+
+      // Fields go to junk once the acknowledge is seen
+      next_req = 1'b0;
+      next_write = 1'($urandom);
+      next_addr = 12'($urandom);
+      next_wdata = $urandom;
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 100);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack did not fall after the request was dropped");
+      host_busy = 1'b0;
+    endtask
+
+    task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
+      logic [31:0] read_data;
+      logic [31:0] model_data;
+      bit timed_out;
+      bit known;
+      transfer(1'b1, address, data, read_data, model_data, known, timed_out);
+      if (read_data !== '0)
+        fail($sformatf("reg_rdata %h on the acknowledge of a write to %h", read_data, address));
+    endtask
+
+    task automatic read_reg(input logic [11:0] address, output logic [31:0] read_data);
+      logic [31:0] model_data;
+      bit timed_out;
+      bit known;
+      transfer(1'b0, address, '0, read_data, model_data, known, timed_out);
+      if (timed_out)
+        return;
+      if (known && read_data !== model_data)
+        fail($sformatf("read of %h (select %0d, index %0d) gave %h, expected %h", address,
+                       tbl_select, (tbl_index + window_size(tbl_select) - 1)
+                       % window_size(tbl_select), read_data, model_data));
+    endtask
+
+    task automatic check_reg(input logic [11:0] address, input logic [31:0] value);
+      logic [31:0] read_data;
+      read_reg(address, read_data);
+      if (read_data !== value)
+        fail($sformatf("register %h reads %h, expected %h", address, read_data, value));
+    endtask
+
+    task automatic set_window(input int select, input int index);
+      write_reg(ADDR_TBL_SELECT, select);
+      write_reg(ADDR_TBL_INDEX, index);
+    endtask
+
+    task automatic set_ctrl(input bit bypass, input bit cal_enable, input int mu_shift);
+      write_reg(ADDR_CTRL, {24'd0, 4'(mu_shift), 2'd0, cal_enable, bypass});
+    endtask
+
+    // Beat driver: one beat a cycle, applied at the next falling edge
+
+    task automatic beat(input logic valid, input logic frame_start, input logic [127:0] data);
+      @(posedge clk);
+      next_valid = valid;
+      next_frame_start = frame_start;
+      next_data = data;
+    endtask
+
+    // Idle cycles carry junk, frame starts included, which must be ignored
+    task automatic idle(input int cycles);
+      for (int i = 0; i < cycles; i++)
+        beat(1'b0, 1'($urandom), {$urandom, $urandom, $urandom, $urandom});
+    endtask
+
+    typedef struct {
+      int bin;
+      logic [31:0] x;
+      logic [31:0] x_image;
+      logic [31:0] t;
+    } tone_t;
+
+    tone_t tones [$];
+    int amplitude = 8000;
+
+    function automatic logic [31:0] random_bin(input int size);
+      int r;
+      int i;
+      r = int'($urandom % (2 * size + 1)) - size;
+      i = int'($urandom % (2 * size + 1)) - size;
+      return pack(r, i);
+    endfunction
+
+    function automatic logic [127:0] frame_beat(input int index);
+      logic [127:0] data;
+      int lane;
+      int entry_index;
+      for (int l = 0; l < 4; l++)
+        data[32*l+:32] = random_bin(amplitude);
+      foreach (tones[n]) begin
+        tone_place(tones[n].bin, lane, entry_index);
+        if (lane != NO_LANE && entry_index == index) begin
+          data[32*lane+:32] = tones[n].x;
+          data[32*(lane^1)+:32] = tones[n].x_image;
+        end
+      end
+      return data;
+    endfunction
+
+    task automatic send_frame(input int length, input int valid_percent = 100);
+      int index;
+      index = 0;
+      while (index < length) begin
+        if (valid_percent < 100 && int'($urandom % 100) >= valid_percent) begin
+          idle(1);
+        end else begin
+          beat(1'b1, index == 0, frame_beat(index % 512));
+          index++;
+        end
+      end
+    endtask
+
+    task automatic send_stream(input int count);
+      for (int i = 0; i < count; i++)
+        beat(1'b1, 1'b0, frame_beat(i % 512));
+    endtask
+
+    task automatic send_frames(input int count, input int length = 512);
+      for (int f = 0; f < count; f++)
+        send_frame(length);
+    endtask
+
+    // Table loading
+
+    function automatic logic [31:0] random_a();
+      return pack(16384 + int'($urandom % 1001) - 500, int'($urandom % 1001) - 500);
+    endfunction
+
+    function automatic logic [31:0] random_b(input int size);
+      return pack(int'($urandom % (2 * size + 1)) - size, int'($urandom % (2 * size + 1)) - size);
+    endfunction
+
+    function automatic logic [31:0] random_spur(input int size, input int blank_per_64);
+      logic [31:0] word;
+      word[14:0] = 15'(int'($urandom % (2 * size + 1)) - size);
+      word[29:15] = 15'(int'($urandom % (2 * size + 1)) - size);
+      word[30] = 1'($urandom);
+      word[31] = int'($urandom % 64) < blank_per_64;
+      return word;
+    endfunction
+
+    // Fills the preload images with typical tables; lane tables only
+    task automatic plan_tables(input int b_size, input int spur_size, input int blank_per_64);
+      for (int l = 0; l < 4; l++)
+        for (int i = 0; i < 512; i++) begin
+          tb_macro_pkg::preload[3*l][i] = {32'd0, random_a()};
+          tb_macro_pkg::preload[3*l+1][i] = {32'd0, random_b(b_size)};
+          tb_macro_pkg::preload[3*l+2][i] = {32'd0, random_spur(spur_size, blank_per_64)};
+        end
+      for (int id = 0; id < 12; id++)
+        tb_macro_pkg::preload_enable[id] = 1'b1;
+    endtask
+
+    function automatic int macro_select(input int id);
+      return (id < 12) ? 4 * (id / 3) + id % 3 : 4 * (id - 12) + 3;
+    endfunction
+
+    // A signature word written through the port names each macro; its preload image follows
+    task automatic identify_macros();
+      int select;
+      for (int id = 0; id < 15; id++) begin
+        select = macro_select(id);
+        set_window(select, 0);
+        write_reg(ADDR_TBL_DATA, {tb_macro_pkg::SIGNATURE, 4'(id)});
+        if (id >= 12)
+          write_reg(ADDR_TBL_DATA, 32'h0);
+      end
+      for (int id = 0; id < 15; id++) begin
+        if (tb_macro_pkg::owner[id] == "")
+          fail($sformatf("no macro took the signature of table %0d", id));
+        for (int other = 0; other < id; other++)
+          if (tb_macro_pkg::owner[id] == tb_macro_pkg::owner[other])
+            fail($sformatf("tables %0d and %0d land in one macro", other, id));
+        if (tb_macro_pkg::preload_enable[id])
+          for (int i = 0; i < 512; i++)
+            if (id < 12) begin
+              lane_table[id / 3][id % 3][i] = tb_macro_pkg::preload[id][i][31:0];
+              lane_known[id / 3][id % 3][i] = 1'b1;
+            end else if (i < 64) begin
+              wide_table[id - 12][i] = tb_macro_pkg::preload[id][i];
+              wide_known[id - 12][i] = 1'b1;
+            end
+        tb_macro_pkg::preload_enable[id] = 1'b0;
+      end
+    endtask
+
+    // Reference list and count through the register port, with calibration off
+    task automatic write_tones(input int count = -1);
+      set_window(SELECT_REFERENCE, 0);
+      foreach (tones[n]) begin
+        write_reg(ADDR_TBL_DATA, {21'($urandom) & 21'h0A5A5A, 11'(tones[n].bin)});
+        write_reg(ADDR_TBL_DATA, tones[n].t);
+      end
+      write_reg(ADDR_TONE_COUNT, count < 0 ? tones.size() : count);
+    endtask
+
+    // Reads back words of one lane table through the window and compares with the model
+    task automatic check_lane_words(input int lane, input int t, input int first, input int count);
+      logic [31:0] read_data;
+      set_window(4 * lane + t, first);
+      for (int i = 0; i < count; i++)
+        read_reg(ADDR_TBL_DATA, read_data);
+    endtask
+
+    // A and B words that the listed tones update
+    task automatic check_tone_words();
+      int lane;
+      int index;
+      foreach (tones[n]) begin
+        tone_place(tones[n].bin, lane, index);
+        if (lane == NO_LANE)
+          continue;
+        check_lane_words(lane, 0, index, 1);
+        check_lane_words(lane ^ 1, 1, index, 1);
+      end
+    endtask
+
+    task automatic check_cal_count();
+      logic [31:0] read_data;
+      read_reg(ADDR_CAL_COUNT, read_data);
+    endtask
+
+    // Start-up and reset
+
+    task automatic start_up();
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      repeat (4) @(posedge clk);
+      #1.7 rst_n = 1'b1;
+      #2.9 reg_rst_n = 1'b1;
+      repeat (12) @(posedge clk);
+    endtask
+
+    // MBIST start, run and status; returns the cycles from the start's acknowledge to done
+    task automatic mbist_run(input logic [14:0] expect_fail, output longint cycles,
+                             input bit with_beats = 1'b0);
+      logic [31:0] status;
+      longint start;
+      reg_timeout = 40000;
+      write_reg(ADDR_MBIST_CTRL, 32'd1);
+      start = cycle;
+      mbist_window = 1'b1;
+      locked = 1'b0;
+      matched = 1'b0;
+      forget_tables();
+      cal_count_known = 1'b0;
+      dither_known = 1'b0;
+      do begin
+        read_reg(ADDR_MBIST_STATUS, status);
+        if (status[16] == 1'b0 && status[17] !== 1'b1)
+          fail($sformatf("MBIST_STATUS %h during the run: busy is low", status));
+        if (status[16] == 1'b0 && status[14:0] !== '0)
+          fail($sformatf("MBIST_STATUS %h during the run: fail bits set", status));
+      end while (status[16] !== 1'b1 && cycle - start < 30000);
+      cycles = cycle - start;
+      mbist_window = 1'b0;
+      mbist_done = 1'b1;
+      mbist_fail = expect_fail;
+      if (status !== {15'd0, 1'b1, 1'b0, expect_fail})
+        fail($sformatf("MBIST_STATUS %h, expected done with fail bits %h", status, expect_fail));
+      reg_timeout = 400;
+    endtask
+
+    // Runs
+
+    task automatic run_workload();
+      longint window;
+      amplitude = 8000;
+      plan_tables(300, 100, 2);
+      identify_macros();
+      for (int n = 0; n < 8; n++) begin
+        tones.push_back('{bin: tone_bin(n % 4, 40 + 57 * n), x: random_bin(12000),
+                          x_image: random_bin(2000), t: '0});
+        tones[n].t = tones[n].x;
+      end
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 4);
+      idle(8);
+      send_frames(8);
+      idle(LATENCY + 4);
+      window = last_out - first_out + 1;
+      $display("FIGURE bins_per_cycle %.3f", 4.0 * real'(beats_out) / real'(window));
+      $display("FIGURE latency_cycles %0d", latency_max);
+      if (beats_out != 8 * 512 || window != 8 * 512)
+        fail($sformatf("%0d beats out over %0d cycles, expected 4096 back to back", beats_out,
+                       window));
+      idle(600);
+      check_cal_count();
+      check_tone_words();
+    endtask
+
+    function automatic tone_t make_tone(input int lane, input int index, input int size,
+                                        input int image_size);
+      tone_t tone;
+      tone.bin = tone_bin(lane, index);
+      tone.x = random_bin(size);
+      tone.x_image = random_bin(image_size);
+      tone.t = pack(part(tone.x, 0, 16) + int'($urandom % 401) - 200,
+                    part(tone.x, 16, 16) + int'($urandom % 401) - 200);
+      return tone;
+    endfunction
+
+    // Tones in 64 consecutive beats, first at the frame start and then at its end
+    task automatic run_cal_deadline();
+      plan_tables(300, 100, 0);
+      identify_macros();
+      for (int j = 0; j < 64; j++)
+        tones.push_back(make_tone(j == 0 ? 2 : j % 4, j, 10000, 3000));
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 2);
+      idle(8);
+      send_frames(4);
+      idle(600);
+      check_cal_count();
+      check_tone_words();
+      check_lane_words(0, 0, 0, 64);
+
+      set_ctrl(1'b0, 1'b0, 2);
+      tones.delete();
+      for (int j = 448; j < 512; j++)
+        tones.push_back(make_tone(j % 4, j, 10000, 3000));
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 2);
+      idle(8);
+      send_frames(4);
+      idle(600);
+      check_cal_count();
+      check_tone_words();
+      set_window(SELECT_CAPTURE0, 0);
+      for (int i = 0; i < 128; i++) begin
+        logic [31:0] read_data;
+        read_reg(ADDR_TBL_DATA, read_data);
+      end
+      set_window(SELECT_CAPTURE1, 0);
+      for (int i = 0; i < 128; i++) begin
+        logic [31:0] read_data;
+        read_reg(ADDR_TBL_DATA, read_data);
+      end
+    endtask
+
+    // Blanked tone bins and a spur vector equal to the tone at others
+    task automatic run_cal_blank_spur();
+      int lane;
+      int index;
+      plan_tables(300, 100, 0);
+      for (int n = 0; n < 16; n++)
+        tones.push_back(make_tone(n % 4, 3 + 31 * n, 8000, 1500));
+      foreach (tones[n]) begin
+        tones[n].t = pack(part(tones[n].x, 0, 16) * 9 / 8, part(tones[n].x, 16, 16) * 9 / 8);
+        tone_place(tones[n].bin, lane, index);
+        if (n % 2 == 0)
+          tb_macro_pkg::preload[3*lane+2][index] = {32'd0, 1'b1, 31'($urandom)};
+        else
+          tb_macro_pkg::preload[3*lane+2][index] = {32'd0, 2'b00,
+                                                     15'(part(tones[n].t, 16, 16)),
+                                                     15'(part(tones[n].t, 0, 16))};
+        if (n % 4 == 0)
+          tb_macro_pkg::preload[3*(lane^1)+2][index] = {32'd0, 1'b1, 31'd0};
+      end
+      identify_macros();
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 0);
+      idle(8);
+      for (int f = 0; f < 6; f++) begin
+        send_frame(512);
+        idle(600);
+        check_tone_words();
+      end
+      check_cal_count();
+    endtask
+
+    // Table words written and read back during traffic, away from the tone words
+    bit traffic_on = 1'b0;
+    int traffic_length = 512;
+
+    task automatic background_traffic();
+      while (traffic_on)
+        send_frame(traffic_length);
+    endtask
+
+    function automatic bit tone_word(input int lane, input int t, input int index);
+      int tone_lane;
+      int tone_index;
+      foreach (tones[n]) begin
+        tone_place(tones[n].bin, tone_lane, tone_index);
+        if (tone_index == index && t < 2 && (tone_lane == lane || (tone_lane ^ 1) == lane))
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    task automatic write_and_check(input int lane, input int t, input int first, input int count);
+      logic [31:0] data;
+      set_window(4 * lane + t, first);
+      for (int i = 0; i < count; i++) begin
+        case (t)
+          0: data = random_a();
+          1: data = random_b(1000) | (32'($urandom) & 32'hF000_F000);
+          default: data = random_spur(2000, 8);
+        endcase
+        write_reg(ADDR_TBL_DATA, data);
+      end
+      check_lane_words(lane, t, first, count);
+    endtask
+
+    task automatic run_table_port();
+      int lane;
+      int t;
+      int first;
+      plan_tables(300, 100, 2);
+      identify_macros();
+      for (int n = 0; n < 8; n++)
+        tones.push_back(make_tone(n % 4, 20 + 60 * n, 9000, 2000));
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 3);
+      idle(8);
+
+      // Long frames with calibration
+      traffic_on = 1'b1;
+      traffic_length = 512;
+      fork
+        background_traffic();
+        begin
+          for (int n = 0; n < 12; n++) begin
+            lane = n % 4;
+            t = (n / 4) % 3;
+            first = int'($urandom % 500);
+            while (tone_word(lane, t, first) || tone_word(lane, t, first + 1)
+                   || tone_word(lane, t, first + 2) || tone_word(lane, t, first + 3)
+                   || tone_word(lane, t, first + 4) || tone_word(lane, t, first + 5))
+              first = int'($urandom % 500);
+            write_and_check(lane, t, first, 6);
+          end
+          traffic_on = 1'b0;
+        end
+      join
+      idle(600);
+      check_cal_count();
+      check_tone_words();
+
+      // Eight-beat frames read the same few words over and over, so writes meet reads of the
+      // same index and of the index one above
+      set_ctrl(1'b0, 1'b0, 3);
+      traffic_on = 1'b1;
+      traffic_length = 8;
+      fork
+        background_traffic();
+        begin
+          for (int n = 0; n < 24; n++)
+            write_and_check(n % 4, (n / 4) % 3, 0, 9);
+          traffic_on = 1'b0;
+        end
+      join
+      idle(20);
+    endtask
+
+    // Resets of each domain alone
+    task automatic run_resets();
+      logic [31:0] read_data;
+      logic [31:0] index_before;
+      bit timed_out;
+      int waited;
+      longint mbist_cycles;
+      plan_tables(300, 100, 2);
+      identify_macros();
+      set_ctrl(1'b0, 1'b0, 4);
+      idle(8);
+
+      // rst_n alone in mid-traffic, with a frame start in the first cycle after it
+      send_frame(300);
+      #2.1 rst_n = 1'b0;
+      for (int i = 300; i < 303; i++)
+        beat(1'b1, 1'b0, frame_beat(i));
+      #1.3 rst_n = 1'b1;
+      next_valid = 1'b1;
+      next_frame_start = 1'b1;
+      next_data = frame_beat(0);
+      for (int i = 1; i < 12; i++)
+        beat(1'b1, 1'b0, frame_beat(i));
+      send_frame(40);
+      idle(LATENCY + 2);
+      if (beats_out == 0)
+        fail("no output before the reset");
+      check_reg(ADDR_CTRL, 32'h41);
+      set_ctrl(1'b0, 1'b0, 4);
+      send_frame(100);
+      idle(20);
+
+      // A request raised in the first reg_clk cycle after rst_n rises, and one held across it
+      rst_n = 1'b0;
+      @(posedge reg_clk);
+      next_req = 1'b1;
+      next_write = 1'b1;
+      next_addr = ADDR_TONE_COUNT;
+      next_wdata = 32'd17;
+      repeat (20) begin
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b0)
+          fail("a request was acknowledged while rst_n is low");
+      end
+      #0.7 rst_n = 1'b1;
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 100);
+      if (reg_ack !== 1'b1)
+        fail("the request held across rst_n was never acknowledged");
+      next_req = 1'b0;
+      void'(model_access(1'b1, ADDR_TONE_COUNT, 32'd17, timed_out));
+      do @(negedge reg_clk); while (reg_ack !== 1'b0);
+      check_reg(ADDR_TONE_COUNT, 32'd17);
+
+      @(posedge clk);
+      #0.9 rst_n = 1'b0;
+      repeat (3) @(negedge reg_clk);
+      @(negedge reg_clk);
+      rst_n = 1'b1;
+      @(posedge reg_clk);
+      next_req = 1'b1;
+      next_write = 1'b0;
+      next_addr = ADDR_ID;
+      do @(negedge reg_clk); while (reg_ack !== 1'b1);
+      if (reg_rdata !== {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)})
+        fail($sformatf("ID read in the first cycle after rst_n gave %h", reg_rdata));
+      next_req = 1'b0;
+      do @(negedge reg_clk); while (reg_ack !== 1'b0);
+
+      // rst_n at many points of a read of a known word, acknowledge crossing included
+      for (int delay = 0; delay < 24; delay++) begin
+        @(posedge reg_clk);
+        next_req = 1'b1;
+        next_write = 1'b0;
+        next_addr = (delay % 2) ? ADDR_ID : ADDR_TBL_DATA;
+        fork
+          begin
+            repeat (delay + 2) @(posedge clk);
+            #3.1 rst_n = 1'b0;
+            repeat (3) @(posedge clk);
+            #1.1 rst_n = 1'b1;
+          end
+          begin
+            waited = 0;
+            do begin
+              @(negedge reg_clk);
+              waited++;
+            end while (reg_ack !== 1'b1 && waited < 100);
+          end
+        join
+        if (reg_ack !== 1'b1)
+          fail($sformatf("read cut by rst_n at %0d cycles was not acknowledged", delay));
+        else if (reg_rdata !== ((delay % 2) ? {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)}
+                                : lane_table[0][0][0]))
+          fail($sformatf("read cut by rst_n at %0d cycles gave %h", delay, reg_rdata));
+        next_req = 1'b0;
+        do @(negedge reg_clk); while (reg_ack !== 1'b0);
+        repeat (4) @(posedge clk);
+        // The index may have advanced before the reset or after it
+        write_reg(ADDR_TBL_INDEX, 0);
+      end
+
+      // reg_rst_n during a table read that MBIST holds in the core; the host drops its fields
+      // at the reset and raises a write in the first cycle after it
+      idle(4);
+      write_reg(ADDR_MBIST_CTRL, 32'd1);
+      mbist_window = 1'b1;
+      locked = 1'b0;
+      forget_tables();
+      cal_count_known = 1'b0;
+      set_window(5, 7);
+      index_before = 7;
+      @(posedge reg_clk);
+      next_req = 1'b1;
+      next_write = 1'b0;
+      next_addr = ADDR_TBL_DATA;
+      repeat (40) @(negedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail("a table read was acknowledged during MBIST");
+      #4.0 reg_rst_n = 1'b0;
+      next_req = 1'b0;
+      next_addr = 12'($urandom);
+      next_wdata = $urandom;
+      next_write = 1'b1;
+      repeat (2) @(negedge reg_clk);
+      #2.0 reg_rst_n = 1'b1;
+      @(posedge reg_clk);
+      next_req = 1'b1;
+      next_write = 1'b1;
+      next_addr = ADDR_TONE_COUNT;
+      next_wdata = 32'd23;
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 40000);
+      if (reg_ack !== 1'b1)
+        fail("the write after reg_rst_n was never acknowledged");
+      if (reg_rdata !== '0)
+        fail($sformatf("the write after reg_rst_n returned data %h", reg_rdata));
+      next_req = 1'b0;
+      do @(negedge reg_clk); while (reg_ack !== 1'b0);
+      void'(model_access(1'b1, ADDR_TONE_COUNT, 32'd23, timed_out));
+      check_reg(ADDR_TONE_COUNT, 32'd23);
+      reg_timeout = 40000;
+      read_reg(ADDR_MBIST_STATUS, read_data);
+      while (read_data[16] !== 1'b1 && read_data[17] === 1'b1)
+        read_reg(ADDR_MBIST_STATUS, read_data);
+      reg_timeout = 400;
+      mbist_window = 1'b0;
+      if (read_data !== 32'h0001_0000)
+        fail($sformatf("MBIST_STATUS %h after the run", read_data));
+      mbist_done = 1'b1;
+      tbl_index = int'(index_before) + 1;
+      read_reg(ADDR_TBL_INDEX, read_data);
+      if (read_data !== index_before + 1)
+        fail($sformatf("TBL_INDEX %0d: the read cut by reg_rst_n did not complete in the core",
+                       read_data));
+      tbl_index = int'(read_data);
+
+      // reg_rst_n at random points of ordinary transfers
+      for (int n = 0; n < 12; n++) begin
+        @(posedge reg_clk);
+        next_req = 1'b1;
+        next_write = 1'b0;
+        next_addr = ADDR_ID;
+        repeat (1 + n % 6) @(negedge reg_clk);
+        #(1.0 + n) reg_rst_n = 1'b0;
+        next_req = 1'b0;
+        repeat (2) @(negedge reg_clk);
+        #1.5 reg_rst_n = 1'b1;
+        check_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)});
+        check_reg(ADDR_TONE_COUNT, 32'd23);
+      end
+
+      // Beats after the MBIST run need a frame start
+      plan_tables(300, 100, 2);
+      identify_macros();
+      set_ctrl(1'b0, 1'b0, 4);
+      idle(4);
+      send_frame(64);
+      idle(20);
+    endtask
+
+    // MBIST with tones pending and table writes queued
+    task automatic run_mbist();
+      longint mbist_cycles;
+      longint start;
+      logic [31:0] read_data;
+      plan_tables(300, 100, 2);
+      identify_macros();
+      for (int j = 0; j < 64; j++)
+        tones.push_back(make_tone(j == 0 ? 3 : j % 4, j, 9000, 2000));
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 3);
+      idle(8);
+      send_frame(80);
+      idle(LATENCY + 2);
+
+      // The engine still has most of the 64 tones to do when the start executes; beats and a
+      // frame start during the run must be dropped
+      fork
+        mbist_run('0, mbist_cycles);
+        begin
+          wait (mbist_window);
+          send_stream(200);
+          beat(1'b1, 1'b1, frame_beat(0));
+          send_stream(300);
+          idle(1);
+        end
+      join
+      $display("FIGURE mbist_cycles %0d", mbist_cycles);
+      if (mbist_cycles > 12000)
+        fail($sformatf("MBIST took %0d cycles", mbist_cycles));
+
+      // Beats after the run are dropped until a frame start
+      send_stream(30);
+      idle(LATENCY + 2);
+      if (beats_out != 80)
+        fail($sformatf("%0d beats came out, expected the 80 before the run", beats_out));
+
+      // A second start during a run is ignored, and a table write waits for the end
+      write_reg(ADDR_MBIST_CTRL, 32'd1);
+      start = cycle;
+      mbist_window = 1'b1;
+      locked = 1'b0;
+      forget_tables();
+      repeat (2000) @(posedge clk);
+      write_reg(ADDR_MBIST_CTRL, 32'd1);
+      read_reg(ADDR_STATUS, read_data);
+      if (read_data[3] !== 1'b1 || read_data[0] !== 1'b0 || read_data[2] !== 1'b0)
+        fail($sformatf("STATUS %h during MBIST", read_data));
+      reg_timeout = 40000;
+      set_window(4, 33);
+      write_reg(ADDR_TBL_DATA, 32'h1234_5678);
+      reg_timeout = 400;
+      read_reg(ADDR_MBIST_STATUS, read_data);
+      mbist_window = 1'b0;
+      if (read_data !== 32'h0001_0000)
+        fail($sformatf("MBIST_STATUS %h after the run", read_data));
+      if (cycle - start > 12000)
+        fail($sformatf("the second start seems to have restarted the run (%0d cycles)",
+                       cycle - start));
+      mbist_done = 1'b1;
+      check_lane_words(1, 0, 33, 1);
+
+      // The block works again after a reset and a reload of the tables
+      tones.delete();
+      start_up();
+      plan_tables(300, 100, 2);
+      identify_macros();
+      set_ctrl(1'b0, 1'b0, 3);
+      send_frame(512);
+      idle(20);
+    endtask
+
+    // A stuck cell in each macro in turn
+    task automatic run_mbist_faults();
+      longint mbist_cycles;
+      identify_macros();
+      for (int id = 0; id < 15; id++) begin
+        tb_macro_pkg::fault_instance = tb_macro_pkg::owner[id];
+        tb_macro_pkg::fault_address = int'($urandom % (id < 12 ? 512 : 64));
+        tb_macro_pkg::fault_bit = int'($urandom % (id < 12 ? 32 : 64));
+        tb_macro_pkg::fault_value = 1'($urandom);
+        mbist_run(15'(1 << id), mbist_cycles);
+        $display("stuck-at-%0d at word %0d bit %0d of table %0d: MBIST fail bits %h",
+                 tb_macro_pkg::fault_value, tb_macro_pkg::fault_address, tb_macro_pkg::fault_bit,
+                 id, mbist_fail);
+      end
+      tb_macro_pkg::fault_instance = "";
+      mbist_run('0, mbist_cycles);
+    endtask
+
+    // Frame errors, tone list errors and register reset values
+    task automatic run_frame_errors();
+      logic [31:0] read_data;
+      logic [11:0] unlisted [6] = '{12'h007, 12'h00B, 12'h010, 12'h0FF, 12'h800, 12'hFFF};
+
+      // Reset values
+      check_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)});
+      check_reg(ADDR_ID, 32'h4951_0100 | IMAGE_COEF_WIDTH);
+      check_reg(ADDR_CTRL, 32'h41);
+      check_reg(ADDR_STATUS, 32'h0);
+      check_reg(ADDR_TONE_COUNT, 32'h0);
+      check_reg(ADDR_CAL_COUNT, 32'h0);
+      check_reg(ADDR_MBIST_CTRL, 32'h0);
+      check_reg(ADDR_MBIST_STATUS, 32'h0);
+      check_reg(ADDR_TBL_SELECT, 32'h0);
+      check_reg(ADDR_TBL_INDEX, 32'h0);
+      foreach (unlisted[i]) begin
+        write_reg(unlisted[i], 32'hFFFF_FFFF);
+        check_reg(unlisted[i], 32'h0);
+      end
+      write_reg(ADDR_ID, 32'h0);
+      read_reg(ADDR_ID, read_data);
+      write_reg(ADDR_CTRL, 32'hFFFF_FFFF);
+      check_reg(ADDR_CTRL, 32'hF3);
+      write_reg(ADDR_TONE_COUNT, 32'd100);
+      check_reg(ADDR_TONE_COUNT, 32'd64);
+      write_reg(ADDR_TONE_COUNT, 32'd0);
+      write_reg(ADDR_CAL_COUNT, 32'hFFFF);
+      check_reg(ADDR_CAL_COUNT, 32'h0);
+      write_reg(ADDR_TBL_SELECT, 32'hFFFF_FFF7);
+      check_reg(ADDR_TBL_SELECT, 32'h7);
+      write_reg(ADDR_TBL_INDEX, 32'hFFFF_FE7E);
+      check_reg(ADDR_TBL_INDEX, 32'h7E);
+      write_reg(ADDR_CTRL, 32'h41);
+
+      // Window of no table, and index wraps
+      set_window(15, 511);
+      write_reg(ADDR_TBL_DATA, 32'hDEAD_BEEF);
+      check_reg(ADDR_TBL_INDEX, 32'h0);
+      set_window(15, 511);
+      read_reg(ADDR_TBL_DATA, read_data);
+      check_reg(ADDR_TBL_INDEX, 32'h0);
+      set_window(SELECT_CAPTURE1, 127);
+      write_reg(ADDR_TBL_DATA, 32'h5A5A_0001);
+      check_reg(ADDR_TBL_INDEX, 32'h0);
+
+      // A low half goes to the row that the next high half names
+      set_window(SELECT_REFERENCE, 10);
+      write_reg(ADDR_TBL_DATA, 32'h0000_0123);
+      write_reg(ADDR_TBL_INDEX, 21);
+      write_reg(ADDR_TBL_DATA, 32'h7654_3210);
+      set_window(SELECT_REFERENCE, 20);
+      read_reg(ADDR_TBL_DATA, read_data);
+      read_reg(ADDR_TBL_DATA, read_data);
+      set_window(SELECT_REFERENCE, 127);
+      write_reg(ADDR_TBL_DATA, 32'h0000_0456);
+      check_reg(ADDR_TBL_INDEX, 32'h0);
+
+      plan_tables(2047, 16383, 4);
+      identify_macros();
+      amplitude = 32767;
+
+      // Bypass: x unchanged, whatever the tables
+      idle(8);
+      send_frame(512);
+      idle(LATENCY + 2);
+
+      // Short frames, long frames, frame starts without valid, gaps; full-scale data saturates
+      set_ctrl(1'b0, 1'b0, 4);
+      idle(4);
+      send_frame(100);
+      send_frame(3);
+      send_frame(1);
+      send_frame(700);
+      send_frame(300, 70);
+      idle(3);
+      for (int i = 0; i < 40; i++)
+        beat(1'b0, 1'b1, frame_beat(0));
+      send_frame(200, 50);
+      idle(LATENCY + 2);
+      check_reg(ADDR_STATUS, 32'h1);
+
+      // Unsorted and duplicate entries, tones at bins 0 and 1024, a skipped entry
+      amplitude = 8000;
+      tones.delete();
+      tones.push_back(make_tone(2, 0, 9000, 2000));
+      tones[0].bin = 0;
+      tones.push_back(make_tone(2, 0, 9000, 2000));
+      tones[1].bin = 1024;
+      tones.push_back(make_tone(2, 5, 9000, 2000));
+      tones.push_back(make_tone(2, 5, 9000, 2000));
+      tones.push_back(make_tone(1, 3, 9000, 2000));
+      tones.push_back(make_tone(3, 9, 9000, 2000));
+      tones.push_back(make_tone(0, 9, 9000, 2000));
+      tones.push_back(make_tone(0, 12, 9000, 2000));
+      tones.push_back(make_tone(3, 1, 9000, 2000));
+      tones.push_back(make_tone(1, 300, 9000, 2000));
+      tones.push_back(make_tone(2, 511, 9000, 2000));
+      plan_tables(300, 100, 2);
+      identify_macros();
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 2);
+      idle(4);
+      send_frames(3);
+      idle(600);
+      check_reg(ADDR_STATUS, 32'h3);
+      check_cal_count();
+      if (tone_beats != 3 * 5)
+        fail($sformatf("bench: %0d tone beats, expected 15", tone_beats));
+      tones.delete(0);
+      tones.delete(0);
+      check_tone_words();
+
+      // A count below the list, and bypass on with calibration running
+      write_reg(ADDR_TONE_COUNT, 4);
+      set_ctrl(1'b1, 1'b1, 2);
+      idle(4);
+      send_frames(2);
+      idle(600);
+      check_cal_count();
+      check_tone_words();
+    endtask
+
+    // Vectors from the Python model
+    task automatic run_vectors();
+      logic [31:0] table_words [0:6143];
+      logic [63:0] reference_rows [0:63];
+      logic [129:0] beats [0:4095];
+      logic [129:0] outputs [0:4095];
+      logic [31:0] settings [0:3];
+      int count;
+      $readmemh("tests/cases/vectors_tables.hex", table_words);
+      $readmemh("tests/cases/vectors_reference.hex", reference_rows);
+      $readmemh("tests/cases/vectors_beats.hex", beats);
+      $readmemh("tests/cases/vectors_outputs.hex", outputs);
+      $readmemh("tests/cases/vectors_settings.hex", settings);
+      if (settings[0] === 'x || table_words[6143] === 'x) begin
+        fail("vector files missing or short");
+        return;
+      end
+      for (int id = 0; id < 12; id++)
+        for (int i = 0; i < 512; i++)
+          tb_macro_pkg::preload[id][i] = {32'd0, table_words[512 * id + i]};
+      for (int id = 0; id < 12; id++)
+        tb_macro_pkg::preload_enable[id] = 1'b1;
+      identify_macros();
+      set_window(SELECT_REFERENCE, 0);
+      for (int p = 0; p < 64; p++) begin
+        write_reg(ADDR_TBL_DATA, reference_rows[p][31:0]);
+        write_reg(ADDR_TBL_DATA, reference_rows[p][63:32]);
+      end
+      write_reg(ADDR_TONE_COUNT, settings[1]);
+      write_reg(ADDR_CTRL, settings[0]);
+      count = int'(settings[2]);
+      for (int i = 0; i < count; i++)
+        if (outputs[i][129])
+          reference_out.push_back(outputs[i]);
+      reference_active = 1'b1;
+      idle(4);
+      for (int i = 0; i < count; i++)
+        beat(beats[i][129], beats[i][128], beats[i][127:0]);
+      idle(LATENCY + 2);
+      if (reference_out.size() != 0)
+        fail($sformatf("%0d beats of the vector file did not come out", reference_out.size()));
+      idle(600);
+      check_reg(ADDR_CAL_COUNT, settings[3]);
+      for (int l = 0; l < 4; l++)
+        for (int t = 0; t < 2; t++)
+          check_lane_words(l, t, 0, 64);
+    endtask
+
+    // Loop gain of 1/64 and B 30 LSB from its null: only the dither moves it
+    task automatic run_dither();
+      logic [31:0] expected_b [0:7];
+      int start_distance;
+      int end_distance;
+      plan_tables(300, 100, 0);
+      for (int n = 0; n < 8; n++) begin
+        tones.push_back('{bin: tone_bin(0, n + 1), x: pack(16384, 0), x_image: '0,
+                          t: pack(16384, 0)});
+        tb_macro_pkg::preload[0][n + 1] = {32'd0, pack(16384, 0)};
+        tb_macro_pkg::preload[1][n + 1] = '0;
+        tb_macro_pkg::preload[2][n + 1] = '0;
+        tb_macro_pkg::preload[3][n + 1] = {32'd0, pack(16384, 0)};
+        tb_macro_pkg::preload[4][n + 1] = {32'd0, pack(n % 2 ? -30 : 30, n < 4 ? 30 : -30)};
+        tb_macro_pkg::preload[5][n + 1] = '0;
+      end
+      identify_macros();
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 4);
+      amplitude = 0;
+      idle(8);
+      start_distance = 0;
+      for (int n = 0; n < 8; n++)
+        start_distance += abs_part(lane_table[1][1][n + 1]);
+      send_frames(120, 128);
+      idle(600);
+      check_tone_words();
+      check_cal_count();
+      end_distance = 0;
+      for (int n = 0; n < 8; n++)
+        end_distance += abs_part(lane_table[1][1][n + 1]);
+      $display("B distance from the null, summed over 16 parts: %0d before, %0d after 120 frames",
+               start_distance, end_distance);
+      if (end_distance * 2 > start_distance)
+        fail("B did not move toward its null");
+      $readmemh("tests/cases/dither_b.hex", expected_b);
+      for (int n = 0; n < 8; n++)
+        if (lane_table[1][1][n + 1] !== expected_b[n])
+          fail($sformatf("B of tone %0d: bench model %h, Python model %h", n,
+                         lane_table[1][1][n + 1], expected_b[n]));
+    endtask
+
+    function automatic int abs_part(input logic [31:0] word);
+      longint r;
+      longint i;
+      r = part(word, 0, W);
+      i = part(word, 16, W);
+      return int'((r < 0 ? -r : r) + (i < 0 ? -i : i));
+    endfunction
+
+  endclass
+
+  bench_runner bench = new;
+
+  // Main
+
+  initial begin
+    int seed;
+    int limit_us;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    for (int id = 0; id < 15; id++) begin
+      tb_macro_pkg::preload_enable[id] = 1'b0;
+      tb_macro_pkg::owner[id] = "";
+    end
+    bench.start_up();
+    case (test_name)
+      "workload": bench.run_workload();
+      "cal_deadline": bench.run_cal_deadline();
+      "cal_blank_spur": bench.run_cal_blank_spur();
+      "table_port": bench.run_table_port();
+      "resets": bench.run_resets();
+      "mbist": bench.run_mbist();
+      "mbist_faults": bench.run_mbist_faults();
+      "frame_errors": bench.run_frame_errors();
+      "vectors": bench.run_vectors();
+      "dither": bench.run_dither();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench.idle(LATENCY + 2);
+    if (expected.size() != 0)
+      fail($sformatf("%0d beats still expected at the end", expected.size()));
+    $display("%s: %0d beats in, %0d out, %0d tone updates, latency %0d to %0d cycles, %0d cycles",
+             test_name, beats_in, beats_out, tone_beats, latency_min, latency_max, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us))
+      limit_us = 3000;
+    #(limit_us * 1000.0);
+    $display("ERROR: watchdog after %0d us", limit_us);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,148 @@
+// Behavioural model of the kit's 2P 512x32 SRAM, with the bench's checks and fault
+module RM_IHPSG13_2P_512x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [8:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM,
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic        B_REN,
+  input  logic [8:0]  B_ADDR,
+  input  logic [31:0] B_DIN,
+  input  logic        B_DLY,
+  output logic [31:0] B_DOUT,
+  input  logic [31:0] B_BM,
+  input  logic        B_BIST_CLK,
+  input  logic        B_BIST_EN,
+  input  logic        B_BIST_MEN,
+  input  logic        B_BIST_WEN,
+  input  logic        B_BIST_REN,
+  input  logic [8:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN,
+  input  logic [31:0] B_BIST_BM
+);
+
+  logic [31:0] memory [512];
+  string name;
+
+  // Unwritten words read as X, or as random data in a two-state simulator
+  initial begin
+    name = $sformatf("%m");
+    for (int i = 0; i < 512; i++)
+`ifdef VERILATOR
+      memory[i] = $urandom;
+`else
+      memory[i] = 'x;
+`endif
+  end
+
+  // Port selection
+  wire        a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire        a_men = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire        a_wen = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire        a_ren = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire [8:0]  a_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [31:0] a_din = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  wire [31:0] a_bm = A_BIST_EN ? A_BIST_BM : A_BM;
+
+  wire        b_clock = B_BIST_EN ? B_BIST_CLK : B_CLK;
+  wire        b_men = B_BIST_EN ? B_BIST_MEN : B_MEN;
+  wire        b_wen = B_BIST_EN ? B_BIST_WEN : B_WEN;
+  wire        b_ren = B_BIST_EN ? B_BIST_REN : B_REN;
+  wire [8:0]  b_addr = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
+  wire [31:0] b_din = B_BIST_EN ? B_BIST_DIN : B_DIN;
+  wire [31:0] b_bm = B_BIST_EN ? B_BIST_BM : B_BM;
+
+  function automatic logic [31:0] stuck(input logic [8:0] address, input logic [31:0] data);
+    if (tb_macro_pkg::fault_instance == name && int'(address) == tb_macro_pkg::fault_address)
+      data[tb_macro_pkg::fault_bit % 32] = tb_macro_pkg::fault_value;
+    return data;
+  endfunction
+
+  task automatic signature(input logic [31:0] data);
+    int id;
+    if (data[31:4] == tb_macro_pkg::SIGNATURE) begin
+      id = int'(data[3:0]);
+      tb_macro_pkg::register_owner(name, data);
+      if (id < 15 && tb_macro_pkg::preload_enable[id])
+        for (int i = 0; i < 512; i++)
+          memory[i] <= tb_macro_pkg::preload[id][i][31:0];
+    end
+  endtask
+
+  // Same-word accesses of the two ports in one edge
+  realtime a_time = -1.0;
+  realtime b_time = -1.0;
+  logic a_access;
+  logic b_access;
+  logic [8:0] a_word;
+  logic [8:0] b_word;
+
+  always @(posedge a_clock) begin
+    logic [31:0] data;
+    a_time = $realtime;
+    a_access = a_men && (a_wen || a_ren);
+    a_word = a_addr;
+    if (a_access && b_access && b_time == a_time && b_word == a_word)
+      $error("%m: ports A and B access word %0d in one cycle", a_word);
+    if (a_men && a_wen) begin
+      data = stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));
+      memory[a_addr] <= data;
+      if (a_ren)
+        A_DOUT <= data;
+      if (!A_BIST_EN)
+        signature(a_din);
+    end else if (a_men && a_ren) begin
+      A_DOUT <= stuck(a_addr, memory[a_addr]);
+    end
+  end
+
+  always @(posedge b_clock) begin
+    logic [31:0] data;
+    b_time = $realtime;
+    b_access = b_men && (b_wen || b_ren);
+    b_word = b_addr;
+    if (a_access && b_access && b_time == a_time && b_word == a_word)
+      $error("%m: ports A and B access word %0d in one cycle", b_word);
+    if (b_men && b_wen) begin
+      data = stuck(b_addr, (memory[b_addr] & ~b_bm) | (b_din & b_bm));
+      memory[b_addr] <= data;
+      if (b_ren)
+        B_DOUT <= data;
+      if (!B_BIST_EN)
+        signature(b_din);
+    end else if (b_men && b_ren) begin
+      B_DOUT <= stuck(b_addr, memory[b_addr]);
+    end
+  end
+
+  // No enable in the cycles around a BIST_EN change
+  tb_bist_guard u_guard_a (
+    .clock(A_CLK),
+    .bist_clock(A_BIST_CLK),
+    .bist_en(A_BIST_EN),
+    .enables(A_MEN || A_BIST_MEN)
+  );
+
+  tb_bist_guard u_guard_b (
+    .clock(B_CLK),
+    .bist_clock(B_BIST_CLK),
+    .bist_en(B_BIST_EN),
+    .enables(B_MEN || B_BIST_MEN)
+  );
+
+endmodule

@@ -1,0 +1,29 @@
+// Flags a macro enable in the cycle before or after a BIST_EN change
+module tb_bist_guard (
+  input logic clock,
+  input logic bist_clock,
+  input logic bist_en,
+  input logic enables
+);
+
+  realtime last_edge = -1.0;
+  logic [1:0] en_history = '0;
+  logic [1:0] enable_history = '0;
+  int edges = 0;
+
+  // Either clock may be gated, so we sample on both and count one edge per time step. The
+  // cycles around a change are the two whose edges see BIST_EN differ.
+  always @(posedge clock or posedge bist_clock) begin
+    if ($realtime != last_edge) begin
+      last_edge = $realtime;
+      en_history = {en_history[0], bist_en};
+      enable_history = {enable_history[0], enables};
+      if (edges < 2)
+        edges++;
+      if (edges == 2 && en_history[1] != en_history[0] && enable_history != 2'b00)
+        $error("%m: enable high around a BIST_EN change (enables %b, BIST_EN %b)",
+               enable_history, en_history);
+    end
+  end
+
+endmodule
