@@ -69,6 +69,7 @@ $(BUILD)/$(TOP)/%: MACRO_SLOW := $(call sram_slow,$(TOP_SRAM))
 $(BUILD)/$(TOP)/%: CLOCKS := clk reg_clk
 
 CHECK_STAGE ?= placed.def
+PICTURE_RESOLUTION ?= 4.0
 
 export PLATFORM_DIR TECH_LEF CELL_LEF THREADS
 
@@ -125,7 +126,7 @@ $(BUILD)/%/placed.def: $(BUILD)/%/5_detail.odb
 
 # Pictures
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.def flow/picture.tcl
-	LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=2.0 \
+	LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(basename $@).log 2>&1
 
 # Lane abstract for the top: LEF, and a timing view per corner, each in a
