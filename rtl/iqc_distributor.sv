@@ -1,0 +1,92 @@
+// Input register with the beat index, and the distributor register of every lane. A beat is forwarded
+// once a frame start has been seen since reset or MBIST, and never during an MBIST run. Lane l takes
+// slot l as its bin and the other slot of its pair as the image, except that lanes 0 and 1 take their
+// own slot in every beat with index 0 (DC and Nyquist are their own images).
+module iqc_distributor
+  import iqc_pkg::LANES;
+  import iqc_pkg::INDEX_WIDTH;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        in_valid,
+  input  logic                        in_frame_start,
+  input  logic [127:0]                in_data,
+
+  input  logic                        stop,
+  input  logic                        unlock,
+  output logic                        locked,
+
+  output logic                        beat_valid,
+  output logic                        beat_zero,
+  output logic [INDEX_WIDTH-1:0]      beat_index,
+
+  input  logic [LANES-1:0]            mark,
+
+  output logic [LANES-1:0]            bin_valid,
+  output logic [LANES-1:0]            bin_frame_start,
+  output logic [LANES-1:0][8:0]       bin_index,
+  output logic [LANES-1:0][31:0]      bin_data,
+  output logic [LANES-1:0][31:0]      bin_image,
+  output logic [LANES-1:0]            bin_tap
+);
+
+  // Input register and beat index (edge 1)
+  logic forward;
+  logic beat_start;
+  logic [127:0] beat_data;
+
+  assign forward = in_valid && !stop && (in_frame_start || locked);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_start <= 1'b0;
+      beat_zero <= 1'b0;
+      beat_index <= '0;
+    end else begin
+      if (unlock) begin
+        locked <= 1'b0;
+      end else if (forward) begin
+        locked <= 1'b1;
+      end
+      beat_valid <= forward;
+      beat_start <= forward && in_frame_start;
+      beat_zero <= forward && (in_frame_start || beat_index == '1);
+      if (forward) begin
+        beat_index <= in_frame_start ? '0 : beat_index + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= in_data;
+  end
+
+  // Distributor registers (edge 2)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid <= '0;
+      bin_frame_start <= '0;
+      bin_tap <= '0;
+    end else begin
+      bin_valid <= {LANES{beat_valid}};
+      bin_frame_start <= {LANES{beat_start}};
+      bin_tap <= mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      bin_index[l] <= beat_index;
+      bin_data[l] <= beat_data[32*l +: 32];
+      if (l < 2 && beat_zero) begin
+        bin_image[l] <= beat_data[32*l +: 32];
+      end else begin
+        bin_image[l] <= beat_data[32*(l^1) +: 32];
+      end
+    end
+  end
+
+endmodule

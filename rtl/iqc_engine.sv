@@ -1,0 +1,371 @@
+// The calibration engine runs one LMS step per captured tone, A += mu e conj(x) on the tone lane and
+// B -= mu y_image x on the image lane, with LFSR dither on the rounding. Two tones are in flight on a
+// six-cycle schedule, the new one reading its record, tone, A and B and forming GB, the old one forming GA
+// and writing A and B back. Each phase does at most one product pair, one sum and one shift, so two
+// multipliers serve both tones. The schedule stands still while a port it needs is taken, and data already
+// in flight is caught on arrival.
+module iqc_engine
+  import iqc_pkg::IMAGE_COEF_WIDTH;
+  import iqc_pkg::INDEX_WIDTH;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   stop,
+  input  logic [3:0]             mu_shift,
+
+  input  logic                   record_waiting,
+  input  logic                   capture_busy,
+  output logic                   record_read,
+  input  logic [63:0]            capture_data0,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [63:0]            capture_data1,
+  // verilator lint_on UNUSEDSIGNAL
+
+  input  logic                   reference_busy,
+  output logic                   reference_read,
+  output logic [5:0]             reference_row,
+  input  logic [31:0]            reference_tone,
+
+  output logic                   table_request,
+  output logic                   table_write,
+  output logic [1:0]             table_lane,
+  output logic [INDEX_WIDTH-1:0] table_index,
+  output logic [31:0]            table_a_data,
+  output logic [31:0]            table_b_data,
+  input  logic                   table_blocked,
+  input  logic                   table_return,
+  input  logic [31:0]            return_a_word,
+  input  logic [31:0]            return_b_word,
+
+  output logic                   update_done,
+  output logic                   idle
+);
+
+  localparam int W = IMAGE_COEF_WIDTH;
+
+  // Schedule state
+  logic [2:0] phase;
+  logic new_valid;
+  logic old_valid;
+  logic start;
+  logic freeze;
+  logic advance;
+
+  assign start = phase == 3'd0 && record_waiting && !capture_busy && !stop;
+  assign idle = !new_valid && !old_valid;
+
+  // The engine's own clock runs only while it has work.
+  logic engine_clk;
+
+  iqc_clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (new_valid || old_valid || (record_waiting && !stop)),
+    .scan_en  (scan_en),
+    .gated_clk(engine_clk)
+  );
+
+  // Port requests of the current phase
+  assign record_read = start;
+  assign reference_read = phase == 3'd3 && new_valid && !reference_busy;
+  assign table_request = (phase == 3'd4 && new_valid) || (phase == 3'd5 && old_valid);
+  assign table_write = phase == 3'd5;
+  assign freeze = (phase == 3'd3 && new_valid && reference_busy) || (table_request && table_blocked);
+  assign advance = !freeze;
+  assign update_done = phase == 3'd5 && old_valid && advance;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      new_valid <= 1'b0;
+      old_valid <= 1'b0;
+    end else if (advance) begin
+      if (new_valid || old_valid || start) begin
+        phase <= phase == 3'd5 ? 3'd0 : phase + 3'd1;
+      end
+      if (phase == 3'd0) begin
+        new_valid <= start;
+      end
+      if (phase == 3'd5) begin
+        old_valid <= new_valid;
+        new_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Record of the new tone, in the capture flops two cycles after its read
+  logic [31:0] x;
+  logic [31:0] y;
+  logic [31:0] u;
+  logic [INDEX_WIDTH-1:0] new_index;
+  logic [1:0] new_lane;
+  logic [5:0] new_entry;
+  logic [3:0] new_shift;
+
+  always_ff @(posedge engine_clk) begin
+    if (phase == 3'd2 && new_valid) begin
+      x <= capture_data0[31:0];
+      y <= capture_data0[63:32];
+      u <= capture_data1[31:0];
+      new_index <= capture_data1[32 +: INDEX_WIDTH];
+      new_lane <= capture_data1[42:41];
+      new_entry <= capture_data1[48:43];
+      new_shift <= mu_shift;
+    end
+  end
+
+  assign reference_row = new_entry;
+
+  // Old tone's place and step
+  logic [INDEX_WIDTH-1:0] old_index;
+  logic [1:0] old_lane;
+  logic [3:0] old_shift;
+
+  always_ff @(posedge engine_clk) begin
+    if (phase == 3'd5 && advance) begin
+      old_index <= new_index;
+      old_lane <= new_lane;
+      old_shift <= new_shift;
+    end
+  end
+
+  // Error e = t - y, taken when the tone arrives
+  logic tone_sampled;
+  logic tone_captured;
+  logic signed [16:0] error_r;
+  logic signed [16:0] error_i;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_sampled <= 1'b0;
+      tone_captured <= 1'b0;
+    end else begin
+      tone_sampled <= reference_read;
+      tone_captured <= tone_sampled;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (tone_captured) begin
+      error_r <= 17'(signed'(reference_tone[15:0])) - 17'(signed'(y[15:0]));
+      error_i <= 17'(signed'(reference_tone[31:16])) - 17'(signed'(y[31:16]));
+    end
+  end
+
+  // Products: GA pairs in phases 0 and 1 (old tone), GB pairs in phases 3 and 4 (new tone)
+  logic signed [16:0] factor0;
+  logic signed [16:0] factor1;
+  logic signed [15:0] bin0;
+  logic signed [15:0] bin1;
+  logic product_load;
+
+  always_comb begin
+    case (phase)
+      3'd0: begin
+        factor0 = error_r;
+        bin0 = x[15:0];
+        factor1 = error_i;
+        bin1 = x[31:16];
+      end
+      3'd1: begin
+        factor0 = error_i;
+        bin0 = x[15:0];
+        factor1 = error_r;
+        bin1 = x[31:16];
+      end
+      3'd3: begin
+        factor0 = 17'(signed'(u[15:0]));
+        bin0 = x[15:0];
+        factor1 = 17'(signed'(u[31:16]));
+        bin1 = x[31:16];
+      end
+      default: begin
+        factor0 = 17'(signed'(u[15:0]));
+        bin0 = x[31:16];
+        factor1 = 17'(signed'(u[31:16]));
+        bin1 = x[15:0];
+      end
+    endcase
+  end
+
+  assign product_load = phase == 3'd0 || phase == 3'd1 || phase == 3'd3 || phase == 3'd4;
+
+  // A whole 17x16 product does not fit the period behind the operand choice, so each is formed as two
+  // 17x8 parts, the low byte of the bin unsigned, and the parts are added up in the sum stage.
+  logic signed [25:0] low0;
+  logic signed [25:0] low1;
+  logic signed [24:0] high0;
+  logic signed [24:0] high1;
+
+  always_ff @(posedge engine_clk) begin
+    if (advance && product_load) begin
+      low0 <= factor0 * signed'({1'b0, bin0[7:0]});
+      high0 <= factor0 * signed'(bin0[15:8]);
+      low1 <= factor1 * signed'({1'b0, bin1[7:0]});
+      high1 <= factor1 * signed'(bin1[15:8]);
+    end
+  end
+
+  logic signed [34:0] product0;
+  logic signed [34:0] product1;
+
+  assign product0 = 35'(low0) + (35'(high0) <<< 8);
+  assign product1 = 35'(low1) + (35'(high1) <<< 8);
+
+  // Dither from the LFSR, one value for all four sums of a tone
+  logic [31:0] lfsr;
+  logic [31:0] reversed;
+  logic [3:0] sum_shift;
+  logic [31:0] dither_mask;
+  logic [31:0] dither;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      reversed[i] = lfsr[31-i];
+    end
+  end
+
+  assign sum_shift = phase == 3'd1 || phase == 3'd2 ? old_shift : new_shift;
+  assign dither_mask = ~(32'hFFFF_FFFF << (5'd16 + {1'b0, sum_shift}));
+
+  always_comb begin
+    case (phase)
+      3'd1:    dither = lfsr & dither_mask;
+      3'd2:    dither = {lfsr[15:0], lfsr[31:16]} & dither_mask;
+      3'd4:    dither = reversed & dither_mask;
+      default: dither = {reversed[15:0], reversed[31:16]} & dither_mask;
+    endcase
+  end
+
+  // The LFSR steps once a tone, after the old tone's last sum. It stays on the free-running clock, so
+  // that its reset value of 1 is loaded even where a simulator sees no reset edge at time zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lfsr <= 32'd1;
+    end else if (phase == 3'd2 && old_valid) begin
+      lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    end
+  end
+
+  // Sums: GA_r in phase 1, GA_i in 2, GB_r in 4, GB_i in 5
+  logic subtract;
+  logic sum_load;
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [34:0] gradient;
+  // verilator lint_on UNUSEDSIGNAL
+  logic signed [18:0] sum;
+
+  assign subtract = phase == 3'd2 || phase == 3'd4;
+  assign sum_load = phase == 3'd1 || phase == 3'd2 || phase == 3'd4 || phase == 3'd5;
+
+  // Only the bits above the fixed shift of 16 are kept.
+  assign gradient = subtract ? product0 - product1 + 35'(dither) : product0 + product1 + 35'(dither);
+
+  always_ff @(posedge engine_clk) begin
+    if (advance && sum_load) begin
+      sum <= gradient[34:16];
+    end
+  end
+
+  // Shifts by 16 + mu_shift: GB_i in phase 0, GA_r in 2, GA_i in 3, GB_r in 5
+  logic [3:0] delta_shift;
+  logic signed [18:0] delta;
+  logic signed [18:0] delta_a_r;
+  logic signed [18:0] delta_a_i;
+  logic signed [18:0] delta_b_r;
+  logic signed [18:0] delta_b_i;
+
+  assign delta_shift = phase == 3'd5 ? new_shift : old_shift;
+  assign delta = sum >>> delta_shift;
+
+  always_ff @(posedge engine_clk) begin
+    if (advance) begin
+      case (phase)
+        3'd0:    delta_b_i <= delta;
+        3'd2:    delta_a_r <= delta;
+        3'd3:    delta_a_i <= delta;
+        3'd5:    delta_b_r <= delta;
+        default: ;
+      endcase
+    end
+  end
+
+  // A and B words of the old tone, taken from the return register or held if they came early
+  logic held_valid;
+  logic [31:0] held_a;
+  logic [31:0] held_b;
+  logic consume;
+  logic [31:0] a_word;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] b_word;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign consume = phase == 3'd4 && old_valid && advance;
+  assign a_word = held_valid ? held_a : return_a_word;
+  assign b_word = held_valid ? held_b : return_b_word;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (consume) begin
+      held_valid <= 1'b0;
+    end else if (table_return) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (table_return && !consume) begin
+      held_a <= return_a_word;
+      held_b <= return_b_word;
+    end
+  end
+
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n) consume |-> held_valid || table_return);
+  // verilator lint_on SYNCASYNCNET
+
+  // New words, saturated, with the B parts sign-extended into their half words
+  function automatic logic [15:0] add_a(input logic [15:0] coefficient, input logic signed [18:0] step);
+    logic signed [19:0] total;
+    total = 20'(signed'(coefficient)) + 20'(step);
+    if (total > 20'sd32767) begin
+      add_a = 16'h7FFF;
+    end else if (total < -20'sd32768) begin
+      add_a = 16'h8000;
+    end else begin
+      add_a = total[15:0];
+    end
+  endfunction
+
+  localparam logic signed [19:0] B_HIGH = 20'((1 << (W - 1)) - 1);
+  localparam logic signed [19:0] B_LOW = -20'(1 << (W - 1));
+
+  function automatic logic [15:0] subtract_b(input logic [W-1:0] coefficient, input logic signed [18:0] step);
+    logic signed [19:0] total;
+    total = 20'(signed'(coefficient)) - 20'(step);
+    if (total > B_HIGH) begin
+      total = B_HIGH;
+    end else if (total < B_LOW) begin
+      total = B_LOW;
+    end
+    subtract_b = total[15:0];
+  endfunction
+
+  logic [31:0] write_a;
+  logic [31:0] write_b;
+
+  always_ff @(posedge engine_clk) begin
+    if (consume) begin
+      write_a <= {add_a(a_word[31:16], delta_a_i), add_a(a_word[15:0], delta_a_r)};
+      write_b <= {subtract_b(b_word[16 +: W], delta_b_i), subtract_b(b_word[W-1:0], delta_b_r)};
+    end
+  end
+
+  // Table accesses: the new tone reads in phase 4, the old tone writes in phase 5
+  assign table_lane = phase == 3'd5 ? old_lane : new_lane;
+  assign table_index = phase == 3'd5 ? old_index : new_index;
+  assign table_a_data = write_a;
+  assign table_b_data = write_b;
+
+endmodule
