@@ -54,3 +54,41 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 name = ["test_mode", "scan_en", "scan_in*"]
 modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 1.0]
+
+# Clock-domain crossings
+# In test_mode every reset comes straight from the rst_n pin, past the
+# synchronizers, and the tester holds it inactive around each capture edge.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["capture"]
+reason = "test_mode selects the rst_n pin as every reset; the tester holds it inactive while it pulses the capture clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts at once and is released through the two-stage reset synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset.stage"]
+modes = ["func", "mbist"]
+reason = "reg_rst_n asserts at once and is released through the two-stage reset synchronizer in reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_registers.core_ack", "u_registers.core_busy"]
+reason = "request, acknowledge and busy levels of the register port's four-phase handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_data"]
+reason = "the request's fields are held in reg_clk flops until the acknowledge, and the core samples them once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_rdata"]
+reason = "the read data is held in clk flops while the acknowledge is raised, and the port takes it once the synchronized acknowledge is high"
