@@ -271,8 +271,9 @@ Table window
      - none: reads 0, writes ignored
      - 512
 
-After each ``TBL_DATA`` access the index advances by one and wraps at the table's size (for the
-128-word tables, bits 8:7 of the result are 0). For the 64x64 tables, index bit 0 selects the half of row
+After each ``TBL_DATA`` access the index advances by one and wraps at the table's size. While
+``TBL_SELECT`` names a 128-word table, ``TBL_INDEX`` holds its index modulo 128: bits 8:7 are cleared
+when either register is written and after every access. For the 64x64 tables, index bit 0 selects the half of row
 index[6:1] (0 the low half). A write of a low half is held in a register and written to the row
 together with the next high-half write, to whichever row that names; a read of either half reads the row.
 
@@ -423,3 +424,5 @@ Requests that meet
        between may use old or new values
    * - ``CTRL.cal_enable`` changed mid-frame
      - takes effect at the next beat with index 0
+   * - ``CTRL.mu_shift`` changed while updates are pending
+     - each update uses the value that stands when the engine reads its capture record

@@ -314,7 +314,7 @@ Update
 
 The engine takes the records in order. For each it reads t from entry p, the A word of the tone lane at
 index j and the B word of the image lane at index j (through the table ports), and computes, with
-mu = 2\ :sup:`-s` and s = ``CTRL.mu_shift``:
+mu = 2\ :sup:`-s` and s = ``CTRL.mu_shift`` as it stands when the engine reads the record:
 
 .. code-block:: none
 
@@ -346,9 +346,10 @@ Schedule and deadline
 The engine is pipelined with its table reads included and starts a new tone at most every 6 cycles
 when nothing else holds it. Two updates never touch the same word, because tones lie in distinct beats.
 The update of a tone in beat j must reach the table before beat j of the next frame is read. The worst
-case is 64 tones in consecutive beats with a beat every cycle. Tone n (0 to 63) is captured about
-10 + n cycles after its beat and written about 6n + 20 cycles after the first capture, so the last
-update lands about 100 cycles ahead of its deadline.
+case is 64 tones in consecutive beats with a beat every cycle. The captures take the capture macros'
+only port first, so the engine starts after the 64th capture, and tone n (0 to 63) is written about
+64 + 6n + 12 cycles after the first capture. The last update then lands about 110 cycles ahead of its
+deadline.
 
 The engine's table accesses take priority over the register port's. A register-port table access waits
 at most 8 cycles for the engine and the collision rule together, except during an MBIST run. A register
