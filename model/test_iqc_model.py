@@ -140,6 +140,15 @@ class Registers(unittest.TestCase):
         self.assertEqual(block.reference[63], 0x22_0000_0011)
         self.assertEqual(block.read(m.ADDR_TBL_INDEX), 0)
 
+    def test_wide_index_modulo(self):
+        block = m.Block()
+        block.write(m.ADDR_TBL_SELECT, 2)
+        block.write(m.ADDR_TBL_INDEX, 300)
+        block.write(m.ADDR_TBL_SELECT, m.SELECT_CAPTURE0)
+        self.assertEqual(block.read(m.ADDR_TBL_INDEX), 44)
+        block.write(m.ADDR_TBL_INDEX, 0x1C3)
+        self.assertEqual(block.read(m.ADDR_TBL_INDEX), 0x43)
+
     def test_tone_count_limit(self):
         block = m.Block()
         block.write(m.ADDR_TONE_COUNT, 100)

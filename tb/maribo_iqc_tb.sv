@@ -60,12 +60,22 @@ module maribo_iqc_tb;
   logic next_write = 1'b0;
   logic [11:0] next_addr = '0;
   logic [31:0] next_wdata = '0;
+  logic next_rst_n = 1'b0;
+  logic next_reg_rst_n = 1'b0;
 
   always @(negedge clk) begin
     in_valid <= next_valid;
     in_frame_start <= next_frame_start;
     in_data <= next_data;
   end
+
+  // Resets also change at falling edges, which are asynchronous to the rising edges that
+  // sample them
+  always @(negedge clk)
+    rst_n <= next_rst_n;
+
+  always @(negedge reg_clk)
+    reg_rst_n <= next_reg_rst_n;
 
   always @(negedge reg_clk) begin
     reg_req <= next_req;
@@ -103,7 +113,6 @@ module maribo_iqc_tb;
   logic [31:0] low_half;
   bit low_half_known;
   logic [31:0] dither;
-  bit dither_known;
   int capture_slot;
   bit mbist_done;
   logic [14:0] mbist_fail;
@@ -133,7 +142,6 @@ module maribo_iqc_tb;
     tbl_index = 0;
     low_half_known = 1'b0;
     dither = 32'd1;
-    dither_known = 1'b1;
     capture_slot = 0;
     mbist_done = 1'b0;
     mbist_fail = '0;
@@ -374,8 +382,6 @@ module maribo_iqc_tb;
   // Register port host
 
   int reg_timeout = 400;
-  bit host_busy = 1'b0;
-  bit ack_seen = 1'b0;
   logic ack_previous = 1'b0;
   logic req_previous = 1'b0;
 
@@ -437,13 +443,15 @@ module maribo_iqc_tb;
         known = !mbist_window;
       end
       ADDR_TBL_SELECT: begin
-        if (write)
+        if (write) begin
           tbl_select = data[3:0];
+          tbl_index = tbl_index % window_size(tbl_select);
+        end
         result = tbl_select;
       end
       ADDR_TBL_INDEX: begin
         if (write)
-          tbl_index = int'(data[8:0]);
+          tbl_index = int'(data[8:0]) % window_size(tbl_select);
         result = tbl_index;
       end
       ADDR_TBL_DATA: begin
@@ -494,7 +502,6 @@ module maribo_iqc_tb;
         pending_data = data;
       end
       @(posedge reg_clk);
-      host_busy = 1'b1;
       next_req = 1'b1;
       next_write = write;
       next_addr = address;
@@ -527,7 +534,6 @@ module maribo_iqc_tb;
       end while (reg_ack !== 1'b0 && waited < 100);
       if (reg_ack !== 1'b0)
         fail("reg_ack did not fall after the request was dropped");
-      host_busy = 1'b0;
     endtask
 
     task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
@@ -744,11 +750,11 @@ module maribo_iqc_tb;
     // Start-up and reset
 
     task automatic start_up();
-      rst_n = 1'b0;
-      reg_rst_n = 1'b0;
-      repeat (4) @(posedge clk);
-      #1.7 rst_n = 1'b1;
-      #2.9 reg_rst_n = 1'b1;
+      next_rst_n = 1'b0;
+      next_reg_rst_n = 1'b0;
+      repeat (8) @(posedge clk);
+      #1.7 next_rst_n = 1'b1;
+      #2.9 next_reg_rst_n = 1'b1;
       repeat (12) @(posedge clk);
     endtask
 
@@ -765,7 +771,6 @@ module maribo_iqc_tb;
       matched = 1'b0;
       forget_tables();
       cal_count_known = 1'b0;
-      dither_known = 1'b0;
       do begin
         read_reg(ADDR_MBIST_STATUS, status);
         if (status[16] == 1'b0 && status[17] !== 1'b1)
@@ -981,7 +986,6 @@ module maribo_iqc_tb;
       logic [31:0] index_before;
       bit timed_out;
       int waited;
-      longint mbist_cycles;
       plan_tables(300, 100, 2);
       identify_macros();
       set_ctrl(1'b0, 1'b0, 4);
@@ -989,10 +993,10 @@ module maribo_iqc_tb;
 
       // rst_n alone in mid-traffic, with a frame start in the first cycle after it
       send_frame(300);
-      #2.1 rst_n = 1'b0;
+      #2.1 next_rst_n = 1'b0;
       for (int i = 300; i < 303; i++)
         beat(1'b1, 1'b0, frame_beat(i));
-      #1.3 rst_n = 1'b1;
+      #1.3 next_rst_n = 1'b1;
       next_valid = 1'b1;
       next_frame_start = 1'b1;
       next_data = frame_beat(0);
@@ -1008,7 +1012,7 @@ module maribo_iqc_tb;
       idle(20);
 
       // A request raised in the first reg_clk cycle after rst_n rises, and one held across it
-      rst_n = 1'b0;
+      next_rst_n = 1'b0;
       @(posedge reg_clk);
       next_req = 1'b1;
       next_write = 1'b1;
@@ -1019,7 +1023,7 @@ module maribo_iqc_tb;
         if (reg_ack !== 1'b0)
           fail("a request was acknowledged while rst_n is low");
       end
-      #0.7 rst_n = 1'b1;
+      #0.7 next_rst_n = 1'b1;
       waited = 0;
       do begin
         @(negedge reg_clk);
@@ -1033,10 +1037,10 @@ module maribo_iqc_tb;
       check_reg(ADDR_TONE_COUNT, 32'd17);
 
       @(posedge clk);
-      #0.9 rst_n = 1'b0;
+      #0.9 next_rst_n = 1'b0;
       repeat (3) @(negedge reg_clk);
       @(negedge reg_clk);
-      rst_n = 1'b1;
+      next_rst_n = 1'b1;
       @(posedge reg_clk);
       next_req = 1'b1;
       next_write = 1'b0;
@@ -1056,9 +1060,9 @@ module maribo_iqc_tb;
         fork
           begin
             repeat (delay + 2) @(posedge clk);
-            #3.1 rst_n = 1'b0;
+            #3.1 next_rst_n = 1'b0;
             repeat (3) @(posedge clk);
-            #1.1 rst_n = 1'b1;
+            #1.1 next_rst_n = 1'b1;
           end
           begin
             waited = 0;
@@ -1097,13 +1101,13 @@ module maribo_iqc_tb;
       repeat (40) @(negedge reg_clk);
       if (reg_ack !== 1'b0)
         fail("a table read was acknowledged during MBIST");
-      #4.0 reg_rst_n = 1'b0;
+      #4.0 next_reg_rst_n = 1'b0;
       next_req = 1'b0;
       next_addr = 12'($urandom);
       next_wdata = $urandom;
       next_write = 1'b1;
       repeat (2) @(negedge reg_clk);
-      #2.0 reg_rst_n = 1'b1;
+      #2.0 next_reg_rst_n = 1'b1;
       @(posedge reg_clk);
       next_req = 1'b1;
       next_write = 1'b1;
@@ -1145,10 +1149,10 @@ module maribo_iqc_tb;
         next_write = 1'b0;
         next_addr = ADDR_ID;
         repeat (1 + n % 6) @(negedge reg_clk);
-        #(1.0 + n) reg_rst_n = 1'b0;
+        #(1.0 + n) next_reg_rst_n = 1'b0;
         next_req = 1'b0;
         repeat (2) @(negedge reg_clk);
-        #1.5 reg_rst_n = 1'b1;
+        #1.5 next_reg_rst_n = 1'b1;
         check_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)});
         check_reg(ADDR_TONE_COUNT, 32'd23);
       end
@@ -1285,6 +1289,12 @@ module maribo_iqc_tb;
       check_reg(ADDR_TBL_SELECT, 32'h7);
       write_reg(ADDR_TBL_INDEX, 32'hFFFF_FE7E);
       check_reg(ADDR_TBL_INDEX, 32'h7E);
+      write_reg(ADDR_TBL_INDEX, 32'h1C3);
+      check_reg(ADDR_TBL_INDEX, 32'h43);
+      set_window(2, 300);
+      check_reg(ADDR_TBL_INDEX, 32'd300);
+      write_reg(ADDR_TBL_SELECT, SELECT_CAPTURE0);
+      check_reg(ADDR_TBL_INDEX, 32'd44);
       write_reg(ADDR_CTRL, 32'h41);
 
       // Window of no table, and index wraps
@@ -1481,7 +1491,6 @@ module maribo_iqc_tb;
 
   initial begin
     int seed;
-    int limit_us;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
