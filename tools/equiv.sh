@@ -1,8 +1,5 @@
 #!/bin/bash
-# Proves a netlist of one level equal to its RTL: equiv.sh LEVEL NETLIST FOLDER
-# The RTL, the libraries and the synthesis stages come from the environment
-# that the Makefile sets (EQUIV_RTL, EQUIV_LIBERTY, EQUIV_MACRO_LIBERTY,
-# EQUIV_STAGES, EQUIV_CLOCKS, EQUIV_BLACKBOX). Macros are compared at their pins.
+# Proves a netlist equal to its RTL: equiv.sh LEVEL NETLIST FOLDER
 set -euo pipefail
 
 level=$1
@@ -12,6 +9,8 @@ work=$(realpath -m "$3")
 rm -rf "$work"
 mkdir -p "$work/in"
 
+# The RTL, libraries, synthesis stages, clocks and reset come from the
+# Makefile's EQUIV_ variables. Macros are compared at their pins.
 blackbox=()
 for module in ${EQUIV_BLACKBOX:-}; do
     blackbox+=(--blackbox "$module")

@@ -1,5 +1,4 @@
-# One layout stage under laypnr: the checks that end the run, the messages
-# that may pass, then the stage
+# One layout stage, with the checks that end it and the messages that pass
 
 check_run -allow $::env(PNR_ALLOW) $::env(STAGE_CHECKS)
 source $::env(STAGE_SCRIPT)

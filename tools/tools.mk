@@ -1,5 +1,4 @@
-# Commands and options of the team's four tools. The rest of the build names
-# only the variables below, so another tool set replaces this file alone.
+# Commands and options of the team's four tools
 
 TOOLS := $(dir $(lastword $(MAKEFILE_LIST)))
 THREADS ?= 8
