@@ -1,6 +1,4 @@
-# Maribo-IQC build: synthesis, the layout stages of both levels and sign-off.
-# Everything is built under build/ from committed files and the installed
-# kit and tools; tools/tools.mk holds the tools' own commands.
+# Maribo-IQC build, under build/ from committed files and the installed tools
 
 include tools/tools.mk
 

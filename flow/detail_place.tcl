@@ -1,5 +1,4 @@
-# Detailed placement: legal sites for every cell, then a timing report at the
-# slow corner for setup and the fast corner for hold
+# Detailed placement and the placed timing reports
 
 source flow/open.tcl
 
@@ -8,7 +7,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Reports
+# Reports, setup at the slow corner and hold at the fast one
 estimate_parasitics -placement
 report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $build/5_setup_ends.txt

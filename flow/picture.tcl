@@ -1,5 +1,4 @@
-# Layout picture of a placed level: macros, cells and pins, without the
-# grid and the routing tracks, which would hide the cells
+# Layout picture of a placed level
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -8,6 +7,7 @@ foreach lef $::env(MACRO_LEF) {
 }
 read_def $::env(PICTURE_DEF)
 
+# The grid and the routing tracks would hide the cells.
 save_image -resolution $::env(PICTURE_RESOLUTION) \
     -display_option {{Tracks/Pref} false} \
     -display_option {{Tracks/Non Pref} false} \

@@ -1,6 +1,4 @@
-# Scan flops in place of the plain ones. Each keeps its name, its scan enable
-# comes from scan_en, and its scan input holds its own output until the
-# chains are stitched by location after global placement.
+# Scan flops in place of the plain ones
 
 source flow/open.tcl
 
@@ -37,6 +35,8 @@ foreach inst [$block getInsts] {
     dict for {pin net} $nets {
         [$flop findITerm $pin] connect $net
     }
+    # The scan input holds the flop's own output until the chains are
+    # stitched by location after global placement.
     [$flop findITerm SCE] connect $scan_enable
     if {[dict exists $nets Q]} {
         [$flop findITerm SCD] connect [dict get $nets Q]

@@ -1,6 +1,7 @@
-# Lane timing view at one corner, from constraints without the driving cell,
-# which would otherwise be counted into every arc of the view
+# Lane timing view at one corner
 
+# The constraints leave out the driving cell, which would otherwise be counted
+# into every arc of the view.
 set ::iqc_abstract 1
 source flow/open.tcl
 

@@ -1,6 +1,4 @@
-# Floorplan and scan check of a placed level against the flow's settings.
-# Run in OpenROAD from the repository root, with LEVEL, CHECK_DEF and the LEF
-# variables of the Makefile; exits 1 on the first failed rule's report.
+# Floorplan and scan check of a placed level against the flow's settings
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)

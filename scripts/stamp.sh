@@ -1,6 +1,5 @@
 #!/bin/sh
-# Rewrites a stamp file only when the content of its inputs has changed, so
-# that make redoes a stage for an edit and never for a touched file.
+# Rewrites a stamp only when the content of its inputs has changed
 stamp=$1
 shift
 sha256sum "$@" > "$stamp.new" || exit 1

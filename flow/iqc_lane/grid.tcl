@@ -1,5 +1,4 @@
-# Lane power grid: Metal1 rails, Metal5 straps across the rows and over the
-# macros' Metal4 supply pins, TopMetal1 straps that are the lane's supply pins
+# Lane power grid
 
 source flow/open.tcl
 
@@ -13,6 +12,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+# Metal1 rails, Metal5 straps along the rows, and TopMetal1 straps, which are
+# the lane's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 

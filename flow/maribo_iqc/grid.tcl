@@ -1,6 +1,4 @@
-# Top power grid: Metal1 rails in the band, TopMetal1 straps over the band,
-# TopMetal2 straps over the whole die that join the lanes' TopMetal1 pins,
-# and Metal5 straps over the band macros' Metal4 supply pins
+# Top power grid
 
 source flow/open.tcl
 
@@ -14,8 +12,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The TopMetal1 straps are spaced so that one stands in each channel between
-# two lanes and runs up the whole die. Those join the TopMetal2 straps over
+# The TopMetal1 straps are spaced so that a pair stands in each channel
+# between two lanes and runs up the whole die. Those join the TopMetal2 straps over
 # the band to those over the lanes, which drop onto the lanes' TopMetal1
 # supply pins. The other TopMetal1 straps stop at the lanes.
 set block [ord::get_db_block]
@@ -40,7 +38,8 @@ add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
 
 # Band macros
 define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width $strap_m5_width -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid sram -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
+    -offset [expr {$strap_m5_pitch / 4}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

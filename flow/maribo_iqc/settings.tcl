@@ -36,7 +36,7 @@ set pin_layer Metal2
 # Grid
 set rail_width 0.44
 set strap_m5_width 1.8
-set strap_m5_pitch 75.6
+set strap_m5_pitch 20.0
 set strap_tm1_width 2.2
 set strap_tm1_per_lane 10
 set strap_tm1_spacing 4.0
