@@ -13,8 +13,18 @@
     "rtl/iqc_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.68, "target_ns": 8.68}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "maribo_iqc_tb",
     "files": [
@@ -39,13 +49,40 @@
     "inc": [],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cal_deadline",
+      "+test=cal_blank_spur",
+      "+test=table_port",
+      "+test=resets",
+      "+test=mbist",
+      "+test=mbist_faults",
+      "+test=frame_errors",
+      "+test=vectors",
+      "+test=dither"
+    ],
+    "data": [
+      "tests/cases"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/iqc_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/iqc_lane.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/iqc_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

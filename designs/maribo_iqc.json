@@ -54,7 +54,19 @@
     "inc": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cal_deadline",
+      "+test=cal_blank_spur",
+      "+test=table_port",
+      "+test=resets",
+      "+test=mbist",
+      "+test=mbist_faults",
+      "+test=frame_errors",
+      "+test=vectors",
+      "+test=dither"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

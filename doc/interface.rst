@@ -201,7 +201,7 @@ like any other. Bits not listed read as 0.
      - RW
      - 6:0
      - 0
-     - number of reference entries; a larger value is stored as 64
+     - number of reference entries; a written value from 65 to 127 is stored as 64
    * - 0x004
      - CAL_COUNT
      - RO

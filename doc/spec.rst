@@ -61,7 +61,7 @@ scale is 32,768. Beat j (0 to 511) of a frame carries:
      - lane 0
      - 1 (0 in beat 0)
    * - 1 (63:32)
-     - x[(2048 - 2j) mod 2048]
+     - x[2048 - 2j] (x[1024] in beat 0)
      - lane 1
      - 0 (1 in beat 0)
    * - 2 (95:64)
@@ -398,7 +398,9 @@ synchronizers and the lane reset registers, so no scan flop drives a reset.
        no request until the core's busy level has been low for 4 consecutive ``reg_clk`` cycles, so the
        acknowledge of a request cut off by the reset is never taken for a new one.
 
-Both resets must be held for at least 2 cycles of their own clock, with the clocks running.
+Both resets must be held for at least 2 cycles of their own clock, with the clocks running. The ``clk``
+logic leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and
+the reset register), so the first beat that can be accepted is the one sampled on the fourth edge.
 
 Memory built-in self-test
 -------------------------
