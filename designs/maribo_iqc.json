@@ -73,7 +73,8 @@
   "model": "model/iqc_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "iqc_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
