@@ -127,13 +127,13 @@ Top-level ports
    * - ``scan_in``
      - in
      - 16
-     - clk or reg_clk
+     - clk (bits 14:0), reg_clk (bit 15)
      - south
      - chain inputs
    * - ``scan_out``
      - out
      - 16
-     - clk or reg_clk
+     - clk (bits 14:0), reg_clk (bit 15)
      - south
      - chain outputs, low in functional mode
 

@@ -439,7 +439,8 @@ lanes in turn (``u_lane0`` to ``u_lane3``) and ends in one rising-edge flop at t
 ``scan_out`` pin, so no chain exceeds 600 flops. Each lane segment ends in a lockup latch, clocked by that
 lane, at its ``scan_out`` pin, so shift holds between neighbours whatever their clock skew. The top flop
 keeps the latch's half-cycle launch off the 20 ns output budget. The top's own flops sit on chains of
-their own, one for ``reg_clk`` and the rest for ``clk``. With ``test_mode`` set every SRAM read-data capture
+their own. With 12 lane chains and 4 top chains, chains 0 to 11 run through the lanes, chains 12 to 14
+hold the top's ``clk`` flops and chain 15, the last, holds the ``reg_clk`` flops. With ``test_mode`` set every SRAM read-data capture
 flop loads 0, so capture loads no unknown.
 
 Floorplan
