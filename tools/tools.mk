@@ -27,4 +27,4 @@ PNR_ALLOW = STA-1556 STA-9716
 EQUIV = $(TOOLS)equiv.sh
 
 # Simulation
-SIMULATE = poppy sim
+SIMULATE = poppy sim --threads 2 --build-threads 2
