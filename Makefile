@@ -193,3 +193,22 @@ top-%: $(BUILD)/$(TOP)/%
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Bench in the simulator, every test of the design description or TESTS
+SIM_BUILD := build/sim
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+bench_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("designs/$(TOP).json"))["bench"][sys.argv[1]]))' $(1))
+BENCH_FILES = $(call bench_field,files)
+TESTS ?= $(patsubst +test=%,%,$(call bench_field,plusargs))
+BENCH_MODELS := tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
+
+.PHONY: sim
+sim:
+	@mkdir -p $(SIM_BUILD)
+	@printf '%s\n' $(TOP_RTL) $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) $(filter-out %_pkg.sv,$(BENCH_FILES)) $(CELL_MODELS) > $(SIM_BUILD)/files.f
+	@failed=0; for test in $(TESTS); do \
+	  $(SIMULATE) -f $(SIM_BUILD)/files.f --top maribo_iqc_tb +test=$$test > $(SIM_BUILD)/$$test.log 2>&1; \
+	  status=$$?; last=$$(tail -1 $(SIM_BUILD)/$$test.log); echo "$$test: $$last"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
