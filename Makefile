@@ -212,3 +212,20 @@ sim:
 	  status=$$?; last=$$(tail -1 $(SIM_BUILD)/$$test.log); echo "$$test: $$last"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
+
+# Continuous integration: model, vectors, bench with its mutants, then the flow
+.PHONY: ci model-test vectors-check ci-bench
+model-test:
+	python3 model/test_iqc_model.py
+
+# The committed vector files must be what the model writes today.
+vectors-check:
+	python3 tests/cases/make_vectors.py
+	git diff --exit-code --stat -- tests/cases
+
+ci-bench:
+	signoff lock
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/$(TOP) -j $(THREADS)
+	signoff run signoff/$(LANE).toml --only lock,design,bench --out build/ci/$(LANE) -j $(THREADS)
+
+ci: model-test vectors-check ci-bench ci-flow

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (setup) and the fast corner (hold),
+with 5% OCV and the specification's uncertainty; before the clock tree it uses ideal clocks and
+placement wire estimates. Area is the level's die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `001 <001-lane-trial-synthesis.rst>`_
+     - 2fd70e0
+     - iqc_lane
+     - synthesis
+     - \+1.19 (no wires)
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `002 <002-first-placement.rst>`_
+     - f899ef0
+     - iqc_lane
+     - detailed placement
+     - \+0.69
+     - 0
+     - \-0.21 (before hold repair)
+     - not routed
+     - not routed
+     - 1,347,469 (769.92 x 1,750.14)
+   * - `002 <002-first-placement.rst>`_
+     - f899ef0
+     - maribo_iqc
+     - detailed placement
+     - \+0.04
+     - 0
+     - \-0.26 (before hold repair)
+     - not routed
+     - not routed
+     - 6,207,878 (3,140.16 x 1,976.94)
+
+Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_.
