@@ -1,9 +1,9 @@
 // The calibration engine runs one LMS step per captured tone, A += mu e conj(x) on the tone lane and
 // B -= mu y_image x on the image lane, with LFSR dither on the rounding. Two tones are in flight on a
-// six-cycle schedule, the new one reading its record, tone, A and B and forming GB, the old one forming GA
-// and writing A and B back. Each phase does at most one product pair, one sum and one shift, so two
-// multipliers serve both tones. The schedule stands still while a port it needs is taken, and data already
-// in flight is caught on arrival.
+// six-cycle schedule, the new one reading its record, tone, A and B, the old one writing A and B back.
+// Each of the four product pairs of a tone passes through four shared stages, one a cycle (operands,
+// partial products, sum with dither, shift), so that two multipliers serve both tones. The schedule stands
+// still while a port it needs is taken, and data already in flight is caught on arrival.
 module iqc_engine
   import iqc_pkg::IMAGE_COEF_WIDTH;
   import iqc_pkg::INDEX_WIDTH;
@@ -132,6 +132,8 @@ module iqc_engine
   // Error e = t - y, taken when the tone arrives
   logic tone_sampled;
   logic tone_captured;
+  logic signed [16:0] arriving_r;
+  logic signed [16:0] arriving_i;
   logic signed [16:0] error_r;
   logic signed [16:0] error_i;
 
@@ -145,57 +147,76 @@ module iqc_engine
     end
   end
 
+  assign arriving_r = 17'(signed'(reference_tone[15:0])) - 17'(signed'(y[15:0]));
+  assign arriving_i = 17'(signed'(reference_tone[31:16])) - 17'(signed'(y[31:16]));
+
   always_ff @(posedge engine_clk) begin
     if (tone_captured) begin
-      error_r <= 17'(signed'(reference_tone[15:0])) - 17'(signed'(y[15:0]));
-      error_i <= 17'(signed'(reference_tone[31:16])) - 17'(signed'(y[31:16]));
+      error_r <= arriving_r;
+      error_i <= arriving_i;
     end
   end
 
-  // Products: GA pairs in phases 0 and 1 (old tone), GB pairs in phases 3 and 4 (new tone)
+  // Stage use by phase. A tone's arithmetic runs from its GB_r operands in phase 3 to its GA_i shift
+  // in phase 3 of the next round, and its new A and B are formed in phase 4 and written in phase 5.
+  //
+  //   phase       0     1     2     3     4     5
+  //   operands    GA_i              GB_r  GB_i  GA_r
+  //   products    GA_r  GA_i              GB_r  GB_i
+  //   sum         GB_i  GA_r  GA_i              GB_r
+  //   shift       GB_r  GB_i  GA_r  GA_i
+
+  // Operands, one cycle ahead of their products
+  logic operand_load;
   logic signed [16:0] factor0;
   logic signed [16:0] factor1;
   logic signed [15:0] bin0;
   logic signed [15:0] bin1;
-  logic product_load;
 
-  always_comb begin
-    case (phase)
-      3'd0: begin
-        factor0 = error_r;
-        bin0 = x[15:0];
-        factor1 = error_i;
-        bin1 = x[31:16];
-      end
-      3'd1: begin
-        factor0 = error_i;
-        bin0 = x[15:0];
-        factor1 = error_r;
-        bin1 = x[31:16];
-      end
-      3'd3: begin
-        factor0 = 17'(signed'(u[15:0]));
-        bin0 = x[15:0];
-        factor1 = 17'(signed'(u[31:16]));
-        bin1 = x[31:16];
-      end
-      default: begin
-        factor0 = 17'(signed'(u[15:0]));
-        bin0 = x[31:16];
-        factor1 = 17'(signed'(u[31:16]));
-        bin1 = x[15:0];
-      end
-    endcase
+  assign operand_load = phase == 3'd0 || phase == 3'd3 || phase == 3'd4 || phase == 3'd5;
+
+  // The tone normally arrives in phase 5, the cycle that takes the GA_r operands, so these come
+  // straight from the subtractors while it arrives and from the error registers after a stall.
+  always_ff @(posedge engine_clk) begin
+    if (advance && operand_load) begin
+      case (phase)
+        3'd3: begin
+          factor0 <= 17'(signed'(u[15:0]));
+          bin0 <= x[15:0];
+          factor1 <= 17'(signed'(u[31:16]));
+          bin1 <= x[31:16];
+        end
+        3'd4: begin
+          factor0 <= 17'(signed'(u[15:0]));
+          bin0 <= x[31:16];
+          factor1 <= 17'(signed'(u[31:16]));
+          bin1 <= x[15:0];
+        end
+        3'd5: begin
+          factor0 <= tone_captured ? arriving_r : error_r;
+          bin0 <= x[15:0];
+          factor1 <= tone_captured ? arriving_i : error_i;
+          bin1 <= x[31:16];
+        end
+        default: begin
+          factor0 <= error_i;
+          bin0 <= x[15:0];
+          factor1 <= error_r;
+          bin1 <= x[31:16];
+        end
+      endcase
+    end
   end
 
-  assign product_load = phase == 3'd0 || phase == 3'd1 || phase == 3'd3 || phase == 3'd4;
-
-  // A whole 17x16 product does not fit the period behind the operand choice, so each is formed as two
-  // 17x8 parts, the low byte of the bin unsigned, and the parts are added up in the sum stage.
+  // Partial products. Each 17x16 product is formed as two 17x8 parts, the low byte of the bin
+  // unsigned, and the sum stage adds the parts up, because a whole product is too deep for one stage.
+  logic product_load;
   logic signed [25:0] low0;
   logic signed [25:0] low1;
   logic signed [24:0] high0;
   logic signed [24:0] high1;
+
+  assign product_load = phase == 3'd0 || phase == 3'd1 || phase == 3'd4 || phase == 3'd5;
 
   always_ff @(posedge engine_clk) begin
     if (advance && product_load) begin
@@ -206,18 +227,14 @@ module iqc_engine
     end
   end
 
-  logic signed [34:0] product0;
-  logic signed [34:0] product1;
-
-  assign product0 = 35'(low0) + (35'(high0) <<< 8);
-  assign product1 = 35'(low1) + (35'(high1) <<< 8);
-
-  // Dither from the LFSR, one value for all four sums of a tone
+  // Dither and sign for the next cycle's sum, one LFSR value for all four sums of a tone
   logic [31:0] lfsr;
   logic [31:0] reversed;
-  logic [3:0] sum_shift;
+  logic [3:0] dither_shift;
   logic [31:0] dither_mask;
-  logic [31:0] dither;
+  logic [31:0] dither_word;
+  logic [30:0] dither;
+  logic subtract;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -225,16 +242,24 @@ module iqc_engine
     end
   end
 
-  assign sum_shift = phase == 3'd1 || phase == 3'd2 ? old_shift : new_shift;
-  assign dither_mask = ~(32'hFFFF_FFFF << (5'd16 + {1'b0, sum_shift}));
+  assign dither_shift = phase == 3'd4 || phase == 3'd5 ? new_shift : old_shift;
+  assign dither_mask = ~(32'hFFFF_FFFF << (5'd16 + {1'b0, dither_shift}));
 
   always_comb begin
     case (phase)
-      3'd1:    dither = lfsr & dither_mask;
-      3'd2:    dither = {lfsr[15:0], lfsr[31:16]} & dither_mask;
-      3'd4:    dither = reversed & dither_mask;
-      default: dither = {reversed[15:0], reversed[31:16]} & dither_mask;
+      3'd4:    dither_word = reversed;
+      3'd5:    dither_word = {reversed[15:0], reversed[31:16]};
+      3'd0:    dither_word = lfsr;
+      default: dither_word = {lfsr[15:0], lfsr[31:16]};
     endcase
+  end
+
+  // The mask stops at bit 30 even for the largest shift, so bit 31 is not kept.
+  always_ff @(posedge engine_clk) begin
+    if (advance) begin
+      dither <= 31'(dither_word & dither_mask);
+      subtract <= phase == 3'd4 || phase == 3'd1;
+    end
   end
 
   // The LFSR steps once a tone, after the old tone's last sum. It stays on the free-running clock, so
@@ -247,16 +272,18 @@ module iqc_engine
     end
   end
 
-  // Sums: GA_r in phase 1, GA_i in 2, GB_r in 4, GB_i in 5
-  logic subtract;
+  // Sums of the partial products and the dither
   logic sum_load;
+  logic signed [34:0] product0;
+  logic signed [34:0] product1;
   // verilator lint_off UNUSEDSIGNAL
   logic signed [34:0] gradient;
   // verilator lint_on UNUSEDSIGNAL
   logic signed [18:0] sum;
 
-  assign subtract = phase == 3'd2 || phase == 3'd4;
-  assign sum_load = phase == 3'd1 || phase == 3'd2 || phase == 3'd4 || phase == 3'd5;
+  assign sum_load = phase == 3'd0 || phase == 3'd1 || phase == 3'd2 || phase == 3'd5;
+  assign product0 = 35'(low0) + (35'(high0) <<< 8);
+  assign product1 = 35'(low1) + (35'(high1) <<< 8);
 
   // Only the bits above the fixed shift of 16 are kept.
   assign gradient = subtract ? product0 - product1 + 35'(dither) : product0 + product1 + 35'(dither);
@@ -267,24 +294,22 @@ module iqc_engine
     end
   end
 
-  // Shifts by 16 + mu_shift: GB_i in phase 0, GA_r in 2, GA_i in 3, GB_r in 5
-  logic [3:0] delta_shift;
+  // Shifts by mu_shift, all of the old tone
   logic signed [18:0] delta;
   logic signed [18:0] delta_a_r;
   logic signed [18:0] delta_a_i;
   logic signed [18:0] delta_b_r;
   logic signed [18:0] delta_b_i;
 
-  assign delta_shift = phase == 3'd5 ? new_shift : old_shift;
-  assign delta = sum >>> delta_shift;
+  assign delta = sum >>> old_shift;
 
   always_ff @(posedge engine_clk) begin
     if (advance) begin
       case (phase)
-        3'd0:    delta_b_i <= delta;
+        3'd0:    delta_b_r <= delta;
+        3'd1:    delta_b_i <= delta;
         3'd2:    delta_a_r <= delta;
         3'd3:    delta_a_i <= delta;
-        3'd5:    delta_b_r <= delta;
         default: ;
       endcase
     end
