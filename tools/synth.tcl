@@ -28,6 +28,12 @@ set_design_rules -same_polarity -keep_macros
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
+# Aim at 80% of the period. Aimed at the full period, synthesis spends every
+# spare picosecond on area and builds ripple adders, so a path lands at zero
+# slack before the clock tree and wires; 80% cost about 0.5% of area at the
+# top and left 1.2 ns.
+set_layout_estimate -figures {aim 0.8}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # Reports and netlist
