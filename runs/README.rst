@@ -49,4 +49,15 @@ placement wire estimates. Area is the level's die.
      - not routed
      - 6,207,878 (3,140.16 x 1,976.94)
 
+   * - `004 <004-engine-pipeline.rst>`_
+     - f9b41c2
+     - maribo_iqc
+     - detailed placement
+     - \+0.25
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 6,207,878
+
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_.
