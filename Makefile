@@ -229,3 +229,107 @@ ci-bench:
 	signoff run signoff/$(LANE).toml --only lock,design,bench --out build/ci/$(LANE) -j $(THREADS)
 
 ci: model-test vectors-check ci-bench ci-flow
+
+# Netlist checks in the four-state simulator: no control output unknown after
+# reset, the full MBIST run, scan shift through every chain with the lanes'
+# clocks apart, and scan capture with every SRAM output unknown. NETLIST picks
+# the netlists of reset and MBIST (synth or final), SCAN_STAGE those of scan.
+# Each *-case target feeds its check a broken netlist made by a recipe in
+# tests/cases/ and passes only when the check refuses it.
+NETLIST_BUILD := build/netlist
+NETLIST ?= synth
+SCAN_STAGE ?= 5_stitch
+MBIST_STUCK ?= 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
+SKEW_PS ?= 700
+NETLIST_MACROS := tb/tb_macro_pkg.sv tb/tb_bist_guard.sv $(BENCH_MODELS)
+X_MACROS := tests/netlist/RM_IHPSG13_2P_512x32_c2_bm_bist_x.sv tests/netlist/RM_IHPSG13_1P_64x64_c2_bm_bist_x.sv
+netlist_pair = $(BUILD)/$(TOP)/$(1).v $(BUILD)/$(LANE)/$(1).v
+
+# The final netlists come with final.def and the stitched ones with their
+# stage's database.
+$(BUILD)/%/final.v: $(BUILD)/%/final.def ;
+$(BUILD)/%/$(SCAN_STAGE).v: $(BUILD)/%/$(SCAN_STAGE).odb ;
+
+# One simulation: run folder, bench top, design files, plusargs. It passes on
+# exit 0 with the bench's PASS line last.
+netlist_sim = mkdir -p $(NETLIST_BUILD)/$(1) && \
+	printf '%s\n' rtl/iqc_pkg.sv $(3) $(CELL_MODELS) tests/netlist/$(2).sv > $(NETLIST_BUILD)/$(1)/files.f && \
+	{ $(SIMULATE_NETLIST) -f $(NETLIST_BUILD)/$(1)/files.f --top $(2) $(4) > $(NETLIST_BUILD)/$(1)/run.log 2>&1; \
+	status=$$?; grep -E '^(ERROR|NOTE|MBIST|lanes|stuck|chain|scan)' $(NETLIST_BUILD)/$(1)/run.log | grep -v -E ' (PASS|FAIL)' | head -60; \
+	grep -E ' (PASS|FAIL)' $(NETLIST_BUILD)/$(1)/run.log | tail -1; \
+	[ $$status -eq 0 ] && tail -1 $(NETLIST_BUILD)/$(1)/run.log | grep -q ' PASS'; }
+
+# A case target's run must fail.
+netlist_case = if ( $(call netlist_sim,$(1),$(2),$(3),$(4)) ); then \
+	echo "the $(2) check passed a broken netlist"; exit 1; else echo "refused, as it should be"; fi
+
+.PHONY: netlist netlist-cases netlist-tool netlist-reset netlist-mbist netlist-shift netlist-capture \
+	netlist-reset-case netlist-mbist-case netlist-shift-case netlist-capture-case
+netlist: netlist-reset netlist-mbist netlist-shift netlist-capture
+netlist-cases: netlist-reset-case netlist-mbist-case netlist-shift-case netlist-capture-case
+
+netlist-tool:
+	@test -n "$(SIMULATE_NETLIST)" || { echo "SIMULATE_NETLIST, the simulator's netlist command, is not set"; exit 1; }
+
+# Reset: the RTL, then the netlists with the lane as its own netlist
+netlist-reset: netlist-tool $(call netlist_pair,$(NETLIST))
+	@echo "reset check, RTL"
+	@$(call netlist_sim,reset-rtl,reset_x_tb,$(filter-out rtl/iqc_pkg.sv,$(TOP_RTL)) $(NETLIST_MACROS))
+	@echo "reset check, $(NETLIST) netlists"
+	@$(call netlist_sim,reset-$(NETLIST),reset_x_tb,$(call netlist_pair,$(NETLIST)) $(NETLIST_MACROS))
+
+netlist-reset-case: netlist-tool $(call netlist_pair,$(NETLIST))
+	@mkdir -p $(NETLIST_BUILD)/reset-case
+	sed -f tests/cases/netlist_reset_lane_open.sed $(BUILD)/$(TOP)/$(NETLIST).v > $(NETLIST_BUILD)/reset-case/top.v
+	@$(call netlist_case,reset-case,reset_x_tb,$(NETLIST_BUILD)/reset-case/top.v $(BUILD)/$(LANE)/$(NETLIST).v $(NETLIST_MACROS))
+
+# MBIST: one clean run, then one with a stuck cell in each listed table
+netlist-mbist: netlist-tool $(call netlist_pair,$(NETLIST))
+	@echo "MBIST, $(NETLIST) netlists"
+	@$(call netlist_sim,mbist-$(NETLIST),mbist_tb,$(call netlist_pair,$(NETLIST)) $(NETLIST_MACROS))
+	@failed=0; for table in $(MBIST_STUCK); do \
+	  $(call netlist_sim,mbist-$(NETLIST)-stuck$$table,mbist_tb,$(call netlist_pair,$(NETLIST)) $(NETLIST_MACROS),+stuck=$$table) \
+	    || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
+
+# Lane 1's B comparator never reaches its fail pin, so a stuck cell in that table goes unreported.
+netlist-mbist-case: netlist-tool $(call netlist_pair,$(NETLIST))
+	@mkdir -p $(NETLIST_BUILD)/mbist-case
+	sed -f tests/cases/netlist_mbist_fail_lost.sed $(BUILD)/$(LANE)/$(NETLIST).v > $(NETLIST_BUILD)/mbist-case/lane.v
+	@$(call netlist_case,mbist-case,mbist_tb,$(BUILD)/$(TOP)/$(NETLIST).v $(NETLIST_BUILD)/mbist-case/lane.v $(NETLIST_MACROS),+stuck=4)
+
+# Scan: the stitched netlists with lanes 1 to 3 behind a clock delay. With
+# SCAN_LANES_ONLY=1 the top's synthesized netlist stands in for a top not yet
+# stitched, and only the lanes' segments are shifted and captured.
+SCAN_TOP = $(if $(SCAN_LANES_ONLY),$(BUILD)/$(TOP)/synth.v,$(BUILD)/$(TOP)/$(SCAN_STAGE).v)
+SCAN_LANE = $(BUILD)/$(LANE)/$(SCAN_STAGE).v
+SCAN_ARGS = +lane_chains=$(BUILD)/$(LANE)/scan_chains.txt +lane_order=$(BUILD)/$(LANE)/scan_order.txt \
+	$(if $(SCAN_LANES_ONLY),,+top_chains=$(BUILD)/$(TOP)/scan_chains.txt +top_order=$(BUILD)/$(TOP)/scan_order.txt) \
+	+skew_ps=$(SKEW_PS)
+skew_lanes = sed -E 's/^( *)iqc_lane u_lane([123]) \(/\1iqc_lane_skewed u_lane\2 (/' $(1) > $(2)
+
+scan_files = $(NETLIST_BUILD)/$(1)/top.v $(2) tests/netlist/lane_skewed.sv $(X_MACROS)
+
+netlist-shift: netlist-tool $(SCAN_TOP) $(SCAN_LANE)
+	@mkdir -p $(NETLIST_BUILD)/shift
+	@$(call skew_lanes,$(SCAN_TOP),$(NETLIST_BUILD)/shift/top.v)
+	@$(call netlist_sim,shift,scan_tb,$(call scan_files,shift,$(SCAN_LANE)),$(SCAN_ARGS) +mode=shift)
+
+netlist-capture: netlist-tool $(SCAN_TOP) $(SCAN_LANE)
+	@mkdir -p $(NETLIST_BUILD)/capture
+	@$(call skew_lanes,$(SCAN_TOP),$(NETLIST_BUILD)/capture/top.v)
+	@$(call netlist_sim,capture,scan_tb,$(call scan_files,capture,$(SCAN_LANE)),$(SCAN_ARGS) +mode=capture)
+
+# Shift with every lockup latch held open: the skew loses a bit at each lane boundary.
+netlist-shift-case: netlist-tool $(SCAN_TOP) $(SCAN_LANE)
+	@mkdir -p $(NETLIST_BUILD)/shift-case
+	@$(call skew_lanes,$(SCAN_TOP),$(NETLIST_BUILD)/shift-case/top.v)
+	sed -f tests/cases/netlist_scan_latch_open.sed $(SCAN_LANE) > $(NETLIST_BUILD)/shift-case/lane.v
+	@$(call netlist_case,shift-case,scan_tb,$(call scan_files,shift-case,$(NETLIST_BUILD)/shift-case/lane.v),$(SCAN_ARGS) +mode=shift)
+
+# Capture with lane 2 cut off from test_mode: its SRAM capture flops load the unknown read data.
+netlist-capture-case: netlist-tool $(SCAN_TOP) $(SCAN_LANE)
+	@mkdir -p $(NETLIST_BUILD)/capture-case
+	@$(call skew_lanes,$(SCAN_TOP),$(NETLIST_BUILD)/capture-case/skewed.v)
+	sed -f tests/cases/netlist_capture_test_mode.sed $(NETLIST_BUILD)/capture-case/skewed.v > $(NETLIST_BUILD)/capture-case/top.v
+	@$(call netlist_case,capture-case,scan_tb,$(call scan_files,capture-case,$(SCAN_LANE)),$(SCAN_ARGS) +mode=capture)

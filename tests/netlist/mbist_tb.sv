@@ -1,0 +1,184 @@
+// Full MBIST run through the register port, on the RTL or a flat netlist
+`timescale 1ns / 1ps
+
+module mbist_tb;
+  import iqc_pkg::*;
+
+  localparam int CYCLE_LIMIT = 12000;
+
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  always #4.34 clk = ~clk;
+
+  initial begin
+    #3.3;
+    forever #10.0 reg_clk = ~reg_clk;
+  end
+
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic in_frame_start = 1'b0;
+  logic [127:0] in_data = '0;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic out_valid;
+  logic out_frame_start;
+  logic [127:0] out_data;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  maribo_iqc dut (.*);
+
+  longint cycle = 0;
+
+  always @(posedge clk)
+    cycle++;
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+  endtask
+
+  // Four-phase transfer, fields driven at falling reg_clk edges
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data);
+    int waited;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 2000);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no acknowledge of %s %h", write ? "write to" : "read of", address));
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 100);
+    if (reg_ack !== 1'b0)
+      fail("reg_ack stays high after the request fell");
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    transfer(1'b1, address, data, ignored);
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    transfer(1'b0, address, '0, data);
+  endtask
+
+  // The table of fail bit id, by the window's select code
+  function automatic int table_select(input int id);
+    return (id < 12) ? 4 * (id / 3) + id % 3 : 4 * (id - 12) + 3;
+  endfunction
+
+  // Lane controllers' done, seen at the lanes' pins
+  longint lane_done_cycle = -1;
+  longint start_cycle;
+
+  always @(posedge clk) begin
+    if (lane_done_cycle < 0 && dut.u_lane0.bist_done === 1'b1 && dut.u_lane1.bist_done === 1'b1 &&
+        dut.u_lane2.bist_done === 1'b1 && dut.u_lane3.bist_done === 1'b1)
+      lane_done_cycle = cycle;
+  end
+
+  initial begin
+    int stuck;
+    int stuck_address;
+    int stuck_bit;
+    int stuck_value;
+    logic [14:0] expected;
+    logic [31:0] status;
+    longint cycles;
+
+    $timeformat(-9, 1, " ns", 12);
+
+    // With +stuck=ID a cell of table ID is stuck, and that table's fail bit alone must be set. The
+    // cell moves with the table unless it is given.
+    stuck = -1;
+    void'($value$plusargs("stuck=%d", stuck));
+    stuck_address = (17 + 37 * stuck) % (stuck < 12 ? 512 : 64);
+    stuck_bit = (5 + 11 * stuck) % (stuck < 12 ? 32 : 64);
+    stuck_value = stuck % 2;
+    void'($value$plusargs("stuck_address=%d", stuck_address));
+    void'($value$plusargs("stuck_bit=%d", stuck_bit));
+    void'($value$plusargs("stuck_value=%d", stuck_value));
+    expected = stuck < 0 ? '0 : 15'(1 << stuck);
+
+    // Resets
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+
+    // A signature word written through the window tells which model instance holds the table.
+    if (stuck >= 0) begin
+      write_reg(ADDR_TBL_SELECT, table_select(stuck));
+      write_reg(ADDR_TBL_INDEX, 0);
+      write_reg(ADDR_TBL_DATA, {tb_macro_pkg::SIGNATURE, 4'(stuck)});
+      if (stuck >= 12)
+        write_reg(ADDR_TBL_DATA, 32'h0);
+      if (tb_macro_pkg::owner[stuck] == "")
+        fail($sformatf("no macro took the signature of table %0d", stuck));
+      tb_macro_pkg::fault_instance = tb_macro_pkg::owner[stuck];
+      tb_macro_pkg::fault_address = stuck_address;
+      tb_macro_pkg::fault_bit = stuck_bit;
+      tb_macro_pkg::fault_value = 1'(stuck_value);
+      $display("stuck-at-%0d at word %0d bit %0d of table %0d (%s)", stuck_value, stuck_address,
+               stuck_bit, stuck, tb_macro_pkg::fault_instance);
+    end
+
+    // Run, counted from the start request to the acknowledge of the read that shows done
+    @(negedge reg_clk);
+    start_cycle = cycle;
+    write_reg(ADDR_MBIST_CTRL, 32'd1);
+    do begin
+      read_reg(ADDR_MBIST_STATUS, status);
+      if (status[16] !== 1'b1 && (status[17] !== 1'b1 || status[14:0] !== '0))
+        fail($sformatf("MBIST_STATUS %h during the run", status));
+    end while (status[16] !== 1'b1 && errors < 10 && cycle - start_cycle < 2 * CYCLE_LIMIT);
+    cycles = cycle - start_cycle;
+
+    $display("MBIST_STATUS %h", status);
+    $display("lanes done %0d cycles after the start request", lane_done_cycle - start_cycle);
+    $display("MBIST cycles %0d (start request to done read back), limit %0d", cycles, CYCLE_LIMIT);
+    if (status[16] !== 1'b1)
+      fail("no done");
+    if (status !== {15'd0, 1'b1, 1'b0, expected})
+      fail($sformatf("MBIST_STATUS %h, expected done with fail bits %h", status, expected));
+    if (cycles > CYCLE_LIMIT)
+      fail($sformatf("the run took %0d cycles", cycles));
+
+    if (errors == 0)
+      $display("MBIST PASS: fail bits %h", status[14:0]);
+    else
+      $error("MBIST FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #1ms;
+    $error("MBIST FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,399 @@
+// Scan shift and scan capture on the stitched netlist, with the lanes' clocks skewed apart
+`timescale 1ns / 1ps
+
+module scan_tb;
+  import iqc_pkg::*;
+
+  localparam realtime PERIOD = 40.0;
+  localparam int MAX_LENGTH = 600;
+  localparam int SEGMENT_LIMIT = 149;
+  localparam int MAX_CYCLES = 4 * MAX_LENGTH + 128;
+
+  // Both clocks at the shift rate, in phase
+  logic clk = 1'b0;
+  logic reg_clk;
+
+  assign reg_clk = clk;
+
+  initial begin
+    #(PERIOD);
+    forever #(PERIOD / 2) clk = ~clk;
+  end
+
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  logic in_valid = 1'b0;
+  logic in_frame_start = 1'b0;
+  logic [127:0] in_data = '0;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic test_mode = 1'b1;
+  logic scan_en = 1'b1;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic out_valid;
+  logic out_frame_start;
+  logic [127:0] out_data;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  maribo_iqc dut (.*);
+
+  // Lane clocks 0, 1, 2 and 3 steps late. Lane 0 keeps the top's clock, since the top's flops at
+  // the head of a chain feed it with no latch between.
+  realtime skew_step;
+
+  initial begin
+    int skew_ps;
+    skew_ps = 700;
+    void'($value$plusargs("skew_ps=%d", skew_ps));
+    skew_step = skew_ps / 1000.0;
+    dut.u_lane1.skew = skew_step;
+    dut.u_lane2.skew = 2 * skew_step;
+    dut.u_lane3.skew = 3 * skew_step;
+  end
+
+  // Chains, from the lane's segment list and the top's chain list. Without the top's list only the
+  // lanes' segments are shifted, from scan_in to the last lane's scan_out pins.
+  int segment_length [LANE_SCAN_CHAINS];
+  int chain_length [SCAN_CHAINS];
+  int head_count [SCAN_CHAINS];
+  bit lanes_only;
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR: %s", message);
+  endtask
+
+  task automatic read_lane_segments(input string path);
+    int file;
+    string line;
+    int k;
+    int length;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while ($fgets(line, file)) begin
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%d %d", k, length) == 2 && k >= 0 && k < LANE_SCAN_CHAINS)
+        segment_length[k] = length;
+    end
+    $fclose(file);
+    for (int s = 0; s < LANE_SCAN_CHAINS; s++) begin
+      if (segment_length[s] == 0)
+        fail($sformatf("lane segment %0d is missing from %s", s, path));
+      if (segment_length[s] > SEGMENT_LIMIT)
+        fail($sformatf("lane segment %0d has %0d flops, over %0d", s, segment_length[s], SEGMENT_LIMIT));
+    end
+  endtask
+
+  // A chain through the lanes has its head flops, a segment in each lane and the end flop. We count
+  // that ourselves and hold the flow's listed length to it.
+  task automatic read_top_chains(input string path);
+    int file;
+    string line;
+    string clock;
+    string lane_part;
+    int k;
+    int length;
+    int heads;
+    int ends;
+    int expected;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while ($fgets(line, file)) begin
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%d %s %d %d %s %d", k, clock, length, heads, lane_part, ends) != 6 ||
+          k < 0 || k >= SCAN_CHAINS) begin
+        fail($sformatf("unreadable chain line in %s: %s", path, line));
+        continue;
+      end
+      expected = heads + ends + (k < LANE_SCAN_CHAINS ? LANES * segment_length[k] : 0);
+      if (length != expected)
+        fail($sformatf("chain %0d is listed with %0d flops, its parts add up to %0d", k, length, expected));
+      if (length > MAX_LENGTH)
+        fail($sformatf("chain %0d has %0d flops, over %0d", k, length, MAX_LENGTH));
+      chain_length[k] = expected;
+      head_count[k] = heads;
+    end
+    $fclose(file);
+    for (int c = 0; c < SCAN_CHAINS; c++)
+      if (chain_length[c] == 0)
+        fail($sformatf("chain %0d is missing from %s", c, path));
+  endtask
+
+  // Without the top's chains the top's flops are never loaded, so in that case we hold the lanes'
+  // functional inputs at 0 and capture checks the lanes alone.
+`define HOLD_LANE_INPUTS(lane) \
+    force dut.lane.bin_valid = '0; \
+    force dut.lane.bin_frame_start = '0; \
+    force dut.lane.bin_index = '0; \
+    force dut.lane.bin_data = '0; \
+    force dut.lane.bin_image = '0; \
+    force dut.lane.bin_tap = '0; \
+    force dut.lane.tbl_valid = '0; \
+    force dut.lane.tbl_write = '0; \
+    force dut.lane.tbl_select = '0; \
+    force dut.lane.tbl_index = '0; \
+    force dut.lane.tbl_wdata = '0; \
+    force dut.lane.bist_start = '0; \
+    force dut.lane.cfg_bypass = '0;
+
+  task automatic hold_lane_inputs();
+    `HOLD_LANE_INPUTS(u_lane0)
+    `HOLD_LANE_INPUTS(u_lane1)
+    `HOLD_LANE_INPUTS(u_lane2)
+    `HOLD_LANE_INPUTS(u_lane3)
+  endtask
+
+  // Flop names by position, from the order listings, for the reports
+  string segment_order [LANE_SCAN_CHAINS][$];
+  string head_order [SCAN_CHAINS][$];
+
+  task automatic read_order(input string path, input bit top);
+    int file;
+    string line;
+    string word;
+    string words [$];
+    int k;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while ($fgets(line, file)) begin
+      words.delete();
+      word = "";
+      foreach (line[i])
+        if (line[i] == " " || line[i] == "\n") begin
+          if (word.len() > 0)
+            words.push_back(word);
+          word = "";
+        end else if (line[i] != "{" && line[i] != "}") begin
+          word = $sformatf("%s%c", word, line[i]);
+        end
+      if (word.len() > 0)
+        words.push_back(word);
+      if (words.size() < 4 || $sscanf(words[1], "%d:", k) != 1)
+        continue;
+      // The names between the scan input and the lockup latch or the end flop
+      for (int i = 3; i < words.size() - 2; i++)
+        if (!top && k < LANE_SCAN_CHAINS)
+          segment_order[k].push_back(words[i]);
+        else if (top && k < SCAN_CHAINS && i - 3 < head_count[k])
+          head_order[k].push_back(words[i]);
+    end
+    $fclose(file);
+  endtask
+
+  // Position 1 is the flop next to scan_in.
+  function automatic string flop_name(input int c, input int position);
+    int lane_position;
+    if (position <= head_count[c])
+      return position <= head_order[c].size() ? head_order[c][position - 1]
+                                                 : $sformatf("head flop %0d", position);
+    lane_position = position - head_count[c] - 1;
+    if (c < LANE_SCAN_CHAINS && lane_position < LANES * segment_length[c])
+      return $sformatf("u_lane%0d %s", lane_position / segment_length[c],
+                       lane_position % segment_length[c] < segment_order[c].size()
+                           ? segment_order[c][lane_position % segment_length[c]]
+                           : $sformatf("segment flop %0d", lane_position % segment_length[c] + 1));
+    return $sformatf("scan_end_%0d", c);
+  endfunction
+
+  // Chain outputs, sampled late in the shift cycle, when the lanes' lockup latches are open
+  logic [SCAN_CHAINS-1:0] chain_out;
+
+  always_comb begin
+    if (lanes_only)
+      chain_out = {{(SCAN_CHAINS - LANE_SCAN_CHAINS){1'b0}}, dut.u_lane3.scan_out};
+    else
+      chain_out = scan_out;
+  end
+
+  // Streams shifted in and what came out, by cycle
+  logic stream [SCAN_CHAINS][MAX_CYCLES];
+  logic seen [SCAN_CHAINS][MAX_CYCLES];
+
+  // Cycles: the inputs of cycle n change half a period before its rising edge, and its outputs are
+  // read an eighth of a period before the next edge. At cycle capture, if any, scan_en is low.
+  task automatic apply(input int n, input int capture);
+    scan_en = n != capture;
+    for (int c = 0; c < SCAN_CHAINS; c++)
+      scan_in[c] = stream[c][n];
+  endtask
+
+  task automatic run_cycles(input int total, input int capture);
+    @(posedge clk);
+    #(PERIOD / 2);
+    apply(0, capture);
+    for (int n = 0; n < total; n++) begin
+      @(posedge clk);
+      #(PERIOD / 2);
+      if (n + 1 < total)
+        apply(n + 1, capture);
+      #(PERIOD * 3 / 8);
+      for (int c = 0; c < SCAN_CHAINS; c++)
+        seen[c][n] = chain_out[c];
+    end
+  endtask
+
+  function automatic int longest();
+    int result = 0;
+    foreach (chain_length[c])
+      result = chain_length[c] > result ? chain_length[c] : result;
+    return result;
+  endfunction
+
+  // Shift: alternating bits, a walking one, a walking zero and random bits. Chains get different
+  // phases, so that two chains swapped or joined are told apart.
+  task automatic run_shift();
+    int span;
+    int total;
+    int length;
+    int compared;
+    int wrong;
+    int arrived;
+    span = longest() + 16;
+    total = 3 * span + 64;
+    for (int c = 0; c < SCAN_CHAINS; c++)
+      for (int n = 0; n < total; n++)
+        if (n < span)
+          stream[c][n] = 1'((n + c) % 2);
+        else if (n < 2 * span)
+          stream[c][n] = n == span + c;
+        else if (n < 3 * span)
+          stream[c][n] = n != 2 * span + 2 * c;
+        else
+          stream[c][n] = 1'($urandom);
+
+    run_cycles(total, -1);
+
+    // The bit shifted in at cycle n leaves at cycle n + length - 1.
+    for (int c = 0; c < SCAN_CHAINS; c++) begin
+      length = chain_length[c];
+      if (length == 0) begin
+        $display("chain %2d: not shifted", c);
+        continue;
+      end
+      compared = 0;
+      wrong = 0;
+      for (int n = length - 1; n < total; n++) begin
+        compared++;
+        if (seen[c][n] !== stream[c][n - length + 1]) begin
+          wrong++;
+          if (wrong <= 3)
+            fail($sformatf("chain %0d, cycle %0d: out %b, expected %b", c, n, seen[c][n],
+                           stream[c][n - length + 1]));
+        end
+      end
+      arrived = -1;
+      if (wrong > 0)
+        for (int d = 1; d <= length + 8 && arrived < 0; d++) begin
+          bit match = 1'b1;
+          for (int n = d - 1; n < total && match; n++)
+            match = seen[c][n] === stream[c][n - d + 1];
+          if (match)
+            arrived = d;
+        end
+      if (wrong == 0)
+        $display("chain %2d: %3d flops, %0d bits out intact", c, length, compared);
+      else if (arrived > 0)
+        $display("chain %2d: %3d flops, %0d of %0d bits wrong; the stream arrives after %0d cycles",
+                 c, length, wrong, compared, arrived);
+      else
+        $display("chain %2d: %3d flops, %0d of %0d bits wrong", c, length, wrong, compared);
+    end
+  endtask
+
+  // Capture: a random load by shift, one capture edge, and every captured bit shifted out. The
+  // bit at position p from the chain's input comes out at cycle capture + length - p.
+  task automatic run_capture();
+    int span;
+    int capture;
+    int length;
+    int unknown;
+    span = longest();
+    capture = span;
+    for (int c = 0; c < SCAN_CHAINS; c++)
+      for (int n = 0; n < 2 * span + 1; n++)
+        stream[c][n] = 1'($urandom);
+
+    run_cycles(2 * span + 1, capture);
+
+    for (int c = 0; c < SCAN_CHAINS; c++) begin
+      length = chain_length[c];
+      if (length == 0) begin
+        $display("chain %2d: not captured", c);
+        continue;
+      end
+      unknown = 0;
+      for (int n = capture; n < capture + length; n++)
+        if (seen[c][n] === 1'bx || seen[c][n] === 1'bz) begin
+          unknown++;
+          if (unknown <= 5)
+            fail($sformatf("chain %0d: %s loaded an unknown", c, flop_name(c, capture + length - n)));
+        end
+      $display("chain %2d: %3d flops captured, %0d unknown", c, length, unknown);
+    end
+  endtask
+
+  initial begin
+    string path;
+    string mode;
+    realtime started;
+
+    if (!$value$plusargs("lane_chains=%s", path))
+      fail("no +lane_chains");
+    else
+      read_lane_segments(path);
+    lanes_only = !$value$plusargs("top_chains=%s", path);
+    if (lanes_only)
+      for (int k = 0; k < LANE_SCAN_CHAINS; k++)
+        chain_length[k] = LANES * segment_length[k];
+    else
+      read_top_chains(path);
+    if (lanes_only)
+      hold_lane_inputs();
+    if ($value$plusargs("lane_order=%s", path))
+      read_order(path, 1'b0);
+    if (!lanes_only && $value$plusargs("top_order=%s", path))
+      read_order(path, 1'b1);
+    if (!$value$plusargs("mode=%s", mode))
+      mode = "shift";
+    $display("scan %s, lane clocks %0.2f ns apart%s", mode, skew_step,
+             lanes_only ? ", lane segments only" : "");
+
+    started = $realtime;
+    if (mode == "shift")
+      run_shift();
+    else if (mode == "capture")
+      run_capture();
+    else
+      fail($sformatf("unknown mode %s", mode));
+
+    if (errors == 0)
+      $display("SCAN %s PASS", mode.toupper());
+    else
+      $error("SCAN %s FAIL: %0d errors", mode.toupper(), errors);
+    $finish;
+  end
+
+  initial begin
+    #(PERIOD * (MAX_CYCLES + 100));
+    $error("SCAN FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
