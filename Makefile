@@ -241,14 +241,14 @@ NETLIST ?= synth
 SCAN_STAGE ?= 5_stitch
 MBIST_STUCK ?= 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 SKEW_PS ?= 700
-NETLIST_MACROS := tb/tb_macro_pkg.sv tb/tb_bist_guard.sv $(BENCH_MODELS)
-X_MACROS := tests/netlist/RM_IHPSG13_2P_512x32_c2_bm_bist_x.sv tests/netlist/RM_IHPSG13_1P_64x64_c2_bm_bist_x.sv
+NETLIST_MACROS := tests/netlist/netlist_macro_pkg.sv tests/netlist/RM_IHPSG13_2P_512x32_c2_bm_bist.sv \
+	tests/netlist/RM_IHPSG13_1P_64x64_c2_bm_bist.sv
 netlist_pair = $(BUILD)/$(TOP)/$(1).v $(BUILD)/$(LANE)/$(1).v
 
-# The final netlists come with final.def and the stitched ones with their
-# stage's database.
+# The final netlists come with final.def, and a stage's netlist with its
+# database.
 $(BUILD)/%/final.v: $(BUILD)/%/final.def ;
-$(BUILD)/%/$(SCAN_STAGE).v: $(BUILD)/%/$(SCAN_STAGE).odb ;
+$(BUILD)/%.v: $(BUILD)/%.odb ;
 
 # One simulation: run folder, bench top, design files, plusargs. It passes on
 # exit 0 with the bench's PASS line last.
@@ -308,7 +308,7 @@ SCAN_ARGS = +lane_chains=$(BUILD)/$(LANE)/scan_chains.txt +lane_order=$(BUILD)/$
 	+skew_ps=$(SKEW_PS)
 skew_lanes = sed -E 's/^( *)iqc_lane u_lane([123]) \(/\1iqc_lane_skewed u_lane\2 (/' $(1) > $(2)
 
-scan_files = $(NETLIST_BUILD)/$(1)/top.v $(2) tests/netlist/lane_skewed.sv $(X_MACROS)
+scan_files = $(NETLIST_BUILD)/$(1)/top.v $(2) tests/netlist/lane_skewed.sv $(NETLIST_MACROS)
 
 netlist-shift: netlist-tool $(SCAN_TOP) $(SCAN_LANE)
 	@mkdir -p $(NETLIST_BUILD)/shift

@@ -85,9 +85,13 @@ module mbist_tb;
     transfer(1'b0, address, '0, data);
   endtask
 
-  // The table of fail bit id, by the window's select code
-  function automatic int table_select(input int id);
-    return (id < 12) ? 4 * (id / 3) + id % 3 : 4 * (id - 12) + 3;
+  // The macro behind each fail bit
+  function automatic string table_path(input int id);
+    string lane_tables [3] = '{"u_table_a", "u_north.u_table_b", "u_north.u_table_spur"};
+    string top_tables [3] = '{"u_reference", "u_capture0", "u_capture1"};
+    if (id < 12)
+      return $sformatf("dut.u_lane%0d.%s.u_macro", id / 3, lane_tables[id % 3]);
+    return $sformatf("dut.u_wide_tables.%s.u_macro", top_tables[id - 12]);
   endfunction
 
   // Lane controllers' done, seen at the lanes' pins
@@ -130,22 +134,23 @@ module mbist_tb;
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
 
-    // A signature word written through the window tells which model instance holds the table.
+    // Stuck cell
     if (stuck >= 0) begin
-      write_reg(ADDR_TBL_SELECT, table_select(stuck));
-      write_reg(ADDR_TBL_INDEX, 0);
-      write_reg(ADDR_TBL_DATA, {tb_macro_pkg::SIGNATURE, 4'(stuck)});
-      if (stuck >= 12)
-        write_reg(ADDR_TBL_DATA, 32'h0);
-      if (tb_macro_pkg::owner[stuck] == "")
-        fail($sformatf("no macro took the signature of table %0d", stuck));
-      tb_macro_pkg::fault_instance = tb_macro_pkg::owner[stuck];
-      tb_macro_pkg::fault_address = stuck_address;
-      tb_macro_pkg::fault_bit = stuck_bit;
-      tb_macro_pkg::fault_value = 1'(stuck_value);
+      int found;
+      netlist_macro_pkg::stuck_path = table_path(stuck);
+      netlist_macro_pkg::stuck_address = stuck_address;
+      netlist_macro_pkg::stuck_bit = stuck_bit;
+      netlist_macro_pkg::stuck_value = 1'(stuck_value);
+      found = 0;
+      foreach (netlist_macro_pkg::instances[i])
+        found += netlist_macro_pkg::is_target(netlist_macro_pkg::instances[i]);
+      if (found != 1)
+        fail($sformatf("%0d SRAM models at %s", found, netlist_macro_pkg::stuck_path));
       $display("stuck-at-%0d at word %0d bit %0d of table %0d (%s)", stuck_value, stuck_address,
-               stuck_bit, stuck, tb_macro_pkg::fault_instance);
+               stuck_bit, stuck, netlist_macro_pkg::stuck_path);
     end
+    if (netlist_macro_pkg::instances.size() != 15)
+      fail($sformatf("%0d SRAM models, expected 15", netlist_macro_pkg::instances.size()));
 
     // Run, counted from the start request to the acknowledge of the read that shows done
     @(negedge reg_clk);

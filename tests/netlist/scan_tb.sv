@@ -354,6 +354,7 @@ module scan_tb;
     string mode;
     realtime started;
 
+    netlist_macro_pkg::unknown_outputs = 1'b1;
     if (!$value$plusargs("lane_chains=%s", path))
       fail("no +lane_chains");
     else

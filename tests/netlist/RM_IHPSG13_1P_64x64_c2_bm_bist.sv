@@ -1,0 +1,61 @@
+// 1P 64x64 SRAM model of the netlist checks: a plain memory with an optional stuck cell, or read
+// data that is unknown in every cycle
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [5:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [5:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  logic [63:0] memory [64];
+  logic [63:0] a_data;
+  string name;
+
+  initial begin
+    name = $sformatf("%m");
+    netlist_macro_pkg::instances.push_back(name);
+  end
+
+  assign A_DOUT = netlist_macro_pkg::unknown_outputs ? 'x : a_data;
+
+  function automatic logic [63:0] stuck(input logic [5:0] address, input logic [63:0] data);
+    if (netlist_macro_pkg::is_target(name) && int'(address) == netlist_macro_pkg::stuck_address)
+      data[netlist_macro_pkg::stuck_bit % 64] = netlist_macro_pkg::stuck_value;
+    return data;
+  endfunction
+
+  // Port selection
+  wire        a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire        a_men = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire        a_wen = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire        a_ren = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire [5:0]  a_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [63:0] a_din = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  wire [63:0] a_bm = A_BIST_EN ? A_BIST_BM : A_BM;
+
+  always @(posedge a_clock) begin
+    logic [63:0] data;
+    if (a_men && a_wen) begin
+      data = stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));
+      memory[a_addr] <= data;
+      if (a_ren)
+        a_data <= data;
+    end else if (a_men && a_ren) begin
+      a_data <= stuck(a_addr, memory[a_addr]);
+    end
+  end
+
+endmodule
