@@ -1,0 +1,73 @@
+Integration notes
+=================
+
+Maribo-IQC is one block for the analyzer's chip: the top level ``maribo_iqc`` with its four hardened
+lanes placed inside it. The chip sees only the top's ports, listed with their edges in *Maribo-IQC
+interface*. This note covers what the chip team needs beyond the ports.
+
+Clocks
+------
+
+``clk`` (115.2 MHz) and ``reg_clk`` (50 MHz) are asynchronous to each other; the block has its own
+synchronizers for every crossing between them, so the chip needs no timing relation between the two.
+In scan shift both clocks run at 25 MHz and are timed as one clock each. ``clk`` enters at the middle of
+the south edge and the block builds its own balanced trunk from there to the four lanes and the band.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and synchronized inside the block. Hold each
+low for at least 2 cycles of its clock with the clock running. Either may be asserted alone: the effect
+of each, and of requests that meet a reset, is in *Maribo-IQC interface*, Requests that meet. In
+``test_mode`` both come from the ``rst_n`` pin without synchronization, so the tester must hold ``rst_n``
+inactive around capture edges.
+
+Constraints
+-----------
+
+``constraints/maribo_iqc.sdc`` serves every mode. The mode is chosen by the Tcl variable
+``SIGNOFF_MODE`` (``func``, ``shift``, ``capture`` or ``mbist``); without it the file gives the layout's
+own mode, which is ``func`` with ``scan_en`` left free. The port budgets are the specification's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+   * - ``in_*``
+     - clk
+     - input delay 3.5 ns
+   * - ``out_*``
+     - clk
+     - output delay 3.9 ns, 20 fF load
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - reg_clk
+     - input delay 9 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - reg_clk
+     - output delay 9 ns
+   * - every port, in shift
+     - clk or reg_clk at 25 MHz
+     - 20 ns each way
+
+Delays count from the mean clock arrival at the block's registers, so the chip's own budgets should be
+set against the same reference. ``test_mode`` and ``scan_en`` are static in each mode.
+
+Lane budgets
+------------
+
+The lanes are hardened once and placed four times in the same orientation, so their pins meet the band
+at the same offsets. Every lane port but ``clk``, ``rst_n`` and scan is registered next to its pin on
+both sides of the boundary, and the lane's constraints give 4.3 ns of the 8.68 ns period to each side
+of the pin, one set for all four positions. ``rst_n`` into a lane has 1.5 ns, and in shift the scan
+input has 20 ns and the scan output 16 ns. These budgets are checked by flat timing of the whole block.
+
+Test
+----
+
+The block has full scan with mux-scan flops and 16 chains: chains 0 to 11 run through all four lanes,
+chains 12 to 14 hold the top's ``clk`` flops and chain 15 its ``reg_clk`` flops. Hold ``test_mode`` high
+in shift and capture and ``scan_en`` high in shift. With ``test_mode`` high every SRAM read-data capture
+flop loads 0, so capture loads no unknown from the memories. The MBIST run is started and read through
+the register port (``MBIST_CTRL`` and ``MBIST_STATUS``); the tables must be reloaded after it.
