@@ -28,3 +28,7 @@ EQUIV = $(TOOLS)equiv.sh
 
 # Simulation
 SIMULATE = poppy sim --threads 2 --build-threads 2
+
+# Netlists run from unknown with the kit's cell models and without their
+# timing checks, since the netlist checks run without delays.
+SIMULATE_NETLIST = $(SIMULATE) -nospecify
