@@ -135,7 +135,7 @@ Top-level ports
      - 16
      - clk (bits 14:0), reg_clk (bit 15)
      - south
-     - chain outputs, low in functional mode
+     - chain outputs; outside shift they follow the last flop of their chain and carry no function
 
 The beat ports and the register port are sampled and driven by flops next to their pins. The widths of
 ``scan_in`` and ``scan_out`` are ``LANE_SCAN_CHAINS + TOP_SCAN_CHAINS`` from package ``iqc_pkg``.
