@@ -15,14 +15,25 @@ blackbox=()
 for module in ${EQUIV_BLACKBOX:-}; do
     blackbox+=(--blackbox "$module")
 done
+removed=()
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+    removed+=(--remove-port "$port")
+done
 lib=()
 for file in $EQUIV_LIBERTY ${EQUIV_MACRO_LIBERTY:-}; do
     lib+=(--lib "$file")
 done
 
-gatesyn ref --top "$level" "${lib[@]}" "${blackbox[@]}" \
+gatesyn ref --top "$level" "${lib[@]}" "${blackbox[@]}" "${removed[@]}" \
     -o "$work/in/ref.v" --findings "$work/in/findings.txt" $EQUIV_RTL > "$work/ref.log" 2>&1
+
+# The scan outputs, which the stitching drives and the RTL ties low, leave
+# the netlist's ports too and stay inside as wires.
 cp "$netlist" "$work/in/net.v"
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+    sed -i -e "1,/);/{s/^\( *\)$port,\$/\1/;s/ $port,/ /;s/,\( *\)$port);/);/}" \
+        -e "s/^\( *\)output\( *\[[0-9]*:[0-9]*\]\)\? *$port;/\1wire\2 $port;/" "$work/in/net.v"
+done
 cp -r "$(realpath "$EQUIV_STAGES")" "$work/in/stages"
 
 clocks=$(printf "'%s', " $EQUIV_CLOCKS)

@@ -14,14 +14,21 @@ PNR_CHECKS_floorplan =
 PNR_CHECKS_scan =
 PNR_CHECKS_grid = power_grid
 PNR_CHECKS_global = clocked timed
+PNR_CHECKS_stitch = clocked timed
 PNR_CHECKS_detail = placement power_grid clocked timed
+PNR_CHECKS_cts = placement clocked timed
+PNR_CHECKS_groute = placement clocked timed
+PNR_CHECKS_route = placement power_grid routed route_violations antennas clocked timed
 PNR_CHECKS_abstract =
 
 # Messages that may pass. The router's end-of-run timing checks name no
 # corner, which a two-corner stage would turn into a stop (STA-1556). The
 # lane's scan outputs have no timing arcs until the chains are stitched, so
-# its timing views leave them without a timing group (STA-9716).
-PNR_ALLOW = STA-1556 STA-9716
+# its timing views leave them without a timing group (STA-9716). The
+# detailed router names the technology LEF's rules that none of its steps
+# holds (DRT-9890): preferred via enclosure, metal density and current
+# density, which the kit's DRC deck and the drop analysis judge instead.
+PNR_ALLOW = STA-1556 STA-9716 DRT-9890
 
 # Equivalence of a netlist against the RTL
 EQUIV = $(TOOLS)equiv.sh
