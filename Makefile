@@ -27,6 +27,8 @@ sram_lef = $(SRAM_DIR)/lef/$(1).lef
 sram_slow = $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib
 sram_fast = $(SRAM_DIR)/lib/$(1)_fast_1p32V_m55C.lib
 sram_typical = $(SRAM_DIR)/lib/$(1)_typ_1p20V_25C.lib
+sram_gds = $(SRAM_DIR)/gds/$(1).gds
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 upper = $(shell echo $(1) | tr a-z A-Z)
 
 # Cells that synthesis leaves alone: scan flops come with the scan swap,
@@ -43,7 +45,9 @@ TOP_RTL ?= $(call design_files,$(TOP))
 # The top is synthesized with the lane as a black box of its RTL ports, and
 # laid out with the lane's abstract.
 LANE_VIEWS := $(BUILD)/$(LANE)/abstract
-LANE_ABSTRACT := $(LANE_VIEWS)/$(LANE).lef $(foreach corner,slow fast typical,$(LANE_VIEWS)/$(LANE)_$(corner).lib)
+LANE_ABSTRACT := $(LANE_VIEWS)/$(LANE).lef $(foreach corner,slow fast typical,$(LANE_VIEWS)/$(LANE)_$(corner).lib) \
+	$(LANE_VIEWS)/scan_chains.txt
+LANE_GDS := $(BUILD)/$(LANE)/final.gds
 $(BUILD)/$(LANE)/%: LEVEL := $(LANE)
 $(BUILD)/$(LANE)/%: MACRO_LEF := $(call sram_lef,$(LANE_SRAM))
 $(BUILD)/$(LANE)/%: SYNTH_LIBERTY := $(CELL_SLOW) $(call sram_slow,$(LANE_SRAM))
@@ -55,6 +59,7 @@ $(BUILD)/$(LANE)/%: RTL = $(LANE_RTL)
 $(BUILD)/$(LANE)/%: BLACKBOX :=
 $(BUILD)/$(LANE)/%: MACRO_SLOW := $(call sram_slow,$(LANE_SRAM))
 $(BUILD)/$(LANE)/%: CLOCKS := clk
+$(BUILD)/$(LANE)/%: GDS_CELLS := $(CELL_GDS) $(call sram_gds,$(LANE_SRAM))
 $(BUILD)/$(TOP)/%: LEVEL := $(TOP)
 $(BUILD)/$(TOP)/%: MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 $(BUILD)/$(TOP)/%: SYNTH_LIBERTY := $(CELL_SLOW) $(call sram_slow,$(TOP_SRAM))
@@ -65,13 +70,14 @@ $(BUILD)/$(TOP)/%: RTL = $(TOP_RTL)
 $(BUILD)/$(TOP)/%: BLACKBOX := $(LANE)
 $(BUILD)/$(TOP)/%: MACRO_SLOW := $(call sram_slow,$(TOP_SRAM))
 $(BUILD)/$(TOP)/%: CLOCKS := clk reg_clk
+$(BUILD)/$(TOP)/%: GDS_CELLS := $(CELL_GDS) $(call sram_gds,$(TOP_SRAM)) $(LANE_GDS)
 
 CHECK_STAGE ?= placed.def
 PICTURE_RESOLUTION ?= 4.0
 
 export PLATFORM_DIR TECH_LEF CELL_LEF THREADS
 
-.PHONY: all synth lane top early early-lane early-top check-floorplan check-floorplan-case ci-flow clean-flow FORCE
+.PHONY: all synth layout lane top early early-lane early-top check-floorplan check-floorplan-case ci-flow clean-flow pictures FORCE
 all: lane top
 
 # Content stamps
@@ -88,7 +94,11 @@ $(BUILD)/%/floorplan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/floorplan.
 $(BUILD)/%/scan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl
 $(BUILD)/%/grid.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/grid.tcl
 $(BUILD)/%/global.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/global_place.tcl
+$(BUILD)/%/stitch.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/scan_procs.tcl flow/$(LEVEL)/scan_stitch.tcl
 $(BUILD)/%/detail.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/detail_place.tcl
+$(BUILD)/%/cts.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/clock_tree.tcl
+$(BUILD)/%/groute.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/global_route.tcl
+$(BUILD)/%/route.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/detail_route.tcl
 $(BUILD)/%/abstract.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/abstract.tcl flow/timing_view.tcl
 
 # Synthesis
@@ -100,6 +110,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 
 # Layout stages, each from the database of the one before
 stage = LEVEL=$(LEVEL) BUILD_DIR=$(@D) STAGE_IN=$(1) STAGE_SCRIPT=$(2) STAGE_CHECKS="$(PNR_CHECKS_$(3))" \
+	LANE_CHAINS=$(LANE_VIEWS)/scan_chains.txt \
 	MACRO_LEF="$(MACRO_LEF)" SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
 	$(PNR) > $(basename $@).log 2>&1
 
@@ -116,46 +127,93 @@ $(BUILD)/%/3_grid.odb: $(BUILD)/%/2_scan.odb $(BUILD)/%/grid.sum
 $(BUILD)/%/4_global.odb: $(BUILD)/%/3_grid.odb $(BUILD)/%/global.sum
 	$(call stage,$<,flow/global_place.tcl,global)
 
-$(BUILD)/%/5_detail.odb: $(BUILD)/%/4_global.odb $(BUILD)/%/detail.sum
+$(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_global.odb $(BUILD)/%/stitch.sum
+	$(call stage,$<,flow/$(LEVEL)/scan_stitch.tcl,stitch)
+
+$(BUILD)/%/6_detail.odb: $(BUILD)/%/5_stitch.odb $(BUILD)/%/detail.sum
 	$(call stage,$<,flow/detail_place.tcl,detail)
 
-$(BUILD)/%/placed.def: $(BUILD)/%/5_detail.odb
+$(BUILD)/%/placed.def: $(BUILD)/%/6_detail.odb
 	cp $(basename $<).def $@
+
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_detail.odb $(BUILD)/%/cts.sum
+	$(call stage,$<,flow/clock_tree.tcl,cts)
+
+$(BUILD)/%/8_groute.odb: $(BUILD)/%/7_cts.odb $(BUILD)/%/groute.sum
+	$(call stage,$<,flow/global_route.tcl,groute)
+
+$(BUILD)/%/9_route.odb: $(BUILD)/%/8_groute.odb $(BUILD)/%/route.sum
+	$(call stage,$<,flow/detail_route.tcl,route)
+
+$(BUILD)/%/final.def: $(BUILD)/%/9_route.odb
+	cp $(basename $<).def $@
+	cp $(basename $<).v $(basename $@).v
+
+# GDS: the routed DEF with the layouts of the kit's cells, the SRAMs and, at
+# the top, the lane
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds_merge.py $$(GDS_CELLS)
+	KLAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" KLAYOUT_GDS="$(GDS_CELLS)" \
+	KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt KLAYOUT_DEF=$< KLAYOUT_OUT=$@ \
+	klayout -zz -r flow/gds_merge.py > $(basename $@).gds.log 2>&1 || { tail -20 $(basename $@).gds.log; exit 1; }
 
 # Pictures
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.def flow/picture.tcl
 	LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(basename $@).log 2>&1
 
+# Pictures of the routed levels for the documents, small enough to commit
+doc/images/%.png: $(BUILD)/%/final.def flow/routed_picture.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* MACRO_LEF="$(MACRO_LEF_$*)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/routed_picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	python3 -c 'import os, sys; size = os.path.getsize(sys.argv[1]); sys.exit(0 if size < 300000 else "%s is %d bytes" % (sys.argv[1], size))' $@
+
+MACRO_LEF_$(LANE) := $(call sram_lef,$(LANE_SRAM))
+MACRO_LEF_$(TOP) := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
+PICTURE_RESOLUTION_$(LANE) := 2.0
+PICTURE_RESOLUTION_$(TOP) := 4.0
+pictures: doc/images/$(LANE).png doc/images/$(TOP).png
+
 # Lane abstract for the top: LEF, and a timing view per corner, each in a
 # session of its own
-$(LANE_VIEWS)/$(LANE).lef: $(BUILD)/$(LANE)/5_detail.odb $(BUILD)/$(LANE)/abstract.sum
+$(LANE_VIEWS)/$(LANE).lef: $(BUILD)/$(LANE)/9_route.odb $(BUILD)/$(LANE)/abstract.sum
 	@mkdir -p $(@D)
 	$(call stage,$<,flow/abstract.tcl,abstract)
 
-$(LANE_VIEWS)/$(LANE)_%.lib: $(BUILD)/$(LANE)/5_detail.odb $(BUILD)/$(LANE)/abstract.sum
+$(LANE_VIEWS)/$(LANE)_%.lib: $(BUILD)/$(LANE)/9_route.odb $(BUILD)/$(LANE)/abstract.sum
 	@mkdir -p $(@D)
 	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" $(call stage,$<,flow/timing_view.tcl,abstract)
 
+$(LANE_VIEWS)/scan_chains.txt: $(BUILD)/$(LANE)/5_stitch.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/$(LANE)/scan_chains.txt $@
+
 # Floorplan and scan check of a placed level
 $(BUILD)/%/floorplan_check.txt: $(BUILD)/%/$$(CHECK_STAGE) scripts/check_floorplan.tcl flow/$$(LEVEL)/settings.tcl
-	LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" CHECK_DEF=$< \
+	LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" CHECK_DEF=$< LANE_CHAINS=$(LANE_VIEWS)/scan_chains.txt \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $@.log 2>&1 || { grep -v '^\[INFO' $@.log; exit 1; }
 	grep -v '^\[INFO' $@.log > $@
 
 # The check must refuse a floorplan with a turned macro, macros inside each
-# other's halo, a pin off the south edge and loose supply pins.
+# other's halo, a pin off the south edge and loose supply pins, and scan
+# chains that end on a functional flop, stop short or mix clocks.
 check-floorplan-case:
+	@mkdir -p $(BUILD)
 	LEVEL=$(LANE) MACRO_LEF="$(call sram_lef,$(LANE_SRAM))" CHECK_DEF=tests/cases/lane_floorplan_bad.def \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/floorplan_case.log 2>&1; \
 	status=$$?; grep '^FAIL\|^floorplan check' $(BUILD)/floorplan_case.log; \
 	if [ $$status -eq 0 ]; then echo "the floorplan check passed a bad floorplan"; exit 1; fi
+	LEVEL=$(LANE) MACRO_LEF="$(call sram_lef,$(LANE_SRAM))" CHECK_DEF=tests/cases/lane_scan_bad.def \
+	openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/scan_case.log 2>&1; \
+	status=$$?; grep '^FAIL  scan\|^floorplan check' $(BUILD)/scan_case.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL  scan_chains' $(BUILD)/scan_case.log; then \
+	  echo "the floorplan check passed bad scan chains"; exit 1; fi
 
-# Equivalence of the placed netlist with the RTL
-$(BUILD)/%/equiv.txt: $(BUILD)/%/4_global.odb
+# Equivalence of the placed and stitched netlist with the RTL
+$(BUILD)/%/equiv.txt: $(BUILD)/%/6_detail.odb tools/equiv.sh
 	EQUIV_RTL="$(RTL)" EQUIV_LIBERTY="$(CELL_SLOW)" EQUIV_MACRO_LIBERTY="$(MACRO_SLOW)" \
 	EQUIV_STAGES=$(@D)/stages EQUIV_CLOCKS="$(CLOCKS)" EQUIV_RESET=rst_n EQUIV_BLACKBOX="$(BLACKBOX)" \
-	$(EQUIV) $(LEVEL) $(@D)/4_global.v $(@D)/equiv > $@.log 2>&1 || { cat $@.log; exit 1; }
+	EQUIV_REMOVE_PORTS=scan_out $(EQUIV) $(LEVEL) $(@D)/6_detail.v $(@D)/equiv > $@.log 2>&1 || { cat $@.log; exit 1; }
 	mv $@.log $@
 
 # Sign-off's early checks: constraints and taps before routing
@@ -167,11 +225,11 @@ early-lane: $(EARLY_LANE)
 early-top: $(EARLY_TOP)
 	signoff run signoff/$(TOP).toml --early $<
 
-# Continuous integration: the lane through placement, its floorplan check,
-# the equivalence of its global placement netlist with the RTL, and the early
-# checks of both levels, the top on its synthesized netlist. The floorplan
-# check reads the legalized placement, as global placement alone still
-# leaves cells in the halos.
+# Continuous integration: the lane through placement and scan stitching, its
+# floorplan and scan check, the equivalence of its stitched netlist with the
+# RTL, and the early checks of both levels, the top on its synthesized
+# netlist. The floorplan check reads the legalized placement, as global
+# placement alone still leaves cells in the halos.
 ci-flow:
 	$(MAKE) $(BUILD)/$(LANE)/placed.def
 	$(MAKE) $(BUILD)/$(LANE)/floorplan_check.txt
@@ -180,12 +238,13 @@ ci-flow:
 	$(MAKE) $(BUILD)/$(LANE)/equiv.txt
 	tail -1 $(BUILD)/$(LANE)/equiv.txt
 	$(MAKE) $(BUILD)/$(TOP)/synth.v
-	$(MAKE) early EARLY_LANE=$(BUILD)/$(LANE)/4_global.def EARLY_TOP=$(BUILD)/$(TOP)/synth.v
+	$(MAKE) early EARLY_LANE=$(BUILD)/$(LANE)/placed.def EARLY_TOP=$(BUILD)/$(TOP)/synth.v
 
 # Level targets
 lane: $(BUILD)/$(LANE)/placed.def $(BUILD)/$(LANE)/placed.png $(BUILD)/$(LANE)/floorplan_check.txt
 top: $(BUILD)/$(TOP)/placed.def $(BUILD)/$(TOP)/placed.png $(BUILD)/$(TOP)/floorplan_check.txt
 synth: $(BUILD)/$(LANE)/synth.v $(BUILD)/$(TOP)/synth.v
+layout: $(BUILD)/$(LANE)/final.gds $(LANE_ABSTRACT) $(BUILD)/$(TOP)/final.gds
 lane-%: $(BUILD)/$(LANE)/%
 	@true
 top-%: $(BUILD)/$(TOP)/%

@@ -76,10 +76,12 @@ set outside [at_mean_arrival clk]
 if {$mode eq "shift"} {
     set input_budget 20.0
     set output_budget 16.0
+    set scan_out_budget 16.0
     set reset_budget 20.0
 } else {
     set input_budget 4.3
     set output_budget 4.3
+    set scan_out_budget 2.0
     set reset_budget 1.5
 }
 set registered_inputs {}
@@ -92,6 +94,11 @@ set_input_delay {*}$outside -max $input_budget $registered_inputs
 set_input_delay {*}$outside -min 0.0 $registered_inputs
 set_output_delay {*}$outside -max $output_budget $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
+
+# The lockup latches drive the scan outputs from the falling edge. Outside
+# shift the next element takes them at the next rising edge close to the
+# pin, in the next lane or at the top, so they leave 2 ns of the half period.
+set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 
 # Reset
 # rst_n comes from the top's lane reset register next to the pin, through

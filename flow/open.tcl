@@ -35,4 +35,7 @@ if {[file extension $::env(STAGE_IN)] eq ".v"} {
 }
 
 read_sdc constraints/$level.sdc
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -152,6 +152,21 @@ verdict utilization [expr {$utilization <= $utilization_target}] \
     [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%%" \
         $utilization $cell_area $macro_area $core_area $utilization_target]
 
+# Hold buffers: the cells that hold repair added, by their names, against
+# the cell area
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        set master [$inst getMaster]
+        set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr hold_count
+    }
+}
+set hold_share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]
+verdict hold_buffers [expr {$hold_share < $hold_buffer_limit}] \
+    [format "%d cells, %.0f um2, %.1f%% of the cell area, under %.0f%%" $hold_count $hold_area $hold_share $hold_buffer_limit]
+
 # Pin sides
 set problems {}
 set counted 0
@@ -212,8 +227,8 @@ verdict supplies [expr {$loose == 0}] "$loose supply pins on no net"
 # Lane corridor: nets between the south logic band and the north band may
 # pass the macro stack only beside it, on Metal2 and Metal4. The halo holds
 # no cells but takes wires, so the corridor runs from the macros' edge.
+set pair {}
 if {[info exists corridor_limit]} {
-    set pair {}
     foreach {role pattern orientation} [lrange $stack 0 5] {
         foreach m $macros {
             if {[string match $pattern [$m getName]]} {
@@ -221,6 +236,10 @@ if {[info exists corridor_limit]} {
             }
         }
     }
+}
+if {[info exists corridor_limit] && [llength $pair] != 2} {
+    verdict corridor 0 "the A and B macros are not both placed"
+} elseif {[info exists corridor_limit]} {
     set south_edge [[lindex $pair 0] yMin]
     set north_edge [[lindex $pair end] yMax]
     set stack_x1 [[lindex $pair 0] xMax]
@@ -250,40 +269,146 @@ if {[info exists corridor_limit]} {
             $crossing $tracks $share $corridor_limit]
 }
 
-# Scan chains: followed from each scan_in through the flops' scan inputs
-set chains 0
-set longest 0
-set problems {}
-foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    set length 0
-    set seen {}
-    while {$net ne "NULL"} {
+# Scan chains: followed from each scan_in through the flops' scan inputs,
+# the lockup latches and, at the top, the lane segments, whose lengths the
+# lane's own stitching wrote
+set segment_length {}
+if {[info exists ::env(LANE_CHAINS)] && [file exists $::env(LANE_CHAINS)]} {
+    set chains_file [open $::env(LANE_CHAINS)]
+    foreach line [split [read $chains_file] \n] {
+        if {[regexp {^(\d+) (\d+) } $line -> k length]} {
+            dict set segment_length $k $length
+        }
+    }
+    close $chains_file
+}
+
+# The clock port behind a clock pin, through buffers and clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
         set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set flop [$iterm getInst]
-                if {[dict exists $seen [$flop getName]]} break
-                dict set seen [$flop getName] 1
-                incr length
-                set next [[$flop findITerm Q] getNet]
-                break
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            foreach pin {CLK A} {
+                set input [[$driver getInst] findITerm $pin]
+                if {$input ne "NULL"} {
+                    set next [$input getNet]
+                    break
+                }
             }
         }
         set net $next
     }
-    if {$length} {
-        incr chains
-        set longest [expr {max($longest, $length)}]
-        if {$length > $chain_limit} {
-            lappend problems "[$bterm getName] runs through $length flops"
+    return ""
+}
+
+# The next element of a chain on a net, looked for through the buffers and
+# inverters that repairs put on the scan nets: a scan input, the data input
+# of a lockup latch or of a chain's end flop, a lane's scan input, or a scan
+# output port. Returns {kind inst iterm}.
+proc chain_next {net k} {
+    set front [list $net]
+    for {set depth 0} {$depth < 24 && [llength $front]} {incr depth} {
+        set further {}
+        foreach net $front {
+            foreach out [$net getBTerms] {
+                if {[$out getName] eq "scan_out\[$k\]"} {
+                    return [list port $out ""]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {[[$inst getMaster] getName] eq $::lane_master_name && $pin eq "scan_in\[$k\]"} {
+                    return [list lane $inst $iterm]
+                }
+                if {$pin eq "SCD" || ($pin eq "D" && [string match scan_* [$inst getName]])} {
+                    return [list element $inst $iterm]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set inputs 0
+                set output "NULL"
+                foreach other [$inst getITerms] {
+                    if {[$other isInputSignal]} { incr inputs }
+                    if {[$other isOutputSignal]} { set output [$other getNet] }
+                }
+                if {$inputs == 1 && $output ne "NULL" && [$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+                    lappend further $output
+                }
+            }
         }
+        set front $further
+    }
+    return {}
+}
+
+set chains 0
+set longest 0
+set problems {}
+set lengths {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    regexp {\[(\d+)\]} [$bterm getName] -> k
+    set net [$bterm getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    set last_input ""
+    set ended ""
+    set seen {}
+    while {$net ne "NULL"} {
+        lassign [chain_next $net $k] kind inst iterm
+        if {$kind eq "" || $kind eq "port"} {
+            set ended [expr {$kind eq "port"}]
+            break
+        }
+        if {[dict exists $seen [$inst getName]]} break
+        dict set seen [$inst getName] 1
+        if {$kind eq "lane"} {
+            incr length [dict get $segment_length $k]
+            set net [[$inst findITerm "scan_out\[$k\]"] getNet]
+        } else {
+            if {[$inst findITerm CLK] ne "NULL"} {
+                incr length
+                dict set clocks [clock_root [$inst findITerm CLK]] 1
+            } else {
+                dict set clocks [clock_root [$inst findITerm GATE_N]] 1
+            }
+            set net [[$inst findITerm Q] getNet]
+        }
+        set last $inst
+        set last_input $iterm
+    }
+    if {!$length} continue
+    incr chains
+    set longest [expr {max($longest, $length)}]
+    lappend lengths "$k:$length"
+    if {$ended ne "1"} {
+        lappend problems "[$bterm getName] stops at [expr {$last eq "" ? "its pin" : [$last getName]}]"
+    }
+    if {$length > $chain_limit} {
+        lappend problems "[$bterm getName] runs through $length flops"
+    }
+    if {[dict size $clocks] > 1} {
+        lappend problems "[$bterm getName] mixes [join [dict keys $clocks] { and }]"
+    }
+    # The last element must take its data from the chain, so that no chain
+    # ends on a register that samples other logic, such as a synchronizer.
+    if {$last ne "" && [[$last getMaster] getName] ne $lane_master_name && [[$last_input getMTerm] getName] ne "D"} {
+        lappend problems "[$bterm getName] ends on [$last getName], which takes functional data"
     }
 }
 if {$chains} {
     verdict scan_chains [expr {![llength $problems]}] \
-        "$chains chains, the longest $longest flops, at most $chain_limit[expr {[llength $problems] ? ": [join $problems {; }]" : ""}]"
+        "$chains chains, the longest $longest flops, at most $chain_limit ([join [lsort -dictionary $lengths] { }])[expr {[llength $problems] ? ": [join [lrange $problems 0 5] {; }]" : ""}]"
 } else {
     puts "note  scan_chains: not stitched yet, no scan input reaches a flop"
 }

@@ -5,7 +5,8 @@ design = "designs/iqc_lane.json"
 
 [files]
 synth = "build/flow/iqc_lane/synth.v"
-def = "build/flow/iqc_lane/placed.def"
+def = "build/flow/iqc_lane/final.def"
+gds = "build/flow/iqc_lane/final.gds"
 
 # Modes
 [[mode]]
@@ -41,6 +42,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains by location; the RTL ties scan_out low"
 
+# Lockup latches at the ends of the scan segments
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan segment ends in a lockup latch clocked by the lane, so that shift holds between lanes whatever their skew"
+
 # Port budgets
 # The lane's own budgets, one set for all four placed positions. Every port
 # but clk, rst_n and scan is registered next to its pin on both sides, and
@@ -52,6 +59,13 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 name = "rst_n"
 modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[timing.port]]
 name = "*"

@@ -5,7 +5,8 @@ design = "designs/maribo_iqc.json"
 
 [files]
 synth = "build/flow/maribo_iqc/synth.v"
-def = "build/flow/maribo_iqc/placed.def"
+def = "build/flow/maribo_iqc/final.def"
+gds = "build/flow/maribo_iqc/final.gds"
 
 # Modes
 [[mode]]
@@ -36,6 +37,8 @@ model = ["tb/tb_macro_pkg.sv", "tb/tb_bist_guard.sv", "tb/models/RM_IHPSG13_2P_5
 [[macro]]
 name = "iqc_lane"
 lef = "build/flow/iqc_lane/abstract/iqc_lane.lef"
+gds = "build/flow/iqc_lane/final.gds"
+report = "build/signoff/iqc_lane/report.json"
 lib = { slow = "build/flow/iqc_lane/abstract/iqc_lane_slow.lib", typical = "build/flow/iqc_lane/abstract/iqc_lane_typical.lib", fast = "build/flow/iqc_lane/abstract/iqc_lane_fast.lib" }
 
 # Scan

@@ -51,8 +51,45 @@ set strap_tm1_pitch 75.6
 set place_density 0.66
 set routing_layers Metal2-Metal5
 
+# Scan
+# Twelve segments, one for each chain of the top, each closed by a lockup
+# latch at its scan output pin. The stripes of the serpentine are a few rows
+# tall, so that a segment's neighbours are a row or two apart.
+set scan_segments 12
+set scan_stripe 30.24
+set lockup_latch sg13g2_dllrq_1
+set tie_high sg13g2_tiehi
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree's leaves too.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set setup_margin 0.05
+set hold_margin 0.1
+set routed_hold_margin 0.05
+set sram_clock_stages_early 1
+
+# Routing
+# Metal2 is kept thinner than its tracks, since the cells' pins crowd it.
+set routing_adjustments {
+    Metal2 0.5
+    Metal3 0.4
+    Metal4 0.15
+    Metal5 0.15
+}
+set congestion_iterations 50
+set route_with_overflow 0
+set antenna_cell sg13g2_antennanp
+set antenna_guard inputs
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Abstract
+set abstract_edge 3.0
+
 # Targets that the floorplan check holds the placed lane to
 set utilization_target 56.0
+set hold_buffer_limit 10.0
 set corridor_limit 60
 set chain_limit 149
 set top_signal_layer Metal5

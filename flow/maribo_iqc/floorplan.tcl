@@ -16,9 +16,11 @@ set band [expr {ceil($band_height / $row_height) * $row_height}]
 set lane_pitch [expr {ceil(($lane_width + $channel) / 0.5) * 0.5}]
 set width [expr {ceil((($lane_count - 1) * $lane_pitch + $lane_width) / $site_width) * $site_width}]
 set height [expr {ceil(($band + $lane_height) / $row_height) * $row_height}]
+# The rows start one row above the south edge, so that no rail and no via
+# stack of the grid lies under the register and test pins there.
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $width $height] \
-    -core_area [list 0 0 $width $height]
+    -core_area [list 0 $row_height $width $height]
 source flow/tracks.tcl
 
 # Lanes

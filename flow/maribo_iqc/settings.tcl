@@ -47,8 +47,44 @@ set strap_tm2_pitch 75.6
 set place_density 0.66
 set routing_layers Metal2-TopMetal2
 
+# Scan
+# Chains 0 to 11 run through the lanes, 12 to 14 hold the top's clk flops
+# and 15 its reg_clk flops.
+set lane_chains 12
+set core_chains {12 13 14}
+set register_chain 15
+set scan_stripe 40.0
+set scan_end_flop sg13g2_dfrbpq_1
+set scan_head_buffer sg13g2_buf_2
+set tie_high sg13g2_tiehi
+
+# Clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set setup_margin 0.05
+set hold_margin 0.1
+set routed_hold_margin 0.05
+set sram_clock_stages_early 1
+
+# Routing
+# The top routes over the lanes on TopMetal2 alone, since the lanes' own
+# grid and signals take the layers below. The band's horizontal layers are
+# half full already, so the global router keeps every track.
+set routing_adjustments {}
+# The band is crowded where the lanes' and the macros' pins meet it, and
+# the router needs more rounds than the default there. It still leaves a few
+# gcell edges one track short along the pin edge of the middle 64x64 macro,
+# which detailed routing is left to resolve until the band is made taller.
+set congestion_iterations 150
+set route_with_overflow 1
+set antenna_cell sg13g2_antennanp
+set antenna_guard lanes
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Targets that the floorplan check holds the placed top to
 set utilization_target 56.0
+set hold_buffer_limit 10.0
 set chain_limit 600
 set top_signal_layer TopMetal2
 set pin_sides {

@@ -1,0 +1,38 @@
+# Antenna repair, fill cells and detailed routing
+
+set ::clock_tree_built 1
+source flow/open.tcl
+
+set_routing_layers -signal $routing_layers
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+
+# Fill without decap cells, whose Metal1 breaks the kit's spacing rule M1.b
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $build/9_route_drc.rpt -droute_end_iter 64
+
+# Repair on extracted wires, which route and extract again after each round.
+# Hold keeps a margin at the SRAM inputs for sign-off's own extraction.
+set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin -extract_args $extraction
+check_antennas
+
+# Reports on extracted wires
+extract_parasitics {*}$extraction -for_timing
+report_design_area
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $build/9_setup_ends.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew fanout} > $build/9_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $build/9_hold_ends.txt
+foreach scene {slow fast} {
+    report_checks -path_delay max -scenes $scene -format slack_only
+    report_checks -path_delay min -scenes $scene -format slack_only
+}
+
+write_db $build/9_route.odb
+write_def $build/9_route.def
+write_verilog $build/9_route.v

@@ -1,0 +1,147 @@
+# Top scan chains, stitched by location after global placement
+
+source flow/open.tcl
+source flow/scan_procs.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Lane segments, as the lane's own stitching left them
+set segment_length {}
+set chains_file [open $::env(LANE_CHAINS)]
+foreach line [split [read $chains_file] \n] {
+    if {[regexp {^(\d+) (\d+) } $line -> k length]} {
+        dict set segment_length $k $length
+    }
+}
+close $chains_file
+
+# Registers by clock
+set by_clock {}
+foreach flop [scan_flops] {
+    dict lappend by_clock [scan_clock_of $flop] $flop
+}
+foreach clock [dict keys $by_clock] {
+    if {$clock ni {clk reg_clk}} {
+        error "scan: [llength [dict get $by_clock $clock]] flops on no known clock, the first [[lindex [dict get $by_clock $clock] 0] getName]"
+    }
+}
+set core_flops [dict get $by_clock clk]
+set register_flops [dict get $by_clock reg_clk]
+
+# Chain lengths
+# The top's clk flops go first to the chains of their own and then, where
+# those would grow longer than the chains through the lanes, to the head of
+# those chains, so that all clk chains come out about as long.
+set through_lanes {}
+set total [llength $core_flops]
+for {set k 0} {$k < $lane_chains} {incr k} {
+    dict set through_lanes $k [expr {[llength $lanes] * [dict get $segment_length $k] + 1}]
+    incr total [dict get $through_lanes $k]
+}
+set target [expr {int(ceil(double($total) / ($lane_chains + [llength $core_chains])))}]
+set heads {}
+set spare [expr {[llength $core_flops] - [llength $core_chains] * ($target - 1)}]
+for {set k 0} {$k < $lane_chains} {incr k} {
+    set head [expr {max(0, min($spare, $target - [dict get $through_lanes $k]))}]
+    dict set heads $k $head
+    incr spare -$head
+}
+
+# Order
+# Along the band from west to east. The heads take the west end, next to
+# the first lane's scan pins, and the top's own chains the rest.
+set order [scan_order $core_flops $scan_stripe x]
+set cursor 0
+set members {}
+for {set k 0} {$k < $lane_chains} {incr k} {
+    dict set members $k [lrange $order $cursor [expr {$cursor + [dict get $heads $k] - 1}]]
+    incr cursor [dict get $heads $k]
+}
+set rest [expr {[llength $order] - $cursor}]
+set index 0
+foreach k $core_chains {
+    set share [expr {int(ceil(double($rest) / ([llength $core_chains] - $index)))}]
+    dict set members $k [lrange $order $cursor [expr {$cursor + $share - 1}]]
+    incr cursor $share
+    incr rest -$share
+    incr index
+}
+dict set members $register_chain [scan_order $register_flops $scan_stripe x]
+
+# Stitching
+# Each chain ends in one rising-edge flop at its scan output pin, so that
+# the lanes' lockup latches launch no half-period path onto the pin and no
+# chain ends on a synchronizer.
+set first_lane [$block findInst [lindex $lanes 0]]
+set last_lane [$block findInst [lindex $lanes end]]
+set report [open $build/scan_chains.txt w]
+puts $report "# chain clock flops head lanes end"
+set listing [open $build/scan_order.txt w]
+dict for {k flops} $members {
+    set scan_in [$block findBTerm "scan_in\[$k\]"]
+    set scan_out [$block findBTerm "scan_out\[$k\]"]
+    set clock [expr {$k == $register_chain ? "reg_clk" : "clk"}]
+    set through [expr {$k < $lane_chains}]
+    if {[llength $flops] > 1 &&
+        [scan_distance [lindex $flops end] $scan_in] < [scan_distance [lindex $flops 0] $scan_in]} {
+        set flops [lreverse $flops]
+    }
+
+    # A head ends on a flop that feeds no lane, since the lane's timing view
+    # can't take two of its inputs from one source.
+    if {$through && [llength $flops]} {
+        set last [lindex [lsort -integer [lsearch -all -exact [lmap flop $flops {scan_feeds_block $flop}] 0]] end]
+        if {$last eq ""} {
+            error "scan: every flop of chain $k's head feeds a lane"
+        }
+        set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+    }
+    set net [scan_link $flops [$scan_in getNet]]
+    if {$through} {
+        # The last head flop's output also drives functional logic, some of
+        # it into the same lane, so the lane's scan input gets a buffer and
+        # a net of its own.
+        set lane_input [$first_lane findITerm "scan_in\[$k\]"]
+        lassign [$lane_input getAvgXY] found x y
+        set buffer [scan_cell $scan_head_buffer scan_head_$k $x [expr {$y - round($halo * 2 * $dbu)}]]
+        [$buffer findITerm A] connect $net
+        $lane_input disconnect
+        [$buffer findITerm X] connect [odb::dbNet_create $block scan_head_$k]
+        $lane_input connect [[$buffer findITerm X] getNet]
+        set net [scan_net_of $last_lane "scan_out\[$k\]"]
+    }
+
+    set pin [$scan_out getBBox]
+    set end_flop [scan_cell $scan_end_flop scan_end_$k [$pin xMin] [[$block getCoreArea] yMin]]
+    [$end_flop findITerm D] connect $net
+    [$end_flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
+    scan_tie_high $end_flop RESET_B $tie_high
+    [$end_flop findITerm Q] connect [scan_free_output $scan_out]
+
+    set length [expr {[llength $flops] + 1 + ($through ? [dict get $through_lanes $k] - 1 : 0)}]
+    if {$length > $chain_limit} {
+        error "scan: chain $k has $length flops, over $chain_limit"
+    }
+    set lane_part [expr {$through ? "[llength $lanes]x[dict get $segment_length $k]" : 0}]
+    puts $report "$k $clock $length [llength $flops] $lane_part 1"
+    set names [lmap flop $flops {$flop getName}]
+    if {$through} {
+        lappend names {*}[lmap lane $lanes {format "%s:segment%d" $lane $k}]
+    }
+    puts $listing "chain $k: scan_in\[$k\] [join $names { }] scan_end_$k scan_out\[$k\]"
+}
+close $report
+close $listing
+# A buffer at every port, the scan outputs included, so that no port meets
+# a register or logic straight
+buffer_ports
+global_connect
+
+# Buffers on the scan nets along the band
+estimate_parasitics -placement
+repair_design
+
+write_db $build/5_stitch.odb
+write_def $build/5_stitch.def
+write_verilog $build/5_stitch.v
