@@ -17,9 +17,11 @@ check_placement -verbose
 detailed_route -output_drc $build/9_route_drc.rpt -droute_end_iter 64
 
 # Repair on extracted wires, which route and extract again after each round.
-# Hold keeps a margin at the SRAM inputs for sign-off's own extraction.
+# Hold keeps a margin at the SRAM inputs, and slew and load a margin of 15%,
+# since sign-off extracts the slow corner with 12% more capacitance.
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin -extract_args $extraction
+repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin -extract_args $extraction \
+    -design_args {-cap_margin 15 -slew_margin 15}
 check_antennas
 
 # Reports on extracted wires
