@@ -170,7 +170,7 @@ doc/images/%.png: $(BUILD)/%/final.def flow/routed_picture.tcl
 
 MACRO_LEF_$(LANE) := $(call sram_lef,$(LANE_SRAM))
 MACRO_LEF_$(TOP) := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
-PICTURE_RESOLUTION_$(LANE) := 2.0
+PICTURE_RESOLUTION_$(LANE) := 2.2
 PICTURE_RESOLUTION_$(TOP) := 4.0
 pictures: doc/images/$(LANE).png doc/images/$(TOP).png
 

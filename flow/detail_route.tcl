@@ -14,7 +14,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $build/9_route_drc.rpt -droute_end_iter 64
+# A route that does not close stops at the time limit with its violations
+# left, for the sign-off run to count.
+detailed_route -output_drc $build/9_route_drc.rpt -droute_end_iter 64 -droute_time_limit $route_time_limit
 
 # Repair on extracted wires, which route and extract again after each round.
 # Hold keeps a margin at the SRAM inputs, and slew and load a margin of 15%,

@@ -83,6 +83,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_guard inputs
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 3600
 
 # Abstract
 set abstract_edge 3.0

@@ -81,6 +81,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_guard lanes
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 1800
 
 # Targets that the floorplan check holds the placed top to
 set utilization_target 56.0
