@@ -23,7 +23,7 @@ detailed_route -output_drc $build/9_route_drc.rpt -droute_end_iter 64 -droute_ti
 # since sign-off extracts the slow corner with 12% more capacitance.
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin -extract_args $extraction \
-    -design_args {-cap_margin 15 -slew_margin 15}
+    -design_args {-cap_margin 15 -slew_margin 15} -route_args [list -droute_time_limit $route_time_limit]
 check_antennas
 
 # Reports on extracted wires
