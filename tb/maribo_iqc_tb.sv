@@ -74,6 +74,11 @@ module maribo_iqc_tb;
   always @(negedge clk)
     rst_n <= next_rst_n;
 
+  logic next_test_mode = 1'b0;
+
+  always @(negedge clk)
+    test_mode <= next_test_mode;
+
   always @(negedge reg_clk)
     reg_rst_n <= next_reg_rst_n;
 
@@ -193,10 +198,13 @@ module maribo_iqc_tb;
   logic [129:0] reference_out [$];
   bit reference_active = 1'b0;
 
+  int reset_falls = 0;
+
   always @(negedge rst_n) begin
     expected.delete();
     model_core_reset();
     release_edges = 0;
+    reset_falls++;
   end
 
   bit trace = 1'b0;
@@ -286,8 +294,26 @@ module maribo_iqc_tb;
     process_beat(in_data, in_frame_start, beat_index);
   endtask
 
+  // A register write may race a tone word on purpose, and during an overflow the records that
+  // are kept are not known, so those tones only make their words unknown
+  bit race_allowed = 1'b0;
+  bit updates_unknown = 1'b0;
+
+  // Inputs of the last LMS step, for runs that work out other orders of events
+  logic [31:0] last_x;
+  logic [31:0] last_y;
+  logic [31:0] last_u;
+  logic [31:0] last_t;
+  logic [31:0] last_dither;
+  int last_shift;
+
+  // In test_mode every SRAM read-data capture flop loads 0
+  bit sram_forced = 1'b0;
+
   function automatic logic [31:0] table_word(input int lane, input int t, input int index,
                                              input bit alternative);
+    if (sram_forced)
+      return '0;
     if (alternative && pending_valid && pending_lane == lane && pending_table == t
         && pending_index == index)
       return pending_data;
@@ -334,16 +360,22 @@ module maribo_iqc_tb;
     for (int l = 0; l < 4; l++) begin
       x = data[32*l+:32];
       v = data[32*image_slot(l, index)+:32];
-      if (!bypass || tone_lane == l || tone_lane == (l ^ 1))
+      if (!bypass || (tone_lane == l || tone_lane == (l ^ 1)) && !updates_unknown)
         for (int t = 0; t < 3; t++)
           if (!lane_known[l][t][index])
             fail($sformatf("bench: lane %0d table %0d word %0d read before it was loaded", l, t,
                            index));
-      y = correct(x, v, table_word(l, 0, index, 0), table_word(l, 1, index, 0));
-      results[l] = y;
+      // In bypass only the tone's two lanes need their results
+      if (!bypass || tone_lane == l || tone_lane == (l ^ 1)) begin
+        y = correct(x, v, table_word(l, 0, index, 0), table_word(l, 1, index, 0));
+        results[l] = y;
+      end
       entry.data[32*l+:32] = bypass ? x : spur_stage(y, table_word(l, 2, index, 0));
-      y = correct(x, v, table_word(l, 0, index, 1), table_word(l, 1, index, 1));
-      entry.alternative[32*l+:32] = bypass ? x : spur_stage(y, table_word(l, 2, index, 1));
+      entry.alternative[32*l+:32] = entry.data[32*l+:32];
+      if (!bypass && pending_valid && pending_lane == l && pending_index == index) begin
+        y = correct(x, v, table_word(l, 0, index, 1), table_word(l, 1, index, 1));
+        entry.alternative[32*l+:32] = spur_stage(y, table_word(l, 2, index, 1));
+      end
     end
     expected.push_back(entry);
     beats_in++;
@@ -362,9 +394,21 @@ module maribo_iqc_tb;
     logic [16:0] tag;
     image = lane ^ 1;
     tone_beats++;
+    if (updates_unknown) begin
+      lane_known[lane][0][index] = 1'b0;
+      lane_known[image][1][index] = 1'b0;
+      cal_count_known = 1'b0;
+      return;
+    end
     if (pending_valid && pending_table < 2 && pending_index == index
-        && (pending_lane == lane || pending_lane == image))
+        && (pending_lane == lane || pending_lane == image) && !race_allowed)
       fail("bench: a register write in flight meets a tone word");
+    last_x = x;
+    last_y = y;
+    last_u = u;
+    last_t = wide_table[0][entry_pointer][63:32];
+    last_dither = dither;
+    last_shift = int'(ctrl[7:4]);
     tag = {6'(entry_pointer), 2'(lane), 9'(index)};
     wide_table[1][capture_slot] = {y, x};
     wide_table[2][capture_slot] = {15'd0, tag, u};
@@ -476,6 +520,10 @@ module maribo_iqc_tb;
           result = tbl_index[0] ? wide_table[lane][row][63:32] : wide_table[lane][row][31:0];
           known = wide_known[lane][row];
         end
+        if (sram_forced) begin
+          result = '0;
+          known = 1'b1;
+        end
         tbl_index = (tbl_index + 1) % window_size(tbl_select);
       end
       default:
@@ -487,6 +535,9 @@ module maribo_iqc_tb;
   // Host, beat driver and runs. They sit in a class so that the simulator keeps each task as
   // one routine, where module tasks would be copied into every caller.
   class bench_runner;
+
+    // Reads drive random write data, or all ones where a run asks for it
+    bit junk_ones = 1'b0;
 
     // One four-phase transfer, driven and sampled at falling reg_clk edges
     task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -505,7 +556,7 @@ module maribo_iqc_tb;
       next_req = 1'b1;
       next_write = write;
       next_addr = address;
-      next_wdata = write ? data : $urandom;
+      next_wdata = write ? data : junk_ones ? '1 : $urandom;
       waited = 0;
       do begin
         @(negedge reg_clk);
@@ -608,18 +659,34 @@ module maribo_iqc_tb;
       return pack(r, i);
     endfunction
 
+    // Tone of each beat index, looked up once a frame
+    int tone_at [512];
+    bit tone_map = 1'b0;
+
+    function automatic void map_tones();
+      int lane;
+      int entry_index;
+      foreach (tone_at[i])
+        tone_at[i] = -1;
+      foreach (tones[n]) begin
+        tone_place(tones[n].bin, lane, entry_index);
+        if (lane != NO_LANE)
+          tone_at[entry_index] = n;
+      end
+    endfunction
+
     function automatic logic [127:0] frame_beat(input int index);
       logic [127:0] data;
       int lane;
       int entry_index;
       for (int l = 0; l < 4; l++)
         data[32*l+:32] = random_bin(amplitude);
-      foreach (tones[n]) begin
-        tone_place(tones[n].bin, lane, entry_index);
-        if (lane != NO_LANE && entry_index == index) begin
-          data[32*lane+:32] = tones[n].x;
-          data[32*(lane^1)+:32] = tones[n].x_image;
-        end
+      if (!tone_map)
+        map_tones();
+      if (tone_at[index] >= 0) begin
+        tone_place(tones[tone_at[index]].bin, lane, entry_index);
+        data[32*lane+:32] = tones[tone_at[index]].x;
+        data[32*(lane^1)+:32] = tones[tone_at[index]].x_image;
       end
       return data;
     endfunction
@@ -627,6 +694,8 @@ module maribo_iqc_tb;
     task automatic send_frame(input int length, input int valid_percent = 100);
       int index;
       index = 0;
+      map_tones();
+      tone_map = 1'b1;
       while (index < length) begin
         if (valid_percent < 100 && int'($urandom % 100) >= valid_percent) begin
           idle(1);
@@ -635,6 +704,7 @@ module maribo_iqc_tb;
           index++;
         end
       end
+      tone_map = 1'b0;
     endtask
 
     task automatic send_stream(input int count);
@@ -828,6 +898,9 @@ module maribo_iqc_tb;
 
     // Tones in 64 consecutive beats, first at the frame start and then at its end
     task automatic run_cal_deadline();
+      longint start;
+      logic [31:0] read_data;
+      int n;
       plan_tables(300, 100, 0);
       identify_macros();
       for (int j = 0; j < 64; j++)
@@ -835,7 +908,21 @@ module maribo_iqc_tb;
       write_tones();
       set_ctrl(1'b0, 1'b1, 2);
       idle(8);
-      send_frames(4);
+
+      // The capture buffer is read through the register port while the engine reads its
+      // records, from beat 100, when this frame's records are all written, to beat 440
+      start = cycle;
+      fork
+        send_frames(4);
+        for (int f = 0; f < 4; f++) begin
+          wait (cycle >= start + 512 * f + 100);
+          while (cycle < start + 512 * f + 440) begin
+            set_window(n % 2 ? SELECT_CAPTURE1 : SELECT_CAPTURE0, int'($urandom % 128));
+            read_reg(ADDR_TBL_DATA, read_data);
+            n++;
+          end
+        end
+      join
       idle(600);
       check_cal_count();
       check_tone_words();
@@ -862,6 +949,94 @@ module maribo_iqc_tb;
         logic [31:0] read_data;
         read_reg(ADDR_TBL_DATA, read_data);
       end
+
+      set_ctrl(1'b0, 1'b0, 2);
+      cal_count_wrap();
+      capture_overflow();
+    endtask
+
+    // 64 tones a frame, eight beats apart so that the engine keeps up, for 1,025 frames: the
+    // count passes 1,024 and 32,768 and wraps at 65,536
+    task automatic cal_count_wrap();
+      tones.delete();
+      for (int n = 0; n < 64; n++)
+        tones.push_back(make_tone(n % 4, 1 + 8 * n, 9000, 2000));
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 6);
+      idle(8);
+      for (int f = 0; f < 1025; f++) begin
+        send_frame(512);
+        if (f == 16 || f == 512 || f == 1023 || f == 1024) begin
+          idle(60);
+          check_cal_count();
+        end
+      end
+      idle(600);
+      check_cal_count();
+      check_tone_words();
+      set_ctrl(1'b0, 1'b0, 6);
+    endtask
+
+    // Frames of four beats with tones in beats 1 to 3 bring three records every four cycles, more
+    // than the engine takes, so the capture buffer fills and records are dropped. Which records are
+    // kept is not known, so bypass is on and the tones' words are reloaded afterwards. The count
+    // tells how many updates were made, and the dither register has stepped once for each.
+    task automatic capture_overflow();
+      logic [31:0] read_data;
+      int count_before;
+      int updates;
+      int lane;
+      int index;
+      tones.delete();
+      tones.push_back(make_tone(0, 1, 9000, 2000));
+      tones.push_back(make_tone(2, 2, 9000, 2000));
+      tones.push_back(make_tone(3, 3, 9000, 2000));
+      write_tones();
+      read_reg(ADDR_CAL_COUNT, read_data);
+      count_before = int'(read_data);
+      set_ctrl(1'b1, 1'b1, 6);
+      idle(8);
+      updates_unknown = 1'b1;
+      send_frames(100, 4);
+      idle(8);
+      overflow = 1'b1;
+      check_reg(ADDR_STATUS, 32'h7);
+      write_reg(ADDR_STATUS, 32'hFFFF_FFFB);
+      check_reg(ADDR_STATUS, 32'h7);
+      write_reg(ADDR_STATUS, 32'h4);
+      check_reg(ADDR_STATUS, 32'h3);
+      idle(600);
+      updates_unknown = 1'b0;
+      read_reg(ADDR_CAL_COUNT, read_data);
+      updates = (int'(read_data) - count_before + 65536) % 65536;
+      $display("overflow: %0d of 300 tones updated", updates);
+      if (updates <= 64 || updates >= 300)
+        fail($sformatf("%0d of 300 tones updated with the capture buffer overflowing", updates));
+      cal_count = int'(read_data);
+      cal_count_known = 1'b1;
+      for (int n = 0; n < updates; n++)
+        dither = lfsr_next(dither);
+      capture_slot = (capture_slot + updates) % 64;
+      for (int i = 0; i < 64; i++) begin
+        wide_known[1][i] = 1'b0;
+        wide_known[2][i] = 1'b0;
+      end
+      check_reg(ADDR_STATUS, 32'h3);
+
+      // Reload the tones' words, then calibrate normally again
+      foreach (tones[n]) begin
+        tone_place(tones[n].bin, lane, index);
+        set_window(4 * lane, index);
+        write_reg(ADDR_TBL_DATA, random_a());
+        set_window(4 * (lane ^ 1) + 1, index);
+        write_reg(ADDR_TBL_DATA, random_b(300));
+      end
+      set_ctrl(1'b0, 1'b1, 6);
+      idle(8);
+      send_frames(2);
+      idle(600);
+      check_tone_words();
+      check_cal_count();
     endtask
 
     // Blanked tone bins and a spur vector equal to the tone at others
@@ -978,14 +1153,168 @@ module maribo_iqc_tb;
         end
       join
       idle(20);
+
+      race_engine();
+      freeze_engine();
+    endtask
+
+    // A register write to an A word against the engine's update of the same word. The tone's bin
+    // (64, 0) gives the same result with either A word, so only the order of the accesses decides
+    // the outcome. Written before the engine reads the word, the value is updated; written between
+    // the engine's read and write, it is overwritten; written after, it stands. The write is swept
+    // across the update, and the outcomes must come in that order, the middle one included.
+    task automatic race_engine();
+      const int index = 20;
+      logic [31:0] original;
+      logic [31:0] written;
+      logic [31:0] candidates [3];
+      logic [31:0] unused;
+      logic [31:0] read_data;
+      int outcome;
+      int counts [3];
+      int first_seen [3];
+      tones.delete();
+      tones.push_back('{bin: tone_bin(0, index), x: pack(64, 0), x_image: '0,
+                        t: pack(20064, -9936)});
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 0);
+      original = pack(16384, 0);
+      written = pack(16300, 5);
+      counts = '{0, 0, 0};
+      first_seen = '{-1, -1, -1};
+      race_allowed = 1'b1;
+      for (int offset = 0; offset < 48; offset++) begin
+        set_window(0, index);
+        write_reg(ADDR_TBL_DATA, original);
+        write_reg(ADDR_TBL_INDEX, index);
+        idle(4);
+        fork
+          begin
+            send_frame(index + 1);
+            idle(60);
+          end
+          begin
+            repeat (offset) @(posedge clk);
+            write_reg(ADDR_TBL_DATA, written);
+          end
+        join
+        idle(20);
+        lms(written, '0, last_x, last_y, last_u, last_t, last_shift, last_dither, candidates[0],
+            unused);
+        lms(original, '0, last_x, last_y, last_u, last_t, last_shift, last_dither, candidates[1],
+            unused);
+        candidates[2] = written;
+        lane_known[0][0][index] = 1'b0;
+        write_reg(ADDR_TBL_INDEX, index);
+        read_reg(ADDR_TBL_DATA, read_data);
+        outcome = -1;
+        for (int c = 0; c < 3; c++)
+          if (read_data === candidates[c])
+            outcome = c;
+        if (outcome < 0) begin
+          fail($sformatf("A word %h after a write at %0d cycles, expected %h, %h or %h", read_data,
+                         offset, candidates[0], candidates[1], candidates[2]));
+          outcome = 0;
+        end else begin
+          // The request waits for a reg_clk edge, so the order holds to within one reg_clk period
+          for (int later = outcome + 1; later < 3; later++)
+            if (first_seen[later] >= 0 && first_seen[later] <= offset - 3)
+              fail($sformatf("a write at %0d cycles gave outcome %0d after one at %0d gave %0d",
+                             offset, outcome, first_seen[later], later));
+        end
+        if (first_seen[outcome] < 0)
+          first_seen[outcome] = offset;
+        counts[outcome]++;
+        lane_table[0][0][index] = read_data;
+        lane_known[0][0][index] = 1'b1;
+      end
+      race_allowed = 1'b0;
+      $display("register write against an update: %0d before its read, %0d overwritten, %0d after",
+               counts[0], counts[1], counts[2]);
+      if (counts[0] == 0 || counts[1] == 0 || counts[2] == 0)
+        fail("the write did not meet all three phases of the update");
+      set_ctrl(1'b0, 1'b0, 0);
+      tones.delete();
+    endtask
+
+    // Two frames of the same length, the first with tones at beats 4 and 5, the second with
+    // zeros in their slots, whose updates change nothing. Swept over the length, the second
+    // frame's reads of beats 4 and 5 meet the engine's table reads of the first frame's tones, so
+    // the engine has to stand still with both tones in flight. In the second sweep the tones are
+    // entries 3 and 4, behind three skipped entries: the second frame's start then makes the
+    // matcher fetch entries while the engine waits for the reference list, and each tone beat
+    // makes it fetch one more, in the cycle after the engine's own read. The reference list is
+    // also read through the register port meanwhile. Bypass is on, because the second frame may
+    // read a word before its update has landed.
+    task automatic freeze_engine();
+      tone_t first [2];
+      logic [31:0] read_data;
+      int first_tone;
+      tones.delete();
+      tones.push_back(make_tone(2, 4, 9000, 2000));
+      tones.push_back(make_tone(0, 5, 9000, 2000));
+      set_ctrl(1'b1, 1'b1, 1);
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        if (sweep == 1) begin
+          for (int n = 0; n < 3; n++) begin
+            tones.push_front(make_tone(2, 0, 9000, 2000));
+            tones[0].bin = n == 1 ? 1024 : 0;
+          end
+          for (int n = 0; n < 3; n++)
+            tones.push_back(make_tone(n, 100 + n, 9000, 2000));
+        end
+        first_tone = sweep ? 3 : 0;
+        idle(8);
+        write_tones();
+        idle(8);
+        for (int length = 6; length < 34; length++) begin
+          for (int n = 0; n < 2; n++) begin
+            tones[first_tone + n].x = random_bin(9000);
+            tones[first_tone + n].x_image = random_bin(2000);
+            first[n] = tones[first_tone + n];
+          end
+          traffic_on = 1'b1;
+          fork
+            begin
+              send_frame(length);
+              for (int n = 0; n < 2; n++) begin
+                tones[first_tone + n].x = '0;
+                tones[first_tone + n].x_image = '0;
+              end
+              send_frame(length);
+              idle(80);
+              traffic_on = 1'b0;
+            end
+            begin
+              set_window(SELECT_REFERENCE, int'($urandom % 128));
+              while (traffic_on)
+                read_reg(ADDR_TBL_DATA, read_data);
+            end
+          join
+          tones[first_tone] = first[0];
+          tones[first_tone + 1] = first[1];
+          check_lane_words(2, 0, 4, 1);
+          check_lane_words(3, 1, 4, 1);
+          check_lane_words(0, 0, 5, 1);
+          check_lane_words(1, 1, 5, 1);
+        end
+      end
+      check_cal_count();
+      set_ctrl(1'b0, 1'b0, 1);
+      tones.delete();
     endtask
 
     // Resets of each domain alone
     task automatic run_resets();
       logic [31:0] read_data;
       logic [31:0] index_before;
+      logic [31:0] saved_a;
+      logic [31:0] saved_b;
       bit timed_out;
       int waited;
+      int falls_before;
+      int when_acknowledged;
+      int outcomes [3];
       plan_tables(300, 100, 2);
       identify_macros();
       set_ctrl(1'b0, 1'b0, 4);
@@ -1010,6 +1339,26 @@ module maribo_iqc_tb;
       set_ctrl(1'b0, 1'b0, 4);
       send_frame(100);
       idle(20);
+
+      // rst_n two edges after a tone beat, while its record is still on its way to the capture
+      // buffer. The tone is lost with the reset, so nothing may be captured or updated after it.
+      tones.push_back(make_tone(0, 6, 9000, 2000));
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 2);
+      idle(8);
+      saved_a = lane_table[0][0][6];
+      saved_b = lane_table[1][1][6];
+      send_frame(7);
+      idle(2);
+      next_rst_n = 1'b0;
+      idle(2);
+      next_rst_n = 1'b1;
+      lane_table[0][0][6] = saved_a;
+      lane_table[1][1][6] = saved_b;
+      idle(60);
+      check_reg(ADDR_CAL_COUNT, 32'h0);
+      check_tone_words();
+      tones.delete();
 
       // A request raised in the first reg_clk cycle after rst_n rises, and one held across it
       next_rst_n = 1'b0;
@@ -1083,6 +1432,54 @@ module maribo_iqc_tb;
         // The index may have advanced before the reset or after it
         write_reg(ADDR_TBL_INDEX, 0);
       end
+
+      // rst_n at every cycle of a read of TONE_COUNT, held long enough to tell the cases apart.
+      // An acknowledge that rises while rst_n is low was raised before the reset and carries the
+      // value from before it; one that rises after the reset carries the reset value.
+      outcomes = '{0, 0, 0};
+      for (int delay = 0; delay < 32; delay++) begin
+        write_reg(ADDR_TONE_COUNT, 32'd23);
+        falls_before = reset_falls;
+        @(posedge reg_clk);
+        next_req = 1'b1;
+        next_write = 1'b0;
+        next_addr = ADDR_TONE_COUNT;
+        fork
+          begin
+            repeat (delay) @(posedge clk);
+            #2.1 next_rst_n = 1'b0;
+            repeat (30) @(posedge clk);
+            #1.1 next_rst_n = 1'b1;
+          end
+          begin
+            waited = 0;
+            do begin
+              @(negedge reg_clk);
+              waited++;
+            end while (reg_ack !== 1'b1 && waited < 200);
+            if (rst_n === 1'b0)
+              when_acknowledged = 1;
+            else
+              when_acknowledged = reset_falls == falls_before ? 0 : 2;
+            read_data = reg_rdata;
+          end
+        join
+        if (reg_ack !== 1'b1) begin
+          fail($sformatf("read of TONE_COUNT cut by rst_n at %0d cycles was not acknowledged",
+                         delay));
+        end else begin
+          outcomes[when_acknowledged]++;
+          if (read_data !== (when_acknowledged == 2 ? 32'd0 : 32'd23))
+            fail($sformatf("read of TONE_COUNT cut by rst_n at %0d cycles gave %0d (case %0d)",
+                           delay, read_data, when_acknowledged));
+        end
+        next_req = 1'b0;
+        do @(negedge reg_clk); while (reg_ack !== 1'b0);
+      end
+      $display("TONE_COUNT reads against rst_n: acknowledged %0d before, %0d during, %0d after",
+               outcomes[0], outcomes[1], outcomes[2]);
+      if (outcomes[1] == 0)
+        fail("rst_n never met an acknowledge on its way to reg_ack");
 
       // reg_rst_n during a table read that MBIST holds in the core; the host drops its fields
       // at the reset and raises a write in the first cycle after it
@@ -1171,6 +1568,7 @@ module maribo_iqc_tb;
       longint mbist_cycles;
       longint start;
       logic [31:0] read_data;
+      int runs_before [15];
       plan_tables(300, 100, 2);
       identify_macros();
       for (int j = 0; j < 64; j++)
@@ -1228,33 +1626,79 @@ module maribo_iqc_tb;
       mbist_done = 1'b1;
       check_lane_words(1, 0, 33, 1);
 
-      // The block works again after a reset and a reload of the tables
+      // rst_n in the middle of a run ends it, and MBIST_STATUS returns to 0. The macros see
+      // BIST_EN fall with an operation under way, which only a reset may do. After a second
+      // reset, a start written as the first access runs in full on every macro.
+      write_reg(ADDR_MBIST_CTRL, 32'd1);
+      mbist_window = 1'b1;
+      repeat (3000) @(posedge clk);
+      tb_macro_pkg::abort_allowed = 1'b1;
+      #2.1 next_rst_n = 1'b0;
+      repeat (3) @(posedge clk);
+      next_rst_n = 1'b1;
+      check_reg(ADDR_MBIST_STATUS, 32'h0);
+      check_reg(ADDR_STATUS, 32'h0);
+      tb_macro_pkg::abort_allowed = 1'b0;
+      for (int id = 0; id < 15; id++)
+        runs_before[id] = tb_macro_pkg::march_runs[id];
+      next_rst_n = 1'b0;
+      repeat (3) @(posedge clk);
+      next_rst_n = 1'b1;
+      mbist_run('0, mbist_cycles);
+      for (int id = 0; id < 15; id++)
+        if (tb_macro_pkg::march_runs[id] != runs_before[id] + 1)
+          fail($sformatf("table %0d saw %0d complete March runs in one MBIST run", id,
+                         tb_macro_pkg::march_runs[id] - runs_before[id]));
+
+      // The block works again after a reset and a reload of the tables. Lane 2's A table is
+      // loaded in full through the register port and read back, and a frame reads every word.
       tones.delete();
       start_up();
       plan_tables(300, 100, 2);
+      tb_macro_pkg::preload_enable[6] = 1'b0;
       identify_macros();
+      set_window(8, 0);
+      for (int i = 0; i < 512; i++)
+        write_reg(ADDR_TBL_DATA, random_a());
+      check_reg(ADDR_TBL_INDEX, 32'd0);
+      check_lane_words(2, 0, 0, 512);
       set_ctrl(1'b0, 1'b0, 3);
+      idle(8);
       send_frame(512);
       idle(20);
     endtask
 
-    // A stuck cell in each macro in turn
+    // A stuck cell in each macro in turn, then a stuck read-data bit of port A in every macro and
+    // of port B in every lane macro, which only that port's reads can see
     task automatic run_mbist_faults();
       longint mbist_cycles;
       identify_macros();
       for (int id = 0; id < 15; id++) begin
-        tb_macro_pkg::fault_instance = tb_macro_pkg::owner[id];
-        tb_macro_pkg::fault_address = int'($urandom % (id < 12 ? 512 : 64));
-        tb_macro_pkg::fault_bit = int'($urandom % (id < 12 ? 32 : 64));
-        tb_macro_pkg::fault_value = 1'($urandom);
+        tb_macro_pkg::clear_faults();
+        arm_fault(id, tb_macro_pkg::CELL);
         mbist_run(15'(1 << id), mbist_cycles);
         $display("stuck-at-%0d at word %0d bit %0d of table %0d: MBIST fail bits %h",
-                 tb_macro_pkg::fault_value, tb_macro_pkg::fault_address, tb_macro_pkg::fault_bit,
-                 id, mbist_fail);
+                 tb_macro_pkg::fault_value[id], tb_macro_pkg::fault_address[id],
+                 tb_macro_pkg::fault_bit[id], id, mbist_fail);
       end
-      tb_macro_pkg::fault_instance = "";
+      tb_macro_pkg::clear_faults();
+      for (int id = 0; id < 15; id++)
+        arm_fault(id, tb_macro_pkg::PORT_A_OUTPUT);
+      mbist_run(15'h7FFF, mbist_cycles);
+      tb_macro_pkg::clear_faults();
+      for (int id = 0; id < 12; id++)
+        arm_fault(id, tb_macro_pkg::PORT_B_OUTPUT);
+      mbist_run(15'h0FFF, mbist_cycles);
+      tb_macro_pkg::clear_faults();
       mbist_run('0, mbist_cycles);
     endtask
+
+    function automatic void arm_fault(input int id, input tb_macro_pkg::fault_t kind);
+      tb_macro_pkg::fault_kind[id] = kind;
+      tb_macro_pkg::fault_address[id] = int'($urandom % (id < 12 ? 512 : 64));
+      tb_macro_pkg::fault_bit[id] = int'($urandom % (id < 12 ? 32 : 64));
+      tb_macro_pkg::fault_value[id] = 1'($urandom);
+    endfunction
 
     // Frame errors, tone list errors and register reset values
     task automatic run_frame_errors();
@@ -1272,6 +1716,15 @@ module maribo_iqc_tb;
       check_reg(ADDR_MBIST_STATUS, 32'h0);
       check_reg(ADDR_TBL_SELECT, 32'h0);
       check_reg(ADDR_TBL_INDEX, 32'h0);
+
+      // Reads of MBIST_CTRL with every write data line high, and a write of 0, start no run
+      junk_ones = 1'b1;
+      check_reg(ADDR_MBIST_CTRL, 32'h0);
+      check_reg(ADDR_MBIST_CTRL, 32'h0);
+      junk_ones = 1'b0;
+      write_reg(ADDR_MBIST_CTRL, 32'hFFFF_FFFE);
+      check_reg(ADDR_STATUS, 32'h0);
+      check_reg(ADDR_MBIST_STATUS, 32'h0);
       foreach (unlisted[i]) begin
         write_reg(unlisted[i], 32'hFFFF_FFFF);
         check_reg(unlisted[i], 32'h0);
@@ -1375,14 +1828,91 @@ module maribo_iqc_tb;
       tones.delete(0);
       check_tone_words();
 
-      // A count below the list, and bypass on with calibration running
-      write_reg(ADDR_TONE_COUNT, 4);
-      set_ctrl(1'b1, 1'b1, 2);
+      // test_mode outside shift: the read-data capture flops load 0, so with bypass off every
+      // corrected bin is 0, and the table port reads 0. Word 14 of every lane table and row 7 of
+      // every 64x64 table are all ones first, so that each capture flop has a 1 to hold back.
+      set_ctrl(1'b0, 1'b0, 2);
+      for (int select = 0; select < 15; select++) begin
+        set_window(select, 14);
+        write_reg(ADDR_TBL_DATA, '1);
+        if (select % 4 == 3)
+          write_reg(ADDR_TBL_DATA, '1);
+      end
+      next_test_mode = 1'b1;
+      sram_forced = 1'b1;
       idle(4);
-      send_frames(2);
+      send_frame(64);
+      idle(LATENCY + 2);
+      for (int select = 0; select < 15; select++) begin
+        set_window(select, 14);
+        read_reg(ADDR_TBL_DATA, read_data);
+        read_reg(ADDR_TBL_DATA, read_data);
+      end
+      next_test_mode = 1'b0;
+      sram_forced = 1'b0;
+      idle(4);
+
+      // Counts below the list, whose entries past the count must not match, with bypass on and
+      // calibration running. Entries 0 to 2 sit in the matcher's own flops, so counts of 0 and 2
+      // leave decoded entries unused.
+      set_ctrl(1'b1, 1'b1, 2);
+      for (int n = 0; n < 3; n++) begin
+        write_reg(ADDR_TONE_COUNT, 2 * n);
+        idle(8);
+        send_frames(1 + n / 2);
+        idle(8);
+      end
       idle(600);
       check_cal_count();
       check_tone_words();
+    endtask
+
+    // Records of one word closer together than an engine round: frames of a few beats with one
+    // tone at beat 4, the second frame's bins zero, so that its update changes nothing. The engine
+    // takes the records in order, so the first frame's update must be in the word afterwards.
+    task automatic run_same_word();
+      logic [31:0] read_data;
+      logic [31:0] expected_word;
+      int lost;
+      int words;
+      plan_tables(300, 100, 0);
+      identify_macros();
+      tones.push_back(make_tone(2, 4, 9000, 2000));
+      write_tones();
+      set_ctrl(1'b1, 1'b1, 1);
+      idle(8);
+      lost = 0;
+      words = 0;
+      for (int length = 5; length < 16; length++) begin
+        tones[0].x = random_bin(9000);
+        tones[0].x_image = random_bin(2000);
+        send_frame(length);
+        tones[0].x = '0;
+        tones[0].x_image = '0;
+        send_frame(length);
+        idle(80);
+        for (int t = 0; t < 2; t++) begin
+          expected_word = lane_table[2 + t][t][4];
+          lane_known[2 + t][t][4] = 1'b0;
+          check_word(2 + t, t, 4, read_data);
+          if (read_data !== expected_word) begin
+            fail($sformatf("%0d-beat frames: %s word %h after the second record, expected %h",
+                           length, t ? "B" : "A", read_data, expected_word));
+            lost++;
+          end
+          lane_table[2 + t][t][4] = read_data;
+          lane_known[2 + t][t][4] = 1'b1;
+          words++;
+        end
+      end
+      $display("same word in consecutive records: %0d of %0d words lost their first update", lost,
+               words);
+    endtask
+
+    task automatic check_word(input int lane, input int t, input int index,
+                              output logic [31:0] read_data);
+      set_window(4 * lane + t, index);
+      read_reg(ADDR_TBL_DATA, read_data);
     endtask
 
     // Vectors from the Python model
@@ -1438,6 +1968,14 @@ module maribo_iqc_tb;
       logic [31:0] expected_b [0:7];
       int start_distance;
       int end_distance;
+      int shift;
+      longint b_high;
+      longint step_dither [4];
+      longint sum [4];
+      logic [31:0] r;
+      logic [31:0] rev;
+      logic [31:0] image_bin;
+      logic [31:0] y;
       plan_tables(300, 100, 0);
       for (int n = 0; n < 8; n++) begin
         tones.push_back('{bin: tone_bin(0, n + 1), x: pack(16384, 0), x_image: '0,
@@ -1448,6 +1986,20 @@ module maribo_iqc_tb;
         tb_macro_pkg::preload[3][n + 1] = {32'd0, pack(16384, 0)};
         tb_macro_pkg::preload[4][n + 1] = {32'd0, pack(n % 2 ? -30 : 30, n < 4 ? 30 : -30)};
         tb_macro_pkg::preload[5][n + 1] = '0;
+      end
+      for (int n = 0; n < 8; n++) begin
+        tb_macro_pkg::preload[0][200 + n] = {32'd0, pack(16384, 0)};
+        tb_macro_pkg::preload[1][200 + n] = '0;
+        tb_macro_pkg::preload[3][200 + n] = {32'd0, pack(16384, 0)};
+        tb_macro_pkg::preload[4][200 + n] = '0;
+      end
+      b_high = (longint'(1) << (W - 1)) - 1;
+      for (int n = 0; n < 2; n++) begin
+        tb_macro_pkg::preload[6][300 + n] = {32'd0, n ? pack(-32760, 32760) : pack(32760, -32760)};
+        tb_macro_pkg::preload[7][300 + n] = '0;
+        tb_macro_pkg::preload[9][300 + n] = {32'd0, pack(16384, 0)};
+        tb_macro_pkg::preload[10][300 + n] = {32'd0, n ? pack(1 - b_high, b_high - 2)
+                                                        : pack(b_high - 2, 1 - b_high)};
       end
       identify_macros();
       write_tones();
@@ -1473,7 +2025,73 @@ module maribo_iqc_tb;
         if (lane_table[1][1][n + 1] !== expected_b[n])
           fail($sformatf("B of tone %0d: bench model %h, Python model %h", n,
                          lane_table[1][1][n + 1], expected_b[n]));
+
+      // Tones whose four sums land on a rounding step. With the bin at (1, 0) the sums are e and
+      // y_image themselves, so t and the image bin are chosen from the dither register's coming
+      // values to put each sum plus its dither exactly on a multiple of 2^k, or one below it. A
+      // dither bit lost or added then moves a coefficient by one.
+      for (int frame = 0; frame < 24; frame++) begin
+        shift = frame < 16 ? 0 : frame < 20 ? 1 : 2;
+        r = dither;
+        tones.delete();
+        for (int n = 0; n < 8; n++) begin
+          rev = reverse(r);
+          step_dither[0] = modulo(r, 16 + shift);
+          step_dither[1] = modulo({r[15:0], r[31:16]}, 16 + shift);
+          step_dither[2] = modulo(rev, 16 + shift);
+          step_dither[3] = modulo({rev[15:0], rev[31:16]}, 16 + shift);
+          for (int i = 0; i < 4; i++)
+            sum[i] = rounding_step(step_dither[i], 16 + shift, (frame + n + i) % 2 == 1);
+          image_bin = pack(sum[2], sum[3]);
+          if (correct(image_bin, pack(1, 0), lane_table[1][0][200 + n], lane_table[1][1][200 + n])
+              !== image_bin)
+            fail("bench: the image lane does not pass its bin unchanged");
+          y = correct(pack(1, 0), image_bin, lane_table[0][0][200 + n], lane_table[0][1][200 + n]);
+          tones.push_back('{bin: tone_bin(0, 200 + n), x: pack(1, 0), x_image: image_bin,
+                            t: pack(sum[0] + part(y, 0, 16), sum[1] + part(y, 16, 16))});
+          r = lfsr_next(r);
+        end
+        write_tones();
+        set_ctrl(1'b0, 1'b1, shift);
+        idle(8);
+        send_frame(256);
+        idle(100);
+        set_ctrl(1'b0, 1'b0, shift);
+      end
+      check_tone_words();
+      check_cal_count();
+
+      // Two tones that drive every part of A and B past its limit
+      tones.delete();
+      tones.push_back('{bin: tone_bin(2, 300), x: pack(10000, 0), x_image: pack(-25000, 25000),
+                        t: pack(32767, -32768)});
+      tones.push_back('{bin: tone_bin(2, 301), x: pack(10000, 0), x_image: pack(25000, -25000),
+                        t: pack(-32768, 32767)});
+      write_tones();
+      set_ctrl(1'b0, 1'b1, 0);
+      idle(8);
+      send_frame(512);
+      idle(100);
+      check_tone_words();
+      for (int n = 0; n < 2; n++)
+        if (lane_table[2][0][300 + n] !== (n ? pack(-32768, 32767) : pack(32767, -32768))
+            || lane_table[3][1][300 + n] !== (n ? pack(-b_high - 1, b_high)
+                                                : pack(b_high, -b_high - 1)))
+          fail($sformatf("bench: tone %0d left A %h and B %h short of their limits", n,
+                         lane_table[2][0][300 + n], lane_table[3][1][300 + n]));
     endtask
+
+    // A sum g close to zero with g + d on a multiple of 2^k, or one below it; random where no such
+    // g fits the 16-bit inputs
+    function automatic longint rounding_step(input longint d, input int k, input bit below);
+      longint g;
+      g = -d - longint'(below);
+      if (g < -32000)
+        g += longint'(1) << k;
+      if (g < -32000 || g > 32000)
+        g = longint'($urandom % 2001) - 1000;
+      return g;
+    endfunction
 
     function automatic int abs_part(input logic [31:0] word);
       longint r;
@@ -1512,6 +2130,7 @@ module maribo_iqc_tb;
       "frame_errors": bench.run_frame_errors();
       "vectors": bench.run_vectors();
       "dither": bench.run_dither();
+      "same_word": bench.run_same_word();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench.idle(LATENCY + 2);
@@ -1530,7 +2149,7 @@ module maribo_iqc_tb;
   initial begin
     int limit_us;
     if (!$value$plusargs("watchdog_us=%d", limit_us))
-      limit_us = 3000;
+      limit_us = 8000;
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0d us", limit_us);
     $display("BENCH FAIL (watchdog)");

@@ -20,7 +20,8 @@ module tb_bist_guard (
       enable_history = {enable_history[0], enables};
       if (edges < 2)
         edges++;
-      if (edges == 2 && en_history[1] != en_history[0] && enable_history != 2'b00)
+      if (edges == 2 && en_history[1] != en_history[0] && enable_history != 2'b00
+          && !tb_macro_pkg::abort_allowed)
         $error("%m: enable high around a BIST_EN change (enables %b, BIST_EN %b)",
                enable_history, en_history);
     end

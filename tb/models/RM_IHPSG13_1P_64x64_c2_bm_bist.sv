@@ -1,4 +1,4 @@
-// Behavioural model of the kit's 1P 64x64 SRAM, with the bench's checks and fault
+// Behavioural model of the kit's 1P 64x64 SRAM, with the bench's checks and faults
 module RM_IHPSG13_1P_64x64_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -42,20 +42,70 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   wire [63:0] a_din = A_BIST_EN ? A_BIST_DIN : A_DIN;
   wire [63:0] a_bm = A_BIST_EN ? A_BIST_BM : A_BM;
 
+  // Fail bit of this macro, known once its signature has been written
+  int id = -1;
+
   function automatic logic [63:0] stuck(input logic [5:0] address, input logic [63:0] data);
-    if (tb_macro_pkg::fault_instance == name && int'(address) == tb_macro_pkg::fault_address)
-      data[tb_macro_pkg::fault_bit % 64] = tb_macro_pkg::fault_value;
-    return data;
+    return tb_macro_pkg::apply_fault(id, tb_macro_pkg::CELL, int'(address), data);
   endfunction
+
+  function automatic logic [63:0] port_output(input logic [5:0] address, input logic [63:0] data);
+    return tb_macro_pkg::apply_fault(id, tb_macro_pkg::PORT_A_OUTPUT, int'(address), data);
+  endfunction
+
+  // March C- order on the BIST port, one operation at a time
+  localparam int RUN_STEPS = 10 * 64;
+
+  int march_step = 0;
+  bit march_active = 1'b0;
+  bit march_wrong = 1'b0;
+  logic en_previous = 1'b0;
+
+  task automatic march_check(input logic [5:0] address, input logic wen, input logic ren,
+                             input logic [63:0] din);
+    int expected_address;
+    bit write;
+    bit value;
+    tb_macro_pkg::march_operation(march_step % RUN_STEPS, 64, expected_address, write, value);
+    if (!march_wrong && (march_step >= RUN_STEPS || int'(address) != expected_address
+                         || wen !== write || !write && ren !== 1'b1
+                         || write && din !== {64{value}})) begin
+      $error("%m: BIST operation %0d is word %0d wen %b ren %b data %h, not %s%0d at word %0d",
+             march_step, address, wen, ren, din, write ? "w" : "r", value, expected_address);
+      march_wrong = 1'b1;
+    end
+    march_step++;
+  endtask
+
+  // A run counts once BIST_EN falls after every operation. A short one is an error unless the
+  // bench cut it with rst_n on purpose. One with no operation at all is the reset of a random
+  // start state in a netlist simulation.
+  always @(A_BIST_EN) begin
+    if (en_previous === 1'b0 && A_BIST_EN === 1'b1) begin
+      march_step = 0;
+      march_active = 1'b1;
+      march_wrong = 1'b0;
+    end else if (en_previous === 1'b1 && A_BIST_EN === 1'b0 && march_active) begin
+      march_active = 1'b0;
+      if (march_step == RUN_STEPS && !march_wrong) begin
+        if (id >= 0 && id < 15)
+          tb_macro_pkg::march_runs[id]++;
+      end else if (!tb_macro_pkg::abort_allowed && march_step > 0) begin
+        $error("%m: BIST_EN fell after %0d of %0d March C- operations", march_step, RUN_STEPS);
+      end
+    end
+    en_previous = A_BIST_EN;
+  end
 
   always @(posedge a_clock) begin
     logic [63:0] data;
-    int id;
+    if (A_BIST_EN && a_men)
+      march_check(a_addr, a_wen, a_ren, a_din);
     if (a_men && a_wen) begin
       data = stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));
       memory[a_addr] <= data;
       if (a_ren)
-        A_DOUT <= data;
+        A_DOUT <= port_output(a_addr, data);
       if (!A_BIST_EN && a_din[31:4] == tb_macro_pkg::SIGNATURE) begin
         id = int'(a_din[3:0]);
         tb_macro_pkg::register_owner(name, a_din[31:0]);
@@ -64,7 +114,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
             memory[i] <= tb_macro_pkg::preload[id][i];
       end
     end else if (a_men && a_ren) begin
-      A_DOUT <= stuck(a_addr, memory[a_addr]);
+      A_DOUT <= port_output(a_addr, stuck(a_addr, memory[a_addr]));
     end
   end
 

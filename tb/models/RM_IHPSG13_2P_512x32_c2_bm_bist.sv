@@ -1,4 +1,4 @@
-// Behavioural model of the kit's 2P 512x32 SRAM, with the bench's checks and fault
+// Behavioural model of the kit's 2P 512x32 SRAM, with the bench's checks and faults
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -67,14 +67,19 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   wire [31:0] b_din = B_BIST_EN ? B_BIST_DIN : B_DIN;
   wire [31:0] b_bm = B_BIST_EN ? B_BIST_BM : B_BM;
 
+  // Fail bit of this macro, known once its signature has been written
+  int id = -1;
+
   function automatic logic [31:0] stuck(input logic [8:0] address, input logic [31:0] data);
-    if (tb_macro_pkg::fault_instance == name && int'(address) == tb_macro_pkg::fault_address)
-      data[tb_macro_pkg::fault_bit % 32] = tb_macro_pkg::fault_value;
-    return data;
+    return 32'(tb_macro_pkg::apply_fault(id, tb_macro_pkg::CELL, int'(address), {32'd0, data}));
+  endfunction
+
+  function automatic logic [31:0] port_output(input tb_macro_pkg::fault_t kind,
+                                              input logic [8:0] address, input logic [31:0] data);
+    return 32'(tb_macro_pkg::apply_fault(id, kind, int'(address), {32'd0, data}));
   endfunction
 
   task automatic signature(input logic [31:0] data);
-    int id;
     if (data[31:4] == tb_macro_pkg::SIGNATURE) begin
       id = int'(data[3:0]);
       tb_macro_pkg::register_owner(name, data);
@@ -83,6 +88,51 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
           memory[i] <= tb_macro_pkg::preload[id][i][31:0];
     end
   endtask
+
+  // March C- order on the BIST ports: every word of port A, then of port B, one operation at a time
+  localparam int PORT_STEPS = 10 * 512;
+  localparam int RUN_STEPS = 2 * PORT_STEPS;
+
+  int march_step = 0;
+  bit march_active = 1'b0;
+  bit march_wrong = 1'b0;
+  logic en_previous = 1'b0;
+
+  task automatic march_check(input int port, input logic [8:0] address, input logic wen,
+                             input logic ren, input logic [31:0] din);
+    int expected_address;
+    bit write;
+    bit value;
+    tb_macro_pkg::march_operation(march_step % PORT_STEPS, 512, expected_address, write, value);
+    if (!march_wrong && (march_step >= RUN_STEPS || port != march_step / PORT_STEPS
+                         || int'(address) != expected_address || wen !== write
+                         || !write && ren !== 1'b1 || write && din !== {32{value}})) begin
+      $error("%m: BIST operation %0d is port %0d word %0d wen %b ren %b data %h, not %s%0d at %0d",
+             march_step, port, address, wen, ren, din, write ? "w" : "r", value, expected_address);
+      march_wrong = 1'b1;
+    end
+    march_step++;
+  endtask
+
+  // A run counts once BIST_EN falls after every operation. A short one is an error unless the
+  // bench cut it with rst_n on purpose. One with no operation at all is the reset of a random
+  // start state in a netlist simulation.
+  always @(A_BIST_EN) begin
+    if (en_previous === 1'b0 && A_BIST_EN === 1'b1) begin
+      march_step = 0;
+      march_active = 1'b1;
+      march_wrong = 1'b0;
+    end else if (en_previous === 1'b1 && A_BIST_EN === 1'b0 && march_active) begin
+      march_active = 1'b0;
+      if (march_step == RUN_STEPS && !march_wrong) begin
+        if (id >= 0 && id < 15)
+          tb_macro_pkg::march_runs[id]++;
+      end else if (!tb_macro_pkg::abort_allowed && march_step > 0) begin
+        $error("%m: BIST_EN fell after %0d of %0d March C- operations", march_step, RUN_STEPS);
+      end
+    end
+    en_previous = A_BIST_EN;
+  end
 
   // Same-word accesses of the two ports in one edge
   realtime a_time = -1.0;
@@ -99,15 +149,18 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     a_word = a_addr;
     if (a_access && b_access && b_time == a_time && b_word == a_word)
       $error("%m: ports A and B access word %0d in one cycle", a_word);
+    if (A_BIST_EN && a_men)
+      march_check(0, a_addr, a_wen, a_ren, a_din);
     if (a_men && a_wen) begin
       data = stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));
       memory[a_addr] <= data;
       if (a_ren)
-        A_DOUT <= data;
+        A_DOUT <= port_output(tb_macro_pkg::PORT_A_OUTPUT, a_addr, data);
       if (!A_BIST_EN)
         signature(a_din);
     end else if (a_men && a_ren) begin
-      A_DOUT <= stuck(a_addr, memory[a_addr]);
+      A_DOUT <= port_output(tb_macro_pkg::PORT_A_OUTPUT, a_addr,
+                             stuck(a_addr, memory[a_addr]));
     end
   end
 
@@ -118,15 +171,18 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     b_word = b_addr;
     if (a_access && b_access && b_time == a_time && b_word == a_word)
       $error("%m: ports A and B access word %0d in one cycle", b_word);
+    if (B_BIST_EN && b_men)
+      march_check(1, b_addr, b_wen, b_ren, b_din);
     if (b_men && b_wen) begin
       data = stuck(b_addr, (memory[b_addr] & ~b_bm) | (b_din & b_bm));
       memory[b_addr] <= data;
       if (b_ren)
-        B_DOUT <= data;
+        B_DOUT <= port_output(tb_macro_pkg::PORT_B_OUTPUT, b_addr, data);
       if (!B_BIST_EN)
         signature(b_din);
     end else if (b_men && b_ren) begin
-      B_DOUT <= stuck(b_addr, memory[b_addr]);
+      B_DOUT <= port_output(tb_macro_pkg::PORT_B_OUTPUT, b_addr,
+                             stuck(b_addr, memory[b_addr]));
     end
   end
 
