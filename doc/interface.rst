@@ -195,7 +195,8 @@ like any other. Bits not listed read as 0.
      - 0 locked, 1 cal_active, 2 overflow, 3 mbist_busy
      - 0
      - locked: a frame start was seen since reset or MBIST; cal_active: the current frame is matched;
-       overflow: a capture record was dropped (write 1 to clear)
+       overflow: a capture record was dropped (write 1 to clear; a drop in the same cycle as the
+       clearing write leaves it set)
    * - 0x003
      - TONE_COUNT
      - RW

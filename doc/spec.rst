@@ -344,8 +344,13 @@ Schedule and deadline
 ~~~~~~~~~~~~~~~~~~~~~
 
 The engine is pipelined with its table reads included and starts a new tone at most every 6 cycles
-when nothing else holds it. Two updates never touch the same word, because tones lie in distinct beats.
-The update of a tone in beat j must reach the table before beat j of the next frame is read. The worst
+when nothing else holds it. It keeps two tones in flight, one reading its words and one computing and
+writing. Within a frame two updates never touch the same word, because tones lie in distinct beats. In
+frames shorter than about 8 beats a tone's next record can reach the engine before its previous update
+is written, so the engine holds the read of a word until the write of that word in flight has been
+issued, and no update is lost.
+With frames of 512 beats, the update of a tone in beat j reaches the table before beat j of the next
+frame is read. With shorter frames updates still land in order, but may come after that read. The worst
 case is 64 tones in consecutive beats with a beat every cycle. The captures take the capture macros'
 only port first, so the engine starts after the 64th capture, and tone n (0 to 63) is written about
 64 + 6n + 12 cycles after the first capture. The last update then lands about 110 cycles ahead of its
@@ -425,7 +430,9 @@ tests the three 64x64 macros at the same time in 640 cycles. The run ends with `
 
 Functional traffic is dropped during the run, and the tables must be reloaded after it: their contents,
 the reference list and the capture buffer are lost, and the capture buffer is emptied. Beats are dropped
-after the run until the next frame start.
+after the run until the next frame start, and table accesses held during the run go ahead from the cycle
+after ``done`` is set. A ``rst_n`` during a run aborts it at once, with ``BIST_EN`` falling whatever the
+macros are doing, so their contents are undefined afterwards and ``done`` stays low until a new run.
 
 Test
 ----
