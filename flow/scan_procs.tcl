@@ -140,9 +140,9 @@ proc scan_clock_of {inst} {
     return ""
 }
 
-# Whether a register's output reaches a hardened block's pin, straight or
-# through a few gates
-proc scan_feeds_block {inst} {
+# Whether a register's output reaches a pin of the given block instance,
+# straight or through a few gates
+proc scan_feeds_block {inst block_inst} {
     set front [list [[$inst findITerm Q] getNet]]
     for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
         set further {}
@@ -151,7 +151,7 @@ proc scan_feeds_block {inst} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
-                if {[[$load getMaster] isBlock]} {
+                if {$load eq $block_inst} {
                     return 1
                 }
                 if {[$load findITerm CLK] eq "NULL"} {

@@ -78,7 +78,8 @@ set last_lane [$block findInst [lindex $lanes end]]
 set report [open $build/scan_chains.txt w]
 puts $report "# chain clock flops head lanes end"
 set listing [open $build/scan_order.txt w]
-dict for {k flops} $members {
+foreach k [dict keys $members] {
+    set flops [dict get $members $k]
     set scan_in [$block findBTerm "scan_in\[$k\]"]
     set scan_out [$block findBTerm "scan_out\[$k\]"]
     set clock [expr {$k == $register_chain ? "reg_clk" : "clk"}]
@@ -88,14 +89,30 @@ dict for {k flops} $members {
         set flops [lreverse $flops]
     }
 
-    # A head ends on a flop that feeds no lane, since the lane's timing view
-    # can't take two of its inputs from one source.
+    # A head ends on a flop that feeds nothing in the first lane, since the
+    # lane's timing view can't take two of its inputs from one source. Where
+    # the whole head does, its last flop trades places with a flop of the
+    # top's own chains that does not.
     if {$through && [llength $flops]} {
-        set last [lindex [lsort -integer [lsearch -all -exact [lmap flop $flops {scan_feeds_block $flop}] 0]] end]
-        if {$last eq ""} {
-            error "scan: every flop of chain $k's head feeds a lane"
+        set last [lindex [lsearch -all -exact [lmap flop $flops {scan_feeds_block $flop $first_lane}] 0] end]
+        if {$last ne ""} {
+            set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+        } else {
+            set found 0
+            foreach other $core_chains {
+                set pool [dict get $members $other]
+                for {set i 0} {$i < [llength $pool] && !$found} {incr i} {
+                    if {![scan_feeds_block [lindex $pool $i] $first_lane]} {
+                        dict set members $other [lreplace $pool $i $i [lindex $flops end]]
+                        lset flops end [lindex $pool $i]
+                        set found 1
+                    }
+                }
+            }
+            if {!$found} {
+                error "scan: every top flop feeds the first lane"
+            }
         }
-        set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
     }
     set net [scan_link $flops [$scan_in getNet]]
     if {$through} {
@@ -103,7 +120,7 @@ dict for {k flops} $members {
         # it into the same lane, so the lane's scan input gets a buffer and
         # a net of its own.
         set lane_input [$first_lane findITerm "scan_in\[$k\]"]
-        lassign [$lane_input getAvgXY] found x y
+        lassign [$lane_input getAvgXY] located x y
         set buffer [scan_cell $scan_head_buffer scan_head_$k $x [expr {$y - round($halo * 2 * $dbu)}]]
         [$buffer findITerm A] connect $net
         $lane_input disconnect
