@@ -1,9 +1,10 @@
 // The calibration engine runs one LMS step per captured tone, A += mu e conj(x) on the tone lane and
 // B -= mu y_image x on the image lane, with LFSR dither on the rounding. Two tones are in flight on a
-// six-cycle schedule, the new one reading its record, tone, A and B, the old one writing A and B back.
-// Each of the four product pairs of a tone passes through four shared stages, one a cycle (operands,
-// partial products, sum with dither, shift), so that two multipliers serve both tones. The schedule stands
-// still while a port it needs is taken, and data already in flight is caught on arrival.
+// six-cycle schedule, the new one reading its record, tone, A and B, the old one writing A and B back,
+// and four shared stages (operands, partial products, sum with dither, shift) serve the product pairs of
+// both tones with two multipliers. The schedule stands still while a port it needs is taken, and data
+// already in flight is caught on arrival. A new tone that names the old tone's words reads them only
+// after the old tone's write, which stretches the round by two cycles.
 module iqc_engine
   import iqc_pkg::IMAGE_COEF_WIDTH;
   import iqc_pkg::INDEX_WIDTH;
@@ -49,6 +50,10 @@ module iqc_engine
   logic new_valid;
   logic old_valid;
   logic start;
+  logic same_word;
+  logic late_read;
+  logic waiting;
+  logic new_read;
   logic freeze;
   logic advance;
 
@@ -65,12 +70,16 @@ module iqc_engine
     .gated_clk(engine_clk)
   );
 
-  // Port requests of the current phase
+  // Port requests of the current phase. A late read goes out in the round after its write, from
+  // phase 0 on, and is retried without a stall when the collision rule holds it back.
   assign record_read = start;
   assign reference_read = phase == 3'd3 && new_valid && !reference_busy;
-  assign table_request = (phase == 3'd4 && new_valid) || (phase == 3'd5 && old_valid);
+  assign new_read = phase == 3'd4 && new_valid && !same_word && !waiting;
+  assign table_request = late_read || new_read || (phase == 3'd5 && old_valid);
   assign table_write = phase == 3'd5;
-  assign freeze = (phase == 3'd3 && new_valid && reference_busy) || (table_request && table_blocked);
+  assign freeze = (phase == 3'd3 && new_valid && reference_busy)
+                  || (table_request && table_blocked && !late_read)
+                  || waiting;
   assign advance = !freeze;
   assign update_done = phase == 3'd5 && old_valid && advance;
 
@@ -126,6 +135,21 @@ module iqc_engine
       old_index <= new_index;
       old_lane <= new_lane;
       old_shift <= new_shift;
+    end
+  end
+
+  // Read after write on one word. The B word sits in the partner of the A word's lane, so a match of
+  // tone lane and index covers both words, and a tone in the partner lane touches neither.
+  assign same_word = new_valid && old_valid && new_lane == old_lane && new_index == old_index;
+
+  // The new tone skips its read in phase 4 and becomes old with the read still to make.
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_read <= 1'b0;
+    end else if (phase == 3'd5 && advance) begin
+      late_read <= same_word;
+    end else if (late_read && !table_blocked) begin
+      late_read <= 1'b0;
     end
   end
 
@@ -325,6 +349,9 @@ module iqc_engine
   logic [31:0] b_word;
   // verilator lint_on UNUSEDSIGNAL
 
+  // Words normally arrive by phase 4. After a late read the schedule waits there for them, and the
+  // new tone's read waits with it.
+  assign waiting = phase == 3'd4 && old_valid && !held_valid && !table_return;
   assign consume = phase == 3'd4 && old_valid && advance;
   assign a_word = held_valid ? held_a : return_a_word;
   assign b_word = held_valid ? held_b : return_b_word;
@@ -348,6 +375,7 @@ module iqc_engine
 
   // verilator lint_off SYNCASYNCNET
   assert property (@(posedge clk) disable iff (!rst_n) consume |-> held_valid || table_return);
+  assert property (@(posedge clk) disable iff (!rst_n) late_read |-> phase != 3'd5);
   // verilator lint_on SYNCASYNCNET
 
   // New words, saturated, with the B parts sign-extended into their half words
@@ -387,9 +415,9 @@ module iqc_engine
     end
   end
 
-  // Table accesses: the new tone reads in phase 4, the old tone writes in phase 5
-  assign table_lane = phase == 3'd5 ? old_lane : new_lane;
-  assign table_index = phase == 3'd5 ? old_index : new_index;
+  // Table accesses: the new tone reads in phase 4, the old tone writes in phase 5 or reads late
+  assign table_lane = phase == 3'd5 || late_read ? old_lane : new_lane;
+  assign table_index = phase == 3'd5 || late_read ? old_index : new_index;
   assign table_a_data = write_a;
   assign table_b_data = write_b;
 
