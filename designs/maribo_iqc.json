@@ -63,7 +63,8 @@
       "+test=mbist_faults",
       "+test=frame_errors",
       "+test=vectors",
-      "+test=dither"
+      "+test=dither",
+      "+test=same_word"
     ],
     "data": [
       "tests/cases"

@@ -348,7 +348,7 @@ when nothing else holds it. It keeps two tones in flight, one reading its words 
 writing. Within a frame two updates never touch the same word, because tones lie in distinct beats. In
 frames shorter than about 8 beats a tone's next record can reach the engine before its previous update
 is written, so the engine holds the read of a word until the write of that word in flight has been
-issued, and no update is lost.
+issued, and no update is lost. That round then takes 8 cycles instead of 6.
 With frames of 512 beats, the update of a tone in beat j reaches the table before beat j of the next
 frame is read. With shorter frames updates still land in order, but may come after that read. The worst
 case is 64 tones in consecutive beats with a beat every cycle. The captures take the capture macros'

@@ -47,6 +47,7 @@ held fields, which cannot change while the core uses them.
 The new test ``same_word`` found a fault. With frames of 5 or 6 beats and one tone, the next frame's
 record of the same word was read before the first update was written, the stale word was written back
 and the first update was lost (4 of 22 words; frame lengths 7 to 15 were fine). The specification said
-that two updates never touch one word, which holds only within a frame. The engine now has to hold such a
-read until the write in flight has been issued; the test stays in the bench and joins the run list once
-the engine is fixed.
+that two updates never touch one word, which holds only within a frame. The engine now holds such a read until the
+write in flight has been issued (commit 043949e), which costs that round 2 cycles, and the test is in the
+run list. With the old engine it lost 4 of 22 words, with the new one none, and the issue schedule of
+every other test is unchanged cycle for cycle.
