@@ -284,7 +284,7 @@ vectors-check:
 
 ci-bench:
 	signoff lock
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/ci/$(TOP) -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/$(TOP) -j $(THREADS)
 	signoff run signoff/$(LANE).toml --only lock,design,bench --out build/ci/$(LANE) -j $(THREADS)
 
 ci: model-test vectors-check ci-bench ci-flow
