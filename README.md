@@ -44,7 +44,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's own tests, checks that the committed test vectors are what the model
-writes, runs the sign-off command's lock, design, bench and mutant checks, builds the lane through
+writes, runs the sign-off command's lock, design, bench, coverage and mutant checks, builds the lane through
 placement with its floorplan check and the equivalence of its netlist with the RTL, and runs the early
 sign-off checks of both levels. Other targets:
 
