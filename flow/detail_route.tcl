@@ -14,9 +14,22 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+proc write_route {} {
+    write_db $::build/9_route.odb
+    write_def $::build/9_route.def
+    write_verilog $::build/9_route.v
+}
+
 # A route that does not close stops at the time limit with its violations
-# left, for the sign-off run to count.
+# left. It is written at once, so that sign-off can count them, and gets no
+# repair or timing report, since extraction refuses shorted nets.
 detailed_route -output_drc $build/9_route_drc.rpt -droute_end_iter 64 -droute_time_limit $route_time_limit
+set left [finish_route]
+write_route
+if {$left} {
+    puts "route: $left violations left, no repair on extracted wires"
+    return
+}
 
 # Repair on extracted wires, which route and extract again after each round.
 # Hold keeps a margin at the SRAM inputs, and slew and load a margin of 15%,
@@ -37,6 +50,4 @@ foreach scene {slow fast} {
     report_checks -path_delay min -scenes $scene -format slack_only
 }
 
-write_db $build/9_route.odb
-write_def $build/9_route.def
-write_verilog $build/9_route.v
+write_route

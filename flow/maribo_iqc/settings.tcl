@@ -35,7 +35,9 @@ set pin_layer Metal2
 
 # Grid
 set rail_width 0.44
-set strap_m5_width 1.8
+# The Metal5 straps over the band macros are kept narrow, since the band's
+# signals cross the macros on Metal5 alone.
+set strap_m5_width 1.2
 set strap_m5_pitch 20.0
 set strap_tm1_width 2.2
 set strap_tm1_per_lane 10
