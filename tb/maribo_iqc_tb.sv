@@ -200,6 +200,9 @@ module maribo_iqc_tb;
 
   int reset_falls = 0;
 
+  always @(posedge rst_n)
+    tb_macro_pkg::reset_done = 1'b1;
+
   always @(negedge rst_n) begin
     expected.delete();
     model_core_reset();

@@ -29,6 +29,10 @@ package tb_macro_pkg;
   int march_runs [15];
   bit abort_allowed = 1'b0;
 
+  // Set by the bench when rst_n first rises. A netlist simulation starts from random flop states,
+  // so the models judge no pin activity before then.
+  bit reset_done = 1'b0;
+
   function automatic void register_owner(string name, logic [31:0] data);
     int id;
     id = int'(data[3:0]);

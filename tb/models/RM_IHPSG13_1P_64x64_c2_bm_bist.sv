@@ -67,9 +67,13 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     bit write;
     bit value;
     tb_macro_pkg::march_operation(march_step % RUN_STEPS, 64, expected_address, write, value);
-    if (!march_wrong && (march_step >= RUN_STEPS || int'(address) != expected_address
-                         || wen !== write || !write && ren !== 1'b1
-                         || write && din !== {64{value}})) begin
+    if (!march_wrong && !march_active) begin
+      $error("%m: BIST operation with no rising BIST_EN before it");
+      march_wrong = 1'b1;
+    end
+    if (!march_wrong && (march_step >= RUN_STEPS
+                         || int'(address) != expected_address || wen !== write
+                         || ren !== !write || write && din !== {64{value}})) begin
       $error("%m: BIST operation %0d is word %0d wen %b ren %b data %h, not %s%0d at word %0d",
              march_step, address, wen, ren, din, write ? "w" : "r", value, expected_address);
       march_wrong = 1'b1;
@@ -77,11 +81,11 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     march_step++;
   endtask
 
-  // A run counts once BIST_EN falls after every operation. A short one is an error unless the
-  // bench cut it with rst_n on purpose. One with no operation at all is the reset of a random
-  // start state in a netlist simulation.
+  // A run starts at a rising BIST_EN after the bench's first reset, and counts once BIST_EN
+  // falls after every operation. A short one is an error unless the bench cut it with rst_n on
+  // purpose.
   always @(A_BIST_EN) begin
-    if (en_previous === 1'b0 && A_BIST_EN === 1'b1) begin
+    if (en_previous === 1'b0 && A_BIST_EN === 1'b1 && tb_macro_pkg::reset_done) begin
       march_step = 0;
       march_active = 1'b1;
       march_wrong = 1'b0;
@@ -90,7 +94,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
       if (march_step == RUN_STEPS && !march_wrong) begin
         if (id >= 0 && id < 15)
           tb_macro_pkg::march_runs[id]++;
-      end else if (!tb_macro_pkg::abort_allowed && march_step > 0) begin
+      end else if (!tb_macro_pkg::abort_allowed) begin
         $error("%m: BIST_EN fell after %0d of %0d March C- operations", march_step, RUN_STEPS);
       end
     end
@@ -99,7 +103,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
 
   always @(posedge a_clock) begin
     logic [63:0] data;
-    if (A_BIST_EN && a_men)
+    if (A_BIST_EN && a_men && tb_macro_pkg::reset_done)
       march_check(a_addr, a_wen, a_ren, a_din);
     if (a_men && a_wen) begin
       data = stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));

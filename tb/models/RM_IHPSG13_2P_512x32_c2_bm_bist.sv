@@ -104,9 +104,13 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     bit write;
     bit value;
     tb_macro_pkg::march_operation(march_step % PORT_STEPS, 512, expected_address, write, value);
+    if (!march_wrong && !march_active) begin
+      $error("%m: BIST operation with no rising BIST_EN before it");
+      march_wrong = 1'b1;
+    end
     if (!march_wrong && (march_step >= RUN_STEPS || port != march_step / PORT_STEPS
                          || int'(address) != expected_address || wen !== write
-                         || !write && ren !== 1'b1 || write && din !== {32{value}})) begin
+                         || ren !== !write || write && din !== {32{value}})) begin
       $error("%m: BIST operation %0d is port %0d word %0d wen %b ren %b data %h, not %s%0d at %0d",
              march_step, port, address, wen, ren, din, write ? "w" : "r", value, expected_address);
       march_wrong = 1'b1;
@@ -114,11 +118,11 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     march_step++;
   endtask
 
-  // A run counts once BIST_EN falls after every operation. A short one is an error unless the
-  // bench cut it with rst_n on purpose. One with no operation at all is the reset of a random
-  // start state in a netlist simulation.
+  // A run starts at a rising BIST_EN after the bench's first reset, and counts once BIST_EN
+  // falls after every operation. A short one is an error unless the bench cut it with rst_n on
+  // purpose.
   always @(A_BIST_EN) begin
-    if (en_previous === 1'b0 && A_BIST_EN === 1'b1) begin
+    if (en_previous === 1'b0 && A_BIST_EN === 1'b1 && tb_macro_pkg::reset_done) begin
       march_step = 0;
       march_active = 1'b1;
       march_wrong = 1'b0;
@@ -127,7 +131,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       if (march_step == RUN_STEPS && !march_wrong) begin
         if (id >= 0 && id < 15)
           tb_macro_pkg::march_runs[id]++;
-      end else if (!tb_macro_pkg::abort_allowed && march_step > 0) begin
+      end else if (!tb_macro_pkg::abort_allowed) begin
         $error("%m: BIST_EN fell after %0d of %0d March C- operations", march_step, RUN_STEPS);
       end
     end
@@ -147,9 +151,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     a_time = $realtime;
     a_access = a_men && (a_wen || a_ren);
     a_word = a_addr;
-    if (a_access && b_access && b_time == a_time && b_word == a_word)
+    if (tb_macro_pkg::reset_done && a_access && b_access && b_time == a_time && b_word == a_word)
       $error("%m: ports A and B access word %0d in one cycle", a_word);
-    if (A_BIST_EN && a_men)
+    if (A_BIST_EN && a_men && tb_macro_pkg::reset_done)
       march_check(0, a_addr, a_wen, a_ren, a_din);
     if (a_men && a_wen) begin
       data = stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));
@@ -169,9 +173,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     b_time = $realtime;
     b_access = b_men && (b_wen || b_ren);
     b_word = b_addr;
-    if (a_access && b_access && b_time == a_time && b_word == a_word)
+    if (tb_macro_pkg::reset_done && a_access && b_access && b_time == a_time && b_word == a_word)
       $error("%m: ports A and B access word %0d in one cycle", b_word);
-    if (B_BIST_EN && b_men)
+    if (B_BIST_EN && b_men && tb_macro_pkg::reset_done)
       march_check(1, b_addr, b_wen, b_ren, b_din);
     if (b_men && b_wen) begin
       data = stuck(b_addr, (memory[b_addr] & ~b_bm) | (b_din & b_bm));
