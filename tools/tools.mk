@@ -39,3 +39,7 @@ SIMULATE = poppy sim --threads 2 --build-threads 2
 # Netlists run from unknown with the kit's cell models and without their
 # timing checks, since the netlist checks run without delays.
 SIMULATE_NETLIST = $(SIMULATE) -nospecify
+
+# The simulator's option that writes every signal of the design to a VCD
+# file, which the drop analysis reads as activity
+SIMULATE_DUMP = -vcd
