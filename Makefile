@@ -392,3 +392,195 @@ netlist-capture-case: netlist-tool $(SCAN_TOP) $(SCAN_LANE)
 	@$(call skew_lanes,$(SCAN_TOP),$(NETLIST_BUILD)/capture-case/skewed.v)
 	sed -f tests/cases/netlist_capture_test_mode.sed $(NETLIST_BUILD)/capture-case/skewed.v > $(NETLIST_BUILD)/capture-case/top.v
 	@$(call netlist_case,capture-case,scan_tb,$(call scan_files,capture-case,$(SCAN_LANE)),$(SCAN_ARGS) +mode=capture)
+
+# Checks of our own across the levels: flat timing of the top with the four
+# routed lanes, clock latency by level, hold buffers, utilization and lane
+# channels, and static drop under the MBIST run. They read the lane's
+# sign-off output and the top's, or, until the top is signed off, its latest
+# database with placement-estimated wires. Each *-case target feeds its check
+# a bad input from tests/cases/ and passes only when the check refuses it.
+CHECK_BUILD := build/checks
+CHECK_THREADS ?= 4
+LANE_SIGNOFF ?= build/signoff/$(LANE)
+TOP_SIGNOFF ?= build/signoff/$(TOP)
+include tests/cases/check_limits_tight.mk
+
+# Limits
+# The port budgets count from the mean clock arrival, so a register far from
+# its level's mean, or a lane whose mean sits off the top's, spends budget
+# that the lane ports were given. We hold both to the 300 ps that sign-off
+# allows a port register.
+SKEW_LIMIT_NS := 0.3
+CHANNEL_LIMIT_UM := 25
+IR_LANE_LIMIT_PCT := 2.0
+IR_TOP_LIMIT_PCT := 1.0
+
+# Corners
+FLAT_MODES := func shift capture mbist
+FLAT_CORNERS := slow fast
+corner_slow := slow_1p08V_125C
+corner_fast := fast_1p32V_m40C
+liberty_slow := $(CELL_SLOW) $(call sram_slow,$(LANE_SRAM)) $(call sram_slow,$(TOP_SRAM))
+liberty_fast := $(CELL_FAST) $(call sram_fast,$(LANE_SRAM)) $(call sram_fast,$(TOP_SRAM))
+
+# The top's data: its sign-off output once there is one, else its latest
+# database, with wires estimated from the placement
+TOP_SIGNED := $(wildcard $(TOP_SIGNOFF)/layout/final.v)
+TOP_ESTIMATE_DEF ?= $(firstword $(wildcard $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/8_groute.def $(BUILD)/$(TOP)/7_cts.def))
+TOP_ESTIMATE := $(CHECK_BUILD)/top_estimate
+TOP_NETLIST := $(if $(TOP_SIGNED),$(TOP_SIGNOFF)/layout/final.v,$(TOP_ESTIMATE)/final.v)
+TOP_LAYOUT := $(if $(TOP_SIGNED),$(TOP_SIGNOFF)/layout/final.def,$(TOP_ESTIMATE_DEF))
+top_spef = $(if $(TOP_SIGNED),$(TOP_SIGNOFF)/parasitics/$(1).spef,$(TOP_ESTIMATE)/estimate.spef)
+lane_spef = $(LANE_SIGNOFF)/parasitics/$(1).spef
+TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
+
+.PHONY: checks checks-cases check-flat-timing check-skew check-layout-targets check-ir-mbist \
+	check-flat-timing-case check-skew-case check-layout-targets-case check-ir-mbist-case
+checks: check-flat-timing check-skew check-layout-targets check-ir-mbist
+checks-cases: check-flat-timing-case check-skew-case check-layout-targets-case check-ir-mbist-case
+
+# Input stamps, rewritten only when the content of the files changes, so that
+# the checks never ask the flow to rebuild what they read
+$(CHECK_BUILD)/top_estimate.sum: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(TOP_ESTIMATE_DEF) $(TOP_MACRO_LEF) || { echo "the top has no database to estimate from"; exit 1; }
+
+$(CHECK_BUILD)/flat.sum: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(LANE_SIGNOFF)/layout/final.v $(foreach c,$(FLAT_CORNERS),$(call lane_spef,$(corner_$(c)))) \
+	  $(if $(TOP_SIGNED),$(TOP_NETLIST) $(foreach c,$(FLAT_CORNERS),$(call top_spef,$(corner_$(c))))) \
+	  || { echo "flat timing lacks the files above"; exit 1; }
+
+$(CHECK_BUILD)/layout.sum: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(LANE_SIGNOFF)/layout/final.def $(TOP_LAYOUT) $(TOP_MACRO_LEF) || { echo "the layout checks lack the files above"; exit 1; }
+
+$(CHECK_BUILD)/ir.sum: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(LANE_SIGNOFF)/layout/final.v $(LANE_SIGNOFF)/layout/final.def $(call lane_spef,typ_1p20V_25C) \
+	  $(if $(TOP_SIGNED),$(TOP_NETLIST) $(call top_spef,typ_1p20V_25C)) $(TOP_LAYOUT) $(TOP_MACRO_LEF) \
+	  || { echo "the drop check lacks the files above"; exit 1; }
+
+$(TOP_ESTIMATE)/final.v: $(CHECK_BUILD)/top_estimate.sum scripts/estimate_parasitics.tcl
+	MACRO_LEF="$(TOP_MACRO_LEF)" LIBERTY="$(CELL_SLOW) $(call sram_slow,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE)_slow.lib" \
+	ESTIMATE_DEF=$(TOP_ESTIMATE_DEF) ESTIMATE_OUT=$(@D) \
+	openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/estimate_parasitics.tcl > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+$(TOP_ESTIMATE)/estimate.spef: $(TOP_ESTIMATE)/final.v ;
+
+# Flat timing, one run for each mode and corner (func_slow and so on). A run
+# that stops before its end fails here; its slacks are judged below. The run
+# of func also measures the clock latency of every register.
+flat_run = mkdir -p $(1) && \
+	FLAT_MODE=$(2) FLAT_CORNER=$(corner_$(3)) FLAT_TOP=$(TOP) FLAT_LANE=$(LANE) FLAT_REPORT=$(1)/timing \
+	FLAT_LIBERTY="$(liberty_$(3))" FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(call top_spef,$(corner_$(3))) \
+	FLAT_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v FLAT_LANE_SPEF=$(call lane_spef,$(corner_$(3))) \
+	FLAT_CLOCKS=$(if $(filter func,$(2)),1,0) FLAT_SKEW_LIMIT=$(SKEW_LIMIT_NS) $(4) \
+	sta -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(1)/run.log 2>&1; \
+	grep -q '^flat run complete' $(1)/run.log || { grep -v '^Warning' $(1)/run.log | tail -20; echo "flat timing did not run to its end"; exit 1; }
+
+FLAT_RUNS := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(CHECK_BUILD)/flat/$(m)_$(c)/timing.txt))
+$(CHECK_BUILD)/flat/%/timing.txt: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) scripts/flat_timing.tcl constraints/$(TOP).sdc
+	@$(call flat_run,$(@D),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+check-flat-timing: $(FLAT_RUNS)
+	@head -1 $< | cut -c7-
+	@grep -h '^\(pass\|FAIL\)' $^
+	@for run in $^; do grep -q '^pass  hold' $$run && grep -q '^pass  setup' $$run || failed=1; done; \
+	[ -z "$$failed" ] || { echo "flat timing: FAIL (worst paths across the lanes' boundaries in $(CHECK_BUILD)/flat/*/timing.txt)"; exit 1; }
+	@echo "flat timing: pass"
+
+check-skew: $(CHECK_BUILD)/flat/func_slow/timing.txt $(CHECK_BUILD)/flat/func_fast/timing.txt
+	@cat $(foreach t,$^,$(dir $(t))timing.clocks.txt)
+	@! grep -q '^FAIL' $(foreach t,$^,$(dir $(t))timing.clocks.txt) || { echo "clock latency: FAIL"; exit 1; }
+	@echo "clock latency: pass"
+
+# The flat run with setup and hold uncertainty beyond the slacks found
+check-flat-timing-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST)
+	@$(call flat_run,$(CHECK_BUILD)/flat-case,func,slow,FLAT_SDC=tests/cases/flat_timing_tight.sdc)
+	@grep '^\(pass\|FAIL\)' $(CHECK_BUILD)/flat-case/timing.txt
+	@grep -q '^FAIL  setup' $(CHECK_BUILD)/flat-case/timing.txt && grep -q '^FAIL  hold' $(CHECK_BUILD)/flat-case/timing.txt \
+	  || { echo "flat timing passed constraints it can't meet"; exit 1; }
+	@echo "refused, as it should be"
+
+# The latency check with a tightened limit
+check-skew-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST)
+	@$(call flat_run,$(CHECK_BUILD)/skew-case,func,slow,FLAT_SKEW_LIMIT=$(CASE_SKEW_LIMIT_NS))
+	@grep '^\(pass\|FAIL\)' $(CHECK_BUILD)/skew-case/timing.clocks.txt
+	@grep -q '^FAIL' $(CHECK_BUILD)/skew-case/timing.clocks.txt || { echo "the latency check passed a limit below its figures"; exit 1; }
+	@echo "refused, as it should be"
+
+# Hold buffers, utilization and channels of each level
+layout_check = LEVEL=$(1) MACRO_LEF="$(2)" CHECK_DEF=$(3) CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) $(4) \
+	openroad -exit -no_splash scripts/check_layout_targets.tcl > $(5) 2>&1; \
+	status=$$?; grep -h '^\(pass\|FAIL\)' $(5); grep -q '^layout targets' $(5) || { tail -20 $(5); echo "the layout check did not run to its end"; exit 2; }; \
+	[ $$status -eq 0 ]
+
+$(CHECK_BUILD)/layout/%.txt: $(CHECK_BUILD)/layout.sum scripts/check_layout_targets.tcl flow/$$*/settings.tcl
+	@mkdir -p $(@D)
+	@$(call layout_check,$*,$(MACRO_LEF_$*),$(if $(filter $(LANE),$*),$(LANE_SIGNOFF)/layout/final.def,$(TOP_LAYOUT)),,$@.log); \
+	status=$$?; mv $@.log $@; [ $$status -ne 2 ]
+
+check-layout-targets: $(CHECK_BUILD)/layout/$(LANE).txt $(CHECK_BUILD)/layout/$(TOP).txt
+	@echo "top from $(TOP_LAYOUT)"
+	@grep -h '^\(pass\|FAIL\)' $^
+	@! grep -q '^FAIL' $^ || { echo "layout targets: FAIL"; exit 1; }
+	@echo "layout targets: pass"
+
+# The top with 8,000 delay cells added as hold buffers and a lane moved 30 um east
+check-layout-targets-case: $(CHECK_BUILD)/layout.sum
+	@mkdir -p $(CHECK_BUILD)/layout-case
+	@if ( $(call layout_check,$(TOP),$(MACRO_LEF_$(TOP)),$(TOP_LAYOUT),CHECK_EDIT=tests/cases/layout_targets_bad.tcl,$(CHECK_BUILD)/layout-case/$(TOP).txt) ); then \
+	  echo "the layout check passed a bad layout"; exit 1; fi
+	@for rule in hold_buffers utilization channels; do \
+	  grep -q "^FAIL  $(TOP) $$rule" $(CHECK_BUILD)/layout-case/$(TOP).txt || { echo "the layout check missed the bad $$rule"; exit 1; }; done
+	@echo "refused, as it should be"
+
+# Static drop under the MBIST run
+# The flat netlists run the whole MBIST in the simulator, and the drop is
+# taken over the top controller's 640 cycles from the rise of BIST_EN, in
+# which all 15 macros run at once. Power and drop are figured at the typical
+# corner, as sign-off figures them for the workload, and each lane's run
+# reads u_lane0's activity, since all four run the same test.
+MBIST_WINDOW_NS := 5555.2
+MBIST_START := mbist_tb/dut/u_wide_tables.u_reference.u_macro/A_BIST_EN
+IR_SUPPLY_V := 1.2
+IR_ANNOTATED_PCT := 95
+IR_LIBERTY_$(LANE) := $(CELL_TYPICAL) $(call sram_typical,$(LANE_SRAM))
+IR_LIBERTY_$(TOP) := $(CELL_TYPICAL) $(call sram_typical,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE)_typical.lib
+
+$(CHECK_BUILD)/mbist/window.vcd: $(CHECK_BUILD)/ir.sum $(TOP_NETLIST) scripts/vcd_window.py tests/netlist/mbist_tb.sv $(NETLIST_MACROS)
+	@test -n "$(SIMULATE_DUMP)" || { echo "SIMULATE_DUMP, the simulator's option for a VCD file, is not set"; exit 1; }
+	@mkdir -p $(@D)
+	@printf '%s\n' rtl/iqc_pkg.sv $(TOP_NETLIST) $(LANE_SIGNOFF)/layout/final.v $(NETLIST_MACROS) $(CELL_MODELS) \
+	  tests/netlist/mbist_tb.sv > $(@D)/files.f
+	@$(SIMULATE_NETLIST) -f $(@D)/files.f --top mbist_tb $(SIMULATE_DUMP) $(@D)/mbist.vcd > $(@D)/run.log 2>&1; \
+	status=$$?; verdict=$$(grep -E ' (PASS|FAIL)' $(@D)/run.log | tail -1); echo "$$verdict"; \
+	[ $$status -eq 0 ] && [[ "$$verdict" == "MBIST PASS"* ]] \
+	  || { rm -f $(@D)/mbist.vcd; echo "the MBIST run failed, so it gives no activity"; exit 1; }
+	python3 scripts/vcd_window.py $(@D)/mbist.vcd $@ --start $(MBIST_START) --length-ns $(MBIST_WINDOW_NS)
+	rm -f $(@D)/mbist.vcd
+
+ir_run = mkdir -p $(2) && MACRO_LEF="$(MACRO_LEF_$(1))" IR_LIBERTY="$(IR_LIBERTY_$(1))" IR_LEVEL=$(1) IR_OUT=$(2) IR_LIMIT_PCT=$(3) \
+	IR_SUPPLY_V=$(IR_SUPPLY_V) IR_DEF=$(4) IR_SPEF=$(5) IR_VCD=$(CHECK_BUILD)/mbist/window.vcd IR_SCOPE=$(6) \
+	IR_ANNOTATED_PCT=$(IR_ANNOTATED_PCT) $(7) openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/ir_drop.tcl > $(2).log 2>&1; \
+	grep -q '^drop run complete' $(2).log || { grep -v '^\[\|^Warning' $(2).log | tail -20; echo "the drop analysis did not run to its end"; exit 1; }
+
+$(CHECK_BUILD)/ir/$(LANE)/ir.txt: $(CHECK_BUILD)/mbist/window.vcd scripts/ir_drop.tcl constraints/$(LANE).sdc
+	@$(call ir_run,$(LANE),$(@D),$(IR_LANE_LIMIT_PCT),$(LANE_SIGNOFF)/layout/final.def,$(call lane_spef,typ_1p20V_25C),mbist_tb/dut/u_lane0)
+
+$(CHECK_BUILD)/ir/$(TOP)/ir.txt: $(CHECK_BUILD)/ir/$(LANE)/ir.txt scripts/ir_drop.tcl constraints/$(TOP).sdc
+	@$(call ir_run,$(TOP),$(@D),$(IR_TOP_LIMIT_PCT),$(TOP_LAYOUT),$(call top_spef,typ_1p20V_25C),mbist_tb/dut,IR_BLOCK_MASTER=$(LANE) IR_BLOCK_POWER_FILE=$(CHECK_BUILD)/ir/$(LANE)/power.txt)
+
+check-ir-mbist: $(CHECK_BUILD)/ir/$(LANE)/ir.txt $(CHECK_BUILD)/ir/$(TOP)/ir.txt
+	@echo "top from $(TOP_LAYOUT)"
+	@grep -h '^\(pass\|FAIL\)\|draws' $^
+	@! grep -q '^FAIL' $^ || { echo "MBIST drop: FAIL"; exit 1; }
+	@echo "MBIST drop: pass"
+
+# The lane's drop held to a tightened limit
+check-ir-mbist-case: $(CHECK_BUILD)/mbist/window.vcd
+	@mkdir -p $(CHECK_BUILD)/ir-case
+	@$(call ir_run,$(LANE),$(CHECK_BUILD)/ir-case,$(CASE_IR_LIMIT_PCT),$(LANE_SIGNOFF)/layout/final.def,$(call lane_spef,typ_1p20V_25C),mbist_tb/dut/u_lane0)
+	@grep -h '^\(pass\|FAIL\)' $(CHECK_BUILD)/ir-case/ir.txt
+	@grep -q '^FAIL  $(LANE) VDD' $(CHECK_BUILD)/ir-case/ir.txt || { echo "the drop check passed a limit below its figure"; exit 1; }
+	@echo "refused, as it should be"

@@ -1,0 +1,122 @@
+# Hold buffers, utilization and lane channels of a routed level
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEF) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_EDIT)]} {
+    source $::env(CHECK_EDIT)
+}
+
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set channel_limit $::env(CHANNEL_LIMIT_UM)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failed 0
+proc verdict {rule ok text} {
+    puts "[expr {$ok ? "pass" : "FAIL"}]  $::level $rule: $text"
+    if {!$ok} {
+        set ::failed 1
+    }
+}
+proc area {box} {
+    expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $::dbu / $::dbu}
+}
+
+# Cell, macro and lane areas
+# Fill and decap cells count nowhere. Hold repair names the buffers it adds
+# hold*, and also turns input buffers into delay cells, which serve nothing
+# but hold, so both count as hold cells.
+set cell_area 0.0
+set macro_area 0.0
+set lane_area 0.0
+set hold_area 0.0
+set hold_count 0
+set delay_count 0
+set lanes {}
+set blocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {$name eq $lane_master_name} {
+        set lane_area [expr {$lane_area + $size}]
+        lappend lanes $inst
+        lappend blocks $inst
+    } elseif {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $size}]
+        lappend blocks $inst
+    } elseif {![$master isFiller] && ![string match *fill* $name] && ![string match *decap* $name]} {
+        set cell_area [expr {$cell_area + $size}]
+        if {[string match hold* [$inst getName]]} {
+            set hold_area [expr {$hold_area + $size}]
+            incr hold_count
+        } elseif {[string match *dly* $name]} {
+            set hold_area [expr {$hold_area + $size}]
+            incr delay_count
+        }
+    }
+}
+
+# Hold buffers against the cell area
+set hold_share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 100.0}]
+verdict hold_buffers [expr {$cell_area > 0 && $hold_share < $hold_buffer_limit}] \
+    [format "%d hold buffers and %d other delay cells, %.0f um2, %.2f%% of %.0f um2 of cells, under %.0f%%" \
+        $hold_count $delay_count $hold_area $hold_share $cell_area $hold_buffer_limit]
+
+# Utilization over the core, the lane outlines left out of both
+# The DEF keeps no core area, so the core is the box around the rows, the
+# macros and the lanes.
+set x0 {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+}
+foreach inst $blocks {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+}
+set core_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu - $lane_area}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+verdict utilization [expr {$utilization <= $utilization_target}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2 without %d lanes), at most %.0f%%" \
+        $utilization $cell_area $macro_area $core_area [llength $lanes] $utilization_target]
+
+# Channels between neighbouring lanes, west to east
+if {[llength $lanes] > 1} {
+    set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lanes]
+    set widths {}
+    set widest 0.0
+    for {set i 1} {$i < [llength $ordered]} {incr i} {
+        set west [[lindex $ordered [expr {$i - 1}]] getBBox]
+        set east [[lindex $ordered $i] getBBox]
+        set width [expr {double([$east xMin] - [$west xMax]) / $dbu}]
+        lappend widths [format "%s to %s %.2f um" [[lindex $ordered [expr {$i - 1}]] getName] [[lindex $ordered $i] getName] $width]
+        set widest [expr {max($widest, $width)}]
+        if {$width < 0} {
+            set widest 1e9
+        }
+    }
+    verdict channels [expr {$widest <= $channel_limit}] "[join $widths {, }], at most $channel_limit um"
+} elseif {$level ne $lane_master_name} {
+    verdict channels 0 "no lanes found to measure"
+}
+
+if {$failed} {
+    puts "layout targets $level: FAIL"
+    exit 1
+}
+puts "layout targets $level: pass"

@@ -1,0 +1,144 @@
+# Flat timing of the top with every lane as its own routed netlist, one mode and corner a session
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top $::env(FLAT_TOP)
+set lane_module $::env(FLAT_LANE)
+set report $::env(FLAT_REPORT)
+
+foreach lib $::env(FLAT_LIBERTY) {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_LANE_NETLIST)
+link_design $top
+
+# Parasitics
+# Each lane reads the lane's own extraction under its instance path.
+set lanes {}
+foreach cell [get_cells -filter "ref_name == $lane_module" *] {
+    lappend lanes [get_full_name $cell]
+}
+if {![llength $lanes]} {
+    puts "FAIL  flat $mode $corner: $top holds no instance of $lane_module"
+    exit 1
+}
+foreach lane $lanes {
+    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+}
+read_spef $::env(FLAT_TOP_SPEF)
+
+# Constraints
+# The constraints place the port budgets at the mean clock arrival, which
+# needs the clock trees as built. The top's parasitics are read again after
+# them, since a port load set after a parasitics file is not timed until the
+# file is read again.
+set SIGNOFF_MODE $mode
+set clock_tree_built 1
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$top.sdc"}]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(FLAT_TOP_SPEF)
+
+set summary [open $report.txt w]
+set failed 0
+proc line {text} {
+    puts $::summary $text
+    puts $text
+}
+line "data  top $::env(FLAT_TOP_NETLIST) with $::env(FLAT_TOP_SPEF), [llength $lanes] lanes $::env(FLAT_LANE_NETLIST) with $::env(FLAT_LANE_SPEF), constraints $sdc"
+
+# Setup and hold
+foreach {check side} {setup max hold min} {
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    set violators [sta::endpoint_violation_count $side]
+    set verdict [expr {$wns < 0 ? "FAIL" : "pass"}]
+    if {$wns < 0} {
+        set failed 1
+    }
+    line [format "%-5s %-5s %-7s %-18s WNS %8.3f ns  TNS %9.3f ns  %d failing endpoints" \
+        $verdict $check $mode $corner $wns $tns $violators]
+}
+
+# Paths that cross a lane boundary, lane to top, top to lane or lane to lane
+set boundary {}
+foreach lane $lanes {
+    lappend boundary {*}[get_pins $lane/*]
+}
+foreach {check side} {setup max hold min} {
+    puts $summary "\nWorst $check paths across a lane boundary, $mode, $corner"
+    foreach path [find_timing_paths -path_delay $side -through $boundary -group_path_count 10 -sort_by_slack] {
+        puts $summary [format "%8.3f  %s -> %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    report_checks -path_delay $side -through $boundary -fields {slew capacitance fanout} -digits 3 > $report.cross_$check.txt
+}
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $report.setup_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $report.hold_ends.txt
+close $summary
+
+# Clock latency at every edge-triggered register, by level
+if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS)} {
+    set limit $::env(FLAT_SKEW_LIMIT)
+    set clocks [open $report.clocks.txt w]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set latency {}
+        foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+            set full [get_full_name $pin]
+            set level top
+            foreach lane $lanes {
+                if {[string match $lane/* $full]} {
+                    set level $lane
+                }
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} {
+                puts $clocks "FAIL  clocks $name $corner: $full has no clock arrival"
+                set failed 1
+                continue
+            }
+            dict lappend latency $level $arrival
+        }
+        if {![dict exists $latency top]} {
+            puts $clocks "FAIL  clocks $name $corner: the top has no register on $name"
+            set failed 1
+            continue
+        }
+        set everything [concat {*}[dict values $latency]]
+        set top_mean [expr {[tcl::mathop::+ {*}[dict get $latency top]] / [llength [dict get $latency top]]}]
+        dict for {level values} $latency {
+            set low [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set spread [expr {max($high - $mean, $mean - $low)}]
+            set offset [expr {$mean - $top_mean}]
+            set entry ""
+            if {$level ne "top"} {
+                set driver [get_pins -of_objects [get_nets -of_objects [get_pins $level/clk]] -filter "direction == output"]
+                set at_pin [get_property [lindex $driver 0] arrival_max_rise]
+                set entry [format ", %.3f at its clk pin and %.3f inside" $at_pin [expr {$mean - $at_pin}]]
+            }
+            set ok [expr {$spread <= $limit && abs($offset) <= $limit}]
+            if {!$ok} {
+                set failed 1
+            }
+            puts $clocks [format "%-5s clocks %-7s %-16s %-7s %4d registers  latency %.3f to %.3f, mean %.3f%s  skew %.3f  farthest from the mean %.3f  mean against the top's %+.3f" \
+                [expr {$ok ? "pass" : "FAIL"}] $name $corner $level [llength $values] $low $high $mean $entry [expr {$high - $low}] $spread $offset]
+        }
+        set low [tcl::mathfunc::min {*}$everything]
+        set high [tcl::mathfunc::max {*}$everything]
+        puts $clocks [format "note  clocks %-7s %-16s %-7s %4d registers  latency %.3f to %.3f  skew %.3f across the levels" \
+            $name $corner all [llength $everything] $low $high [expr {$high - $low}]]
+    }
+    puts $clocks "Each register is held within $limit ns of its level's mean latency, and each lane's mean within $limit ns of the top's."
+    close $clocks
+    puts [exec cat $report.clocks.txt]
+}
+
+# The make targets take a run as measured only when this line is printed.
+puts "flat run complete: $mode $corner"
+if {$failed} {
+    exit 1
+}

@@ -1,0 +1,3 @@
+# Limits below the measured figures, for the checks' refusal targets
+CASE_SKEW_LIMIT_NS := 0.05
+CASE_IR_LIMIT_PCT := 0.01

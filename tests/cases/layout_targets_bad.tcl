@@ -1,0 +1,22 @@
+# A routed level broken three ways: 8,000 delay cells added as if by hold
+# repair, which also lift the utilization past the target, and at the top
+# the second lane from the west moved 30 um east, widening its channel
+
+set block [ord::get_db_block]
+set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+for {set i 0} {$i < 8000} {incr i} {
+    odb::dbInst_create $block $delay hold_case_$i
+}
+
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "iqc_lane"} {
+        lappend lanes [list [[$inst getBBox] xMin] $inst]
+    }
+}
+if {[llength $lanes] > 1} {
+    set lane [lindex [lsort -integer -index 0 $lanes] 1 1]
+    $lane setPlacementStatus PLACED
+    lassign [$lane getLocation] x y
+    $lane setLocation [expr {$x + 30 * [[ord::get_db_tech] getDbUnitsPerMicron]}] $y
+}
