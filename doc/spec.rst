@@ -522,6 +522,9 @@ Budgets
      - 10,240 cycles of March C- plus about 20 of start and end, against 12,000
    * - scan
      - at most 149 flops per lane segment and 600 per chain
+   * - clock insertion delay
+     - every register within 0.3 ns of its level's mean, and each lane's mean within 0.3 ns of the
+       top's, at every corner, so that the lane budgets hold with the registers on both sides of a pin
 
 Sizing
 ------
