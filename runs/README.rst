@@ -60,4 +60,17 @@ placement wire estimates. Area is the level's die.
      - not routed
      - 6,207,878
 
-Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_.
+   * - `007 <007-lane-first-signoff.rst>`_
+     - 1a8b8dc
+     - iqc_lane
+     - GDS, full sign-off
+     - \+1.044
+     - 0
+     - \+0.075
+     - 0
+     - 0
+     - 1,347,468
+
+Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
+`006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
+the checks across the levels in `008 <008-own-checks.rst>`_.
