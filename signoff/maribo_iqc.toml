@@ -3,6 +3,10 @@
 include = "signoff/maribo_iqc.limits.toml"
 design = "designs/maribo_iqc.json"
 
+# The top is a 6 mm2 die whose deck runs in tiles, so every tool gets three
+# times its usual time.
+patience = 3
+
 [files]
 synth = "build/flow/maribo_iqc/synth.v"
 def = "build/flow/maribo_iqc/final.def"

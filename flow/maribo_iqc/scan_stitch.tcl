@@ -121,7 +121,7 @@ foreach k [dict keys $members] {
         # a net of its own.
         set lane_input [$first_lane findITerm "scan_in\[$k\]"]
         lassign [$lane_input getAvgXY] located x y
-        set buffer [scan_cell $scan_head_buffer scan_head_$k $x [expr {$y - round($halo * 2 * $dbu)}]]
+        set buffer [scan_cell $scan_head_buffer scan_head_buffer_$k $x [expr {$y - round($halo * 2 * $dbu)}]]
         [$buffer findITerm A] connect $net
         $lane_input disconnect
         [$buffer findITerm X] connect [odb::dbNet_create $block scan_head_$k]
