@@ -165,13 +165,16 @@ $(BUILD)/%/placed.png: $(BUILD)/%/placed.def flow/picture.tcl
 doc/images/%.png: $(BUILD)/%/final.def flow/routed_picture.tcl
 	@mkdir -p $(@D)
 	LEVEL=$* MACRO_LEF="$(MACRO_LEF_$*)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	PICTURE_HIDE="$(PICTURE_HIDE_$*)" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/routed_picture.tcl > $(BUILD)/$*/picture.log 2>&1
 	python3 -c 'import os, sys; size = os.path.getsize(sys.argv[1]); sys.exit(0 if size < 300000 else "%s is %d bytes" % (sys.argv[1], size))' $@
 
 MACRO_LEF_$(LANE) := $(call sram_lef,$(LANE_SRAM))
 MACRO_LEF_$(TOP) := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 PICTURE_RESOLUTION_$(LANE) := 2.2
-PICTURE_RESOLUTION_$(TOP) := 4.0
+PICTURE_RESOLUTION_$(TOP) := 3.0
+PICTURE_HIDE_$(LANE) := Metal1
+PICTURE_HIDE_$(TOP) := Metal1 TopMetal2
 pictures: doc/images/$(LANE).png doc/images/$(TOP).png
 
 # Lane abstract for the top: LEF, and a timing view per corner, each in a

@@ -7,13 +7,18 @@ foreach lef $::env(MACRO_LEF) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Signal wires, the Metal1 rails, fill cells and tracks would cover the
-# cells; the straps of the grid stay.
+# Signal wires, fill cells, tracks and the layers named for the level (the
+# Metal1 rails, and at the top the TopMetal2 straps over the thin band)
+# would cover the cells; the other straps of the grid stay.
+set options {}
+foreach layer $::env(PICTURE_HIDE) {
+    lappend options -display_option [list Layers/$layer false]
+}
 save_image -resolution $::env(PICTURE_RESOLUTION) \
     -display_option {{Tracks/Pref} false} \
     -display_option {{Tracks/Non Pref} false} \
     -display_option {{Nets/Signal} false} \
     -display_option {{Nets/Clock} false} \
-    -display_option {{Layers/Metal1} false} \
     -display_option {{Instances/Physical/Fill cell} false} \
+    {*}$options \
     $::env(PICTURE_OUT)
