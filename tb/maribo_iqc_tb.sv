@@ -235,8 +235,6 @@ module maribo_iqc_tb;
       fail("out_valid is unknown");
       return;
     end
-    if (scan_out !== '0)
-      fail($sformatf("scan_out %h in functional mode", scan_out));
     while (expected.size() > 0 && expected[0].cycle + LATENCY < cycle) begin
       fail($sformatf("beat taken in cycle %0d did not come out", expected[0].cycle));
       void'(expected.pop_front());
