@@ -445,9 +445,12 @@ Each top chain that covers the lanes runs through one segment of at most 149 flo
 lanes in turn (``u_lane0`` to ``u_lane3``) and ends in one rising-edge flop at the top next to its
 ``scan_out`` pin, so no chain exceeds 600 flops. Each lane segment ends in a lockup latch, clocked by that
 lane, at its ``scan_out`` pin, so shift holds between neighbours whatever their clock skew. The top flop
-keeps the latch's half-cycle launch off the 20 ns output budget. The top's own flops sit on chains of
-their own. With 12 lane chains and 4 top chains, chains 0 to 11 run through the lanes, chains 12 to 14
-hold the top's ``clk`` flops and chain 15, the last, holds the ``reg_clk`` flops. With ``test_mode`` set every SRAM read-data capture
+keeps the latch's half-cycle launch off the 20 ns output budget. With 12 lane chains and 4 top chains,
+chains 0 to 11 run through the lanes, chains 12 to 14 hold only the top's ``clk`` flops and chain 15, the
+last, holds the ``reg_clk`` flops. The top has about 2,300 ``clk`` flops, more than three chains of 600
+take, so each chain through the lanes also carries a tail of about 60 top flops after lane 3's lockup
+latch and before its end flop. All ``clk`` chains then come out about 506 flops long, and no top flop
+feeds a lane's scan input, so every hop into a lane starts at a pin or a lockup latch. With ``test_mode`` set every SRAM read-data capture
 flop loads 0, so capture loads no unknown.
 
 Floorplan

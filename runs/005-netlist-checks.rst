@@ -42,9 +42,9 @@ left 32 to 89 unknowns per chain after capture.
 
 Two findings. The scan outputs follow their chains' last flops outside shift, and the interface
 description said they were low; the description now says what they do. The top's ``clk`` flops were
-spread over all 15 ``clk`` chains in front of the lane segments (chains of 506 flops), where the plan has
-them on chains of their own with each lane chain holding only lane segments and its end flop. The hop
-from a top flop into lane 0 then has no lockup latch. The top's own chains need about 2,300 flops, more
-than three chains of 600 hold, so the top gets a fifth chain and every chain keeps to the plan.
+spread over all 15 ``clk`` chains in front of the lane segments (chains of 506 flops), so the hop from a
+top flop into lane 0 had no lockup latch. The top's own chains would need about 2,300 flops, more than
+three chains of 600 hold, so the flow now puts each lane chain's share of top flops at its tail, after
+lane 3's lockup latch, and every hop into a lane starts at a pin or a latch.
 
 Not run: timing in simulation (no SDF), and the final routed top, whose routing had not finished.
