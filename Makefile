@@ -587,3 +587,8 @@ check-ir-mbist-case: $(CHECK_BUILD)/mbist/window.vcd
 	@grep -h '^\(pass\|FAIL\)' $(CHECK_BUILD)/ir-case/ir.txt
 	@grep -q '^FAIL  $(LANE) VDD' $(CHECK_BUILD)/ir-case/ir.txt || { echo "the drop check passed a limit below its figure"; exit 1; }
 	@echo "refused, as it should be"
+
+# Scan chain table of the test description, from the flow's chain reports
+.PHONY: scan-table
+scan-table: $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(LANE)/scan_chains.txt
+	python3 scripts/scan_table.py $^ doc/scan_chains.rst

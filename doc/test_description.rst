@@ -32,3 +32,33 @@ software reloads the tables afterwards.
 ``clk`` must run at its functional rate (at most 115.2 MHz) and both resets must be inactive. Register
 accesses to ``MBIST_STATUS`` and the other registers complete normally during the run, and table
 accesses wait until it ends.
+
+Scan
+----
+
+The block has 16 mux-scan chains, listed with their lengths in *Scan chains*. Chains 0 to 14 shift on
+``clk`` and chain 15 on ``reg_clk``, both at 25 MHz at most. The protocol is the usual one for mux-scan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - shift
+     - 1
+     - 1
+     - one pulse of each clock per bit, as many as the longest chain (506)
+   * - capture
+     - 1
+     - 0
+     - one pulse of each clock
+   * - functional
+     - 0
+     - 0
+     - free running
+
+``rst_n`` must be high in shift and capture, since in ``test_mode`` it drives every reset directly. With
+``test_mode`` high every SRAM read-data capture flop loads 0, so capture loads no unknown from the
+memories. A chain's output shows its first bit after as many shift pulses as it has flops.
