@@ -21,11 +21,18 @@ proc scan_order {flops stripe axis} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# Distance in database units from an instance to a port's pin
-proc scan_distance {inst bterm} {
+# Distance in database units from an instance to a port's pin or to a pin
+# of another instance
+proc scan_distance {inst pin} {
     lassign [$inst getLocation] x y
-    set box [$bterm getBBox]
-    expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}
+    if {[string match *dbITerm* $pin]} {
+        lassign [$pin getAvgXY] located px py
+    } else {
+        set box [$pin getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    expr {abs($x - $px) + abs($y - $py)}
 }
 
 # The net on a pin, made if the pin has none
@@ -140,30 +147,3 @@ proc scan_clock_of {inst} {
     return ""
 }
 
-# Whether a register's output reaches a pin of the given block instance,
-# straight or through a few gates
-proc scan_feeds_block {inst block_inst} {
-    set front [list [[$inst findITerm Q] getNet]]
-    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
-        set further {}
-        foreach net $front {
-            if {$net eq "NULL"} continue
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set load [$iterm getInst]
-                if {$load eq $block_inst} {
-                    return 1
-                }
-                if {[$load findITerm CLK] eq "NULL"} {
-                    foreach out [$load getITerms] {
-                        if {[$out isOutputSignal]} {
-                            lappend further [$out getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set front $further
-    }
-    return 0
-}

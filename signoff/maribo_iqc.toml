@@ -62,6 +62,19 @@ name = ["test_mode", "scan_en", "scan_in*"]
 modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 1.0]
 
+# Scan outputs outside shift
+# They follow the last flop of their chain and carry no function, and the
+# SDC gives them the budget of their clock's other outputs.
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 4.3]
+
 # Clock-domain crossings
 # In test_mode every reset comes straight from the rst_n pin, past the
 # synchronizers, and the tester holds it inactive around each capture edge.

@@ -31,8 +31,9 @@ set register_flops [dict get $by_clock reg_clk]
 
 # Chain lengths
 # The top's clk flops go first to the chains of their own and then, where
-# those would grow longer than the chains through the lanes, to the head of
-# those chains, so that all clk chains come out about as long.
+# those would grow longer than the chains through the lanes, to the tail of
+# those chains after the last lane, so that all clk chains come out about
+# as long. The first lane's scan inputs stay on their pins, as in the RTL.
 set through_lanes {}
 set total [llength $core_flops]
 for {set k 0} {$k < $lane_chains} {incr k} {
@@ -40,23 +41,24 @@ for {set k 0} {$k < $lane_chains} {incr k} {
     incr total [dict get $through_lanes $k]
 }
 set target [expr {int(ceil(double($total) / ($lane_chains + [llength $core_chains])))}]
-set heads {}
+set tails {}
 set spare [expr {[llength $core_flops] - [llength $core_chains] * ($target - 1)}]
 for {set k 0} {$k < $lane_chains} {incr k} {
-    set head [expr {max(0, min($spare, $target - [dict get $through_lanes $k]))}]
-    dict set heads $k $head
-    incr spare -$head
+    set tail [expr {max(0, min($spare, $target - [dict get $through_lanes $k]))}]
+    dict set tails $k $tail
+    incr spare -$tail
 }
 
 # Order
-# Along the band from west to east. The heads take the west end, next to
-# the first lane's scan pins, and the top's own chains the rest.
-set order [scan_order $core_flops $scan_stripe x]
+# Along the band from west to east. The tails take the east end, between
+# the last lane's scan pins and the test pins, and the top's own chains the
+# rest.
+set order [lreverse [scan_order $core_flops $scan_stripe x]]
 set cursor 0
 set members {}
 for {set k 0} {$k < $lane_chains} {incr k} {
-    dict set members $k [lrange $order $cursor [expr {$cursor + [dict get $heads $k] - 1}]]
-    incr cursor [dict get $heads $k]
+    dict set members $k [lrange $order $cursor [expr {$cursor + [dict get $tails $k] - 1}]]
+    incr cursor [dict get $tails $k]
 }
 set rest [expr {[llength $order] - $cursor}]
 set index 0
@@ -72,11 +74,11 @@ dict set members $register_chain [scan_order $register_flops $scan_stripe x]
 # Stitching
 # Each chain ends in one rising-edge flop at its scan output pin, so that
 # the lanes' lockup latches launch no half-period path onto the pin and no
-# chain ends on a synchronizer.
-set first_lane [$block findInst [lindex $lanes 0]]
+# chain ends on a synchronizer. A chain through the lanes starts at its pin
+# and goes on after the last lane with its tail, nearest flop first.
 set last_lane [$block findInst [lindex $lanes end]]
 set report [open $build/scan_chains.txt w]
-puts $report "# chain clock flops head lanes end"
+puts $report "# chain clock flops lanes tail end"
 set listing [open $build/scan_order.txt w]
 foreach k [dict keys $members] {
     set flops [dict get $members $k]
@@ -84,50 +86,18 @@ foreach k [dict keys $members] {
     set scan_out [$block findBTerm "scan_out\[$k\]"]
     set clock [expr {$k == $register_chain ? "reg_clk" : "clk"}]
     set through [expr {$k < $lane_chains}]
+    if {$through} {
+        set start [$last_lane findITerm "scan_out\[$k\]"]
+        set net [scan_net_of $last_lane "scan_out\[$k\]"]
+    } else {
+        set start $scan_in
+        set net [$scan_in getNet]
+    }
     if {[llength $flops] > 1 &&
-        [scan_distance [lindex $flops end] $scan_in] < [scan_distance [lindex $flops 0] $scan_in]} {
+        [scan_distance [lindex $flops end] $start] < [scan_distance [lindex $flops 0] $start]} {
         set flops [lreverse $flops]
     }
-
-    # A head ends on a flop that feeds nothing in the first lane, since the
-    # lane's timing view can't take two of its inputs from one source. Where
-    # the whole head does, its last flop trades places with a flop of the
-    # top's own chains that does not.
-    if {$through && [llength $flops]} {
-        set last [lindex [lsearch -all -exact [lmap flop $flops {scan_feeds_block $flop $first_lane}] 0] end]
-        if {$last ne ""} {
-            set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
-        } else {
-            set found 0
-            foreach other $core_chains {
-                set pool [dict get $members $other]
-                for {set i 0} {$i < [llength $pool] && !$found} {incr i} {
-                    if {![scan_feeds_block [lindex $pool $i] $first_lane]} {
-                        dict set members $other [lreplace $pool $i $i [lindex $flops end]]
-                        lset flops end [lindex $pool $i]
-                        set found 1
-                    }
-                }
-            }
-            if {!$found} {
-                error "scan: every top flop feeds the first lane"
-            }
-        }
-    }
-    set net [scan_link $flops [$scan_in getNet]]
-    if {$through} {
-        # The last head flop's output also drives functional logic, some of
-        # it into the same lane, so the lane's scan input gets a buffer and
-        # a net of its own.
-        set lane_input [$first_lane findITerm "scan_in\[$k\]"]
-        lassign [$lane_input getAvgXY] located x y
-        set buffer [scan_cell $scan_head_buffer scan_head_buffer_$k $x [expr {$y - round($halo * 2 * $dbu)}]]
-        [$buffer findITerm A] connect $net
-        $lane_input disconnect
-        [$buffer findITerm X] connect [odb::dbNet_create $block scan_head_$k]
-        $lane_input connect [[$buffer findITerm X] getNet]
-        set net [scan_net_of $last_lane "scan_out\[$k\]"]
-    }
+    set net [scan_link $flops $net]
 
     set pin [$scan_out getBBox]
     set end_flop [scan_cell $scan_end_flop scan_end_$k [$pin xMin] [[$block getCoreArea] yMin]]
@@ -141,10 +111,10 @@ foreach k [dict keys $members] {
         error "scan: chain $k has $length flops, over $chain_limit"
     }
     set lane_part [expr {$through ? "[llength $lanes]x[dict get $segment_length $k]" : 0}]
-    puts $report "$k $clock $length [llength $flops] $lane_part 1"
+    puts $report "$k $clock $length $lane_part [llength $flops] 1"
     set names [lmap flop $flops {$flop getName}]
     if {$through} {
-        lappend names {*}[lmap lane $lanes {format "%s:segment%d" $lane $k}]
+        set names [concat [lmap lane $lanes {format "%s:segment%d" $lane $k}] $names]
     }
     puts $listing "chain $k: scan_in\[$k\] [join $names { }] scan_end_$k scan_out\[$k\]"
 }

@@ -57,7 +57,6 @@ set core_chains {12 13 14}
 set register_chain 15
 set scan_stripe 40.0
 set scan_end_flop sg13g2_dfrbpq_1
-set scan_head_buffer sg13g2_buf_2
 set tie_high sg13g2_tiehi
 
 # Clock tree
