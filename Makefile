@@ -592,3 +592,45 @@ check-ir-mbist-case: $(CHECK_BUILD)/mbist/window.vcd
 .PHONY: scan-table
 scan-table: $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(LANE)/scan_chains.txt
 	python3 scripts/scan_table.py $^ doc/scan_chains.rst
+
+# Sign-off of both levels from a clean build: the layout to GDS, the sign-off
+# command on the lane and then the top, and the project's own checks. Every
+# step runs; the target fails if any did.
+.PHONY: signoff handoff
+signoff: layout
+	@failed=0; \
+	signoff run signoff/$(LANE).toml -j $(THREADS) || failed=$$((failed + 1)); \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || failed=$$((failed + 1)); \
+	$(MAKE) netlist netlist-cases NETLIST=final SCAN_STAGE=final || failed=$$((failed + 1)); \
+	$(MAKE) checks checks-cases || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 4 steps failed"; [ $$failed -eq 0 ]
+
+# Hand-off views for chip integration, from the routed levels and the
+# sign-off command's extraction
+HANDOFF := build/handoff
+TOP_VIEWS := $(BUILD)/$(TOP)/views
+TOP_ABSTRACT := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,slow fast typical,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+
+$(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/9_route.odb $(BUILD)/$(TOP)/abstract.sum
+	@mkdir -p $(@D)
+	$(call stage,$<,flow/abstract.tcl,abstract)
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/9_route.odb $(BUILD)/$(TOP)/abstract.sum
+	@mkdir -p $(@D)
+	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" $(call stage,$<,flow/timing_view.tcl,abstract)
+
+handoff: layout $(TOP_ABSTRACT)
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/$(LANE)/final.gds $(HANDOFF)/$(LANE).gds
+	cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(LANE_ABSTRACT) $(TOP_ABSTRACT) $(HANDOFF)/
+	cat $(BUILD)/$(LANE)/final.v $(BUILD)/$(TOP)/final.v > $(HANDOFF)/$(TOP)_flat.v
+	for level in $(LANE) $(TOP); do \
+	  for spef in build/signoff/$$level/parasitics/*.spef; do \
+	    test -f $$spef || { echo "no extraction of $$level: run make signoff first"; exit 1; }; \
+	    cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); \
+	  done; \
+	  cp constraints/$$level.sdc $(HANDOFF)/; \
+	  cp $(BUILD)/$$level/scan_order.txt $(HANDOFF)/$${level}_scan_order.txt; \
+	done
+	ls -l $(HANDOFF)
