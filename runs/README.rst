@@ -70,6 +70,16 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 1,347,468
+   * - `009 <009-top-first-signoff.rst>`_
+     - 8685ff9
+     - maribo_iqc
+     - GDS, full sign-off (route not closed)
+     - \-0.521
+     - \-1.939
+     - not repaired
+     - 2 shorts
+     - 2 shorts
+     - 6,207,878
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and

@@ -7,13 +7,16 @@ background LMS calibration. Four identical hardened lane partitions (`iqc_lane`,
 SRAMs each) stand side by side above a band of top-level logic (`maribo_iqc`: distributor, output merge,
 calibration engine with three 64x64 SRAMs, register port, MBIST and scan). The process is IHP SG13G2.
 
-![Placed top level](doc/images/maribo_iqc_placed.png)
+![Routed top level](doc/images/maribo_iqc.png)
 
-*The placed top level: four lanes above the band with its three 64x64 SRAMs (run 002, picture made by
-`make top`).*
+*The routed top level: four lanes above the band with its three 64x64 SRAMs and the TopMetal2 straps
+that feed the lanes (picture made by `make pictures`).*
 
-**Status: not signed off.** Both levels are synthesized and placed; routing, GDS and the first full
-sign-off run are next. RTL freeze has not been declared.
+**Status: not signed off.** Both levels are routed to GDS from committed scripts. The lane's first full
+sign-off run failed only on its gate simulation, which has since been mended in the bench; the top's
+first full sign-off run failed on antennas, electrical limits, one setup path, two routing shorts and the
+checks that follow from them. Every miss is listed in `signoff/pending`. RTL freeze has not been
+declared.
 
 ## Targets and results
 
@@ -21,21 +24,23 @@ sign-off run are next. RTL freeze has not been declared.
 |---|---|---|---|
 | throughput | 4 bins per cycle | 4.0 | [003](runs/003-bench-and-mutants.rst) |
 | latency, fixed | at most 12 cycles | 11 on every beat | [003](runs/003-bench-and-mutants.rst) |
-| core clock, slow corner | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns, 5% OCV | placed WNS +0.69 ns (lane), +0.04 ns (top), ideal clocks | [002](runs/002-first-placement.rst) |
-| hold, fast corner | uncertainty 0.05 ns | placed WNS -0.21 ns (lane), -0.26 ns (top), before hold repair | [002](runs/002-first-placement.rst) |
-| MBIST run | at most 12,000 cycles, every port of 15 macros | 10,286 cycles | [003](runs/003-bench-and-mutants.rst) |
-| utilization | 56% in lanes and top | 48.1% (lane), 48.9% (top) | [002](runs/002-first-placement.rst) |
+| core clock, setup at the slow corner | 8.68 ns, 0.26 ns uncertainty, 5% OCV, extracted | lane +1.044 ns; top -0.521 ns (one register-port path) | [007](runs/007-lane-first-signoff.rst), [009](runs/009-top-first-signoff.rst) |
+| hold at the fast corner | 0.05 ns uncertainty | lane +0.075 ns | [007](runs/007-lane-first-signoff.rst) |
+| flat timing across both levels | setup and hold met in every mode | setup +0.421 ns, hold -0.106 ns (top wires estimated) | [008](runs/008-own-checks.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros | 10,286 cycles (RTL), at most 10,300 (netlist) | [003](runs/003-bench-and-mutants.rst), [005](runs/005-netlist-checks.rst) |
+| utilization | 56% in lanes and top | 48.8% (lane), 52.9% (top) | [008](runs/008-own-checks.rst) |
 | outline | top about 1.6:1 | 3,140.16 x 1,976.94 um (1.59:1) | [002](runs/002-first-placement.rst) |
-| channels between lanes | at most 25 um | 20.08 um | [002](runs/002-first-placement.rst) |
+| channels between lanes | at most 25 um | 20.08 um | [008](runs/008-own-checks.rst) |
 | lane corridor | at most 60% of its tracks | 47% (164 nets) | [002](runs/002-first-placement.rst) |
-| scan chains | at most 600 flops | not stitched yet | |
-| IR drop | 2% in a lane, 1% at the top | not run | |
-| hold buffers | under 10% of cell area | not run | |
-| I/O budgets | in 3.5 ns, out 3.9 ns, register port 9 ns, test pins 20 ns | early checks pass; not timed with a clock tree | [002](runs/002-first-placement.rst) |
-| DRC and LVS | clean | not run | |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 14 of 20 | [003](runs/003-bench-and-mutants.rst) |
-| lane size | about 16,000 cells, `IMAGE_COEF_WIDTH` 10 to 14 | 10,763 logic cells at 14 | [001](runs/001-lane-trial-synthesis.rst), [002](runs/002-first-placement.rst) |
-| top size | about 15,000 cells | 10,834 logic cells | [002](runs/002-first-placement.rst) |
+| scan chains | at most 600 flops | 16 chains, at most 506 flops | [005](runs/005-netlist-checks.rst) |
+| IR drop, workload | 2% in a lane, 1% at the top | lane 0.085% | [007](runs/007-lane-first-signoff.rst) |
+| IR drop, MBIST | 2% in a lane, 1% at the top | lane 0.077%, top 0.086% (top wires estimated) | [008](runs/008-own-checks.rst) |
+| hold buffers | under 10% of cell area | 0.99% (lane), 1.20% (top) | [008](runs/008-own-checks.rst) |
+| DRC and LVS | clean | lane clean; top LVS finds the 2 routing shorts | [007](runs/007-lane-first-signoff.rst), [009](runs/009-top-first-signoff.rst) |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30, 17 of 20 (first draw) | [006](runs/006-bench-survivors-coverage.rst) |
+| coverage | 90% of lines and branches | 99.6% and 99.1% | [006](runs/006-bench-survivors-coverage.rst) |
+| lane size | about 16,000 cells, `IMAGE_COEF_WIDTH` 10 to 14 | 11,233 logic cells at 14 | [001](runs/001-lane-trial-synthesis.rst), [007](runs/007-lane-first-signoff.rst) |
+| top size | about 15,000 cells | 11,619 cells at synthesis | [004](runs/004-engine-pipeline.rst) |
 
 ## Building and testing
 
