@@ -57,8 +57,11 @@ sign-off checks of both levels. Other targets:
 |---|---|
 | `make sim` | every bench test in the four-state simulator (`TESTS=name` for one) |
 | `make lane`, `make top` | synthesis and the layout stages of a level, with its picture and floorplan check |
+| `make layout` | both levels to GDS, with the lane's abstract and timing views |
 | `make early` | the sign-off command's early checks of both levels |
-| `signoff run signoff/iqc_lane.toml`, then `signoff/maribo_iqc.toml` | the full sign-off of each level |
+| `make signoff` | the layout, the full sign-off of the lane and then the top, and the own checks below |
+| `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, hold buffers, utilization, channels and drop under MBIST |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan order for integration, into `build/handoff` (the top's own LEF and Liberty are not built yet) |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
 equivalence tools (their versions and the step each runs are in [tools/README.rst](tools/README.rst)),
