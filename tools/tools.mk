@@ -1,6 +1,9 @@
 # Commands and options of the team's four tools
 
 TOOLS := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# The four tools' commands, which the build checks for before it starts
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
 THREADS ?= 8
 
 # Synthesis
