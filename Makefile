@@ -634,3 +634,10 @@ handoff: layout $(TOP_ABSTRACT)
 	  cp $(BUILD)/$$level/scan_order.txt $(HANDOFF)/$${level}_scan_order.txt; \
 	done
 	ls -l $(HANDOFF)
+
+# Every command the build needs must be installed.
+.PHONY: tools-check
+tools-check:
+	@for tool in signoff $(TOOL_COMMANDS) openroad sta klayout python3; do \
+	  command -v $$tool > /dev/null || { echo "missing command: $$tool"; exit 1; }; \
+	done
