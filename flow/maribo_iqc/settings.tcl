@@ -84,6 +84,9 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 1800
 
+# Abstract of the top for the chip's integration
+set abstract_edge 3.0
+
 # Targets that the floorplan check holds the placed top to
 set utilization_target 56.0
 set hold_buffer_limit 10.0
