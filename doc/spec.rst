@@ -477,8 +477,9 @@ Metal2 and Metal4 tracks.
 Power grid
 ----------
 
-The lane's grid uses Metal1 rails, Metal5 straps across the rows and over the macros' Metal4 supply pins,
-and TopMetal1 straps, which are its supply pins. Lane signals route on Metal1 to Metal5. The top uses
+The lane's grid uses Metal1 rails, TopMetal1 straps, which are its supply pins, and Metal5 straps over
+the macros' Metal4 supply pins. Metal5 straps across the rows of standard cells are left out: stacked on
+the rails, their vias built walls across Metal2 to Metal4 that overflowed global routing. Lane signals route on Metal1 to Metal5. The top uses
 Metal1 to TopMetal2, and its TopMetal2 straps join the lanes' TopMetal1 pins. The 3% static drop limit
 per rail is shared as 2% inside a lane and 1% in the top's grid, since the drops add. Drop is checked under
 the sustained workload and under the MBIST run with all macros active.
