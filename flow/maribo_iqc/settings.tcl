@@ -8,7 +8,7 @@ set row_height 3.78
 set lane_master_name iqc_lane
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set channel 20.0
-set band_height 225.0
+set band_height 290.0
 set halo 10.0
 
 # The three 64x64 macros stand in a row along the south edge of the band, in
@@ -72,12 +72,12 @@ set sram_clock_stages_early 1
 # grid and signals take the layers below. The band's horizontal layers are
 # half full already, so the global router keeps every track.
 set routing_adjustments {}
-# The band is crowded where the lanes' and the macros' pins meet it, and
-# the router needs more rounds than the default there. It still leaves a few
-# gcell edges one track short along the pin edge of the middle 64x64 macro,
-# which detailed routing is left to resolve until the band is made taller.
+# At 225 um the band did not route above the middle 64x64 macro, where the
+# Metal5 straps and the lanes' pins crowd the wires (run 009); at 290 um it
+# routed clean. Global routing keeps no overflow, so that detailed routing
+# starts only from a route that fits.
 set congestion_iterations 150
-set route_with_overflow 1
+set route_with_overflow 0
 set antenna_cell sg13g2_antennanp
 set antenna_guard lanes
 set antenna_margin 10
