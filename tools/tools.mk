@@ -46,3 +46,8 @@ SIMULATE_NETLIST = $(SIMULATE) -nospecify
 # The simulator's option that writes every signal of the design to a VCD
 # file, which the drop analysis reads as activity
 SIMULATE_DUMP = -vcd
+
+# The top's own timing views for chip integration. The only exceptions that
+# they leave out are the crossings between clk and reg_clk, which bind paths
+# inside the block and none through its ports (LPN-0006).
+build/flow/maribo_iqc/views/%: PNR_ALLOW += LPN-0006
