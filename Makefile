@@ -66,6 +66,7 @@ $(BUILD)/$(TOP)/%: SYNTH_LIBERTY := $(CELL_SLOW) $(call sram_slow,$(TOP_SRAM))
 $(BUILD)/$(TOP)/%: SYNTH_MACRO_LEF := $(call sram_lef,$(TOP_SRAM))
 $(BUILD)/$(TOP)/%: SLOW_LIBERTY := $(CELL_SLOW) $(call sram_slow,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE)_slow.lib
 $(BUILD)/$(TOP)/%: FAST_LIBERTY := $(CELL_FAST) $(call sram_fast,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE)_fast.lib
+$(BUILD)/$(TOP)/%: TYPICAL_LIBERTY := $(CELL_TYPICAL) $(call sram_typical,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE)_typical.lib
 $(BUILD)/$(TOP)/%: RTL = $(TOP_RTL)
 $(BUILD)/$(TOP)/%: BLACKBOX := $(LANE)
 $(BUILD)/$(TOP)/%: MACRO_SLOW := $(call sram_slow,$(TOP_SRAM))
