@@ -100,6 +100,7 @@ $(BUILD)/%/detail.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/detail_place.tcl
 $(BUILD)/%/cts.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/clock_tree.tcl
 $(BUILD)/%/groute.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/global_route.tcl
 $(BUILD)/%/route.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/detail_route.tcl
+$(BUILD)/%/eco.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/eco.tcl
 $(BUILD)/%/abstract.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/abstract.tcl flow/timing_view.tcl
 
 # Synthesis
@@ -146,7 +147,11 @@ $(BUILD)/%/8_groute.odb: $(BUILD)/%/7_cts.odb $(BUILD)/%/groute.sum
 $(BUILD)/%/9_route.odb: $(BUILD)/%/8_groute.odb $(BUILD)/%/route.sum
 	$(call stage,$<,flow/detail_route.tcl,route)
 
-$(BUILD)/%/final.def: $(BUILD)/%/9_route.odb
+# Electrical ECO on the routed database, with the routed stage's checks
+$(BUILD)/%/10_eco.odb: $(BUILD)/%/9_route.odb $(BUILD)/%/eco.sum
+	$(call stage,$<,flow/eco.tcl,route)
+
+$(BUILD)/%/final.def: $(BUILD)/%/10_eco.odb
 	cp $(basename $<).def $@
 	cp $(basename $<).v $(basename $@).v
 
@@ -180,11 +185,11 @@ pictures: doc/images/$(LANE).png doc/images/$(TOP).png
 
 # Lane abstract for the top: LEF, and a timing view per corner, each in a
 # session of its own
-$(LANE_VIEWS)/$(LANE).lef: $(BUILD)/$(LANE)/9_route.odb $(BUILD)/$(LANE)/abstract.sum
+$(LANE_VIEWS)/$(LANE).lef: $(BUILD)/$(LANE)/10_eco.odb $(BUILD)/$(LANE)/abstract.sum
 	@mkdir -p $(@D)
 	$(call stage,$<,flow/abstract.tcl,abstract)
 
-$(LANE_VIEWS)/$(LANE)_%.lib: $(BUILD)/$(LANE)/9_route.odb $(BUILD)/$(LANE)/abstract.sum
+$(LANE_VIEWS)/$(LANE)_%.lib: $(BUILD)/$(LANE)/10_eco.odb $(BUILD)/$(LANE)/abstract.sum
 	@mkdir -p $(@D)
 	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" $(call stage,$<,flow/timing_view.tcl,abstract)
 
@@ -612,11 +617,11 @@ HANDOFF := build/handoff
 TOP_VIEWS := $(BUILD)/$(TOP)/views
 TOP_ABSTRACT := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,slow fast typical,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
 
-$(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/9_route.odb $(BUILD)/$(TOP)/abstract.sum
+$(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/10_eco.odb $(BUILD)/$(TOP)/abstract.sum
 	@mkdir -p $(@D)
 	$(call stage,$<,flow/abstract.tcl,abstract)
 
-$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/9_route.odb $(BUILD)/$(TOP)/abstract.sum
+$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/10_eco.odb $(BUILD)/$(TOP)/abstract.sum
 	@mkdir -p $(@D)
 	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" $(call stage,$<,flow/timing_view.tcl,abstract)
 
