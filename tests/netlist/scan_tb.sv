@@ -59,7 +59,8 @@ module scan_tb;
   // lanes' segments are shifted, from scan_in to the last lane's scan_out pins.
   int segment_length [LANE_SCAN_CHAINS];
   int chain_length [SCAN_CHAINS];
-  int head_count [SCAN_CHAINS];
+  int lane_count [SCAN_CHAINS];
+  int tail_count [SCAN_CHAINS];
   bit lanes_only;
   int errors = 0;
 
@@ -94,8 +95,9 @@ module scan_tb;
     end
   endtask
 
-  // A chain through the lanes has its head flops, a segment in each lane and the end flop. We count
-  // that ourselves and hold the flow's listed length to it.
+  // A chain runs from scan_in through a segment in each lane (chains 0 to 11), then the top's
+  // tail flops and the end flop, to scan_out. We count that ourselves and hold the flow's listed
+  // length to it. A line reads: chain, clock, flops, lanes (0 or 4x<segment>), tail, end.
   task automatic read_top_chains(input string path);
     int file;
     string line;
@@ -103,8 +105,10 @@ module scan_tb;
     string lane_part;
     int k;
     int length;
-    int heads;
+    int tail;
     int ends;
+    int lanes;
+    int segment;
     int expected;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -114,18 +118,29 @@ module scan_tb;
     while ($fgets(line, file)) begin
       if (line.len() == 0 || line[0] == "#")
         continue;
-      if ($sscanf(line, "%d %s %d %d %s %d", k, clock, length, heads, lane_part, ends) != 6 ||
+      if ($sscanf(line, "%d %s %d %s %d %d", k, clock, length, lane_part, tail, ends) != 6 ||
           k < 0 || k >= SCAN_CHAINS) begin
         fail($sformatf("unreadable chain line in %s: %s", path, line));
         continue;
       end
-      expected = heads + ends + (k < LANE_SCAN_CHAINS ? LANES * segment_length[k] : 0);
+      lanes = 0;
+      segment = 0;
+      if (lane_part != "0" && $sscanf(lane_part, "%dx%d", lanes, segment) != 2)
+        fail($sformatf("unreadable lane part of chain %0d: %s", k, lane_part));
+      if (k < LANE_SCAN_CHAINS && (lanes != LANES || segment != segment_length[k]))
+        fail($sformatf("chain %0d runs through %s, not %0dx%0d", k, lane_part, LANES, segment_length[k]));
+      if (k >= LANE_SCAN_CHAINS && lanes != 0)
+        fail($sformatf("chain %0d runs through lanes (%s)", k, lane_part));
+      if (ends != 1)
+        fail($sformatf("chain %0d is listed with %0d end flops", k, ends));
+      expected = lanes * segment + tail + ends;
       if (length != expected)
         fail($sformatf("chain %0d is listed with %0d flops, its parts add up to %0d", k, length, expected));
       if (length > MAX_LENGTH)
         fail($sformatf("chain %0d has %0d flops, over %0d", k, length, MAX_LENGTH));
       chain_length[k] = expected;
-      head_count[k] = heads;
+      lane_count[k] = lanes * segment;
+      tail_count[k] = tail;
     end
     $fclose(file);
     for (int c = 0; c < SCAN_CHAINS; c++)
@@ -159,7 +174,7 @@ module scan_tb;
 
   // Flop names by position, from the order listings, for the reports
   string segment_order [LANE_SCAN_CHAINS][$];
-  string head_order [SCAN_CHAINS][$];
+  string tail_order [SCAN_CHAINS][$];
 
   task automatic read_order(input string path, input bit top);
     int file;
@@ -187,12 +202,13 @@ module scan_tb;
         words.push_back(word);
       if (words.size() < 4 || $sscanf(words[1], "%d:", k) != 1)
         continue;
-      // The names between the scan input and the lockup latch or the end flop
+      // The names between the scan input and the lockup latch or the end flop. In the top's
+      // listing the lane segments stand as u_laneN:segmentK.
       for (int i = 3; i < words.size() - 2; i++)
         if (!top && k < LANE_SCAN_CHAINS)
           segment_order[k].push_back(words[i]);
-        else if (top && k < SCAN_CHAINS && i - 3 < head_count[k])
-          head_order[k].push_back(words[i]);
+        else if (top && k < SCAN_CHAINS && !(words[i].len() > 6 && words[i].substr(0, 5) == "u_lane"))
+          tail_order[k].push_back(words[i]);
     end
     $fclose(file);
   endtask
@@ -200,15 +216,17 @@ module scan_tb;
   // Position 1 is the flop next to scan_in.
   function automatic string flop_name(input int c, input int position);
     int lane_position;
-    if (position <= head_count[c])
-      return position <= head_order[c].size() ? head_order[c][position - 1]
-                                                 : $sformatf("head flop %0d", position);
-    lane_position = position - head_count[c] - 1;
-    if (c < LANE_SCAN_CHAINS && lane_position < LANES * segment_length[c])
+    int tail_position;
+    lane_position = position - 1;
+    if (lane_position < lane_count[c])
       return $sformatf("u_lane%0d %s", lane_position / segment_length[c],
                        lane_position % segment_length[c] < segment_order[c].size()
                            ? segment_order[c][lane_position % segment_length[c]]
                            : $sformatf("segment flop %0d", lane_position % segment_length[c] + 1));
+    tail_position = lane_position - lane_count[c];
+    if (tail_position < tail_count[c])
+      return tail_position < tail_order[c].size() ? tail_order[c][tail_position]
+                                                  : $sformatf("tail flop %0d", tail_position + 1);
     return $sformatf("scan_end_%0d", c);
   endfunction
 
@@ -361,8 +379,10 @@ module scan_tb;
       read_lane_segments(path);
     lanes_only = !$value$plusargs("top_chains=%s", path);
     if (lanes_only)
-      for (int k = 0; k < LANE_SCAN_CHAINS; k++)
+      for (int k = 0; k < LANE_SCAN_CHAINS; k++) begin
         chain_length[k] = LANES * segment_length[k];
+        lane_count[k] = chain_length[k];
+      end
     else
       read_top_chains(path);
     if (lanes_only)
