@@ -60,6 +60,8 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   bit march_active = 1'b0;
   bit march_wrong = 1'b0;
   logic en_previous = 1'b0;
+  int lead_edges = 0;
+  int tail_edges = 0;
 
   task automatic march_check(input logic [5:0] address, input logic wen, input logic ren,
                              input logic [63:0] din);
@@ -89,16 +91,33 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
       march_step = 0;
       march_active = 1'b1;
       march_wrong = 1'b0;
+      lead_edges = 0;
+      tail_edges = 0;
     end else if (en_previous === 1'b1 && A_BIST_EN === 1'b0 && march_active) begin
       march_active = 1'b0;
       if (march_step == RUN_STEPS && !march_wrong) begin
         if (id >= 0 && id < 15)
           tb_macro_pkg::march_runs[id]++;
+        if (lead_edges != 1 || tail_edges != 1)
+          $error("%m: %0d idle edges after BIST_EN rose and %0d before it fell, not 1 and 1",
+                 lead_edges, tail_edges);
       end else if (!tb_macro_pkg::abort_allowed) begin
         $error("%m: BIST_EN fell after %0d of %0d March C- operations", march_step, RUN_STEPS);
       end
     end
     en_previous = A_BIST_EN;
+  end
+
+  // BIST_EN frames the operations with exactly one idle edge on each side
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN === 1'b1 && march_active) begin
+      if (A_BIST_MEN)
+        tail_edges = 0;
+      else if (march_step == 0)
+        lead_edges++;
+      else
+        tail_edges++;
+    end
   end
 
   always @(posedge a_clock) begin
