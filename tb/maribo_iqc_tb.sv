@@ -6,6 +6,7 @@ module maribo_iqc_tb;
   import tb_iqc_pkg::*;
 
   localparam int LATENCY = 11;
+  localparam int MBIST_RUN_CYCLES = 10263;
   localparam int NO_LANE = -1;
 
   // Clocks and resets
@@ -211,6 +212,10 @@ module maribo_iqc_tb;
   end
 
   bit trace = 1'b0;
+  bit gap_watch = 1'b0;
+  int gaps;
+  longint gap_length;
+  longint last_valid;
 
   always @(posedge clk) begin
     cycle++;
@@ -221,11 +226,32 @@ module maribo_iqc_tb;
       release_edges++;
     if (cycle == 3)
       checking = 1'b1;
-    if (checking) begin
+    if (checking && !gap_watch) begin
       check_output();
       take_input();
     end
+    if (gap_watch)
+      watch_gap();
   end
+
+  // Output of an MBIST run that meets a frame start in every cycle. The beats of the cycles
+  // from the one after the start write up to the one before done are dropped, and out_valid
+  // shows that gap 11 cycles later.
+  task automatic watch_gap();
+    if (out_valid !== 1'b0 && out_valid !== 1'b1) begin
+      fail("out_valid is unknown");
+      return;
+    end
+    if (!out_valid)
+      return;
+    if (out_frame_start !== 1'b1)
+      fail("out_frame_start is low on the output of a frame start");
+    if (last_valid >= 0 && cycle - last_valid > 1) begin
+      gaps++;
+      gap_length = cycle - last_valid - 1;
+    end
+    last_valid = cycle;
+  endtask
 
   task automatic check_output();
     expect_t head;
@@ -1593,7 +1619,7 @@ module maribo_iqc_tb;
         end
       join
       $display("FIGURE mbist_cycles %0d", mbist_cycles);
-      if (mbist_cycles > 12000)
+      if (mbist_cycles > 10400)
         fail($sformatf("MBIST took %0d cycles", mbist_cycles));
 
       // Beats after the run are dropped until a frame start
@@ -1692,6 +1718,38 @@ module maribo_iqc_tb;
       mbist_run(15'h0FFF, mbist_cycles);
       tb_macro_pkg::clear_faults();
       mbist_run('0, mbist_cycles);
+      mbist_timed_run();
+    endtask
+
+    // With the engine idle, done and the first beat after the run come a fixed number of cycles
+    // after the start write
+    task automatic mbist_timed_run();
+      longint mbist_cycles;
+      bit offering;
+      idle(LATENCY + 2);
+      gap_watch = 1'b1;
+      gaps = 0;
+      gap_length = -1;
+      last_valid = -1;
+      offering = 1'b1;
+      fork
+        begin
+          mbist_run('0, mbist_cycles);
+          repeat (4) @(posedge clk);
+          offering = 1'b0;
+        end
+        while (offering)
+          beat(1'b1, 1'b1, {$urandom, $urandom, $urandom, $urandom});
+      join
+      idle(LATENCY + 2);
+      gap_watch = 1'b0;
+      locked = 1'b1;
+      beat_index = 0;
+      $display("MBIST run of %0d cycles from the start write to the first beat taken",
+               gap_length + 1);
+      if (gaps != 1 || gap_length + 1 != MBIST_RUN_CYCLES)
+        fail($sformatf("%0d gaps in out_valid, the last of %0d cycles; expected one of %0d", gaps,
+                       gap_length, MBIST_RUN_CYCLES - 1));
     endtask
 
     function automatic void arm_fault(input int id, input tb_macro_pkg::fault_t kind);
