@@ -420,13 +420,17 @@ through the macros' BIST ports only:
 The start first stops the tone matcher and the engine, drops input beats, holds register-port table
 accesses, and waits until every table port is idle. The macros forbid any access in the cycle before and
 after a ``BIST_EN`` change, so ``BIST_EN`` rises on both ports of every macro with all enables low, stays
-high for the whole run, and falls the same way. One controller in each lane tests its three macros in
+high for the whole run, and falls the same way. Each macro sees exactly one clock edge with ``BIST_EN``
+high and every enable low before its first BIST operation, and exactly one after its last. One controller in each lane tests its three macros in
 parallel, on port A and then on port B. It has a pattern generator and comparators in each of the lane's
 two logic bands (one for the A macro, one for the B and spur macros), so that only start, done and fail
 cross between them. 10 operations on 512 words on two ports take 10,240 cycles. A controller at the top
 tests the three 64x64 macros at the same time in 640 cycles. The run ends with ``MBIST_STATUS.done`` and
 15 fail bits, one per macro, at most 10,400 cycles after the start write was executed (the limit is
-12,000).
+12,000). With no tone in flight at the start, a run takes exactly 10,263 cycles. Counting the cycle in
+which the start write is executed as cycle 0, beats are dropped in cycles 1 to 10,262, and
+``MBIST_STATUS.done`` is set and busy cleared in cycle 10,263, the first cycle in which a beat with a frame
+start is taken again.
 
 Functional traffic is dropped during the run, and the tables must be reloaded after it: their contents,
 the reference list and the capture buffer are lost, and the capture buffer is emptied. Beats are dropped
@@ -456,10 +460,12 @@ flop loads 0, so capture loads no unknown.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.6:1 (first estimate 3,140 by 1,975 um). The four lanes stand side by
-side across its width in the same orientation, with channels of 20 um between them, so their pins meet
-the band at the same offsets and one set of lane budgets holds in every position. A band about 225 um tall
-along the south edge holds the top logic, and the data flows west to east along it: the input register at
+The die is 3,140.16 by 2,041.2 um (1.54:1). The four lanes stand side by side across its width in the
+same orientation, with channels of 20 um between them, so their pins meet the band at the same offsets
+and one set of lane budgets holds in every position. A band of 77 rows (291.06 um) along the south
+edge holds the top logic. It was first planned at 225 um, which left the die at 1.59:1, but the wires between the lanes'
+pins and the middle 64x64 macro did not fit under the Metal5 straps there, and the detailed route never
+closed. At 291 um it routes without a violation. The data flows west to east along the band: the input register at
 the west end by the ``in_`` pins, each distributor register under its lane's pins, the output register at
 the east end by the ``out_`` pins. The calibration engine and the three 64x64 macros sit in the middle of
 the band, and the register port block and the test pins on the south edge, with ``clk`` and ``rst_n`` in
@@ -523,7 +529,7 @@ Budgets
    * - lane corridor
      - at most 60% of its tracks
    * - MBIST
-     - 10,240 cycles of March C- plus about 20 of start and end, against 12,000
+     - 10,240 cycles of March C- plus 23 of start and end, against 12,000
    * - scan
      - at most 149 flops per lane segment and 600 per chain
    * - clock insertion delay

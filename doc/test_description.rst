@@ -22,8 +22,9 @@ software reloads the tables afterwards.
      - ignored while a run is in progress; clears ``done`` and the fail bits
    * - wait
      - read ``MBIST_STATUS`` (0x006) until bit 16 (``done``) is 1
-     - ``done`` comes at most 10,400 ``clk`` cycles after the start write was executed (about 90 us);
-       bit 17 (``busy``) is 1 meanwhile
+     - ``done`` comes at most 10,400 ``clk`` cycles after the start write was executed (about 90 us),
+       and exactly 10,263 cycles after it when no calibration update is in flight; bit 17 (``busy``)
+       is 1 meanwhile
    * - result
      - ``MBIST_STATUS`` bits 14:0
      - 0 for a good block; bit 3l + t is set for a failing lane l table t (A 0, B 1, spur 2), bit 12
