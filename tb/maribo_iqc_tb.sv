@@ -14,7 +14,7 @@ module maribo_iqc_tb;
   realtime clk_half = 4.34;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic reg_rst_n = 1'b0;
 
   initial begin
@@ -61,7 +61,7 @@ module maribo_iqc_tb;
   logic next_write = 1'b0;
   logic [11:0] next_addr = '0;
   logic [31:0] next_wdata = '0;
-  logic next_rst_n = 1'b0;
+  logic next_rst_n = 1'b1;
   logic next_reg_rst_n = 1'b0;
 
   always @(negedge clk) begin
@@ -200,11 +200,15 @@ module maribo_iqc_tb;
   bit reference_active = 1'b0;
 
   int reset_falls = 0;
+  longint checking_from = -1;
 
   always @(posedge rst_n)
-    tb_macro_pkg::reset_done = 1'b1;
+    if (reset_falls > 0)
+      tb_macro_pkg::reset_done = 1'b1;
 
   always @(negedge rst_n) begin
+    if (reset_falls == 0)
+      checking_from = cycle + 3;
     expected.delete();
     model_core_reset();
     release_edges = 0;
@@ -224,7 +228,7 @@ module maribo_iqc_tb;
                out_valid, out_frame_start, out_data);
     if (rst_n === 1'b1 && release_edges < 1000000)
       release_edges++;
-    if (cycle == 3)
+    if (cycle == checking_from)
       checking = 1'b1;
     if (checking && !gap_watch) begin
       check_output();
@@ -846,7 +850,12 @@ module maribo_iqc_tb;
 
     // Start-up and reset
 
+    // The clock first runs with rst_n high from the power-up state. Every reset register is then
+    // at 1 when rst_n falls, so the fall reaches the lanes' flops as an edge even in a two-state
+    // simulation, which otherwise leaves flops behind a closed clock gate unreset.
     task automatic start_up();
+      next_rst_n = 1'b1;
+      repeat (4) @(posedge clk);
       next_rst_n = 1'b0;
       next_reg_rst_n = 1'b0;
       repeat (8) @(posedge clk);
