@@ -535,7 +535,7 @@ check-layout-targets: $(CHECK_BUILD)/layout/$(LANE).txt $(CHECK_BUILD)/layout/$(
 	@! grep -q '^FAIL' $^ || { echo "layout targets: FAIL"; exit 1; }
 	@echo "layout targets: pass"
 
-# The top with 8,000 delay cells added as hold buffers and a lane moved 30 um east
+# The top with 10,000 delay cells added as hold buffers and a lane moved 30 um east
 check-layout-targets-case: $(CHECK_BUILD)/layout.sum
 	@mkdir -p $(CHECK_BUILD)/layout-case
 	@if ( $(call layout_check,$(TOP),$(MACRO_LEF_$(TOP)),$(TOP_LAYOUT),CHECK_EDIT=tests/cases/layout_targets_bad.tcl,$(CHECK_BUILD)/layout-case/$(TOP).txt) ); then \
@@ -629,7 +629,7 @@ handoff: layout $(TOP_ABSTRACT)
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/$(LANE)/final.gds $(HANDOFF)/$(LANE).gds
 	cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(LANE_ABSTRACT) $(TOP_ABSTRACT) $(HANDOFF)/
+	cp $(filter-out %.txt,$(LANE_ABSTRACT)) $(TOP_ABSTRACT) $(HANDOFF)/
 	cat $(BUILD)/$(LANE)/final.v $(BUILD)/$(TOP)/final.v > $(HANDOFF)/$(TOP)_flat.v
 	for level in $(LANE) $(TOP); do \
 	  for spef in build/signoff/$$level/parasitics/*.spef; do \
@@ -638,6 +638,7 @@ handoff: layout $(TOP_ABSTRACT)
 	  done; \
 	  cp constraints/$$level.sdc $(HANDOFF)/; \
 	  cp $(BUILD)/$$level/scan_order.txt $(HANDOFF)/$${level}_scan_order.txt; \
+	  cp $(BUILD)/$$level/scan_chains.txt $(HANDOFF)/$${level}_scan_chains.txt; \
 	done
 	ls -l $(HANDOFF)
 

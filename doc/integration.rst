@@ -71,3 +71,35 @@ chains 12 to 14 hold the top's ``clk`` flops and chain 15 its ``reg_clk`` flops.
 in shift and capture and ``scan_en`` high in shift. With ``test_mode`` high every SRAM read-data capture
 flop loads 0, so capture loads no unknown from the memories. The MBIST run is started and read through
 the register port (``MBIST_CTRL`` and ``MBIST_STATUS``); the tables must be reloaded after it.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of the routed block into ``build/handoff``. The block is placed as
+one hard macro of 3,140.16 by 2,041.2 um, with its supply pins on TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+   * - layout
+     - ``maribo_iqc.gds`` (the lanes inside as ``iqc_lane``) and ``iqc_lane.gds``
+   * - abstract
+     - ``maribo_iqc.lef`` and ``iqc_lane.lef``
+   * - timing
+     - ``maribo_iqc_slow.lib``, ``maribo_iqc_fast.lib`` and ``maribo_iqc_typical.lib``, and the same
+       for ``iqc_lane``; each corner's view is written in a session of its own
+   * - netlist
+     - ``maribo_iqc_flat.v``, the routed netlists of the top and the lane together
+   * - parasitics
+     - SPEF of each level at the slow, typical and fast corners, from the sign-off extraction
+   * - constraints
+     - ``maribo_iqc.sdc`` and ``iqc_lane.sdc``, every mode
+   * - test
+     - the chain lengths and scan order of each level, as in the chain table of *Maribo-IQC test
+       description*
+
+The top's timing views leave out the block's own exceptions between ``clk`` and ``reg_clk``. Every
+register port input is first registered in the ``reg_clk`` domain, so these exceptions bind only paths
+inside the block, and leaving them out can only make a view tighter.
