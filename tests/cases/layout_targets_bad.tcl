@@ -1,10 +1,10 @@
-# A routed level broken three ways: 8,000 delay cells added as if by hold
+# A routed level broken three ways: 10,000 delay cells added as if by hold
 # repair, which also lift the utilization past the target, and at the top
 # the second lane from the west moved 30 um east, widening its channel
 
 set block [ord::get_db_block]
 set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-for {set i 0} {$i < 8000} {incr i} {
+for {set i 0} {$i < 10000} {incr i} {
     odb::dbInst_create $block $delay hold_case_$i
 }
 
