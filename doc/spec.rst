@@ -543,4 +543,32 @@ Sizing
 the first synthesis to come nearest 16,000 cells a lane. The lane synthesized to 9,887 cells at 10 bits,
 10,463 at 12 and 11,006 at 14 (three macros included, before scan), so the width is 14. The lane is
 smaller than the estimate because the products map to compact trees; no logic is added to reach a size.
-The outlines are derived from the measured area.
+The outlines are derived from the measured area at RTL freeze, with utilization counted as standard
+cells (no fill) plus macros over the core, and the lane outlines left out at the top. The figures below
+come from the signed-off layouts of run 010.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells and macros
+     - now
+     - at 56%
+   * - ``iqc_lane``
+     - 201,571 + 451,950 um2
+     - 769.92 x 1,750.14 um, 48.8%
+     - 769.92 x 1,527.12 um (404 rows), 1,175,760 um2
+   * - ``maribo_iqc``
+     - 272,824 + 151,466 um2
+     - 3,140.16 x 2,041.2 um (1.54:1), 42.1%
+     - see below
+
+The lane's width is set by its 685.49 um macros, their halos and the corridor, so only its height
+shrinks. The top's width is four lanes and three channels. With lanes at 56%, the top reaches 56% with a
+band of 58 rows (219.24 um), which gives a die of 3,140.16 by 1,746.36 um (5,483,850 um2, 1.80:1). A band
+of 225 um did not route, though (run 009), and the one that routes, 77 rows, gives 3,140.16 by 1,818.18
+um (5,709,376 um2, 1.73:1) with the top at 42.7%. A die of 1.6:1 at this width is 1,962.6 um tall,
+which leaves either a band of 435 um at 29% or lanes of 1,671.5 um at 51%. So 56% at both levels, a die
+of 1.6:1 and a band that routes cannot all hold, and the outline limit has to give up one of them. We
+propose 5,709,376 um2 for the top (lanes at 56%, the routable band, 1.73:1) and 1,175,760 um2 for the
+lane. Neither has been laid out yet.

@@ -80,7 +80,28 @@ placement wire estimates. Area is the level's die.
      - 2 shorts
      - 2 shorts
      - 6,207,878
+   * - `010 <010-both-levels-signoff.rst>`_
+     - 5b3c3b5
+     - iqc_lane
+     - GDS, SIGNOFF PASS
+     - \+1.044
+     - 0
+     - \+0.075
+     - 0
+     - 0
+     - 1,347,468
+   * - `010 <010-both-levels-signoff.rst>`_
+     - 5b3c3b5
+     - maribo_iqc
+     - GDS, SIGNOFF PASS
+     - \+0.810
+     - 0
+     - \+0.047
+     - 0
+     - 0
+     - 6,409,695
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
-the checks across the levels in `008 <008-own-checks.rst>`_.
+the checks across the levels in `008 <008-own-checks.rst>`_ and, on the signed-off layouts,
+`011 <011-own-checks-routed.rst>`_.

@@ -12,35 +12,56 @@ calibration engine with three 64x64 SRAMs, register port, MBIST and scan). The p
 *The routed top level: four lanes above the band with its three 64x64 SRAMs and the TopMetal2 straps
 that feed the lanes (picture made by `make pictures`).*
 
-**Status: not signed off.** Both levels are routed to GDS from committed scripts. The lane's first full
-sign-off run failed only on its gate simulation, which has since been mended in the bench; the top's
-first full sign-off run failed on antennas, electrical limits, one setup path, two routing shorts and the
-checks that follow from them. Every miss is listed in `signoff/pending`. RTL freeze has not been
-declared.
+**Status: SIGNOFF PASS at both levels, with the utilization target missed.** Both levels are built to
+GDS by `make` from committed files, and the sign-off command gives SIGNOFF PASS on the lane and then on
+the top ([run 010](runs/010-both-levels-signoff.rst)). The project's own checks pass on the same layouts
+([run 011](runs/011-own-checks-routed.rst)). The dies are larger than the specification's 56%
+utilization asks: the lane is at 48.8% and the top at 42.1%, and the outlines derived at 56% in the
+specification's Sizing section have not been laid out. These runs reused a build folder, and `make
+signoff` has not yet been run from a clean checkout. Open items stand in `signoff/pending`.
+
+**RTL freeze** is at commit 043949e: the RTL has not changed since. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 4 bins per cycle | 4.0 | [003](runs/003-bench-and-mutants.rst) |
-| latency, fixed | at most 12 cycles | 11 on every beat | [003](runs/003-bench-and-mutants.rst) |
-| core clock, setup at the slow corner | 8.68 ns, 0.26 ns uncertainty, 5% OCV, extracted | lane +1.044 ns; top -0.521 ns (one register-port path) | [007](runs/007-lane-first-signoff.rst), [009](runs/009-top-first-signoff.rst) |
-| hold at the fast corner | 0.05 ns uncertainty | lane +0.075 ns | [007](runs/007-lane-first-signoff.rst) |
-| flat timing across both levels | setup and hold met in every mode | setup +0.421 ns, hold -0.106 ns (top wires estimated) | [008](runs/008-own-checks.rst) |
-| MBIST run | at most 12,000 cycles, every port of 15 macros | 10,286 cycles (RTL), at most 10,300 (netlist) | [003](runs/003-bench-and-mutants.rst), [005](runs/005-netlist-checks.rst) |
-| utilization | 56% in lanes and top | 48.8% (lane), 52.9% (top) | [008](runs/008-own-checks.rst) |
-| outline | top about 1.6:1 | 3,140.16 x 1,976.94 um (1.59:1) | [002](runs/002-first-placement.rst) |
-| channels between lanes | at most 25 um | 20.08 um | [008](runs/008-own-checks.rst) |
+| throughput | 4 bins per cycle | 4.0 | [010](runs/010-both-levels-signoff.rst) |
+| latency, fixed | at most 12 cycles | 11 on every beat | [010](runs/010-both-levels-signoff.rst) |
+| core clock, setup at the slow corner | 8.68 ns, 0.26 ns uncertainty, 5% OCV, extracted | lane +1.044 ns, top +0.810 ns | [010](runs/010-both-levels-signoff.rst) |
+| hold at the fast corner | 0.05 ns uncertainty | lane +0.075 ns, top +0.047 ns | [010](runs/010-both-levels-signoff.rst) |
+| flat timing across both levels | setup and hold met in every mode | setup +0.810 ns, hold +0.052 ns (both levels extracted) | [011](runs/011-own-checks-routed.rst) |
+| clock insertion delay | every register within 0.3 ns of its level's mean | top 0.290 ns, lanes 0.229 ns; lane means within 0.08 ns of the top's | [011](runs/011-own-checks-routed.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros | exactly 10,263 cycles with no update in flight (RTL), 10,300 to the done read-back (routed netlists) | [010](runs/010-both-levels-signoff.rst), [011](runs/011-own-checks-routed.rst) |
+| utilization | 56% in lanes and top | lane 48.8%, top 42.1% | [010](runs/010-both-levels-signoff.rst), [011](runs/011-own-checks-routed.rst) |
+| outline | top about 1.6:1 | 3,140.16 x 2,041.2 um (1.54:1); lane 769.92 x 1,750.14 um | [010](runs/010-both-levels-signoff.rst) |
+| channels between lanes | at most 25 um | 20.08 um | [011](runs/011-own-checks-routed.rst) |
 | lane corridor | at most 60% of its tracks | 47% (164 nets) | [002](runs/002-first-placement.rst) |
-| scan chains | at most 600 flops | 16 chains, at most 506 flops | [005](runs/005-netlist-checks.rst) |
-| IR drop, workload | 2% in a lane, 1% at the top | lane 0.085% | [007](runs/007-lane-first-signoff.rst) |
-| IR drop, MBIST | 2% in a lane, 1% at the top | lane 0.077%, top 0.086% (top wires estimated) | [008](runs/008-own-checks.rst) |
-| hold buffers | under 10% of cell area | 0.99% (lane), 1.20% (top) | [008](runs/008-own-checks.rst) |
-| DRC and LVS | clean | lane clean; top LVS finds the 2 routing shorts | [007](runs/007-lane-first-signoff.rst), [009](runs/009-top-first-signoff.rst) |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30, 17 of 20 (first draw) | [006](runs/006-bench-survivors-coverage.rst) |
-| coverage | 90% of lines and branches | 99.6% and 99.1% | [006](runs/006-bench-survivors-coverage.rst) |
-| lane size | about 16,000 cells, `IMAGE_COEF_WIDTH` 10 to 14 | 11,233 logic cells at 14 | [001](runs/001-lane-trial-synthesis.rst), [007](runs/007-lane-first-signoff.rst) |
-| top size | about 15,000 cells | 11,619 cells at synthesis | [004](runs/004-engine-pipeline.rst) |
+| scan chains | at most 600 flops | 16 chains, at most 506 flops; shift and capture pass on the routed netlists | [011](runs/011-own-checks-routed.rst) |
+| IR drop, workload | 2% in a lane, 1% at the top | lane 0.085%, top 0.174% | [010](runs/010-both-levels-signoff.rst) |
+| IR drop, MBIST | 2% in a lane, 1% at the top | lane 0.077%, top 0.077% | [011](runs/011-own-checks-routed.rst) |
+| hold buffers | under 10% of cell area | lane 0.99%, top 0.94% | [011](runs/011-own-checks-routed.rst) |
+| DRC and LVS | clean | both levels clean | [010](runs/010-both-levels-signoff.rst) |
+| power, workload | | lane 22.3 mW, whole block 105.3 mW (typical corner) | [010](runs/010-both-levels-signoff.rst) |
+| mutants | 26 of 30 and 14 of 20 caught | lane 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | [010](runs/010-both-levels-signoff.rst) |
+| coverage | 90% of lines and branches | 99.6% and 99.2% | [010](runs/010-both-levels-signoff.rst) |
+| lane size | about 16,000 cells, `IMAGE_COEF_WIDTH` 10 to 14 | 11,233 logic cells at 14 | [001](runs/001-lane-trial-synthesis.rst), [010](runs/010-both-levels-signoff.rst) |
+| top size | about 15,000 cells | 11,198 logic cells | [010](runs/010-both-levels-signoff.rst) |
+
+Known weaknesses, with details in the run records:
+
+- Utilization is 48.8% in the lane and 42.1% at the top, against 56%, and the outlines derived at 56%
+  are not laid out.
+- The sign-off RTL check rests some compare points on random cycles instead of a proof (216 of 5,035 in
+  the lane, 73 of 8,693 at the top), and three mutants of the top's MBIST controllers survive, each
+  without an effect at the ports, registers or macro pins.
+- DRC runs without the density rules, LVS treats the SRAMs as black boxes, and drop is static with
+  ideal supplies at each level's pins.
+- The bench loads most tables through a preload in its own SRAM models. A full reload through the
+  register port is tested for one table.
+- The four-state simulator's log can end in BENCH PASS after an SRAM model's error. Only the exit
+  status, which `make sim` reads, shows the failure.
 
 ## Building and testing
 
@@ -61,7 +82,7 @@ sign-off checks of both levels. Other targets:
 | `make early` | the sign-off command's early checks of both levels |
 | `make signoff` | the layout, the full sign-off of the lane and then the top, and the own checks below |
 | `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, hold buffers, utilization, channels and drop under MBIST |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan order for integration, into `build/handoff` (the top's own LEF and Liberty are not built yet) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan order for integration, into `build/handoff` (see *Integration notes*, Hand-off views) |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
 equivalence tools (their versions and the step each runs are in [tools/README.rst](tools/README.rst)),
