@@ -54,7 +54,7 @@ Known weaknesses, with details in the run records:
 - Utilization is 48.8% in the lane and 42.1% at the top, against 56%, and the outlines derived at 56%
   are not laid out.
 - The sign-off RTL check rests some compare points on random cycles instead of a proof (216 of 5,035 in
-  the lane, 73 of 8,693 at the top), and three mutants of the top's MBIST controllers survive, each
+  the lane, 73 of 8,693 at the top), and three mutants of the lanes' MBIST controllers survive in the top's draw, each
   without an effect at the ports, registers or macro pins.
 - DRC runs without the density rules, LVS treats the SRAMs as black boxes, and drop is static with
   ideal supplies at each level's pins.
