@@ -6,7 +6,10 @@ The top's band grew from 225 um to 77 rows (291.06 um), which makes the die 3,14
 were built by make from committed files alone, with no hand edit, and the top routed with no violation
 at its first detailed route. Whole sign-off runs of the lane and then the top, each with ``--record``,
 found four things to mend. The last pair of runs, on commit 5b3c3b5, gave SIGNOFF PASS at both levels
-(excerpts in runs/excerpts/iqc_lane-signoff-3.txt and runs/excerpts/maribo_iqc-signoff-3.txt).
+(excerpts in runs/excerpts/iqc_lane-signoff-3.txt and runs/excerpts/maribo_iqc-signoff-3.txt). A
+later ``make signoff`` on a clean checkout of commit e5bccf1 rebuilt both layouts with the same DEF
+files, gave SIGNOFF PASS at both levels again, and passed the netlist and own checks, in 54 minutes
+(runs/excerpts/make-signoff-clean.txt).
 
 .. list-table::
    :header-rows: 1

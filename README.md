@@ -17,8 +17,9 @@ GDS by `make` from committed files, and the sign-off command gives SIGNOFF PASS 
 the top ([run 010](runs/010-both-levels-signoff.rst)). The project's own checks pass on the same layouts
 ([run 011](runs/011-own-checks-routed.rst)). The dies are larger than the specification's 56%
 utilization asks: the lane is at 48.8% and the top at 42.1%, and the outlines derived at 56% in the
-specification's Sizing section have not been laid out. These runs reused a build folder, and `make
-signoff` has not yet been run from a clean checkout. Open items stand in `signoff/pending`.
+specification's Sizing section have not been laid out. `make signoff` on a clean checkout of commit
+e5bccf1 rebuilt the same layouts, byte for byte in DEF, and passed all four of its steps in 54 minutes
+(runs/excerpts/make-signoff-clean.txt). Open items stand in `signoff/pending`.
 
 **RTL freeze** is at commit 043949e: the RTL has not changed since. A later RTL change needs a reason
 from a report, a review or a failing test.
