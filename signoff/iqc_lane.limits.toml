@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at 56% utilization, from the cell and macro area at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1176000

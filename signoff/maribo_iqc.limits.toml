@@ -80,3 +80,9 @@ max = 12
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 12000
+
+# Outline at 56% utilization, from the cell and macro area at RTL freeze:
+# four lane outlines plus the top's own cells and macros over 56%
+[[goal]]
+figure = "die_area_um2"
+max = 5484000
