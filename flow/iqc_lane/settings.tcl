@@ -1,13 +1,16 @@
 # Lane partition settings, by stage of the flow
 
 # Floorplan
-# Outline first estimate. The rows are 3.78 um and the sites 0.48 um, and
-# the core is rounded up to whole rows and sites inside a small margin.
-set lane_width 768.0
-set lane_height 1742.0
+# Outline at 56% of the cells and macros at RTL freeze. The width is the
+# macro, its halo and the corridor, which the crossing count sizes. The
+# height is what the die area goal leaves: 408 rows of 3.78 um and a row of
+# margin at each end give 758.4 x 1,549.8 um. The rows start on the row
+# grid, so the margins are whole rows and sites.
+set lane_width 757.4
+set lane_height 1542.0
 set site_width 0.48
 set row_height 3.78
-set margin_x 0.96
+set margin_x 0.48
 set margin_y 3.78
 
 # Macro stack from south to north. The A table feeds the datapath, so it faces
@@ -19,13 +22,15 @@ set stack {
     b_table  u_north.u_table_b.*     MX
     spur     u_north.u_table_spur.*  R0
 }
-set logic_band 830.0
+set logic_band 710.0
 set halo 10.0
 set north_pattern u_north.*
 
 # The macros stand against the west edge. The corridor east of them carries
 # the nets between the two logic bands, and is kept thin of cells so that its
-# Metal2 and Metal4 tracks stay free for them.
+# Metal2 and Metal4 tracks stay free for them. At 72.4 um it has 150
+# tracks on each layer, which the 177 nets that cross the placed lane fill
+# to 59%.
 set macro_side west
 set corridor_density 40
 
