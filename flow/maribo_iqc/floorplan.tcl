@@ -3,7 +3,7 @@
 source flow/open.tcl
 
 # Outline
-# Four lanes and three channels across, the band and a lane up.
+# Four lanes across, with or without channels, the band and a lane up.
 set block [ord::get_db_block]
 set lane_master [[ord::get_db] findMaster $lane_master_name]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
@@ -11,9 +11,8 @@ set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 set lane_count [llength $lanes]
 set band [expr {ceil($band_height / $row_height) * $row_height}]
 
-# The lane pitch is rounded up to half a micron, so that the grid's TopMetal1
-# straps, ten to a lane pitch, stay on the manufacturing grid.
-set lane_pitch [expr {ceil(($lane_width + $channel) / 0.5) * 0.5}]
+# The lane pitch is kept on the site grid, so that abutted lanes meet exactly.
+set lane_pitch [expr {ceil(($lane_width + $channel) / $site_width) * $site_width}]
 set width [expr {ceil((($lane_count - 1) * $lane_pitch + $lane_width) / $site_width) * $site_width}]
 set height [expr {ceil(($band + $lane_height) / $row_height) * $row_height}]
 # The rows start one row above the south edge, so that no rail and no via
@@ -60,8 +59,8 @@ foreach {role pattern orientation} $stack {
 }
 
 # Halos
-# Rows stop a halo short of every macro and lane. The channels between the
-# lanes are no wider than two halos, so they hold no rows.
+# Rows stop a halo short of every macro and lane, so any channel between
+# the lanes narrower than two halos holds no rows.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $halo
 
 # Pins

@@ -12,17 +12,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The TopMetal1 straps are spaced so that a pair stands in each channel
-# between two lanes and runs up the whole die. Those join the TopMetal2 straps over
-# the band to those over the lanes, which drop onto the lanes' TopMetal1
-# supply pins. The other TopMetal1 straps stop at the lanes.
+# TopMetal1 straps in pairs between the lane boundaries, which stop short of
+# the lanes, and TopMetal2 straps across the whole die, which drop onto the
+# lanes' TopMetal1 supply pins.
 set block [ord::get_db_block]
-set lane_width [ord::dbu_to_microns [[[ord::get_db] findMaster $lane_master_name] getWidth]]
 set lane_pitch [ord::dbu_to_microns [expr {[lindex [[$block findInst [lindex $lanes 1]] getLocation] 0] -
     [lindex [[$block findInst [lindex $lanes 0]] getLocation] 0]}]]
-set gap [expr {$lane_pitch - $lane_width}]
 set strap_tm1_pitch [expr {$lane_pitch / $strap_tm1_per_lane}]
-set strap_tm1_offset [expr {$strap_tm1_pitch - $gap / 2 - $strap_tm1_width - $strap_tm1_spacing / 2}]
+set strap_tm1_offset [expr {($strap_tm1_pitch - $strap_tm1_spacing) / 2 - $strap_tm1_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
@@ -44,6 +41,41 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Lane boundaries
+# The grid builder cuts every core strap at the lanes, so nothing yet joins
+# the straps over the band to those over the lanes. The lanes abut, and the
+# 3 um along each lane's edge that its abstract leaves open takes one
+# TopMetal1 strap on each boundary, up the whole die, alternately VDD and
+# VSS. Each drops onto the TopMetal2 straps of its net through the grid
+# builder's own via for that crossing.
+set tech_layer [[ord::get_db_tech] findLayer TopMetal1]
+set half_width [ord::microns_to_dbu [expr {$strap_tm1_width / 2}]]
+set die [$block getDieArea]
+set crossing_via {}
+foreach via [$block getVias] {
+    if {[string match "via6_7_[ord::microns_to_dbu $strap_tm1_width]_[ord::microns_to_dbu $strap_tm2_width]_*" [$via getName]]} {
+        set crossing_via $via
+    }
+}
+if {$crossing_via eq ""} {
+    error "grid: no TopMetal1 to TopMetal2 via for a $strap_tm1_width um strap"
+}
+for {set k 1} {$k < [llength $lanes]} {incr k} {
+    set net [$block findNet [expr {$k % 2 ? "VDD" : "VSS"}]]
+    set wire [lindex [$net getSWires] 0]
+    set x [lindex [[$block findInst [lindex $lanes $k]] getLocation] 0]
+    odb::dbSBox_create $wire $tech_layer [expr {$x - $half_width}] [$die yMin] \
+        [expr {$x + $half_width}] [$die yMax] STRIPE
+    set vias 0
+    foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+        if {[$box xMin] > $x || [$box xMax] < $x} continue
+        odb::dbSBox_create $wire $crossing_via $x [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+        incr vias
+    }
+    puts "lane boundary $k: [$net getName] strap with $vias vias"
+}
 
 foreach net {VDD VSS} {
     check_power_grid -net $net

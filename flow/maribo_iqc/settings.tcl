@@ -3,12 +3,14 @@
 # Floorplan
 # The four lanes stand side by side above a band that holds the top logic.
 # The band is rounded to whole rows so that the lanes sit on the row grid.
+# The lanes abut, since channel area counts against the die, and the 68
+# rows of band are what the die area goal leaves above four lane outlines.
 set site_width 0.48
 set row_height 3.78
 set lane_master_name iqc_lane
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set channel 20.0
-set band_height 290.0
+set channel 0.0
+set band_height 257.0
 set halo 10.0
 
 # The three 64x64 macros stand in a row along the south edge of the band, in
