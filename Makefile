@@ -518,7 +518,7 @@ check-skew-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST)
 	@grep -q '^FAIL' $(CHECK_BUILD)/skew-case/timing.clocks.txt || { echo "the latency check passed a limit below its figures"; exit 1; }
 	@echo "refused, as it should be"
 
-# Hold buffers, utilization and channels of each level
+# Hold buffers, utilization, channels and, at the top, the die shape
 layout_check = LEVEL=$(1) MACRO_LEF="$(2)" CHECK_DEF=$(3) CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) $(4) \
 	openroad -exit -no_splash scripts/check_layout_targets.tcl > $(5) 2>&1; \
 	status=$$?; grep -h '^\(pass\|FAIL\)' $(5); grep -q '^layout targets' $(5) || { tail -20 $(5); echo "the layout check did not run to its end"; exit 2; }; \
@@ -535,12 +535,13 @@ check-layout-targets: $(CHECK_BUILD)/layout/$(LANE).txt $(CHECK_BUILD)/layout/$(
 	@! grep -q '^FAIL' $^ || { echo "layout targets: FAIL"; exit 1; }
 	@echo "layout targets: pass"
 
-# The top with 10,000 delay cells added as hold buffers and a lane moved 30 um east
+# The top with 10,000 delay cells added as hold buffers, a lane moved 30 um east
+# and the die made 500 um taller
 check-layout-targets-case: $(CHECK_BUILD)/layout.sum
 	@mkdir -p $(CHECK_BUILD)/layout-case
 	@if ( $(call layout_check,$(TOP),$(MACRO_LEF_$(TOP)),$(TOP_LAYOUT),CHECK_EDIT=tests/cases/layout_targets_bad.tcl,$(CHECK_BUILD)/layout-case/$(TOP).txt) ); then \
 	  echo "the layout check passed a bad layout"; exit 1; fi
-	@for rule in hold_buffers utilization channels; do \
+	@for rule in hold_buffers utilization channels shape; do \
 	  grep -q "^FAIL  $(TOP) $$rule" $(CHECK_BUILD)/layout-case/$(TOP).txt || { echo "the layout check missed the bad $$rule"; exit 1; }; done
 	@echo "refused, as it should be"
 

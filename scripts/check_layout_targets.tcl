@@ -1,4 +1,4 @@
-# Hold buffers, utilization and lane channels of a routed level
+# Hold buffers, utilization, lane channels and die shape of a routed level
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -113,6 +113,15 @@ if {[llength $lanes] > 1} {
     verdict channels [expr {$widest <= $channel_limit}] "[join $widths {, }], at most $channel_limit um"
 } elseif {$level ne $lane_master_name} {
     verdict channels 0 "no lanes found to measure"
+}
+
+# Die shape, width over height, where the level has a target for it
+if {[info exists aspect_target]} {
+    set die [$block getDieArea]
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    verdict shape [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] \
+        [format "%.2f x %.2f um, %.3f:1, within %.2f of %.2f:1" [expr {double([$die dx]) / $dbu}] \
+            [expr {double([$die dy]) / $dbu}] $aspect $aspect_tolerance $aspect_target]
 }
 
 if {$failed} {

@@ -92,6 +92,8 @@ set abstract_edge 3.0
 # Targets that the floorplan check holds the placed top to
 set utilization_target 56.0
 set hold_buffer_limit 10.0
+set aspect_target 1.6
+set aspect_tolerance 0.05
 set chain_limit 600
 set top_signal_layer TopMetal2
 set pin_sides {

@@ -1,6 +1,7 @@
-# A routed level broken three ways: 10,000 delay cells added as if by hold
+# A routed level broken four ways: 10,000 delay cells added as if by hold
 # repair, which also lift the utilization past the target, and at the top
-# the second lane from the west moved 30 um east, widening its channel
+# the second lane from the west moved 30 um east, widening its channel, and
+# the die made 500 um taller, which brings it near 1.3:1
 
 set block [ord::get_db_block]
 set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
@@ -20,3 +21,8 @@ if {[llength $lanes] > 1} {
     lassign [$lane getLocation] x y
     $lane setLocation [expr {$x + 30 * [[ord::get_db_tech] getDbUnitsPerMicron]}] $y
 }
+
+set die [$block getDieArea]
+set taller [odb::Rect]
+$taller init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 500 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+$block setDieArea $taller
