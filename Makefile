@@ -175,6 +175,18 @@ doc/images/%.png: $(BUILD)/%/final.def flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/routed_picture.tcl > $(BUILD)/$*/picture.log 2>&1
 	python3 -c 'import os, sys; size = os.path.getsize(sys.argv[1]); sys.exit(0 if size < 300000 else "%s is %d bytes" % (sys.argv[1], size))' $@
 
+# Congestion map of a level after global routing, drawn from OpenROAD's
+# heat map of the same placement (see flow/congestion_picture.tcl). At the top
+# only the band is drawn, since the lanes close every layer below TopMetal2.
+$(BUILD)/%/8_groute.def: $(BUILD)/%/8_groute.odb ;
+$(BUILD)/%/congestion.png: $(BUILD)/%/8_groute.def flow/congestion_picture.tcl scripts/heat_map.py
+	LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" PICTURE_DEF=$< PICTURE_OUT=$(basename $@).csv QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_splash flow/congestion_picture.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	python3 scripts/heat_map.py $(basename $@).csv $@ --def $< --lef $(MACRO_LEF) $(HEAT_MAP_$(LEVEL))
+
+HEAT_MAP_$(LANE) := --um-per-pixel 2.2
+HEAT_MAP_$(TOP) := --um-per-pixel 2.4 --window 0 0 3033.6 257.04
+
 MACRO_LEF_$(LANE) := $(call sram_lef,$(LANE_SRAM))
 MACRO_LEF_$(TOP) := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 PICTURE_RESOLUTION_$(LANE) := 2.2
