@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set block [ord::get_db_block]
 set lane_pitch [ord::dbu_to_microns [expr {[lindex [[$block findInst [lindex $lanes 1]] getLocation] 0] -
     [lindex [[$block findInst [lindex $lanes 0]] getLocation] 0]}]]
-set strap_tm1_pitch [expr {$lane_pitch / $strap_tm1_per_lane}]
+set strap_tm1_pitch [expr {round($lane_pitch / $strap_tm1_per_lane / 0.01) * 0.01}]
 set strap_tm1_offset [expr {($strap_tm1_pitch - $strap_tm1_spacing) / 2 - $strap_tm1_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
@@ -44,10 +44,10 @@ pdngen
 
 # Lane boundaries
 # The grid builder cuts every core strap at the lanes, so nothing yet joins
-# the straps over the band to those over the lanes. The lanes abut, and the
-# 3 um along each lane's edge that its abstract leaves open takes one
-# TopMetal1 strap on each boundary, up the whole die, alternately VDD and
-# VSS. Each drops onto the TopMetal2 straps of its net through the grid
+# the straps over the band to those over the lanes. The narrow channel
+# between two lanes, with the 3 um along each lane's edge that its abstract
+# leaves open, takes one TopMetal1 strap up the whole die, alternately VDD
+# and VSS. Each drops onto the TopMetal2 straps of its net through the grid
 # builder's own via for that crossing.
 set tech_layer [[ord::get_db_tech] findLayer TopMetal1]
 set half_width [ord::microns_to_dbu [expr {$strap_tm1_width / 2}]]
@@ -64,7 +64,9 @@ if {$crossing_via eq ""} {
 for {set k 1} {$k < [llength $lanes]} {incr k} {
     set net [$block findNet [expr {$k % 2 ? "VDD" : "VSS"}]]
     set wire [lindex [$net getSWires] 0]
-    set x [lindex [[$block findInst [lindex $lanes $k]] getLocation] 0]
+    set west [[$block findInst [lindex $lanes [expr {$k - 1}]]] getBBox]
+    set east [[$block findInst [lindex $lanes $k]] getBBox]
+    set x [expr {([$west xMax] + [$east xMin]) / 2}]
     odb::dbSBox_create $wire $tech_layer [expr {$x - $half_width}] [$die yMin] \
         [expr {$x + $half_width}] [$die yMax] STRIPE
     set vias 0
