@@ -185,7 +185,7 @@ $(BUILD)/%/congestion.png: $(BUILD)/%/8_groute.def flow/congestion_picture.tcl s
 	python3 scripts/heat_map.py $(basename $@).csv $@ --def $< --lef $(MACRO_LEF) $(HEAT_MAP_$(LEVEL))
 
 HEAT_MAP_$(LANE) := --um-per-pixel 2.2
-HEAT_MAP_$(TOP) := --um-per-pixel 2.4 --window 0 0 3033.6 257.04
+HEAT_MAP_$(TOP) := --um-per-pixel 2.4 --below $(LANE)
 
 MACRO_LEF_$(LANE) := $(call sram_lef,$(LANE_SRAM))
 MACRO_LEF_$(TOP) := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef

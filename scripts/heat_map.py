@@ -60,7 +60,17 @@ def main():
     parser.add_argument('--um-per-pixel', type=float, default=4.0)
     parser.add_argument('--window', nargs=4, type=float, metavar=('X0', 'Y0', 'X1', 'Y1'),
                         help='draw only this part of the die, in um')
+    parser.add_argument('--below', metavar='MASTER',
+                        help='draw only the part of the die below the lowest block of this master')
     args = parser.parse_args()
+    if args.below:
+        text = open(args.def_path).read()
+        units = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+        die = [int(v) / units for v in re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text).groups()]
+        rows = re.findall(r'- \S+ ' + re.escape(args.below) + r' .*?(?:FIXED|FIRM|PLACED) \( -?\d+ (-?\d+) \)', text)
+        if not rows:
+            raise SystemExit(f'heat map: no block of {args.below} in {args.def_path}')
+        args.window = [die[0], die[1], die[2], min(int(y) for y in rows) / units]
 
     cells = []
     with open(args.table) as table:
