@@ -607,10 +607,61 @@ check-ir-mbist-case: $(CHECK_BUILD)/mbist/window.vcd
 	@grep -q '^FAIL  $(LANE) VDD' $(CHECK_BUILD)/ir-case/ir.txt || { echo "the drop check passed a limit below its figure"; exit 1; }
 	@echo "refused, as it should be"
 
-# Scan chain table of the test description, from the flow's chain reports
-.PHONY: scan-table
-scan-table: $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(LANE)/scan_chains.txt
-	python3 scripts/scan_table.py $^ doc/scan_chains.rst
+# Test description for the chip's test controller, with its flop-by-flop
+# scan order, from the final layout's scan reports and DEFs, the constraints,
+# and the MBIST runs of the bench on the RTL and of the netlist bench on the
+# final netlists. The runs are remade whenever what they simulate changes.
+TEST_DESCRIPTION := doc/test_description.rst
+TEST_SCAN_ORDER := doc/test_scan_order.txt
+TEST_BUILD := build/test_description
+TEST_BENCH_LOGS := $(SIM_BUILD)/mbist.log $(SIM_BUILD)/mbist_faults.log
+TEST_NETLIST_LOG := $(NETLIST_BUILD)/mbist-final/run.log
+TEST_STUCK_LOGS := $(foreach table,$(MBIST_STUCK),$(NETLIST_BUILD)/mbist-final-stuck$(table)/run.log)
+test_description = python3 scripts/test_description.py \
+	--lane-chains $(1) --lane-order $(2) --lane-def $(BUILD)/$(LANE)/final.def \
+	--top-chains $(3) --top-order $(BUILD)/$(TOP)/scan_order.txt --top-def $(4) \
+	--sdc constraints/$(TOP).sdc --signoff signoff/$(TOP).toml \
+	--bench-mbist $(SIM_BUILD)/mbist.log --bench-faults $(SIM_BUILD)/mbist_faults.log \
+	--netlist-mbist $(TEST_NETLIST_LOG) --netlist-stuck $(TEST_STUCK_LOGS) --out $(5) --order-out $(6)
+TEST_INPUTS := $(BUILD)/$(LANE)/scan_chains.txt $(BUILD)/$(LANE)/scan_order.txt $(BUILD)/$(LANE)/final.def \
+	$(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(TOP)/scan_order.txt $(BUILD)/$(TOP)/final.def \
+	$(TEST_BENCH_LOGS) $(TEST_NETLIST_LOG) $(TEST_STUCK_LOGS)
+
+$(TEST_BENCH_LOGS): $(SIM_BUILD)/%.log: $(TOP_RTL) $(BENCH_FILES) $(BENCH_MODELS)
+	$(MAKE) sim TESTS=$*
+
+$(TEST_NETLIST_LOG): $(call netlist_pair,final) tests/netlist/mbist_tb.sv $(NETLIST_MACROS)
+	$(MAKE) netlist-mbist NETLIST=final
+
+$(TEST_STUCK_LOGS): $(TEST_NETLIST_LOG) ;
+
+.PHONY: test-description test-description-case
+test-description: scripts/test_description.py $(TEST_INPUTS)
+	$(call test_description,$(BUILD)/$(LANE)/scan_chains.txt,$(BUILD)/$(LANE)/scan_order.txt,$(BUILD)/$(TOP)/scan_chains.txt,$(BUILD)/$(TOP)/final.def,$(TEST_DESCRIPTION),$(TEST_SCAN_ORDER))
+
+# The generator must refuse a lane segment of 150 flops, a segment that ends
+# on a flop instead of its lockup latch, a chain line it cannot read and a top
+# DEF that is missing.
+test-description-case: scripts/test_description.py $(TEST_INPUTS)
+	@mkdir -p $(TEST_BUILD)
+	sed -f tests/cases/scan_report_long_segment.sed $(BUILD)/$(LANE)/scan_chains.txt > $(TEST_BUILD)/long_chains.txt
+	sed -f tests/cases/scan_report_no_latch.sed $(BUILD)/$(LANE)/scan_order.txt > $(TEST_BUILD)/no_latch_order.txt
+	sed -f tests/cases/scan_report_unreadable.sed $(BUILD)/$(TOP)/scan_chains.txt > $(TEST_BUILD)/unreadable_chains.txt
+	@for case in long no_latch unreadable missing; do \
+	  chains=$(BUILD)/$(LANE)/scan_chains.txt; order=$(BUILD)/$(LANE)/scan_order.txt; \
+	  top_chains=$(BUILD)/$(TOP)/scan_chains.txt; def=$(BUILD)/$(TOP)/final.def; \
+	  case $$case in \
+	    long) chains=$(TEST_BUILD)/long_chains.txt; expected='lane segment 3 has 150 flops, over 149' ;; \
+	    no_latch) order=$(TEST_BUILD)/no_latch_order.txt; expected='segment 5 does not end in a lockup latch' ;; \
+	    unreadable) top_chains=$(TEST_BUILD)/unreadable_chains.txt; expected='unreadable chain line' ;; \
+	    missing) def=$(TEST_BUILD)/missing.def; expected='cannot read $(TEST_BUILD)/missing.def' ;; \
+	  esac; \
+	  if $(call test_description,$$chains,$$order,$$top_chains,$$def,$(TEST_BUILD)/$$case.rst,$(TEST_BUILD)/$$case.txt) \
+	    2> $(TEST_BUILD)/$$case.log; then echo "the generator took the $$case case"; exit 1; fi; \
+	  cat $(TEST_BUILD)/$$case.log; \
+	  grep -qF "$$expected" $(TEST_BUILD)/$$case.log || { echo "the $$case case failed for another reason"; exit 1; }; \
+	done
+	@echo "refused, as it should be"
 
 # Sign-off of both levels from a clean build: the layout to GDS, the sign-off
 # command on the lane and then the top, and the project's own checks. Every
