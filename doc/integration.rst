@@ -71,6 +71,8 @@ chains 12 to 14 hold the top's ``clk`` flops and chain 15 its ``reg_clk`` flops.
 in shift and capture and ``scan_en`` high in shift. With ``test_mode`` high every SRAM read-data capture
 flop loads 0, so capture loads no unknown from the memories. The MBIST run is started and read through
 the register port (``MBIST_CTRL`` and ``MBIST_STATUS``); the tables must be reloaded after it.
+*Maribo-IQC test description* gives the chip's test controller the order of every chain, the lockup
+latches and their places, the shift timing, and the MBIST protocol with its fail-bit map.
 
 Hand-off views
 --------------
@@ -97,8 +99,8 @@ one hard macro of 3,140.16 by 2,041.2 um, with its supply pins on TopMetal2.
    * - constraints
      - ``maribo_iqc.sdc`` and ``iqc_lane.sdc``, every mode
    * - test
-     - the chain lengths and scan order of each level, as in the chain table of *Maribo-IQC test
-       description*
+     - the chain lengths and scan order of each level, which *Maribo-IQC test description* gives as
+       one flat order
 
 The top's timing views leave out the block's own exceptions between ``clk`` and ``reg_clk``. Every
 register port input is first registered in the ``reg_clk`` domain, so these exceptions bind only paths

@@ -83,6 +83,7 @@ sign-off checks of both levels. Other targets:
 | `make early` | the sign-off command's early checks of both levels |
 | `make signoff` | the layout, the full sign-off of the lane and then the top, and the own checks below |
 | `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, hold buffers, utilization, channels and drop under MBIST |
+| `make test-description` | the test description for the chip's test controller (*Maribo-IQC test description*), with its flat scan order, from the final layout's scan reports and DEFs and the MBIST runs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan order for integration, into `build/handoff` (see *Integration notes*, Hand-off views) |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
@@ -94,7 +95,7 @@ with its SRAM macros. Results go to `build/`, which is never committed.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface description, design review |
+| `doc/` | specification, interface description, integration notes, test description, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbench and its macro models, reference model, vectors made by the model |
 | `constraints/` | SDC of each level, every mode |
