@@ -51,3 +51,19 @@ SIMULATE_DUMP = -vcd
 # they leave out are the crossings between clk and reg_clk, which bind paths
 # inside the block and none through its ports (LPN-0006).
 build/flow/maribo_iqc/views/%: PNR_ALLOW += LPN-0006
+
+# Netlists with the routed delays of one corner. The SRAM models are timed by
+# their own specify blocks, which carry the SDF's conditioned checks, instead
+# of at their pins. Wires into the design's output pins act, negative check
+# limits keep their values, and every violation goes to a report without
+# turning a flop unknown, so that tools/timing_checks.py judges them all.
+SIMULATE_SDF = $(SIMULATE) -sdf_macro none -sdf_port_wires -neg_tchk
+sdf_annotate = -sdf $(1):$(2)=$(3) -tchk_report $(4)
+simulate_define = -D $(1)
+
+# Corner of each SDF triple: the slow corner's maximum, the fast corner's minimum
+SDF_TRIPLE_slow = max
+SDF_TRIPLE_fast = min
+
+# Judge of a run's annotation summary and violation report
+SDF_TIMING_CHECKS = python3 $(TOOLS)timing_checks.py
