@@ -414,6 +414,107 @@ netlist-capture-case: netlist-tool $(SCAN_TOP) $(SCAN_LANE)
 	sed -f tests/cases/netlist_capture_test_mode.sed $(NETLIST_BUILD)/capture-case/skewed.v > $(NETLIST_BUILD)/capture-case/top.v
 	@$(call netlist_case,capture-case,scan_tb,$(call scan_files,capture-case,$(SCAN_LANE)),$(SCAN_ARGS) +mode=capture)
 
+# Netlist simulations with routed delays: the MBIST run, clean and with a
+# stuck cell in each table, and scan capture, on sign-off's netlists of both
+# levels with the delays of one corner (SDF_CORNER, slow or fast). The SDF is
+# written from sign-off's extraction of that corner. The lanes are plain
+# instances here, so their clocks arrive as routed. A run passes on the
+# bench's PASS line and a full annotation, with every timing check violation
+# either in the bench's settling time or on a line of SDF_ACCEPTED.
+SDF_BUILD := build/sdf
+SDF_CORNER ?= slow
+SDF_NETLISTS = $(TOP_SIGNOFF)/layout/final.v $(LANE_SIGNOFF)/layout/final.v
+SDF_FILE = $(SDF_BUILD)/$(SDF_CORNER).sdf
+SDF_RUNS := $(SDF_BUILD)/$(SDF_CORNER)
+SDF_ACCEPTED := tests/netlist/sdf_accepted.txt
+
+# Violations before these times are counted apart. The MBIST bench holds
+# rst_n low for four core cycles, until 34.72 ns, while the nets settle from
+# unknown through the delays. The scan bench holds no reset and starts its
+# clock at 60 ns.
+SDF_SETTLE_NS_mbist_tb := 34.72
+SDF_SETTLE_NS_scan_tb := 0
+
+# Wires into the top's 179 output pins of under a picosecond are not applied.
+SDF_OUTPUT_PINS := 179
+
+.PHONY: netlist-sdf netlist-sdf-cases netlist-sdf-tool netlist-sdf-mbist netlist-sdf-capture \
+	netlist-sdf-mbist-case netlist-sdf-capture-case
+netlist-sdf: netlist-sdf-mbist netlist-sdf-capture
+netlist-sdf-cases: netlist-sdf-mbist-case netlist-sdf-capture-case
+
+netlist-sdf-tool:
+	@test -n "$(SIMULATE_SDF)" || { echo "SIMULATE_SDF, the simulator's command with delays, is not set"; exit 1; }
+	@test -n "$(SDF_TRIPLE_$(SDF_CORNER))" || { echo "no SDF corner $(SDF_CORNER): slow or fast"; exit 1; }
+
+$(SDF_BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(SDF_NETLISTS) $(TOP_SIGNOFF)/parasitics/$(corner_$*).spef $(LANE_SIGNOFF)/parasitics/$(corner_$*).spef \
+	  || { echo "the $* SDF needs sign-off's netlists and extraction of both levels"; exit 1; }
+
+# Each SRAM's read path is copied from its functional clock pin to its BIST
+# clock pin, which the kit's timing views leave without one.
+$(SDF_BUILD)/%.sdf: $(SDF_BUILD)/%.sum scripts/write_sdf.tcl scripts/sdf_bist_paths.py
+	SDF_TOP=$(TOP) SDF_LANE=$(LANE) SDF_LIBERTY="$(liberty_$*)" \
+	SDF_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v SDF_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v \
+	SDF_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner_$*).spef SDF_LANE_SPEF=$(LANE_SIGNOFF)/parasitics/$(corner_$*).spef \
+	SDF_OUT=$(@D)/$*.sta.sdf sta -no_splash -exit -threads $(CHECK_THREADS) scripts/write_sdf.tcl > $(@D)/$*.log 2>&1; \
+	grep -q '^sdf written' $(@D)/$*.log || { tail -20 $(@D)/$*.log; echo "the $* SDF was not written"; exit 1; }
+	python3 scripts/sdf_bist_paths.py $(@D)/$*.sta.sdf $@ $(foreach macro,$(LANE_SRAM) $(TOP_SRAM),--macro $(macro))
+	rm -f $(@D)/$*.sta.sdf
+
+# One simulation with delays: run folder, bench top, design files, plusargs,
+# SDF file. It prints its time, the bench's verdict and the timing checks.
+sdf_sim = mkdir -p $(SDF_RUNS)/$(1) && \
+	printf '%s\n' rtl/iqc_pkg.sv $(3) $(CELL_MODELS) tests/netlist/$(2).sv > $(SDF_RUNS)/$(1)/files.f && \
+	{ start=$$SECONDS; \
+	$(SIMULATE_SDF) $(call simulate_define,ROUTED_DELAYS) -f $(SDF_RUNS)/$(1)/files.f --top $(2) \
+	  $(call sdf_annotate,$(SDF_TRIPLE_$(SDF_CORNER)),$(2).dut,$(5),$(SDF_RUNS)/$(1)/violations.tsv) $(4) \
+	  > $(SDF_RUNS)/$(1)/run.log 2>&1; \
+	status=$$?; echo "$(SDF_CORNER) $(1): $$((SECONDS - start)) s"; \
+	grep -E '^(ERROR|NOTE|MBIST|lanes|stuck|chain|scan)' $(SDF_RUNS)/$(1)/run.log | grep -v -E ' (PASS|FAIL)' | head -60; \
+	verdict=$$(grep -E ' (PASS|FAIL)' $(SDF_RUNS)/$(1)/run.log | tail -1); echo "$$verdict"; \
+	$(SDF_TIMING_CHECKS) $(SDF_RUNS)/$(1)/run.log $(SDF_RUNS)/$(1)/violations.tsv --accepted $(SDF_ACCEPTED) \
+	  --settle-ns $(SDF_SETTLE_NS_$(2)) --wires-missing $(SDF_OUTPUT_PINS) --sdf $(5) > $(SDF_RUNS)/$(1)/timing.txt; \
+	timing=$$?; cat $(SDF_RUNS)/$(1)/timing.txt; \
+	[ $$status -eq 0 ] && [[ "$$verdict" == *" PASS"* ]] && [ $$timing -eq 0 ]; }
+
+sdf_case = if ( $(call sdf_sim,$(1),$(2),$(3),$(4),$(5)) ); then \
+	echo "the $(2) run with delays passed a broken SDF"; exit 1; else echo "refused, as it should be"; fi
+
+SDF_MACRO_MODELS := $(NETLIST_MACROS) tests/netlist/netlist_sram_timing.svh
+SDF_DESIGN = $(SDF_NETLISTS) $(NETLIST_MACROS)
+
+netlist-sdf-mbist: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
+	@echo "MBIST with $(SDF_CORNER) delays"
+	@$(call sdf_sim,mbist,mbist_tb,$(SDF_DESIGN),,$(SDF_FILE))
+	@failed=0; for table in $(MBIST_STUCK); do \
+	  $(call sdf_sim,mbist-stuck$$table,mbist_tb,$(SDF_DESIGN),+stuck=$$table,$(SDF_FILE)) || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
+
+netlist-sdf-capture: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS) $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(LANE)/scan_chains.txt
+	@echo "scan capture with $(SDF_CORNER) delays"
+	@$(call sdf_sim,capture,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture,$(SDF_FILE))
+
+# Lane 2's table A reads bit 5 at 9.5 ns, past the 8.68 ns period, so that
+# its comparator takes the word read a cycle before.
+netlist-sdf-mbist-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
+	@mkdir -p $(SDF_RUNS)/mbist-case
+	sed -f tests/cases/sdf_mbist_slow_read.sed $(SDF_FILE) > $(SDF_RUNS)/mbist-case/case.sdf
+	@! cmp -s $(SDF_FILE) $(SDF_RUNS)/mbist-case/case.sdf || { echo "the recipe changed nothing"; exit 1; }
+	@$(call sdf_case,mbist-case,mbist_tb,$(SDF_DESIGN),,$(SDF_RUNS)/mbist-case/case.sdf)
+	@grep -q '^MBIST_STATUS 00010040' $(SDF_RUNS)/mbist-case/run.log || { echo "the run failed, but not on table 6"; exit 1; }
+
+# A lane 1 scan flop given a setup time on its scan input of 45 ns, past the
+# 40 ns period, so that every bit shifted into it violates
+netlist-sdf-capture-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
+	@mkdir -p $(SDF_RUNS)/capture-case
+	sed -f tests/cases/sdf_capture_slow_shift.sed $(SDF_FILE) > $(SDF_RUNS)/capture-case/case.sdf
+	@! cmp -s $(SDF_FILE) $(SDF_RUNS)/capture-case/case.sdf || { echo "the recipe changed nothing"; exit 1; }
+	@$(call sdf_case,capture-case,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture,$(SDF_RUNS)/capture-case/case.sdf)
+	@grep -q 'FAIL at .* SCD of u_lane1.beat_bin\[1\]' $(SDF_RUNS)/capture-case/timing.txt \
+	  || { echo "the run failed, but not on the flop given the long setup time"; exit 1; }
+
 # Checks of our own across the levels: flat timing of the top with the four
 # routed lanes, clock latency by level, hold buffers, utilization and lane
 # channels, and static drop under the MBIST run. They read the lane's

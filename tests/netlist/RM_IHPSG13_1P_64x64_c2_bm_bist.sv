@@ -1,5 +1,7 @@
 // 1P 64x64 SRAM model of the netlist checks: a plain memory with an optional stuck cell, or read
 // data that is unknown in every cycle
+`include "netlist_sram_timing.svh"
+
 module RM_IHPSG13_1P_64x64_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -37,6 +39,12 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     return data;
   endfunction
 
+  // Access conditions of the timing checks, under the names that the SDF gives them
+  wire A_RW_ACCESS = A_MEN && (A_WEN || A_REN);
+  wire A_W_ACCESS = A_MEN && A_WEN;
+  wire A_BIST_RW_ACCESS = A_BIST_MEN && (A_BIST_WEN || A_BIST_REN);
+  wire A_BIST_W_ACCESS = A_BIST_MEN && A_BIST_WEN;
+
   // Port selection
   wire        a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
   wire        a_men = A_BIST_EN ? A_BIST_MEN : A_MEN;
@@ -57,5 +65,12 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
       a_data <= stuck(a_addr, memory[a_addr]);
     end
   end
+
+  // Read paths and checks, annotated from the SDF. The read path from the BIST clock pin takes
+  // the functional pin's figures, which the SDF writer copies.
+  specify
+    `SRAM_PORT_TIMING(A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM, A_DOUT, A_RW_ACCESS, A_W_ACCESS)
+    `SRAM_PORT_TIMING(A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM, A_DOUT, A_BIST_RW_ACCESS, A_BIST_W_ACCESS)
+  endspecify
 
 endmodule

@@ -1,5 +1,7 @@
 // 2P 512x32 SRAM model of the netlist checks: a plain memory with an optional stuck cell, or read
 // data that is unknown in every cycle
+`include "netlist_sram_timing.svh"
+
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -56,6 +58,16 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     return data;
   endfunction
 
+  // Access conditions of the timing checks, under the names that the SDF gives them
+  wire A_RW_ACCESS = A_MEN && (A_WEN || A_REN);
+  wire A_W_ACCESS = A_MEN && A_WEN;
+  wire A_BIST_RW_ACCESS = A_BIST_MEN && (A_BIST_WEN || A_BIST_REN);
+  wire A_BIST_W_ACCESS = A_BIST_MEN && A_BIST_WEN;
+  wire B_RW_ACCESS = B_MEN && (B_WEN || B_REN);
+  wire B_W_ACCESS = B_MEN && B_WEN;
+  wire B_BIST_RW_ACCESS = B_BIST_MEN && (B_BIST_WEN || B_BIST_REN);
+  wire B_BIST_W_ACCESS = B_BIST_MEN && B_BIST_WEN;
+
   // Port selection
   wire        a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
   wire        a_men = A_BIST_EN ? A_BIST_MEN : A_MEN;
@@ -96,5 +108,14 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       b_data <= stuck(b_addr, memory[b_addr]);
     end
   end
+
+  // Read paths and checks, annotated from the SDF. The read path from the BIST clock pin takes
+  // the functional pin's figures, which the SDF writer copies.
+  specify
+    `SRAM_PORT_TIMING(A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM, A_DOUT, A_RW_ACCESS, A_W_ACCESS)
+    `SRAM_PORT_TIMING(A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM, A_DOUT, A_BIST_RW_ACCESS, A_BIST_W_ACCESS)
+    `SRAM_PORT_TIMING(B_CLK, B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM, B_DOUT, B_RW_ACCESS, B_W_ACCESS)
+    `SRAM_PORT_TIMING(B_BIST_CLK, B_BIST_MEN, B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN, B_BIST_BM, B_DOUT, B_BIST_RW_ACCESS, B_BIST_W_ACCESS)
+  endspecify
 
 endmodule

@@ -42,7 +42,8 @@ module scan_tb;
   maribo_iqc dut (.*);
 
   // Lane clocks 0, 1, 2 and 3 steps late. Lane 0 keeps the top's clock, since the top's flops at
-  // the head of a chain feed it with no latch between.
+  // the head of a chain feed it with no latch between. With routed delays the lanes are plain
+  // instances and their clocks arrive as the layout has them.
   realtime skew_step;
 
   initial begin
@@ -50,9 +51,13 @@ module scan_tb;
     skew_ps = 700;
     void'($value$plusargs("skew_ps=%d", skew_ps));
     skew_step = skew_ps / 1000.0;
+`ifdef ROUTED_DELAYS
+    skew_step = 0.0;
+`else
     dut.u_lane1.skew = skew_step;
     dut.u_lane2.skew = 2 * skew_step;
     dut.u_lane3.skew = 3 * skew_step;
+`endif
   end
 
   // Chains, from the lane's segment list and the top's chain list. Without the top's list only the
@@ -258,6 +263,8 @@ module scan_tb;
     apply(0, capture);
     for (int n = 0; n < total; n++) begin
       @(posedge clk);
+      if (n == capture)
+        $display("capture edge at %0.3f ns", $realtime);
       #(PERIOD / 2);
       if (n + 1 < total)
         apply(n + 1, capture);
@@ -393,8 +400,12 @@ module scan_tb;
       read_order(path, 1'b1);
     if (!$value$plusargs("mode=%s", mode))
       mode = "shift";
+`ifdef ROUTED_DELAYS
+    $display("scan %s, lane clocks as routed%s", mode, lanes_only ? ", lane segments only" : "");
+`else
     $display("scan %s, lane clocks %0.2f ns apart%s", mode, skew_step,
              lanes_only ? ", lane segments only" : "");
+`endif
 
     started = $realtime;
     if (mode == "shift")
