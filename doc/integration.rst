@@ -72,6 +72,24 @@ in shift and capture and ``scan_en`` high in shift. With ``test_mode`` high ever
 flop loads 0, so capture loads no unknown from the memories. The MBIST run is started and read through
 the register port (``MBIST_CTRL`` and ``MBIST_STATUS``); the tables must be reloaded after it.
 
+The MBIST run and scan capture have also been simulated on sign-off's netlists of both levels with the
+routed delays of the slow and of the fast corner (``make netlist-sdf SDF_CORNER=slow`` or ``fast``).
+The delays come from an SDF that OpenSTA writes from the sign-off extraction. Every cell delay and
+timing check in it is applied, the SRAMs' own address, data and enable checks among them. At both
+corners the MBIST run finishes clean in 10,298 to 10,300 cycles and shows the fail bit of each of the
+15 tables when that table holds a stuck cell, and capture loads no unknown. The timing checks that fire
+are the first flops of the ``reg_clk`` and ``clk`` synchronizers, the first clock edge at the slow
+corner, while reset is still asserted and the nets settle from unknown, and, in shift, the D inputs of
+scan flops, which do not load D then.
+
+Those D inputs show one hazard for the test program. In the scan benches ``clk`` and ``reg_clk`` pulse
+at the same edge, and at the slow corner the register port's held request fields (``reg_clk``) then
+reach the register block's command flops (``command_write``, ``command_address`` and ``command_data``,
+45 flops on ``clk``) about 0.23 ns before their clock. The constraints cut the hold check of every
+crossing between the two clocks, since they are asynchronous in operation. A capture pulse given to
+both clocks at once can therefore load the new request into those flops. Pulse ``reg_clk`` and ``clk``
+in separate capture cycles, or mask the 45 command flops in the patterns that pulse both.
+
 Hand-off views
 --------------
 

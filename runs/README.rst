@@ -104,4 +104,5 @@ placement wire estimates. Area is the level's die.
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
 the checks across the levels in `008 <008-own-checks.rst>`_ and, on the signed-off layouts,
-`011 <011-own-checks-routed.rst>`_.
+`011 <011-own-checks-routed.rst>`_. The MBIST run and scan capture with routed delays are in
+`012 <012-netlist-delays.rst>`_.

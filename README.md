@@ -83,6 +83,7 @@ sign-off checks of both levels. Other targets:
 | `make early` | the sign-off command's early checks of both levels |
 | `make signoff` | the layout, the full sign-off of the lane and then the top, and the own checks below |
 | `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, hold buffers, utilization, channels and drop under MBIST |
+| `make netlist-sdf SDF_CORNER=slow` (or `fast`) | the MBIST run and scan capture on sign-off's netlists with the routed delays of a corner, and the timing checks of the cells and SRAMs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan order for integration, into `build/handoff` (see *Integration notes*, Hand-off views) |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
