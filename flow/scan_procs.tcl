@@ -147,3 +147,12 @@ proc scan_clock_of {inst} {
     return ""
 }
 
+# Whether a name matches one of a list of regular expressions
+proc scan_matches {name patterns} {
+    foreach pattern $patterns {
+        if {[regexp $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}

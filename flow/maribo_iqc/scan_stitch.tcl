@@ -97,6 +97,16 @@ foreach k [dict keys $members] {
         [scan_distance [lindex $flops end] $start] < [scan_distance [lindex $flops 0] $start]} {
         set flops [lreverse $flops]
     }
+    # The end flop reads its D in every mode, so a synchronizer's first stage
+    # in front of it would feed a second flop. The last flop that is not
+    # one moves to the end of the chain.
+    for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+        set name [[lindex $flops $last] getName]
+        if {![scan_matches $name $synchronizer_first_stages]} break
+    }
+    if {$last >= 0 && $last < [llength $flops] - 1} {
+        set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+    }
     set net [scan_link $flops $net]
 
     set pin [$scan_out getBBox]

@@ -61,6 +61,9 @@ set core_chains {12 13 14}
 set register_chain 15
 set scan_stripe 40.0
 set scan_end_flop sg13g2_dfrbpq_1
+# The first stages of the synchronizers, by regular expression on the flop
+# names: no chain may end on one.
+set synchronizer_first_stages {{_sync\.first} {reset\w*\.stage\\?\[0\\?\]}}
 set tie_high sg13g2_tiehi
 
 # Clock tree
