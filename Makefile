@@ -495,7 +495,8 @@ flat_run = mkdir -p $(1) && \
 	FLAT_MODE=$(2) FLAT_CORNER=$(corner_$(3)) FLAT_TOP=$(TOP) FLAT_LANE=$(LANE) FLAT_REPORT=$(1)/timing \
 	FLAT_LIBERTY="$(liberty_$(3))" FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(call top_spef,$(corner_$(3))) \
 	FLAT_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v FLAT_LANE_SPEF=$(call lane_spef,$(corner_$(3))) \
-	FLAT_CLOCKS=$(if $(filter func,$(2)),1,0) FLAT_SKEW_LIMIT=$(SKEW_LIMIT_NS) $(4) \
+	FLAT_CLOCKS=$(if $(filter func,$(2)),1,0) FLAT_SKEW_LIMIT=$(SKEW_LIMIT_NS) \
+	FLAT_PORT_GROUPS="$(LANE_PORT_GROUPS)" FLAT_TOP_DATA=$(if $(TOP_SIGNED),signoff,estimate) $(4) \
 	sta -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(1)/run.log 2>&1; \
 	grep -q '^flat run complete' $(1)/run.log || { grep -v '^Warning' $(1)/run.log | tail -20; echo "flat timing did not run to its end"; exit 1; }
 
@@ -606,6 +607,11 @@ check-ir-mbist-case: $(CHECK_BUILD)/mbist/window.vcd
 	@grep -h '^\(pass\|FAIL\)' $(CHECK_BUILD)/ir-case/ir.txt
 	@grep -q '^FAIL  $(LANE) VDD' $(CHECK_BUILD)/ir-case/ir.txt || { echo "the drop check passed a limit below its figure"; exit 1; }
 	@echo "refused, as it should be"
+
+# Lane budgets
+# Flat timing reports the worst setup and hold slack through each group of
+# lane pins at each lane. Every lane pin must fall in exactly one group.
+LANE_PORT_GROUPS := bin_ res_ tap_ tbl_ bist_ cfg_ rst_n scan_in scan_out scan_en test_mode clk
 
 # Scan chain table of the test description, from the flow's chain reports
 .PHONY: scan-table

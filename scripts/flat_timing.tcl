@@ -78,6 +78,50 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $repo
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $report.hold_ends.txt
 close $summary
 
+# Lane port groups
+# Every lane pin must fall in exactly one group. A pin in none or in two is
+# written as such, and the table of lane budgets refuses the report.
+set groups $::env(FLAT_PORT_GROUPS)
+set ports [open $report.lane_ports.txt w]
+puts $ports "run  $mode $corner  top $::env(FLAT_TOP_DATA)"
+foreach lane $lanes {
+    set members [dict create]
+    foreach pin [get_pins $lane/*] {
+        set name [string range [get_full_name $pin] [string length $lane/] end]
+        set found {}
+        foreach group $groups {
+            if {[string match $group* $name]} {
+                lappend found $group
+            }
+        }
+        if {[llength $found] != 1} {
+            puts $ports "ungrouped  $lane $name  [llength $found] groups"
+            continue
+        }
+        dict lappend members [lindex $found 0] $pin
+    }
+
+    # Worst path through the group's pins, from the pin or to it
+    foreach group $groups {
+        if {![dict exists $members $group]} {
+            puts $ports "empty  $lane $group"
+            continue
+        }
+        foreach {check side} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $side -through [dict get $members $group] -group_path_count 1 -sort_by_slack]
+            if {![llength $paths]} {
+                puts $ports [format "slack  %s %s %s  none" $lane $group $check]
+                continue
+            }
+            set path [lindex $paths 0]
+            puts $ports [format "slack  %s %s %s  %.3f  %s -> %s" $lane $group $check [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+puts $ports "complete  $mode $corner  [llength $lanes] lanes  [llength $groups] groups"
+close $ports
+
 # Clock latency at every edge-triggered register, by level
 if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS)} {
     set limit $::env(FLAT_SKEW_LIMIT)
