@@ -457,8 +457,9 @@ TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 
 .PHONY: checks checks-cases check-flat-timing check-skew check-layout-targets check-ir-mbist \
 	check-flat-timing-case check-skew-case check-layout-targets-case check-ir-mbist-case
-checks: check-flat-timing check-skew check-layout-targets check-ir-mbist
-checks-cases: check-flat-timing-case check-skew-case check-layout-targets-case check-ir-mbist-case
+checks: check-flat-timing check-skew check-layout-targets check-ir-mbist check-lane-budgets
+checks-cases: check-flat-timing-case check-skew-case check-layout-targets-case check-ir-mbist-case \
+	check-lane-budgets-case lane-budgets-case
 
 # Input stamps, rewritten only when the content of the files changes, so that
 # the checks never ask the flow to rebuild what they read
@@ -609,9 +610,66 @@ check-ir-mbist-case: $(CHECK_BUILD)/mbist/window.vcd
 	@echo "refused, as it should be"
 
 # Lane budgets
-# Flat timing reports the worst setup and hold slack through each group of
-# lane pins at each lane. Every lane pin must fall in exactly one group.
+# The lane budgets table gives each lane port group's budget, as the lane's
+# constraints set it in every mode, beside the worst slack that flat timing
+# finds through the group's pins at each lane, setup at the slow corner and
+# hold at the fast one. Every lane pin must fall in exactly one group.
 LANE_PORT_GROUPS := bin_ res_ tap_ tbl_ bist_ cfg_ rst_n scan_in scan_out scan_en test_mode clk
+LANE_BUDGETS := $(CHECK_BUILD)/lane_budgets
+LANE_BUDGET_SDC := $(foreach m,$(FLAT_MODES),$(LANE_BUDGETS)/sdc/$(m).sdc)
+lane_budgets = python3 scripts/lane_budgets.py $(1) --groups "$(LANE_PORT_GROUPS)" --modes "$(FLAT_MODES)" $(2)
+
+# The lane's constraints in one mode, as the timer reads them
+budget_read = mkdir -p $(dir $(1)) && BUDGET_MODE=$(2) BUDGET_SDC=$(3) BUDGET_OUT=$(1) BUDGET_LANE=$(LANE) \
+	BUDGET_NETLIST=$(LANE_SIGNOFF)/layout/final.v BUDGET_LIBERTY="$(CELL_SLOW) $(call sram_slow,$(LANE_SRAM))" \
+	sta -no_splash -exit scripts/lane_budgets.tcl > $(1).log 2>&1; \
+	grep -q '^budgets written' $(1).log || { grep -v '^Warning' $(1).log | tail -20; echo "the lane's constraints could not be read"; exit 1; }
+
+$(LANE_BUDGETS)/sdc/%.sdc: constraints/$(LANE).sdc scripts/lane_budgets.tcl $(CHECK_BUILD)/flat.sum
+	@$(call budget_read,$@,$*,constraints/$(LANE).sdc)
+
+.PHONY: lane-budgets lane-budgets-case check-lane-budgets check-lane-budgets-case
+lane-budgets: $(FLAT_RUNS) $(LANE_BUDGET_SDC) scripts/lane_budgets.py
+	$(call lane_budgets,table,--budgets $(LANE_BUDGETS)/sdc --flat $(CHECK_BUILD)/flat --out doc/lane_budgets.rst)
+
+# The flat runs' reports with one taken away, with one line cut short, and
+# with a lane pin that falls in no group
+lane-budgets-case: $(FLAT_RUNS) $(LANE_BUDGET_SDC) scripts/lane_budgets.py
+	@rm -rf $(LANE_BUDGETS)/table-case && mkdir -p $(LANE_BUDGETS)/table-case
+	@for run in $(patsubst $(CHECK_BUILD)/flat/%/timing.txt,%,$(FLAT_RUNS)); do \
+	  for bad in missing cut ungrouped; do \
+	    mkdir -p $(LANE_BUDGETS)/table-case/$$bad/$$run; \
+	    cp $(CHECK_BUILD)/flat/$$run/timing.lane_ports.txt $(LANE_BUDGETS)/table-case/$$bad/$$run/; \
+	  done; \
+	done
+	@rm $(LANE_BUDGETS)/table-case/missing/mbist_fast/timing.lane_ports.txt
+	@sed -f tests/cases/lane_ports_cut.sed $(CHECK_BUILD)/flat/capture_slow/timing.lane_ports.txt \
+	  > $(LANE_BUDGETS)/table-case/cut/capture_slow/timing.lane_ports.txt
+	@sed -f tests/cases/lane_ports_ungrouped.sed $(CHECK_BUILD)/flat/shift_fast/timing.lane_ports.txt \
+	  > $(LANE_BUDGETS)/table-case/ungrouped/shift_fast/timing.lane_ports.txt
+	@for bad in missing:'missing report' cut:'unparsable line' ungrouped:'do not cover the lane'; do \
+	  if $(call lane_budgets,table,--budgets $(LANE_BUDGETS)/sdc --flat $(LANE_BUDGETS)/table-case/$${bad%%:*} \
+	    --out $(LANE_BUDGETS)/table-case/$${bad%%:*}.rst) 2> $(LANE_BUDGETS)/table-case/$${bad%%:*}.log; then \
+	    echo "the table was written from bad reports ($${bad%%:*})"; exit 1; fi; \
+	  cat $(LANE_BUDGETS)/table-case/$${bad%%:*}.log; \
+	  grep -q "$${bad#*:}" $(LANE_BUDGETS)/table-case/$${bad%%:*}.log || { echo "refused for another reason"; exit 1; }; \
+	done
+	@echo "refused, as it should be"
+
+# The committed table's budgets against the lane's constraints
+check-lane-budgets: $(LANE_BUDGET_SDC) scripts/lane_budgets.py
+	@$(call lane_budgets,check,--budgets $(LANE_BUDGETS)/sdc --doc doc/lane_budgets.rst)
+
+# The table against constraints that give the bin_ inputs another budget
+check-lane-budgets-case: $(CHECK_BUILD)/flat.sum scripts/lane_budgets.tcl scripts/lane_budgets.py
+	@for mode in $(FLAT_MODES); do \
+	  $(call budget_read,$(LANE_BUDGETS)/check-case/sdc/$$mode.sdc,$$mode,tests/cases/lane_budgets_changed.sdc) || exit 1; \
+	done
+	@if $(call lane_budgets,check,--budgets $(LANE_BUDGETS)/check-case/sdc --doc doc/lane_budgets.rst) 2> $(LANE_BUDGETS)/check-case/check.log; then \
+	  echo "the check passed a table that the constraints no longer give"; exit 1; fi
+	@cat $(LANE_BUDGETS)/check-case/check.log
+	@grep -q "differ from the lane's constraints" $(LANE_BUDGETS)/check-case/check.log || { echo "refused for another reason"; exit 1; }
+	@echo "refused, as it should be"
 
 # Scan chain table of the test description, from the flow's chain reports
 .PHONY: scan-table
