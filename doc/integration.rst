@@ -59,9 +59,17 @@ Lane budgets
 
 The lanes are hardened once and placed four times in the same orientation, so their pins meet the band
 at the same offsets. Every lane port but ``clk``, ``rst_n`` and scan is registered next to its pin on
-both sides of the boundary, and the lane's constraints give 4.3 ns of the 8.68 ns period to each side
-of the pin, one set for all four positions. ``rst_n`` into a lane has 1.5 ns, and in shift the scan
-input has 20 ns and the scan output 16 ns. These budgets are checked by flat timing of the whole block.
+both sides of the boundary, and the lane's constraints give about half the period to each side of the
+pin, one set for all four positions. ``rst_n`` comes from the top's lane reset register beside the pin
+and leaves most of the period to the lane's reset tree. ``test_mode`` and ``scan_en`` carry a budget
+too, but each mode holds them constant, so no path is timed through them.
+
+*Maribo-IQC lane budgets* gives the budget of each port group in every mode, as the timer reads it
+from the lane's constraints, and beside it the worst setup and hold slack that flat timing of the whole
+block finds through the group's pins at each of the four lanes. A negative figure there means that the
+top and the lane together miss at that position, whatever each level's own sign-off says. ``make
+lane-budgets`` writes that table from the flat runs, and ``make check-lane-budgets`` holds the budgets in
+it to the lane's constraints, so the table must be written again whenever they change.
 
 Test
 ----
