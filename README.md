@@ -82,7 +82,8 @@ sign-off checks of both levels. Other targets:
 | `make layout` | both levels to GDS, with the lane's abstract and timing views |
 | `make early` | the sign-off command's early checks of both levels |
 | `make signoff` | the layout, the full sign-off of the lane and then the top, and the own checks below |
-| `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, hold buffers, utilization, channels and drop under MBIST |
+| `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, hold buffers, utilization, channels, drop under MBIST, and the lane budgets table against the lane's constraints |
+| `make lane-budgets` | the lane budgets table (*Maribo-IQC lane budgets*) from the lane's constraints and the flat timing runs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan order for integration, into `build/handoff` (see *Integration notes*, Hand-off views) |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
