@@ -807,6 +807,91 @@ handoff: layout $(TOP_ABSTRACT)
 	done
 	ls -l $(HANDOFF)
 
+# Checks of the hand-off views
+# The LEF of each level against its GDS, and the top's slow and fast timing
+# views against flat timing of the routed levels with sign-off's extraction,
+# in the same port environment. Each check writes its file when it has run,
+# and the target fails on any FAIL line in them.
+VIEW_CHECK := build/checks/views
+VIEW_TOLERANCE_UM := 0.005
+VIEW_TIMING_PS := 50
+VIEW_TIMING_PCT := 5
+VIEW_CORNERS := slow fast
+VIEW_MAP := $(PLATFORM_DIR)/sg13g2.map
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+view_lef_$(LANE) := $(LANE_VIEWS)/$(LANE).lef
+view_lef_$(TOP) := $(TOP_VIEWS)/$(TOP).lef
+
+.PHONY: handoff-check-views handoff-check-views-case
+
+lef_gds_check = VIEW_LEF=$(1) VIEW_GDS=$(2) VIEW_MAP=$(VIEW_MAP) VIEW_LAYER_PROPERTIES=$(KIT_LAYERS) \
+	VIEW_TOLERANCE_UM=$(VIEW_TOLERANCE_UM) klayout -b -r scripts/check_lef_gds.py > $(3) 2>&1; \
+	status=$$?; grep -h '^\(pass\|FAIL\|note\)' $(3) | head -40; \
+	grep -q '^view check complete' $(3) || { tail -5 $(3); echo "the LEF check did not run to its end"; exit 2; }; \
+	[ $$status -eq 0 ]
+
+$(VIEW_CHECK)/lef_%.txt: $$(view_lef_$$*) $(BUILD)/%/final.gds scripts/check_lef_gds.py
+	@mkdir -p $(@D)
+	@$(call lef_gds_check,$<,$(BUILD)/$*/final.gds,$@.log); status=$$?; mv $@.log $@; [ $$status -ne 2 ]
+
+# Sign-off's netlists and extraction, stamped so that the flat side reruns
+# only when they change
+$(VIEW_CHECK)/signoff.sum: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(foreach level,$(LANE) $(TOP),build/signoff/$(level)/layout/final.v \
+	  $(foreach corner,$(VIEW_CORNERS),build/signoff/$(level)/parasitics/$(corner_$(corner)).spef)) \
+	  || { echo "the view check reads sign-off's netlists and extraction: run make signoff first"; exit 1; }
+
+port_timing = mkdir -p $(@D) && PORT_SIDE=$(1) PORT_TOP=$(TOP) PORT_LANE=$(LANE) PORT_OUT=$@ $(2) \
+	sta -no_splash -exit -threads $(CHECK_THREADS) scripts/port_timing.tcl > $@.log 2>&1; \
+	grep -q '^port timing complete' $@.log || { grep -v '^Warning' $@.log | tail -20; rm -f $@; echo "port timing did not run to its end"; exit 1; }
+
+$(VIEW_CHECK)/timing/view_%.txt: $(TOP_VIEWS)/$(TOP)_%.lib scripts/port_timing.tcl
+	@$(call port_timing,view,PORT_LIBERTY="$(CELL_$(call upper,$*))" PORT_VIEW=$<)
+
+$(VIEW_CHECK)/timing/flat_%.txt: $(VIEW_CHECK)/signoff.sum scripts/port_timing.tcl
+	@$(call port_timing,flat,PORT_LIBERTY="$(liberty_$*)" \
+	  PORT_TOP_NETLIST=build/signoff/$(TOP)/layout/final.v PORT_TOP_SPEF=build/signoff/$(TOP)/parasitics/$(corner_$*).spef \
+	  PORT_LANE_NETLIST=build/signoff/$(LANE)/layout/final.v PORT_LANE_SPEF=build/signoff/$(LANE)/parasitics/$(corner_$*).spef)
+
+port_compare = python3 scripts/compare_port_timing.py $(1) $(2) --corner $(3) --tolerance-ps $(VIEW_TIMING_PS) \
+	--tolerance-pct $(VIEW_TIMING_PCT) --report $(4) > $(5) 2>&1; \
+	status=$$?; grep -q '^view timing' $(5) || { cat $(5); echo "the timing comparison did not run to its end"; exit 2; }; \
+	[ $$status -eq 0 ]
+
+$(VIEW_CHECK)/timing/%.txt: $(VIEW_CHECK)/timing/view_%.txt $(VIEW_CHECK)/timing/flat_%.txt scripts/compare_port_timing.py
+	@$(call port_compare,$<,$(word 2,$^),$*,$(@D)/$*.arcs.txt,$@.log); status=$$?; mv $@.log $@; [ $$status -ne 2 ]
+
+VIEW_RESULTS := $(foreach level,$(LANE) $(TOP),$(VIEW_CHECK)/lef_$(level).txt) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/timing/$(corner).txt)
+
+handoff-check-views: $(VIEW_RESULTS)
+	@cat $^
+	@! grep -q '^FAIL' $^ || { echo "hand-off views: FAIL (arcs beyond tolerance in $(VIEW_CHECK)/timing/*.arcs.txt)"; exit 1; }
+	@echo "hand-off views: pass"
+
+# The top's LEF with in_valid moved 3 um off the west edge and the die 3 um
+# wider, and its slow timing view with the delay tables of reg_ack scaled
+# by 1.5. Each check must refuse its copy for the planted faults.
+handoff-check-views-case: $(TOP_VIEWS)/$(TOP).lef $(BUILD)/$(TOP)/final.gds $(TOP_VIEWS)/$(TOP)_slow.lib $(VIEW_CHECK)/timing/slow.txt
+	@mkdir -p $(VIEW_CHECK)/case
+	@! grep -q '^reg_ack ' $(VIEW_CHECK)/timing/slow.arcs.txt || { echo "reg_ack is beyond tolerance in the view as written, so the case proves nothing"; exit 1; }
+	sed -f tests/cases/view_lef_moved_pin.sed $(TOP_VIEWS)/$(TOP).lef > $(VIEW_CHECK)/case/$(TOP).lef
+	@if ( $(call lef_gds_check,$(VIEW_CHECK)/case/$(TOP).lef,$(BUILD)/$(TOP)/final.gds,$(VIEW_CHECK)/case/lef.txt) ); then \
+	  echo "the LEF check passed a bad LEF"; exit 1; fi
+	@grep -q '^FAIL  $(TOP) outline' $(VIEW_CHECK)/case/lef.txt && grep -q '^FAIL  $(TOP) pin in_valid displaced' $(VIEW_CHECK)/case/lef.txt \
+	  || { echo "the LEF check missed the moved pin or the changed size"; exit 1; }
+	awk -f tests/cases/view_liberty_slow_output.awk $(TOP_VIEWS)/$(TOP)_slow.lib > $(VIEW_CHECK)/case/$(TOP)_slow.lib
+	@$(MAKE) --no-print-directory $(VIEW_CHECK)/case/view_slow.txt
+	@if ( $(call port_compare,$(VIEW_CHECK)/case/view_slow.txt,$(VIEW_CHECK)/timing/flat_slow.txt,slow,$(VIEW_CHECK)/case/slow.arcs.txt,$(VIEW_CHECK)/case/slow.txt) ); then \
+	  cat $(VIEW_CHECK)/case/slow.txt; echo "the timing check passed a bad view"; exit 1; fi
+	@grep -v '^\(pass\|view\)' $(VIEW_CHECK)/case/slow.txt; grep '^reg_ack ' $(VIEW_CHECK)/case/slow.arcs.txt
+	@[ $$(grep -c '^reg_ack .*out_m' $(VIEW_CHECK)/case/slow.arcs.txt) -eq 4 ] || { echo "the timing check missed the slow reg_ack"; exit 1; }
+	@echo "refused, as it should be"
+
+$(VIEW_CHECK)/case/view_slow.txt: $(VIEW_CHECK)/case/$(TOP)_slow.lib scripts/port_timing.tcl
+	@$(call port_timing,view,PORT_LIBERTY="$(CELL_SLOW)" PORT_VIEW=$<)
+
 # Every command the build needs must be installed.
 .PHONY: tools-check
 tools-check:
