@@ -188,10 +188,15 @@ if past:
 # Each pin shape of the LEF must lie on a GDS pin shape of the same layer
 # within the tolerance, and the GDS must name the pin by a label on that
 # layer inside one of those shapes.
+# The merge also tags each pin shape with its net's name as property 1,
+# which names the shapes of a supply pin that carry no label.
 labels = {}
 pin_shapes = {}
+net_names = {}
 for name, layer in pin_layers.items():
-    pin_shapes[name] = [shape.dbbox() for shape in shapes_on(layer) if shape.is_box() or shape.is_polygon()]
+    shapes = [shape for shape in shapes_on(layer) if shape.is_box() or shape.is_polygon()]
+    pin_shapes[name] = [shape.dbbox() for shape in shapes]
+    net_names[name] = [shape.property(1) for shape in shapes]
     labels[name] = [(shape.text_string, pya.DPoint(shape.dtext.x, shape.dtext.y))
                     for shape in shapes_on(text_layers[name]) if shape.is_text()]
 
@@ -211,17 +216,19 @@ for name in sorted(pins):
             status = "missing"
             continue
         boxes = [box for layer, box in pins[name] if layer == layer_name]
-        named = [box for box in pin_shapes[layer_name]
-                 if any(text == name and box.enlarged(tolerance, tolerance).contains(point)
-                        for text, point in labels[layer_name])]
-        if not named:
+        labelled = [box for box in pin_shapes[layer_name]
+                    if any(text == name and box.enlarged(tolerance, tolerance).contains(point)
+                           for text, point in labels[layer_name])]
+        named = labelled + [box for box, net in zip(pin_shapes[layer_name], net_names[layer_name])
+                            if net == name and box not in labelled]
+        if not labelled:
             problems.append("no %s pin shape labelled %s" % (kit_name(pin_layers[layer_name]), name))
             status = "missing"
             continue
         labelled_here = False
         for box in boxes:
             if any(same_box(box, shape) for shape in pin_shapes[layer_name]):
-                labelled_here = labelled_here or any(same_box(box, shape) for shape in named)
+                labelled_here = labelled_here or any(same_box(box, shape) for shape in labelled)
                 continue
             nearest = min(named, key=lambda shape: shape.center().distance(box.center()))
             offset = nearest.center() - box.center()
