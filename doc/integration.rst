@@ -123,3 +123,53 @@ one hard macro of 3,140.16 by 2,041.2 um, with its supply pins on TopMetal2.
 The top's timing views leave out the block's own exceptions between ``clk`` and ``reg_clk``. Every
 register port input is first registered in the ``reg_clk`` domain, so these exceptions bind only paths
 inside the block, and leaving them out can only make a view tighter.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check-views`` holds the abstract and timing views to the layout they stand for, and
+``make handoff-check-views-case`` gives each comparison a broken copy that it must refuse: the top's LEF
+with ``in_valid`` moved 3 um off the west edge and the die 3 um wider, and the top's slow timing view with
+the delay tables of ``reg_ack`` scaled by 1.5.
+
+The LEF of each level, the lane's abstract and the top's, is read against that level's GDS. The outline
+given by SIZE and ORIGIN must match the top cell's ``prBoundary.boundary`` shape (189/4), which the GDS
+merge writes from the DEF's die area, and no shape on a metal or via layer may lie outside it. Every pin
+shape in the LEF must match a shape on the pin layer of the same metal (``Metal2.pin`` is 10/2, and so on),
+and the GDS must carry the pin's name as a label on that metal's text layer (``Metal2.text``, 10/25) inside
+one of the pin's shapes. Each pin is reported as matched, missing (no labelled shape of its name on that
+layer) or displaced (labelled, but away from the LEF's shape, with the offset). The LEF and the GDS are
+written from the same routed database, so the tolerance is 5 nm, the kit's manufacturing grid. The wells
+and implants of the kit's cells reach up to 0.24 um past the top's west and east edges. The check notes
+them without counting them, since the kit's cells are drawn that way.
+
+The top's slow and fast timing views are compared with flat timing of the same layout: sign-off's
+netlists of the top and the lane, and sign-off's extraction of each level at that corner, the lane's read
+under each of its four instances. OpenSTA times both sides in one environment: the clocks, the 5% OCV
+derating, ``test_mode``, the driving cell and the loads of the top's constraints in the layout's own mode,
+with every port budget at 0 and no uncertainty, so that a slack reads directly as a constraint or a
+delay. For each port and edge the check compares an input's setup and hold against its clock, and an
+output's late and early delay from its clock. The tolerance is 50 ps or 5% of the flat figure, whichever
+is larger. These are the hold uncertainty and the OCV derating, the margins that the constraints already
+carry for effects that timing does not model, so an error of the view within them is covered and one
+beyond them is not.
+
+Both LEF views pass. The timing views do not yet meet the tolerance, for three known reasons, measured in
+run 012:
+
+* Sign-off's extraction scales wire capacitance by 1.12 at the slow corner and by 0.88 at the fast
+  corner, while the views are written from the router's extraction at its nominal value. At the slow
+  corner this makes the flat delays of the outputs up to 0.16 ns (5%) longer than the view's, and it
+  accounts for about two thirds of the input arcs beyond tolerance.
+* About 30 of the ``in_data`` inputs reach the distributor over long wires driven by small buffers,
+  with slews near 1 ns at the flops. On such wires the router's delay calculation, from which the view
+  is written, gives up to 0.3 ns less delay than OpenSTA on the same extracted network. The view's setup
+  on these pins is then too short, and its hold too long, by up to 0.34 ns.
+* The scan inputs of chains 0 to 11 enter ``u_lane0`` through the lane's own pins. In the top's view
+  the lane is represented by its own timing view, and these inputs differ by up to 0.28 ns.
+
+A chip that times the block from these views should therefore keep 0.35 ns of margin on the ``in_data``
+and ``scan_in`` pins and 0.16 ns on the outputs. Note also that the layout's mode leaves ``scan_en``
+free, so the views time it at the core clock, and its setup of 10.3 ns at the slow corner exceeds the
+8.68 ns period. ``scan_en`` is static in every mode, so the chip's constraints should hold it by case
+analysis.
