@@ -105,4 +105,4 @@ Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutant
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
 the checks across the levels in `008 <008-own-checks.rst>`_ and, on the signed-off layouts,
 `011 <011-own-checks-routed.rst>`_. The MBIST run and scan capture with routed delays are in
-`013 <013-netlist-delays.rst>`_.
+`013 <013-netlist-delays.rst>`_, and the checks of the hand-off views in `014 <014-handoff-views.rst>`_.
