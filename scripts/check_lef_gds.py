@@ -185,11 +185,11 @@ if past:
     print("note  %s drawn past the outline: %s" % (macro, "; ".join(past)))
 
 # Pins
-# Each pin shape of the LEF must lie on a GDS pin shape of the same layer
-# within the tolerance, and the GDS must name the pin by a label on that
-# layer inside one of those shapes.
-# The merge also tags each pin shape with its net's name as property 1,
-# which names the shapes of a supply pin that carry no label.
+# Each pin shape of the LEF must match a GDS pin shape of the same layer and
+# net within the tolerance, and the GDS must name the pin by a label on that
+# layer inside one of those shapes. The merge tags every pin shape with its
+# net's name as property 1, which names the shapes of a supply pin that
+# carry no label.
 labels = {}
 pin_shapes = {}
 net_names = {}
@@ -227,7 +227,7 @@ for name in sorted(pins):
             continue
         labelled_here = False
         for box in boxes:
-            if any(same_box(box, shape) for shape in pin_shapes[layer_name]):
+            if any(same_box(box, shape) for shape in named):
                 labelled_here = labelled_here or any(same_box(box, shape) for shape in labelled)
                 continue
             nearest = min(named, key=lambda shape: shape.center().distance(box.center()))
