@@ -870,9 +870,9 @@ handoff-check-views: $(VIEW_RESULTS)
 	@! grep -q '^FAIL' $^ || { echo "hand-off views: FAIL (arcs beyond tolerance in $(VIEW_CHECK)/timing/*.arcs.txt)"; exit 1; }
 	@echo "hand-off views: pass"
 
-# The top's LEF with in_valid moved 3 um off the west edge and the die 3 um
-# wider, and its slow timing view with the delay tables of reg_ack scaled
-# by 1.5. Each check must refuse its copy for the planted faults.
+# The top's LEF with in_valid moved 3 um off the west edge and the die width
+# changed by 3 um, and its slow timing view with the delay tables of reg_ack
+# scaled by 1.5. Each check must refuse its copy for the planted faults.
 handoff-check-views-case: $(TOP_VIEWS)/$(TOP).lef $(BUILD)/$(TOP)/final.gds $(TOP_VIEWS)/$(TOP)_slow.lib $(VIEW_CHECK)/timing/slow.txt
 	@mkdir -p $(VIEW_CHECK)/case
 	@! grep -q '^reg_ack ' $(VIEW_CHECK)/timing/slow.arcs.txt || { echo "reg_ack is beyond tolerance in the view as written, so the case proves nothing"; exit 1; }

@@ -129,8 +129,8 @@ Checks of the views
 
 ``make handoff-check-views`` holds the abstract and timing views to the layout they stand for, and
 ``make handoff-check-views-case`` gives each comparison a broken copy that it must refuse: the top's LEF
-with ``in_valid`` moved 3 um off the west edge and the die 3 um wider, and the top's slow timing view with
-the delay tables of ``reg_ack`` scaled by 1.5.
+with ``in_valid`` moved 3 um off the west edge and the die width changed by 3 um, and the top's slow timing
+view with the delay tables of ``reg_ack`` scaled by 1.5.
 
 The LEF of each level, the lane's abstract and the top's, is read against that level's GDS. The outline
 given by SIZE and ORIGIN must match the top cell's ``prBoundary.boundary`` shape (189/4), which the GDS
