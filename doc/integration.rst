@@ -155,21 +155,21 @@ carry for effects that timing does not model, so an error of the view within the
 beyond them is not.
 
 Both LEF views pass. The timing views do not yet meet the tolerance, for three known reasons, measured in
-run 012:
+run 014:
 
 * Sign-off's extraction scales wire capacitance by 1.12 at the slow corner and by 0.88 at the fast
   corner, while the views are written from the router's extraction at its nominal value. At the slow
-  corner this makes the flat delays of the outputs up to 0.16 ns (5%) longer than the view's, and it
+  corner this makes the flat delays of the outputs up to 0.18 ns (6%) longer than the view's, and it
   accounts for about two thirds of the input arcs beyond tolerance.
-* About 30 of the ``in_data`` inputs reach the distributor over long wires driven by small buffers,
-  with slews near 1 ns at the flops. On such wires the router's delay calculation, from which the view
-  is written, gives up to 0.3 ns less delay than OpenSTA on the same extracted network. The view's setup
-  on these pins is then too short, and its hold too long, by up to 0.34 ns.
-* The scan inputs of chains 0 to 11 enter ``u_lane0`` through the lane's own pins. In the top's view
-  the lane is represented by its own timing view, and these inputs differ by up to 0.28 ns.
+* About 40 of the ``in_data`` inputs reach the distributor over long wires driven by small buffers,
+  with slews near 1 ns at the flops. On such a wire the router's delay calculation, from which the view
+  is written, can give 0.4 ns less than OpenSTA on the same extracted network. The view's setup on these
+  pins is then too short, and its hold too long, by up to 0.34 ns.
+* Scan inputs of chains 0 to 11 enter ``u_lane0`` through the lane's own pins, and the top's view holds
+  the lane as the lane's own timing view. These inputs differ by up to 0.21 ns.
 
 A chip that times the block from these views should therefore keep 0.35 ns of margin on the ``in_data``
-and ``scan_in`` pins and 0.16 ns on the outputs. Note also that the layout's mode leaves ``scan_en``
-free, so the views time it at the core clock, and its setup of 10.3 ns at the slow corner exceeds the
+and ``scan_in`` pins and 0.18 ns on the outputs. Note also that the layout's mode leaves ``scan_en``
+free, so the views time it at the core clock, and its setup of 10.4 ns at the slow corner exceeds the
 8.68 ns period. ``scan_en`` is static in every mode, so the chip's constraints should hold it by case
 analysis.
