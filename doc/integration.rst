@@ -96,7 +96,7 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of the routed block into ``build/handoff``. The block is placed as
-one hard macro of 3,140.16 by 2,041.2 um, with its supply pins on TopMetal2.
+one hard macro of 3,043.68 by 1,799.28 um, with its supply pins on TopMetal2.
 
 .. list-table::
    :header-rows: 1
