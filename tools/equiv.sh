@@ -29,11 +29,18 @@ gatesyn ref --top "$level" "${lib[@]}" "${blackbox[@]}" "${removed[@]}" \
 
 # The scan outputs, which the stitching drives and the RTL ties low, leave
 # the netlist's ports too and stay inside as wires.
-cp "$netlist" "$work/in/net.v"
-for port in ${EQUIV_REMOVE_PORTS:-}; do
-    sed -i -e "1,/);/{s/^\( *\)$port,\$/\1/;s/ $port,/ /;s/,\( *\)$port);/);/}" \
-        -e "s/^\( *\)output\( *\[[0-9]*:[0-9]*\]\)\? *$port;/\1wire\2 $port;/" "$work/in/net.v"
-done
+python3 - "$netlist" "$work/in/net.v" ${EQUIV_REMOVE_PORTS:-} <<'EDIT'
+import re, sys
+source, target, *ports = sys.argv[1:]
+text = open(source).read()
+header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+names = [name.strip() for name in header.group(1).split(",")]
+kept = ",\n    ".join(name for name in names if name not in ports)
+text = text[:header.start(1)] + kept + text[header.end(1):]
+for port in ports:
+    text = re.sub(r"^(\s*)output(\s*\[\d+:\d+\])?\s*%s;" % re.escape(port), r"\1wire\2 %s;" % port, text, count=1, flags=re.M)
+open(target, "w").write(text)
+EDIT
 cp -r "$(realpath "$EQUIV_STAGES")" "$work/in/stages"
 
 clocks=$(printf "'%s', " $EQUIV_CLOCKS)
