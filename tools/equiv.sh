@@ -71,4 +71,16 @@ cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
+
+# Verdict in the project's words, which the Makefile reads. Only exit 0 is
+# a proof. Exit 2 is no answer, which can hide a real fault.
+if [ $status -eq 0 ]; then
+    echo "proof: equal"
+elif [ $status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' run.log; then
+    echo "proof: different"
+elif [ $status -eq 2 ]; then
+    echo "proof: undecided"
+else
+    echo "proof: did not run (exit $status)"
+fi
 exit $status
