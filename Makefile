@@ -848,6 +848,8 @@ signoff: layout
 # Hand-off views for chip integration, from the routed levels and the
 # sign-off command's extraction
 HANDOFF := build/handoff
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_SDC := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
 TOP_VIEWS := $(BUILD)/$(TOP)/views
 TOP_ABSTRACT := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,slow fast typical,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
 
@@ -859,7 +861,7 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/10_eco.odb $(BUILD)/$(TOP)/abstract.s
 	@mkdir -p $(@D)
 	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" $(call stage,$<,flow/timing_view.tcl,abstract)
 
-handoff: layout $(TOP_ABSTRACT)
+handoff: layout $(TOP_ABSTRACT) $(HANDOFF_SDC)
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/$(LANE)/final.gds $(HANDOFF)/$(LANE).gds
 	cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/$(TOP).gds
@@ -874,6 +876,12 @@ handoff: layout $(TOP_ABSTRACT)
 	  cp $(BUILD)/$$level/scan_order.txt $(HANDOFF)/$${level}_scan_order.txt; \
 	  cp $(BUILD)/$$level/scan_chains.txt $(HANDOFF)/$${level}_scan_chains.txt; \
 	done
+	@{ echo "# Written by make handoff: the commit that these views were made from"; \
+	  echo "commit $$(git rev-parse HEAD)"; \
+	  changes=$$(git status --porcelain); \
+	  if [ -z "$$changes" ]; then echo "uncommitted changes: none"; \
+	  else echo "uncommitted changes:"; echo "$$changes" | sed 's/^/  /'; fi; } > $(HANDOFF)/commit.txt
+	cat $(HANDOFF)/commit.txt
 	ls -l $(HANDOFF)
 
 # Checks of the hand-off views
@@ -960,6 +968,121 @@ handoff-check-views-case: $(TOP_VIEWS)/$(TOP).lef $(BUILD)/$(TOP)/final.gds $(TO
 
 $(VIEW_CHECK)/case/view_slow.txt: $(VIEW_CHECK)/case/$(TOP)_slow.lib scripts/port_timing.tcl
 	@$(call port_timing,view,PORT_LIBERTY="$(CELL_SLOW)" PORT_VIEW=$<)
+
+# Hand-off constraints and checks
+# Each level's constraints are written once for every mode, with the port
+# budgets resolved at the routed clock trees, so that the files need
+# neither the sign-off helper nor the mode variable. The checks read only
+# the hand-off files: the flat netlist is proven equal to the RTL, and a
+# fresh timing session of the flat netlist must give the top's sign-off
+# figures within HANDOFF_TOLERANCE_NS. Each *-case target feeds its check a
+# bad input from tests/cases/ and passes only when the check refuses it.
+HANDOFF_CHECK := $(CHECK_BUILD)/handoff
+HANDOFF_TOLERANCE_NS := 0.02
+handoff_spef = $(foreach c,$(FLAT_CORNERS),$(1)/parasitics/$(corner_$(c)).spef)
+
+# Constraints by mode, in a session with both corners. A level's own
+# macros and, at the top, the lanes are read as block views, since the
+# mean clock arrival leaves them out, as it does in sign-off.
+HANDOFF_LIBERTY_$(LANE)_slow := $(CELL_SLOW) $(call sram_slow,$(LANE_SRAM))
+HANDOFF_LIBERTY_$(LANE)_fast := $(CELL_FAST) $(call sram_fast,$(LANE_SRAM))
+HANDOFF_LIBERTY_$(TOP)_slow := $(CELL_SLOW) $(call sram_slow,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE)_slow.lib
+HANDOFF_LIBERTY_$(TOP)_fast := $(CELL_FAST) $(call sram_fast,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE)_fast.lib
+handoff_sdc = @mkdir -p $(@D) $(HANDOFF_CHECK)/sdc; \
+	SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_OUT=$@ SDC_NETLIST=$(BUILD)/$(1)/final.v \
+	SDC_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_$(1))" \
+	SDC_LIBERTY_SLOW="$(HANDOFF_LIBERTY_$(1)_slow)" SDC_LIBERTY_FAST="$(HANDOFF_LIBERTY_$(1)_fast)" \
+	SDC_SPEF_SLOW=$(3)/parasitics/$(corner_slow).spef SDC_SPEF_FAST=$(3)/parasitics/$(corner_fast).spef \
+	openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/handoff_sdc.tcl > $(HANDOFF_CHECK)/sdc/$(@F).log 2>&1; \
+	grep -q '^constraints written' $(HANDOFF_CHECK)/sdc/$(@F).log \
+	  || { rm -f $@; grep -v '^\[INFO' $(HANDOFF_CHECK)/sdc/$(@F).log | tail -20; echo "$@ was not written"; exit 1; }
+
+$(HANDOFF)/$(LANE)_%.sdc: $(BUILD)/$(LANE)/final.v scripts/handoff_sdc.tcl constraints/$(LANE).sdc $(call handoff_spef,$(LANE_SIGNOFF))
+	$(call handoff_sdc,$(LANE),$*,$(LANE_SIGNOFF))
+
+$(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/$(TOP)/final.v $(LANE_ABSTRACT) scripts/handoff_sdc.tcl constraints/$(TOP).sdc $(call handoff_spef,$(TOP_SIGNOFF))
+	$(call handoff_sdc,$(TOP),$*,$(TOP_SIGNOFF))
+
+# Equivalence, level by level: the flat netlist is split into its two
+# modules, the lane is proven against its RTL, and the top against its RTL
+# with the lane as a black box compared at its pins. One proof of the lane
+# module covers all four instances, and each level keeps the hints of its
+# own synthesis.
+HANDOFF_EQUIV_RTL_$(LANE) = $(LANE_RTL)
+HANDOFF_EQUIV_RTL_$(TOP) = $(TOP_RTL)
+HANDOFF_EQUIV_SRAM_$(LANE) := $(LANE_SRAM)
+HANDOFF_EQUIV_SRAM_$(TOP) := $(TOP_SRAM)
+HANDOFF_EQUIV_CLOCKS_$(LANE) := clk
+HANDOFF_EQUIV_CLOCKS_$(TOP) := clk reg_clk
+HANDOFF_EQUIV_BLACKBOX_$(TOP) := $(LANE)
+
+handoff_proof = EQUIV_RTL="$(HANDOFF_EQUIV_RTL_$(1))" EQUIV_LIBERTY="$(CELL_SLOW)" \
+	EQUIV_MACRO_LIBERTY="$(call sram_slow,$(HANDOFF_EQUIV_SRAM_$(1)))" EQUIV_STAGES=$(BUILD)/$(1)/stages \
+	EQUIV_CLOCKS="$(HANDOFF_EQUIV_CLOCKS_$(1))" EQUIV_RESET=rst_n EQUIV_BLACKBOX="$(HANDOFF_EQUIV_BLACKBOX_$(1))" \
+	EQUIV_REMOVE_PORTS=scan_out $(EQUIV) $(1) $(2)/$(1).v $(2)/$(1) > $(2)/$(1).log 2>&1; \
+	echo "$(1): $$(grep '^proof: ' $(2)/$(1).log || echo 'proof: did not run')" | tee -a $(2)/verdicts.txt;
+handoff_equiv = rm -rf $(2) && mkdir -p $(2) && python3 scripts/split_netlist.py $(1) $(2) $(LANE) $(TOP) || exit 1; \
+	$(foreach level,$(LANE) $(TOP),$(call handoff_proof,$(level),$(2))) \
+	[ "$$(grep -c ': proof: equal$$' $(2)/verdicts.txt)" -eq 2 ]
+
+.PHONY: handoff-check-equiv handoff-check-equiv-case handoff-check-timing handoff-check-timing-case
+handoff-check-equiv:
+	@test -f $(HANDOFF)/$(TOP)_flat.v || { echo "no hand-off netlist: run make handoff first"; exit 1; }
+	@$(call handoff_equiv,$(HANDOFF)/$(TOP)_flat.v,$(HANDOFF_CHECK)/equiv) || { echo "hand-off netlist equivalence: FAIL"; exit 1; }
+	@echo "hand-off netlist equivalence: pass"
+
+# One gate of the lane's datapath changed in the flat netlist
+handoff-check-equiv-case:
+	@test -f $(HANDOFF)/$(TOP)_flat.v || { echo "no hand-off netlist: run make handoff first"; exit 1; }
+	@mkdir -p $(HANDOFF_CHECK)/equiv-case
+	sed -f tests/cases/handoff_flat_gate.sed $(HANDOFF)/$(TOP)_flat.v > $(HANDOFF_CHECK)/equiv-case/flat.v
+	@test "$$(diff $(HANDOFF)/$(TOP)_flat.v $(HANDOFF_CHECK)/equiv-case/flat.v | grep -c '^>')" -eq 1 \
+	  || { echo "the recipe must change exactly one line of the netlist"; exit 1; }
+	@if ( $(call handoff_equiv,$(HANDOFF_CHECK)/equiv-case/flat.v,$(HANDOFF_CHECK)/equiv-case/proof) ); then \
+	  echo "the proof passed a broken netlist"; exit 1; fi
+	@grep -q '^$(LANE): proof: different$$' $(HANDOFF_CHECK)/equiv-case/proof/verdicts.txt \
+	  || { echo "the lane's proof did not find the broken gate"; exit 1; }
+	@echo "refused, as it should be"
+
+# Timing, one session for each mode and corner: setup at slow, hold at
+# fast. A run that stops before its end fails here, and its figures are
+# judged by handoff-check-timing. The runs read the hand-off as it stands
+# and always run again.
+handoff_check_slow := setup
+handoff_check_fast := hold
+handoff_timing = mkdir -p $(1) && \
+	TIMING_MODE=$(2) TIMING_CORNER=$(corner_$(3)) TIMING_CHECK=$(handoff_check_$(3)) TIMING_TOP=$(TOP) TIMING_LANE=$(LANE) \
+	TIMING_REPORT=$(1)/timing TIMING_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) TIMING_LIBERTY="$(liberty_$(3))" \
+	TIMING_NETLIST=$(HANDOFF)/$(TOP)_flat.v TIMING_SDC=$(HANDOFF)/$(TOP)_$(2).sdc \
+	TIMING_TOP_SPEF=$(HANDOFF)/$(TOP)_$(corner_$(3)).spef TIMING_LANE_SPEF=$(HANDOFF)/$(LANE)_$(corner_$(3)).spef \
+	TIMING_SIGNOFF_REPORT=$(TOP_SIGNOFF)/report.json $(4) \
+	sta -no_splash -exit -threads $(CHECK_THREADS) scripts/handoff_timing.tcl > $(1)/run.log 2>&1; \
+	grep -q '^hand-off timing complete' $(1)/run.log \
+	  || { grep -v '^Warning' $(1)/run.log | tail -20; echo "hand-off timing did not run to its end"; exit 1; }
+
+HANDOFF_TIMING_RUNS := $(foreach m,$(HANDOFF_MODES),$(foreach c,$(FLAT_CORNERS),$(HANDOFF_CHECK)/timing/$(m)_$(c)/timing.txt))
+$(HANDOFF_CHECK)/timing/%/timing.txt: FORCE
+	@$(call handoff_timing,$(@D),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+handoff-check-timing: $(HANDOFF_TIMING_RUNS)
+	@grep -h '^\(pass\|FAIL\|note\)' $^
+	@! grep -q '^FAIL' $^ || { echo "hand-off timing: FAIL (paths in $(HANDOFF_CHECK)/timing/*/timing.txt)"; exit 1; }
+	@echo "hand-off timing: pass, every figure within $(HANDOFF_TOLERANCE_NS) ns of sign-off"
+
+# The functional constraints with the core clock period cut, and a session
+# that leaves out the lanes' parasitics
+handoff-check-timing-case:
+	@test -f $(HANDOFF)/$(TOP)_func.sdc || { echo "no hand-off constraints: run make handoff first"; exit 1; }
+	@mkdir -p $(HANDOFF_CHECK)/timing-case
+	sed -f tests/cases/handoff_clock_cut.sed $(HANDOFF)/$(TOP)_func.sdc > $(HANDOFF_CHECK)/timing-case/$(TOP)_func.sdc
+	@! cmp -s $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF_CHECK)/timing-case/$(TOP)_func.sdc || { echo "the recipe changed nothing"; exit 1; }
+	@$(call handoff_timing,$(HANDOFF_CHECK)/timing-case/period,func,slow,TIMING_SDC=$(HANDOFF_CHECK)/timing-case/$(TOP)_func.sdc)
+	@$(call handoff_timing,$(HANDOFF_CHECK)/timing-case/parasitics,func,slow,TIMING_LANE_SPEF=)
+	@grep -h '^\(pass\|FAIL\)' $(HANDOFF_CHECK)/timing-case/*/timing.txt
+	@grep -q '^FAIL  setup' $(HANDOFF_CHECK)/timing-case/period/timing.txt || { echo "hand-off timing passed a cut clock period"; exit 1; }
+	@grep -q '^FAIL  parasitics' $(HANDOFF_CHECK)/timing-case/parasitics/timing.txt \
+	  || { echo "hand-off timing passed without the lanes' parasitics"; exit 1; }
+	@echo "refused, as it should be"
 
 # Every command the build needs must be installed.
 .PHONY: tools-check

@@ -123,7 +123,10 @@ one hard macro of 3,043.68 by 1,799.28 um, with its supply pins on TopMetal2.
    * - parasitics
      - SPEF of each level at the slow, typical and fast corners, from the sign-off extraction
    * - constraints
-     - ``maribo_iqc.sdc`` and ``iqc_lane.sdc``, every mode
+     - ``maribo_iqc.sdc`` and ``iqc_lane.sdc``, every mode, and a resolved file for each level and
+       mode (``maribo_iqc_func.sdc``, ``iqc_lane_shift.sdc`` and so on)
+   * - record
+     - ``commit.txt``, the commit that ``make handoff`` ran from
    * - test
      - the chain lengths and scan order of each level, which *Maribo-IQC test description* gives as
        one flat order
@@ -131,6 +134,27 @@ one hard macro of 3,043.68 by 1,799.28 um, with its supply pins on TopMetal2.
 The top's timing views leave out the block's own exceptions between ``clk`` and ``reg_clk``. Every
 register port input is first registered in the ``reg_clk`` domain, so these exceptions bind only paths
 inside the block, and leaving them out can only make a view tighter.
+
+``commit.txt`` gives the output of ``git rev-parse HEAD`` and lists every uncommitted change in the
+tree, or says there was none. The views match that commit only when the list is empty, because make
+rebuilds a layout stage whenever the content of its inputs changes. Note that the SPEF files are
+copied from the last sign-off run, which the record does not name.
+
+Constraints by mode
+~~~~~~~~~~~~~~~~~~~
+
+``constraints/maribo_iqc.sdc`` needs ``SIGNOFF_MODE`` and the sign-off command's helper, which places
+each port budget at the mean clock arrival of the level's registers. The resolved files need neither.
+Each is written by OpenSTA's ``write_sdc`` in a session with the level's routed netlist and its SPEF at
+the slow and fast corners, with the mode set, so that it holds the mode's clock periods and case
+analysis as plain commands. The budgets then refer to the clock pin of one register of the level, the
+one nearest the mean arrival at both corners, for example::
+
+    set_input_delay 3.5000 -clock [get_clocks {clk}] -max -add_delay \
+        -reference_pin [get_pins {u_engine.factor0[4]$_DFFE_PP_/CLK}] [get_ports {in_data[0]}]
+
+A resolved file is therefore valid only with the hand-off netlist. Read it after linking and before the
+SPEF files, since a port load set after a parasitics file is not timed until that file is read again.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -181,3 +205,29 @@ and ``scan_in`` pins and 0.18 ns on the outputs. Note also that the layout's mod
 free, so the views time it at the core clock, and its setup of 10.4 ns at the slow corner exceeds the
 8.68 ns period. ``scan_en`` is static in every mode, so the chip's constraints should hold it by case
 analysis.
+
+Checks of the netlist and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two checks read the hand-off files as they stand and pass only on a complete run.
+
+``make handoff-check-equiv`` proves ``maribo_iqc_flat.v`` equal to the RTL with ``scan_en`` held low,
+from reset. It splits the file into its two modules and proves them level by level: ``iqc_lane``
+against the lane's RTL, and ``maribo_iqc`` against the top's RTL with the lane as a black box compared
+at its pins. We prove by level because the four lanes are one module, so one proof covers all four,
+and because each level keeps the hints of its own synthesis, where the top was synthesized with the
+lane as a black box. The scan outputs are taken off both sides, since the RTL ties them low. A proof
+that ends undecided fails.
+
+``make handoff-check-timing`` starts OpenSTA from the flat netlist, the kit's Liberty, each level's
+SPEF (the lane's under every lane instance) and the resolved constraints, in one session for each mode
+and corner. It compares the worst setup slack at the slow corner and the worst hold slack at the fast
+corner with the figures in the top's sign-off report, and fails when one differs by more than 20 ps or
+when a net with a load has no parasitics. Sign-off times the top with the lane's timing view, so the
+comparison takes only the paths that the top sees: its own, and those into and out of the lanes.
+Paths that start and end inside one lane belong to the lane's sign-off and are only reported.
+
+Each check is seen to fail on a bad input. ``make handoff-check-equiv-case`` turns one exclusive-or
+of a lane's datapath into an or gate (``tests/cases/handoff_flat_gate.sed``), and
+``make handoff-check-timing-case`` cuts the core clock period of the functional constraints to
+8.0 ns (``tests/cases/handoff_clock_cut.sed``) and, in a second session, leaves out the lanes' SPEF.
