@@ -835,12 +835,13 @@ scan-table: $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(LANE)/scan_chains.txt
 
 # Sign-off of both levels from a clean build: the layout to GDS, the sign-off
 # command on the lane and then the top, and the project's own checks. Every
-# step runs; the target fails if any did.
+# step runs; the target fails if any did. SIGNOFF_FLAGS=--release holds both
+# levels to the release bars.
 .PHONY: signoff handoff
 signoff: layout
 	@failed=0; \
-	signoff run signoff/$(LANE).toml -j $(THREADS) || failed=$$((failed + 1)); \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || failed=$$((failed + 1)); \
+	signoff run signoff/$(LANE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MAKE) netlist netlist-cases NETLIST=final SCAN_STAGE=final || failed=$$((failed + 1)); \
 	$(MAKE) checks checks-cases || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 4 steps failed"; [ $$failed -eq 0 ]
@@ -876,6 +877,7 @@ handoff: layout $(TOP_ABSTRACT) $(HANDOFF_SDC)
 	  cp $(BUILD)/$$level/scan_order.txt $(HANDOFF)/$${level}_scan_order.txt; \
 	  cp $(BUILD)/$$level/scan_chains.txt $(HANDOFF)/$${level}_scan_chains.txt; \
 	done
+	cp doc/lane_budgets.rst doc/test_description.rst doc/test_scan_order.txt $(HANDOFF)/
 	@{ echo "# Written by make handoff: the commit that these views were made from"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  changes=$$(git status --porcelain); \
