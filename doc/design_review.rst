@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases
-through it. A second review of the plan added three cases (S1 to S3). Each row gives the failing case,
+through it. A second review of the plan added three cases (S1 to S3), and the review of the floorplan at 56%
+utilization with lanes a few microns apart added three more (F1 to F3). Each row gives the failing case,
 its severity, the fix that the specification now carries, and the test or run that covers it. The state
 of each test is in the README's results table and in runs/.
 
@@ -115,3 +116,28 @@ of each test is in the README's results table and in runs/.
        so a transfer whose acknowledge is crossing completes with valid data.
      - Bench reset run: the host drops its fields at ``reg_rst_n`` with a write waiting, and ``rst_n``
        falls while an acknowledge crosses.
+   * - F1
+     - With no channel wide enough for a pair of straps, the grid builder cuts every core strap of the
+       top at the lanes, so no TopMetal1 strap joins the TopMetal2 straps over the band to those over
+       the lanes, and the lanes' supply pins are cut off from the band's (the grid check's PSM-9098 on
+       VDD and VSS).
+     - high
+     - One TopMetal1 strap of the top in each channel, up the whole die, using the 3 um that the lane
+       abstract leaves open along its edges, with a via onto each TopMetal2 strap of its net.
+     - The power grid check that ends the top's grid stage, and LVS at sign-off.
+   * - F2
+     - The lane's last TopMetal1 strap stood 0.82 um inside its east edge, so the VSS strap on the
+       boundary between lanes 1 and 2 shorted to lane 1's VDD pin, and the VDD straps' vias stood too
+       close to those of the lanes' pins (82 violations at the top's detailed route).
+     - high
+     - The lane's TopMetal1 straps start a quarter pitch in, so the outer ones stand at least 18 um
+       inside its edges.
+     - The top's detailed route with no violation, and DRC and LVS at sign-off (run 012).
+   * - F3
+     - Abutted lanes put the n-wells of one lane's last row 0.48 um from those of the next lane's
+       first row, and 0.8 um from the n-well at the west edge of its SRAMs, where the kit asks 3.2 um
+       between n-wells of different nets (330 violations each of NBL.c and NBL.d at the top's DRC).
+     - high
+     - Channels of 3.36 um between the lanes, which leave 3.84 um between the rows' n-wells and 4.16 um
+       to the SRAMs'; the band loses two rows to pay for them.
+     - DRC at sign-off (run 012).

@@ -5,6 +5,71 @@ Maribo-IQC is one block for the analyzer's chip: the top level ``maribo_iqc`` wi
 lanes placed inside it. The chip sees only the top's ports, listed with their edges in *Maribo-IQC
 interface*. This note covers what the chip team needs beyond the ports.
 
+Placement
+---------
+
+The block is one hard macro of 3,043.68 by 1,799.28 um (origin at its south-west corner), placed in R0:
+the beat input on its west edge, the corrected beat on its east edge, and the register port, clock,
+reset and test pins on its south edge. The four lanes fill the block above a band of 249.48 um along
+the south edge, and every layer from Metal1 to TopMetal2 is used over the whole outline, so the chip
+routes nothing across it. The band's standard-cell rows run to the block's west and east edges, and
+their n-wells reach 0.24 um past them. Keep the chip's own cells and wells at least 4 um from the
+outline, which covers the kit's 3.2 um between n-wells of different nets.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place (um from the south-west corner)
+     - layers
+   * - ``in_valid``, ``in_frame_start``, ``in_data``
+     - west
+     - 84.4 to 179.3 up the edge
+     - Metal3 and Metal5
+   * - ``out_valid``, ``out_frame_start``, ``out_data``
+     - east
+     - 85.3 to 179.3 up the edge
+     - Metal3 and Metal5
+   * - ``reg_*`` (register port and its clock and reset)
+     - south
+     - 257.8 to 334.6 along the edge
+     - Metal2
+   * - ``clk``, ``rst_n``
+     - south
+     - about 1,492, the middle of the edge
+     - Metal2
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - 2,709.6 to 3,013.0 along the edge
+     - Metal2
+
+The exact shapes are in the block's LEF (see Hand-off views).
+
+Power
+-----
+
+VDD and VSS enter on TopMetal2 straps, 4 um wide, that run east to west across the whole block at a
+pitch of 75.6 um, VDD and VSS alternating. Every strap is a supply pin, and the chip's grid should join
+each of them, at the block's west and east edges or from above with pads or bumps. Inside the block the
+straps drop onto TopMetal1 straps over the band and onto each lane's TopMetal1 supply pins, and one
+TopMetal1 strap in each of the three 3.36 um channels joins the band's grid to the lanes'. The
+specification gives each rail 3% of static drop, shared as 2% inside a lane and 1% in the top's grid.
+With ideal supplies at the TopMetal2 pins the block's own drop is 0.099% in a lane and 0.083% at the top
+under the sustained workload (run 012), and 0.078% and 0.077% under the MBIST run (run 012), so the
+chip's grid to the block's pins may take the rest of the chip's own budget for the rail.
+
+Registers
+---------
+
+The register map, the indirect table window and what software must do after reset and after an MBIST
+run are in *Maribo-IQC interface*, Register map. The port is a four-phase request and acknowledge
+interface in the ``reg_clk`` domain; every table access waits for the calibration engine, for a bounded
+time that the interface description states.
+
 Clocks
 ------
 
@@ -86,7 +151,7 @@ The MBIST run and scan capture have also been simulated on sign-off's netlists o
 routed delays of the slow and of the fast corner (``make netlist-sdf SDF_CORNER=slow`` or ``fast``).
 The delays come from an SDF that OpenSTA writes from the sign-off extraction. Every cell delay and
 timing check in it is applied, the SRAMs' own address, data and enable checks among them. At both
-corners the MBIST run finishes clean in 10,298 to 10,300 cycles and shows the fail bit of each of the
+corners the MBIST run finishes clean in 10,298 cycles and shows the fail bit of each of the
 15 tables when that table holds a stuck cell, and capture loads no unknown. The timing checks that fire
 are the first flops of the ``reg_clk`` and ``clk`` synchronizers, the first clock edge at the slow
 corner, while reset is still asserted and the nets settle from unknown, and, in shift, the D inputs of
@@ -231,3 +296,16 @@ Each check is seen to fail on a bad input. ``make handoff-check-equiv-case`` tur
 of a lane's datapath into an or gate (``tests/cases/handoff_flat_gate.sed``), and
 ``make handoff-check-timing-case`` cuts the core clock period of the functional constraints to
 8.0 ns (``tests/cases/handoff_clock_cut.sed``) and, in a second session, leaves out the lanes' SPEF.
+
+Known limits
+------------
+
+- The die is 1.69:1 against the specification's about 1.6:1. The lanes' width and the die area goals
+  leave no nearer shape (*Maribo-IQC specification*, Sizing).
+- DRC at sign-off runs without the kit's density rules, so the chip's fill must bring every layer
+  within them. LVS treats the SRAMs as the kit's black boxes.
+- The drop figures are static, with ideal supplies at the block's TopMetal2 pins.
+- A capture pulse given to ``clk`` and ``reg_clk`` at once can load the register port's request into
+  the 45 command flops (see Test).
+- In ``test_mode`` both resets come from the ``rst_n`` pin, so the tester holds it inactive around
+  capture edges.

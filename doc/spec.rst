@@ -460,25 +460,26 @@ flop loads 0, so capture loads no unknown.
 Floorplan
 ---------
 
-The die is 3,140.16 by 2,041.2 um (1.54:1). The four lanes stand side by side across its width in the
-same orientation, with channels of 20 um between them, so their pins meet the band at the same offsets
-and one set of lane budgets holds in every position. A band of 77 rows (291.06 um) along the south
-edge holds the top logic. It was first planned at 225 um, which left the die at 1.59:1, but the wires between the lanes'
-pins and the middle 64x64 macro did not fit under the Metal5 straps there, and the detailed route never
-closed. At 291 um it routes without a violation. The data flows west to east along the band: the input register at
-the west end by the ``in_`` pins, each distributor register under its lane's pins, the output register at
-the east end by the ``out_`` pins. The calibration engine and the three 64x64 macros sit in the middle of
-the band, and the register port block and the test pins on the south edge, with ``clk`` and ``rst_n`` in
-the middle.
+The die is 3,043.68 by 1,799.28 um (1.69:1). The four lanes stand side by side across its width in the
+same orientation, 3.36 um apart, so their pins meet the band at the same offsets and one set of lane
+budgets holds in every position. The channels are as narrow as the well rules allow: each lane's
+n-wells reach 0.24 um past its rows, which end 0.48 um inside its edge, and the SRAMs' n-wells reach
+their west edge, 0.56 um inside the lane, while the kit asks 3.2 um between n-wells of different nets.
+A band of 66 rows (249.48 um) along the south edge holds the top logic. The
+data flows west to east along the band: the input register at the west end by the ``in_`` pins, each
+distributor register under its lane's pins, the output register at the east end by the ``out_`` pins.
+The calibration engine and the three 64x64 macros sit in the middle of the band, and the register port
+block and the test pins on the south edge, with ``clk`` and ``rst_n`` in the middle.
 
 The macros block Metal1 to Metal4, and only Metal5, which runs east to west, crosses them. Inside a lane,
 from south to north: the logic band with the ports, the datapath, the table port, the A-side MBIST logic
 and the capture flops of the A macro; the A macro (R0, pins facing south); the B macro (MX, pins facing
 north); a small north band with the B and spur capture flops, their table-port logic and their MBIST
 comparators; the spur macro (R0, pins facing south). Every macro keeps a halo of 10 um. The macros sit
-against one side of the lane and leave a corridor on the other for the nets between the two bands (about
-60 northward and 90 southward), sized from the netlist's crossing count at no more than 60% of its
-Metal2 and Metal4 tracks.
+against one side of the lane and leave a corridor on the other for the nets between the two bands. The
+corridor is sized from the placed netlist's crossing count at no more than 60% of its Metal2 and Metal4
+tracks: 171 nets cross on 150 tracks of each layer (72.4 um), which is 57%. The lane is 758.4 by
+1,549.8 um, with a logic band of 712 um and a north band of 126 um.
 
 Power grid
 ----------
@@ -486,8 +487,15 @@ Power grid
 The lane's grid uses Metal1 rails, TopMetal1 straps, which are its supply pins, and Metal5 straps over
 the macros' Metal4 supply pins. Metal5 straps across the rows of standard cells are left out: stacked on
 the rails, their vias built walls across Metal2 to Metal4 that overflowed global routing. Lane signals route on Metal1 to Metal5. The top uses
-Metal1 to TopMetal2, and its TopMetal2 straps join the lanes' TopMetal1 pins. The 3% static drop limit
-per rail is shared as 2% inside a lane and 1% in the top's grid, since the drops add. Drop is checked under
+Metal1 to TopMetal2, and its TopMetal2 straps join the lanes' TopMetal1 pins. The lane's TopMetal1
+straps stand at least 18 um inside its edges, and its abstract blocks TopMetal1 only from 3 um inside
+them. In each channel, with that space beside it, one TopMetal1 strap of the top runs up the whole die,
+VDD, VSS and VDD from west to east, and joins the TopMetal2 straps over the band to those over the lanes. Without
+them the band's grid and the lanes' would meet nowhere, since the top's other TopMetal1 straps stop at
+the lanes.
+
+The 3% static drop limit per rail is shared as 2% inside a lane and 1% in the top's grid, since the drops
+add. Drop is checked under
 the sustained workload and under the MBIST run with all macros active.
 
 Clock structure
@@ -544,31 +552,37 @@ the first synthesis to come nearest 16,000 cells a lane. The lane synthesized to
 10,463 at 12 and 11,006 at 14 (three macros included, before scan), so the width is 14. The lane is
 smaller than the estimate because the products map to compact trees; no logic is added to reach a size.
 The outlines are derived from the measured area at RTL freeze, with utilization counted as standard
-cells (no fill) plus macros over the core, and the lane outlines left out at the top. The figures below
-come from the signed-off layouts of run 010.
+cells (no fill) plus macros over the core, and the lane outlines left out at the top. At 56% the
+lane's die is at most 1,176,000 um2 and the top's at most 5,484,000 um2, which are the die area goals
+of both levels' limits. The cell figures below come from the routed layouts of run 012.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - cells and macros
-     - now
-     - at 56%
+     - outline
+     - utilization
    * - ``iqc_lane``
-     - 201,571 + 451,950 um2
-     - 769.92 x 1,750.14 um, 48.8%
-     - 769.92 x 1,527.12 um (404 rows), 1,175,760 um2
+     - 200,431 + 451,950 um2
+     - 758.4 x 1,549.8 um, 1,175,368 um2
+     - 55.8%
    * - ``maribo_iqc``
-     - 272,824 + 151,466 um2
-     - 3,140.16 x 2,041.2 um (1.54:1), 42.1%
-     - see below
+     - 273,659 + 151,467 um2
+     - 3,043.68 x 1,799.28 um, 5,476,433 um2 (1.69:1)
+     - 55.7%
 
-The lane's width is set by its 685.49 um macros, their halos and the corridor, so only its height
-shrinks. The top's width is four lanes and three channels. With lanes at 56%, the top reaches 56% with a
-band of 58 rows (219.24 um), which gives a die of 3,140.16 by 1,746.36 um (5,483,850 um2, 1.80:1). A band
-of 225 um did not route, though (run 009), and the one that routes, 77 rows, gives 3,140.16 by 1,818.18
-um (5,709,376 um2, 1.73:1) with the top at 42.7%. A die of 1.6:1 at this width is 1,962.6 um tall,
-which leaves either a band of 435 um at 29% or lanes of 1,671.5 um at 51%. So 56% at both levels, a die
-of 1.6:1 and a band that routes cannot all hold, and the outline limit has to give up one of them. We
-propose 5,709,376 um2 for the top (lanes at 56%, the routable band, 1.73:1) and 1,175,760 um2 for the
-lane. Neither has been laid out yet.
+The lane's width is its 685.49 um macros, their halo and the corridor. The corridor's 150 tracks on
+each layer give 72.4 um, so the lane is 758.4 um wide, and the die area goal then leaves 408 rows. Of
+these the logic band takes 712 um, where its 176,440 um2 of cells fill 33% of the rows, and the north
+band 126 um, where 20,786 um2 fill 22%. The north band is kept that tall for the pins of two macros that
+face it and the nets that turn into it from the corridor.
+
+At the top, channel area counts against the die, so the channels are only as wide as the well rules
+ask (3.36 um), and the band takes what is left: 66 rows (249.48 um) under four lane outlines. The die is
+then 3,043.68 um wide and at most 5,484,000 / 3,043.68 = 1,801.8 um tall, so it cannot come nearer 1.6:1
+than 1.69:1 while both goals hold. Narrower lanes would need a corridor beyond 60% of its tracks. The
+shape stays a difference from the specification's about 1.6:1, listed as open. The first band plan of
+225 um, with 20 um channels and lanes of 1,750 um, did not route above the middle 64x64 macro (run 009).
+Abutted lanes with a band of 257.04 um routed, but broke the well rules at every lane boundary, and the
+band of 249.48 um between 3.36 um channels routes with no violation (run 012).
