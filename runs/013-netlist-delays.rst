@@ -9,6 +9,13 @@ top's are the netlist and extraction that its sign-off run had written before th
 writes each corner's SDF from the flat netlist and both levels' SPEF in 30 seconds, and each
 simulation takes 30 to 45 seconds. Lines from the runs are in runs/excerpts/netlist-delays.txt.
 
+The runs were made again on the final layouts, with the 3.36 um channels and the re-stitched chain 15
+(commit 5bba45e, the top's sign-off run of run 012). The table gives that run; the figures of the first
+run, on the abutted layout of commit 79e1c97, are in the text. The re-stitched chain feeds
+``u_reg_port.u_busy_sync.first`` from a ``reg_clk`` flop, and its first-stage violations then matched
+the SCD limit as well as D's, which the judge could not tell apart. The accepted list now takes SCD
+with D and SCE for a synchronizer's first flop.
+
 .. list-table::
    :header-rows: 1
 
@@ -17,7 +24,7 @@ simulation takes 30 to 45 seconds. Lines from the runs are in runs/excerpts/netl
      - fast (SDF minimum)
    * - MBIST, clean
      - pass, 10,298 cycles to the done read-back
-     - pass, 10,300 cycles
+     - pass, 10,298 cycles
    * - MBIST, one stuck cell in each table
      - each of the 15 fail bits alone
      - each of the 15 fail bits alone
@@ -25,11 +32,11 @@ simulation takes 30 to 45 seconds. Lines from the runs are in runs/excerpts/netl
      - pass on 16 chains, no unknown loaded
      - pass on 16 chains, no unknown loaded
    * - timing check violations in an MBIST run
-     - 66 at the first clock edge (5.1 to 6.3 ns) under reset, 28 in synchronizers
-     - 13 in synchronizers
+     - 122: 87 before the first clock edge at 34.72 ns, under reset, and 35 in synchronizers
+     - 13, in synchronizers
    * - timing check violations in capture
-     - 205 on the D pins of 15 command flops, all in shift
-     - none
+     - 90, on the D pins of the command flops, all in shift
+     - 3, in synchronizers
    * - bad case, table A of lane 2 read at 9.5 ns
      - refused, fail bits 0040
      - refused, fail bits 0040
@@ -38,7 +45,9 @@ simulation takes 30 to 45 seconds. Lines from the runs are in runs/excerpts/netl
      - refused, 477 violations on that flop
 
 Every cell, path and timing check of the SDF was applied. Only wires into the top's output pins of
-under a picosecond were not: 2 of 173,609 at the slow corner and 18 at the fast one.
+under a picosecond were not: 18 of 173,608 at either corner. In the first run the clean MBIST took
+10,298 cycles at the slow corner and 10,300 at the fast one, the slow MBIST run had 66 violations
+under reset and 28 in synchronizers, and capture at the slow corner had 205 on the command flops' D.
 
 The first runs kept the simulator's own treatment of the SRAM models, which times a module without a
 specify block at its pins. It applied the read paths and the wires but dropped the 17,660 checks that
