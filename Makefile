@@ -835,15 +835,15 @@ scan-table: $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(LANE)/scan_chains.txt
 
 # Sign-off of both levels from a clean build: the layout to GDS, the sign-off
 # command on the lane and then the top, and the project's own checks. Every
-# step runs; the target fails if any did. SIGNOFF_FLAGS=--release holds both
-# levels to the release bars.
+# step runs, and every own check within it; the target fails if any did.
+# SIGNOFF_FLAGS=--release holds both levels to the release bars.
 .PHONY: signoff handoff
 signoff: layout
 	@failed=0; \
 	signoff run signoff/$(LANE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MAKE) netlist netlist-cases NETLIST=final SCAN_STAGE=final || failed=$$((failed + 1)); \
-	$(MAKE) checks checks-cases || failed=$$((failed + 1)); \
+	$(MAKE) -k checks checks-cases || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 4 steps failed"; [ $$failed -eq 0 ]
 
 # Hand-off views for chip integration, from the routed levels and the
