@@ -100,9 +100,49 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 6,409,695
+   * - `012 <012-outline-at-56.rst>`_
+     - 4cd3fd9
+     - iqc_lane
+     - GDS, SIGNOFF PASS
+     - \+1.019
+     - 0
+     - \+0.075
+     - 0
+     - 0
+     - 1,175,368
+   * - `012 <012-outline-at-56.rst>`_
+     - a790b80
+     - maribo_iqc, abutted lanes
+     - GDS, sign-off fails DRC (n-well spacing at the lane boundaries)
+     - \+0.399
+     - 0
+     - \+0.075
+     - 0
+     - 0 from the router, 660 in DRC
+     - 5,481,232
+   * - `012 <012-outline-at-56.rst>`_
+     - 05dfd28
+     - maribo_iqc, 3.36 um channels
+     - GDS, SIGNOFF PASS
+     - \+0.500
+     - 0
+     - \+0.052
+     - 0
+     - 0
+     - 5,476,433
+   * - `015 <015-release-1.0.rst>`_
+     - 5ee55f0
+     - both, clean checkout
+     - GDS, release: SIGNOFF PASS at both levels, hand-off
+     - \+0.500 (top), +1.019 (lane)
+     - 0
+     - \+0.052 (top), +0.075 (lane)
+     - 0
+     - 0
+     - 5,476,433 (top)
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
 the checks across the levels in `008 <008-own-checks.rst>`_ and, on the signed-off layouts,
 `011 <011-own-checks-routed.rst>`_. The MBIST run and scan capture with routed delays are in
-`013 <013-netlist-delays.rst>`_, and the checks of the hand-off views in `014 <014-handoff-views.rst>`_.
+`013 <013-netlist-delays.rst>`_, and the checks of the hand-off views in `014 <014-handoff-views.rst>`_. Release 1.0 is `015 <015-release-1.0.rst>`_.

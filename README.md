@@ -9,56 +9,75 @@ calibration engine with three 64x64 SRAMs, register port, MBIST and scan). The p
 
 ![Routed top level](doc/images/maribo_iqc.png)
 
-*The routed top level: four lanes above the band with its three 64x64 SRAMs and the TopMetal2 straps
-that feed the lanes (picture made by `make pictures`).*
+*The routed top level, 3,043.68 by 1,799.28 um: four lanes 3.36 um apart above the 249.48 um band with
+its three 64x64 SRAMs (picture made by `make pictures`).*
 
-**Status: SIGNOFF PASS at both levels, with the utilization target missed.** Both levels are built to
-GDS by `make` from committed files, and the sign-off command gives SIGNOFF PASS on the lane and then on
-the top ([run 010](runs/010-both-levels-signoff.rst)). The project's own checks pass on the same layouts
-([run 011](runs/011-own-checks-routed.rst)). The dies are larger than the specification's 56%
-utilization asks: the lane is at 48.8% and the top at 42.1%, and the outlines derived at 56% in the
-specification's Sizing section have not been laid out. `make signoff` on a clean checkout of commit
-e5bccf1 rebuilt the same layouts, byte for byte in DEF, and passed all four of its steps in 54 minutes
-(runs/excerpts/make-signoff-clean.txt). Open items stand in `signoff/pending`.
+**Status: release 1.0 at commit 5ee55f0. SIGNOFF PASS at both levels under the release bars, with three items of our own open.**
 
-**RTL freeze** is at commit 043949e: the RTL has not changed since. A later RTL change needs a reason
-from a report, a review or a failing test.
+Both levels are laid out at the die area goals that 56% utilization gives (lane 1,175,368 um2, top
+5,476,433 um2) and built to GDS by `make` from committed files. The sign-off command gives SIGNOFF
+PASS on the lane and on the top ([run 012](runs/012-outline-at-56.rst)), and on a clean checkout of the
+release commit `signoff run --release` passed at both levels ([run 015](runs/015-release-1.0.rst)).
+The figures below come from the layouts of commit 05dfd28, which the release commit builds unchanged,
+byte for byte in DEF. `make signoff` on that checkout fails only its own-check step, on the two
+checks that miss below.
+
+Closed: function, timing in every mode at both corners, flat timing across the levels, DRC and LVS,
+drop, the die area goals at both levels, utilization, MBIST and scan on the routed netlists with and
+without routed delays, the hand-off views with the LEF, netlist and timing-session checks, the lane
+budgets and the test description.
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- Shape: the die is 1.69:1 against about 1.6:1. The lanes are as narrow as the corridor's 60% track
+  budget allows, and the die area goal sets the height, so no nearer shape meets both goals.
+- Clock latency: at the slow corner the SRAMs' clock pins, clocked one buffer stage early on purpose
+  for their read paths, stand 0.356 ns (lane) and 0.313 ns (top) before their level's mean, against
+  0.3 ns. The flops alone are within 0.10 and 0.07 ns.
+- The top's timing views differ from flat timing by up to 0.34 ns on the long `in_data` wires and by
+  sign-off's corner scaling of capacitance; the integration notes give the margins to keep.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 4 bins per cycle | 4.0 | [010](runs/010-both-levels-signoff.rst) |
-| latency, fixed | at most 12 cycles | 11 on every beat | [010](runs/010-both-levels-signoff.rst) |
-| core clock, setup at the slow corner | 8.68 ns, 0.26 ns uncertainty, 5% OCV, extracted | lane +1.044 ns, top +0.810 ns | [010](runs/010-both-levels-signoff.rst) |
-| hold at the fast corner | 0.05 ns uncertainty | lane +0.075 ns, top +0.047 ns | [010](runs/010-both-levels-signoff.rst) |
-| flat timing across both levels | setup and hold met in every mode | setup +0.810 ns, hold +0.052 ns (both levels extracted) | [011](runs/011-own-checks-routed.rst) |
-| clock insertion delay | every register within 0.3 ns of its level's mean | top 0.290 ns, lanes 0.229 ns; lane means within 0.08 ns of the top's | [011](runs/011-own-checks-routed.rst) |
-| MBIST run | at most 12,000 cycles, every port of 15 macros | exactly 10,263 cycles with no update in flight (RTL), 10,300 to the done read-back (routed netlists) | [010](runs/010-both-levels-signoff.rst), [011](runs/011-own-checks-routed.rst) |
-| utilization | 56% in lanes and top | lane 48.8%, top 42.1% | [010](runs/010-both-levels-signoff.rst), [011](runs/011-own-checks-routed.rst) |
-| outline | top about 1.6:1 | 3,140.16 x 2,041.2 um (1.54:1); lane 769.92 x 1,750.14 um | [010](runs/010-both-levels-signoff.rst) |
-| channels between lanes | at most 25 um | 20.08 um | [011](runs/011-own-checks-routed.rst) |
-| lane corridor | at most 60% of its tracks | 47% (164 nets) | [002](runs/002-first-placement.rst) |
-| scan chains | at most 600 flops | 16 chains, at most 506 flops; shift and capture pass on the routed netlists | [011](runs/011-own-checks-routed.rst) |
-| IR drop, workload | 2% in a lane, 1% at the top | lane 0.085%, top 0.174% | [010](runs/010-both-levels-signoff.rst) |
-| IR drop, MBIST | 2% in a lane, 1% at the top | lane 0.077%, top 0.077% | [011](runs/011-own-checks-routed.rst) |
-| hold buffers | under 10% of cell area | lane 0.99%, top 0.94% | [011](runs/011-own-checks-routed.rst) |
-| DRC and LVS | clean | both levels clean | [010](runs/010-both-levels-signoff.rst) |
-| power, workload | | lane 22.3 mW, whole block 105.3 mW (typical corner) | [010](runs/010-both-levels-signoff.rst) |
-| mutants | 26 of 30 and 14 of 20 caught | lane 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | [010](runs/010-both-levels-signoff.rst) |
-| coverage | 90% of lines and branches | 99.6% and 99.2% | [010](runs/010-both-levels-signoff.rst) |
+| throughput | 4 bins per cycle | 4.0 | [012](runs/012-outline-at-56.rst) |
+| latency, fixed | at most 12 cycles | 11 on every beat | [012](runs/012-outline-at-56.rst) |
+| core clock, setup at the slow corner | 8.68 ns, 0.26 ns uncertainty, 5% OCV, extracted | lane +1.019 ns, top +0.500 ns | [012](runs/012-outline-at-56.rst) |
+| hold at the fast corner | 0.05 ns uncertainty | lane +0.075 ns, top +0.052 ns | [012](runs/012-outline-at-56.rst) |
+| scan shift, setup at the slow corner | 40 ns | lane +3.257 ns, top +1.301 ns | [012](runs/012-outline-at-56.rst) |
+| flat timing across both levels | setup and hold met in every mode | setup +0.500 ns, hold +0.052 ns (both levels extracted) | [012](runs/012-outline-at-56.rst) |
+| lane budgets | one set for all four positions | worst slack through a lane's pins +1.490 ns setup, +0.095 ns hold ([lane budgets](doc/lane_budgets.rst)) | [012](runs/012-outline-at-56.rst) |
+| clock insertion delay | every register within 0.3 ns of its level's mean | flops: top 0.07 ns, lanes 0.10 ns; SRAM clock pins 0.313 and 0.356 ns at slow (open) | [012](runs/012-outline-at-56.rst) |
+| die area | lane at most 1,176,000 um2, top at most 5,484,000 um2 | lane 758.4 x 1,549.8 um = 1,175,368 um2, top 3,043.68 x 1,799.28 um = 5,476,433 um2 | [012](runs/012-outline-at-56.rst) |
+| outline | top about 1.6:1 | 1.69:1 (open) | [012](runs/012-outline-at-56.rst) |
+| utilization | 56% in lanes and top | lane 55.8%, top 55.7% | [012](runs/012-outline-at-56.rst) |
+| channels between lanes | at most 25 um | 3.36 um | [012](runs/012-outline-at-56.rst) |
+| lane corridor | at most 60% of its tracks | 57% (171 nets on 300 tracks) | [012](runs/012-outline-at-56.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros | 10,263 cycles with no update in flight (RTL); 10,298 to the done read-back on the routed netlists, with slow and fast routed delays, each of the 15 fail bits set alone by its planted fault | [012](runs/012-outline-at-56.rst), [013](runs/013-netlist-delays.rst) |
+| scan chains | at most 600 flops | 16 chains, at most 506 flops; shift and capture pass on the routed netlists, capture also with routed delays | [012](runs/012-outline-at-56.rst), [013](runs/013-netlist-delays.rst) |
+| IR drop, workload | 2% in a lane, 1% at the top | lane 0.099%, top 0.083% | [012](runs/012-outline-at-56.rst) |
+| IR drop, MBIST | 2% in a lane, 1% at the top | lane 0.078%, top 0.077% | [012](runs/012-outline-at-56.rst) |
+| hold buffers | under 10% of cell area | lane 0.96%, top 1.00% | [012](runs/012-outline-at-56.rst) |
+| DRC and LVS | clean | both levels clean | [012](runs/012-outline-at-56.rst) |
+| hand-off views | LEF and GDS agree, Liberty within 50 ps or 5% of flat timing | LEF: all pins of both levels within 5 nm; Liberty: up to 0.34 ns off (open) | [014](runs/014-handoff-views.rst) |
+| power, workload | | lane 22.1 mW, whole block 104.4 mW (typical corner) | [012](runs/012-outline-at-56.rst) |
+| mutants | 26 of 30 and 14 of 20 caught | lane 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | [015](runs/015-release-1.0.rst) |
+| coverage | 90% of lines and branches | 99.6% and 99.2% | [015](runs/015-release-1.0.rst) |
 | lane size | about 16,000 cells, `IMAGE_COEF_WIDTH` 10 to 14 | 11,233 logic cells at 14 | [001](runs/001-lane-trial-synthesis.rst), [010](runs/010-both-levels-signoff.rst) |
 | top size | about 15,000 cells | 11,198 logic cells | [010](runs/010-both-levels-signoff.rst) |
 
+**RTL freeze** is at commit 043949e: the RTL has not changed since.
+
 Known weaknesses, with details in the run records:
 
-- Utilization is 48.8% in the lane and 42.1% at the top, against 56%, and the outlines derived at 56%
-  are not laid out.
 - The sign-off RTL check rests some compare points on random cycles instead of a proof (216 of 5,035 in
-  the lane, 73 of 8,693 at the top), and three mutants of the lanes' MBIST controllers survive in the top's draw, each
-  without an effect at the ports, registers or macro pins.
+  the lane, 73 of 8,693 at the top), and three mutants of the lanes' MBIST controllers survive in the
+  top's draw, each without an effect at the ports, registers or macro pins.
 - DRC runs without the density rules, LVS treats the SRAMs as black boxes, and drop is static with
   ideal supplies at each level's pins.
+- A capture pulse given to `clk` and `reg_clk` at once can load the register port's request into 45
+  command flops (run 013); the test description and integration notes ask for separate pulses.
 - The bench loads most tables through a preload in its own SRAM models. A full reload through the
   register port is tested for one table.
 - The four-state simulator's log can end in BENCH PASS after an SRAM model's error. Only the exit
