@@ -33,6 +33,11 @@ both levels. The layouts came out the same as those of run 012, byte for byte in
      - pass: both GDS, LEF and Liberty at three corners, the flat netlist, SPEF of each level at
        three corners, the SDC of each level and mode, the scan order, the lane budgets, the test
        description, and ``commit.txt`` naming 5ee55f0 with no uncommitted changes
+   * - netlist runs with routed delays (``make netlist-sdf netlist-sdf-cases``), slow and fast, run
+       after it on the same build
+     - pass at both corners: MBIST clean in 10,298 cycles and each of the 15 planted faults' bits
+       alone, capture with no unknown, every timing check violation accepted for its written reason,
+       both bad cases refused; the same figures as run 013
    * - hand-off checks, run after it on the same build
      - LEF against GDS passes at both levels (every pin within 5 nm); the flat netlist is proven equal
        to the RTL at both levels; a fresh timing session from the hand-off files gives sign-off's
