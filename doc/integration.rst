@@ -296,6 +296,31 @@ Each check is seen to fail on a bad input. ``make handoff-check-equiv-case`` tur
 of a lane's datapath into an or gate (``tests/cases/handoff_flat_gate.sed``), and
 ``make handoff-check-timing-case`` cuts the core clock period of the functional constraints to
 8.0 ns (``tests/cases/handoff_clock_cut.sed``) and, in a second session, leaves out the lanes' SPEF.
+Without the lanes' SPEF the worst setup slack at the top still matches sign-off, so only the
+annotation check catches that case.
+
+Both checks pass on the release build's hand-off, whose ``commit.txt`` names ``5ee55f0``. Each proof
+takes about 10 s, and each timing session about 35 s. The flat figures agree with the top's sign-off
+report to within 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at slow
+     - hold at fast
+   * - ``func``, ``capture``, ``mbist``
+     - 0.5004 ns
+     - 0.0519 ns
+   * - ``shift``
+     - 1.3014 ns
+     - 0.0519 ns
+
+Outside shift the worst setup path runs in ``clk`` from ``u_registers.command_data`` to
+``u_table_arbiter.tbl_wdata``. In shift it is ``rst_n`` into the reset of an output flop, under its
+8.68 ns bound. In every mode the worst hold path runs from ``u_registers.command_data`` into a data
+pin of the top's reference SRAM. Each level keeps a few repair buffers whose output
+drives nothing (14 in all), and these alone have no parasitics.
 
 Known limits
 ------------

@@ -122,7 +122,7 @@ if {![dict exists $figures $key]} {
     if {$verdict eq "FAIL"} {
         set failed 1
     }
-    line [format "%-5s %-5s %-7s %-16s %7.3f ns, sign-off %7.3f ns, difference %+.3f ns  %s -> %s" \
+    line [format "%-5s %-5s %-7s %-16s %7.4f ns, sign-off %7.4f ns, difference %+.4f ns  %s -> %s" \
         $verdict $check $mode $corner $slack $signed $difference $from $to]
 }
 if {[llength $everything]} {
