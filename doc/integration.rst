@@ -299,8 +299,8 @@ of a lane's datapath into an or gate (``tests/cases/handoff_flat_gate.sed``), an
 Without the lanes' SPEF the worst setup slack at the top still matches sign-off, so only the
 annotation check catches that case.
 
-Both checks pass on the release build's hand-off, whose ``commit.txt`` names ``5ee55f0``. Each proof
-takes about 10 s, and each timing session about 35 s. The flat figures agree with the top's sign-off
+Both checks pass on the release build's hand-off, whose ``commit.txt`` names ``5ee55f0``. The two
+proofs take about 25 s together, and each timing session about 35 s. The flat figures agree with the top's sign-off
 report to within 0.1 ps:
 
 .. list-table::
