@@ -89,7 +89,8 @@ $(BUILD)/%.sum: FORCE
 	@$(STAMP) $@ $(STAMP_INPUTS)
 
 .SECONDEXPANSION:
-FLOW_COMMON = flow/open.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk tools/pnr_stage.tcl
+FLOW_COMMON = flow/open.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk tools/pnr_stage.tcl \
+	tools/pnr_hooks.tcl
 $(BUILD)/%/synth.sum: STAMP_INPUTS = $(RTL) designs/$(LEVEL).json constraints/$(LEVEL).sdc tools/synth.tcl tools/tools.mk
 $(BUILD)/%/floorplan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl
 $(BUILD)/%/scan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl
@@ -542,6 +543,7 @@ FLAT_MODES := func shift capture mbist
 FLAT_CORNERS := slow fast
 corner_slow := slow_1p08V_125C
 corner_fast := fast_1p32V_m40C
+corner_typical := typ_1p20V_25C
 liberty_slow := $(CELL_SLOW) $(call sram_slow,$(LANE_SRAM)) $(call sram_slow,$(TOP_SRAM))
 liberty_fast := $(CELL_FAST) $(call sram_fast,$(LANE_SRAM)) $(call sram_fast,$(TOP_SRAM))
 
@@ -631,6 +633,28 @@ check-skew-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST)
 	@$(call flat_run,$(CHECK_BUILD)/skew-case,func,slow,FLAT_SKEW_LIMIT=$(CASE_SKEW_LIMIT_NS))
 	@grep '^\(pass\|FAIL\)' $(CHECK_BUILD)/skew-case/timing.clocks.txt
 	@grep -q '^FAIL' $(CHECK_BUILD)/skew-case/timing.clocks.txt || { echo "the latency check passed a limit below its figures"; exit 1; }
+	@echo "refused, as it should be"
+
+# Flow against sign-off: the slack of the flow's worst 20 endpoints of each
+# level, setup at slow and hold at fast, beside sign-off's slack at the same
+# endpoints. The case shifts the flow's lane setup slacks by 0.1 ns.
+CORRELATION := $(CHECK_BUILD)/correlation
+correlation = python3 scripts/timing_correlation.py --level $(1) --setup $(2) --hold $(BUILD)/$(1)/10_hold_ends.txt \
+	--signoff build/signoff/$(1)/timing --out $(3)
+
+.PHONY: timing-correlation timing-correlation-case
+timing-correlation:
+	@mkdir -p $(CORRELATION)
+	@failed=0; for level in $(LANE) $(TOP); do \
+	  $(call correlation,$$level,$(BUILD)/$$level/10_setup_ends.txt,$(CORRELATION)/$$level.txt) || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+timing-correlation-case:
+	@mkdir -p $(CORRELATION)/case
+	@awk -f tests/cases/correlation_shifted.awk $(BUILD)/$(LANE)/10_setup_ends.txt > $(CORRELATION)/case/setup_ends.txt
+	@if $(call correlation,$(LANE),$(CORRELATION)/case/setup_ends.txt,$(CORRELATION)/case/$(LANE).txt) > /dev/null; then \
+	  echo "the correlation passed slacks 0.1 ns off sign-off's"; exit 1; fi
+	@grep '^correlation' $(CORRELATION)/case/$(LANE).txt
 	@echo "refused, as it should be"
 
 # Hold buffers, utilization, channels and, at the top, the die shape
@@ -858,9 +882,17 @@ $(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/10_eco.odb $(BUILD)/$(TOP)/abstract.sum
 	@mkdir -p $(@D)
 	$(call stage,$<,flow/abstract.tcl,abstract)
 
-$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/10_eco.odb $(BUILD)/$(TOP)/abstract.sum
+# The top's timing views read sign-off's extraction of their corner, stamped
+# so that a view is written again only when that extraction changes.
+$(TOP_VIEWS)/signoff_%.sum: FORCE
 	@mkdir -p $(@D)
-	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" $(call stage,$<,flow/timing_view.tcl,abstract)
+	@$(STAMP) $@ build/signoff/$(TOP)/parasitics/$(corner_$*).spef \
+	  || { echo "the top's $* view reads sign-off's extraction: run make signoff first"; exit 1; }
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/10_eco.odb $(BUILD)/$(TOP)/abstract.sum $(TOP_VIEWS)/signoff_%.sum
+	@mkdir -p $(@D)
+	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" VIEW_SPEF=build/signoff/$(TOP)/parasitics/$(corner_$*).spef \
+	  $(call stage,$<,flow/timing_view.tcl,abstract)
 
 handoff: layout $(TOP_ABSTRACT) $(HANDOFF_SDC)
 	@mkdir -p $(HANDOFF)

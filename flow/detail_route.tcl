@@ -24,7 +24,7 @@ proc write_route {} {
 # left. It is written at once, so that sign-off can count them, and gets no
 # repair or timing report, since extraction refuses shorted nets.
 detailed_route -output_drc $build/9_route_drc.rpt -droute_end_iter 64 -droute_time_limit $route_time_limit
-set left [finish_route]
+set left [finish_detailed_route]
 write_route
 if {$left} {
     puts "route: $left violations left, no repair on extracted wires"
@@ -32,15 +32,16 @@ if {$left} {
 }
 
 # Repair on extracted wires, which route and extract again after each round.
-# Hold keeps a margin at the SRAM inputs, and slew and load a margin of 15%,
-# since sign-off extracts the slow corner with 12% more capacitance.
-set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin -extract_args $extraction \
-    -design_args {-cap_margin 15 -slew_margin 15} -route_args [list -droute_time_limit $route_time_limit]
+# Its rounds extract at nominal capacitance, so hold keeps a margin at the
+# SRAM inputs, and slew and load a margin of 15%, for the 12% that sign-off
+# adds at the slow corner. The ECO stage then repairs on the corners' own
+# parasitics.
+repair_on_extracted_wires $extraction_rules $setup_margin $routed_hold_margin {-cap_margin 15 -slew_margin 15} \
+    [list -droute_time_limit $route_time_limit] $recover_area
 check_antennas
 
-# Reports on extracted wires
-extract_parasitics {*}$extraction -for_timing
+# Reports on the corners' parasitics
+read_routed_parasitics
 report_design_area
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $build/9_setup_ends.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew fanout} > $build/9_setup_paths.txt

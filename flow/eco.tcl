@@ -1,20 +1,21 @@
-# Electrical ECO on the routed design
+# Electrical and timing ECO on the routed design
 
 set ::clock_tree_built 1
 source flow/open.tcl
 set_routing_layers -signal $routing_layers
 
-# The routed repair sizes a driver only once its limit is broken, but sign-off
-# reads the slow corner's wires with 12% more capacitance than this
-# extraction. Drivers within 15% of a load limit are sized up or buffered
-# here, and only the nets that change are routed again. Slew keeps 25%, since
-# sign-off read 0.600 ns at a 64x64 macro's address pin where this extraction
-# gave 0.486 ns (limit 0.595 ns), behind a gate whose input slew was 1.2 ns.
-set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact]
-extract_parasitics {*}$extraction -for_timing
-follow_edits
-repair_design -cap_margin 15 -slew_margin 25
-set result [follow_edits -detailed -extract_args $extraction -route_args [list -droute_time_limit $route_time_limit]]
+# Repairs on the corners' parasitics, which equal sign-off's extraction up
+# to the two extractors' differences: a few percent on short nets. Slew and
+# load keep a margin of 10% for that, hold the routed stage's margin.
+# The edit session opens on timed wires and may estimate some of them, so
+# the corners' parasitics are read again after it opens.
+read_routed_parasitics
+begin_edits
+read_routed_parasitics
+repair_design -cap_margin 5 -slew_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin
+set result [route_edits $extraction_rules [list -droute_time_limit $route_time_limit]]
 global_route -end_incremental
 puts "eco: $result"
 
@@ -24,11 +25,11 @@ global_connect
 check_placement -verbose
 check_antennas
 
-# Reports on extracted wires
-extract_parasitics {*}$extraction -for_timing
+# Reports on the corners' parasitics
+read_routed_parasitics
 report_check_types -max_capacitance -max_slew -violators
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $build/10_setup_ends.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $build/10_hold_ends.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 3 > $build/10_setup_ends.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end -digits 3 > $build/10_hold_ends.txt
 foreach scene {slow fast} {
     report_checks -path_delay max -scenes $scene -format slack_only
     report_checks -path_delay min -scenes $scene -format slack_only

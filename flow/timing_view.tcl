@@ -1,4 +1,4 @@
-# Lane timing view at one corner, on the routed lane's extracted wires
+# Timing view of a level at one corner, on its routed wires
 
 # The constraints leave out the driving cell, which would otherwise be counted
 # into every arc of the view.
@@ -6,5 +6,11 @@ set ::iqc_abstract 1
 set ::clock_tree_built 1
 source flow/open.tcl
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+# The hand-off views read sign-off's own extraction of the corner, the
+# lane's views for the top's layout the flow's, scaled alike.
+if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    read_routed_parasitics
+}
 write_timing_model -library_name ${level}_$::env(CORNER) $build/${level}_$::env(CORNER).lib

@@ -72,6 +72,9 @@ set cts_max_skew 0.15
 set setup_margin 0.05
 set hold_margin 0.1
 set routed_hold_margin 0.05
+# The routed repair keeps the setup slack that it finds, since the lane's
+# repairs fit the utilization target without trading it for area.
+set recover_area 0
 set sram_clock_stages_early 1
 
 # Routing

@@ -72,6 +72,9 @@ set cts_max_skew 0.15
 set setup_margin 0.05
 set hold_margin 0.1
 set routed_hold_margin 0.05
+# Setup slack beyond the margin is traded for cell area once routed, since
+# the utilization target leaves little room for the repairs' buffers.
+set recover_area 1
 set sram_clock_stages_early 1
 
 # Routing
