@@ -2206,10 +2206,11 @@ module maribo_iqc_tb;
       fail($sformatf("%0d beats still expected at the end", expected.size()));
     $display("%s: %0d beats in, %0d out, %0d tone updates, latency %0d to %0d cycles, %0d cycles",
              test_name, beats_in, beats_out, tone_beats, latency_min, latency_max, cycle);
-    if (errors == 0)
+    if (errors == 0 && tb_macro_pkg::model_errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL (%0d errors)", errors);
+      $display("BENCH FAIL (%0d errors in the bench, %0d in the macro models)", errors,
+               tb_macro_pkg::model_errors);
     $finish;
   end
 

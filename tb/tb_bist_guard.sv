@@ -22,8 +22,9 @@ module tb_bist_guard (
         edges++;
       if (edges == 2 && en_history[1] != en_history[0] && enable_history != 2'b00
           && tb_macro_pkg::reset_done && !tb_macro_pkg::abort_allowed)
-        $error("%m: enable high around a BIST_EN change (enables %b, BIST_EN %b)",
-               enable_history, en_history);
+        tb_macro_pkg::model_error($sformatf(
+            "%m: enable high around a BIST_EN change (enables %b, BIST_EN %b)",
+            enable_history, en_history));
     end
   end
 

@@ -33,6 +33,15 @@ package tb_macro_pkg;
   // so the models judge no pin activity before then.
   bit reset_done = 1'b0;
 
+  // Errors flagged by the macro models and the BIST guards. The bench's final line counts them,
+  // because the simulator's own report of an $error shows only in its exit status.
+  int model_errors = 0;
+
+  function automatic void model_error(input string message);
+    model_errors++;
+    $error("%s", message);
+  endfunction
+
   function automatic void register_owner(string name, logic [31:0] data);
     int id;
     id = int'(data[3:0]);

@@ -70,14 +70,15 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     bit value;
     tb_macro_pkg::march_operation(march_step % RUN_STEPS, 64, expected_address, write, value);
     if (!march_wrong && !march_active) begin
-      $error("%m: BIST operation with no rising BIST_EN before it");
+      tb_macro_pkg::model_error($sformatf("%m: BIST operation with no rising BIST_EN before it"));
       march_wrong = 1'b1;
     end
     if (!march_wrong && (march_step >= RUN_STEPS
                          || int'(address) != expected_address || wen !== write
                          || ren !== !write || write && din !== {64{value}})) begin
-      $error("%m: BIST operation %0d is word %0d wen %b ren %b data %h, not %s%0d at word %0d",
-             march_step, address, wen, ren, din, write ? "w" : "r", value, expected_address);
+      tb_macro_pkg::model_error($sformatf(
+          "%m: BIST operation %0d is word %0d wen %b ren %b data %h, not %s%0d at word %0d",
+          march_step, address, wen, ren, din, write ? "w" : "r", value, expected_address));
       march_wrong = 1'b1;
     end
     march_step++;
@@ -99,10 +100,12 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
         if (id >= 0 && id < 15)
           tb_macro_pkg::march_runs[id]++;
         if (lead_edges != 1 || tail_edges != 1)
-          $error("%m: %0d idle edges after BIST_EN rose and %0d before it fell, not 1 and 1",
-                 lead_edges, tail_edges);
+          tb_macro_pkg::model_error($sformatf(
+              "%m: %0d idle edges after BIST_EN rose and %0d before it fell, not 1 and 1",
+              lead_edges, tail_edges));
       end else if (!tb_macro_pkg::abort_allowed) begin
-        $error("%m: BIST_EN fell after %0d of %0d March C- operations", march_step, RUN_STEPS);
+        tb_macro_pkg::model_error($sformatf("%m: BIST_EN fell after %0d of %0d March C- operations",
+                                            march_step, RUN_STEPS));
       end
     end
     en_previous = A_BIST_EN;

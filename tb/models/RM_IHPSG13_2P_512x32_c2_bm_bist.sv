@@ -107,14 +107,15 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     bit value;
     tb_macro_pkg::march_operation(march_step % PORT_STEPS, 512, expected_address, write, value);
     if (!march_wrong && !march_active) begin
-      $error("%m: BIST operation with no rising BIST_EN before it");
+      tb_macro_pkg::model_error($sformatf("%m: BIST operation with no rising BIST_EN before it"));
       march_wrong = 1'b1;
     end
     if (!march_wrong && (march_step >= RUN_STEPS || port != march_step / PORT_STEPS
                          || int'(address) != expected_address || wen !== write
                          || ren !== !write || write && din !== {32{value}})) begin
-      $error("%m: BIST operation %0d is port %0d word %0d wen %b ren %b data %h, not %s%0d at %0d",
-             march_step, port, address, wen, ren, din, write ? "w" : "r", value, expected_address);
+      tb_macro_pkg::model_error($sformatf(
+          "%m: BIST operation %0d is port %0d word %0d wen %b ren %b data %h, not %s%0d at %0d",
+          march_step, port, address, wen, ren, din, write ? "w" : "r", value, expected_address));
       march_wrong = 1'b1;
     end
     march_step++;
@@ -136,10 +137,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         if (id >= 0 && id < 15)
           tb_macro_pkg::march_runs[id]++;
         if (lead_edges != 1 || tail_edges != 1)
-          $error("%m: %0d idle edges after BIST_EN rose and %0d before it fell, not 1 and 1",
-                 lead_edges, tail_edges);
+          tb_macro_pkg::model_error($sformatf(
+              "%m: %0d idle edges after BIST_EN rose and %0d before it fell, not 1 and 1",
+              lead_edges, tail_edges));
       end else if (!tb_macro_pkg::abort_allowed) begin
-        $error("%m: BIST_EN fell after %0d of %0d March C- operations", march_step, RUN_STEPS);
+        tb_macro_pkg::model_error($sformatf("%m: BIST_EN fell after %0d of %0d March C- operations",
+                                            march_step, RUN_STEPS));
       end
     end
     en_previous = A_BIST_EN;
@@ -171,7 +174,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     a_access = a_men && (a_wen || a_ren);
     a_word = a_addr;
     if (tb_macro_pkg::reset_done && a_access && b_access && b_time == a_time && b_word == a_word)
-      $error("%m: ports A and B access word %0d in one cycle", a_word);
+      tb_macro_pkg::model_error($sformatf("%m: ports A and B access word %0d in one cycle",
+                                          a_word));
     if (A_BIST_EN && a_men && tb_macro_pkg::reset_done)
       march_check(0, a_addr, a_wen, a_ren, a_din);
     if (a_men && a_wen) begin
@@ -193,7 +197,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     b_access = b_men && (b_wen || b_ren);
     b_word = b_addr;
     if (tb_macro_pkg::reset_done && a_access && b_access && b_time == a_time && b_word == a_word)
-      $error("%m: ports A and B access word %0d in one cycle", b_word);
+      tb_macro_pkg::model_error($sformatf("%m: ports A and B access word %0d in one cycle",
+                                          b_word));
     if (B_BIST_EN && b_men && tb_macro_pkg::reset_done)
       march_check(1, b_addr, b_wen, b_ren, b_din);
     if (b_men && b_wen) begin
