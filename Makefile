@@ -283,15 +283,35 @@ BENCH_FILES = $(call bench_field,files)
 TESTS ?= $(patsubst +test=%,%,$(call bench_field,plusargs))
 BENCH_MODELS := tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
 
-.PHONY: sim
+# File list of a bench run: its folder, then the SRAM models
+sim_files = printf '%s\n' $(TOP_RTL) $(filter %_pkg.sv,$(BENCH_FILES)) $(2) $(filter-out %_pkg.sv,$(BENCH_FILES)) $(CELL_MODELS) > $(1)/files.f
+
+.PHONY: sim sim-model-error-case
 sim:
 	@mkdir -p $(SIM_BUILD)
-	@printf '%s\n' $(TOP_RTL) $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) $(filter-out %_pkg.sv,$(BENCH_FILES)) $(CELL_MODELS) > $(SIM_BUILD)/files.f
+	@$(call sim_files,$(SIM_BUILD),$(BENCH_MODELS))
 	@failed=0; for test in $(TESTS); do \
 	  $(SIMULATE) -f $(SIM_BUILD)/files.f --top maribo_iqc_tb +test=$$test > $(SIM_BUILD)/$$test.log 2>&1; \
 	  status=$$?; last=$$(tail -1 $(SIM_BUILD)/$$test.log); echo "$$test: $$last"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
+
+# The workload run with a 512x32 model whose same-word check fires on every
+# update, while the bench's own checks still pass. It must end on a line
+# other than BENCH PASS and with a non-zero exit status.
+MODEL_CASE := $(SIM_BUILD)/model-error-case
+MODEL_CASE_SRAM := $(MODEL_CASE)/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
+
+sim-model-error-case:
+	@mkdir -p $(MODEL_CASE)
+	sed -f tests/cases/model_error_same_word.sed tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv > $(MODEL_CASE_SRAM)
+	@! cmp -s tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv $(MODEL_CASE_SRAM) || { echo "the recipe changed nothing"; exit 1; }
+	@$(call sim_files,$(MODEL_CASE),$(filter-out %_2P_512x32_c2_bm_bist.sv,$(BENCH_MODELS)) $(MODEL_CASE_SRAM))
+	@$(SIMULATE) -f $(MODEL_CASE)/files.f --top maribo_iqc_tb +test=workload > $(MODEL_CASE)/run.log 2>&1; \
+	status=$$?; last=$$(tail -1 $(MODEL_CASE)/run.log); echo "exit status $$status, last line: $$last"; \
+	grep -q 'ports A and B access word' $(MODEL_CASE)/run.log || { echo "the planted model error did not fire"; exit 1; }; \
+	if [ $$status -ne 0 ] && [ "$$last" != "BENCH PASS" ]; then echo "refused, as it should be"; \
+	else echo "the bench passed a run with a model error"; exit 1; fi
 
 # Continuous integration: model, vectors, bench with its mutants, then the flow
 .PHONY: ci model-test vectors-check ci-bench
