@@ -64,7 +64,8 @@
       "+test=frame_errors",
       "+test=vectors",
       "+test=dither",
-      "+test=same_word"
+      "+test=same_word",
+      "+test=register_load"
     ],
     "data": [
       "tests/cases"

@@ -1983,52 +1983,125 @@ module maribo_iqc_tb;
       read_reg(ADDR_TBL_DATA, read_data);
     endtask
 
-    // Vectors from the Python model
-    task automatic run_vectors();
-      logic [31:0] table_words [0:6143];
-      logic [63:0] reference_rows [0:63];
-      logic [129:0] beats [0:4095];
-      logic [129:0] outputs [0:4095];
-      logic [31:0] settings [0:3];
-      int count;
-      $readmemh("tests/cases/vectors_tables.hex", table_words);
-      $readmemh("tests/cases/vectors_reference.hex", reference_rows);
-      $readmemh("tests/cases/vectors_beats.hex", beats);
-      $readmemh("tests/cases/vectors_outputs.hex", outputs);
-      $readmemh("tests/cases/vectors_settings.hex", settings);
-      if (settings[0] === 'x || table_words[6143] === 'x) begin
+    // Vectors from the Python model: tables and reference list before the beats, the output of
+    // every beat, settings, and the tables and capture buffer after the last beat
+    logic [31:0] vector_tables [0:6143];
+    logic [63:0] vector_reference [0:63];
+    logic [129:0] vector_beats [0:4095];
+    logic [129:0] vector_outputs [0:4095];
+    logic [31:0] vector_settings [0:3];
+    logic [31:0] vector_tables_final [0:6143];
+    logic [63:0] vector_capture [0:127];
+
+    task automatic read_vectors(output bit complete);
+      $readmemh("tests/cases/vectors_tables.hex", vector_tables);
+      $readmemh("tests/cases/vectors_reference.hex", vector_reference);
+      $readmemh("tests/cases/vectors_beats.hex", vector_beats);
+      $readmemh("tests/cases/vectors_outputs.hex", vector_outputs);
+      $readmemh("tests/cases/vectors_settings.hex", vector_settings);
+      $readmemh("tests/cases/vectors_tables_final.hex", vector_tables_final);
+      $readmemh("tests/cases/vectors_capture.hex", vector_capture);
+      complete = vector_settings[0] !== 'x && vector_tables[6143] !== 'x
+                 && vector_tables_final[6143] !== 'x && vector_capture[127] !== 'x;
+      if (!complete)
         fail("vector files missing or short");
-        return;
-      end
-      for (int id = 0; id < 12; id++)
-        for (int i = 0; i < 512; i++)
-          tb_macro_pkg::preload[id][i] = {32'd0, table_words[512 * id + i]};
-      for (int id = 0; id < 12; id++)
-        tb_macro_pkg::preload_enable[id] = 1'b1;
-      identify_macros();
+    endtask
+
+    // Reference list, count and CTRL through the register port, then every beat against the
+    // vector file and the bench model
+    task automatic replay_vectors();
+      int count;
       set_window(SELECT_REFERENCE, 0);
       for (int p = 0; p < 64; p++) begin
-        write_reg(ADDR_TBL_DATA, reference_rows[p][31:0]);
-        write_reg(ADDR_TBL_DATA, reference_rows[p][63:32]);
+        write_reg(ADDR_TBL_DATA, vector_reference[p][31:0]);
+        write_reg(ADDR_TBL_DATA, vector_reference[p][63:32]);
       end
-      write_reg(ADDR_TONE_COUNT, settings[1]);
-      write_reg(ADDR_CTRL, settings[0]);
-      count = int'(settings[2]);
+      write_reg(ADDR_TONE_COUNT, vector_settings[1]);
+      write_reg(ADDR_CTRL, vector_settings[0]);
+      count = int'(vector_settings[2]);
       for (int i = 0; i < count; i++)
-        if (outputs[i][129])
-          reference_out.push_back(outputs[i]);
+        if (vector_outputs[i][129])
+          reference_out.push_back(vector_outputs[i]);
       reference_active = 1'b1;
       idle(4);
       for (int i = 0; i < count; i++)
-        beat(beats[i][129], beats[i][128], beats[i][127:0]);
+        beat(vector_beats[i][129], vector_beats[i][128], vector_beats[i][127:0]);
       idle(LATENCY + 2);
       if (reference_out.size() != 0)
         fail($sformatf("%0d beats of the vector file did not come out", reference_out.size()));
       idle(600);
-      check_reg(ADDR_CAL_COUNT, settings[3]);
+      check_reg(ADDR_CAL_COUNT, vector_settings[3]);
+    endtask
+
+    task automatic run_vectors();
+      bit complete;
+      read_vectors(complete);
+      if (!complete)
+        return;
+      for (int id = 0; id < 12; id++)
+        for (int i = 0; i < 512; i++)
+          tb_macro_pkg::preload[id][i] = {32'd0, vector_tables[512 * id + i]};
+      for (int id = 0; id < 12; id++)
+        tb_macro_pkg::preload_enable[id] = 1'b1;
+      identify_macros();
+      replay_vectors();
       for (int l = 0; l < 4; l++)
         for (int t = 0; t < 2; t++)
           check_lane_words(l, t, 0, 64);
+    endtask
+
+    // The vectors with every lane table written through the register port alone, no signature
+    // or preload first, so that every word the block reads comes from a port write. The capture
+    // buffer and all 12 tables are then read back and compared with the Python model.
+    task automatic run_register_load();
+      bit complete;
+      longint start;
+      logic [31:0] read_data;
+      logic [31:0] expected_word;
+      int mismatches;
+      read_vectors(complete);
+      if (!complete)
+        return;
+      start = cycle;
+      for (int id = 0; id < 12; id++) begin
+        set_window(4 * (id / 3) + id % 3, 0);
+        for (int i = 0; i < 512; i++)
+          write_reg(ADDR_TBL_DATA, vector_tables[512 * id + i]);
+        check_reg(ADDR_TBL_INDEX, 32'd0);
+      end
+      $display("register load: 6,144 lane table words in %0d cycles", cycle - start);
+      replay_vectors();
+
+      // Capture buffer, two halves a row
+      mismatches = 0;
+      for (int w = 0; w < 2; w++) begin
+        set_window(w ? SELECT_CAPTURE1 : SELECT_CAPTURE0, 0);
+        for (int i = 0; i < 128; i++) begin
+          read_reg(ADDR_TBL_DATA, read_data);
+          expected_word = vector_capture[64 * w + i / 2][32 * (i % 2)+:32];
+          if (read_data !== expected_word) begin
+            mismatches++;
+            fail($sformatf("capture word %0d, row %0d half %0d: read %h, Python model %h", w,
+                           i / 2, i % 2, read_data, expected_word));
+          end
+        end
+      end
+
+      // Every lane table after calibration
+      for (int id = 0; id < 12; id++) begin
+        set_window(4 * (id / 3) + id % 3, 0);
+        for (int i = 0; i < 512; i++) begin
+          read_reg(ADDR_TBL_DATA, read_data);
+          expected_word = vector_tables_final[512 * id + i];
+          if (read_data !== expected_word) begin
+            mismatches++;
+            fail($sformatf("lane %0d table %0d word %0d: read %h, Python model %h", id / 3, id % 3,
+                           i, read_data, expected_word));
+          end
+        end
+      end
+      $display("register load: 256 capture and 6,144 table words read back, %0d unlike the model",
+               mismatches);
     endtask
 
     // Loop gain of 1/64 and B 30 LSB from its null: only the dither moves it
@@ -2197,6 +2270,7 @@ module maribo_iqc_tb;
       "mbist_faults": bench.run_mbist_faults();
       "frame_errors": bench.run_frame_errors();
       "vectors": bench.run_vectors();
+      "register_load": bench.run_register_load();
       "dither": bench.run_dither();
       "same_word": bench.run_same_word();
       default: fail($sformatf("unknown test %s", test_name));
