@@ -97,6 +97,7 @@ sign-off checks of both levels. Other targets:
 | command | what it does |
 |---|---|
 | `make sim` | every bench test in the four-state simulator (`TESTS=name` for one) |
+| `make sim-model-error-case` | the workload test with an SRAM model that flags an error, which passes only when the bench's last line and exit status report the failure |
 | `make lane`, `make top` | synthesis and the layout stages of a level, with its picture and floorplan check |
 | `make layout` | both levels to GDS, with the lane's abstract and timing views |
 | `make early` | the sign-off command's early checks of both levels |
