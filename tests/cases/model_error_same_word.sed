@@ -1,2 +1,3 @@
-# 512x32 model whose port B edge flags ports A and B at different words in one cycle, as if they met
-/^  always @(posedge b_clock)/,/^  end/ s/b_word == a_word/b_word != a_word/
+# 512x32 model whose same-word check flags ports A and B at different words in one cycle, as if they met.
+# Both ports' edges are changed, since either may run last in a time step.
+s/b_word == a_word/b_word != a_word/
