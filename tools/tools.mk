@@ -39,6 +39,10 @@ EQUIV = $(TOOLS)equiv.sh
 # Simulation
 SIMULATE = poppy sim --threads 2 --build-threads 2
 
+# The bench stops at its first error, an assertion in the RTL among them, so
+# that no log of a failed run ends in its pass line.
+SIMULATE_BENCH = $(SIMULATE) --stop-after-errors 1
+
 # Netlists run from unknown with the kit's cell models and without their
 # timing checks, since the netlist checks run without delays.
 SIMULATE_NETLIST = $(SIMULATE) -nospecify
