@@ -292,7 +292,7 @@ sim:
 	@mkdir -p $(SIM_BUILD)
 	@$(call sim_files,$(SIM_BUILD),$(BENCH_MODELS))
 	@failed=0; for test in $(TESTS); do \
-	  $(SIMULATE) -f $(SIM_BUILD)/files.f --top maribo_iqc_tb +test=$$test > $(SIM_BUILD)/$$test.log 2>&1; \
+	  $(SIMULATE_BENCH) -f $(SIM_BUILD)/files.f --top maribo_iqc_tb +test=$$test > $(SIM_BUILD)/$$test.log 2>&1; \
 	  status=$$?; last=$$(tail -1 $(SIM_BUILD)/$$test.log); echo "$$test: $$last"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
@@ -308,7 +308,7 @@ sim-model-error-case:
 	sed -f tests/cases/model_error_same_word.sed tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv > $(MODEL_CASE_SRAM)
 	@! cmp -s tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv $(MODEL_CASE_SRAM) || { echo "the recipe changed nothing"; exit 1; }
 	@$(call sim_files,$(MODEL_CASE),$(filter-out %_2P_512x32_c2_bm_bist.sv,$(BENCH_MODELS)) $(MODEL_CASE_SRAM))
-	@$(SIMULATE) -f $(MODEL_CASE)/files.f --top maribo_iqc_tb +test=workload > $(MODEL_CASE)/run.log 2>&1; \
+	@$(SIMULATE_BENCH) -f $(MODEL_CASE)/files.f --top maribo_iqc_tb +test=workload > $(MODEL_CASE)/run.log 2>&1; \
 	status=$$?; last=$$(tail -1 $(MODEL_CASE)/run.log); echo "exit status $$status, last line: $$last"; \
 	grep -q 'ports A and B access word' $(MODEL_CASE)/run.log || { echo "the planted model error did not fire"; exit 1; }; \
 	if [ $$status -ne 0 ] && [ "$$last" != "BENCH PASS" ]; then echo "refused, as it should be"; \
