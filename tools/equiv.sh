@@ -9,8 +9,8 @@ work=$(realpath -m "$3")
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# The RTL, libraries, synthesis stages, clocks and reset come from the
-# Makefile's EQUIV_ variables. Macros are compared at their pins.
+# The RTL, libraries, synthesis stages, clocks, reset and claim come from
+# the Makefile's EQUIV_ variables. Macros are compared at their pins.
 blackbox=()
 for module in ${EQUIV_BLACKBOX:-}; do
     blackbox+=(--blackbox "$module")
@@ -52,25 +52,46 @@ input_paths:
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${libraries%, }]
-mode: replace
-reset: {${EQUIV_RESET}: 0}
-reset_cycles: 2
 golden_x: free
 coarse_cells: true
 clock: [${clocks%, }]
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
-budget_wall_s: 900
+budget_wall_s: ${EQUIV_BUDGET_S:-900}
 threads: ${THREADS:-8}
 report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
 
+# Register by register, as the sign-off comparison pairs them, or from
+# reset with registers free. A set flop may stand as the complement of a
+# clear flop, which the paired claim allows only with plain controls.
+if [ "${EQUIV_REGISTERS:-free}" = paired ]; then
+    printf 'registers: paired\npolarity: either\ncontrols: plain\n' >> "$work/job.yaml"
+else
+    echo "mode: replace" >> "$work/job.yaml"
+    echo "reset: {${EQUIV_RESET}: 0}" >> "$work/job.yaml"
+    # The checker counts reset ticks of a lone clock only. With several
+    # clocks it counts none, whatever reset_cycles says, unless told whose
+    # ticks count, and then it takes one tick of each clock with both running.
+    if [ $(wc -w <<< "$EQUIV_CLOCKS") -eq 1 ]; then
+        echo "reset_cycles: 2" >> "$work/job.yaml"
+    else
+        printf 'reset_cycles: 1\nsettle_on: two_clocks\n' >> "$work/job.yaml"
+    fi
+fi
+
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
+
+# A reset start that counts no tick is not the start that was asked for.
+if [ $status -eq 0 ] && grep -q 'no tick of any clock counted' run.log; then
+    echo "proof: did not run (the reset counted no clock tick)"
+    exit 5
+fi
 
 # Verdict in the project's words, which the Makefile reads. Only exit 0 is
 # a proof. Exit 2 is no answer, which can hide a real fault.
