@@ -84,8 +84,10 @@ fi
 
 cd "$work"
 status=0
+start=$(date +%s.%N)
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
+awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { printf "proof time: %.1f s\n", end - start }'
 
 # A reset start that counts no tick is not the start that was asked for.
 if [ $status -eq 0 ] && grep -q 'no tick of any clock counted' run.log; then
