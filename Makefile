@@ -1086,6 +1086,67 @@ handoff-check-timing-case:
 	  || { echo "hand-off timing passed without the lanes' parasitics"; exit 1; }
 	@echo "refused, as it should be"
 
+# Proofs of the mutants that survive the top's draw
+# Each mutant is proven on the smallest unit around its instance that makes
+# the claim true. The unit's RTL gets the mutant's patch on that instance
+# alone, is synthesized as a level is, and is proven against the unit's own
+# RTL from reset with scan_en held low. Every mutant sits in a lane, and the
+# four lanes are one module, so one proof covers the mutant in any lane. A
+# proof's verdict must be the one listed here: 107 changes the A table's
+# BIST address pins in cycles where no BIST port is enabled, which its
+# second proof shows to be the only change.
+MUTANT_BUILD := build/mutants
+MUTANT_RTL = $(LANE_RTL) tests/cases/mutants/iqc_lane_bist_used.sv
+MUTANT_PROOFS := 27 94 107-pins 107
+mutant_patch = $(firstword $(subst -, ,$(1)))
+mutant_unit_27 := iqc_lane_north
+mutant_path_27 := u_bist.u_march
+mutant_verdict_27 := equal
+mutant_unit_94 := iqc_lane_north
+mutant_path_94 := u_bist.u_march
+mutant_verdict_94 := equal
+mutant_unit_107-pins := iqc_lane_bist
+mutant_path_107-pins := u_march
+mutant_verdict_107-pins := different
+mutant_unit_107 := iqc_lane_bist_used
+mutant_path_107 := u_bist.u_march
+mutant_verdict_107 := equal
+mutant_unit_2 := iqc_lane_bist
+mutant_path_2 := u_march
+mutant_verdict_2 := different
+
+$(MUTANT_BUILD)/%/rtl/files.f: tests/cases/mutants/$$(call mutant_patch,$$*).patch scripts/mutant_rtl.py $$(MUTANT_RTL)
+	rm -rf $(@D)
+	python3 scripts/mutant_rtl.py --top $(mutant_unit_$*) --instance $(mutant_path_$*) --patch $< --out $(@D) $(MUTANT_RTL)
+
+$(MUTANT_BUILD)/%/synth.v: $(MUTANT_BUILD)/%/rtl/files.f constraints/$(LANE).sdc tools/synth.tcl tools/tools.mk
+	SYNTH_TOP=$(mutant_unit_$*) SYNTH_OUT=$(@D) SYNTH_FILES="$$(cat $<)" SYNTH_BLACKBOX= \
+	SYNTH_LIBERTY="$(CELL_SLOW) $(call sram_slow,$(LANE_SRAM))" \
+	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(LANE_SRAM))" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_SDC=constraints/$(LANE).sdc SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(MUTANT_BUILD)/%/verdict.txt: $(MUTANT_BUILD)/%/synth.v tools/equiv.sh
+	EQUIV_RTL="$(MUTANT_RTL)" EQUIV_LIBERTY="$(CELL_SLOW)" EQUIV_MACRO_LIBERTY="$(call sram_slow,$(LANE_SRAM))" \
+	EQUIV_STAGES=$(@D)/stages EQUIV_CLOCKS=clk EQUIV_RESET=rst_n EQUIV_BUDGET_S=600 \
+	$(EQUIV) $(mutant_unit_$*) $< $(@D)/proof > $(@D)/proof.log 2>&1; \
+	echo "$* on $(mutant_unit_$*): $$(grep '^proof: ' $(@D)/proof.log || echo 'proof: did not run')" \
+	  "$$(grep '^proof time: ' $(@D)/proof.log)" > $@
+
+.PHONY: mutant-proofs mutant-proofs-case
+mutant-proofs: $(foreach mutant,$(MUTANT_PROOFS),$(MUTANT_BUILD)/$(mutant)/verdict.txt)
+	@cat $^
+	@failed=0; $(foreach mutant,$(MUTANT_PROOFS),grep -q ': proof: $(mutant_verdict_$(mutant))' $(MUTANT_BUILD)/$(mutant)/verdict.txt \
+	  || { echo "$(mutant): the proof must give $(mutant_verdict_$(mutant))"; failed=1; };) \
+	[ $$failed -eq 0 ] || { echo "mutant proofs: FAIL"; exit 1; }
+	@echo "mutant proofs: pass"
+
+# Mutant 2 of the same draw, which the bench catches, must be told apart.
+mutant-proofs-case: $(MUTANT_BUILD)/2/verdict.txt
+	@cat $<
+	@grep -q ': proof: different' $< || { echo "the proof passed a mutant with an effect"; exit 1; }
+	@echo "refused, as it should be"
+
 # Every command the build needs must be installed.
 .PHONY: tools-check
 tools-check:
