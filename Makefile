@@ -1147,6 +1147,56 @@ mutant-proofs-case: $(MUTANT_BUILD)/2/verdict.txt
 	@grep -q ': proof: different' $< || { echo "the proof passed a mutant with an effect"; exit 1; }
 	@echo "refused, as it should be"
 
+# Products that the sign-off RTL check leaves to random cycles
+# The check compares the synthesized netlist with the RTL register by
+# register, and leaves the upper bits of the lane's eight products and the
+# top's partial products and their sum to random cycles. The lane's
+# netlist is proven here register by register, which covers those points.
+# The top's netlist can't be paired that way, since its set flops stand as
+# complements of clear flops behind a reset that passes a test_mode choice,
+# so it is proven from reset with registers free, and the engine, which
+# holds every such point of the top, is synthesized alone and proven
+# register by register.
+PRODUCT_BUILD := build/products
+ENGINE_RTL := rtl/iqc_pkg.sv rtl/iqc_clock_gate.sv rtl/iqc_engine.sv
+
+$(PRODUCT_BUILD)/engine/synth.v: $(ENGINE_RTL) constraints/$(TOP).sdc tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	SYNTH_TOP=iqc_engine SYNTH_OUT=$(@D) SYNTH_FILES="$(ENGINE_RTL)" SYNTH_BLACKBOX= SYNTH_LIBERTY="$(CELL_SLOW)" \
+	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_SDC=constraints/$(TOP).sdc SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+product_proof = EQUIV_LIBERTY="$(CELL_SLOW)" EQUIV_BUDGET_S=600 $(EQUIV) $(1) $(2) $(3) > $(3).log 2>&1; \
+	echo "$(4): $$(grep '^proof: ' $(3).log || echo 'proof: did not run') $$(grep '^proof time: ' $(3).log)" | tee -a $(PRODUCT_BUILD)/$(5)
+
+.PHONY: product-proofs product-proofs-case
+product-proofs: $(BUILD)/$(LANE)/synth.v $(BUILD)/$(TOP)/synth.v $(PRODUCT_BUILD)/engine/synth.v
+	@rm -f $(PRODUCT_BUILD)/verdicts.txt
+	@EQUIV_RTL="$(LANE_RTL)" EQUIV_MACRO_LIBERTY="$(call sram_slow,$(LANE_SRAM))" EQUIV_STAGES=$(BUILD)/$(LANE)/stages \
+	  EQUIV_CLOCKS=clk EQUIV_REGISTERS=paired \
+	  $(call product_proof,$(LANE),$(BUILD)/$(LANE)/synth.v,$(PRODUCT_BUILD)/lane,lane netlist by register,verdicts.txt)
+	@EQUIV_RTL="$(ENGINE_RTL)" EQUIV_STAGES=$(PRODUCT_BUILD)/engine/stages EQUIV_CLOCKS=clk EQUIV_REGISTERS=paired \
+	  $(call product_proof,iqc_engine,$(PRODUCT_BUILD)/engine/synth.v,$(PRODUCT_BUILD)/engine/proof,engine alone by register,verdicts.txt)
+	@EQUIV_RTL="$(TOP_RTL)" EQUIV_MACRO_LIBERTY="$(call sram_slow,$(TOP_SRAM))" EQUIV_STAGES=$(BUILD)/$(TOP)/stages \
+	  EQUIV_CLOCKS="clk reg_clk" EQUIV_RESET=rst_n EQUIV_BLACKBOX=$(LANE) \
+	  $(call product_proof,$(TOP),$(BUILD)/$(TOP)/synth.v,$(PRODUCT_BUILD)/top,top netlist from reset,verdicts.txt)
+	@[ "$$(grep -c ': proof: equal' $(PRODUCT_BUILD)/verdicts.txt)" -eq 3 ] || { echo "product proofs: FAIL"; exit 1; }
+	@echo "product proofs: pass"
+
+# One gate inside the radix-4 product that feeds the lane's u_datapath.ar_xr[20]
+product-proofs-case: $(BUILD)/$(LANE)/synth.v
+	@mkdir -p $(PRODUCT_BUILD)/case
+	sed -f tests/cases/lane_product_gate.sed $< > $(PRODUCT_BUILD)/case/synth.v
+	@test "$$(diff $< $(PRODUCT_BUILD)/case/synth.v | grep -c '^>')" -eq 1 \
+	  || { echo "the recipe must change exactly one line of the netlist"; exit 1; }
+	@rm -f $(PRODUCT_BUILD)/case/verdicts.txt
+	@EQUIV_RTL="$(LANE_RTL)" EQUIV_MACRO_LIBERTY="$(call sram_slow,$(LANE_SRAM))" EQUIV_STAGES=$(BUILD)/$(LANE)/stages \
+	  EQUIV_CLOCKS=clk EQUIV_REGISTERS=paired \
+	  $(call product_proof,$(LANE),$(PRODUCT_BUILD)/case/synth.v,$(PRODUCT_BUILD)/case/lane,lane netlist by register,case/verdicts.txt)
+	@grep -q ': proof: different' $(PRODUCT_BUILD)/case/verdicts.txt || { echo "the proof passed a broken product"; exit 1; }
+	@echo "refused, as it should be"
+
 # Every command the build needs must be installed.
 .PHONY: tools-check
 tools-check:
