@@ -282,7 +282,9 @@ against the lane's RTL, and ``maribo_iqc`` against the top's RTL with the lane a
 at its pins. We prove by level because the four lanes are one module, so one proof covers all four,
 and because each level keeps the hints of its own synthesis, where the top was synthesized with the
 lane as a black box. The scan outputs are taken off both sides, since the RTL ties them low. A proof
-that ends undecided fails.
+that ends undecided fails. The lane's proof holds ``rst_n`` low for two ticks of ``clk``. The top's
+holds it for one tick of ``clk`` and one of ``reg_clk``, both running, because the equivalence tool
+counts reset ticks of two clocks only that way.
 
 ``make handoff-check-timing`` starts OpenSTA from the flat netlist, the kit's Liberty, each level's
 SPEF (the lane's under every lane instance) and the resolved constraints, in one session for each mode

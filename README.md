@@ -72,8 +72,14 @@ Open, each in `signoff/pending` with its figure and cause:
 Known weaknesses, with details in the run records:
 
 - The sign-off RTL check rests some compare points on random cycles instead of a proof (216 of 5,035 in
-  the lane, 73 of 8,693 at the top), and three mutants of the lanes' MBIST controllers survive in the
-  top's draw, each without an effect at the ports, registers or macro pins.
+  the lane, 73 of 8,693 at the top, all in products and the engine's sum of partial products).
+  `make product-proofs` proves the lane's synthesized netlist register by register. The top's netlist
+  is proven only from reset, at its ports and the pins of its macros and lanes, and the engine, which
+  holds the 73 points, register by register on a synthesis of its own.
+- Three mutants of the lanes' MBIST controllers survive in the top's draw. `make mutant-proofs` proves
+  27 and 94 without an effect at the ports and macro pins. Mutant 107 changes the A table's BIST
+  address pins in cycles where no BIST port of the macro is enabled, and is proven without an effect in
+  every other cycle and at every other pin.
 - DRC runs without the density rules, LVS treats the SRAMs as black boxes, and drop is static with
   ideal supplies at each level's pins.
 - A capture pulse given to `clk` and `reg_clk` at once can load the register port's request into 45
@@ -106,6 +112,8 @@ sign-off checks of both levels. Other targets:
 | `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, hold buffers, utilization, channels, drop under MBIST, and the lane budgets table against the lane's constraints |
 | `make lane-budgets` | the lane budgets table (*Maribo-IQC lane budgets*) from the lane's constraints and the flat timing runs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan order for integration, into `build/handoff` (see *Integration notes*, Hand-off views) |
+| `make mutant-proofs` | proofs of the mutants that survive the top's draw, each on the smallest unit around it (`mutant-proofs-case` must refuse a mutant that the bench catches) |
+| `make product-proofs` | proofs of both levels' synthesized netlists that cover the compare points which sign-off rests on random cycles (`product-proofs-case` must refuse one changed gate in a product) |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
 equivalence tools (their versions and the step each runs are in [tools/README.rst](tools/README.rst)),
