@@ -1,5 +1,4 @@
-// The A table's MBIST controller as its macro uses it: the address counts only on an edge where a BIST
-// port is enabled, since the macro reads BIST_ADDR with BIST_EN and that port's BIST_MEN high alone.
+// The A table's MBIST controller, with its address shown only where the macro takes it
 module iqc_lane_bist_used (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,6 +36,7 @@ module iqc_lane_bist_used (
     .bist_din (bist_din)
   );
 
+  // The macro reads BIST_ADDR only on an edge with BIST_EN and that port's BIST_MEN high.
   assign bist_addr_used = bist_en && bist_men != 2'b00 ? bist_addr : 9'd0;
 
 endmodule
