@@ -1113,7 +1113,8 @@ mutant_path_107 := u_bist.u_march
 mutant_verdict_107 := equal
 mutant_unit_2 := iqc_lane_bist
 mutant_path_2 := u_march
-mutant_verdict_2 := different
+mutant_unit_address := iqc_lane_bist_used
+mutant_path_address := u_bist.u_march
 
 $(MUTANT_BUILD)/%/rtl/files.f: tests/cases/mutants/$$(call mutant_patch,$$*).patch scripts/mutant_rtl.py $$(MUTANT_RTL)
 	rm -rf $(@D)
@@ -1141,10 +1142,14 @@ mutant-proofs: $(foreach mutant,$(MUTANT_PROOFS),$(MUTANT_BUILD)/$(mutant)/verdi
 	[ $$failed -eq 0 ] || { echo "mutant proofs: FAIL"; exit 1; }
 	@echo "mutant proofs: pass"
 
-# Mutant 2 of the same draw, which the bench catches, must be told apart.
-mutant-proofs-case: $(MUTANT_BUILD)/2/verdict.txt
-	@cat $<
-	@grep -q ': proof: different' $< || { echo "the proof passed a mutant with an effect"; exit 1; }
+# Mutant 2 of the same draw, which the bench catches, must be told apart,
+# and so must an address fault of 107's unit, where the macro takes the
+# address.
+mutant-proofs-case: $(MUTANT_BUILD)/2/verdict.txt $(MUTANT_BUILD)/address/verdict.txt
+	@cat $^
+	@for verdict in $^; do \
+	  grep -q ': proof: different' $$verdict || { echo "the proof passed a mutant with an effect"; exit 1; }; \
+	done
 	@echo "refused, as it should be"
 
 # Products that the sign-off RTL check leaves to random cycles
