@@ -1090,8 +1090,10 @@ handoff-check-timing-case:
 # Each mutant is proven on the smallest unit around its instance that makes
 # the claim true. The unit's RTL gets the mutant's patch on that instance
 # alone, is synthesized as a level is, and is proven against the unit's own
-# RTL from reset with scan_en held low. Every mutant sits in a lane, and the
-# four lanes are one module, so one proof covers the mutant in any lane. A
+# RTL from reset with scan_en held low. Each unit takes clk and rst_n
+# straight from the lane's ports, so its proof starts as the lane's does,
+# and holds whatever its other inputs do. Every mutant sits in a lane, and
+# the four lanes are one module, so one proof covers the mutant in any lane. A
 # proof's verdict must be the one listed here: 107 changes the A table's
 # BIST address pins in cycles where no BIST port is enabled, which its
 # second proof shows to be the only change.
