@@ -1138,6 +1138,124 @@ handoff-check-timing-case:
 	  || { echo "hand-off timing passed without the lanes' parasitics"; exit 1; }
 	@echo "refused, as it should be"
 
+# Proofs of the mutants that survive the top's draw
+# Each mutant is proven on the smallest unit around its instance that makes
+# the claim true. The unit's RTL gets the mutant's patch on that instance
+# alone, is synthesized as a level is, and is proven against the unit's own
+# RTL from reset with scan_en held low. Each unit takes clk and rst_n
+# straight from the lane's ports, so its proof starts as the lane's does,
+# and holds whatever its other inputs do. Every mutant sits in a lane, and
+# the four lanes are one module, so one proof covers the mutant in any lane. A
+# proof's verdict must be the one listed here: 107 changes the A table's
+# BIST address pins in cycles where no BIST port is enabled, which its
+# second proof shows to be the only change.
+MUTANT_BUILD := build/mutants
+MUTANT_RTL = $(LANE_RTL) tests/cases/mutants/iqc_lane_bist_used.sv
+MUTANT_PROOFS := 27 94 107-pins 107
+mutant_patch = $(firstword $(subst -, ,$(1)))
+mutant_unit_27 := iqc_lane_north
+mutant_path_27 := u_bist.u_march
+mutant_verdict_27 := equal
+mutant_unit_94 := iqc_lane_north
+mutant_path_94 := u_bist.u_march
+mutant_verdict_94 := equal
+mutant_unit_107-pins := iqc_lane_bist
+mutant_path_107-pins := u_march
+mutant_verdict_107-pins := different
+mutant_unit_107 := iqc_lane_bist_used
+mutant_path_107 := u_bist.u_march
+mutant_verdict_107 := equal
+mutant_unit_2 := iqc_lane_bist
+mutant_path_2 := u_march
+mutant_unit_address := iqc_lane_bist_used
+mutant_path_address := u_bist.u_march
+
+$(MUTANT_BUILD)/%/rtl/files.f: tests/cases/mutants/$$(call mutant_patch,$$*).patch scripts/mutant_rtl.py $$(MUTANT_RTL)
+	rm -rf $(@D)
+	python3 scripts/mutant_rtl.py --top $(mutant_unit_$*) --instance $(mutant_path_$*) --patch $< --out $(@D) $(MUTANT_RTL)
+
+$(MUTANT_BUILD)/%/synth.v: $(MUTANT_BUILD)/%/rtl/files.f constraints/$(LANE).sdc tools/synth.tcl tools/tools.mk
+	SYNTH_TOP=$(mutant_unit_$*) SYNTH_OUT=$(@D) SYNTH_FILES="$$(cat $<)" SYNTH_BLACKBOX= \
+	SYNTH_LIBERTY="$(CELL_SLOW) $(call sram_slow,$(LANE_SRAM))" \
+	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(LANE_SRAM))" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_SDC=constraints/$(LANE).sdc SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(MUTANT_BUILD)/%/verdict.txt: $(MUTANT_BUILD)/%/synth.v tools/equiv.sh
+	EQUIV_RTL="$(MUTANT_RTL)" EQUIV_LIBERTY="$(CELL_SLOW)" EQUIV_MACRO_LIBERTY="$(call sram_slow,$(LANE_SRAM))" \
+	EQUIV_STAGES=$(@D)/stages EQUIV_CLOCKS=clk EQUIV_RESET=rst_n EQUIV_BUDGET_S=600 \
+	$(EQUIV) $(mutant_unit_$*) $< $(@D)/proof > $(@D)/proof.log 2>&1; \
+	echo "$* on $(mutant_unit_$*): $$(grep '^proof: ' $(@D)/proof.log || echo 'proof: did not run')" \
+	  "$$(grep '^proof time: ' $(@D)/proof.log)" > $@
+
+.PHONY: mutant-proofs mutant-proofs-case
+mutant-proofs: $(foreach mutant,$(MUTANT_PROOFS),$(MUTANT_BUILD)/$(mutant)/verdict.txt)
+	@cat $^
+	@failed=0; $(foreach mutant,$(MUTANT_PROOFS),grep -q ': proof: $(mutant_verdict_$(mutant))' $(MUTANT_BUILD)/$(mutant)/verdict.txt \
+	  || { echo "$(mutant): the proof must give $(mutant_verdict_$(mutant))"; failed=1; };) \
+	[ $$failed -eq 0 ] || { echo "mutant proofs: FAIL"; exit 1; }
+	@echo "mutant proofs: pass"
+
+# Mutant 2 of the same draw, which the bench catches, must be told apart,
+# and so must an address fault of 107's unit, where the macro takes the
+# address.
+mutant-proofs-case: $(MUTANT_BUILD)/2/verdict.txt $(MUTANT_BUILD)/address/verdict.txt
+	@cat $^
+	@for verdict in $^; do \
+	  grep -q ': proof: different' $$verdict || { echo "the proof passed a mutant with an effect"; exit 1; }; \
+	done
+	@echo "refused, as it should be"
+
+# Products that the sign-off RTL check leaves to random cycles
+# The check compares the synthesized netlist with the RTL register by
+# register, and leaves the upper bits of the lane's eight products and the
+# top's partial products and their sum to random cycles. The lane's
+# netlist is proven here register by register, which covers those points.
+# The top's netlist can't be paired that way, since its set flops stand as
+# complements of clear flops behind a reset that passes a test_mode choice,
+# so it is proven from reset with registers free, and the engine, which
+# holds every such point of the top, is synthesized alone and proven
+# register by register.
+PRODUCT_BUILD := build/products
+ENGINE_RTL := rtl/iqc_pkg.sv rtl/iqc_clock_gate.sv rtl/iqc_engine.sv
+
+$(PRODUCT_BUILD)/engine/synth.v: $(ENGINE_RTL) constraints/$(TOP).sdc tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	SYNTH_TOP=iqc_engine SYNTH_OUT=$(@D) SYNTH_FILES="$(ENGINE_RTL)" SYNTH_BLACKBOX= SYNTH_LIBERTY="$(CELL_SLOW)" \
+	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_SDC=constraints/$(TOP).sdc SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+product_proof = EQUIV_LIBERTY="$(CELL_SLOW)" EQUIV_BUDGET_S=600 $(EQUIV) $(1) $(2) $(3) > $(3).log 2>&1; \
+	echo "$(4): $$(grep '^proof: ' $(3).log || echo 'proof: did not run') $$(grep '^proof time: ' $(3).log)" | tee -a $(PRODUCT_BUILD)/$(5)
+
+.PHONY: product-proofs product-proofs-case
+product-proofs: $(BUILD)/$(LANE)/synth.v $(BUILD)/$(TOP)/synth.v $(PRODUCT_BUILD)/engine/synth.v
+	@rm -f $(PRODUCT_BUILD)/verdicts.txt
+	@EQUIV_RTL="$(LANE_RTL)" EQUIV_MACRO_LIBERTY="$(call sram_slow,$(LANE_SRAM))" EQUIV_STAGES=$(BUILD)/$(LANE)/stages \
+	  EQUIV_CLOCKS=clk EQUIV_REGISTERS=paired \
+	  $(call product_proof,$(LANE),$(BUILD)/$(LANE)/synth.v,$(PRODUCT_BUILD)/lane,lane netlist by register,verdicts.txt)
+	@EQUIV_RTL="$(ENGINE_RTL)" EQUIV_STAGES=$(PRODUCT_BUILD)/engine/stages EQUIV_CLOCKS=clk EQUIV_REGISTERS=paired \
+	  $(call product_proof,iqc_engine,$(PRODUCT_BUILD)/engine/synth.v,$(PRODUCT_BUILD)/engine/proof,engine alone by register,verdicts.txt)
+	@EQUIV_RTL="$(TOP_RTL)" EQUIV_MACRO_LIBERTY="$(call sram_slow,$(TOP_SRAM))" EQUIV_STAGES=$(BUILD)/$(TOP)/stages \
+	  EQUIV_CLOCKS="clk reg_clk" EQUIV_RESET=rst_n EQUIV_BLACKBOX=$(LANE) \
+	  $(call product_proof,$(TOP),$(BUILD)/$(TOP)/synth.v,$(PRODUCT_BUILD)/top,top netlist from reset,verdicts.txt)
+	@[ "$$(grep -c ': proof: equal' $(PRODUCT_BUILD)/verdicts.txt)" -eq 3 ] || { echo "product proofs: FAIL"; exit 1; }
+	@echo "product proofs: pass"
+
+# One gate inside the radix-4 product that feeds the lane's u_datapath.ar_xr[20]
+product-proofs-case: $(BUILD)/$(LANE)/synth.v
+	@mkdir -p $(PRODUCT_BUILD)/case
+	sed -f tests/cases/lane_product_gate.sed $< > $(PRODUCT_BUILD)/case/synth.v
+	@test "$$(diff $< $(PRODUCT_BUILD)/case/synth.v | grep -c '^>')" -eq 1 \
+	  || { echo "the recipe must change exactly one line of the netlist"; exit 1; }
+	@rm -f $(PRODUCT_BUILD)/case/verdicts.txt
+	@EQUIV_RTL="$(LANE_RTL)" EQUIV_MACRO_LIBERTY="$(call sram_slow,$(LANE_SRAM))" EQUIV_STAGES=$(BUILD)/$(LANE)/stages \
+	  EQUIV_CLOCKS=clk EQUIV_REGISTERS=paired \
+	  $(call product_proof,$(LANE),$(PRODUCT_BUILD)/case/synth.v,$(PRODUCT_BUILD)/case/lane,lane netlist by register,case/verdicts.txt)
+	@grep -q ': proof: different' $(PRODUCT_BUILD)/case/verdicts.txt || { echo "the proof passed a broken product"; exit 1; }
+	@echo "refused, as it should be"
+
 # Every command the build needs must be installed.
 .PHONY: tools-check
 tools-check:
