@@ -580,9 +580,11 @@ TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 
 .PHONY: checks checks-cases check-flat-timing check-skew check-layout-targets check-ir-mbist \
 	check-flat-timing-case check-skew-case check-layout-targets-case check-ir-mbist-case
-checks: check-flat-timing check-skew check-layout-targets check-ir-mbist check-lane-budgets
+checks: check-flat-timing check-skew check-layout-targets check-ir-mbist check-lane-budgets mutant-proofs product-proofs \
+	timing-correlation
 checks-cases: check-flat-timing-case check-skew-case check-layout-targets-case check-ir-mbist-case \
-	check-lane-budgets-case lane-budgets-case
+	check-lane-budgets-case lane-budgets-case \
+	mutant-proofs-case product-proofs-case timing-correlation-case
 
 # Input stamps, rewritten only when the content of the files changes, so that
 # the checks never ask the flow to rebuild what they read
