@@ -591,8 +591,8 @@ $(TOP_ESTIMATE)/final.v: $(CHECK_BUILD)/top_estimate.sum scripts/estimate_parasi
 $(TOP_ESTIMATE)/estimate.spef: $(TOP_ESTIMATE)/final.v ;
 
 # Flat timing, one run for each mode and corner (func_slow and so on). A run
-# that stops before its end fails here; its slacks are judged below. The run
-# of func also measures the clock latency of every register.
+# that stops before its end fails here; its annotation and slacks are judged
+# below. The run of func also measures the clock latency of every register.
 flat_run = mkdir -p $(1) && \
 	FLAT_MODE=$(2) FLAT_CORNER=$(corner_$(3)) FLAT_TOP=$(TOP) FLAT_LANE=$(LANE) FLAT_REPORT=$(1)/timing \
 	FLAT_LIBERTY="$(liberty_$(3))" FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(call top_spef,$(corner_$(3))) \
@@ -609,7 +609,7 @@ $(CHECK_BUILD)/flat/%/timing.txt: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) scripts
 check-flat-timing: $(FLAT_RUNS)
 	@head -1 $< | cut -c7-
 	@grep -h '^\(pass\|FAIL\)' $^
-	@for run in $^; do grep -q '^pass  hold' $$run && grep -q '^pass  setup' $$run || failed=1; done; \
+	@for run in $^; do grep -q '^pass  annotation' $$run && grep -q '^pass  hold' $$run && grep -q '^pass  setup' $$run || failed=1; done; \
 	[ -z "$$failed" ] || { echo "flat timing: FAIL (worst paths across the lanes' boundaries in $(CHECK_BUILD)/flat/*/timing.txt)"; exit 1; }
 	@echo "flat timing: pass"
 
@@ -618,12 +618,23 @@ check-skew: $(CHECK_BUILD)/flat/func_slow/timing.txt $(CHECK_BUILD)/flat/func_fa
 	@! grep -q '^FAIL' $(foreach t,$^,$(dir $(t))timing.clocks.txt) || { echo "clock latency: FAIL"; exit 1; }
 	@echo "clock latency: pass"
 
-# The flat run with setup and hold uncertainty beyond the slacks found
+# The flat run with setup and hold uncertainty beyond the slacks found, and
+# with two nets cut from the lane's parasitics, one of them across the lane
+# boundary
 check-flat-timing-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST)
 	@$(call flat_run,$(CHECK_BUILD)/flat-case,func,slow,FLAT_SDC=tests/cases/flat_timing_tight.sdc)
 	@grep '^\(pass\|FAIL\)' $(CHECK_BUILD)/flat-case/timing.txt
 	@grep -q '^FAIL  setup' $(CHECK_BUILD)/flat-case/timing.txt && grep -q '^FAIL  hold' $(CHECK_BUILD)/flat-case/timing.txt \
 	  || { echo "flat timing passed constraints it can't meet"; exit 1; }
+	@echo "refused, as it should be"
+	@mkdir -p $(CHECK_BUILD)/annotation-case
+	awk -f tests/cases/spef_cut_nets.awk $(call lane_spef,$(corner_slow)) > $(CHECK_BUILD)/annotation-case/lane.spef
+	@[ $$(grep -c '^\*D_NET' $(CHECK_BUILD)/annotation-case/lane.spef) -lt $$(grep -c '^\*D_NET' $(call lane_spef,$(corner_slow))) ] \
+	  || { echo "the recipe cut no net"; exit 1; }
+	@$(call flat_run,$(CHECK_BUILD)/annotation-case,func,slow,FLAT_LANE_SPEF=$(CHECK_BUILD)/annotation-case/lane.spef)
+	@grep '^\(pass\|FAIL\)  annotation' $(CHECK_BUILD)/annotation-case/timing.txt
+	@grep -q '^FAIL  annotation .* [1-9][0-9]* drivers partly annotated, [1-9][0-9]* with loads unannotated' $(CHECK_BUILD)/annotation-case/timing.txt \
+	  || { echo "flat timing passed parasitics with nets cut out"; exit 1; }
 	@echo "refused, as it should be"
 
 # The latency check with a tightened limit

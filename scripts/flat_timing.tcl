@@ -13,8 +13,6 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_LANE_NETLIST)
 link_design $top
 
-# Parasitics
-# Each lane reads the lane's own extraction under its instance path.
 set lanes {}
 foreach cell [get_cells -filter "ref_name == $lane_module" *] {
     lappend lanes [get_full_name $cell]
@@ -23,22 +21,33 @@ if {![llength $lanes]} {
     puts "FAIL  flat $mode $corner: $top holds no instance of $lane_module"
     exit 1
 }
-foreach lane $lanes {
-    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+
+# Parasitics
+# The top's file must come first. A lane's file read under its instance path
+# adds its port nets to the top's net at the lane pin, where the top's file
+# replaces whatever a net held. Read the other way round, a net that crosses
+# a lane boundary keeps the wires of one level only. A lane file read twice
+# without the top's in between counts its port nets twice, so the pair is
+# always read together.
+proc read_parasitics {} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach lane $::lanes {
+        read_spef -path $lane $::env(FLAT_LANE_SPEF)
+    }
 }
-read_spef $::env(FLAT_TOP_SPEF)
+read_parasitics
 
 # Constraints
 # The constraints place the port budgets at the mean clock arrival, which
-# needs the clock trees as built. The top's parasitics are read again after
-# them, since a port load set after a parasitics file is not timed until the
-# file is read again.
+# needs the clock trees as built. The parasitics are read again after them,
+# since a port load set after a parasitics file is not timed until the file
+# is read again.
 set SIGNOFF_MODE $mode
 set clock_tree_built 1
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$top.sdc"}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(FLAT_TOP_SPEF)
+read_parasitics
 
 set summary [open $report.txt w]
 set failed 0
@@ -47,6 +56,56 @@ proc line {text} {
     puts $text
 }
 line "data  top $::env(FLAT_TOP_NETLIST) with $::env(FLAT_TOP_SPEF), [llength $lanes] lanes $::env(FLAT_LANE_NETLIST) with $::env(FLAT_LANE_SPEF), constraints $sdc"
+
+# Annotation
+# Every driver must see all of its loads in its extracted network. A driver
+# in the first list of the report with no load at all is a repair buffer
+# left without a load, with no wire to extract, and is only counted.
+report_parasitic_annotation -report_unannotated > $report.annotation.txt
+set annotation [read [set file [open $report.annotation.txt]]]
+close $file
+set counts [dict create]
+set unannotated {}
+set partial {}
+set section ""
+foreach text [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $text -> count section]} {
+        dict set counts $section $count
+        continue
+    }
+    if {[regexp {^ (\S+)$} $text -> name]} {
+        switch $section {
+            unannotated {lappend unannotated $name}
+            "partially unannotated" {lappend partial $name}
+        }
+    }
+}
+set loaded 0
+set loadless 0
+foreach name $unannotated {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+    if {[llength $net] && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+        incr loadless
+    } else {
+        incr loaded
+    }
+}
+if {[dict size $counts] != 2 || [dict get $counts unannotated] != [llength $unannotated]
+    || [dict get $counts "partially unannotated"] != [llength $partial]} {
+    line "FAIL  annotation $mode $corner: the annotation report could not be read ($report.annotation.txt)"
+    set failed 1
+} else {
+    set verdict [expr {$loaded + [llength $partial] ? "FAIL" : "pass"}]
+    if {$verdict eq "FAIL"} {
+        set failed 1
+    }
+    line [format "%-5s annotation %-7s %-16s %d drivers partly annotated, %d with loads unannotated, %d without a load" \
+        $verdict $mode $corner [llength $partial] $loaded $loadless]
+}
 
 # Setup and hold
 foreach {check side} {setup max hold min} {
