@@ -534,6 +534,7 @@ include tests/cases/check_limits_tight.mk
 # allows a port register.
 SKEW_LIMIT_NS := 0.3
 CHANNEL_LIMIT_UM := 25
+MAX_SLEW_NS ?= 1.0
 IR_LANE_LIMIT_PCT := 2.0
 IR_TOP_LIMIT_PCT := 1.0
 
@@ -556,10 +557,10 @@ top_spef = $(if $(TOP_SIGNED),$(TOP_SIGNOFF)/parasitics/$(1).spef,$(TOP_ESTIMATE
 lane_spef = $(LANE_SIGNOFF)/parasitics/$(1).spef
 TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 
-.PHONY: checks checks-cases check-flat-timing check-skew check-layout-targets check-ir-mbist \
-	check-flat-timing-case check-skew-case check-layout-targets-case check-ir-mbist-case
-checks: check-flat-timing check-skew check-layout-targets check-ir-mbist check-lane-budgets
-checks-cases: check-flat-timing-case check-skew-case check-layout-targets-case check-ir-mbist-case \
+.PHONY: checks checks-cases check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist \
+	check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case
+checks: check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist check-lane-budgets
+checks-cases: check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case \
 	check-lane-budgets-case lane-budgets-case
 
 # Input stamps, rewritten only when the content of the files changes, so that
@@ -592,7 +593,8 @@ $(TOP_ESTIMATE)/estimate.spef: $(TOP_ESTIMATE)/final.v ;
 
 # Flat timing, one run for each mode and corner (func_slow and so on). A run
 # that stops before its end fails here; its annotation and slacks are judged
-# below. The run of func also measures the clock latency of every register.
+# below. Each run also lists the slew and load of every pin, and the run of
+# func measures the clock latency of every register.
 flat_run = mkdir -p $(1) && \
 	FLAT_MODE=$(2) FLAT_CORNER=$(corner_$(3)) FLAT_TOP=$(TOP) FLAT_LANE=$(LANE) FLAT_REPORT=$(1)/timing \
 	FLAT_LIBERTY="$(liberty_$(3))" FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(call top_spef,$(corner_$(3))) \
@@ -635,6 +637,23 @@ check-flat-timing-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST)
 	@grep '^\(pass\|FAIL\)  annotation' $(CHECK_BUILD)/annotation-case/timing.txt
 	@grep -q '^FAIL  annotation .* [1-9][0-9]* drivers partly annotated, [1-9][0-9]* with loads unannotated' $(CHECK_BUILD)/annotation-case/timing.txt \
 	  || { echo "flat timing passed parasitics with nets cut out"; exit 1; }
+	@echo "refused, as it should be"
+
+# Worst slew and load of each level in every run, and the pins over the
+# slew limit
+check-slew: $(FLAT_RUNS) scripts/slew_table.tcl
+	@tclsh scripts/slew_table.tcl $(MAX_SLEW_NS) $(dir $(FLAT_RUNS))
+
+# The slew table with a limit below every run's worst slew
+check-slew-case: $(FLAT_RUNS) scripts/slew_table.tcl
+	@mkdir -p $(CHECK_BUILD)/slew-case
+	@if tclsh scripts/slew_table.tcl $(CASE_MAX_SLEW_NS) $(dir $(FLAT_RUNS)) > $(CHECK_BUILD)/slew-case/table.txt; then \
+	  cat $(CHECK_BUILD)/slew-case/table.txt; echo "the slew check passed a limit below its figures"; exit 1; fi
+	@cat $(CHECK_BUILD)/slew-case/table.txt
+	@! grep '^FAIL' $(CHECK_BUILD)/slew-case/table.txt | grep -qv '^FAIL  \S\+ \+\S\+ \+\(lane\|top\) ' \
+	  || { echo "refused for another reason"; exit 1; }
+	@[ $$(grep -c '^FAIL  \S\+ \+\S\+ \+\(lane\|top\) ' $(CHECK_BUILD)/slew-case/table.txt) -eq $$(( 2 * $(words $(FLAT_RUNS)) )) ] \
+	  || { echo "a run passed a limit below its figures"; exit 1; }
 	@echo "refused, as it should be"
 
 # The latency check with a tightened limit

@@ -137,6 +137,60 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $repo
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $report.hold_ends.txt
 close $summary
 
+# Slew and load of every pin
+# Every pin with a limit is listed, and a listing as long as its count
+# would be cut, so the count is set far above the design's pins. The slew
+# listing is judged by make against its own limit. The worst load of each
+# level is named here, with its net.
+set_cmd_units -time ns -capacitance pF
+set listed 10000000
+set file [open $report.slew.txt w]
+puts $file "lanes  $lanes"
+close $file
+report_check_types -max_slew -max_count $listed -digits 4 >> $report.slew.txt
+set file [open $report.slew.txt a]
+puts $file "listed  max_count $listed"
+close $file
+report_check_types -max_capacitance -max_count $listed -digits 4 > $report.load_pins.txt
+set file [open $report.load_pins.txt]
+set loads [open $report.load.txt w]
+set worst [dict create]
+set drivers 0
+set unread 0
+while {[gets $file text] >= 0} {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \((MET|VIOLATED)\)$} $text -> name limit value]} {
+        incr drivers
+        set level top
+        foreach lane $lanes {
+            if {[string match $lane/* $name]} {
+                set level lane
+            }
+        }
+        if {![dict exists $worst $level] || $value > [lindex [dict get $worst $level] 0]} {
+            dict set worst $level [list $value $limit $name]
+        }
+    } elseif {![regexp {^(max capacitance|Pin\s+Limit\s+Cap\s+Slack|-+|)$} $text]} {
+        puts $loads "unread  $text"
+        incr unread
+    }
+}
+close $file
+foreach level {lane top} {
+    if {![dict exists $worst $level]} {
+        puts $loads "missing  $level has no driver with a load limit"
+        continue
+    }
+    lassign [dict get $worst $level] value limit name
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports $name]
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    puts $loads [format "load  %-4s %8.1f fF  limit %6.1f fF  net %s  driver %s" $level [expr {$value * 1000}] [expr {$limit * 1000}] $net $name]
+}
+puts $loads "listed  $drivers drivers, $unread lines unread"
+close $loads
+
 # Lane port groups
 # Every lane pin must fall in exactly one group. A pin in none or in two is
 # written as such, and the table of lane budgets refuses the report.
