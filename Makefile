@@ -555,6 +555,7 @@ include tests/cases/check_limits_tight.mk
 # allows a port register.
 SKEW_LIMIT_NS := 0.3
 CHANNEL_LIMIT_UM := 25
+MAX_SLEW_NS ?= 1.0
 IR_LANE_LIMIT_PCT := 2.0
 IR_TOP_LIMIT_PCT := 1.0
 
@@ -578,13 +579,12 @@ top_spef = $(if $(TOP_SIGNED),$(TOP_SIGNOFF)/parasitics/$(1).spef,$(TOP_ESTIMATE
 lane_spef = $(LANE_SIGNOFF)/parasitics/$(1).spef
 TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 
-.PHONY: checks checks-cases check-flat-timing check-skew check-layout-targets check-ir-mbist \
-	check-flat-timing-case check-skew-case check-layout-targets-case check-ir-mbist-case
-checks: check-flat-timing check-skew check-layout-targets check-ir-mbist check-lane-budgets mutant-proofs product-proofs \
-	timing-correlation
-checks-cases: check-flat-timing-case check-skew-case check-layout-targets-case check-ir-mbist-case \
-	check-lane-budgets-case lane-budgets-case \
-	mutant-proofs-case product-proofs-case timing-correlation-case
+.PHONY: checks checks-cases check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist \
+	check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case
+checks: check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist check-lane-budgets \
+	mutant-proofs product-proofs timing-correlation
+checks-cases: check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case \
+	check-lane-budgets-case lane-budgets-case mutant-proofs-case product-proofs-case timing-correlation-case
 
 # Input stamps, rewritten only when the content of the files changes, so that
 # the checks never ask the flow to rebuild what they read
@@ -615,8 +615,9 @@ $(TOP_ESTIMATE)/final.v: $(CHECK_BUILD)/top_estimate.sum scripts/estimate_parasi
 $(TOP_ESTIMATE)/estimate.spef: $(TOP_ESTIMATE)/final.v ;
 
 # Flat timing, one run for each mode and corner (func_slow and so on). A run
-# that stops before its end fails here; its slacks are judged below. The run
-# of func also measures the clock latency of every register.
+# that stops before its end fails here; its annotation and slacks are judged
+# below. Each run also lists the slew and load of every pin, and the run of
+# func measures the clock latency of every register.
 flat_run = mkdir -p $(1) && \
 	FLAT_MODE=$(2) FLAT_CORNER=$(corner_$(3)) FLAT_TOP=$(TOP) FLAT_LANE=$(LANE) FLAT_REPORT=$(1)/timing \
 	FLAT_LIBERTY="$(liberty_$(3))" FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(call top_spef,$(corner_$(3))) \
@@ -633,7 +634,7 @@ $(CHECK_BUILD)/flat/%/timing.txt: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) scripts
 check-flat-timing: $(FLAT_RUNS)
 	@head -1 $< | cut -c7-
 	@grep -h '^\(pass\|FAIL\)' $^
-	@for run in $^; do grep -q '^pass  hold' $$run && grep -q '^pass  setup' $$run || failed=1; done; \
+	@for run in $^; do grep -q '^pass  annotation' $$run && grep -q '^pass  hold' $$run && grep -q '^pass  setup' $$run || failed=1; done; \
 	[ -z "$$failed" ] || { echo "flat timing: FAIL (worst paths across the lanes' boundaries in $(CHECK_BUILD)/flat/*/timing.txt)"; exit 1; }
 	@echo "flat timing: pass"
 
@@ -642,12 +643,40 @@ check-skew: $(CHECK_BUILD)/flat/func_slow/timing.txt $(CHECK_BUILD)/flat/func_fa
 	@! grep -q '^FAIL' $(foreach t,$^,$(dir $(t))timing.clocks.txt) || { echo "clock latency: FAIL"; exit 1; }
 	@echo "clock latency: pass"
 
-# The flat run with setup and hold uncertainty beyond the slacks found
+# The flat run with setup and hold uncertainty beyond the slacks found, and
+# with two nets cut from the lane's parasitics, one of them across the lane
+# boundary
 check-flat-timing-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST)
 	@$(call flat_run,$(CHECK_BUILD)/flat-case,func,slow,FLAT_SDC=tests/cases/flat_timing_tight.sdc)
 	@grep '^\(pass\|FAIL\)' $(CHECK_BUILD)/flat-case/timing.txt
 	@grep -q '^FAIL  setup' $(CHECK_BUILD)/flat-case/timing.txt && grep -q '^FAIL  hold' $(CHECK_BUILD)/flat-case/timing.txt \
 	  || { echo "flat timing passed constraints it can't meet"; exit 1; }
+	@echo "refused, as it should be"
+	@mkdir -p $(CHECK_BUILD)/annotation-case
+	awk -f tests/cases/spef_cut_nets.awk $(call lane_spef,$(corner_slow)) > $(CHECK_BUILD)/annotation-case/lane.spef
+	@[ $$(grep -c '^\*D_NET' $(CHECK_BUILD)/annotation-case/lane.spef) -lt $$(grep -c '^\*D_NET' $(call lane_spef,$(corner_slow))) ] \
+	  || { echo "the recipe cut no net"; exit 1; }
+	@$(call flat_run,$(CHECK_BUILD)/annotation-case,func,slow,FLAT_LANE_SPEF=$(CHECK_BUILD)/annotation-case/lane.spef)
+	@grep '^\(pass\|FAIL\)  annotation' $(CHECK_BUILD)/annotation-case/timing.txt
+	@grep -q '^FAIL  annotation .* [1-9][0-9]* drivers partly annotated, [1-9][0-9]* with loads unannotated' $(CHECK_BUILD)/annotation-case/timing.txt \
+	  || { echo "flat timing passed parasitics with nets cut out"; exit 1; }
+	@echo "refused, as it should be"
+
+# Worst slew and load of each level in every run, and the pins over the
+# slew limit
+check-slew: $(FLAT_RUNS) scripts/slew_table.tcl
+	@tclsh scripts/slew_table.tcl $(MAX_SLEW_NS) $(dir $(FLAT_RUNS))
+
+# The slew table with a limit below every run's worst slew
+check-slew-case: $(FLAT_RUNS) scripts/slew_table.tcl
+	@mkdir -p $(CHECK_BUILD)/slew-case
+	@if tclsh scripts/slew_table.tcl $(CASE_MAX_SLEW_NS) $(dir $(FLAT_RUNS)) > $(CHECK_BUILD)/slew-case/table.txt; then \
+	  cat $(CHECK_BUILD)/slew-case/table.txt; echo "the slew check passed a limit below its figures"; exit 1; fi
+	@cat $(CHECK_BUILD)/slew-case/table.txt
+	@! grep '^FAIL' $(CHECK_BUILD)/slew-case/table.txt | grep -qv '^FAIL  \S\+ \+\S\+ \+\(lane\|top\) ' \
+	  || { echo "refused for another reason"; exit 1; }
+	@[ $$(grep -c '^FAIL  \S\+ \+\S\+ \+\(lane\|top\) ' $(CHECK_BUILD)/slew-case/table.txt) -eq $$(( 2 * $(words $(FLAT_RUNS)) )) ] \
+	  || { echo "a run passed a limit below its figures"; exit 1; }
 	@echo "refused, as it should be"
 
 # The latency check with a tightened limit
