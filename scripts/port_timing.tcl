@@ -45,9 +45,6 @@ if {$side eq "view"} {
         puts "$top holds no instance of $::env(PORT_LANE)"
         exit 1
     }
-    foreach lane $lanes {
-        read_spef -path [get_full_name $lane] $::env(PORT_LANE_SPEF)
-    }
 }
 
 # Port environment
@@ -92,8 +89,14 @@ set period [dict create clk $core_period reg_clk $register_period]
 # The resets are released synchronously inside, so they have no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
+# The top's parasitics come first and each lane's follow under its instance,
+# once the loads are set. In the other order the nets that cross a lane
+# boundary keep the wires of one level only.
 if {$side eq "flat"} {
     read_spef $::env(PORT_TOP_SPEF)
+    foreach lane $lanes {
+        read_spef -path [get_full_name $lane] $::env(PORT_LANE_SPEF)
+    }
 }
 
 # Measure

@@ -11,7 +11,9 @@ read_verilog $::env(SDF_LANE_NETLIST)
 link_design $top
 
 # Parasitics
-# Each lane reads the lane's own extraction under its instance path.
+# The top's file comes first and each lane's follows under its instance
+# path. In the other order the nets that cross a lane boundary keep the
+# wires of one level only.
 set lanes {}
 foreach cell [get_cells -filter "ref_name == $lane_module" *] {
     lappend lanes [get_full_name $cell]
@@ -20,10 +22,10 @@ if {![llength $lanes]} {
     puts "$top holds no instance of $lane_module"
     exit 1
 }
+read_spef $::env(SDF_TOP_SPEF)
 foreach lane $lanes {
     read_spef -path $lane $::env(SDF_LANE_SPEF)
 }
-read_spef $::env(SDF_TOP_SPEF)
 
 # No clocks or constraints are read. The bench drives every input with an
 # ideal edge, and without clocks every net, clock nets included, is timed
