@@ -62,7 +62,14 @@ set outputs [all_outputs]
 if {![info exists ::iqc_abstract]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_load 0.010 $outputs
+# The outputs drive the top's wires into the band, which flat timing finds
+# up to 0.28 pF. They are sized for 0.1 pF rather than a pin's load.
+set_load 0.100 $outputs
+
+# Transitions
+# Signal transitions stay under 2.0 ns at every corner (specification,
+# Budgets), so that the long wires are buffered.
+set_max_transition 2.0 [current_design]
 
 # Port budgets
 # Every port but clk, rst_n and scan is registered next to its pin inside the

@@ -64,6 +64,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports out_*]
 
+# Transitions
+# Signal transitions stay under 2.0 ns at every corner (specification,
+# Budgets), so that the long wires are buffered.
+set_max_transition 2.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]

@@ -7,56 +7,78 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 set_propagated_clock [all_clocks]
 
 # SRAM clocks
-# The tree gives each macro a leaf buffer of its own. That buffer is moved
-# up past the buffers above it, as many as the settings name, so that the
-# macro is clocked that much before its registers: its read data leaves late
-# in the period, and its inputs need a long hold. Inverting stages and
-# drivers that would pass the fanout limit are not passed.
+# The tree gives each macro's clock pin a leaf buffer of its own. That
+# buffer is moved up past the buffer above it, so that the macro is clocked
+# before its registers and its inputs' long hold needs fewer hold buffers.
+# Its read paths need no such advance. A stage is more than the bound on
+# insertion delay, so the leaf is then made weaker, a size at a time, until
+# the pin stands within the advance that the settings allow.
 set block [ord::get_db_block]
-set moved 0
+set moved {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    set leaves {}
+    if {$sram_clock_advance <= 0 || [[$inst getMaster] getName] ne $sram_master} continue
     foreach iterm [$inst getITerms] {
-        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            dict set leaves [[$iterm getNet] getName] [$iterm getNet]
-        }
-    }
-    dict for {name net} $leaves {
+        if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         set leaf ""
         set shared 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set leaf [$iterm getInst]
-            } elseif {[[[$iterm getInst] getMaster] getName] ne $sram_master} {
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[$sink isOutputSignal]} {
+                set leaf [$sink getInst]
+            } elseif {[$sink getInst] ne $inst} {
                 set shared 1
             }
         }
-        if {$leaf eq "" || $shared} continue
-        set input [$leaf findITerm A]
-        for {set stage 0} {$stage < $sram_clock_stages_early} {incr stage} {
-            set driver ""
-            foreach iterm [[$input getNet] getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || ![string match *buf* [[$driver getMaster] getName]]} break
-            set upper [[$driver findITerm A] getNet]
-            if {[llength [$upper getITerms]] > $cts_cluster_size} break
-            $input disconnect
-            $input connect $upper
-            incr moved
+        if {$leaf eq "" || $shared || ![string match *buf* [[$leaf getMaster] getName]]} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[dict exists $moved [$leaf getName]]} {
+            dict lappend moved [$leaf getName] $pin
+            continue
         }
+        set input [$leaf findITerm A]
+        set driver ""
+        foreach sink [[$input getNet] getITerms] {
+            if {[$sink isOutputSignal]} {
+                set driver [$sink getInst]
+            }
+        }
+        if {$driver eq "" || ![string match *buf* [[$driver getMaster] getName]]} continue
+        set upper [[$driver findITerm A] getNet]
+        if {[llength [$upper getITerms]] > $cts_cluster_size} continue
+        $input disconnect
+        $input connect $upper
+        dict set moved [$leaf getName] [list $pin]
     }
 }
-puts "SRAM clock leaves moved up: $moved stages"
 
 # The port budgets count from the mean arrival at the registers, so the
 # constraints are read again now that the tree stands.
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 estimate_parasitics -placement
+
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+set mean [expr {$total / $count}]
+dict for {name pins} $moved {
+    set leaf [$block findInst $name]
+    set pin [lindex $pins 0]
+    foreach weaker $sram_leaf_sizes {
+        if {$mean - [get_property $pin arrival_max_rise] <= $sram_clock_advance} break
+        regexp {_(\d+)$} [[$leaf getMaster] getName] -> drive
+        regexp {_(\d+)$} $weaker -> size
+        if {$size < $drive} {
+            replace_cell $name $weaker
+        }
+    }
+    foreach pin $pins {
+        puts [format "SRAM clock %s: %.3f ns before the mean, leaf %s" [get_full_name $pin] \
+            [expr {$mean - [get_property $pin arrival_max_rise]}] [[$leaf getMaster] getName]]
+    }
+}
 
 report_clock_skew -setup
 report_clock_skew -hold

@@ -69,13 +69,17 @@ set tie_high sg13g2_tiehi
 # The kit's fanout limit of 8 binds the tree's leaves too.
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# The SRAMs are clocked with the registers. A stage of the lane's tree
+# above their leaves is 0.6 ns, twice the bound on insertion delay, and the
+# hold buffers on their inputs fit the utilization target.
+set sram_clock_advance 0
+set sram_leaf_sizes {}
 set setup_margin 0.05
 set hold_margin 0.1
 set routed_hold_margin 0.05
 # The routed repair keeps the setup slack that it finds, since the lane's
 # repairs fit the utilization target without trading it for area.
 set recover_area 0
-set sram_clock_stages_early 1
 
 # Routing
 # Metal2 is kept thinner than its tracks, since the cells' pins crowd it.

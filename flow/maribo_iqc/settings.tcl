@@ -69,13 +69,21 @@ set tie_high sg13g2_tiehi
 # Clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# Each SRAM is clocked at most this much before the registers' mean, as
+# estimated on the placement. The routed wires add up to 0.14 ns, which
+# stays under the 0.3 ns bound. The leaf buffer steps down through these
+# sizes.
+set sram_clock_advance 0.1
+set sram_leaf_sizes {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set setup_margin 0.05
-set hold_margin 0.1
-set routed_hold_margin 0.05
+# Hold margins at the tree and once routed. The routed repairs time the
+# corners' parasitics as sign-off does, so the margin there covers only the
+# two extractors' differences.
+set hold_margin 0.05
+set routed_hold_margin 0.03
 # Setup slack beyond the margin is traded for cell area once routed, since
 # the utilization target leaves little room for the repairs' buffers.
 set recover_area 1
-set sram_clock_stages_early 1
 
 # Routing
 # The top routes over the lanes on TopMetal2 alone, since the lanes' own
