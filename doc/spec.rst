@@ -506,6 +506,15 @@ the band's registers, and balances its registers against the lanes' internal lat
 tree stays inside the register port block. Clock gates sit on the MBIST controllers and the calibration
 engine, which are idle most of the time.
 
+The SRAMs' clock pins are held to the registers' bound on insertion delay. Their read paths need no
+earlier clock: with each clock pin at its level's mean, the worst read into a capture flop keeps about
+1.0 ns of setup slack at the slow corner in the lane and 2.3 ns at the top. An early clock only eases
+the inputs' long hold (the macros ask about 1 ns at the slow corner), which otherwise costs hold
+buffers. The lane's SRAMs are clocked with its registers, since a stage of its tree is twice the bound.
+At the top each macro's leaf buffer is moved up one stage and then made weaker until the macro's clock
+pin stands at most 0.1 ns before the registers' mean on the placement, which keeps it within the bound
+once routed and saves about 1,500 um2 of hold buffers.
+
 Budgets
 -------
 
@@ -523,6 +532,9 @@ Budgets
    * - lane ports
      - registered on both sides, about 4 ns of the period on each side of the pin, one set for all four
        positions; the lane output to the east output register crosses up to 2.8 mm of the band
+   * - signal transition
+     - at most 2.0 ns at every corner. Only weak drivers of long band wires reach it, and a tighter
+       limit costs repeaters beyond the utilization target (1.2 ns costs about 9,000 um2 at the top)
    * - utilization
      - 56% at each level (standard cells without fill or decap, plus macros, over the core; at the top
        the lane outlines are left out of both)
