@@ -555,7 +555,8 @@ include tests/cases/check_limits_tight.mk
 # allows a port register.
 SKEW_LIMIT_NS := 0.3
 CHANNEL_LIMIT_UM := 25
-MAX_SLEW_NS ?= 1.0
+# Signal transitions, the specification's limit
+MAX_SLEW_NS ?= 2.0
 IR_LANE_LIMIT_PCT := 2.0
 IR_TOP_LIMIT_PCT := 1.0
 
