@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. A second review of the plan added three cases (S1 to S3), and the review of the floorplan at 56%
-utilization with lanes a few microns apart added three more (F1 to F3). Each row gives the failing case,
+utilization with lanes a few microns apart added three more (F1 to F3). The review of release 1.0's
+runs, constraints and views added V1 to V9. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the test or run that covers it. The state
 of each test is in the README's results table and in runs/.
 
@@ -141,3 +142,65 @@ of each test is in the README's results table and in runs/.
      - Channels of 3.36 um between the lanes, which leave 3.84 um between the rows' n-wells and 4.16 um
        to the SRAMs'; the band loses two rows to pay for them.
      - DRC at sign-off (run 012).
+   * - V1
+     - The four-state simulator's log can end in the bench's pass line after an SRAM model's error,
+       since the models raise an error that the bench's last line does not count.
+     - medium
+     - The models and BIST guards count their errors in the bench's package, the last line reports
+       them, and a bench run stops at its first error.
+     - ``make sim-model-error-case`` with a planted model error (run 017).
+   * - V2
+     - Mutants 27, 94 and 107 of the lanes' MBIST controllers survive the top's draw with no test and no
+       proof that they have no effect.
+     - medium
+     - None in the design or the draw. Each is proven on the unit that holds it: 27 and 94 equal at
+       the ports and macro pins, 107 equal except on BIST address pins while the macro ignores them.
+     - ``make mutant-proofs`` and its bad cases (run 017).
+   * - V3
+     - Sign-off's RTL check rests 216 lane and 73 top compare points, the upper bits of radix-4
+       products, on random cycles.
+     - medium
+     - Separate proofs: the lane's netlist register by register, the top's from reset, the engine
+       alone register by register.
+     - ``make product-proofs`` and its bad case (run 017). The top's 73 points are not proven register
+       by register in the top's own netlist.
+   * - V4
+     - The bench preloads most tables into its own SRAM models, so a full load through the register
+       port, as software does it, is tested for one table only.
+     - medium
+     - Test ``register_load``: all 12 tables and the reference list through ``reg_*``, then traffic and
+       calibration against the model and a read-back of the tables and the capture buffer.
+     - Bench test ``register_load``, in every sign-off bench run (run 017).
+   * - V5
+     - A lane sign-off run stopped after its bench line with no verdict and no exit status.
+     - low
+     - Every run gets a folder and log of its own, so that a stopped run can be read.
+     - Open: the remains were overwritten. A kill or time limit of the whole command from outside is
+       the likely cause (run 017).
+   * - V6
+     - The flow timed routed wires at nominal capacitance, while sign-off scales it by 1.12 at slow and
+       0.88 at fast, so the top's worst path read 0.44 ns better in the flow and repairs rested on
+       figures that sign-off did not share.
+     - high
+     - The flow reads its extraction as a copy for each corner, scaled as sign-off scales it, in the
+       routed reports, the ECO and the lane's timing views.
+     - ``make timing-correlation`` and its bad case (run 016).
+   * - V7
+     - Long band wires driven by small cells carried transitions up to 2.1 ns, and the specification set
+       no limit.
+     - medium
+     - A limit of 2.0 ns in both levels' constraints, repaired by the flow and judged by sign-off.
+       Tighter limits cost repeaters beyond the utilization target.
+     - ``make check-slew`` and sign-off's electrical check (run 016).
+   * - V8
+     - Flat timing read the lanes' SPEF before the top's, leaving 1,107 drivers across the lane
+       boundaries with the wires of one level only.
+     - high
+     - The top's SPEF first, then each lane's, and a check that fails on any partial annotation.
+     - ``make check-flat-timing-case`` (run 017).
+   * - V9
+     - The top's equivalence proof started from reset with no clock tick counted, since the tool ignores
+       a tick count for two clocks.
+     - medium
+     - One tick of ``clk`` and one of ``reg_clk``; a proof that reports no tick fails.
+     - ``make handoff-check-equiv`` and its case (run 017).
