@@ -89,7 +89,7 @@ $(BUILD)/%.sum: FORCE
 	@$(STAMP) $@ $(STAMP_INPUTS)
 
 .SECONDEXPANSION:
-FLOW_COMMON = flow/open.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk tools/pnr_stage.tcl \
+FLOW_COMMON = flow/open.tcl flow/corners.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk tools/pnr_stage.tcl \
 	tools/pnr_hooks.tcl
 $(BUILD)/%/synth.sum: STAMP_INPUTS = $(RTL) designs/$(LEVEL).json constraints/$(LEVEL).sdc tools/synth.tcl tools/tools.mk
 $(BUILD)/%/floorplan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl
@@ -102,6 +102,7 @@ $(BUILD)/%/cts.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/clock_tree.tcl
 $(BUILD)/%/groute.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/global_route.tcl
 $(BUILD)/%/route.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/detail_route.tcl
 $(BUILD)/%/eco.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/eco.tcl
+$(BUILD)/%/hold.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/hold_check.tcl flow/hold_eco.tcl
 $(BUILD)/%/abstract.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/abstract.tcl flow/timing_view.tcl
 
 # Synthesis
@@ -152,7 +153,23 @@ $(BUILD)/%/9_route.odb: $(BUILD)/%/8_groute.odb $(BUILD)/%/route.sum
 $(BUILD)/%/10_eco.odb: $(BUILD)/%/9_route.odb $(BUILD)/%/eco.sum
 	$(call stage,$<,flow/eco.tcl,route)
 
-$(BUILD)/%/final.def: $(BUILD)/%/10_eco.odb
+# Hold at each corner by sign-off's timer on the ECO's result, and a hold
+# ECO at the endpoints that it finds short
+hold_check = LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" CORNER_LIBERTY="$(1)" HOLD_DEF=$(@D)/10_eco.def \
+	HOLD_CORNER=$(2) HOLD_OUT=$@ \
+	openroad -exit -no_splash -threads $(THREADS) flow/hold_check.tcl > $(basename $@).log 2>&1 \
+	|| { tail -20 $(basename $@).log; exit 1; }
+
+$(BUILD)/%/11_hold_fast.txt: $(BUILD)/%/10_eco.odb $(BUILD)/%/hold.sum
+	$(call hold_check,$(FAST_LIBERTY),fast)
+
+$(BUILD)/%/11_hold_slow.txt: $(BUILD)/%/10_eco.odb $(BUILD)/%/hold.sum
+	$(call hold_check,$(SLOW_LIBERTY),slow)
+
+$(BUILD)/%/11_hold.odb: $(BUILD)/%/10_eco.odb $(BUILD)/%/11_hold_fast.txt $(BUILD)/%/11_hold_slow.txt
+	HOLD_LISTS="$(@D)/11_hold_fast.txt $(@D)/11_hold_slow.txt" $(call stage,$<,flow/hold_eco.tcl,route)
+
+$(BUILD)/%/final.def: $(BUILD)/%/11_hold.odb
 	cp $(basename $<).def $@
 	cp $(basename $<).v $(basename $@).v
 
@@ -198,13 +215,22 @@ pictures: doc/images/$(LANE).png doc/images/$(TOP).png
 
 # Lane abstract for the top: LEF, and a timing view per corner, each in a
 # session of its own
-$(LANE_VIEWS)/$(LANE).lef: $(BUILD)/$(LANE)/10_eco.odb $(BUILD)/$(LANE)/abstract.sum
+$(LANE_VIEWS)/$(LANE).lef: $(BUILD)/$(LANE)/11_hold.odb $(BUILD)/$(LANE)/abstract.sum
 	@mkdir -p $(@D)
 	$(call stage,$<,flow/abstract.tcl,abstract)
 
-$(LANE_VIEWS)/$(LANE)_%.lib: $(BUILD)/$(LANE)/10_eco.odb $(BUILD)/$(LANE)/abstract.sum
+# The lane's views read its routed wires as sign-off extracts them, by
+# OpenROAD's own extractor, so that the top times the lanes as flat timing
+# and sign-off do.
+$(LANE_VIEWS)/$(LANE)_%.spef: $(BUILD)/$(LANE)/final.def flow/extract.tcl flow/corners.tcl
 	@mkdir -p $(@D)
-	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" $(call stage,$<,flow/timing_view.tcl,abstract)
+	MACRO_LEF="$(MACRO_LEF)" EXTRACT_DEF=$< EXTRACT_OUT=$@ EXTRACT_CORNER=$* \
+	openroad -exit -no_splash -threads $(THREADS) flow/extract.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(LANE_VIEWS)/$(LANE)_%.lib: $(BUILD)/$(LANE)/11_hold.odb $(BUILD)/$(LANE)/abstract.sum $(LANE_VIEWS)/$(LANE)_%.spef
+	@mkdir -p $(@D)
+	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" VIEW_SPEF=$(LANE_VIEWS)/$(LANE)_$*.spef \
+	  $(call stage,$<,flow/timing_view.tcl,abstract)
 
 $(LANE_VIEWS)/scan_chains.txt: $(BUILD)/$(LANE)/5_stitch.odb
 	@mkdir -p $(@D)
@@ -691,19 +717,19 @@ check-skew-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST)
 # level, setup at slow and hold at fast, beside sign-off's slack at the same
 # endpoints. The case shifts the flow's lane setup slacks by 0.1 ns.
 CORRELATION := $(CHECK_BUILD)/correlation
-correlation = python3 scripts/timing_correlation.py --level $(1) --setup $(2) --hold $(BUILD)/$(1)/10_hold_ends.txt \
+correlation = python3 scripts/timing_correlation.py --level $(1) --setup $(2) --hold $(BUILD)/$(1)/11_hold_ends.txt \
 	--signoff build/signoff/$(1)/timing --out $(3)
 
 .PHONY: timing-correlation timing-correlation-case
 timing-correlation:
 	@mkdir -p $(CORRELATION)
 	@failed=0; for level in $(LANE) $(TOP); do \
-	  $(call correlation,$$level,$(BUILD)/$$level/10_setup_ends.txt,$(CORRELATION)/$$level.txt) || failed=1; \
+	  $(call correlation,$$level,$(BUILD)/$$level/11_setup_ends.txt,$(CORRELATION)/$$level.txt) || failed=1; \
 	done; [ $$failed -eq 0 ]
 
 timing-correlation-case:
 	@mkdir -p $(CORRELATION)/case
-	@awk -f tests/cases/correlation_shifted.awk $(BUILD)/$(LANE)/10_setup_ends.txt > $(CORRELATION)/case/setup_ends.txt
+	@awk -f tests/cases/correlation_shifted.awk $(BUILD)/$(LANE)/11_setup_ends.txt > $(CORRELATION)/case/setup_ends.txt
 	@if $(call correlation,$(LANE),$(CORRELATION)/case/setup_ends.txt,$(CORRELATION)/case/$(LANE).txt) > /dev/null; then \
 	  echo "the correlation passed slacks 0.1 ns off sign-off's"; exit 1; fi
 	@grep '^correlation' $(CORRELATION)/case/$(LANE).txt
@@ -930,7 +956,7 @@ HANDOFF_SDC := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(
 TOP_VIEWS := $(BUILD)/$(TOP)/views
 TOP_ABSTRACT := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,slow fast typical,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
 
-$(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/10_eco.odb $(BUILD)/$(TOP)/abstract.sum
+$(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/11_hold.odb $(BUILD)/$(TOP)/abstract.sum
 	@mkdir -p $(@D)
 	$(call stage,$<,flow/abstract.tcl,abstract)
 
@@ -941,7 +967,7 @@ $(TOP_VIEWS)/signoff_%.sum: FORCE
 	@$(STAMP) $@ build/signoff/$(TOP)/parasitics/$(corner_$*).spef \
 	  || { echo "the top's $* view reads sign-off's extraction: run make signoff first"; exit 1; }
 
-$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/10_eco.odb $(BUILD)/$(TOP)/abstract.sum $(TOP_VIEWS)/signoff_%.sum
+$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/11_hold.odb $(BUILD)/$(TOP)/abstract.sum $(TOP_VIEWS)/signoff_%.sum
 	@mkdir -p $(@D)
 	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" VIEW_SPEF=build/signoff/$(TOP)/parasitics/$(corner_$*).spef \
 	  $(call stage,$<,flow/timing_view.tcl,abstract)

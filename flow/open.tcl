@@ -41,31 +41,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Routed parasitics
-# Sign-off extracts with the kit's rules and scales the capacitance by
-# corner, 12% up at slow and 12% down at fast. The flow extracts once with
-# the same rules and reads a copy of the result scaled for each corner, so
-# that its repairs and reports time the wires as sign-off will.
-set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set capacitance_scale {slow 1.12 fast 0.88 typical 1.0}
+# The flow extracts once with sign-off's rules and reads a copy of the result
+# scaled for each corner, so that its repairs and reports time the wires as
+# sign-off will.
+source flow/corners.tcl
 
 proc read_routed_parasitics {} {
     set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
     extract_parasitics -ext_model_file $::extraction_rules
     set nominal $::build/routed_nominal_[join $corners _].spef
     write_spef $nominal
-    set file [open $nominal]
-    set text [read $file]
-    close $file
-    set unit [string first "*C_UNIT 1 PF" $text]
-    if {$unit < 0} {
-        error "no capacitance unit of 1 PF in $nominal"
-    }
     foreach corner $corners {
-        set scale [dict get $::capacitance_scale $corner]
         set scaled $::build/routed_$corner.spef
-        set file [open $scaled w]
-        puts -nonewline $file [string replace $text $unit [expr {$unit + 11}] "*C_UNIT $scale PF"]
-        close $file
+        scale_spef $nominal $scaled $corner
         if {[info exists ::env(CORNER)]} {
             read_spef $scaled
         } else {

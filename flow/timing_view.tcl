@@ -6,11 +6,8 @@ set ::iqc_abstract 1
 set ::clock_tree_built 1
 source flow/open.tcl
 
-# The hand-off views read sign-off's own extraction of the corner, the
-# lane's views for the top's layout the flow's, scaled alike.
-if {[info exists ::env(VIEW_SPEF)]} {
-    read_spef $::env(VIEW_SPEF)
-} else {
-    read_routed_parasitics
-}
+# The views read the corner's wires as sign-off extracts them: the top's
+# hand-off views sign-off's own files, the lane's views an extraction made
+# the same way.
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name ${level}_$::env(CORNER) $build/${level}_$::env(CORNER).lib

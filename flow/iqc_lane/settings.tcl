@@ -95,6 +95,12 @@ set antenna_cell sg13g2_antennanp
 set antenna_guard inputs
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Hold ECO: the target that sign-off's timer must read at every endpoint,
+# and the delay cell that mends a shortfall, with its least delay at the
+# fast corner
+set hold_target 0.03
+set hold_cell sg13g2_dlygate4sd1_1
+set hold_cell_delay 0.08
 set route_time_limit 3600
 
 # Abstract

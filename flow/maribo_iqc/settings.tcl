@@ -76,11 +76,11 @@ set cts_max_skew 0.15
 set sram_clock_advance 0.1
 set sram_leaf_sizes {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set setup_margin 0.05
-# Hold margins at the tree and once routed. The routed repairs time the
-# corners' parasitics as sign-off does, so the margin there covers only the
-# two extractors' differences.
+# Hold margins at the tree and once routed. The routed repairs keep none,
+# since the hold ECO after them checks every endpoint by sign-off's
+# extractor and timer and mends those under its target.
 set hold_margin 0.05
-set routed_hold_margin 0.03
+set routed_hold_margin 0.0
 # Setup slack beyond the margin is traded for cell area once routed, since
 # the utilization target leaves little room for the repairs' buffers.
 set recover_area 1
@@ -100,6 +100,12 @@ set antenna_cell sg13g2_antennanp
 set antenna_guard lanes
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Hold ECO: the target that sign-off's timer must read at every endpoint,
+# and the delay cell that mends a shortfall, with its least delay at the
+# fast corner
+set hold_target 0.03
+set hold_cell sg13g2_dlygate4sd1_1
+set hold_cell_delay 0.08
 set route_time_limit 1800
 
 # Abstract of the top for the chip's integration

@@ -1,0 +1,62 @@
+# Hold ECO on the routed design, at the endpoints that sign-off's timer finds
+# short of the target
+
+set ::clock_tree_built 1
+source flow/open.tcl
+set_routing_layers -signal $routing_layers
+
+# The router's timer reads clock stages on resistive wires up to a tenth
+# quicker than sign-off's at the fast corner, which made hold into the
+# output registers 65 ps better in the flow than at sign-off. The endpoints
+# come from sign-off's timer instead, and each gets one delay cell ahead of
+# it per shortfall of a cell's delay.
+set shortfalls {}
+foreach list $::env(HOLD_LISTS) {
+    set file [open $list]
+    foreach line [split [read $file] \n] {
+        if {$line eq ""} continue
+        lassign $line pin slack
+        if {![dict exists $shortfalls $pin] || $slack < [dict get $shortfalls $pin]} {
+            dict set shortfalls $pin $slack
+        }
+    }
+    close $file
+}
+
+read_routed_parasitics
+begin_edits
+set inserted 0
+dict for {name slack} $shortfalls {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "hold ECO: no pin $name"
+    }
+    set cells [expr {max(1, int(ceil(($hold_target - $slack) / $hold_cell_delay)))}]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name hold_eco -net_name hold_eco
+        incr inserted
+    }
+}
+puts "hold ECO: $inserted delay cells at [dict size $shortfalls] endpoints"
+set result [route_edits $extraction_rules [list -droute_time_limit $route_time_limit]]
+global_route -end_incremental
+puts "hold eco: $result"
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas
+
+# Reports on the corners' parasitics
+read_routed_parasitics
+report_check_types -max_capacitance -max_slew -violators
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 3 > $build/11_setup_ends.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end -digits 3 > $build/11_hold_ends.txt
+foreach scene {slow fast} {
+    report_checks -path_delay max -scenes $scene -format slack_only
+    report_checks -path_delay min -scenes $scene -format slack_only
+}
+
+write_db $build/11_hold.odb
+write_def $build/11_hold.def
+write_verilog $build/11_hold.v
