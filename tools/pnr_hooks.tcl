@@ -28,3 +28,9 @@ proc begin_edits {} {
 proc route_edits {rules route_args} {
     return [follow_edits -detailed -extract_args [list -ext_model_file $rules -exact] -route_args $route_args]
 }
+
+# Repairs weigh a percent of the clock period against this percent of cell
+# area
+proc price_period_in_area {percent} {
+    set_opt_config -area_per_period $percent
+}

@@ -23,6 +23,11 @@ PNR_CHECKS_cts = placement clocked timed
 PNR_CHECKS_groute = placement clocked timed
 PNR_CHECKS_route = placement power_grid routed route_violations antennas clocked timed
 PNR_CHECKS_abstract =
+# The capture-mode stages leave the lanes' rst_n pins untimed, since the
+# lanes' views check them only in the layout's mode; the stages after them
+# check every endpoint in that mode.
+PNR_CHECKS_capture = placement clocked
+PNR_CHECKS_test = placement power_grid routed route_violations antennas clocked
 
 # Messages that may pass. The router's end-of-run timing checks name no
 # corner, which a two-corner stage would turn into a stop (STA-1556). The
@@ -55,6 +60,12 @@ SIMULATE_DUMP = -vcd
 # they leave out are the crossings between clk and reg_clk, which bind paths
 # inside the block and none through its ports (LPN-0006).
 build/flow/maribo_iqc/views/%: PNR_ALLOW += LPN-0006
+
+# The capture-mode ECO holds scan_en low by case analysis, which the lanes'
+# timing views can't carry to the gates inside them (STA-3793). The lanes'
+# own sign-off times them in capture mode.
+build/flow/%/7_capture.odb: PNR_ALLOW += STA-3793
+build/flow/%/10_test.odb: PNR_ALLOW += STA-3793
 
 # Netlists with the routed delays of one corner. The SRAM models are timed by
 # their own specify blocks, which carry the SDF's conditioned checks, instead
