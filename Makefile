@@ -102,6 +102,8 @@ $(BUILD)/%/cts.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/clock_tree.tcl
 $(BUILD)/%/groute.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/global_route.tcl
 $(BUILD)/%/route.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/detail_route.tcl
 $(BUILD)/%/eco.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/eco.tcl
+$(BUILD)/%/capture.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/capture_repair.tcl
+$(BUILD)/%/test.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/test_eco.tcl
 $(BUILD)/%/hold.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/hold_check.tcl flow/hold_eco.tcl
 $(BUILD)/%/abstract.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/abstract.tcl flow/timing_view.tcl
 
@@ -143,7 +145,10 @@ $(BUILD)/%/placed.def: $(BUILD)/%/6_detail.odb
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/6_detail.odb $(BUILD)/%/cts.sum
 	$(call stage,$<,flow/clock_tree.tcl,cts)
 
-$(BUILD)/%/8_groute.odb: $(BUILD)/%/7_cts.odb $(BUILD)/%/groute.sum
+$(BUILD)/%/7_capture.odb: $(BUILD)/%/7_cts.odb $(BUILD)/%/capture.sum
+	$(call stage,$<,flow/capture_repair.tcl,capture)
+
+$(BUILD)/%/8_groute.odb: $(BUILD)/%/7_capture.odb $(BUILD)/%/groute.sum
 	$(call stage,$<,flow/global_route.tcl,groute)
 
 $(BUILD)/%/9_route.odb: $(BUILD)/%/8_groute.odb $(BUILD)/%/route.sum
@@ -153,20 +158,24 @@ $(BUILD)/%/9_route.odb: $(BUILD)/%/8_groute.odb $(BUILD)/%/route.sum
 $(BUILD)/%/10_eco.odb: $(BUILD)/%/9_route.odb $(BUILD)/%/eco.sum
 	$(call stage,$<,flow/eco.tcl,route)
 
-# Hold at each corner by sign-off's timer on the ECO's result, and a hold
+# Capture-mode repair, for the paths that only the test modes use
+$(BUILD)/%/10_test.odb: $(BUILD)/%/10_eco.odb $(BUILD)/%/test.sum
+	$(call stage,$<,flow/test_eco.tcl,test)
+
+# Hold at each corner by sign-off's timer on the ECOs' result, and a hold
 # ECO at the endpoints that it finds short
-hold_check = LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" CORNER_LIBERTY="$(1)" HOLD_DEF=$(@D)/10_eco.def \
+hold_check = LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" CORNER_LIBERTY="$(1)" HOLD_DEF=$(@D)/10_test.def \
 	HOLD_CORNER=$(2) HOLD_OUT=$@ \
 	openroad -exit -no_splash -threads $(THREADS) flow/hold_check.tcl > $(basename $@).log 2>&1 \
 	|| { tail -20 $(basename $@).log; exit 1; }
 
-$(BUILD)/%/11_hold_fast.txt: $(BUILD)/%/10_eco.odb $(BUILD)/%/hold.sum
+$(BUILD)/%/11_hold_fast.txt: $(BUILD)/%/10_test.odb $(BUILD)/%/hold.sum
 	$(call hold_check,$(FAST_LIBERTY),fast)
 
-$(BUILD)/%/11_hold_slow.txt: $(BUILD)/%/10_eco.odb $(BUILD)/%/hold.sum
+$(BUILD)/%/11_hold_slow.txt: $(BUILD)/%/10_test.odb $(BUILD)/%/hold.sum
 	$(call hold_check,$(SLOW_LIBERTY),slow)
 
-$(BUILD)/%/11_hold.odb: $(BUILD)/%/10_eco.odb $(BUILD)/%/11_hold_fast.txt $(BUILD)/%/11_hold_slow.txt
+$(BUILD)/%/11_hold.odb: $(BUILD)/%/10_test.odb $(BUILD)/%/11_hold_fast.txt $(BUILD)/%/11_hold_slow.txt
 	HOLD_LISTS="$(@D)/11_hold_fast.txt $(@D)/11_hold_slow.txt" $(call stage,$<,flow/hold_eco.tcl,route)
 
 $(BUILD)/%/final.def: $(BUILD)/%/11_hold.odb

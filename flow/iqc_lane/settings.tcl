@@ -75,6 +75,10 @@ set cts_max_skew 0.15
 set sram_clock_advance 0
 set sram_leaf_sizes {}
 set setup_margin 0.05
+# Repairs weigh 1% of the period against this percent of cell area: the
+# router's usual price, and a higher one for the capture mode's few paths
+set area_per_period 1.2
+set capture_area_per_period 20
 set hold_margin 0.1
 set routed_hold_margin 0.05
 # The routed repair keeps the setup slack that it finds, since the lane's

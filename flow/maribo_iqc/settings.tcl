@@ -76,6 +76,10 @@ set cts_max_skew 0.15
 set sram_clock_advance 0.1
 set sram_leaf_sizes {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set setup_margin 0.05
+# Repairs weigh 1% of the period against this percent of cell area: the
+# router's usual price, and a higher one for the capture mode's few paths
+set area_per_period 1.2
+set capture_area_per_period 20
 # Hold margins at the tree and once routed. The routed repairs keep none,
 # since the hold ECO after them checks every endpoint by sign-off's
 # extractor and timer and mends those under its target.
