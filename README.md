@@ -114,11 +114,14 @@ sign-off checks of both levels. Other targets:
 | `make lane-budgets` | the lane budgets table (*Maribo-IQC lane budgets*) from the lane's constraints and the flat timing runs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan order for integration, into `build/handoff` (see *Integration notes*, Hand-off views) |
 | `make mutant-proofs` | proofs of the mutants that survive the top's draw, each on the smallest unit around it (`mutant-proofs-case` must refuse a mutant that the bench catches and an address fault) |
+| `make timing-correlation` | the flow's 20 worst endpoints of each level, setup at slow and hold at fast, beside sign-off's slack at the same endpoints, within 50 ps or 5% of the path (`timing-correlation-case` must refuse slacks shifted by 0.1 ns) |
+| `make check-slew` | each level's worst transition and load in every mode at both corners, against the specification's 2.0 ns (`check-slew-case` must refuse a 0.05 ns limit) |
 | `make product-proofs` | proofs of both levels' synthesized netlists that cover the compare points which sign-off rests on random cycles (`product-proofs-case` must refuse one changed gate in a product) |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
 equivalence tools (their versions and the step each runs are in [tools/README.rst](tools/README.rst)),
-OpenROAD and KLayout for pictures and the GDS merge, Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`
+OpenROAD and KLayout for pictures and the GDS merge, OpenROAD's extractor and timer for the lane's
+timing views and the hold check before the hold ECO, Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`
 with its SRAM macros. Results go to `build/`, which is never committed.
 
 ## Where things are
