@@ -533,8 +533,10 @@ Budgets
      - registered on both sides, about 4 ns of the period on each side of the pin, one set for all four
        positions; the lane output to the east output register crosses up to 2.8 mm of the band
    * - signal transition
-     - at most 2.0 ns at every corner. Only weak drivers of long band wires reach it, and a tighter
-       limit costs repeaters beyond the utilization target (1.2 ns costs about 9,000 um2 at the top)
+     - at most 2.0 ns at every corner, set in both levels' constraints. The cells are characterized to
+       2.5 ns, and only small gates driving long band wires came near that. A tighter limit costs
+       repeaters that the utilization target leaves no room for (1.2 ns costs about 9,000 um2 at the
+       top)
    * - utilization
      - 56% at each level (standard cells without fill or decap, plus macros, over the core; at the top
        the lane outlines are left out of both)
