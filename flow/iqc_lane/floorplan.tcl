@@ -47,7 +47,7 @@ foreach {role pattern orientation} $stack {
     }
     place_macro -macro_name [$inst getName] -location [list $macro_x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    dict set placed $role [list $y [expr {$y + $macro_height}]]
+    dict set placed $role [list $y [expr {$y + $macro_height}] [$inst getBBox]]
     set y [expr {$margin_y + ceil(($y - $margin_y + $macro_height + $halo) / $row_height) * $row_height}]
 }
 if {[llength [get_cells -filter "ref_name == $sram_master"]] != [dict size $placed]} {
@@ -58,20 +58,29 @@ if {[llength [get_cells -filter "ref_name == $sram_master"]] != [dict size $plac
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Corridor
-# Two stretches beside the stack, one along the back-to-back pair and one
-# along the north macro; the north band between them is left at full density.
+# Along the back-to-back pair the corridor holds no rows, so that no cell,
+# rail or strap via stands in its upright tracks. Along the north macro it
+# is only kept thin of cells.
+lassign [dict get $placed a_table] pair_y0 - stack_box
+lassign [dict get $placed b_table] - pair_y1
+lassign [dict get $placed spur] north_y0 north_y1
 if {$macro_side eq "west"} {
-    set corridor_x0 [expr {$macro_x + $macro_width + $halo}]
+    set corridor_x0 [ord::dbu_to_microns [$stack_box xMax]]
     set corridor_x1 $width
 } else {
     set corridor_x0 0.0
-    set corridor_x1 [expr {$macro_x - $halo}]
+    set corridor_x1 [ord::dbu_to_microns [$stack_box xMin]]
 }
-lassign [dict get $placed a_table] pair_y0
-lassign [dict get $placed b_table] - pair_y1
-lassign [dict get $placed spur] north_y0 north_y1
-create_blockage -region [list $corridor_x0 [expr {$pair_y0 - $halo}] $corridor_x1 [expr {$pair_y1 + $halo}]] \
-    -max_density $corridor_density
+set x0 [ord::microns_to_dbu $corridor_x0]
+set x1 [ord::microns_to_dbu $corridor_x1]
+set y0 [ord::microns_to_dbu [expr {$pair_y0 - $halo}]]
+set y1 [ord::microns_to_dbu [expr {$pair_y1 + $halo}]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbRow_destroy $row
+    }
+}
 create_blockage -region [list $corridor_x0 [expr {$north_y0 - $halo}] $corridor_x1 $north_y1] \
     -max_density $corridor_density
 
