@@ -13,15 +13,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Metal1 rails and TopMetal1 straps, which are the lane's supply pins, joined
-# by stacked vias at every crossing. The straps start a quarter pitch in, so
-# the outer ones stand about 19 um from the lane's edges, and the top's
-# straps on the boundaries between abutted lanes pass them. Metal5 straps stay over the macros: on
+# by stacked vias at every crossing. The straps are centred on the core, so
+# the outer ones stand a quarter to a half pitch from the lane's edges at any
+# lane width, and the top's straps on the boundaries between abutted lanes
+# pass them. Metal5 straps stay over the macros: on
 # the rows they would be joined to the rails by vias that stack into walls
 # of Metal2 to Metal4, which no upright wire can pass.
+set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
+set half_pitch [expr {$strap_tm1_pitch / 2}]
+set strap_offset [expr {($core_width - floor($core_width / $half_pitch - 1) * $half_pitch) / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
-    -offset [expr {$strap_tm1_pitch / 4}]
+    -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Macro grid
