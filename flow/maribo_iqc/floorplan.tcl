@@ -12,9 +12,11 @@ set lane_count [llength $lanes]
 set band [expr {ceil($band_height / $row_height) * $row_height}]
 
 # The lane pitch is kept on the site grid, so that abutted lanes meet exactly.
-set lane_pitch [expr {ceil(($lane_width + $channel) / $site_width) * $site_width}]
-set width [expr {ceil((($lane_count - 1) * $lane_pitch + $lane_width) / $site_width) * $site_width}]
-set height [expr {ceil(($band + $lane_height) / $row_height) * $row_height}]
+# Each size is rounded up to its grid with a tolerance, so that one already
+# on the grid is not moved a step by its floating-point error.
+set lane_pitch [expr {ceil(($lane_width + $channel) / $site_width - 1e-6) * $site_width}]
+set width [expr {ceil((($lane_count - 1) * $lane_pitch + $lane_width) / $site_width - 1e-6) * $site_width}]
+set height [expr {ceil(($band + $lane_height) / $row_height - 1e-6) * $row_height}]
 # The rows start one row above the south edge, so that no rail and no via
 # stack of the grid lies under the register and test pins there.
 initialize_floorplan -site CoreSite \
