@@ -5,14 +5,14 @@
 # The band is rounded to whole rows so that the lanes sit on the row grid.
 # Channel area counts against the die, so the channels are only as wide as
 # the well rules ask: the lanes' n-wells, which reach 0.24 um past their
-# rows and up to the SRAMs' west edges, must stand 3.2 um apart. The 66
+# rows and up to the SRAMs' west edges, must stand 3.2 um apart. The 68
 # rows of band are what the die area goal leaves above four lanes.
 set site_width 0.48
 set row_height 3.78
 set lane_master_name iqc_lane
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set channel 3.36
-set band_height 249.0
+set band_height 257.0
 set halo 10.0
 
 # The three 64x64 macros stand in a row along the south edge of the band, in
