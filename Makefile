@@ -217,14 +217,16 @@ $(BUILD)/%/floorplan_check.txt: $(BUILD)/%/$$(CHECK_STAGE) scripts/check_floorpl
 	grep -v '^\[INFO' $@.log > $@
 
 # The check must refuse a floorplan with a turned macro, macros inside each
-# other's halo, a pin off the south edge and loose supply pins, and scan
-# chains that end on a functional flop, stop short or mix clocks.
+# other's halo, a pin off the south edge, loose supply pins and more nets
+# than the corridor's bound beside the stack, and scan chains that end on a
+# functional flop, stop short or mix clocks.
 check-floorplan-case:
 	@mkdir -p $(BUILD)
 	LEVEL=$(LANE) MACRO_LEF="$(call sram_lef,$(LANE_SRAM))" CHECK_DEF=tests/cases/lane_floorplan_bad.def \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/floorplan_case.log 2>&1; \
 	status=$$?; grep '^FAIL\|^floorplan check' $(BUILD)/floorplan_case.log; \
-	if [ $$status -eq 0 ]; then echo "the floorplan check passed a bad floorplan"; exit 1; fi
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL  corridor' $(BUILD)/floorplan_case.log; then \
+	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	LEVEL=$(LANE) MACRO_LEF="$(call sram_lef,$(LANE_SRAM))" CHECK_DEF=tests/cases/lane_scan_bad.def \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/scan_case.log 2>&1; \
 	status=$$?; grep '^FAIL  scan\|^floorplan check' $(BUILD)/scan_case.log; \
