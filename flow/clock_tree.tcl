@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
         if {[llength [$upper getITerms]] > $cts_cluster_size} continue
         $input disconnect
         $input connect $upper
-        dict set moved [$leaf getName] [list $pin]
+        dict set moved [$leaf getName] [list [$input getNet] [[$leaf getMaster] getName] [[$driver findITerm X] getNet] $pin]
     }
 }
 
@@ -63,8 +63,9 @@ foreach pin [all_registers -clock_pins] {
     incr count
 }
 set mean [expr {$total / $count}]
-dict for {name pins} $moved {
+dict for {name entry} $moved {
     set leaf [$block findInst $name]
+    set pins [lassign $entry upper master lower]
     set pin [lindex $pins 0]
     foreach weaker $sram_leaf_sizes {
         if {$mean - [get_property $pin arrival_max_rise] <= $sram_clock_advance} break
@@ -73,6 +74,14 @@ dict for {name pins} $moved {
         if {$size < $drive} {
             replace_cell $name $weaker
         }
+    }
+    # A leaf that the weakest size leaves too early goes back where the tree
+    # put it.
+    if {$mean - [get_property $pin arrival_max_rise] > $sram_clock_advance} {
+        replace_cell $name $master
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect $lower
     }
     foreach pin $pins {
         puts [format "SRAM clock %s: %.3f ns before the mean, leaf %s" [get_full_name $pin] \
