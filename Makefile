@@ -726,7 +726,7 @@ check-skew-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST)
 
 # Flow against sign-off: the slack of the flow's worst 20 endpoints of each
 # level, setup at slow and hold at fast, beside sign-off's slack at the same
-# endpoints. The case shifts the flow's lane setup slacks by 0.1 ns.
+# endpoints. The case shifts the flow's lane setup slacks by 1 ns.
 CORRELATION := $(CHECK_BUILD)/correlation
 correlation = python3 scripts/timing_correlation.py --level $(1) --setup $(2) --hold $(BUILD)/$(1)/11_hold_ends.txt \
 	--signoff build/signoff/$(1)/timing --out $(3)
@@ -742,7 +742,7 @@ timing-correlation-case:
 	@mkdir -p $(CORRELATION)/case
 	@awk -f tests/cases/correlation_shifted.awk $(BUILD)/$(LANE)/11_setup_ends.txt > $(CORRELATION)/case/setup_ends.txt
 	@if $(call correlation,$(LANE),$(CORRELATION)/case/setup_ends.txt,$(CORRELATION)/case/$(LANE).txt) > /dev/null; then \
-	  echo "the correlation passed slacks 0.1 ns off sign-off's"; exit 1; fi
+	  echo "the correlation passed slacks 1 ns off sign-off's"; exit 1; fi
 	@grep '^correlation' $(CORRELATION)/case/$(LANE).txt
 	@echo "refused, as it should be"
 
