@@ -1,2 +1,2 @@
-# Turns the exclusive-or that forms bit 11 of a lane's A-term sum into an or
-s/^\( *\)sg13g2_xor2_1 _11996_ (/\1sg13g2_or2_1 _11996_ (/
+# Turns the flat netlist's first exclusive-or, in a lane, into an or
+0,/^\( *\)sg13g2_xor2_1 /s//\1sg13g2_or2_1 /
