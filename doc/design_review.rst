@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. A second review of the plan added three cases (S1 to S3), and the review of the floorplan at 56%
 utilization with lanes a few microns apart added three more (F1 to F3). The review of release 1.0's
-runs, constraints and views added V1 to V9. Each row gives the failing case,
+runs, constraints and views added V1 to V11. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the test or run that covers it. The state
 of each test is in the README's results table and in runs/.
 
@@ -204,3 +204,19 @@ of each test is in the README's results table and in runs/.
      - medium
      - One tick of ``clk`` and one of ``reg_clk``; a proof that reports no tick fails.
      - ``make handoff-check-equiv`` and its case (run 017).
+   * - V10
+     - The layout times func with ``test_mode`` held low, so no stage timed ``rst_n`` through the test
+       bypass to every reset pin, whose one-period bound sign-off found 1.84 ns short in shift and
+       capture, down a chain of small repair buffers.
+     - high
+     - A capture-mode repair after the clock trees and a capture-mode ECO after the routed ECO, which
+       makes every small buffer on a late reset path size 4 and repairs the rest.
+     - Sign-off's slack in shift and capture (runs 016, 018, 020).
+   * - V11
+     - The router's extraction gives the clock tree's non-default-rule nets less than half the
+       resistance that sign-off's does, so the flow read hold into 15 output registers 65 ps better
+       than sign-off.
+     - high
+     - A hold check by OpenROAD's extractor and timer after the ECOs, and a hold ECO at every endpoint
+       it finds under 0.03 ns; the lane's views read the same extraction.
+     - Sign-off's hold at both levels (runs 016, 018, 020).

@@ -8,9 +8,9 @@ interface*. This note covers what the chip team needs beyond the ports.
 Placement
 ---------
 
-The block is one hard macro of 3,043.68 by 1,799.28 um (origin at its south-west corner), placed in R0:
+The block is one hard macro of 2,978.40 by 1,840.86 um (origin at its south-west corner), placed in R0:
 the beat input on its west edge, the corrected beat on its east edge, and the register port, clock,
-reset and test pins on its south edge. The four lanes fill the block above a band of 249.48 um along
+reset and test pins on its south edge. The four lanes fill the block above a band of 257.04 um along
 the south edge, and every layer from Metal1 to TopMetal2 is used over the whole outline, so the chip
 routes nothing across it. The band's standard-cell rows run to the block's west and east edges, and
 their n-wells reach 0.24 um past them. Keep the chip's own cells and wells at least 4 um from the
@@ -169,7 +169,7 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of the routed block into ``build/handoff``. The block is placed as
-one hard macro of 3,043.68 by 1,799.28 um, with its supply pins on TopMetal2.
+one hard macro of 2,978.40 by 1,840.86 um, with its supply pins on TopMetal2.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +327,10 @@ drives nothing (14 in all), and these alone have no parasitics.
 Known limits
 ------------
 
-- The die is 1.69:1 against the specification's about 1.6:1. The lanes' width and the die area goals
-  leave no nearer shape (*Maribo-IQC specification*, Sizing).
+- Flat timing of both levels reads hold at the fast corner 12 ps short on 26 of the distributor's beat
+  registers behind the ``in_data`` pins, where the top's own sign-off reads +0.056 ns. A chip that
+  drives ``in_data`` from registers with less than 12 ps of clock skew in their favour should check
+  those pins in its own flat timing.
 - DRC at sign-off runs without the kit's density rules, so the chip's fill must bring every layer
   within them. LVS treats the SRAMs as the kit's black boxes.
 - The drop figures are static, with ideal supplies at the block's TopMetal2 pins.

@@ -460,12 +460,12 @@ flop loads 0, so capture loads no unknown.
 Floorplan
 ---------
 
-The die is 3,043.68 by 1,799.28 um (1.69:1). The four lanes stand side by side across its width in the
+The die is 2,978.40 by 1,840.86 um (1.618:1). The four lanes stand side by side across its width in the
 same orientation, 3.36 um apart, so their pins meet the band at the same offsets and one set of lane
 budgets holds in every position. The channels are as narrow as the well rules allow: each lane's
 n-wells reach 0.24 um past its rows, which end 0.48 um inside its edge, and the SRAMs' n-wells reach
 their west edge, 0.56 um inside the lane, while the kit asks 3.2 um between n-wells of different nets.
-A band of 66 rows (249.48 um) along the south edge holds the top logic. The
+A band of 68 rows (257.04 um) along the south edge holds the top logic. The
 data flows west to east along the band: the input register at the west end by the ``in_`` pins, each
 distributor register under its lane's pins, the output register at the east end by the ``out_`` pins.
 The calibration engine and the three 64x64 macros sit in the middle of the band, and the register port
@@ -477,9 +477,10 @@ and the capture flops of the A macro; the A macro (R0, pins facing south); the B
 north); a small north band with the B and spur capture flops, their table-port logic and their MBIST
 comparators; the spur macro (R0, pins facing south). Every macro keeps a halo of 10 um. The macros sit
 against one side of the lane and leave a corridor on the other for the nets between the two bands. The
-corridor is sized from the placed netlist's crossing count at no more than 60% of its Metal2 and Metal4
-tracks: 171 nets cross on 150 tracks of each layer (72.4 um), which is 57%. The lane is 758.4 by
-1,549.8 um, with a logic band of 712 um and a north band of 126 um.
+corridor is sized by the router: beside the A and B macros it holds no rows, so no cell, rail or strap
+via stands in its upright tracks, and it carries the 173 nets that cross the placed lane on 116 tracks
+of each layer (56 um), 75%. The floorplan check holds it to 80%, under the 81% that routed without a
+violation (run 019). The lane is 742.08 by 1,583.82 um, with a logic band of 712 um.
 
 Power grid
 ----------
@@ -511,9 +512,10 @@ earlier clock: with each clock pin at its level's mean, the worst read into a ca
 1.0 ns of setup slack at the slow corner in the lane and 2.3 ns at the top. An early clock only eases
 the inputs' long hold (the macros ask about 1 ns at the slow corner), which otherwise costs hold
 buffers. The lane's SRAMs are clocked with its registers, since a stage of its tree is twice the bound.
-At the top each macro's leaf buffer is moved up one stage and then made weaker until the macro's clock
-pin stands at most 0.1 ns before the registers' mean on the placement, which keeps it within the bound
-once routed and saves about 1,500 um2 of hold buffers.
+At the top each macro's leaf buffer is moved up one stage and then made weaker, aiming at 0.1 ns before
+the registers' mean on the placement, and goes back where the tree put it if even the weakest size
+leaves it earlier. In release 1.1 that saved about 1,500 um2 of hold buffers. At release 1.2's floorplan
+no leaf came within the aim, so every SRAM is clocked with the registers.
 
 Budgets
 -------
@@ -549,7 +551,7 @@ Budgets
    * - latency
      - 11 cycles against 12
    * - lane corridor
-     - at most 60% of its tracks
+     - at most 80% of its tracks, judged by the router (run 019)
    * - MBIST
      - 10,240 cycles of March C- plus 23 of start and end, against 12,000
    * - scan
@@ -568,7 +570,7 @@ smaller than the estimate because the products map to compact trees; no logic is
 The outlines are derived from the measured area at RTL freeze, with utilization counted as standard
 cells (no fill) plus macros over the core, and the lane outlines left out at the top. At 56% the
 lane's die is at most 1,176,000 um2 and the top's at most 5,484,000 um2, which are the die area goals
-of both levels' limits. The cell figures below come from the routed layouts of run 012.
+of both levels' limits. The cell figures below come from the routed layouts of release 1.2 (run 020).
 
 .. list-table::
    :header-rows: 1
@@ -578,25 +580,20 @@ of both levels' limits. The cell figures below come from the routed layouts of r
      - outline
      - utilization
    * - ``iqc_lane``
-     - 200,431 + 451,950 um2
-     - 758.4 x 1,549.8 um, 1,175,368 um2
-     - 55.8%
+     - 201,462 + 451,950 um2
+     - 742.08 x 1,583.82 um, 1,175,321 um2
+     - 55.9%
    * - ``maribo_iqc``
-     - 273,659 + 151,467 um2
-     - 3,043.68 x 1,799.28 um, 5,476,433 um2 (1.69:1)
-     - 55.7%
+     - 274,876 + 151,467 um2
+     - 2,978.40 x 1,840.86 um, 5,482,817 um2 (1.618:1)
+     - 55.3%
 
-The lane's width is its 685.49 um macros, their halo and the corridor. The corridor's 150 tracks on
-each layer give 72.4 um, so the lane is 758.4 um wide, and the die area goal then leaves 408 rows. Of
-these the logic band takes 712 um, where its 176,440 um2 of cells fill 33% of the rows, and the north
-band 126 um, where 20,786 um2 fill 22%. The north band is kept that tall for the pins of two macros that
-face it and the nets that turn into it from the corridor.
-
-At the top, channel area counts against the die, so the channels are only as wide as the well rules
-ask (3.36 um), and the band takes what is left: 66 rows (249.48 um) under four lane outlines. The die is
-then 3,043.68 um wide and at most 5,484,000 / 3,043.68 = 1,801.8 um tall, so it cannot come nearer 1.6:1
-than 1.69:1 while both goals hold. Narrower lanes would need a corridor beyond 60% of its tracks. The
-shape stays a difference from the specification's about 1.6:1, listed as open. The first band plan of
-225 um, with 20 um channels and lanes of 1,750 um, did not route above the middle 64x64 macro (run 009).
-Abutted lanes with a band of 257.04 um routed, but broke the well rules at every lane boundary, and the
-band of 249.48 um between 3.36 um channels routes with no violation (run 012).
+The top's shape follows from the lane's width. With both die area goals held, the top is about
+sqrt(ratio x 5,484,000) um wide, so 1.65:1 needs lanes of about 749 um and 1.60:1 about 738 um. The
+lane is its 685.49 um macros and the corridor beside them, 742.08 um, and the die area goal then leaves
+417 rows. At the top, channel area counts against the die, so the channels are only as wide as the well
+rules ask (3.36 um), and the band takes what is left: 68 rows (257.04 um) under four lane outlines. The
+die is then 2,978.40 by 1,840.86 um, 1.618:1. A corridor sized to 60% of its tracks gave lanes of
+758.4 um and a die of 1.69:1 (releases 1.0 and 1.1, run 012). The first band plan of 225 um, with 20 um
+channels and lanes of 1,750 um, did not route above the middle 64x64 macro (run 009), and abutted lanes
+broke the well rules at every lane boundary (run 012).

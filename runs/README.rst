@@ -140,9 +140,50 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 5,476,433 (top)
+   * - `016 <016-flow-against-signoff.rst>`_
+     - 7d40368
+     - both
+     - flow trials: parasitics, transition limit, SRAM clocks, hold and capture ECOs
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0
+     - see record
+   * - `018 <018-release-1.1.rst>`_
+     - bd600df
+     - both, clean checkout
+     - GDS, SIGNOFF PASS at both levels, normal and release bars, hand-off
+     - \+0.103 (top), +0.990 (lane)
+     - 0
+     - \+0.061 (top), +0.080 (lane)
+     - 0
+     - 0
+     - 5,476,433 (top)
+   * - `019 <019-narrower-lane.rst>`_
+     - 2f4ea9d
+     - iqc_lane, three outlines
+     - detailed route
+     - \+1.22, +1.05, +1.22 (flow)
+     - 0
+     - \+0.09, +0.06, +0.05 (flow)
+     - 0
+     - 0
+     - 1,174,561 to 1,175,321 (lane)
+   * - `020 <020-release-1.2.rst>`_
+     - 2f4ea9d
+     - both, clean checkout
+     - GDS, SIGNOFF PASS at both levels, normal and release bars, hand-off
+     - \+0.103 (top), +0.942 (lane)
+     - 0
+     - \+0.056 (top), +0.074 (lane)
+     - 0
+     - 0
+     - 5,482,817 (top)
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
 the checks across the levels in `008 <008-own-checks.rst>`_ and, on the signed-off layouts,
 `011 <011-own-checks-routed.rst>`_. The MBIST run and scan capture with routed delays are in
-`013 <013-netlist-delays.rst>`_, and the checks of the hand-off views in `014 <014-handoff-views.rst>`_. Release 1.0 is `015 <015-release-1.0.rst>`_.
+`013 <013-netlist-delays.rst>`_, and the checks of the hand-off views in `014 <014-handoff-views.rst>`_. Release 1.0 is `015 <015-release-1.0.rst>`_, release 1.1 `018 <018-release-1.1.rst>`_ and release 1.2
+`020 <020-release-1.2.rst>`_; the proofs and checks added after 1.0 are in `017 <017-proofs-and-checks.rst>`_.

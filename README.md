@@ -9,61 +9,75 @@ calibration engine with three 64x64 SRAMs, register port, MBIST and scan). The p
 
 ![Routed top level](doc/images/maribo_iqc.png)
 
-*The routed top level, 3,043.68 by 1,799.28 um: four lanes 3.36 um apart above the 249.48 um band with
-its three 64x64 SRAMs (picture made by `make pictures`).*
+*The routed top level of release 1.2, 2,978.40 by 1,840.86 um: four lanes of 742.08 um, 3.36 um apart,
+above the 257.04 um band with its three 64x64 SRAMs (picture made by `make pictures`).*
 
-**Status: release 1.0 at commit 5ee55f0. SIGNOFF PASS at both levels under the release bars, with three items of our own open.**
+**Status: release 1.2 at commit 2f4ea9d, on release 1.1 (commit bd600df). Both give SIGNOFF PASS at
+both levels, normal and release bars; the own checks that still fail are listed below.**
 
-Both levels are laid out at the die area goals that 56% utilization gives (lane 1,175,368 um2, top
-5,476,433 um2) and built to GDS by `make` from committed files. The sign-off command gives SIGNOFF
-PASS on the lane and on the top ([run 012](runs/012-outline-at-56.rst)), and on a clean checkout of the
-release commit `signoff run --release` passed at both levels ([run 015](runs/015-release-1.0.rst)).
-The figures below come from the layouts of commit 05dfd28, which the release commit builds unchanged,
-byte for byte in DEF. `make signoff` on that checkout fails only its own-check step, on the two
-checks that miss below.
+Release 1.1 makes the flow time its wires as sign-off does ([run 016](runs/016-flow-against-signoff.rst)):
+one extraction read for each corner with sign-off's capacitance scale, the lane's views and a hold ECO
+on sign-off's own extractor and timer, a capture-mode ECO for the test bypass of the resets, a 2.0 ns
+transition limit, and SRAM clocks held to the registers' bound. It also settles the verification
+weaknesses that release 1.0 left ([run 017](runs/017-proofs-and-checks.rst)). Release 1.2 narrows the
+lane to 742.08 um, so that the top is 1.618:1 at both die area goals ([run 019](runs/019-narrower-lane.rst)).
+Both releases were built and signed off from clean checkouts ([run 018](runs/018-release-1.1.rst),
+[run 020](runs/020-release-1.2.rst)).
 
-Closed: function, timing in every mode at both corners, flat timing across the levels, DRC and LVS,
-drop, the die area goals at both levels, utilization, MBIST and scan on the routed netlists with and
-without routed delays, the hand-off views with the LEF, netlist and timing-session checks, the lane
-budgets and the test description.
+Closed since release 1.0:
+
+- Flow timing against sign-off: the flow's worst endpoints agree with sign-off's within 50 ps or 5%
+  (run 016, with the one hold difference that led to the hold ECO).
+- Transitions: every level under the specification's 2.0 ns in every mode (run 016).
+- SRAM clock pins: within 0.3 ns of their level's mean at both corners in release 1.2 (run 020).
+- Shape: release 1.2's top is 1.618:1, within 0.05 of 1.6:1 (run 019).
+- The bench's failure line after a model error, the full register-port load, the mutant and product
+  proofs, the top's proof start and the flat timing annotation (run 017).
+- DRC with the kit's extra rules on the final layouts of both levels, in both releases (runs 018 and 020).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Shape: the die is 1.69:1 against about 1.6:1. The lanes are as narrow as the corridor's 60% track
-  budget allows, and the die area goal sets the height, so no nearer shape meets both goals.
-- Clock latency: at the slow corner the SRAMs' clock pins, clocked one buffer stage early on purpose
-  for their read paths, stand 0.356 ns (lane) and 0.313 ns (top) before their level's mean, against
-  0.3 ns. The flops alone are within 0.10 and 0.07 ns.
-- The top's timing views differ from flat timing by up to 0.34 ns on the long `in_data` wires and by
-  sign-off's corner scaling of capacitance; the integration notes give the margins to keep.
+- Release 1.1: one register of the top's `clk` tree stands 0.339 ns from the mean at the slow corner,
+  against 0.3 ns (the tree's skew is 0.437 ns there), and the top is 1.69:1.
+- Release 1.2: flat timing across both levels misses hold by 12 ps at the fast corner on 26 of the
+  distributor's beat registers, where sign-off and a fresh timing session of the hand-off files read
+  +0.056 ns.
+- Both releases: the timing correlation fails on one endpoint, a lane's `scan_en`, which only the flow
+  times at the core clock; every endpoint that both time agrees.
+- The top's timing views: the fast corner and every output now agree with flat timing, but at the slow
+  corner 100 beat input arcs still miss by up to 0.131 ns (release 1.0: 0.336 ns).
+- Two bad cases could not fail on the released builds and were mended after the release commits: the
+  product proofs' case named a synthesized instance that the lane's new synthesis no longer has, and the
+  correlation's case shifted slacks by 0.1 ns, inside the 5% tolerance of the lane's paths. Both now
+  refuse their broken input (commits after 2f4ea9d).
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured, release 1.2 | run |
 |---|---|---|---|
-| throughput | 4 bins per cycle | 4.0 | [012](runs/012-outline-at-56.rst) |
-| latency, fixed | at most 12 cycles | 11 on every beat | [012](runs/012-outline-at-56.rst) |
-| core clock, setup at the slow corner | 8.68 ns, 0.26 ns uncertainty, 5% OCV, extracted | lane +1.019 ns, top +0.500 ns | [012](runs/012-outline-at-56.rst) |
-| hold at the fast corner | 0.05 ns uncertainty | lane +0.075 ns, top +0.052 ns | [012](runs/012-outline-at-56.rst) |
-| scan shift, setup at the slow corner | 40 ns | lane +3.257 ns, top +1.301 ns | [012](runs/012-outline-at-56.rst) |
-| flat timing across both levels | setup and hold met in every mode | setup +0.500 ns, hold +0.052 ns (both levels extracted) | [012](runs/012-outline-at-56.rst) |
-| lane budgets | one set for all four positions | worst slack through a lane's pins +1.490 ns setup, +0.095 ns hold ([lane budgets](doc/lane_budgets.rst)) | [012](runs/012-outline-at-56.rst) |
-| clock insertion delay | every register within 0.3 ns of its level's mean | flops: top 0.07 ns, lanes 0.10 ns; SRAM clock pins 0.313 and 0.356 ns at slow (open) | [012](runs/012-outline-at-56.rst) |
-| die area | lane at most 1,176,000 um2, top at most 5,484,000 um2 | lane 758.4 x 1,549.8 um = 1,175,368 um2, top 3,043.68 x 1,799.28 um = 5,476,433 um2 | [012](runs/012-outline-at-56.rst) |
-| outline | top about 1.6:1 | 1.69:1 (open) | [012](runs/012-outline-at-56.rst) |
-| utilization | 56% in lanes and top | lane 55.8%, top 55.7% | [012](runs/012-outline-at-56.rst) |
-| channels between lanes | at most 25 um | 3.36 um | [012](runs/012-outline-at-56.rst) |
-| lane corridor | at most 60% of its tracks | 57% (171 nets on 300 tracks) | [012](runs/012-outline-at-56.rst) |
-| MBIST run | at most 12,000 cycles, every port of 15 macros | 10,263 cycles with no update in flight (RTL); 10,298 to the done read-back on the routed netlists, with slow and fast routed delays, each of the 15 fail bits set alone by its planted fault | [012](runs/012-outline-at-56.rst), [013](runs/013-netlist-delays.rst) |
-| scan chains | at most 600 flops | 16 chains, at most 506 flops; shift and capture pass on the routed netlists, capture also with routed delays | [012](runs/012-outline-at-56.rst), [013](runs/013-netlist-delays.rst) |
-| IR drop, workload | 2% in a lane, 1% at the top | lane 0.099%, top 0.083% | [012](runs/012-outline-at-56.rst) |
-| IR drop, MBIST | 2% in a lane, 1% at the top | lane 0.078%, top 0.077% | [012](runs/012-outline-at-56.rst) |
-| hold buffers | under 10% of cell area | lane 0.96%, top 1.00% | [012](runs/012-outline-at-56.rst) |
-| DRC and LVS | clean | both levels clean | [012](runs/012-outline-at-56.rst) |
-| hand-off views | LEF and GDS agree, Liberty within 50 ps or 5% of flat timing | LEF: all pins of both levels within 5 nm; Liberty: up to 0.34 ns off (open) | [014](runs/014-handoff-views.rst) |
-| power, workload | | lane 22.1 mW, whole block 104.4 mW (typical corner) | [012](runs/012-outline-at-56.rst) |
-| mutants | 26 of 30 and 14 of 20 caught | lane 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | [015](runs/015-release-1.0.rst) |
-| coverage | 90% of lines and branches | 99.6% and 99.2% | [015](runs/015-release-1.0.rst) |
+| throughput | 4 bins per cycle | 4.0 | [020](runs/020-release-1.2.rst) |
+| latency, fixed | at most 12 cycles | 11 on every beat | [020](runs/020-release-1.2.rst) |
+| core clock, setup at the slow corner | 8.68 ns, 0.26 ns uncertainty, 5% OCV, extracted | lane +0.942 ns, top +0.103 ns | [020](runs/020-release-1.2.rst) |
+| hold at the fast corner | 0.05 ns uncertainty | lane +0.074 ns, top +0.056 ns | [020](runs/020-release-1.2.rst) |
+| scan shift, setup at the slow corner | 40 ns | lane +3.052 ns, top +0.942 ns | [020](runs/020-release-1.2.rst) |
+| flat timing across both levels | setup and hold met in every mode | setup met; hold 12 ps short on 26 beat registers at fast (open) | [020](runs/020-release-1.2.rst) |
+| clock insertion delay | every register within 0.3 ns of its level's mean | met at both corners, SRAM clock pins included | [020](runs/020-release-1.2.rst) |
+| signal transition | at most 2.0 ns | lane 1.78 ns, top 1.84 ns at slow | [016](runs/016-flow-against-signoff.rst), [020](runs/020-release-1.2.rst) |
+| flow against sign-off | the flow's worst 20 endpoints within 50 ps or 5% | all that both time (one endpoint that only the flow times, open) | [016](runs/016-flow-against-signoff.rst) |
+| die area | lane at most 1,176,000 um2, top at most 5,484,000 um2 | lane 742.08 x 1,583.82 um = 1,175,321 um2, top 2,978.40 x 1,840.86 um = 5,482,817 um2 | [020](runs/020-release-1.2.rst) |
+| outline | top about 1.6:1 | 1.618:1 | [019](runs/019-narrower-lane.rst) |
+| utilization | 56% in lanes and top | lane 55.9%, top 55.3% | [020](runs/020-release-1.2.rst) |
+| channels between lanes | at most 25 um | 3.36 um | [020](runs/020-release-1.2.rst) |
+| lane corridor | at most 80% of its tracks, judged by the router | 75% (173 nets on 232 tracks) | [019](runs/019-narrower-lane.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros | 10,283 cycles (RTL bench); the netlist runs with each planted fault's bit alone | [020](runs/020-release-1.2.rst) |
+| scan chains | at most 600 flops | 16 chains, at most 506 flops; shift and capture pass on the routed netlists | [020](runs/020-release-1.2.rst) |
+| IR drop, workload | 2% in a lane, 1% at the top | lane 0.065%, top 0.097% | [020](runs/020-release-1.2.rst) |
+| IR drop, MBIST | 2% in a lane, 1% at the top | lane 0.079%, top 0.075% | [020](runs/020-release-1.2.rst) |
+| DRC and LVS | clean | both levels clean, the kit's extra DRC rules included | [020](runs/020-release-1.2.rst) |
+| hand-off views | LEF and GDS agree, Liberty within 50 ps or 5% of flat timing | LEF: every pin within 5 nm; Liberty: fast corner and outputs within, slow input arcs up to 0.131 ns off (open) | [016](runs/016-flow-against-signoff.rst), [020](runs/020-release-1.2.rst) |
+| power, workload | | lane 22.3 mW, whole block 105.1 mW (typical corner) | [020](runs/020-release-1.2.rst) |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 18 of 20; survivors 27 and 94 proven without effect, 107 on ignored pins only | [017](runs/017-proofs-and-checks.rst) |
+| coverage | 90% of lines and branches | 99.6% and 99.2% | [020](runs/020-release-1.2.rst) |
 | lane size | about 16,000 cells, `IMAGE_COEF_WIDTH` 10 to 14 | 11,233 logic cells at 14 | [001](runs/001-lane-trial-synthesis.rst), [010](runs/010-both-levels-signoff.rst) |
 | top size | about 15,000 cells | 11,198 logic cells | [010](runs/010-both-levels-signoff.rst) |
 
@@ -71,23 +85,22 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Known weaknesses, with details in the run records:
 
-- The sign-off RTL check rests some compare points on random cycles instead of a proof (216 of 5,035 in
-  the lane, 73 of 8,693 at the top, all in products and the engine's sum of partial products).
-  `make product-proofs` proves the lane's synthesized netlist register by register. The top's netlist
-  is proven only from reset, at its ports and the pins of its macros and lanes, and the engine, which
-  holds the 73 points, register by register on a synthesis of its own.
-- Three mutants of the lanes' MBIST controllers survive in the top's draw. `make mutant-proofs` proves
-  27 and 94 without an effect at the ports and macro pins. Mutant 107 changes the A table's BIST
-  address pins in cycles where no BIST port of the macro is enabled, and is proven without an effect in
-  every other cycle and at every other pin.
+- The sign-off RTL check rests 216 lane and 72 top compare points on random cycles. `make product-proofs`
+  proves the lane's netlist register by register, the top's from reset and its engine alone register by
+  register, but not the top's points register by register in its own netlist (run 017).
+- Mutant 107 of the lanes' MBIST controllers survives: it changes BIST address pins while the macro
+  ignores them (run 017).
+- The flow's own timing still reads the router's extraction; only the hold ECO and the lane's views use
+  sign-off's extractor, whose resistance on the tree's non-default-rule nets is over twice the router's
+  (run 016).
+- The capture-mode ECO repairs the test bypass of the resets on the routed design; the layout's own mode
+  never times it (run 016).
 - DRC runs without the density rules, LVS treats the SRAMs as black boxes, and drop is static with
   ideal supplies at each level's pins.
 - A capture pulse given to `clk` and `reg_clk` at once can load the register port's request into 45
   command flops (run 013); the test description and integration notes ask for separate pulses.
-- The bench loads most tables through a preload in its own SRAM models. A full reload through the
-  register port is tested for one table.
-- The four-state simulator's log can end in BENCH PASS after an SRAM model's error. Only the exit
-  status, which `make sim` reads, shows the failure.
+- A lane sign-off run in December stopped with no verdict; its remains were overwritten, and a kill or
+  time limit from outside is the likely cause (run 017).
 
 ## Building and testing
 
