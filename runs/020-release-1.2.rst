@@ -33,6 +33,12 @@ was built and signed off from a clean checkout in the same way as release 1.1 (r
        views against flat timing fail (slow input arcs 100 and 88 beyond, worst 0.131 ns; everything else within, run 016). The equivalence check's case could not run, since
        its recipe named an instance of release 1.0's netlist; it was mended after the release
 
+The netlist runs with routed delays (``make netlist-sdf``) ran afterwards on the same build, at the slow
+and the fast corner: MBIST is clean in 10,298 cycles to the done read-back and each of the 15 planted
+faults sets its own fail bit alone, scan capture loads no unknown on all 16 chains, and every timing-check
+violation is one of the accepted kinds (slow 97 and 238, fast 19 and 50). Their bad cases were not run
+this time.
+
 Flat timing times the top with the lanes' netlists and sign-off's extraction of both levels, where
 sign-off and the flow's hold check time the top with the lanes' views. The missing paths run from the
 ``in_data`` pins to the distributor's first registers, inside the top, and sign-off reads them at

@@ -69,8 +69,8 @@ Open, each in `signoff/pending` with its figure and cause:
 | utilization | 56% in lanes and top | lane 55.9%, top 55.3% | [020](runs/020-release-1.2.rst) |
 | channels between lanes | at most 25 um | 3.36 um | [020](runs/020-release-1.2.rst) |
 | lane corridor | at most 80% of its tracks, judged by the router | 75% (173 nets on 232 tracks) | [019](runs/019-narrower-lane.rst) |
-| MBIST run | at most 12,000 cycles, every port of 15 macros | 10,283 cycles (RTL bench); the netlist runs with each planted fault's bit alone | [020](runs/020-release-1.2.rst) |
-| scan chains | at most 600 flops | 16 chains, at most 506 flops; shift and capture pass on the routed netlists | [020](runs/020-release-1.2.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros | 10,283 cycles (RTL bench); 10,298 to the done read-back on the routed netlists with slow and fast routed delays, each of the 15 fail bits set alone by its planted fault | [020](runs/020-release-1.2.rst) |
+| scan chains | at most 600 flops | 16 chains, at most 506 flops; shift and capture pass on the routed netlists, capture also with routed delays | [020](runs/020-release-1.2.rst) |
 | IR drop, workload | 2% in a lane, 1% at the top | lane 0.065%, top 0.097% | [020](runs/020-release-1.2.rst) |
 | IR drop, MBIST | 2% in a lane, 1% at the top | lane 0.079%, top 0.075% | [020](runs/020-release-1.2.rst) |
 | DRC and LVS | clean | both levels clean, the kit's extra DRC rules included | [020](runs/020-release-1.2.rst) |
