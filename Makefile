@@ -88,6 +88,13 @@ $(BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(STAMP_INPUTS)
 
+# Each stage stamp is named outright. A stamp that only the pattern rule above
+# finds is an intermediate file, and make then counts its FORCE against every
+# further target that shares it: the second hold check of a level, and all
+# that follows it, ran again on every call.
+STAGE_STAMPS := synth floorplan scan grid global stitch detail cts groute route eco capture test hold abstract
+$(foreach level,$(LANE) $(TOP),$(foreach stage,$(STAGE_STAMPS),$(BUILD)/$(level)/$(stage).sum)):
+
 .SECONDEXPANSION:
 FLOW_COMMON = flow/open.tcl flow/corners.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk tools/pnr_stage.tcl \
 	tools/pnr_hooks.tcl
