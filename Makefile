@@ -664,7 +664,7 @@ $(TOP_ESTIMATE)/estimate.spef: $(TOP_ESTIMATE)/final.v ;
 # below. Each run also lists the slew and load of every pin, and the run of
 # func measures the clock latency of every register.
 flat_run = mkdir -p $(1) && \
-	FLAT_MODE=$(2) FLAT_CORNER=$(corner_$(3)) FLAT_TOP=$(TOP) FLAT_LANE=$(LANE) FLAT_REPORT=$(1)/timing \
+	FLAT_SDC=$(FLAT_SDC_DIR)/$(TOP)_$(2).sdc FLAT_MODE=$(2) FLAT_CORNER=$(corner_$(3)) FLAT_TOP=$(TOP) FLAT_LANE=$(LANE) FLAT_REPORT=$(1)/timing \
 	FLAT_LIBERTY="$(liberty_$(3))" FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(call top_spef,$(corner_$(3))) \
 	FLAT_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v FLAT_LANE_SPEF=$(call lane_spef,$(corner_$(3))) \
 	FLAT_CLOCKS=$(if $(filter func,$(2)),1,0) FLAT_SKEW_LIMIT=$(SKEW_LIMIT_NS) \
@@ -672,8 +672,17 @@ flat_run = mkdir -p $(1) && \
 	sta -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(1)/run.log 2>&1; \
 	grep -q '^flat run complete' $(1)/run.log || { grep -v '^Warning' $(1)/run.log | tail -20; echo "flat timing did not run to its end"; exit 1; }
 
+# The top's constraints of each mode, resolved as sign-off and the hand-off
+# resolve them: the port budgets stand at the mean clock arrival of the top's
+# own registers, in a session that reads the lanes as their views. Flat
+# timing then counts them from the same register, where the helper would
+# take the mean over the lanes' registers as well.
+FLAT_SDC_DIR := $(CHECK_BUILD)/flat/sdc
+$(FLAT_SDC_DIR)/$(TOP)_%.sdc: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) scripts/handoff_sdc.tcl constraints/$(TOP).sdc $(LANE_ABSTRACT)
+	@$(call resolve_sdc,$(TOP),$*,$(TOP_NETLIST),$(call top_spef,$(corner_slow)),$(call top_spef,$(corner_fast)),$@.log)
+
 FLAT_RUNS := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(CHECK_BUILD)/flat/$(m)_$(c)/timing.txt))
-$(CHECK_BUILD)/flat/%/timing.txt: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) scripts/flat_timing.tcl constraints/$(TOP).sdc
+$(CHECK_BUILD)/flat/%/timing.txt: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) scripts/flat_timing.tcl $(FLAT_SDC_DIR)/$(TOP)_$$(word 1,$$(subst _, ,$$*)).sdc
 	@$(call flat_run,$(@D),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
 check-flat-timing: $(FLAT_RUNS)
@@ -691,8 +700,8 @@ check-skew: $(CHECK_BUILD)/flat/func_slow/timing.txt $(CHECK_BUILD)/flat/func_fa
 # The flat run with setup and hold uncertainty beyond the slacks found, and
 # with two nets cut from the lane's parasitics, one of them across the lane
 # boundary
-check-flat-timing-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST)
-	@$(call flat_run,$(CHECK_BUILD)/flat-case,func,slow,FLAT_SDC=tests/cases/flat_timing_tight.sdc)
+check-flat-timing-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) $(FLAT_SDC_DIR)/$(TOP)_func.sdc
+	@$(call flat_run,$(CHECK_BUILD)/flat-case,func,slow,FLAT_EXTRA_SDC=tests/cases/flat_timing_tight.sdc)
 	@grep '^\(pass\|FAIL\)' $(CHECK_BUILD)/flat-case/timing.txt
 	@grep -q '^FAIL  setup' $(CHECK_BUILD)/flat-case/timing.txt && grep -q '^FAIL  hold' $(CHECK_BUILD)/flat-case/timing.txt \
 	  || { echo "flat timing passed constraints it can't meet"; exit 1; }
@@ -725,7 +734,7 @@ check-slew-case: $(FLAT_RUNS) scripts/slew_table.tcl
 	@echo "refused, as it should be"
 
 # The latency check with a tightened limit
-check-skew-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST)
+check-skew-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) $(FLAT_SDC_DIR)/$(TOP)_func.sdc
 	@$(call flat_run,$(CHECK_BUILD)/skew-case,func,slow,FLAT_SKEW_LIMIT=$(CASE_SKEW_LIMIT_NS))
 	@grep '^\(pass\|FAIL\)' $(CHECK_BUILD)/skew-case/timing.clocks.txt
 	@grep -q '^FAIL' $(CHECK_BUILD)/skew-case/timing.clocks.txt || { echo "the latency check passed a limit below its figures"; exit 1; }
@@ -1118,14 +1127,18 @@ HANDOFF_LIBERTY_$(LANE)_slow := $(CELL_SLOW) $(call sram_slow,$(LANE_SRAM))
 HANDOFF_LIBERTY_$(LANE)_fast := $(CELL_FAST) $(call sram_fast,$(LANE_SRAM))
 HANDOFF_LIBERTY_$(TOP)_slow := $(CELL_SLOW) $(call sram_slow,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE)_slow.lib
 HANDOFF_LIBERTY_$(TOP)_fast := $(CELL_FAST) $(call sram_fast,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE)_fast.lib
-handoff_sdc = @mkdir -p $(@D) $(HANDOFF_CHECK)/sdc; \
-	SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_OUT=$@ SDC_NETLIST=$(BUILD)/$(1)/final.v \
+# resolve_sdc LEVEL, MODE, NETLIST, SLOW SPEF, FAST SPEF, LOG: the level's
+# constraints of one mode written to $@ with the port budgets resolved
+resolve_sdc = mkdir -p $(@D) $(dir $(6)); \
+	SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_OUT=$@ SDC_NETLIST=$(3) \
 	SDC_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_$(1))" \
 	SDC_LIBERTY_SLOW="$(HANDOFF_LIBERTY_$(1)_slow)" SDC_LIBERTY_FAST="$(HANDOFF_LIBERTY_$(1)_fast)" \
-	SDC_SPEF_SLOW=$(3)/parasitics/$(corner_slow).spef SDC_SPEF_FAST=$(3)/parasitics/$(corner_fast).spef \
-	openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/handoff_sdc.tcl > $(HANDOFF_CHECK)/sdc/$(@F).log 2>&1; \
-	grep -q '^constraints written' $(HANDOFF_CHECK)/sdc/$(@F).log \
-	  || { rm -f $@; grep -v '^\[INFO' $(HANDOFF_CHECK)/sdc/$(@F).log | tail -20; echo "$@ was not written"; exit 1; }
+	SDC_SPEF_SLOW=$(4) SDC_SPEF_FAST=$(5) \
+	openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/handoff_sdc.tcl > $(6) 2>&1; \
+	grep -q '^constraints written' $(6) \
+	  || { rm -f $@; grep -v '^\[INFO' $(6) | tail -20; echo "$@ was not written"; exit 1; }
+handoff_spef_corner = $(1)/parasitics/$(corner_$(2)).spef
+handoff_sdc = @$(call resolve_sdc,$(1),$(2),$(BUILD)/$(1)/final.v,$(call handoff_spef_corner,$(3),slow),$(call handoff_spef_corner,$(3),fast),$(HANDOFF_CHECK)/sdc/$(@F).log)
 
 $(HANDOFF)/$(LANE)_%.sdc: $(BUILD)/$(LANE)/final.v scripts/handoff_sdc.tcl constraints/$(LANE).sdc $(call handoff_spef,$(LANE_SIGNOFF))
 	$(call handoff_sdc,$(LANE),$*,$(LANE_SIGNOFF))

@@ -26,26 +26,31 @@ if {![llength $lanes]} {
 # The top's file must come first. A lane's file read under its instance path
 # adds its port nets to the top's net at the lane pin, where the top's file
 # replaces whatever a net held. Read the other way round, a net that crosses
-# a lane boundary keeps the wires of one level only. A lane file read twice
-# without the top's in between counts its port nets twice, so the pair is
-# always read together.
+# a lane boundary keeps the wires of one level only. The pair is read once,
+# after the constraints: a port load set after a parasitics file is not
+# timed until the file is read again, and a lane's file read a second time
+# adds to the wires that it gave the first time (with the resolved
+# constraints, a second reading made the lanes' paths up to 4.6 ns longer).
 proc read_parasitics {} {
     read_spef $::env(FLAT_TOP_SPEF)
     foreach lane $::lanes {
         read_spef -path $lane $::env(FLAT_LANE_SPEF)
     }
 }
-read_parasitics
 
 # Constraints
-# The constraints place the port budgets at the mean clock arrival, which
-# needs the clock trees as built. The parasitics are read again after them,
-# since a port load set after a parasitics file is not timed until the file
-# is read again.
+# The top's constraints come resolved for the mode, with the port budgets at
+# the mean clock arrival of the top's own registers, as sign-off and the
+# hand-off place them (the helper, run here, would take the lanes' registers
+# into the mean as well). A case may add constraints of its own after them.
 set SIGNOFF_MODE $mode
 set clock_tree_built 1
-set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$top.sdc"}]
+set sdc $::env(FLAT_SDC)
 read_sdc $sdc
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+    read_sdc $::env(FLAT_EXTRA_SDC)
+    append sdc " and $::env(FLAT_EXTRA_SDC)"
+}
 set_propagated_clock [all_clocks]
 read_parasitics
 
