@@ -185,6 +185,12 @@ $(BUILD)/%/11_hold_slow.txt: $(BUILD)/%/10_test.odb $(BUILD)/%/hold.sum
 $(BUILD)/%/11_hold.odb: $(BUILD)/%/10_test.odb $(BUILD)/%/11_hold_fast.txt $(BUILD)/%/11_hold_slow.txt
 	HOLD_LISTS="$(@D)/11_hold_fast.txt $(@D)/11_hold_slow.txt" $(call stage,$<,flow/hold_eco.tcl,route)
 
+# The finished database's setup at the slow corner in capture mode, which
+# the layout's own reports leave out, for the correlation with sign-off
+$(BUILD)/%/11_capture_ends.txt: $(BUILD)/%/11_hold.odb flow/mode_report.tcl
+	IQC_MODE=capture REPORT_OUT=$@ $(call stage,$<,flow/mode_report.tcl,capture)
+	@grep -q '^mode report written' $(basename $@).log || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
+
 $(BUILD)/%/final.def: $(BUILD)/%/11_hold.odb
 	cp $(basename $<).def $@
 	cp $(basename $<).v $(basename $@).v
@@ -310,7 +316,8 @@ ci-flow:
 lane: $(BUILD)/$(LANE)/placed.def $(BUILD)/$(LANE)/placed.png $(BUILD)/$(LANE)/floorplan_check.txt
 top: $(BUILD)/$(TOP)/placed.def $(BUILD)/$(TOP)/placed.png $(BUILD)/$(TOP)/floorplan_check.txt
 synth: $(BUILD)/$(LANE)/synth.v $(BUILD)/$(TOP)/synth.v
-layout: $(BUILD)/$(LANE)/final.gds $(LANE_ABSTRACT) $(BUILD)/$(TOP)/final.gds
+layout: $(BUILD)/$(LANE)/final.gds $(LANE_ABSTRACT) $(BUILD)/$(TOP)/final.gds \
+	$(BUILD)/$(LANE)/11_capture_ends.txt $(BUILD)/$(TOP)/11_capture_ends.txt
 lane-%: $(BUILD)/$(LANE)/%
 	@true
 top-%: $(BUILD)/$(TOP)/%
@@ -741,20 +748,26 @@ check-skew-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) $(FLAT_SDC_DIR)/$(TOP)_f
 	@echo "refused, as it should be"
 
 # Flow against sign-off: the slack of the flow's worst 20 endpoints of each
-# level, setup at slow and hold at fast, beside sign-off's slack at the same
-# endpoints. The case shifts the flow's lane setup slacks by 1 ns.
+# level, setup at slow (in the flow's own mode and in capture) and hold at
+# fast, beside sign-off's slack at the same endpoints in the same modes. The flow leaves scan_en free, so it also times the lanes'
+# scan_en pins at the core clock; sign-off holds scan_en in every mode and
+# times them nowhere, so those endpoints are listed and not compared (one
+# that sign-off does time is compared). The case shifts the flow's lane
+# setup slacks by 1 ns.
 CORRELATION := $(CHECK_BUILD)/correlation
+CORRELATION_HELD := scan_en */scan_en
 correlation = python3 scripts/timing_correlation.py --level $(1) --setup $(2) --hold $(BUILD)/$(1)/11_hold_ends.txt \
-	--signoff build/signoff/$(1)/timing --out $(3)
+	--capture $(BUILD)/$(1)/11_capture_ends.txt \
+	--signoff build/signoff/$(1)/timing --out $(3) $(foreach pattern,$(CORRELATION_HELD),--held '$(pattern)')
 
 .PHONY: timing-correlation timing-correlation-case
-timing-correlation:
+timing-correlation: $(BUILD)/$(LANE)/11_capture_ends.txt $(BUILD)/$(TOP)/11_capture_ends.txt
 	@mkdir -p $(CORRELATION)
 	@failed=0; for level in $(LANE) $(TOP); do \
 	  $(call correlation,$$level,$(BUILD)/$$level/11_setup_ends.txt,$(CORRELATION)/$$level.txt) || failed=1; \
 	done; [ $$failed -eq 0 ]
 
-timing-correlation-case:
+timing-correlation-case: $(BUILD)/$(LANE)/11_capture_ends.txt
 	@mkdir -p $(CORRELATION)/case
 	@awk -f tests/cases/correlation_shifted.awk $(BUILD)/$(LANE)/11_setup_ends.txt > $(CORRELATION)/case/setup_ends.txt
 	@if $(call correlation,$(LANE),$(CORRELATION)/case/setup_ends.txt,$(CORRELATION)/case/$(LANE).txt) > /dev/null; then \
