@@ -66,6 +66,7 @@ build/flow/maribo_iqc/views/%: PNR_ALLOW += LPN-0006
 # own sign-off times them in capture mode.
 build/flow/%/7_capture.odb: PNR_ALLOW += STA-3793
 build/flow/%/10_test.odb: PNR_ALLOW += STA-3793
+build/flow/%/11_capture_ends.txt: PNR_ALLOW += STA-3793
 
 # Netlists with the routed delays of one corner. The SRAM models are timed by
 # their own specify blocks, which carry the SDF's conditioned checks, instead
