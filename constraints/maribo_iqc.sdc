@@ -59,8 +59,12 @@ switch $mode {
     }
 }
 
-# Port environment
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Port environment. The top's timing views are written without the driving
+# cell, which would otherwise be counted into every arc once the chip's own
+# driver is set against them (clock port included).
+if {![info exists ::iqc_abstract]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports out_*]
 
