@@ -135,6 +135,56 @@ close $listing
 buffer_ports
 global_connect
 
+# Input buffers at their pins
+# The timing-driven placement buffers some long input nets on its own, with
+# the first buffer far inside: each in_data pin then met 0.40 pF of wire,
+# which a timing view can only give as a pin load, and the top's views
+# missed flat timing by up to 0.131 ns at slow on those inputs. Every input
+# but the clocks gets its first buffer next to its pin, kept there and kept
+# from later repairs, so that the chip's driver sees one buffer and the long
+# wire lies inside the block.
+set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set pin_buffer_reach [expr {round(20.0 * $dbu)}]
+set core [$block getCoreArea]
+set pin_buffers_new 0
+set pin_buffers_kept 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk reg_clk}} continue
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found px py
+    set width [$pin_buffer_master getWidth]
+    set height [$pin_buffer_master getHeight]
+    set x [expr {min(max($px, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($py, [$core yMin]), [$core yMax] - $height)}]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lassign [$inst getLocation] ix iy
+            if {abs($ix - $x) + abs($iy - $y) <= $pin_buffer_reach} {
+                $inst setDoNotTouch 1
+                incr pin_buffers_kept
+                continue
+            }
+        }
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set inst [odb::dbInst_create $block $pin_buffer_master pin_buffer_$name]
+    set inner [odb::dbNet_create $block pin_buffer_net_$name]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $inner
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    incr pin_buffers_new
+}
+global_connect
+puts "input buffers at their pins: $pin_buffers_new placed, $pin_buffers_kept kept"
+
 # Buffers on the scan nets along the band
 estimate_parasitics -placement
 repair_design
