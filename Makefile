@@ -749,13 +749,14 @@ check-skew-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) $(FLAT_SDC_DIR)/$(TOP)_f
 
 # Flow against sign-off: the slack of the flow's worst 20 endpoints of each
 # level, setup at slow (in the flow's own mode and in capture) and hold at
-# fast, beside sign-off's slack at the same endpoints in the same modes. The flow leaves scan_en free, so it also times the lanes'
-# scan_en pins at the core clock; sign-off holds scan_en in every mode and
-# times them nowhere, so those endpoints are listed and not compared (one
-# that sign-off does time is compared). The case shifts the flow's lane
-# setup slacks by 1 ns.
+# fast, beside sign-off's slack at the same endpoints in the same modes. The
+# flow leaves scan_en free, so it also times the lanes' scan_en pins and the
+# scan flops' enable pins (SCE) at the core clock; sign-off holds scan_en in
+# every mode and times them nowhere, so those endpoints are listed and not
+# compared (one that sign-off does time is compared). The case shifts the
+# flow's lane setup slacks by 1 ns.
 CORRELATION := $(CHECK_BUILD)/correlation
-CORRELATION_HELD := scan_en */scan_en
+CORRELATION_HELD := scan_en */scan_en */SCE
 correlation = python3 scripts/timing_correlation.py --level $(1) --setup $(2) --hold $(BUILD)/$(1)/11_hold_ends.txt \
 	--capture $(BUILD)/$(1)/11_capture_ends.txt \
 	--signoff build/signoff/$(1)/timing --out $(3) $(foreach pattern,$(CORRELATION_HELD),--held '$(pattern)')
@@ -1364,3 +1365,4 @@ tools-check:
 	@for tool in signoff $(TOOL_COMMANDS) openroad sta klayout python3; do \
 	  command -v $$tool > /dev/null || { echo "missing command: $$tool"; exit 1; }; \
 	done
+
