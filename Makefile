@@ -634,9 +634,9 @@ TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 .PHONY: checks checks-cases check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist \
 	check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case
 checks: check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist check-lane-budgets \
-	mutant-proofs product-proofs timing-correlation
+	mutant-proofs product-proofs timing-correlation docs-current
 checks-cases: check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case \
-	check-lane-budgets-case lane-budgets-case mutant-proofs-case product-proofs-case timing-correlation-case
+	check-lane-budgets-case lane-budgets-case mutant-proofs-case product-proofs-case timing-correlation-case docs-current-case
 
 # Input stamps, rewritten only when the content of the files changes, so that
 # the checks never ask the flow to rebuild what they read
@@ -1366,3 +1366,37 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "missing command: $$tool"; exit 1; }; \
 	done
 
+# The generated documents of the hand-off against what the final layout gives
+# now: the test description with its flat scan order, and the lane budgets
+# table. Each is generated again under build/ and must equal the committed
+# file (release 1.2 handed off the test description of release 1.1's layout).
+# The case changes one scan position in a copy of the committed order.
+DOCS_CHECK := $(CHECK_BUILD)/docs
+GENERATED_DOCS := test_description.rst test_scan_order.txt lane_budgets.rst
+docs_compare = status=0; for file in $(GENERATED_DOCS); do \
+	  if [ ! -f $(1)/$$file ] || [ ! -f $(DOCS_CHECK)/$$file ]; then echo "FAIL  $$file: missing"; status=1; \
+	  elif cmp -s $(1)/$$file $(DOCS_CHECK)/$$file; then echo "pass  $$file equals the final layout's"; \
+	  else echo "FAIL  $$file differs from the final layout's ($(DOCS_CHECK)/$$file)"; status=1; fi; \
+	done; [ $$status -eq 0 ]
+
+.PHONY: docs-current docs-current-case
+$(DOCS_CHECK)/generated.txt: scripts/test_description.py $(TEST_INPUTS) $(FLAT_RUNS) $(LANE_BUDGET_SDC) scripts/lane_budgets.py
+	@mkdir -p $(DOCS_CHECK)
+	@rm -f $@
+	@$(call test_description,$(BUILD)/$(LANE)/scan_chains.txt,$(BUILD)/$(LANE)/scan_order.txt,$(BUILD)/$(TOP)/scan_chains.txt,$(BUILD)/$(TOP)/final.def,$(DOCS_CHECK)/test_description.rst,$(DOCS_CHECK)/test_scan_order.txt) > $(DOCS_CHECK)/generate.log 2>&1 \
+	  || { cat $(DOCS_CHECK)/generate.log; exit 1; }
+	@$(call lane_budgets,table,--budgets $(LANE_BUDGETS)/sdc --flat $(CHECK_BUILD)/flat --out $(DOCS_CHECK)/lane_budgets.rst) >> $(DOCS_CHECK)/generate.log 2>&1 \
+	  || { cat $(DOCS_CHECK)/generate.log; exit 1; }
+	@echo "generated from the final layout" > $@
+
+docs-current: $(DOCS_CHECK)/generated.txt
+	@$(call docs_compare,doc)
+	@echo "generated documents: current"
+
+docs-current-case: $(DOCS_CHECK)/generated.txt
+	@rm -rf $(DOCS_CHECK)/case && mkdir -p $(DOCS_CHECK)/case
+	@cp $(addprefix doc/,$(GENERATED_DOCS)) $(DOCS_CHECK)/case/
+	@sed -i '3s/^\([0-9]*\) \([0-9]*\) /\1 9\2 /' $(DOCS_CHECK)/case/test_scan_order.txt
+	@! cmp -s doc/test_scan_order.txt $(DOCS_CHECK)/case/test_scan_order.txt || { echo "the recipe changed nothing"; exit 1; }
+	@if ( $(call docs_compare,$(DOCS_CHECK)/case) ); then echo "the check passed a changed scan order"; exit 1; fi
+	@echo "refused, as it should be"
