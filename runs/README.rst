@@ -180,10 +180,32 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 5,482,817 (top)
+   * - `021 <021-own-checks-closed.rst>`_
+     - 373bcda to 1c7b233
+     - both
+     - GDS, sign-off slack and electrical checks, own checks; the port register trial
+     - \+0.291 (top), +0.944 (lane); trial +0.236 (top)
+     - 0
+     - \+0.030 (top), +0.067 (lane); trial +0.050 (top)
+     - 0
+     - 0
+     - 5,482,817 (top); trial over 56% utilization
+   * - `022 <022-release-1.3.rst>`_
+     - 1c7b233
+     - both, clean checkout
+     - GDS, SIGNOFF PASS at both levels, normal and release bars, hand-off
+     - \+0.291 (top), +0.944 (lane)
+     - 0
+     - \+0.030 (top), +0.067 (lane)
+     - 0
+     - 0
+     - 5,482,817 (top)
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
 the checks across the levels in `008 <008-own-checks.rst>`_ and, on the signed-off layouts,
 `011 <011-own-checks-routed.rst>`_. The MBIST run and scan capture with routed delays are in
 `013 <013-netlist-delays.rst>`_, and the checks of the hand-off views in `014 <014-handoff-views.rst>`_. Release 1.0 is `015 <015-release-1.0.rst>`_, release 1.1 `018 <018-release-1.1.rst>`_ and release 1.2
-`020 <020-release-1.2.rst>`_; the proofs and checks added after 1.0 are in `017 <017-proofs-and-checks.rst>`_.
+`020 <020-release-1.2.rst>`_, release 1.3 `022 <022-release-1.3.rst>`_; the proofs and checks added after 1.0 are in
+`017 <017-proofs-and-checks.rst>`_, and the mending of the own checks that release 1.2 left failing in
+`021 <021-own-checks-closed.rst>`_.
