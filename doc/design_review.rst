@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. A second review of the plan added three cases (S1 to S3), and the review of the floorplan at 56%
 utilization with lanes a few microns apart added three more (F1 to F3). The review of release 1.0's
-runs, constraints and views added V1 to V11. Each row gives the failing case,
+runs, constraints and views added V1 to V11, and the work after release 1.2 on the own checks that
+still failed added V12 to V16. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the test or run that covers it. The state
 of each test is in the README's results table and in runs/.
 
@@ -220,3 +221,43 @@ of each test is in the README's results table and in runs/.
      - A hold check by OpenROAD's extractor and timer after the ECOs, and a hold ECO at every endpoint
        it finds under 0.03 ns; the lane's views read the same extraction.
      - Sign-off's hold at both levels (runs 016, 018, 020).
+   * - V12
+     - Flat timing ran the constraints' helper in a session of both levels, which took the lanes'
+       registers into the mean clock arrival of the top's port budgets; the input budgets then stood
+       0.15 ns earlier at the fast corner than sign-off and the hand-off place them, and flat hold
+       missed by 12 ps on 26 beat registers where sign-off read +0.056 ns.
+     - medium
+     - Flat timing reads the top's constraints resolved per mode in a session with the lanes as
+       their views, as the hand-off writes them, and reads the parasitics once, after them.
+     - ``make check-flat-timing`` and ``check-flat-timing-case`` (runs 021 and 022).
+   * - V13
+     - The timing-driven placement buffered the long ``in_data`` nets far inside the band, so each of
+       those pins met 0.40 pF of wire, which a timing view gives only as a pin load; the top's views
+       missed flat timing by up to 0.131 ns at slow.
+     - high
+     - A buffer next to each input pin but the clocks, kept from later repairs, so the chip's
+       driver sees one cell and the long wires lie inside the block.
+     - ``make handoff-check-views`` and its case (runs 021 and 022).
+   * - V14
+     - The router's timer times a gate's inputs that carry one signal as switching together, which
+       sign-off does not; in capture mode it read the lane's adder paths up to 0.79 ns slower than
+       sign-off, and the capture repair rested on those figures.
+     - medium
+     - Every layout stage times the inputs one by one, as sign-off does; the correlation compares
+       capture on its own.
+     - ``make timing-correlation`` and its case (runs 021 and 022).
+   * - V15
+     - The generated test description and scan order were not checked against the layout they
+       describe, and release 1.2 handed off those of release 1.1's layout.
+     - high
+     - ``make docs-current`` generates them and the lane budgets table again from the final
+       layout and fails on any difference from the committed files.
+     - ``make docs-current`` and its case (runs 021 and 022).
+   * - V16
+     - The plan puts the input register at the west end of the band by the ``in_`` pins and the output
+       register at the east end; held there, the 256 beat wires between the band's ends and the lanes
+       need about 5,000 um2 of repeaters, and the top's utilization rises to 56.02% against 56%.
+     - medium
+     - The placer places both registers between their pins and the lanes; each input meets a buffer
+       beside its pin, so the block's views carry the long wires.
+     - ``make check-layout-targets`` and ``make handoff-check-views`` (runs 016, 021 and 022).

@@ -49,6 +49,11 @@ Pins
 
 The exact shapes are in the block's LEF (see Hand-off views).
 
+Every input but ``clk`` and ``reg_clk`` meets one buffer next to its pin, so the chip's driver sees that
+cell's input and a short wire, and the long wires to the distributor and the lanes lie inside the block,
+where its views carry them. The beat input and output registers are placed between their pins and the
+lanes (see *Maribo-IQC specification*, Floorplan).
+
 Power
 -----
 
@@ -58,8 +63,8 @@ each of them, at the block's west and east edges or from above with pads or bump
 straps drop onto TopMetal1 straps over the band and onto each lane's TopMetal1 supply pins, and one
 TopMetal1 strap in each of the three 3.36 um channels joins the band's grid to the lanes'. The
 specification gives each rail 3% of static drop, shared as 2% inside a lane and 1% in the top's grid.
-With ideal supplies at the TopMetal2 pins the block's own drop is 0.099% in a lane and 0.083% at the top
-under the sustained workload (run 012), and 0.078% and 0.077% under the MBIST run (run 012), so the
+With ideal supplies at the TopMetal2 pins the block's own drop is 0.062% in a lane and 0.091% at the top
+under the sustained workload, and 0.079% and 0.075% under the MBIST run (release 1.3, run 022), so the
 chip's grid to the block's pins may take the rest of the chip's own budget for the rail.
 
 Registers
@@ -151,8 +156,9 @@ The MBIST run and scan capture have also been simulated on sign-off's netlists o
 routed delays of the slow and of the fast corner (``make netlist-sdf SDF_CORNER=slow`` or ``fast``).
 The delays come from an SDF that OpenSTA writes from the sign-off extraction. Every cell delay and
 timing check in it is applied, the SRAMs' own address, data and enable checks among them. At both
-corners the MBIST run finishes clean in 10,298 cycles and shows the fail bit of each of the
-15 tables when that table holds a stuck cell, and capture loads no unknown. The timing checks that fire
+corners the MBIST run finishes clean, in 10,298 cycles at slow and 10,300 at fast (release 1.3), and
+shows the fail bit of each of the 15 tables when that table holds a stuck cell, and capture loads no
+unknown. The timing checks that fire
 are the first flops of the ``reg_clk`` and ``clk`` synchronizers, the first clock edge at the slow
 corner, while reset is still asserted and the nets settle from unknown, and, in shift, the D inputs of
 scan flops, which do not load D then.
@@ -251,25 +257,15 @@ is larger. These are the hold uncertainty and the OCV derating, the margins that
 carry for effects that timing does not model, so an error of the view within them is covered and one
 beyond them is not.
 
-Both LEF views pass. The timing views do not yet meet the tolerance, for three known reasons, measured in
-run 014:
+Both LEF views pass, and every arc of the top's slow and fast timing views lies within the tolerance
+of flat timing (release 1.3, run 022). The views are written from sign-off's extraction at each
+corner, one corner in a session, without the driving cell. Until release 1.2 the ``in_data`` pins met the
+long wires to the distributor straight, up to 0.40 pF, which a view can give only as a pin load, and
+the slow view missed flat timing by up to 0.131 ns on those inputs. Each input now meets a buffer next
+to its pin (see Pins).
 
-* Sign-off's extraction scales wire capacitance by 1.12 at the slow corner and by 0.88 at the fast
-  corner, while the views are written from the router's extraction at its nominal value. At the slow
-  corner this makes the flat delays of the outputs up to 0.18 ns (6%) longer than the view's, and it
-  accounts for about two thirds of the input arcs beyond tolerance.
-* About 40 of the ``in_data`` inputs reach the distributor over long wires driven by small buffers,
-  with slews near 1 ns at the flops. On such a wire the router's delay calculation, from which the view
-  is written, can give 0.4 ns less than OpenSTA on the same extracted network. The view's setup on these
-  pins is then too short, and its hold too long, by up to 0.34 ns.
-* Scan inputs of chains 0 to 11 enter ``u_lane0`` through the lane's own pins, and the top's view holds
-  the lane as the lane's own timing view. These inputs differ by up to 0.21 ns.
-
-A chip that times the block from these views should therefore keep 0.35 ns of margin on the ``in_data``
-and ``scan_in`` pins and 0.18 ns on the outputs. Note also that the layout's mode leaves ``scan_en``
-free, so the views time it at the core clock, and its setup of 10.4 ns at the slow corner exceeds the
-8.68 ns period. ``scan_en`` is static in every mode, so the chip's constraints should hold it by case
-analysis.
+Note that the layout's mode leaves ``scan_en`` free, so the views time it at the core clock. ``scan_en``
+is static in every mode, so the chip's constraints should hold it by case analysis.
 
 Checks of the netlist and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,9 +297,8 @@ of a lane's datapath into an or gate (``tests/cases/handoff_flat_gate.sed``), an
 Without the lanes' SPEF the worst setup slack at the top still matches sign-off, so only the
 annotation check catches that case.
 
-Both checks pass on the release build's hand-off, whose ``commit.txt`` names ``5ee55f0``. The two
-proofs take about 25 s together, and each timing session about 35 s. The flat figures agree with the top's sign-off
-report to within 0.1 ps:
+Both checks pass on release 1.3's hand-off, whose ``commit.txt`` names ``1c7b233`` with no uncommitted
+change (run 022). The flat figures agree with the top's sign-off report to within 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -312,25 +307,22 @@ report to within 0.1 ps:
      - setup at slow
      - hold at fast
    * - ``func``, ``capture``, ``mbist``
-     - 0.5004 ns
-     - 0.0519 ns
+     - 0.2911 ns
+     - 0.0302 ns
    * - ``shift``
-     - 1.3014 ns
-     - 0.0519 ns
+     - 1.8904 ns
+     - 0.0302 ns
 
-Outside shift the worst setup path runs in ``clk`` from ``u_registers.command_data`` to
-``u_table_arbiter.tbl_wdata``. In shift it is ``rst_n`` into the reset of an output flop, under its
-8.68 ns bound. In every mode the worst hold path runs from ``u_registers.command_data`` into a data
-pin of the top's reference SRAM. Each level keeps a few repair buffers whose output
-drives nothing (14 in all), and these alone have no parasitics.
+Outside shift the worst setup path runs in ``clk`` from the top's MBIST expected-data register to the
+fail flag of the reference SRAM's checker (``u_wide_tables.u_check_reference.fail``). In shift it is
+``rst_n`` into the reset of an output flop, under its 8.68 ns bound. In every mode the worst hold path
+runs from the top's MBIST read enable into the ``A_BIST_REN`` pin of a capture SRAM. Each level keeps a
+few repair buffers whose output drives nothing (6 in the flat netlist), and these alone have no
+parasitics.
 
 Known limits
 ------------
 
-- Flat timing of both levels reads hold at the fast corner 12 ps short on 26 of the distributor's beat
-  registers behind the ``in_data`` pins, where the top's own sign-off reads +0.056 ns. A chip that
-  drives ``in_data`` from registers with less than 12 ps of clock skew in their favour should check
-  those pins in its own flat timing.
 - DRC at sign-off runs without the kit's density rules, so the chip's fill must bring every layer
   within them. LVS treats the SRAMs as the kit's black boxes.
 - The drop figures are static, with ideal supplies at the block's TopMetal2 pins.

@@ -137,7 +137,8 @@ Top-level ports
      - south
      - chain outputs; outside shift they follow the last flop of their chain and carry no function
 
-The beat ports and the register port are sampled and driven by flops next to their pins. The widths of
+The beat ports and the register port are sampled and driven by flops, and each input pin meets one
+buffer beside it (see *Integration notes*, Pins). The widths of
 ``scan_in`` and ``scan_out`` are ``LANE_SCAN_CHAINS + TOP_SCAN_CHAINS`` from package ``iqc_pkg``.
 
 Beat timing

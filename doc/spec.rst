@@ -466,8 +466,14 @@ budgets holds in every position. The channels are as narrow as the well rules al
 n-wells reach 0.24 um past its rows, which end 0.48 um inside its edge, and the SRAMs' n-wells reach
 their west edge, 0.56 um inside the lane, while the kit asks 3.2 um between n-wells of different nets.
 A band of 68 rows (257.04 um) along the south edge holds the top logic. The
-data flows west to east along the band: the input register at the west end by the ``in_`` pins, each
-distributor register under its lane's pins, the output register at the east end by the ``out_`` pins.
+data flows west to east along the band: from the ``in_`` pins on the west edge, each behind a buffer
+beside its pin, to the input register, then each distributor register under its lane's pins, and the
+output register by the ``out_`` pins on the east edge. The input and output registers are placed by the
+placer between their pins and the lanes: in release 1.3 the input register spreads from 118 to 2,401 um
+from the west edge, toward the lanes that it feeds, and the output register stands between 2,475 and
+2,874 um. Held against their pins, the 256 beat wires between the band's ends and the lanes need
+repeaters inside the block, about 5,000 um2, which takes the top over its 56% utilization (56.02%, run
+021; run 016 found the same with hold padding).
 The calibration engine and the three 64x64 macros sit in the middle of the band, and the register port
 block and the test pins on the south edge, with ``clk`` and ``rst_n`` in the middle.
 
