@@ -521,7 +521,8 @@ buffers. The lane's SRAMs are clocked with its registers, since a stage of its t
 At the top each macro's leaf buffer is moved up one stage and then made weaker, aiming at 0.1 ns before
 the registers' mean on the placement, and goes back where the tree put it if even the weakest size
 leaves it earlier. In release 1.1 that saved about 1,500 um2 of hold buffers. At release 1.2's floorplan
-no leaf came within the aim, so every SRAM is clocked with the registers.
+no leaf came within the aim, so every SRAM is clocked with the registers. In release 1.3 the top's four
+SRAM clock pins stand 0.026 to 0.045 ns before the registers' mean after the tree (run 022).
 
 Budgets
 -------
@@ -576,7 +577,7 @@ smaller than the estimate because the products map to compact trees; no logic is
 The outlines are derived from the measured area at RTL freeze, with utilization counted as standard
 cells (no fill) plus macros over the core, and the lane outlines left out at the top. At 56% the
 lane's die is at most 1,176,000 um2 and the top's at most 5,484,000 um2, which are the die area goals
-of both levels' limits. The cell figures below come from the routed layouts of release 1.2 (run 020).
+of both levels' limits. The cell figures below come from the routed layouts of release 1.3 (run 022).
 
 .. list-table::
    :header-rows: 1
@@ -586,13 +587,13 @@ of both levels' limits. The cell figures below come from the routed layouts of r
      - outline
      - utilization
    * - ``iqc_lane``
-     - 201,462 + 451,950 um2
+     - 200,415 + 451,950 um2
      - 742.08 x 1,583.82 um, 1,175,321 um2
-     - 55.9%
+     - 55.8%
    * - ``maribo_iqc``
-     - 274,876 + 151,467 um2
+     - 274,987 + 151,467 um2
      - 2,978.40 x 1,840.86 um, 5,482,817 um2 (1.618:1)
-     - 55.3%
+     - 55.4%
 
 The top's shape follows from the lane's width. With both die area goals held, the top is about
 sqrt(ratio x 5,484,000) um wide, so 1.65:1 needs lanes of about 749 um and 1.60:1 about 738 um. The
