@@ -126,7 +126,7 @@ sign-off checks of both levels. Other targets:
 | `make signoff` | the layout, the full sign-off of the lane and then the top, and the own checks below |
 | `make test-description` | the test description for the chip's test controller (*Maribo-IQC test description*), with its flat scan order, from the final layout's scan reports and DEFs and the MBIST runs |
 | `make netlist-sdf SDF_CORNER=slow` (or `fast`) | the MBIST run and scan capture on sign-off's netlists with the routed delays of a corner, and the timing checks of the cells and SRAMs |
-| `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, hold buffers, utilization, channels, drop under MBIST, and the lane budgets table against the lane's constraints |
+| `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, transitions, hold buffers, utilization, channels, shape, drop under MBIST, the lane budgets table against the lane's constraints, the mutant and product proofs, the timing correlation and the generated documents (`make checks-cases` runs the bad case of each) |
 | `make lane-budgets` | the lane budgets table (*Maribo-IQC lane budgets*) from the lane's constraints and the flat timing runs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan order for integration, into `build/handoff` (see *Integration notes*, Hand-off views) |
 | `make mutant-proofs` | proofs of the mutants that survive the top's draw, each on the smallest unit around it (`mutant-proofs-case` must refuse a mutant that the bench catches and an address fault) |
