@@ -18,6 +18,7 @@ PNR_CHECKS_scan =
 PNR_CHECKS_grid = power_grid
 PNR_CHECKS_global = clocked timed
 PNR_CHECKS_stitch = clocked timed
+PNR_CHECKS_spares = placement clocked timed
 PNR_CHECKS_detail = placement power_grid clocked timed
 PNR_CHECKS_cts = placement clocked timed
 PNR_CHECKS_groute = placement clocked timed
@@ -28,6 +29,9 @@ PNR_CHECKS_abstract =
 # check every endpoint in that mode.
 PNR_CHECKS_capture = placement clocked
 PNR_CHECKS_test = placement power_grid routed route_violations antennas clocked
+# The metal-only ECO's edit session changes connections alone, and its
+# scratch session ends with the routed stage's checks.
+PNR_CHECKS_metal_edit = placement
 
 # Messages that may pass. The router's end-of-run timing checks name no
 # corner, which a two-corner stage would turn into a stop (STA-1556). The
