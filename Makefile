@@ -92,7 +92,7 @@ $(BUILD)/%.sum: FORCE
 # finds is an intermediate file, and make then counts its FORCE against every
 # further target that shares it: the second hold check of a level, and all
 # that follows it, ran again on every call.
-STAGE_STAMPS := synth floorplan scan grid global stitch detail cts groute route eco capture test hold abstract
+STAGE_STAMPS := synth floorplan scan grid global stitch spares detail cts groute route eco capture test hold abstract
 $(foreach level,$(LANE) $(TOP),$(foreach stage,$(STAGE_STAMPS),$(BUILD)/$(level)/$(stage).sum)):
 
 .SECONDEXPANSION:
@@ -104,6 +104,7 @@ $(BUILD)/%/scan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl
 $(BUILD)/%/grid.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/grid.tcl
 $(BUILD)/%/global.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/global_place.tcl
 $(BUILD)/%/stitch.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/scan_procs.tcl flow/$(LEVEL)/scan_stitch.tcl
+$(BUILD)/%/spares.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/spare_procs.tcl flow/$(LEVEL)/spares.tcl
 $(BUILD)/%/detail.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/detail_place.tcl
 $(BUILD)/%/cts.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/clock_tree.tcl
 $(BUILD)/%/groute.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/global_route.tcl
@@ -146,10 +147,14 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/4_global.odb $(BUILD)/%/stitch.sum
 $(BUILD)/%/6_detail.odb: $(BUILD)/%/5_stitch.odb $(BUILD)/%/detail.sum
 	$(call stage,$<,flow/detail_place.tcl,detail)
 
-$(BUILD)/%/placed.def: $(BUILD)/%/6_detail.odb
+# Spare cells for later changes in the metal and via layers, on free sites
+$(BUILD)/%/6_spares.odb: $(BUILD)/%/6_detail.odb $(BUILD)/%/spares.sum
+	$(call stage,$<,flow/$(LEVEL)/spares.tcl,spares)
+
+$(BUILD)/%/placed.def: $(BUILD)/%/6_spares.odb
 	cp $(basename $<).def $@
 
-$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_detail.odb $(BUILD)/%/cts.sum
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_spares.odb $(BUILD)/%/cts.sum
 	$(call stage,$<,flow/clock_tree.tcl,cts)
 
 $(BUILD)/%/7_capture.odb: $(BUILD)/%/7_cts.odb $(BUILD)/%/capture.sum
@@ -793,13 +798,13 @@ check-layout-targets: $(CHECK_BUILD)/layout/$(LANE).txt $(CHECK_BUILD)/layout/$(
 	@! grep -q '^FAIL' $^ || { echo "layout targets: FAIL"; exit 1; }
 	@echo "layout targets: pass"
 
-# The top with 10,000 delay cells added as hold buffers, a lane moved 30 um east
-# and the die made 500 um taller
+# The top with 10,000 delay cells added as hold buffers, a lane moved 30 um east,
+# the die made 500 um taller and a spare group removed
 check-layout-targets-case: $(CHECK_BUILD)/layout.sum
 	@mkdir -p $(CHECK_BUILD)/layout-case
 	@if ( $(call layout_check,$(TOP),$(MACRO_LEF_$(TOP)),$(TOP_LAYOUT),CHECK_EDIT=tests/cases/layout_targets_bad.tcl,$(CHECK_BUILD)/layout-case/$(TOP).txt) ); then \
 	  echo "the layout check passed a bad layout"; exit 1; fi
-	@for rule in hold_buffers utilization channels shape; do \
+	@for rule in hold_buffers utilization channels shape spares; do \
 	  grep -q "^FAIL  $(TOP) $$rule" $(CHECK_BUILD)/layout-case/$(TOP).txt || { echo "the layout check missed the bad $$rule"; exit 1; }; done
 	@echo "refused, as it should be"
 

@@ -503,7 +503,10 @@ the lanes.
 
 The 3% static drop limit per rail is shared as 2% inside a lane and 1% in the top's grid, since the drops
 add. Drop is checked under
-the sustained workload and under the MBIST run with all macros active.
+the sustained workload and under the MBIST run with all macros active. The shares are of the nominal
+supply, 1.20 V, at the typical corner at which sign-off and the own MBIST check figure power and drop,
+so they allow 24 mV in a lane and 12 mV in the top's grid. Against the slow corner's 1.08 V the same
+drops are 2.2% and 1.1%.
 
 Clock structure
 ---------------
@@ -604,3 +607,120 @@ die is then 2,978.40 by 1,840.86 um, 1.618:1. A corridor sized to 60% of its tra
 758.4 um and a die of 1.69:1 (releases 1.0 and 1.1, run 012). The first band plan of 225 um, with 20 um
 channels and lanes of 1,750 um, did not route above the middle 64x64 macro (run 009), and abutted lanes
 broke the well rules at every lane boundary (run 012).
+
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells, so that a logic fix after tape-out can be made in the
+metal and via masks alone, on base layers that stay as they are. A metal-only change adds no cell, so
+the spares also carry what such a change may need to mend its own nets: a delay cell for a hold miss, a
+buffer for a long wire, and a diode for an antenna violation.
+
+Spares come in groups of 21 cells, 306.63 um2 by the kit's cell areas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied to
+   * - ``sg13g2_inv_1``
+     - 2
+     - low
+   * - ``sg13g2_buf_4``
+     - 2
+     - low
+   * - ``sg13g2_nand2_1``
+     - 2
+     - low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - low
+   * - ``sg13g2_a22oi_1`` (AOI22)
+     - 1
+     - low
+   * - ``sg13g2_o21ai_1`` (OAI21)
+     - 1
+     - low (A1, A2), high (B1)
+   * - ``sg13g2_mux2_1``
+     - 1
+     - high
+   * - ``sg13g2_xor2_1``
+     - 1
+     - high
+   * - ``sg13g2_dlygate4sd3_1`` (delay)
+     - 1
+     - high
+   * - ``sg13g2_antennanp`` (diode)
+     - 1
+     - high
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 2
+     - D, SCD and SCE low, RESET_B high
+   * - ``sg13g2_tiehi``
+     - 2
+     -
+   * - ``sg13g2_tielo``
+     - 3
+     -
+
+Every input is tied through the group's own tie cells, and every gate output is left open. The kit's
+fanout limit of 8 holds for a tie cell too, so the group's 34 inputs take five tie cells rather than one
+of each kind. The cells are named ``spare_NN_ROLE`` (``spare_07_xor``, ``spare_07_flop0``), and their tie
+nets ``spare_NN_tie_ROLE``.
+
+The spare flops are clocked by ``clk`` from the start: they are sinks of the clock tree like every other
+register, so each hangs on the nearest leaf and is balanced with the registers, and the leaves keep the
+fanout limit. A later change then connects only data, scan and reset pins, never a clock net, and the
+tree, its fanout and the 0.3 ns bound on insertion delay are untouched by it. The flops stay out of the
+scan chains: the stitch scripts skip every ``spare_`` name, and the chains keep their lengths. Spare
+gates and tie cells are kept from sizing, buffering and removal. The flops cannot be kept that way,
+because the tree builder stops at a kept register, but with their inputs tied they have no path for a
+repair to work on.
+
+The groups go in after detailed placement, each cell on the free sites nearest its group's point, so
+no placed cell moves, and they stand firm from then on. The points follow from the spacing: every
+standard cell should lie within about 200 um of a group's centre, measured along the routing
+directions, and the layout check holds each level to 215 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - points
+     - farthest cell (release 1.4)
+   * - ``iqc_lane``
+     - 15
+     - a grid of 4 by 3 over the 742 by 712 um logic band (186 by 237 um, so 93 + 119 = 212 um at worst),
+       and 3 along the north band between the B and spur macros (247 um apart, 124 + 80 um at worst)
+     - 214.1 um
+   * - ``maribo_iqc``
+     - 16
+     - one row at the middle height of the band, 186 um apart from end to end; the band's cells stand up
+       to 125 um above or below it, so 93 + 125 = 218 um at worst
+     - 208.7 um
+
+At the top the nearest groups stand 106 um from the centre of the distributor's cells, 66 um from the
+register port's and 87 um from the output merge's, and two groups lie within 100 um of the register
+file's status and read logic.
+
+Room for the spares
+~~~~~~~~~~~~~~~~~~~
+
+The die area goals do not change, and utilization stays at 56% or under with the spares counted as
+cells. Release 1.3's lane had 1,826 um2 of headroom (652,365 um2 of cells and macros over a core of
+1,168,198 um2), against 4,600 um2 of spares, and the top 4,899 um2 against 4,906 um2. Two changes make
+the room:
+
+- Shared tie cells. Placement gives every tied pin a tie cell of its own (396 tie-high and 100 tie-low
+  cells in release 1.3's lane). After detailed placement, ties of one kind whose pins lie within 40 um of
+  each other are merged onto one cell, up to the fanout limit of 8, and the merged nets are kept from
+  the later repairs that would split them again. That frees 400 cells (2,903 um2) in the lane and 336
+  (2,439 um2) at the top.
+- Area recovery in the lane's routed repair. The repair trades setup slack beyond its own margin for
+  cell area, sizing down the cells that the earlier, more pessimistic repairs upsized off the critical
+  paths. Its margin is 0.5 ns, so the lane keeps half a nanosecond of setup, since the lane's port
+  paths set the budgets that the top is built to. With a margin of 0.05 ns it recovered about 1,000 um2
+  more but left 0.16 ns of setup, and the slower reset tree behind ``rst_n`` tightened the top's
+  paths into the lanes.

@@ -36,7 +36,7 @@ if {$left} {
 # SRAM inputs, and slew and load a margin of 15%, for the 12% that sign-off
 # adds at the slow corner. The ECO stage then repairs on the corners' own
 # parasitics.
-repair_on_extracted_wires $extraction_rules $setup_margin $routed_hold_margin {-cap_margin 15 -slew_margin 15} \
+repair_on_extracted_wires $extraction_rules $routed_setup_margin $routed_hold_margin {-cap_margin 15 -slew_margin 15} \
     [list -droute_time_limit $route_time_limit] $recover_area
 check_antennas
 

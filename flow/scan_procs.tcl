@@ -111,11 +111,11 @@ proc scan_tie_high {inst pin master} {
     return $tie
 }
 
-# Scan flops of the block: every instance with a scan input
+# Scan flops of the block: every instance with a scan input, spares aside
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst findITerm SCD] ne "NULL"} {
+        if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }

@@ -13,6 +13,13 @@ begin_edits
 read_routed_parasitics
 report_checks -path_delay max -scenes slow -format slack_only
 
+# A level may bound its test bypass of rst_n more tightly for this repair
+# than its constraints do, where that path is long enough for the two
+# timers to differ.
+if {[info exists reset_repair_bound]} {
+    set_max_delay $reset_repair_bound -ignore_clock_latency -from [get_ports rst_n]
+}
+
 # The routed repairs leave chains of small repeaters on the reset nets, where
 # each step of a repair gains too little to be taken. Every buffer between a
 # late reset pin and the gate that drives its tree is made at least size 4.

@@ -30,7 +30,7 @@ proc area {box} {
 # Cell, macro and lane areas
 # Fill and decap cells count nowhere. Hold repair names the buffers it adds
 # hold*, and also turns input buffers into delay cells, which serve nothing
-# but hold, so both count as hold cells.
+# but hold, so both count as hold cells. Spares count as cells alone.
 set cell_area 0.0
 set macro_area 0.0
 set lane_area 0.0
@@ -52,6 +52,9 @@ foreach inst [$block getInsts] {
         lappend blocks $inst
     } elseif {![$master isFiller] && ![string match *fill* $name] && ![string match *decap* $name]} {
         set cell_area [expr {$cell_area + $size}]
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         if {[string match hold* [$inst getName]]} {
             set hold_area [expr {$hold_area + $size}]
             incr hold_count
@@ -114,6 +117,88 @@ if {[llength $lanes] > 1} {
 } elseif {$level ne $lane_master_name} {
     verdict channels 0 "no lanes found to measure"
 }
+
+# Spare groups
+# Every group must be whole, its flops clocked and out of the scan chains,
+# and every standard cell within the spacing limit of a group's centre,
+# measured along the wires' two directions.
+source flow/spare_procs.tcl
+set roles {}
+foreach cells $spare_rows {
+    foreach {role master} $cells {
+        dict set roles $role $master
+    }
+}
+if {[info exists spare_grid]} {
+    set planned 0
+    foreach {band columns rows} $spare_grid {
+        incr planned [expr {$columns * $rows}]
+    }
+} else {
+    set planned $spare_groups
+}
+set groups {}
+set spare_area 0.0
+set problems {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group role]} continue
+    set master [$inst getMaster]
+    dict lappend groups $group $inst
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {![dict exists $roles $role] || [dict get $roles $role] ne [$master getName]} {
+        lappend problems "[$inst getName] is not a spare of the plan"
+    }
+    if {[string match flop* $role]} {
+        set clock [[$inst findITerm CLK] getNet]
+        set scan [[$inst findITerm SCD] getNet]
+        if {$clock eq "NULL" || [$clock getSigType] ne "CLOCK" && ![string match *clk* [$clock getName]]} {
+            lappend problems "[$inst getName] is not clocked"
+        }
+        if {$scan eq "NULL" || ![string match spare_*_tie_* [$scan getName]]} {
+            lappend problems "[$inst getName] has its scan input on [expr {$scan eq "NULL" ? "nothing" : [$scan getName]}]"
+        }
+    }
+}
+set centres {}
+dict for {group members} $groups {
+    if {[llength $members] != [dict size $roles]} {
+        lappend problems "group $group has [llength $members] of [dict size $roles] cells"
+    }
+    set gx0 {}
+    foreach inst $members {
+        set box [$inst getBBox]
+        if {$gx0 eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] gx0 gy0 gx1 gy1
+        }
+        set gx0 [expr {min($gx0, [$box xMin])}]
+        set gy0 [expr {min($gy0, [$box yMin])}]
+        set gx1 [expr {max($gx1, [$box xMax])}]
+        set gy1 [expr {max($gy1, [$box yMax])}]
+    }
+    lappend centres [list [expr {($gx0 + $gx1) / 2.0 / $dbu}] [expr {($gy0 + $gy1) / 2.0 / $dbu}]]
+}
+set farthest 0.0
+set farthest_name ""
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match *fill* [$master getName]]
+        || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest 1e9
+    foreach centre $centres {
+        set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name [$inst getName]
+    }
+}
+verdict spares [expr {[dict size $groups] == $planned && ![llength $problems] && $farthest <= $spare_spacing_limit}] \
+    [format "%d groups of %d planned, %.0f um2, every cell within %.1f um of a group (farthest %s), at most %.0f um%s" \
+        [dict size $groups] $planned $spare_area $farthest $farthest_name $spare_spacing_limit \
+        [expr {[llength $problems] ? "; [join [lrange $problems 0 4] {; }]" : ""}]]
 
 # Die shape, width over height, where the level has a target for it
 if {[info exists aspect_target]} {

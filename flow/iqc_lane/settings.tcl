@@ -67,6 +67,17 @@ set scan_stripe 30.24
 set lockup_latch sg13g2_dllrq_1
 set tie_high sg13g2_tiehi
 
+# Spares
+# A group within about 200 um of every cell, along the wires' two
+# directions: four columns of 186 um and three rows of 237 um over the
+# 742 x 712 um logic band, and three groups along the north band.
+set spare_grid {logic 4 3 north 3 1}
+
+# Tie cells that share one placement's ties, within this reach of each
+# other and up to the kit's fanout limit
+set tie_radius 40.0
+set tie_fanout 8
+
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too.
 set cts_cluster_size 8
@@ -83,9 +94,11 @@ set area_per_period 1.2
 set capture_area_per_period 20
 set hold_margin 0.1
 set routed_hold_margin 0.05
-# The routed repair keeps the setup slack that it finds, since the lane's
-# repairs fit the utilization target without trading it for area.
-set recover_area 0
+# The routed repair trades setup slack beyond its own margin for cell area,
+# which makes room for the spare groups. Its margin keeps half a nanosecond,
+# since the lane's port paths set the budgets that the top is built to.
+set recover_area 1
+set routed_setup_margin 0.5
 
 # Routing
 # Metal2 is kept thinner than its tracks, since the cells' pins crowd it.
@@ -115,6 +128,9 @@ set abstract_edge 3.0
 # Targets that the floorplan check holds the placed lane to
 set utilization_target 56.0
 set hold_buffer_limit 10.0
+# Every cell within about 200 um of a spare group, along the wires' two
+# directions
+set spare_spacing_limit 215.0
 # The corridor's bound stays under the 81% of its tracks that the router
 # has closed without a violation.
 set corridor_limit 80

@@ -66,6 +66,17 @@ set scan_end_flop sg13g2_dfrbpq_1
 set synchronizer_first_stages {{_sync\.first} {reset\w*\.stage\\?\[0\\?\]}}
 set tie_high sg13g2_tiehi
 
+# Spares
+# A group within about 200 um of every cell, along the wires' two
+# directions: 16 groups at 186 um along the band, whose cells stand up to
+# 125 um above or below their middle.
+set spare_groups 16
+
+# Tie cells that share one placement's ties, within this reach of each
+# other and up to the kit's fanout limit
+set tie_radius 40.0
+set tie_fanout 8
+
 # Clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.15
@@ -76,6 +87,11 @@ set cts_max_skew 0.15
 set sram_clock_advance 0.1
 set sram_leaf_sizes {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set setup_margin 0.05
+# The test bypass of rst_n crosses the band through some 50 buffers to the
+# output register, and the router's timer read that path 0.25 ns quicker
+# than sign-off's. The capture-mode ECO repairs it to 0.4 ns inside the
+# constraints' one-period bound.
+set reset_repair_bound 8.28
 # Repairs weigh 1% of the period against this percent of cell area: the
 # router's usual price, and a higher one for the capture mode's few paths
 set area_per_period 1.2
@@ -88,6 +104,7 @@ set routed_hold_margin 0.0
 # Setup slack beyond the margin is traded for cell area once routed, since
 # the utilization target leaves little room for the repairs' buffers.
 set recover_area 1
+set routed_setup_margin $setup_margin
 
 # Routing
 # The top routes over the lanes on TopMetal2 alone, since the lanes' own
@@ -118,6 +135,9 @@ set abstract_edge 3.0
 # Targets that the floorplan check holds the placed top to
 set utilization_target 56.0
 set hold_buffer_limit 10.0
+# Every cell within about 200 um of a spare group, along the wires' two
+# directions
+set spare_spacing_limit 215.0
 set aspect_target 1.6
 set aspect_tolerance 0.05
 set chain_limit 600

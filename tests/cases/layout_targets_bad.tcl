@@ -1,7 +1,8 @@
-# A routed level broken four ways: 10,000 delay cells added as if by hold
-# repair, which also lift the utilization past the target, and at the top
-# the second lane from the west moved 30 um east, widening its channel, and
-# the die made 500 um taller, which brings it near 1.3:1
+# A routed level broken five ways: 10,000 delay cells added as if by hold
+# repair, which also lift the utilization past the target, at the top the
+# second lane from the west moved 30 um east, widening its channel, and the
+# die made 500 um taller, which brings it near 1.3:1, and a spare group
+# removed
 
 set block [ord::get_db_block]
 set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
@@ -26,3 +27,19 @@ set die [$block getDieArea]
 set taller [odb::Rect]
 $taller init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 500 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 $block setDieArea $taller
+
+# One spare group taken out, and a spare flop's scan input taken from the
+# design
+set removed 0
+foreach inst [$block getInsts] {
+    if {[string match spare_03_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+set flop [$block findInst spare_05_flop0]
+if {$flop ne "NULL"} {
+    set scan [$flop findITerm SCD]
+    $scan disconnect
+    $scan connect [[lindex [[lindex [$block getNets] 0] getITerms] 0] getNet]
+}
