@@ -94,6 +94,19 @@ report_clock_skew -hold
 report_checks -path_delay max -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
 
+# Spare flops
+# The tree builder stops at a kept register, so the spare flops were left
+# free until now. With the tree built they are kept from the repairs by
+# name, as the spare gates are.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "spare flops kept from the repairs: $kept"
+
 # Repair
 # The SRAM inputs need hold slack beyond the uncertainty, see the margin in
 # the settings.
