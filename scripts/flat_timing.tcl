@@ -93,7 +93,11 @@ foreach name $unannotated {
         set pin [get_ports -quiet $name]
     }
     set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
-    if {[llength $net] && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+    # A spare cell's open output has no net at all (the timer gives NULL),
+    # so nothing to annotate.
+    if {[llength $pin] && (![llength $net] || $net eq "NULL")} {
+        incr loadless
+    } elseif {[llength $net] && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
         incr loadless
     } else {
         incr loaded
