@@ -181,9 +181,9 @@ like any other. Bits not listed read as 0.
    * - 0x000
      - ID
      - RO
-     - 31:16 0x4951, 15:8 version 0x01, 7:0 ``IMAGE_COEF_WIDTH``
-     - 0x4951010E
-     - identification
+     - 31:16 0x4951, 15:8 version 0x02, 7:0 ``IMAGE_COEF_WIDTH``
+     - 0x4951020E
+     - identification; release 1.4 has version 0x01 and reads 0x4951010E
    * - 0x001
      - CTRL
      - RW
@@ -192,12 +192,13 @@ like any other. Bits not listed read as 0.
      - bypass passes x unchanged; cal_enable arms the matcher at each beat 0; mu = 2^-mu_shift
    * - 0x002
      - STATUS
-     - RO, bit 2 W1C
-     - 0 locked, 1 cal_active, 2 overflow, 3 mbist_busy
+     - RO, bits 2 and 4 W1C
+     - 0 locked, 1 cal_active, 2 overflow, 3 mbist_busy, 4 frame_error
      - 0
      - locked: a frame start was seen since reset or MBIST; cal_active: the current frame is matched;
        overflow: a capture record was dropped (write 1 to clear; a drop in the same cycle as the
-       clearing write leaves it set)
+       clearing write leaves it set); frame_error: a frame slipped against the beat index, as
+       *Maribo-IQC specification*, Frame errors, defines it (write 1 to clear; release 1.4 reads 0)
    * - 0x003
      - TONE_COUNT
      - RW
@@ -408,6 +409,11 @@ Requests that meet
      - waits until the run ends, then completes on the destroyed contents
    * - register access to a register during an MBIST run
      - completes normally
+   * - ``STATUS`` read and a frame slip in the same core cycle
+     - the read returns ``frame_error`` as it was before the slip; a read in any later cycle returns
+       it set
+   * - ``STATUS`` write that clears ``frame_error`` and a frame slip in the same core cycle
+     - the bit stays set
    * - a second MBIST start during a run
      - ignored
    * - register request while ``rst_n`` is low

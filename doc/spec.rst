@@ -79,13 +79,51 @@ slot as the image in that beat. The rule applies to every beat whose index is 0.
 
 ``in_frame_start`` together with ``in_valid`` marks beat 0. The beat index counts valid beats from the
 last frame start and wraps from 511 to 0. A frame start restarts the count whatever its value, so short
-frames are accepted, and a long frame simply wraps. After a reset, and after an MBIST run, beats are
-dropped until the first frame start. ``in_frame_start`` without ``in_valid`` is ignored. The table index
-of a beat in every lane is its beat index j, so each lane holds the coefficients of exactly 512 bins.
+frames are accepted, and a long frame simply wraps. From release 1.5 both are reported in ``STATUS``
+(see Frame errors below). After a reset, and after an MBIST run, beats are dropped until the first
+frame start. ``in_frame_start`` without ``in_valid`` is ignored. The table index of a beat in every lane
+is its beat index j, so each lane holds the coefficients of exactly 512 bins.
 
 The output beat uses the same slot order. ``out_valid`` and ``out_frame_start`` follow the input
 markers of the same beat 11 cycles later. ``out_data`` and ``out_frame_start`` are zero in every cycle in
 which ``out_valid`` is low.
+
+Frame errors
+------------
+
+Every table is indexed by the beat index, so a frame that slips against the FFT applies the
+coefficients of the wrong bins. From release 1.5 such a slip sets ``STATUS.frame_error`` (bit 4), so
+that software can see it. The bit is set by a forwarded beat, while ``STATUS.locked`` is 1, whose frame
+start disagrees with the beat index wrapping to 0. That is either a frame start on a beat that would
+have had index 1 to 511 (a short frame), or an index that wraps from 511 to 0 without a frame start (a
+long frame, or a lost frame start). The beat itself is forwarded and indexed as before. Frames of
+exactly 512 valid beats never set the bit, whatever the gaps in ``in_valid`` between them, and
+``in_frame_start`` without ``in_valid`` has no effect. A long frame is flagged at its beat 512, and
+the frame start that ends it is a second slip, since the count restarted at the wrap.
+
+The bit stays set until software writes 1 to it or ``rst_n`` resets the block. The outcome of a
+clearing write in the same cycle as a slip is given in *Maribo-IQC interface*, Register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``STATUS.frame_error``
+   * - a slip, as above
+     - set
+   * - ``rst_n`` low
+     - cleared, with every other register
+   * - ``reg_rst_n`` low
+     - kept. The register file is in the ``clk`` domain, and ``reg_rst_n`` resets only the port's
+       ``reg_clk`` side.
+   * - an MBIST run
+     - kept. No beat is forwarded during the run, so none can set it.
+   * - the first frame start after a reset or an MBIST run
+     - not set, since the block is not locked until that beat
+
+Release 1.5 also raises the version in ``ID`` bits 15:8 from 0x01 to 0x02, so the register reads
+0x4951020E. Release 1.4 reads ``STATUS`` bit 4 as 0 and its version as 0x01 (``ID`` reads 0x4951010E),
+which tells software whether the bit is there.
 
 Correction
 ----------
@@ -580,7 +618,8 @@ smaller than the estimate because the products map to compact trees; no logic is
 The outlines are derived from the measured area at RTL freeze, with utilization counted as standard
 cells (no fill) plus macros over the core, and the lane outlines left out at the top. At 56% the
 lane's die is at most 1,176,000 um2 and the top's at most 5,484,000 um2, which are the die area goals
-of both levels' limits. The cell figures below come from the routed layouts of release 1.3 (run 022).
+of both levels' limits. The cell figures below come from the routed layouts of release 1.4 (run 023),
+spare groups included; release 1.5 adds no cell.
 
 .. list-table::
    :header-rows: 1
@@ -590,13 +629,13 @@ of both levels' limits. The cell figures below come from the routed layouts of r
      - outline
      - utilization
    * - ``iqc_lane``
-     - 200,415 + 451,950 um2
+     - 200,840 + 451,950 um2
      - 742.08 x 1,583.82 um, 1,175,321 um2
-     - 55.8%
+     - 55.9%
    * - ``maribo_iqc``
-     - 274,987 + 151,467 um2
+     - 278,421 + 151,467 um2
      - 2,978.40 x 1,840.86 um, 5,482,817 um2 (1.618:1)
-     - 55.4%
+     - 55.8%
 
 The top's shape follows from the lane's width. With both die area goals held, the top is about
 sqrt(ratio x 5,484,000) um wide, so 1.65:1 needs lanes of about 749 um and 1.60:1 about 738 um. The
@@ -674,9 +713,8 @@ register, so each hangs on the nearest leaf and is balanced with the registers, 
 fanout limit. A later change then connects only data, scan and reset pins, never a clock net, and the
 tree, its fanout and the 0.3 ns bound on insertion delay are untouched by it. The flops stay out of the
 scan chains: the stitch scripts skip every ``spare_`` name, and the chains keep their lengths. Spare
-gates and tie cells are kept from sizing, buffering and removal. The flops cannot be kept that way,
-because the tree builder stops at a kept register, but with their inputs tied they have no path for a
-repair to work on.
+gates and tie cells are kept from sizing, buffering and removal. The flops are kept that way only once
+the clock tree stands, since the tree builder stops at a kept register.
 
 The groups go in after detailed placement, each cell on the free sites nearest its group's point, so
 no placed cell moves, and they stand firm from then on. The points follow from the spacing: every
@@ -721,6 +759,33 @@ the room:
 - Area recovery in the lane's routed repair. The repair trades setup slack beyond its own margin for
   cell area, sizing down the cells that the earlier, more pessimistic repairs upsized off the critical
   paths. Its margin is 0.5 ns, so the lane keeps half a nanosecond of setup, since the lane's port
-  paths set the budgets that the top is built to. With a margin of 0.05 ns it recovered about 1,000 um2
-  more but left 0.16 ns of setup, and the slower reset tree behind ``rst_n`` tightened the top's
-  paths into the lanes.
+  paths set the budgets that the top is built to. With a margin of 0.05 ns it recovered about as much
+  (1,018 against 905 um2) but left 0.16 ns of setup, and the slower reset tree behind ``rst_n``
+  tightened the top's paths into the lanes.
+
+The lane before and after, cells and macros over its core of 1,168,198 um2, with the setup slack at the
+slow corner and the hold slack at the fast one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - area
+     - utilization
+     - setup, hold
+   * - release 1.3, no spares (sign-off, run 022)
+     - 652,365 um2
+     - 55.84%
+     - \+0.944, +0.067 ns
+   * - with the spares and shared ties, no area recovery (the flow's own figures, run 023)
+     - 653,695 um2
+     - 55.96%
+     - \+0.96, +0.07 ns
+   * - release 1.4, recovery down to 0.5 ns (sign-off, run 023)
+     - 652,790 um2
+     - 55.88%
+     - \+0.432, +0.088 ns
+
+The shared ties gave back 2,903 um2 and the recovery 905 um2, 3,808 um2 against the 4,600 um2 of
+spares. At the top the ties gave back 2,439 um2 against 4,906 um2 of spares, and the top stands at
+429,888 um2 (55.81%, from 55.36% in release 1.3).
