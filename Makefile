@@ -73,6 +73,14 @@ $(BUILD)/$(TOP)/%: MACRO_SLOW := $(call sram_slow,$(TOP_SRAM))
 $(BUILD)/$(TOP)/%: CLOCKS := clk reg_clk
 $(BUILD)/$(TOP)/%: GDS_CELLS := $(CELL_GDS) $(call sram_gds,$(TOP_SRAM)) $(LANE_GDS)
 
+# The top's final layout: release 1.5 is a metal-only ECO of release 1.4's
+# routed top, whose database the flow builds as before (see the end of this
+# file). These name the ECO's database, chain reports and sign-off folder.
+ECO_BUILD := $(BUILD)/$(TOP)_eco
+TOP_DB = $(ECO_BUILD)/final.odb
+TOP_CHAINS = $(ECO_BUILD)/scan_chains.txt
+TOP_ORDER = $(ECO_BUILD)/scan_order.txt
+
 CHECK_STAGE ?= placed.def
 PICTURE_RESOLUTION ?= 4.0
 
@@ -321,7 +329,8 @@ ci-flow:
 lane: $(BUILD)/$(LANE)/placed.def $(BUILD)/$(LANE)/placed.png $(BUILD)/$(LANE)/floorplan_check.txt
 top: $(BUILD)/$(TOP)/placed.def $(BUILD)/$(TOP)/placed.png $(BUILD)/$(TOP)/floorplan_check.txt
 synth: $(BUILD)/$(LANE)/synth.v $(BUILD)/$(TOP)/synth.v
-layout: $(BUILD)/$(LANE)/final.gds $(LANE_ABSTRACT) $(BUILD)/$(TOP)/final.gds \
+layout: $(BUILD)/$(LANE)/final.gds $(LANE_ABSTRACT) $(BUILD)/$(TOP)/final.gds $(ECO_BUILD)/wiring_diff.txt \
+	$(ECO_BUILD)/synth.v $(TOP_CHAINS) \
 	$(BUILD)/$(LANE)/11_capture_ends.txt $(BUILD)/$(TOP)/11_capture_ends.txt
 lane-%: $(BUILD)/$(LANE)/%
 	@true
@@ -384,6 +393,8 @@ ci-bench:
 	signoff lock
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/$(TOP) -j $(THREADS)
 	signoff run signoff/$(LANE).toml --only lock,design,bench --out build/ci/$(LANE) -j $(THREADS)
+	$(MAKE) eco-model-test eco-vectors-check
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/ci/$(TOP)_eco -j $(THREADS)
 
 ci: model-test vectors-check ci-bench ci-flow
 
@@ -461,7 +472,7 @@ netlist-mbist-case: netlist-tool $(call netlist_pair,$(NETLIST))
 SCAN_TOP = $(if $(SCAN_LANES_ONLY),$(BUILD)/$(TOP)/synth.v,$(BUILD)/$(TOP)/$(SCAN_STAGE).v)
 SCAN_LANE = $(BUILD)/$(LANE)/$(SCAN_STAGE).v
 SCAN_ARGS = +lane_chains=$(BUILD)/$(LANE)/scan_chains.txt +lane_order=$(BUILD)/$(LANE)/scan_order.txt \
-	$(if $(SCAN_LANES_ONLY),,+top_chains=$(BUILD)/$(TOP)/scan_chains.txt +top_order=$(BUILD)/$(TOP)/scan_order.txt) \
+	$(if $(SCAN_LANES_ONLY),,+top_chains=$(TOP_CHAINS) +top_order=$(TOP_ORDER)) \
 	+skew_ps=$(SKEW_PS)
 skew_lanes = sed -E 's/^( *)iqc_lane u_lane([123]) \(/\1iqc_lane_skewed u_lane\2 (/' $(1) > $(2)
 
@@ -569,7 +580,7 @@ netlist-sdf-mbist: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 	  $(call sdf_sim,mbist-stuck$$table,mbist_tb,$(SDF_DESIGN),+stuck=$$table,$(SDF_FILE)) || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
 
-netlist-sdf-capture: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS) $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(LANE)/scan_chains.txt
+netlist-sdf-capture: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS) $(TOP_CHAINS) $(BUILD)/$(LANE)/scan_chains.txt
 	@echo "scan capture with $(SDF_CORNER) delays"
 	@$(call sdf_sim,capture,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture,$(SDF_FILE))
 
@@ -601,7 +612,7 @@ netlist-sdf-capture-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 CHECK_BUILD := build/checks
 CHECK_THREADS ?= 4
 LANE_SIGNOFF ?= build/signoff/$(LANE)
-TOP_SIGNOFF ?= build/signoff/$(TOP)
+TOP_SIGNOFF ?= build/signoff/$(TOP)_eco
 include tests/cases/check_limits_tight.mk
 
 # Limits
@@ -639,9 +650,10 @@ TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 .PHONY: checks checks-cases check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist \
 	check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case
 checks: check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist check-lane-budgets \
-	mutant-proofs product-proofs timing-correlation docs-current
+	mutant-proofs product-proofs timing-correlation docs-current eco-layout eco-masks
 checks-cases: check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case \
-	check-lane-budgets-case lane-budgets-case mutant-proofs-case product-proofs-case timing-correlation-case docs-current-case
+	check-lane-budgets-case lane-budgets-case mutant-proofs-case product-proofs-case timing-correlation-case docs-current-case \
+	eco-compare-case eco-route-case eco-scan-case eco-masks-case eco-sim-case
 
 # Input stamps, rewritten only when the content of the files changes, so that
 # the checks never ask the flow to rebuild what they read
@@ -870,12 +882,12 @@ TEST_NETLIST_LOG := $(NETLIST_BUILD)/mbist-final/run.log
 TEST_STUCK_LOGS := $(foreach table,$(MBIST_STUCK),$(NETLIST_BUILD)/mbist-final-stuck$(table)/run.log)
 test_description = python3 scripts/test_description.py \
 	--lane-chains $(1) --lane-order $(2) --lane-def $(BUILD)/$(LANE)/final.def \
-	--top-chains $(3) --top-order $(BUILD)/$(TOP)/scan_order.txt --top-def $(4) \
+	--top-chains $(3) --top-order $(TOP_ORDER) --top-def $(4) \
 	--sdc constraints/$(TOP).sdc --signoff signoff/$(TOP).toml \
 	--bench-mbist $(SIM_BUILD)/mbist.log --bench-faults $(SIM_BUILD)/mbist_faults.log \
 	--netlist-mbist $(TEST_NETLIST_LOG) --netlist-stuck $(TEST_STUCK_LOGS) --out $(5) --order-out $(6)
 TEST_INPUTS := $(BUILD)/$(LANE)/scan_chains.txt $(BUILD)/$(LANE)/scan_order.txt $(BUILD)/$(LANE)/final.def \
-	$(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(TOP)/scan_order.txt $(BUILD)/$(TOP)/final.def \
+	$(TOP_CHAINS) $(TOP_ORDER) $(BUILD)/$(TOP)/final.def \
 	$(TEST_BENCH_LOGS) $(TEST_NETLIST_LOG) $(TEST_STUCK_LOGS)
 
 $(TEST_BENCH_LOGS): $(SIM_BUILD)/%.log: $(TOP_RTL) $(BENCH_FILES) $(BENCH_MODELS)
@@ -888,7 +900,7 @@ $(TEST_STUCK_LOGS): $(TEST_NETLIST_LOG) ;
 
 .PHONY: test-description test-description-case
 test-description: scripts/test_description.py $(TEST_INPUTS)
-	$(call test_description,$(BUILD)/$(LANE)/scan_chains.txt,$(BUILD)/$(LANE)/scan_order.txt,$(BUILD)/$(TOP)/scan_chains.txt,$(BUILD)/$(TOP)/final.def,$(TEST_DESCRIPTION),$(TEST_SCAN_ORDER))
+	$(call test_description,$(BUILD)/$(LANE)/scan_chains.txt,$(BUILD)/$(LANE)/scan_order.txt,$(TOP_CHAINS),$(BUILD)/$(TOP)/final.def,$(TEST_DESCRIPTION),$(TEST_SCAN_ORDER))
 
 # The generator must refuse a lane segment of 150 flops, a segment that ends
 # on a flop instead of its lockup latch, a chain line it cannot read and a top
@@ -897,10 +909,10 @@ test-description-case: scripts/test_description.py $(TEST_INPUTS)
 	@mkdir -p $(TEST_BUILD)
 	sed -f tests/cases/scan_report_long_segment.sed $(BUILD)/$(LANE)/scan_chains.txt > $(TEST_BUILD)/long_chains.txt
 	sed -f tests/cases/scan_report_no_latch.sed $(BUILD)/$(LANE)/scan_order.txt > $(TEST_BUILD)/no_latch_order.txt
-	sed -f tests/cases/scan_report_unreadable.sed $(BUILD)/$(TOP)/scan_chains.txt > $(TEST_BUILD)/unreadable_chains.txt
+	sed -f tests/cases/scan_report_unreadable.sed $(TOP_CHAINS) > $(TEST_BUILD)/unreadable_chains.txt
 	@for case in long no_latch unreadable missing; do \
 	  chains=$(BUILD)/$(LANE)/scan_chains.txt; order=$(BUILD)/$(LANE)/scan_order.txt; \
-	  top_chains=$(BUILD)/$(TOP)/scan_chains.txt; def=$(BUILD)/$(TOP)/final.def; \
+	  top_chains=$(TOP_CHAINS); def=$(BUILD)/$(TOP)/final.def; \
 	  case $$case in \
 	    long) chains=$(TEST_BUILD)/long_chains.txt; expected='lane segment 3 has 150 flops, over 149' ;; \
 	    no_latch) order=$(TEST_BUILD)/no_latch_order.txt; expected='segment 5 does not end in a lockup latch' ;; \
@@ -978,7 +990,7 @@ check-lane-budgets-case: $(CHECK_BUILD)/flat.sum scripts/lane_budgets.tcl script
 
 # Scan chain table of the test description, from the flow's chain reports
 .PHONY: scan-table
-scan-table: $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(LANE)/scan_chains.txt
+scan-table: $(TOP_CHAINS) $(BUILD)/$(LANE)/scan_chains.txt
 	python3 scripts/scan_table.py $^ doc/scan_chains.rst
 
 # Sign-off of both levels from a clean build: the layout to GDS, the sign-off
@@ -989,7 +1001,7 @@ scan-table: $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(LANE)/scan_chains.txt
 signoff: layout
 	@failed=0; \
 	signoff run signoff/$(LANE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MAKE) netlist netlist-cases NETLIST=final SCAN_STAGE=final || failed=$$((failed + 1)); \
 	$(MAKE) -k checks checks-cases || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 4 steps failed"; [ $$failed -eq 0 ]
@@ -1002,7 +1014,7 @@ HANDOFF_SDC := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(
 TOP_VIEWS := $(BUILD)/$(TOP)/views
 TOP_ABSTRACT := $(TOP_VIEWS)/$(TOP).lef $(foreach corner,slow fast typical,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
 
-$(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/11_hold.odb $(BUILD)/$(TOP)/abstract.sum
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_DB) $(BUILD)/$(TOP)/abstract.sum
 	@mkdir -p $(@D)
 	$(call stage,$<,flow/abstract.tcl,abstract)
 
@@ -1010,12 +1022,12 @@ $(TOP_VIEWS)/$(TOP).lef: $(BUILD)/$(TOP)/11_hold.odb $(BUILD)/$(TOP)/abstract.su
 # so that a view is written again only when that extraction changes.
 $(TOP_VIEWS)/signoff_%.sum: FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ build/signoff/$(TOP)/parasitics/$(corner_$*).spef \
+	@$(STAMP) $@ $(TOP_SIGNOFF)/parasitics/$(corner_$*).spef \
 	  || { echo "the top's $* view reads sign-off's extraction: run make signoff first"; exit 1; }
 
-$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/11_hold.odb $(BUILD)/$(TOP)/abstract.sum $(TOP_VIEWS)/signoff_%.sum
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_DB) $(BUILD)/$(TOP)/abstract.sum $(TOP_VIEWS)/signoff_%.sum
 	@mkdir -p $(@D)
-	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" VIEW_SPEF=build/signoff/$(TOP)/parasitics/$(corner_$*).spef \
+	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner_$*).spef \
 	  $(call stage,$<,flow/timing_view.tcl,abstract)
 
 handoff: layout $(TOP_ABSTRACT) $(HANDOFF_SDC)
@@ -1024,15 +1036,18 @@ handoff: layout $(TOP_ABSTRACT) $(HANDOFF_SDC)
 	cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/$(TOP).gds
 	cp $(filter-out %.txt,$(LANE_ABSTRACT)) $(TOP_ABSTRACT) $(HANDOFF)/
 	cat $(BUILD)/$(LANE)/final.v $(BUILD)/$(TOP)/final.v > $(HANDOFF)/$(TOP)_flat.v
-	for level in $(LANE) $(TOP); do \
-	  for spef in build/signoff/$$level/parasitics/*.spef; do \
-	    test -f $$spef || { echo "no extraction of $$level: run make signoff first"; exit 1; }; \
-	    cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); \
+	for level in $(LANE):$(LANE_SIGNOFF) $(TOP):$(TOP_SIGNOFF); do \
+	  name=$${level%%:*}; folder=$${level#*:}; \
+	  for spef in $$folder/parasitics/*.spef; do \
+	    test -f $$spef || { echo "no extraction of $$name: run make signoff first"; exit 1; }; \
+	    cp $$spef $(HANDOFF)/$${name}_$$(basename $$spef); \
 	  done; \
-	  cp constraints/$$level.sdc $(HANDOFF)/; \
-	  cp $(BUILD)/$$level/scan_order.txt $(HANDOFF)/$${level}_scan_order.txt; \
-	  cp $(BUILD)/$$level/scan_chains.txt $(HANDOFF)/$${level}_scan_chains.txt; \
+	  cp constraints/$$name.sdc $(HANDOFF)/; \
 	done
+	cp $(BUILD)/$(LANE)/scan_order.txt $(HANDOFF)/$(LANE)_scan_order.txt
+	cp $(BUILD)/$(LANE)/scan_chains.txt $(HANDOFF)/$(LANE)_scan_chains.txt
+	cp $(TOP_ORDER) $(HANDOFF)/$(TOP)_scan_order.txt
+	cp $(TOP_CHAINS) $(HANDOFF)/$(TOP)_scan_chains.txt
 	cp doc/lane_budgets.rst doc/test_description.rst doc/test_scan_order.txt $(HANDOFF)/
 	@{ echo "# Written by make handoff: the commit that these views were made from"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
@@ -1073,8 +1088,8 @@ $(VIEW_CHECK)/lef_%.txt: $$(view_lef_$$*) $(BUILD)/%/final.gds scripts/check_lef
 # only when they change
 $(VIEW_CHECK)/signoff.sum: FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(foreach level,$(LANE) $(TOP),build/signoff/$(level)/layout/final.v \
-	  $(foreach corner,$(VIEW_CORNERS),build/signoff/$(level)/parasitics/$(corner_$(corner)).spef)) \
+	@$(STAMP) $@ $(foreach folder,$(LANE_SIGNOFF) $(TOP_SIGNOFF),$(folder)/layout/final.v \
+	  $(foreach corner,$(VIEW_CORNERS),$(folder)/parasitics/$(corner_$(corner)).spef)) \
 	  || { echo "the view check reads sign-off's netlists and extraction: run make signoff first"; exit 1; }
 
 port_timing = mkdir -p $(@D) && PORT_SIDE=$(1) PORT_TOP=$(TOP) PORT_LANE=$(LANE) PORT_OUT=$@ $(2) \
@@ -1086,7 +1101,7 @@ $(VIEW_CHECK)/timing/view_%.txt: $(TOP_VIEWS)/$(TOP)_%.lib scripts/port_timing.t
 
 $(VIEW_CHECK)/timing/flat_%.txt: $(VIEW_CHECK)/signoff.sum scripts/port_timing.tcl
 	@$(call port_timing,flat,PORT_LIBERTY="$(liberty_$*)" \
-	  PORT_TOP_NETLIST=build/signoff/$(TOP)/layout/final.v PORT_TOP_SPEF=build/signoff/$(TOP)/parasitics/$(corner_$*).spef \
+	  PORT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v PORT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner_$*).spef \
 	  PORT_LANE_NETLIST=build/signoff/$(LANE)/layout/final.v PORT_LANE_SPEF=build/signoff/$(LANE)/parasitics/$(corner_$*).spef)
 
 port_compare = python3 scripts/compare_port_timing.py $(1) $(2) --corner $(3) --tolerance-ps $(VIEW_TIMING_PS) \
@@ -1171,7 +1186,7 @@ $(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/$(TOP)/final.v $(LANE_ABSTRACT) scripts/handof
 # module covers all four instances, and each level keeps the hints of its
 # own synthesis.
 HANDOFF_EQUIV_RTL_$(LANE) = $(LANE_RTL)
-HANDOFF_EQUIV_RTL_$(TOP) = $(TOP_RTL)
+HANDOFF_EQUIV_RTL_$(TOP) = $(ECO_TOP_RTL)
 HANDOFF_EQUIV_SRAM_$(LANE) := $(LANE_SRAM)
 HANDOFF_EQUIV_SRAM_$(TOP) := $(TOP_SRAM)
 HANDOFF_EQUIV_CLOCKS_$(LANE) := clk
@@ -1388,7 +1403,7 @@ docs_compare = status=0; for file in $(GENERATED_DOCS); do \
 $(DOCS_CHECK)/generated.txt: scripts/test_description.py $(TEST_INPUTS) $(FLAT_RUNS) $(LANE_BUDGET_SDC) scripts/lane_budgets.py
 	@mkdir -p $(DOCS_CHECK)
 	@rm -f $@
-	@$(call test_description,$(BUILD)/$(LANE)/scan_chains.txt,$(BUILD)/$(LANE)/scan_order.txt,$(BUILD)/$(TOP)/scan_chains.txt,$(BUILD)/$(TOP)/final.def,$(DOCS_CHECK)/test_description.rst,$(DOCS_CHECK)/test_scan_order.txt) > $(DOCS_CHECK)/generate.log 2>&1 \
+	@$(call test_description,$(BUILD)/$(LANE)/scan_chains.txt,$(BUILD)/$(LANE)/scan_order.txt,$(TOP_CHAINS),$(BUILD)/$(TOP)/final.def,$(DOCS_CHECK)/test_description.rst,$(DOCS_CHECK)/test_scan_order.txt) > $(DOCS_CHECK)/generate.log 2>&1 \
 	  || { cat $(DOCS_CHECK)/generate.log; exit 1; }
 	@$(call lane_budgets,table,--budgets $(LANE_BUDGETS)/sdc --flat $(CHECK_BUILD)/flat --out $(DOCS_CHECK)/lane_budgets.rst) >> $(DOCS_CHECK)/generate.log 2>&1 \
 	  || { cat $(DOCS_CHECK)/generate.log; exit 1; }
@@ -1404,4 +1419,99 @@ docs-current-case: $(DOCS_CHECK)/generated.txt
 	@sed -i '3s/^\([0-9]*\) \([0-9]*\) /\1 9\2 /' $(DOCS_CHECK)/case/test_scan_order.txt
 	@! cmp -s doc/test_scan_order.txt $(DOCS_CHECK)/case/test_scan_order.txt || { echo "the recipe changed nothing"; exit 1; }
 	@if ( $(call docs_compare,$(DOCS_CHECK)/case) ); then echo "the check passed a changed scan order"; exit 1; fi
+	@echo "refused, as it should be"
+
+# Release 1.5: the frame slip status as a metal-only ECO
+# The flow builds release 1.4's routed top as before, and the ECO starts
+# from its DEF, which must equal release 1.4's byte for byte. The ECO's
+# edits, from spare cells connected by name, give the top's final layout.
+# The RTL and bench changes are a patch that eco/eco.mk applies to a copy.
+include eco/eco.mk
+ECO_START_DEF := $(BUILD)/$(TOP)/11_hold.def
+ECO_EDITS := eco/frame_error_edits.tcl
+include eco/layout.mk
+
+$(BUILD)/$(TOP)/11_hold.def: $(BUILD)/$(TOP)/11_hold.odb ;
+
+$(ECO_BUILD)/start.txt: $(ECO_START_DEF) eco/start.sha256
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 | cmp -s - eco/start.sha256 \
+	  || { echo "the ECO's start $< is not release 1.4's routed top"; exit 1; }
+	@echo "start: $< equals release 1.4's routed top, sha256 $$(cat eco/start.sha256)" | tee $@
+
+# The final top as a database and a netlist, its chain reports with the
+# ECO's flop, and its DEF and netlist in the top's own place
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.def flow/metal_eco_netlist.tcl
+	$(call stage,$<,flow/metal_eco_netlist.tcl,metal_edit)
+
+$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
+
+$(TOP_CHAINS): $(ECO_BUILD)/final.odb $(BUILD)/$(TOP)/5_stitch.odb scripts/scan_insert.py
+	python3 scripts/scan_insert.py $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(TOP)/scan_order.txt \
+	  $(ECO_BUILD)/scan_inserts.txt $(ECO_BUILD)/final.v --chains-out $@ --order-out $(TOP_ORDER) \
+	  > $(ECO_BUILD)/scan_insert.log 2>&1 || { cat $(ECO_BUILD)/scan_insert.log; rm -f $@; exit 1; }
+	cat $(ECO_BUILD)/scan_insert.log
+
+$(TOP_ORDER): $(TOP_CHAINS) ;
+
+$(BUILD)/$(TOP)/final.def: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.odb $(ECO_BUILD)/wiring_diff.txt
+	cp $< $@
+	cp $(ECO_BUILD)/final.v $(basename $@).v
+
+# The resynthesized RTL of release 1.5, which sign-off's equivalence check
+# compares with the ECO's netlist
+ECO_TOP_RTL = $(call design_files,$(TOP)_eco)
+$(ECO_BUILD)/%: SYNTH_LIBERTY := $(CELL_SLOW) $(call sram_slow,$(TOP_SRAM))
+$(ECO_BUILD)/%: SYNTH_MACRO_LEF := $(call sram_lef,$(TOP_SRAM))
+$(ECO_BUILD)/%: RTL = $(ECO_TOP_RTL)
+$(ECO_BUILD)/%: BLACKBOX := $(LANE)
+$(ECO_BUILD)/%: GDS_CELLS := $(CELL_GDS) $(call sram_gds,$(TOP_SRAM)) $(LANE_GDS)
+$(ECO_BUILD)/synth.sum: $(ECO_STAMP)
+
+# The chain report must refuse an insertion into the reg_clk chain, and one
+# whose flop the netlist does not show in place
+.PHONY: eco-scan-case
+eco-scan-case: $(TOP_CHAINS)
+	@mkdir -p $(ECO_BUILD)/scan-case
+	@last=$$(awk '/^chain 15:/ { print $$4 }' $(BUILD)/$(TOP)/scan_order.txt); \
+	  echo "spare_08_flop0 $$last" > $(ECO_BUILD)/scan-case/register_chain.txt; \
+	  awk '/^chain 13:/ { print "spare_08_flop0", $$6 }' $(BUILD)/$(TOP)/scan_order.txt > $(ECO_BUILD)/scan-case/elsewhere.txt
+	@for case in register_chain elsewhere; do \
+	  if python3 scripts/scan_insert.py $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(TOP)/scan_order.txt \
+	    $(ECO_BUILD)/scan-case/$$case.txt $(ECO_BUILD)/final.v --chains-out $(ECO_BUILD)/scan-case/chains.txt \
+	    --order-out $(ECO_BUILD)/scan-case/order.txt > $(ECO_BUILD)/scan-case/$$case.log 2>&1; then \
+	    echo "the chain report took the insertion of $$case"; exit 1; fi; \
+	  grep '^FAIL' $(ECO_BUILD)/scan-case/$$case.log | head -2; \
+	done
+	@echo "refused, as it should be"
+
+# Mask layers that differ from release 1.4, from the two GDS files layer by
+# layer, for the masks that the chip team makes again. Any layer but the
+# metals and vias fails it.
+ECO_MASK_LAYERS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing Via3.drawing \
+	Metal4.drawing Via4.drawing Metal5.drawing TopVia1.drawing TopMetal1.drawing TopVia2.drawing TopMetal2.drawing
+gds_layer_diff = python3 scripts/gds_layer_diff.py $(1) $(2) --layers $(KIT_LAYERS) --report $(3) \
+	--allowed $(ECO_MASK_LAYERS)
+
+$(ECO_BUILD)/start.gds: $(ECO_START_DEF) flow/gds_merge.py $$(GDS_CELLS)
+	KLAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" KLAYOUT_GDS="$(GDS_CELLS)" \
+	KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt KLAYOUT_DEF=$< KLAYOUT_OUT=$@ \
+	klayout -zz -r flow/gds_merge.py > $(basename $@).gds.log 2>&1 || { tail -20 $(basename $@).gds.log; exit 1; }
+
+$(ECO_BUILD)/mask_layers.txt: $(ECO_BUILD)/start.gds $(BUILD)/$(TOP)/final.gds scripts/gds_layer_diff.py
+	$(call gds_layer_diff,$<,$(BUILD)/$(TOP)/final.gds,$@.log) || { rm -f $@.log; exit 1; }
+	mv $@.log $@
+
+# A copy of the final GDS with one Activ shape added must fail it.
+.PHONY: eco-masks eco-masks-case
+eco-masks: $(ECO_BUILD)/mask_layers.txt
+
+eco-masks-case: $(ECO_BUILD)/start.gds $(BUILD)/$(TOP)/final.gds
+	@mkdir -p $(ECO_BUILD)/masks-case
+	@python3 -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' \
+	  $(BUILD)/$(TOP)/final.gds $(ECO_BUILD)/masks-case/final.gds
+	@if $(call gds_layer_diff,$<,$(ECO_BUILD)/masks-case/final.gds,$(ECO_BUILD)/masks-case/report.txt) > /dev/null; then \
+	  echo "the mask comparison passed an added Activ shape"; exit 1; fi
+	@grep '^FAIL\|^differs  1/0' $(ECO_BUILD)/masks-case/report.txt
 	@echo "refused, as it should be"

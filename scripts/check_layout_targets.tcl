@@ -139,6 +139,7 @@ if {[info exists spare_grid]} {
 }
 set groups {}
 set spare_area 0.0
+set spares_used 0
 set problems {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group role]} continue
@@ -148,13 +149,20 @@ foreach inst [$block getInsts] {
     if {![dict exists $roles $role] || [dict get $roles $role] ne [$master getName]} {
         lappend problems "[$inst getName] is not a spare of the plan"
     }
+    # A spare in use drives a net, as every tie cell does. A spare flop must
+    # be clocked, and one not in use must have its scan input tied, out of
+    # the chains.
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0]
+    if {$output ne "" && ![regexp {^(high|low)} $role]} {
+        incr spares_used
+    }
     if {[string match flop* $role]} {
         set clock [[$inst findITerm CLK] getNet]
         set scan [[$inst findITerm SCD] getNet]
         if {$clock eq "NULL" || [$clock getSigType] ne "CLOCK" && ![string match *clk* [$clock getName]]} {
             lappend problems "[$inst getName] is not clocked"
         }
-        if {$scan eq "NULL" || ![string match spare_*_tie_* [$scan getName]]} {
+        if {$output eq "" && ($scan eq "NULL" || ![string match spare_*_tie_* [$scan getName]])} {
             lappend problems "[$inst getName] has its scan input on [expr {$scan eq "NULL" ? "nothing" : [$scan getName]}]"
         }
     }
@@ -196,8 +204,8 @@ foreach inst [$block getInsts] {
     }
 }
 verdict spares [expr {[dict size $groups] == $planned && ![llength $problems] && $farthest <= $spare_spacing_limit}] \
-    [format "%d groups of %d planned, %.0f um2, every cell within %.1f um of a group (farthest %s), at most %.0f um%s" \
-        [dict size $groups] $planned $spare_area $farthest $farthest_name $spare_spacing_limit \
+    [format "%d groups of %d planned, %.0f um2, %d spares in use, every cell within %.1f um of a group (farthest %s), at most %.0f um%s" \
+        [dict size $groups] $planned $spare_area $spares_used $farthest $farthest_name $spare_spacing_limit \
         [expr {[llength $problems] ? "; [join [lrange $problems 0 4] {; }]" : ""}]]
 
 # Die shape, width over height, where the level has a target for it
