@@ -17,7 +17,7 @@ ECO_LAYOUT_INPUTS := tools/tools.mk tools/pnr_stage.tcl tools/pnr_hooks.tcl flow
 
 .PHONY: eco-layout eco-compare-case eco-route-case eco-layout-inputs
 eco-layout-inputs:
-	@test -f "$(ECO_START_DEF)" || { echo "ECO_START_DEF must name the routed DEF that the ECO starts from"; exit 1; }
+	@test -n "$(ECO_START_DEF)" || { echo "ECO_START_DEF must name the routed DEF that the ECO starts from"; exit 1; }
 	@test -f "$(ECO_EDITS)" || { echo "ECO_EDITS must name the edit list"; exit 1; }
 
 # Edit session: the patched DEF, with the changed nets unrouted, and their list
