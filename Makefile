@@ -776,19 +776,20 @@ CORRELATION := $(CHECK_BUILD)/correlation
 CORRELATION_HELD := scan_en */scan_en */SCE
 correlation = python3 scripts/timing_correlation.py --level $(1) --setup $(2) --hold $(BUILD)/$(1)/11_hold_ends.txt \
 	--capture $(BUILD)/$(1)/11_capture_ends.txt \
-	--signoff build/signoff/$(1)/timing --out $(3) $(foreach pattern,$(CORRELATION_HELD),--held '$(pattern)')
+	--signoff $(4)/timing --out $(3) $(foreach pattern,$(CORRELATION_HELD),--held '$(pattern)')
 
 .PHONY: timing-correlation timing-correlation-case
 timing-correlation: $(BUILD)/$(LANE)/11_capture_ends.txt $(BUILD)/$(TOP)/11_capture_ends.txt
 	@mkdir -p $(CORRELATION)
-	@failed=0; for level in $(LANE) $(TOP); do \
-	  $(call correlation,$$level,$(BUILD)/$$level/11_setup_ends.txt,$(CORRELATION)/$$level.txt) || failed=1; \
-	done; [ $$failed -eq 0 ]
+	@failed=0; \
+	$(call correlation,$(LANE),$(BUILD)/$(LANE)/11_setup_ends.txt,$(CORRELATION)/$(LANE).txt,$(LANE_SIGNOFF)) || failed=1; \
+	$(call correlation,$(TOP),$(BUILD)/$(TOP)/11_setup_ends.txt,$(CORRELATION)/$(TOP).txt,$(TOP_SIGNOFF)) || failed=1; \
+	[ $$failed -eq 0 ]
 
 timing-correlation-case: $(BUILD)/$(LANE)/11_capture_ends.txt
 	@mkdir -p $(CORRELATION)/case
 	@awk -f tests/cases/correlation_shifted.awk $(BUILD)/$(LANE)/11_setup_ends.txt > $(CORRELATION)/case/setup_ends.txt
-	@if $(call correlation,$(LANE),$(CORRELATION)/case/setup_ends.txt,$(CORRELATION)/case/$(LANE).txt) > /dev/null; then \
+	@if $(call correlation,$(LANE),$(CORRELATION)/case/setup_ends.txt,$(CORRELATION)/case/$(LANE).txt,$(LANE_SIGNOFF)) > /dev/null; then \
 	  echo "the correlation passed slacks 1 ns off sign-off's"; exit 1; fi
 	@grep '^correlation' $(CORRELATION)/case/$(LANE).txt
 	@echo "refused, as it should be"
