@@ -1430,6 +1430,15 @@ docs-current-case: $(DOCS_CHECK)/generated.txt
 include eco/eco.mk
 ECO_START_DEF := $(BUILD)/$(TOP)/11_hold.def
 ECO_EDITS := eco/frame_error_edits.tcl
+# The changed nets route below the supply layers, which the frozen check
+# holds, and mostly on Metal3 rather than Metal5: the clock trunks over the
+# register file run east and west on Metal5, and changed nets routed beside
+# them there put 21.5 fF on the engine's gated trunk and 8 fF on a trunk of
+# clk (24 ps on the mean clock arrival of the top's registers, with the
+# trunk clearances). Metal5 keeps a tenth of its capacity for the global
+# router, and the mean then moves 8 ps.
+ECO_ROUTING_LAYERS := Metal2-Metal5
+ECO_LAYER_ADJUSTMENTS := Metal5 0.9
 include eco/layout.mk
 
 $(BUILD)/$(TOP)/11_hold.def: $(BUILD)/$(TOP)/11_hold.odb ;

@@ -2,6 +2,8 @@
 
 ECO_START_DEF ?=
 ECO_EDITS ?=
+ECO_ROUTING_LAYERS ?= Metal2-Metal5
+ECO_LAYER_ADJUSTMENTS ?=
 ECO_BUILD ?= $(BUILD)/$(TOP)_eco
 ECO_LANE_VIEWS ?= $(LANE_VIEWS)
 ECO_THREADS ?= 4
@@ -31,9 +33,21 @@ $(ECO_BUILD)/changed_nets.txt: $(ECO_BUILD)/patched.def ;
 # Scratch session: the changed nets routed, everything else held. Both of
 # the router's reports, of the route and of the whole design after it, must
 # be empty.
-$(ECO_BUILD)/scratch.def: $(ECO_BUILD)/patched.def $(ECO_BUILD)/changed_nets.txt flow/metal_eco_route.tcl \
+# Blockages beside the clock trunks, which keep new wires at the trunks'
+# own spacing (CTS_NDR_0) wherever no wire lies there already: layer, wire
+# width, least spacing and the trunks' spacing, in database units
+ECO_TRUNK_CLEARANCES ?= Metal3:200:210:440 Metal5:200:210:440
+$(ECO_BUILD)/clearances.txt: $(ECO_BUILD)/patched.def $(ECO_BUILD)/changed_nets.txt scripts/trunk_clearances.py
+	python3 scripts/trunk_clearances.py $< $@ --layers $(ECO_TRUNK_CLEARANCES) --changed $(@D)/changed_nets.txt \
+	  > $(@D)/clearances.log 2>&1 \
+	  || { cat $(@D)/clearances.log; exit 1; }
+	cat $(@D)/clearances.log
+
+$(ECO_BUILD)/scratch.def: $(ECO_BUILD)/patched.def $(ECO_BUILD)/changed_nets.txt $(ECO_BUILD)/clearances.txt flow/metal_eco_route.tcl \
 	$(ECO_LAYOUT_INPUTS) $(ECO_LANE_VIEWS)/$(LANE)_slow.lib $(ECO_LANE_VIEWS)/$(LANE)_fast.lib
-	ECO_CHANGED_NETS=$(@D)/changed_nets.txt $(call stage,$<,flow/metal_eco_route.tcl,route) \
+	ECO_CHANGED_NETS=$(@D)/changed_nets.txt ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) ECO_CLEARANCES=$(@D)/clearances.txt \
+	  ECO_LAYER_ADJUSTMENTS="$(ECO_LAYER_ADJUSTMENTS)" \
+	  $(call stage,$<,flow/metal_eco_route.tcl,route) \
 	  || { tail -20 $(basename $@).log; exit 1; }
 	@for report in $(@D)/scratch_drc.rpt $(@D)/scratch_check.rpt; do \
 	  test -f $$report && ! test -s $$report || { echo "violations in $$report"; exit 1; }; \
@@ -99,7 +113,9 @@ $(ECO_LAYOUT_CASE)/route/refused.txt: $(ECO_BUILD)/patched.def $(ECO_BUILD)/chan
 	@rm -f $@ $(@D)/scratch_check.rpt
 	$(call eco_move_wire,$(ECO_BUILD)/changed_nets.txt,$<) > $(@D)/patched.def 2> $(@D)/wire_net.txt
 	@$(call eco_one_line,$<,$(@D)/patched.def)
-	-ECO_CHANGED_NETS=$(ECO_BUILD)/changed_nets.txt $(call stage,$(@D)/patched.def,flow/metal_eco_route.tcl,route)
+	-ECO_CHANGED_NETS=$(ECO_BUILD)/changed_nets.txt ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) ECO_CLEARANCES=$(ECO_BUILD)/clearances.txt \
+	  ECO_LAYER_ADJUSTMENTS="$(ECO_LAYER_ADJUSTMENTS)" \
+	  $(call stage,$(@D)/patched.def,flow/metal_eco_route.tcl,route)
 	@grep -A1 '^violation' $(@D)/scratch_check.rpt | head -6
 	@grep -qF "net:$$(cat $(@D)/wire_net.txt)" $(@D)/scratch_check.rpt \
 	  || { echo "the scratch check passed a moved wire"; exit 1; }

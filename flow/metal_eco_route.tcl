@@ -44,6 +44,8 @@ set shape [odb::dbShape]
 set shape_iterator [odb::dbWireShapeItr]
 set held {}
 set boxes 0
+
+
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $to_route [$net getName]]} {
         continue
@@ -74,12 +76,33 @@ foreach net [$block getNets] {
     lappend held $net $wire
 }
 puts "metal ECO route: [expr {[llength $held] / 2}] nets held in $boxes special shapes"
+
+# Clock trunks
+# The tree's nets with a non-default rule keep their neighbours at double
+# spacing. Held as special wiring they would let a changed net run beside
+# them at the least spacing, and one such run put 16 fF on a trunk net by
+# the register file, 44 ps on the mean clock arrival of the top's
+# registers. Thin blockages along each long trunk shape keep changed nets
+# at the rule's spacing, wherever no wire lies there already and no cell of
+# a changed net stands within 3 um (scripts/trunk_clearances.py); the
+# Makefile also keeps most changed nets off the trunks' layer.
+set clearances {}
+set file [open $::env(ECO_CLEARANCES)]
+foreach line [split [string trim [read $file]] \n] {
+    lassign $line layer x0 y0 x1 y1
+    lappend clearances [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1]
+}
+close $file
+puts "metal ECO route: [llength $clearances] clearances beside the clock trunks"
 puts "metal ECO route: [llength $changed] nets to route"
 
 # Routing of the changed nets, with antenna violations cured in metal alone,
 # since the ECO adds no cell
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
 foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations $congestion_iterations
@@ -87,7 +110,10 @@ route_in_metal $build/scratch_drc.rpt -droute_end_iter 64 -droute_time_limit $ro
 set left [finish_detailed_route]
 puts "metal ECO route: $left violations left"
 
-# Held nets back to their own wires
+# Held nets back to their own wires, and the clearances gone
+foreach obstruction $clearances {
+    odb::dbObstruction_destroy $obstruction
+}
 foreach {net wire} $held {
     foreach special_wire [$net getSWires] {
         odb::dbSWire_destroy $special_wire
