@@ -107,7 +107,7 @@ eco-compare-case: $(ECO_BUILD)/final.def $(ECO_BUILD)/changed_nets.txt
 
 # The scratch session's check of the whole design must find a held net's
 # wire moved in the patched DEF.
-$(ECO_LAYOUT_CASE)/route/refused.txt: $(ECO_BUILD)/patched.def $(ECO_BUILD)/changed_nets.txt \
+$(ECO_LAYOUT_CASE)/route/refused.txt: $(ECO_BUILD)/patched.def $(ECO_BUILD)/changed_nets.txt $(ECO_BUILD)/clearances.txt \
 	flow/metal_eco_route.tcl FORCE
 	@mkdir -p $(@D)
 	@rm -f $@ $(@D)/scratch_check.rpt
