@@ -5,7 +5,9 @@ The plan was reviewed before design work against the requirements alone, by work
 through it. A second review of the plan added three cases (S1 to S3), and the review of the floorplan at 56%
 utilization with lanes a few microns apart added three more (F1 to F3). The review of release 1.0's
 runs, constraints and views added V1 to V11, and the work after release 1.2 on the own checks that
-still failed added V12 to V16. Each row gives the failing case,
+still failed added V12 to V16. The review of release 1.3 added V17 and V18, and the review of the plan
+for spare cells and a metal-only change (releases 1.4 and 1.5) added M1 to M5; M6 and M7 were found
+while building it. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the test or run that covers it. The state
 of each test is in the README's results table and in runs/.
 
@@ -261,3 +263,81 @@ of each test is in the README's results table and in runs/.
      - The placer places both registers between their pins and the lanes; each input meets a buffer
        beside its pin, so the block's views carry the long wires.
      - ``make check-layout-targets`` and ``make handoff-check-views`` (runs 016, 021 and 022).
+   * - V17
+     - The README's table of targets had no row for hold buffers, a budget of the specification; the own
+       check measured 1.35% in the lane and 1.64% at the top (run 022).
+     - low
+     - The table gives the hold buffers' share of cell area against the 10% budget.
+     - ``make check-layout-targets`` (runs 023 and 024).
+   * - V18
+     - The drop figures were given as a share of 1.20 V while the slow corner runs at 1.08 V, and the
+       specification did not say which supply the 2% and 1% shares are of.
+     - low
+     - The specification gives the shares of the nominal 1.20 V at the typical corner, where sign-off
+       figures drop, with their values in millivolts and against 1.08 V.
+     - Sign-off's ir check and ``make check-ir-mbist`` (runs 023 and 024).
+   * - M1
+     - A metal-only change destroys the wires of the nets it touches and routes them again on the
+       routed top. The router then also moves neighbouring wires and clock trunks, whatever their wire
+       type, and the top's hold slack at fast is about 0.03 ns, so a trunk moved 30 ps later on a
+       capture clock breaks hold with no cell left to mend it. The spares had no delay cell or diode.
+     - high
+     - The changed nets are routed in a scratch session from the DEF, every other net held as special
+       wiring, and only their wiring is spliced into the patched DEF. Each spare group has a delay cell
+       and a diode.
+     - Sign-off's frozen check with base layers kept, and ``scripts/def_compare.py`` on the ECO's DEF,
+       which lists every net whose wiring changed and fails unless that is the changed nets alone; its
+       case moves one other wire and one cell (run 024).
+   * - M2
+     - The lane had 1,826 um2 of headroom to 56% (652,365 um2 over 1,168,198 um2), not the 2,300 um2 of
+       the rounded 55.8%, and 16 groups take about 4,560 um2. The hold buffers cannot give it back,
+       since the worst hold slack is less than one delay cell.
+     - medium
+     - Shared tie cells and the lane's routed area recovery make the room, and the specification
+       derives both group counts from the spacing.
+     - ``make check-layout-targets``, utilization with the spares counted (runs 023 and 024).
+   * - M3
+     - A spare flop kept from optimization stops the clock tree builder (ODB-0370), and spare flops in
+       place before stitching are picked up by both stitch scripts: the top's stitch stops at a flop
+       with no known clock, and the lane's stitches them in with their clocks tied, so their segments
+       stop shifting.
+     - medium
+     - Spare flops are left free until the clock tree stands and are kept from the repairs by name
+       after it; the spares go in after detailed placement, and the stitch scripts skip every
+       ``spare_`` name.
+     - Scan shift on the release 1.4 netlists with the chain lengths of release 1.3, and the clock
+       tree stage completing with the spare flops as sinks (run 023).
+   * - M4
+     - With the spare flops' clocks tied, a change must connect one to a clock net. A leaf that already
+       drives 8 sinks breaks the fanout limit with a ninth, and on the branch above the flop is clocked
+       more than 0.3 ns ahead of the top's mean.
+     - medium
+     - The spare flops are clocked from the start, sinks of the nearest leaf and balanced with the
+       registers; data, scan and reset pins are tied, so a change never touches a clock net.
+     - Sign-off's clocks check and ``make check-skew`` at both levels with the spare flops among the
+       registers (runs 023 and 024).
+   * - M5
+     - The register file's command flops load from the ``reg_clk`` request flops of the last chain, so
+       they stand together, and the nearest chain to a new flop there may be the ``reg_clk`` chain,
+       which would mix clock domains with no phase between them.
+     - low
+     - The new flop joins the nearest ``clk`` chain, which grows to at most 507 flops.
+     - ``scripts/scan_insert.py``, which fails an insertion into the last chain and its case, and scan
+       shift and capture on the release 1.5 netlists (run 024).
+   * - M6
+     - The plan's group has one tie-high and one tie-low cell for 34 inputs, but the kit's fanout
+       limit of 8 holds for tie cells too, and sign-off's electrical check times it.
+     - medium
+     - Five tie cells a group, none driving more than 8 pins, and an ECO keeps each tie net at 8 pins
+       or fewer when it moves a spare's input or ties a gate's.
+     - Sign-off's electrical check at both levels (runs 023 and 024).
+   * - M7
+     - With every other net held as special wiring, the clock trunks lose their non-default rule's
+       double spacing, and changed nets routed beside their Metal5 runs over the register file put
+       16 fF on one trunk net and 44 ps on the mean clock arrival of the top's registers: lane 0's
+       mean then stood 0.320 ns before the top's, against 0.3 ns.
+     - medium
+     - Thin blockages along the trunks keep the rule's spacing for the changed nets wherever no wire
+       lies already, and the scratch route keeps a tenth of Metal5's capacity, so the changed nets run
+       east and west on Metal3; the mean moves 8 ps.
+     - ``make check-skew`` on the release 1.5 layout (run 024).

@@ -320,6 +320,28 @@ runs from the top's MBIST read enable into the ``A_BIST_REN`` pin of a capture S
 few repair buffers whose output drives nothing (6 in the flat netlist), and these alone have no
 parasitics.
 
+Spare cells and the metal-only change
+-------------------------------------
+
+From release 1.4 the block carries spare cells, 15 groups in each lane and 16 along the top's band,
+so that a logic fix after tape-out can be made in the metal and via masks alone. Each group holds
+two inverters, two size-4 buffers, two NAND2, two NOR2, an AOI22, an OAI21, a MUX2, an XOR2, a delay
+cell, a diode and two scan flops with reset, all named ``spare_NN_ROLE``, with every input tied and
+every output open. The spare flops are clocked by ``clk`` through the tree and stay out of the scan
+chains until a change uses one. *Maribo-IQC specification*, Spare cells, gives the plan and the
+spacing.
+
+Release 1.5 is the first such change: the frame slip status bit, ``STATUS.frame_error``, with ``ID``
+version 0x02 (*Maribo-IQC specification*, Frame errors). It was made on release 1.4's routed top
+from 14 spare gates and one spare flop of three groups near the register file, connected by name,
+and routes only the 38 nets whose connections changed. Release 1.5 has the base layers of release
+1.4: the same cells in the same places, fill included, the same pins and the same outline, and the
+four lanes are the same. Its GDS differs from release 1.4's on Metal1 to Metal5 and Via1 to Via4
+only; TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are unchanged, so a chip built on
+release 1.4's base masks takes release 1.5 by remaking those nine masks. The new flop joins scan
+chain 12, which grows from 506 to 507 flops; the test description gives the new order. Software
+tells the releases apart by ``ID``: 0x4951010E for release 1.4, 0x4951020E for release 1.5.
+
 Known limits
 ------------
 

@@ -491,7 +491,8 @@ keeps the latch's half-cycle launch off the 20 ns output budget. With 12 lane ch
 chains 0 to 11 run through the lanes, chains 12 to 14 hold only the top's ``clk`` flops and chain 15, the
 last, holds the ``reg_clk`` flops. The top has about 2,300 ``clk`` flops, more than three chains of 600
 take, so each chain through the lanes also carries a tail of about 60 top flops after lane 3's lockup
-latch and before its end flop. All ``clk`` chains then come out about 506 flops long, and no top flop
+latch and before its end flop. All ``clk`` chains then come out about 506 flops long (chain 12 has 507
+from release 1.5, whose metal-only change added the ``frame_error`` flop to it), and no top flop
 feeds a lane's scan input, so every hop into a lane starts at a pin or a lockup latch. With ``test_mode`` set every SRAM read-data capture
 flop loads 0, so capture loads no unknown.
 
