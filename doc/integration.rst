@@ -63,9 +63,10 @@ each of them, at the block's west and east edges or from above with pads or bump
 straps drop onto TopMetal1 straps over the band and onto each lane's TopMetal1 supply pins, and one
 TopMetal1 strap in each of the three 3.36 um channels joins the band's grid to the lanes'. The
 specification gives each rail 3% of static drop, shared as 2% inside a lane and 1% in the top's grid.
-With ideal supplies at the TopMetal2 pins the block's own drop is 0.062% in a lane and 0.091% at the top
-under the sustained workload, and 0.079% and 0.075% under the MBIST run (release 1.3, run 022), so the
-chip's grid to the block's pins may take the rest of the chip's own budget for the rail.
+With ideal supplies at the TopMetal2 pins the block's own drop is 0.121% of the nominal 1.20 V in a
+lane and 0.098% at the top under the sustained workload, and 0.079% and 0.079% under the MBIST run
+(releases 1.4 and 1.5, runs 023 and 024), so the chip's grid to the block's pins may take the rest of
+the chip's own budget for the rail.
 
 Registers
 ---------
@@ -156,7 +157,7 @@ The MBIST run and scan capture have also been simulated on sign-off's netlists o
 routed delays of the slow and of the fast corner (``make netlist-sdf SDF_CORNER=slow`` or ``fast``).
 The delays come from an SDF that OpenSTA writes from the sign-off extraction. Every cell delay and
 timing check in it is applied, the SRAMs' own address, data and enable checks among them. At both
-corners the MBIST run finishes clean, in 10,298 cycles at slow and 10,300 at fast (release 1.3), and
+corners the MBIST run finishes clean, in 10,300 cycles at slow and at fast (releases 1.4 and 1.5), and
 shows the fail bit of each of the 15 tables when that table holds a stuck cell, and capture loads no
 unknown. The timing checks that fire
 are the first flops of the ``reg_clk`` and ``clk`` synchronizers, the first clock edge at the slow
@@ -258,7 +259,7 @@ carry for effects that timing does not model, so an error of the view within the
 beyond them is not.
 
 Both LEF views pass, and every arc of the top's slow and fast timing views lies within the tolerance
-of flat timing (release 1.3, run 022). The views are written from sign-off's extraction at each
+of flat timing, the worst 12 ps at slow and 7 ps at fast (release 1.5, run 024). The views are written from sign-off's extraction at each
 corner, one corner in a session, without the driving cell. Until release 1.2 the ``in_data`` pins met the
 long wires to the distributor straight, up to 0.40 pF, which a view can give only as a pin load, and
 the slow view missed flat timing by up to 0.131 ns on those inputs. Each input now meets a buffer next
@@ -297,8 +298,8 @@ of a lane's datapath into an or gate (``tests/cases/handoff_flat_gate.sed``), an
 Without the lanes' SPEF the worst setup slack at the top still matches sign-off, so only the
 annotation check catches that case.
 
-Both checks pass on release 1.3's hand-off, whose ``commit.txt`` names ``1c7b233`` with no uncommitted
-change (run 022). The flat figures agree with the top's sign-off report to within 0.1 ps:
+Both checks pass on release 1.5's hand-off, whose ``commit.txt`` names ``5086ce8`` with no uncommitted
+change (run 024). The flat figures agree with the top's sign-off report to within 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -307,18 +308,18 @@ change (run 022). The flat figures agree with the top's sign-off report to withi
      - setup at slow
      - hold at fast
    * - ``func``, ``capture``, ``mbist``
-     - 0.2911 ns
-     - 0.0302 ns
+     - 0.1189 ns
+     - 0.0383 ns
    * - ``shift``
-     - 1.8904 ns
-     - 0.0302 ns
+     - 0.2835 ns
+     - 0.0384 ns
 
-Outside shift the worst setup path runs in ``clk`` from the top's MBIST expected-data register to the
-fail flag of the reference SRAM's checker (``u_wide_tables.u_check_reference.fail``). In shift it is
-``rst_n`` into the reset of an output flop, under its 8.68 ns bound. In every mode the worst hold path
-runs from the top's MBIST read enable into the ``A_BIST_REN`` pin of a capture SRAM. Each level keeps a
-few repair buffers whose output drives nothing (6 in the flat netlist), and these alone have no
-parasitics.
+Outside shift the worst setup path runs in ``clk`` from the top's MBIST write data register to the
+reference SRAM's ``A_BIST_DIN`` pins (``u_wide_tables.u_march.write_data``). In shift it is ``rst_n``
+into the reset of an output flop, under its 8.68 ns bound. In every mode the worst hold path runs from
+the register block's ``low_half`` data into the reference SRAM's ``A_DIN`` pins. The open outputs of
+the unused spares and of a few repair buffers, 1,135 drivers in the flat netlist, drive no load and
+have no parasitics.
 
 Spare cells and the metal-only change
 -------------------------------------

@@ -200,12 +200,33 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 5,482,817 (top)
+   * - `023 <023-release-1.4.rst>`_
+     - aa9df4b
+     - both, clean checkout
+     - GDS with spare cells, SIGNOFF PASS at both levels, normal and release bars, hand-off
+     - \+0.122 (top), +0.432 (lane)
+     - 0
+     - \+0.038 (top), +0.088 (lane)
+     - 0
+     - 0
+     - 5,482,817 (top)
+   * - `024 <024-release-1.5.rst>`_
+     - 5086ce8
+     - top ECO, clean checkout
+     - metal-only ECO of 023's top, SIGNOFF PASS at both levels, normal and release bars, frozen against 023, hand-off
+     - \+0.119 (top), +0.432 (lane)
+     - 0
+     - \+0.038 (top), +0.088 (lane)
+     - 0
+     - 0
+     - 5,482,817 (top)
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
 the checks across the levels in `008 <008-own-checks.rst>`_ and, on the signed-off layouts,
 `011 <011-own-checks-routed.rst>`_. The MBIST run and scan capture with routed delays are in
 `013 <013-netlist-delays.rst>`_, and the checks of the hand-off views in `014 <014-handoff-views.rst>`_. Release 1.0 is `015 <015-release-1.0.rst>`_, release 1.1 `018 <018-release-1.1.rst>`_ and release 1.2
-`020 <020-release-1.2.rst>`_, release 1.3 `022 <022-release-1.3.rst>`_; the proofs and checks added after 1.0 are in
+`020 <020-release-1.2.rst>`_, release 1.3 `022 <022-release-1.3.rst>`_, release 1.4 with its spare cells
+`023 <023-release-1.4.rst>`_ and release 1.5, the metal-only change, `024 <024-release-1.5.rst>`_; the proofs and checks added after 1.0 are in
 `017 <017-proofs-and-checks.rst>`_, and the mending of the own checks that release 1.2 left failing in
 `021 <021-own-checks-closed.rst>`_.
