@@ -191,8 +191,8 @@ checks and the netlist runs with routed delays after it.
        slow and 10,300 at fast, and each of the 15 planted faults sets its own fail bit alone; scan
        capture loads no unknown on all 16 chains, chain 12 with the new flop among them; every
        timing-check violation is an accepted kind (slow: 107 in each MBIST run, 74 of them while the nets
-       settle, and 476 in capture; fast: 6 and 476). Each bad case refused. These ran on the working build of 5086ce8, whose layouts and sign-off extraction equal the clean
-       checkout's byte for byte, and again on the clean checkout after the hand-off.
+       settle, and 476 in capture; fast: 6 and 476). Each bad case refused. They ran on the clean checkout after the hand-off (9 minutes 47 seconds and 8 minutes 56 seconds),
+       and gave the same figures on the working build of 5086ce8.
 
 Figures against release 1.4, slow corner for setup and fast for hold: the top's setup +0.119 ns
 (+0.122), hold +0.038 ns (the same), its mean clock arrival 1.893 ns (1.884), the same cells, area and

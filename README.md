@@ -40,8 +40,8 @@ Release 1.3 (commit 1c7b233) mended the own checks that release 1.2 left failing
 
 Closed since release 1.3:
 
-- Spare cells at both levels, clocked from the start and out of the scan chains, with the chains and
-  the test description of release 1.3 kept (run 023).
+- Spare cells at both levels, clocked from the start and out of the scan chains, which keep the
+  lengths of release 1.3 (run 023).
 - The metal-only change: the frame slip status from spares, proven equal to the patched RTL, routed
   with every other net held, the clock trunks kept clear, and frozen against release 1.4 (run 024).
 - The README's table gives the hold buffers against their budget, and the specification says that
