@@ -73,13 +73,10 @@ $(BUILD)/$(TOP)/%: MACRO_SLOW := $(call sram_slow,$(TOP_SRAM))
 $(BUILD)/$(TOP)/%: CLOCKS := clk reg_clk
 $(BUILD)/$(TOP)/%: GDS_CELLS := $(CELL_GDS) $(call sram_gds,$(TOP_SRAM)) $(LANE_GDS)
 
-# The top's final layout: release 1.5 is a metal-only ECO of release 1.4's
-# routed top, whose database the flow builds as before (see the end of this
-# file). These name the ECO's database, chain reports and sign-off folder.
-ECO_BUILD := $(BUILD)/$(TOP)_eco
-TOP_DB = $(ECO_BUILD)/final.odb
-TOP_CHAINS = $(ECO_BUILD)/scan_chains.txt
-TOP_ORDER = $(ECO_BUILD)/scan_order.txt
+# The top's final database and chain reports
+TOP_DB = $(BUILD)/$(TOP)/11_hold.odb
+TOP_CHAINS = $(BUILD)/$(TOP)/scan_chains.txt
+TOP_ORDER = $(BUILD)/$(TOP)/scan_order.txt
 
 CHECK_STAGE ?= placed.def
 PICTURE_RESOLUTION ?= 4.0
@@ -267,6 +264,8 @@ $(LANE_VIEWS)/$(LANE)_%.lib: $(BUILD)/$(LANE)/11_hold.odb $(BUILD)/$(LANE)/abstr
 	CORNER=$* CORNER_LIBERTY="$($(call upper,$*)_LIBERTY)" VIEW_SPEF=$(LANE_VIEWS)/$(LANE)_$*.spef \
 	  $(call stage,$<,flow/timing_view.tcl,abstract)
 
+$(TOP_CHAINS) $(TOP_ORDER): $(BUILD)/$(TOP)/5_stitch.odb ;
+
 $(LANE_VIEWS)/scan_chains.txt: $(BUILD)/$(LANE)/5_stitch.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/$(LANE)/scan_chains.txt $@
@@ -329,8 +328,7 @@ ci-flow:
 lane: $(BUILD)/$(LANE)/placed.def $(BUILD)/$(LANE)/placed.png $(BUILD)/$(LANE)/floorplan_check.txt
 top: $(BUILD)/$(TOP)/placed.def $(BUILD)/$(TOP)/placed.png $(BUILD)/$(TOP)/floorplan_check.txt
 synth: $(BUILD)/$(LANE)/synth.v $(BUILD)/$(TOP)/synth.v
-layout: $(BUILD)/$(LANE)/final.gds $(LANE_ABSTRACT) $(BUILD)/$(TOP)/final.gds $(ECO_BUILD)/wiring_diff.txt \
-	$(ECO_BUILD)/synth.v $(TOP_CHAINS) \
+layout: $(BUILD)/$(LANE)/final.gds $(LANE_ABSTRACT) $(BUILD)/$(TOP)/final.gds $(TOP_CHAINS) \
 	$(BUILD)/$(LANE)/11_capture_ends.txt $(BUILD)/$(TOP)/11_capture_ends.txt
 lane-%: $(BUILD)/$(LANE)/%
 	@true
@@ -379,6 +377,31 @@ sim-model-error-case:
 	if [ $$status -ne 0 ] && [ "$$last" != "BENCH PASS" ]; then echo "refused, as it should be"; \
 	else echo "the bench passed a run with a model error"; exit 1; fi
 
+# The frame slip test on broken copies of the RTL: with the slip term tied
+# low, and with a clearing write that wins over a slip in the same cycle.
+# Each recipe must change exactly one line, and each run must end on a line
+# other than BENCH PASS or with a non-zero exit status, with the bench
+# reporting a wrong STATUS.
+FRAME_CASE := $(SIM_BUILD)/frame-error-case
+FRAME_CASES := frame_slip_cut:iqc_distributor frame_error_clear_wins:iqc_registers
+
+.PHONY: sim-frame-error-case
+sim-frame-error-case:
+	@failed=0; for entry in $(FRAME_CASES); do \
+	  recipe=$${entry%%:*}; module=$${entry##*:}; folder=$(FRAME_CASE)/$$recipe; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  sed -f tests/cases/$$recipe.sed rtl/$$module.sv > $$folder/$$module.sv; \
+	  changed=$$(diff rtl/$$module.sv $$folder/$$module.sv | grep -c '^>'); \
+	  if [ $$changed -ne 1 ]; then echo "$$recipe: the recipe changed $$changed lines, not one"; failed=1; continue; fi; \
+	  printf '%s\n' $(TOP_RTL) | sed "s|^rtl/$$module\.sv\$$|$$folder/$$module.sv|" > $$folder/rtl.f; \
+	  printf '%s\n' $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) $(filter-out %_pkg.sv,$(BENCH_FILES)) $(CELL_MODELS) \
+	    | cat $$folder/rtl.f - > $$folder/files.f; \
+	  $(SIMULATE_BENCH) -f $$folder/files.f --top maribo_iqc_tb +test=frame_slips > $$folder/run.log 2>&1; \
+	  status=$$?; last=$$(tail -1 $$folder/run.log); echo "$$recipe: exit status $$status, last line: $$last"; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$$recipe: the bench passed it"; failed=1; \
+	  elif ! grep -q 'register 002 reads' $$folder/run.log; then echo "$$recipe: the run failed, but not on STATUS"; failed=1; fi; \
+	done; [ $$failed -eq 0 ] && echo "refused, as it should be"
+
 # Continuous integration: model, vectors, bench with its mutants, then the flow
 .PHONY: ci model-test vectors-check ci-bench
 model-test:
@@ -393,8 +416,6 @@ ci-bench:
 	signoff lock
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/$(TOP) -j $(THREADS)
 	signoff run signoff/$(LANE).toml --only lock,design,bench --out build/ci/$(LANE) -j $(THREADS)
-	$(MAKE) eco-model-test eco-vectors-check
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out build/ci/$(TOP)_eco -j $(THREADS)
 
 ci: model-test vectors-check ci-bench ci-flow
 
@@ -612,7 +633,7 @@ netlist-sdf-capture-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 CHECK_BUILD := build/checks
 CHECK_THREADS ?= 4
 LANE_SIGNOFF ?= build/signoff/$(LANE)
-TOP_SIGNOFF ?= build/signoff/$(TOP)_eco
+TOP_SIGNOFF ?= build/signoff/$(TOP)
 include tests/cases/check_limits_tight.mk
 
 # Limits
@@ -650,10 +671,10 @@ TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 .PHONY: checks checks-cases check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist \
 	check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case
 checks: check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist check-lane-budgets \
-	mutant-proofs product-proofs timing-correlation docs-current eco-layout eco-masks
+	mutant-proofs product-proofs timing-correlation docs-current
 checks-cases: check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case \
 	check-lane-budgets-case lane-budgets-case mutant-proofs-case product-proofs-case timing-correlation-case docs-current-case \
-	eco-compare-case eco-route-case eco-scan-case eco-masks-case eco-sim-case
+	sim-frame-error-case
 
 # Input stamps, rewritten only when the content of the files changes, so that
 # the checks never ask the flow to rebuild what they read
@@ -1002,7 +1023,7 @@ scan-table: $(TOP_CHAINS) $(BUILD)/$(LANE)/scan_chains.txt
 signoff: layout
 	@failed=0; \
 	signoff run signoff/$(LANE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	$(MAKE) netlist netlist-cases NETLIST=final SCAN_STAGE=final || failed=$$((failed + 1)); \
 	$(MAKE) -k checks checks-cases || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 4 steps failed"; [ $$failed -eq 0 ]
@@ -1187,7 +1208,7 @@ $(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/$(TOP)/final.v $(LANE_ABSTRACT) scripts/handof
 # module covers all four instances, and each level keeps the hints of its
 # own synthesis.
 HANDOFF_EQUIV_RTL_$(LANE) = $(LANE_RTL)
-HANDOFF_EQUIV_RTL_$(TOP) = $(ECO_TOP_RTL)
+HANDOFF_EQUIV_RTL_$(TOP) = $(TOP_RTL)
 HANDOFF_EQUIV_SRAM_$(LANE) := $(LANE_SRAM)
 HANDOFF_EQUIV_SRAM_$(TOP) := $(TOP_SRAM)
 HANDOFF_EQUIV_CLOCKS_$(LANE) := clk
@@ -1420,108 +1441,4 @@ docs-current-case: $(DOCS_CHECK)/generated.txt
 	@sed -i '3s/^\([0-9]*\) \([0-9]*\) /\1 9\2 /' $(DOCS_CHECK)/case/test_scan_order.txt
 	@! cmp -s doc/test_scan_order.txt $(DOCS_CHECK)/case/test_scan_order.txt || { echo "the recipe changed nothing"; exit 1; }
 	@if ( $(call docs_compare,$(DOCS_CHECK)/case) ); then echo "the check passed a changed scan order"; exit 1; fi
-	@echo "refused, as it should be"
-
-# Release 1.5: the frame slip status as a metal-only ECO
-# The flow builds release 1.4's routed top as before, and the ECO starts
-# from its DEF, which must equal release 1.4's byte for byte. The ECO's
-# edits, from spare cells connected by name, give the top's final layout.
-# The RTL and bench changes are a patch that eco/eco.mk applies to a copy.
-include eco/eco.mk
-ECO_START_DEF := $(BUILD)/$(TOP)/11_hold.def
-ECO_EDITS := eco/frame_error_edits.tcl
-# The changed nets route below the supply layers, which the frozen check
-# holds, and mostly on Metal3 rather than Metal5: the clock trunks over the
-# register file run east and west on Metal5, and changed nets routed beside
-# them there put 21.5 fF on the engine's gated trunk and 8 fF on a trunk of
-# clk (24 ps on the mean clock arrival of the top's registers, with the
-# trunk clearances). Metal5 keeps a tenth of its capacity for the global
-# router, and the mean then moves 8 ps.
-ECO_ROUTING_LAYERS := Metal2-Metal5
-ECO_LAYER_ADJUSTMENTS := Metal5 0.9
-include eco/layout.mk
-
-$(BUILD)/$(TOP)/11_hold.def: $(BUILD)/$(TOP)/11_hold.odb ;
-
-$(ECO_BUILD)/start.txt: $(ECO_START_DEF) eco/start.sha256
-	@mkdir -p $(@D)
-	@sha256sum $< | cut -d' ' -f1 | cmp -s - eco/start.sha256 \
-	  || { echo "the ECO's start $< is not release 1.4's routed top"; exit 1; }
-	@echo "start: $< equals release 1.4's routed top, sha256 $$(cat eco/start.sha256)" | tee $@
-
-# The final top as a database and a netlist, its chain reports with the
-# ECO's flop, and its DEF and netlist in the top's own place
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.def flow/metal_eco_netlist.tcl
-	$(call stage,$<,flow/metal_eco_netlist.tcl,metal_edit)
-
-$(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
-
-$(TOP_CHAINS): $(ECO_BUILD)/final.odb $(BUILD)/$(TOP)/5_stitch.odb scripts/scan_insert.py
-	python3 scripts/scan_insert.py $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(TOP)/scan_order.txt \
-	  $(ECO_BUILD)/scan_inserts.txt $(ECO_BUILD)/final.v --chains-out $@ --order-out $(TOP_ORDER) \
-	  > $(ECO_BUILD)/scan_insert.log 2>&1 || { cat $(ECO_BUILD)/scan_insert.log; rm -f $@; exit 1; }
-	cat $(ECO_BUILD)/scan_insert.log
-
-$(TOP_ORDER): $(TOP_CHAINS) ;
-
-$(BUILD)/$(TOP)/final.def: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.odb $(ECO_BUILD)/wiring_diff.txt
-	cp $< $@
-	cp $(ECO_BUILD)/final.v $(basename $@).v
-
-# The resynthesized RTL of release 1.5, which sign-off's equivalence check
-# compares with the ECO's netlist
-ECO_TOP_RTL = $(call design_files,$(TOP)_eco)
-$(ECO_BUILD)/%: SYNTH_LIBERTY := $(CELL_SLOW) $(call sram_slow,$(TOP_SRAM))
-$(ECO_BUILD)/%: SYNTH_MACRO_LEF := $(call sram_lef,$(TOP_SRAM))
-$(ECO_BUILD)/%: RTL = $(ECO_TOP_RTL)
-$(ECO_BUILD)/%: BLACKBOX := $(LANE)
-$(ECO_BUILD)/%: GDS_CELLS := $(CELL_GDS) $(call sram_gds,$(TOP_SRAM)) $(LANE_GDS)
-$(ECO_BUILD)/synth.sum: $(ECO_STAMP)
-
-# The chain report must refuse an insertion into the reg_clk chain, and one
-# whose flop the netlist does not show in place
-.PHONY: eco-scan-case
-eco-scan-case: $(TOP_CHAINS)
-	@mkdir -p $(ECO_BUILD)/scan-case
-	@last=$$(awk '/^chain 15:/ { print $$4 }' $(BUILD)/$(TOP)/scan_order.txt); \
-	  echo "spare_08_flop0 $$last" > $(ECO_BUILD)/scan-case/register_chain.txt; \
-	  awk '/^chain 13:/ { print "spare_08_flop0", $$6 }' $(BUILD)/$(TOP)/scan_order.txt > $(ECO_BUILD)/scan-case/elsewhere.txt
-	@for case in register_chain elsewhere; do \
-	  if python3 scripts/scan_insert.py $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(TOP)/scan_order.txt \
-	    $(ECO_BUILD)/scan-case/$$case.txt $(ECO_BUILD)/final.v --chains-out $(ECO_BUILD)/scan-case/chains.txt \
-	    --order-out $(ECO_BUILD)/scan-case/order.txt > $(ECO_BUILD)/scan-case/$$case.log 2>&1; then \
-	    echo "the chain report took the insertion of $$case"; exit 1; fi; \
-	  grep '^FAIL' $(ECO_BUILD)/scan-case/$$case.log | head -2; \
-	done
-	@echo "refused, as it should be"
-
-# Mask layers that differ from release 1.4, from the two GDS files layer by
-# layer, for the masks that the chip team makes again. Any layer but the
-# metals and vias fails it.
-ECO_MASK_LAYERS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing Via3.drawing \
-	Metal4.drawing Via4.drawing Metal5.drawing TopVia1.drawing TopMetal1.drawing TopVia2.drawing TopMetal2.drawing
-gds_layer_diff = python3 scripts/gds_layer_diff.py $(1) $(2) --layers $(KIT_LAYERS) --report $(3) \
-	--allowed $(ECO_MASK_LAYERS)
-
-$(ECO_BUILD)/start.gds: $(ECO_START_DEF) flow/gds_merge.py $$(GDS_CELLS)
-	KLAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" KLAYOUT_GDS="$(GDS_CELLS)" \
-	KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt KLAYOUT_DEF=$< KLAYOUT_OUT=$@ \
-	klayout -zz -r flow/gds_merge.py > $(basename $@).gds.log 2>&1 || { tail -20 $(basename $@).gds.log; exit 1; }
-
-$(ECO_BUILD)/mask_layers.txt: $(ECO_BUILD)/start.gds $(BUILD)/$(TOP)/final.gds scripts/gds_layer_diff.py
-	$(call gds_layer_diff,$<,$(BUILD)/$(TOP)/final.gds,$@.log) || { rm -f $@.log; exit 1; }
-	mv $@.log $@
-
-# A copy of the final GDS with one Activ shape added must fail it.
-.PHONY: eco-masks eco-masks-case
-eco-masks: $(ECO_BUILD)/mask_layers.txt
-
-eco-masks-case: $(ECO_BUILD)/start.gds $(BUILD)/$(TOP)/final.gds
-	@mkdir -p $(ECO_BUILD)/masks-case
-	@python3 -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  layout.top_cell().shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' \
-	  $(BUILD)/$(TOP)/final.gds $(ECO_BUILD)/masks-case/final.gds
-	@if $(call gds_layer_diff,$<,$(ECO_BUILD)/masks-case/final.gds,$(ECO_BUILD)/masks-case/report.txt) > /dev/null; then \
-	  echo "the mask comparison passed an added Activ shape"; exit 1; fi
-	@grep '^FAIL\|^differs  1/0' $(ECO_BUILD)/masks-case/report.txt
 	@echo "refused, as it should be"

@@ -26,7 +26,7 @@ LANES = 4
 TONES = 64
 
 ID_CODE = 0x4951
-ID_VERSION = 0x01
+ID_VERSION = 0x02
 CTRL_RESET = 0x41
 CTRL_MASK = 0xF3
 
@@ -230,6 +230,7 @@ class Block:
         self.tone_count = 0
         self.cal_count = 0
         self.overflow = 0
+        self.frame_error = 0
         self.locked = False
         self.beat_index = 0
         self.matched = False
@@ -293,7 +294,7 @@ class Block:
 
     def status(self):
         return (int(self.locked) | (int(self.matched) << 1)
-                | (self.overflow << 2))
+                | (self.overflow << 2) | (self.frame_error << 4))
 
     def read(self, address):
         if address == ADDR_ID:
@@ -325,6 +326,8 @@ class Block:
         elif address == ADDR_STATUS:
             if data & 4:
                 self.overflow = 0
+            if data & 0x10:
+                self.frame_error = 0
         elif address == ADDR_TONE_COUNT:
             self.tone_count = min(data & 0x7F, TONES)
         elif address == ADDR_MBIST_CTRL:
@@ -352,6 +355,9 @@ class Block:
         """Returns the output beat (frame start, data), or None if dropped."""
         if not valid:
             return None
+        wrap = self.beat_index == BEATS - 1
+        if self.locked and bool(frame_start) != wrap:
+            self.frame_error = 1
         if frame_start:
             self.locked = True
             self.beat_index = 0

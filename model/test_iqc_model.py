@@ -119,7 +119,9 @@ class Registers(unittest.TestCase):
 
     def test_reset_values(self):
         block = m.Block(width=12)
-        self.assertEqual(block.read(m.ADDR_ID), 0x4951010C)
+        self.assertEqual(block.read(m.ADDR_ID), 0x4951020C)
+        self.assertEqual(m.Block(width=14).read(m.ADDR_ID), 0x4951020E)
+        self.assertEqual(block.read(m.ADDR_STATUS), 0)
         self.assertEqual(block.read(m.ADDR_CTRL), 0x41)
         self.assertEqual(block.read(0x7FF), 0)
 
@@ -179,6 +181,89 @@ class Matching(unittest.TestCase):
         block.tone_count = 1
         self.frame(block)
         self.assertEqual(block.cal_count, 0)
+
+
+class FrameErrors(unittest.TestCase):
+
+    def frame(self, block, beats=512, first=0):
+        for index in range(first, first + beats):
+            block.beat(1, index == 0, 0)
+
+    def error(self, block):
+        return (block.read(m.ADDR_STATUS) >> 4) & 1
+
+    def test_full_frames(self):
+        block = m.Block()
+        for _ in range(3):
+            self.frame(block)
+        self.assertEqual(block.read(m.ADDR_STATUS), 0x01)
+
+    def test_beats_before_first_start(self):
+        block = m.Block()
+        self.frame(block, 600, first=1)
+        self.frame(block)
+        self.assertEqual(self.error(block), 0)
+
+    def test_short_frame(self):
+        block = m.Block()
+        self.frame(block, 511)
+        self.assertEqual(self.error(block), 0)
+        self.frame(block)
+        self.assertEqual(block.read(m.ADDR_STATUS), 0x11)
+
+    def test_long_frame(self):
+        # flagged at beat 512, before any further frame start
+        block = m.Block()
+        self.frame(block)
+        self.assertEqual(self.error(block), 0)
+        block.beat(1, 0, 0)
+        self.assertEqual(self.error(block), 1)
+
+    def test_missed_frame_start(self):
+        block = m.Block()
+        self.frame(block)
+        self.frame(block, first=1)
+        self.assertEqual(self.error(block), 1)
+        block.write(m.ADDR_STATUS, 0x10)
+        self.frame(block)
+        self.assertEqual(self.error(block), 0)
+
+    def test_start_without_valid(self):
+        block = m.Block()
+        self.frame(block, 100)
+        block.beat(0, 1, 0)
+        self.frame(block, 412, first=100)
+        self.frame(block)
+        self.assertEqual(self.error(block), 0)
+
+    def test_write_one_clears(self):
+        block = m.Block()
+        self.frame(block, 3)
+        self.frame(block)
+        block.write(m.ADDR_STATUS, 0xFFFFFFEF)
+        self.assertEqual(self.error(block), 1)
+        block.write(m.ADDR_STATUS, 0x10)
+        self.assertEqual(self.error(block), 0)
+
+    def test_reset_clears(self):
+        block = m.Block()
+        self.frame(block, 3)
+        self.frame(block)
+        block.reset()
+        self.assertEqual(block.read(m.ADDR_STATUS), 0)
+        self.frame(block, 1)
+        self.assertEqual(self.error(block), 0)
+
+    def test_mbist_keeps_bit_and_unlocks(self):
+        block = m.Block()
+        self.frame(block, 3)
+        self.frame(block)
+        block.run_mbist([])
+        self.assertEqual(block.read(m.ADDR_STATUS), 0x10)
+        block.write(m.ADDR_STATUS, 0x10)
+        self.frame(block, 40, first=1)
+        self.frame(block)
+        self.assertEqual(self.error(block), 0)
 
 
 if __name__ == '__main__':

@@ -16,6 +16,7 @@ module iqc_distributor
   input  logic                        stop,
   input  logic                        unlock,
   output logic                        locked,
+  output logic                        frame_slip,
 
   output logic                        beat_valid,
   output logic                        beat_zero,
@@ -63,6 +64,10 @@ module iqc_distributor
   always_ff @(posedge clk) begin
     beat_data <= in_data;
   end
+
+  // Frame slip, for STATUS.frame_error from release 1.5 (specification section Frame errors). A
+  // forwarded beat while locked whose frame start disagrees with the index wrapping to 0.
+  assign frame_slip = forward && locked && (in_frame_start ^ (beat_index == '1));
 
   // Distributor registers (edge 2)
   always_ff @(posedge clk or negedge rst_n) begin

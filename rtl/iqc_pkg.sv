@@ -30,9 +30,9 @@ package iqc_pkg;
   parameter logic [11:0] ADDR_TBL_INDEX = 12'h009;
   parameter logic [11:0] ADDR_TBL_DATA = 12'h00A;
 
-  // Identification
+  // Identification, version 2 from release 1.5 (specification section Frame errors)
   parameter logic [15:0] ID_CODE = 16'h4951;
-  parameter logic [7:0] ID_VERSION = 8'h01;
+  parameter logic [7:0] ID_VERSION = 8'h02;
 
   // Table window selects of the 64x64 macros
   parameter logic [3:0] SELECT_REFERENCE = 4'd3;

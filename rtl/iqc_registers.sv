@@ -36,6 +36,7 @@ module iqc_registers
   output logic [6:0]  tone_count,
 
   input  logic        locked,
+  input  logic        frame_slip,
   input  logic        cal_active,
   input  logic        overflow_event,
   input  logic        update_done,
@@ -223,19 +224,29 @@ module iqc_registers
   // Status and update count
   logic overflow;
   logic overflow_clear;
+  logic frame_error;
+  logic frame_error_clear;
   logic [15:0] cal_count;
 
   assign overflow_clear = register_write && command_address == ADDR_STATUS && command_data[2];
+  // frame_error from release 1.5 (specification section Frame errors)
+  assign frame_error_clear = register_write && command_address == ADDR_STATUS && command_data[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
+      frame_error <= 1'b0;
       cal_count <= '0;
     end else begin
       if (overflow_event) begin
         overflow <= 1'b1;
       end else if (overflow_clear) begin
         overflow <= 1'b0;
+      end
+      if (frame_slip) begin
+        frame_error <= 1'b1;
+      end else if (frame_error_clear) begin
+        frame_error <= 1'b0;
       end
       if (update_done) begin
         cal_count <= cal_count + 16'd1;
@@ -292,7 +303,7 @@ module iqc_registers
     case (command_address)
       ADDR_ID:           register_value = {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)};
       ADDR_CTRL:         register_value = {24'd0, mu_shift, 2'b00, cal_enable, bypass};
-      ADDR_STATUS:       register_value = {28'd0, mbist_busy, overflow, cal_active, locked};
+      ADDR_STATUS:       register_value = {27'd0, frame_error, mbist_busy, overflow, cal_active, locked};
       ADDR_TONE_COUNT:   register_value = {25'd0, tone_count};
       ADDR_CAL_COUNT:    register_value = {16'd0, cal_count};
       ADDR_MBIST_STATUS: register_value = {14'd0, mbist_busy, mbist_done, 1'b0, mbist_fail};

@@ -131,6 +131,7 @@ module maribo_iqc
   logic [3:0] mu_shift;
   logic [6:0] tone_count;
   logic locked;
+  logic frame_slip;
   logic cal_active;
   logic overflow;
   logic update_done;
@@ -175,6 +176,7 @@ module maribo_iqc
     .mu_shift       (mu_shift),
     .tone_count     (tone_count),
     .locked         (locked),
+    .frame_slip     (frame_slip),
     .cal_active     (cal_active),
     .overflow_event (overflow),
     .update_done    (update_done),
@@ -225,6 +227,7 @@ module maribo_iqc
     .stop           (mbist_busy),
     .unlock         (mbist_start),
     .locked         (locked),
+    .frame_slip     (frame_slip),
     .beat_valid     (beat_valid),
     .beat_zero      (beat_zero),
     .beat_index     (beat_index),

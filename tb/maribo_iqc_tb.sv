@@ -93,6 +93,7 @@ module maribo_iqc_tb;
   // Errors and run control
 
   string test_name = "workload";
+  string vector_folder = "tests/cases";
   int errors = 0;
   longint cycle = 0;
 
@@ -114,6 +115,7 @@ module maribo_iqc_tb;
   int cal_count;
   bit cal_count_known;
   bit overflow;
+  bit frame_error;
   logic [3:0] tbl_select;
   int tbl_index;
   logic [31:0] low_half;
@@ -144,6 +146,7 @@ module maribo_iqc_tb;
     cal_count = 0;
     cal_count_known = 1'b1;
     overflow = 1'b0;
+    frame_error = 1'b0;
     tbl_select = '0;
     tbl_index = 0;
     low_half_known = 1'b0;
@@ -217,12 +220,14 @@ module maribo_iqc_tb;
 
   bit trace = 1'b0;
   bit gap_watch = 1'b0;
+  realtime clk_rise = 0.0;
   int gaps;
   longint gap_length;
   longint last_valid;
 
   always @(posedge clk) begin
     cycle++;
+    clk_rise = $realtime;
     if (trace && (in_valid === 1'b1 || out_valid === 1'b1))
       $display("cycle %0d in %b %b %h out %b %b %h", cycle, in_valid, in_frame_start, in_data,
                out_valid, out_frame_start, out_data);
@@ -314,6 +319,8 @@ module maribo_iqc_tb;
     // The first edges after rst_n rises still see the synchronized reset
     if (release_edges <= 3 || mbist_window)
       return;
+    if (locked && (in_frame_start === 1'b1) != (beat_index == 511))
+      frame_error = 1'b1;
     if (in_frame_start === 1'b1) begin
       locked = 1'b1;
       beat_index = 0;
@@ -502,7 +509,9 @@ module maribo_iqc_tb;
       ADDR_STATUS: begin
         if (write && data[2])
           overflow = 1'b0;
-        result = {28'd0, mbist_window, overflow, matched, locked};
+        if (write && data[4])
+          frame_error = 1'b0;
+        result = {27'd0, frame_error, mbist_window, overflow, matched, locked};
       end
       ADDR_TONE_COUNT: begin
         if (write)
@@ -1036,7 +1045,7 @@ module maribo_iqc_tb;
       send_frames(100, 4);
       idle(8);
       overflow = 1'b1;
-      check_reg(ADDR_STATUS, 32'h7);
+      check_reg(ADDR_STATUS, 32'h17);
       write_reg(ADDR_STATUS, 32'hFFFF_FFFB);
       check_reg(ADDR_STATUS, 32'h7);
       write_reg(ADDR_STATUS, 32'h4);
@@ -1754,6 +1763,8 @@ module maribo_iqc_tb;
       gap_watch = 1'b0;
       locked = 1'b1;
       beat_index = 0;
+      // Frame starts in consecutive beats are slips
+      frame_error = 1'b1;
       $display("MBIST run of %0d cycles from the start write to the first beat taken",
                gap_length + 1);
       if (gaps != 1 || gap_length + 1 != MBIST_RUN_CYCLES)
@@ -1775,7 +1786,7 @@ module maribo_iqc_tb;
 
       // Reset values
       check_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)});
-      check_reg(ADDR_ID, 32'h4951_0100 | IMAGE_COEF_WIDTH);
+      check_reg(ADDR_ID, 32'h4951_020E);
       check_reg(ADDR_CTRL, 32'h41);
       check_reg(ADDR_STATUS, 32'h0);
       check_reg(ADDR_TONE_COUNT, 32'h0);
@@ -1863,7 +1874,7 @@ module maribo_iqc_tb;
         beat(1'b0, 1'b1, frame_beat(0));
       send_frame(200, 50);
       idle(LATENCY + 2);
-      check_reg(ADDR_STATUS, 32'h1);
+      check_reg(ADDR_STATUS, 32'h11);
 
       // Unsorted and duplicate entries, tones at bins 0 and 1024, a skipped entry
       amplitude = 8000;
@@ -1888,7 +1899,7 @@ module maribo_iqc_tb;
       idle(4);
       send_frames(3);
       idle(600);
-      check_reg(ADDR_STATUS, 32'h3);
+      check_reg(ADDR_STATUS, 32'h13);
       check_cal_count();
       if (tone_beats != 3 * 5)
         fail($sformatf("bench: %0d tone beats, expected 15", tone_beats));
@@ -1933,6 +1944,219 @@ module maribo_iqc_tb;
       idle(600);
       check_cal_count();
       check_tone_words();
+    endtask
+
+    // Frame slips and STATUS.frame_error, with the lanes in bypass so that no table is needed
+
+    // Beats first to first + count - 1 of a frame, the first with a frame start if asked
+    task automatic send_beats(input int first, input int count, input bit frame_start);
+      for (int i = 0; i < count; i++)
+        beat(1'b1, frame_start && i == 0, frame_beat((first + i) % 512));
+    endtask
+
+    // STATUS with locked set, then the frame error cleared
+    task automatic check_frame_error(input bit expected);
+      idle(2);
+      check_reg(ADDR_STATUS, {27'd0, expected, 4'h1});
+      write_reg(ADDR_STATUS, 32'h10);
+    endtask
+
+    // A reg_clk rising edge between 2.5 and 3.0 ns after a clk rising edge. A request raised
+    // from such an edge is executed the same number of clk cycles later every time.
+    task automatic align_request();
+      int waited;
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (($realtime - clk_rise < 2.5 || $realtime - clk_rise > 3.0) && waited < 1000);
+      if (waited >= 1000)
+        fail("bench: no reg_clk edge at the wanted distance from clk");
+    endtask
+
+    // One STATUS access from an aligned edge, a write of the frame error's clear bit or a read,
+    // while the only valid beat is a frame start slip in the given clk cycle after that edge.
+    // Every other cycle carries a frame start without in_valid.
+    task automatic slip_trial(input bit write, input int slip_cycle, output logic [31:0] read_data);
+      logic [31:0] model_data;
+      bit known;
+      bit timed_out;
+      repeat (8) @(posedge reg_clk);
+      align_request();
+      fork
+        transfer(write, ADDR_STATUS, 32'h10, read_data, model_data, known, timed_out);
+        for (int c = 0; c < 24; c++)
+          beat(c == slip_cycle, 1'b1, frame_beat(0));
+      join
+      idle(2);
+    endtask
+
+    task automatic run_frame_slips();
+      logic [31:0] read_data;
+      longint mbist_cycles;
+      bit seen [16];
+      int executed;
+      logic [11:0] others [5] = '{ADDR_ID, ADDR_MBIST_CTRL, 12'h007, 12'h802, 12'h012};
+      tones.delete();
+      amplitude = 8000;
+      start_up();
+      check_reg(ADDR_ID, 32'h4951_020E);
+      check_reg(ADDR_STATUS, 32'h0);
+
+      // The first frame after reset: beats before its start are dropped, wrap included
+      idle(4);
+      send_beats(0, 600, 1'b0);
+      idle(2);
+      check_reg(ADDR_STATUS, 32'h0);
+      send_frame(512);
+      check_frame_error(1'b0);
+
+      // Frames of exactly 512 beats, gapped or not, and frame starts without in_valid
+      send_beats(0, 200, 1'b1);
+      for (int i = 0; i < 8; i++)
+        beat(1'b0, 1'b1, frame_beat(0));
+      send_beats(200, 312, 1'b0);
+      send_frame(512, 70);
+      send_frame(512);
+      check_frame_error(1'b0);
+
+      // Short frames: 511 beats, and a single beat
+      send_frame(511);
+      send_frame(512);
+      check_frame_error(1'b1);
+      send_frame(1);
+      send_frame(512);
+      check_frame_error(1'b1);
+
+      // A long frame is flagged at its beat 512, and the next frame start is a slip too
+      send_frame(513);
+      check_frame_error(1'b1);
+      send_frame(512);
+      check_frame_error(1'b1);
+
+      // A missed frame start, after which the frames line up again
+      send_frame(512);
+      send_beats(0, 512, 1'b0);
+      check_frame_error(1'b1);
+      send_frame(512);
+      check_frame_error(1'b0);
+
+      // Only a write of 1 to bit 4 of STATUS clears it, not one to another address, 0x802 and 0x012
+      // among them
+      send_frame(100);
+      send_frame(512);
+      idle(2);
+      write_reg(ADDR_STATUS, 32'hFFFF_FFEF);
+      check_reg(ADDR_STATUS, 32'h11);
+      write_reg(ADDR_STATUS, 32'h0);
+      check_reg(ADDR_STATUS, 32'h11);
+      foreach (others[i])
+        write_reg(others[i], 32'hFFFF_FFFE);
+      write_reg(ADDR_TONE_COUNT, 32'h10);
+      write_reg(ADDR_TBL_INDEX, 32'h10);
+      check_reg(ADDR_STATUS, 32'h11);
+      write_reg(ADDR_TONE_COUNT, 32'h0);
+      write_reg(ADDR_STATUS, 32'h10);
+      check_reg(ADDR_STATUS, 32'h1);
+
+      // A slip in the cycle in which the clearing write executes leaves the bit set. Reads
+      // first find that cycle: a read sees a slip of the cycles before its own, and none later.
+      send_frame(5);
+      idle(2);
+      for (int d = 0; d < 16; d++) begin
+        slip_trial(1'b0, d, read_data);
+        seen[d] = read_data[4];
+        write_reg(ADDR_STATUS, 32'h10);
+      end
+      executed = 0;
+      while (executed < 16 && seen[executed])
+        executed++;
+      for (int d = executed; d < 16; d++)
+        if (seen[d])
+          fail($sformatf("a read saw the slip of cycle %0d but not the one of cycle %0d", d,
+                         executed));
+      if (executed == 0 || executed == 16)
+        fail($sformatf("no read executed between cycles 0 and 15 (%0d)", executed));
+      $display("STATUS access executes in cycle %0d after the aligned reg_clk edge", executed);
+      for (int d = 0; d < 16; d++) begin
+        slip_trial(1'b1, d, read_data);
+        frame_error = d >= executed;
+        check_reg(ADDR_STATUS, {27'd0, d >= executed, 4'h1});
+        write_reg(ADDR_STATUS, 32'h10);
+      end
+
+      // rst_n alone in mid-frame, with beats going on through it and a STATUS read raised in
+      // the first reg_clk cycle after it. The first frame start afterwards is no slip.
+      send_frame(512);
+      send_frame(300);
+      idle(2);
+      check_reg(ADDR_STATUS, 32'h11);
+      fork
+        send_beats(300, 60, 1'b0);
+        begin
+          repeat (10) @(posedge clk);
+          #2.1 next_rst_n = 1'b0;
+          repeat (4) @(posedge clk);
+          @(negedge reg_clk);
+          next_rst_n = 1'b1;
+          check_reg(ADDR_STATUS, 32'h0);
+        end
+      join
+      send_beats(360, 200, 1'b0);
+      idle(2);
+      check_reg(ADDR_STATUS, 32'h0);
+      send_frame(512);
+      check_frame_error(1'b0);
+
+      // reg_rst_n alone in mid-frame, with the bit set and then clear, the first access after it
+      // a read, then the clearing write
+      send_frame(511);
+      send_frame(512);
+      for (int n = 0; n < 3; n++) begin
+        fork
+          begin
+            send_frame(512);
+            idle(2);
+          end
+          begin
+            repeat (100) @(posedge clk);
+            @(negedge reg_clk);
+            #4.0 next_reg_rst_n = 1'b0;
+            repeat (2) @(negedge reg_clk);
+            #2.0 next_reg_rst_n = 1'b1;
+            if (n == 1)
+              write_reg(ADDR_STATUS, 32'h10);
+            else
+              check_reg(ADDR_STATUS, n == 0 ? 32'h11 : 32'h1);
+          end
+        join
+      end
+      check_reg(ADDR_STATUS, 32'h1);
+
+      // An MBIST run leaves a set bit as it is. Beats during the run are dropped, and so are
+      // those after it until the next frame start, which is no slip.
+      send_frame(300);
+      send_frame(40);
+      idle(2);
+      check_reg(ADDR_STATUS, 32'h11);
+      fork
+        mbist_run('0, mbist_cycles);
+        begin
+          wait (mbist_window);
+          send_stream(200);
+          beat(1'b1, 1'b1, frame_beat(0));
+          send_stream(600);
+          idle(1);
+        end
+      join
+      check_reg(ADDR_STATUS, 32'h10);
+      write_reg(ADDR_STATUS, 32'h10);
+      check_reg(ADDR_STATUS, 32'h0);
+      send_stream(30);
+      idle(2);
+      check_reg(ADDR_STATUS, 32'h0);
+      send_frame(512);
+      check_frame_error(1'b0);
     endtask
 
     // Records of one word closer together than an engine round: frames of a few beats with one
@@ -1989,19 +2213,19 @@ module maribo_iqc_tb;
     logic [63:0] vector_reference [0:63];
     logic [129:0] vector_beats [0:4095];
     logic [129:0] vector_outputs [0:4095];
-    logic [31:0] vector_settings [0:3];
+    logic [31:0] vector_settings [0:4];
     logic [31:0] vector_tables_final [0:6143];
     logic [63:0] vector_capture [0:127];
 
     task automatic read_vectors(output bit complete);
-      $readmemh("tests/cases/vectors_tables.hex", vector_tables);
-      $readmemh("tests/cases/vectors_reference.hex", vector_reference);
-      $readmemh("tests/cases/vectors_beats.hex", vector_beats);
-      $readmemh("tests/cases/vectors_outputs.hex", vector_outputs);
-      $readmemh("tests/cases/vectors_settings.hex", vector_settings);
-      $readmemh("tests/cases/vectors_tables_final.hex", vector_tables_final);
-      $readmemh("tests/cases/vectors_capture.hex", vector_capture);
-      complete = vector_settings[0] !== 'x && vector_tables[6143] !== 'x
+      $readmemh({vector_folder, "/vectors_tables.hex"}, vector_tables);
+      $readmemh({vector_folder, "/vectors_reference.hex"}, vector_reference);
+      $readmemh({vector_folder, "/vectors_beats.hex"}, vector_beats);
+      $readmemh({vector_folder, "/vectors_outputs.hex"}, vector_outputs);
+      $readmemh({vector_folder, "/vectors_settings.hex"}, vector_settings);
+      $readmemh({vector_folder, "/vectors_tables_final.hex"}, vector_tables_final);
+      $readmemh({vector_folder, "/vectors_capture.hex"}, vector_capture);
+      complete = vector_settings[4] !== 'x && vector_tables[6143] !== 'x
                  && vector_tables_final[6143] !== 'x && vector_capture[127] !== 'x;
       if (!complete)
         fail("vector files missing or short");
@@ -2031,6 +2255,7 @@ module maribo_iqc_tb;
         fail($sformatf("%0d beats of the vector file did not come out", reference_out.size()));
       idle(600);
       check_reg(ADDR_CAL_COUNT, vector_settings[3]);
+      check_reg(ADDR_STATUS, vector_settings[4]);
     endtask
 
     task automatic run_vectors();
@@ -2161,7 +2386,7 @@ module maribo_iqc_tb;
                start_distance, end_distance);
       if (end_distance * 2 > start_distance)
         fail("B did not move toward its null");
-      $readmemh("tests/cases/dither_b.hex", expected_b);
+      $readmemh({vector_folder, "/dither_b.hex"}, expected_b);
       for (int n = 0; n < 8; n++)
         if (lane_table[1][1][n + 1] !== expected_b[n])
           fail($sformatf("B of tone %0d: bench model %h, Python model %h", n,
@@ -2253,6 +2478,7 @@ module maribo_iqc_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
+    void'($value$plusargs("vectors=%s", vector_folder));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     for (int id = 0; id < 15; id++) begin
@@ -2268,7 +2494,11 @@ module maribo_iqc_tb;
       "resets": bench.run_resets();
       "mbist": bench.run_mbist();
       "mbist_faults": bench.run_mbist_faults();
-      "frame_errors": bench.run_frame_errors();
+      "frame_errors": begin
+        bench.run_frame_errors();
+        bench.run_frame_slips();
+      end
+      "frame_slips": bench.run_frame_slips();
       "vectors": bench.run_vectors();
       "register_load": bench.run_register_load();
       "dither": bench.run_dither();

@@ -133,7 +133,8 @@ def vectors(seed=7):
     write_hex('vectors_reference.hex', reference, 16)
     write_hex('vectors_beats.hex', beats, 33)
     write_hex('vectors_outputs.hex', outputs, 33)
-    write_hex('vectors_settings.hex', [ctrl, tone_count, len(schedule), block.cal_count], 8)
+    write_hex('vectors_settings.hex', [ctrl, tone_count, len(schedule), block.cal_count,
+                                       block.read(m.ADDR_STATUS)], 8)
 
     # Tables and capture buffer after the last beat, read back by the register_load run
     final_tables = [block.tables[lane][t][i] for lane in range(4) for t in range(3) for i in range(512)]

@@ -1,1 +1,0 @@
-bf0765a8b9793054ef82efbe537e2d0f09f93ade687ed289f442ab2d9471a0eb

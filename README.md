@@ -163,7 +163,7 @@ sign-off checks of both levels. Other targets:
 | `make lane`, `make top` | synthesis and the layout stages of a level, with its picture and floorplan check |
 | `make layout` | both levels to GDS, with the lane's abstract and timing views |
 | `make early` | the sign-off command's early checks of both levels |
-| `make signoff` | the layout, the full sign-off of the lane and then of the top as release 1.5 has it (`signoff/maribo_iqc_eco.toml`: the ECO's layout against the patched RTL, frozen against release 1.4), and the own checks below |
+| `make signoff` | the layout, the full sign-off of the lane and then of the top, and the own checks below |
 | `make test-description` | the test description for the chip's test controller (*Maribo-IQC test description*), with its flat scan order, from the final layout's scan reports and DEFs and the MBIST runs |
 | `make netlist-sdf SDF_CORNER=slow` (or `fast`) | the MBIST run and scan capture on sign-off's netlists with the routed delays of a corner, and the timing checks of the cells and SRAMs |
 | `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, transitions, hold buffers, utilization, channels, shape, drop under MBIST, the lane budgets table against the lane's constraints, the mutant and product proofs, the timing correlation and the generated documents (`make checks-cases` runs the bad case of each) |
@@ -173,8 +173,7 @@ sign-off checks of both levels. Other targets:
 | `make timing-correlation` | the flow's 20 worst endpoints of each level, setup at slow in the flow's mode and in capture and hold at fast, beside sign-off's slack at the same endpoints in the same modes, within 50 ps or 5% of the path; endpoints that only the flow times are listed (`timing-correlation-case` must refuse slacks shifted by 1 ns) |
 | `make docs-current` | the test description, its flat scan order and the lane budgets table generated again from the final layout, which must equal the committed files (`docs-current-case` must refuse a changed scan position) |
 | `make check-slew` | each level's worst transition and load in every mode at both corners, against the specification's 2.0 ns (`check-slew-case` must refuse a 0.05 ns limit) |
-| `make eco-sim`, `make eco-model-test` | release 1.5's patched bench and model, on the copy that `make eco-source` patches (`eco-sim-case` must refuse the slip term tied low and a clear that wins) |
-| `make eco-layout`, `make eco-masks` | release 1.5's metal-only ECO on release 1.4's routed top, the list of nets whose wiring changed, and the mask layers that differ from release 1.4 (`eco-compare-case`, `eco-route-case`, `eco-scan-case` and `eco-masks-case` must refuse a moved wire or cell, a wire moved under the route, an insertion into the wrong chain and an added Activ shape) |
+| `make sim-frame-error-case` | the frame slip test on the RTL with the slip term tied low and with a clear that wins, each of which it must refuse |
 | `make product-proofs` | proofs of both levels' synthesized netlists that cover the compare points which sign-off rests on random cycles (`product-proofs-case` must refuse one changed gate in a product) |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
@@ -182,6 +181,14 @@ equivalence tools (their versions and the step each runs are in [tools/README.rs
 OpenROAD and KLayout for pictures and the GDS merge, OpenROAD's extractor and timer for the lane's
 timing views and the hold check before the hold ECO, Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`
 with its SRAM macros. Results go to `build/`, which is never committed.
+
+### Building release 1.5
+
+Release 1.5, the 115.2 MHz grade, is built from its tag, `v1.5` (commit 5086ce8), in a checkout of
+its own: `git checkout v1.5`, then `make layout` and `make signoff` as above. Its build makes release
+1.4's routed top from the same files first and applies the metal-only change to it, so it takes
+about ten minutes longer than a plain build. Main carries release 1.5's frame slip status in its own
+sources and no longer holds the metal-only ECO stage.
 
 ## Where things are
 
@@ -193,6 +200,5 @@ with its SRAM macros. Results go to `build/`, which is never committed.
 | `constraints/` | SDC of each level, every mode |
 | `flow/`, `scripts/` | layout stages and the floorplan check |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/`, `designs/` | sign-off configurations, locked limits and design descriptions, release 1.5's ECO among them |
-| `eco/` | release 1.5's patch of the RTL, model and bench, its edit list by name and the SHA-256 of release 1.4's routed top |
+| `signoff/`, `designs/` | sign-off configurations, locked limits and design descriptions |
 | `runs/` | the table of runs and a record of each run that decided something |
