@@ -34,14 +34,3 @@ proc route_edits {rules route_args} {
 proc price_period_in_area {percent} {
     set_opt_config -area_per_period $percent
 }
-
-# Detailed routing that adds no cell, for the metal-only ECO: antenna
-# violations are cured by metal bridges alone
-proc route_in_metal {report args} {
-    detailed_route -output_drc $report -bridge_antennas {*}$args
-}
-
-# Design rule check of the whole routed design, which routes nothing
-proc check_route_rules {report} {
-    detailed_route -check_only -output_drc $report
-}

@@ -29,9 +29,6 @@ PNR_CHECKS_abstract =
 # check every endpoint in that mode.
 PNR_CHECKS_capture = placement clocked
 PNR_CHECKS_test = placement power_grid routed route_violations antennas clocked
-# The metal-only ECO's edit session changes connections alone, and its
-# scratch session ends with the routed stage's checks.
-PNR_CHECKS_metal_edit = placement
 
 # Messages that may pass. The router's end-of-run timing checks name no
 # corner, which a two-corner stage would turn into a stop (STA-1556). The
