@@ -78,6 +78,13 @@ TOP_DB = $(BUILD)/$(TOP)/11_hold.odb
 TOP_CHAINS = $(BUILD)/$(TOP)/scan_chains.txt
 TOP_ORDER = $(BUILD)/$(TOP)/scan_order.txt
 
+# The core clock's functional period, which the benches, the netlist runs
+# and the own checks take from the top's constraints
+CORE_PERIOD := $(shell sed -n 's/^set functional_core_period \([0-9.]*\)$$/\1/p' constraints/$(TOP).sdc)
+ifeq ($(CORE_PERIOD),)
+$(error no functional core period in constraints/$(TOP).sdc)
+endif
+
 CHECK_STAGE ?= placed.def
 PICTURE_RESOLUTION ?= 4.0
 
@@ -355,7 +362,7 @@ sim:
 	@mkdir -p $(SIM_BUILD)
 	@$(call sim_files,$(SIM_BUILD),$(BENCH_MODELS))
 	@failed=0; for test in $(TESTS); do \
-	  $(SIMULATE_BENCH) -f $(SIM_BUILD)/files.f --top maribo_iqc_tb +test=$$test > $(SIM_BUILD)/$$test.log 2>&1; \
+	  $(SIMULATE_BENCH) -f $(SIM_BUILD)/files.f --top maribo_iqc_tb +test=$$test +period_ns=$(CORE_PERIOD) > $(SIM_BUILD)/$$test.log 2>&1; \
 	  status=$$?; last=$$(tail -1 $(SIM_BUILD)/$$test.log); echo "$$test: $$last"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
@@ -371,7 +378,7 @@ sim-model-error-case:
 	sed -f tests/cases/model_error_same_word.sed tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv > $(MODEL_CASE_SRAM)
 	@! cmp -s tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv $(MODEL_CASE_SRAM) || { echo "the recipe changed nothing"; exit 1; }
 	@$(call sim_files,$(MODEL_CASE),$(filter-out %_2P_512x32_c2_bm_bist.sv,$(BENCH_MODELS)) $(MODEL_CASE_SRAM))
-	@$(SIMULATE_BENCH) -f $(MODEL_CASE)/files.f --top maribo_iqc_tb +test=workload > $(MODEL_CASE)/run.log 2>&1; \
+	@$(SIMULATE_BENCH) -f $(MODEL_CASE)/files.f --top maribo_iqc_tb +test=workload +period_ns=$(CORE_PERIOD) > $(MODEL_CASE)/run.log 2>&1; \
 	status=$$?; last=$$(tail -1 $(MODEL_CASE)/run.log); echo "exit status $$status, last line: $$last"; \
 	grep -q 'ports A and B access word' $(MODEL_CASE)/run.log || { echo "the planted model error did not fire"; exit 1; }; \
 	if [ $$status -ne 0 ] && [ "$$last" != "BENCH PASS" ]; then echo "refused, as it should be"; \
@@ -396,7 +403,7 @@ sim-frame-error-case:
 	  printf '%s\n' $(TOP_RTL) | sed "s|^rtl/$$module\.sv\$$|$$folder/$$module.sv|" > $$folder/rtl.f; \
 	  printf '%s\n' $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) $(filter-out %_pkg.sv,$(BENCH_FILES)) $(CELL_MODELS) \
 	    | cat $$folder/rtl.f - > $$folder/files.f; \
-	  $(SIMULATE_BENCH) -f $$folder/files.f --top maribo_iqc_tb +test=frame_slips > $$folder/run.log 2>&1; \
+	  $(SIMULATE_BENCH) -f $$folder/files.f --top maribo_iqc_tb +test=frame_slips +period_ns=$(CORE_PERIOD) > $$folder/run.log 2>&1; \
 	  status=$$?; last=$$(tail -1 $$folder/run.log); echo "$$recipe: exit status $$status, last line: $$last"; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$$recipe: the bench passed it"; failed=1; \
 	  elif ! grep -q 'register 002 reads' $$folder/run.log; then echo "$$recipe: the run failed, but not on STATUS"; failed=1; fi; \
@@ -538,10 +545,9 @@ SDF_RUNS := $(SDF_BUILD)/$(SDF_CORNER)
 SDF_ACCEPTED := tests/netlist/sdf_accepted.txt
 
 # Violations before these times are counted apart. The MBIST bench holds
-# rst_n low for four core cycles, until 34.72 ns, while the nets settle from
-# unknown through the delays. The scan bench holds no reset and starts its
-# clock at 60 ns.
-SDF_SETTLE_NS_mbist_tb := 34.72
+# rst_n low for four core cycles while the nets settle from unknown through
+# the delays. The scan bench holds no reset and starts its clock at 60 ns.
+SDF_SETTLE_NS_mbist_tb := $(shell python3 -c 'print(round(4 * $(CORE_PERIOD), 3))')
 SDF_SETTLE_NS_scan_tb := 0
 
 # Wires into the top's 179 output pins of under a picosecond are not applied.
@@ -1114,7 +1120,7 @@ $(VIEW_CHECK)/signoff.sum: FORCE
 	  $(foreach corner,$(VIEW_CORNERS),$(folder)/parasitics/$(corner_$(corner)).spef)) \
 	  || { echo "the view check reads sign-off's netlists and extraction: run make signoff first"; exit 1; }
 
-port_timing = mkdir -p $(@D) && PORT_SIDE=$(1) PORT_TOP=$(TOP) PORT_LANE=$(LANE) PORT_OUT=$@ $(2) \
+port_timing = mkdir -p $(@D) && PORT_SIDE=$(1) PORT_TOP=$(TOP) PORT_LANE=$(LANE) PORT_OUT=$@ PORT_CORE_PERIOD=$(CORE_PERIOD) $(2) \
 	sta -no_splash -exit -threads $(CHECK_THREADS) scripts/port_timing.tcl > $@.log 2>&1; \
 	grep -q '^port timing complete' $@.log || { grep -v '^Warning' $@.log | tail -20; rm -f $@; echo "port timing did not run to its end"; exit 1; }
 

@@ -15,7 +15,7 @@ if {[info exists SIGNOFF_MODE]} {
 if {$mode eq "shift"} {
     set period 40.0
 } else {
-    set period 8.68
+    set period 8.138
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
@@ -86,8 +86,8 @@ if {$mode eq "shift"} {
     set scan_out_budget 16.0
     set reset_budget 20.0
 } else {
-    set input_budget 4.3
-    set output_budget 4.3
+    set input_budget 3.8
+    set output_budget 3.8
     set scan_out_budget 2.0
     set reset_budget 1.5
 }

@@ -12,12 +12,14 @@ if {[info exists SIGNOFF_MODE]} {
 }
 
 # Clocks
-# In shift both clocks run at the tester's 25 MHz.
+# The core clock is 122.88 MHz and the register clock 50 MHz. In shift both
+# run at the tester's 25 MHz.
+set functional_core_period 8.138
 if {$mode eq "shift"} {
     set core_period 40.0
     set register_period 40.0
 } else {
-    set core_period 8.68
+    set core_period $functional_core_period
     set register_period 20.0
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -138,17 +140,18 @@ if {$mode eq "shift"} {
 
 # Resets
 # rst_n and reg_rst_n are asynchronous to both clocks. They are bounded to
-# one core period into the synchronizers and, in test_mode, into every reset
-# pin, and their hold checks are cut because release is synchronous inside.
+# one functional core period into the synchronizers and, in test_mode, into
+# every reset pin, and their hold checks are cut because release is
+# synchronous inside.
 set resets [get_ports {rst_n reg_rst_n}]
-set_max_delay 8.68 -ignore_clock_latency -from $resets
+set_max_delay $functional_core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Register port crossings
 # reg_clk and clk are asynchronous. The request and its held fields cross
 # through two-flop synchronizers and qualified capture, so each path gets one
 # core period of data delay and no hold check.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $functional_core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $functional_core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -16,7 +16,8 @@ report_checks -path_delay max -scenes slow -format slack_only
 # A level may bound its test bypass of rst_n more tightly for this repair
 # than its constraints do, where that path is long enough for the two
 # timers to differ.
-if {[info exists reset_repair_bound]} {
+if {[info exists reset_repair_tightening]} {
+    set reset_repair_bound [expr {[get_property [get_clocks clk] period] - $reset_repair_tightening}]
     set_max_delay $reset_repair_bound -ignore_clock_latency -from [get_ports rst_n]
 }
 

@@ -53,7 +53,7 @@ if {$side eq "view"} {
 # uncertainty, so that a slack or an arrival reads directly as the
 # constraint or the delay at the pin. The view holds the derating inside its
 # setup and hold tables and takes it on its output arcs from here.
-set core_period 8.68
+set core_period $::env(PORT_CORE_PERIOD)
 set register_period 20.0
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period $register_period [get_ports reg_clk]

@@ -178,11 +178,12 @@ def component(components, name, path, kinds, what):
 
 def read_shift_timing(sdc_path, toml_path):
     text = read_text(sdc_path)
+    functional = re.search(r'^set functional_core_period ([\d.]+)$', text, re.M)
     periods = re.search(r'if \{\$mode eq "shift"\} \{\s*set core_period ([\d.]+)\s*set register_period ([\d.]+)\s*'
-                        r'\} else \{\s*set core_period ([\d.]+)\s*set register_period ([\d.]+)', text)
+                        r'\} else \{\s*set core_period \$functional_core_period\s*set register_period ([\d.]+)', text)
     block = re.search(r'if \{\$mode eq "shift"\} \{\s*# Shift[^\n]*\n(.*?)\} else \{', text, re.S)
-    reset = re.search(r'set_max_delay ([\d.]+) -ignore_clock_latency -from \$resets', text)
-    if not (periods and block and reset):
+    reset = re.search(r'set_max_delay \$functional_core_period -ignore_clock_latency -from \$resets', text)
+    if not (functional and periods and block and reset):
         raise InputError(f'{sdc_path}: shift clocks, shift port delays or the reset bound not found')
     budgets = {}
     for kind, bound, value in re.findall(r'set_(input|output)_delay \S+ -(max|min) ([\d.]+)', block.group(1)):
@@ -209,12 +210,12 @@ def read_shift_timing(sdc_path, toml_path):
     return {
         'shift_period': float(periods.group(1)),
         'register_shift_period': float(periods.group(2)),
-        'core_period': float(periods.group(3)),
+        'core_period': float(functional.group(1)),
         'input_max': budgets[('input', 'max')].pop(),
         'input_min': budgets[('input', 'min')].pop(),
         'output_max': budgets[('output', 'max')].pop(),
         'output_min': budgets[('output', 'min')].pop(),
-        'reset_bound': float(reset.group(1)),
+        'reset_bound': float(functional.group(1)),
         'quiet_input': quiet_input,
         'quiet_outputs': quiet_outputs,
     }
@@ -385,6 +386,7 @@ def write_description(arguments, chains, latches, lane_places, timing, runs, fai
     register_chains = [chain for chain, entry in chains.items() if entry['clock'] == 'reg_clk']
     order_name = arguments.order_out.split('/')[-1]
     shift_mhz = 1000.0 / timing['shift_period']
+    core_mhz = round(1000.0 / timing['core_period'], 2)
     lane_run = MARCH_OPERATIONS * LANE_WORDS * LANE_PORTS
     top_run = MARCH_OPERATIONS * TOP_WORDS
     exact = runs['bench_exact']
@@ -410,7 +412,7 @@ def write_description(arguments, chains, latches, lane_places, timing, runs, fai
         '-------------------------',
         '',
         'One run tests both ports of the twelve 512x32 lane macros and the port of the three 64x64 top macros',
-        'with March C- through their BIST ports. ``clk`` runs at its functional rate (at most 115.2 MHz),',
+        f'with March C- through their BIST ports. ``clk`` runs at its functional rate (at most {core_mhz:g} MHz),',
         '``test_mode`` and ``scan_en`` are low, and both resets are inactive. The register map is in *Maribo-IQC',
         'interface*, Register map.',
         '',

@@ -8,6 +8,12 @@ synth = "build/flow/iqc_lane/synth.v"
 def = "build/flow/iqc_lane/final.def"
 gds = "build/flow/iqc_lane/final.gds"
 
+# The 122.88 MHz grade: the core clock's period, a goal of the project
+# within the specification's longest period
+[[goal]]
+figure = "period_ns"
+max = 8.138
+
 # Modes
 [[mode]]
 name = "func"
@@ -70,8 +76,8 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["func", "capture", "mbist"]
-input_ns = [0.0, 4.3]
-output_ns = [0.0, 4.3]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

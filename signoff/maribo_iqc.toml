@@ -12,6 +12,12 @@ synth = "build/flow/maribo_iqc/synth.v"
 def = "build/flow/maribo_iqc/final.def"
 gds = "build/flow/maribo_iqc/final.gds"
 
+# The 122.88 MHz grade: the core clock's period, a goal of the project
+# within the specification's longest period
+[[goal]]
+figure = "period_ns"
+max = 8.138
+
 # Modes
 [[mode]]
 name = "func"

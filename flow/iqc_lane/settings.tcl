@@ -87,18 +87,19 @@ set cts_max_skew 0.15
 # hold buffers on their inputs fit the utilization target.
 set sram_clock_advance 0
 set sram_leaf_sizes {}
-set setup_margin 0.05
+# The layout stages aim at 0.1 ns of setup slack, so that sign-off lands
+# above zero.
+set setup_margin 0.1
 # Repairs weigh 1% of the period against this percent of cell area: the
 # router's usual price, and a higher one for the capture mode's few paths
 set area_per_period 1.2
 set capture_area_per_period 20
 set hold_margin 0.1
 set routed_hold_margin 0.05
-# The routed repair trades setup slack beyond its own margin for cell area,
-# which makes room for the spare groups. Its margin keeps half a nanosecond,
-# since the lane's port paths set the budgets that the top is built to.
+# The routed repair trades setup slack beyond the flow's margin for cell
+# area, which makes room for the spare groups.
 set recover_area 1
-set routed_setup_margin 0.5
+set routed_setup_margin $setup_margin
 
 # Routing
 # Metal2 is kept thinner than its tracks, since the cells' pins crowd it.

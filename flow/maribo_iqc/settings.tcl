@@ -86,12 +86,14 @@ set cts_max_skew 0.15
 # sizes.
 set sram_clock_advance 0.1
 set sram_leaf_sizes {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-set setup_margin 0.05
+# The layout stages aim at 0.1 ns of setup slack, so that sign-off lands
+# above zero.
+set setup_margin 0.1
 # The test bypass of rst_n crosses the band through some 50 buffers to the
 # output register, and the router's timer read that path 0.25 ns quicker
 # than sign-off's. The capture-mode ECO repairs it to 0.4 ns inside the
 # constraints' one-period bound.
-set reset_repair_bound 8.28
+set reset_repair_tightening 0.4
 # Repairs weigh 1% of the period against this percent of cell area: the
 # router's usual price, and a higher one for the capture mode's few paths
 set area_per_period 1.2
