@@ -384,30 +384,40 @@ sim-model-error-case:
 	if [ $$status -ne 0 ] && [ "$$last" != "BENCH PASS" ]; then echo "refused, as it should be"; \
 	else echo "the bench passed a run with a model error"; exit 1; fi
 
-# The frame slip test on broken copies of the RTL: with the slip term tied
-# low, and with a clearing write that wins over a slip in the same cycle.
-# Each recipe must change exactly one line, and each run must end on a line
-# other than BENCH PASS or with a non-zero exit status, with the bench
-# reporting a wrong STATUS.
-FRAME_CASE := $(SIM_BUILD)/frame-error-case
-FRAME_CASES := frame_slip_cut:iqc_distributor frame_error_clear_wins:iqc_registers
+# Bench runs on broken copies of the RTL, at the grade's period: the frame
+# slip term tied low, a clearing write that wins over a slip in the same
+# cycle, and MBIST fail bits shown before done. Each recipe must change
+# exactly one line, and each run must end on a line other than BENCH PASS or
+# with a non-zero exit status, with the bench reporting the fault named
+# here.
+BENCH_CASE := $(SIM_BUILD)/bench-case
+BENCH_CASES := frame_slip_cut frame_error_clear_wins mbist_fail_early
+case_module_frame_slip_cut := iqc_distributor
+case_test_frame_slip_cut := frame_slips
+case_says_frame_slip_cut := register 002 reads
+case_module_frame_error_clear_wins := iqc_registers
+case_test_frame_error_clear_wins := frame_slips
+case_says_frame_error_clear_wins := register 002 reads
+case_module_mbist_fail_early := iqc_mbist
+case_test_mbist_fail_early := mbist_faults
+case_says_mbist_fail_early := during the run: fail bits set
 
-.PHONY: sim-frame-error-case
-sim-frame-error-case:
-	@failed=0; for entry in $(FRAME_CASES); do \
-	  recipe=$${entry%%:*}; module=$${entry##*:}; folder=$(FRAME_CASE)/$$recipe; \
-	  rm -rf $$folder; mkdir -p $$folder; \
-	  sed -f tests/cases/$$recipe.sed rtl/$$module.sv > $$folder/$$module.sv; \
-	  changed=$$(diff rtl/$$module.sv $$folder/$$module.sv | grep -c '^>'); \
-	  if [ $$changed -ne 1 ]; then echo "$$recipe: the recipe changed $$changed lines, not one"; failed=1; continue; fi; \
-	  printf '%s\n' $(TOP_RTL) | sed "s|^rtl/$$module\.sv\$$|$$folder/$$module.sv|" > $$folder/rtl.f; \
-	  printf '%s\n' $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) $(filter-out %_pkg.sv,$(BENCH_FILES)) $(CELL_MODELS) \
-	    | cat $$folder/rtl.f - > $$folder/files.f; \
-	  $(SIMULATE_BENCH) -f $$folder/files.f --top maribo_iqc_tb +test=frame_slips +period_ns=$(CORE_PERIOD) > $$folder/run.log 2>&1; \
-	  status=$$?; last=$$(tail -1 $$folder/run.log); echo "$$recipe: exit status $$status, last line: $$last"; \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$$recipe: the bench passed it"; failed=1; \
-	  elif ! grep -q 'register 002 reads' $$folder/run.log; then echo "$$recipe: the run failed, but not on STATUS"; failed=1; fi; \
-	done; [ $$failed -eq 0 ] && echo "refused, as it should be"
+.PHONY: sim-cases $(addprefix sim-case-,$(BENCH_CASES))
+sim-cases: $(addprefix sim-case-,$(BENCH_CASES))
+
+$(addprefix sim-case-,$(BENCH_CASES)): sim-case-%:
+	@folder=$(BENCH_CASE)/$*; module=$(case_module_$*); rm -rf $$folder; mkdir -p $$folder; \
+	sed -f tests/cases/$*.sed rtl/$$module.sv > $$folder/$$module.sv; \
+	changed=$$(diff rtl/$$module.sv $$folder/$$module.sv | grep -c '^>'); \
+	[ $$changed -eq 1 ] || { echo "$*: the recipe changed $$changed lines, not one"; exit 1; }; \
+	printf '%s\n' $(TOP_RTL) | sed "s|^rtl/$$module\.sv\$$|$$folder/$$module.sv|" > $$folder/rtl.f; \
+	printf '%s\n' $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) $(filter-out %_pkg.sv,$(BENCH_FILES)) $(CELL_MODELS) \
+	  | cat $$folder/rtl.f - > $$folder/files.f; \
+	$(SIMULATE_BENCH) -f $$folder/files.f --top maribo_iqc_tb +test=$(case_test_$*) +period_ns=$(CORE_PERIOD) > $$folder/run.log 2>&1; \
+	status=$$?; last=$$(tail -1 $$folder/run.log); echo "$*: exit status $$status, last line: $$last"; \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$*: the bench passed it"; exit 1; fi; \
+	grep -q '$(case_says_$*)' $$folder/run.log || { echo "$*: the run failed, but not on '$(case_says_$*)'"; exit 1; }; \
+	echo "$*: refused, as it should be"
 
 # Continuous integration: model, vectors, bench with its mutants, then the flow
 .PHONY: ci model-test vectors-check ci-bench
@@ -680,7 +690,7 @@ checks: check-flat-timing check-skew check-slew check-layout-targets check-ir-mb
 	mutant-proofs product-proofs timing-correlation docs-current
 checks-cases: check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case \
 	check-lane-budgets-case lane-budgets-case mutant-proofs-case product-proofs-case timing-correlation-case docs-current-case \
-	sim-frame-error-case
+	sim-cases
 
 # Input stamps, rewritten only when the content of the files changes, so that
 # the checks never ask the flow to rebuild what they read

@@ -223,7 +223,8 @@ like any other. Bits not listed read as 0.
      - 14:0 fail, 16 done, 17 busy
      - 0
      - fail bit 3l + t for lane l and table t (A 0, B 1, spur 2); 12 reference list, 13 capture word 0,
-       14 capture word 1; a start clears done and fail
+       14 capture word 1; a start clears done, and the fail bits read 0 from the start until done
+       is set, so a result is valid only in a read that shows done
    * - 0x008
      - TBL_SELECT
      - RW
@@ -416,6 +417,8 @@ Requests that meet
      - the bit stays set
    * - a second MBIST start during a run
      - ignored
+   * - ``MBIST_STATUS`` read in the cycle that a run's result is taken
+     - the fail bits read 0 until the read that shows ``done``, which shows them all
    * - register request while ``rst_n`` is low
      - not acknowledged; executed after the reset ends
    * - acknowledge already raised in the core when ``rst_n`` falls

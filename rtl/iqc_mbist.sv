@@ -1,7 +1,8 @@
 // MBIST run control. A start stops the matcher, the engine and the input, waits until the engine has
 // finished the tones in flight and every table port has been idle long enough, then raises bist_start
 // to the four lane controllers and the top controller together. When all have finished it takes their
-// fail bits, drops bist_start and waits for their done levels to fall before traffic may resume.
+// fail bits, drops bist_start and waits for their done levels to fall before traffic may resume. The
+// fail bits read as 0 until done is set, so that a status read during the run never shows a result.
 module iqc_mbist
   import iqc_pkg::LANES;
 (
@@ -34,6 +35,7 @@ module iqc_mbist
 
   state_t state;
   logic [3:0] count;
+  logic [14:0] fail_found;
 
   // Lane results, registered at the lanes' pins
   logic [LANES-1:0] lane_done_seen;
@@ -55,7 +57,7 @@ module iqc_mbist
       count <= '0;
       busy <= 1'b0;
       done <= 1'b0;
-      fail <= '0;
+      fail_found <= '0;
       bist_start <= 1'b0;
     end else begin
       case (state)
@@ -65,7 +67,6 @@ module iqc_mbist
             count <= '0;
             busy <= 1'b1;
             done <= 1'b0;
-            fail <= '0;
           end
         end
         DRAIN: begin
@@ -82,7 +83,7 @@ module iqc_mbist
           if (&lane_done_seen && top_done) begin
             state <= FINISH;
             bist_start <= 1'b0;
-            fail <= {top_fail, lane_fail_seen[3], lane_fail_seen[2], lane_fail_seen[1], lane_fail_seen[0]};
+            fail_found <= {top_fail, lane_fail_seen[3], lane_fail_seen[2], lane_fail_seen[1], lane_fail_seen[0]};
           end
         end
         FINISH: begin
@@ -98,5 +99,8 @@ module iqc_mbist
       endcase
     end
   end
+
+  // Results are shown together with done
+  assign fail = done ? fail_found : '0;
 
 endmodule
