@@ -6,7 +6,8 @@
 module iqc_march #(
   parameter int ADDR_WIDTH = 9,
   parameter int DATA_WIDTH = 32,
-  parameter int PORTS = 2
+  parameter int PORTS = 2,
+  parameter int DATA_COPIES = 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -20,7 +21,7 @@ module iqc_march #(
   output logic                  bist_wen,
   output logic                  bist_ren,
   output logic [ADDR_WIDTH-1:0] bist_addr,
-  output logic [DATA_WIDTH-1:0] bist_din,
+  output logic [DATA_COPIES-1:0][DATA_WIDTH-1:0] bist_din,
 
   output logic                  clear,
   output logic [PORTS-1:0]      compare,
@@ -119,7 +120,9 @@ module iqc_march #(
   end
 
   // BIST pins
-  logic write_data;
+  // A controller whose macros stand far apart keeps a copy of the write data flop for each of them,
+  // so that each copy can stand beside its macro. The copies load alike and add no cycle.
+  logic [DATA_COPIES-1:0] write_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,10 +149,12 @@ module iqc_march #(
 
   always_ff @(posedge clk) begin
     bist_addr <= word ^ {ADDR_WIDTH{descending}};
-    write_data <= write_ones;
+    write_data <= {DATA_COPIES{write_ones}};
   end
 
-  assign bist_din = {DATA_WIDTH{write_data}};
+  for (genvar copy = 0; copy < DATA_COPIES; copy++) begin : g_write_data
+    assign bist_din[copy] = {DATA_WIDTH{write_data[copy]}};
+  end
 
   // Compare alignment: issue, macro edge, capture flop
   logic [PORTS-1:0] compare_issued;

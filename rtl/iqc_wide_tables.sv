@@ -75,7 +75,7 @@ module iqc_wide_tables (
   logic bist_wen;
   logic bist_ren;
   logic [5:0] bist_addr;
-  logic [63:0] bist_din;
+  logic [2:0][63:0] bist_din;
   logic bist_clear;
   logic bist_compare;
   logic [63:0] bist_expected;
@@ -89,8 +89,9 @@ module iqc_wide_tables (
 
   iqc_march #(
     .ADDR_WIDTH(6),
-    .DATA_WIDTH(64),
-    .PORTS     (1)
+    .DATA_WIDTH (64),
+    .PORTS      (1),
+    .DATA_COPIES(3)
   ) u_march (
     .clk      (bist_clk),
     .rst_n    (rst_n),
@@ -126,7 +127,7 @@ module iqc_wide_tables (
     .bist_wen (bist_wen),
     .bist_ren (bist_ren),
     .bist_addr(bist_addr),
-    .bist_din (bist_din)
+    .bist_din (bist_din[0])
   );
 
   iqc_sram_1p u_capture0 (
@@ -142,7 +143,7 @@ module iqc_wide_tables (
     .bist_wen (bist_wen),
     .bist_ren (bist_ren),
     .bist_addr(bist_addr),
-    .bist_din (bist_din)
+    .bist_din (bist_din[1])
   );
 
   iqc_sram_1p u_capture1 (
@@ -158,7 +159,7 @@ module iqc_wide_tables (
     .bist_wen (bist_wen),
     .bist_ren (bist_ren),
     .bist_addr(bist_addr),
-    .bist_din (bist_din)
+    .bist_din (bist_din[2])
   );
 
   iqc_read_capture #(.WIDTH(64)) u_capture_reference (
