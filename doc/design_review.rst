@@ -7,7 +7,8 @@ utilization with lanes a few microns apart added three more (F1 to F3). The revi
 runs, constraints and views added V1 to V11, and the work after release 1.2 on the own checks that
 still failed added V12 to V16. The review of release 1.3 added V17 and V18, and the review of the plan
 for spare cells and a metal-only change (releases 1.4 and 1.5) added M1 to M5; M6 and M7 were found
-while building it. Each row gives the failing case,
+while building it. The review of the 122.88 MHz grade (release 2.0) against release 1.5's records and
+a run of the bench at 8.138 ns added T1 to T5. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the test or run that covers it. The state
 of each test is in the README's results table and in runs/.
 
@@ -341,3 +342,57 @@ of each test is in the README's results table and in runs/.
        lies already, and the scratch route keeps a tenth of Metal5's capacity, so the changed nets run
        east and west on Metal3; the mean moves 8 ps.
      - ``make check-skew`` on the release 1.5 layout (run 024).
+   * - T1
+     - At 8.138 ns the top has 1,465 um2 of room to 56% at its die. Registering the BIST data,
+       address and controls beside each 64x64 macro costs 1,270 to 1,905 um2 of scan flops and some
+       340 um2 of delay cells for the macros' input hold, the frame slip logic returns as about
+       190 um2 of cells, and every other top path loses 0.542 ns, so the utilization check fails.
+     - high
+     - Only the write data flop is copied, once for each top macro (about 130 um2, no cycle). The
+       top's area is measured in a trial at 8.138 ns before anything else changes, and room is taken
+       in a fixed order: flops only where a path needs them, recovery that stops at the flow's margin,
+       hold mended by clock arrival before delay cells, then fewer top spare groups. The die stays.
+     - The utilization check at 56.0% or under with spares counted on the routed top, and sign-off
+       setup at or above zero in func, capture and mbist at slow (runs 025 and 026).
+   * - T2
+     - The march sequencer serves the lanes and the top. A register stage on its BIST pins moves the
+       compare strobe, so the last word's compare falls after the run control has taken the fail
+       bits; keeping it adds a state and the idle-engine run takes 10,264 cycles, not the bench's
+       10,263.
+     - high
+     - The sequencer keeps its stages. The top's copies of its write data flop (T1) load in the same
+       cycle as the one flop before, and any further register stage for the BIST pins goes into the
+       top's own controller side. The run stays exactly 10,263 cycles with the engine idle and at most 10,400
+       with tones in flight.
+     - The bench at 8.138 ns (``MBIST run of 10263 cycles``, BENCH PASS), and netlist MBIST runs
+       with a stuck cell in the last word read of a lane table and of a top table, which must set that
+       macro's fail bit alone (``make netlist``, ``make netlist-sdf``, run 026).
+   * - T3
+     - The gate-level MBIST and reset benches clocked at 8.68 ns whatever the constraints said, and
+       their late-read bad case planted 9.5 ns, so a read arriving at 8.3 ns, late at 8.138 ns, would
+       pass the netlist MBIST run with routed delays.
+     - medium
+     - The netlist benches take the period from the constraints through the Makefile, the settling
+       time follows it, and the bad case plants a read at about 8.4 ns, which fails at 8.138 ns and
+       would pass at 8.68 ns. Scan capture with routed delays takes its capture edge one core period
+       after the last shift edge.
+     - ``make netlist-sdf`` at slow and fast logs 8.138 ns and passes, and ``netlist-sdf-mbist-case``
+       refuses the late read (run 026).
+   * - T4
+     - At 8.138 ns the bench's ``mbist_faults`` run read ``MBIST_STATUS`` 00020001 during the run: the
+       run control loaded the fail bits on leaving RUN and set done only on leaving FINISH, and a
+       status read fell between the two. At 8.68 ns no read had fallen there.
+     - medium
+     - The fail bits read as 0 until done is set, and the interface says so. Release 1.5 lists the
+       window among its known weaknesses, and the integration notes tell the test controller to read
+       the fail bits only with done.
+     - The locked bench at 8.138 ns (``mbist_faults`` passes), and ``make sim-cases``, which refuses
+       a copy of the RTL that shows the fail bits before done.
+   * - T5
+     - The lockup latches between the lanes' scan segments time half a cycle. At 8.138 ns they lose
+       about 0.27 ns, and ``u_lane1`` ``scan_in`` falls from 0.320 ns of flat slack to about 0.05 ns,
+       under the layout's 0.1 ns aim.
+     - low
+     - The path is listed with the paths where the period bites, and the flat timing run reports it.
+     - Flat timing at 8.138 ns in every mode, with the lockup latch paths at or above zero at both
+       corners (``make check-flat-timing``, run 026).
