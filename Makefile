@@ -111,7 +111,7 @@ $(foreach level,$(LANE) $(TOP),$(foreach stage,$(STAGE_STAMPS),$(BUILD)/$(level)
 FLOW_COMMON = flow/open.tcl flow/corners.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk tools/pnr_stage.tcl \
 	tools/pnr_hooks.tcl
 $(BUILD)/%/synth.sum: STAMP_INPUTS = $(RTL) designs/$(LEVEL).json constraints/$(LEVEL).sdc tools/synth.tcl tools/tools.mk
-$(BUILD)/%/floorplan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl
+$(BUILD)/%/floorplan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl $(wildcard flow/$(LEVEL)/pins_*.txt)
 $(BUILD)/%/scan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl
 $(BUILD)/%/grid.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/grid.tcl
 $(BUILD)/%/global.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/global_place.tcl
@@ -686,9 +686,9 @@ TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 
 .PHONY: checks checks-cases check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist \
 	check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case
-checks: check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist check-lane-budgets \
+checks: check-flat-timing check-skew check-slew check-layout-targets check-pins check-ir-mbist check-lane-budgets \
 	mutant-proofs product-proofs timing-correlation docs-current
-checks-cases: check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case \
+checks-cases: check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-pins-case check-ir-mbist-case \
 	check-lane-budgets-case lane-budgets-case mutant-proofs-case product-proofs-case timing-correlation-case docs-current-case \
 	sim-cases
 
@@ -858,13 +858,49 @@ check-layout-targets-case: $(CHECK_BUILD)/layout.sum
 	  grep -q "^FAIL  $(TOP) $$rule" $(CHECK_BUILD)/layout-case/$(TOP).txt || { echo "the layout check missed the bad $$rule"; exit 1; }; done
 	@echo "refused, as it should be"
 
+# Top pins against release 1.5
+# Release 2.0 takes release 1.5's place in the chip, so the top must keep
+# the die area and every pin's name, direction, use, layer, shape, place and
+# order. A pin that has to move is listed in PIN_MOVES with its reason.
+PINS_REFERENCE := flow/$(TOP)/pins_release_1.5.txt
+PIN_MOVES := flow/$(TOP)/pin_moves.txt
+PINS_CHECK := $(CHECK_BUILD)/pins
+pins_check = python3 scripts/check_pins.py --reference $(PINS_REFERENCE) --moves $(PIN_MOVES) $(1) > $(2)
+
+$(CHECK_BUILD)/pins.sum: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(BUILD)/$(TOP)/final.def $(wildcard $(PIN_MOVES)) || { echo "the pin check has no routed top"; exit 1; }
+
+$(PINS_CHECK)/$(TOP).txt: $(CHECK_BUILD)/pins.sum scripts/check_pins.py $(PINS_REFERENCE)
+	@mkdir -p $(@D)
+	@$(call pins_check,$(BUILD)/$(TOP)/final.def,$@); \
+	status=$$?; [ $$status -ne 2 ] || { cat $@; exit 1; }
+
+.PHONY: check-pins check-pins-case
+check-pins: $(PINS_CHECK)/$(TOP).txt
+	@echo "top from $(BUILD)/$(TOP)/final.def"
+	@grep -v '^pass' $<
+	@tail -1 $< | grep -q '^pins: pass'
+
+# The top with in_valid moved 4 um north along the west edge. The check must
+# refuse it on in_valid's place, and on a place that the unmoved top does
+# not already give.
+check-pins-case: $(PINS_CHECK)/$(TOP).txt tests/cases/top_pins_moved.awk
+	@mkdir -p $(PINS_CHECK)/case
+	@awk -f tests/cases/top_pins_moved.awk $(BUILD)/$(TOP)/final.def > $(PINS_CHECK)/case/$(TOP).def
+	@$(call pins_check,$(PINS_CHECK)/case/$(TOP).def,$(PINS_CHECK)/case/$(TOP).txt); \
+	[ $$? -eq 1 ] || { tail -2 $(PINS_CHECK)/case/$(TOP).txt; echo "the pin check did not refuse a moved pin"; exit 1; }
+	@grep '^FAIL  in_valid placed' $(PINS_CHECK)/case/$(TOP).txt | grep -vxFf $< \
+	  || { echo "the pin check missed the moved in_valid"; exit 1; }
+	@echo "refused, as it should be"
+
 # Static drop under the MBIST run
 # The flat netlists run the whole MBIST in the simulator, and the drop is
 # taken over the top controller's 640 cycles from the rise of BIST_EN, in
 # which all 15 macros run at once. Power and drop are figured at the typical
 # corner, as sign-off figures them for the workload, and each lane's run
 # reads u_lane0's activity, since all four run the same test.
-MBIST_WINDOW_NS := 5555.2
+MBIST_WINDOW_NS := $(shell python3 -c 'print(round(640 * $(CORE_PERIOD), 3))')
 MBIST_START := mbist_tb/dut/u_wide_tables.u_reference.u_macro/A_BIST_EN
 IR_SUPPLY_V := 1.2
 IR_ANNOTATED_PCT := 95

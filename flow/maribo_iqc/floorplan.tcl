@@ -66,22 +66,35 @@ foreach {role pattern orientation} $stack {
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $halo
 
 # Pins
-foreach {group patterns edge start end} $pin_groups {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
+# Every signal pin of the list is placed on its layer, centre and size. The
+# supply pins come with the grid.
+set placed 0
+set source [open $pin_list]
+while {[gets $source line] >= 0} {
+    set fields [regexp -inline -all {\S+} $line]
+    switch -- [lindex $fields 0] {
+        pin {
+            lassign $fields - name direction use
+        }
+        port {
+            lassign $fields - x y
+        }
+        rect {
+            if {$use ne "SIGNAL"} continue
+            lassign $fields - layer left bottom right top
+            place_pin -pin_name $name -layer $layer \
+                -location [list [expr {$x + ($left + $right) / 2.0}] [expr {$y + ($bottom + $top) / 2.0}]] \
+                -pin_size [list [expr {$right - $left}] [expr {$top - $bottom}]]
+            incr placed
         }
     }
-    if {$edge in {left right}} {
-        set length $height
-    } else {
-        set length $width
-    }
-    set_io_pin_constraint -pin_names $names \
-        -region $edge:[expr {$start * $length}]-[expr {$end * $length}]
 }
-place_pins -hor_layers $pin_layers -ver_layers $pin_layer -corner_avoidance 2.0
+close $source
+set ports [llength [all_inputs]]
+incr ports [llength [all_outputs]]
+if {$placed != $ports} {
+    error "floorplan: $placed pins placed from $pin_list, the design has $ports"
+}
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

@@ -25,17 +25,12 @@ set stack {
 }
 set macro_gap 40.0
 
-# Pins by edge. A group takes the edge stretch from start to end, as shares
-# of the edge; the beat pins keep to the band on the west and east edges.
-set pin_groups {
-    beat_in   {in_*}                                     left    0.01 0.10
-    beat_out  {out_*}                                    right   0.01 0.10
-    register  {reg_*}                                    bottom  0.01 0.11
-    clock     {clk rst_n}                                bottom  0.49 0.51
-    test      {test_mode scan_en scan_in* scan_out*}     bottom  0.89 0.99
-}
-set pin_layers {Metal3 Metal5}
-set pin_layer Metal2
+# Pins
+# Each grade of the block takes the same place in the chip, so the top's
+# signal pins stand where release 1.5 placed them: the beat pins along the
+# band on the west and east edges, the register, clock and test pins on the
+# south edge. The list is written from release 1.5's routed top.
+set pin_list flow/maribo_iqc/pins_release_1.5.txt
 
 # Grid
 set rail_width 0.44
