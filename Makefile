@@ -441,7 +441,8 @@ ci: model-test vectors-check ci-bench ci-flow
 # clocks apart, and scan capture with every SRAM output unknown. NETLIST picks
 # the netlists of reset and MBIST (synth or final), SCAN_STAGE those of scan.
 # Each *-case target feeds its check a broken netlist made by a recipe in
-# tests/cases/ and passes only when the check refuses it.
+# tests/cases/ and passes only when the check refuses it. Every bench runs the
+# core clock at CORE_PERIOD, and the scan bench gives it to the capture edge.
 NETLIST_BUILD := build/netlist
 NETLIST ?= synth
 SCAN_STAGE ?= 5_stitch
@@ -460,8 +461,8 @@ $(BUILD)/%.v: $(BUILD)/%.odb ;
 # exit 0 with the bench's PASS line last.
 netlist_sim = mkdir -p $(NETLIST_BUILD)/$(1) && \
 	printf '%s\n' rtl/iqc_pkg.sv $(3) $(CELL_MODELS) tests/netlist/$(2).sv > $(NETLIST_BUILD)/$(1)/files.f && \
-	{ $(SIMULATE_NETLIST) -f $(NETLIST_BUILD)/$(1)/files.f --top $(2) $(4) > $(NETLIST_BUILD)/$(1)/run.log 2>&1; \
-	status=$$?; grep -E '^(ERROR|NOTE|MBIST|lanes|stuck|chain|scan)' $(NETLIST_BUILD)/$(1)/run.log | grep -v -E ' (PASS|FAIL)' | head -60; \
+	{ $(SIMULATE_NETLIST) -f $(NETLIST_BUILD)/$(1)/files.f --top $(2) +period_ns=$(CORE_PERIOD) $(4) > $(NETLIST_BUILD)/$(1)/run.log 2>&1; \
+	status=$$?; grep -E '^(ERROR|NOTE|MBIST|lanes|stuck|chain|scan|clock)' $(NETLIST_BUILD)/$(1)/run.log | grep -v -E ' (PASS|FAIL)' | head -60; \
 	grep -E ' (PASS|FAIL)' $(NETLIST_BUILD)/$(1)/run.log | tail -1; \
 	[ $$status -eq 0 ] && tail -1 $(NETLIST_BUILD)/$(1)/run.log | grep -q ' PASS'; }
 
@@ -489,12 +490,22 @@ netlist-reset-case: netlist-tool $(call netlist_pair,$(NETLIST))
 	sed -f tests/cases/netlist_reset_lane_open.sed $(BUILD)/$(TOP)/$(NETLIST).v > $(NETLIST_BUILD)/reset-case/top.v
 	@$(call netlist_case,reset-case,reset_x_tb,$(NETLIST_BUILD)/reset-case/top.v $(BUILD)/$(LANE)/$(NETLIST).v $(NETLIST_MACROS))
 
-# MBIST: one clean run, then one with a stuck cell in each listed table
+# MBIST: one clean run, then one with a stuck cell in each listed table, and
+# one with a stuck-at-1 cell in each of MBIST_LAST_WORDS (table:word). Those
+# are top words of a table's last port, which the closing up(r0) reads last:
+# lane 3's spur table and the top's second capture table.
+MBIST_LAST_WORDS ?= 11:511 14:63
+last_word_args = +stuck=$${cell%:*} +stuck_address=$${cell\#*:} +stuck_value=1
+
 netlist-mbist: netlist-tool $(call netlist_pair,$(NETLIST))
 	@echo "MBIST, $(NETLIST) netlists"
 	@$(call netlist_sim,mbist-$(NETLIST),mbist_tb,$(call netlist_pair,$(NETLIST)) $(NETLIST_MACROS))
 	@failed=0; for table in $(MBIST_STUCK); do \
 	  $(call netlist_sim,mbist-$(NETLIST)-stuck$$table,mbist_tb,$(call netlist_pair,$(NETLIST)) $(NETLIST_MACROS),+stuck=$$table) \
+	    || failed=$$((failed + 1)); \
+	done; \
+	for cell in $(MBIST_LAST_WORDS); do \
+	  $(call netlist_sim,mbist-$(NETLIST)-last$${cell%:*},mbist_tb,$(call netlist_pair,$(NETLIST)) $(NETLIST_MACROS),$(last_word_args)) \
 	    || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
 
@@ -564,9 +575,9 @@ SDF_SETTLE_NS_scan_tb := 0
 SDF_OUTPUT_PINS := 179
 
 .PHONY: netlist-sdf netlist-sdf-cases netlist-sdf-tool netlist-sdf-mbist netlist-sdf-capture \
-	netlist-sdf-mbist-case netlist-sdf-capture-case
+	netlist-sdf-mbist-case netlist-sdf-capture-case netlist-sdf-capture-cycle-case
 netlist-sdf: netlist-sdf-mbist netlist-sdf-capture
-netlist-sdf-cases: netlist-sdf-mbist-case netlist-sdf-capture-case
+netlist-sdf-cases: netlist-sdf-mbist-case netlist-sdf-capture-case netlist-sdf-capture-cycle-case
 
 netlist-sdf-tool:
 	@test -n "$(SIMULATE_SDF)" || { echo "SIMULATE_SDF, the simulator's command with delays, is not set"; exit 1; }
@@ -594,10 +605,10 @@ sdf_sim = mkdir -p $(SDF_RUNS)/$(1) && \
 	printf '%s\n' rtl/iqc_pkg.sv $(3) $(CELL_MODELS) tests/netlist/$(2).sv > $(SDF_RUNS)/$(1)/files.f && \
 	{ start=$$SECONDS; \
 	$(SIMULATE_SDF) $(call simulate_define,ROUTED_DELAYS) -f $(SDF_RUNS)/$(1)/files.f --top $(2) \
-	  $(call sdf_annotate,$(SDF_TRIPLE_$(SDF_CORNER)),$(2).dut,$(5),$(SDF_RUNS)/$(1)/violations.tsv) $(4) \
-	  > $(SDF_RUNS)/$(1)/run.log 2>&1; \
+	  $(call sdf_annotate,$(SDF_TRIPLE_$(SDF_CORNER)),$(2).dut,$(5),$(SDF_RUNS)/$(1)/violations.tsv) \
+	  +period_ns=$(CORE_PERIOD) $(4) > $(SDF_RUNS)/$(1)/run.log 2>&1; \
 	status=$$?; echo "$(SDF_CORNER) $(1): $$((SECONDS - start)) s"; \
-	grep -E '^(ERROR|NOTE|MBIST|lanes|stuck|chain|scan)' $(SDF_RUNS)/$(1)/run.log | grep -v -E ' (PASS|FAIL)' | head -60; \
+	grep -E '^(ERROR|NOTE|MBIST|lanes|stuck|chain|scan|clock)' $(SDF_RUNS)/$(1)/run.log | grep -v -E ' (PASS|FAIL)' | head -60; \
 	verdict=$$(grep -E ' (PASS|FAIL)' $(SDF_RUNS)/$(1)/run.log | tail -1); echo "$$verdict"; \
 	$(SDF_TIMING_CHECKS) $(SDF_RUNS)/$(1)/run.log $(SDF_RUNS)/$(1)/violations.tsv --accepted $(SDF_ACCEPTED) \
 	  --settle-ns $(SDF_SETTLE_NS_$(2)) --wires-missing $(SDF_OUTPUT_PINS) --sdf $(5) > $(SDF_RUNS)/$(1)/timing.txt; \
@@ -615,14 +626,19 @@ netlist-sdf-mbist: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 	@$(call sdf_sim,mbist,mbist_tb,$(SDF_DESIGN),,$(SDF_FILE))
 	@failed=0; for table in $(MBIST_STUCK); do \
 	  $(call sdf_sim,mbist-stuck$$table,mbist_tb,$(SDF_DESIGN),+stuck=$$table,$(SDF_FILE)) || failed=$$((failed + 1)); \
+	done; \
+	for cell in $(MBIST_LAST_WORDS); do \
+	  $(call sdf_sim,mbist-last$${cell%:*},mbist_tb,$(SDF_DESIGN),$(last_word_args),$(SDF_FILE)) || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
 
 netlist-sdf-capture: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS) $(TOP_CHAINS) $(BUILD)/$(LANE)/scan_chains.txt
 	@echo "scan capture with $(SDF_CORNER) delays"
 	@$(call sdf_sim,capture,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture,$(SDF_FILE))
 
-# Lane 2's table A reads bit 5 at 9.5 ns, past the 8.68 ns period, so that
-# its comparator takes the word read a cycle before.
+# Lane 2's table A reads bit 5 at 8.0 ns, so that at the 8.138 ns period its
+# comparator takes the word read a cycle before. The read is late only for
+# the new period: the wire, gate and setup time in front of the capture flop
+# add about 0.4 ns, and the same run with CORE_PERIOD=8.68 passes.
 netlist-sdf-mbist-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 	@mkdir -p $(SDF_RUNS)/mbist-case
 	sed -f tests/cases/sdf_mbist_slow_read.sed $(SDF_FILE) > $(SDF_RUNS)/mbist-case/case.sdf
@@ -639,6 +655,16 @@ netlist-sdf-capture-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 	@$(call sdf_case,capture-case,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture,$(SDF_RUNS)/capture-case/case.sdf)
 	@grep -q 'FAIL at .* SCD of u_lane1.beat_bin\[1\]' $(SDF_RUNS)/capture-case/timing.txt \
 	  || { echo "the run failed, but not on the flop given the long setup time"; exit 1; }
+
+# Lane 1's ar_xi product flops given a setup time on D of 7.5 ns, which the
+# shift cycles meet and the capture cycle at the core period does not
+netlist-sdf-capture-cycle-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
+	@mkdir -p $(SDF_RUNS)/capture-cycle-case
+	sed -f tests/cases/sdf_capture_slow_cycle.sed $(SDF_FILE) > $(SDF_RUNS)/capture-cycle-case/case.sdf
+	@! cmp -s $(SDF_FILE) $(SDF_RUNS)/capture-cycle-case/case.sdf || { echo "the recipe changed nothing"; exit 1; }
+	@$(call sdf_case,capture-cycle-case,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture,$(SDF_RUNS)/capture-cycle-case/case.sdf)
+	@grep -q 'FAIL at .* D of u_lane1.u_datapath.ar_xi\[' $(SDF_RUNS)/capture-cycle-case/timing.txt \
+	  || { echo "the run failed, but not on the flops given the long setup time"; exit 1; }
 
 # Checks of our own across the levels: flat timing of the top with the four
 # routed lanes, clock latency by level, hold buffers, utilization and lane
@@ -912,7 +938,7 @@ $(CHECK_BUILD)/mbist/window.vcd: $(CHECK_BUILD)/ir.sum $(TOP_NETLIST) scripts/vc
 	@mkdir -p $(@D)
 	@printf '%s\n' rtl/iqc_pkg.sv $(TOP_NETLIST) $(LANE_SIGNOFF)/layout/final.v $(NETLIST_MACROS) $(CELL_MODELS) \
 	  tests/netlist/mbist_tb.sv > $(@D)/files.f
-	@$(SIMULATE_NETLIST) -f $(@D)/files.f --top mbist_tb $(SIMULATE_DUMP) $(@D)/mbist.vcd > $(@D)/run.log 2>&1; \
+	@$(SIMULATE_NETLIST) -f $(@D)/files.f --top mbist_tb +period_ns=$(CORE_PERIOD) $(SIMULATE_DUMP) $(@D)/mbist.vcd > $(@D)/run.log 2>&1; \
 	status=$$?; verdict=$$(grep -E ' (PASS|FAIL)' $(@D)/run.log | tail -1); echo "$$verdict"; \
 	[ $$status -eq 0 ] && [[ "$$verdict" == "MBIST PASS"* ]] \
 	  || { rm -f $(@D)/mbist.vcd; echo "the MBIST run failed, so it gives no activity"; exit 1; }

@@ -580,7 +580,8 @@ def write_description(arguments, chains, latches, lane_places, timing, runs, fai
     ]
     lines += table(['phase', '``test_mode``', '``scan_en``', '``rst_n``, ``reg_rst_n``', 'clocks'], [
         ['load and unload', '1', '1', '1', f'{longest} pulses of ``clk`` and ``reg_clk``, at most {shift_mhz:g} MHz'],
-        ['capture', '1', '0', '1', 'one pulse of ``clk`` or of ``reg_clk``'],
+        ['capture', '1', '0', '1', f'one pulse of ``clk`` or of ``reg_clk``, {timing["core_period"]:g} ns after the last '
+         'shift edge'],
         ['functional', '0', '0', 'as in operation', 'free running'],
     ])
     lines += [
@@ -616,9 +617,10 @@ def write_description(arguments, chains, latches, lane_places, timing, runs, fai
         ['``scan_out``', f'output delay {timing["output_min"]:g} to {timing["output_max"]:g} ns',
          f'strobes ``scan_out`` from {timing["shift_period"] - timing["output_max"]:g} ns after a rising edge '
          'up to the next one'],
-        ['``test_mode``, ``scan_en``', 'static in shift and in capture',
-         f'settles ``scan_en`` at least {timing["shift_period"] / 2:g} ns before the next clock edge, '
-         'as the scan bench does'],
+        ['``test_mode``', 'static in shift and in capture', 'holds it high through the scan test'],
+        ['``scan_en``', 'static in shift, and low for the capture edge alone',
+         f'settles it at least {timing["shift_period"] / 2:g} ns before each shift edge, and drops it within '
+         f'{timing["quiet_input"]:g} ns after the last shift edge of a load, as the scan bench does'],
     ])
     lines += [
         f'Outside shift, sign-off gives ``test_mode``, ``scan_en`` and ``scan_in`` an input budget of',
@@ -636,9 +638,9 @@ def write_description(arguments, chains, latches, lane_places, timing, runs, fai
         'checks that each stream leaves after exactly as many edges as its chain has flops',
         '(``make netlist-shift SCAN_STAGE=final``). A capture with every SRAM output unknown then shifts out',
         'every flop and finds no unknown (``make netlist-capture SCAN_STAGE=final``). Both read the same',
-        'reports as this description. The scan bench runs the two clocks in phase and at the shift rate for',
-        'the capture edge too, and it does not check captured values, so patterns from a pattern generator',
-        'are not simulated here.',
+        'reports as this description. The scan bench runs the two clocks in phase, gives the capture edge',
+        f'{timing["core_period"]:g} ns after the last shift edge with ``scan_en`` low for it alone, and does not',
+        'check captured values, so patterns from a pattern generator are not simulated here.',
     ]
     with open(arguments.out, 'w') as out:
         out.write('\n'.join(lines) + '\n')

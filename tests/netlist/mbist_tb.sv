@@ -6,10 +6,21 @@ module mbist_tb;
 
   localparam int CYCLE_LIMIT = 12000;
 
+  // Clocks
+  // The core clock runs at the period given by +period_ns. The register clock runs at 20 ns and
+  // starts 3.3 ns late, so that its edges drift across the core clock's.
+  real period;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
 
-  always #4.34 clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      $error("MBIST FAIL: no core clock period, give +period_ns=NS");
+      $finish;
+    end
+    $display("clock period %0g ns, register clock 20 ns", period);
+    forever #(period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #3.3;
@@ -127,7 +138,7 @@ module mbist_tb;
     void'($value$plusargs("stuck_value=%d", stuck_value));
     expected = stuck < 0 ? '0 : 15'(1 << stuck);
 
-    // Resets
+    // Resets, the core reset held for four core cycles
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -180,8 +191,9 @@ module mbist_tb;
     $finish;
   end
 
+  // Watchdog
   initial begin
-    #1ms;
+    wait (cycle == 3 * CYCLE_LIMIT);
     $error("MBIST FAIL: watchdog");
     $finish;
   end

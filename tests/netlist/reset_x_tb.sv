@@ -5,11 +5,20 @@ module reset_x_tb;
   import iqc_pkg::SCAN_CHAINS;
   import iqc_pkg::LANES;
 
-  // Clocks, both running from the start
+  // Clocks, both running from the start: the core clock at the period given by +period_ns, the
+  // register clock at 20 ns
+  real period;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
 
-  always #4.34 clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      $error("RESET X FAIL: no core clock period, give +period_ns=NS");
+      $finish;
+    end
+    $display("clock period %0g ns, register clock 20 ns", period);
+    forever #(period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #3.3;
@@ -136,7 +145,7 @@ module reset_x_tb;
 
   // Watchdog
   initial begin
-    #20us;
+    repeat (1000) @(posedge clk);
     $error("RESET X FAIL: watchdog");
     $finish;
   end

@@ -9,16 +9,13 @@ module scan_tb;
   localparam int SEGMENT_LIMIT = 149;
   localparam int MAX_CYCLES = 4 * MAX_LENGTH + 128;
 
-  // Both clocks at the shift rate, in phase
+  // Both clocks in phase, driven cycle by cycle from run_cycles: at the shift rate, except that in
+  // capture the capture edge comes one core period (+period_ns) after the last shift edge
+  real core_period;
   logic clk = 1'b0;
   logic reg_clk;
 
   assign reg_clk = clk;
-
-  initial begin
-    #(PERIOD);
-    forever #(PERIOD / 2) clk = ~clk;
-  end
 
   logic rst_n = 1'b1;
   logic reg_rst_n = 1'b1;
@@ -249,8 +246,16 @@ module scan_tb;
   logic stream [SCAN_CHAINS][MAX_CYCLES];
   logic seen [SCAN_CHAINS][MAX_CYCLES];
 
-  // Cycles: the inputs of cycle n change half a period before its rising edge, and its outputs are
-  // read an eighth of a period before the next edge. At cycle capture, if any, scan_en is low.
+  // Cycles: the clock rises at edge n and falls halfway to edge n + 1, when the inputs of edge n + 1
+  // are applied. The outputs of edge n are read an eighth of the cycle before edge n + 1. Edge
+  // capture, if any, alone sees scan_en low and comes one core period after the edge before it.
+  //
+  // scan_en falls for the capture edge 1 ns after the last shift edge has reached every lane, the
+  // input delay at which the layout times it at the core clock. Falling at half a core period, as the
+  // other inputs change, it reached some of lane 0's flops within their setup time of the capture
+  // edge on release 1.5's routed netlists.
+  localparam realtime SCAN_EN_DELAY = 1.0;
+
   task automatic apply(input int n, input int capture);
     scan_en = n != capture;
     for (int c = 0; c < SCAN_CHAINS; c++)
@@ -258,19 +263,26 @@ module scan_tb;
   endtask
 
   task automatic run_cycles(input int total, input int capture);
-    @(posedge clk);
+    realtime cycle_time;
+    realtime apply_time;
+    #(PERIOD * 3 / 2);
+    clk = 1'b1;
     #(PERIOD / 2);
+    clk = 1'b0;
     apply(0, capture);
+    #(PERIOD / 2);
     for (int n = 0; n < total; n++) begin
-      @(posedge clk);
+      clk = 1'b1;
       if (n == capture)
         $display("capture edge at %0.3f ns", $realtime);
-      #(PERIOD / 2);
-      if (n + 1 < total)
-        apply(n + 1, capture);
-      #(PERIOD * 3 / 8);
-      for (int c = 0; c < SCAN_CHAINS; c++)
-        seen[c][n] = chain_out[c];
+      cycle_time = n + 1 == capture ? core_period : PERIOD;
+      apply_time = n + 1 == capture ? 3 * skew_step + SCAN_EN_DELAY : cycle_time / 2;
+      fork
+        #(cycle_time / 2) clk = 1'b0;
+        #(apply_time) if (n + 1 < total) apply(n + 1, capture);
+        #(cycle_time * 7 / 8) for (int c = 0; c < SCAN_CHAINS; c++) seen[c][n] = chain_out[c];
+      join
+      #(cycle_time / 8);
     end
   endtask
 
@@ -349,6 +361,15 @@ module scan_tb;
     int capture;
     int length;
     int unknown;
+    if (core_period <= 0.0) begin
+      fail("no core clock period for the capture edge, give +period_ns=NS");
+      return;
+    end
+    if (3 * skew_step + SCAN_EN_DELAY >= core_period) begin
+      fail($sformatf("scan_en can't fall between the lanes' last shift edge and the capture edge at %0g ns",
+                     core_period));
+      return;
+    end
     span = longest();
     capture = span;
     for (int c = 0; c < SCAN_CHAINS; c++)
@@ -377,7 +398,6 @@ module scan_tb;
   initial begin
     string path;
     string mode;
-    realtime started;
 
     netlist_macro_pkg::unknown_outputs = 1'b1;
     if (!$value$plusargs("lane_chains=%s", path))
@@ -400,6 +420,11 @@ module scan_tb;
       read_order(path, 1'b1);
     if (!$value$plusargs("mode=%s", mode))
       mode = "shift";
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (mode == "capture" && core_period > 0.0)
+      $display("clock period %0g ns, capture edge %0g ns after the last shift edge", PERIOD, core_period);
+    else
+      $display("clock period %0g ns", PERIOD);
 `ifdef ROUTED_DELAYS
     $display("scan %s, lane clocks as routed%s", mode, lanes_only ? ", lane segments only" : "");
 `else
@@ -407,7 +432,6 @@ module scan_tb;
              lanes_only ? ", lane segments only" : "");
 `endif
 
-    started = $realtime;
     if (mode == "shift")
       run_shift();
     else if (mode == "capture")
