@@ -63,9 +63,12 @@ set tie_high sg13g2_tiehi
 
 # Spares
 # A group within about 200 um of every cell, along the wires' two
-# directions: 16 groups at 186 um along the band, whose cells stand up to
-# 125 um above or below their middle.
-set spare_groups 16
+# directions: 14 groups along the band, each moved to the middle of the
+# cells nearest to it, which puts every cell within about 205 um of one.
+# Two fewer than release 1.5's 16 give back 613 um2, which the top needs at
+# 8.138 ns to stay at 56% at its die.
+set spare_groups 14
+set spare_spot_rounds 30
 
 # Tie cells that share one placement's ties, within this reach of each
 # other and up to the kit's fanout limit
@@ -87,7 +90,7 @@ set setup_margin 0.1
 # The test bypass of rst_n crosses the band through some 50 buffers to the
 # output register, and the router's timer read that path 0.25 ns quicker
 # than sign-off's. The capture-mode ECO repairs it to 0.4 ns inside the
-# constraints' one-period bound.
+# constraints' bound on it.
 set reset_repair_tightening 0.4
 # Repairs weigh 1% of the period against this percent of cell area: the
 # router's usual price, and a higher one for the capture mode's few paths
