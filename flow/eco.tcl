@@ -13,7 +13,10 @@ read_routed_parasitics
 begin_edits
 read_routed_parasitics
 repair_design -cap_margin 5 -slew_margin 10
-repair_timing -setup -setup_margin $setup_margin
+# Setup is mended by sizing alone here. On the routed top a last endpoint a
+# few picoseconds short of the margin took 695 buffers, 5,100 um2 that the
+# utilization target does not have, and the detailed wires of 474 nets.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $routed_hold_margin
 set result [route_edits $extraction_rules [list -droute_time_limit $route_time_limit]]
 global_route -end_incremental
