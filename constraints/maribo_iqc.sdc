@@ -139,12 +139,21 @@ if {$mode eq "shift"} {
 }
 
 # Resets
-# rst_n and reg_rst_n are asynchronous to both clocks. They are bounded to
-# one functional core period into the synchronizers and, in test_mode, into
-# every reset pin, and their hold checks are cut because release is
-# synchronous inside.
+# rst_n and reg_rst_n are asynchronous to both clocks, and their hold checks
+# are cut because release is synchronous inside. Outside test_mode they are
+# bounded to one core period into the synchronizers. In test_mode rst_n
+# reaches every reset pin past the synchronizers, and the bound is the
+# tester's wait after rst_n changes. That wait is part of the test protocol,
+# which every grade keeps, so it stays at release 1.5's 8.68 ns.
+set test_reset_bound 8.68
 set resets [get_ports {rst_n reg_rst_n}]
-set_max_delay $functional_core_period -ignore_clock_latency -from $resets
+if {$mode in {shift capture}} {
+    # The tester's wait, to every reset pin
+    set_max_delay $test_reset_bound -ignore_clock_latency -from $resets
+} else {
+    # One core period, into the synchronizers
+    set_max_delay $functional_core_period -ignore_clock_latency -from $resets
+}
 set_false_path -hold -from $resets
 
 # Register port crossings

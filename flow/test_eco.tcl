@@ -15,10 +15,16 @@ report_checks -path_delay max -scenes slow -format slack_only
 
 # A level may bound its test bypass of rst_n more tightly for this repair
 # than its constraints do, where that path is long enough for the two
-# timers to differ.
+# timers to differ. The bound is read from the level's constraints, which
+# keep it in a variable of their own.
 if {[info exists reset_repair_tightening]} {
-    set reset_repair_bound [expr {[get_property [get_clocks clk] period] - $reset_repair_tightening}]
-    set_max_delay $reset_repair_bound -ignore_clock_latency -from [get_ports rst_n]
+    set source [open constraints/$level.sdc]
+    set found [regexp -line {^set test_reset_bound ([0-9.]+)$} [read $source] -> test_reset_bound]
+    close $source
+    if {!$found} {
+        error "test ECO: constraints/$level.sdc sets no test_reset_bound"
+    }
+    set_max_delay [expr {$test_reset_bound - $reset_repair_tightening}] -ignore_clock_latency -from [get_ports rst_n]
 }
 
 # The routed repairs leave chains of small repeaters on the reset nets, where

@@ -182,7 +182,7 @@ def read_shift_timing(sdc_path, toml_path):
     periods = re.search(r'if \{\$mode eq "shift"\} \{\s*set core_period ([\d.]+)\s*set register_period ([\d.]+)\s*'
                         r'\} else \{\s*set core_period \$functional_core_period\s*set register_period ([\d.]+)', text)
     block = re.search(r'if \{\$mode eq "shift"\} \{\s*# Shift[^\n]*\n(.*?)\} else \{', text, re.S)
-    reset = re.search(r'set_max_delay \$functional_core_period -ignore_clock_latency -from \$resets', text)
+    reset = re.search(r'^set test_reset_bound ([\d.]+)$', text, re.M)
     if not (functional and periods and block and reset):
         raise InputError(f'{sdc_path}: shift clocks, shift port delays or the reset bound not found')
     budgets = {}
@@ -215,7 +215,7 @@ def read_shift_timing(sdc_path, toml_path):
         'input_min': budgets[('input', 'min')].pop(),
         'output_max': budgets[('output', 'max')].pop(),
         'output_min': budgets[('output', 'min')].pop(),
-        'reset_bound': float(functional.group(1)),
+        'reset_bound': float(reset.group(1)),
         'quiet_input': quiet_input,
         'quiet_outputs': quiet_outputs,
     }
