@@ -30,19 +30,3 @@ maribo_iqc,setup_slack_ns,0.121735
 maribo_iqc,synth_cells,11808
 maribo_iqc,timed_endpoints,25214
 maribo_iqc,wire_length_um,2.19869e+06
-maribo_iqc_eco,bench_bins_per_cycle,4
-maribo_iqc_eco,bench_latency_cycles,11
-maribo_iqc_eco,bench_mbist_cycles,10283
-maribo_iqc_eco,cell_area_um2,278421
-maribo_iqc_eco,core_area_um2,720535
-maribo_iqc_eco,die_area_um2,5.48282e+06
-maribo_iqc_eco,excepted_endpoints,2560
-maribo_iqc_eco,exceptions,12
-maribo_iqc_eco,hold_slack_ns,0.038347
-maribo_iqc_eco,max_delays_ns,8.68
-maribo_iqc_eco,period_ns,8.68
-maribo_iqc_eco,power_mw,106.815
-maribo_iqc_eco,setup_slack_ns,0.1189
-maribo_iqc_eco,synth_cells,11880
-maribo_iqc_eco,timed_endpoints,25226
-maribo_iqc_eco,wire_length_um,2.20143e+06
