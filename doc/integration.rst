@@ -5,6 +5,45 @@ Maribo-IQC is one block for the analyzer's chip: the top level ``maribo_iqc`` wi
 lanes placed inside it. The chip sees only the top's ports, listed with their edges in *Maribo-IQC
 interface*. This note covers what the chip team needs beyond the ports.
 
+Release 2.0 against release 1.5
+-------------------------------
+
+Release 2.0 is the 122.88 MHz grade of the block, for a 491.52 MS/s converter, and takes release 1.5's
+place in the chip unchanged: the same function, register map and ``ID`` (0x4951020E), the same
+latency of 11 cycles, the same die and outline, the same pins in the same places and order, and the
+same test protocol. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5
+     - release 2.0
+   * - ``clk``
+     - 115.2 MHz (8.68 ns)
+     - 122.88 MHz (8.138 ns)
+   * - port delays, ``reg_clk``, scan shift
+     - input beat 3.5 ns, output beat 3.9 ns, register port 9 ns, test pins 20 ns; 50 MHz; 25 MHz
+     - the same
+   * - power at the workload (typical corner)
+     - 106.8 mW
+     - @POWER@
+   * - ``MBIST_STATUS`` fail bits
+     - loaded some cycles before ``done`` is set, so a read during the run can show them with
+       ``done`` low
+     - read as 0 until ``done`` is set, and all together with it
+   * - scan capture
+     - the capture pulse at the shift rate
+     - the capture pulse one core period after the last shift edge, with ``scan_en`` dropped within
+       1 ns of that edge (*Maribo-IQC test description*)
+   * - pins
+     - as placed in release 1.4
+     - the same, checked pin by pin against release 1.5's routed top; none has moved
+
+The test controller must read the MBIST fail bits only together with ``done``, in either release. A
+program written for release 1.5 that reads them with ``done`` low can see a partial result there, and
+in release 2.0 reads zeros.
+
 Placement
 ---------
 
@@ -79,7 +118,7 @@ time that the interface description states.
 Clocks
 ------
 
-``clk`` (115.2 MHz) and ``reg_clk`` (50 MHz) are asynchronous to each other; the block has its own
+``clk`` (122.88 MHz, 115.2 MHz in release 1.5) and ``reg_clk`` (50 MHz) are asynchronous to each other; the block has its own
 synchronizers for every crossing between them, so the chip needs no timing relation between the two.
 In scan shift both clocks run at 25 MHz and are timed as one clock each. ``clk`` enters at the middle of
 the south edge and the block builds its own balanced trunk from there to the four lanes and the band.
@@ -123,15 +162,18 @@ own mode, which is ``func`` with ``scan_en`` left free. The port budgets are the
      - 20 ns each way
 
 Delays count from the mean clock arrival at the block's registers, so the chip's own budgets should be
-set against the same reference. ``test_mode`` and ``scan_en`` are static in each mode.
+set against the same reference. ``test_mode`` is static in each mode, and so is ``scan_en`` but for the
+capture edge, for which it falls within 1 ns of the last shift edge (see Test). The resets are bounded
+to one core period into their synchronizers, and in ``test_mode``, where ``rst_n`` reaches every reset
+pin directly, to 8.68 ns, the tester's wait after ``rst_n`` changes, as in release 1.5.
 
 Lane budgets
 ------------
 
 The lanes are hardened once and placed four times in the same orientation, so their pins meet the band
 at the same offsets. Every lane port but ``clk``, ``rst_n`` and scan is registered next to its pin on
-both sides of the boundary, and the lane's constraints give about half the period to each side of the
-pin, one set for all four positions. ``rst_n`` comes from the top's lane reset register beside the pin
+both sides of the boundary, and the lane's constraints give 3.8 ns of the 8.138 ns period to each side
+of the pin, one set for all four positions. ``rst_n`` comes from the top's lane reset register beside the pin
 and leaves most of the period to the lane's reset tree. ``test_mode`` and ``scan_en`` carry a budget
 too, but each mode holds them constant, so no path is timed through them.
 

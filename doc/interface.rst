@@ -21,7 +21,7 @@ Top-level ports
      - 1
      -
      - south
-     - core clock, 115.2 MHz
+     - core clock, 122.88 MHz (release 1.5: 115.2 MHz)
    * - ``rst_n``
      - in
      - 1
@@ -183,7 +183,8 @@ like any other. Bits not listed read as 0.
      - RO
      - 31:16 0x4951, 15:8 version 0x02, 7:0 ``IMAGE_COEF_WIDTH``
      - 0x4951020E
-     - identification; release 1.4 has version 0x01 and reads 0x4951010E
+     - identification; release 1.4 has version 0x01 and reads 0x4951010E, and release 2.0, the faster
+       grade, reads as release 1.5 does
    * - 0x001
      - CTRL
      - RW

@@ -29,7 +29,7 @@ Clocks and rates
      - frequency
      - use
    * - ``clk``
-     - 115.2 MHz (8.68 ns)
+     - 122.88 MHz (8.138 ns)
      - datapath, tables, calibration, MBIST, all registers
    * - ``reg_clk``
      - 50 MHz (20 ns), asynchronous to ``clk``
@@ -38,9 +38,15 @@ Clocks and rates
      - 25 MHz (40 ns)
      - scan chains
 
-The core clock is the ADC's 460.8 MS/s complex rate divided by four. A 2,048-point frame arrives as
+The core clock is the ADC's 491.52 MS/s complex rate divided by four. A 2,048-point frame arrives as
 512 beats of four bins, so the block keeps up with the FFT when it accepts a beat every cycle, which it
 does in every mode but MBIST.
+
+Release 2.0 is the 122.88 MHz grade of the block. Release 1.5, the grade for a 460.8 MS/s converter,
+runs ``clk`` at 115.2 MHz (8.68 ns) and is built from its own tag. Both grades have the same function,
+registers, latency, die, outlines and pins, so either drops into the same place in the chip. The
+neighbours' own timing does not scale with the clock, so the port delays keep their values (see
+Budgets), and the register and scan clocks stay as they are.
 
 Beat format
 -----------
@@ -229,7 +235,7 @@ Seen at the lane's own ports, a bin presented in cycle c gives its result in cyc
 marked tone bin, its taps in cycle c + 7. The tone mark is set by the tone matcher between edges 1
 and 2 (see Calibration).
 
-The SRAM's read data leaves the clock about 6.6 ns into the 8.68 ns period at the slow corner. Each
+The 512x32 SRAM's read data leaves the clock about 6.56 ns into the 8.138 ns period at the slow corner. Each
 read-data bit therefore drives exactly one capture flop placed at the macro pin, through one gate that
 forces it to 0 in ``test_mode``. The datapath, the table port and the MBIST comparators read that flop,
 never the macro pin.
@@ -441,6 +447,11 @@ synchronizers and the lane reset registers, so no scan flop drives a reset.
        no request until the core's busy level has been low for 4 consecutive ``reg_clk`` cycles, so the
        acknowledge of a request cut off by the reset is never taken for a new one.
 
+In ``test_mode`` the ``rst_n`` pin reaches every reset pin directly, and the constraints bound that path
+to 8.68 ns, the tester's wait after ``rst_n`` changes. The wait is part of the test protocol, which every
+grade keeps, so it is release 1.5's period and not the core clock's. Outside ``test_mode`` the resets are
+bounded to one core period into their synchronizers.
+
 Both resets must be held for at least 2 cycles of their own clock, with the clocks running. The ``clk``
 logic leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and
 the reset register), so the first beat that can be accepted is the one sampled on the fourth edge.
@@ -468,7 +479,9 @@ tests the three 64x64 macros at the same time in 640 cycles. The run ends with `
 12,000). With no tone in flight at the start, a run takes exactly 10,263 cycles. Counting the cycle in
 which the start write is executed as cycle 0, beats are dropped in cycles 1 to 10,262, and
 ``MBIST_STATUS.done`` is set and busy cleared in cycle 10,263, the first cycle in which a beat with a frame
-start is taken again.
+start is taken again. The fail bits read as 0 from the start until ``done`` is set, and then all at once,
+so a status read during the run never shows a partial result. In release 1.5 the run control took the
+fail bits some cycles before it set ``done``, and a read in between could see them with ``done`` low.
 
 Functional traffic is dropped during the run, and the tables must be reloaded after it: their contents,
 the reference list and the capture buffer are lost, and the capture buffer is emptied. Beats are dropped
@@ -515,6 +528,12 @@ repeaters inside the block, about 5,000 um2, which takes the top over its 56% ut
 021; run 016 found the same with hold padding).
 The calibration engine and the three 64x64 macros sit in the middle of the band, and the register port
 block and the test pins on the south edge, with ``clk`` and ``rst_n`` in the middle.
+
+Every grade keeps the top's pins where release 1.5 placed them, so that it drops into the same place in
+the chip. The floorplan places each signal pin from a list written from release 1.5's routed top, on
+its layer, at its centre and with its size, and ``make check-pins`` holds the routed top's die area and
+every pin's name, direction, layer, shape, place and order to that list. No pin has moved in release
+2.0.
 
 The macros block Metal1 to Metal4, and only Metal5, which runs east to west, crosses them. Inside a lane,
 from south to north: the logic band with the ports, the datapath, the table port, the A-side MBIST logic
@@ -574,15 +593,24 @@ Budgets
 
    * - item
      - budget
-   * - SRAM read to capture flop
-     - 8.68 - 0.26 uncertainty - 7.0 (read data with 5% OCV) - 0.15 gate - 0.15 setup leaves about
-       1.1 ns for wire and skew
+   * - 512x32 read to capture flop
+     - 8.138 - 0.26 uncertainty - 6.89 (6.56 ns read with 5% OCV) - 0.15 gate - 0.15 setup leaves about
+       0.69 ns for wire and skew (1.1 ns at release 1.5's 8.68 ns). The capture flop stays at the pin
+       behind one forcing gate, and each macro's clock pin arrives no later than its capture flops' clock
+   * - 64x64 read to capture flop
+     - 5.15 ns read, about 2 ns left
    * - SRAM input hold
      - about 1.0 ns (data) and 0.85 ns (address) at slow, 0.40 and 0.34 ns at fast; hold buffers stay
        under 10% of cell area
    * - lane ports
-     - registered on both sides, about 4 ns of the period on each side of the pin, one set for all four
-       positions; the lane output to the east output register crosses up to 2.8 mm of the band
+     - registered on both sides, 3.8 ns of the period on each side of the pin, one set for all four
+       positions; the lane output to the east output register crosses up to 2.8 mm of the band in one
+       cycle, on repeaters in the upper metals
+   * - port delays
+     - input beat 3.5 ns, output beat 3.9 ns, register port 9 ns, test pins 20 ns, the same in both
+       grades
+   * - flow margin
+     - the layout stages aim at 0.1 ns of setup slack at both levels, so that sign-off lands above zero
    * - signal transition
      - at most 2.0 ns at every corner, set in both levels' constraints. The cells are characterized to
        2.5 ns, and only small gates driving long band wires came near that. A tighter limit costs
@@ -602,7 +630,8 @@ Budgets
    * - lane corridor
      - at most 80% of its tracks, judged by the router (run 019)
    * - MBIST
-     - 10,240 cycles of March C- plus 23 of start and end, against 12,000
+     - 10,240 cycles of March C- plus 23 of start and end, exactly 10,263 with the engine idle and at
+       most 10,400 with tones in flight, against 12,000
    * - scan
      - at most 149 flops per lane segment and 600 per chain
    * - clock insertion delay
@@ -735,14 +764,19 @@ directions, and the layout check holds each level to 215 um.
        and 3 along the north band between the B and spur macros (247 um apart, 124 + 80 um at worst)
      - 214.1 um
    * - ``maribo_iqc``
-     - 16
-     - one row at the middle height of the band, 186 um apart from end to end; the band's cells stand up
-       to 125 um above or below it, so 93 + 125 = 218 um at worst
-     - 208.7 um
+     - 14 (16 in releases 1.4 and 1.5)
+     - one row at the middle height of the band, evenly spaced, then each moved to the middle of the
+       cells nearest to it (see below)
+     - @TOPSPACING@ (release 1.5: 208.7 um)
 
-At the top the nearest groups stand 106 um from the centre of the distributor's cells, 66 um from the
-register port's and 87 um from the output merge's, and two groups lie within 100 um of the register
-file's status and read logic.
+At the top an even row leaves the band's corners out of reach: a cell in its bottom or top row halfway
+between two groups 186 um apart stands 93 + 128 um from both, and the trial at 8.138 ns had a clock
+buffer there at 228 um (run 025). So each group's point starts in the row and moves to the middle of the
+cells that are nearest to it, measured along the routing directions, until no point moves by a site.
+In coordinates turned by 45 degrees (u = x + y, v = x - y) that distance is the larger of the two
+differences, so the middle of the cells' box in u and v is the point that minimizes the farthest cell.
+Release 2.0 has 14 groups at the top rather than 16, since the top needs their 613 um2 at 8.138 ns
+(see Room for the spares).
 
 Room for the spares
 ~~~~~~~~~~~~~~~~~~~
