@@ -27,7 +27,7 @@ same test protocol. What differs:
      - the same
    * - power at the workload (typical corner)
      - 106.8 mW
-     - @POWER@
+     - given with the release run
    * - ``MBIST_STATUS`` fail bits
      - loaded some cycles before ``done`` is set, so a read during the run can show them with
        ``done`` low
@@ -363,27 +363,21 @@ the register block's ``low_half`` data into the reference SRAM's ``A_DIN`` pins.
 the unused spares and of a few repair buffers, 1,135 drivers in the flat netlist, drive no load and
 have no parasitics.
 
-Spare cells and the metal-only change
--------------------------------------
+Spare cells
+-----------
 
-From release 1.4 the block carries spare cells, 15 groups in each lane and 16 along the top's band,
-so that a logic fix after tape-out can be made in the metal and via masks alone. Each group holds
-two inverters, two size-4 buffers, two NAND2, two NOR2, an AOI22, an OAI21, a MUX2, an XOR2, a delay
-cell, a diode and two scan flops with reset, all named ``spare_NN_ROLE``, with every input tied and
-every output open. The spare flops are clocked by ``clk`` through the tree and stay out of the scan
-chains until a change uses one. *Maribo-IQC specification*, Spare cells, gives the plan and the
-spacing.
+The block carries spare cells, 15 groups in each lane and 14 along the top's band, so that a logic fix
+after tape-out can be made in the metal and via masks alone. Each group holds two inverters, two
+size-4 buffers, two NAND2, two NOR2, an AOI22, an OAI21, a MUX2, an XOR2, a delay cell, a diode and
+two scan flops with reset, all named ``spare_NN_ROLE``, with every input tied and every output open.
+The spare flops are clocked by ``clk`` through the tree and stay out of the scan chains until a change
+uses one. *Maribo-IQC specification*, Spare cells, gives the plan and the spacing.
 
-Release 1.5 is the first such change: the frame slip status bit, ``STATUS.frame_error``, with ``ID``
-version 0x02 (*Maribo-IQC specification*, Frame errors). It was made on release 1.4's routed top
-from 14 spare gates and one spare flop of three groups near the register file, connected by name,
-and routes only the 38 nets whose connections changed. Release 1.5 has the base layers of release
-1.4: the same cells in the same places, fill included, the same pins and the same outline, and the
-four lanes are the same. Its GDS differs from release 1.4's on Metal1 to Metal5 and Via1 to Via4
-only; TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are unchanged, so a chip built on
-release 1.4's base masks takes release 1.5 by remaking those nine masks. The new flop joins scan
-chain 12, which grows from 506 to 507 flops; the test description gives the new order. Software
-tells the releases apart by ``ID``: 0x4951010E for release 1.4, 0x4951020E for release 1.5.
+Release 1.5 was such a change on release 1.4: the frame slip status bit, ``STATUS.frame_error``, with
+``ID`` version 0x02, made from 14 spare gates and one spare flop on release 1.4's base layers. Release
+2.0 carries the same function in its RTL, so those gates are ordinary logic of its netlist, and its
+spares are placed afresh, all of them unused. Release 2.0 is a new set of masks, base layers
+included; it takes release 1.5's place in the chip through its outline and pins, not its masks.
 
 Known limits
 ------------

@@ -504,8 +504,8 @@ keeps the latch's half-cycle launch off the 20 ns output budget. With 12 lane ch
 chains 0 to 11 run through the lanes, chains 12 to 14 hold only the top's ``clk`` flops and chain 15, the
 last, holds the ``reg_clk`` flops. The top has about 2,300 ``clk`` flops, more than three chains of 600
 take, so each chain through the lanes also carries a tail of about 60 top flops after lane 3's lockup
-latch and before its end flop. All ``clk`` chains then come out about 506 flops long (chain 12 has 507
-from release 1.5, whose metal-only change added the ``frame_error`` flop to it), and no top flop
+latch and before its end flop. All ``clk`` chains then come out 506 or 507 flops long and the
+``reg_clk`` chain 91 (release 2.0), and no top flop
 feeds a lane's scan input, so every hop into a lane starts at a pin or a lockup latch. With ``test_mode`` set every SRAM read-data capture
 flop loads 0, so capture loads no unknown.
 
@@ -767,7 +767,7 @@ directions, and the layout check holds each level to 215 um.
      - 14 (16 in releases 1.4 and 1.5)
      - one row at the middle height of the band, evenly spaced, then each moved to the middle of the
        cells nearest to it (see below)
-     - @TOPSPACING@ (release 1.5: 208.7 um)
+     - 204.3 um (release 1.5: 208.7 um)
 
 At the top an even row leaves the band's corners out of reach: a cell in its bottom or top row halfway
 between two groups 186 um apart stands 93 + 128 um from both, and the trial at 8.138 ns had a clock
@@ -824,3 +824,28 @@ slow corner and the hold slack at the fast one:
 The shared ties gave back 2,903 um2 and the recovery 905 um2, 3,808 um2 against the 4,600 um2 of
 spares. At the top the ties gave back 2,439 um2 against 4,906 um2 of spares, and the top stands at
 429,888 um2 (55.81%, from 55.36% in release 1.3).
+
+At 8.138 ns the top needs more room than release 1.5 gave it. With its pins where release 1.5 has
+them and 16 groups it came out at 281,020 um2 of cells (56.15%), against the 279,886 um2 that 56%
+leaves beside its 151,467 um2 of macros at the locked die (run 026). Room came from mending three
+repairs that spent area far beyond their gain (the routed electrical ECO now sizes cells alone, the
+capture-mode ECO repairs the test bypass of ``rst_n`` against release 1.5's 8.68 ns bound again, and
+the top's groups stand where they reach its cells) and then from two fewer groups, 613 um2. The
+lane's routed repair now recovers area only down to the flow's 0.1 ns margin, which kept its setup at
++0.310 ns at sign-off, against release 1.4's +0.432 ns after a recovery down to 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, release 2.0
+     - cells and spares
+     - utilization
+     - farthest cell from a group
+   * - ``iqc_lane``
+     - 201,447 um2, spares 4,600 um2 of it
+     - 55.93%
+     - 211.2 um
+   * - ``maribo_iqc``
+     - 279,125 um2, spares 4,293 um2 of it
+     - 55.90%
+     - 204.3 um

@@ -220,6 +220,26 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 5,482,817 (top)
+   * - `025 <025-trial-at-8.138.rst>`_
+     - 50fe4bb
+     - both levels at 8.138 ns, trial
+     - routed, sign-off timing only; top pins moved and top spares 228 um apart, both mended
+     - \+0.106 (top), +0.310 (lane)
+     - 0
+     - \+0.032 (top), +0.092 (lane)
+     - 0
+     - 0
+     - 5,482,817 (top), 1,175,321 (lane)
+   * - `026 <026-top-area-at-8.138.rst>`_
+     - 0aedeb9 to 7977309
+     - top at 8.138 ns, area attempts
+     - routed; from 56.15% to 55.90% with 14 spare groups, the routed ECO by sizing alone and the test-mode reset bound kept
+     - \+0.188 (top)
+     - 0
+     - \+0.033 (top)
+     - 0
+     - 0
+     - 5,482,817 (top)
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
@@ -229,4 +249,6 @@ the checks across the levels in `008 <008-own-checks.rst>`_ and, on the signed-o
 `020 <020-release-1.2.rst>`_, release 1.3 `022 <022-release-1.3.rst>`_, release 1.4 with its spare cells
 `023 <023-release-1.4.rst>`_ and release 1.5, the metal-only change, `024 <024-release-1.5.rst>`_; the proofs and checks added after 1.0 are in
 `017 <017-proofs-and-checks.rst>`_, and the mending of the own checks that release 1.2 left failing in
-`021 <021-own-checks-closed.rst>`_.
+`021 <021-own-checks-closed.rst>`_. The 122.88 MHz grade, release 2.0, starts from the trial in
+`025 <025-trial-at-8.138.rst>`_, finds room at the top in `026 <026-top-area-at-8.138.rst>`_ and is
+released in `027 <027-release-2.0.rst>`_.
