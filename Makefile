@@ -635,10 +635,11 @@ netlist-sdf-capture: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS) $(TOP_CHAI
 	@echo "scan capture with $(SDF_CORNER) delays"
 	@$(call sdf_sim,capture,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture,$(SDF_FILE))
 
-# Lane 2's table A reads bit 5 at 8.0 ns, so that at the 8.138 ns period its
+# Lane 2's table A reads bit 5 at 8.2 ns, so that at the 8.138 ns period its
 # comparator takes the word read a cycle before. The read is late only for
-# the new period: the wire, gate and setup time in front of the capture flop
-# add about 0.4 ns, and the same run with CORE_PERIOD=8.68 passes.
+# the new period: the same run with CORE_PERIOD=8.68 passes at both corners,
+# since the wire, gate and setup time in front of the capture flop add less
+# than 0.48 ns at slow (at 8.0 ns the fast corner's run passed at 8.138 ns).
 netlist-sdf-mbist-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 	@mkdir -p $(SDF_RUNS)/mbist-case
 	sed -f tests/cases/sdf_mbist_slow_read.sed $(SDF_FILE) > $(SDF_RUNS)/mbist-case/case.sdf

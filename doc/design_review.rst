@@ -366,18 +366,19 @@ of each test is in the README's results table and in runs/.
        with tones in flight.
      - The bench at 8.138 ns (``MBIST run of 10263 cycles``, BENCH PASS), and netlist MBIST runs
        with a stuck cell in the last word read of a lane table and of a top table, which must set that
-       macro's fail bit alone (``make netlist``, ``make netlist-sdf``, run 026).
+       macro's fail bit alone (``make netlist``, ``make netlist-sdf``, run 027).
    * - T3
      - The gate-level MBIST and reset benches clocked at 8.68 ns whatever the constraints said, and
        their late-read bad case planted 9.5 ns, so a read arriving at 8.3 ns, late at 8.138 ns, would
        pass the netlist MBIST run with routed delays.
      - medium
      - The netlist benches take the period from the constraints through the Makefile, the settling
-       time follows it, and the bad case plants a read at about 8.4 ns, which fails at 8.138 ns and
-       would pass at 8.68 ns. Scan capture with routed delays takes its capture edge one core period
+       time follows it, and the bad case plants a read 8.2 ns after the macro's clock pin, which fails at
+       8.138 ns and passes at 8.68 ns with the routed delays of either corner (a read at 8.0 ns was
+       caught at slow but not at fast). Scan capture with routed delays takes its capture edge one core period
        after the last shift edge.
      - ``make netlist-sdf`` at slow and fast logs 8.138 ns and passes, and ``netlist-sdf-mbist-case``
-       refuses the late read (run 026).
+       refuses the late read at both corners (run 027).
    * - T4
      - At 8.138 ns the bench's ``mbist_faults`` run read ``MBIST_STATUS`` 00020001 during the run: the
        run control loaded the fail bits on leaving RUN and set done only on leaving FINISH, and a
@@ -395,4 +396,4 @@ of each test is in the README's results table and in runs/.
      - low
      - The path is listed with the paths where the period bites, and the flat timing run reports it.
      - Flat timing at 8.138 ns in every mode, with the lockup latch paths at or above zero at both
-       corners (``make check-flat-timing``, run 026).
+       corners (``make check-flat-timing``, runs 025 and 027).

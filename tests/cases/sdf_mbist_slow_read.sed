@@ -1,2 +1,2 @@
-# Lane 2's table A gives bit 5 of its read data 8.0 ns after either clock pin, late for the 8.138 ns period and in time for 8.68 ns
-/(INSTANCE u_lane2\/u_table_a\\\.u_macro)/,/(INSTANCE /s/(IOPATH \(A_CLK\|A_BIST_CLK\) A_DOUT\[5\] .*$/(IOPATH \1 A_DOUT[5] (8.0::8.0) (8.0::8.0))/
+# Lane 2's table A gives bit 5 of its read data 8.2 ns after either clock pin, late for the 8.138 ns period and in time for 8.68 ns, with the routed delays of either corner
+/(INSTANCE u_lane2\/u_table_a\\\.u_macro)/,/(INSTANCE /s/(IOPATH \(A_CLK\|A_BIST_CLK\) A_DOUT\[5\] .*$/(IOPATH \1 A_DOUT[5] (8.2::8.2) (8.2::8.2))/
