@@ -27,7 +27,7 @@ same test protocol. What differs:
      - the same
    * - power at the workload (typical corner)
      - 106.8 mW
-     - given with the release run
+     - 112.2 mW (run 027), 5.0% more at 6.7% more clock; each lane 23.67 mW (22.46 mW)
    * - ``MBIST_STATUS`` fail bits
      - loaded some cycles before ``done`` is set, so a read during the run can show them with
        ``done`` low
@@ -301,7 +301,8 @@ carry for effects that timing does not model, so an error of the view within the
 beyond them is not.
 
 Both LEF views pass, and every arc of the top's slow and fast timing views lies within the tolerance
-of flat timing, the worst 12 ps at slow and 7 ps at fast (release 1.5, run 024). The views are written from sign-off's extraction at each
+of flat timing, the worst 16 ps at slow and 11 ps at fast (release 2.0, run 027; release 1.5: 12 and
+7 ps). The views are written from sign-off's extraction at each
 corner, one corner in a session, without the driving cell. Until release 1.2 the ``in_data`` pins met the
 long wires to the distributor straight, up to 0.40 pF, which a view can give only as a pin load, and
 the slow view missed flat timing by up to 0.131 ns on those inputs. Each input now meets a buffer next
@@ -336,12 +337,12 @@ Paths that start and end inside one lane belong to the lane's sign-off and are o
 Each check is seen to fail on a bad input. ``make handoff-check-equiv-case`` turns one exclusive-or
 of a lane's datapath into an or gate (``tests/cases/handoff_flat_gate.sed``), and
 ``make handoff-check-timing-case`` cuts the core clock period of the functional constraints to
-8.0 ns (``tests/cases/handoff_clock_cut.sed``) and, in a second session, leaves out the lanes' SPEF.
+7.5 ns (``tests/cases/handoff_clock_cut.sed``) and, in a second session, leaves out the lanes' SPEF.
 Without the lanes' SPEF the worst setup slack at the top still matches sign-off, so only the
 annotation check catches that case.
 
-Both checks pass on release 1.5's hand-off, whose ``commit.txt`` names ``5086ce8`` with no uncommitted
-change (run 024). The flat figures agree with the top's sign-off report to within 0.1 ps:
+Both checks pass on release 2.0's hand-off, whose ``commit.txt`` names ``d92db88`` with no uncommitted
+change (run 027). The flat figures agree with the top's sign-off report to within 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -350,18 +351,20 @@ change (run 024). The flat figures agree with the top's sign-off report to withi
      - setup at slow
      - hold at fast
    * - ``func``, ``capture``, ``mbist``
-     - 0.1189 ns
-     - 0.0383 ns
+     - 0.1878 ns
+     - 0.0332 ns
    * - ``shift``
-     - 0.2835 ns
-     - 0.0384 ns
+     - 1.3944 ns
+     - 0.0332 ns
 
-Outside shift the worst setup path runs in ``clk`` from the top's MBIST write data register to the
-reference SRAM's ``A_BIST_DIN`` pins (``u_wide_tables.u_march.write_data``). In shift it is ``rst_n``
-into the reset of an output flop, under its 8.68 ns bound. In every mode the worst hold path runs from
-the register block's ``low_half`` data into the reference SRAM's ``A_DIN`` pins. The open outputs of
-the unused spares and of a few repair buffers, 1,135 drivers in the flat netlist, drive no load and
-have no parasitics.
+Outside shift the worst setup path runs in ``clk`` from the top's MBIST expected-data register to the
+reference table's fail flop (``u_wide_tables.u_march.expected_captured`` to
+``u_wide_tables.u_check_reference.fail``); in release 1.5 it was the MBIST write data into the far
+macro, which now has a copy of its flop beside each macro. In shift it is ``rst_n`` into the reset of
+an output flop, under its 8.68 ns bound. In every mode the worst hold path runs from the register
+block's ``command_data`` into the reference SRAM's ``A_DIN`` pins. The open outputs of the unused
+spares and of a few repair buffers, 1,120 drivers in the flat netlist, drive no load and have no
+parasitics.
 
 Spare cells
 -----------
@@ -389,3 +392,6 @@ Known limits
   the 45 command flops (see Test).
 - In ``test_mode`` both resets come from the ``rst_n`` pin, so the tester holds it inactive around
   capture edges.
+- The kit's cells at the ends of the band's rows draw NWell up to 0.24 um and pSD up to 0.07 um past
+  the top's left and right edges (x from -0.24 to 2,978.64 um), as in release 1.5; the LEF outline is
+  the die, so the chip's placement must leave that much room beside the block, or join its wells.

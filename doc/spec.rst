@@ -648,8 +648,8 @@ smaller than the estimate because the products map to compact trees; no logic is
 The outlines are derived from the measured area at RTL freeze, with utilization counted as standard
 cells (no fill) plus macros over the core, and the lane outlines left out at the top. At 56% the
 lane's die is at most 1,176,000 um2 and the top's at most 5,484,000 um2, which are the die area goals
-of both levels' limits. The cell figures below come from the routed layouts of release 1.4 (run 023),
-spare groups included; release 1.5 adds no cell.
+of both levels' limits. The cell figures below come from the routed layouts of release 2.0 (run 027),
+spare groups included; release 1.5's are in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -659,13 +659,13 @@ spare groups included; release 1.5 adds no cell.
      - outline
      - utilization
    * - ``iqc_lane``
-     - 200,840 + 451,950 um2
+     - 201,447 (200,840) + 451,950 um2
      - 742.08 x 1,583.82 um, 1,175,321 um2
-     - 55.9%
+     - 55.9% (55.9%)
    * - ``maribo_iqc``
-     - 278,421 + 151,467 um2
+     - 279,125 (278,421) + 151,467 um2
      - 2,978.40 x 1,840.86 um, 5,482,817 um2 (1.618:1)
-     - 55.8%
+     - 55.9% (55.8%)
 
 The top's shape follows from the lane's width. With both die area goals held, the top is about
 sqrt(ratio x 5,484,000) um wide, so 1.65:1 needs lanes of about 749 um and 1.60:1 about 738 um. The

@@ -240,6 +240,16 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 5,482,817 (top)
+   * - `027 <027-release-2.0.rst>`_
+     - d92db88
+     - both levels at 8.138 ns, release 2.0
+     - routed and signed off from clean checkouts, release bars, hand-off and netlist runs with routed delays
+     - \+0.188 (top), +0.310 (lane)
+     - 0
+     - \+0.033 (top), +0.092 (lane)
+     - 0
+     - 0
+     - 5,482,817 (top), 1,175,321 (lane)
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and

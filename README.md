@@ -12,7 +12,11 @@ calibration engine with three 64x64 SRAMs, register port, MBIST and scan). The p
 *The routed top level of release 2.0, 2,978.40 by 1,840.86 um: four lanes of 742.08 um, 3.36 um apart,
 above the 257.04 um band with its three 64x64 SRAMs (picture made by `make pictures`).*
 
-**Status: release 2.0 is being built and signed off from a clean checkout; its figures follow in run 027. Release 1.5 stays at commit 5086ce8.**
+**Status: release 2.0, the 122.88 MHz grade, at commit d92db88 (tag `v2.0` on the commit that records
+its figures) gives SIGNOFF PASS at both levels at 8.138 ns, normal and release bars, built from a clean
+checkout, and every own, hand-off and netlist check passes on its layouts
+([run 027](runs/027-release-2.0.rst)). `signoff/pending` is empty. The figures below come from that
+build.**
 
 Release 2.0 is the 122.88 MHz grade (8.138 ns) of the block, for a 491.52 MS/s converter, and drops
 into release 1.5's place in the chip: the same function, register map and `ID`, the same latency, die,
@@ -39,11 +43,43 @@ What release 2.0 changed, with the reports that called for it:
 
 ## Targets and results
 
-The targets table of release 2.0 follows with its release run (run 027); the trial and the top's area attempts are in [run 025](runs/025-trial-at-8.138.rst) and [run 026](runs/026-top-area-at-8.138.rst).
+| target | specification | measured, release 2.0 | run |
+|---|---|---|---|
+| throughput | 4 bins per cycle | 4.0 | [027](runs/027-release-2.0.rst) |
+| latency, fixed | at most 12 cycles; 11 in every grade | 11 on every beat | [027](runs/027-release-2.0.rst) |
+| core clock, setup at the slow corner | 8.138 ns (122.88 MHz), 0.26 ns uncertainty, 5% OCV, extracted | lane +0.310 ns, top +0.188 ns (release 1.5 at 8.68 ns: +0.432 and +0.119 ns); `period_ns` 8.138 at both levels | [027](runs/027-release-2.0.rst) |
+| hold at the fast corner | 0.05 ns uncertainty | lane +0.092 ns, top +0.033 ns (release 1.5: +0.088 and +0.038 ns) | [027](runs/027-release-2.0.rst) |
+| flat timing across both levels | setup and hold met in every mode | met in every mode at both corners: setup +0.188 ns, hold +0.033 ns, shift setup +1.394 ns | [027](runs/027-release-2.0.rst) |
+| clock insertion delay | every register within 0.3 ns of its level's mean, each lane's mean within 0.3 ns of the top's | met at both corners; lanes' means 0.238 to 0.271 ns before the top's at slow (release 1.5: 0.202 to 0.282), their clock pins 33 ps apart (63 ps) | [027](runs/027-release-2.0.rst) |
+| signal transition | at most 2.0 ns | lane 1.78 ns, top 1.84 ns at slow, in every mode | [027](runs/027-release-2.0.rst) |
+| hold buffers | under 10% of cell area | lane 1.30%, top 1.30% | [027](runs/027-release-2.0.rst) |
+| flow against sign-off | the flow's worst 20 endpoints within 50 ps or 5% | met at both levels, 0 endpoints beyond | [027](runs/027-release-2.0.rst) |
+| die area | lane at most 1,176,000 um2, top at most 5,484,000 um2; release 1.5's die | lane 742.08 x 1,583.82 um = 1,175,321 um2, top 2,978.40 x 1,840.86 um = 5,482,817 um2, as in release 1.5 | [027](runs/027-release-2.0.rst) |
+| outline | top about 1.6:1 | 1.618:1 | [027](runs/027-release-2.0.rst) |
+| top pins | where release 1.5 has them | all 379 pins with release 1.5's name, layer, shape, place and order (`make check-pins`); none moved | [027](runs/027-release-2.0.rst) |
+| utilization | 56% in lanes and top, spares counted | lane 55.9% (201,447 um2 of cells; release 1.5: 200,840), top 55.9% (279,125 um2; 278,421) | [027](runs/027-release-2.0.rst) |
+| spare cells | a group within about 200 um of every cell; the layout check holds 215 um | lane 15 groups, every cell within 211.2 um; top 14 groups (16 in release 1.5), 204.3 um | [026](runs/026-top-area-at-8.138.rst), [027](runs/027-release-2.0.rst) |
+| channels between lanes | at most 25 um | 3.36 um | [027](runs/027-release-2.0.rst) |
+| lane corridor | at most 80% of its tracks, judged by the router | 75% (173 nets on 232 tracks) in release 1.2, not measured again | [019](runs/019-narrower-lane.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros; the locked bench's idle-engine run exactly 10,263 | 10,263 on the locked bench, 10,278 in sign-off's figure; 10,307 on the final netlists, 10,297 (slow) and 10,307 (fast) with routed delays, each of the 15 fail bits set alone by its planted fault, and by a stuck cell in the last word read | [027](runs/027-release-2.0.rst) |
+| MBIST status | fail bits read with done | the fail bits read 0 until done and are shown with it (design review T4) | [027](runs/027-release-2.0.rst) |
+| scan chains | at most 600 flops | 16 chains of at most 507 flops (506 or 507, and 91 on `reg_clk`); shift and capture pass on the routed netlists, capture at speed also with routed delays, no unknown | [027](runs/027-release-2.0.rst) |
+| IR drop, workload | 2% in a lane, 1% at the top, of the nominal 1.20 V | lane 0.092%, top 0.098% | [027](runs/027-release-2.0.rst) |
+| IR drop, MBIST | 2% in a lane, 1% at the top, of the nominal 1.20 V | lane 0.084%, top 0.082% | [027](runs/027-release-2.0.rst) |
+| DRC and LVS | clean | both levels clean, the kit's extra DRC rules included | [027](runs/027-release-2.0.rst) |
+| hand-off views | LEF and GDS agree, Liberty within 50 ps or 5% of flat timing | LEF: every pin within 5 nm; Liberty: every arc within 16 ps at slow and 11 ps at fast; hand-off netlist proven equal to the RTL; a timing session from the hand-off files within 0.1 ps of sign-off | [027](runs/027-release-2.0.rst) |
+| power, workload | recorded against release 1.5's 106.8 mW | lane 23.67 mW, whole block 112.2 mW (typical corner), 5.0% above release 1.5 | [027](runs/027-release-2.0.rst) |
+| mutants | 26 of 30 and 14 of 20 caught | lane 30 of 30 and 20 of 20, top 30 of 30 and 18 of 20; survivors 94 proven without effect, 107 on ignored pins only | [017](runs/017-proofs-and-checks.rst), [027](runs/027-release-2.0.rst) |
+| coverage | 90% of lines and branches | lane 99.5% and 97.1%, top 99.6% and 99.2% | [027](runs/027-release-2.0.rst) |
+| lane size | about 16,000 cells, `IMAGE_COEF_WIDTH` 10 to 14 | 11,381 synthesized cells at 14 | [001](runs/001-lane-trial-synthesis.rst), [027](runs/027-release-2.0.rst) |
+| top size | about 15,000 cells | 11,887 synthesized cells | [027](runs/027-release-2.0.rst) |
+
+The RTL changed for this grade in two commits, each named with the report that called for it: 6952a5e (the
+MBIST fail bits with done, design review T4) and 50fe4bb (the top's MBIST write data copies, T1).
 
 Known weaknesses, with details in the run records:
 
-- The top stands at 55.90% with 756 um2 to spare, and its area moves by several thousand um2 from one
+- The top stands at 55.90% with 761 um2 to spare, and its area moves by several thousand um2 from one
   layout of the same netlist to the next, as the timing-driven placement settles differently (run
   026). Any change to the top needs its area checked first. It carries 14 spare groups instead of
   release 1.5's 16 for that room.
@@ -87,6 +123,13 @@ Known weaknesses, with details in the run records:
   and compares the rest (run 021).
 - Spare spacing is measured to each group's centre, and a group's cells spread over free sites near
   its point (run 023).
+- `signoff run --release` leaves out the kit's extra DRC rules for a design of over 10,000 cells, so
+  they are run by the normal bars of `make signoff` alone (run 027).
+- The kit's cells at the ends of the band's rows draw NWell 0.24 um and pSD 0.07 um past the top's left
+  and right edges, as in release 1.5; the hand-off view check notes it, and the integration notes ask
+  the chip's placement to leave that room (run 027).
+- The late-read case of the netlist runs with routed delays is refused at 8.138 ns and passes at 8.68 ns
+  with a read at 8.2 ns; a read at 8.0 ns, the first choice, was caught at slow only (run 027).
 
 ## Building and testing
 
