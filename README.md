@@ -169,12 +169,25 @@ OpenROAD and KLayout for pictures and the GDS merge, OpenROAD's extractor and ti
 timing views and the hold check before the hold ECO, Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`
 with its SRAM macros. Results go to `build/`, which is never committed.
 
-### Building release 1.5
+### Releases
 
-Release 1.5, the 115.2 MHz grade, is built from its tag, `v1.5` (commit 5086ce8), in a checkout of
-its own: `git checkout 5086ce8`, then `make layout` and `make signoff` as above. Its build makes release
-1.4's routed top from the same files first and applies the metal-only change to it. Main carries release 1.5's frame slip status in its own
-sources and no longer holds the metal-only ECO stage.
+Each release is built from its commit, in a checkout of its own: `git checkout COMMIT`, then `make layout`
+and `make signoff` as above. Tags are not part of a clone, so the table names the commits. The second
+commit holds the release's recorded figures and its run record.
+
+| release | core clock | build from | figures and run record | run |
+|---|---|---|---|---|
+| 1.0 | 115.2 MHz | 5ee55f0 | 7443b46 | [015](runs/015-release-1.0.rst) |
+| 1.1 | 115.2 MHz | bd600df | ad57577 | [018](runs/018-release-1.1.rst) |
+| 1.2 | 115.2 MHz | 2f4ea9d | ad57577 | [020](runs/020-release-1.2.rst) |
+| 1.3 | 115.2 MHz | 1c7b233 | 2ea6f36 | [022](runs/022-release-1.3.rst) |
+| 1.4 | 115.2 MHz | aa9df4b | 33fea9f | [023](runs/023-release-1.4.rst) |
+| 1.5 | 115.2 MHz | 5086ce8 | 6502c5d | [024](runs/024-release-1.5.rst) |
+| 2.0 | 122.88 MHz | d92db88 | f9677ba | [027](runs/027-release-2.0.rst) |
+
+Release 1.5's build makes release 1.4's routed top from the same files first and applies the metal-only
+change to it. Main carries release 1.5's frame slip status in its own sources and no longer holds the
+metal-only ECO stage.
 
 ## Where things are
 
