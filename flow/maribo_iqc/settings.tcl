@@ -63,11 +63,9 @@ set tie_high sg13g2_tiehi
 
 # Spares
 # A group within about 200 um of every cell, along the wires' two
-# directions: 14 groups along the band, each moved to the middle of the
-# cells nearest to it, which puts every cell within about 205 um of one.
-# Two fewer than release 1.5's 16 give back 613 um2, which the top needs at
-# 8.138 ns to stay at 56% at its die.
-set spare_groups 14
+# directions: 16 groups along the band, each moved to the middle of the
+# cells nearest to it.
+set spare_groups 16
 set spare_spot_rounds 30
 
 # Tie cells that share one placement's ties, within this reach of each
