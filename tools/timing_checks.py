@@ -15,6 +15,8 @@ SUMMARY = re.compile(r"^\[tchk\] timing checks \(([^,]+), unit (\d+)(ps|fs|ns)\)
 CAPTURE = re.compile(r"^capture edge at ([0-9.]+) ns")
 UNIT_NS = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0}
 SDF_INSTANCE = re.compile(r"^\s*\(INSTANCE (\S+)\)")
+SDF_CELLTYPE = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)')
+SDF_CONDITIONED = re.compile(r"^\s*\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH) \(COND ")
 SDF_CHECK = re.compile(r"^\s*\((SETUP|HOLD|RECOVERY|REMOVAL|WIDTH) (?:\(COND \S+ )?\(?(?:posedge |negedge )?([^\s()]+)\)?\)? .*\(([-0-9.]+)::([-0-9.]+)\)\)$")
 
 # A clock edge and the arrivals that it causes at the flops
@@ -56,6 +58,20 @@ def read_limits(path, instances):
     return limits
 
 
+def conditioned_checks(path, macros):
+    """Checks with an access condition on the listed cells of an SDF file."""
+    count = 0
+    current = None
+    with open(path) as source:
+        for line in source:
+            match = SDF_CELLTYPE.match(line)
+            if match:
+                current = match.group(1)
+            elif current in macros and SDF_CONDITIONED.match(line):
+                count += 1
+    return count
+
+
 def data_pins(limits, instance, check, limit_ps):
     pins = set()
     for offset in (-1, 0, 1):
@@ -73,6 +89,8 @@ def main():
     parser.add_argument("--wires-missing", type=int, default=0,
                         help="INTERCONNECT entries that may go unapplied (wires into the design's output pins)")
     parser.add_argument("--sdf", help="the SDF file, which names the data pin of each violation by its limit")
+    parser.add_argument("--shell-macro", action="append", default=[],
+                        help="SRAM cell whose model has no specify block, so that its conditioned checks go unapplied")
     arguments = parser.parse_args()
 
     # Annotation
@@ -98,7 +116,15 @@ def main():
         problems.append(f"{paths - paths_applied} paths not applied")
     if wires - wires_applied > arguments.wires_missing or unresolved:
         problems.append(f"{wires - wires_applied} wires not applied, {unresolved} unresolved")
-    if checks_applied != checks:
+    if not paths_applied or not wires_applied:
+        problems.append(f"the SDF applied {paths_applied} paths and {wires_applied} wires, so the run had no delays")
+    checks_missing = 0
+    if arguments.shell_macro:
+        if not arguments.sdf:
+            sys.exit("--shell-macro needs --sdf")
+        checks_missing = conditioned_checks(arguments.sdf, set(arguments.shell_macro))
+        print(f"shell models: {checks_missing} conditioned checks of {', '.join(arguments.shell_macro)} may go unapplied")
+    if checks - checks_applied > checks_missing:
         problems.append(f"{checks - checks_applied} timing checks not applied")
     if parse_errors:
         problems.append(f"{parse_errors} parse errors")

@@ -78,9 +78,19 @@ SIMULATE_SDF = $(SIMULATE) -sdf_macro none -sdf_port_wires -neg_tchk
 sdf_annotate = -sdf $(1):$(2)=$(3) -tchk_report $(4)
 simulate_define = -D $(1)
 
-# Corner of each SDF triple: the slow corner's maximum, the fast corner's minimum
+# Corner of each SDF triple: the slow corner's maximum, the fast corner's
+# minimum, and the typical corner's maximum as at slow
 SDF_TRIPLE_slow = max
 SDF_TRIPLE_fast = min
+SDF_TRIPLE_typical = max
+
+# The locked bench's workload on the routed netlists, for the lane's power.
+# Its own SRAM models have no specify block, so they are timed at their pins
+# as shells: read paths and wires apply, and the judge lets their conditioned
+# checks go unapplied (--shell-macro). The activity of one instance is
+# written as SAIF by net over the whole run.
+SIMULATE_SDF_SHELLS = $(SIMULATE) -sdf_port_wires -neg_tchk
+simulate_activity = --activity $(1) --activity-scope $(2)
 
 # Judge of a run's annotation summary and violation report
 SDF_TIMING_CHECKS = python3 $(TOOLS)timing_checks.py
