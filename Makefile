@@ -581,7 +581,7 @@ netlist-sdf-cases: netlist-sdf-mbist-case netlist-sdf-capture-case netlist-sdf-c
 
 netlist-sdf-tool:
 	@test -n "$(SIMULATE_SDF)" || { echo "SIMULATE_SDF, the simulator's command with delays, is not set"; exit 1; }
-	@test -n "$(SDF_TRIPLE_$(SDF_CORNER))" || { echo "no SDF corner $(SDF_CORNER): slow or fast"; exit 1; }
+	@test -n "$(SDF_TRIPLE_$(SDF_CORNER))" || { echo "no SDF corner $(SDF_CORNER): slow, fast or typical"; exit 1; }
 
 $(SDF_BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -667,6 +667,108 @@ netlist-sdf-capture-cycle-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 	@grep -q 'FAIL at .* D of u_lane1.u_datapath.ar_xi\[' $(SDF_RUNS)/capture-cycle-case/timing.txt \
 	  || { echo "the run failed, but not on the flops given the long setup time"; exit 1; }
 
+# Lane power with routed delays
+# The locked bench's workload runs on sign-off's netlists of both levels
+# twice, with the typical corner's routed delays and without delays, and each
+# run writes lane 0's activity by net over the whole run. The routed lane is
+# then figured at the typical corner with its extraction and each activity,
+# so that the difference is the power of glitches, which sign-off's run
+# without delays leaves out. A run passes on the bench's PASS line, and the
+# run with delays also on a full annotation, with every violation after the
+# bench's reset on a line of SDF_ACCEPTED. LANE_SIGNOFF and TOP_SIGNOFF pick
+# other netlists, and POWER_BUILD keeps their figures apart.
+POWER_BUILD ?= build/lane-power
+POWER_SCOPE := maribo_iqc_tb.dut.u_lane0
+POWER_ANNOTATED_PCT := 95
+POWER_FILES = rtl/iqc_pkg.sv $(SDF_NETLISTS) $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) \
+	$(filter-out %_pkg.sv,$(BENCH_FILES)) $(CELL_MODELS)
+POWER_INPUTS = $(POWER_FILES) designs/$(TOP).json
+
+# The bench releases its reset in the thirteenth core cycle.
+POWER_SETTLE_NS := $(shell python3 -c 'print(round(13 * $(CORE_PERIOD), 3))')
+
+# One workload run in the target's folder: simulator command, its options,
+# further plusargs. It prints its time and the bench's verdict, and keeps the
+# activity only if the run passed.
+power_sim = mkdir -p $(@D) && printf '%s\n' $(POWER_FILES) > $(@D)/files.f && \
+	{ start=$$SECONDS; \
+	$(1) -f $(@D)/files.f --top maribo_iqc_tb $(call simulate_activity,$@.part,$(POWER_SCOPE)) $(2) \
+	  +test=workload +period_ns=$(CORE_PERIOD) $(3) > $(@D)/run.log 2>&1; \
+	status=$$?; echo "$(@D): $$((SECONDS - start)) s"; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(@D)/run.log | tail -1); echo "$$verdict"; \
+	[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || { rm -f $@.part; exit 1; }; }
+
+# The run with delays is judged as the netlist runs are, with the SRAM
+# models timed at their pins: SDF file, run folder.
+power_timing = $(SDF_TIMING_CHECKS) $(2)/run.log $(2)/violations.tsv --accepted $(SDF_ACCEPTED) \
+	--settle-ns $(POWER_SETTLE_NS) --wires-missing $(SDF_OUTPUT_PINS) --sdf $(1) \
+	$(foreach macro,$(LANE_SRAM) $(TOP_SRAM),--shell-macro $(macro)) > $(2)/timing.txt
+
+# Prerequisites that name sign-off's folders expand late, since the checks
+# below set those folders.
+$(POWER_BUILD)/delays/lane0.saif: $(SDF_BUILD)/typical.sdf $$(POWER_INPUTS)
+	@test -n "$(SIMULATE_SDF_SHELLS)" || { echo "SIMULATE_SDF_SHELLS, the simulator's command with delays, is not set"; exit 1; }
+	@$(call power_sim,$(SIMULATE_SDF_SHELLS),$(call sdf_annotate,$(SDF_TRIPLE_typical),maribo_iqc_tb.dut,$<,$(@D)/violations.tsv))
+	@$(call power_timing,$<,$(@D)); status=$$?; cat $(@D)/timing.txt; [ $$status -eq 0 ] || { rm -f $@.part; exit 1; }
+	@mv $@.part $@
+
+$(POWER_BUILD)/no-delays/lane0.saif: $$(POWER_INPUTS)
+	@test -n "$(SIMULATE_NETLIST)" || { echo "SIMULATE_NETLIST, the simulator's netlist command, is not set"; exit 1; }
+	@$(call power_sim,$(SIMULATE_NETLIST))
+	@mv $@.part $@
+
+# Power of the routed lane with each activity. A run's entry is its label,
+# activity and the workload's cycles as the bench counted them: label, run
+# folder.
+power_entry = {$(1) $(2)/lane0.saif $$(sed -n 's/^workload: .* \([0-9]*\) cycles$$/\1/p' $(2)/run.log)}
+power_run = mkdir -p $(1) && \
+	POWER_OUT=$(1) POWER_RUNS="$(2)" POWER_PERIOD_NS=$(CORE_PERIOD) POWER_ANNOTATED_PCT=$(POWER_ANNOTATED_PCT) \
+	POWER_LIBERTY="$(CELL_TYPICAL) $(call sram_typical,$(LANE_SRAM))" POWER_LANE=$(LANE) POWER_SCOPE=$(POWER_SCOPE) \
+	POWER_NETLIST=$(LANE_SIGNOFF)/layout/final.v POWER_SPEF=$(call lane_spef,$(corner_typical)) POWER_CORNER=$(corner_typical) \
+	POWER_SDC=constraints/$(LANE).sdc sta -no_splash -exit -threads $(CHECK_THREADS) scripts/lane_power.tcl > $(1)/power.log 2>&1; \
+	status=$$?; grep -q '^power run complete' $(1)/power.log || { grep -v '^Warning' $(1)/power.log | tail -20; echo "the power run did not reach its end"; exit 1; }; \
+	grep '^\(pass\|FAIL\)' $(1)/lane_power.txt; [ $$status -eq 0 ]
+
+$(POWER_BUILD)/lane_power.txt: $(POWER_BUILD)/delays/lane0.saif $(POWER_BUILD)/no-delays/lane0.saif scripts/lane_power.tcl \
+	constraints/$(LANE).sdc $$(LANE_SIGNOFF)/layout/final.v $$(call lane_spef,$$(corner_typical))
+	@$(call power_run,$(@D),$(call power_entry,delays,$(@D)/delays) $(call power_entry,no-delays,$(@D)/no-delays)) || { rm -f $@; exit 1; }
+
+.PHONY: lane-power-delays lane-power-delays-case lane-power-delays-sdf-case
+lane-power-delays: $(POWER_BUILD)/lane_power.txt
+	@sed -n '/^$$/,$$p' $<
+
+# The activity with delays as a run of the RTL would give it: only nets that
+# keep an RTL name, which leaves out every net that synthesis and the layout
+# made. The power run must refuse it on its coverage.
+lane-power-delays-case: $(POWER_BUILD)/lane_power.txt tests/cases/lane_power_rtl_names.awk
+	@mkdir -p $(POWER_BUILD)/case/delays
+	awk -f tests/cases/lane_power_rtl_names.awk $(POWER_BUILD)/delays/lane0.saif > $(POWER_BUILD)/case/delays/lane0.saif
+	@cp $(POWER_BUILD)/delays/run.log $(POWER_BUILD)/case/delays/run.log
+	@! cmp -s $(POWER_BUILD)/delays/lane0.saif $(POWER_BUILD)/case/delays/lane0.saif || { echo "the recipe changed nothing"; exit 1; }
+	@if ( $(call power_run,$(POWER_BUILD)/case,$(call power_entry,delays,$(POWER_BUILD)/case/delays) $(call power_entry,no-delays,$(POWER_BUILD)/no-delays)) ); then \
+	  echo "the power run passed an activity that leaves out most of the lane"; exit 1; fi
+	@grep -q '^FAIL  delays: activity of' $(POWER_BUILD)/case/lane_power.txt || { echo "the power run failed, but not on coverage"; exit 1; }
+	@echo "refused, as it should be"
+
+# The typical SDF with every path and wire taken out, so that only the
+# timing checks remain. The bench's watchdog ends the run after 2 us, and
+# the judge must refuse it for having no delays.
+POWER_SDF_CASE := $(POWER_BUILD)/sdf-case
+
+lane-power-delays-sdf-case: $(SDF_BUILD)/typical.sdf $$(POWER_INPUTS) tests/cases/sdf_no_delays.sed
+	@mkdir -p $(POWER_SDF_CASE)
+	sed -f tests/cases/sdf_no_delays.sed $< > $(POWER_SDF_CASE)/case.sdf
+	@! cmp -s $< $(POWER_SDF_CASE)/case.sdf || { echo "the recipe changed nothing"; exit 1; }
+	@printf '%s\n' $(POWER_FILES) > $(POWER_SDF_CASE)/files.f
+	@$(SIMULATE_SDF_SHELLS) -f $(POWER_SDF_CASE)/files.f --top maribo_iqc_tb \
+	  $(call sdf_annotate,$(SDF_TRIPLE_typical),maribo_iqc_tb.dut,$(POWER_SDF_CASE)/case.sdf,$(POWER_SDF_CASE)/violations.tsv) \
+	  +test=workload +period_ns=$(CORE_PERIOD) +watchdog_us=2 > $(POWER_SDF_CASE)/run.log 2>&1; \
+	$(call power_timing,$(POWER_SDF_CASE)/case.sdf,$(POWER_SDF_CASE)) && { echo "the judge passed a run without delays"; exit 1; }; \
+	grep '^FAIL' $(POWER_SDF_CASE)/timing.txt; \
+	grep -q '^FAIL  the SDF applied 0 paths and 0 wires' $(POWER_SDF_CASE)/timing.txt \
+	  || { echo "the run failed, but not for its missing delays"; exit 1; }
+	@echo "refused, as it should be"
+
 # Checks of our own across the levels: flat timing of the top with the four
 # routed lanes, clock latency by level, hold buffers, utilization and lane
 # channels, and static drop under the MBIST run. They read the lane's
@@ -699,6 +801,7 @@ corner_fast := fast_1p32V_m40C
 corner_typical := typ_1p20V_25C
 liberty_slow := $(CELL_SLOW) $(call sram_slow,$(LANE_SRAM)) $(call sram_slow,$(TOP_SRAM))
 liberty_fast := $(CELL_FAST) $(call sram_fast,$(LANE_SRAM)) $(call sram_fast,$(TOP_SRAM))
+liberty_typical := $(CELL_TYPICAL) $(call sram_typical,$(LANE_SRAM)) $(call sram_typical,$(TOP_SRAM))
 
 # The top's data: its sign-off output once there is one, else its latest
 # database, with wires estimated from the placement
