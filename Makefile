@@ -971,6 +971,98 @@ check-ir-mbist-case: $(CHECK_BUILD)/mbist/window.vcd
 	@grep -q '^FAIL  $(LANE) VDD' $(CHECK_BUILD)/ir-case/ir.txt || { echo "the drop check passed a limit below its figure"; exit 1; }
 	@echo "refused, as it should be"
 
+# Power of the workload run by window
+# Sign-off's own runs give the whole run. The frames, and the rest before
+# and after them, are read from the workload on the final netlists by a
+# monitor beside the locked bench, and each is run at the lane and then at
+# the top with the lanes at that run's figure. At each level the frames and
+# the rest, weighted by their lengths, must give the whole run within
+# POWER_TOLERANCE_PCT.
+POWER_BUILD := $(CHECK_BUILD)/power
+POWER_WINDOWS := frames before after
+POWER_TOLERANCE_PCT := 1
+POWER_SIGNOFF_$(LANE) := $(LANE_SIGNOFF)
+POWER_SIGNOFF_$(TOP) := $(TOP_SIGNOFF)
+POWER_LIBERTY_$(LANE) := $(CELL_TYPICAL) $(call sram_typical,$(LANE_SRAM)) $(call sram_typical,$(TOP_SRAM))
+POWER_LIBERTY_$(TOP) := $(POWER_LIBERTY_$(LANE)) $(LANE_VIEWS)/$(LANE)_typical.lib
+POWER_RUNS := $(foreach level,$(LANE) $(TOP),$(foreach window,$(POWER_WINDOWS),$(POWER_BUILD)/runs/$(level)-$(window)/report.json))
+POWER_UNITS := $(foreach level,$(LANE) $(TOP),$(foreach window,whole $(POWER_WINDOWS),$(POWER_BUILD)/units/$(level)-$(window).tsv))
+power_level = $(firstword $(subst -, ,$(1)))
+
+$(POWER_BUILD)/signoff.sum: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(foreach level,$(LANE) $(TOP),$(foreach file,report.json layout/final.v power/instances.tsv,$(POWER_SIGNOFF_$(level))/$(file))) \
+	  || { echo "the power windows read sign-off's runs of both levels, with their netlists and power tables"; exit 1; }
+
+$(POWER_BUILD)/windows.txt: $(POWER_BUILD)/signoff.sum tests/netlist/frames_monitor.sv $(BENCH_FILES) $(BENCH_MODELS)
+	@printf '%s\n' rtl/iqc_pkg.sv $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) $(TOP_SIGNOFF)/layout/final.v \
+	  $(LANE_SIGNOFF)/layout/final.v $(CELL_MODELS) $(filter-out %_pkg.sv,$(BENCH_FILES)) tests/netlist/frames_monitor.sv > $(@D)/workload.f
+	@$(SIMULATE_NETLIST) -f $(@D)/workload.f --top maribo_iqc_tb --top frames_monitor +test=workload +period_ns=$(CORE_PERIOD) \
+	  > $(@D)/workload.log 2>&1; status=$$?; grep -E '^(workload:|WINDOW|BENCH)' $(@D)/workload.log; \
+	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(@D)/workload.log || { echo "the workload run on the final netlists failed"; exit 1; }
+	@grep '^WINDOW ' $(@D)/workload.log > $@
+
+# One window's sign-off run: configuration, output folder
+power_run = mkdir -p $(dir $(2)) && signoff run $(1) --only power --out $(2) -j $(CHECK_THREADS) > $(2).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR) |note: activity is counted|^figures' $(2).log; \
+	[ $$status -eq 0 ] && grep -q '^PASS  power' $(2).log || { echo "the power run of $(1) failed"; exit 1; }
+
+# A configuration is written again only when its text changes.
+power_config = python3 scripts/power_windows.py config --windows $(POWER_BUILD)/windows.txt --out $(1).new $(2) && \
+	{ cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
+$(POWER_BUILD)/configs/$(LANE)-%.toml: $(POWER_BUILD)/windows.txt signoff/power/$(LANE).toml.in scripts/power_windows.py
+	@mkdir -p $(@D)
+	@$(call power_config,$@,--template signoff/power/$(LANE).toml.in --level $(LANE) --window $*)
+
+$(POWER_BUILD)/configs/$(TOP)-%.toml: $(POWER_BUILD)/runs/$(LANE)-%/report.json $(POWER_BUILD)/windows.txt \
+	  signoff/power/$(TOP).toml.in scripts/power_windows.py
+	@mkdir -p $(@D)
+	@$(call power_config,$@,--template signoff/power/$(TOP).toml.in --level $(TOP) --window $* --lane-report $<)
+
+$(POWER_BUILD)/runs/%/report.json: $(POWER_BUILD)/configs/%.toml $(POWER_BUILD)/signoff.sum
+	@echo "power over the $(lastword $(subst -, ,$*)) window at $(call power_level,$*)"
+	@$(call power_run,$<,$(@D))
+
+# Unit tables: level, run folder, output
+power_units = mkdir -p $(dir $(3)) && python3 scripts/power_units.py --level $(1) --netlist $(2)/layout/final.v \
+	--instances $(2)/power/instances.tsv --liberty $(POWER_LIBERTY_$(1)) --out $(3)
+
+$(POWER_BUILD)/units/%-whole.tsv: $(POWER_BUILD)/signoff.sum scripts/power_units.py
+	@$(call power_units,$*,$(POWER_SIGNOFF_$*),$@)
+
+$(POWER_BUILD)/units/%.tsv: $(POWER_BUILD)/runs/%/report.json scripts/power_units.py
+	@$(call power_units,$(call power_level,$*),$(POWER_BUILD)/runs/$*,$@)
+
+# Summary and check: runs folder, units folder, output
+power_summary = python3 scripts/power_windows.py summary --windows $(POWER_BUILD)/windows.txt --lane-signoff $(LANE_SIGNOFF) \
+	--top-signoff $(TOP_SIGNOFF) --runs $(1) --units $(2) --period-ns $(CORE_PERIOD) --tolerance-pct $(POWER_TOLERANCE_PCT) --out $(3)
+
+.PHONY: power-windows power-windows-case
+power-windows: $(POWER_RUNS) $(POWER_UNITS) scripts/power_windows.py
+	@$(call power_summary,$(POWER_BUILD)/runs,$(POWER_BUILD)/units,$(POWER_BUILD)/summary.txt)
+	@echo "summary in $(POWER_BUILD)/summary.txt"
+
+# The block's frames with each lane at its whole-run figure, as a window set
+# at the top alone would give: the weighted windows must miss the whole run.
+POWER_CASE := $(POWER_BUILD)/case
+power-windows-case: $(POWER_RUNS) $(POWER_UNITS) scripts/power_windows.py tests/cases/power_lanes_whole_run.sed
+	@rm -rf $(POWER_CASE) && mkdir -p $(POWER_CASE)/runs $(POWER_CASE)/units
+	sed -f tests/cases/power_lanes_whole_run.sed $(POWER_BUILD)/configs/$(TOP)-frames.toml > $(POWER_CASE)/$(TOP)-frames.toml
+	@! cmp -s $(POWER_BUILD)/configs/$(TOP)-frames.toml $(POWER_CASE)/$(TOP)-frames.toml || { echo "the recipe changed nothing"; exit 1; }
+	@$(call power_run,$(POWER_CASE)/$(TOP)-frames.toml,$(POWER_CASE)/runs/$(TOP)-frames)
+	@$(call power_units,$(TOP),$(POWER_CASE)/runs/$(TOP)-frames,$(POWER_CASE)/units/$(TOP)-frames.tsv)
+	@for run in $(filter-out $(TOP)-frames,$(foreach level,$(LANE) $(TOP),$(addprefix $(level)-,$(POWER_WINDOWS)))); do \
+	  ln -s $(CURDIR)/$(POWER_BUILD)/runs/$$run $(POWER_CASE)/runs/$$run; done
+	@for table in $(filter-out %/$(TOP)-frames.tsv,$(POWER_UNITS)); do ln -s $(CURDIR)/$$table $(POWER_CASE)/units/; done
+	@if $(call power_summary,$(POWER_CASE)/runs,$(POWER_CASE)/units,$(POWER_CASE)/summary.txt); then \
+	  echo "the check passed windows that miss the whole run"; exit 1; fi
+	@grep -E '^FAIL  maribo_iqc(,| frames:)' $(POWER_CASE)/summary.txt
+	@grep -q '^FAIL  maribo_iqc frames: lanes count' $(POWER_CASE)/summary.txt \
+	  && grep -q '^FAIL  maribo_iqc, the block: frames and rest weighted' $(POWER_CASE)/summary.txt \
+	  || { echo "refused for another reason"; exit 1; }
+	@echo "refused, as it should be"
+
 # Test description for the chip's test controller, with its flop-by-flop
 # scan order, from the final layout's scan reports and DEFs, the constraints,
 # and the MBIST runs of the bench on the RTL and of the netlist bench on the
