@@ -56,16 +56,22 @@ module iqc_engine
   logic new_read;
   logic freeze;
   logic advance;
+  logic active;
+  logic schedule_step;
 
   assign start = phase == 3'd0 && record_waiting && !capture_busy && !stop;
   assign idle = !new_valid && !old_valid;
 
-  // The engine's own clock runs only while it has work.
+  // The engine's own clock runs only while it has work. The data banks below have gates of their own
+  // on clk, with this condition folded into an enable only where their load condition does not imply
+  // it, so that no gate stands behind another.
   logic engine_clk;
+
+  assign active = new_valid || old_valid || (record_waiting && !stop);
 
   iqc_clock_gate u_clock_gate (
     .clk      (clk),
-    .enable   (new_valid || old_valid || (record_waiting && !stop)),
+    .enable   (active),
     .scan_en  (scan_en),
     .gated_clk(engine_clk)
   );
@@ -81,6 +87,7 @@ module iqc_engine
                   || (table_request && table_blocked && !late_read)
                   || waiting;
   assign advance = !freeze;
+  assign schedule_step = active && advance;
   assign update_done = phase == 3'd5 && old_valid && advance;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
@@ -110,17 +117,23 @@ module iqc_engine
   logic [1:0] new_lane;
   logic [5:0] new_entry;
   logic [3:0] new_shift;
+  logic record_clk;
 
-  always_ff @(posedge engine_clk) begin
-    if (phase == 3'd2 && new_valid) begin
-      x <= capture_data0[31:0];
-      y <= capture_data0[63:32];
-      u <= capture_data1[31:0];
-      new_index <= capture_data1[32 +: INDEX_WIDTH];
-      new_lane <= capture_data1[42:41];
-      new_entry <= capture_data1[48:43];
-      new_shift <= mu_shift;
-    end
+  iqc_clock_gate u_record_gate (
+    .clk      (clk),
+    .enable   (phase == 3'd2 && new_valid),
+    .scan_en  (scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    x <= capture_data0[31:0];
+    y <= capture_data0[63:32];
+    u <= capture_data1[31:0];
+    new_index <= capture_data1[32 +: INDEX_WIDTH];
+    new_lane <= capture_data1[42:41];
+    new_entry <= capture_data1[48:43];
+    new_shift <= mu_shift;
   end
 
   assign reference_row = new_entry;
@@ -129,13 +142,19 @@ module iqc_engine
   logic [INDEX_WIDTH-1:0] old_index;
   logic [1:0] old_lane;
   logic [3:0] old_shift;
+  logic old_clk;
 
-  always_ff @(posedge engine_clk) begin
-    if (phase == 3'd5 && advance) begin
-      old_index <= new_index;
-      old_lane <= new_lane;
-      old_shift <= new_shift;
-    end
+  iqc_clock_gate u_old_gate (
+    .clk      (clk),
+    .enable   (schedule_step && phase == 3'd5),
+    .scan_en  (scan_en),
+    .gated_clk(old_clk)
+  );
+
+  always_ff @(posedge old_clk) begin
+    old_index <= new_index;
+    old_lane <= new_lane;
+    old_shift <= new_shift;
   end
 
   // Read after write on one word. The B word sits in the partner of the A word's lane, so a match of
@@ -174,11 +193,18 @@ module iqc_engine
   assign arriving_r = 17'(signed'(reference_tone[15:0])) - 17'(signed'(y[15:0]));
   assign arriving_i = 17'(signed'(reference_tone[31:16])) - 17'(signed'(y[31:16]));
 
-  always_ff @(posedge engine_clk) begin
-    if (tone_captured) begin
-      error_r <= arriving_r;
-      error_i <= arriving_i;
-    end
+  logic error_clk;
+
+  iqc_clock_gate u_error_gate (
+    .clk      (clk),
+    .enable   (tone_captured),
+    .scan_en  (scan_en),
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error_r <= arriving_r;
+    error_i <= arriving_i;
   end
 
   // Stage use by phase. A tone's arithmetic runs from its GB_r operands in phase 3 to its GA_i shift
@@ -196,40 +222,46 @@ module iqc_engine
   logic signed [16:0] factor1;
   logic signed [15:0] bin0;
   logic signed [15:0] bin1;
+  logic operand_clk;
 
   assign operand_load = phase == 3'd0 || phase == 3'd3 || phase == 3'd4 || phase == 3'd5;
 
+  iqc_clock_gate u_operand_gate (
+    .clk      (clk),
+    .enable   (schedule_step && operand_load),
+    .scan_en  (scan_en),
+    .gated_clk(operand_clk)
+  );
+
   // The tone normally arrives in phase 5, the cycle that takes the GA_r operands, so these come
   // straight from the subtractors while it arrives and from the error registers after a stall.
-  always_ff @(posedge engine_clk) begin
-    if (advance && operand_load) begin
-      case (phase)
-        3'd3: begin
-          factor0 <= 17'(signed'(u[15:0]));
-          bin0 <= x[15:0];
-          factor1 <= 17'(signed'(u[31:16]));
-          bin1 <= x[31:16];
-        end
-        3'd4: begin
-          factor0 <= 17'(signed'(u[15:0]));
-          bin0 <= x[31:16];
-          factor1 <= 17'(signed'(u[31:16]));
-          bin1 <= x[15:0];
-        end
-        3'd5: begin
-          factor0 <= tone_captured ? arriving_r : error_r;
-          bin0 <= x[15:0];
-          factor1 <= tone_captured ? arriving_i : error_i;
-          bin1 <= x[31:16];
-        end
-        default: begin
-          factor0 <= error_i;
-          bin0 <= x[15:0];
-          factor1 <= error_r;
-          bin1 <= x[31:16];
-        end
-      endcase
-    end
+  always_ff @(posedge operand_clk) begin
+    case (phase)
+      3'd3: begin
+        factor0 <= 17'(signed'(u[15:0]));
+        bin0 <= x[15:0];
+        factor1 <= 17'(signed'(u[31:16]));
+        bin1 <= x[31:16];
+      end
+      3'd4: begin
+        factor0 <= 17'(signed'(u[15:0]));
+        bin0 <= x[31:16];
+        factor1 <= 17'(signed'(u[31:16]));
+        bin1 <= x[15:0];
+      end
+      3'd5: begin
+        factor0 <= tone_captured ? arriving_r : error_r;
+        bin0 <= x[15:0];
+        factor1 <= tone_captured ? arriving_i : error_i;
+        bin1 <= x[31:16];
+      end
+      default: begin
+        factor0 <= error_i;
+        bin0 <= x[15:0];
+        factor1 <= error_r;
+        bin1 <= x[31:16];
+      end
+    endcase
   end
 
   // Partial products. Each 17x16 product is formed as two 17x8 parts, the low byte of the bin
@@ -239,16 +271,22 @@ module iqc_engine
   logic signed [25:0] low1;
   logic signed [24:0] high0;
   logic signed [24:0] high1;
+  logic product_clk;
 
   assign product_load = phase == 3'd0 || phase == 3'd1 || phase == 3'd4 || phase == 3'd5;
 
-  always_ff @(posedge engine_clk) begin
-    if (advance && product_load) begin
-      low0 <= factor0 * signed'({1'b0, bin0[7:0]});
-      high0 <= factor0 * signed'(bin0[15:8]);
-      low1 <= factor1 * signed'({1'b0, bin1[7:0]});
-      high1 <= factor1 * signed'(bin1[15:8]);
-    end
+  iqc_clock_gate u_product_gate (
+    .clk      (clk),
+    .enable   (schedule_step && product_load),
+    .scan_en  (scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    low0 <= factor0 * signed'({1'b0, bin0[7:0]});
+    high0 <= factor0 * signed'(bin0[15:8]);
+    low1 <= factor1 * signed'({1'b0, bin1[7:0]});
+    high1 <= factor1 * signed'(bin1[15:8]);
   end
 
   // Dither and sign for the next cycle's sum, one LFSR value for all four sums of a tone
@@ -278,20 +316,35 @@ module iqc_engine
     endcase
   end
 
+  logic dither_clk;
+
+  iqc_clock_gate u_dither_gate (
+    .clk      (clk),
+    .enable   (schedule_step),
+    .scan_en  (scan_en),
+    .gated_clk(dither_clk)
+  );
+
   // The mask stops at bit 30 even for the largest shift, so bit 31 is not kept.
-  always_ff @(posedge engine_clk) begin
-    if (advance) begin
-      dither <= 31'(dither_word & dither_mask);
-      subtract <= phase == 3'd4 || phase == 3'd1;
-    end
+  always_ff @(posedge dither_clk) begin
+    dither <= 31'(dither_word & dither_mask);
+    subtract <= phase == 3'd4 || phase == 3'd1;
   end
 
-  // The LFSR steps once a tone, after the old tone's last sum. It stays on the free-running clock, so
-  // that its reset value of 1 is loaded even where a simulator sees no reset edge at time zero.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The LFSR steps once a tone, after the old tone's last sum.
+  logic lfsr_clk;
+
+  iqc_clock_gate u_lfsr_gate (
+    .clk      (clk),
+    .enable   (phase == 3'd2 && old_valid),
+    .scan_en  (scan_en),
+    .gated_clk(lfsr_clk)
+  );
+
+  always_ff @(posedge lfsr_clk or negedge rst_n) begin
     if (!rst_n) begin
       lfsr <= 32'd1;
-    end else if (phase == 3'd2 && old_valid) begin
+    end else begin
       lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
     end
   end
@@ -304,6 +357,7 @@ module iqc_engine
   logic signed [34:0] gradient;
   // verilator lint_on UNUSEDSIGNAL
   logic signed [18:0] sum;
+  logic sum_clk;
 
   assign sum_load = phase == 3'd0 || phase == 3'd1 || phase == 3'd2 || phase == 3'd5;
   assign product0 = 35'(low0) + (35'(high0) <<< 8);
@@ -312,10 +366,15 @@ module iqc_engine
   // Only the bits above the fixed shift of 16 are kept.
   assign gradient = subtract ? product0 - product1 + 35'(dither) : product0 + product1 + 35'(dither);
 
-  always_ff @(posedge engine_clk) begin
-    if (advance && sum_load) begin
-      sum <= gradient[34:16];
-    end
+  iqc_clock_gate u_sum_gate (
+    .clk      (clk),
+    .enable   (schedule_step && sum_load),
+    .scan_en  (scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= gradient[34:16];
   end
 
   // Shifts by mu_shift, all of the old tone
@@ -325,18 +384,34 @@ module iqc_engine
   logic signed [18:0] delta_b_r;
   logic signed [18:0] delta_b_i;
 
+  logic [3:0] delta_clk;
+
   assign delta = sum >>> old_shift;
 
-  always_ff @(posedge engine_clk) begin
-    if (advance) begin
-      case (phase)
-        3'd0:    delta_b_r <= delta;
-        3'd1:    delta_b_i <= delta;
-        3'd2:    delta_a_r <= delta;
-        3'd3:    delta_a_i <= delta;
-        default: ;
-      endcase
-    end
+  // One gate for each shift result, by the phase that takes it
+  for (genvar k = 0; k < 4; k++) begin : g_delta_gate
+    iqc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (schedule_step && phase == 3'(k)),
+      .scan_en  (scan_en),
+      .gated_clk(delta_clk[k])
+    );
+  end
+
+  always_ff @(posedge delta_clk[0]) begin
+    delta_b_r <= delta;
+  end
+
+  always_ff @(posedge delta_clk[1]) begin
+    delta_b_i <= delta;
+  end
+
+  always_ff @(posedge delta_clk[2]) begin
+    delta_a_r <= delta;
+  end
+
+  always_ff @(posedge delta_clk[3]) begin
+    delta_a_i <= delta;
   end
 
   // A and B words of the old tone, taken from the return register or held if they came early
@@ -366,11 +441,19 @@ module iqc_engine
     end
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (table_return && !consume) begin
-      held_a <= return_a_word;
-      held_b <= return_b_word;
-    end
+  // Words return only while their tone is old, so the engine's own condition is not needed here.
+  logic held_clk;
+
+  iqc_clock_gate u_held_gate (
+    .clk      (clk),
+    .enable   (table_return && !consume),
+    .scan_en  (scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_a <= return_a_word;
+    held_b <= return_b_word;
   end
 
   // verilator lint_off SYNCASYNCNET
@@ -407,12 +490,18 @@ module iqc_engine
 
   logic [31:0] write_a;
   logic [31:0] write_b;
+  logic write_clk;
 
-  always_ff @(posedge engine_clk) begin
-    if (consume) begin
-      write_a <= {add_a(a_word[31:16], delta_a_i), add_a(a_word[15:0], delta_a_r)};
-      write_b <= {subtract_b(b_word[16 +: W], delta_b_i), subtract_b(b_word[W-1:0], delta_b_r)};
-    end
+  iqc_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (consume),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_a <= {add_a(a_word[31:16], delta_a_i), add_a(a_word[15:0], delta_a_r)};
+    write_b <= {subtract_b(b_word[16 +: W], delta_b_i), subtract_b(b_word[W-1:0], delta_b_r)};
   end
 
   // Table accesses: the new tone reads in phase 4, the old tone writes in phase 5 or reads late
