@@ -21,6 +21,7 @@ module iqc_registers
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        request,
   input  logic        request_write,
@@ -96,13 +97,19 @@ module iqc_registers
   logic command_write;
   logic [11:0] command_address;
   logic [31:0] command_data;
+  logic command_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      command_write <= request_write;
-      command_address <= request_address;
-      command_data <= request_data;
-    end
+  iqc_clock_gate u_command_gate (
+    .clk      (clk),
+    .enable   (start),
+    .scan_en  (scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_write <= request_write;
+    command_address <= request_address;
+    command_data <= request_data;
   end
 
   // Table window decode
@@ -197,25 +204,43 @@ module iqc_registers
   // Register writes
   logic register_write;
   logic [6:0] count_written;
+  logic control_clk;
+  logic tone_count_clk;
 
   assign register_write = execute_done && command_write;
   assign count_written = command_data[6:0] > 7'(TONES) ? 7'(TONES) : command_data[6:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  iqc_clock_gate u_control_gate (
+    .clk      (clk),
+    .enable   (register_write && command_address == ADDR_CTRL),
+    .scan_en  (scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       bypass <= 1'b1;
       cal_enable <= 1'b0;
       mu_shift <= 4'd4;
+    end else begin
+      bypass <= command_data[0];
+      cal_enable <= command_data[1];
+      mu_shift <= command_data[7:4];
+    end
+  end
+
+  iqc_clock_gate u_tone_count_gate (
+    .clk      (clk),
+    .enable   (register_write && command_address == ADDR_TONE_COUNT),
+    .scan_en  (scan_en),
+    .gated_clk(tone_count_clk)
+  );
+
+  always_ff @(posedge tone_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tone_count <= '0;
-    end else if (register_write) begin
-      if (command_address == ADDR_CTRL) begin
-        bypass <= command_data[0];
-        cal_enable <= command_data[1];
-        mu_shift <= command_data[7:4];
-      end
-      if (command_address == ADDR_TONE_COUNT) begin
-        tone_count <= count_written;
-      end
+    end else begin
+      tone_count <= count_written;
     end
   end
 
@@ -236,7 +261,6 @@ module iqc_registers
     if (!rst_n) begin
       overflow <= 1'b0;
       frame_error <= 1'b0;
-      cal_count <= '0;
     end else begin
       if (overflow_event) begin
         overflow <= 1'b1;
@@ -248,9 +272,23 @@ module iqc_registers
       end else if (frame_error_clear) begin
         frame_error <= 1'b0;
       end
-      if (update_done) begin
-        cal_count <= cal_count + 16'd1;
-      end
+    end
+  end
+
+  logic cal_count_clk;
+
+  iqc_clock_gate u_cal_count_gate (
+    .clk      (clk),
+    .enable   (update_done),
+    .scan_en  (scan_en),
+    .gated_clk(cal_count_clk)
+  );
+
+  always_ff @(posedge cal_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_count <= '0;
+    end else begin
+      cal_count <= cal_count + 16'd1;
     end
   end
 
@@ -258,32 +296,67 @@ module iqc_registers
   logic [3:0] select_written;
   logic wide_written;
   logic [8:0] index_next;
+  logic select_write;
+  logic index_write;
+  logic select_clk;
+  logic index_clk;
 
   assign select_written = command_data[3:0];
   assign wide_written = select_written[1:0] == 2'd3 && select_written != 4'd15;
   assign index_next = wide_selected ? {2'b00, table_index[6:0] + 7'd1} : table_index + 9'd1;
+  assign select_write = register_write && command_address == ADDR_TBL_SELECT;
+  assign index_write = register_write && command_address == ADDR_TBL_INDEX;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  iqc_clock_gate u_select_gate (
+    .clk      (clk),
+    .enable   (select_write),
+    .scan_en  (scan_en),
+    .gated_clk(select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_select <= '0;
-      table_index <= '0;
-    end else if (register_write && command_address == ADDR_TBL_SELECT) begin
+    end else begin
       table_select <= select_written;
-      if (wide_written) begin
-        table_index[8:7] <= 2'b00;
-      end
-    end else if (register_write && command_address == ADDR_TBL_INDEX) begin
+    end
+  end
+
+  // A select write reaches the index only when it opens a 64x64 table, and a table data access
+  // never coincides with a register write to the select or index.
+  iqc_clock_gate u_index_gate (
+    .clk      (clk),
+    .enable   ((select_write && wide_written) || index_write || (complete && table_data)),
+    .scan_en  (scan_en),
+    .gated_clk(index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_index <= '0;
+    end else if (select_write) begin
+      table_index[8:7] <= 2'b00;
+    end else if (index_write) begin
       table_index <= wide_selected ? {2'b00, command_data[6:0]} : command_data[8:0];
-    end else if (complete && table_data) begin
+    end else begin
       table_index <= index_next;
     end
   end
 
   // Low half of a 64-bit row, written with the next high half
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic low_half_clk;
+
+  iqc_clock_gate u_low_half_gate (
+    .clk      (clk),
+    .enable   (register_write && table_data && wide_selected && !high_half),
+    .scan_en  (scan_en),
+    .gated_clk(low_half_clk)
+  );
+
+  always_ff @(posedge low_half_clk or negedge rst_n) begin
     if (!rst_n) begin
       low_half <= '0;
-    end else if (register_write && table_data && wide_selected && !high_half) begin
+    end else begin
       low_half <= command_data;
     end
   end
@@ -323,10 +396,17 @@ module iqc_registers
 
   assign table_value = !wide_selected ? lane_word : high_half ? wide_word[63:32] : wide_word[31:0];
 
-  always_ff @(posedge clk) begin
-    if (complete) begin
-      core_rdata <= command_write ? '0 : state == RETURN ? table_value : register_value;
-    end
+  logic read_data_clk;
+
+  iqc_clock_gate u_read_data_gate (
+    .clk      (clk),
+    .enable   (complete),
+    .scan_en  (scan_en),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    core_rdata <= command_write ? '0 : state == RETURN ? table_value : register_value;
   end
 
   // Acknowledge and busy levels towards reg_clk

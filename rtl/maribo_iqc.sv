@@ -164,6 +164,7 @@ module maribo_iqc
   iqc_registers u_registers (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .request        (request),
     .request_write  (request_write),
     .request_address(request_address),
