@@ -5,6 +5,7 @@
 module iqc_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -80,12 +81,19 @@ module iqc_reg_port (
   end
 
   // Held fields
-  always_ff @(posedge reg_clk) begin
-    if (accept) begin
-      request_write <= reg_write;
-      request_address <= reg_addr;
-      request_data <= reg_wdata;
-    end
+  logic held_clk;
+
+  iqc_clock_gate u_held_gate (
+    .clk      (reg_clk),
+    .enable   (accept),
+    .scan_en  (scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    request_write <= reg_write;
+    request_address <= reg_addr;
+    request_data <= reg_wdata;
   end
 
 endmodule

@@ -110,6 +110,7 @@ module maribo_iqc
   iqc_reg_port u_reg_port (
     .reg_clk        (reg_clk),
     .reg_rst_n      (register_rst_n),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
