@@ -9,6 +9,7 @@ module iqc_matcher
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   stop,
 
   input  logic                   beat_valid,
@@ -52,11 +53,23 @@ module iqc_matcher
 
   // Entries 0 to 2, loaded by register writes of their rows
   logic [ENTRY_WIDTH-1:0] early_entry [3];
+  logic [2:0] early_clk;
 
-  always_ff @(posedge clk) begin
-    if (snoop_write) begin
-      early_entry[snoop_row] <= place(snoop_bin);
+  for (genvar r = 0; r < 3; r++) begin : g_early
+    iqc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (snoop_write && snoop_row == 2'(r)),
+      .scan_en  (scan_en),
+      .gated_clk(early_clk[r])
+    );
+
+    logic [ENTRY_WIDTH-1:0] row;
+
+    always_ff @(posedge early_clk[r]) begin
+      row <= place(snoop_bin);
     end
+
+    assign early_entry[r] = row;
   end
 
   // Prefetch queue of entries 3 and up
@@ -185,10 +198,24 @@ module iqc_matcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_captured) begin
-      queue[queue_tail] <= place(reference_bin);
+  // Queue rows, each loaded when the tail points at it
+  logic [3:0] queue_clk;
+
+  for (genvar r = 0; r < 4; r++) begin : g_queue
+    iqc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (fetch_captured && queue_tail == 2'(r)),
+      .scan_en  (scan_en),
+      .gated_clk(queue_clk[r])
+    );
+
+    logic [ENTRY_WIDTH-1:0] row;
+
+    always_ff @(posedge queue_clk[r]) begin
+      row <= place(reference_bin);
     end
+
+    assign queue[r] = row;
   end
 
   // Entry p is always fetched by the time its beat can come.

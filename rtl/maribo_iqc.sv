@@ -252,6 +252,7 @@ module maribo_iqc
   iqc_matcher u_matcher (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .stop         (mbist_busy),
     .beat_valid   (beat_valid),
     .beat_zero    (beat_zero),
