@@ -11,6 +11,7 @@ module iqc_table_arbiter
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic                         beat_valid,
   input  logic [INDEX_WIDTH-1:0]       beat_index,
@@ -106,14 +107,20 @@ module iqc_table_arbiter
 
   // Return registers: the first lane of the access, and its pair
   logic [1:0] return_lane;
+  logic return_clk;
 
   assign return_lane = read_lane[RETURN_DELAY-2];
 
-  always_ff @(posedge clk) begin
-    if (engine_read[RETURN_DELAY-2] || register_read[RETURN_DELAY-2]) begin
-      return_a_word <= tbl_rdata[return_lane];
-      return_b_word <= tbl_rdata[return_lane ^ 2'd1];
-    end
+  iqc_clock_gate u_return_gate (
+    .clk      (clk),
+    .enable   (engine_read[RETURN_DELAY-2] || register_read[RETURN_DELAY-2]),
+    .scan_en  (scan_en),
+    .gated_clk(return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    return_a_word <= tbl_rdata[return_lane];
+    return_b_word <= tbl_rdata[return_lane ^ 2'd1];
   end
 
   assign engine_return = engine_read[RETURN_DELAY-1];

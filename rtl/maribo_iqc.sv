@@ -357,6 +357,7 @@ module maribo_iqc
   iqc_table_arbiter u_table_arbiter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_index      (beat_index),
     .engine_request  (engine_request),
