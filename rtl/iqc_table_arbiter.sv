@@ -52,33 +52,59 @@ module iqc_table_arbiter
 
   // Table registers towards the lanes
   logic [1:0] image_lane;
+  logic [LANES-1:0] access;
 
   assign image_lane = engine_lane ^ 2'd1;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      access[l] = engine_go ? (2'(l) == engine_lane || 2'(l) == image_lane) : register_grant && 2'(l) == register_lane;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_valid <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        tbl_valid[l] <= engine_go ? (2'(l) == engine_lane || 2'(l) == image_lane) : register_grant && 2'(l) == register_lane;
-      end
+      tbl_valid <= access;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
+  // A lane's command fields load only with an access of that lane, since the lane reads them only
+  // then.
+  logic [LANES-1:0] table_clk;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_table
+    iqc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (access[l]),
+      .scan_en  (scan_en),
+      .gated_clk(table_clk[l])
+    );
+
+    logic write;
+    logic [1:0] select;
+    logic [8:0] index;
+    logic [31:0] data;
+
+    always_ff @(posedge table_clk[l]) begin
       if (engine_go) begin
-        tbl_write[l] <= engine_write;
-        tbl_select[l] <= 2'(l) == engine_lane ? TABLE_A : TABLE_B;
-        tbl_index[l] <= engine_index;
-        tbl_wdata[l] <= 2'(l) == engine_lane ? engine_a_data : engine_b_data;
+        write <= engine_write;
+        select <= 2'(l) == engine_lane ? TABLE_A : TABLE_B;
+        index <= engine_index;
+        data <= 2'(l) == engine_lane ? engine_a_data : engine_b_data;
       end else begin
-        tbl_write[l] <= register_write;
-        tbl_select[l] <= register_select;
-        tbl_index[l] <= register_index;
-        tbl_wdata[l] <= register_data;
+        write <= register_write;
+        select <= register_select;
+        index <= register_index;
+        data <= register_data;
       end
     end
+
+    assign tbl_write[l] = write;
+    assign tbl_select[l] = select;
+    assign tbl_index[l] = index;
+    assign tbl_wdata[l] = data;
   end
 
   // Return tracking
@@ -98,7 +124,20 @@ module iqc_table_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The lane pipeline shifts only while a read is entering or in flight.
+  logic read_start;
+  logic read_clk;
+
+  assign read_start = (engine_go && !engine_write) || (register_grant && !register_write);
+
+  iqc_clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (read_start || |engine_read[RETURN_DELAY-3:0] || |register_read[RETURN_DELAY-3:0]),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_lane[0] <= engine_go ? engine_lane : register_lane;
     for (int i = 1; i < RETURN_DELAY - 1; i++) begin
       read_lane[i] <= read_lane[i-1];
