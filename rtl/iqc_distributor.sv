@@ -8,6 +8,7 @@ module iqc_distributor
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        in_valid,
   input  logic                        in_frame_start,
@@ -61,7 +62,16 @@ module iqc_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic input_clk;
+
+  iqc_clock_gate u_input_gate (
+    .clk      (clk),
+    .enable   (in_valid),
+    .scan_en  (scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     beat_data <= in_data;
   end
 
@@ -82,16 +92,34 @@ module iqc_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      bin_index[l] <= beat_index;
-      bin_data[l] <= beat_data[32*l +: 32];
+  // One gate for each lane's bin, index and image, so that each can sit beside its lane
+  logic [LANES-1:0] lane_clk;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    iqc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (beat_valid),
+      .scan_en  (scan_en),
+      .gated_clk(lane_clk[l])
+    );
+
+    logic [8:0] index;
+    logic [31:0] data;
+    logic [31:0] image;
+
+    always_ff @(posedge lane_clk[l]) begin
+      index <= beat_index;
+      data <= beat_data[32*l +: 32];
       if (l < 2 && beat_zero) begin
-        bin_image[l] <= beat_data[32*l +: 32];
+        image <= beat_data[32*l +: 32];
       end else begin
-        bin_image[l] <= beat_data[32*(l^1) +: 32];
+        image <= beat_data[32*(l^1) +: 32];
       end
     end
+
+    assign bin_index[l] = index;
+    assign bin_data[l] = data;
+    assign bin_image[l] = image;
   end
 
 endmodule

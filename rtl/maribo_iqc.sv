@@ -223,6 +223,7 @@ module maribo_iqc
   iqc_distributor u_distributor (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_frame_start (in_frame_start),
     .in_data        (in_data),
