@@ -9,6 +9,7 @@ module iqc_capture
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   stop,
   input  logic                   empty,
 
@@ -46,11 +47,33 @@ module iqc_capture
     end
   end
 
-  always_ff @(posedge clk) begin
-    line_info[0] <= {tone_entry, tone_lane, tone_index};
-    for (int i = 1; i < DELAY; i++) begin
-      line_info[i] <= line_info[i-1];
+  // Each stage's info loads only with the valid bit that travels into it
+  logic [DELAY-1:0] line_load;
+  logic [DELAY-1:0] line_clk;
+  logic [INFO_WIDTH-1:0] line_in [DELAY];
+
+  assign line_load = {line_valid[DELAY-2:0], tone};
+  assign line_in[0] = {tone_entry, tone_lane, tone_index};
+
+  for (genvar i = 1; i < DELAY; i++) begin : g_link
+    assign line_in[i] = line_info[i-1];
+  end
+
+  for (genvar i = 0; i < DELAY; i++) begin : g_line
+    iqc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (line_load[i]),
+      .scan_en  (scan_en),
+      .gated_clk(line_clk[i])
+    );
+
+    logic [INFO_WIDTH-1:0] stage;
+
+    always_ff @(posedge line_clk[i]) begin
+      stage <= line_in[i];
     end
+
+    assign line_info[i] = stage;
   end
 
   // Tap register
@@ -73,8 +96,16 @@ module iqc_capture
   end
 
   logic [INFO_WIDTH-1:0] record_info;
+  logic tap_clk;
 
-  always_ff @(posedge clk) begin
+  iqc_clock_gate u_tap_gate (
+    .clk      (clk),
+    .enable   (line_valid[DELAY-1]),
+    .scan_en  (scan_en),
+    .gated_clk(tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
     tone_bin <= tap_bin[lane];
     tone_result <= tap_result[lane];
     image_result <= tap_result[lane ^ 2'd1];

@@ -287,6 +287,7 @@ module maribo_iqc
   iqc_capture u_capture (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .stop          (mbist_busy),
     .empty         (mbist_start),
     .tone          (tone),
