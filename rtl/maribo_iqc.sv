@@ -583,8 +583,19 @@ module maribo_iqc
   // Scan chains are stitched by the flow, which puts one flop before every scan_out pin.
   assign scan_out = '0;
 
-  // Output register (edge 11), fed straight from the lane output registers
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // Output register (edge 11), fed straight from the lane output registers. It loads on a new beat
+  // and in the cycle after the last one, which clears it, because the lanes' res_data is 0 without
+  // res_valid.
+  logic output_clk;
+
+  iqc_clock_gate u_output_gate (
+    .clk      (clk),
+    .enable   (res_valid[0] || out_valid),
+    .scan_en  (scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       out_valid <= 1'b0;
       out_frame_start <= 1'b0;
