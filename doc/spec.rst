@@ -574,6 +574,44 @@ the band's registers, and balances its registers against the lanes' internal lat
 tree stays inside the register port block. Clock gates sit on the MBIST controllers and the calibration
 engine, which are idle most of the time.
 
+At the top, a bank of flops that loads on one condition has a gate of its own with that condition as
+enable, and loads on every edge of its gated clock, so it needs no hold mux. A bank that loaded on every
+cycle but matters only with a beat, a tone or a table access is gated on the valid that travels with its
+data. Each gate is the wrapper's ``sg13g2_slgcp_1`` on ``clk`` (``reg_clk`` for the held request fields),
+never behind another gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - banks and their enables
+   * - distributor
+     - input register on ``in_valid``; each lane's index, bin and image on ``beat_valid``
+   * - capture
+     - each stage of the tone delay line on the valid entering it; tap register on the last stage's valid
+   * - table arbiter
+     - each lane's command fields on that lane's access; read lane pipeline while a read enters or is in
+       flight; return words on a returning read
+   * - matcher
+     - each early entry on its row's snooped write; each queue row on the capture at its tail
+   * - register block
+     - command fields on start; read data on completion; ``CTRL``, ``TONE_COUNT``, ``CAL_COUNT``, window
+       select, window index and the low half of a row on their own writes or updates
+   * - register port
+     - held request fields on accept
+   * - engine
+     - record, old tone, error, operands, products, dither, sum, each shift result, held words, write
+       words and LFSR on their load conditions, with the engine's own condition folded in where the load
+       condition does not imply it
+   * - output register
+     - ``res_valid`` of lane 0 or ``out_valid``, so that the cycle after the last beat loads the lanes'
+       zero ``res_data`` and ``out_data`` reads 0 whenever ``out_valid`` is low
+
+The synchronizers, ``core_ack``, ``core_busy``, the beat markers and the control flops that set and clear
+on several conditions stay on the free clocks. In a two-state simulation a flop behind a closed gate is
+reset only by a falling edge of its reset, so the testbench runs the clock with ``rst_n`` high before it
+drops it.
+
 The SRAMs' clock pins are held to the registers' bound on insertion delay. Their read paths need no
 earlier clock: with each clock pin at its level's mean, the worst read into a capture flop keeps about
 1.0 ns of setup slack at the slow corner in the lane and 2.3 ns at the top. An early clock only eases
