@@ -47,7 +47,7 @@ module iqc_capture
     end
   end
 
-  // Each stage's info loads only with the valid bit that travels into it
+  // Line info, gated stage by stage
   logic [DELAY-1:0] line_load;
   logic [DELAY-1:0] line_clk;
   logic [INFO_WIDTH-1:0] line_in [DELAY];

@@ -92,7 +92,7 @@ module iqc_distributor
     end
   end
 
-  // One gate for each lane's bin, index and image, so that each can sit beside its lane
+  // Distributor registers, one gate per lane
   logic [LANES-1:0] lane_clk;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane

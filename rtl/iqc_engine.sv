@@ -62,9 +62,9 @@ module iqc_engine
   assign start = phase == 3'd0 && record_waiting && !capture_busy && !stop;
   assign idle = !new_valid && !old_valid;
 
-  // The engine's own clock runs only while it has work. The data banks below have gates of their own
-  // on clk, with this condition folded into an enable only where their load condition does not imply
-  // it, so that no gate stands behind another.
+  // The engine's own clock runs only while it has work. The data banks below are gated on clk itself,
+  // with this condition in their enables where the load condition does not imply it, to avoid gates in
+  // series.
   logic engine_clk;
 
   assign active = new_valid || old_valid || (record_waiting && !stop);
@@ -388,7 +388,7 @@ module iqc_engine
 
   assign delta = sum >>> old_shift;
 
-  // One gate for each shift result, by the phase that takes it
+  // Shift results, one gate each
   for (genvar k = 0; k < 4; k++) begin : g_delta_gate
     iqc_clock_gate u_gate (
       .clk      (clk),

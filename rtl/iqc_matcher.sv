@@ -198,7 +198,7 @@ module iqc_matcher
     end
   end
 
-  // Queue rows, each loaded when the tail points at it
+  // Queue rows
   logic [3:0] queue_clk;
 
   for (genvar r = 0; r < 4; r++) begin : g_queue

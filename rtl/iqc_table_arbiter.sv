@@ -70,8 +70,7 @@ module iqc_table_arbiter
     end
   end
 
-  // A lane's command fields load only with an access of that lane, since the lane reads them only
-  // then.
+  // Command fields, gated by lane
   logic [LANES-1:0] table_clk;
 
   for (genvar l = 0; l < LANES; l++) begin : g_table
@@ -124,7 +123,7 @@ module iqc_table_arbiter
     end
   end
 
-  // The lane pipeline shifts only while a read is entering or in flight.
+  // Read lane pipeline
   logic read_start;
   logic read_clk;
 
