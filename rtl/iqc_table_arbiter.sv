@@ -11,6 +11,7 @@ module iqc_table_arbiter
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic                         beat_valid,
   input  logic [INDEX_WIDTH-1:0]       beat_index,
@@ -51,33 +52,58 @@ module iqc_table_arbiter
 
   // Table registers towards the lanes
   logic [1:0] image_lane;
+  logic [LANES-1:0] access;
 
   assign image_lane = engine_lane ^ 2'd1;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      access[l] = engine_go ? (2'(l) == engine_lane || 2'(l) == image_lane) : register_grant && 2'(l) == register_lane;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_valid <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        tbl_valid[l] <= engine_go ? (2'(l) == engine_lane || 2'(l) == image_lane) : register_grant && 2'(l) == register_lane;
-      end
+      tbl_valid <= access;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
+  // Command fields, gated by lane
+  logic [LANES-1:0] table_clk;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_table
+    iqc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (access[l]),
+      .scan_en  (scan_en),
+      .gated_clk(table_clk[l])
+    );
+
+    logic write;
+    logic [1:0] select;
+    logic [8:0] index;
+    logic [31:0] data;
+
+    always_ff @(posedge table_clk[l]) begin
       if (engine_go) begin
-        tbl_write[l] <= engine_write;
-        tbl_select[l] <= 2'(l) == engine_lane ? TABLE_A : TABLE_B;
-        tbl_index[l] <= engine_index;
-        tbl_wdata[l] <= 2'(l) == engine_lane ? engine_a_data : engine_b_data;
+        write <= engine_write;
+        select <= 2'(l) == engine_lane ? TABLE_A : TABLE_B;
+        index <= engine_index;
+        data <= 2'(l) == engine_lane ? engine_a_data : engine_b_data;
       end else begin
-        tbl_write[l] <= register_write;
-        tbl_select[l] <= register_select;
-        tbl_index[l] <= register_index;
-        tbl_wdata[l] <= register_data;
+        write <= register_write;
+        select <= register_select;
+        index <= register_index;
+        data <= register_data;
       end
     end
+
+    assign tbl_write[l] = write;
+    assign tbl_select[l] = select;
+    assign tbl_index[l] = index;
+    assign tbl_wdata[l] = data;
   end
 
   // Return tracking
@@ -97,7 +123,20 @@ module iqc_table_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read lane pipeline
+  logic read_start;
+  logic read_clk;
+
+  assign read_start = (engine_go && !engine_write) || (register_grant && !register_write);
+
+  iqc_clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (read_start || |engine_read[RETURN_DELAY-3:0] || |register_read[RETURN_DELAY-3:0]),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_lane[0] <= engine_go ? engine_lane : register_lane;
     for (int i = 1; i < RETURN_DELAY - 1; i++) begin
       read_lane[i] <= read_lane[i-1];
@@ -106,14 +145,20 @@ module iqc_table_arbiter
 
   // Return registers: the first lane of the access, and its pair
   logic [1:0] return_lane;
+  logic return_clk;
 
   assign return_lane = read_lane[RETURN_DELAY-2];
 
-  always_ff @(posedge clk) begin
-    if (engine_read[RETURN_DELAY-2] || register_read[RETURN_DELAY-2]) begin
-      return_a_word <= tbl_rdata[return_lane];
-      return_b_word <= tbl_rdata[return_lane ^ 2'd1];
-    end
+  iqc_clock_gate u_return_gate (
+    .clk      (clk),
+    .enable   (engine_read[RETURN_DELAY-2] || register_read[RETURN_DELAY-2]),
+    .scan_en  (scan_en),
+    .gated_clk(return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    return_a_word <= tbl_rdata[return_lane];
+    return_b_word <= tbl_rdata[return_lane ^ 2'd1];
   end
 
   assign engine_return = engine_read[RETURN_DELAY-1];

@@ -110,6 +110,7 @@ module maribo_iqc
   iqc_reg_port u_reg_port (
     .reg_clk        (reg_clk),
     .reg_rst_n      (register_rst_n),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -164,6 +165,7 @@ module maribo_iqc
   iqc_registers u_registers (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .request        (request),
     .request_write  (request_write),
     .request_address(request_address),
@@ -221,6 +223,7 @@ module maribo_iqc
   iqc_distributor u_distributor (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_frame_start (in_frame_start),
     .in_data        (in_data),
@@ -250,6 +253,7 @@ module maribo_iqc
   iqc_matcher u_matcher (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .stop         (mbist_busy),
     .beat_valid   (beat_valid),
     .beat_zero    (beat_zero),
@@ -283,6 +287,7 @@ module maribo_iqc
   iqc_capture u_capture (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .stop          (mbist_busy),
     .empty         (mbist_start),
     .tone          (tone),
@@ -354,6 +359,7 @@ module maribo_iqc
   iqc_table_arbiter u_table_arbiter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_index      (beat_index),
     .engine_request  (engine_request),
@@ -577,8 +583,19 @@ module maribo_iqc
   // Scan chains are stitched by the flow, which puts one flop before every scan_out pin.
   assign scan_out = '0;
 
-  // Output register (edge 11), fed straight from the lane output registers
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // Output register (edge 11), fed straight from the lane output registers. It loads on a new beat
+  // and in the cycle after the last one, which clears it, because the lanes' res_data is 0 without
+  // res_valid.
+  logic output_clk;
+
+  iqc_clock_gate u_output_gate (
+    .clk      (clk),
+    .enable   (res_valid[0] || out_valid),
+    .scan_en  (scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       out_valid <= 1'b0;
       out_frame_start <= 1'b0;
