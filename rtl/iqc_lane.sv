@@ -54,11 +54,19 @@ module iqc_lane
   assign scan_out = '0;
 
   // Beat input registers (edge 3)
+  logic beat_clk;
   logic [8:0] beat_index;
   logic [31:0] beat_bin;
   logic [31:0] beat_image;
 
-  always_ff @(posedge clk) begin
+  iqc_clock_gate u_beat_gate (
+    .clk      (clk),
+    .enable   (bin_valid),
+    .scan_en  (scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_index <= bin_index;
     beat_bin <= bin_data;
     beat_image <= bin_image;
@@ -234,6 +242,8 @@ module iqc_lane
 
   iqc_lane_datapath u_datapath (
     .clk           (clk),
+    .scan_en       (scan_en),
+    .beat_valid    (beat_valid[8:3]),
     .bypass        (bypass),
     .bin           (beat_bin),
     .image         (beat_image),
@@ -247,7 +257,11 @@ module iqc_lane
   );
 
   // Tap registers (edge 9)
+  // The data registers load on a marked beat and on the cycle after it, which
+  // clears them. They are reset, since their gate stays shut until the first
+  // marked beat and they must read 0 before it.
   logic tap_marked;
+  logic tap_clk;
 
   assign tap_marked = beat_valid[8] && beat_tap[8];
 
@@ -259,12 +273,27 @@ module iqc_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    tap_bin <= tap_marked ? bin_result : '0;
-    tap_result <= tap_marked ? result : '0;
+  iqc_clock_gate u_tap_gate (
+    .clk      (clk),
+    .enable   (tap_marked | tap_valid),
+    .scan_en  (scan_en),
+    .gated_clk(tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_bin <= '0;
+      tap_result <= '0;
+    end else begin
+      tap_bin <= tap_marked ? bin_result : '0;
+      tap_result <= tap_marked ? result : '0;
+    end
   end
 
   // Result output registers (edge 10)
+  // res_data is gated and reset as the tap registers are.
+  logic result_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -275,8 +304,19 @@ module iqc_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    res_data <= beat_valid[9] ? corrected : '0;
+  iqc_clock_gate u_result_gate (
+    .clk      (clk),
+    .enable   (beat_valid[9] | res_valid),
+    .scan_en  (scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end else begin
+      res_data <= beat_valid[9] ? corrected : '0;
+    end
   end
 
   // Table read-back, aligned with the capture flops
