@@ -178,8 +178,21 @@ module iqc_lane
   );
 
   // A table capture flops (edge 5)
+  // The table word's gate opens on a table read, and also for a whole MBIST
+  // run and in test_mode, because the comparators read these flops and scan
+  // capture must load them with 0.
   logic [31:0] a_beat_word;
   logic [31:0] a_table_word;
+  logic south_busy;
+  logic a_read_sampled;
+  logic a_table_clk;
+
+  iqc_clock_gate u_a_table_gate (
+    .clk      (clk),
+    .enable   (a_read_sampled | south_busy | test_mode),
+    .scan_en  (scan_en),
+    .gated_clk(a_table_clk)
+  );
 
   iqc_read_capture #(.WIDTH(32)) u_capture_a_beat (
     .clk      (clk),
@@ -189,7 +202,7 @@ module iqc_lane
   );
 
   iqc_read_capture #(.WIDTH(32)) u_capture_a_table (
-    .clk      (clk),
+    .clk      (a_table_clk),
     .test_mode(test_mode),
     .sram_data(a_table_dout),
     .data     (a_table_word)
@@ -204,6 +217,7 @@ module iqc_lane
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .start    (bist_request),
+    .busy     (south_busy),
     .done     (south_done),
     .fail     (south_fail),
     .capture  ({a_table_word, a_beat_word}),
@@ -331,7 +345,6 @@ module iqc_lane
   // Table read-back, aligned with the capture flops
   logic read_sampled;
   logic read_captured;
-  logic a_read_sampled;
   logic a_read_captured;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -7,6 +7,7 @@ module iqc_lane_bist #(
   input  logic                   scan_en,
 
   input  logic                   start,
+  output logic                   busy,
   output logic                   done,
   output logic [MACROS-1:0]      fail,
 
@@ -21,7 +22,6 @@ module iqc_lane_bist #(
 );
 
   // The controller costs no clock power outside a run.
-  logic busy;
   logic bist_clk;
 
   iqc_clock_gate u_clock_gate (

@@ -101,10 +101,24 @@ module iqc_lane_north
   );
 
   // Capture flops at the macro pins
+  // The table words' gate opens on a read of either table, and also for a
+  // whole MBIST run and in test_mode, because the comparators read these
+  // flops and scan capture must load them with 0.
   logic [31:0] b_beat_word;
   logic [31:0] b_table_word;
   logic [31:0] spur_beat_word;
   logic [31:0] spur_table_word;
+  logic b_read_sampled;
+  logic spur_read_sampled;
+  logic bist_busy;
+  logic table_clk;
+
+  iqc_clock_gate u_table_gate (
+    .clk      (clk),
+    .enable   (b_read_sampled | spur_read_sampled | bist_busy | test_mode),
+    .scan_en  (scan_en),
+    .gated_clk(table_clk)
+  );
 
   iqc_read_capture #(.WIDTH(32)) u_capture_b_beat (
     .clk      (clk),
@@ -114,7 +128,7 @@ module iqc_lane_north
   );
 
   iqc_read_capture #(.WIDTH(32)) u_capture_b_table (
-    .clk      (clk),
+    .clk      (table_clk),
     .test_mode(test_mode),
     .sram_data(b_table_dout),
     .data     (b_table_word)
@@ -128,7 +142,7 @@ module iqc_lane_north
   );
 
   iqc_read_capture #(.WIDTH(32)) u_capture_spur_table (
-    .clk      (clk),
+    .clk      (table_clk),
     .test_mode(test_mode),
     .sram_data(spur_table_dout),
     .data     (spur_table_word)
@@ -140,9 +154,7 @@ module iqc_lane_north
   assign spur_blank = spur_beat_word[31];
 
   // Read-back select, aligned with the capture flops
-  logic b_read_sampled;
   logic b_read_captured;
-  logic spur_read_sampled;
   logic spur_read_captured;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,6 +179,7 @@ module iqc_lane_north
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .start    (bist_start),
+    .busy     (bist_busy),
     .done     (bist_done),
     .fail     (bist_fail),
     .capture  ({spur_table_word, spur_beat_word, b_table_word, b_beat_word}),
