@@ -53,27 +53,36 @@ module iqc_lane
   // Scan chains are stitched by the flow.
   assign scan_out = '0;
 
+  // Beat pipeline clock
+  // One gate clocks the input registers, the datapath and res_data. It is
+  // open while a beat is anywhere between the pins and res_data, and for the
+  // cycle that clears res_data, so every stage loads as it would ungated
+  // while beats stream, and all of them hold once the pipeline is empty.
+  logic [9:3] beat_valid;
+  logic pipeline_busy;
+  logic pipeline_clk;
+
+  assign pipeline_busy = bin_valid || |beat_valid || res_valid;
+
+  iqc_clock_gate u_pipeline_gate (
+    .clk      (clk),
+    .enable   (pipeline_busy),
+    .scan_en  (scan_en),
+    .gated_clk(pipeline_clk)
+  );
+
   // Beat input registers (edge 3)
-  logic beat_clk;
   logic [8:0] beat_index;
   logic [31:0] beat_bin;
   logic [31:0] beat_image;
 
-  iqc_clock_gate u_beat_gate (
-    .clk      (clk),
-    .enable   (bin_valid),
-    .scan_en  (scan_en),
-    .gated_clk(beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  always_ff @(posedge pipeline_clk) begin
     beat_index <= bin_index;
     beat_bin <= bin_data;
     beat_image <= bin_image;
   end
 
   // Beat markers, indexed by the edge that loads them
-  logic [9:3] beat_valid;
   logic [9:3] beat_start;
   logic [8:3] beat_tap;
 
@@ -264,9 +273,7 @@ module iqc_lane
   logic [31:0] corrected;
 
   iqc_lane_datapath u_datapath (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .beat_valid    (beat_valid[8:3]),
+    .clk           (pipeline_clk),
     .bypass        (bypass),
     .bin           (beat_bin),
     .image         (beat_image),
@@ -314,9 +321,7 @@ module iqc_lane
   end
 
   // Result output registers (edge 10)
-  // res_data is gated and reset as the tap registers are.
-  logic result_clk;
-
+  // res_data is reset for the same reason as the tap data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -327,14 +332,7 @@ module iqc_lane
     end
   end
 
-  iqc_clock_gate u_result_gate (
-    .clk      (clk),
-    .enable   (beat_valid[9] | res_valid),
-    .scan_en  (scan_en),
-    .gated_clk(result_clk)
-  );
-
-  always_ff @(posedge result_clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_data <= '0;
     end else begin

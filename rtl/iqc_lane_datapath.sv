@@ -1,13 +1,11 @@
 // Correction arithmetic of one lane: y = A x + B conj(v), rounded and saturated, then the spur stage.
 // x and its image v wait two cycles for the table words read at edge 4. Edge 6 holds the eight products,
-// edge 7 the A and B halves of each sum, edge 8 y and x for the taps, and edge 9 z, or x itself in bypass.
-// Each edge's registers load only when the beat's valid copy of the edge before is set, and hold otherwise.
+// edge 7 the A and B halves of each sum, edge 8 y, and edge 9 z, or x itself in bypass. x and y also
+// leave at edge 8 for the tap registers.
 module iqc_lane_datapath
   import iqc_pkg::IMAGE_COEF_WIDTH;
 (
   input  logic                          clk,
-  input  logic                          scan_en,
-  input  logic [8:3]                    beat_valid,
   input  logic                          bypass,
 
   input  logic [31:0]                   bin,
@@ -35,30 +33,15 @@ module iqc_lane_datapath
     return value[15:0];
   endfunction
 
-  // Stage clocks, indexed by edge
-  logic [9:4] stage_clk;
-
-  for (genvar stage = 4; stage <= 9; stage++) begin : g_stage_gate
-    iqc_clock_gate u_clock_gate (
-      .clk      (clk),
-      .enable   (beat_valid[stage-1]),
-      .scan_en  (scan_en),
-      .gated_clk(stage_clk[stage])
-    );
-  end
-
   // Edges 4 and 5: align with the table words
   logic [31:0] bin_sampled;
   logic [31:0] image_sampled;
   logic [31:0] bin_captured;
   logic [31:0] image_captured;
 
-  always_ff @(posedge stage_clk[4]) begin
+  always_ff @(posedge clk) begin
     bin_sampled <= bin;
     image_sampled <= image;
-  end
-
-  always_ff @(posedge stage_clk[5]) begin
     bin_captured <= bin_sampled;
     image_captured <= image_sampled;
   end
@@ -92,7 +75,7 @@ module iqc_lane_datapath
   logic signed [W+15:0] bi_vr;
   logic signed [W+15:0] br_vi;
 
-  always_ff @(posedge stage_clk[6]) begin
+  always_ff @(posedge clk) begin
     ar_xr <= a_r * x_r;
     ai_xi <= a_i * x_i;
     ar_xi <= a_r * x_i;
@@ -109,7 +92,7 @@ module iqc_lane_datapath
   logic signed [W+16:0] b_sum_r;
   logic signed [W+16:0] b_sum_i;
 
-  always_ff @(posedge stage_clk[7]) begin
+  always_ff @(posedge clk) begin
     a_sum_r <= ar_xr - ai_xi;
     a_sum_i <= ar_xi + ai_xr;
     b_sum_r <= br_vr + bi_vi;
@@ -123,7 +106,7 @@ module iqc_lane_datapath
   assign sum_r = 34'(a_sum_r) + 34'(b_sum_r) + 34'sd8192;
   assign sum_i = 34'(a_sum_i) + 34'(b_sum_i) + 34'sd8192;
 
-  always_ff @(posedge stage_clk[8]) begin
+  always_ff @(posedge clk) begin
     result <= {saturate(20'(sum_i >>> 14)), saturate(20'(sum_r >>> 14))};
   end
 
@@ -137,21 +120,15 @@ module iqc_lane_datapath
   logic [31:0] bin_product;
   logic [31:0] bin_merge;
 
-  always_ff @(posedge stage_clk[6]) begin
+  always_ff @(posedge clk) begin
     spur_product <= spur_vector;
-    blank_product <= spur_blank;
-    bin_product <= bin_captured;
-  end
-
-  always_ff @(posedge stage_clk[7]) begin
     spur_merge <= spur_product;
-    blank_merge <= blank_product;
-    bin_merge <= bin_product;
-  end
-
-  always_ff @(posedge stage_clk[8]) begin
     spur_result <= spur_merge;
+    blank_product <= spur_blank;
+    blank_merge <= blank_product;
     blank_result <= blank_merge;
+    bin_product <= bin_captured;
+    bin_merge <= bin_product;
     bin_result <= bin_merge;
   end
 
@@ -170,7 +147,7 @@ module iqc_lane_datapath
   assign difference_r = 20'(y_r) - 20'(s_r);
   assign difference_i = 20'(y_i) - 20'(s_i);
 
-  always_ff @(posedge stage_clk[9]) begin
+  always_ff @(posedge clk) begin
     if (bypass) begin
       corrected <= bin_result;
     end else if (blank_result) begin
