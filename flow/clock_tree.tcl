@@ -3,7 +3,11 @@
 source flow/open.tcl
 
 set_routing_layers -signal $routing_layers
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set cts_options {}
+if {[info exists cts_leaf_buffer]} {
+    lappend cts_options -sink_clustering_buffer $cts_leaf_buffer
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # SRAM clocks

@@ -81,6 +81,10 @@ set tie_fanout 8
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too.
 set cts_cluster_size 8
+# Left to choose, the tree drives the gated beat pipeline's leaves with
+# sg13g2_buf_2 at four or five sinks each, about twice the leaves that
+# sg13g2_buf_4 needs at eight.
+set cts_leaf_buffer sg13g2_buf_4
 set cts_max_skew 0.15
 # The SRAMs are clocked with the registers. A stage of the lane's tree
 # above their leaves is 0.6 ns, twice the bound on insertion delay, and the
