@@ -119,16 +119,7 @@ module iqc_lane
     end
   end
 
-  logic table_clk;
-
-  iqc_clock_gate u_table_gate (
-    .clk      (clk),
-    .enable   (tbl_valid),
-    .scan_en  (scan_en),
-    .gated_clk(table_clk)
-  );
-
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     table_index <= tbl_index;
     table_wdata <= tbl_wdata;
   end
