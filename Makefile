@@ -386,12 +386,13 @@ sim-model-error-case:
 
 # Bench runs on broken copies of the RTL, at the grade's period: the frame
 # slip term tied low, a clearing write that wins over a slip in the same
-# cycle, and MBIST fail bits shown before done. Each recipe must change
+# cycle, MBIST fail bits shown before done, and the A table word's clock
+# gate left shut through an MBIST run. Each recipe must change
 # exactly one line, and each run must end on a line other than BENCH PASS or
 # with a non-zero exit status, with the bench reporting the fault named
 # here.
 BENCH_CASE := $(SIM_BUILD)/bench-case
-BENCH_CASES := frame_slip_cut frame_error_clear_wins mbist_fail_early
+BENCH_CASES := frame_slip_cut frame_error_clear_wins mbist_fail_early mbist_capture_gate_shut
 case_module_frame_slip_cut := iqc_distributor
 case_test_frame_slip_cut := frame_slips
 case_says_frame_slip_cut := register 002 reads
@@ -401,6 +402,9 @@ case_says_frame_error_clear_wins := register 002 reads
 case_module_mbist_fail_early := iqc_mbist
 case_test_mbist_fail_early := mbist_faults
 case_says_mbist_fail_early := during the run: fail bits set
+case_module_mbist_capture_gate_shut := iqc_lane
+case_test_mbist_capture_gate_shut := mbist
+case_says_mbist_capture_gate_shut := expected done with fail bits 0000
 
 .PHONY: sim-cases $(addprefix sim-case-,$(BENCH_CASES))
 sim-cases: $(addprefix sim-case-,$(BENCH_CASES))

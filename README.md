@@ -160,7 +160,7 @@ sign-off checks of both levels. Other targets:
 | `make timing-correlation` | the flow's 20 worst endpoints of each level, setup at slow in the flow's mode and in capture and hold at fast, beside sign-off's slack at the same endpoints in the same modes, within 50 ps or 5% of the path; endpoints that only the flow times are listed (`timing-correlation-case` must refuse slacks shifted by 1 ns) |
 | `make docs-current` | the test description, its flat scan order and the lane budgets table generated again from the final layout, which must equal the committed files (`docs-current-case` must refuse a changed scan position) |
 | `make check-slew` | each level's worst transition and load in every mode at both corners, against the specification's 2.0 ns (`check-slew-case` must refuse a 0.05 ns limit) |
-| `make sim-cases` | bench runs on broken copies of the RTL, each of which must fail: the frame slip term tied low, a clear that wins over a slip, and MBIST fail bits shown before done |
+| `make sim-cases` | bench runs on broken copies of the RTL, each of which must fail: the frame slip term tied low, a clear that wins over a slip, MBIST fail bits shown before done, and the A table word's clock gate left shut through an MBIST run |
 | `make product-proofs` | proofs of both levels' synthesized netlists that cover the compare points which sign-off rests on random cycles (`product-proofs-case` must refuse one changed gate in a product) |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
