@@ -53,19 +53,36 @@ module iqc_lane
   // Scan chains are stitched by the flow.
   assign scan_out = '0;
 
+  // Beat pipeline clock
+  // One gate clocks the input registers, the datapath and res_data. It is
+  // open while a beat is anywhere between the pins and res_data, and for the
+  // cycle that clears res_data, so every stage loads as it would ungated
+  // while beats stream, and all of them hold once the pipeline is empty.
+  logic [9:3] beat_valid;
+  logic pipeline_busy;
+  logic pipeline_clk;
+
+  assign pipeline_busy = bin_valid || |beat_valid || res_valid;
+
+  iqc_clock_gate u_pipeline_gate (
+    .clk      (clk),
+    .enable   (pipeline_busy),
+    .scan_en  (scan_en),
+    .gated_clk(pipeline_clk)
+  );
+
   // Beat input registers (edge 3)
   logic [8:0] beat_index;
   logic [31:0] beat_bin;
   logic [31:0] beat_image;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     beat_index <= bin_index;
     beat_bin <= bin_data;
     beat_image <= bin_image;
   end
 
   // Beat markers, indexed by the edge that loads them
-  logic [9:3] beat_valid;
   logic [9:3] beat_start;
   logic [8:3] beat_tap;
 
@@ -161,8 +178,21 @@ module iqc_lane
   );
 
   // A table capture flops (edge 5)
+  // The table word's gate opens on a table read, and also for a whole MBIST
+  // run and in test_mode, because the comparators read these flops and scan
+  // capture must load them with 0.
   logic [31:0] a_beat_word;
   logic [31:0] a_table_word;
+  logic south_busy;
+  logic a_read_sampled;
+  logic a_table_clk;
+
+  iqc_clock_gate u_a_table_gate (
+    .clk      (clk),
+    .enable   (a_read_sampled | south_busy | test_mode),
+    .scan_en  (scan_en),
+    .gated_clk(a_table_clk)
+  );
 
   iqc_read_capture #(.WIDTH(32)) u_capture_a_beat (
     .clk      (clk),
@@ -172,7 +202,7 @@ module iqc_lane
   );
 
   iqc_read_capture #(.WIDTH(32)) u_capture_a_table (
-    .clk      (clk),
+    .clk      (a_table_clk),
     .test_mode(test_mode),
     .sram_data(a_table_dout),
     .data     (a_table_word)
@@ -187,6 +217,7 @@ module iqc_lane
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .start    (bist_request),
+    .busy     (south_busy),
     .done     (south_done),
     .fail     (south_fail),
     .capture  ({a_table_word, a_beat_word}),
@@ -233,7 +264,7 @@ module iqc_lane
   logic [31:0] corrected;
 
   iqc_lane_datapath u_datapath (
-    .clk           (clk),
+    .clk           (pipeline_clk),
     .bypass        (bypass),
     .bin           (beat_bin),
     .image         (beat_image),
@@ -247,7 +278,11 @@ module iqc_lane
   );
 
   // Tap registers (edge 9)
+  // The data registers load on a marked beat and on the cycle after it, which
+  // clears them. They are reset, since their gate stays shut until the first
+  // marked beat and they must read 0 before it.
   logic tap_marked;
+  logic tap_clk;
 
   assign tap_marked = beat_valid[8] && beat_tap[8];
 
@@ -259,12 +294,25 @@ module iqc_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    tap_bin <= tap_marked ? bin_result : '0;
-    tap_result <= tap_marked ? result : '0;
+  iqc_clock_gate u_tap_gate (
+    .clk      (clk),
+    .enable   (tap_marked | tap_valid),
+    .scan_en  (scan_en),
+    .gated_clk(tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_bin <= '0;
+      tap_result <= '0;
+    end else begin
+      tap_bin <= tap_marked ? bin_result : '0;
+      tap_result <= tap_marked ? result : '0;
+    end
   end
 
   // Result output registers (edge 10)
+  // res_data is reset for the same reason as the tap data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -275,14 +323,17 @@ module iqc_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    res_data <= beat_valid[9] ? corrected : '0;
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end else begin
+      res_data <= beat_valid[9] ? corrected : '0;
+    end
   end
 
   // Table read-back, aligned with the capture flops
   logic read_sampled;
   logic read_captured;
-  logic a_read_sampled;
   logic a_read_captured;
 
   always_ff @(posedge clk or negedge rst_n) begin
