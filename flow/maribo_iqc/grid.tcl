@@ -83,5 +83,28 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
+# Row ends
+# The rows that reach the west or east edge are cut back by a site, because
+# a cell draws its n-well 0.24 um past its own edge and no layer may reach
+# past the die. This is done after the grid, since the grid builder ends the
+# rails with the rows, and the rail ends on both edges are supply pins that
+# the block keeps.
+set site [ord::microns_to_dbu $site_width]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set west [expr {[$box xMin] <= [$die xMin]}]
+    set east [expr {[$box xMax] >= [$die xMax]}]
+    if {!$west && !$east} continue
+    set name [$row getName]
+    set row_site [$row getSite]
+    lassign [$row getOrigin] x y
+    set orientation [$row getOrient]
+    set direction [$row getDirection]
+    set sites [expr {[$row getSiteCount] - $west - $east}]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site [expr {$x + $west * $site}] $y $orientation $direction $sites $spacing
+}
+
 write_db $build/3_grid.odb
 write_def $build/3_grid.def
