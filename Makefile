@@ -1222,16 +1222,32 @@ handoff-check-views: $(VIEW_RESULTS)
 	@echo "hand-off views: pass"
 
 # The top's LEF with in_valid moved 3 um off the west edge and the die width
-# changed by 3 um, and its slow timing view with the delay tables of reg_ack
+# changed by 3 um, its GDS with an NWell box 0.24 um past the west edge and
+# with no die box, and its slow timing view with the delay tables of reg_ack
 # scaled by 1.5. Each check must refuse its copy for the planted faults.
-handoff-check-views-case: $(TOP_VIEWS)/$(TOP).lef $(BUILD)/$(TOP)/final.gds $(TOP_VIEWS)/$(TOP)_slow.lib $(VIEW_CHECK)/timing/slow.txt
+gds_case = CASE_FAULT=$(1) CASE_GDS=$(BUILD)/$(TOP)/final.gds CASE_OUT=$(VIEW_CHECK)/case/$(TOP)_$(1).gds \
+	klayout -b -r tests/cases/view_gds_past_edge.py > $(VIEW_CHECK)/case/$(1).log 2>&1 || { cat $(VIEW_CHECK)/case/$(1).log; exit 1; }
+
+handoff-check-views-case: $(TOP_VIEWS)/$(TOP).lef $(BUILD)/$(TOP)/final.gds $(TOP_VIEWS)/$(TOP)_slow.lib $(VIEW_CHECK)/timing/slow.txt \
+	$(VIEW_CHECK)/lef_$(TOP).txt tests/cases/view_gds_past_edge.py
 	@mkdir -p $(VIEW_CHECK)/case
 	@! grep -q '^reg_ack ' $(VIEW_CHECK)/timing/slow.arcs.txt || { echo "reg_ack is beyond tolerance in the view as written, so the case proves nothing"; exit 1; }
+	@grep -q '^pass  $(TOP) die edges' $(VIEW_CHECK)/lef_$(TOP).txt || { echo "the GDS as written reaches past the die, so the case proves nothing"; exit 1; }
 	sed -f tests/cases/view_lef_moved_pin.sed $(TOP_VIEWS)/$(TOP).lef > $(VIEW_CHECK)/case/$(TOP).lef
 	@if ( $(call lef_gds_check,$(VIEW_CHECK)/case/$(TOP).lef,$(BUILD)/$(TOP)/final.gds,$(VIEW_CHECK)/case/lef.txt) ); then \
 	  echo "the LEF check passed a bad LEF"; exit 1; fi
 	@grep -q '^FAIL  $(TOP) outline' $(VIEW_CHECK)/case/lef.txt && grep -q '^FAIL  $(TOP) pin in_valid displaced' $(VIEW_CHECK)/case/lef.txt \
 	  || { echo "the LEF check missed the moved pin or the changed size"; exit 1; }
+	@$(call gds_case,west_nwell)
+	@if ( $(call lef_gds_check,$(TOP_VIEWS)/$(TOP).lef,$(VIEW_CHECK)/case/$(TOP)_west_nwell.gds,$(VIEW_CHECK)/case/west_nwell.txt) ); then \
+	  echo "the LEF check passed a GDS with NWell past the west edge"; exit 1; fi
+	@grep -q '^FAIL  $(TOP) NWell.drawing (31/0) past the die: west 0.240 um' $(VIEW_CHECK)/case/west_nwell.txt \
+	  || { echo "the LEF check missed the NWell past the west edge"; exit 1; }
+	@$(call gds_case,no_die_box)
+	@if ( $(call lef_gds_check,$(TOP_VIEWS)/$(TOP).lef,$(VIEW_CHECK)/case/$(TOP)_no_die_box.gds,$(VIEW_CHECK)/case/no_die_box.txt) ); then \
+	  echo "the LEF check passed a GDS without a die box"; exit 1; fi
+	@grep -q 'no single die box' $(VIEW_CHECK)/case/no_die_box.txt || { echo "the LEF check did not stop on the missing die box"; exit 1; }
+	@rm -f $(VIEW_CHECK)/case/$(TOP)_west_nwell.gds $(VIEW_CHECK)/case/$(TOP)_no_die_box.gds
 	awk -f tests/cases/view_liberty_slow_output.awk $(TOP_VIEWS)/$(TOP)_slow.lib > $(VIEW_CHECK)/case/$(TOP)_slow.lib
 	@$(MAKE) --no-print-directory $(VIEW_CHECK)/case/view_slow.txt
 	@if ( $(call port_compare,$(VIEW_CHECK)/case/view_slow.txt,$(VIEW_CHECK)/timing/flat_slow.txt,slow,$(VIEW_CHECK)/case/slow.arcs.txt,$(VIEW_CHECK)/case/slow.txt) ); then \

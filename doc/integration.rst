@@ -275,7 +275,8 @@ Checks of the views
 
 ``make handoff-check-views`` holds the abstract and timing views to the layout they stand for, and
 ``make handoff-check-views-case`` gives each comparison a broken copy that it must refuse: the top's LEF
-with ``in_valid`` moved 3 um off the west edge and the die width changed by 3 um, and the top's slow timing
+with ``in_valid`` moved 3 um off the west edge and the die width changed by 3 um, the top's GDS with an
+NWell box 0.24 um past the west edge and a copy of it without its die box, and the top's slow timing
 view with the delay tables of ``reg_ack`` scaled by 1.5.
 
 The LEF of each level, the lane's abstract and the top's, is read against that level's GDS. The outline
@@ -285,9 +286,10 @@ shape in the LEF must match a shape on the pin layer of the same metal (``Metal2
 and the GDS must carry the pin's name as a label on that metal's text layer (``Metal2.text``, 10/25) inside
 one of the pin's shapes. Each pin is reported as matched, missing (no labelled shape of its name on that
 layer) or displaced (labelled, but away from the LEF's shape, with the offset). The LEF and the GDS are
-written from the same routed database, so the tolerance is 5 nm, the kit's manufacturing grid. The wells
-and implants of the kit's cells reach up to 0.24 um past the top's west and east edges. The check notes
-them without counting them, since the kit's cells are drawn that way.
+written from the same routed database, so the tolerance is 5 nm, the kit's manufacturing grid. No layer
+at all, wells and implants included, may reach past the boundary shape, to the database unit. The check
+names every layer that does, with its reach past each edge and where along the edge, and it stops as
+failed when the GDS has no single boundary box.
 
 The top's slow and fast timing views are compared with flat timing of the same layout: sign-off's
 netlists of the top and the lane, and sign-off's extraction of each level at that corner, the lane's read

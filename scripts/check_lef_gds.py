@@ -163,8 +163,6 @@ else:
               max(abs(edge) for edge in edges)))
 
 # Routing layers must keep inside the outline, since a neighbour abuts it.
-# Other layers only get a note: the kit's cells draw their wells and
-# implants past their own edges.
 outside = []
 for name, layer in sorted(routing_layers.items()):
     index = layout.find_layer(*layer)
@@ -175,14 +173,52 @@ for name, layer in sorted(routing_layers.items()):
         outside.append("%s %s" % (name, box))
 report("FAIL" if outside else "pass", "%s routing layers inside the outline%s"
        % (macro, (": " + ", ".join(outside)) if outside else ""))
-past = []
+
+# Die edges
+# No layer at all may reach past the die box, wells and implants included,
+# so that the chip can place its own cells by the outline alone. The box is
+# the boundary shape, exact to the database unit.
+if len(boundaries) != 1 or not shapes_on(boundary_layer)[0].is_box():
+    stop("%s: no single die box on %s, so the die edges cannot be checked" % (gds_file, kit_name(boundary_layer)))
+die = shapes_on(boundary_layer)[0].box
+drawn = 0
+past = 0
 for index in layout.layer_indexes():
-    box = top.dbbox_per_layer(index)
     info = layout.get_info(index)
-    if not box.empty() and not box.inside(lef_outline.enlarged(tolerance, tolerance)):
-        past.append("%s %s" % (kit_name((info.layer, info.datatype)), box))
-if past:
-    print("note  %s drawn past the outline: %s" % (macro, "; ".join(past)))
+    if info.layer < 0 or info.datatype < 0:
+        stop("%s: layer %s has no layer and datatype numbers" % (gds_file, info))
+    box = top.bbox_per_layer(index)
+    if box.empty():
+        continue
+    drawn += 1
+    if box.inside(die):
+        continue
+    past += 1
+    reaches = []
+    for edge, reach, strip in (
+            ("west", die.left - box.left, pya.Box(box.left, box.bottom, die.left, box.top)),
+            ("south", die.bottom - box.bottom, pya.Box(box.left, box.bottom, box.right, die.bottom)),
+            ("east", box.right - die.right, pya.Box(die.right, box.bottom, box.right, box.top)),
+            ("north", box.top - die.top, pya.Box(box.left, die.top, box.right, box.top))):
+        if reach <= 0:
+            continue
+        count = 0
+        span = pya.Box()
+        shapes = top.begin_shapes_rec_overlapping(index, strip)
+        while not shapes.at_end():
+            span += shapes.shape().bbox().transformed(shapes.trans())
+            count += 1
+            shapes.next()
+        if edge in ("west", "east"):
+            where = "y %.3f to %.3f um" % (span.bottom * layout.dbu, span.top * layout.dbu)
+        else:
+            where = "x %.3f to %.3f um" % (span.left * layout.dbu, span.right * layout.dbu)
+        reaches.append("%s %.3f um, %d shape%s, %s" % (edge, reach * layout.dbu, count, "" if count == 1 else "s", where))
+    report("FAIL", "%s %s past the die: %s" % (macro, kit_name((info.layer, info.datatype)), "; ".join(reaches)))
+if drawn < 2:
+    stop("%s: no drawn layer beside the die box" % gds_file)
+report("FAIL" if past else "pass", "%s die edges: %d of %d drawn layers reach past the die %s"
+       % (macro, past, drawn, die.to_dtype(layout.dbu)))
 
 # Pins
 # Each pin shape of the LEF must match a GDS pin shape of the same layer and
