@@ -51,9 +51,9 @@ The block is one hard macro of 2,978.40 by 1,840.86 um (origin at its south-west
 the beat input on its west edge, the corrected beat on its east edge, and the register port, clock,
 reset and test pins on its south edge. The four lanes fill the block above a band of 257.04 um along
 the south edge, and every layer from Metal1 to TopMetal2 is used over the whole outline, so the chip
-routes nothing across it. The band's standard-cell rows run to the block's west and east edges, and
-their n-wells reach 0.24 um past them. Keep the chip's own cells and wells at least 4 um from the
-outline, which covers the kit's 3.2 um between n-wells of different nets.
+routes nothing across it. No layer of the block reaches past its outline. The band's standard-cell
+rows end one site (0.48 um) inside the west and east edges, so the n-wells of their end cells stop
+0.24 um inside them.
 
 Pins
 ----
@@ -394,6 +394,3 @@ Known limits
   the 45 command flops (see Test).
 - In ``test_mode`` both resets come from the ``rst_n`` pin, so the tester holds it inactive around
   capture edges.
-- The kit's cells at the ends of the band's rows draw NWell up to 0.24 um and pSD up to 0.07 um past
-  the top's left and right edges (x from -0.24 to 2,978.64 um), as in release 1.5; the LEF outline is
-  the die, so the chip's placement must leave that much room beside the block, or join its wells.

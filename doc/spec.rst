@@ -517,7 +517,9 @@ same orientation, 3.36 um apart, so their pins meet the band at the same offsets
 budgets holds in every position. The channels are as narrow as the well rules allow: each lane's
 n-wells reach 0.24 um past its rows, which end 0.48 um inside its edge, and the SRAMs' n-wells reach
 their west edge, 0.56 um inside the lane, while the kit asks 3.2 um between n-wells of different nets.
-A band of 68 rows (257.04 um) along the south edge holds the top logic. The
+A band of 68 rows (257.04 um) along the south edge holds the top logic. Its rows end one site
+(0.48 um) inside the die's west and east edges, as the lanes' rows do, so that no well or implant of
+an end cell reaches past the die. The
 data flows west to east along the band: from the ``in_`` pins on the west edge, each behind a buffer
 beside its pin, to the input register, then each distributor register under its lane's pins, and the
 output register by the ``out_`` pins on the east edge. The input and output registers are placed by the
