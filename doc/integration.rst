@@ -51,9 +51,9 @@ The block is one hard macro of 2,978.40 by 1,840.86 um (origin at its south-west
 the beat input on its west edge, the corrected beat on its east edge, and the register port, clock,
 reset and test pins on its south edge. The four lanes fill the block above a band of 257.04 um along
 the south edge, and every layer from Metal1 to TopMetal2 is used over the whole outline, so the chip
-routes nothing across it. The band's standard-cell rows run to the block's west and east edges, and
-their n-wells reach 0.24 um past them. Keep the chip's own cells and wells at least 4 um from the
-outline, which covers the kit's 3.2 um between n-wells of different nets.
+routes nothing across it. No layer of the block reaches past its outline. The band's standard-cell
+rows end one site (0.48 um) inside the west and east edges, so the n-wells of their end cells stop
+0.24 um inside them.
 
 Pins
 ----
@@ -275,7 +275,8 @@ Checks of the views
 
 ``make handoff-check-views`` holds the abstract and timing views to the layout they stand for, and
 ``make handoff-check-views-case`` gives each comparison a broken copy that it must refuse: the top's LEF
-with ``in_valid`` moved 3 um off the west edge and the die width changed by 3 um, and the top's slow timing
+with ``in_valid`` moved 3 um off the west edge and the die width changed by 3 um, the top's GDS with an
+NWell box 0.24 um past the west edge and a copy of it without its die box, and the top's slow timing
 view with the delay tables of ``reg_ack`` scaled by 1.5.
 
 The LEF of each level, the lane's abstract and the top's, is read against that level's GDS. The outline
@@ -285,9 +286,10 @@ shape in the LEF must match a shape on the pin layer of the same metal (``Metal2
 and the GDS must carry the pin's name as a label on that metal's text layer (``Metal2.text``, 10/25) inside
 one of the pin's shapes. Each pin is reported as matched, missing (no labelled shape of its name on that
 layer) or displaced (labelled, but away from the LEF's shape, with the offset). The LEF and the GDS are
-written from the same routed database, so the tolerance is 5 nm, the kit's manufacturing grid. The wells
-and implants of the kit's cells reach up to 0.24 um past the top's west and east edges. The check notes
-them without counting them, since the kit's cells are drawn that way.
+written from the same routed database, so the tolerance is 5 nm, the kit's manufacturing grid. No layer
+at all, wells and implants included, may reach past the boundary shape, to the database unit. The check
+names every layer that does, with its reach past each edge and where along the edge, and it stops as
+failed when the GDS has no single boundary box.
 
 The top's slow and fast timing views are compared with flat timing of the same layout: sign-off's
 netlists of the top and the lane, and sign-off's extraction of each level at that corner, the lane's read
@@ -392,6 +394,3 @@ Known limits
   the 45 command flops (see Test).
 - In ``test_mode`` both resets come from the ``rst_n`` pin, so the tester holds it inactive around
   capture edges.
-- The kit's cells at the ends of the band's rows draw NWell up to 0.24 um and pSD up to 0.07 um past
-  the top's left and right edges (x from -0.24 to 2,978.64 um), as in release 1.5; the LEF outline is
-  the die, so the chip's placement must leave that much room beside the block, or join its wells.
