@@ -237,3 +237,56 @@ proc share_ties {radius limit} {
     }
     return [list $removed $kept]
 }
+
+# Group points that reach their cells best, in microns. Each round gives
+# every cell to its nearest point, measured along the wires' two directions,
+# and moves each point to the middle of its cells. In coordinates turned by
+# 45 degrees (u = x + y, v = x - y) that distance is the larger of the two
+# differences, and the point that minimizes the farthest cell is the middle
+# of the cells' box. Points stay within the box x0 y0 x1 y1. Returns the
+# points and the rounds taken.
+proc spare_centres {points spots rounds x0 y0 x1 y1} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set boxes [lrepeat [llength $spots] {}]
+        foreach {x y} $points {
+            set nearest 0
+            set best ""
+            set index 0
+            foreach spot $spots {
+                set distance [expr {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set nearest $index
+                }
+                incr index
+            }
+            set u [expr {$x + $y}]
+            set v [expr {$x - $y}]
+            set box [lindex $boxes $nearest]
+            if {$box eq ""} {
+                set box [list $u $v $u $v]
+            }
+            lassign $box u0 v0 u1 v1
+            lset boxes $nearest [list [expr {min($u0, $u)}] [expr {min($v0, $v)}] [expr {max($u1, $u)}] [expr {max($v1, $v)}]]
+        }
+        set moved 0.0
+        set index 0
+        foreach box $boxes {
+            if {$box ne ""} {
+                lassign $box u0 v0 u1 v1
+                set u [expr {($u0 + $u1) / 2}]
+                set v [expr {($v0 + $v1) / 2}]
+                set x [expr {min(max(($u + $v) / 2, $x0), $x1)}]
+                set y [expr {min(max(($u - $v) / 2, $y0), $y1)}]
+                lassign [lindex $spots $index] old_x old_y
+                set moved [expr {max($moved, abs($x - $old_x) + abs($y - $old_y))}]
+                lset spots $index [list $x $y]
+            }
+            incr index
+        }
+        if {$moved < $::site_width} {
+            return [list $spots [expr {$round + 1}]]
+        }
+    }
+    return [list $spots $rounds]
+}

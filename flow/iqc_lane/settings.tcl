@@ -70,8 +70,10 @@ set tie_high sg13g2_tiehi
 # Spares
 # A group within about 200 um of every cell, along the wires' two
 # directions: four columns of 186 um and three rows of 237 um over the
-# 742 x 712 um logic band, and three groups along the north band.
+# 742 x 712 um logic band, and three groups along the north band, each
+# moved to the middle of the cells nearest to it.
 set spare_grid {logic 4 3 north 3 1}
+set spare_spot_rounds 30
 
 # Tie cells that share one placement's ties, within this reach of each
 # other and up to the kit's fanout limit

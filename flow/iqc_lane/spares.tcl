@@ -27,20 +27,44 @@ set bands [list \
     north [list [$core xMin] [expr {[$macro(b_table) yMax] + $halo_dbu}] [$core xMax] \
         [expr {[$macro(spur) yMin] - $halo_dbu}]]]
 
+# Spots
+# Each band starts from an even grid. Cells midway between four groups of
+# that grid stand about 211 um from them, and a crowded group's centre moves
+# a few microns more, so each spot then moves to the middle of the band's
+# cells nearest to it.
+set spots {}
+foreach {band columns rows} $spare_grid {
+    lassign [lmap value [dict get $bands $band] {ord::dbu_to_microns $value}] x0 y0 x1 y1
+    set points {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            lappend points $x $y
+        }
+    }
+    set grid {}
+    for {set j 0} {$j < $rows} {incr j} {
+        for {set i 0} {$i < $columns} {incr i} {
+            lappend grid [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $columns}] [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $rows}]]
+        }
+    }
+    lassign [spare_centres $points $grid $spare_spot_rounds $x0 $y0 $x1 $y1] grid rounds
+    puts [format "spares: the %s band's spots settled after %d rounds" $band $rounds]
+    foreach spot $grid {
+        lappend spots $band $spot
+    }
+}
+
 # Groups
 set group 0
 set centres {}
-foreach {band columns rows} $spare_grid {
-    lassign [dict get $bands $band] x0 y0 x1 y1
-    for {set j 0} {$j < $rows} {incr j} {
-        for {set i 0} {$i < $columns} {incr i} {
-            set x [ord::dbu_to_microns [expr {round($x0 + ($i + 0.5) * ($x1 - $x0) / $columns)}]]
-            set y [ord::dbu_to_microns [expr {round($y0 + ($j + 0.5) * ($y1 - $y0) / $rows)}]]
-            lappend centres [spare_group $group $x $y $clock_net]
-            puts [format "spare group %02d in the %s band at %.1f %.1f, %.1f x %.1f um" $group $band {*}[lindex $centres end]]
-            incr group
-        }
-    }
+foreach {band spot} $spots {
+    lappend centres [spare_group $group {*}$spot $clock_net]
+    puts [format "spare group %02d in the %s band at %.1f %.1f, %.1f x %.1f um" $group $band {*}[lindex $centres end]]
+    incr group
 }
 global_connect
 check_placement -verbose

@@ -29,10 +29,7 @@ set y1 [ord::dbu_to_microns $band_top]
 # The groups start in one row at the band's middle height, spaced evenly.
 # At that row a cell in the band's bottom or top row halfway between two
 # groups stands 93 + 128 um away, over the spacing bound, so each spot then
-# moves to the centre of the cells nearest to it, measured along the wires'
-# two directions. In coordinates turned by 45 degrees (u = x + y, v = x - y)
-# that distance is the larger of the two differences, and the centre that
-# minimizes the farthest cell is the middle of the cells' box.
+# moves to the middle of the cells nearest to it.
 set points {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -44,47 +41,8 @@ set spots {}
 for {set group 0} {$group < $spare_groups} {incr group} {
     lappend spots [list [expr {$x0 + ($group + 0.5) * ($x1 - $x0) / $spare_groups}] [expr {($y0 + $y1) / 2}]]
 }
-for {set round 0} {$round < $spare_spot_rounds} {incr round} {
-    set boxes [lrepeat $spare_groups {}]
-    foreach {x y} $points {
-        set nearest 0
-        set best ""
-        set index 0
-        foreach spot $spots {
-            set distance [expr {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])}]
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set nearest $index
-            }
-            incr index
-        }
-        set u [expr {$x + $y}]
-        set v [expr {$x - $y}]
-        set box [lindex $boxes $nearest]
-        if {$box eq ""} {
-            set box [list $u $v $u $v]
-        }
-        lassign $box u0 v0 u1 v1
-        lset boxes $nearest [list [expr {min($u0, $u)}] [expr {min($v0, $v)}] [expr {max($u1, $u)}] [expr {max($v1, $v)}]]
-    }
-    set moved 0.0
-    set index 0
-    foreach box $boxes {
-        if {$box ne ""} {
-            lassign $box u0 v0 u1 v1
-            set u [expr {($u0 + $u1) / 2}]
-            set v [expr {($v0 + $v1) / 2}]
-            set x [expr {min(max(($u + $v) / 2, $x0), $x1)}]
-            set y [expr {min(max(($u - $v) / 2, $y0), $y1)}]
-            lassign [lindex $spots $index] old_x old_y
-            set moved [expr {max($moved, abs($x - $old_x) + abs($y - $old_y))}]
-            lset spots $index [list $x $y]
-        }
-        incr index
-    }
-    if {$moved < $site_width} break
-}
-puts [format "spares: spots settled after %d rounds" [expr {$round + 1}]]
+lassign [spare_centres $points $spots $spare_spot_rounds $x0 $y0 $x1 $y1] spots rounds
+puts [format "spares: spots settled after %d rounds" $rounds]
 
 # Groups
 set centres {}
