@@ -100,8 +100,11 @@ set setup_margin 0.1
 # router's usual price, and a higher one for the capture mode's few paths
 set area_per_period 1.2
 set capture_area_per_period 20
-set hold_margin 0.1
-set routed_hold_margin 0.05
+# Hold margins at the tree and once routed, as at the top: the hold ECO
+# after the routed repairs checks every endpoint by sign-off's extractor and
+# timer and mends those under its target.
+set hold_margin 0.05
+set routed_hold_margin 0.0
 # The routed repair trades setup slack beyond the flow's margin for cell
 # area, which makes room for the spare groups.
 set recover_area 1
