@@ -17,6 +17,9 @@ repair_design -cap_margin 5 -slew_margin 10
 # few picoseconds short of the margin took 695 buffers, 5,100 um2 that the
 # utilization target does not have, and the detailed wires of 474 nets.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
+# Slack beyond the aim goes to power and area: cells off the critical paths
+# are made smaller while their paths keep the aim.
+repair_timing -recover_power 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 set result [route_edits $extraction_rules [list -droute_time_limit $route_time_limit]]
 global_route -end_incremental
