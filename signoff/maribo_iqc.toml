@@ -18,6 +18,12 @@ gds = "build/flow/maribo_iqc/final.gds"
 figure = "period_ns"
 max = 8.138
 
+# Release 2.1: the block's power at the workload run, 10% under release
+# 2.0's 112.2 mW, a goal of the project
+[[goal]]
+figure = "power_mw"
+max = 101.0
+
 # Modes
 [[mode]]
 name = "func"
