@@ -573,8 +573,18 @@ Clock structure
 
 The top builds a balanced clock trunk from the ``clk`` pin along the band to the four lanes' clock pins and
 the band's registers, and balances its registers against the lanes' internal latency. The ``reg_clk``
-tree stays inside the register port block. Clock gates sit on the MBIST controllers and the calibration
-engine, which are idle most of the time.
+tree stays inside the register port block. The MBIST controllers and the calibration engine have clock
+gates of their own, since they are idle most of the time, and from release 2.1 so do the banks below.
+
+In a lane one gate clocks the beat input registers, the datapath and ``res_data``. It is open while a
+beat is anywhere between the lane's pins and ``res_data``, and for the cycle that clears ``res_data``, so
+every stage loads as before while beats stream and all of them hold once the pipeline is empty. A gate
+for each stage did not fit the lane's area, since each brings its own branch of clock tree. The tap
+registers load on a marked beat and on the cycle after it, which clears them. The table words' capture
+flops load on a read of their table, and also during a whole MBIST run and in ``test_mode``, because the
+MBIST comparators read them and scan capture must load them with 0. The beat words' capture flops load
+on every beat and stay on the free clock. The tap registers and ``res_data`` are reset, since their gate
+stays shut until the first beat and they must read 0 before it.
 
 At the top, a bank of flops that loads on one condition has a gate of its own with that condition as
 enable, and loads on every edge of its gated clock, so it needs no hold mux. A bank that loaded on every
