@@ -1587,10 +1587,12 @@ handoff-check-timing-case:
 # the four lanes are one module, so one proof covers the mutant in any lane. A
 # proof's verdict must be the one listed here: 107 changes the A table's
 # BIST address pins in cycles where no BIST port is enabled, which its
-# second proof shows to be the only change.
+# second proof shows to be the only change. 27, 94 and 107 survive release
+# 2.0's draw. Release 2.1's draw leaves 96 and 108, the same changes as 94
+# and 107 in other lanes.
 MUTANT_BUILD := build/mutants
 MUTANT_RTL = $(LANE_RTL) tests/cases/mutants/iqc_lane_bist_used.sv
-MUTANT_PROOFS := 27 94 107-pins 107
+MUTANT_PROOFS := 27 94 107-pins 107 96 108-pins 108
 mutant_patch = $(firstword $(subst -, ,$(1)))
 mutant_unit_27 := iqc_lane_north
 mutant_path_27 := u_bist.u_march
@@ -1604,6 +1606,15 @@ mutant_verdict_107-pins := different
 mutant_unit_107 := iqc_lane_bist_used
 mutant_path_107 := u_bist.u_march
 mutant_verdict_107 := equal
+mutant_unit_96 := iqc_lane_north
+mutant_path_96 := u_bist.u_march
+mutant_verdict_96 := equal
+mutant_unit_108-pins := iqc_lane_bist
+mutant_path_108-pins := u_march
+mutant_verdict_108-pins := different
+mutant_unit_108 := iqc_lane_bist_used
+mutant_path_108 := u_bist.u_march
+mutant_verdict_108 := equal
 mutant_unit_2 := iqc_lane_bist
 mutant_path_2 := u_march
 mutant_unit_address := iqc_lane_bist_used
