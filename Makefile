@@ -821,10 +821,10 @@ TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 .PHONY: checks checks-cases check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist \
 	check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case
 checks: check-flat-timing check-skew check-slew check-layout-targets check-pins check-ir-mbist check-lane-budgets \
-	mutant-proofs product-proofs timing-correlation docs-current
+	mutant-proofs mutant-tests product-proofs timing-correlation docs-current
 checks-cases: check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-pins-case check-ir-mbist-case \
-	check-lane-budgets-case lane-budgets-case mutant-proofs-case product-proofs-case timing-correlation-case docs-current-case \
-	sim-cases
+	check-lane-budgets-case lane-budgets-case mutant-proofs-case mutant-tests-case product-proofs-case timing-correlation-case \
+	docs-current-case sim-cases
 
 # Input stamps, rewritten only when the content of the files changes, so that
 # the checks never ask the flow to rebuild what they read
@@ -1654,6 +1654,57 @@ mutant-proofs-case: $(MUTANT_BUILD)/2/verdict.txt $(MUTANT_BUILD)/address/verdic
 	@for verdict in $^; do \
 	  grep -q ': proof: different' $$verdict || { echo "the proof passed a mutant with an effect"; exit 1; }; \
 	done
+	@echo "refused, as it should be"
+
+# Directed tests of the survivors that have an effect
+# The locked bench never rewrites reference rows 0 or 1 after row 2, so
+# mutant 105 of release 2.1's draw, in which every snoop write loads early
+# entry 2, survives it. A test runs its unit alone, on the RTL, where it must
+# pass, and on a copy with the mutant's patch, where it must fail on its own
+# check and not on a build error.
+MUTANT_TEST_BUILD := build/mutant-tests
+MUTANT_TESTS := matcher_rewrite
+mutant_test_patch_matcher_rewrite := 105
+mutant_test_instance_matcher_rewrite := u_matcher
+mutant_test_rtl_matcher_rewrite := rtl/iqc_pkg.sv rtl/iqc_clock_gate.sv rtl/iqc_matcher.sv
+mutant_test_says_matcher_rewrite := MATCHER
+
+# Exit status and last line of a run, kept whatever the run gives
+mutant_test_run = $(SIMULATE) -f $(1)/files.f --top $(2)_tb > $(1)/run.log 2>&1; \
+	echo "exit $$?: $$(tail -1 $(1)/run.log)" > $(1)/result.txt
+
+$(MUTANT_TEST_BUILD)/%/rtl/result.txt: tests/unit/%_tb.sv $$(mutant_test_rtl_$$*) $(CELL_MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	printf '%s\n' $(mutant_test_rtl_$*) $< $(CELL_MODELS) > $(@D)/files.f
+	$(call mutant_test_run,$(@D),$*)
+
+$(MUTANT_TEST_BUILD)/%/mutant/result.txt: tests/unit/%_tb.sv tests/cases/mutants/$$(mutant_test_patch_$$*).patch \
+	scripts/mutant_rtl.py $$(mutant_test_rtl_$$*) $(CELL_MODELS)
+	rm -rf $(@D)
+	python3 scripts/mutant_rtl.py --top $*_tb --instance $(mutant_test_instance_$*) \
+	  --patch tests/cases/mutants/$(mutant_test_patch_$*).patch --out $(@D)/rtl $(mutant_test_rtl_$*) $<
+	{ cat $(@D)/rtl/files.f; printf '%s\n' $(CELL_MODELS); } > $(@D)/files.f
+	$(call mutant_test_run,$(@D),$*)
+
+.PHONY: mutant-tests mutant-tests-case
+mutant-tests: $(foreach test,$(MUTANT_TESTS),$(MUTANT_TEST_BUILD)/$(test)/rtl/result.txt) mutant-tests-case
+	@failed=0; $(foreach test,$(MUTANT_TESTS),echo "$(test) on the RTL: $$(cat $(MUTANT_TEST_BUILD)/$(test)/rtl/result.txt)"; \
+	  grep -qx 'exit 0: $(mutant_test_says_$(test)) PASS.*' $(MUTANT_TEST_BUILD)/$(test)/rtl/result.txt \
+	  || { echo "$(test) must pass on the RTL"; failed=1; };) \
+	[ $$failed -eq 0 ] || { echo "mutant tests: FAIL"; exit 1; }
+	@echo "mutant tests: pass"
+
+# Each test on its mutant
+mutant-tests-case: $(foreach test,$(MUTANT_TESTS),$(MUTANT_TEST_BUILD)/$(test)/mutant/result.txt)
+	@failed=0; $(foreach test,$(MUTANT_TESTS),echo "$(test) on mutant $(mutant_test_patch_$(test)): $$(cat $(MUTANT_TEST_BUILD)/$(test)/mutant/result.txt)"; \
+	  grep 'ERROR at' $(MUTANT_TEST_BUILD)/$(test)/mutant/run.log; \
+	  if grep -q '^exit 0: ' $(MUTANT_TEST_BUILD)/$(test)/mutant/result.txt; then \
+	    echo "$(test) passed mutant $(mutant_test_patch_$(test))"; failed=1; \
+	  elif ! grep -q '$(mutant_test_says_$(test)) FAIL' $(MUTANT_TEST_BUILD)/$(test)/mutant/run.log; then \
+	    echo "$(test) failed on mutant $(mutant_test_patch_$(test)), but not on its own check"; failed=1; \
+	  fi;) \
+	[ $$failed -eq 0 ] || exit 1
 	@echo "refused, as it should be"
 
 # Products that the sign-off RTL check leaves to random cycles

@@ -153,10 +153,11 @@ sign-off checks of both levels. Other targets:
 | `make test-description` | the test description for the chip's test controller (*Maribo-IQC test description*), with its flat scan order, from the final layout's scan reports and DEFs and the MBIST runs |
 | `make netlist-sdf SDF_CORNER=slow` (or `fast`) | the MBIST run, clean, with a stuck cell in each table and in the last word read, and scan capture at speed, on sign-off's netlists with the routed delays of a corner at the constraints' period, and the timing checks of the cells and SRAMs |
 | `make check-pins` | the routed top's die area and every pin's name, direction, layer, shape, place and order against release 1.5's (`check-pins-case` must refuse a pin moved by 4 um) |
-| `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, transitions, hold buffers, utilization, channels, shape, drop under MBIST, the lane budgets table against the lane's constraints, the mutant and product proofs, the timing correlation and the generated documents (`make checks-cases` runs the bad case of each) |
+| `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, transitions, hold buffers, utilization, channels, shape, drop under MBIST, the lane budgets table against the lane's constraints, the mutant proofs and tests, the product proofs, the timing correlation and the generated documents (`make checks-cases` runs the bad case of each) |
 | `make lane-budgets` | the lane budgets table (*Maribo-IQC lane budgets*) from the lane's constraints and the flat timing runs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan order for integration, into `build/handoff` (see *Integration notes*, Hand-off views) |
 | `make mutant-proofs` | proofs of the mutants that survive the top's draw, each on the smallest unit around it (`mutant-proofs-case` must refuse a mutant that the bench catches and an address fault) |
+| `make mutant-tests` | directed tests of the surviving mutants that have an effect, each on its unit alone, which must pass on the RTL and fail on the mutant (`mutant-tests-case` runs the mutants alone) |
 | `make timing-correlation` | the flow's 20 worst endpoints of each level, setup at slow in the flow's mode and in capture and hold at fast, beside sign-off's slack at the same endpoints in the same modes, within 50 ps or 5% of the path; endpoints that only the flow times are listed (`timing-correlation-case` must refuse slacks shifted by 1 ns) |
 | `make docs-current` | the test description, its flat scan order and the lane budgets table generated again from the final layout, which must equal the committed files (`docs-current-case` must refuse a changed scan position) |
 | `make check-slew` | each level's worst transition and load in every mode at both corners, against the specification's 2.0 ns (`check-slew-case` must refuse a 0.05 ns limit) |
