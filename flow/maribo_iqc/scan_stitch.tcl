@@ -185,9 +185,10 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "input buffers at their pins: $pin_buffers_new placed, $pin_buffers_kept kept"
 
-# Buffers on the scan nets along the band
+# Buffers on the scan nets along the band, and on every net longer than the
+# bound, whose wire resistance the router's extraction reads low
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 write_db $build/5_stitch.odb
 write_def $build/5_stitch.def

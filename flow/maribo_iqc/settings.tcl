@@ -56,6 +56,12 @@ set core_chains {12 13 14}
 set register_chain 15
 set scan_stripe 40.0
 set scan_end_flop sg13g2_dfrbpq_1
+# Longest unbuffered net once placed. Sign-off's extraction gives the band's
+# long wires about three times the router's resistance (4.4 kOhm on a
+# 1,510 um scan net from a sg13g2_buf_4, 2.34 ns of slew against the
+# router's 1.04 ns), so length is bounded before routing, where the slew
+# repair cannot see it.
+set max_wire_length 800
 # The first stages of the synchronizers, by regular expression on the flop
 # names: no chain may end on one.
 set synchronizer_first_stages {{_sync\.first} {reset\w*\.stage\\?\[0\\?\]}}
