@@ -200,7 +200,8 @@ $(BUILD)/%/11_hold_slow.txt: $(BUILD)/%/10_test.odb $(BUILD)/%/hold.sum
 	$(call hold_check,$(SLOW_LIBERTY),slow)
 
 $(BUILD)/%/11_hold.odb: $(BUILD)/%/10_test.odb $(BUILD)/%/11_hold_fast.txt $(BUILD)/%/11_hold_slow.txt
-	HOLD_LISTS="$(@D)/11_hold_fast.txt $(@D)/11_hold_slow.txt" $(call stage,$<,flow/hold_eco.tcl,route)
+	HOLD_LISTS="$(@D)/11_hold_fast.txt $(@D)/11_hold_slow.txt" SLEW_LIST=$(@D)/11_hold_slow_slew.txt \
+	  $(call stage,$<,flow/hold_eco.tcl,route)
 
 # The finished database's setup at the slow corner in capture mode, which
 # the layout's own reports leave out, for the correlation with sign-off

@@ -32,3 +32,29 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_p
 }
 close $out
 puts "hold check: $count endpoints under $hold_target ns"
+
+# Slew as sign-off reads it, at the slow corner: the load pins of each net
+# whose driver or loads stand over the target. The router's extraction gives
+# long wires about a third of this resistance, so the routed repairs leave
+# such nets alone.
+if {$::env(HOLD_CORNER) eq "slow"} {
+    set loads {}
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $slew_target} continue
+        if {[get_property $pin direction] eq "output"} {
+            set net [get_nets -of_objects $pin]
+            foreach load [get_pins -of_objects $net -filter "direction==input"] {
+                dict set loads [get_full_name $load] $slew
+            }
+        } else {
+            dict set loads [get_full_name $pin] $slew
+        }
+    }
+    set out [open [file rootname $::env(HOLD_OUT)]_slew.txt w]
+    dict for {name slew} $loads {
+        puts $out [list $name $slew]
+    }
+    close $out
+    puts "slew check: [dict size $loads] load pins on nets over $slew_target ns"
+}

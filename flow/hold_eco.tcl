@@ -38,6 +38,57 @@ dict for {name slack} $shortfalls {
     }
 }
 puts "hold ECO: $inserted delay cells at [dict size $shortfalls] endpoints"
+
+# Slew ECO on the nets that sign-off's extraction reads over the target:
+# one buffer a net, halfway between its driver and the far loads, which
+# then stand on the buffer's net.
+set file [open $::env(SLEW_LIST)]
+set slow_loads {}
+foreach line [split [read $file] \n] {
+    if {$line eq ""} continue
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "slew ECO: no pin [lindex $line 0]"
+    }
+    dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+close $file
+set block [ord::get_db_block]
+set buffered {}
+dict for {net pins} $slow_loads {
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction==output"] 0]
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x0 y0
+    set x1 0
+    set y1 0
+    foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        incr x1 $x
+        incr y1 $y
+    }
+    set x1 [expr {$x1 / [llength $pins]}]
+    set y1 [expr {$y1 / [llength $pins]}]
+    insert_buffer -buffer_cell $slew_cell -load_pins $pins -buffer_name slew_eco -net_name slew_eco
+    set buffer [[sta::sta_to_db_pin [lindex [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"] 0]] getInst]
+    $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend buffered $buffer
+}
+if {[llength $buffered]} {
+    remove_fillers
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffered $inst] < 0
+            && ![string match hold_eco* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "slew ECO: [llength $buffered] buffers on [dict size $slow_loads] nets"
 set result [route_edits $extraction_rules [list -droute_time_limit $route_time_limit]]
 global_route -end_incremental
 puts "hold eco: $result"

@@ -131,6 +131,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_target 0.03
 set hold_cell sg13g2_dlygate4sd1_1
 set hold_cell_delay 0.08
+# Slew ECO: nets that sign-off's extraction reads over this slew at the
+# slow corner, 10% under the 2.0 ns limit, get a buffer halfway
+set slew_target 1.8
+set slew_cell sg13g2_buf_4
 set route_time_limit 1800
 
 # Abstract of the top for the chip's integration
