@@ -261,5 +261,7 @@ the checks across the levels in `008 <008-own-checks.rst>`_ and, on the signed-o
 `017 <017-proofs-and-checks.rst>`_, and the mending of the own checks that release 1.2 left failing in
 `021 <021-own-checks-closed.rst>`_. The 122.88 MHz grade, release 2.0, starts from the trial in
 `025 <025-trial-at-8.138.rst>`_, finds room at the top in `026 <026-top-area-at-8.138.rst>`_ and is
-released in `027 <027-release-2.0.rst>`_. The lane's power with routed typical-corner delays,
-against sign-off's figure without delays, is measured in `028 <028-lane-power-delays.rst>`_.
+released in `027 <027-release-2.0.rst>`_. Release 2.1, the same grade with less power, starts from
+release 2.0's power by window and unit with the lane's power under routed delays in
+`028 <028-power-baseline.rst>`_, tries its gates and flow changes in `029 <029-trial-gating.rst>`_ and
+is released in `030 <030-release-2.1.rst>`_.
