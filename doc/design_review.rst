@@ -8,7 +8,8 @@ runs, constraints and views added V1 to V11, and the work after release 1.2 on t
 still failed added V12 to V16. The review of release 1.3 added V17 and V18, and the review of the plan
 for spare cells and a metal-only change (releases 1.4 and 1.5) added M1 to M5; M6 and M7 were found
 while building it. The review of the 122.88 MHz grade (release 2.0) against release 1.5's records and
-a run of the bench at 8.138 ns added T1 to T5. Each row gives the failing case,
+a run of the bench at 8.138 ns added T1 to T5. The review of release 2.0 added K1 to K4, and the review
+of the plan for power and area recovery (release 2.1) added U1 to U5. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the test or run that covers it. The state
 of each test is in the README's results table and in runs/.
 
@@ -397,3 +398,80 @@ of each test is in the README's results table and in runs/.
      - The path is listed with the paths where the period bites, and the flat timing run reports it.
      - Flat timing at 8.138 ns in every mode, with the lockup latch paths at or above zero at both
        corners (``make check-flat-timing``, runs 025 and 027).
+   * - K1
+     - Release 2.0's top stands at 55.90% with 761 um2 to spare, carries 14 spare groups instead of
+       16, and its area moves by several thousand um2 from one layout of the same netlist to the next
+       (run 026), so any change to the top can push it over 56%.
+     - high
+     - Each of the top's banks that loads on one condition gets its own clock gate in place of its
+       hold muxes, and the banks that load on every cycle but matter only with a valid beat, a tone or
+       an access are gated on it. Synthesis gives 16,087 um2 less cell area, and the top carries 16
+       spare groups again.
+     - The own utilization check at 55.0% or less with spares counted, 16 groups and every cell within
+       about 200 um of one; the run records give the area of every top layout made on the way
+       (runs 029 and 030).
+   * - K2
+     - The kit's cells at the ends of the band's rows draw NWell 0.24 um and pSD 0.07 um past the
+       top's west and east edges, so the chip must leave room beside the block.
+     - medium
+     - The band's rows that reach the west or east edge end one site inside it, after the grid is
+       laid, so the rails, pins, lanes and macros stay where they were.
+     - The hand-off view check fails on any layer past a level's die box, and its case refuses a top
+       GDS with an NWell box 0.24 um past the west edge (runs 029 and 030).
+   * - K3
+     - No power breakdown was recorded, and nothing in the datapath, distributor, merge or register
+       block was gated, so the release's power could not be set against where it goes.
+     - medium
+     - ``make power-windows`` gives the power by class and by unit at both levels, over the whole
+       workload run, the frames and the rest.
+     - The baseline on release 2.0's netlists (run 028) and the same command on release 2.1's
+       (run 030).
+   * - K4
+     - A fresh clone has no tags, so the README's "built from its tag" cannot be followed.
+     - low
+     - The README's release table names the commit that builds each release and the commit that
+       records its figures and run.
+     - The table in the README, read against ``git log``.
+   * - U1
+     - Gating on valid saves power only in the cycles without beats, which are about 42% of the
+       workload run and which the analyzer's FFT does not leave. A whole-run target could be met with
+       no saving while beats stream.
+     - high
+     - The block's power over the frames is the release's target (at most 95% of release 2.0's over
+       the same window), and the whole-run figure keeps its 101.0 mW goal with the part of the saving
+       that comes from cycles without beats stated beside it.
+     - ``make power-windows`` on release 2.0 (run 028) and release 2.1 (run 030), and the goal
+       ``power_mw`` in the top's configuration.
+   * - U2
+     - The top's power adds each lane at the lane's own sign-off figure, so a window set at the top
+       alone changes only the top's cells, and the bench prints no time that marks the frames.
+     - high
+     - A monitor beside the locked bench reads each level's frames from its own netlist's workload
+       run. Each window runs at the lane, then at the top with ``macro_mw`` set from the lane's run of
+       the same window.
+     - At each level the frames and the rest weighted by their lengths against the whole run, within
+       1%, and the top's macro power less its 64x64 macros at four times the lane's figure (runs 028
+       and 030). The 1% check misses: see the pending list.
+   * - U3
+     - The A, B and spur capture flops feed the MBIST comparators and load 0 in scan capture, so a gate
+       on a read alone would hold them through an MBIST run and in scan capture.
+     - medium
+     - The table words' gates are open during an MBIST run and in ``test_mode``. The beat capture
+       flops stay ungated, since they load on every beat.
+     - The locked ``mbist`` and ``mbist_faults`` runs at 8.138 ns, ``make sim-cases`` with a copy whose
+       A table gate leaves out the MBIST run, and ``make netlist-sdf`` at both corners with every
+       planted fault (run 030).
+   * - U4
+     - The 64x64 macros' functional write data are 64 separate bits, and a flop beside the pins still
+       lacks about 0.3 ns of hold at slow, so moving the launch cannot remove their input hold buffers.
+     - medium
+     - The lever is dropped, and no room is counted from the input hold.
+     - Hold and the hold-buffer area on the 64x64 ``A_DIN`` pins at both corners, and utilization at
+       or under 55.0% without that lever (runs 029 and 030).
+   * - U5
+     - Sign-off's activity comes from a simulation without cell delays, so a removal of registers that
+       deepens the adder trees can lower the sign-off figure while the glitches it adds go uncounted.
+     - medium
+     - A register is removed only if the lane's power from the workload run on the routed netlist with
+       typical-corner delays falls as well. Release 2.1 removes no register.
+     - ``make lane-power-delays`` on release 2.0's lane and on release 2.1's (runs 028 and 030).
