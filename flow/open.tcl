@@ -48,7 +48,7 @@ source flow/corners.tcl
 
 proc read_routed_parasitics {} {
     set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
-    extract_parasitics -ext_model_file $::extraction_rules
+    extract_with_lef_cuts
     set nominal $::build/routed_nominal_[join $corners _].spef
     write_spef $nominal
     foreach corner $corners {
