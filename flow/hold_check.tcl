@@ -34,14 +34,15 @@ close $out
 puts "hold check: $count endpoints under $hold_target ns"
 
 # Slew as sign-off reads it, at the slow corner: the load pins of each net
-# whose driver or loads stand over the target. The router's extraction gives
-# long wires about a third of this resistance, so the routed repairs leave
-# such nets alone.
+# whose driver or loads stand over the target, or over their own limit. The
+# router's extraction gives long wires about a third of this resistance, so
+# the routed repairs leave such nets alone. A 64x64 macro's inputs have a
+# limit of 0.595 ns, under the target: one such input, behind a delay cell
+# 200 um away, stood at 0.93 ns.
 if {$::env(HOLD_CORNER) eq "slow"} {
     set loads {}
-    foreach pin [get_pins -hierarchical *] {
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $slew_target} continue
+    proc add_slow_pin {pin slew} {
+        upvar loads loads
         if {[get_property $pin direction] eq "output"} {
             set net [get_nets -of_objects $pin]
             foreach load [get_pins -of_objects $net -filter "direction==input"] {
@@ -51,10 +52,32 @@ if {$::env(HOLD_CORNER) eq "slow"} {
             dict set loads [get_full_name $pin] $slew
         }
     }
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $slew_target} continue
+        add_slow_pin $pin $slew
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set over 0
+    foreach line [split $report \n] {
+        if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
+        incr over
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            if {[llength [get_ports -quiet $name]]} {
+                puts "slew check: port $name over its limit, left to the repairs"
+                continue
+            }
+            error "slew check: no pin $name in the slew report"
+        }
+        add_slow_pin $pin [get_property $pin slew_max]
+    }
     set out [open [file rootname $::env(HOLD_OUT)]_slew.txt w]
     dict for {name slew} $loads {
         puts $out [list $name $slew]
     }
     close $out
-    puts "slew check: [dict size $loads] load pins on nets over $slew_target ns"
+    puts "slew check: $over pins over their limit; [dict size $loads] load pins on nets over $slew_target ns or a limit"
 }
