@@ -35,8 +35,9 @@ puts "hold check: $count endpoints under $hold_target ns"
 
 # Slew as sign-off reads it, at the slow corner: the load pins of each net
 # whose driver or loads stand over the target, or over their own limit. The
-# router's extraction gives long wires about a third of this resistance, so
-# the routed repairs leave such nets alone. A 64x64 macro's inputs have a
+# routed repairs can leave such nets: with a tenth of the cut resistance in
+# their extraction they left two of the top's nets at 1.94 and 2.23 ns, and
+# with the LEF's, one macro input over its limit. A 64x64 macro's inputs have a
 # limit of 0.595 ns, under the target: one such input, behind a delay cell
 # 200 um away, stood at 0.93 ns.
 if {$::env(HOLD_CORNER) eq "slow"} {
