@@ -681,8 +681,8 @@ netlist-sdf-capture-cycle-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 # without delays leaves out. A run passes on the bench's PASS line, and the
 # run with delays also on a full annotation, with every violation after the
 # bench's reset on a line of SDF_ACCEPTED. LANE_SIGNOFF and TOP_SIGNOFF pick
-# other netlists, and POWER_BUILD keeps their figures apart.
-POWER_BUILD ?= build/lane-power
+# other netlists, and LANE_POWER_BUILD keeps their figures apart.
+LANE_POWER_BUILD ?= build/lane-power
 POWER_SCOPE := maribo_iqc_tb.dut.u_lane0
 POWER_ANNOTATED_PCT := 95
 POWER_FILES = rtl/iqc_pkg.sv $(SDF_NETLISTS) $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) \
@@ -711,13 +711,13 @@ power_timing = $(SDF_TIMING_CHECKS) $(2)/run.log $(2)/violations.tsv --accepted 
 
 # Prerequisites that name sign-off's folders expand late, since the checks
 # below set those folders.
-$(POWER_BUILD)/delays/lane0.saif: $(SDF_BUILD)/typical.sdf $$(POWER_INPUTS)
+$(LANE_POWER_BUILD)/delays/lane0.saif: $(SDF_BUILD)/typical.sdf $$(POWER_INPUTS)
 	@test -n "$(SIMULATE_SDF_SHELLS)" || { echo "SIMULATE_SDF_SHELLS, the simulator's command with delays, is not set"; exit 1; }
 	@$(call power_sim,$(SIMULATE_SDF_SHELLS),$(call sdf_annotate,$(SDF_TRIPLE_typical),maribo_iqc_tb.dut,$<,$(@D)/violations.tsv))
 	@$(call power_timing,$<,$(@D)); status=$$?; cat $(@D)/timing.txt; [ $$status -eq 0 ] || { rm -f $@.part; exit 1; }
 	@mv $@.part $@
 
-$(POWER_BUILD)/no-delays/lane0.saif: $$(POWER_INPUTS)
+$(LANE_POWER_BUILD)/no-delays/lane0.saif: $$(POWER_INPUTS)
 	@test -n "$(SIMULATE_NETLIST)" || { echo "SIMULATE_NETLIST, the simulator's netlist command, is not set"; exit 1; }
 	@$(call power_sim,$(SIMULATE_NETLIST))
 	@mv $@.part $@
@@ -725,8 +725,8 @@ $(POWER_BUILD)/no-delays/lane0.saif: $$(POWER_INPUTS)
 # Power of the routed lane with each activity. A run's entry is its label,
 # activity and the workload's cycles as the bench counted them: label, run
 # folder.
-power_entry = {$(1) $(2)/lane0.saif $$(sed -n 's/^workload: .* \([0-9]*\) cycles$$/\1/p' $(2)/run.log)}
-power_run = mkdir -p $(1) && \
+lane_power_entry = {$(1) $(2)/lane0.saif $$(sed -n 's/^workload: .* \([0-9]*\) cycles$$/\1/p' $(2)/run.log)}
+lane_power_run = mkdir -p $(1) && \
 	POWER_OUT=$(1) POWER_RUNS="$(2)" POWER_PERIOD_NS=$(CORE_PERIOD) POWER_ANNOTATED_PCT=$(POWER_ANNOTATED_PCT) \
 	POWER_LIBERTY="$(CELL_TYPICAL) $(call sram_typical,$(LANE_SRAM))" POWER_LANE=$(LANE) POWER_SCOPE=$(POWER_SCOPE) \
 	POWER_NETLIST=$(LANE_SIGNOFF)/layout/final.v POWER_SPEF=$(call lane_spef,$(corner_typical)) POWER_CORNER=$(corner_typical) \
@@ -734,31 +734,31 @@ power_run = mkdir -p $(1) && \
 	status=$$?; grep -q '^power run complete' $(1)/power.log || { grep -v '^Warning' $(1)/power.log | tail -20; echo "the power run did not reach its end"; exit 1; }; \
 	grep '^\(pass\|FAIL\)' $(1)/lane_power.txt; [ $$status -eq 0 ]
 
-$(POWER_BUILD)/lane_power.txt: $(POWER_BUILD)/delays/lane0.saif $(POWER_BUILD)/no-delays/lane0.saif scripts/lane_power.tcl \
+$(LANE_POWER_BUILD)/lane_power.txt: $(LANE_POWER_BUILD)/delays/lane0.saif $(LANE_POWER_BUILD)/no-delays/lane0.saif scripts/lane_power.tcl \
 	constraints/$(LANE).sdc $$(LANE_SIGNOFF)/layout/final.v $$(call lane_spef,$$(corner_typical))
-	@$(call power_run,$(@D),$(call power_entry,delays,$(@D)/delays) $(call power_entry,no-delays,$(@D)/no-delays)) || { rm -f $@; exit 1; }
+	@$(call lane_power_run,$(@D),$(call lane_power_entry,delays,$(@D)/delays) $(call lane_power_entry,no-delays,$(@D)/no-delays)) || { rm -f $@; exit 1; }
 
 .PHONY: lane-power-delays lane-power-delays-case lane-power-delays-sdf-case
-lane-power-delays: $(POWER_BUILD)/lane_power.txt
+lane-power-delays: $(LANE_POWER_BUILD)/lane_power.txt
 	@sed -n '/^$$/,$$p' $<
 
 # The activity with delays as a run of the RTL would give it: only nets that
 # keep an RTL name, which leaves out every net that synthesis and the layout
 # made. The power run must refuse it on its coverage.
-lane-power-delays-case: $(POWER_BUILD)/lane_power.txt tests/cases/lane_power_rtl_names.awk
-	@mkdir -p $(POWER_BUILD)/case/delays
-	awk -f tests/cases/lane_power_rtl_names.awk $(POWER_BUILD)/delays/lane0.saif > $(POWER_BUILD)/case/delays/lane0.saif
-	@cp $(POWER_BUILD)/delays/run.log $(POWER_BUILD)/case/delays/run.log
-	@! cmp -s $(POWER_BUILD)/delays/lane0.saif $(POWER_BUILD)/case/delays/lane0.saif || { echo "the recipe changed nothing"; exit 1; }
-	@if ( $(call power_run,$(POWER_BUILD)/case,$(call power_entry,delays,$(POWER_BUILD)/case/delays) $(call power_entry,no-delays,$(POWER_BUILD)/no-delays)) ); then \
+lane-power-delays-case: $(LANE_POWER_BUILD)/lane_power.txt tests/cases/lane_power_rtl_names.awk
+	@mkdir -p $(LANE_POWER_BUILD)/case/delays
+	awk -f tests/cases/lane_power_rtl_names.awk $(LANE_POWER_BUILD)/delays/lane0.saif > $(LANE_POWER_BUILD)/case/delays/lane0.saif
+	@cp $(LANE_POWER_BUILD)/delays/run.log $(LANE_POWER_BUILD)/case/delays/run.log
+	@! cmp -s $(LANE_POWER_BUILD)/delays/lane0.saif $(LANE_POWER_BUILD)/case/delays/lane0.saif || { echo "the recipe changed nothing"; exit 1; }
+	@if ( $(call lane_power_run,$(LANE_POWER_BUILD)/case,$(call lane_power_entry,delays,$(LANE_POWER_BUILD)/case/delays) $(call lane_power_entry,no-delays,$(LANE_POWER_BUILD)/no-delays)) ); then \
 	  echo "the power run passed an activity that leaves out most of the lane"; exit 1; fi
-	@grep -q '^FAIL  delays: activity of' $(POWER_BUILD)/case/lane_power.txt || { echo "the power run failed, but not on coverage"; exit 1; }
+	@grep -q '^FAIL  delays: activity of' $(LANE_POWER_BUILD)/case/lane_power.txt || { echo "the power run failed, but not on coverage"; exit 1; }
 	@echo "refused, as it should be"
 
 # The typical SDF with every path and wire taken out, so that only the
 # timing checks remain. The bench's watchdog ends the run after 2 us, and
 # the judge must refuse it for having no delays.
-POWER_SDF_CASE := $(POWER_BUILD)/sdf-case
+POWER_SDF_CASE := $(LANE_POWER_BUILD)/sdf-case
 
 lane-power-delays-sdf-case: $(SDF_BUILD)/typical.sdf $$(POWER_INPUTS) tests/cases/sdf_no_delays.sed
 	@mkdir -p $(POWER_SDF_CASE)

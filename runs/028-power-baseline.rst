@@ -380,7 +380,7 @@ the kit's cell models do, and we have not compared the glitch figure with a tran
 OpenSTA gives the SRAMs' read data outputs no switching power. Their wires are short, and at the
 run's toggle rates they would add about 0.014 mW. The typical SDF is written to one place for
 whichever netlists it is made from, so two lanes are compared one after the other, each with its
-own ``POWER_BUILD``.
+own ``LANE_POWER_BUILD``.
 
 Not run
 -------
