@@ -250,6 +250,36 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 5,482,817 (top), 1,175,321 (lane)
+   * - `028 <028-power-baseline.rst>`_
+     - d92db88
+     - both levels, release 2.0's netlists
+     - power by window, class and unit, and the lane with routed delays; no layout made
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `029 <029-trial-gating.rst>`_
+     - a186538
+     - both levels with clock gates, trial
+     - routed and signed off (layout 4 in full, layout 7 in part)
+     - \+0.137 (top, layout 7), +0.205 (lane)
+     - 0
+     - \+0.033 (top), +0.037 (lane)
+     - 0
+     - 0
+     - 5,482,817 (top), 1,175,321 (lane)
+   * - `030 <030-release-2.1.rst>`_
+     - 4c7d405
+     - both levels at 8.138 ns, release 2.1
+     - routed and signed off from clean checkouts, release bars, hand-off and netlist runs with routed delays
+     - \+0.226 (top), +0.224 (lane)
+     - 0
+     - \+0.053 (top), +0.034 (lane)
+     - 0
+     - 0
+     - 5,482,817 (top), 1,175,321 (lane)
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
