@@ -5,6 +5,47 @@ Maribo-IQC is one block for the analyzer's chip: the top level ``maribo_iqc`` wi
 lanes placed inside it. The chip sees only the top's ports, listed with their edges in *Maribo-IQC
 interface*. This note covers what the chip team needs beyond the ports.
 
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 is release 2.0, the 122.88 MHz grade, with clock gates at both levels, and takes release
+2.0's place in the chip unchanged: the same function, register map and ``ID``, the same latency, die,
+outline, pins and test protocol. Gates stop the clock of a bank of flops while it has nothing to load, so
+most of the saving comes in cycles without beats. The chip's power while beats stream, as the analyzer's
+FFT delivers them, is the frames' figure below. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - power while beats stream (typical corner, from the first beat in to the last beat out of the
+       workload's eight frames)
+     - 154.0 mW, each lane 33.30 mW, the top's own cells 20.79 mW
+     - 145.2 mW (94.3%), each lane 32.43 mW, the top's own cells 15.49 mW
+   * - power at the whole workload (typical corner)
+     - 112.2 mW, each lane 23.67 mW
+     - 91.5 mW (81.6%), each lane 20.10 mW; about 78% of the saving comes from cycles without beats
+   * - power between frames (the workload's register transfers and idle cycles)
+     - 58.5 mW
+     - 15.9 mW
+   * - timing views
+     - written from release 2.0's layout
+     - written again from release 2.1's layout, with the same 377 pins and 1,152 arcs. The gates add
+       a level to the trees, so the registers are clocked later. At slow: clock to output of
+       ``out_valid`` 2.72 ns (2.12), ``out_data`` 2.87 ns (2.52), ``reg_rdata`` 2.03 ns (1.44); setup
+       of ``in_data`` 1.31 ns (1.01); ``reg_clk`` insertion 1.03 ns (0.61). At fast: hold of
+       ``in_data`` 0.60 ns (0.57). Each stays within the port budgets of *Maribo-IQC interface*; time
+       the chip with release 2.1's views
+   * - die edges
+     - NWell 0.24 um and pSD 0.07 um past the west and east edges
+     - no layer past the outline
+
+The power figures are sign-off's, from run 030, whose activity comes from a simulation without
+delays. With the routed typical-corner delays a lane draws about 5.25 mW more for the glitches in its
+arithmetic (5.08 mW in release 2.0; *Maribo-IQC run records*, runs 028 and 030).
+
 Release 2.0 against release 1.5
 -------------------------------
 
@@ -371,7 +412,7 @@ parasitics.
 Spare cells
 -----------
 
-The block carries spare cells, 15 groups in each lane and 14 along the top's band, so that a logic fix
+The block carries spare cells, 15 groups in each lane and 16 along the top's band, so that a logic fix
 after tape-out can be made in the metal and via masks alone. Each group holds two inverters, two
 size-4 buffers, two NAND2, two NOR2, an AOI22, an OAI21, a MUX2, an XOR2, a delay cell, a diode and
 two scan flops with reset, all named ``spare_NN_ROLE``, with every input tied and every output open.
@@ -382,7 +423,8 @@ Release 1.5 was such a change on release 1.4: the frame slip status bit, ``STATU
 ``ID`` version 0x02, made from 14 spare gates and one spare flop on release 1.4's base layers. Release
 2.0 carries the same function in its RTL, so those gates are ordinary logic of its netlist, and its
 spares are placed afresh, all of them unused. Release 2.0 is a new set of masks, base layers
-included; it takes release 1.5's place in the chip through its outline and pins, not its masks.
+included; it takes release 1.5's place in the chip through its outline and pins, not its masks. So is
+release 2.1, whose gates change the netlist of both levels; its spares are placed afresh and unused.
 
 Known limits
 ------------

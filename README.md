@@ -9,86 +9,121 @@ calibration engine with three 64x64 SRAMs, register port, MBIST and scan). The p
 
 ![Routed top level](doc/images/maribo_iqc.png)
 
-*The routed top level of release 2.0, 2,978.40 by 1,840.86 um: four lanes of 742.08 um, 3.36 um apart,
+*The routed top level of release 2.1, 2,978.40 by 1,840.86 um: four lanes of 742.08 um, 3.36 um apart,
 above the 257.04 um band with its three 64x64 SRAMs (picture made by `make pictures`).*
 
-**Status: release 2.0, the 122.88 MHz grade, at commit d92db88 (tag `v2.0` on the commit that records
-its figures) gives SIGNOFF PASS at both levels at 8.138 ns, normal and release bars, built from a clean
-checkout, and every own, hand-off and netlist check passes on its layouts
-([run 027](runs/027-release-2.0.rst)). `signoff/pending` is empty. The figures below come from that
-build.**
+**Status: release 2.1, the 122.88 MHz grade with clock gates, at commit 4c7d405 gives SIGNOFF PASS at
+both levels at 8.138 ns, normal and release bars, built from a clean checkout, and every own, hand-off
+and netlist check passes on its layouts ([run 030](runs/030-release-2.1.rst)). `signoff/pending` is
+empty. The figures below come from that build; the commit that records them is in the release table.**
 
-Release 2.0 is the 122.88 MHz grade (8.138 ns) of the block, for a 491.52 MS/s converter, and drops
-into release 1.5's place in the chip: the same function, register map and `ID`, the same latency, die,
-outlines, pins and test protocol (*Integration notes*, Release 2.0 against release 1.5). Release 1.5,
-the 115.2 MHz grade, stays buildable from its tag `v1.5` (commit 5086ce8); main carries its frame slip
-status in the sources and no longer holds its metal-only ECO stage.
+Release 2.1 is release 2.0 with less power and more room at the top, and drops into release 2.0's
+place in the chip: the same function, register map, `ID` (0x4951020E), latency of 11 cycles, MBIST
+run, die, outlines, pins and test protocol (*Integration notes*, Release 2.1 against release 2.0).
+While beats stream the block draws 145.2 mW, 94.3% of release 2.0's 154.0 mW, and 91.5 mW over the
+whole workload run against 112.2 mW. The top stands at 54.3% with 16 spare groups again, and no layer
+of either level reaches past its die.
 
-What release 2.0 changed, with the reports that called for it:
+What release 2.1 changed, with the reports that called for it (release 2.0's breakdown by window,
+class and unit is [run 028](runs/028-power-baseline.rst), the trial [run 029](runs/029-trial-gating.rst)):
 
-- RTL: the MBIST fail bits read 0 until done and are shown together with it, since at 8.138 ns the
-  locked bench read them early (design review T4, commit 6952a5e); the top's MBIST write data flop has
-  a copy beside each of the three 64x64 macros, since the write data into the far macro was the top's
-  worst path of release 1.5 and would miss by about 0.42 ns (T1, commit 50fe4bb). The datapath gains no
-  stage, and the shared march sequencer keeps its stages (T2).
-- Clocks and constraints: 8.138 ns in func, capture and mbist at both levels, lane budgets of 3.8 ns each
-  side, the flow aiming at +0.1 ns, and the test-mode reset bound kept at release 1.5's 8.68 ns, the
-  tester's wait, since the test protocol is unchanged (run 026).
-- Layout: the top's pins placed from release 1.5's routed DEF and checked against it (`make check-pins`);
-  the top's spare groups placed where they reach the band's cells, 14 of them instead of 16 to keep the
-  top at 56% (run 026); the routed electrical ECO mends setup by sizing alone (run 026).
-- Netlist benches: clocked at the constraints' period, scan capture at speed one core period after the
-  last shift edge, runs with a stuck cell in the last word read, and bad cases moved to the new period
-  (design review T2 and T3).
+- RTL, top: a clock gate for each bank that loads on one condition, in place of its hold muxes (the
+  engine c96f80d, the register block 469fc90, the register port 20aa17c, the matcher fbc9406, the
+  table arbiter's return words e951407), and gates on their own valid for banks that loaded on every
+  cycle but matter only with a beat, a tone or an access (the arbiter's command and read pipeline
+  81eb873, the distributor 2f1c235, the capture's tone line 8435619, the output register 1d11493).
+  Run 028 put 27% of the top's power in the distributor and 23% in its tree, with the capture,
+  arbiter, register block and engine drawing in every window; about 900 flops stood behind hold muxes.
+- RTL, lane: one gate for the beat pipeline, open while a beat is anywhere between the pins and
+  `res_data` (3908cae, after e5332b8's eight per-stage gates took the lane to 56.20%), one for the
+  taps, and gates on the table words' capture flops, open on a read, in an MBIST run and in
+  `test_mode` (b641899, design review U3). Run 028 put 40% of the lane's power in the datapath and
+  its 7.1 mW of flop power between frames; a gate on the table port's pins cost 494 um2 of tree for
+  0.20 mW and was taken out (ae8d4d6).
+- Flow: the band's rows end a site inside the west and east edges, so no well reaches past the die
+  (73a866d, design review K2); spare spots moved to the middle of their cells at both levels, 16 top
+  groups (d3d6d62, 379a046); the routed ECO recovers power where slack exceeds the 0.1 ns aim
+  (d916158); the lane's clock leaves on `sg13g2_buf_4` (9f7cc76); nets over 800 um buffered at the
+  top (9ee74df); the routed extraction with the LEF's cut resistances, as sign-off's (c466974); the
+  slew ECO on nets that sign-off's extraction reads over 1.8 ns or a pin's own limit (dac4300,
+  81c07da).
+- Checks: `make power-windows` (power by window, class and unit at both levels), `make
+  lane-power-delays` (the lane with routed delays), the hand-off view check failing on any layer past
+  the die, and `make mutant-tests` for the matcher's survivor.
 
 ## Targets and results
 
-| target | specification | measured, release 2.0 | run |
+| target | specification | measured, release 2.1 | run |
 |---|---|---|---|
-| throughput | 4 bins per cycle | 4.0 | [027](runs/027-release-2.0.rst) |
-| latency, fixed | at most 12 cycles; 11 in every grade | 11 on every beat | [027](runs/027-release-2.0.rst) |
-| core clock, setup at the slow corner | 8.138 ns (122.88 MHz), 0.26 ns uncertainty, 5% OCV, extracted | lane +0.310 ns, top +0.188 ns (release 1.5 at 8.68 ns: +0.432 and +0.119 ns); `period_ns` 8.138 at both levels | [027](runs/027-release-2.0.rst) |
-| hold at the fast corner | 0.05 ns uncertainty | lane +0.092 ns, top +0.033 ns (release 1.5: +0.088 and +0.038 ns) | [027](runs/027-release-2.0.rst) |
-| flat timing across both levels | setup and hold met in every mode | met in every mode at both corners: setup +0.188 ns, hold +0.033 ns, shift setup +1.394 ns | [027](runs/027-release-2.0.rst) |
-| clock insertion delay | every register within 0.3 ns of its level's mean, each lane's mean within 0.3 ns of the top's | met at both corners; lanes' means 0.238 to 0.271 ns before the top's at slow (release 1.5: 0.202 to 0.282), their clock pins 33 ps apart (63 ps) | [027](runs/027-release-2.0.rst) |
-| signal transition | at most 2.0 ns | lane 1.78 ns, top 1.84 ns at slow, in every mode | [027](runs/027-release-2.0.rst) |
-| hold buffers | under 10% of cell area | lane 1.30%, top 1.30% | [027](runs/027-release-2.0.rst) |
-| flow against sign-off | the flow's worst 20 endpoints within 50 ps or 5% | met at both levels, 0 endpoints beyond | [027](runs/027-release-2.0.rst) |
-| die area | lane at most 1,176,000 um2, top at most 5,484,000 um2; release 1.5's die | lane 742.08 x 1,583.82 um = 1,175,321 um2, top 2,978.40 x 1,840.86 um = 5,482,817 um2, as in release 1.5 | [027](runs/027-release-2.0.rst) |
-| outline | top about 1.6:1 | 1.618:1 | [027](runs/027-release-2.0.rst) |
-| top pins | where release 1.5 has them | all 379 pins with release 1.5's name, layer, shape, place and order (`make check-pins`); none moved | [027](runs/027-release-2.0.rst) |
-| utilization | 56% in lanes and top, spares counted | lane 55.9% (201,447 um2 of cells; release 1.5: 200,840), top 55.9% (279,125 um2; 278,421) | [027](runs/027-release-2.0.rst) |
-| spare cells | a group within about 200 um of every cell; the layout check holds 215 um | lane 15 groups, every cell within 211.2 um; top 14 groups (16 in release 1.5), 204.3 um | [026](runs/026-top-area-at-8.138.rst), [027](runs/027-release-2.0.rst) |
-| channels between lanes | at most 25 um | 3.36 um | [027](runs/027-release-2.0.rst) |
+| throughput | 4 bins per cycle | 4.0 | [030](runs/030-release-2.1.rst) |
+| latency, fixed | at most 12 cycles; 11 in every grade | 11 on every beat | [030](runs/030-release-2.1.rst) |
+| core clock, setup at the slow corner | 8.138 ns (122.88 MHz), 0.26 ns uncertainty, 5% OCV, extracted | lane +0.224 ns, top +0.226 ns (release 2.0: +0.310 and +0.188 ns); `period_ns` 8.138 at both levels | [030](runs/030-release-2.1.rst) |
+| hold at the fast corner | 0.05 ns uncertainty | lane +0.034 ns, top +0.053 ns (release 2.0: +0.092 and +0.033 ns) | [030](runs/030-release-2.1.rst) |
+| flat timing across both levels | setup and hold met in every mode | met in every mode at both corners: setup +0.224 ns, hold +0.034 ns, shift setup +0.565 ns | [030](runs/030-release-2.1.rst) |
+| clock insertion delay | every register within 0.3 ns of its level's mean, each lane's mean within 0.3 ns of the top's | met at both corners; the top's registers within 0.200 ns of their mean, lanes' means 0.160 to 0.192 ns before the top's at slow (release 2.0: 0.238 to 0.271) | [030](runs/030-release-2.1.rst) |
+| signal transition | at most 2.0 ns | lane 1.70 ns, top 1.76 ns at slow, in every mode | [030](runs/030-release-2.1.rst) |
+| hold buffers | under 10% of cell area | lane 0.69%, top 1.55% (release 2.0: 1.30% and 1.30%) | [030](runs/030-release-2.1.rst) |
+| flow against sign-off | the flow's worst 20 endpoints within 50 ps or 5% | met at both levels, 0 endpoints beyond; the top's hold within -0.033 to -0.011 ns | [030](runs/030-release-2.1.rst) |
+| die area | lane at most 1,176,000 um2, top at most 5,484,000 um2; release 1.5's die | lane 742.08 x 1,583.82 um = 1,175,321 um2, top 2,978.40 x 1,840.86 um = 5,482,817 um2, as in releases 1.5 and 2.0 | [030](runs/030-release-2.1.rst) |
+| outline | top about 1.6:1 | 1.618:1 | [030](runs/030-release-2.1.rst) |
+| die edges | no layer past the die | none at either level, wells and implants included (release 2.0: NWell 0.24 um and pSD 0.07 um past the top's west and east edges) | [030](runs/030-release-2.1.rst) |
+| top pins | where release 1.5 has them | all 379 pins with release 1.5's name, layer, shape, place and order (`make check-pins`); none moved | [030](runs/030-release-2.1.rst) |
+| utilization | top at most 55.0% (release 2.1), lane 56%, spares counted | top 54.3% (266,722 um2 of cells; release 2.0: 55.9%, 279,125), lane 56.0% (201,785 um2; 201,447), 456 um2 under the limit | [030](runs/030-release-2.1.rst) |
+| spare cells | 16 groups at the top, 15 in a lane, a group within about 200 um of every cell; the layout check holds 215 um | top 16 groups, every cell within 202.0 um (release 2.0: 14, 204.3 um); lane 15 groups, 211.6 um | [030](runs/030-release-2.1.rst) |
+| channels between lanes | at most 25 um | 3.36 um | [030](runs/030-release-2.1.rst) |
 | lane corridor | at most 80% of its tracks, judged by the router | 75% (173 nets on 232 tracks) in release 1.2, not measured again | [019](runs/019-narrower-lane.rst) |
-| MBIST run | at most 12,000 cycles, every port of 15 macros; the locked bench's idle-engine run exactly 10,263 | 10,263 on the locked bench, 10,278 in sign-off's figure; 10,307 on the final netlists, 10,297 (slow) and 10,307 (fast) with routed delays, each of the 15 fail bits set alone by its planted fault, and by a stuck cell in the last word read | [027](runs/027-release-2.0.rst) |
-| MBIST status | fail bits read with done | the fail bits read 0 until done and are shown with it (design review T4) | [027](runs/027-release-2.0.rst) |
-| scan chains | at most 600 flops | 16 chains of at most 507 flops (506 or 507, and 91 on `reg_clk`); shift and capture pass on the routed netlists, capture at speed also with routed delays, no unknown | [027](runs/027-release-2.0.rst) |
-| IR drop, workload | 2% in a lane, 1% at the top, of the nominal 1.20 V | lane 0.092%, top 0.098% | [027](runs/027-release-2.0.rst) |
-| IR drop, MBIST | 2% in a lane, 1% at the top, of the nominal 1.20 V | lane 0.084%, top 0.082% | [027](runs/027-release-2.0.rst) |
-| DRC and LVS | clean | both levels clean, the kit's extra DRC rules included | [027](runs/027-release-2.0.rst) |
-| hand-off views | LEF and GDS agree, Liberty within 50 ps or 5% of flat timing | LEF: every pin within 5 nm; Liberty: every arc within 16 ps at slow and 11 ps at fast; hand-off netlist proven equal to the RTL; a timing session from the hand-off files within 0.1 ps of sign-off | [027](runs/027-release-2.0.rst) |
-| power, workload | recorded against release 1.5's 106.8 mW | lane 23.67 mW, whole block 112.2 mW (typical corner), 5.0% above release 1.5 | [027](runs/027-release-2.0.rst) |
-| mutants | 26 of 30 and 14 of 20 caught | lane 30 of 30 and 20 of 20, top 30 of 30 and 18 of 20; survivors 94 proven without effect, 107 on ignored pins only | [017](runs/017-proofs-and-checks.rst), [027](runs/027-release-2.0.rst) |
-| coverage | 90% of lines and branches | lane 99.5% and 97.1%, top 99.6% and 99.2% | [027](runs/027-release-2.0.rst) |
-| lane size | about 16,000 cells, `IMAGE_COEF_WIDTH` 10 to 14 | 11,381 synthesized cells at 14 | [001](runs/001-lane-trial-synthesis.rst), [027](runs/027-release-2.0.rst) |
-| top size | about 15,000 cells | 11,887 synthesized cells | [027](runs/027-release-2.0.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros; the locked bench's idle-engine run exactly 10,263 | 10,263 on the locked bench, 10,278 in sign-off's figure; 10,307 on the final netlists, 10,307 at both corners with routed delays, each of the 15 fail bits set alone by its planted fault, and by a stuck cell in the last word read | [030](runs/030-release-2.1.rst) |
+| MBIST status | fail bits read with done | the fail bits read 0 until done and are shown with it | [030](runs/030-release-2.1.rst) |
+| scan chains | at most 600 flops | 16 chains of at most 507 flops (506 or 507, and 91 on `reg_clk`); shift and capture pass on the routed netlists, capture at speed also with routed delays, no unknown | [030](runs/030-release-2.1.rst) |
+| IR drop, workload | 2% in a lane, 1% at the top, of the nominal 1.20 V | lane 0.067%, top 0.068% (release 2.0: 0.092% and 0.098%) | [030](runs/030-release-2.1.rst) |
+| IR drop, MBIST | 2% in a lane, 1% at the top, of the nominal 1.20 V | lane 0.083%, top 0.061% | [030](runs/030-release-2.1.rst) |
+| DRC and LVS | clean | both levels clean, the kit's extra DRC rules included | [030](runs/030-release-2.1.rst) |
+| hand-off views | LEF and GDS agree, no layer past the die, Liberty within 50 ps or 5% of flat timing | LEF: every pin within 5 nm, no layer past either die; Liberty: every arc within 18 ps at slow and 13 ps at fast; hand-off netlist proven equal to the RTL; a timing session from the hand-off files within 0.02 ns of sign-off | [030](runs/030-release-2.1.rst) |
+| power while beats stream | the block at most 95% of release 2.0's 153.975 mW over the frames, typical corner | 145.193 mW, 94.3%; each lane 32.425 mW (33.295), the top's own cells 15.493 mW (20.794) | [030](runs/030-release-2.1.rst) |
+| power, whole workload run | at most 101.0 mW (goal `power_mw`), against release 2.0's 112.2 mW | 91.538 mW, 81.6%; each lane 20.103 mW (23.666), the top's own cells 11.127 mW (17.501); about 78% of the saving comes from cycles without beats | [030](runs/030-release-2.1.rst) |
+| power by window | frames and rest weighted by length give the whole run within 1% at each level | lane -0.65%, the top's own cells -0.26%, the block -0.55% (release 2.0 missed: +1.45% and +1.62%, run 028) | [030](runs/030-release-2.1.rst) |
+| lane power with routed delays | a removal of registers only if it falls too | 25.289 mW with typical routed delays against 28.646 mW in release 2.0; no register removed | [030](runs/030-release-2.1.rst) |
+| mutants | 26 of 30 and 14 of 20 caught | lane 30 of 30 and 20 of 20, top 30 of 30 and 17 of 20; survivors 96 and 108 proven without effect, 105 caught by a directed test of the matcher | [029](runs/029-trial-gating.rst), [030](runs/030-release-2.1.rst) |
+| coverage | 90% of lines and branches | lane 99.5% and 97.3%, top 99.6% and 99.1% | [030](runs/030-release-2.1.rst) |
+| lane size | about 16,000 cells, `IMAGE_COEF_WIDTH` 10 to 14 | 11,357 synthesized cells at 14 | [001](runs/001-lane-trial-synthesis.rst), [030](runs/030-release-2.1.rst) |
+| top size | about 15,000 cells | 9,913 synthesized cells (release 2.0: 11,887, with the hold muxes) | [030](runs/030-release-2.1.rst) |
 
-The RTL changed for this grade in two commits, each named with the report that called for it: 6952a5e (the
-MBIST fail bits with done, design review T4) and 50fe4bb (the top's MBIST write data copies, T1).
+Release 2.0's RTL changes for the 122.88 MHz grade stand in run 027; release 2.1's are listed above,
+each commit named with the breakdown line or report that called for it.
 
 Known weaknesses, with details in the run records:
 
-- The top stands at 55.90% with 761 um2 to spare, and its area moves by several thousand um2 from one
-  layout of the same netlist to the next, as the timing-driven placement settles differently (run
-  026). Any change to the top needs its area checked first. It carries 14 spare groups instead of
-  release 1.5's 16 for that room.
-- The 64x64 macros' input hold at the fast corner takes about 2,100 um2 of hold buffers on their
-  `A_DIN` pins. A stage of the top's clock tree is about 0.3 ns at slow, so their clock leaf could not
-  be moved up to clock them earlier within the 0.3 ns bound (run 026).
+- The lane stands at 56.0% with 456 um2 to spare (201,785 um2 of cells), so one gate for each stage of
+  its pipeline did not fit (56.20% with eight): one gate serves the whole beat pipeline. While beats
+  stream it is open, so the lane's datapath draws what it did in release 2.0 (12.93 mW of the lane's
+  32.43 mW over the frames), and the frames' saving, 94.3% of release 2.0's, lies 0.7 points inside
+  its 95% target (runs 029 and 030).
+- Most of release 2.1's saving comes in cycles without beats (about 78% of the whole run's), which the
+  analyzer's FFT does not leave; the chip's power while beats stream is the frames' figure.
+- Sign-off's power takes each window's activity from a run without delays. With the routed delays of
+  the typical corner a lane draws about 5.25 mW more for glitches (20.8%), in release 2.0 as much
+  (runs 028 and 030). Its power is not additive over windows in general: release 2.0 missed the 1%
+  check by 1.45% at the lane and 1.62% for the block, in the flops' internal power, which sign-off
+  takes from each window's mean signal states; release 2.1 passes it.
+- The 64x64 macros' input hold at the fast corner takes 1,392 um2 of delay cells on their `A_DIN`
+  pins (90 cells), and the gated register block that writes them launches earlier than release 2.0's
+  (design review U4, run 030).
+- The top's mutant survivors of sign-off's draw: 96 and 108 are changes that the macros or the march
+  never see, proven without effect on their smallest units (`make mutant-proofs`); 105, on the tone
+  matcher's early entry gate, loses an entry that the locked bench never tests, and only `make
+  mutant-tests` catches it (runs 029 and 030). The lanes' 107 of earlier draws is the same change as
+  108.
+- The lane's spares reach every cell within 211.6 um, over the specification's "about 200 um" and
+  under the layout check's 215 um (run 030).
+- The placement's estimates still read the platform's RC settings, with a tenth of the LEF's cut
+  resistance; only the routed stages extract as sign-off does (run 030). Nets over 800 um are buffered
+  once placed at the top, and the slew ECO catches what the routed repairs leave (run 029).
+- The top's timing views change against release 2.0's by up to 0.6 ns of clock to output and 1.4 ns
+  on some inputs at slow, since the gates add a level to the trees: the chip must time with release
+  2.1's views (*Integration notes*, Release 2.1 against release 2.0).
 - In release 1.5 the MBIST fail bits are loaded some cycles before `done` is set, so a status read in
   between shows fail bits with `done` low; a test program for release 1.5 must read them only with
-  `done` (design review T4). Release 2.0 shows them with `done`.
+  `done` (design review T4). Releases 2.0 and 2.1 show them with `done`.
 - The netlist MBIST runs with a stuck cell in the last word read (lane 3's spur table at 511 and the
   top's second capture table at 63) set that table's fail bit, but a stuck cell is also caught by the
   earlier reads of that word, so these runs do not isolate the compare of the very last read. A model
@@ -99,35 +134,25 @@ Known weaknesses, with details in the run records:
 - The sign-off RTL check rests 216 lane and 72 top compare points on random cycles. `make product-proofs`
   proves the lane's netlist register by register, the top's from reset and its engine alone register by
   register, but not the top's points register by register in its own netlist (run 017).
-- Mutant 107 of the lanes' MBIST controllers survives: it changes BIST address pins while the macro
-  ignores them (run 017).
-- The flow's own timing still reads the router's extraction; only the hold ECO and the lane's views use
-  sign-off's extractor, whose resistance on the tree's non-default-rule nets is over twice the router's
-  (run 016).
 - The capture-mode ECO repairs the test bypass of the resets on the routed design; the layout's own mode
   never times it (run 016). The bypass to the output register runs through about 50 repeaters along the
-  band and is repaired 0.4 ns inside its 8.68 ns bound, since the router's timer read it 0.25 ns quicker
-  than sign-off (run 023).
+  band and is repaired inside its 8.68 ns bound (run 023).
 - DRC runs without the density rules, LVS treats the SRAMs as black boxes, and drop is static with
   ideal supplies at each level's pins.
 - A capture pulse given to `clk` and `reg_clk` at once can load the register port's request into 45
   command flops (run 013); the test description and integration notes ask for separate pulses.
-- A lane sign-off run in December stopped with no verdict; its remains were overwritten, and a kill or
-  time limit from outside is the likely cause (run 017).
+- A lane sign-off run during release 1.1's work stopped with no verdict; its remains were
+  overwritten, and a kill or time limit from outside is the likely cause (run 017).
 - The top's input and output registers stand where the placer puts them along the band, not against
-  their pins as the plan first had them: held there, the beat wires need about 5,000 um2 of repeaters
-  and the top goes over 56% utilization (runs 016 and 021). Each input pin meets a buffer beside it
-  instead, so that the block's views stay true.
+  their pins: held there, the beat wires need about 5,000 um2 of repeaters (runs 016 and 021). Each
+  input pin meets a buffer beside it instead, so that the block's views stay true.
 - The flow's worst setup endpoints in its own mode are the scan flops' enable pins, which it times
   with `scan_en` free at the core clock and which sign-off never times; the correlation lists them
   and compares the rest (run 021).
 - Spare spacing is measured to each group's centre, and a group's cells spread over free sites near
   its point (run 023).
 - `signoff run --release` leaves out the kit's extra DRC rules for a design of over 10,000 cells, so
-  they are run by the normal bars of `make signoff` alone (run 027).
-- The kit's cells at the ends of the band's rows draw NWell 0.24 um and pSD 0.07 um past the top's left
-  and right edges, as in release 1.5; the hand-off view check notes it, and the integration notes ask
-  the chip's placement to leave that room (run 027).
+  they are run by the normal bars of `make signoff` alone (runs 027 and 030).
 - The late-read case of the netlist runs with routed delays is refused at 8.138 ns and passes at 8.68 ns
   with a read at 8.2 ns; a read at 8.0 ns, the first choice, was caught at slow only (run 027).
 
@@ -163,6 +188,9 @@ sign-off checks of both levels. Other targets:
 | `make check-slew` | each level's worst transition and load in every mode at both corners, against the specification's 2.0 ns (`check-slew-case` must refuse a 0.05 ns limit) |
 | `make sim-cases` | bench runs on broken copies of the RTL, each of which must fail: the frame slip term tied low, a clear that wins over a slip, MBIST fail bits shown before done, and the A table word's clock gate left shut through an MBIST run |
 | `make product-proofs` | proofs of both levels' synthesized netlists that cover the compare points which sign-off rests on random cycles (`product-proofs-case` must refuse one changed gate in a product) |
+| `make power-windows` | the workload run's frames and the rest read at each level's pins, sign-off's power of each window at the lane and then at the top with the lanes at the same window's figure, by class and by unit, and the check that the windows weighted by length give the whole run within 1% (`power-windows-case` must refuse the block's frames with the lanes at their whole-run figure) |
+| `make lane-power-delays` | the lane's power from the workload run on the routed netlists with the typical corner's delays and without, and the difference, the glitches that sign-off leaves out (`lane-power-delays-case` and `lane-power-delays-sdf-case` must refuse an activity with RTL names only and an SDF that applies no delay) |
+| `make pictures` | the routed pictures of both levels in `doc/images` |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
 equivalence tools (their versions and the step each runs are in [tools/README.rst](tools/README.rst)),
@@ -185,6 +213,7 @@ commit holds the release's recorded figures and its run record.
 | 1.4 | 115.2 MHz | aa9df4b | 33fea9f | [023](runs/023-release-1.4.rst) |
 | 1.5 | 115.2 MHz | 5086ce8 | 6502c5d | [024](runs/024-release-1.5.rst) |
 | 2.0 | 122.88 MHz | d92db88 | f9677ba | [027](runs/027-release-2.0.rst) |
+| 2.1 | 122.88 MHz, clock gates | 4c7d405 | {{rel21_record}} | [030](runs/030-release-2.1.rst) |
 
 Release 1.5's build makes release 1.4's routed top from the same files first and applies the metal-only
 change to it. Main carries release 1.5's frame slip status in its own sources and no longer holds the
