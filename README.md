@@ -213,7 +213,7 @@ commit holds the release's recorded figures and its run record.
 | 1.4 | 115.2 MHz | aa9df4b | 33fea9f | [023](runs/023-release-1.4.rst) |
 | 1.5 | 115.2 MHz | 5086ce8 | 6502c5d | [024](runs/024-release-1.5.rst) |
 | 2.0 | 122.88 MHz | d92db88 | f9677ba | [027](runs/027-release-2.0.rst) |
-| 2.1 | 122.88 MHz, clock gates | 4c7d405 | {{rel21_record}} | [030](runs/030-release-2.1.rst) |
+| 2.1 | 122.88 MHz, clock gates | 4c7d405 | 1e563b8 | [030](runs/030-release-2.1.rst) |
 
 Release 1.5's build makes release 1.4's routed top from the same files first and applies the metal-only
 change to it. Main carries release 1.5's frame slip status in its own sources and no longer holds the
