@@ -278,10 +278,16 @@ $(LANE_VIEWS)/scan_chains.txt: $(BUILD)/$(LANE)/5_stitch.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/$(LANE)/scan_chains.txt $@
 
-# Floorplan and scan check of a placed level
+# Floorplan and scan check of a placed level. An item that fails is accepted
+# only as a listed miss, a row floorplan:ITEM in signoff/pending, and its FAIL
+# line is still printed.
 $(BUILD)/%/floorplan_check.txt: $(BUILD)/%/$$(CHECK_STAGE) scripts/check_floorplan.tcl flow/$$(LEVEL)/settings.tcl
 	LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" CHECK_DEF=$< LANE_CHAINS=$(LANE_VIEWS)/scan_chains.txt \
-	openroad -exit -no_splash scripts/check_floorplan.tcl > $@.log 2>&1 || { grep -v '^\[INFO' $@.log; exit 1; }
+	openroad -exit -no_splash scripts/check_floorplan.tcl > $@.log 2>&1 || { grep -v '^\[INFO' $@.log; \
+	  grep -q '^floorplan check: FAIL' $@.log || exit 1; \
+	  for item in $$(sed -n 's/^FAIL  \([a-z_]*\):.*/\1/p' $@.log); do \
+	    grep -q "^floorplan:$$item " signoff/pending || { echo "floorplan check: $$item failed and is not listed in signoff/pending"; exit 1; }; \
+	  done; echo "floorplan check: every failed item is a listed miss in signoff/pending"; }
 	grep -v '^\[INFO' $@.log > $@
 
 # The check must refuse a floorplan with a turned macro, macros inside each

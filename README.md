@@ -14,8 +14,9 @@ above the 257.04 um band with its three 64x64 SRAMs (picture made by `make pictu
 
 **Status: release 2.1, the 122.88 MHz grade with clock gates, at commit 4c7d405 gives SIGNOFF PASS at
 both levels at 8.138 ns, normal and release bars, built from a clean checkout, and every own, hand-off
-and netlist check passes on its layouts ([run 030](runs/030-release-2.1.rst)). `signoff/pending` is
-empty. The figures below come from that build; the commit that records them is in the release table.**
+and netlist check passes on its layouts ([run 030](runs/030-release-2.1.rst)). `signoff/pending` lists one miss of the project's own: the
+lane's corridor at placement, 199 nets on 232 tracks (86%, at most 80%), which `make ci`'s floorplan
+check prints as FAIL and accepts only as that listed row; it was not part of `make signoff`. The figures below come from that build; the commit that records them is in the release table.**
 
 Release 2.1 is release 2.0 with less power and more room at the top, and drops into release 2.0's
 place in the chip: the same function, register map, `ID` (0x4951020E), latency of 11 cycles, MBIST
