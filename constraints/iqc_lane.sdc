@@ -107,16 +107,6 @@ set_output_delay {*}$outside -min 0.0 $outputs
 # pin, in the next lane or at the top, so they leave 2 ns of the half period.
 set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 
-# The scan inputs come from the lockup latch of the lane before, launched on
-# the falling edge. Within that lane's scan_out budget they reach its pin by
-# the period less the budget, and the top's wire to this lane adds up to
-# 0.3 ns, so this lane's path from the pin to its chain's first flop has the
-# rest of the period. The general input budget left that path 2.1 ns, which
-# the top then missed by 0.47 ns with the chain's first flop 1,200 um from
-# the pin.
-set scan_in_budget [expr {$period - $scan_out_budget + 0.3}]
-set_input_delay {*}$outside -max $scan_in_budget [get_ports {scan_in[*]}]
-
 # Reset
 # rst_n comes from the top's lane reset register next to the pin, through
 # the test_mode select, and spreads over the whole lane. It gets most of the

@@ -233,11 +233,7 @@ module iqc_lane
   logic [2*IMAGE_COEF_WIDTH-1:0] b_coefficients;
   logic [29:0] spur_vector;
   logic spur_blank;
-  // The north band's read-back word is kept as a net, so that synthesis
-  // merges the B and spur words there and only this word crosses beside the
-  // macro stack to tbl_rdata; merged with the A word instead, both the A
-  // word and tbl_rdata crossed (the floorplan check's corridor item).
-  (* keep *) logic [31:0] north_readback;
+  logic [31:0] north_readback;
   logic north_done;
   logic [1:0] north_fail;
 

@@ -7,35 +7,6 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
-# Distance from a flop to a scan pin on the south edge along the wires. The
-# macros stand against the west edge from the south band up, so a flop north
-# of their south edge reaches the pin only through the corridor east of them.
-# Straight Manhattan distance started the last segment at a flop beside the
-# west edge behind the B macro, 2,600 um of wire from its pin, when its other
-# end stood beside the corridor.
-if {$macro_side ne "west"} {
-    error "scan: the corridor distance takes the macros against the west edge"
-}
-set stack_x1 0
-set stack_y0 [[$block getDieArea] yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set stack_x1 [expr {max($stack_x1, [$box xMax])}]
-        set stack_y0 [expr {min($stack_y0, [$box yMin])}]
-    }
-}
-proc lane_pin_distance {inst pin} {
-    lassign [$inst getLocation] x y
-    set box [$pin getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$y < $::stack_y0} {
-        return [expr {abs($x - $px) + abs($y - $py)}]
-    }
-    expr {abs($x - $::stack_x1) + abs($y - $py) + abs($::stack_x1 - $px)}
-}
-
 # Segments
 # The flops are cut, in serpentine order from the south edge north, into
 # equal segments, so that each segment stays in one stretch of the lane.
@@ -51,7 +22,7 @@ for {set k 0} {$k < $scan_segments} {incr k} {
     set segment [lrange $order [expr {$k * $per_segment}] [expr {($k + 1) * $per_segment - 1}]]
     set scan_in [$block findBTerm "scan_in\[$k\]"]
     set scan_out [$block findBTerm "scan_out\[$k\]"]
-    if {[lane_pin_distance [lindex $segment end] $scan_in] < [lane_pin_distance [lindex $segment 0] $scan_in]} {
+    if {[scan_distance [lindex $segment end] $scan_in] < [scan_distance [lindex $segment 0] $scan_in]} {
         set segment [lreverse $segment]
     }
     set last [scan_link $segment [$scan_in getNet]]
