@@ -402,7 +402,12 @@ its comparator with routed delays at both corners.
 What is open
 ------------
 
-Nothing in ``signoff/pending``. The known weaknesses stand in the README; new with this release are the lane's
-456 um2 of room, the one gate for the lane's whole beat pipeline, and the timing views that the chip
+Nothing in ``signoff/pending`` at the time of this run. The own checks named above are those that
+``make signoff`` and ``make handoff`` run; the floorplan check of the placed lane, which ``make ci``'s
+flow step runs, was not run here, and on these layouts it fails its corridor item: 199 nets cross
+beside the lane's A and B macros on 232 tracks (86%, at most 80%; release 2.0: 173 nets, 75%). CI
+found it after this run, and it was listed in ``signoff/pending`` as ``floorplan:corridor``. Its
+cause and the attempts to mend it are in run 031. The known weaknesses stand in the README; new with
+this release are the lane's 456 um2 of room, the one gate for the lane's whole beat pipeline, and the timing views that the chip
 must take again. The sign-off lines are in ``runs/excerpts/release-2.1.txt`` and those of the own,
 power, hand-off and netlist checks in ``runs/excerpts/release-2.1-checks.txt``.

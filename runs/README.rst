@@ -280,6 +280,16 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 5,482,817 (top), 1,175,321 (lane)
+   * - `031 <031-lane-corridor.rst>`_
+     - 8b4ff09 to 66b4761, reverted in 078a13e
+     - the lane's corridor at placement, three attempts
+     - routed; sign-off's slack and electrical checks on attempts 1 and 2
+     - \-0.475 (top, attempt 1), +0.182 (top, attempt 2), +0.158 (lane, attempt 2)
+     - \-
+     - \+0.047 (top), +0.046 (lane), attempt 2
+     - 0
+     - \-
+     - 1,175,321 (lane); cells 202,017 to 203,382 against 202,241
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
@@ -294,4 +304,5 @@ the checks across the levels in `008 <008-own-checks.rst>`_ and, on the signed-o
 released in `027 <027-release-2.0.rst>`_. Release 2.1, the same grade with less power, starts from
 release 2.0's power by window and unit with the lane's power under routed delays in
 `028 <028-power-baseline.rst>`_, tries its gates and flow changes in `029 <029-trial-gating.rst>`_ and
-is released in `030 <030-release-2.1.rst>`_.
+is released in `030 <030-release-2.1.rst>`_; the lane's corridor at placement is traced and tried in
+`031 <031-lane-corridor.rst>`_.

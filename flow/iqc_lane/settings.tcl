@@ -31,8 +31,8 @@ set north_pattern u_north.*
 # the nets between the two logic bands. Beside the A and B pair it holds no
 # rows, so that its Metal2 and Metal4 tracks are free for those nets, and
 # beside the north macro it is kept thin of cells. At 56 um it has 116
-# tracks on each layer, which the 175 nets that cross the placed lane fill
-# to 75%.
+# tracks on each layer, which the 175 nets that crossed release 2.0's placed
+# lane filled to 75%; release 2.1's gated lane has 199 (86%), a listed miss.
 set macro_side west
 set corridor_density 40
 

@@ -14,9 +14,12 @@ above the 257.04 um band with its three 64x64 SRAMs (picture made by `make pictu
 
 **Status: release 2.1, the 122.88 MHz grade with clock gates, at commit 4c7d405 gives SIGNOFF PASS at
 both levels at 8.138 ns, normal and release bars, built from a clean checkout, and every own, hand-off
-and netlist check passes on its layouts ([run 030](runs/030-release-2.1.rst)). `signoff/pending` lists one miss of the project's own: the
+and netlist check that `make signoff` and `make handoff` run passes on its layouts
+([run 030](runs/030-release-2.1.rst)). `signoff/pending` lists one miss of the project's own: the
 lane's corridor at placement, 199 nets on 232 tracks (86%, at most 80%), which `make ci`'s floorplan
-check prints as FAIL and accepts only as that listed row; it was not part of `make signoff`. The figures below come from that build; the commit that records them is in the release table.**
+check prints as FAIL and accepts only as that listed row. Its cause is known and three attempts to
+mend it missed the lane's area instead ([run 031](runs/031-lane-corridor.rst)). The figures below
+come from that build; the commit that records them is in the release table.**
 
 Release 2.1 is release 2.0 with less power and more room at the top, and drops into release 2.0's
 place in the chip: the same function, register map, `ID` (0x4951020E), latency of 11 cycles, MBIST
@@ -72,7 +75,7 @@ class and unit is [run 028](runs/028-power-baseline.rst), the trial [run 029](ru
 | utilization | top at most 55.0% (release 2.1), lane 56%, spares counted | top 54.3% (266,722 um2 of cells; release 2.0: 55.9%, 279,125), lane 56.0% (201,785 um2; 201,447), 456 um2 under the limit | [030](runs/030-release-2.1.rst) |
 | spare cells | 16 groups at the top, 15 in a lane, a group within about 200 um of every cell; the layout check holds 215 um | top 16 groups, every cell within 202.0 um (release 2.0: 14, 204.3 um); lane 15 groups, 211.6 um | [030](runs/030-release-2.1.rst) |
 | channels between lanes | at most 25 um | 3.36 um | [030](runs/030-release-2.1.rst) |
-| lane corridor | at most 80% of its tracks, judged by the router | 75% (173 nets on 232 tracks) in release 1.2, not measured again | [019](runs/019-narrower-lane.rst) |
+| lane corridor | at most 80% of its tracks, judged by the router | **missed, listed**: 86% (199 nets on 232 tracks) at placement in release 2.1, the routed lane without overflow; 72% in a trial that missed the lane's area (release 1.2 to 2.0: 75%, 173 nets) | [030](runs/030-release-2.1.rst), [031](runs/031-lane-corridor.rst) |
 | MBIST run | at most 12,000 cycles, every port of 15 macros; the locked bench's idle-engine run exactly 10,263 | 10,263 on the locked bench, 10,278 in sign-off's figure; 10,307 on the final netlists, 10,307 at both corners with routed delays, each of the 15 fail bits set alone by its planted fault, and by a stuck cell in the last word read | [030](runs/030-release-2.1.rst) |
 | MBIST status | fail bits read with done | the fail bits read 0 until done and are shown with it | [030](runs/030-release-2.1.rst) |
 | scan chains | at most 600 flops | 16 chains of at most 507 flops (506 or 507, and 91 on `reg_clk`); shift and capture pass on the routed netlists, capture at speed also with routed delays, no unknown | [030](runs/030-release-2.1.rst) |
@@ -93,6 +96,18 @@ Release 2.0's RTL changes for the 122.88 MHz grade stand in run 027; release 2.1
 each commit named with the breakdown line or report that called for it.
 
 Known weaknesses, with details in the run records:
+
+- The lane's corridor beside its A and B macros holds 199 crossing nets at placement, 86% of its 232
+  tracks against the bound of 80% (release 2.0: 173, 75%); the routed lane has no overflow. Flat
+  synthesis merges the A table word with the spur word in the table read-back, so both the A words
+  and `tbl_rdata` cross. Keeping the north band's read-back word as a net brings it to 167 nets (72%),
+  but none of the lanes so built met the 56% utilization, the spare reach and the top's scan paths
+  together (run 031). It stays in `signoff/pending`.
+- The lane's constraints give `scan_in` the general input budget of 3.8 ns, although the lane before
+  launches it from its lockup latch half a period late. A chain that starts far from its pin can thus
+  pass the lane's own timing and miss at the top: run 031's first attempt missed by 0.475 ns between
+  `u_lane1` and `u_lane2`. Release 2.1's layouts pass (the top's setup +0.226 ns, flat timing in every
+  mode); a budget of the period less the `scan_out` budget and 0.3 ns, tried in run 031, closes it.
 
 - The lane stands at 56.0% with 456 um2 to spare (201,785 um2 of cells), so one gate for each stage of
   its pipeline did not fit (56.20% with eight): one gate serves the whole beat pipeline. While beats
