@@ -79,10 +79,11 @@ The attempts
    * - 3: attempt 2 with the area levers that the lane's layout has: the tree stage's hold margin at 0.03
        ns instead of 0.05; hold repair without ``sg13g2_buf_1`` and ``sg13g2_buf_2``; area priced at
        0.6 instead of 1.2 in every stage; the read-back word kept inverted, so that the north's
-       ``a22oi`` drives it straight
+       ``a22oi`` drives it straight; the macros' clock leaves moved a level up (an advance of up to 0.3
+       ns allowed; the A macro came 0.181 ns and the north ones 0.128 ns before the registers' mean)
      - 167 nets, 72%
-     - 202,376, 202,491, 203,382 and 202,616 um2 (202,291 with the inverted word and the hold margin
-       at 0.03): each over
+     - 202,376, 202,491, 203,382, 202,616 and 202,365 um2 (202,291 with the inverted word and the hold
+       margin at 0.03): each over
      - 211.2 to 234.2 um
      - not run
    * - attempt 1 with either half of attempt 2
@@ -104,8 +105,9 @@ source and passes both levels' slack, but the lane then holds 324 um2 more than 
 The hold buffers make the difference. The 512x32 macros ask for 0.3 to 0.4 ns of hold on their inputs
 at the fast corner, so every layout pads the A macro's write data, address and MBIST inputs: 1,343 to
 2,275 um2 of hold cells across these layouts, against 1,399 um2 in release 2.1. With attempt 2 the pads
-on ``A_ADDR`` and ``B_ADDR`` alone grew from 16 to 259 um2 as the tree changed, and the logic's sizes
-moved by several hundred um2 more. No lever of attempt 3 recovers it. Release 2.1's lane has 456 um2
+on ``A_ADDR`` and ``B_ADDR`` alone grew from about 16 to 259 um2 as the tree changed, and the logic's sizes
+moved by several hundred um2 more. No lever of attempt 3 recovers it: with the A macro clocked 0.181 ns
+early its pads still took 700 um2. Release 2.1's lane has 456 um2
 of room, and small changes to the netlist or the flow move the lane's final area by several hundred
 um2 either way. The three attempts are reverted in 078a13e, so that main builds release 2.1's
 layouts again, and the corridor stays listed.
