@@ -108,7 +108,6 @@ Known weaknesses, with details in the run records:
   pass the lane's own timing and miss at the top: run 031's first attempt missed by 0.475 ns between
   `u_lane1` and `u_lane2`. Release 2.1's layouts pass (the top's setup +0.226 ns, flat timing in every
   mode); a budget of the period less the `scan_out` budget and 0.3 ns, tried in run 031, closes it.
-
 - The lane stands at 56.0% with 456 um2 to spare (201,785 um2 of cells), so one gate for each stage of
   its pipeline did not fit (56.20% with eight): one gate serves the whole beat pipeline. While beats
   stream it is open, so the lane's datapath draws what it did in release 2.0 (12.93 mW of the lane's
