@@ -1805,3 +1805,60 @@ docs-current-case: $(DOCS_CHECK)/generated.txt
 	@! cmp -s doc/test_scan_order.txt $(DOCS_CHECK)/case/test_scan_order.txt || { echo "the recipe changed nothing"; exit 1; }
 	@if ( $(call docs_compare,$(DOCS_CHECK)/case) ); then echo "the check passed a changed scan order"; exit 1; fi
 	@echo "refused, as it should be"
+
+# Release 2.1 identity of the base product
+# The base must come out of the shared source as release 2.1 built it.
+# Release 2.1's files are taken from git and built in a folder of their own,
+# the base is built from this checkout, and each level's synthesized
+# netlist, placed DEF with spares and final DEF must be the same byte for
+# byte. Run with -j 2 to build both at once.
+RELEASE_COMMIT := 4c7d405
+RELEASE_BUILD := build/release-2.1
+RELEASE_FLOW := $(RELEASE_BUILD)/build/flow
+IDENTITY_LEVELS := iqc_lane maribo_iqc
+IDENTITY_FILES := synth.v 6_spares.def final.def
+identity_targets = $(foreach level,$(IDENTITY_LEVELS),$(1)/$(level)/final.def)
+
+# Every file of two build folders compared: reference, candidate
+identity_compare = differ=0; for level in $(IDENTITY_LEVELS); do for file in $(IDENTITY_FILES); do \
+	  if cmp -s $(1)/$$level/$$file $(2)/$$level/$$file; then \
+	    echo "same     $$level $$file, $$(stat -c %s $(1)/$$level/$$file) bytes"; \
+	  else echo "DIFFERS  $$level $$file: $$(cmp $(1)/$$level/$$file $(2)/$$level/$$file 2>&1)"; differ=1; fi; \
+	done; done; [ $$differ -eq 0 ]
+
+$(RELEASE_BUILD)/Makefile:
+	rm -rf $(@D) $(@D).part
+	mkdir -p $(@D).part/build
+	git archive $(RELEASE_COMMIT) | tar -x -C $(@D).part
+	mv $(@D).part $(@D)
+
+.PHONY: base-identity base-identity-case identity-release identity-base
+identity-release: $(RELEASE_BUILD)/Makefile
+	$(MAKE) -C $(RELEASE_BUILD) $(call identity_targets,build/flow)
+
+identity-base:
+	$(MAKE) PRODUCT=base $(call identity_targets,$(BUILD))
+
+base-identity: identity-release identity-base
+	@echo "base product against release 2.1 (commit $(RELEASE_COMMIT), built in $(RELEASE_BUILD))"
+	@$(call identity_compare,$(RELEASE_FLOW),$(BUILD)) || { echo "base identity: FAIL"; exit 1; }
+	@echo "base identity: pass"
+
+# Release 2.1's own files with the lane's A macro renamed in its netlist, as
+# a wrapper would rename it: the comparison must name that file alone.
+IDENTITY_CASE := build/identity-case
+
+base-identity-case: identity-release
+	@rm -rf $(IDENTITY_CASE)
+	@for level in $(IDENTITY_LEVELS); do mkdir -p $(IDENTITY_CASE)/$$level; for file in $(IDENTITY_FILES); do \
+	  ln -s $(abspath $(RELEASE_FLOW))/$$level/$$file $(IDENTITY_CASE)/$$level/$$file; done; done
+	@rm $(IDENTITY_CASE)/iqc_lane/synth.v
+	sed -f tests/cases/identity_renamed_macro.sed $(RELEASE_FLOW)/iqc_lane/synth.v > $(IDENTITY_CASE)/iqc_lane/synth.v
+	@changed=$$(diff $(RELEASE_FLOW)/iqc_lane/synth.v $(IDENTITY_CASE)/iqc_lane/synth.v | grep -c '^>'); \
+	[ $$changed -eq 1 ] || { echo "the recipe changed $$changed lines, not one"; exit 1; }
+	@if ( $(call identity_compare,$(RELEASE_FLOW),$(IDENTITY_CASE)) ) > $(IDENTITY_CASE)/compare.txt; then \
+	  cat $(IDENTITY_CASE)/compare.txt; echo "the identity check passed a changed netlist"; exit 1; fi
+	@cat $(IDENTITY_CASE)/compare.txt
+	@[ $$(grep -c '^DIFFERS' $(IDENTITY_CASE)/compare.txt) -eq 1 ] && grep -q '^DIFFERS  iqc_lane synth.v' $(IDENTITY_CASE)/compare.txt \
+	  || { echo "the check failed, but not on the lane's netlist alone"; exit 1; }
+	@echo "refused, as it should be"
