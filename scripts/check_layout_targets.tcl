@@ -95,8 +95,9 @@ foreach inst $blocks {
 set core_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu - $lane_area}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {$utilization <= $utilization_target}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2 without %d lanes), at most %.0f%%" \
-        $utilization $cell_area $macro_area $core_area [llength $lanes] $utilization_target]
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2 without %d lanes), at most %.0f%%%s" \
+        $utilization $cell_area $macro_area $core_area [llength $lanes] $utilization_target \
+        [expr {[info exists utilization_note] ? ", $utilization_note" : ""}]]
 
 # Channels between neighbouring lanes, west to east
 if {[llength $lanes] > 1} {
