@@ -39,11 +39,11 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 model = ["tb/tb_macro_pkg.sv", "tb/tb_bist_guard.sv", "tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv"]
 
 [[macro]]
-name = "iqc_lane"
-lef = "build/flow/iqc_lane/abstract/iqc_lane.lef"
-gds = "build/flow/iqc_lane/final.gds"
-report = "build/signoff/iqc_lane/report.json"
-lib = { slow = "build/flow/iqc_lane/abstract/iqc_lane_slow.lib", typical = "build/flow/iqc_lane/abstract/iqc_lane_typical.lib", fast = "build/flow/iqc_lane/abstract/iqc_lane_fast.lib" }
+name = "iqc_lane_4k"
+lef = "build/flow/iqc_lane_4k/abstract/iqc_lane_4k.lef"
+gds = "build/flow/iqc_lane_4k/final.gds"
+report = "build/signoff/iqc_lane_4k/report.json"
+lib = { slow = "build/flow/iqc_lane_4k/abstract/iqc_lane_4k_slow.lib", typical = "build/flow/iqc_lane_4k/abstract/iqc_lane_4k_typical.lib", fast = "build/flow/iqc_lane_4k/abstract/iqc_lane_4k_fast.lib" }
 
 # Scan
 [[inserted]]
