@@ -108,8 +108,12 @@ STAGE_STAMPS := synth floorplan scan grid global stitch spares detail cts groute
 $(foreach level,$(LANE) $(TOP),$(foreach stage,$(STAGE_STAMPS),$(BUILD)/$(level)/$(stage).sum)):
 
 .SECONDEXPANSION:
-FLOW_COMMON = flow/open.tcl flow/corners.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk tools/pnr_stage.tcl \
-	tools/pnr_hooks.tcl
+# A level's stages also follow the files that its own scripts take from
+# another level's folder.
+FLOW_SHARED_maribo_iqc_4k := flow/maribo_iqc/settings.tcl flow/maribo_iqc/grid.tcl flow/maribo_iqc/spares.tcl \
+	flow/maribo_iqc/scan_stitch.tcl flow/maribo_iqc/pins_release_1.5.txt
+FLOW_COMMON = flow/open.tcl flow/corners.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl $(FLOW_SHARED_$(LEVEL)) constraints/$(LEVEL).sdc \
+	tools/tools.mk tools/pnr_stage.tcl tools/pnr_hooks.tcl
 $(BUILD)/%/synth.sum: STAMP_INPUTS = $(RTL) designs/$(LEVEL).json constraints/$(LEVEL).sdc tools/synth.tcl tools/tools.mk
 $(BUILD)/%/floorplan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl $(wildcard flow/$(LEVEL)/pins_*.txt)
 $(BUILD)/%/scan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl
