@@ -60,7 +60,7 @@ SIMULATE_DUMP = -vcd
 # The top's own timing views for chip integration. The only exceptions that
 # they leave out are the crossings between clk and reg_clk, which bind paths
 # inside the block and none through its ports (LPN-0006).
-build/flow/maribo_iqc/views/%: PNR_ALLOW += LPN-0006
+build/flow/$(TOP)/views/%: PNR_ALLOW += LPN-0006
 
 # The capture-mode ECO holds scan_en low by case analysis, which the lanes'
 # timing views can't carry to the gates inside them (STA-3793). The lanes'
