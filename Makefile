@@ -1,5 +1,26 @@
 # Maribo-IQC build, under build/ from committed files and the installed tools
 
+# Product
+# Both products build from one source. PRODUCT=4k selects the 4,096-point
+# derivative's levels, lane macro and define. Each level keeps its folder
+# build/flow/LEVEL, and the 4K's other build folders take a suffix.
+PRODUCT ?= base
+ifeq ($(PRODUCT),base)
+LANE := iqc_lane
+TOP := maribo_iqc
+LANE_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+PRODUCT_DEFINES :=
+PRODUCT_SUFFIX :=
+else ifeq ($(PRODUCT),4k)
+LANE := iqc_lane_4k
+TOP := maribo_iqc_4k
+LANE_SRAM := RM_IHPSG13_2P_1024x32_c2_bm_bist
+PRODUCT_DEFINES := IQC_4K
+PRODUCT_SUFFIX := -4k
+else
+$(error PRODUCT must be base or 4k, not $(PRODUCT))
+endif
+
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -11,8 +32,6 @@ PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BUILD := build/flow
-LANE := iqc_lane
-TOP := maribo_iqc
 STAMP := scripts/stamp.sh
 
 # Kit views
@@ -21,7 +40,6 @@ CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 CELL_TYPICAL := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-LANE_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_SRAM := RM_IHPSG13_1P_64x64_c2_bm_bist
 sram_lef = $(SRAM_DIR)/lef/$(1).lef
 sram_slow = $(SRAM_DIR)/lib/$(1)_slow_1p08V_125C.lib
@@ -110,7 +128,7 @@ $(foreach level,$(LANE) $(TOP),$(foreach stage,$(STAGE_STAMPS),$(BUILD)/$(level)
 .SECONDEXPANSION:
 FLOW_COMMON = flow/open.tcl flow/corners.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk tools/pnr_stage.tcl \
 	tools/pnr_hooks.tcl
-$(BUILD)/%/synth.sum: STAMP_INPUTS = $(RTL) designs/$(LEVEL).json constraints/$(LEVEL).sdc tools/synth.tcl tools/tools.mk
+$(BUILD)/%/synth.sum: STAMP_INPUTS = $(strip $(RTL) $(wildcard rtl/*.svh)) designs/$(LEVEL).json constraints/$(LEVEL).sdc tools/synth.tcl tools/tools.mk
 $(BUILD)/%/floorplan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl $(wildcard flow/$(LEVEL)/pins_*.txt)
 $(BUILD)/%/scan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl
 $(BUILD)/%/grid.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/grid.tcl
@@ -128,11 +146,16 @@ $(BUILD)/%/hold.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/hold_check.tcl flow/hold
 $(BUILD)/%/abstract.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/abstract.tcl flow/timing_view.tcl
 
 # Synthesis
+# A product's define is passed only where it has one, so that the base runs
+# the same commands as before.
+synth_defines = $(if $(PRODUCT_DEFINES),SYNTH_DEFINES="$(PRODUCT_DEFINES)" )
+equiv_defines = $(if $(PRODUCT_DEFINES),EQUIV_DEFINES="$(PRODUCT_DEFINES)" )
+
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(@D) SYNTH_FILES="$(RTL)" SYNTH_BLACKBOX="$(BLACKBOX)" \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(SYNTH_MACRO_LEF)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=constraints/$(LEVEL).sdc SIGNOFF_SDC_DIR=/opt/signoff \
-	SYNTH_EFFORT=medium $(SYNTH) > $(@D)/synth.log 2>&1
+	$(synth_defines)SYNTH_EFFORT=medium $(SYNTH) > $(@D)/synth.log 2>&1
 
 # Layout stages, each from the database of the one before
 stage = LEVEL=$(LEVEL) BUILD_DIR=$(@D) STAGE_IN=$(1) STAGE_SCRIPT=$(2) STAGE_CHECKS="$(PNR_CHECKS_$(3))" \
@@ -311,7 +334,7 @@ check-floorplan-case:
 $(BUILD)/%/equiv.txt: $(BUILD)/%/6_detail.odb tools/equiv.sh
 	EQUIV_RTL="$(RTL)" EQUIV_LIBERTY="$(CELL_SLOW)" EQUIV_MACRO_LIBERTY="$(MACRO_SLOW)" \
 	EQUIV_STAGES=$(@D)/stages EQUIV_CLOCKS="$(CLOCKS)" EQUIV_RESET=rst_n EQUIV_BLACKBOX="$(BLACKBOX)" \
-	EQUIV_REMOVE_PORTS=scan_out $(EQUIV) $(LEVEL) $(@D)/6_detail.v $(@D)/equiv > $@.log 2>&1 || { cat $@.log; exit 1; }
+	EQUIV_REMOVE_PORTS=scan_out $(equiv_defines)$(EQUIV) $(LEVEL) $(@D)/6_detail.v $(@D)/equiv > $@.log 2>&1 || { cat $@.log; exit 1; }
 	mv $@.log $@
 
 # Sign-off's early checks: constraints and taps before routing
@@ -454,7 +477,7 @@ ci: model-test vectors-check ci-bench ci-flow
 # Each *-case target feeds its check a broken netlist made by a recipe in
 # tests/cases/ and passes only when the check refuses it. Every bench runs the
 # core clock at CORE_PERIOD, and the scan bench gives it to the capture edge.
-NETLIST_BUILD := build/netlist
+NETLIST_BUILD := build/netlist$(PRODUCT_SUFFIX)
 NETLIST ?= synth
 SCAN_STAGE ?= 5_stitch
 MBIST_STUCK ?= 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
@@ -569,7 +592,7 @@ netlist-capture-case: netlist-tool $(SCAN_TOP) $(SCAN_LANE)
 # instances here, so their clocks arrive as routed. A run passes on the
 # bench's PASS line and a full annotation, with every timing check violation
 # either in the bench's settling time or on a line of SDF_ACCEPTED.
-SDF_BUILD := build/sdf
+SDF_BUILD := build/sdf$(PRODUCT_SUFFIX)
 SDF_CORNER ?= slow
 SDF_NETLISTS = $(TOP_SIGNOFF)/layout/final.v $(LANE_SIGNOFF)/layout/final.v
 SDF_FILE = $(SDF_BUILD)/$(SDF_CORNER).sdf
@@ -688,7 +711,7 @@ netlist-sdf-capture-cycle-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 # run with delays also on a full annotation, with every violation after the
 # bench's reset on a line of SDF_ACCEPTED. LANE_SIGNOFF and TOP_SIGNOFF pick
 # other netlists, and LANE_POWER_BUILD keeps their figures apart.
-LANE_POWER_BUILD ?= build/lane-power
+LANE_POWER_BUILD ?= build/lane-power$(PRODUCT_SUFFIX)
 POWER_SCOPE := maribo_iqc_tb.dut.u_lane0
 POWER_ANNOTATED_PCT := 95
 POWER_FILES = rtl/iqc_pkg.sv $(SDF_NETLISTS) $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) \
@@ -786,7 +809,7 @@ lane-power-delays-sdf-case: $(SDF_BUILD)/typical.sdf $$(POWER_INPUTS) tests/case
 # sign-off output and the top's, or, until the top is signed off, its latest
 # database with placement-estimated wires. Each *-case target feeds its check
 # a bad input from tests/cases/ and passes only when the check refuses it.
-CHECK_BUILD := build/checks
+CHECK_BUILD := build/checks$(PRODUCT_SUFFIX)
 CHECK_THREADS ?= 4
 LANE_SIGNOFF ?= build/signoff/$(LANE)
 TOP_SIGNOFF ?= build/signoff/$(TOP)
@@ -1183,7 +1206,7 @@ power-windows-case: $(POWER_RUNS) $(POWER_UNITS) scripts/power_windows.py tests/
 # final netlists. The runs are remade whenever what they simulate changes.
 TEST_DESCRIPTION := doc/test_description.rst
 TEST_SCAN_ORDER := doc/test_scan_order.txt
-TEST_BUILD := build/test_description
+TEST_BUILD := build/test_description$(PRODUCT_SUFFIX)
 TEST_BENCH_LOGS := $(SIM_BUILD)/mbist.log $(SIM_BUILD)/mbist_faults.log
 TEST_NETLIST_LOG := $(NETLIST_BUILD)/mbist-final/run.log
 TEST_STUCK_LOGS := $(foreach table,$(MBIST_STUCK),$(NETLIST_BUILD)/mbist-final-stuck$(table)/run.log)
@@ -1315,7 +1338,7 @@ signoff: layout
 
 # Hand-off views for chip integration, from the routed levels and the
 # sign-off command's extraction
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(PRODUCT_SUFFIX)
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_SDC := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
 TOP_VIEWS := $(BUILD)/$(TOP)/views
@@ -1369,7 +1392,7 @@ handoff: layout $(TOP_ABSTRACT) $(HANDOFF_SDC)
 # views against flat timing of the routed levels with sign-off's extraction,
 # in the same port environment. Each check writes its file when it has run,
 # and the target fails on any FAIL line in them.
-VIEW_CHECK := build/checks/views
+VIEW_CHECK := $(CHECK_BUILD)/views
 VIEW_TOLERANCE_UM := 0.005
 VIEW_TIMING_PS := 50
 VIEW_TIMING_PCT := 5
@@ -1519,7 +1542,7 @@ HANDOFF_EQUIV_BLACKBOX_$(TOP) := $(LANE)
 handoff_proof = EQUIV_RTL="$(HANDOFF_EQUIV_RTL_$(1))" EQUIV_LIBERTY="$(CELL_SLOW)" \
 	EQUIV_MACRO_LIBERTY="$(call sram_slow,$(HANDOFF_EQUIV_SRAM_$(1)))" EQUIV_STAGES=$(BUILD)/$(1)/stages \
 	EQUIV_CLOCKS="$(HANDOFF_EQUIV_CLOCKS_$(1))" EQUIV_RESET=rst_n EQUIV_BLACKBOX="$(HANDOFF_EQUIV_BLACKBOX_$(1))" \
-	EQUIV_REMOVE_PORTS=scan_out $(EQUIV) $(1) $(2)/$(1).v $(2)/$(1) > $(2)/$(1).log 2>&1; \
+	EQUIV_REMOVE_PORTS=scan_out $(equiv_defines)$(EQUIV) $(1) $(2)/$(1).v $(2)/$(1) > $(2)/$(1).log 2>&1; \
 	echo "$(1): $$(grep '^proof: ' $(2)/$(1).log || echo 'proof: did not run')" | tee -a $(2)/verdicts.txt;
 handoff_equiv = rm -rf $(2) && mkdir -p $(2) && python3 scripts/split_netlist.py $(1) $(2) $(LANE) $(TOP) || exit 1; \
 	$(foreach level,$(LANE) $(TOP),$(call handoff_proof,$(level),$(2))) \
@@ -1597,7 +1620,7 @@ handoff-check-timing-case:
 # second proof shows to be the only change. 27, 94 and 107 survive release
 # 2.0's draw. Release 2.1's draw leaves 96 and 108, the same changes as 94
 # and 107 in other lanes.
-MUTANT_BUILD := build/mutants
+MUTANT_BUILD := build/mutants$(PRODUCT_SUFFIX)
 MUTANT_RTL = $(LANE_RTL) tests/cases/mutants/iqc_lane_bist_used.sv
 MUTANT_PROOFS := 27 94 107-pins 107 96 108-pins 108
 mutant_patch = $(firstword $(subst -, ,$(1)))
@@ -1669,7 +1692,7 @@ mutant-proofs-case: $(MUTANT_BUILD)/2/verdict.txt $(MUTANT_BUILD)/address/verdic
 # entry 2, survives it. A test runs its unit alone, on the RTL, where it must
 # pass, and on a copy with the mutant's patch, where it must fail on its own
 # check and not on a build error.
-MUTANT_TEST_BUILD := build/mutant-tests
+MUTANT_TEST_BUILD := build/mutant-tests$(PRODUCT_SUFFIX)
 MUTANT_TESTS := matcher_rewrite
 mutant_test_patch_matcher_rewrite := 105
 mutant_test_instance_matcher_rewrite := u_matcher
@@ -1724,17 +1747,17 @@ mutant-tests-case: $(foreach test,$(MUTANT_TESTS),$(MUTANT_TEST_BUILD)/$(test)/m
 # so it is proven from reset with registers free, and the engine, which
 # holds every such point of the top, is synthesized alone and proven
 # register by register.
-PRODUCT_BUILD := build/products
+PRODUCT_BUILD := build/products$(PRODUCT_SUFFIX)
 ENGINE_RTL := rtl/iqc_pkg.sv rtl/iqc_clock_gate.sv rtl/iqc_engine.sv
 
 $(PRODUCT_BUILD)/engine/synth.v: $(ENGINE_RTL) constraints/$(TOP).sdc tools/synth.tcl tools/tools.mk
 	@mkdir -p $(@D)
 	SYNTH_TOP=iqc_engine SYNTH_OUT=$(@D) SYNTH_FILES="$(ENGINE_RTL)" SYNTH_BLACKBOX= SYNTH_LIBERTY="$(CELL_SLOW)" \
 	SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" SYNTH_DONT_USE="$(DONT_USE)" \
-	SYNTH_SDC=constraints/$(TOP).sdc SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	SYNTH_SDC=constraints/$(TOP).sdc SIGNOFF_SDC_DIR=/opt/signoff $(synth_defines)SYNTH_EFFORT=medium \
 	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-product_proof = EQUIV_LIBERTY="$(CELL_SLOW)" EQUIV_BUDGET_S=600 $(EQUIV) $(1) $(2) $(3) > $(3).log 2>&1; \
+product_proof = EQUIV_LIBERTY="$(CELL_SLOW)" EQUIV_BUDGET_S=600 $(equiv_defines)$(EQUIV) $(1) $(2) $(3) > $(3).log 2>&1; \
 	echo "$(4): $$(grep '^proof: ' $(3).log || echo 'proof: did not run') $$(grep '^proof time: ' $(3).log)" | tee -a $(PRODUCT_BUILD)/$(5)
 
 .PHONY: product-proofs product-proofs-case
