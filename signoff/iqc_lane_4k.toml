@@ -53,12 +53,27 @@ reason = "each scan segment ends in a lockup latch clocked by the lane, so that 
 # but clk, rst_n and scan is registered next to its pin on both sides, and
 # gets about half the period on each side. rst_n comes from the top's lane
 # reset register beside the pin and leaves most of the period to the lane's
-# reset tree. In shift the scan input arrives from the previous lane's
-# lockup latch half a period late.
+# reset tree. The scan inputs come from the previous lane's lockup latch,
+# which launches on the falling edge: they arrive by the period less that
+# lane's scan_out budget, plus 0.3 ns of the top's wire.
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 6.98]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 24.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
