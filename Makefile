@@ -1714,6 +1714,37 @@ mutant-tests-case: $(foreach test,$(MUTANT_TESTS),$(MUTANT_TEST_BUILD)/$(test)/m
 	[ $$failed -eq 0 ] || exit 1
 	@echo "refused, as it should be"
 
+# Two-port March sequencer of the 4K's lanes
+# The unit test runs the sequencer with a behavioural two-port memory and a
+# comparator, clean and with planted faults, and must end in its pass line.
+# Its case runs the test on a copy that stops after the first pass, and must
+# fail on the run's cycle count.
+MARCH_DUAL_BUILD := build/march
+MARCH_DUAL_FILES := rtl/iqc_march_dual.sv rtl/iqc_march_check.sv tests/unit/march_dual_tb.sv
+
+.PHONY: unit-march-dual unit-march-dual-case
+unit-march-dual: $(MARCH_DUAL_FILES)
+	@folder=$(MARCH_DUAL_BUILD)/rtl; rm -rf $$folder; mkdir -p $$folder; \
+	printf '%s\n' $(MARCH_DUAL_FILES) > $$folder/files.f; \
+	$(SIMULATE_BENCH) -f $$folder/files.f --top march_dual_tb > $$folder/run.log 2>&1; status=$$?; \
+	grep -E '^(start to done|escapes|[0-9]+ faults|ERROR)' $$folder/run.log; \
+	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$folder/run.log || { echo "march_dual: FAIL, see $$folder/run.log"; exit 1; }
+	@echo "march_dual: pass"
+
+unit-march-dual-case: $(MARCH_DUAL_FILES) tests/cases/march_dual_one_pass.sed
+	@folder=$(MARCH_DUAL_BUILD)/case; rm -rf $$folder; mkdir -p $$folder; \
+	sed -f tests/cases/march_dual_one_pass.sed rtl/iqc_march_dual.sv > $$folder/iqc_march_dual.sv; \
+	changed=$$(diff rtl/iqc_march_dual.sv $$folder/iqc_march_dual.sv | grep -c '^>'); \
+	[ $$changed -eq 1 ] || { echo "march_dual_one_pass: the recipe changed $$changed lines, not one"; exit 1; }; \
+	printf '%s\n' $$folder/iqc_march_dual.sv $(filter-out rtl/iqc_march_dual.sv,$(MARCH_DUAL_FILES)) > $$folder/files.f; \
+	if $(SIMULATE_BENCH) -f $$folder/files.f --top march_dual_tb > $$folder/run.log 2>&1; then \
+	  echo "march_dual passed a sequencer without its second pass"; exit 1; \
+	fi; \
+	grep -E '^ERROR' $$folder/run.log | head -5; \
+	grep -q 'cycles, 10251 expected' $$folder/run.log \
+	  || { echo "march_dual failed without its second pass, but not on the cycle count"; exit 1; }
+	@echo "refused, as it should be"
+
 # Products that the sign-off RTL check leaves to random cycles
 # The check compares the synthesized netlist with the RTL register by
 # register, and leaves the upper bits of the lane's eight products and the
