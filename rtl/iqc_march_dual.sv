@@ -116,9 +116,9 @@ module iqc_march_dual #(
 
   // Address order
   // Each pass walks the words in an order of its own, the position's bits rotated right by one in the
-  // first pass and by two in the second. A coupling between the word that one port writes and the word
-  // that the other port reads in the same cycle is missed in that element, so neighbouring words are
-  // never taken in consecutive cycles, and no pair of words is consecutive in both passes.
+  // first pass and by two in the second. A write's coupling into the word that the other port reads in
+  // the same cycle is overwritten by that word's own write a cycle later, so neighbouring words are never
+  // taken in consecutive cycles, and no pair of words is consecutive in both passes.
   function automatic logic [ADDR_WIDTH-1:0] word_address(input logic second, input logic [ADDR_WIDTH-1:0] position);
     if (second) begin
       word_address = {position[1:0], position[ADDR_WIDTH-1:2]};
@@ -127,13 +127,16 @@ module iqc_march_dual #(
     end
   endfunction
 
+  logic [ADDR_WIDTH-1:0] ordered_address;
   logic [ADDR_WIDTH-1:0] lead_address;
   logic [ADDR_WIDTH-1:0] lag_address;
+
+  assign ordered_address = word_address(pass, step[ADDR_WIDTH-1:0]) ^ {ADDR_WIDTH{descending}};
 
   // w0 and the final r0 give the even words to the leading port and the odd words to the other, so that
   // each port takes every word over the two passes. The lagging port of a read-write element writes the
   // word that the leading port read in the cycle before.
-  assign lead_address = split ? {step[ADDR_WIDTH-2:0], 1'b0} : word_address(pass, step[ADDR_WIDTH-1:0]) ^ {ADDR_WIDTH{descending}};
+  assign lead_address = split ? {step[ADDR_WIDTH-2:0], 1'b0} : ordered_address;
   assign lag_address = split ? {step[ADDR_WIDTH-2:0], 1'b1} : bist_addr[pass];
 
   // BIST pins

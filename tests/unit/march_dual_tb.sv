@@ -270,6 +270,7 @@ module march_dual_tb;
   // expected to escape for a port's own write. The same pairs are caught as faults of the cells.
   fault_t faults [$];
   string port_name [3] = '{"port A", "port B", "any port"};
+  localparam int EDGE_PAIRS [4][2] = '{'{0, 1}, '{1023, 1022}, '{511, 512}, '{512, 511}};
   effect_t effects [3] = '{FORCE_0, FORCE_1, INVERT};
 
   function automatic fault_t make(input string name, input fault_kind_t kind, input int port, input int bit_index,
@@ -309,16 +310,26 @@ module march_dual_tb;
       faults.push_back(make({port_name[p], " read bit 5 stuck at 0"}, READ_STUCK, p, 5, 1'b0));
       faults.push_back(make({port_name[p], " read bit 26 stuck at 1"}, READ_STUCK, p, 26, 1'b1));
       faults.push_back(make({port_name[p], " address bit 0 stuck at 0"}, ADDRESS_STUCK, p, 0, 1'b0));
+      faults.push_back(make({port_name[p], " address bit 5 stuck at 1"}, ADDRESS_STUCK, p, 5, 1'b1));
       faults.push_back(make({port_name[p], " address bit 9 stuck at 1"}, ADDRESS_STUCK, p, 9, 1'b1));
     end
     for (int p = 0; p <= ANY_PORT; p++) begin
       for (int offset = -1; offset <= 1; offset += 2) begin
         for (int rising = 0; rising < 2; rising++) begin
           foreach (effects[e]) begin
-            faults.push_back(make(coupling_name(p, 300, 300 + offset, rising, effects[e]), COUPLING, p, 7, rising[0],
+            faults.push_back(make(coupling_name(p, 300, 300 + offset, rising[0], effects[e]), COUPLING, p, 7, rising[0],
                                   300, 300 + offset, effects[e]));
           end
         end
+      end
+    end
+    // The forcing couplings at the ends of the array and across its halves
+    for (int p = 0; p <= ANY_PORT; p++) begin
+      foreach (EDGE_PAIRS[i]) begin
+        faults.push_back(make(coupling_name(p, EDGE_PAIRS[i][0], EDGE_PAIRS[i][1], 1, FORCE_1), COUPLING, p, 30, 1'b1,
+                              EDGE_PAIRS[i][0], EDGE_PAIRS[i][1], FORCE_1));
+        faults.push_back(make(coupling_name(p, EDGE_PAIRS[i][0], EDGE_PAIRS[i][1], 0, FORCE_0), COUPLING, p, 30, 1'b0,
+                              EDGE_PAIRS[i][0], EDGE_PAIRS[i][1], FORCE_0));
       end
     end
     for (int offset = -1; offset <= 1; offset += 2) begin
@@ -326,7 +337,7 @@ module march_dual_tb;
         for (int forced = 0; forced < 2; forced++) begin
           faults.push_back(make($sformatf("word %0d bit 12 held at %0d while word %0d bit 12 is %0d", 300 + offset, forced, 300,
                                           state), STATE_COUPLING, ANY_PORT, 12, state[0], 300, 300 + offset,
-                                forced ? FORCE_1 : FORCE_0));
+                                forced[0] ? FORCE_1 : FORCE_0));
         end
       end
     end
