@@ -12,7 +12,9 @@
     "rtl/iqc_lane_north.sv",
     "rtl/iqc_lane.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

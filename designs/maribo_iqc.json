@@ -25,7 +25,9 @@
     "rtl/iqc_mbist.sv",
     "rtl/maribo_iqc.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -120,7 +120,7 @@ module iqc_capture
   assign overflow = tap_valid && !stop && waiting == 7'(TONES);
   assign capture_row = write_row;
   assign capture_word0 = {tone_result, tone_bin};
-  assign capture_word1 = {15'd0, record_info, image_result};
+  assign capture_word1 = {(32 - INFO_WIDTH)'(0), record_info, image_result};
   assign record_waiting = waiting != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin

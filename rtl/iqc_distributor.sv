@@ -6,31 +6,31 @@ module iqc_distributor
   import iqc_pkg::LANES;
   import iqc_pkg::INDEX_WIDTH;
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
 
-  input  logic                        in_valid,
-  input  logic                        in_frame_start,
-  input  logic [127:0]                in_data,
+  input  logic                              in_valid,
+  input  logic                              in_frame_start,
+  input  logic [127:0]                      in_data,
 
-  input  logic                        stop,
-  input  logic                        unlock,
-  output logic                        locked,
-  output logic                        frame_slip,
+  input  logic                              stop,
+  input  logic                              unlock,
+  output logic                              locked,
+  output logic                              frame_slip,
 
-  output logic                        beat_valid,
-  output logic                        beat_zero,
-  output logic [INDEX_WIDTH-1:0]      beat_index,
+  output logic                              beat_valid,
+  output logic                              beat_zero,
+  output logic [INDEX_WIDTH-1:0]            beat_index,
 
-  input  logic [LANES-1:0]            mark,
+  input  logic [LANES-1:0]                  mark,
 
-  output logic [LANES-1:0]            bin_valid,
-  output logic [LANES-1:0]            bin_frame_start,
-  output logic [LANES-1:0][8:0]       bin_index,
-  output logic [LANES-1:0][31:0]      bin_data,
-  output logic [LANES-1:0][31:0]      bin_image,
-  output logic [LANES-1:0]            bin_tap
+  output logic [LANES-1:0]                  bin_valid,
+  output logic [LANES-1:0]                  bin_frame_start,
+  output logic [LANES-1:0][INDEX_WIDTH-1:0] bin_index,
+  output logic [LANES-1:0][31:0]            bin_data,
+  output logic [LANES-1:0][31:0]            bin_image,
+  output logic [LANES-1:0]                  bin_tap
 );
 
   // Input register and beat index (edge 1)
@@ -103,7 +103,7 @@ module iqc_distributor
       .gated_clk(lane_clk[l])
     );
 
-    logic [8:0] index;
+    logic [INDEX_WIDTH-1:0] index;
     logic [31:0] data;
     logic [31:0] image;
 

@@ -131,8 +131,8 @@ module iqc_engine
     y <= capture_data0[63:32];
     u <= capture_data1[31:0];
     new_index <= capture_data1[32 +: INDEX_WIDTH];
-    new_lane <= capture_data1[42:41];
-    new_entry <= capture_data1[48:43];
+    new_lane <= capture_data1[32 + INDEX_WIDTH +: 2];
+    new_entry <= capture_data1[32 + INDEX_WIDTH + 2 +: 6];
     new_shift <= mu_shift;
   end
 

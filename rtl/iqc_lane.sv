@@ -3,8 +3,14 @@
 // scan is registered at its pin, and port A and B of every table are driven straight from those registers.
 // The south band holds the ports, the datapath and the A table's capture, read-back and MBIST logic, and
 // iqc_lane_north the same for the B and spur tables.
+// Each product spells out its lane's name, because sign-off finds a hardened level's RTL by module name.
+`ifdef IQC_4K
+module iqc_lane_4k
+`else
 module iqc_lane
+`endif
   import iqc_pkg::IMAGE_COEF_WIDTH;
+  import iqc_pkg::INDEX_WIDTH;
   import iqc_pkg::LANE_SCAN_CHAINS;
   import iqc_pkg::TABLE_A;
   import iqc_pkg::TABLE_B;
@@ -15,7 +21,7 @@ module iqc_lane
 
   input  logic                        bin_valid,
   input  logic                        bin_frame_start,
-  input  logic [8:0]                  bin_index,
+  input  logic [INDEX_WIDTH-1:0]      bin_index,
   input  logic [31:0]                 bin_data,
   input  logic [31:0]                 bin_image,
   input  logic                        bin_tap,
@@ -31,7 +37,7 @@ module iqc_lane
   input  logic                        tbl_valid,
   input  logic                        tbl_write,
   input  logic [1:0]                  tbl_select,
-  input  logic [8:0]                  tbl_index,
+  input  logic [INDEX_WIDTH-1:0]      tbl_index,
   input  logic [31:0]                 tbl_wdata,
   output logic                        tbl_rvalid,
   output logic [31:0]                 tbl_rdata,
@@ -72,7 +78,7 @@ module iqc_lane
   );
 
   // Beat input registers (edge 3)
-  logic [8:0] beat_index;
+  logic [INDEX_WIDTH-1:0] beat_index;
   logic [31:0] beat_bin;
   logic [31:0] beat_image;
 
@@ -102,7 +108,7 @@ module iqc_lane
   logic table_valid;
   logic [2:0] table_enable;
   logic table_write;
-  logic [8:0] table_index;
+  logic [INDEX_WIDTH-1:0] table_index;
   logic [31:0] table_wdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,10 +147,10 @@ module iqc_lane
   // BIST pins of the A table
   logic bist_en;
   logic [1:0] bist_men;
-  logic bist_wen;
-  logic bist_ren;
-  logic [8:0] bist_addr;
-  logic [31:0] bist_din;
+  logic [1:0] bist_wen;
+  logic [1:0] bist_ren;
+  logic [1:0][INDEX_WIDTH-1:0] bist_addr;
+  logic [1:0][31:0] bist_din;
 
   // A table
   logic [31:0] a_beat_dout;
@@ -166,15 +172,15 @@ module iqc_lane
     .b_dout     (a_table_dout),
     .bist_en    (bist_en),
     .a_bist_men (bist_men[0]),
-    .a_bist_wen (bist_wen),
-    .a_bist_ren (bist_ren),
-    .a_bist_addr(bist_addr),
-    .a_bist_din (bist_din),
+    .a_bist_wen (bist_wen[0]),
+    .a_bist_ren (bist_ren[0]),
+    .a_bist_addr(bist_addr[0]),
+    .a_bist_din (bist_din[0]),
     .b_bist_men (bist_men[1]),
-    .b_bist_wen (bist_wen),
-    .b_bist_ren (bist_ren),
-    .b_bist_addr(bist_addr),
-    .b_bist_din (bist_din)
+    .b_bist_wen (bist_wen[1]),
+    .b_bist_ren (bist_ren[1]),
+    .b_bist_addr(bist_addr[1]),
+    .b_bist_din (bist_din[1])
   );
 
   // A table capture flops (edge 5)

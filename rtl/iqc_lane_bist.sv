@@ -1,24 +1,26 @@
 // MBIST controller and comparators of the macros in one lane band
-module iqc_lane_bist #(
+module iqc_lane_bist
+  import iqc_pkg::INDEX_WIDTH;
+#(
   parameter int MACROS = 1
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
 
-  input  logic                   start,
-  output logic                   busy,
-  output logic                   done,
-  output logic [MACROS-1:0]      fail,
+  input  logic                        start,
+  output logic                        busy,
+  output logic                        done,
+  output logic [MACROS-1:0]           fail,
 
-  input  logic [MACROS*64-1:0]   capture,
+  input  logic [MACROS*64-1:0]        capture,
 
-  output logic                   bist_en,
-  output logic [1:0]             bist_men,
-  output logic                   bist_wen,
-  output logic                   bist_ren,
-  output logic [8:0]             bist_addr,
-  output logic [31:0]            bist_din
+  output logic                        bist_en,
+  output logic [1:0]                  bist_men,
+  output logic [1:0]                  bist_wen,
+  output logic [1:0]                  bist_ren,
+  output logic [1:0][INDEX_WIDTH-1:0] bist_addr,
+  output logic [1:0][31:0]            bist_din
 );
 
   // The controller costs no clock power outside a run.
@@ -36,8 +38,14 @@ module iqc_lane_bist #(
   logic [1:0] compare;
   logic [31:0] expected;
 
+  // The March tests port A and then port B, so both ports share every pin but the macro enable.
+  logic march_wen;
+  logic march_ren;
+  logic [INDEX_WIDTH-1:0] march_addr;
+  logic [31:0] march_din;
+
   iqc_march #(
-    .ADDR_WIDTH(9),
+    .ADDR_WIDTH(INDEX_WIDTH),
     .DATA_WIDTH(32),
     .PORTS     (2)
   ) u_march (
@@ -48,14 +56,19 @@ module iqc_lane_bist #(
     .done     (done),
     .bist_en  (bist_en),
     .bist_men (bist_men),
-    .bist_wen (bist_wen),
-    .bist_ren (bist_ren),
-    .bist_addr(bist_addr),
-    .bist_din (bist_din),
+    .bist_wen (march_wen),
+    .bist_ren (march_ren),
+    .bist_addr(march_addr),
+    .bist_din (march_din),
     .clear    (clear),
     .compare  (compare),
     .expected (expected)
   );
+
+  assign bist_wen = {2{march_wen}};
+  assign bist_ren = {2{march_ren}};
+  assign bist_addr = {2{march_addr}};
+  assign bist_din = {2{march_din}};
 
   // One comparator per macro
   for (genvar m = 0; m < MACROS; m++) begin : g_check

@@ -3,6 +3,7 @@
 // lane's pin registers. Only the captured words, the read-back word and the MBIST result go south.
 module iqc_lane_north
   import iqc_pkg::IMAGE_COEF_WIDTH;
+  import iqc_pkg::INDEX_WIDTH;
 (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -10,12 +11,12 @@ module iqc_lane_north
   input  logic                          scan_en,
 
   input  logic                          beat_read,
-  input  logic [8:0]                    beat_index,
+  input  logic [INDEX_WIDTH-1:0]        beat_index,
 
   input  logic                          b_enable,
   input  logic                          spur_enable,
   input  logic                          table_write,
-  input  logic [8:0]                    table_index,
+  input  logic [INDEX_WIDTH-1:0]        table_index,
   input  logic [31:0]                   table_wdata,
 
   input  logic                          bist_start,
@@ -33,10 +34,10 @@ module iqc_lane_north
   // BIST pins, shared by both tables
   logic bist_en;
   logic [1:0] bist_men;
-  logic bist_wen;
-  logic bist_ren;
-  logic [8:0] bist_addr;
-  logic [31:0] bist_din;
+  logic [1:0] bist_wen;
+  logic [1:0] bist_ren;
+  logic [1:0][INDEX_WIDTH-1:0] bist_addr;
+  logic [1:0][31:0] bist_din;
 
   // B table
   logic [31:0] b_beat_dout;
@@ -58,15 +59,15 @@ module iqc_lane_north
     .b_dout     (b_table_dout),
     .bist_en    (bist_en),
     .a_bist_men (bist_men[0]),
-    .a_bist_wen (bist_wen),
-    .a_bist_ren (bist_ren),
-    .a_bist_addr(bist_addr),
-    .a_bist_din (bist_din),
+    .a_bist_wen (bist_wen[0]),
+    .a_bist_ren (bist_ren[0]),
+    .a_bist_addr(bist_addr[0]),
+    .a_bist_din (bist_din[0]),
     .b_bist_men (bist_men[1]),
-    .b_bist_wen (bist_wen),
-    .b_bist_ren (bist_ren),
-    .b_bist_addr(bist_addr),
-    .b_bist_din (bist_din)
+    .b_bist_wen (bist_wen[1]),
+    .b_bist_ren (bist_ren[1]),
+    .b_bist_addr(bist_addr[1]),
+    .b_bist_din (bist_din[1])
   );
 
   // Spur table
@@ -89,15 +90,15 @@ module iqc_lane_north
     .b_dout     (spur_table_dout),
     .bist_en    (bist_en),
     .a_bist_men (bist_men[0]),
-    .a_bist_wen (bist_wen),
-    .a_bist_ren (bist_ren),
-    .a_bist_addr(bist_addr),
-    .a_bist_din (bist_din),
+    .a_bist_wen (bist_wen[0]),
+    .a_bist_ren (bist_ren[0]),
+    .a_bist_addr(bist_addr[0]),
+    .a_bist_din (bist_din[0]),
     .b_bist_men (bist_men[1]),
-    .b_bist_wen (bist_wen),
-    .b_bist_ren (bist_ren),
-    .b_bist_addr(bist_addr),
-    .b_bist_din (bist_din)
+    .b_bist_wen (bist_wen[1]),
+    .b_bist_ren (bist_ren[1]),
+    .b_bist_addr(bist_addr[1]),
+    .b_bist_din (bist_din[1])
   );
 
   // Capture flops at the macro pins

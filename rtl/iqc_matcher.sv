@@ -6,6 +6,7 @@
 module iqc_matcher
   import iqc_pkg::LANES;
   import iqc_pkg::INDEX_WIDTH;
+  import iqc_pkg::BIN_WIDTH;
 (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -21,11 +22,11 @@ module iqc_matcher
 
   input  logic                   snoop_write,
   input  logic [1:0]             snoop_row,
-  input  logic [10:0]            snoop_bin,
+  input  logic [BIN_WIDTH-1:0]   snoop_bin,
 
   output logic                   prefetch_read,
   output logic [5:0]             prefetch_row,
-  input  logic [10:0]            reference_bin,
+  input  logic [BIN_WIDTH-1:0]   reference_bin,
 
   output logic [LANES-1:0]       mark,
   output logic                   tone,
@@ -35,19 +36,19 @@ module iqc_matcher
 );
 
   // Decoded entry: skip flag, tone lane, beat
-  localparam int ENTRY_WIDTH = 12;
+  localparam int ENTRY_WIDTH = INDEX_WIDTH + 3;
 
-  function automatic logic [ENTRY_WIDTH-1:0] place(input logic [10:0] bin);
-    logic [8:0] half;
-    half = bin[9:1];
-    if (bin[9:0] == '0) begin
-      place = {1'b1, 2'd0, 9'd0};
-    end else if (!bin[10]) begin
+  function automatic logic [ENTRY_WIDTH-1:0] place(input logic [BIN_WIDTH-1:0] bin);
+    logic [INDEX_WIDTH-1:0] half;
+    half = bin[INDEX_WIDTH:1];
+    if (bin[INDEX_WIDTH:0] == '0) begin
+      place = {1'b1, 2'd0, INDEX_WIDTH'(0)};
+    end else if (!bin[BIN_WIDTH-1]) begin
       place = {1'b0, bin[0], 1'b0, half};
     end else if (bin[0]) begin
       place = {1'b0, 2'd3, ~half};
     end else begin
-      place = {1'b0, 2'd1, ~half + 9'd1};
+      place = {1'b0, 2'd1, ~half + INDEX_WIDTH'(1)};
     end
   endfunction
 
@@ -115,9 +116,9 @@ module iqc_matcher
   assign entry = early ? early_pick : queue[queue_head];
   assign entry_ready = early || queue_count != '0;
   assign due = beat_valid && !stop && matched_now && pointer_now < count_now;
-  assign consume = due && entry_ready && entry[8:0] <= beat_index;
-  assign tone = consume && entry[8:0] == beat_index && !entry[11];
-  assign tone_lane = entry[10:9];
+  assign consume = due && entry_ready && entry[INDEX_WIDTH-1:0] <= beat_index;
+  assign tone = consume && entry[INDEX_WIDTH-1:0] == beat_index && !entry[ENTRY_WIDTH-1];
+  assign tone_lane = entry[INDEX_WIDTH +: 2];
   assign tone_entry = pointer_now[5:0];
   assign pop = consume && !early;
 

@@ -1,3 +1,5 @@
+`include "iqc_product.svh"
+
 // Maribo-IQC shared sizes and codes
 package iqc_pkg;
 
@@ -9,8 +11,10 @@ package iqc_pkg;
 
   // Frame and tables
   parameter int LANES = 4;
-  parameter int BEATS = 512;
-  parameter int INDEX_WIDTH = 9;
+  parameter int FFT_POINTS = `IQC_FFT_POINTS;
+  parameter int BEATS = FFT_POINTS / LANES;
+  parameter int INDEX_WIDTH = $clog2(BEATS);
+  parameter int BIN_WIDTH = $clog2(FFT_POINTS);
   parameter int TONES = 64;
 
   // Lane table select on tbl_select
@@ -30,9 +34,10 @@ package iqc_pkg;
   parameter logic [11:0] ADDR_TBL_INDEX = 12'h009;
   parameter logic [11:0] ADDR_TBL_DATA = 12'h00A;
 
-  // Identification, version 2 from release 1.5 (specification section Frame errors)
-  parameter logic [15:0] ID_CODE = 16'h4951;
-  parameter logic [7:0] ID_VERSION = 8'h02;
+  // Identification. The base product is at version 2 from release 1.5 (specification section Frame
+  // errors), and the 4K product has a code of its own, so software can tell the table depth.
+  parameter logic [15:0] ID_CODE = FFT_POINTS == 4096 ? 16'h4934 : 16'h4951;
+  parameter logic [7:0] ID_VERSION = FFT_POINTS == 4096 ? 8'h03 : 8'h02;
 
   // Table window selects of the 64x64 macros
   parameter logic [3:0] SELECT_REFERENCE = 4'd3;

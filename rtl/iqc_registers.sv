@@ -6,6 +6,8 @@
 module iqc_registers
   import iqc_pkg::IMAGE_COEF_WIDTH;
   import iqc_pkg::TONES;
+  import iqc_pkg::INDEX_WIDTH;
+  import iqc_pkg::BIN_WIDTH;
   import iqc_pkg::ADDR_ID;
   import iqc_pkg::ADDR_CTRL;
   import iqc_pkg::ADDR_STATUS;
@@ -19,55 +21,55 @@ module iqc_registers
   import iqc_pkg::ID_CODE;
   import iqc_pkg::ID_VERSION;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic        request,
-  input  logic        request_write,
-  input  logic [11:0] request_address,
-  input  logic [31:0] request_data,
-  output logic        core_ack,
-  output logic        core_busy,
-  output logic [31:0] core_rdata,
+  input  logic                   request,
+  input  logic                   request_write,
+  input  logic [11:0]            request_address,
+  input  logic [31:0]            request_data,
+  output logic                   core_ack,
+  output logic                   core_busy,
+  output logic [31:0]            core_rdata,
 
-  output logic        bypass,
-  output logic        cal_enable,
-  output logic [3:0]  mu_shift,
-  output logic [6:0]  tone_count,
+  output logic                   bypass,
+  output logic                   cal_enable,
+  output logic [3:0]             mu_shift,
+  output logic [6:0]             tone_count,
 
-  input  logic        locked,
-  input  logic        frame_slip,
-  input  logic        cal_active,
-  input  logic        overflow_event,
-  input  logic        update_done,
-  input  logic        mbist_busy,
-  input  logic        mbist_done,
-  input  logic [14:0] mbist_fail,
-  output logic        mbist_start,
+  input  logic                   locked,
+  input  logic                   frame_slip,
+  input  logic                   cal_active,
+  input  logic                   overflow_event,
+  input  logic                   update_done,
+  input  logic                   mbist_busy,
+  input  logic                   mbist_done,
+  input  logic [14:0]            mbist_fail,
+  output logic                   mbist_start,
 
-  output logic        lane_request,
-  output logic        lane_write,
-  output logic [1:0]  lane_number,
-  output logic [1:0]  lane_select,
-  output logic [8:0]  lane_index,
-  output logic [31:0] lane_data,
-  input  logic        lane_grant,
-  input  logic [31:0] lane_word,
+  output logic                   lane_request,
+  output logic                   lane_write,
+  output logic [1:0]             lane_number,
+  output logic [1:0]             lane_select,
+  output logic [INDEX_WIDTH-1:0] lane_index,
+  output logic [31:0]            lane_data,
+  input  logic                   lane_grant,
+  input  logic [31:0]            lane_word,
 
-  output logic        wide_request,
-  output logic        wide_write,
-  output logic [1:0]  wide_table,
-  output logic [5:0]  wide_row,
-  output logic [63:0] wide_data,
-  input  logic        wide_grant,
-  input  logic [63:0] reference_data,
-  input  logic [63:0] capture_data0,
-  input  logic [63:0] capture_data1,
+  output logic                   wide_request,
+  output logic                   wide_write,
+  output logic [1:0]             wide_table,
+  output logic [5:0]             wide_row,
+  output logic [63:0]            wide_data,
+  input  logic                   wide_grant,
+  input  logic [63:0]            reference_data,
+  input  logic [63:0]            capture_data0,
+  input  logic [63:0]            capture_data1,
 
-  output logic        snoop_write,
-  output logic [1:0]  snoop_row,
-  output logic [10:0] snoop_bin
+  output logic                   snoop_write,
+  output logic [1:0]             snoop_row,
+  output logic [BIN_WIDTH-1:0]   snoop_bin
 );
 
   // Request from reg_clk
@@ -114,7 +116,7 @@ module iqc_registers
 
   // Table window decode
   logic [3:0] table_select;
-  logic [8:0] table_index;
+  logic [INDEX_WIDTH-1:0] table_index;
   logic table_data;
   logic wide_selected;
   logic none_selected;
@@ -295,7 +297,7 @@ module iqc_registers
   // Window select and index
   logic [3:0] select_written;
   logic wide_written;
-  logic [8:0] index_next;
+  logic [INDEX_WIDTH-1:0] index_next;
   logic select_write;
   logic index_write;
   logic select_clk;
@@ -303,7 +305,7 @@ module iqc_registers
 
   assign select_written = command_data[3:0];
   assign wide_written = select_written[1:0] == 2'd3 && select_written != 4'd15;
-  assign index_next = wide_selected ? {2'b00, table_index[6:0] + 7'd1} : table_index + 9'd1;
+  assign index_next = wide_selected ? {(INDEX_WIDTH - 7)'(0), table_index[6:0] + 7'd1} : table_index + INDEX_WIDTH'(1);
   assign select_write = register_write && command_address == ADDR_TBL_SELECT;
   assign index_write = register_write && command_address == ADDR_TBL_INDEX;
 
@@ -335,9 +337,9 @@ module iqc_registers
     if (!rst_n) begin
       table_index <= '0;
     end else if (select_write) begin
-      table_index[8:7] <= 2'b00;
+      table_index[INDEX_WIDTH-1:7] <= '0;
     end else if (index_write) begin
-      table_index <= wide_selected ? {2'b00, command_data[6:0]} : command_data[8:0];
+      table_index <= wide_selected ? {(INDEX_WIDTH - 7)'(0), command_data[6:0]} : command_data[INDEX_WIDTH-1:0];
     end else begin
       table_index <= index_next;
     end
@@ -364,7 +366,7 @@ module iqc_registers
   // Reference entries 0 to 2 for the matcher
   assign snoop_write = wide_done && wide_table == 2'd0 && wide_row < 6'd3;
   assign snoop_row = wide_row[1:0];
-  assign snoop_bin = low_half[10:0];
+  assign snoop_bin = low_half[BIN_WIDTH-1:0];
 
   // Read data
   logic [31:0] register_value;
@@ -381,7 +383,7 @@ module iqc_registers
       ADDR_CAL_COUNT:    register_value = {16'd0, cal_count};
       ADDR_MBIST_STATUS: register_value = {14'd0, mbist_busy, mbist_done, 1'b0, mbist_fail};
       ADDR_TBL_SELECT:   register_value = {28'd0, table_select};
-      ADDR_TBL_INDEX:    register_value = {23'd0, table_index};
+      ADDR_TBL_INDEX:    register_value = 32'(table_index);
       default:           register_value = '0;
     endcase
   end

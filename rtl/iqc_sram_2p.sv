@@ -1,35 +1,39 @@
-// Two-port 512x32 table macro with its BIST port brought out
-module iqc_sram_2p (
-  input  logic        clk,
+`include "iqc_product.svh"
 
-  input  logic        a_men,
-  input  logic        a_wen,
-  input  logic        a_ren,
-  input  logic [8:0]  a_addr,
-  input  logic [31:0] a_din,
-  output logic [31:0] a_dout,
+// Two-port lane table macro, one word for each beat index, with its BIST port brought out
+module iqc_sram_2p
+  import iqc_pkg::INDEX_WIDTH;
+(
+  input  logic                   clk,
 
-  input  logic        b_men,
-  input  logic        b_wen,
-  input  logic        b_ren,
-  input  logic [8:0]  b_addr,
-  input  logic [31:0] b_din,
-  output logic [31:0] b_dout,
+  input  logic                   a_men,
+  input  logic                   a_wen,
+  input  logic                   a_ren,
+  input  logic [INDEX_WIDTH-1:0] a_addr,
+  input  logic [31:0]            a_din,
+  output logic [31:0]            a_dout,
 
-  input  logic        bist_en,
-  input  logic        a_bist_men,
-  input  logic        a_bist_wen,
-  input  logic        a_bist_ren,
-  input  logic [8:0]  a_bist_addr,
-  input  logic [31:0] a_bist_din,
-  input  logic        b_bist_men,
-  input  logic        b_bist_wen,
-  input  logic        b_bist_ren,
-  input  logic [8:0]  b_bist_addr,
-  input  logic [31:0] b_bist_din
+  input  logic                   b_men,
+  input  logic                   b_wen,
+  input  logic                   b_ren,
+  input  logic [INDEX_WIDTH-1:0] b_addr,
+  input  logic [31:0]            b_din,
+  output logic [31:0]            b_dout,
+
+  input  logic                   bist_en,
+  input  logic                   a_bist_men,
+  input  logic                   a_bist_wen,
+  input  logic                   a_bist_ren,
+  input  logic [INDEX_WIDTH-1:0] a_bist_addr,
+  input  logic [31:0]            a_bist_din,
+  input  logic                   b_bist_men,
+  input  logic                   b_bist_wen,
+  input  logic                   b_bist_ren,
+  input  logic [INDEX_WIDTH-1:0] b_bist_addr,
+  input  logic [31:0]            b_bist_din
 );
 
-  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+  `IQC_LANE_SRAM u_macro (
     .A_CLK      (clk),
     .A_MEN      (a_men),
     .A_WEN      (a_wen),

@@ -9,38 +9,38 @@ module iqc_table_arbiter
   import iqc_pkg::TABLE_A;
   import iqc_pkg::TABLE_B;
 (
-  input  logic                         clk,
-  input  logic                         rst_n,
-  input  logic                         scan_en,
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
 
-  input  logic                         beat_valid,
-  input  logic [INDEX_WIDTH-1:0]       beat_index,
+  input  logic                              beat_valid,
+  input  logic [INDEX_WIDTH-1:0]            beat_index,
 
-  input  logic                         engine_request,
-  input  logic                         engine_write,
-  input  logic [1:0]                   engine_lane,
-  input  logic [INDEX_WIDTH-1:0]       engine_index,
-  input  logic [31:0]                  engine_a_data,
-  input  logic [31:0]                  engine_b_data,
-  output logic                         engine_blocked,
-  output logic                         engine_return,
-  output logic [31:0]                  return_a_word,
-  output logic [31:0]                  return_b_word,
+  input  logic                              engine_request,
+  input  logic                              engine_write,
+  input  logic [1:0]                        engine_lane,
+  input  logic [INDEX_WIDTH-1:0]            engine_index,
+  input  logic [31:0]                       engine_a_data,
+  input  logic [31:0]                       engine_b_data,
+  output logic                              engine_blocked,
+  output logic                              engine_return,
+  output logic [31:0]                       return_a_word,
+  output logic [31:0]                       return_b_word,
 
-  input  logic                         register_request,
-  input  logic                         register_write,
-  input  logic [1:0]                   register_lane,
-  input  logic [1:0]                   register_select,
-  input  logic [INDEX_WIDTH-1:0]       register_index,
-  input  logic [31:0]                  register_data,
-  output logic                         register_grant,
+  input  logic                              register_request,
+  input  logic                              register_write,
+  input  logic [1:0]                        register_lane,
+  input  logic [1:0]                        register_select,
+  input  logic [INDEX_WIDTH-1:0]            register_index,
+  input  logic [31:0]                       register_data,
+  output logic                              register_grant,
 
-  output logic [LANES-1:0]             tbl_valid,
-  output logic [LANES-1:0]             tbl_write,
-  output logic [LANES-1:0][1:0]        tbl_select,
-  output logic [LANES-1:0][8:0]        tbl_index,
-  output logic [LANES-1:0][31:0]       tbl_wdata,
-  input  logic [LANES-1:0][31:0]       tbl_rdata
+  output logic [LANES-1:0]                  tbl_valid,
+  output logic [LANES-1:0]                  tbl_write,
+  output logic [LANES-1:0][1:0]             tbl_select,
+  output logic [LANES-1:0][INDEX_WIDTH-1:0] tbl_index,
+  output logic [LANES-1:0][31:0]            tbl_wdata,
+  input  logic [LANES-1:0][31:0]            tbl_rdata
 );
 
   // Collision with the port A read of the same cycle
@@ -83,7 +83,7 @@ module iqc_table_arbiter
 
     logic write;
     logic [1:0] select;
-    logic [8:0] index;
+    logic [INDEX_WIDTH-1:0] index;
     logic [31:0] data;
 
     always_ff @(posedge table_clk[l]) begin

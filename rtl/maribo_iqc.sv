@@ -1,9 +1,12 @@
+`include "iqc_product.svh"
+
 // Maribo-IQC top level: four correction lanes between the input distributor and the output register,
 // with the tone matcher, capture buffer and calibration engine that keep their A and B tables current,
 // the register port with indirect access to every table, and the MBIST run control.
-module maribo_iqc
+module `IQC_TOP
   import iqc_pkg::LANES;
   import iqc_pkg::INDEX_WIDTH;
+  import iqc_pkg::BIN_WIDTH;
   import iqc_pkg::LANE_SCAN_CHAINS;
   import iqc_pkg::SCAN_CHAINS;
 (
@@ -144,7 +147,7 @@ module maribo_iqc
   logic lane_write;
   logic [1:0] lane_number;
   logic [1:0] lane_select;
-  logic [8:0] lane_index;
+  logic [INDEX_WIDTH-1:0] lane_index;
   logic [31:0] lane_data;
   logic lane_grant;
   logic [31:0] return_a_word;
@@ -160,7 +163,7 @@ module maribo_iqc
   logic [63:0] capture_data1;
   logic snoop_write;
   logic [1:0] snoop_row;
-  logic [10:0] snoop_bin;
+  logic [BIN_WIDTH-1:0] snoop_bin;
 
   iqc_registers u_registers (
     .clk            (clk),
@@ -215,7 +218,7 @@ module maribo_iqc
   logic [LANES-1:0] mark;
   logic [LANES-1:0] bin_valid;
   logic [LANES-1:0] bin_frame_start;
-  logic [LANES-1:0][8:0] bin_index;
+  logic [LANES-1:0][INDEX_WIDTH-1:0] bin_index;
   logic [LANES-1:0][31:0] bin_data;
   logic [LANES-1:0][31:0] bin_image;
   logic [LANES-1:0] bin_tap;
@@ -265,7 +268,7 @@ module maribo_iqc
     .snoop_bin    (snoop_bin),
     .prefetch_read(prefetch_read),
     .prefetch_row (prefetch_row),
-    .reference_bin(reference_data[10:0]),
+    .reference_bin(reference_data[BIN_WIDTH-1:0]),
     .mark         (mark),
     .tone         (tone),
     .tone_lane    (tone_lane),
@@ -352,7 +355,7 @@ module maribo_iqc
   logic [LANES-1:0] tbl_valid;
   logic [LANES-1:0] tbl_write;
   logic [LANES-1:0][1:0] tbl_select;
-  logic [LANES-1:0][8:0] tbl_index;
+  logic [LANES-1:0][INDEX_WIDTH-1:0] tbl_index;
   logic [LANES-1:0][31:0] tbl_wdata;
   logic [LANES-1:0][31:0] tbl_rdata;
 
@@ -452,7 +455,7 @@ module maribo_iqc
   logic [LANES-1:0][LANE_SCAN_CHAINS-1:0] lane_scan_out;
   // verilator lint_on UNUSEDSIGNAL
 
-  iqc_lane u_lane0 (
+  `IQC_LANE u_lane0 (
     .clk            (clk),
     .rst_n          (lane_rst_n[0]),
     .bin_valid      (bin_valid[0]),
@@ -484,7 +487,7 @@ module maribo_iqc
     .scan_out       (lane_scan_out[0])
   );
 
-  iqc_lane u_lane1 (
+  `IQC_LANE u_lane1 (
     .clk            (clk),
     .rst_n          (lane_rst_n[1]),
     .bin_valid      (bin_valid[1]),
@@ -516,7 +519,7 @@ module maribo_iqc
     .scan_out       (lane_scan_out[1])
   );
 
-  iqc_lane u_lane2 (
+  `IQC_LANE u_lane2 (
     .clk            (clk),
     .rst_n          (lane_rst_n[2]),
     .bin_valid      (bin_valid[2]),
@@ -548,7 +551,7 @@ module maribo_iqc
     .scan_out       (lane_scan_out[2])
   );
 
-  iqc_lane u_lane3 (
+  `IQC_LANE u_lane3 (
     .clk            (clk),
     .rst_n          (lane_rst_n[3]),
     .bin_valid      (bin_valid[3]),
