@@ -9,8 +9,8 @@ work=$(realpath -m "$3")
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# The RTL, libraries, synthesis stages, clocks, reset and claim come from
-# the Makefile's EQUIV_ variables. Macros are compared at their pins.
+# The RTL, defines, libraries, synthesis stages, clocks, reset and claim
+# come from the Makefile's EQUIV_ variables. Macros are compared at their pins.
 blackbox=()
 for module in ${EQUIV_BLACKBOX:-}; do
     blackbox+=(--blackbox "$module")
@@ -19,12 +19,16 @@ removed=()
 for port in ${EQUIV_REMOVE_PORTS:-}; do
     removed+=(--remove-port "$port")
 done
+defines=()
+for define in ${EQUIV_DEFINES:-}; do
+    defines+=(-D "$define")
+done
 lib=()
 for file in $EQUIV_LIBERTY ${EQUIV_MACRO_LIBERTY:-}; do
     lib+=(--lib "$file")
 done
 
-gatesyn ref --top "$level" "${lib[@]}" "${blackbox[@]}" "${removed[@]}" \
+gatesyn ref --top "$level" "${lib[@]}" "${blackbox[@]}" "${removed[@]}" "${defines[@]}" \
     -o "$work/in/ref.v" --findings "$work/in/findings.txt" $EQUIV_RTL > "$work/ref.log" 2>&1
 
 # The scan outputs, which the stitching drives and the RTL ties low, leave

@@ -13,10 +13,15 @@ foreach lef $::env(SYNTH_LEF) {
 }
 set_dont_use $::env(SYNTH_DONT_USE)
 
-# Design
+# Design, with the product's defines (none for the base product)
 set options [list -top $top]
 foreach module $::env(SYNTH_BLACKBOX) {
     lappend options -blackbox $module
+}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend options -define $define
+    }
 }
 read_rtl {*}$options {*}$::env(SYNTH_FILES)
 
