@@ -5,7 +5,7 @@
     "rtl/iqc_sram_2p.sv",
     "rtl/iqc_read_capture.sv",
     "rtl/iqc_clock_gate.sv",
-    "rtl/iqc_march.sv",
+    "rtl/iqc_march_dual.sv",
     "rtl/iqc_march_check.sv",
     "rtl/iqc_lane_bist.sv",
     "rtl/iqc_lane_datapath.sv",

@@ -6,6 +6,7 @@
     "rtl/iqc_read_capture.sv",
     "rtl/iqc_clock_gate.sv",
     "rtl/iqc_march.sv",
+    "rtl/iqc_march_dual.sv",
     "rtl/iqc_march_check.sv",
     "rtl/iqc_lane_bist.sv",
     "rtl/iqc_lane_datapath.sv",

@@ -38,6 +38,29 @@ module iqc_lane_bist
   logic [1:0] compare;
   logic [31:0] expected;
 
+`ifdef IQC_4K
+  // Both ports of each macro run at once. The instance name differs from the base's u_march, so that
+  // the base's own tools, which read this file as text, still find exactly one u_march in it.
+  iqc_march_dual #(
+    .ADDR_WIDTH(INDEX_WIDTH),
+    .DATA_WIDTH(32)
+  ) u_dual_march (
+    .clk      (bist_clk),
+    .rst_n    (rst_n),
+    .start    (start),
+    .busy     (busy),
+    .done     (done),
+    .bist_en  (bist_en),
+    .bist_men (bist_men),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr),
+    .bist_din (bist_din),
+    .clear    (clear),
+    .compare  (compare),
+    .expected (expected)
+  );
+`else
   // The March tests port A and then port B, so both ports share every pin but the macro enable.
   logic march_wen;
   logic march_ren;
@@ -69,6 +92,7 @@ module iqc_lane_bist
   assign bist_ren = {2{march_ren}};
   assign bist_addr = {2{march_addr}};
   assign bist_din = {2{march_din}};
+`endif
 
   // One comparator per macro
   for (genvar m = 0; m < MACROS; m++) begin : g_check
