@@ -3,7 +3,12 @@
 // Maribo-IQC top level: four correction lanes between the input distributor and the output register,
 // with the tone matcher, capture buffer and calibration engine that keep their A and B tables current,
 // the register port with indirect access to every table, and the MBIST run control.
-module `IQC_TOP
+// Each product spells out its top's name, because sign-off finds a level's RTL by module name.
+`ifdef IQC_4K
+module maribo_iqc_4k
+`else
+module maribo_iqc
+`endif
   import iqc_pkg::LANES;
   import iqc_pkg::INDEX_WIDTH;
   import iqc_pkg::BIN_WIDTH;
