@@ -306,29 +306,32 @@ $(LANE_VIEWS)/scan_chains.txt: $(BUILD)/$(LANE)/5_stitch.odb
 	cp $(BUILD)/$(LANE)/scan_chains.txt $@
 
 # Floorplan and scan check of a placed level. An item that fails is accepted
-# only as a listed miss, a row floorplan:ITEM in signoff/pending, and its FAIL
-# line is still printed.
-$(BUILD)/%/floorplan_check.txt: $(BUILD)/%/$$(CHECK_STAGE) scripts/check_floorplan.tcl flow/$$(LEVEL)/settings.tcl
+# only as a listed miss of its product, a row floorplan:ITEM in signoff/pending
+# for the base and floorplan-4k:ITEM for the 4K, and its FAIL line is still
+# printed.
+FLOORPLAN_MISS := floorplan$(PRODUCT_SUFFIX)
+$(BUILD)/%/floorplan_check.txt: $(BUILD)/%/$$(CHECK_STAGE) scripts/check_floorplan.tcl flow/$$(LEVEL)/settings.tcl $$(FLOW_SHARED_$$(LEVEL))
 	LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" CHECK_DEF=$< LANE_CHAINS=$(LANE_VIEWS)/scan_chains.txt \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $@.log 2>&1 || { grep -v '^\[INFO' $@.log; \
 	  grep -q '^floorplan check: FAIL' $@.log || exit 1; \
 	  for item in $$(sed -n 's/^FAIL  \([a-z_]*\):.*/\1/p' $@.log); do \
-	    grep -q "^floorplan:$$item " signoff/pending || { echo "floorplan check: $$item failed and is not listed in signoff/pending"; exit 1; }; \
+	    grep -q "^$(FLOORPLAN_MISS):$$item " signoff/pending || { echo "floorplan check: $$item failed and is not listed in signoff/pending"; exit 1; }; \
 	  done; echo "floorplan check: every failed item is a listed miss in signoff/pending"; }
 	grep -v '^\[INFO' $@.log > $@
 
 # The check must refuse a floorplan with a turned macro, macros inside each
 # other's halo, a pin off the south edge, loose supply pins and more nets
 # than the corridor's bound beside the stack, and scan chains that end on a
-# functional flop, stop short or mix clocks.
+# functional flop, stop short or mix clocks. The bad cases are base lanes,
+# whichever product is selected.
 check-floorplan-case:
 	@mkdir -p $(BUILD)
-	LEVEL=$(LANE) MACRO_LEF="$(call sram_lef,$(LANE_SRAM))" CHECK_DEF=tests/cases/lane_floorplan_bad.def \
+	LEVEL=iqc_lane MACRO_LEF="$(call sram_lef,RM_IHPSG13_2P_512x32_c2_bm_bist)" CHECK_DEF=tests/cases/lane_floorplan_bad.def \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/floorplan_case.log 2>&1; \
 	status=$$?; grep '^FAIL\|^floorplan check' $(BUILD)/floorplan_case.log; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL  corridor' $(BUILD)/floorplan_case.log; then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
-	LEVEL=$(LANE) MACRO_LEF="$(call sram_lef,$(LANE_SRAM))" CHECK_DEF=tests/cases/lane_scan_bad.def \
+	LEVEL=iqc_lane MACRO_LEF="$(call sram_lef,RM_IHPSG13_2P_512x32_c2_bm_bist)" CHECK_DEF=tests/cases/lane_scan_bad.def \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/scan_case.log 2>&1; \
 	status=$$?; grep '^FAIL  scan\|^floorplan check' $(BUILD)/scan_case.log; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL  scan_chains' $(BUILD)/scan_case.log; then \
@@ -350,11 +353,12 @@ early-lane: $(EARLY_LANE)
 early-top: $(EARLY_TOP)
 	signoff run signoff/$(TOP).toml --early $<
 
-# Continuous integration: the lane through placement and scan stitching, its
-# floorplan and scan check, the equivalence of its stitched netlist with the
-# RTL, and the early checks of both levels, the top on its synthesized
-# netlist. The floorplan check reads the legalized placement, as global
-# placement alone still leaves cells in the halos.
+# Continuous integration of the flow, for the product that PRODUCT names:
+# the lane through placement and scan stitching, its floorplan and scan
+# check, the equivalence of its stitched netlist with the RTL, and the early
+# checks of both levels, the top on its synthesized netlist. The floorplan
+# check reads the legalized placement, as global placement alone still
+# leaves cells in the halos.
 ci-flow:
 	$(MAKE) $(BUILD)/$(LANE)/placed.def
 	$(MAKE) $(BUILD)/$(LANE)/floorplan_check.txt
@@ -457,7 +461,8 @@ $(addprefix sim-case-,$(BENCH_CASES)): sim-case-%:
 	grep -q '$(case_says_$*)' $$folder/run.log || { echo "$*: the run failed, but not on '$(case_says_$*)'"; exit 1; }; \
 	echo "$*: refused, as it should be"
 
-# Continuous integration: model, vectors, bench with its mutants, then the flow
+# Continuous integration: model, vectors, the bench with its mutants, the
+# flow of each product, and last the base product's identity with release 2.1
 .PHONY: ci model-test vectors-check ci-bench
 model-test:
 	python3 model/test_iqc_model.py
@@ -472,7 +477,11 @@ ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/$(TOP) -j $(THREADS)
 	signoff run signoff/$(LANE).toml --only lock,design,bench --out build/ci/$(LANE) -j $(THREADS)
 
-ci: model-test vectors-check ci-bench ci-flow
+CI_PRODUCTS := base 4k
+
+ci: model-test vectors-check ci-bench
+	$(foreach product,$(CI_PRODUCTS),$(MAKE) PRODUCT=$(product) ci-flow &&) true
+	$(MAKE) -j 2 base-identity
 
 # Netlist checks in the four-state simulator: no control output unknown after
 # reset, the full MBIST run, scan shift through every chain with the lanes'
