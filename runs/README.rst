@@ -290,6 +290,16 @@ placement wire estimates. Area is the level's die.
      - 0
      - \-
      - 1,175,321 (lane); cells 202,017 to 203,382 against 202,241
+   * - `032 <032-base-identity.rst>`_
+     - d5fca85
+     - both levels of the base product from the shared source, against release 2.1
+     - routed; netlists, placed and final DEFs the same as release 2.1's byte for byte
+     - as 030
+     - as 030
+     - as 030
+     - as 030
+     - as 030
+     - 5,482,817 (top), 1,175,321 (lane)
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
@@ -305,4 +315,5 @@ released in `027 <027-release-2.0.rst>`_. Release 2.1, the same grade with less 
 release 2.0's power by window and unit with the lane's power under routed delays in
 `028 <028-power-baseline.rst>`_, tries its gates and flow changes in `029 <029-trial-gating.rst>`_ and
 is released in `030 <030-release-2.1.rst>`_; the lane's corridor at placement is traced and tried in
-`031 <031-lane-corridor.rst>`_.
+`031 <031-lane-corridor.rst>`_. Release 3.0 adds the 4K product from the same source, and the base is
+held to release 2.1 byte for byte in `032 <032-base-identity.rst>`_.
