@@ -126,8 +126,10 @@ STAGE_STAMPS := synth floorplan scan grid global stitch spares detail cts groute
 $(foreach level,$(LANE) $(TOP),$(foreach stage,$(STAGE_STAMPS),$(BUILD)/$(level)/$(stage).sum)):
 
 .SECONDEXPANSION:
-FLOW_COMMON = flow/open.tcl flow/corners.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk tools/pnr_stage.tcl \
-	tools/pnr_hooks.tcl
+FLOW_COMMON = $(strip flow/open.tcl flow/corners.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk \
+	tools/pnr_stage.tcl tools/pnr_hooks.tcl $(LEVEL_SOURCES_$(LEVEL)))
+# The 4K lane's stage scripts source the base lane's.
+LEVEL_SOURCES_iqc_lane_4k = $(wildcard flow/iqc_lane/*.tcl)
 $(BUILD)/%/synth.sum: STAMP_INPUTS = $(strip $(RTL) $(wildcard rtl/*.svh)) designs/$(LEVEL).json constraints/$(LEVEL).sdc tools/synth.tcl tools/tools.mk
 $(BUILD)/%/floorplan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl $(wildcard flow/$(LEVEL)/pins_*.txt)
 $(BUILD)/%/scan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl
