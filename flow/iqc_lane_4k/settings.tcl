@@ -73,10 +73,12 @@ set tie_high sg13g2_tiehi
 
 # Spares
 # A group within about 200 um of every cell, along the wires' two
-# directions: four columns of 222 um and three rows of 200 um over the
-# 890 x 600 um logic band (at most 211 um from a group), and four groups
-# along the 165 um north band (at most 194 um).
-set spare_grid {logic 4 3 north 4 1}
+# directions: five columns of 178 um and three rows of 200 um over the
+# 890 x 600 um logic band, and four groups along the 165 um north band
+# (at most 194 um). Four columns would reach 211 um on paper, but the spots
+# move towards the cells, which crowd the band's east half, and the west
+# edge's cells then stood 236 um from a group.
+set spare_grid {logic 5 3 north 4 1}
 set spare_spot_rounds 30
 
 # Tie cells that share one placement's ties, within this reach of each
