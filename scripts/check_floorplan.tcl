@@ -149,7 +149,7 @@ foreach inst $placed_blocks {
 set core_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu - $block_area}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {$utilization <= $utilization_target}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%%" \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %g%%" \
         $utilization $cell_area $macro_area $core_area $utilization_target]
 
 # Hold buffers: the cells that hold repair added, by their names, against

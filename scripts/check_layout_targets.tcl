@@ -95,7 +95,7 @@ foreach inst $blocks {
 set core_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu - $lane_area}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {$utilization <= $utilization_target}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2 without %d lanes), at most %.0f%%" \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2 without %d lanes), at most %g%%" \
         $utilization $cell_area $macro_area $core_area [llength $lanes] $utilization_target]
 
 # Channels between neighbouring lanes, west to east
