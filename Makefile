@@ -126,12 +126,12 @@ STAGE_STAMPS := synth floorplan scan grid global stitch spares detail cts groute
 $(foreach level,$(LANE) $(TOP),$(foreach stage,$(STAGE_STAMPS),$(BUILD)/$(level)/$(stage).sum)):
 
 .SECONDEXPANSION:
-# A level's stages also follow the files that its own scripts take from
-# another level's folder.
-FLOW_SHARED_maribo_iqc_4k := flow/maribo_iqc/settings.tcl flow/maribo_iqc/grid.tcl flow/maribo_iqc/spares.tcl \
-	flow/maribo_iqc/scan_stitch.tcl flow/maribo_iqc/pins_release_1.5.txt
-FLOW_COMMON = flow/open.tcl flow/corners.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl $(FLOW_SHARED_$(LEVEL)) constraints/$(LEVEL).sdc \
-	tools/tools.mk tools/pnr_stage.tcl tools/pnr_hooks.tcl
+FLOW_COMMON = $(strip flow/open.tcl flow/corners.tcl flow/tracks.tcl flow/$(LEVEL)/settings.tcl constraints/$(LEVEL).sdc tools/tools.mk \
+	tools/pnr_stage.tcl tools/pnr_hooks.tcl $(LEVEL_SOURCES_$(LEVEL)))
+# The 4K lane's stage scripts source the base lane's, and the 4K top's the
+# base top's, with release 1.5's pin list.
+LEVEL_SOURCES_iqc_lane_4k = $(wildcard flow/iqc_lane/*.tcl)
+LEVEL_SOURCES_maribo_iqc_4k = $(wildcard flow/maribo_iqc/*.tcl) flow/maribo_iqc/pins_release_1.5.txt
 $(BUILD)/%/synth.sum: STAMP_INPUTS = $(strip $(RTL) $(wildcard rtl/*.svh)) designs/$(LEVEL).json constraints/$(LEVEL).sdc tools/synth.tcl tools/tools.mk
 $(BUILD)/%/floorplan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl $(wildcard flow/$(LEVEL)/pins_*.txt)
 $(BUILD)/%/scan.sum: STAMP_INPUTS = $(FLOW_COMMON) flow/scan_swap.tcl
@@ -310,7 +310,7 @@ $(LANE_VIEWS)/scan_chains.txt: $(BUILD)/$(LANE)/5_stitch.odb
 # for the base and floorplan-4k:ITEM for the 4K, and its FAIL line is still
 # printed.
 FLOORPLAN_MISS := floorplan$(PRODUCT_SUFFIX)
-$(BUILD)/%/floorplan_check.txt: $(BUILD)/%/$$(CHECK_STAGE) scripts/check_floorplan.tcl flow/$$(LEVEL)/settings.tcl $$(FLOW_SHARED_$$(LEVEL))
+$(BUILD)/%/floorplan_check.txt: $(BUILD)/%/$$(CHECK_STAGE) scripts/check_floorplan.tcl flow/$$(LEVEL)/settings.tcl $$(LEVEL_SOURCES_$$(LEVEL))
 	LEVEL=$(LEVEL) MACRO_LEF="$(MACRO_LEF)" CHECK_DEF=$< LANE_CHAINS=$(LANE_VIEWS)/scan_chains.txt \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $@.log 2>&1 || { grep -v '^\[INFO' $@.log; \
 	  grep -q '^floorplan check: FAIL' $@.log || exit 1; \
