@@ -21,12 +21,14 @@ def package_width(default=12):
 
 
 IMAGE_COEF_WIDTH = package_width()
-BEATS = 512
 LANES = 4
 TONES = 64
 
-ID_CODE = 0x4951
-ID_VERSION = 0x02
+# FFT sizes of the two products, with the identification of each
+POINTS = 2048
+POINTS_4K = 4096
+ID_CODES = {POINTS: (0x4951, 0x02), POINTS_4K: (0x4934, 0x03)}
+
 CTRL_RESET = 0x41
 CTRL_MASK = 0xF3
 
@@ -111,6 +113,20 @@ def spur_stage(y_word, s_word):
     return pack16(saturate(y_r - s_r, 16), saturate(y_i - s_i, 16))
 
 
+# Sizes that follow from the FFT size
+
+def beats(points=POINTS):
+    return points // 4
+
+
+def index_bits(points=POINTS):
+    return (beats(points) - 1).bit_length()
+
+
+def bin_bits(points=POINTS):
+    return (points - 1).bit_length()
+
+
 # Beat distribution
 
 def image_slot(lane, index):
@@ -119,14 +135,14 @@ def image_slot(lane, index):
     return lane ^ 1
 
 
-def slot_bins(index):
+def slot_bins(index, points=POINTS):
     """FFT bin numbers carried by slots 0 to 3 of beat j."""
-    return [2 * index, (2048 - 2 * index) % 2048 if index else 1024,
-            2 * index + 1, 2047 - 2 * index]
+    return [2 * index, points - 2 * index if index else points // 2,
+            2 * index + 1, points - 1 - 2 * index]
 
 
-def spectrum_to_beat(spectrum, index):
-    words = [spectrum[k] for k in slot_bins(index)]
+def spectrum_to_beat(spectrum, index, points=POINTS):
+    words = [spectrum[k] for k in slot_bins(index, points)]
     return join_beat(words)
 
 
@@ -141,14 +157,15 @@ def join_beat(words):
     return beat
 
 
-def tone_place(k):
-    """Tone lane and beat index of bin k; lane None for bins 0 and 1024."""
-    k &= 0x7FF
-    if k in (0, 1024):
+def tone_place(k, points=POINTS):
+    """Tone lane and beat index of bin k; lane None for bin 0 and the Nyquist bin."""
+    nyquist = points // 2
+    k &= points - 1
+    if k in (0, nyquist):
         return None, 0
-    if k < 1024:
+    if k < nyquist:
         return (0, k // 2) if k % 2 == 0 else (2, (k - 1) // 2)
-    return (1, (2048 - k) // 2) if k % 2 == 0 else (3, (2047 - k) // 2)
+    return (1, (points - k) // 2) if k % 2 == 0 else (3, (points - 1 - k) // 2)
 
 
 # Calibration update
@@ -218,9 +235,12 @@ def mbist_status(stuck_macros):
 class Block:
     """Registers, tables, matcher, capture and engine, beat by beat."""
 
-    def __init__(self, width=IMAGE_COEF_WIDTH):
+    def __init__(self, width=IMAGE_COEF_WIDTH, points=POINTS):
         self.width = width
-        self.tables = [[[0] * BEATS for _ in range(3)] for _ in range(LANES)]
+        self.points = points
+        self.beats = beats(points)
+        self.index_bits = index_bits(points)
+        self.tables = [[[0] * self.beats for _ in range(3)] for _ in range(LANES)]
         self.reference = [0] * TONES
         self.capture = [[0] * TONES, [0] * TONES]
         self.reset()
@@ -260,7 +280,7 @@ class Block:
 
     def table_size(self):
         return 128 if self.select in (SELECT_REFERENCE, SELECT_CAPTURE0,
-                                      SELECT_CAPTURE1) else BEATS
+                                      SELECT_CAPTURE1) else self.beats
 
     def wide_table(self):
         if self.select == SELECT_REFERENCE:
@@ -298,7 +318,8 @@ class Block:
 
     def read(self, address):
         if address == ADDR_ID:
-            return (ID_CODE << 16) | (ID_VERSION << 8) | self.width
+            code, version = ID_CODES[self.points]
+            return (code << 16) | (version << 8) | self.width
         if address == ADDR_CTRL:
             return self.ctrl
         if address == ADDR_STATUS:
@@ -337,7 +358,7 @@ class Block:
             self.select = data & 0xF
             self.index %= self.table_size()
         elif address == ADDR_TBL_INDEX:
-            self.index = (data & 0x1FF) % self.table_size()
+            self.index = (data & ((1 << self.index_bits) - 1)) % self.table_size()
         elif address == ADDR_TBL_DATA:
             self.write_table(data)
             self.advance_index()
@@ -355,7 +376,7 @@ class Block:
         """Returns the output beat (frame start, data), or None if dropped."""
         if not valid:
             return None
-        wrap = self.beat_index == BEATS - 1
+        wrap = self.beat_index == self.beats - 1
         if self.locked and bool(frame_start) != wrap:
             self.frame_error = 1
         if frame_start:
@@ -364,7 +385,7 @@ class Block:
         elif not self.locked:
             return None
         else:
-            self.beat_index = (self.beat_index + 1) % BEATS
+            self.beat_index = (self.beat_index + 1) % self.beats
         index = self.beat_index
 
         if index == 0:
@@ -374,7 +395,7 @@ class Block:
         tone = None
         if self.matched and self.pointer < self.frame_count:
             entry = self.reference[self.pointer]
-            lane, entry_index = tone_place(entry & 0x7FF)
+            lane, entry_index = tone_place(entry, self.points)
             if entry_index <= index:
                 if entry_index == index and lane is not None:
                     tone = (lane, self.pointer)
@@ -399,7 +420,8 @@ class Block:
         image = lane ^ 1
         x, y, u = words[lane], results[lane], results[image]
         self.capture[0][self.slot] = (y << 32) | x
-        self.capture[1][self.slot] = ((index | (lane << 9) | (pointer << 11)) << 32) | u
+        tag = index | (lane << self.index_bits) | (pointer << (self.index_bits + 2))
+        self.capture[1][self.slot] = (tag << 32) | u
         self.slot = (self.slot + 1) % TONES
 
         t = self.reference[pointer] >> 32

@@ -70,6 +70,40 @@ class Distribution(unittest.TestCase):
         self.assertEqual(m.tone_place(1024), (None, 0))
         self.assertEqual(m.tone_place(2047), (3, 0))
 
+    def test_sizes(self):
+        self.assertEqual((m.beats(2048), m.index_bits(2048), m.bin_bits(2048)), (512, 9, 11))
+        self.assertEqual((m.beats(4096), m.index_bits(4096), m.bin_bits(4096)), (1024, 10, 12))
+
+    def test_slot_bins_4k(self):
+        self.assertEqual(m.slot_bins(0, 4096), [0, 2048, 1, 4095])
+        self.assertEqual(m.slot_bins(50, 4096), [100, 3996, 101, 3995])
+        self.assertEqual(m.slot_bins(1023, 4096), [2046, 2050, 2047, 2049])
+
+    def test_tone_place_4k(self):
+        # the Nyquist bin moves to 2048, and 1024 becomes an ordinary bin of beat 512
+        self.assertEqual(m.tone_place(1024, 4096), (0, 512))
+        self.assertEqual(m.tone_place(1025, 4096), (2, 512))
+        self.assertEqual(m.tone_place(3996, 4096), (1, 50))
+        self.assertEqual(m.tone_place(3995, 4096), (3, 50))
+        self.assertEqual(m.tone_place(2050, 4096), (1, 1023))
+        self.assertEqual(m.tone_place(2049, 4096), (3, 1023))
+        self.assertEqual(m.tone_place(0, 4096), (None, 0))
+        self.assertEqual(m.tone_place(2048, 4096), (None, 0))
+        self.assertEqual(m.tone_place(4095, 4096), (3, 0))
+
+    def test_every_bin_once_4k(self):
+        # each beat and slot carries one bin, and every tone bin maps back to its slot
+        seen = {}
+        for index in range(1024):
+            for lane, k in enumerate(m.slot_bins(index, 4096)):
+                if index == 0 and lane == 1:
+                    continue
+                seen[k] = (lane, index)
+        self.assertEqual(sorted(seen), [k for k in range(4096) if k != 2048])
+        for k, place in seen.items():
+            if k != 0:
+                self.assertEqual(m.tone_place(k, 4096), place)
+
 
 class Update(unittest.TestCase):
 
@@ -121,6 +155,7 @@ class Registers(unittest.TestCase):
         block = m.Block(width=12)
         self.assertEqual(block.read(m.ADDR_ID), 0x4951020C)
         self.assertEqual(m.Block(width=14).read(m.ADDR_ID), 0x4951020E)
+        self.assertEqual(m.Block(width=14, points=4096).read(m.ADDR_ID), 0x4934030E)
         self.assertEqual(block.read(m.ADDR_STATUS), 0)
         self.assertEqual(block.read(m.ADDR_CTRL), 0x41)
         self.assertEqual(block.read(0x7FF), 0)
@@ -151,6 +186,19 @@ class Registers(unittest.TestCase):
         block.write(m.ADDR_TBL_INDEX, 0x1C3)
         self.assertEqual(block.read(m.ADDR_TBL_INDEX), 0x43)
 
+    def test_window_4k(self):
+        block = m.Block(points=4096)
+        block.write(m.ADDR_TBL_SELECT, 6)
+        block.write(m.ADDR_TBL_INDEX, 0xFFFF_FBFF)
+        self.assertEqual(block.read(m.ADDR_TBL_INDEX), 1023)
+        block.write(m.ADDR_TBL_DATA, 0xDEADBEEF)
+        self.assertEqual(block.read(m.ADDR_TBL_INDEX), 0)
+        self.assertEqual(block.tables[1][2][1023], 0xDEADBEEF)
+        # bits 9:7 of a 64x64 window's index read as 0
+        block.write(m.ADDR_TBL_SELECT, m.SELECT_REFERENCE)
+        block.write(m.ADDR_TBL_INDEX, 0x3C3)
+        self.assertEqual(block.read(m.ADDR_TBL_INDEX), 0x43)
+
     def test_tone_count_limit(self):
         block = m.Block()
         block.write(m.ADDR_TONE_COUNT, 100)
@@ -173,6 +221,18 @@ class Matching(unittest.TestCase):
         self.frame(block)
         records = [(c >> 32) & 0x1FFFF for c in block.capture[1][:2]]
         self.assertEqual(records, [4 | (1 << 11), 10 | (2 << 9) | (4 << 11)])
+        self.assertEqual(block.cal_count, 2)
+
+    def test_tone_records_4k(self):
+        # bin 2048 skipped, bin 1024 in beat 512 of lane 0, bin 2049 in beat 1023 of lane 3
+        block = m.Block(points=4096)
+        block.write(m.ADDR_CTRL, 0x02)
+        for p, k in enumerate([2048, 1024, 2049]):
+            block.reference[p] = k | (0xABCDE << 12)
+        block.tone_count = 3
+        self.frame(block, 1024)
+        records = [(c >> 32) & 0x3FFFF for c in block.capture[1][:2]]
+        self.assertEqual(records, [512 | (1 << 12), 1023 | (3 << 10) | (2 << 12)])
         self.assertEqual(block.cal_count, 2)
 
     def test_disabled_frame_not_matched(self):
@@ -253,6 +313,15 @@ class FrameErrors(unittest.TestCase):
         self.assertEqual(block.read(m.ADDR_STATUS), 0)
         self.frame(block, 1)
         self.assertEqual(self.error(block), 0)
+
+    def test_frames_4k(self):
+        block = m.Block(points=4096)
+        for _ in range(2):
+            self.frame(block, 1024)
+        self.assertEqual(self.error(block), 0)
+        self.frame(block, 512)
+        self.frame(block, 1024)
+        self.assertEqual(self.error(block), 1)
 
     def test_mbist_keeps_bit_and_unlocks(self):
         block = m.Block()
