@@ -6,8 +6,16 @@ module maribo_iqc_tb;
   import tb_iqc_pkg::*;
 
   localparam int LATENCY = 11;
-  localparam int MBIST_RUN_CYCLES = 10263;
   localparam int NO_LANE = -1;
+
+  // MBIST run lengths in cycles. At 2,048 points a run with the engine idle takes exactly 10,263.
+  // At 4,096 points the two-port March alone takes 10,248, and every run at most 12,000.
+  localparam int MBIST_RUN_SHORTEST = FRAME_POINTS == 4096 ? 10248 : 10263;
+  localparam int MBIST_RUN_LONGEST = FRAME_POINTS == 4096 ? 12000 : 10263;
+  localparam int MBIST_IN_FLIGHT_LIMIT = FRAME_POINTS == 4096 ? 12000 : 10400;
+
+  // Tone spacing, wider at 4,096 points so that the tones reach the upper beat indices
+  localparam int SPREAD = FRAME_BEATS / 512;
 
   // Clocks and resets
 
@@ -49,7 +57,7 @@ module maribo_iqc_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  maribo_iqc dut (.*);
+  `IQC_TOP dut (.*);
 
   // Inputs change at falling edges, so the bench and the block sample the same values. The runs
   // set the next values and these module processes apply them, because the simulator did not
@@ -93,7 +101,7 @@ module maribo_iqc_tb;
   // Errors and run control
 
   string test_name = "workload";
-  string vector_folder = "tests/cases";
+  string vector_folder = FRAME_POINTS == 4096 ? "tests/cases/4k" : "tests/cases";
   int errors = 0;
   longint cycle = 0;
 
@@ -105,8 +113,8 @@ module maribo_iqc_tb;
 
   // Bench model of the block
 
-  logic [31:0] lane_table [4][3][512];
-  bit lane_known [4][3][512];
+  logic [31:0] lane_table [4][3][FRAME_BEATS];
+  bit lane_known [4][3][FRAME_BEATS];
   logic [63:0] wide_table [3][64];
   bit wide_known [3][64];
 
@@ -165,7 +173,7 @@ module maribo_iqc_tb;
   function automatic void forget_tables();
     for (int l = 0; l < 4; l++)
       for (int t = 0; t < 3; t++)
-        for (int i = 0; i < 512; i++)
+        for (int i = 0; i < FRAME_BEATS; i++)
           lane_known[l][t][i] = 1'b0;
     for (int w = 0; w < 3; w++)
       for (int i = 0; i < 64; i++)
@@ -319,7 +327,7 @@ module maribo_iqc_tb;
     // The first edges after rst_n rises still see the synchronized reset
     if (release_edges <= 3 || mbist_window)
       return;
-    if (locked && (in_frame_start === 1'b1) != (beat_index == 511))
+    if (locked && (in_frame_start === 1'b1) != (beat_index == FRAME_BEATS - 1))
       frame_error = 1'b1;
     if (in_frame_start === 1'b1) begin
       locked = 1'b1;
@@ -327,7 +335,7 @@ module maribo_iqc_tb;
     end else if (!locked) begin
       return;
     end else begin
-      beat_index = (beat_index + 1) % 512;
+      beat_index = (beat_index + 1) % FRAME_BEATS;
     end
     process_beat(in_data, in_frame_start, beat_index);
   endtask
@@ -381,7 +389,7 @@ module maribo_iqc_tb;
     if (matched && pointer < frame_tone_count) begin
       if (!wide_known[0][pointer])
         fail($sformatf("bench: tone entry %0d was never written", pointer));
-      tone_place(int'(wide_table[0][pointer][10:0]), lane, entry_index);
+      tone_place(int'(wide_table[0][pointer][BIN_BITS-1:0]), lane, entry_index);
       if (entry_index <= index) begin
         if (entry_index == index && lane != NO_LANE) begin
           tone_lane = lane;
@@ -429,7 +437,7 @@ module maribo_iqc_tb;
     int image;
     logic [31:0] new_a;
     logic [31:0] new_b;
-    logic [16:0] tag;
+    logic [INDEX_BITS+7:0] tag;
     image = lane ^ 1;
     tone_beats++;
     if (updates_unknown) begin
@@ -447,9 +455,9 @@ module maribo_iqc_tb;
     last_t = wide_table[0][entry_pointer][63:32];
     last_dither = dither;
     last_shift = int'(ctrl[7:4]);
-    tag = {6'(entry_pointer), 2'(lane), 9'(index)};
+    tag = {6'(entry_pointer), 2'(lane), INDEX_BITS'(index)};
     wide_table[1][capture_slot] = {y, x};
-    wide_table[2][capture_slot] = {15'd0, tag, u};
+    wide_table[2][capture_slot] = {32'(tag), u};
     wide_known[1][capture_slot] = 1'b1;
     wide_known[2][capture_slot] = 1'b1;
     capture_slot = (capture_slot + 1) % 64;
@@ -486,7 +494,7 @@ module maribo_iqc_tb;
   end
 
   function automatic int window_size(input logic [3:0] select);
-    return (select[1:0] == 2'd3 && select != 4'd15) ? 128 : 512;
+    return (select[1:0] == 2'd3 && select != 4'd15) ? 128 : FRAME_BEATS;
   endfunction
 
   // Register access in the bench model, at the acknowledge; known is 0 where the result is free
@@ -500,7 +508,7 @@ module maribo_iqc_tb;
     result = '0;
     case (address)
       ADDR_ID:
-        result = {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)};
+        result = ID_WORD;
       ADDR_CTRL: begin
         if (write)
           ctrl = data & 32'hF3;
@@ -535,7 +543,7 @@ module maribo_iqc_tb;
       end
       ADDR_TBL_INDEX: begin
         if (write)
-          tbl_index = int'(data[8:0]) % window_size(tbl_select);
+          tbl_index = int'(data[INDEX_BITS-1:0]) % window_size(tbl_select);
         result = tbl_index;
       end
       ADDR_TBL_DATA: begin
@@ -700,7 +708,7 @@ module maribo_iqc_tb;
     endfunction
 
     // Tone of each beat index, looked up once a frame
-    int tone_at [512];
+    int tone_at [FRAME_BEATS];
     bit tone_map = 1'b0;
 
     function automatic void map_tones();
@@ -740,7 +748,7 @@ module maribo_iqc_tb;
         if (valid_percent < 100 && int'($urandom % 100) >= valid_percent) begin
           idle(1);
         end else begin
-          beat(1'b1, index == 0, frame_beat(index % 512));
+          beat(1'b1, index == 0, frame_beat(index % FRAME_BEATS));
           index++;
         end
       end
@@ -749,10 +757,10 @@ module maribo_iqc_tb;
 
     task automatic send_stream(input int count);
       for (int i = 0; i < count; i++)
-        beat(1'b1, 1'b0, frame_beat(i % 512));
+        beat(1'b1, 1'b0, frame_beat(i % FRAME_BEATS));
     endtask
 
-    task automatic send_frames(input int count, input int length = 512);
+    task automatic send_frames(input int count, input int length = FRAME_BEATS);
       for (int f = 0; f < count; f++)
         send_frame(length);
     endtask
@@ -779,7 +787,7 @@ module maribo_iqc_tb;
     // Fills the preload images with typical tables; lane tables only
     task automatic plan_tables(input int b_size, input int spur_size, input int blank_per_64);
       for (int l = 0; l < 4; l++)
-        for (int i = 0; i < 512; i++) begin
+        for (int i = 0; i < FRAME_BEATS; i++) begin
           tb_macro_pkg::preload[3*l][i] = {32'd0, random_a()};
           tb_macro_pkg::preload[3*l+1][i] = {32'd0, random_b(b_size)};
           tb_macro_pkg::preload[3*l+2][i] = {32'd0, random_spur(spur_size, blank_per_64)};
@@ -809,7 +817,7 @@ module maribo_iqc_tb;
           if (tb_macro_pkg::owner[id] == tb_macro_pkg::owner[other])
             fail($sformatf("tables %0d and %0d land in one macro", other, id));
         if (tb_macro_pkg::preload_enable[id])
-          for (int i = 0; i < 512; i++)
+          for (int i = 0; i < FRAME_BEATS; i++)
             if (id < 12) begin
               lane_table[id / 3][id % 3][i] = tb_macro_pkg::preload[id][i][31:0];
               lane_known[id / 3][id % 3][i] = 1'b1;
@@ -821,11 +829,14 @@ module maribo_iqc_tb;
       end
     endtask
 
-    // Reference list and count through the register port, with calibration off
+    // Reference list and count through the register port, with calibration off. The bits above
+    // the bin number carry junk.
     task automatic write_tones(input int count = -1);
+      logic [31:0] junk;
       set_window(SELECT_REFERENCE, 0);
       foreach (tones[n]) begin
-        write_reg(ADDR_TBL_DATA, {21'($urandom) & 21'h0A5A5A, 11'(tones[n].bin)});
+        junk = ($urandom & 32'h000A_5A5A) << BIN_BITS;
+        write_reg(ADDR_TBL_DATA, junk | (32'(tones[n].bin) & ((32'd1 << BIN_BITS) - 1)));
         write_reg(ADDR_TBL_DATA, tones[n].t);
       end
       write_reg(ADDR_TONE_COUNT, count < 0 ? tones.size() : count);
@@ -910,7 +921,7 @@ module maribo_iqc_tb;
       plan_tables(300, 100, 2);
       identify_macros();
       for (int n = 0; n < 8; n++) begin
-        tones.push_back('{bin: tone_bin(n % 4, 40 + 57 * n), x: random_bin(12000),
+        tones.push_back('{bin: tone_bin(n % 4, 40 + 57 * SPREAD * n), x: random_bin(12000),
                           x_image: random_bin(2000), t: '0});
         tones[n].t = tones[n].x;
       end
@@ -922,9 +933,9 @@ module maribo_iqc_tb;
       window = last_out - first_out + 1;
       $display("FIGURE bins_per_cycle %.3f", 4.0 * real'(beats_out) / real'(window));
       $display("FIGURE latency_cycles %0d", latency_max);
-      if (beats_out != 8 * 512 || window != 8 * 512)
-        fail($sformatf("%0d beats out over %0d cycles, expected 4096 back to back", beats_out,
-                       window));
+      if (beats_out != 8 * FRAME_BEATS || window != 8 * FRAME_BEATS)
+        fail($sformatf("%0d beats out over %0d cycles, expected %0d back to back", beats_out,
+                       window, 8 * FRAME_BEATS));
       idle(600);
       check_cal_count();
       check_tone_words();
@@ -955,13 +966,14 @@ module maribo_iqc_tb;
       idle(8);
 
       // The capture buffer is read through the register port while the engine reads its
-      // records, from beat 100, when this frame's records are all written, to beat 440
+      // records, from beat 100, when this frame's records are all written, to 72 beats before
+      // the frame's end
       start = cycle;
       fork
         send_frames(4);
         for (int f = 0; f < 4; f++) begin
-          wait (cycle >= start + 512 * f + 100);
-          while (cycle < start + 512 * f + 440) begin
+          wait (cycle >= start + FRAME_BEATS * f + 100);
+          while (cycle < start + FRAME_BEATS * f + FRAME_BEATS - 72) begin
             set_window(n % 2 ? SELECT_CAPTURE1 : SELECT_CAPTURE0, int'($urandom % 128));
             read_reg(ADDR_TBL_DATA, read_data);
             n++;
@@ -975,7 +987,7 @@ module maribo_iqc_tb;
 
       set_ctrl(1'b0, 1'b0, 2);
       tones.delete();
-      for (int j = 448; j < 512; j++)
+      for (int j = FRAME_BEATS - 64; j < FRAME_BEATS; j++)
         tones.push_back(make_tone(j % 4, j, 10000, 3000));
       write_tones();
       set_ctrl(1'b0, 1'b1, 2);
@@ -1000,17 +1012,17 @@ module maribo_iqc_tb;
       capture_overflow();
     endtask
 
-    // 64 tones a frame, eight beats apart so that the engine keeps up, for 1,025 frames: the
-    // count passes 1,024 and 32,768 and wraps at 65,536
+    // 64 tones a frame, at least eight beats apart so that the engine keeps up, for 1,025
+    // frames: the count passes 1,024 and 32,768 and wraps at 65,536
     task automatic cal_count_wrap();
       tones.delete();
       for (int n = 0; n < 64; n++)
-        tones.push_back(make_tone(n % 4, 1 + 8 * n, 9000, 2000));
+        tones.push_back(make_tone(n % 4, 1 + 8 * SPREAD * n, 9000, 2000));
       write_tones();
       set_ctrl(1'b0, 1'b1, 6);
       idle(8);
       for (int f = 0; f < 1025; f++) begin
-        send_frame(512);
+        send_frame(FRAME_BEATS);
         if (f == 16 || f == 512 || f == 1023 || f == 1024) begin
           idle(60);
           check_cal_count();
@@ -1090,7 +1102,7 @@ module maribo_iqc_tb;
       int index;
       plan_tables(300, 100, 0);
       for (int n = 0; n < 16; n++)
-        tones.push_back(make_tone(n % 4, 3 + 31 * n, 8000, 1500));
+        tones.push_back(make_tone(n % 4, 3 + 31 * SPREAD * n, 8000, 1500));
       foreach (tones[n]) begin
         tones[n].t = pack(part(tones[n].x, 0, 16) * 9 / 8, part(tones[n].x, 16, 16) * 9 / 8);
         tone_place(tones[n].bin, lane, index);
@@ -1108,7 +1120,7 @@ module maribo_iqc_tb;
       set_ctrl(1'b0, 1'b1, 0);
       idle(8);
       for (int f = 0; f < 6; f++) begin
-        send_frame(512);
+        send_frame(FRAME_BEATS);
         idle(600);
         check_tone_words();
       end
@@ -1117,7 +1129,7 @@ module maribo_iqc_tb;
 
     // Table words written and read back during traffic, away from the tone words
     bit traffic_on = 1'b0;
-    int traffic_length = 512;
+    int traffic_length = FRAME_BEATS;
 
     task automatic background_traffic();
       while (traffic_on)
@@ -1156,25 +1168,25 @@ module maribo_iqc_tb;
       plan_tables(300, 100, 2);
       identify_macros();
       for (int n = 0; n < 8; n++)
-        tones.push_back(make_tone(n % 4, 20 + 60 * n, 9000, 2000));
+        tones.push_back(make_tone(n % 4, 20 + 60 * SPREAD * n, 9000, 2000));
       write_tones();
       set_ctrl(1'b0, 1'b1, 3);
       idle(8);
 
       // Long frames with calibration
       traffic_on = 1'b1;
-      traffic_length = 512;
+      traffic_length = FRAME_BEATS;
       fork
         background_traffic();
         begin
           for (int n = 0; n < 12; n++) begin
             lane = n % 4;
             t = (n / 4) % 3;
-            first = int'($urandom % 500);
+            first = int'($urandom % (FRAME_BEATS - 12));
             while (tone_word(lane, t, first) || tone_word(lane, t, first + 1)
                    || tone_word(lane, t, first + 2) || tone_word(lane, t, first + 3)
                    || tone_word(lane, t, first + 4) || tone_word(lane, t, first + 5))
-              first = int'($urandom % 500);
+              first = int'($urandom % (FRAME_BEATS - 12));
             write_and_check(lane, t, first, 6);
           end
           traffic_on = 1'b0;
@@ -1303,7 +1315,7 @@ module maribo_iqc_tb;
         if (sweep == 1) begin
           for (int n = 0; n < 3; n++) begin
             tones.push_front(make_tone(2, 0, 9000, 2000));
-            tones[0].bin = n == 1 ? 1024 : 0;
+            tones[0].bin = n == 1 ? NYQUIST_BIN : 0;
           end
           for (int n = 0; n < 3; n++)
             tones.push_back(make_tone(n, 100 + n, 9000, 2000));
@@ -1440,7 +1452,7 @@ module maribo_iqc_tb;
       next_write = 1'b0;
       next_addr = ADDR_ID;
       do @(negedge reg_clk); while (reg_ack !== 1'b1);
-      if (reg_rdata !== {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)})
+      if (reg_rdata !== ID_WORD)
         fail($sformatf("ID read in the first cycle after rst_n gave %h", reg_rdata));
       next_req = 1'b0;
       do @(negedge reg_clk); while (reg_ack !== 1'b0);
@@ -1468,8 +1480,7 @@ module maribo_iqc_tb;
         join
         if (reg_ack !== 1'b1)
           fail($sformatf("read cut by rst_n at %0d cycles was not acknowledged", delay));
-        else if (reg_rdata !== ((delay % 2) ? {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)}
-                                : lane_table[0][0][0]))
+        else if (reg_rdata !== ((delay % 2) ? ID_WORD : lane_table[0][0][0]))
           fail($sformatf("read cut by rst_n at %0d cycles gave %h", delay, reg_rdata));
         next_req = 1'b0;
         do @(negedge reg_clk); while (reg_ack !== 1'b0);
@@ -1595,7 +1606,7 @@ module maribo_iqc_tb;
         next_req = 1'b0;
         repeat (2) @(negedge reg_clk);
         #1.5 next_reg_rst_n = 1'b1;
-        check_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)});
+        check_reg(ADDR_ID, ID_WORD);
         check_reg(ADDR_TONE_COUNT, 32'd23);
       end
 
@@ -1637,7 +1648,7 @@ module maribo_iqc_tb;
         end
       join
       $display("FIGURE mbist_cycles %0d", mbist_cycles);
-      if (mbist_cycles > 10400)
+      if (mbist_cycles > MBIST_IN_FLIGHT_LIMIT)
         fail($sformatf("MBIST took %0d cycles", mbist_cycles));
 
       // Beats after the run are dropped until a frame start
@@ -1703,13 +1714,13 @@ module maribo_iqc_tb;
       tb_macro_pkg::preload_enable[6] = 1'b0;
       identify_macros();
       set_window(8, 0);
-      for (int i = 0; i < 512; i++)
+      for (int i = 0; i < FRAME_BEATS; i++)
         write_reg(ADDR_TBL_DATA, random_a());
       check_reg(ADDR_TBL_INDEX, 32'd0);
-      check_lane_words(2, 0, 0, 512);
+      check_lane_words(2, 0, 0, FRAME_BEATS);
       set_ctrl(1'b0, 1'b0, 3);
       idle(8);
-      send_frame(512);
+      send_frame(FRAME_BEATS);
       idle(20);
     endtask
 
@@ -1734,9 +1745,35 @@ module maribo_iqc_tb;
       for (int id = 0; id < 12; id++)
         arm_fault(id, tb_macro_pkg::PORT_B_OUTPUT);
       mbist_run(15'h0FFF, mbist_cycles);
+      if (FRAME_POINTS == 4096)
+        port_faults();
       tb_macro_pkg::clear_faults();
       mbist_run('0, mbist_cycles);
       mbist_timed_run();
+    endtask
+
+    // At 4,096 points the March runs both ports of a lane macro at once, so the faults of each
+    // port are planted alone: a stuck read-data bit, a stuck address bit and a write coupled into
+    // the word beside, on each port of one macro of every table kind, one fault a run
+    task automatic port_faults();
+      longint mbist_cycles;
+      int id;
+      tb_macro_pkg::fault_t kinds [6] = '{
+          tb_macro_pkg::PORT_A_OUTPUT, tb_macro_pkg::PORT_B_OUTPUT,
+          tb_macro_pkg::PORT_A_ADDRESS, tb_macro_pkg::PORT_B_ADDRESS,
+          tb_macro_pkg::PORT_A_COUPLING, tb_macro_pkg::PORT_B_COUPLING};
+      string names [6] = '{"port A read bit", "port B read bit", "port A address bit",
+                           "port B address bit", "port A write coupling", "port B write coupling"};
+      for (int t = 0; t < 3; t++)
+        for (int k = 0; k < 6; k++) begin
+          id = 3 * ((t + k) % 4) + t;
+          tb_macro_pkg::clear_faults();
+          arm_fault(id, kinds[k]);
+          mbist_run(15'(1 << id), mbist_cycles);
+          $display("%s at %0d, word %0d bit %0d neighbour %0d of table %0d: MBIST fail bits %h",
+                   names[k], tb_macro_pkg::fault_value[id], tb_macro_pkg::fault_address[id],
+                   tb_macro_pkg::fault_bit[id], tb_macro_pkg::fault_neighbour[id], id, mbist_fail);
+        end
     endtask
 
     // With the engine idle, done and the first beat after the run come a fixed number of cycles
@@ -1767,16 +1804,32 @@ module maribo_iqc_tb;
       frame_error = 1'b1;
       $display("MBIST run of %0d cycles from the start write to the first beat taken",
                gap_length + 1);
-      if (gaps != 1 || gap_length + 1 != MBIST_RUN_CYCLES)
-        fail($sformatf("%0d gaps in out_valid, the last of %0d cycles; expected one of %0d", gaps,
-                       gap_length, MBIST_RUN_CYCLES - 1));
+      if (gaps != 1 || gap_length + 1 < MBIST_RUN_SHORTEST
+          || gap_length + 1 > MBIST_RUN_LONGEST) begin
+        if (MBIST_RUN_SHORTEST == MBIST_RUN_LONGEST)
+          fail($sformatf("%0d gaps in out_valid, the last of %0d cycles; expected one of %0d",
+                         gaps, gap_length, MBIST_RUN_SHORTEST - 1));
+        else
+          fail($sformatf({"%0d gaps in out_valid, the last of %0d cycles; ",
+                          "expected one of %0d to %0d"}, gaps, gap_length,
+                         MBIST_RUN_SHORTEST - 1, MBIST_RUN_LONGEST - 1));
+      end
     endtask
 
+    // A coupled write's aggressor word has a neighbour on either side, and a stuck address bit
+    // is one of the lane macro's index bits
     function automatic void arm_fault(input int id, input tb_macro_pkg::fault_t kind);
       tb_macro_pkg::fault_kind[id] = kind;
-      tb_macro_pkg::fault_address[id] = int'($urandom % (id < 12 ? 512 : 64));
+      tb_macro_pkg::fault_address[id] = int'($urandom % (id < 12 ? FRAME_BEATS : 64));
       tb_macro_pkg::fault_bit[id] = int'($urandom % (id < 12 ? 32 : 64));
       tb_macro_pkg::fault_value[id] = 1'($urandom);
+      tb_macro_pkg::fault_neighbour[id] = 0;
+      if (kind == tb_macro_pkg::PORT_A_ADDRESS || kind == tb_macro_pkg::PORT_B_ADDRESS)
+        tb_macro_pkg::fault_bit[id] = int'($urandom % INDEX_BITS);
+      if (kind == tb_macro_pkg::PORT_A_COUPLING || kind == tb_macro_pkg::PORT_B_COUPLING) begin
+        tb_macro_pkg::fault_address[id] = 1 + int'($urandom % (FRAME_BEATS - 2));
+        tb_macro_pkg::fault_neighbour[id] = $urandom % 2 ? 1 : -1;
+      end
     endfunction
 
     // Frame errors, tone list errors and register reset values
@@ -1785,8 +1838,8 @@ module maribo_iqc_tb;
       logic [11:0] unlisted [6] = '{12'h007, 12'h00B, 12'h010, 12'h0FF, 12'h800, 12'hFFF};
 
       // Reset values
-      check_reg(ADDR_ID, {ID_CODE, ID_VERSION, 8'(IMAGE_COEF_WIDTH)});
-      check_reg(ADDR_ID, 32'h4951_020E);
+      check_reg(ADDR_ID, ID_WORD);
+      check_reg(ADDR_ID, FRAME_POINTS == 4096 ? 32'h4934_030E : 32'h4951_020E);
       check_reg(ADDR_CTRL, 32'h41);
       check_reg(ADDR_STATUS, 32'h0);
       check_reg(ADDR_TONE_COUNT, 32'h0);
@@ -1821,19 +1874,19 @@ module maribo_iqc_tb;
       check_reg(ADDR_TBL_SELECT, 32'h7);
       write_reg(ADDR_TBL_INDEX, 32'hFFFF_FE7E);
       check_reg(ADDR_TBL_INDEX, 32'h7E);
-      write_reg(ADDR_TBL_INDEX, 32'h1C3);
+      write_reg(ADDR_TBL_INDEX, FRAME_POINTS == 4096 ? 32'h3C3 : 32'h1C3);
       check_reg(ADDR_TBL_INDEX, 32'h43);
-      set_window(2, 300);
-      check_reg(ADDR_TBL_INDEX, 32'd300);
+      set_window(2, FRAME_BEATS - 212);
+      check_reg(ADDR_TBL_INDEX, FRAME_BEATS - 212);
       write_reg(ADDR_TBL_SELECT, SELECT_CAPTURE0);
       check_reg(ADDR_TBL_INDEX, 32'd44);
       write_reg(ADDR_CTRL, 32'h41);
 
       // Window of no table, and index wraps
-      set_window(15, 511);
+      set_window(15, FRAME_BEATS - 1);
       write_reg(ADDR_TBL_DATA, 32'hDEAD_BEEF);
       check_reg(ADDR_TBL_INDEX, 32'h0);
-      set_window(15, 511);
+      set_window(15, FRAME_BEATS - 1);
       read_reg(ADDR_TBL_DATA, read_data);
       check_reg(ADDR_TBL_INDEX, 32'h0);
       set_window(SELECT_CAPTURE1, 127);
@@ -1858,7 +1911,7 @@ module maribo_iqc_tb;
 
       // Bypass: x unchanged, whatever the tables
       idle(8);
-      send_frame(512);
+      send_frame(FRAME_BEATS);
       idle(LATENCY + 2);
 
       // Short frames, long frames, frame starts without valid, gaps; full-scale data saturates
@@ -1867,7 +1920,7 @@ module maribo_iqc_tb;
       send_frame(100);
       send_frame(3);
       send_frame(1);
-      send_frame(700);
+      send_frame(FRAME_BEATS + 188);
       send_frame(300, 70);
       idle(3);
       for (int i = 0; i < 40; i++)
@@ -1876,13 +1929,13 @@ module maribo_iqc_tb;
       idle(LATENCY + 2);
       check_reg(ADDR_STATUS, 32'h11);
 
-      // Unsorted and duplicate entries, tones at bins 0 and 1024, a skipped entry
+      // Unsorted and duplicate entries, tones at bin 0 and the Nyquist bin, a skipped entry
       amplitude = 8000;
       tones.delete();
       tones.push_back(make_tone(2, 0, 9000, 2000));
       tones[0].bin = 0;
       tones.push_back(make_tone(2, 0, 9000, 2000));
-      tones[1].bin = 1024;
+      tones[1].bin = NYQUIST_BIN;
       tones.push_back(make_tone(2, 5, 9000, 2000));
       tones.push_back(make_tone(2, 5, 9000, 2000));
       tones.push_back(make_tone(1, 3, 9000, 2000));
@@ -1891,7 +1944,7 @@ module maribo_iqc_tb;
       tones.push_back(make_tone(0, 12, 9000, 2000));
       tones.push_back(make_tone(3, 1, 9000, 2000));
       tones.push_back(make_tone(1, 300, 9000, 2000));
-      tones.push_back(make_tone(2, 511, 9000, 2000));
+      tones.push_back(make_tone(2, FRAME_BEATS - 1, 9000, 2000));
       plan_tables(300, 100, 2);
       identify_macros();
       write_tones();
@@ -1951,7 +2004,7 @@ module maribo_iqc_tb;
     // Beats first to first + count - 1 of a frame, the first with a frame start if asked
     task automatic send_beats(input int first, input int count, input bit frame_start);
       for (int i = 0; i < count; i++)
-        beat(1'b1, frame_start && i == 0, frame_beat((first + i) % 512));
+        beat(1'b1, frame_start && i == 0, frame_beat((first + i) % FRAME_BEATS));
     endtask
 
     // STATUS with locked set, then the frame error cleared
@@ -2000,51 +2053,52 @@ module maribo_iqc_tb;
       tones.delete();
       amplitude = 8000;
       start_up();
-      check_reg(ADDR_ID, 32'h4951_020E);
+      check_reg(ADDR_ID, FRAME_POINTS == 4096 ? 32'h4934_030E : 32'h4951_020E);
       check_reg(ADDR_STATUS, 32'h0);
 
       // The first frame after reset: beats before its start are dropped, wrap included
       idle(4);
-      send_beats(0, 600, 1'b0);
+      send_beats(0, FRAME_BEATS + 88, 1'b0);
       idle(2);
       check_reg(ADDR_STATUS, 32'h0);
-      send_frame(512);
+      send_frame(FRAME_BEATS);
       check_frame_error(1'b0);
 
-      // Frames of exactly 512 beats, gapped or not, and frame starts without in_valid
+      // Frames of exactly one frame's beats, gapped or not, and frame starts without in_valid
       send_beats(0, 200, 1'b1);
       for (int i = 0; i < 8; i++)
         beat(1'b0, 1'b1, frame_beat(0));
-      send_beats(200, 312, 1'b0);
-      send_frame(512, 70);
-      send_frame(512);
+      send_beats(200, FRAME_BEATS - 200, 1'b0);
+      send_frame(FRAME_BEATS, 70);
+      send_frame(FRAME_BEATS);
       check_frame_error(1'b0);
 
-      // Short frames: 511 beats, and a single beat
-      send_frame(511);
-      send_frame(512);
+      // Short frames: one beat short, and a single beat
+      send_frame(FRAME_BEATS - 1);
+      send_frame(FRAME_BEATS);
       check_frame_error(1'b1);
       send_frame(1);
-      send_frame(512);
+      send_frame(FRAME_BEATS);
       check_frame_error(1'b1);
 
-      // A long frame is flagged at its beat 512, and the next frame start is a slip too
-      send_frame(513);
+      // A long frame is flagged at its first beat past the frame, and the next frame start is a
+      // slip too
+      send_frame(FRAME_BEATS + 1);
       check_frame_error(1'b1);
-      send_frame(512);
+      send_frame(FRAME_BEATS);
       check_frame_error(1'b1);
 
       // A missed frame start, after which the frames line up again
-      send_frame(512);
-      send_beats(0, 512, 1'b0);
+      send_frame(FRAME_BEATS);
+      send_beats(0, FRAME_BEATS, 1'b0);
       check_frame_error(1'b1);
-      send_frame(512);
+      send_frame(FRAME_BEATS);
       check_frame_error(1'b0);
 
       // Only a write of 1 to bit 4 of STATUS clears it, not one to another address, 0x802 and 0x012
       // among them
       send_frame(100);
-      send_frame(512);
+      send_frame(FRAME_BEATS);
       idle(2);
       write_reg(ADDR_STATUS, 32'hFFFF_FFEF);
       check_reg(ADDR_STATUS, 32'h11);
@@ -2087,7 +2141,7 @@ module maribo_iqc_tb;
 
       // rst_n alone in mid-frame, with beats going on through it and a STATUS read raised in
       // the first reg_clk cycle after it. The first frame start afterwards is no slip.
-      send_frame(512);
+      send_frame(FRAME_BEATS);
       send_frame(300);
       idle(2);
       check_reg(ADDR_STATUS, 32'h11);
@@ -2105,17 +2159,17 @@ module maribo_iqc_tb;
       send_beats(360, 200, 1'b0);
       idle(2);
       check_reg(ADDR_STATUS, 32'h0);
-      send_frame(512);
+      send_frame(FRAME_BEATS);
       check_frame_error(1'b0);
 
       // reg_rst_n alone in mid-frame, with the bit set and then clear, the first access after it
       // a read, then the clearing write
-      send_frame(511);
-      send_frame(512);
+      send_frame(FRAME_BEATS - 1);
+      send_frame(FRAME_BEATS);
       for (int n = 0; n < 3; n++) begin
         fork
           begin
-            send_frame(512);
+            send_frame(FRAME_BEATS);
             idle(2);
           end
           begin
@@ -2155,7 +2209,7 @@ module maribo_iqc_tb;
       send_stream(30);
       idle(2);
       check_reg(ADDR_STATUS, 32'h0);
-      send_frame(512);
+      send_frame(FRAME_BEATS);
       check_frame_error(1'b0);
     endtask
 
@@ -2209,12 +2263,14 @@ module maribo_iqc_tb;
 
     // Vectors from the Python model: tables and reference list before the beats, the output of
     // every beat, settings, and the tables and capture buffer after the last beat
-    logic [31:0] vector_tables [0:6143];
+    localparam int TABLE_WORDS = 12 * FRAME_BEATS;
+
+    logic [31:0] vector_tables [0:TABLE_WORDS-1];
     logic [63:0] vector_reference [0:63];
-    logic [129:0] vector_beats [0:4095];
-    logic [129:0] vector_outputs [0:4095];
+    logic [129:0] vector_beats [0:8*FRAME_BEATS-1];
+    logic [129:0] vector_outputs [0:8*FRAME_BEATS-1];
     logic [31:0] vector_settings [0:4];
-    logic [31:0] vector_tables_final [0:6143];
+    logic [31:0] vector_tables_final [0:TABLE_WORDS-1];
     logic [63:0] vector_capture [0:127];
 
     task automatic read_vectors(output bit complete);
@@ -2225,8 +2281,8 @@ module maribo_iqc_tb;
       $readmemh({vector_folder, "/vectors_settings.hex"}, vector_settings);
       $readmemh({vector_folder, "/vectors_tables_final.hex"}, vector_tables_final);
       $readmemh({vector_folder, "/vectors_capture.hex"}, vector_capture);
-      complete = vector_settings[4] !== 'x && vector_tables[6143] !== 'x
-                 && vector_tables_final[6143] !== 'x && vector_capture[127] !== 'x;
+      complete = vector_settings[4] !== 'x && vector_tables[TABLE_WORDS-1] !== 'x
+                 && vector_tables_final[TABLE_WORDS-1] !== 'x && vector_capture[127] !== 'x;
       if (!complete)
         fail("vector files missing or short");
     endtask
@@ -2264,8 +2320,8 @@ module maribo_iqc_tb;
       if (!complete)
         return;
       for (int id = 0; id < 12; id++)
-        for (int i = 0; i < 512; i++)
-          tb_macro_pkg::preload[id][i] = {32'd0, vector_tables[512 * id + i]};
+        for (int i = 0; i < FRAME_BEATS; i++)
+          tb_macro_pkg::preload[id][i] = {32'd0, vector_tables[FRAME_BEATS * id + i]};
       for (int id = 0; id < 12; id++)
         tb_macro_pkg::preload_enable[id] = 1'b1;
       identify_macros();
@@ -2290,11 +2346,11 @@ module maribo_iqc_tb;
       start = cycle;
       for (int id = 0; id < 12; id++) begin
         set_window(4 * (id / 3) + id % 3, 0);
-        for (int i = 0; i < 512; i++)
-          write_reg(ADDR_TBL_DATA, vector_tables[512 * id + i]);
+        for (int i = 0; i < FRAME_BEATS; i++)
+          write_reg(ADDR_TBL_DATA, vector_tables[FRAME_BEATS * id + i]);
         check_reg(ADDR_TBL_INDEX, 32'd0);
       end
-      $display("register load: 6,144 lane table words in %0d cycles", cycle - start);
+      $display("register load: %0d lane table words in %0d cycles", TABLE_WORDS, cycle - start);
       replay_vectors();
 
       // Capture buffer, two halves a row
@@ -2315,9 +2371,9 @@ module maribo_iqc_tb;
       // Every lane table after calibration
       for (int id = 0; id < 12; id++) begin
         set_window(4 * (id / 3) + id % 3, 0);
-        for (int i = 0; i < 512; i++) begin
+        for (int i = 0; i < FRAME_BEATS; i++) begin
           read_reg(ADDR_TBL_DATA, read_data);
-          expected_word = vector_tables_final[512 * id + i];
+          expected_word = vector_tables_final[FRAME_BEATS * id + i];
           if (read_data !== expected_word) begin
             mismatches++;
             fail($sformatf("lane %0d table %0d word %0d: read %h, Python model %h", id / 3, id % 3,
@@ -2325,8 +2381,8 @@ module maribo_iqc_tb;
           end
         end
       end
-      $display("register load: 256 capture and 6,144 table words read back, %0d unlike the model",
-               mismatches);
+      $display("register load: 256 capture and %0d table words read back, %0d unlike the model",
+               TABLE_WORDS, mismatches);
     endtask
 
     // Loop gain of 1/64 and B 30 LSB from its null: only the dither moves it
@@ -2436,7 +2492,7 @@ module maribo_iqc_tb;
       write_tones();
       set_ctrl(1'b0, 1'b1, 0);
       idle(8);
-      send_frame(512);
+      send_frame(FRAME_BEATS);
       idle(100);
       check_tone_words();
       for (int n = 0; n < 2; n++)
@@ -2522,7 +2578,7 @@ module maribo_iqc_tb;
   initial begin
     int limit_us;
     if (!$value$plusargs("watchdog_us=%d", limit_us))
-      limit_us = 8000;
+      limit_us = FRAME_POINTS == 4096 ? 16000 : 8000;
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0d us", limit_us);
     $display("BENCH FAIL (watchdog)");

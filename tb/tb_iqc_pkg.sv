@@ -1,7 +1,29 @@
 // Bench-side arithmetic of the specification: correction, spur stage, tone placement, LMS step
+
+// Product names and FFT size, where the RTL has not set them
+`ifndef IQC_FFT_POINTS
+`ifdef IQC_4K
+`define IQC_FFT_POINTS 4096
+`define IQC_TOP maribo_iqc_4k
+`else
+`define IQC_FFT_POINTS 2048
+`define IQC_TOP maribo_iqc
+`endif
+`endif
+
 package tb_iqc_pkg;
 
   localparam int W = iqc_pkg::IMAGE_COEF_WIDTH;
+
+  // Sizes that follow from the FFT size
+  localparam int FRAME_POINTS = `IQC_FFT_POINTS;
+  localparam int FRAME_BEATS = FRAME_POINTS / 4;
+  localparam int NYQUIST_BIN = FRAME_POINTS / 2;
+  localparam int INDEX_BITS = $clog2(FRAME_BEATS);
+  localparam int BIN_BITS = $clog2(FRAME_POINTS);
+
+  // ID register of each product
+  localparam logic [31:0] ID_WORD = {FRAME_POINTS == 4096 ? 24'h4934_03 : 24'h4951_02, 8'(W)};
 
   function automatic logic signed [15:0] sat16(input longint value);
     if (value > 32767)
@@ -57,27 +79,27 @@ package tb_iqc_pkg;
     return lane ^ 1;
   endfunction
 
-  // Tone lane of bin k (-1 for bins 0 and 1024) and its beat index
+  // Tone lane of bin k (-1 for bin 0 and the Nyquist bin) and its beat index
   function automatic void tone_place(input int k, output int lane, output int index);
-    k = k & 2047;
-    if (k == 0 || k == 1024) begin
+    k = k & (FRAME_POINTS - 1);
+    if (k == 0 || k == NYQUIST_BIN) begin
       lane = -1;
       index = 0;
-    end else if (k < 1024) begin
+    end else if (k < NYQUIST_BIN) begin
       lane = (k % 2 == 0) ? 0 : 2;
       index = k / 2;
     end else begin
       lane = (k % 2 == 0) ? 1 : 3;
-      index = (k % 2 == 0) ? (2048 - k) / 2 : (2047 - k) / 2;
+      index = (k % 2 == 0) ? (FRAME_POINTS - k) / 2 : (FRAME_POINTS - 1 - k) / 2;
     end
   endfunction
 
   function automatic int tone_bin(input int lane, input int index);
     case (lane)
       0: return 2 * index;
-      1: return 2048 - 2 * index;
+      1: return FRAME_POINTS - 2 * index;
       2: return 2 * index + 1;
-      default: return 2047 - 2 * index;
+      default: return FRAME_POINTS - 1 - 2 * index;
     endcase
   endfunction
 

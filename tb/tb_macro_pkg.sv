@@ -5,25 +5,32 @@ package tb_macro_pkg;
   localparam logic [27:0] SIGNATURE = 28'hA5C_3E1B;
 
   // Fault of each macro, indexed by MBIST fail bit: a stuck cell, seen by both ports, or a stuck
-  // read-data bit of one port at one word
+  // read-data bit of one port at one word. The 1024x32 model also takes a stuck address bit of one
+  // port, so that two words alias, and a write through one port to one word that forces a bit of
+  // the word beside it.
   typedef enum int {
     NO_FAULT,
     CELL,
     PORT_A_OUTPUT,
-    PORT_B_OUTPUT
+    PORT_B_OUTPUT,
+    PORT_A_ADDRESS,
+    PORT_B_ADDRESS,
+    PORT_A_COUPLING,
+    PORT_B_COUPLING
   } fault_t;
 
   fault_t fault_kind [15];
   int fault_address [15];
   int fault_bit [15];
   bit fault_value [15];
+  int fault_neighbour [15];
 
   // Instance names registered by signature writes, indexed by MBIST fail bit
   string owner [15];
 
   // Contents loaded into a macro when its signature write arrives
   bit preload_enable [15];
-  logic [63:0] preload [15][512];
+  logic [63:0] preload [15][1024];
 
   // Complete March C- runs seen by each macro, and the bench's leave to cut a run short with rst_n
   int march_runs [15];
