@@ -352,40 +352,61 @@ top-%: $(BUILD)/$(TOP)/%
 clean-flow:
 	rm -rf $(BUILD)
 
-# Bench in the simulator, every test of the design description or TESTS
+# Bench in the simulator, every test of the design description or TESTS.
+# PRODUCT=4k runs the 4K's bench: its design description, define, lane SRAM
+# model and vectors, in a folder of its own.
+PRODUCT ?= base
+ifeq ($(PRODUCT),4k)
+BENCH_TOP := maribo_iqc_4k
+BENCH_DEFINES := $(call simulate_define,IQC_4K)
+BENCH_SRAM := RM_IHPSG13_2P_1024x32_c2_bm_bist
+SIM_BUILD := build/sim-4k
+else ifeq ($(PRODUCT),base)
+BENCH_TOP := maribo_iqc
+BENCH_DEFINES :=
+BENCH_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 SIM_BUILD := build/sim
+else
+$(error PRODUCT is base or 4k, not $(PRODUCT))
+endif
+
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-bench_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("designs/$(TOP).json"))["bench"][sys.argv[1]]))' $(1))
+bench_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("designs/$(BENCH_TOP).json"))["bench"][sys.argv[1]]))' $(1))
+BENCH_RTL := $(call design_files,$(BENCH_TOP))
 BENCH_FILES = $(call bench_field,files)
 TESTS ?= $(patsubst +test=%,%,$(call bench_field,plusargs))
-BENCH_MODELS := tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
+BENCH_MODELS := tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv tb/models/$(BENCH_SRAM).sv
+
+# The bench runs the core clock at the first clock's period in the design
+# description, as sign-off does.
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("designs/$(BENCH_TOP).json"))["clocks"][0]["period_ns"])')
 
 # File list of a bench run: its folder, then the SRAM models
-sim_files = printf '%s\n' $(TOP_RTL) $(filter %_pkg.sv,$(BENCH_FILES)) $(2) $(filter-out %_pkg.sv,$(BENCH_FILES)) $(CELL_MODELS) > $(1)/files.f
+sim_files = printf '%s\n' $(BENCH_RTL) $(filter %_pkg.sv,$(BENCH_FILES)) $(2) $(filter-out %_pkg.sv,$(BENCH_FILES)) $(CELL_MODELS) > $(1)/files.f
 
 .PHONY: sim sim-model-error-case
 sim:
 	@mkdir -p $(SIM_BUILD)
 	@$(call sim_files,$(SIM_BUILD),$(BENCH_MODELS))
 	@failed=0; for test in $(TESTS); do \
-	  $(SIMULATE_BENCH) -f $(SIM_BUILD)/files.f --top maribo_iqc_tb +test=$$test +period_ns=$(CORE_PERIOD) > $(SIM_BUILD)/$$test.log 2>&1; \
+	  $(SIMULATE_BENCH) -f $(SIM_BUILD)/files.f $(BENCH_DEFINES) --top maribo_iqc_tb +test=$$test +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/$$test.log 2>&1; \
 	  status=$$?; last=$$(tail -1 $(SIM_BUILD)/$$test.log); echo "$$test: $$last"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
 	done; [ $$failed -eq 0 ]
 
-# The workload run with a 512x32 model whose same-word check fires on every
+# The workload run with a lane SRAM model whose same-word check fires on every
 # update, while the bench's own checks still pass. It must end on a line
 # other than BENCH PASS and with a non-zero exit status.
 MODEL_CASE := $(SIM_BUILD)/model-error-case
-MODEL_CASE_SRAM := $(MODEL_CASE)/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
+MODEL_CASE_SRAM := $(MODEL_CASE)/$(BENCH_SRAM).sv
 
 sim-model-error-case:
 	@mkdir -p $(MODEL_CASE)
-	sed -f tests/cases/model_error_same_word.sed tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv > $(MODEL_CASE_SRAM)
-	@! cmp -s tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv $(MODEL_CASE_SRAM) || { echo "the recipe changed nothing"; exit 1; }
-	@$(call sim_files,$(MODEL_CASE),$(filter-out %_2P_512x32_c2_bm_bist.sv,$(BENCH_MODELS)) $(MODEL_CASE_SRAM))
-	@$(SIMULATE_BENCH) -f $(MODEL_CASE)/files.f --top maribo_iqc_tb +test=workload +period_ns=$(CORE_PERIOD) > $(MODEL_CASE)/run.log 2>&1; \
+	sed -f tests/cases/model_error_same_word.sed tb/models/$(BENCH_SRAM).sv > $(MODEL_CASE_SRAM)
+	@! cmp -s tb/models/$(BENCH_SRAM).sv $(MODEL_CASE_SRAM) || { echo "the recipe changed nothing"; exit 1; }
+	@$(call sim_files,$(MODEL_CASE),$(filter-out %/$(BENCH_SRAM).sv,$(BENCH_MODELS)) $(MODEL_CASE_SRAM))
+	@$(SIMULATE_BENCH) -f $(MODEL_CASE)/files.f $(BENCH_DEFINES) --top maribo_iqc_tb +test=workload +period_ns=$(BENCH_PERIOD) > $(MODEL_CASE)/run.log 2>&1; \
 	status=$$?; last=$$(tail -1 $(MODEL_CASE)/run.log); echo "exit status $$status, last line: $$last"; \
 	grep -q 'ports A and B access word' $(MODEL_CASE)/run.log || { echo "the planted model error did not fire"; exit 1; }; \
 	if [ $$status -ne 0 ] && [ "$$last" != "BENCH PASS" ]; then echo "refused, as it should be"; \
@@ -421,29 +442,72 @@ $(addprefix sim-case-,$(BENCH_CASES)): sim-case-%:
 	sed -f tests/cases/$*.sed rtl/$$module.sv > $$folder/$$module.sv; \
 	changed=$$(diff rtl/$$module.sv $$folder/$$module.sv | grep -c '^>'); \
 	[ $$changed -eq 1 ] || { echo "$*: the recipe changed $$changed lines, not one"; exit 1; }; \
-	printf '%s\n' $(TOP_RTL) | sed "s|^rtl/$$module\.sv\$$|$$folder/$$module.sv|" > $$folder/rtl.f; \
+	printf '%s\n' $(BENCH_RTL) | sed "s|^rtl/$$module\.sv\$$|$$folder/$$module.sv|" > $$folder/rtl.f; \
 	printf '%s\n' $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) $(filter-out %_pkg.sv,$(BENCH_FILES)) $(CELL_MODELS) \
 	  | cat $$folder/rtl.f - > $$folder/files.f; \
-	$(SIMULATE_BENCH) -f $$folder/files.f --top maribo_iqc_tb +test=$(case_test_$*) +period_ns=$(CORE_PERIOD) > $$folder/run.log 2>&1; \
+	$(SIMULATE_BENCH) -f $$folder/files.f $(BENCH_DEFINES) --top maribo_iqc_tb +test=$(case_test_$*) +period_ns=$(BENCH_PERIOD) > $$folder/run.log 2>&1; \
 	status=$$?; last=$$(tail -1 $$folder/run.log); echo "$*: exit status $$status, last line: $$last"; \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$*: the bench passed it"; exit 1; fi; \
 	grep -q '$(case_says_$*)' $$folder/run.log || { echo "$*: the run failed, but not on '$(case_says_$*)'"; exit 1; }; \
 	echo "$*: refused, as it should be"
 
-# Continuous integration: model, vectors, bench with its mutants, then the flow
+# Release 2.1's bench as it stood, with its SRAM models and vectors, on the
+# base's RTL of this checkout. bench_21 takes the bench from git into folder
+# $(1) and runs the tests $(3) on the RTL files $(2).
+BENCH_21_COMMIT := 4c7d405
+BENCH_21 := build/bench-2.1
+bench_21_field = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(1)/designs/maribo_iqc.json $(2)
+bench_21 = rm -rf $(1) && mkdir -p $(1) && \
+	git archive $(BENCH_21_COMMIT) tb tests/cases designs/maribo_iqc.json | tar -x -C $(1) && \
+	files=$$($(call bench_21_field,$(1),files)) && \
+	printf '%s\n' $(2) $$(printf '%s\n' $$files | grep '_pkg\.sv$$' | sed 's|^|$(1)/|') $(1)/tb/models/*.sv \
+	  $$(printf '%s\n' $$files | grep -v '_pkg\.sv$$' | sed 's|^|$(1)/|') $(CELL_MODELS) > $(1)/files.f && \
+	tests="$(3)" && [ -n "$$tests" ] || tests=$$($(call bench_21_field,$(1),plusargs) | sed 's/+test=//g'); \
+	period=$$(python3 -c 'import json; print(json.load(open("designs/maribo_iqc.json"))["clocks"][0]["period_ns"])'); \
+	failed=0; for test in $$tests; do \
+	  $(SIMULATE_BENCH) -f $(1)/files.f --top maribo_iqc_tb +test=$$test +period_ns=$$period \
+	    +vectors=$(1)/tests/cases > $(1)/$$test.log 2>&1; \
+	  status=$$?; last=$$(tail -1 $(1)/$$test.log); echo "release 2.1 bench, $$test: $$last"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
+	done; [ $$failed -eq 0 ]
+
+.PHONY: bench-2.1 bench-2.1-case
+bench-2.1:
+	@$(call bench_21,$(BENCH_21),$(call design_files,maribo_iqc))
+
+# The same bench on a copy of the RTL whose MBIST fail bits show before done
+# must fail its mbist_faults test.
+BENCH_21_CASE := $(BENCH_21)-case
+
+bench-2.1-case:
+	@mkdir -p $(BENCH_21_CASE)-rtl
+	sed -f tests/cases/mbist_fail_early.sed rtl/iqc_mbist.sv > $(BENCH_21_CASE)-rtl/iqc_mbist.sv
+	@! cmp -s rtl/iqc_mbist.sv $(BENCH_21_CASE)-rtl/iqc_mbist.sv || { echo "the recipe changed nothing"; exit 1; }
+	@if $(call bench_21,$(BENCH_21_CASE),$(patsubst rtl/iqc_mbist.sv,$(BENCH_21_CASE)-rtl/iqc_mbist.sv,$(call design_files,maribo_iqc)),mbist_faults); \
+	then echo "release 2.1's bench passed the broken RTL"; exit 1; fi; \
+	grep -q 'during the run: fail bits set' $(BENCH_21_CASE)/mbist_faults.log || { echo "the run failed, but not on the early fail bits"; exit 1; }; \
+	echo "refused, as it should be"
+
+# Continuous integration: model, vectors, bench with its mutants, then the flow.
+# Both products' benches run, the tops with coverage and mutants.
 .PHONY: ci model-test vectors-check ci-bench
 model-test:
 	python3 model/test_iqc_model.py
 
-# The committed vector files must be what the model writes today.
+# The committed vector files of both products must be what the model writes
+# today, and no written file may be left out of the repository.
 vectors-check:
 	python3 tests/cases/make_vectors.py
 	git diff --exit-code --stat -- tests/cases
+	@untracked=$$(git ls-files --others --exclude-standard -- tests/cases); \
+	[ -z "$$untracked" ] || { echo "vector files not in the repository: $$untracked"; exit 1; }
 
 ci-bench:
 	signoff lock
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/$(TOP) -j $(THREADS)
-	signoff run signoff/$(LANE).toml --only lock,design,bench --out build/ci/$(LANE) -j $(THREADS)
+	signoff run signoff/maribo_iqc.toml --only lock,design,bench,coverage,mutants --out build/ci/maribo_iqc -j $(THREADS)
+	signoff run signoff/iqc_lane.toml --only lock,design,bench --out build/ci/iqc_lane -j $(THREADS)
+	signoff run signoff/maribo_iqc_4k.toml --only lock,design,bench,coverage,mutants --out build/ci/maribo_iqc_4k -j $(THREADS)
+	signoff run signoff/iqc_lane_4k.toml --only lock,design,bench --out build/ci/iqc_lane_4k -j $(THREADS)
 
 ci: model-test vectors-check ci-bench ci-flow
 
