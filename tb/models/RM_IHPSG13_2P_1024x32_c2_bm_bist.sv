@@ -113,8 +113,10 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     end
   endtask
 
-  // March C- on both BIST ports at once. In each read-write element one port reads word i while
-  // the other writes word i-1 with the element's value, N+1 steps an element. w0 and the last r0
+  // March C- on both BIST ports at once. In each read-write element one port reads the next word
+  // while the other writes the word read a step before with the element's value, N+1 steps an
+  // element. The address order is free, but each pass keeps the one that its first element takes
+  // in its ascending elements and walks it backwards in its descending ones. w0 and the last r0
   // give each port half of the words in each step. The March runs twice, with the ports' roles
   // swapped the second time, so that each port reads and writes every word in every element.
   localparam int HALF = WORDS / 2;
@@ -125,6 +127,8 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   bit march_active = 1'b0;
   bit march_wrong = 1'b0;
   int first_reader = -1;
+  int order [WORDS];
+  int previous_read;
   bit [WORDS-1:0] element_words;
   bit [WORDS-1:0] port_words [2][2];
   logic en_previous = 1'b0;
@@ -143,8 +147,8 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
       0: return "idle";
       1: return $sformatf("r at %0d", address);
       2: return $sformatf("w%0d at %0d", value, address);
-      3: return $sformatf("w%0d at an unvisited word", value);
-      default: return "r at an unvisited word";
+      3: return $sformatf("w%0d at a word not yet taken", value);
+      default: return "r at a word not yet taken";
     endcase
   endfunction
 
@@ -183,18 +187,19 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     end
 
     // Expected operation of each port: 0 idle, 1 read, 2 write, 3 and 4 a write or read of a
-    // word of the port's own choice
+    // word that the element has not taken yet
+    expected_address = '{-1, -1};
     if (element == 0 || element == 5) begin
       kind = element == 0 ? '{3, 3} : '{4, 4};
-      expected_address = '{-1, -1};
     end else begin
       if (pass == 0 && element == 1 && position == 0 && first_reader < 0)
         first_reader = (men == 2'b10 && ren[1]) ? 1 : 0;
       reader = pass == 0 ? first_reader : 1 - first_reader;
-      kind[reader] = position < WORDS ? 1 : 0;
+      kind[reader] = position == WORDS ? 0 : element == 1 ? 4 : 1;
       kind[1 - reader] = position > 0 ? 2 : 0;
-      expected_address[reader] = descending ? WORDS - 1 - position : position;
-      expected_address[1 - reader] = descending ? WORDS - position : position - 1;
+      if (position < WORDS && element != 1)
+        expected_address[reader] = order[descending ? WORDS - 1 - position : position];
+      expected_address[1 - reader] = previous_read;
     end
 
     for (int p = 0; p < 2; p++) begin
@@ -211,8 +216,13 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
       if (kind[p] >= 3 && !wrong) begin
         wrong |= element_words[address[p]];
         element_words[address[p]] = 1'b1;
-        port_words[p][element == 5][address[p]] = 1'b1;
+        if (element == 1)
+          order[position] = int'(address[p]);
+        else
+          port_words[p][element == 5][address[p]] = 1'b1;
       end
+      if (kind[p] == 1 || kind[p] == 4)
+        previous_read = int'(address[p]);
     end
     if (march_step >= RUN_STEPS)
       wrong = 1'b1;
