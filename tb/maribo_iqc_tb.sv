@@ -1,6 +1,10 @@
 // Maribo-IQC self-checking top-level testbench
 `timescale 1ns / 1ps
 
+`ifndef IQC_PRODUCT_SVH
+`include "iqc_product.svh"
+`endif
+
 module maribo_iqc_tb;
   import iqc_pkg::*;
   import tb_iqc_pkg::*;
@@ -8,10 +12,10 @@ module maribo_iqc_tb;
   localparam int LATENCY = 11;
   localparam int NO_LANE = -1;
 
-  // MBIST run lengths in cycles. At 2,048 points a run with the engine idle takes exactly 10,263.
-  // At 4,096 points the two-port March alone takes 10,248, and every run at most 12,000.
-  localparam int MBIST_RUN_SHORTEST = FRAME_POINTS == 4096 ? 10248 : 10263;
-  localparam int MBIST_RUN_LONGEST = FRAME_POINTS == 4096 ? 12000 : 10263;
+  // MBIST run lengths in cycles. At 2,048 points a run with the engine idle takes exactly 10,263,
+  // the March's 10,240 steps and 23 of start and end. At 4,096 points the two-port March takes
+  // 10,248 steps, so the same start and end give 10,271. Every run stays within 12,000.
+  localparam int MBIST_RUN_CYCLES = FRAME_POINTS == 4096 ? 10271 : 10263;
   localparam int MBIST_IN_FLIGHT_LIMIT = FRAME_POINTS == 4096 ? 12000 : 10400;
 
   // Tone spacing, wider at 4,096 points so that the tones reach the upper beat indices
@@ -1804,16 +1808,9 @@ module maribo_iqc_tb;
       frame_error = 1'b1;
       $display("MBIST run of %0d cycles from the start write to the first beat taken",
                gap_length + 1);
-      if (gaps != 1 || gap_length + 1 < MBIST_RUN_SHORTEST
-          || gap_length + 1 > MBIST_RUN_LONGEST) begin
-        if (MBIST_RUN_SHORTEST == MBIST_RUN_LONGEST)
-          fail($sformatf("%0d gaps in out_valid, the last of %0d cycles; expected one of %0d",
-                         gaps, gap_length, MBIST_RUN_SHORTEST - 1));
-        else
-          fail($sformatf({"%0d gaps in out_valid, the last of %0d cycles; ",
-                          "expected one of %0d to %0d"}, gaps, gap_length,
-                         MBIST_RUN_SHORTEST - 1, MBIST_RUN_LONGEST - 1));
-      end
+      if (gaps != 1 || gap_length + 1 != MBIST_RUN_CYCLES)
+        fail($sformatf("%0d gaps in out_valid, the last of %0d cycles; expected one of %0d", gaps,
+                       gap_length, MBIST_RUN_CYCLES - 1));
     endtask
 
     // A coupled write's aggressor word has a neighbour on either side, and a stuck address bit

@@ -1,14 +1,9 @@
 // Bench-side arithmetic of the specification: correction, spur stage, tone placement, LMS step
 
-// Product names and FFT size, where the RTL has not set them
-`ifndef IQC_FFT_POINTS
-`ifdef IQC_4K
-`define IQC_FFT_POINTS 4096
-`define IQC_TOP maribo_iqc_4k
-`else
-`define IQC_FFT_POINTS 2048
-`define IQC_TOP maribo_iqc
-`endif
+// The RTL's package has usually read the product header already, and the include path is then
+// not needed.
+`ifndef IQC_PRODUCT_SVH
+`include "iqc_product.svh"
 `endif
 
 package tb_iqc_pkg;
