@@ -48,7 +48,9 @@
       "tb/tb_bist_guard.sv",
       "tb/maribo_iqc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -30,6 +30,7 @@
   "bench": {
     "top": "maribo_iqc_tb",
     "files": [
+      "rtl/iqc_march.sv",
       "rtl/iqc_sram_1p.sv",
       "rtl/iqc_sync.sv",
       "rtl/iqc_reset_sync.sv",

@@ -53,7 +53,9 @@
       "tb/tb_bist_guard.sv",
       "tb/maribo_iqc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
