@@ -434,6 +434,15 @@ case_module_mbist_capture_gate_shut := iqc_lane
 case_test_mbist_capture_gate_shut := mbist
 case_says_mbist_capture_gate_shut := expected done with fail bits 0000
 
+# At 4,096 points also the two-port March with its descending elements in the
+# ascending order, which only the SRAM model's order check sees
+ifeq ($(PRODUCT),4k)
+BENCH_CASES += march_dual_down_ascending
+endif
+case_module_march_dual_down_ascending := iqc_march_dual
+case_test_march_dual_down_ascending := mbist
+case_says_march_dual_down_ascending := has port A
+
 .PHONY: sim-cases $(addprefix sim-case-,$(BENCH_CASES))
 sim-cases: $(addprefix sim-case-,$(BENCH_CASES))
 
