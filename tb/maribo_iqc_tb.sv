@@ -2250,6 +2250,33 @@ module maribo_iqc_tb;
       end
       $display("same word in consecutive records: %0d of %0d words lost their first update", lost,
                words);
+      rewritten_row();
+    endtask
+
+    // Entries 0 to 2 of the reference list, with row 0 written again after rows 1 and 2. The
+    // rewrite moves tone 0 to beat 4 and must leave entry 2 as it was, whose tone in beat 7 is
+    // then still updated.
+    task automatic rewritten_row();
+      int tone_beats_before;
+      set_ctrl(1'b0, 1'b0, 1);
+      tones.delete();
+      for (int n = 0; n < 3; n++)
+        tones.push_back(make_tone(2 * (n % 2), 5 + n, 9000, 2000));
+      write_tones();
+      tones[0] = make_tone(0, 4, 9000, 2000);
+      set_window(SELECT_REFERENCE, 0);
+      write_reg(ADDR_TBL_DATA, tones[0].bin);
+      write_reg(ADDR_TBL_DATA, tones[0].t);
+      set_ctrl(1'b0, 1'b1, 1);
+      idle(8);
+      tone_beats_before = tone_beats;
+      send_frame(16);
+      idle(80);
+      check_cal_count();
+      check_tone_words();
+      if (tone_beats - tone_beats_before != 3)
+        fail($sformatf("bench: %0d tone beats after the rewrite, expected 3",
+                       tone_beats - tone_beats_before));
     endtask
 
     task automatic check_word(input int lane, input int t, input int index,
