@@ -12,11 +12,15 @@ set_propagated_clock [all_clocks]
 
 # SRAM clocks
 # The tree gives each macro's clock pin a leaf buffer of its own. That
-# buffer is moved up past the buffer above it, so that the macro is clocked
-# before its registers and its inputs' long hold needs fewer hold buffers.
-# Its read paths need no such advance. A stage is more than the bound on
-# insertion delay, so the leaf is then made weaker, a size at a time, until
-# the pin stands within the advance that the settings allow.
+# buffer is moved up past the buffer above it, or past as many as the
+# settings' stages ask, so that the macro is clocked before its registers
+# and its inputs' long hold needs fewer hold buffers. The base's read paths
+# need no such advance, the 4K lane's do. A stage can be more than the bound
+# on insertion delay, so the leaf is then made weaker, a size at a time,
+# until the pin stands within the advance that the settings allow.
+if {![info exists sram_clock_stages]} {
+    set sram_clock_stages 1
+}
 set block [ord::get_db_block]
 set moved {}
 foreach inst [$block getInsts] {
@@ -39,18 +43,25 @@ foreach inst [$block getInsts] {
             continue
         }
         set input [$leaf findITerm A]
-        set driver ""
-        foreach sink [[$input getNet] getITerms] {
-            if {[$sink isOutputSignal]} {
-                set driver [$sink getInst]
+        set lower [$input getNet]
+        set uppers {}
+        set net $lower
+        for {set stage 0} {$stage < $sram_clock_stages} {incr stage} {
+            set driver ""
+            foreach sink [$net getITerms] {
+                if {[$sink isOutputSignal]} {
+                    set driver [$sink getInst]
+                }
             }
+            if {$driver eq "" || ![string match *buf* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+            if {[llength [$net getITerms]] > $cts_cluster_size} break
+            lappend uppers $net
         }
-        if {$driver eq "" || ![string match *buf* [[$driver getMaster] getName]]} continue
-        set upper [[$driver findITerm A] getNet]
-        if {[llength [$upper getITerms]] > $cts_cluster_size} continue
+        if {![llength $uppers]} continue
         $input disconnect
-        $input connect $upper
-        dict set moved [$leaf getName] [list [$input getNet] [[$leaf getMaster] getName] [[$driver findITerm X] getNet] $pin]
+        $input connect [lindex $uppers end]
+        dict set moved [$leaf getName] [list $uppers [[$leaf getMaster] getName] $lower $pin]
     }
 }
 
@@ -69,18 +80,29 @@ foreach pin [all_registers -clock_pins] {
 set mean [expr {$total / $count}]
 dict for {name entry} $moved {
     set leaf [$block findInst $name]
-    set pins [lassign $entry upper master lower]
+    set pins [lassign $entry uppers master lower]
     set pin [lindex $pins 0]
-    foreach weaker $sram_leaf_sizes {
-        if {$mean - [get_property $pin arrival_max_rise] <= $sram_clock_advance} break
-        regexp {_(\d+)$} [[$leaf getMaster] getName] -> drive
-        regexp {_(\d+)$} $weaker -> size
-        if {$size < $drive} {
-            replace_cell $name $weaker
+    # A leaf that the weakest size leaves too early tries the stage below,
+    # with its own size again.
+    for {set stage [llength $uppers]} {$stage > 0} {incr stage -1} {
+        if {$stage < [llength $uppers]} {
+            replace_cell $name $master
+            set input [$leaf findITerm A]
+            $input disconnect
+            $input connect [lindex $uppers [expr {$stage - 1}]]
         }
+        foreach weaker $sram_leaf_sizes {
+            if {$mean - [get_property $pin arrival_max_rise] <= $sram_clock_advance} break
+            regexp {_(\d+)$} [[$leaf getMaster] getName] -> drive
+            regexp {_(\d+)$} $weaker -> size
+            if {$size < $drive} {
+                replace_cell $name $weaker
+            }
+        }
+        if {$mean - [get_property $pin arrival_max_rise] <= $sram_clock_advance} break
     }
-    # A leaf that the weakest size leaves too early goes back where the tree
-    # put it.
+    # A leaf that is too early at every stage goes back where the tree put
+    # it.
     if {$mean - [get_property $pin arrival_max_rise] > $sram_clock_advance} {
         replace_cell $name $master
         set input [$leaf findITerm A]
