@@ -15,9 +15,68 @@ keeps A and B current, tests every memory with a built-in self-test, and gives a
 access to every table. The block is built in IHP SG13G2 and signed off at the slow corner (1.08 V,
 125 C) with hold also at the fast corner.
 
+A second product, Maribo-IQC 4K, does the same for a 4,096-point FFT. Its lanes hold 1,024 bins each
+in three 1024x32 SRAMs, and it runs at 115.2 MHz. Both products are built from one source, and this
+document gives the 4K's differences beside the base product's, topic by topic.
+
 This document is the design's specification. The port and register level behaviour that a testbench
 checks against is in the interface description, *Maribo-IQC interface*. The fixed-point behaviour is
 modelled bit for bit by the reference model (``model/iqc_model.py``).
+
+Products
+--------
+
+The FFT size N is the one parameter that tells the products apart. The build define ``IQC_4K``
+selects the 4K, and ``rtl/iqc_product.svh`` turns it into the FFT size (``IQC_FFT_POINTS``), the top
+and lane module names and the lane's SRAM cell. Package ``iqc_pkg`` derives everything else from the
+FFT size: ``FFT_POINTS``, ``BEATS`` (N/4), ``INDEX_WIDTH`` and the width of a bin number. Without the
+define the source builds the base product, which must come out as release 2.1 built it: the same
+synthesized netlists, instance and net names included, and so the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - Maribo-IQC
+     - Maribo-IQC 4K
+   * - FFT size N, beats a frame
+     - 2,048, 512
+     - 4,096, 1,024
+   * - beat and table index, bin number
+     - 9 bits, 11 bits
+     - 10 bits, 12 bits
+   * - build define
+     - none
+     - ``IQC_4K`` (synthesis, simulation and equivalence alike)
+   * - top, lane
+     - ``maribo_iqc``, ``iqc_lane``
+     - ``maribo_iqc_4k``, ``iqc_lane_4k``
+   * - lane SRAM
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+   * - ``clk``
+     - 122.88 MHz (8.138 ns)
+     - 115.2 MHz (8.68 ns)
+   * - constraints
+     - ``constraints/maribo_iqc.sdc``, ``constraints/iqc_lane.sdc``
+     - ``constraints/maribo_iqc_4k.sdc``, ``constraints/iqc_lane_4k.sdc``
+   * - design descriptions and sign-off configurations
+     - ``designs/`` and ``signoff/``, named after each level
+     - the same, named after each 4K level, with the define
+   * - vectors
+     - ``tests/cases/``
+     - ``tests/cases/4k/``
+   * - layout builds
+     - ``build/flow/maribo_iqc``, ``build/flow/iqc_lane``
+     - ``build/flow/maribo_iqc_4k``, ``build/flow/iqc_lane_4k``
+   * - make
+     - ``make TARGET`` (``PRODUCT=base``)
+     - ``make PRODUCT=4k TARGET``
+
+Both products have the same instance names inside a level (``u_lane0`` to ``u_lane3`` at the top,
+``u_table_a``, ``u_north.u_table_b`` and so on in a lane), the same 379 top-level pin names, clocks, resets
+and modes, and the same register map. The 4K's modules, timing views, abstracts and GDS cells carry their
+own names, so the two products can never be mixed up in a chip's library.
 
 Clocks and rates
 ----------------
@@ -29,7 +88,7 @@ Clocks and rates
      - frequency
      - use
    * - ``clk``
-     - 122.88 MHz (8.138 ns)
+     - 122.88 MHz (8.138 ns), 115.2 MHz (8.68 ns) in the 4K
      - datapath, tables, calibration, MBIST, all registers
    * - ``reg_clk``
      - 50 MHz (20 ns), asynchronous to ``clk``
@@ -43,52 +102,65 @@ The core clock is the ADC's 491.52 MS/s complex rate divided by four. A 2,048-po
 does in every mode but MBIST.
 
 Release 2.0 is the 122.88 MHz grade of the block. Release 1.5, the grade for a 460.8 MS/s converter,
-runs ``clk`` at 115.2 MHz (8.68 ns) and is built from its own tag. Both grades have the same function,
+runs ``clk`` at 115.2 MHz (8.68 ns) and is built from its own commit. Both grades have the same function,
 registers, latency, die, outlines and pins, so either drops into the same place in the chip. The
 neighbours' own timing does not scale with the clock, so the port delays keep their values (see
 Budgets), and the register and scan clocks stay as they are.
+
+Maribo-IQC 4K runs at 115.2 MHz, the 460.8 MS/s converter's rate divided by four, and takes a
+4,096-point frame as 1,024 beats. The faster grade is out of its reach because of the lane SRAM. The
+1024x32 macro's read data leaves the clock 7.41 ns after it at the slow corner, against 6.56 ns for the
+512x32, and 7.78 ns with 5% OCV. At 8.138 ns that leaves 0.10 ns after the uncertainty, less than the
+forcing gate and the capture flop's setup alone (0.15 and 0.32 ns). The 4K keeps every other clock, the
+uncertainty, the OCV and the port delays of the base product.
 
 Beat format
 -----------
 
 A beat is 128 bits wide and carries four 32-bit slots. Each slot holds one complex bin with the real
 part (I) in bits 15:0 and the imaginary part (Q) in bits 31:16, both two's complement, so that full
-scale is 32,768. Beat j (0 to 511) of a frame carries:
+scale is 32,768. Beat j of a frame, 0 to 511 (0 to 1,023 in the 4K), carries:
 
 .. list-table::
    :header-rows: 1
 
    * - slot (bits)
      - bin
+     - bin in the 4K
      - corrected by
      - image slot
    * - 0 (31:0)
+     - x[2j]
      - x[2j]
      - lane 0
      - 1 (0 in beat 0)
    * - 1 (63:32)
      - x[2048 - 2j] (x[1024] in beat 0)
+     - x[4096 - 2j] (x[2048] in beat 0)
      - lane 1
      - 0 (1 in beat 0)
    * - 2 (95:64)
+     - x[2j + 1]
      - x[2j + 1]
      - lane 2
      - 3
    * - 3 (127:96)
      - x[2047 - 2j]
+     - x[4095 - 2j]
      - lane 3
      - 2
 
-Slots 0 and 1, and slots 2 and 3, are mirror pairs (bins k and 2048 - k). In beat 0, slot 0 carries
-the DC bin and slot 1 the Nyquist bin x[1024]; each is its own image, so lanes 0 and 1 take their own
-slot as the image in that beat. The rule applies to every beat whose index is 0.
+Slots 0 and 1, and slots 2 and 3, are mirror pairs (bins k and N - k, where N is the FFT size). In beat
+0, slot 0 carries the DC bin and slot 1 the Nyquist bin x[N/2]; each is its own image, so lanes 0 and 1
+take their own slot as the image in that beat. The rule applies to every beat whose index is 0.
 
 ``in_frame_start`` together with ``in_valid`` marks beat 0. The beat index counts valid beats from the
-last frame start and wraps from 511 to 0. A frame start restarts the count whatever its value, so short
-frames are accepted, and a long frame simply wraps. From release 1.5 both are reported in ``STATUS``
-(see Frame errors below). After a reset, and after an MBIST run, beats are dropped until the first
-frame start. ``in_frame_start`` without ``in_valid`` is ignored. The table index of a beat in every lane
-is its beat index j, so each lane holds the coefficients of exactly 512 bins.
+last frame start and wraps from 511 to 0 (from 1,023 in the 4K). A frame start restarts the count
+whatever its value, so short frames are accepted, and a long frame simply wraps. From release 1.5 both
+are reported in ``STATUS`` (see Frame errors below). After a reset, and after an MBIST run, beats are
+dropped until the first frame start. ``in_frame_start`` without ``in_valid`` is ignored. The table index
+of a beat in every lane is its beat index j, so each lane holds the coefficients of exactly N/4 bins,
+512 or 1,024.
 
 The output beat uses the same slot order. ``out_valid`` and ``out_frame_start`` follow the input
 markers of the same beat 11 cycles later. ``out_data`` and ``out_frame_start`` are zero in every cycle in
@@ -101,11 +173,12 @@ Every table is indexed by the beat index, so a frame that slips against the FFT 
 coefficients of the wrong bins. From release 1.5 such a slip sets ``STATUS.frame_error`` (bit 4), so
 that software can see it. The bit is set by a forwarded beat, while ``STATUS.locked`` is 1, whose frame
 start disagrees with the beat index wrapping to 0. That is either a frame start on a beat that would
-have had index 1 to 511 (a short frame), or an index that wraps from 511 to 0 without a frame start (a
-long frame, or a lost frame start). The beat itself is forwarded and indexed as before. Frames of
-exactly 512 valid beats never set the bit, whatever the gaps in ``in_valid`` between them, and
-``in_frame_start`` without ``in_valid`` has no effect. A long frame is flagged at its beat 512, and
-the frame start that ends it is a second slip, since the count restarted at the wrap.
+have had index 1 to N/4 - 1 (a short frame), or an index that wraps from N/4 - 1 to 0 without a frame
+start (a long frame, or a lost frame start). The beat itself is forwarded and indexed as before.
+Frames of exactly N/4 valid beats (512, or 1,024 in the 4K) never set the bit, whatever the gaps in
+``in_valid`` between them, and ``in_frame_start`` without ``in_valid`` has no effect. A long frame is
+flagged at its beat N/4, and the frame start that ends it is a second slip, since the count restarted
+at the wrap.
 
 The bit stays set until software writes 1 to it or ``rst_n`` resets the block. The outcome of a
 clearing write in the same cycle as a slip is given in *Maribo-IQC interface*, Register map.
@@ -129,7 +202,8 @@ clearing write in the same cycle as a slip is given in *Maribo-IQC interface*, R
 
 Release 1.5 also raises the version in ``ID`` bits 15:8 from 0x01 to 0x02, so the register reads
 0x4951020E. Release 1.4 reads ``STATUS`` bit 4 as 0 and its version as 0x01 (``ID`` reads 0x4951010E),
-which tells software whether the bit is there.
+which tells software whether the bit is there. The 4K has a product code and version of its own in
+``ID``, so that software can tell the table depth (*Maribo-IQC interface*, Register map).
 
 Correction
 ----------
@@ -233,12 +307,12 @@ loads one register stage.
 
 Seen at the lane's own ports, a bin presented in cycle c gives its result in cycle c + 8 and, for a
 marked tone bin, its taps in cycle c + 7. The tone mark is set by the tone matcher between edges 1
-and 2 (see Calibration).
+and 2 (see Calibration). The 4K has the same stages and the same latency.
 
-The 512x32 SRAM's read data leaves the clock about 6.56 ns into the 8.138 ns period at the slow corner. Each
-read-data bit therefore drives exactly one capture flop placed at the macro pin, through one gate that
-forces it to 0 in ``test_mode``. The datapath, the table port and the MBIST comparators read that flop,
-never the macro pin.
+The 512x32 SRAM's read data leaves the clock about 6.56 ns into the 8.138 ns period at the slow corner,
+and the 4K's 1024x32 later still (see Clocks and rates). Each read-data bit therefore drives exactly one
+capture flop placed at the macro pin, through one gate that forces it to 0 in ``test_mode``. The
+datapath, the table port and the MBIST comparators read that flop, never the macro pin.
 
 Memories
 --------
@@ -248,29 +322,40 @@ Memories
 
    * - table
      - macro
+     - size (um)
      - count
      - port A
      - port B
    * - A, B, spur
      - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
      - three per lane, 12 in all
      - reads index j of every valid beat
      - table writes and read-back (``tbl_`` port)
+   * - A, B, spur in the 4K
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - three per lane, 12 in all
+     - as above
+     - as above
    * - reference list, capture word 0, capture word 1
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - 3, at the top
+     - 784.48 x 64.36
+     - 3, at the top, in both products
      - single port, shared by its users
      -
 
-Every macro sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1 and the bit masks to all ones,
-and that brings out the BIST ports separately. The macros have no collision handling, so two accesses to
-one word of a 512x32 macro in one cycle are never made. The top knows the index that port A reads in
-every cycle and delays by one cycle any ``tbl_`` access that would meet a port A read of the same word
-(any access, read or write). A lane then accepts every ``tbl_`` access in the cycle it arrives. Both
-ports of all three lane tables are driven straight from the lane's pin registers: an access presented at
-the lane pins in cycle c reaches the macro at the edge that ends cycle c + 1, for ``bin_`` and ``tbl_``
-alike. A ``tbl_`` write presented in cycle c is seen by beats presented in cycle c + 1 and later. Read
-data of a ``tbl_`` read presented in cycle c returns on ``tbl_rdata`` in cycle c + 4.
+The 1024x32 macro is as wide as the 512x32 and 165.60 um taller, so the 4K's lane keeps the base
+product's macro stack and grows in height (see Floorplan). Every macro sits behind a wrapper that ties
+``A_DLY`` and ``B_DLY`` to 1 and the bit masks to all ones, and that brings out the BIST ports
+separately. The macros have no collision handling, so two accesses to one word of a lane macro in one
+cycle are never made. The top knows the index that port A reads in every cycle and delays by one cycle
+any ``tbl_`` access that would meet a port A read of the same word (any access, read or write). A lane
+then accepts every ``tbl_`` access in the cycle it arrives. Both ports of all three lane tables are
+driven straight from the lane's pin registers: an access presented at the lane pins in cycle c reaches
+the macro at the edge that ends cycle c + 1, for ``bin_`` and ``tbl_`` alike. A ``tbl_`` write presented
+in cycle c is seen by beats presented in cycle c + 1 and later. Read data of a ``tbl_`` read presented in
+cycle c returns on ``tbl_rdata`` in cycle c + 4.
 
 Calibration
 -----------
@@ -278,15 +363,17 @@ Calibration
 In background calibration the front end injects tones at up to 64 listed bins per frame, at most one
 tone per beat. Lanes forward the input and the output before the spur stage of each tone bin and of its
 mirror to the calibration engine at the top, which runs one LMS step per tone and frame and writes A and
-B back through the lanes' table ports before that bin is read in the next frame.
+B back through the lanes' table ports before that bin is read in the next frame, 512 cycles later in
+the base product and 1,024 in the 4K.
 
 Reference list
 ~~~~~~~~~~~~~~
 
 Software writes the tone entries into the reference list (one 64-bit row per entry, entries 0 to
 TONE_COUNT - 1), sorted by beat index, and sets ``TONE_COUNT`` (at most 64). An entry holds the bin
-number k in bits 10:0 of its low half, and the expected complex tone t in its high half (t_r in 15:0,
-t_i in 31:16). Other bits are stored and ignored. The beat index j and the tone lane follow from k:
+number k in bits 10:0 of its low half (11:0 in the 4K), and the expected complex tone t in its high
+half (t_r in 15:0, t_i in 31:16). Other bits are stored and ignored. The beat index j and the tone lane
+follow from k and the FFT size N (2,048 or 4,096):
 
 .. list-table::
    :header-rows: 1
@@ -294,21 +381,23 @@ t_i in 31:16). Other bits are stored and ignored. The beat index j and the tone 
    * - bin k
      - tone lane
      - beat j
-   * - even, below 1024
+   * - even, below N/2
      - 0
      - k / 2
-   * - odd, below 1024
+   * - odd, below N/2
      - 2
      - (k - 1) / 2
-   * - even, above 1024
+   * - even, above N/2
      - 1
-     - (2048 - k) / 2
-   * - odd, above 1024
+     - (N - k) / 2
+   * - odd, above N/2
      - 3
-     - (2047 - k) / 2
-   * - 0 or 1024
+     - (N - 1 - k) / 2
+   * - 0 or N/2
      - none (skipped)
      - 0
+
+For example, bin 3,000 of the 4K is even and above 2,048, so it is corrected by lane 1 at beat 548.
 
 The image lane is the other lane of the pair (lane XOR 1), at the same index j.
 
@@ -319,7 +408,7 @@ The tone matcher works on forwarded beats only. At each beat with index 0 it sam
 and ``TONE_COUNT``; the frame is matched if calibration was enabled, and the entry pointer p returns to
 0. At every forwarded beat with index i of a matched frame, while p is below the count:
 
-- if entry p has beat j equal to i, it is consumed (p advances). If its bin is neither 0 nor 1024 the
+- if entry p has beat j equal to i, it is consumed (p advances). If its bin is neither 0 nor N/2 the
   beat is marked as a tone beat for its tone lane and image lane;
 - if entry p has beat j below i, it is consumed without a mark (an unsorted or duplicate entry);
 - otherwise nothing happens.
@@ -349,9 +438,12 @@ each capture macro:
    * - capture word 1, slot w
      - y_image (image lane result)
      - j in 8:0, tone lane in 10:9, entry p in 16:11, other bits 0
+   * - capture word 1 in the 4K
+     - as above
+     - j in 9:0, tone lane in 11:10, entry p in 17:12, other bits 0
 
 If 64 records are waiting, the new record is dropped and ``STATUS.overflow`` is set. This cannot happen
-with frames of 512 beats; it can with many short frames.
+with frames of N/4 beats; it can with many short frames.
 
 Update
 ~~~~~~
@@ -387,18 +479,18 @@ each B part sign-extended to 16 bits in its half word, and counts the update in 
 Schedule and deadline
 ~~~~~~~~~~~~~~~~~~~~~
 
-The engine is pipelined with its table reads included and starts a new tone at most every 6 cycles
-when nothing else holds it. It keeps two tones in flight, one reading its words and one computing and
-writing. Within a frame two updates never touch the same word, because tones lie in distinct beats. In
-frames shorter than about 8 beats a tone's next record can reach the engine before its previous update
-is written, so the engine holds the read of a word until the write of that word in flight has been
-issued, and no update is lost. That round then takes 8 cycles instead of 6.
-With frames of 512 beats, the update of a tone in beat j reaches the table before beat j of the next
-frame is read. With shorter frames updates still land in order, but may come after that read. The worst
-case is 64 tones in consecutive beats with a beat every cycle. The captures take the capture macros'
-only port first, so the engine starts after the 64th capture, and tone n (0 to 63) is written about
-64 + 6n + 12 cycles after the first capture. The last update then lands about 110 cycles ahead of its
-deadline.
+The engine is pipelined with its table reads included and starts a new tone at most every 6 cycles when
+nothing else holds it. It keeps two tones in flight, one reading its words and one computing and writing.
+Within a frame two updates never touch the same word, because tones lie in distinct beats. In frames
+shorter than about 8 beats a tone's next record can reach the engine before its previous update is
+written, so the engine holds the read of a word until the write of that word in flight has been issued,
+and no update is lost. That round then takes 8 cycles instead of 6. With frames of N/4 beats, the update
+of a tone in beat j reaches the table before beat j of the next frame is read, which comes 512 cycles
+later in the base product and 1,024 in the 4K. With shorter frames updates still land in order, but may
+come after that read. The worst case is 64 tones in consecutive beats with a beat every cycle. The
+captures take the capture macros' only port first, so the engine starts after the 64th capture, and tone
+n (0 to 63) is written about 64 + 6n + 12 cycles after the first capture. The last update then lands
+about 110 cycles ahead of its deadline, and in the 4K, whose frame is 512 beats longer, about 620 cycles.
 
 The engine's table accesses take priority over the register port's. A register-port table access waits
 at most 8 cycles for the engine and the collision rule together, except during an MBIST run. A register
@@ -489,6 +581,61 @@ after the run until the next frame start, and table accesses held during the run
 after ``done`` is set. A ``rst_n`` during a run aborts it at once, with ``BIST_EN`` falling whatever the
 macros are doing, so their contents are undefined afterwards and ``done`` stays low until a new run.
 
+Two-port March in the 4K
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port A and then port B of a 1,024-word macro would take 10 x 1,024 x 2 = 20,480 cycles, far over the
+limit. The 4K's lane controller (``iqc_march_dual``) therefore works both ports of its macros at once.
+In each read-write element the leading port reads a word while the other port writes the word that was
+read in the cycle before, with the element's write value, so the two ports never meet on one word and
+the element takes N + 1 cycles for N words. The w0 element and the final r0 split the words between
+the ports, the even words to the leading port and the odd words to the other, so each takes N/2
+cycles. The March then runs a second time with port B leading, so that over the two passes each port
+reads and writes every word in every element.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - cycles, N = 1,024
+   * - up(w0), split between the ports
+     - 512
+   * - up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), N + 1 each
+     - 4,100
+   * - up(r0), split between the ports
+     - 512
+   * - one pass
+     - 5,124
+   * - two passes
+     - 10,248
+
+With the run control's start and end (23 cycles in the base product) a run takes about 10,270 cycles,
+against the limit of 12,000. The exact figure with the engine idle is fixed by the RTL and printed by
+the bench. The top's controller is the base product's and tests the three 64x64 macros in 640 cycles
+alongside. The base product keeps its port-by-port March and its run of exactly 10,263 cycles.
+
+Note that the write of one word and the read of the next fall in the same cycle. A coupling fault by
+which that write disturbs the word being read is read before it acts, and that word is written over in
+the next cycle, so the element cannot see it. Each pass therefore walks the words in an order of its
+own, the position's bits rotated right by one in the first pass and by two in the second, so that
+neighbouring words are never taken in consecutive cycles and no pair of words is consecutive in both
+passes. A down element walks the same order backwards.
+
+The run must catch each of these faults on either port of any lane macro, each setting that macro's
+fail bit alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - example
+   * - stuck read bit
+     - one bit of the port's read data stuck at 0 or 1
+   * - address fault
+     - the port's decoder maps one address onto another word, so a write to either reaches both
+   * - coupling between neighbouring words
+     - a write to word i forces a bit of word i + 1 to the written value
+
 Test
 ----
 
@@ -508,6 +655,9 @@ latch and before its end flop. All ``clk`` chains then come out 506 or 507 flops
 ``reg_clk`` chain 91 (release 2.0), and no top flop
 feeds a lane's scan input, so every hop into a lane starts at a pin or a lockup latch. With ``test_mode`` set every SRAM read-data capture
 flop loads 0, so capture loads no unknown.
+
+The 4K has the same chains, segments and lockup latches, with the same limits of 149 and 600 flops.
+Its chain lengths and scan order come from its own layout.
 
 Floorplan
 ---------
@@ -548,6 +698,47 @@ via stands in its upright tracks, and it carries the 173 nets that cross the pla
 of each layer (56 um), 75%. The floorplan check holds it to 80%, under the 81% that routed without a
 violation (run 019). The lane is 742.08 by 1,583.82 um, with a logic band of 712 um.
 
+Floorplan of the 4K
+~~~~~~~~~~~~~~~~~~~
+
+The 4K's floorplan is the base product's, scaled to its taller macros. Its targets, derived under
+Sizing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - die
+     - at most 7,962,000 um2, about 3,570 by 2,230 um (1.60:1)
+   * - lanes
+     - at most 1,760,000 um2 each, about 890 by 1,973 um, side by side in one orientation, 3.36 um
+       channels
+   * - band
+     - 257 um, the base product's height
+   * - utilization
+     - about 57% in a lane, about 46.5% for the top's own cells and macros in the band
+   * - corridor
+     - about 180 um beside the macros, at most 80% of its tracks
+   * - pins
+     - the base product's edges: beat input west, corrected beat east, register port and test pins
+       south
+
+The band keeps its height although the top's own content would fill only 213 um of it at 56%. The
+64x64 macros and their halos take about 84 um of that, which would leave about 129 um of rows above
+them, and the 225 um band of run 009, with about 141 um there, did not route above the middle macro.
+The 4K's beat wires are also about 20% longer than the base product's. So the top's own utilization
+stands at about 46.5%, and the lanes carry the difference at about 57%, which their macros make easy
+to route. A band that a routed trial shows to need more height takes it from the lanes, and the die
+stays as it is.
+
+Inside the lane the stack is the base product's, with the same orientations and halos. The A and B
+macros stand between the logic band and the north band, so the B and spur words cross about 800 um of
+corridor in the cycle after capture, against 470 um in the base product. The
+corridor is sized from the placed lane's crossing count at 80% of its tracks, as in the base product.
+At two tracks per micron on each of Metal2 and Metal4 (116 tracks on 56 um), 180 um gives about 750
+tracks, where release 2.1's 199 crossing nets would need about 250.
+
 Power grid
 ----------
 
@@ -566,7 +757,8 @@ add. Drop is checked under
 the sustained workload and under the MBIST run with all macros active. The shares are of the nominal
 supply, 1.20 V, at the typical corner at which sign-off and the own MBIST check figure power and drop,
 so they allow 24 mV in a lane and 12 mV in the top's grid. Against the slow corner's 1.08 V the same
-drops are 2.2% and 1.1%.
+drops are 2.2% and 1.1%. The 4K's grids and shares are the base product's, with the MBIST run's 15
+macros active at once as in the base.
 
 Clock structure
 ---------------
@@ -635,6 +827,11 @@ leaves it earlier. In release 1.1 that saved about 1,500 um2 of hold buffers. At
 no leaf came within the aim, so every SRAM is clocked with the registers. In release 1.3 the top's four
 SRAM clock pins stand 0.026 to 0.045 ns before the registers' mean after the tree (run 022).
 
+The 4K's lane clocks its three macros early, about 0.25 ns before its registers' mean and within the
+0.3 ns bound, because the 1024x32 read leaves too little of the period for wire and skew (see
+Budgets). The macros' inputs can afford it, with over 5 ns of setup to spare, and the early clock
+eases their long hold. The top's macros are clocked as in the base product.
+
 Budgets
 -------
 
@@ -644,9 +841,18 @@ Budgets
    * - item
      - budget
    * - 512x32 read to capture flop
-     - 8.138 - 0.26 uncertainty - 6.89 (6.56 ns read with 5% OCV) - 0.15 gate - 0.15 setup leaves about
-       0.69 ns for wire and skew (1.1 ns at release 1.5's 8.68 ns). The capture flop stays at the pin
-       behind one forcing gate, and each macro's clock pin arrives no later than its capture flops' clock
+     - 8.138 - 0.26 uncertainty - 6.89 (6.56 ns read with 5% OCV) - 0.15 gate - 0.32 setup of the scan
+       flop leaves about 0.52 ns for wire and skew (1.06 ns at release 1.5's 8.68 ns). The capture flop
+       stays at the pin behind one forcing gate, and each macro's clock pin arrives no later than its
+       capture flops' clock
+   * - 1024x32 read to capture flop, 4K
+     - 8.68 - 0.26 - 7.86 (a 7.48 ns read at a realistic clock slew and load, with 5% OCV) - 0.15
+       gate - 0.32 setup leaves about 0.09 ns, and run 025 lost 0.24 ns of the 512x32's budget to wire
+       and skew. The macros' clock pins arrive about 0.25 ns early (see Clock structure), which leaves
+       about 0.34 ns. The next lever is a capture flop without scan, held at 0 in ``test_mode``, which
+       needs no forcing gate
+   * - B and spur words, north band to logic band
+     - about 470 um of corridor in the cycle after capture, about 800 um in the 4K
    * - 64x64 read to capture flop
      - 5.15 ns read, about 2 ns left
    * - SRAM input hold
@@ -655,10 +861,17 @@ Budgets
    * - lane ports
      - registered on both sides, 3.8 ns of the period on each side of the pin, one set for all four
        positions; the lane output to the east output register crosses up to 2.8 mm of the band in one
-       cycle, on repeaters in the upper metals
+       cycle, on repeaters in the upper metals (3.5 mm from the west input register to the east output
+       register in the 4K)
+   * - lane scan inputs, 4K
+     - the lane before launches ``scan_in`` from its lockup latch on the falling edge and must reach its
+       ``scan_out`` pin by the period less its ``scan_out`` budget (2.0 ns), and the top's wire adds up to
+       0.3 ns. The input delay is therefore 8.68 - 2.0 + 0.3 = 6.98 ns, which leaves 1.7 ns, less setup
+       and uncertainty, from the pin to the chain's first flop; each mode uses its own period and
+       ``scan_out`` budget. The base product keeps the general 3.8 ns
    * - port delays
      - input beat 3.5 ns, output beat 3.9 ns, register port 9 ns, test pins 20 ns, the same in both
-       grades
+       grades and both products
    * - flow margin
      - the layout stages aim at 0.1 ns of setup slack at both levels, so that sign-off lands above zero
    * - signal transition
@@ -668,7 +881,8 @@ Budgets
        top)
    * - utilization
      - 56% at each level (standard cells without fill or decap, plus macros, over the core; at the top
-       the lane outlines are left out of both)
+       the lane outlines are left out of both). In the 4K, 56% over the whole block, about 57% in a lane
+       and about 46.5% at the top (see Floorplan of the 4K)
    * - channels between lanes
      - at most 25 um
    * - IR drop
@@ -676,17 +890,19 @@ Budgets
    * - calibration
      - a new tone at most every 6 cycles, table reads included
    * - latency
-     - 11 cycles against 12
+     - 11 cycles against 12, in both products
    * - lane corridor
      - at most 80% of its tracks, judged by the router (run 019)
    * - MBIST
      - 10,240 cycles of March C- plus 23 of start and end, exactly 10,263 with the engine idle and at
-       most 10,400 with tones in flight, against 12,000
+       most 10,400 with tones in flight, against 12,000. In the 4K, 10,248 cycles of the two-port March
+       plus start and end, at most 12,000
    * - scan
      - at most 149 flops per lane segment and 600 per chain
    * - clock insertion delay
      - every register within 0.3 ns of its level's mean, and each lane's mean within 0.3 ns of the
-       top's, at every corner, so that the lane budgets hold with the registers on both sides of a pin
+       top's, at every corner, so that the lane budgets hold with the registers on both sides of a pin.
+       The 4K lane's macros, about 0.25 ns early, stay within the same bound
 
 Sizing
 ------
@@ -726,6 +942,16 @@ die is then 2,978.40 by 1,840.86 um, 1.618:1. A corridor sized to 60% of its tra
 758.4 um and a die of 1.69:1 (releases 1.0 and 1.1, run 012). The first band plan of 225 um, with 20 um
 channels and lanes of 1,750 um, did not route above the middle 64x64 macro (run 009), and abutted lanes
 broke the well rules at every lane boundary (run 012).
+
+The 4K is sized from release 2.1's routed cells (run 030) with about 2% added for the wider index, the
+taller lane's repeaters and its spare groups. A lane then holds about 206,000 um2 of cells beside
+792,508 um2 of 1024x32 macros, and the top about 275,000 um2 of its own cells beside its 151,467 um2 of
+64x64 macros. At 56% over the whole block, with the cores a little inside each die, four lanes and the
+top's content give a die of at most 7,962,000 um2, the 4K top's die area goal. At 1.60:1 that is about
+3,570 by 2,230 um. Four lanes of about 890 um and three channels of 3.36 um fill the width, and the
+band of 257 um leaves lanes about 1,973 um tall, 1,756,000 um2 against the lane's goal of at most
+1,760,000 um2. The lane's cells and macros, about 998,500 um2, then fill about 57% of its core, and the
+top's own 426,500 um2 about 46.5% of the band. These are plans until the 4K's layouts measure them.
 
 Spare cells
 -----------
@@ -827,6 +1053,9 @@ In coordinates turned by 45 degrees (u = x + y, v = x - y) that distance is the 
 differences, so the middle of the cells' box in u and v is the point that minimizes the farthest cell.
 Release 2.0 has 14 groups at the top rather than 16, since the top needs their 613 um2 at 8.138 ns
 (see Room for the spares).
+
+The 4K places its groups by the same rule and the same spacing, so its group counts follow from its
+taller lane and longer band and are set with its floorplan.
 
 Room for the spares
 ~~~~~~~~~~~~~~~~~~~
