@@ -3,6 +3,8 @@ Maribo-IQC interface
 
 This is what is seen at the block's ports and registers, in enough detail to verify the block from.
 The formats and the arithmetic are in *Maribo-IQC specification*, sections Correction and Calibration.
+Maribo-IQC 4K (``maribo_iqc_4k``) has the same ports, protocol and register map, and its differences
+are given beside the base product's below.
 
 Top-level ports
 ---------------
@@ -21,7 +23,7 @@ Top-level ports
      - 1
      -
      - south
-     - core clock, 122.88 MHz (release 1.5: 115.2 MHz)
+     - core clock, 122.88 MHz (release 1.5 and the 4K: 115.2 MHz)
    * - ``rst_n``
      - in
      - 1
@@ -144,10 +146,10 @@ buffer beside it (see *Integration notes*, Pins). The widths of
 Beat timing
 -----------
 
-A beat presented with ``in_valid`` high in cycle c appears on the output in cycle c + 11, with
-``out_frame_start`` set if ``in_frame_start`` was. There is no back-pressure and no stall: every
-forwarded beat leaves exactly 11 cycles after it came, and gaps in ``in_valid`` pass through unchanged.
-A beat is forwarded unless one of these holds, in which case it produces no output at all:
+A beat presented with ``in_valid`` high in cycle c appears on the output in cycle c + 11 in both
+products, with ``out_frame_start`` set if ``in_frame_start`` was. There is no back-pressure and no stall:
+every forwarded beat leaves exactly 11 cycles after it came, and gaps in ``in_valid`` pass through
+unchanged. A beat is forwarded unless one of these holds, in which case it produces no output at all:
 
 - ``rst_n`` is low, or has not yet been released through the synchronizer;
 - no frame start has been seen since the last reset or the last MBIST run;
@@ -181,10 +183,11 @@ like any other. Bits not listed read as 0.
    * - 0x000
      - ID
      - RO
-     - 31:16 0x4951, 15:8 version 0x02, 7:0 ``IMAGE_COEF_WIDTH``
-     - 0x4951020E
-     - identification; release 1.4 has version 0x01 and reads 0x4951010E, and release 2.0, the faster
-       grade, reads as release 1.5 does
+     - 31:16 product code 0x4951, 15:8 version 0x02, 7:0 ``IMAGE_COEF_WIDTH``; in the 4K product code
+       0x4934 and version 0x03
+     - 0x4951020E, 0x4934030E in the 4K
+     - identification; release 1.4 has version 0x01 and reads 0x4951010E, and releases 2.0 and 2.1
+       read as release 1.5 does. The product code tells software the table depth
    * - 0x001
      - CTRL
      - RW
@@ -235,7 +238,7 @@ like any other. Bits not listed read as 0.
    * - 0x009
      - TBL_INDEX
      - RW
-     - 8:0
+     - 8:0, 9:0 in the 4K
      - 0
      - word index of the window
    * - 0x00A
@@ -254,39 +257,49 @@ Table window
    * - TBL_SELECT
      - table
      - words
+     - words in the 4K
    * - 4l + 0
      - lane l, A
      - 512
+     - 1,024
    * - 4l + 1
      - lane l, B
      - 512
+     - 1,024
    * - 4l + 2
      - lane l, spur
      - 512
+     - 1,024
    * - 3
      - reference list
      - 128 (64 rows of two halves)
+     - 128
    * - 7
      - capture word 0
+     - 128
      - 128
    * - 11
      - capture word 1
      - 128
+     - 128
    * - 15
      - none: reads 0, writes ignored
      - 512
+     - 1,024
 
 After each ``TBL_DATA`` access the index advances by one and wraps at the table's size. While
-``TBL_SELECT`` names a 128-word table, ``TBL_INDEX`` holds its index modulo 128: bits 8:7 are cleared
-when either register is written and after every access. For the 64x64 tables, index bit 0 selects the half of row
-index[6:1] (0 the low half). A write of a low half is held in a register and written to the row
-together with the next high-half write, to whichever row that names; a read of either half reads the row.
+``TBL_SELECT`` names a 128-word table, ``TBL_INDEX`` holds its index modulo 128: bits 8:7 (9:7 in the 4K)
+are cleared when either register is written and after every access, and read as 0. For the 64x64 tables,
+index bit 0 selects the half of row index[6:1] (0 the low half). A write of a low half is held in a
+register and written to the row together with the next high-half write, to whichever row that names; a
+read of either half reads the row.
 
 Lane ports
 ----------
 
 All lane ports sit on the lane's south edge. Every port except ``clk``, ``rst_n`` and scan is registered
-inside the lane next to its pin. Cycle counts below are at the lane's own pins.
+inside the lane next to its pin. Cycle counts below are at the lane's own pins. ``iqc_lane_4k`` has the
+same ports and cycle counts, with 10-bit indices.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +318,7 @@ inside the lane next to its pin. Cycle counts below are at the lane's own pins.
      - beat markers
    * - ``bin_index``
      - in
-     - 9
+     - 9, 10 in ``iqc_lane_4k``
      - table index j
    * - ``bin_data``, ``bin_image``
      - in
@@ -341,7 +354,7 @@ inside the lane next to its pin. Cycle counts below are at the lane's own pins.
      - 0 A, 1 B, 2 spur (3 is not used)
    * - ``tbl_index``
      - in
-     - 9
+     - 9, 10 in ``iqc_lane_4k``
      - word
    * - ``tbl_wdata``
      - in
