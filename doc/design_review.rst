@@ -11,7 +11,8 @@ while building it. The review of the 122.88 MHz grade (release 2.0) against rele
 a run of the bench at 8.138 ns added T1 to T5. The review of release 2.0 added K1 to K4, and the review
 of the plan for power and area recovery (release 2.1) added U1 to U5. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the test or run that covers it. The state
-of each test is in the README's results table and in runs/.
+of each test is in the README's results table and in runs/. The rows of release 3.0, which adds
+Maribo-IQC 4K, stand in a table of their own at the end.
 
 .. list-table::
    :header-rows: 1
@@ -475,3 +476,100 @@ of each test is in the README's results table and in runs/.
      - A register is removed only if the lane's power from the workload run on the routed netlist with
        typical-corner delays falls as well. Release 2.1 removes no register.
      - ``make lane-power-delays`` on release 2.0's lane and on release 2.1's (runs 028 and 030).
+
+Release 3.0: Maribo-IQC 4K
+--------------------------
+
+The plan for the 4,096-point product was reviewed against the requirements and release 2.1's
+specification, RTL, constraints, run records and timing views, and the review found V1 to V4 below.
+L1 to L3 come from release 2.1's records, read again for the new product. The fixes are planned in the
+specification, and each row names the test or run that will show it. No result is claimed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - At 3,570 um wide, the 4K top's own cells and macros at 56% give a band of about 213 um. The
+       64x64 macros and their halos take about 84 um of it, leaving about 129 um of rows above them,
+       where the 225 um band of run 009, with about 141 um, did not route above the middle macro. The
+       4K's beat wires are also about 20% longer.
+     - high
+     - The band keeps the base product's 257 um, and the die still costs what 56% gives over the whole
+       block (at most 7,962,000 um2). The lanes take the difference at about 57% (at most
+       1,760,000 um2), and the top's own utilization, about 46.5%, is stated with this reason. A band
+       that needs more height takes it from the lanes.
+     - The 4K top trial (run 034) routed without overflow, and the utilization check at both 4K levels,
+       with the top's figure and its reason in the README.
+   * - V2
+     - The 1024x32 read budget counted a plain flop's setup. The capture flop is a scan flop with about
+       0.32 ns of setup at slow, so 8.68 - 0.26 - 7.86 - 0.15 - 0.32 leaves about 0.09 ns, while run
+       025 lost 0.24 ns of the 512x32's budget to wire and skew. Port A reads every cycle, so a longer
+       latency does not help.
+     - high
+     - The 4K lane clocks its macros about 0.25 ns before its registers' mean, within the 0.3 ns bound.
+       A capture flop without scan, held at 0 in ``test_mode`` and without the forcing gate, is the
+       next lever. The base product's 512x32 budget is restated with the same setup.
+     - The 4K lane trial with the 1024x32 views at 8.68 ns (run 033), judged at placement and global
+       route before anything else of the 4K is laid out, with the read paths' slack and the macros'
+       clock arrival in its record.
+   * - V3
+     - The plan allowed the 4K's MBIST run 24,000 cycles against the specification's 12,000, since
+       March C- on port A and then port B of a 1,024-word macro takes 20,480.
+     - medium
+     - The bound stays 12,000. The 4K's March works both ports of a macro at once, one reading a word
+       while the other writes the word read before it, N + 1 cycles an element, and runs twice with
+       the ports' roles swapped: 10,248 cycles plus start and end. Each pass walks the words in its own
+       order, so that neighbouring words never meet in one cycle. The base keeps its port-by-port March
+       and its 10,263 cycles.
+     - The 4K bench's MBIST run within 12,000 cycles, with a stuck read bit, an address fault and a
+       coupling fault between neighbouring words planted on each port of a macro, each setting that
+       macro's fail bit alone, and the same on the 4K's routed netlists at both corners; the unit test
+       of ``iqc_march_dual``.
+   * - V4
+     - The base product's sizes are package constants, so one source needs parameters and wrappers,
+       which can rename instances, while the floorplan scripts find macros by instance name. A changed
+       ``scan_in`` budget also gives the base lane a new layout, where release 2.1's lane has 456 um2
+       to spare and the trials of that budget missed its area (run 031). Any of these changes the base's layout, chain order and views, and it is no
+       longer a drop-in.
+     - high
+     - The base's synthesized netlists from the shared source equal release 2.1's, instance and net
+       names included, so its DEFs come out byte for byte. The ``scan_in`` budget changes in the 4K
+       only. If the base cannot stay identical, it becomes release 2.2 with an area plan of its own.
+       The bench takes the FFT size and runs every test of release 2.1's bench at 2,048 points.
+     - ``make base-identity`` (run 032), which compares the base's netlists and DEFs from a clean
+       checkout with those of commit 4c7d405, and release 2.1's bench as it stood, run on the base's
+       RTL and netlists.
+   * - L1
+     - The lane's constraints give ``scan_in`` the general 3.8 ns, although the lane before launches it
+       from its lockup latch half a period late. A chain whose first flop sat 2.1 ns from its pin passed
+       the lane's own timing and missed the top by 0.475 ns between ``u_lane1`` and ``u_lane2``
+       (``scan_in[11]``, run 031). The 4K's taller lane puts flops farther from the pins.
+     - medium
+     - In the 4K the input delay of ``scan_in`` is the period less the lane's ``scan_out`` budget,
+       plus 0.3 ns of top wire (6.98 ns at 8.68 ns). The base keeps 3.8 ns, since its trials of the
+       change missed the lane's area, and lists it among its known weaknesses.
+     - The 4K's flat timing in every mode at both corners, with the paths between lanes at or above
+       zero, and the 4K's lane budgets table held to the 4K lane's constraints.
+   * - L2
+     - ``make ci`` takes only the base lane through placement with its floorplan check, so a 4K lane
+       that misses its utilization, corridor, halos or pin side would first be found in a full layout.
+       Release 2.1's corridor miss was found by that step in CI.
+     - medium
+     - ``make ci`` also takes the 4K lane through placement with its own floorplan targets.
+     - The 4K lane's floorplan check in ``make ci``, and its bad case on a 4K lane DEF that breaks a
+       target.
+   * - L3
+     - The README gives one status and one table of targets, and its known weaknesses mix the current
+       ones with some that held only for older releases (release 1.5's status read, release 1.1's
+       stopped run), so a reader of release 3.0 cannot tell which product or release a figure or a
+       weakness belongs to.
+     - low
+     - Status, targets and weaknesses by product, the 4K's measured column left empty until its runs,
+       the release table with a product column, and the older weaknesses under their releases.
+     - The README, read against runs/ and the release table.
