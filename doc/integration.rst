@@ -3,7 +3,8 @@ Integration notes
 
 Maribo-IQC is one block for the analyzer's chip: the top level ``maribo_iqc`` with its four hardened
 lanes placed inside it. The chip sees only the top's ports, listed with their edges in *Maribo-IQC
-interface*. This note covers what the chip team needs beyond the ports.
+interface*. This note covers what the chip team needs beyond the ports. Maribo-IQC 4K, the block for a
+4,096-point FFT, is a separate hard macro from the same source, and its own section stands at the end.
 
 Release 2.1 against release 2.0
 -------------------------------
@@ -436,3 +437,149 @@ Known limits
   the 45 command flops (see Test).
 - In ``test_mode`` both resets come from the ``rst_n`` pin, so the tester holds it inactive around
   capture edges.
+
+Maribo-IQC 4K
+-------------
+
+Maribo-IQC 4K serves the analyzer with a 4,096-point FFT on the 460.8 MS/s converter. It is one hard
+macro, ``maribo_iqc_4k``, with four ``iqc_lane_4k`` lanes inside, and its modules, GDS cells, abstracts
+and timing views carry those names, so that a chip's library can hold both products. Its function,
+registers, power grid and test protocol are the base product's with the differences below. Until its
+layouts are released, its outline is a target, and its pin places, power and test figures are given
+as they are measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - Maribo-IQC, release 2.1
+     - Maribo-IQC 4K
+   * - FFT, beats a frame, bins a lane
+     - 2,048 points, 512, 512
+     - 4,096 points, 1,024, 1,024
+   * - ``clk``
+     - 122.88 MHz (8.138 ns)
+     - 115.2 MHz (8.68 ns)
+   * - ``reg_clk``, scan shift, port delays
+     - 50 MHz, 25 MHz, the budgets under Constraints
+     - the same
+   * - latency
+     - 11 cycles
+     - 11 cycles
+   * - ``ID``
+     - 0x4951020E
+     - 0x4934030E
+   * - lane tables in the register window
+     - 512 words, ``TBL_INDEX`` bits 8:0
+     - 1,024 words, ``TBL_INDEX`` bits 9:0
+   * - calibration deadline
+     - 512 cycles
+     - 1,024 cycles
+   * - pins
+     - 379, on the edges given under Pins
+     - the same names on the same edges
+   * - die
+     - 2,978.40 by 1,840.86 um
+     - at most 7,962,000 um2, about 3,570 by 2,230 um (1.60:1), a target
+   * - MBIST run
+     - exactly 10,263 cycles with the engine idle
+     - about 10,270 cycles, at most 12,000
+   * - constraints
+     - ``constraints/maribo_iqc.sdc``
+     - ``constraints/maribo_iqc_4k.sdc``, by mode as under Constraints
+   * - hand-off
+     - ``make handoff``
+     - ``make PRODUCT=4k handoff``, the same views under the 4K's names
+
+The beat input stays on the west edge, the corrected beat on the east edge, and the register port,
+clock, reset and test pins on the south edge, and every input but the clocks meets a buffer beside its
+pin as in the base product. The pins' places along the edges follow from the 4K's own floorplan, so
+the chip must take them from the 4K's LEF and not from the base product's.
+
+The test controller drives the 4K as the base product: the same modes, the same use of ``test_mode``
+and ``scan_en``, the capture pulse one core period after the last shift edge, ``clk`` and ``reg_clk``
+pulsed in separate capture cycles, and the MBIST fail bits read only with ``done``. The MBIST run takes
+about 10,270 cycles, so the controller should allow 12,000 core cycles before it takes a missing
+``done`` as a failure. The 4K's chain lengths and scan order come from its own layout and its own test
+description.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+This table is filled from the 4K's routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - measured
+   * - die
+     - at most 7,962,000 um2, about 1.6:1
+     -
+   * - lane outline
+     - at most 1,760,000 um2, four in one orientation
+     -
+   * - band
+     - 257 um along the south edge
+     -
+   * - ``in_`` pins, west edge
+     - the beat input
+     -
+   * - ``out_`` pins, east edge
+     - the corrected beat
+     -
+   * - ``reg_*``, ``clk``, ``rst_n`` and test pins, south edge
+     - as in the base product
+     -
+   * - layers past the die
+     - none
+     -
+
+Power by window
+~~~~~~~~~~~~~~~
+
+This table is filled from the 4K's routed netlists at the typical corner, by the base product's method
+(``make PRODUCT=4k power-windows``). No power target is set for the 4K.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - each lane (mW)
+     - the top's own cells (mW)
+     - block (mW)
+   * - frames, while beats stream
+     -
+     -
+     -
+   * - between frames
+     -
+     -
+     -
+   * - whole workload run
+     -
+     -
+     -
+
+Test description
+~~~~~~~~~~~~~~~~
+
+This table is filled from the 4K's final layout and its MBIST runs (``make PRODUCT=4k
+test-description``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - measured
+   * - scan chains and their lengths
+     - at most 600 flops a chain, 149 a lane segment
+     -
+   * - MBIST run with the engine idle
+     - at most 12,000 cycles
+     -
+   * - MBIST run on the routed netlists, slow and fast
+     - at most 12,000 cycles, each planted fault setting its own fail bit alone
+     -
