@@ -12,6 +12,10 @@ calibration engine with three 64x64 SRAMs, register port, MBIST and scan). The p
 *The routed top level of release 2.1, 2,978.40 by 1,840.86 um: four lanes of 742.08 um, 3.36 um apart,
 above the 257.04 um band with its three 64x64 SRAMs (picture made by `make pictures`).*
 
+## Status
+
+### Maribo-IQC
+
 **Status: release 2.1, the 122.88 MHz grade with clock gates, at commit 4c7d405 gives SIGNOFF PASS at
 both levels at 8.138 ns, normal and release bars, built from a clean checkout, and every own, hand-off
 and netlist check that `make signoff` and `make handoff` run passes on its layouts
@@ -55,7 +59,25 @@ class and unit is [run 028](runs/028-power-baseline.rst), the trial [run 029](ru
   lane-power-delays` (the lane with routed delays), the hand-off view check failing on any layer past
   the die, and `make mutant-tests` for the matcher's survivor.
 
+From release 3.0 the base product is built from the source that it shares with Maribo-IQC 4K, and it
+must still come out as release 2.1: the same synthesized netlists, instance and net names included, and
+the same DEFs as commit 4c7d405 builds. `make base-identity` compares them, and release 2.1's bench as
+it stood is run once more on the base's RTL and netlists (design review V4 of release 3.0). The figures
+below are release 2.1's, and they hold for the base for as long as that comparison passes.
+
+### Maribo-IQC 4K
+
+Maribo-IQC 4K corrects a 4,096-point FFT, four bins per cycle at 115.2 MHz with the same fixed latency
+of 11 cycles. Each lane holds 1,024 bins in three 1024x32 SRAMs, and the top keeps its three 64x64
+SRAMs. It is built from the same source with `make PRODUCT=4k` (*Maribo-IQC specification*, Products).
+
+**Status: in development for release 3.0, neither laid out nor signed off. Every 4K figure below is a
+target. The lane trial at 8.68 ns with the 1024x32 views comes first, then the top trial, and the
+measured column is filled from their runs.**
+
 ## Targets and results
+
+### Maribo-IQC
 
 | target | specification | measured, release 2.1 | run |
 |---|---|---|---|
@@ -95,7 +117,43 @@ class and unit is [run 028](runs/028-power-baseline.rst), the trial [run 029](ru
 Release 2.0's RTL changes for the 122.88 MHz grade stand in run 027; release 2.1's are listed above,
 each commit named with the breakdown line or report that called for it.
 
-Known weaknesses, with details in the run records:
+### Maribo-IQC 4K
+
+| target | specification | measured, release 3.0 | run |
+|---|---|---|---|
+| throughput | 4 bins per cycle | | |
+| latency, fixed | at most 12 cycles; 11 planned | | |
+| core clock, setup at the slow corner | 8.68 ns (115.2 MHz), 0.26 ns uncertainty, 5% OCV, extracted | | |
+| 1024x32 read to capture flop | met at slow, with the lane's macros clocked about 0.25 ns early | | |
+| hold at the fast corner | 0.05 ns uncertainty | | |
+| flat timing across both levels | setup and hold met in every mode, the scan paths between lanes included | | |
+| clock insertion delay | every register within 0.3 ns of its level's mean, each lane's mean within 0.3 ns of the top's, the lane's macros included | | |
+| signal transition | at most 2.0 ns | | |
+| hold buffers | under 10% of cell area | | |
+| die area | lane at most 1,760,000 um2, top at most 7,962,000 um2 | | |
+| outline | top about 1.6:1 (plan: 3,570 x 2,230 um, lanes 890 x 1,973 um) | | |
+| die edges | no layer past the die | | |
+| top pins | the base product's 379 pin names on its edges | | |
+| utilization | 56% over the whole block; lane about 57%; the top's own cells and macros about 46.5% of the band, since the band keeps the base's 257 um (at 56% it would be 213 um, thinner than the 225 um band that did not route in run 009); spares counted | | |
+| spare cells | a group within about 200 um of every cell | | |
+| channels between lanes | at most 25 um | | |
+| lane corridor | at most 80% of its tracks | | |
+| MBIST run | at most 12,000 cycles, every port of 15 macros (about 10,270 planned); a stuck read bit, an address fault and a neighbour coupling fault on each port each set that macro's fail bit alone | | |
+| MBIST status | fail bits read with done | | |
+| scan chains | at most 600 flops, 149 in a lane segment | | |
+| IR drop, workload and MBIST | 2% in a lane, 1% at the top, of the nominal 1.20 V | | |
+| DRC and LVS | clean | | |
+| hand-off views | as the base product's, under the 4K's names | | |
+| power by window | recorded by the base product's method, no target | | |
+| `ID` | 0x4934030E | | |
+| size | planned at 23,000 cells a lane and 20,000 at the top, about twice release 2.1's synthesized counts | | |
+
+## Known weaknesses
+
+The details are in the run records. Weaknesses that held only for older releases are listed with the
+releases under Releases.
+
+### Maribo-IQC
 
 - The lane's corridor beside its A and B macros holds 199 crossing nets at placement, 86% of its 232
   tracks against the bound of 80% (release 2.0: 173, 75%); the routed lane has no overflow. Flat
@@ -108,6 +166,8 @@ Known weaknesses, with details in the run records:
   pass the lane's own timing and miss at the top: run 031's first attempt missed by 0.475 ns between
   `u_lane1` and `u_lane2`. Release 2.1's layouts pass (the top's setup +0.226 ns, flat timing in every
   mode); a budget of the period less the `scan_out` budget and 0.3 ns, tried in run 031, closes it.
+  The base keeps 3.8 ns, since a new budget gives its lane a new layout, which missed the lane's area
+  in run 031; the 4K's lane takes the new budget (design review L1 of release 3.0).
 - The lane stands at 56.0% with 456 um2 to spare (201,785 um2 of cells), so one gate for each stage of
   its pipeline did not fit (56.20% with eight): one gate serves the whole beat pipeline. While beats
   stream it is open, so the lane's datapath draws what it did in release 2.0 (12.93 mW of the lane's
@@ -136,9 +196,6 @@ Known weaknesses, with details in the run records:
 - The top's timing views change against release 2.0's by up to 0.6 ns of clock to output and 1.4 ns
   on some inputs at slow, since the gates add a level to the trees: the chip must time with release
   2.1's views (*Integration notes*, Release 2.1 against release 2.0).
-- In release 1.5 the MBIST fail bits are loaded some cycles before `done` is set, so a status read in
-  between shows fail bits with `done` low; a test program for release 1.5 must read them only with
-  `done` (design review T4). Releases 2.0 and 2.1 show them with `done`.
 - The netlist MBIST runs with a stuck cell in the last word read (lane 3's spur table at 511 and the
   top's second capture table at 63) set that table's fail bit, but a stuck cell is also caught by the
   earlier reads of that word, so these runs do not isolate the compare of the very last read. A model
@@ -156,8 +213,6 @@ Known weaknesses, with details in the run records:
   ideal supplies at each level's pins.
 - A capture pulse given to `clk` and `reg_clk` at once can load the register port's request into 45
   command flops (run 013); the test description and integration notes ask for separate pulses.
-- A lane sign-off run during release 1.1's work stopped with no verdict; its remains were
-  overwritten, and a kill or time limit from outside is the likely cause (run 017).
 - The top's input and output registers stand where the placer puts them along the band, not against
   their pins: held there, the beat wires need about 5,000 um2 of repeaters (runs 016 and 021). Each
   input pin meets a buffer beside it instead, so that the block's views stay true.
@@ -171,6 +226,17 @@ Known weaknesses, with details in the run records:
 - The late-read case of the netlist runs with routed delays is refused at 8.138 ns and passes at 8.68 ns
   with a read at 8.2 ns; a read at 8.0 ns, the first choice, was caught at slow only (run 027).
 
+### Maribo-IQC 4K
+
+- No layout of the 4K exists yet, so its timing, area, utilization and power are targets only.
+- The 1024x32 read leaves about 0.09 ns at 8.68 ns with the macros clocked with the registers, so the
+  plan clocks the lane's macros about 0.25 ns early (design review V2 of release 3.0). If the lane
+  trial shows that this is not enough, the next lever is a capture flop without scan.
+- The 4K's March reads one word while it writes another in the same cycle, so a coupling between
+  those two words is invisible in that element. Each pass walks the words in its own order so that
+  neighbours never meet in one cycle; the bench's planted coupling faults judge it.
+- The 4K has one grade, 115.2 MHz: at 8.138 ns the 1024x32 read leaves no time for the capture flop.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -180,7 +246,12 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's own tests, checks that the committed test vectors are what the model
 writes, runs the sign-off command's lock, design, bench, coverage and mutant checks, builds the lane through
 placement with its floorplan check and the equivalence of its netlist with the RTL, and runs the early
-sign-off checks of both levels. Other targets:
+sign-off checks of both levels.
+
+Every target builds the base product unless `PRODUCT=4k` is given. `make PRODUCT=4k lane`, `make
+PRODUCT=4k sim`, `make PRODUCT=4k signoff` and so on build and test Maribo-IQC 4K with its own
+constraints, sign-off configurations and vectors (`tests/cases/4k/`), into its own build folders
+(`build/flow/iqc_lane_4k`, `build/flow/maribo_iqc_4k`). Other targets:
 
 | command | what it does |
 |---|---|
@@ -206,6 +277,7 @@ sign-off checks of both levels. Other targets:
 | `make power-windows` | the workload run's frames and the rest read at each level's pins, sign-off's power of each window at the lane and then at the top with the lanes at the same window's figure, by class and by unit, and the check that the windows weighted by length give the whole run within 1% (`power-windows-case` must refuse the block's frames with the lanes at their whole-run figure) |
 | `make lane-power-delays` | the lane's power from the workload run on the routed netlists with the typical corner's delays and without, and the difference, the glitches that sign-off leaves out (`lane-power-delays-case` and `lane-power-delays-sdf-case` must refuse an activity with RTL names only and an SDF that applies no delay) |
 | `make pictures` | the routed pictures of both levels in `doc/images` |
+| `make base-identity` | the base product's synthesized netlists and DEFs from this checkout against those of commit 4c7d405, byte for byte |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
 equivalence tools (their versions and the step each runs are in [tools/README.rst](tools/README.rst)),
@@ -219,28 +291,38 @@ Each release is built from its commit, in a checkout of its own: `git checkout C
 and `make signoff` as above. Tags are not part of a clone, so the table names the commits. The second
 commit holds the release's recorded figures and its run record.
 
-| release | core clock | build from | figures and run record | run |
-|---|---|---|---|---|
-| 1.0 | 115.2 MHz | 5ee55f0 | 7443b46 | [015](runs/015-release-1.0.rst) |
-| 1.1 | 115.2 MHz | bd600df | ad57577 | [018](runs/018-release-1.1.rst) |
-| 1.2 | 115.2 MHz | 2f4ea9d | ad57577 | [020](runs/020-release-1.2.rst) |
-| 1.3 | 115.2 MHz | 1c7b233 | 2ea6f36 | [022](runs/022-release-1.3.rst) |
-| 1.4 | 115.2 MHz | aa9df4b | 33fea9f | [023](runs/023-release-1.4.rst) |
-| 1.5 | 115.2 MHz | 5086ce8 | 6502c5d | [024](runs/024-release-1.5.rst) |
-| 2.0 | 122.88 MHz | d92db88 | f9677ba | [027](runs/027-release-2.0.rst) |
-| 2.1 | 122.88 MHz, clock gates | 4c7d405 | 1e563b8 | [030](runs/030-release-2.1.rst) |
+| release | product | core clock | build from | figures and run record | run |
+|---|---|---|---|---|---|
+| 1.0 | Maribo-IQC | 115.2 MHz | 5ee55f0 | 7443b46 | [015](runs/015-release-1.0.rst) |
+| 1.1 | Maribo-IQC | 115.2 MHz | bd600df | ad57577 | [018](runs/018-release-1.1.rst) |
+| 1.2 | Maribo-IQC | 115.2 MHz | 2f4ea9d | ad57577 | [020](runs/020-release-1.2.rst) |
+| 1.3 | Maribo-IQC | 115.2 MHz | 1c7b233 | 2ea6f36 | [022](runs/022-release-1.3.rst) |
+| 1.4 | Maribo-IQC | 115.2 MHz | aa9df4b | 33fea9f | [023](runs/023-release-1.4.rst) |
+| 1.5 | Maribo-IQC | 115.2 MHz | 5086ce8 | 6502c5d | [024](runs/024-release-1.5.rst) |
+| 2.0 | Maribo-IQC | 122.88 MHz | d92db88 | f9677ba | [027](runs/027-release-2.0.rst) |
+| 2.1 | Maribo-IQC | 122.88 MHz, clock gates | 4c7d405 | 1e563b8 | [030](runs/030-release-2.1.rst) |
 
-Release 1.5's build makes release 1.4's routed top from the same files first and applies the metal-only
-change to it. Main carries release 1.5's frame slip status in its own sources and no longer holds the
-metal-only ECO stage.
+Release 3.0 will add Maribo-IQC 4K and the base product built from the shared source; their rows are
+added when the release is recorded.
+
+Earlier releases:
+
+- Release 1.1: a lane sign-off run during its work stopped with no verdict. Its remains were
+  overwritten, and a kill or time limit from outside is the likely cause (run 017).
+- Release 1.5: the MBIST fail bits are loaded some cycles before `done` is set, so a status read in
+  between shows fail bits with `done` low. A test program for release 1.5 must read them only with
+  `done` (design review T4). Releases 2.0 and 2.1 show them with `done`.
+- Release 1.5: its build makes release 1.4's routed top from the same files first and applies the
+  metal-only change to it. Main carries release 1.5's frame slip status in its own sources and no
+  longer holds the metal-only ECO stage.
 
 ## Where things are
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface description, integration notes, test description, design review |
+| `doc/` | specification, interface description, integration notes, test description, lane budgets, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/`, `tests/cases/` | testbench and its macro models, reference model, vectors made by the model |
+| `tb/`, `model/`, `tests/cases/` | testbench and its macro models, reference model, vectors made by the model (the 4K's in `tests/cases/4k/`) |
 | `constraints/` | SDC of each level, every mode |
 | `flow/`, `scripts/` | layout stages and the floorplan check |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
