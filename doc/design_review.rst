@@ -529,7 +529,7 @@ specification, and each row names the test or run that will show it. No result i
        and its 10,263 cycles.
      - The 4K bench's MBIST run within 12,000 cycles, with a stuck read bit, an address fault and a
        coupling fault between neighbouring words planted on each port of a macro, each setting that
-       macro's fail bit alone, and the same on the 4K's routed netlists at both corners; the unit test
+       macro's fail bit alone, and the same on the 4K's routed netlists at both corners, and the unit test
        of ``iqc_march_dual``.
    * - V4
      - The base product's sizes are package constants, so one source needs parameters and wrappers,

@@ -183,7 +183,7 @@ like any other. Bits not listed read as 0.
    * - 0x000
      - ID
      - RO
-     - 31:16 product code 0x4951, 15:8 version 0x02, 7:0 ``IMAGE_COEF_WIDTH``; in the 4K product code
+     - 31:16 product code 0x4951, 15:8 version 0x02, 7:0 ``IMAGE_COEF_WIDTH``, in the 4K product code
        0x4934 and version 0x03
      - 0x4951020E, 0x4934030E in the 4K
      - identification; release 1.4 has version 0x01 and reads 0x4951010E, and releases 2.0 and 2.1

@@ -68,7 +68,8 @@ synthesized netlists, instance and net names included, and so the same layouts.
      - ``tests/cases/4k/``
    * - layout builds
      - ``build/flow/maribo_iqc``, ``build/flow/iqc_lane``
-     - ``build/flow/maribo_iqc_4k``, ``build/flow/iqc_lane_4k``
+     - ``build/flow/maribo_iqc_4k``, ``build/flow/iqc_lane_4k``, and simulation folders carry the product
+       in their names
    * - make
      - ``make TARGET`` (``PRODUCT=base``)
      - ``make PRODUCT=4k TARGET``
@@ -562,18 +563,19 @@ The start first stops the tone matcher and the engine, drops input beats, holds 
 accesses, and waits until every table port is idle. The macros forbid any access in the cycle before and
 after a ``BIST_EN`` change, so ``BIST_EN`` rises on both ports of every macro with all enables low, stays
 high for the whole run, and falls the same way. Each macro sees exactly one clock edge with ``BIST_EN``
-high and every enable low before its first BIST operation, and exactly one after its last. One controller in each lane tests its three macros in
-parallel, on port A and then on port B. It has a pattern generator and comparators in each of the lane's
-two logic bands (one for the A macro, one for the B and spur macros), so that only start, done and fail
-cross between them. 10 operations on 512 words on two ports take 10,240 cycles. A controller at the top
-tests the three 64x64 macros at the same time in 640 cycles. The run ends with ``MBIST_STATUS.done`` and
-15 fail bits, one per macro, at most 10,400 cycles after the start write was executed (the limit is
-12,000). With no tone in flight at the start, a run takes exactly 10,263 cycles. Counting the cycle in
-which the start write is executed as cycle 0, beats are dropped in cycles 1 to 10,262, and
-``MBIST_STATUS.done`` is set and busy cleared in cycle 10,263, the first cycle in which a beat with a frame
-start is taken again. The fail bits read as 0 from the start until ``done`` is set, and then all at once,
-so a status read during the run never shows a partial result. In release 1.5 the run control took the
-fail bits some cycles before it set ``done``, and a read in between could see them with ``done`` low.
+high and every enable low before its first BIST operation, and exactly one after its last. In the base
+product one controller in each lane tests its three macros in parallel, on port A and then on port B (the
+4K's March follows below). It has a pattern generator and comparators in each of the lane's two logic
+bands (one for the A macro, one for the B and spur macros), so that only start, done and fail cross
+between them. 10 operations on 512 words on two ports take 10,240 cycles. A controller at the top tests
+the three 64x64 macros at the same time in 640 cycles. The run ends with ``MBIST_STATUS.done`` and 15
+fail bits, one per macro, at most 10,400 cycles after the start write was executed (the limit is 12,000).
+With no tone in flight at the start, a run of the base product takes exactly 10,263 cycles. Counting the
+cycle in which the start write is executed as cycle 0, beats are dropped in cycles 1 to 10,262, and
+``MBIST_STATUS.done`` is set and busy cleared in cycle 10,263, the first cycle in which a beat with a
+frame start is taken again. The fail bits read as 0 from the start until ``done`` is set, and then all at
+once, so a status read during the run never shows a partial result. In release 1.5 the run control took
+the fail bits some cycles before it set ``done``, and a read in between could see them with ``done`` low.
 
 Functional traffic is dropped during the run, and the tables must be reloaded after it: their contents,
 the reference list and the capture buffer are lost, and the capture buffer is emptied. Beats are dropped
@@ -867,7 +869,7 @@ Budgets
      - the lane before launches ``scan_in`` from its lockup latch on the falling edge and must reach its
        ``scan_out`` pin by the period less its ``scan_out`` budget (2.0 ns), and the top's wire adds up to
        0.3 ns. The input delay is therefore 8.68 - 2.0 + 0.3 = 6.98 ns, which leaves 1.7 ns, less setup
-       and uncertainty, from the pin to the chain's first flop; each mode uses its own period and
+       and uncertainty, from the pin to the chain's first flop. Each mode uses its own period and
        ``scan_out`` budget. The base product keeps the general 3.8 ns
    * - port delays
      - input beat 3.5 ns, output beat 3.9 ns, register port 9 ns, test pins 20 ns, the same in both

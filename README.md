@@ -122,7 +122,7 @@ each commit named with the breakdown line or report that called for it.
 | target | specification | measured, release 3.0 | run |
 |---|---|---|---|
 | throughput | 4 bins per cycle | | |
-| latency, fixed | at most 12 cycles; 11 planned | | |
+| latency, fixed | at most 12 cycles, 11 planned | | |
 | core clock, setup at the slow corner | 8.68 ns (115.2 MHz), 0.26 ns uncertainty, 5% OCV, extracted | | |
 | 1024x32 read to capture flop | met at slow, with the lane's macros clocked about 0.25 ns early | | |
 | hold at the fast corner | 0.05 ns uncertainty | | |
@@ -134,11 +134,11 @@ each commit named with the breakdown line or report that called for it.
 | outline | top about 1.6:1 (plan: 3,570 x 2,230 um, lanes 890 x 1,973 um) | | |
 | die edges | no layer past the die | | |
 | top pins | the base product's 379 pin names on its edges | | |
-| utilization | 56% over the whole block; lane about 57%; the top's own cells and macros about 46.5% of the band, since the band keeps the base's 257 um (at 56% it would be 213 um, thinner than the 225 um band that did not route in run 009); spares counted | | |
+| utilization | 56% over the whole block with spares counted, about 57% in a lane and about 46.5% for the top's own cells and macros, since the band keeps the base's 257 um (at 56% it would be 213 um, thinner than the 225 um band that did not route in run 009) | | |
 | spare cells | a group within about 200 um of every cell | | |
 | channels between lanes | at most 25 um | | |
 | lane corridor | at most 80% of its tracks | | |
-| MBIST run | at most 12,000 cycles, every port of 15 macros (about 10,270 planned); a stuck read bit, an address fault and a neighbour coupling fault on each port each set that macro's fail bit alone | | |
+| MBIST run | at most 12,000 cycles, every port of 15 macros (about 10,270 planned), with a stuck read bit, an address fault and a neighbour coupling fault on each port each setting that macro's fail bit alone | | |
 | MBIST status | fail bits read with done | | |
 | scan chains | at most 600 flops, 149 in a lane segment | | |
 | IR drop, workload and MBIST | 2% in a lane, 1% at the top, of the nominal 1.20 V | | |
@@ -167,7 +167,7 @@ releases under Releases.
   `u_lane1` and `u_lane2`. Release 2.1's layouts pass (the top's setup +0.226 ns, flat timing in every
   mode); a budget of the period less the `scan_out` budget and 0.3 ns, tried in run 031, closes it.
   The base keeps 3.8 ns, since a new budget gives its lane a new layout, which missed the lane's area
-  in run 031; the 4K's lane takes the new budget (design review L1 of release 3.0).
+  in run 031. The 4K's lane takes the new budget (design review L1 of release 3.0).
 - The lane stands at 56.0% with 456 um2 to spare (201,785 um2 of cells), so one gate for each stage of
   its pipeline did not fit (56.20% with eight): one gate serves the whole beat pipeline. While beats
   stream it is open, so the lane's datapath draws what it did in release 2.0 (12.93 mW of the lane's
@@ -234,7 +234,7 @@ releases under Releases.
   trial shows that this is not enough, the next lever is a capture flop without scan.
 - The 4K's March reads one word while it writes another in the same cycle, so a coupling between
   those two words is invisible in that element. Each pass walks the words in its own order so that
-  neighbours never meet in one cycle; the bench's planted coupling faults judge it.
+  neighbours never meet in one cycle, and the bench's planted coupling faults judge it.
 - The 4K has one grade, 115.2 MHz: at 8.138 ns the 1024x32 read leaves no time for the capture flop.
 
 ## Building and testing
@@ -302,8 +302,8 @@ commit holds the release's recorded figures and its run record.
 | 2.0 | Maribo-IQC | 122.88 MHz | d92db88 | f9677ba | [027](runs/027-release-2.0.rst) |
 | 2.1 | Maribo-IQC | 122.88 MHz, clock gates | 4c7d405 | 1e563b8 | [030](runs/030-release-2.1.rst) |
 
-Release 3.0 will add Maribo-IQC 4K and the base product built from the shared source; their rows are
-added when the release is recorded.
+Release 3.0 will add Maribo-IQC 4K and the base product built from the shared source, and their rows
+are added when the release is recorded.
 
 Earlier releases:
 
