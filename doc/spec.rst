@@ -734,12 +734,12 @@ stands at about 46.5%, and the lanes carry the difference at about 57%, which th
 to route. A band that a routed trial shows to need more height takes it from the lanes, and the die
 stays as it is.
 
-Inside the lane the stack is the base product's, with the same orientations and halos. The A and B
-macros stand between the logic band and the north band, so the B and spur words cross about 800 um of
-corridor in the cycle after capture, against 470 um in the base product. The
-corridor is sized from the placed lane's crossing count at 80% of its tracks, as in the base product.
-At two tracks per micron on each of Metal2 and Metal4 (116 tracks on 56 um), 180 um gives about 750
-tracks, where release 2.1's 199 crossing nets would need about 250.
+Inside the lane the stack is the base product's, with the same orientations and halos. The A and B macros
+stand between the logic band and the north band, so the B and spur words cross about 800 um of corridor
+in the cycle after capture, against 470 um in the base product. The corridor is sized from the placed
+lane's crossing count at 80% of its tracks, as in the base product. At two tracks per micron on each of
+Metal2 and Metal4 (116 tracks on 56 um), 180 um gives about 750 tracks, where release 2.1's 199 crossing
+nets would need about 250.
 
 Power grid
 ----------
