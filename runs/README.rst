@@ -300,6 +300,16 @@ placement wire estimates. Area is the level's die.
      - as 030
      - as 030
      - 5,482,817 (top), 1,175,321 (lane)
+   * - `034 <034-4k-top-trial.rst>`_
+     - 3b1a30c
+     - maribo_iqc_4k at 8.68 ns with the 4K lane's first views, trial
+     - routed to GDS; sign-off's slack, electrical and layout checks, no DRC
+     - \+0.277 (A), +0.188 (B)
+     - 0
+     - \+0.037 (A), +0.039 (B)
+     - 0
+     - 0
+     - 7,969,843 (A, over the goal), 7,961,279 (B, lane 889.92 um wide)
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
@@ -316,4 +326,5 @@ release 2.0's power by window and unit with the lane's power under routed delays
 `028 <028-power-baseline.rst>`_, tries its gates and flow changes in `029 <029-trial-gating.rst>`_ and
 is released in `030 <030-release-2.1.rst>`_; the lane's corridor at placement is traced and tried in
 `031 <031-lane-corridor.rst>`_. Release 3.0 adds the 4K product from the same source, and the base is
-held to release 2.1 byte for byte in `032 <032-base-identity.rst>`_.
+held to release 2.1 byte for byte in `032 <032-base-identity.rst>`_. The 4K top's band is judged
+and the top first taken to GDS in `034 <034-4k-top-trial.rst>`_.
