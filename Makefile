@@ -234,6 +234,24 @@ $(BUILD)/%/11_capture_ends.txt: $(BUILD)/%/11_hold.odb flow/mode_report.tcl
 	IQC_MODE=capture REPORT_OUT=$@ $(call stage,$<,flow/mode_report.tcl,capture)
 	@grep -q '^mode report written' $(basename $@).log || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
 
+# The lane's SRAM read paths into their capture flops, with the macros'
+# clocks against the registers' mean, at placement (ideal clocks), global
+# route and on the finished database
+read_paths = READ_PATH_WIRES=$(1) REPORT_OUT=$@ $(call stage,$<,flow/read_paths.tcl,abstract)
+
+$(BUILD)/%/6_read_paths.txt: $(BUILD)/%/6_spares.odb flow/read_paths.tcl
+	$(call read_paths,placement)
+
+$(BUILD)/%/8_read_paths.txt: $(BUILD)/%/8_groute.odb flow/read_paths.tcl
+	$(call read_paths,global)
+
+$(BUILD)/%/11_read_paths.txt: $(BUILD)/%/11_hold.odb flow/read_paths.tcl
+	$(call read_paths,routed)
+
+.PHONY: read-paths
+read-paths: $(foreach stage,6 8 11,$(BUILD)/$(LANE)/$(stage)_read_paths.txt)
+	@cat $^
+
 $(BUILD)/%/final.def: $(BUILD)/%/11_hold.odb
 	cp $(basename $<).def $@
 	cp $(basename $<).v $(basename $@).v
