@@ -290,6 +290,16 @@ placement wire estimates. Area is the level's die.
      - 0
      - \-
      - 1,175,321 (lane); cells 202,017 to 203,382 against 202,241
+   * - `033 <033-4k-lane-trial.rst>`_
+     - b0f64a7
+     - iqc_lane_4k at 8.68 ns, trial with the 1024x32 macros
+     - routed to GDS with its views; sign-off's slack and electrical checks
+     - \+0.183 (read path into the A capture flops)
+     - 0
+     - \+0.031
+     - 0
+     - 0
+     - 1,756,901 (890.40 x 1,973.16)
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
@@ -305,4 +315,5 @@ released in `027 <027-release-2.0.rst>`_. Release 2.1, the same grade with less 
 release 2.0's power by window and unit with the lane's power under routed delays in
 `028 <028-power-baseline.rst>`_, tries its gates and flow changes in `029 <029-trial-gating.rst>`_ and
 is released in `030 <030-release-2.1.rst>`_; the lane's corridor at placement is traced and tried in
-`031 <031-lane-corridor.rst>`_.
+`031 <031-lane-corridor.rst>`_. The 4K lane's first layouts, with its read paths and macro clocks, are
+in `033 <033-4k-lane-trial.rst>`_.
