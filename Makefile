@@ -336,15 +336,19 @@ $(BUILD)/%/floorplan_check.txt: $(BUILD)/%/$$(CHECK_STAGE) scripts/check_floorpl
 # The check must refuse a floorplan with a turned macro, macros inside each
 # other's halo, a pin off the south edge, loose supply pins and more nets
 # than the corridor's bound beside the stack, and scan chains that end on a
-# functional flop, stop short or mix clocks.
+# functional flop, stop short or mix clocks. The bad floorplans are the base
+# lane's, and both products run the one check script on them.
+CASE_LANE := iqc_lane
+CASE_LANE_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+
 check-floorplan-case:
 	@mkdir -p $(BUILD)
-	LEVEL=$(LANE) MACRO_LEF="$(call sram_lef,$(LANE_SRAM))" CHECK_DEF=tests/cases/lane_floorplan_bad.def \
+	LEVEL=$(CASE_LANE) MACRO_LEF="$(call sram_lef,$(CASE_LANE_SRAM))" CHECK_DEF=tests/cases/lane_floorplan_bad.def \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/floorplan_case.log 2>&1; \
 	status=$$?; grep '^FAIL\|^floorplan check' $(BUILD)/floorplan_case.log; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL  corridor' $(BUILD)/floorplan_case.log; then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
-	LEVEL=$(LANE) MACRO_LEF="$(call sram_lef,$(LANE_SRAM))" CHECK_DEF=tests/cases/lane_scan_bad.def \
+	LEVEL=$(CASE_LANE) MACRO_LEF="$(call sram_lef,$(CASE_LANE_SRAM))" CHECK_DEF=tests/cases/lane_scan_bad.def \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/scan_case.log 2>&1; \
 	status=$$?; grep '^FAIL  scan\|^floorplan check' $(BUILD)/scan_case.log; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL  scan_chains' $(BUILD)/scan_case.log; then \
