@@ -236,6 +236,24 @@ $(BUILD)/%/11_capture_ends.txt: $(BUILD)/%/11_hold.odb flow/mode_report.tcl
 	IQC_MODE=capture REPORT_OUT=$@ $(call stage,$<,flow/mode_report.tcl,capture)
 	@grep -q '^mode report written' $(basename $@).log || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
 
+# The lane's SRAM read paths into their capture flops, with the macros'
+# clocks against the registers' mean, at placement (ideal clocks), global
+# route and on the finished database
+read_paths = READ_PATH_WIRES=$(1) REPORT_OUT=$@ $(call stage,$<,flow/read_paths.tcl,abstract)
+
+$(BUILD)/%/6_read_paths.txt: $(BUILD)/%/6_spares.odb flow/read_paths.tcl
+	$(call read_paths,placement)
+
+$(BUILD)/%/8_read_paths.txt: $(BUILD)/%/8_groute.odb flow/read_paths.tcl
+	$(call read_paths,global)
+
+$(BUILD)/%/11_read_paths.txt: $(BUILD)/%/11_hold.odb flow/read_paths.tcl
+	$(call read_paths,routed)
+
+.PHONY: read-paths
+read-paths: $(foreach stage,6 8 11,$(BUILD)/$(LANE)/$(stage)_read_paths.txt)
+	@cat $^
+
 $(BUILD)/%/final.def: $(BUILD)/%/11_hold.odb
 	cp $(basename $<).def $@
 	cp $(basename $<).v $(basename $@).v
@@ -322,16 +340,19 @@ $(BUILD)/%/floorplan_check.txt: $(BUILD)/%/$$(CHECK_STAGE) scripts/check_floorpl
 # The check must refuse a floorplan with a turned macro, macros inside each
 # other's halo, a pin off the south edge, loose supply pins and more nets
 # than the corridor's bound beside the stack, and scan chains that end on a
-# functional flop, stop short or mix clocks. The bad cases are base lanes,
-# whichever product is selected.
+# functional flop, stop short or mix clocks. The bad floorplans are the base
+# lane's, and both products run the one check script on them.
+CASE_LANE := iqc_lane
+CASE_LANE_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+
 check-floorplan-case:
 	@mkdir -p $(BUILD)
-	LEVEL=iqc_lane MACRO_LEF="$(call sram_lef,RM_IHPSG13_2P_512x32_c2_bm_bist)" CHECK_DEF=tests/cases/lane_floorplan_bad.def \
+	LEVEL=$(CASE_LANE) MACRO_LEF="$(call sram_lef,$(CASE_LANE_SRAM))" CHECK_DEF=tests/cases/lane_floorplan_bad.def \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/floorplan_case.log 2>&1; \
 	status=$$?; grep '^FAIL\|^floorplan check' $(BUILD)/floorplan_case.log; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL  corridor' $(BUILD)/floorplan_case.log; then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
-	LEVEL=iqc_lane MACRO_LEF="$(call sram_lef,RM_IHPSG13_2P_512x32_c2_bm_bist)" CHECK_DEF=tests/cases/lane_scan_bad.def \
+	LEVEL=$(CASE_LANE) MACRO_LEF="$(call sram_lef,$(CASE_LANE_SRAM))" CHECK_DEF=tests/cases/lane_scan_bad.def \
 	openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/scan_case.log 2>&1; \
 	status=$$?; grep '^FAIL  scan\|^floorplan check' $(BUILD)/scan_case.log; \
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL  scan_chains' $(BUILD)/scan_case.log; then \

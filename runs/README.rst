@@ -300,6 +300,16 @@ placement wire estimates. Area is the level's die.
      - as 030
      - as 030
      - 5,482,817 (top), 1,175,321 (lane)
+   * - `033 <033-4k-lane-trial.rst>`_
+     - b0f64a7
+     - iqc_lane_4k at 8.68 ns, trial with the 1024x32 macros
+     - routed to GDS with its views; sign-off's slack and electrical checks
+     - \+0.183 (read path into the A capture flops)
+     - 0
+     - \+0.031
+     - 0
+     - 0
+     - 1,756,901 (890.40 x 1,973.16)
    * - `034 <034-4k-top-trial.rst>`_
      - 3b1a30c
      - maribo_iqc_4k at 8.68 ns with the 4K lane's first views, trial
@@ -326,5 +336,6 @@ release 2.0's power by window and unit with the lane's power under routed delays
 `028 <028-power-baseline.rst>`_, tries its gates and flow changes in `029 <029-trial-gating.rst>`_ and
 is released in `030 <030-release-2.1.rst>`_; the lane's corridor at placement is traced and tried in
 `031 <031-lane-corridor.rst>`_. Release 3.0 adds the 4K product from the same source, and the base is
-held to release 2.1 byte for byte in `032 <032-base-identity.rst>`_. The 4K top's band is judged
+held to release 2.1 byte for byte in `032 <032-base-identity.rst>`_. The 4K lane's first layouts, with
+its read paths and macro clocks, are in `033 <033-4k-lane-trial.rst>`_, and the 4K top's band is judged
 and the top first taken to GDS in `034 <034-4k-top-trial.rst>`_.
