@@ -146,18 +146,30 @@ Layout 5 passes the floorplan check on its placement and the layout check on its
      - 0.10 to 0.25 ns before the registers' mean, slew 0.05 ns (A, B) and 0.11 ns (spur, on
        ``sg13g2_buf_1``) at slow
 
-The full sign-off run on layout 5 (``signoff run signoff/iqc_lane_4k.toml``, 9.5 minutes) passes
-every check of the layout, timing and netlist: placement, grid, routing, antenna, DRC, LVS, clocks,
-sdc, constrained, exceptions, crossings, equivalence, the RTL comparison, slack, electrical and the
-die goal. It ends in SIGNOFF FAIL on the checks that need the 4K bench, since this branch did not yet
-have the 1024x32 model ``tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv`` nor ``tests/cases/4k``
-(design, bench, coverage, mutants, gatesim, macros, power, ir), and on ``record``, which wants the
-level's row in ``runs/signoff.csv``.
+The full sign-off run on layout 5 (``signoff run signoff/iqc_lane_4k.toml``) first ended in SIGNOFF
+FAIL on every check that needs the 4K bench, since its 1024x32 model and vectors were not yet merged.
+With them (c741f39, 17.8 minutes) every check passes but ``record``, which wants the level's row in
+``runs/signoff.csv`` from a ``--record`` run:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 418 s
+   PASS  drc          3 of 3 items passed, 831 s
+   PASS  gatesim      22 of 22 items passed, 906 s
+   PASS  mutants      2 of 2 items passed, 1064 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: bench_bins_per_cycle=4 bench_latency_cycles=11 bench_mbist_cycles=10283 synth_cells=11458
+   die_area_um2=1.7569e+06 cell_area_um2=2.0686e+05 power_mw=26.354 period_ns=8.68 setup_slack_ns=0.18289
+   hold_slack_ns=0.031271
+   SIGNOFF FAIL iqc_lane_4k (not signed off): 29 passed; failed: record
+
+The stitched netlist is also equal to the RTL (``make PRODUCT=4k build/flow/iqc_lane_4k/equiv.txt``),
+and the early checks pass on the placement.
 
 What is open
 ------------
 
-The top has not
-been laid out with this lane, so the lane's ports, the 0.3 ns of top wire in the ``scan_in`` budget
-and the lanes' clock means against the top's are not yet checked by flat timing. No netlist
-simulation, drop analysis or power run was made on the 4K lane here.
+The level has no row in ``runs/signoff.csv`` yet. The top has not been laid out with this lane, so
+the lane's ports, the 0.3 ns of top wire in the ``scan_in`` budget and the lanes' clock means against
+the top's are not yet checked by flat timing, and the hand-off views and netlist runs of the 4K are
+still to come. The A macro's beat read, one stage early, is the lane's worst path.

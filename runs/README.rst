@@ -293,7 +293,7 @@ placement wire estimates. Area is the level's die.
    * - `033 <033-4k-lane-trial.rst>`_
      - b0f64a7
      - iqc_lane_4k at 8.68 ns, trial with the 1024x32 macros
-     - routed to GDS with its views; sign-off's slack and electrical checks
+     - routed to GDS with its views; full sign-off, every check passing but the record row
      - \+0.183 (read path into the A capture flops)
      - 0
      - \+0.031
