@@ -407,20 +407,10 @@ clean-flow:
 # Bench in the simulator, every test of the design description or TESTS.
 # PRODUCT=4k runs the 4K's bench: its design description, define, lane SRAM
 # model and vectors, in a folder of its own.
-PRODUCT ?= base
-ifeq ($(PRODUCT),4k)
-BENCH_TOP := maribo_iqc_4k
-BENCH_DEFINES := $(call simulate_define,IQC_4K)
-BENCH_SRAM := RM_IHPSG13_2P_1024x32_c2_bm_bist
-SIM_BUILD := build/sim-4k
-else ifeq ($(PRODUCT),base)
-BENCH_TOP := maribo_iqc
-BENCH_DEFINES :=
-BENCH_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
-SIM_BUILD := build/sim
-else
-$(error PRODUCT is base or 4k, not $(PRODUCT))
-endif
+BENCH_TOP := $(TOP)
+BENCH_DEFINES := $(if $(PRODUCT_DEFINES),$(call simulate_define,$(PRODUCT_DEFINES)))
+BENCH_SRAM := $(LANE_SRAM)
+SIM_BUILD := build/sim$(PRODUCT_SUFFIX)
 
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
