@@ -33,8 +33,9 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
 
   assign A_DOUT = netlist_macro_pkg::unknown_outputs ? 'x : a_data;
 
-  function automatic logic [63:0] stuck(input logic [5:0] address, input logic [63:0] data);
-    if (netlist_macro_pkg::is_target(name) && int'(address) == netlist_macro_pkg::stuck_address)
+  function automatic logic [63:0] stuck(input logic [5:0] address, input logic [63:0] data, input bit read);
+    if (netlist_macro_pkg::is_target(name) && int'(address) == netlist_macro_pkg::stuck_address &&
+        netlist_macro_pkg::stuck_shows(read))
       data[netlist_macro_pkg::stuck_bit % 64] = netlist_macro_pkg::stuck_value;
     return data;
   endfunction
@@ -57,12 +58,12 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   always @(posedge a_clock) begin
     logic [63:0] data;
     if (a_men && a_wen) begin
-      data = stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));
+      data = stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm), 1'b0);
       memory[a_addr] <= data;
       if (a_ren)
         a_data <= data;
     end else if (a_men && a_ren) begin
-      a_data <= stuck(a_addr, memory[a_addr]);
+      a_data <= stuck(a_addr, memory[a_addr], 1'b1);
     end
   end
 

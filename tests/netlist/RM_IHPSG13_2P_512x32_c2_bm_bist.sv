@@ -52,8 +52,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   assign A_DOUT = netlist_macro_pkg::unknown_outputs ? 'x : a_data;
   assign B_DOUT = netlist_macro_pkg::unknown_outputs ? 'x : b_data;
 
-  function automatic logic [31:0] stuck(input logic [8:0] address, input logic [31:0] data);
-    if (netlist_macro_pkg::is_target(name) && int'(address) == netlist_macro_pkg::stuck_address)
+  function automatic logic [31:0] stuck(input logic [8:0] address, input logic [31:0] data, input bit read);
+    if (netlist_macro_pkg::is_target(name) && int'(address) == netlist_macro_pkg::stuck_address &&
+        netlist_macro_pkg::stuck_shows(read))
       data[netlist_macro_pkg::stuck_bit % 32] = netlist_macro_pkg::stuck_value;
     return data;
   endfunction
@@ -88,24 +89,24 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   always @(posedge a_clock) begin
     logic [31:0] data;
     if (a_men && a_wen) begin
-      data = stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));
+      data = stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm), 1'b0);
       memory[a_addr] <= data;
       if (a_ren)
         a_data <= data;
     end else if (a_men && a_ren) begin
-      a_data <= stuck(a_addr, memory[a_addr]);
+      a_data <= stuck(a_addr, memory[a_addr], 1'b1);
     end
   end
 
   always @(posedge b_clock) begin
     logic [31:0] data;
     if (b_men && b_wen) begin
-      data = stuck(b_addr, (memory[b_addr] & ~b_bm) | (b_din & b_bm));
+      data = stuck(b_addr, (memory[b_addr] & ~b_bm) | (b_din & b_bm), 1'b0);
       memory[b_addr] <= data;
       if (b_ren)
         b_data <= data;
     end else if (b_men && b_ren) begin
-      b_data <= stuck(b_addr, memory[b_addr]);
+      b_data <= stuck(b_addr, memory[b_addr], 1'b1);
     end
   end
 

@@ -10,6 +10,11 @@ package netlist_macro_pkg;
   int stuck_bit = 0;
   bit stuck_value = 1'b0;
 
+  // With stuck_from_read above 0 the cell is written correctly and reads wrong only from that read of
+  // its word on, so that a run can plant a fault that only the word's last read finds.
+  int stuck_from_read = 0;
+  int stuck_reads = 0;
+
   // Instance paths of every model, registered at time 0
   string instances [$];
 
@@ -18,6 +23,13 @@ package netlist_macro_pkg;
     offset = path.len() - stuck_path.len();
     return stuck_path.len() > 0 && offset >= 0 && path.substr(offset, path.len() - 1) == stuck_path &&
            (offset == 0 || path[offset - 1] == ".");
+  endfunction
+
+  // Whether the stuck cell shows in this access of its word
+  function automatic bit stuck_shows(input bit read);
+    if (read)
+      stuck_reads++;
+    return stuck_from_read == 0 || (read && stuck_reads >= stuck_from_read);
   endfunction
 
 endpackage
