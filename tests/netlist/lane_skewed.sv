@@ -1,13 +1,18 @@
 // Lane with its clock pin delayed, so that the scan shift check sees the lanes' clocks apart
 `timescale 1ns / 1ps
+`ifndef IQC_PRODUCT_SVH
+`include "iqc_product.svh"
+`endif
+
 module iqc_lane_skewed
+  import iqc_pkg::INDEX_WIDTH;
   import iqc_pkg::LANE_SCAN_CHAINS;
 (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        bin_valid,
   input  logic                        bin_frame_start,
-  input  logic [8:0]                  bin_index,
+  input  logic [INDEX_WIDTH-1:0]      bin_index,
   input  logic [31:0]                 bin_data,
   input  logic [31:0]                 bin_image,
   input  logic                        bin_tap,
@@ -20,7 +25,7 @@ module iqc_lane_skewed
   input  logic                        tbl_valid,
   input  logic                        tbl_write,
   input  logic [1:0]                  tbl_select,
-  input  logic [8:0]                  tbl_index,
+  input  logic [INDEX_WIDTH-1:0]      tbl_index,
   input  logic [31:0]                 tbl_wdata,
   output logic                        tbl_rvalid,
   output logic [31:0]                 tbl_rdata,
@@ -41,7 +46,7 @@ module iqc_lane_skewed
   always @(clk)
     lane_clk <= #(skew) clk;
 
-  iqc_lane u_cells (
+  `IQC_LANE u_cells (
     .clk(lane_clk),
     .*
   );

@@ -1,5 +1,8 @@
 // Full MBIST run through the register port, on the RTL or a flat netlist
 `timescale 1ns / 1ps
+`ifndef IQC_PRODUCT_SVH
+`include "iqc_product.svh"
+`endif
 
 module mbist_tb;
   import iqc_pkg::*;
@@ -46,7 +49,7 @@ module mbist_tb;
   logic [31:0] reg_rdata;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  maribo_iqc dut (.*);
+  `IQC_TOP dut (.*);
 
   longint cycle = 0;
 
@@ -127,16 +130,23 @@ module mbist_tb;
     $timeformat(-9, 1, " ns", 12);
 
     // With +stuck=ID a cell of table ID is stuck, and that table's fail bit alone must be set. The
-    // cell moves with the table unless it is given.
+    // cell moves with the table unless it is given, over the whole depth of a lane table.
     stuck = -1;
     void'($value$plusargs("stuck=%d", stuck));
-    stuck_address = (17 + 37 * stuck) % (stuck < 12 ? 512 : 64);
+    stuck_address = stuck < 12 ? (17 + 37 * stuck * (BEATS / 512)) % BEATS : (17 + 37 * stuck) % 64;
     stuck_bit = (5 + 11 * stuck) % (stuck < 12 ? 32 : 64);
     stuck_value = stuck % 2;
     void'($value$plusargs("stuck_address=%d", stuck_address));
     void'($value$plusargs("stuck_bit=%d", stuck_bit));
     void'($value$plusargs("stuck_value=%d", stuck_value));
     expected = stuck < 0 ? '0 : 15'(1 << stuck);
+
+    // With +stuck_last_read the cell reads wrong at its word's last read alone. March C- reads a word
+    // five times a port: ten times in a lane table, over both ports or both passes, and five in a
+    // 64x64 table.
+    if (stuck >= 0 && $test$plusargs("stuck_last_read"))
+      netlist_macro_pkg::stuck_from_read = stuck < 12 ? 10 : 5;
+    void'($value$plusargs("stuck_from_read=%d", netlist_macro_pkg::stuck_from_read));
 
     // Resets, the core reset held for four core cycles
     repeat (4) @(posedge clk);
@@ -157,8 +167,10 @@ module mbist_tb;
         found += netlist_macro_pkg::is_target(netlist_macro_pkg::instances[i]);
       if (found != 1)
         fail($sformatf("%0d SRAM models at %s", found, netlist_macro_pkg::stuck_path));
-      $display("stuck-at-%0d at word %0d bit %0d of table %0d (%s)", stuck_value, stuck_address,
-               stuck_bit, stuck, netlist_macro_pkg::stuck_path);
+      $display("stuck-at-%0d at word %0d bit %0d of table %0d (%s)%s", stuck_value, stuck_address,
+               stuck_bit, stuck, netlist_macro_pkg::stuck_path,
+               netlist_macro_pkg::stuck_from_read > 0
+                   ? $sformatf(", from read %0d of the word", netlist_macro_pkg::stuck_from_read) : "");
     end
     if (netlist_macro_pkg::instances.size() != 15)
       fail($sformatf("%0d SRAM models, expected 15", netlist_macro_pkg::instances.size()));
@@ -183,6 +195,12 @@ module mbist_tb;
       fail($sformatf("MBIST_STATUS %h, expected done with fail bits %h", status, expected));
     if (cycles > CYCLE_LIMIT)
       fail($sformatf("the run took %0d cycles", cycles));
+    if (netlist_macro_pkg::stuck_from_read > 0) begin
+      $display("stuck word read %0d times", netlist_macro_pkg::stuck_reads);
+      if (netlist_macro_pkg::stuck_reads != netlist_macro_pkg::stuck_from_read)
+        fail($sformatf("the stuck word was read %0d times, so its fault was not on the last read alone",
+                       netlist_macro_pkg::stuck_reads));
+    end
 
     if (errors == 0)
       $display("MBIST PASS: fail bits %h", status[14:0]);

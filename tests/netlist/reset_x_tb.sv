@@ -1,5 +1,8 @@
 // Four-state reset check: no control output is unknown once both resets have acted
 `timescale 1ns / 1ps
+`ifndef IQC_PRODUCT_SVH
+`include "iqc_product.svh"
+`endif
 
 module reset_x_tb;
   import iqc_pkg::SCAN_CHAINS;
@@ -45,7 +48,7 @@ module reset_x_tb;
   logic [31:0] reg_rdata;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  maribo_iqc dut (.*);
+  `IQC_TOP dut (.*);
 
   // Lane outputs at the lanes' pins
   logic [LANES-1:0] res_valid;

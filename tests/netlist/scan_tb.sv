@@ -1,5 +1,8 @@
 // Scan shift and scan capture on the stitched netlist, with the lanes' clocks skewed apart
 `timescale 1ns / 1ps
+`ifndef IQC_PRODUCT_SVH
+`include "iqc_product.svh"
+`endif
 
 module scan_tb;
   import iqc_pkg::*;
@@ -36,7 +39,7 @@ module scan_tb;
   logic [31:0] reg_rdata;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  maribo_iqc dut (.*);
+  `IQC_TOP dut (.*);
 
   // Lane clocks 0, 1, 2 and 3 steps late. Lane 0 keeps the top's clock, since the top's flops at
   // the head of a chain feed it with no latch between. With routed delays the lanes are plain
