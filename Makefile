@@ -497,9 +497,12 @@ NETLIST ?= synth
 SCAN_STAGE ?= 5_stitch
 MBIST_STUCK ?= 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 SKEW_PS ?= 700
-NETLIST_MACROS := tests/netlist/netlist_macro_pkg.sv tests/netlist/RM_IHPSG13_2P_512x32_c2_bm_bist.sv \
+NETLIST_MACROS := tests/netlist/netlist_macro_pkg.sv tests/netlist/$(LANE_SRAM).sv \
 	tests/netlist/RM_IHPSG13_1P_64x64_c2_bm_bist.sv
 netlist_pair = $(BUILD)/$(TOP)/$(1).v $(BUILD)/$(LANE)/$(1).v
+
+# The product's defines for every simulation of its netlists
+product_simulate_defines = $(foreach define,$(PRODUCT_DEFINES),$(call simulate_define,$(define)) )
 
 # The final netlists come with final.def, and a stage's netlist with its
 # database.
@@ -510,7 +513,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb ;
 # exit 0 with the bench's PASS line last.
 netlist_sim = mkdir -p $(NETLIST_BUILD)/$(1) && \
 	printf '%s\n' rtl/iqc_pkg.sv $(3) $(CELL_MODELS) tests/netlist/$(2).sv > $(NETLIST_BUILD)/$(1)/files.f && \
-	{ $(SIMULATE_NETLIST) -f $(NETLIST_BUILD)/$(1)/files.f --top $(2) +period_ns=$(CORE_PERIOD) $(4) > $(NETLIST_BUILD)/$(1)/run.log 2>&1; \
+	{ $(SIMULATE_NETLIST) $(product_simulate_defines)-f $(NETLIST_BUILD)/$(1)/files.f --top $(2) +period_ns=$(CORE_PERIOD) $(4) > $(NETLIST_BUILD)/$(1)/run.log 2>&1; \
 	status=$$?; grep -E '^(ERROR|NOTE|MBIST|lanes|stuck|chain|scan|clock)' $(NETLIST_BUILD)/$(1)/run.log | grep -v -E ' (PASS|FAIL)' | head -60; \
 	grep -E ' (PASS|FAIL)' $(NETLIST_BUILD)/$(1)/run.log | tail -1; \
 	[ $$status -eq 0 ] && tail -1 $(NETLIST_BUILD)/$(1)/run.log | grep -q ' PASS'; }
@@ -522,7 +525,7 @@ netlist_case = if ( $(call netlist_sim,$(1),$(2),$(3),$(4)) ); then \
 .PHONY: netlist netlist-cases netlist-tool netlist-reset netlist-mbist netlist-shift netlist-capture \
 	netlist-reset-case netlist-mbist-case netlist-shift-case netlist-capture-case
 netlist: netlist-reset netlist-mbist netlist-shift netlist-capture
-netlist-cases: netlist-reset-case netlist-mbist-case netlist-shift-case netlist-capture-case
+netlist-cases: netlist-reset-case netlist-mbist-case netlist-shift-case netlist-capture-case $(LAST_READ_CASE_$(PRODUCT))
 
 netlist-tool:
 	@test -n "$(SIMULATE_NETLIST)" || { echo "SIMULATE_NETLIST, the simulator's netlist command, is not set"; exit 1; }
@@ -540,11 +543,18 @@ netlist-reset-case: netlist-tool $(call netlist_pair,$(NETLIST))
 	@$(call netlist_case,reset-case,reset_x_tb,$(NETLIST_BUILD)/reset-case/top.v $(BUILD)/$(LANE)/$(NETLIST).v $(NETLIST_MACROS))
 
 # MBIST: one clean run, then one with a stuck cell in each listed table, and
-# one with a stuck-at-1 cell in each of MBIST_LAST_WORDS (table:word). Those
-# are top words of a table's last port, which the closing up(r0) reads last:
-# lane 3's spur table and the top's second capture table.
-MBIST_LAST_WORDS ?= 11:511 14:63
-last_word_args = +stuck=$${cell%:*} +stuck_address=$${cell\#*:} +stuck_value=1
+# one with a stuck-at-1 cell in each of MBIST_LAST_WORDS (table:word), a word
+# that the closing r0 element reads last. In the base these are the top words
+# of a table's last port, in lane 3's spur table and the top's second capture
+# table. The 4K's two-port March ends with port B reading word 1022 and port A
+# word 1023 of every lane table, so lane 3 takes one of each. Its cells read
+# wrong at their word's last read alone, since a cell stuck from the start
+# fails the first r0 already.
+MBIST_LAST_WORDS_base := 11:511 14:63
+MBIST_LAST_WORDS_4k := 10:1022 11:1023 14:63
+MBIST_LAST_WORDS ?= $(MBIST_LAST_WORDS_$(PRODUCT))
+LAST_READ_ARG_4k := +stuck_last_read
+last_word_args = +stuck=$${cell%:*} +stuck_address=$${cell\#*:} +stuck_value=1$(if $(LAST_READ_ARG_$(PRODUCT)), $(LAST_READ_ARG_$(PRODUCT)))
 
 netlist-mbist: netlist-tool $(call netlist_pair,$(NETLIST))
 	@echo "MBIST, $(NETLIST) netlists"
@@ -564,6 +574,16 @@ netlist-mbist-case: netlist-tool $(call netlist_pair,$(NETLIST))
 	sed -f tests/cases/netlist_mbist_fail_lost.sed $(BUILD)/$(LANE)/$(NETLIST).v > $(NETLIST_BUILD)/mbist-case/lane.v
 	@$(call netlist_case,mbist-case,mbist_tb,$(BUILD)/$(TOP)/$(NETLIST).v $(NETLIST_BUILD)/mbist-case/lane.v $(NETLIST_MACROS),+stuck=4)
 
+# The 4K's last-word fault planted a read early, from the ninth of its word's
+# ten reads, which the run must refuse as not on the last read alone.
+LAST_READ_CASE_4k := netlist-mbist-last-case
+.PHONY: netlist-mbist-last-case
+netlist-mbist-last-case: netlist-tool $(call netlist_pair,$(NETLIST))
+	@cell=$(lastword $(filter 11:%,$(MBIST_LAST_WORDS))); \
+	$(call netlist_case,mbist-last-case,mbist_tb,$(call netlist_pair,$(NETLIST)) $(NETLIST_MACROS),$(last_word_args) +stuck_from_read=9)
+	@grep -q 'stuck word read 10 times' $(NETLIST_BUILD)/mbist-last-case/run.log \
+	  || { echo "the run failed, but not on the read count"; exit 1; }
+
 # Scan: the stitched netlists with lanes 1 to 3 behind a clock delay. With
 # SCAN_LANES_ONLY=1 the top's synthesized netlist stands in for a top not yet
 # stitched, and only the lanes' segments are shifted and captured.
@@ -572,7 +592,7 @@ SCAN_LANE = $(BUILD)/$(LANE)/$(SCAN_STAGE).v
 SCAN_ARGS = +lane_chains=$(BUILD)/$(LANE)/scan_chains.txt +lane_order=$(BUILD)/$(LANE)/scan_order.txt \
 	$(if $(SCAN_LANES_ONLY),,+top_chains=$(TOP_CHAINS) +top_order=$(TOP_ORDER)) \
 	+skew_ps=$(SKEW_PS)
-skew_lanes = sed -E 's/^( *)iqc_lane u_lane([123]) \(/\1iqc_lane_skewed u_lane\2 (/' $(1) > $(2)
+skew_lanes = sed -E 's/^( *)$(LANE) u_lane([123]) \(/\1iqc_lane_skewed u_lane\2 (/' $(1) > $(2)
 
 scan_files = $(NETLIST_BUILD)/$(1)/top.v $(2) tests/netlist/lane_skewed.sv $(NETLIST_MACROS)
 
@@ -653,7 +673,7 @@ $(SDF_BUILD)/%.sdf: $(SDF_BUILD)/%.sum scripts/write_sdf.tcl scripts/sdf_bist_pa
 sdf_sim = mkdir -p $(SDF_RUNS)/$(1) && \
 	printf '%s\n' rtl/iqc_pkg.sv $(3) $(CELL_MODELS) tests/netlist/$(2).sv > $(SDF_RUNS)/$(1)/files.f && \
 	{ start=$$SECONDS; \
-	$(SIMULATE_SDF) $(call simulate_define,ROUTED_DELAYS) -f $(SDF_RUNS)/$(1)/files.f --top $(2) \
+	$(SIMULATE_SDF) $(product_simulate_defines)$(call simulate_define,ROUTED_DELAYS) -f $(SDF_RUNS)/$(1)/files.f --top $(2) \
 	  $(call sdf_annotate,$(SDF_TRIPLE_$(SDF_CORNER)),$(2).dut,$(5),$(SDF_RUNS)/$(1)/violations.tsv) \
 	  +period_ns=$(CORE_PERIOD) $(4) > $(SDF_RUNS)/$(1)/run.log 2>&1; \
 	status=$$?; echo "$(SDF_CORNER) $(1): $$((SECONDS - start)) s"; \
