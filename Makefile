@@ -521,8 +521,9 @@ netlist_case = if ( $(call netlist_sim,$(1),$(2),$(3),$(4)) ); then \
 	echo "the $(2) check passed a broken netlist"; exit 1; else echo "refused, as it should be"; fi
 
 .PHONY: netlist netlist-cases netlist-tool netlist-reset netlist-mbist netlist-shift netlist-capture \
-	netlist-reset-case netlist-mbist-case netlist-shift-case netlist-capture-case
+	netlist-reset-case netlist-mbist-case netlist-mbist-last-case netlist-shift-case netlist-capture-case
 netlist: netlist-reset netlist-mbist netlist-shift netlist-capture
+LAST_READ_CASE_4k := netlist-mbist-last-case
 netlist-cases: netlist-reset-case netlist-mbist-case netlist-shift-case netlist-capture-case $(LAST_READ_CASE_$(PRODUCT))
 
 netlist-tool:
@@ -574,8 +575,6 @@ netlist-mbist-case: netlist-tool $(call netlist_pair,$(NETLIST))
 
 # The 4K's last-word fault planted a read early, from the ninth of its word's
 # ten reads, which the run must refuse as not on the last read alone.
-LAST_READ_CASE_4k := netlist-mbist-last-case
-.PHONY: netlist-mbist-last-case
 netlist-mbist-last-case: netlist-tool $(call netlist_pair,$(NETLIST))
 	@cell=$(lastword $(filter 11:%,$(MBIST_LAST_WORDS))); \
 	$(call netlist_case,mbist-last-case,mbist_tb,$(call netlist_pair,$(NETLIST)) $(NETLIST_MACROS),$(last_word_args) +stuck_from_read=9)
