@@ -706,9 +706,13 @@ netlist-sdf-capture: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS) $(TOP_CHAI
 # the new period: the same run with CORE_PERIOD=8.68 passes at both corners,
 # since the wire, gate and setup time in front of the capture flop add less
 # than 0.48 ns at slow (at 8.0 ns the fast corner's run passed at 8.138 ns).
+# The 4K lane clocks its macros early, so its case reads at 8.9 ns, late for
+# 8.68 ns at both corners and in time with CORE_PERIOD=9.5.
+SDF_SLOW_READ_base := tests/cases/sdf_mbist_slow_read.sed
+SDF_SLOW_READ_4k := tests/cases/sdf_mbist_slow_read_4k.sed
 netlist-sdf-mbist-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 	@mkdir -p $(SDF_RUNS)/mbist-case
-	sed -f tests/cases/sdf_mbist_slow_read.sed $(SDF_FILE) > $(SDF_RUNS)/mbist-case/case.sdf
+	sed -f $(SDF_SLOW_READ_$(PRODUCT)) $(SDF_FILE) > $(SDF_RUNS)/mbist-case/case.sdf
 	@! cmp -s $(SDF_FILE) $(SDF_RUNS)/mbist-case/case.sdf || { echo "the recipe changed nothing"; exit 1; }
 	@$(call sdf_case,mbist-case,mbist_tb,$(SDF_DESIGN),,$(SDF_RUNS)/mbist-case/case.sdf)
 	@grep -q '^MBIST_STATUS 00010040' $(SDF_RUNS)/mbist-case/run.log || { echo "the run failed, but not on table 6"; exit 1; }
