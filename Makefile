@@ -1823,6 +1823,31 @@ mutant-tests-case: $(foreach test,$(MUTANT_TESTS),$(MUTANT_TEST_BUILD)/$(test)/m
 	[ $$failed -eq 0 ] || exit 1
 	@echo "refused, as it should be"
 
+# Survivors of a product's own draw
+# Sign-off's report of the top names every mutant that the benches miss, and
+# each must be covered by a proof or a directed test above, listed here. The
+# 4K's draw has left none so far. The case plants one more survivor in a
+# copy of the report.
+MUTANT_COVERED_base := 27 94 96 105 107 108
+MUTANT_COVERED_4k :=
+MUTANT_SURVIVORS := $(CHECK_BUILD)/mutant-survivors
+mutant_survivors = mkdir -p $(MUTANT_SURVIVORS) && \
+	python3 scripts/mutant_survivors.py $(1) $(foreach mutant,$(MUTANT_COVERED_$(PRODUCT)),--covered $(mutant)) > $(2); \
+	status=$$?; cat $(2); [ $$status -eq 0 ]
+
+.PHONY: mutant-survivors mutant-survivors-case
+mutant-survivors: scripts/mutant_survivors.py
+	@$(call mutant_survivors,$(TOP_SIGNOFF)/report.json,$(MUTANT_SURVIVORS)/survivors.txt)
+
+mutant-survivors-case: scripts/mutant_survivors.py tests/cases/mutant_report_survivor.py
+	@mkdir -p $(MUTANT_SURVIVORS)/case
+	python3 tests/cases/mutant_report_survivor.py $(TOP_SIGNOFF)/report.json $(MUTANT_SURVIVORS)/case/report.json
+	@if ( $(call mutant_survivors,$(MUTANT_SURVIVORS)/case/report.json,$(MUTANT_SURVIVORS)/case/survivors.txt) ); then \
+	  echo "the check passed a survivor that nothing covers"; exit 1; fi
+	@grep -q '^FAIL  survivor 999 (control) has no proof or test' $(MUTANT_SURVIVORS)/case/survivors.txt \
+	  || { echo "refused for another reason"; exit 1; }
+	@echo "refused, as it should be"
+
 # Two-port March sequencer of the 4K's lanes
 # The unit test runs the sequencer with a behavioural two-port memory and a
 # comparator, clean and with planted faults, and must end in its pass line.
