@@ -1112,10 +1112,20 @@ check-layout-targets-case: $(CHECK_BUILD)/layout.sum
 # Release 2.0 takes release 1.5's place in the chip, so the top must keep
 # the die area and every pin's name, direction, use, layer, shape, place and
 # order. A pin that has to move is listed in PIN_MOVES with its reason.
+# The 4K has a die of its own, so each of its signal pins is held to its
+# edge instead: the edge, the order along it and the distance from the
+# nearer corner, or from the middle for clk and rst_n, which the floorplan
+# keeps on the 0.48 um site grid. Its supply pins are its own grid's.
+ifeq ($(PRODUCT),4k)
+PINS_REFERENCE := flow/maribo_iqc/pins_release_1.5.txt
+PINS_ON_DIE := --on-own-die --centred clk --centred rst_n --centre-tolerance 0.24
+else
 PINS_REFERENCE := flow/$(TOP)/pins_release_1.5.txt
+PINS_ON_DIE :=
+endif
 PIN_MOVES := flow/$(TOP)/pin_moves.txt
 PINS_CHECK := $(CHECK_BUILD)/pins
-pins_check = python3 scripts/check_pins.py --reference $(PINS_REFERENCE) --moves $(PIN_MOVES) $(1) > $(2)
+pins_check = python3 scripts/check_pins.py --reference $(PINS_REFERENCE) --moves $(PIN_MOVES) $(PINS_ON_DIE) $(1) > $(2)
 
 $(CHECK_BUILD)/pins.sum: FORCE
 	@mkdir -p $(@D)
