@@ -812,7 +812,7 @@ POWER_SETTLE_NS := $(shell python3 -c 'print(round(13 * $(CORE_PERIOD), 3))')
 # activity only if the run passed.
 power_sim = mkdir -p $(@D) && printf '%s\n' $(POWER_FILES) > $(@D)/files.f && \
 	{ start=$$SECONDS; \
-	$(1) -f $(@D)/files.f --top maribo_iqc_tb $(call simulate_activity,$@.part,$(POWER_SCOPE)) $(2) \
+	$(1) -f $(@D)/files.f $(BENCH_DEFINES) --top maribo_iqc_tb $(call simulate_activity,$@.part,$(POWER_SCOPE)) $(2) \
 	  +test=workload +period_ns=$(CORE_PERIOD) $(3) > $(@D)/run.log 2>&1; \
 	status=$$?; echo "$(@D): $$((SECONDS - start)) s"; \
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(@D)/run.log | tail -1); echo "$$verdict"; \
@@ -880,7 +880,7 @@ lane-power-delays-sdf-case: $(SDF_BUILD)/typical.sdf $$(POWER_INPUTS) tests/case
 	sed -f tests/cases/sdf_no_delays.sed $< > $(POWER_SDF_CASE)/case.sdf
 	@! cmp -s $< $(POWER_SDF_CASE)/case.sdf || { echo "the recipe changed nothing"; exit 1; }
 	@printf '%s\n' $(POWER_FILES) > $(POWER_SDF_CASE)/files.f
-	@$(SIMULATE_SDF_SHELLS) -f $(POWER_SDF_CASE)/files.f --top maribo_iqc_tb \
+	@$(SIMULATE_SDF_SHELLS) -f $(POWER_SDF_CASE)/files.f $(BENCH_DEFINES) --top maribo_iqc_tb \
 	  $(call sdf_annotate,$(SDF_TRIPLE_typical),maribo_iqc_tb.dut,$(POWER_SDF_CASE)/case.sdf,$(POWER_SDF_CASE)/violations.tsv) \
 	  +test=workload +period_ns=$(CORE_PERIOD) +watchdog_us=2 > $(POWER_SDF_CASE)/run.log 2>&1; \
 	$(call power_timing,$(POWER_SDF_CASE)/case.sdf,$(POWER_SDF_CASE)) && { echo "the judge passed a run without delays"; exit 1; }; \
@@ -1159,7 +1159,8 @@ check-pins-case: $(PINS_CHECK)/$(TOP).txt tests/cases/top_pins_moved.awk
 # taken over the top controller's 640 cycles from the rise of BIST_EN, in
 # which all 15 macros run at once. Power and drop are figured at the typical
 # corner, as sign-off figures them for the workload, and each lane's run
-# reads u_lane0's activity, since all four run the same test.
+# reads u_lane0's activity, since all four run the same test. In the 4K the
+# lanes run both ports of every macro at once in that window.
 MBIST_WINDOW_NS := $(shell python3 -c 'print(round(640 * $(CORE_PERIOD), 3))')
 MBIST_START := mbist_tb/dut/u_wide_tables.u_reference.u_macro/A_BIST_EN
 IR_SUPPLY_V := 1.2
@@ -1172,7 +1173,7 @@ $(CHECK_BUILD)/mbist/window.vcd: $(CHECK_BUILD)/ir.sum $(TOP_NETLIST) scripts/vc
 	@mkdir -p $(@D)
 	@printf '%s\n' rtl/iqc_pkg.sv $(TOP_NETLIST) $(LANE_SIGNOFF)/layout/final.v $(NETLIST_MACROS) $(CELL_MODELS) \
 	  tests/netlist/mbist_tb.sv > $(@D)/files.f
-	@$(SIMULATE_NETLIST) -f $(@D)/files.f --top mbist_tb +period_ns=$(CORE_PERIOD) $(SIMULATE_DUMP) $(@D)/mbist.vcd > $(@D)/run.log 2>&1; \
+	@$(SIMULATE_NETLIST) -f $(@D)/files.f $(BENCH_DEFINES) --top mbist_tb +period_ns=$(CORE_PERIOD) $(SIMULATE_DUMP) $(@D)/mbist.vcd > $(@D)/run.log 2>&1; \
 	status=$$?; verdict=$$(grep -E ' (PASS|FAIL)' $(@D)/run.log | tail -1); echo "$$verdict"; \
 	[ $$status -eq 0 ] && [[ "$$verdict" == "MBIST PASS"* ]] \
 	  || { rm -f $(@D)/mbist.vcd; echo "the MBIST run failed, so it gives no activity"; exit 1; }
@@ -1230,7 +1231,7 @@ $(POWER_BUILD)/signoff.sum: FORCE
 $(POWER_BUILD)/windows.txt: $(POWER_BUILD)/signoff.sum tests/netlist/frames_monitor.sv $(BENCH_FILES) $(BENCH_MODELS)
 	@printf '%s\n' rtl/iqc_pkg.sv $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) $(TOP_SIGNOFF)/layout/final.v \
 	  $(LANE_SIGNOFF)/layout/final.v $(CELL_MODELS) $(filter-out %_pkg.sv,$(BENCH_FILES)) tests/netlist/frames_monitor.sv > $(@D)/workload.f
-	@$(SIMULATE_NETLIST) -f $(@D)/workload.f --top maribo_iqc_tb --top frames_monitor +test=workload +period_ns=$(CORE_PERIOD) \
+	@$(SIMULATE_NETLIST) -f $(@D)/workload.f $(BENCH_DEFINES) --top maribo_iqc_tb --top frames_monitor +test=workload +period_ns=$(CORE_PERIOD) \
 	  > $(@D)/workload.log 2>&1; status=$$?; grep -E '^(workload:|WINDOW|BENCH)' $(@D)/workload.log; \
 	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(@D)/workload.log || { echo "the workload run on the final netlists failed"; exit 1; }
 	@grep '^WINDOW ' $(@D)/workload.log > $@
@@ -1241,7 +1242,7 @@ power_run = mkdir -p $(dir $(2)) && signoff run $(1) --only power --out $(2) -j 
 	[ $$status -eq 0 ] && grep -q '^PASS  power' $(2).log || { echo "the power run of $(1) failed"; exit 1; }
 
 # A configuration is written again only when its text changes.
-power_config = python3 scripts/power_windows.py config --windows $(POWER_BUILD)/windows.txt --out $(1).new $(2) && \
+power_config = python3 scripts/power_windows.py config --windows $(POWER_BUILD)/windows.txt --out $(1).new $(2) $(PRODUCT_OPTION) && \
 	{ cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
 
 $(POWER_BUILD)/configs/$(LANE)-%.toml: $(POWER_BUILD)/windows.txt signoff/power/$(LANE).toml.in scripts/power_windows.py
@@ -1269,7 +1270,8 @@ $(POWER_BUILD)/units/%.tsv: $(POWER_BUILD)/runs/%/report.json scripts/power_unit
 
 # Summary and check: runs folder, units folder, output
 power_summary = python3 scripts/power_windows.py summary --windows $(POWER_BUILD)/windows.txt --lane-signoff $(LANE_SIGNOFF) \
-	--top-signoff $(TOP_SIGNOFF) --runs $(1) --units $(2) --period-ns $(CORE_PERIOD) --tolerance-pct $(POWER_TOLERANCE_PCT) --out $(3)
+	--top-signoff $(TOP_SIGNOFF) --runs $(1) --units $(2) --period-ns $(CORE_PERIOD) --tolerance-pct $(POWER_TOLERANCE_PCT) --out $(3) \
+	$(PRODUCT_OPTION)
 
 .PHONY: power-windows power-windows-case
 power-windows: $(POWER_RUNS) $(POWER_UNITS) scripts/power_windows.py
@@ -1290,9 +1292,9 @@ power-windows-case: $(POWER_RUNS) $(POWER_UNITS) scripts/power_windows.py tests/
 	@for table in $(filter-out %/$(TOP)-frames.tsv,$(POWER_UNITS)); do ln -s $(CURDIR)/$$table $(POWER_CASE)/units/; done
 	@if $(call power_summary,$(POWER_CASE)/runs,$(POWER_CASE)/units,$(POWER_CASE)/summary.txt); then \
 	  echo "the check passed windows that miss the whole run"; exit 1; fi
-	@grep -E '^FAIL  maribo_iqc(,| frames:)' $(POWER_CASE)/summary.txt
-	@grep -q '^FAIL  maribo_iqc frames: lanes count' $(POWER_CASE)/summary.txt \
-	  && grep -q '^FAIL  maribo_iqc, the block: frames and rest weighted' $(POWER_CASE)/summary.txt \
+	@grep -E '^FAIL  $(TOP)(,| frames:)' $(POWER_CASE)/summary.txt
+	@grep -q '^FAIL  $(TOP) frames: lanes count' $(POWER_CASE)/summary.txt \
+	  && grep -q '^FAIL  $(TOP), the block: frames and rest weighted' $(POWER_CASE)/summary.txt \
 	  || { echo "refused for another reason"; exit 1; }
 	@echo "refused, as it should be"
 
@@ -1300,8 +1302,8 @@ power-windows-case: $(POWER_RUNS) $(POWER_UNITS) scripts/power_windows.py tests/
 # scan order, from the final layout's scan reports and DEFs, the constraints,
 # and the MBIST runs of the bench on the RTL and of the netlist bench on the
 # final netlists. The runs are remade whenever what they simulate changes.
-TEST_DESCRIPTION := doc/test_description.rst
-TEST_SCAN_ORDER := doc/test_scan_order.txt
+TEST_DESCRIPTION := $(GENERATED)/test_description.rst
+TEST_SCAN_ORDER := $(GENERATED)/test_scan_order.txt
 TEST_BUILD := build/test_description$(PRODUCT_SUFFIX)
 TEST_BENCH_LOGS := $(SIM_BUILD)/mbist.log $(SIM_BUILD)/mbist_faults.log
 TEST_NETLIST_LOG := $(NETLIST_BUILD)/mbist-final/run.log

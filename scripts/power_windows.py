@@ -7,8 +7,8 @@ import json
 import os
 import sys
 
-LANE = "iqc_lane"
-TOP = "maribo_iqc"
+PRODUCTS = {"base": ("iqc_lane", "maribo_iqc"), "4k": ("iqc_lane_4k", "maribo_iqc_4k")}
+LANE, TOP = PRODUCTS["base"]
 LANES = 4
 WINDOWS = ("frames", "before", "after")
 CLASSES = ("clock", "sequential", "combinational", "macro", "internal", "switching", "leakage")
@@ -165,9 +165,9 @@ def summary(arguments):
               f"{TOP} {window}: lanes count {lanes:.4f} mW, {LANES} x the lane's {runs[LANE][window]['power']:.4f} mW")
 
     # Frames and rest weighted by length against the whole run
-    for level, name, value in ((LANE, "iqc_lane", lambda run: run["power"]),
-                               (TOP, "maribo_iqc, the block", lambda run: run["power"]),
-                               (TOP, "maribo_iqc, own instances",
+    for level, name, value in ((LANE, LANE, lambda run: run["power"]),
+                               (TOP, f"{TOP}, the block", lambda run: run["power"]),
+                               (TOP, f"{TOP}, own instances",
                                 lambda run: run["internal"] + run["switching"] + run["leakage"])):
         frames, rest, whole = runs[level]["frames"], runs[level]["rest"], runs[level]["whole"]
         total = (value(frames) * frames["ns"] + value(rest) * rest["ns"]) / (frames["ns"] + rest["ns"])
@@ -278,15 +278,17 @@ def summary(arguments):
 
 
 def main():
+    global LANE, TOP
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
     config = commands.add_parser("config", help="a window's configuration from its template")
     config.add_argument("--template", required=True)
     config.add_argument("--windows", required=True)
-    config.add_argument("--level", required=True, choices=(LANE, TOP))
+    config.add_argument("--level", required=True)
     config.add_argument("--window", required=True, choices=WINDOWS)
     config.add_argument("--lane-report", help="the lane's run of the same window, for the top")
     config.add_argument("--out", required=True)
+    config.add_argument("--product", choices=PRODUCTS, default="base")
     report = commands.add_parser("summary", help="the summary of every window, with its checks")
     report.add_argument("--windows", required=True)
     report.add_argument("--lane-signoff", required=True)
@@ -296,8 +298,12 @@ def main():
     report.add_argument("--period-ns", type=float, required=True)
     report.add_argument("--tolerance-pct", type=float, default=1.0)
     report.add_argument("--out", required=True)
+    report.add_argument("--product", choices=PRODUCTS, default="base")
     arguments = parser.parse_args()
+    LANE, TOP = PRODUCTS[arguments.product]
     if arguments.command == "config":
+        if arguments.level not in (LANE, TOP):
+            sys.exit(f"level {arguments.level} is neither {LANE} nor {TOP}")
         if arguments.level == TOP and not arguments.lane_report:
             sys.exit("the top's window needs the lane's run of the same window")
         write_config(arguments)

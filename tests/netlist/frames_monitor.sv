@@ -3,6 +3,15 @@
 
 module frames_monitor;
 
+  // Level names of the product
+`ifdef IQC_4K
+  localparam string TOP = "maribo_iqc_4k";
+  localparam string LANE = "iqc_lane_4k";
+`else
+  localparam string TOP = "maribo_iqc";
+  localparam string LANE = "iqc_lane";
+`endif
+
   // Each signal is sampled half a cycle away from its change, to avoid racing the netlist: the
   // bench drives the top's inputs at falling edges, the top drives the lanes' inputs and every
   // output at rising edges. A window runs from the rising edge that opens the cycle of the first
@@ -36,8 +45,8 @@ module frames_monitor;
   end
 
   final begin
-    $display("WINDOW maribo_iqc %.3f %.3f", top_from, top_to);
-    $display("WINDOW iqc_lane %.3f %.3f", lane_from, lane_to);
+    $display("WINDOW %s %.3f %.3f", TOP, top_from, top_to);
+    $display("WINDOW %s %.3f %.3f", LANE, lane_from, lane_to);
     $display("WINDOW end %.3f", $realtime);
   end
 
