@@ -1530,7 +1530,7 @@ $(VIEW_CHECK)/timing/view_%.txt: $(TOP_VIEWS)/$(TOP)_%.lib scripts/port_timing.t
 $(VIEW_CHECK)/timing/flat_%.txt: $(VIEW_CHECK)/signoff.sum scripts/port_timing.tcl
 	@$(call port_timing,flat,PORT_LIBERTY="$(liberty_$*)" \
 	  PORT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v PORT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner_$*).spef \
-	  PORT_LANE_NETLIST=build/signoff/$(LANE)/layout/final.v PORT_LANE_SPEF=build/signoff/$(LANE)/parasitics/$(corner_$*).spef)
+	  PORT_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v PORT_LANE_SPEF=$(LANE_SIGNOFF)/parasitics/$(corner_$*).spef)
 
 port_compare = python3 scripts/compare_port_timing.py $(1) $(2) --corner $(3) --tolerance-ps $(VIEW_TIMING_PS) \
 	--tolerance-pct $(VIEW_TIMING_PCT) --report $(4) > $(5) 2>&1; \

@@ -12,7 +12,7 @@ for {set i 0} {$i < 10000} {incr i} {
 
 set lanes {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "iqc_lane"} {
+    if {[[$inst getMaster] isBlock] && [string match u_lane* [$inst getName]]} {
         lappend lanes [list [[$inst getBBox] xMin] $inst]
     }
 }
