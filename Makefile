@@ -901,6 +901,21 @@ LANE_SIGNOFF ?= build/signoff/$(LANE)
 TOP_SIGNOFF ?= build/signoff/$(TOP)
 include tests/cases/check_limits_tight.mk
 
+# Product
+# The 4K's generated documents stand in doc/4k beside the base's, and the
+# scripts that write them take the product. The base's mutant draw leaves
+# survivors that proofs and directed tests cover. The 4K's survivors are
+# read from sign-off's report of its top, and each must be covered here.
+ifeq ($(PRODUCT),4k)
+GENERATED := doc/4k
+PRODUCT_OPTION := --product 4k
+MUTANT_CHECKS := mutant-survivors
+else
+GENERATED := doc
+PRODUCT_OPTION :=
+MUTANT_CHECKS := mutant-proofs mutant-tests
+endif
+
 # Limits
 # The port budgets count from the mean clock arrival, so a register far from
 # its level's mean, or a lane whose mean sits off the top's, spends budget
@@ -937,9 +952,9 @@ TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 .PHONY: checks checks-cases check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist \
 	check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case
 checks: check-flat-timing check-skew check-slew check-layout-targets check-pins check-ir-mbist check-lane-budgets \
-	mutant-proofs mutant-tests product-proofs timing-correlation docs-current
+	$(MUTANT_CHECKS) product-proofs timing-correlation docs-current
 checks-cases: check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-pins-case check-ir-mbist-case \
-	check-lane-budgets-case lane-budgets-case mutant-proofs-case mutant-tests-case product-proofs-case timing-correlation-case \
+	check-lane-budgets-case lane-budgets-case $(addsuffix -case,$(MUTANT_CHECKS)) product-proofs-case timing-correlation-case \
 	docs-current-case sim-cases
 
 # Input stamps, rewritten only when the content of the files changes, so that
@@ -1313,7 +1328,7 @@ test_description = python3 scripts/test_description.py \
 	--top-chains $(3) --top-order $(TOP_ORDER) --top-def $(4) \
 	--sdc constraints/$(TOP).sdc --signoff signoff/$(TOP).toml \
 	--bench-mbist $(SIM_BUILD)/mbist.log --bench-faults $(SIM_BUILD)/mbist_faults.log \
-	--netlist-mbist $(TEST_NETLIST_LOG) --netlist-stuck $(TEST_STUCK_LOGS) --out $(5) --order-out $(6)
+	--netlist-mbist $(TEST_NETLIST_LOG) --netlist-stuck $(TEST_STUCK_LOGS) --out $(5) --order-out $(6) $(PRODUCT_OPTION)
 TEST_INPUTS := $(BUILD)/$(LANE)/scan_chains.txt $(BUILD)/$(LANE)/scan_order.txt $(BUILD)/$(LANE)/final.def \
 	$(TOP_CHAINS) $(TOP_ORDER) $(BUILD)/$(TOP)/final.def \
 	$(TEST_BENCH_LOGS) $(TEST_NETLIST_LOG) $(TEST_STUCK_LOGS)
@@ -1362,7 +1377,7 @@ test-description-case: scripts/test_description.py $(TEST_INPUTS)
 LANE_PORT_GROUPS := bin_ res_ tap_ tbl_ bist_ cfg_ rst_n scan_in scan_out scan_en test_mode clk
 LANE_BUDGETS := $(CHECK_BUILD)/lane_budgets
 LANE_BUDGET_SDC := $(foreach m,$(FLAT_MODES),$(LANE_BUDGETS)/sdc/$(m).sdc)
-lane_budgets = python3 scripts/lane_budgets.py $(1) --groups "$(LANE_PORT_GROUPS)" --modes "$(FLAT_MODES)" $(2)
+lane_budgets = python3 scripts/lane_budgets.py $(1) --groups "$(LANE_PORT_GROUPS)" --modes "$(FLAT_MODES)" $(2) $(PRODUCT_OPTION)
 
 # The lane's constraints in one mode, as the timer reads them
 budget_read = mkdir -p $(dir $(1)) && BUDGET_MODE=$(2) BUDGET_SDC=$(3) BUDGET_OUT=$(1) BUDGET_LANE=$(LANE) \
@@ -1375,7 +1390,7 @@ $(LANE_BUDGETS)/sdc/%.sdc: constraints/$(LANE).sdc scripts/lane_budgets.tcl $(CH
 
 .PHONY: lane-budgets lane-budgets-case check-lane-budgets check-lane-budgets-case
 lane-budgets: $(FLAT_RUNS) $(LANE_BUDGET_SDC) scripts/lane_budgets.py
-	$(call lane_budgets,table,--budgets $(LANE_BUDGETS)/sdc --flat $(CHECK_BUILD)/flat --out doc/lane_budgets.rst)
+	$(call lane_budgets,table,--budgets $(LANE_BUDGETS)/sdc --flat $(CHECK_BUILD)/flat --out $(GENERATED)/lane_budgets.rst)
 
 # The flat runs' reports with one taken away, with one line cut short, and
 # with a lane pin that falls in no group
@@ -1403,23 +1418,18 @@ lane-budgets-case: $(FLAT_RUNS) $(LANE_BUDGET_SDC) scripts/lane_budgets.py
 
 # The committed table's budgets against the lane's constraints
 check-lane-budgets: $(LANE_BUDGET_SDC) scripts/lane_budgets.py
-	@$(call lane_budgets,check,--budgets $(LANE_BUDGETS)/sdc --doc doc/lane_budgets.rst)
+	@$(call lane_budgets,check,--budgets $(LANE_BUDGETS)/sdc --doc $(GENERATED)/lane_budgets.rst)
 
 # The table against constraints that give the bin_ inputs another budget
 check-lane-budgets-case: $(CHECK_BUILD)/flat.sum scripts/lane_budgets.tcl scripts/lane_budgets.py
 	@for mode in $(FLAT_MODES); do \
 	  $(call budget_read,$(LANE_BUDGETS)/check-case/sdc/$$mode.sdc,$$mode,tests/cases/lane_budgets_changed.sdc) || exit 1; \
 	done
-	@if $(call lane_budgets,check,--budgets $(LANE_BUDGETS)/check-case/sdc --doc doc/lane_budgets.rst) 2> $(LANE_BUDGETS)/check-case/check.log; then \
+	@if $(call lane_budgets,check,--budgets $(LANE_BUDGETS)/check-case/sdc --doc $(GENERATED)/lane_budgets.rst) 2> $(LANE_BUDGETS)/check-case/check.log; then \
 	  echo "the check passed a table that the constraints no longer give"; exit 1; fi
 	@cat $(LANE_BUDGETS)/check-case/check.log
 	@grep -q "differ from the lane's constraints" $(LANE_BUDGETS)/check-case/check.log || { echo "refused for another reason"; exit 1; }
 	@echo "refused, as it should be"
-
-# Scan chain table of the test description, from the flow's chain reports
-.PHONY: scan-table
-scan-table: $(TOP_CHAINS) $(BUILD)/$(LANE)/scan_chains.txt
-	python3 scripts/scan_table.py $^ doc/scan_chains.rst
 
 # Sign-off of both levels from a clean build: the layout to GDS, the sign-off
 # command on the lane and then the top, and the project's own checks. Every
@@ -1476,7 +1486,7 @@ handoff: layout $(TOP_ABSTRACT) $(HANDOFF_SDC)
 	cp $(BUILD)/$(LANE)/scan_chains.txt $(HANDOFF)/$(LANE)_scan_chains.txt
 	cp $(TOP_ORDER) $(HANDOFF)/$(TOP)_scan_order.txt
 	cp $(TOP_CHAINS) $(HANDOFF)/$(TOP)_scan_chains.txt
-	cp doc/lane_budgets.rst doc/test_description.rst doc/test_scan_order.txt $(HANDOFF)/
+	cp $(addprefix $(GENERATED)/,lane_budgets.rst test_description.rst test_scan_order.txt) $(HANDOFF)/
 	@{ echo "# Written by make handoff: the commit that these views were made from"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  changes=$$(git status --porcelain); \
@@ -1972,14 +1982,14 @@ $(DOCS_CHECK)/generated.txt: scripts/test_description.py $(TEST_INPUTS) $(FLAT_R
 	@echo "generated from the final layout" > $@
 
 docs-current: $(DOCS_CHECK)/generated.txt
-	@$(call docs_compare,doc)
+	@$(call docs_compare,$(GENERATED))
 	@echo "generated documents: current"
 
 docs-current-case: $(DOCS_CHECK)/generated.txt
 	@rm -rf $(DOCS_CHECK)/case && mkdir -p $(DOCS_CHECK)/case
-	@cp $(addprefix doc/,$(GENERATED_DOCS)) $(DOCS_CHECK)/case/
+	@cp $(addprefix $(GENERATED)/,$(GENERATED_DOCS)) $(DOCS_CHECK)/case/
 	@sed -i '3s/^\([0-9]*\) \([0-9]*\) /\1 9\2 /' $(DOCS_CHECK)/case/test_scan_order.txt
-	@! cmp -s doc/test_scan_order.txt $(DOCS_CHECK)/case/test_scan_order.txt || { echo "the recipe changed nothing"; exit 1; }
+	@! cmp -s $(GENERATED)/test_scan_order.txt $(DOCS_CHECK)/case/test_scan_order.txt || { echo "the recipe changed nothing"; exit 1; }
 	@if ( $(call docs_compare,$(DOCS_CHECK)/case) ); then echo "the check passed a changed scan order"; exit 1; fi
 	@echo "refused, as it should be"
 
