@@ -219,6 +219,7 @@ def write_table(args, groups, modes):
     for section in sections:
         out += section + ['']
     text = '\n'.join(out).rstrip() + '\n'
+    os.makedirs(os.path.dirname(args.out) or '.', exist_ok=True)
     with open(args.out, 'w') as table_file:
         table_file.write(text)
     print(f'wrote {args.out}: {len(modes)} modes, {len(lanes_seen)} lanes, top {data}')
