@@ -846,7 +846,7 @@ POWER_SETTLE_NS := $(shell python3 -c 'print(round(13 * $(CORE_PERIOD), 3))')
 # activity only if the run passed.
 power_sim = mkdir -p $(@D) && printf '%s\n' $(POWER_FILES) > $(@D)/files.f && \
 	{ start=$$SECONDS; \
-	$(1) -f $(@D)/files.f --top maribo_iqc_tb $(call simulate_activity,$@.part,$(POWER_SCOPE)) $(2) \
+	$(1) -f $(@D)/files.f $(BENCH_DEFINES) --top maribo_iqc_tb $(call simulate_activity,$@.part,$(POWER_SCOPE)) $(2) \
 	  +test=workload +period_ns=$(CORE_PERIOD) $(3) > $(@D)/run.log 2>&1; \
 	status=$$?; echo "$(@D): $$((SECONDS - start)) s"; \
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(@D)/run.log | tail -1); echo "$$verdict"; \
@@ -914,7 +914,7 @@ lane-power-delays-sdf-case: $(SDF_BUILD)/typical.sdf $$(POWER_INPUTS) tests/case
 	sed -f tests/cases/sdf_no_delays.sed $< > $(POWER_SDF_CASE)/case.sdf
 	@! cmp -s $< $(POWER_SDF_CASE)/case.sdf || { echo "the recipe changed nothing"; exit 1; }
 	@printf '%s\n' $(POWER_FILES) > $(POWER_SDF_CASE)/files.f
-	@$(SIMULATE_SDF_SHELLS) -f $(POWER_SDF_CASE)/files.f --top maribo_iqc_tb \
+	@$(SIMULATE_SDF_SHELLS) -f $(POWER_SDF_CASE)/files.f $(BENCH_DEFINES) --top maribo_iqc_tb \
 	  $(call sdf_annotate,$(SDF_TRIPLE_typical),maribo_iqc_tb.dut,$(POWER_SDF_CASE)/case.sdf,$(POWER_SDF_CASE)/violations.tsv) \
 	  +test=workload +period_ns=$(CORE_PERIOD) +watchdog_us=2 > $(POWER_SDF_CASE)/run.log 2>&1; \
 	$(call power_timing,$(POWER_SDF_CASE)/case.sdf,$(POWER_SDF_CASE)) && { echo "the judge passed a run without delays"; exit 1; }; \
@@ -934,6 +934,21 @@ CHECK_THREADS ?= 4
 LANE_SIGNOFF ?= build/signoff/$(LANE)
 TOP_SIGNOFF ?= build/signoff/$(TOP)
 include tests/cases/check_limits_tight.mk
+
+# Product
+# The 4K's generated documents stand in doc/4k beside the base's, and the
+# scripts that write them take the product. The base's mutant draw leaves
+# survivors that proofs and directed tests cover. The 4K's survivors are
+# read from sign-off's report of its top, and each must be covered here.
+ifeq ($(PRODUCT),4k)
+GENERATED := doc/4k
+PRODUCT_OPTION := --product 4k
+MUTANT_CHECKS := mutant-survivors
+else
+GENERATED := doc
+PRODUCT_OPTION :=
+MUTANT_CHECKS := mutant-proofs mutant-tests
+endif
 
 # Limits
 # The port budgets count from the mean clock arrival, so a register far from
@@ -971,9 +986,9 @@ TOP_MACRO_LEF := $(call sram_lef,$(TOP_SRAM)) $(LANE_VIEWS)/$(LANE).lef
 .PHONY: checks checks-cases check-flat-timing check-skew check-slew check-layout-targets check-ir-mbist \
 	check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-ir-mbist-case
 checks: check-flat-timing check-skew check-slew check-layout-targets check-pins check-ir-mbist check-lane-budgets \
-	mutant-proofs mutant-tests product-proofs timing-correlation docs-current
+	$(MUTANT_CHECKS) product-proofs timing-correlation docs-current
 checks-cases: check-flat-timing-case check-skew-case check-slew-case check-layout-targets-case check-pins-case check-ir-mbist-case \
-	check-lane-budgets-case lane-budgets-case mutant-proofs-case mutant-tests-case product-proofs-case timing-correlation-case \
+	check-lane-budgets-case lane-budgets-case $(addsuffix -case,$(MUTANT_CHECKS)) product-proofs-case timing-correlation-case \
 	docs-current-case sim-cases
 
 # Input stamps, rewritten only when the content of the files changes, so that
@@ -1146,10 +1161,20 @@ check-layout-targets-case: $(CHECK_BUILD)/layout.sum
 # Release 2.0 takes release 1.5's place in the chip, so the top must keep
 # the die area and every pin's name, direction, use, layer, shape, place and
 # order. A pin that has to move is listed in PIN_MOVES with its reason.
+# The 4K has a die of its own, so each of its signal pins is held to its
+# edge instead: the edge, the order along it and the distance from the
+# nearer corner, or from the middle for clk and rst_n, which the floorplan
+# keeps on the 0.48 um site grid. Its supply pins are its own grid's.
+ifeq ($(PRODUCT),4k)
+PINS_REFERENCE := flow/maribo_iqc/pins_release_1.5.txt
+PINS_ON_DIE := --on-own-die --centred clk --centred rst_n --centre-tolerance 0.24
+else
 PINS_REFERENCE := flow/$(TOP)/pins_release_1.5.txt
+PINS_ON_DIE :=
+endif
 PIN_MOVES := flow/$(TOP)/pin_moves.txt
 PINS_CHECK := $(CHECK_BUILD)/pins
-pins_check = python3 scripts/check_pins.py --reference $(PINS_REFERENCE) --moves $(PIN_MOVES) $(1) > $(2)
+pins_check = python3 scripts/check_pins.py --reference $(PINS_REFERENCE) --moves $(PIN_MOVES) $(PINS_ON_DIE) $(1) > $(2)
 
 $(CHECK_BUILD)/pins.sum: FORCE
 	@mkdir -p $(@D)
@@ -1183,7 +1208,8 @@ check-pins-case: $(PINS_CHECK)/$(TOP).txt tests/cases/top_pins_moved.awk
 # taken over the top controller's 640 cycles from the rise of BIST_EN, in
 # which all 15 macros run at once. Power and drop are figured at the typical
 # corner, as sign-off figures them for the workload, and each lane's run
-# reads u_lane0's activity, since all four run the same test.
+# reads u_lane0's activity, since all four run the same test. In the 4K the
+# lanes run both ports of every macro at once in that window.
 MBIST_WINDOW_NS := $(shell python3 -c 'print(round(640 * $(CORE_PERIOD), 3))')
 MBIST_START := mbist_tb/dut/u_wide_tables.u_reference.u_macro/A_BIST_EN
 IR_SUPPLY_V := 1.2
@@ -1196,7 +1222,7 @@ $(CHECK_BUILD)/mbist/window.vcd: $(CHECK_BUILD)/ir.sum $(TOP_NETLIST) scripts/vc
 	@mkdir -p $(@D)
 	@printf '%s\n' rtl/iqc_pkg.sv $(TOP_NETLIST) $(LANE_SIGNOFF)/layout/final.v $(NETLIST_MACROS) $(CELL_MODELS) \
 	  tests/netlist/mbist_tb.sv > $(@D)/files.f
-	@$(SIMULATE_NETLIST) -f $(@D)/files.f --top mbist_tb +period_ns=$(CORE_PERIOD) $(SIMULATE_DUMP) $(@D)/mbist.vcd > $(@D)/run.log 2>&1; \
+	@$(SIMULATE_NETLIST) -f $(@D)/files.f $(BENCH_DEFINES) --top mbist_tb +period_ns=$(CORE_PERIOD) $(SIMULATE_DUMP) $(@D)/mbist.vcd > $(@D)/run.log 2>&1; \
 	status=$$?; verdict=$$(grep -E ' (PASS|FAIL)' $(@D)/run.log | tail -1); echo "$$verdict"; \
 	[ $$status -eq 0 ] && [[ "$$verdict" == "MBIST PASS"* ]] \
 	  || { rm -f $(@D)/mbist.vcd; echo "the MBIST run failed, so it gives no activity"; exit 1; }
@@ -1254,7 +1280,7 @@ $(POWER_BUILD)/signoff.sum: FORCE
 $(POWER_BUILD)/windows.txt: $(POWER_BUILD)/signoff.sum tests/netlist/frames_monitor.sv $(BENCH_FILES) $(BENCH_MODELS)
 	@printf '%s\n' rtl/iqc_pkg.sv $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MODELS) $(TOP_SIGNOFF)/layout/final.v \
 	  $(LANE_SIGNOFF)/layout/final.v $(CELL_MODELS) $(filter-out %_pkg.sv,$(BENCH_FILES)) tests/netlist/frames_monitor.sv > $(@D)/workload.f
-	@$(SIMULATE_NETLIST) -f $(@D)/workload.f --top maribo_iqc_tb --top frames_monitor +test=workload +period_ns=$(CORE_PERIOD) \
+	@$(SIMULATE_NETLIST) -f $(@D)/workload.f $(BENCH_DEFINES) --top maribo_iqc_tb --top frames_monitor +test=workload +period_ns=$(CORE_PERIOD) \
 	  > $(@D)/workload.log 2>&1; status=$$?; grep -E '^(workload:|WINDOW|BENCH)' $(@D)/workload.log; \
 	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(@D)/workload.log || { echo "the workload run on the final netlists failed"; exit 1; }
 	@grep '^WINDOW ' $(@D)/workload.log > $@
@@ -1265,7 +1291,7 @@ power_run = mkdir -p $(dir $(2)) && signoff run $(1) --only power --out $(2) -j 
 	[ $$status -eq 0 ] && grep -q '^PASS  power' $(2).log || { echo "the power run of $(1) failed"; exit 1; }
 
 # A configuration is written again only when its text changes.
-power_config = python3 scripts/power_windows.py config --windows $(POWER_BUILD)/windows.txt --out $(1).new $(2) && \
+power_config = python3 scripts/power_windows.py config --windows $(POWER_BUILD)/windows.txt --out $(1).new $(2) $(PRODUCT_OPTION) && \
 	{ cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
 
 $(POWER_BUILD)/configs/$(LANE)-%.toml: $(POWER_BUILD)/windows.txt signoff/power/$(LANE).toml.in scripts/power_windows.py
@@ -1293,7 +1319,8 @@ $(POWER_BUILD)/units/%.tsv: $(POWER_BUILD)/runs/%/report.json scripts/power_unit
 
 # Summary and check: runs folder, units folder, output
 power_summary = python3 scripts/power_windows.py summary --windows $(POWER_BUILD)/windows.txt --lane-signoff $(LANE_SIGNOFF) \
-	--top-signoff $(TOP_SIGNOFF) --runs $(1) --units $(2) --period-ns $(CORE_PERIOD) --tolerance-pct $(POWER_TOLERANCE_PCT) --out $(3)
+	--top-signoff $(TOP_SIGNOFF) --runs $(1) --units $(2) --period-ns $(CORE_PERIOD) --tolerance-pct $(POWER_TOLERANCE_PCT) --out $(3) \
+	$(PRODUCT_OPTION)
 
 .PHONY: power-windows power-windows-case
 power-windows: $(POWER_RUNS) $(POWER_UNITS) scripts/power_windows.py
@@ -1314,9 +1341,9 @@ power-windows-case: $(POWER_RUNS) $(POWER_UNITS) scripts/power_windows.py tests/
 	@for table in $(filter-out %/$(TOP)-frames.tsv,$(POWER_UNITS)); do ln -s $(CURDIR)/$$table $(POWER_CASE)/units/; done
 	@if $(call power_summary,$(POWER_CASE)/runs,$(POWER_CASE)/units,$(POWER_CASE)/summary.txt); then \
 	  echo "the check passed windows that miss the whole run"; exit 1; fi
-	@grep -E '^FAIL  maribo_iqc(,| frames:)' $(POWER_CASE)/summary.txt
-	@grep -q '^FAIL  maribo_iqc frames: lanes count' $(POWER_CASE)/summary.txt \
-	  && grep -q '^FAIL  maribo_iqc, the block: frames and rest weighted' $(POWER_CASE)/summary.txt \
+	@grep -E '^FAIL  $(TOP)(,| frames:)' $(POWER_CASE)/summary.txt
+	@grep -q '^FAIL  $(TOP) frames: lanes count' $(POWER_CASE)/summary.txt \
+	  && grep -q '^FAIL  $(TOP), the block: frames and rest weighted' $(POWER_CASE)/summary.txt \
 	  || { echo "refused for another reason"; exit 1; }
 	@echo "refused, as it should be"
 
@@ -1324,8 +1351,8 @@ power-windows-case: $(POWER_RUNS) $(POWER_UNITS) scripts/power_windows.py tests/
 # scan order, from the final layout's scan reports and DEFs, the constraints,
 # and the MBIST runs of the bench on the RTL and of the netlist bench on the
 # final netlists. The runs are remade whenever what they simulate changes.
-TEST_DESCRIPTION := doc/test_description.rst
-TEST_SCAN_ORDER := doc/test_scan_order.txt
+TEST_DESCRIPTION := $(GENERATED)/test_description.rst
+TEST_SCAN_ORDER := $(GENERATED)/test_scan_order.txt
 TEST_BUILD := build/test_description$(PRODUCT_SUFFIX)
 TEST_BENCH_LOGS := $(SIM_BUILD)/mbist.log $(SIM_BUILD)/mbist_faults.log
 TEST_NETLIST_LOG := $(NETLIST_BUILD)/mbist-final/run.log
@@ -1335,7 +1362,7 @@ test_description = python3 scripts/test_description.py \
 	--top-chains $(3) --top-order $(TOP_ORDER) --top-def $(4) \
 	--sdc constraints/$(TOP).sdc --signoff signoff/$(TOP).toml \
 	--bench-mbist $(SIM_BUILD)/mbist.log --bench-faults $(SIM_BUILD)/mbist_faults.log \
-	--netlist-mbist $(TEST_NETLIST_LOG) --netlist-stuck $(TEST_STUCK_LOGS) --out $(5) --order-out $(6)
+	--netlist-mbist $(TEST_NETLIST_LOG) --netlist-stuck $(TEST_STUCK_LOGS) --out $(5) --order-out $(6) $(PRODUCT_OPTION)
 TEST_INPUTS := $(BUILD)/$(LANE)/scan_chains.txt $(BUILD)/$(LANE)/scan_order.txt $(BUILD)/$(LANE)/final.def \
 	$(TOP_CHAINS) $(TOP_ORDER) $(BUILD)/$(TOP)/final.def \
 	$(TEST_BENCH_LOGS) $(TEST_NETLIST_LOG) $(TEST_STUCK_LOGS)
@@ -1384,7 +1411,7 @@ test-description-case: scripts/test_description.py $(TEST_INPUTS)
 LANE_PORT_GROUPS := bin_ res_ tap_ tbl_ bist_ cfg_ rst_n scan_in scan_out scan_en test_mode clk
 LANE_BUDGETS := $(CHECK_BUILD)/lane_budgets
 LANE_BUDGET_SDC := $(foreach m,$(FLAT_MODES),$(LANE_BUDGETS)/sdc/$(m).sdc)
-lane_budgets = python3 scripts/lane_budgets.py $(1) --groups "$(LANE_PORT_GROUPS)" --modes "$(FLAT_MODES)" $(2)
+lane_budgets = python3 scripts/lane_budgets.py $(1) --groups "$(LANE_PORT_GROUPS)" --modes "$(FLAT_MODES)" $(2) $(PRODUCT_OPTION)
 
 # The lane's constraints in one mode, as the timer reads them
 budget_read = mkdir -p $(dir $(1)) && BUDGET_MODE=$(2) BUDGET_SDC=$(3) BUDGET_OUT=$(1) BUDGET_LANE=$(LANE) \
@@ -1397,7 +1424,7 @@ $(LANE_BUDGETS)/sdc/%.sdc: constraints/$(LANE).sdc scripts/lane_budgets.tcl $(CH
 
 .PHONY: lane-budgets lane-budgets-case check-lane-budgets check-lane-budgets-case
 lane-budgets: $(FLAT_RUNS) $(LANE_BUDGET_SDC) scripts/lane_budgets.py
-	$(call lane_budgets,table,--budgets $(LANE_BUDGETS)/sdc --flat $(CHECK_BUILD)/flat --out doc/lane_budgets.rst)
+	$(call lane_budgets,table,--budgets $(LANE_BUDGETS)/sdc --flat $(CHECK_BUILD)/flat --out $(GENERATED)/lane_budgets.rst)
 
 # The flat runs' reports with one taken away, with one line cut short, and
 # with a lane pin that falls in no group
@@ -1425,23 +1452,18 @@ lane-budgets-case: $(FLAT_RUNS) $(LANE_BUDGET_SDC) scripts/lane_budgets.py
 
 # The committed table's budgets against the lane's constraints
 check-lane-budgets: $(LANE_BUDGET_SDC) scripts/lane_budgets.py
-	@$(call lane_budgets,check,--budgets $(LANE_BUDGETS)/sdc --doc doc/lane_budgets.rst)
+	@$(call lane_budgets,check,--budgets $(LANE_BUDGETS)/sdc --doc $(GENERATED)/lane_budgets.rst)
 
 # The table against constraints that give the bin_ inputs another budget
 check-lane-budgets-case: $(CHECK_BUILD)/flat.sum scripts/lane_budgets.tcl scripts/lane_budgets.py
 	@for mode in $(FLAT_MODES); do \
 	  $(call budget_read,$(LANE_BUDGETS)/check-case/sdc/$$mode.sdc,$$mode,tests/cases/lane_budgets_changed.sdc) || exit 1; \
 	done
-	@if $(call lane_budgets,check,--budgets $(LANE_BUDGETS)/check-case/sdc --doc doc/lane_budgets.rst) 2> $(LANE_BUDGETS)/check-case/check.log; then \
+	@if $(call lane_budgets,check,--budgets $(LANE_BUDGETS)/check-case/sdc --doc $(GENERATED)/lane_budgets.rst) 2> $(LANE_BUDGETS)/check-case/check.log; then \
 	  echo "the check passed a table that the constraints no longer give"; exit 1; fi
 	@cat $(LANE_BUDGETS)/check-case/check.log
 	@grep -q "differ from the lane's constraints" $(LANE_BUDGETS)/check-case/check.log || { echo "refused for another reason"; exit 1; }
 	@echo "refused, as it should be"
-
-# Scan chain table of the test description, from the flow's chain reports
-.PHONY: scan-table
-scan-table: $(TOP_CHAINS) $(BUILD)/$(LANE)/scan_chains.txt
-	python3 scripts/scan_table.py $^ doc/scan_chains.rst
 
 # Sign-off of both levels from a clean build: the layout to GDS, the sign-off
 # command on the lane and then the top, and the project's own checks. Every
@@ -1498,7 +1520,7 @@ handoff: layout $(TOP_ABSTRACT) $(HANDOFF_SDC)
 	cp $(BUILD)/$(LANE)/scan_chains.txt $(HANDOFF)/$(LANE)_scan_chains.txt
 	cp $(TOP_ORDER) $(HANDOFF)/$(TOP)_scan_order.txt
 	cp $(TOP_CHAINS) $(HANDOFF)/$(TOP)_scan_chains.txt
-	cp doc/lane_budgets.rst doc/test_description.rst doc/test_scan_order.txt $(HANDOFF)/
+	cp $(addprefix $(GENERATED)/,lane_budgets.rst test_description.rst test_scan_order.txt) $(HANDOFF)/
 	@{ echo "# Written by make handoff: the commit that these views were made from"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  changes=$$(git status --porcelain); \
@@ -1552,7 +1574,7 @@ $(VIEW_CHECK)/timing/view_%.txt: $(TOP_VIEWS)/$(TOP)_%.lib scripts/port_timing.t
 $(VIEW_CHECK)/timing/flat_%.txt: $(VIEW_CHECK)/signoff.sum scripts/port_timing.tcl
 	@$(call port_timing,flat,PORT_LIBERTY="$(liberty_$*)" \
 	  PORT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v PORT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner_$*).spef \
-	  PORT_LANE_NETLIST=build/signoff/$(LANE)/layout/final.v PORT_LANE_SPEF=build/signoff/$(LANE)/parasitics/$(corner_$*).spef)
+	  PORT_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v PORT_LANE_SPEF=$(LANE_SIGNOFF)/parasitics/$(corner_$*).spef)
 
 port_compare = python3 scripts/compare_port_timing.py $(1) $(2) --corner $(3) --tolerance-ps $(VIEW_TIMING_PS) \
 	--tolerance-pct $(VIEW_TIMING_PCT) --report $(4) > $(5) 2>&1; \
@@ -1857,6 +1879,31 @@ mutant-tests-case: $(foreach test,$(MUTANT_TESTS),$(MUTANT_TEST_BUILD)/$(test)/m
 	[ $$failed -eq 0 ] || exit 1
 	@echo "refused, as it should be"
 
+# Survivors of a product's own draw
+# Sign-off's report of the top names every mutant that the benches miss, and
+# each must be covered by a proof or a directed test above, listed here. The
+# 4K's draw has left none so far. The case plants one more survivor in a
+# copy of the report.
+MUTANT_COVERED_base := 27 94 96 105 107 108
+MUTANT_COVERED_4k :=
+MUTANT_SURVIVORS := $(CHECK_BUILD)/mutant-survivors
+mutant_survivors = mkdir -p $(MUTANT_SURVIVORS) && \
+	python3 scripts/mutant_survivors.py $(1) $(foreach mutant,$(MUTANT_COVERED_$(PRODUCT)),--covered $(mutant)) > $(2); \
+	status=$$?; cat $(2); [ $$status -eq 0 ]
+
+.PHONY: mutant-survivors mutant-survivors-case
+mutant-survivors: scripts/mutant_survivors.py
+	@$(call mutant_survivors,$(TOP_SIGNOFF)/report.json,$(MUTANT_SURVIVORS)/survivors.txt)
+
+mutant-survivors-case: scripts/mutant_survivors.py tests/cases/mutant_report_survivor.py
+	@mkdir -p $(MUTANT_SURVIVORS)/case
+	python3 tests/cases/mutant_report_survivor.py $(TOP_SIGNOFF)/report.json $(MUTANT_SURVIVORS)/case/report.json
+	@if ( $(call mutant_survivors,$(MUTANT_SURVIVORS)/case/report.json,$(MUTANT_SURVIVORS)/case/survivors.txt) ); then \
+	  echo "the check passed a survivor that nothing covers"; exit 1; fi
+	@grep -q '^FAIL  survivor 999 (control) has no proof or test' $(MUTANT_SURVIVORS)/case/survivors.txt \
+	  || { echo "refused for another reason"; exit 1; }
+	@echo "refused, as it should be"
+
 # Two-port March sequencer of the 4K's lanes
 # The unit test runs the sequencer with a behavioural two-port memory and a
 # comparator, clean and with planted faults, and must end in its pass line.
@@ -1969,14 +2016,14 @@ $(DOCS_CHECK)/generated.txt: scripts/test_description.py $(TEST_INPUTS) $(FLAT_R
 	@echo "generated from the final layout" > $@
 
 docs-current: $(DOCS_CHECK)/generated.txt
-	@$(call docs_compare,doc)
+	@$(call docs_compare,$(GENERATED))
 	@echo "generated documents: current"
 
 docs-current-case: $(DOCS_CHECK)/generated.txt
 	@rm -rf $(DOCS_CHECK)/case && mkdir -p $(DOCS_CHECK)/case
-	@cp $(addprefix doc/,$(GENERATED_DOCS)) $(DOCS_CHECK)/case/
+	@cp $(addprefix $(GENERATED)/,$(GENERATED_DOCS)) $(DOCS_CHECK)/case/
 	@sed -i '3s/^\([0-9]*\) \([0-9]*\) /\1 9\2 /' $(DOCS_CHECK)/case/test_scan_order.txt
-	@! cmp -s doc/test_scan_order.txt $(DOCS_CHECK)/case/test_scan_order.txt || { echo "the recipe changed nothing"; exit 1; }
+	@! cmp -s $(GENERATED)/test_scan_order.txt $(DOCS_CHECK)/case/test_scan_order.txt || { echo "the recipe changed nothing"; exit 1; }
 	@if ( $(call docs_compare,$(DOCS_CHECK)/case) ); then echo "the check passed a changed scan order"; exit 1; fi
 	@echo "refused, as it should be"
 
