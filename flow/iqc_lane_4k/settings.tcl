@@ -2,16 +2,20 @@
 
 # Floorplan
 # Four lanes side by side give the top its width, so the lane is about
-# 890 um wide for a top near 1.6:1 over the 257 um band. The height is what
-# the die goal of 1,760,000 um2 leaves at that width: 520 rows of 3.78 um
-# and a row of margin at each end give 890.40 x 1,973.16 um
-# (1,756,901 um2). From south to north the core's 1,965.6 um hold the logic
+# 890 um wide for a top near 1.6:1 over the 257 um band. The top's die
+# goal of 7,962,000 um2 at its height of 2,230.20 um leaves 3,570 um for
+# four lanes and three channels of 3.36 um, so a lane is at most 890.0 um
+# wide on the site grid: 889.44 um. A lane of 890.40 um gave a top of
+# 3,571.68 um and 7,965,607 um2, over the goal. The height is what the
+# lane's die goal of 1,760,000 um2 leaves at that width: 520 rows of
+# 3.78 um and a row of margin at each end give 889.44 x 1,973.16 um
+# (1,755,007 um2). From south to north the core's 1,965.6 um hold the logic
 # band (600 um), three 1024x32 macros of 385.37 um (1,156.1 um), four halos
 # of 10 um and the north band, which takes the rest on the row grid
-# (165 um, as in the base lane). The logic band is then 890 x 600 um, a
+# (165 um, as in the base lane). The logic band is then 888 x 600 um, a
 # little more than the base lane's 742 x 712 um for about the same logic.
 # Width and height are rounded up to whole sites and rows.
-set lane_width 889.4
+set lane_width 888.4
 set lane_height 1965.5
 set site_width 0.48
 set row_height 3.78
@@ -33,8 +37,8 @@ set halo 10.0
 set north_pattern u_north.*
 
 # The macros stand against the west edge, and the corridor east of them is
-# what the lane's width leaves beside the 685.49 um macros: 204 um, with
-# 425 tracks on each of Metal2 and Metal4. The placed lane has about 200
+# what the lane's width leaves beside the 685.49 um macros: 203 um, with
+# 423 tracks on each of Metal2 and Metal4. The placed lane has about 200
 # nets between the two bands, under a quarter of those tracks, so the
 # corridor stays free of rows beside the A and B pair, as in the base lane,
 # and only kept thin of cells beside the north macro.
