@@ -725,9 +725,11 @@ SDF_SETTLE_NS_scan_tb := 0
 SDF_OUTPUT_PINS := 179
 
 .PHONY: netlist-sdf netlist-sdf-cases netlist-sdf-tool netlist-sdf-mbist netlist-sdf-capture \
-	netlist-sdf-mbist-case netlist-sdf-capture-case netlist-sdf-capture-cycle-case
+	netlist-sdf-mbist-case netlist-sdf-capture-case netlist-sdf-capture-cycle-case netlist-sdf-capture-early-case
 netlist-sdf: netlist-sdf-mbist netlist-sdf-capture
-netlist-sdf-cases: netlist-sdf-mbist-case netlist-sdf-capture-case netlist-sdf-capture-cycle-case
+SCAN_EN_EARLY_CASE_4k_slow := netlist-sdf-capture-early-case
+netlist-sdf-cases: netlist-sdf-mbist-case netlist-sdf-capture-case netlist-sdf-capture-cycle-case \
+	$(SCAN_EN_EARLY_CASE_$(PRODUCT)_$(SDF_CORNER))
 
 netlist-sdf-tool:
 	@test -n "$(SIMULATE_SDF)" || { echo "SIMULATE_SDF, the simulator's command with delays, is not set"; exit 1; }
@@ -739,15 +741,20 @@ $(SDF_BUILD)/%.sum: FORCE
 	  || { echo "the $* SDF needs sign-off's netlists and extraction of both levels"; exit 1; }
 
 # Each SRAM's read path is copied from its functional clock pin to its BIST
-# clock pin, which the kit's timing views leave without one.
+# clock pin, which the kit's timing views leave without one. The same
+# session writes the mean clock arrival of the top's own registers (.arrival).
 $(SDF_BUILD)/%.sdf: $(SDF_BUILD)/%.sum scripts/write_sdf.tcl scripts/sdf_bist_paths.py
 	SDF_TOP=$(TOP) SDF_LANE=$(LANE) SDF_LIBERTY="$(liberty_$*)" \
 	SDF_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v SDF_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v \
 	SDF_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner_$*).spef SDF_LANE_SPEF=$(LANE_SIGNOFF)/parasitics/$(corner_$*).spef \
-	SDF_OUT=$(@D)/$*.sta.sdf sta -no_splash -exit -threads $(CHECK_THREADS) scripts/write_sdf.tcl > $(@D)/$*.log 2>&1; \
+	SDF_OUT=$(@D)/$*.sta.sdf SDF_ARRIVAL_OUT=$(@D)/$*.arrival \
+	sta -no_splash -exit -threads $(CHECK_THREADS) scripts/write_sdf.tcl > $(@D)/$*.log 2>&1; \
 	grep -q '^sdf written' $(@D)/$*.log || { tail -20 $(@D)/$*.log; echo "the $* SDF was not written"; exit 1; }
+	grep '^clock arrival written' $(@D)/$*.log || { tail -20 $(@D)/$*.log; echo "the $* clock arrival was not measured"; exit 1; }
 	python3 scripts/sdf_bist_paths.py $(@D)/$*.sta.sdf $@ $(foreach macro,$(LANE_SRAM) $(TOP_SRAM),--macro $(macro))
 	rm -f $(@D)/$*.sta.sdf
+$(SDF_BUILD)/%.arrival: $(SDF_BUILD)/%.sdf
+	@test -s $@ || { echo "no clock arrival beside the $* SDF: remove $< to write both"; exit 1; }
 
 # One simulation with delays: run folder, bench top, design files, plusargs,
 # SDF file. It prints its time, the bench's verdict and the timing checks.
@@ -781,9 +788,14 @@ netlist-sdf-mbist: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 	  $(call sdf_sim,mbist-last$${cell%:*},mbist_tb,$(SDF_DESIGN),$(last_word_args),$(SDF_FILE)) || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
 
-netlist-sdf-capture: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS) $(TOP_CHAINS) $(BUILD)/$(LANE)/scan_chains.txt
+# Scan capture counts the drop of scan_en from the mean clock arrival of the
+# top's own registers at the corner, which the SDF's session measures.
+SDF_ARRIVAL = $(SDF_BUILD)/$(SDF_CORNER).arrival
+SDF_CAPTURE_ARGS = $(SCAN_ARGS) +mode=capture +clock_arrival_ns=$$(cat $(SDF_ARRIVAL))
+
+netlist-sdf-capture: netlist-sdf-tool $(SDF_FILE) $(SDF_ARRIVAL) $(SDF_MACRO_MODELS) $(TOP_CHAINS) $(BUILD)/$(LANE)/scan_chains.txt
 	@echo "scan capture with $(SDF_CORNER) delays"
-	@$(call sdf_sim,capture,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture,$(SDF_FILE))
+	@$(call sdf_sim,capture,scan_tb,$(SDF_DESIGN),$(SDF_CAPTURE_ARGS),$(SDF_FILE))
 
 # Lane 2's table A reads bit 5 at 8.2 ns, so that at the 8.138 ns period its
 # comparator takes the word read a cycle before. The read is late only for
@@ -803,23 +815,35 @@ netlist-sdf-mbist-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 
 # A lane 1 scan flop given a setup time on its scan input of 45 ns, past the
 # 40 ns period, so that every bit shifted into it violates
-netlist-sdf-capture-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
+netlist-sdf-capture-case: netlist-sdf-tool $(SDF_FILE) $(SDF_ARRIVAL) $(SDF_MACRO_MODELS)
 	@mkdir -p $(SDF_RUNS)/capture-case
 	sed -f tests/cases/sdf_capture_slow_shift.sed $(SDF_FILE) > $(SDF_RUNS)/capture-case/case.sdf
 	@! cmp -s $(SDF_FILE) $(SDF_RUNS)/capture-case/case.sdf || { echo "the recipe changed nothing"; exit 1; }
-	@$(call sdf_case,capture-case,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture,$(SDF_RUNS)/capture-case/case.sdf)
+	@$(call sdf_case,capture-case,scan_tb,$(SDF_DESIGN),$(SDF_CAPTURE_ARGS),$(SDF_RUNS)/capture-case/case.sdf)
 	@grep -q 'FAIL at .* SCD of u_lane1.beat_bin\[1\]' $(SDF_RUNS)/capture-case/timing.txt \
 	  || { echo "the run failed, but not on the flop given the long setup time"; exit 1; }
 
 # Lane 1's ar_xi product flops given a setup time on D of 7.5 ns, which the
 # shift cycles meet and the capture cycle at the core period does not
-netlist-sdf-capture-cycle-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
+netlist-sdf-capture-cycle-case: netlist-sdf-tool $(SDF_FILE) $(SDF_ARRIVAL) $(SDF_MACRO_MODELS)
 	@mkdir -p $(SDF_RUNS)/capture-cycle-case
 	sed -f tests/cases/sdf_capture_slow_cycle.sed $(SDF_FILE) > $(SDF_RUNS)/capture-cycle-case/case.sdf
 	@! cmp -s $(SDF_FILE) $(SDF_RUNS)/capture-cycle-case/case.sdf || { echo "the recipe changed nothing"; exit 1; }
-	@$(call sdf_case,capture-cycle-case,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture,$(SDF_RUNS)/capture-cycle-case/case.sdf)
+	@$(call sdf_case,capture-cycle-case,scan_tb,$(SDF_DESIGN),$(SDF_CAPTURE_ARGS),$(SDF_RUNS)/capture-cycle-case/case.sdf)
 	@grep -q 'FAIL at .* D of u_lane1.u_datapath.ar_xi\[' $(SDF_RUNS)/capture-cycle-case/timing.txt \
 	  || { echo "the run failed, but not on the flops given the long setup time"; exit 1; }
+
+# scan_en dropped 1 ns after the clock pin's last shift edge, as the bench
+# once did, on the true SDF. At the 4K's slow corner it then reaches four of
+# the top's flops before that edge does, within their setup time of it. The
+# base's layouts, and the 4K's at fast, have no flop in that window, so the
+# case is listed for the 4K at slow alone.
+netlist-sdf-capture-early-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
+	@test -n "$(SCAN_EN_EARLY_CASE_$(PRODUCT)_$(SDF_CORNER))" \
+	  || { echo "the early scan_en case is defined on the 4K's slow delays (PRODUCT=4k SDF_CORNER=slow)"; exit 1; }
+	@$(call sdf_case,capture-early-case,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture +clock_arrival_ns=0,$(SDF_FILE))
+	@grep -q 'FAIL at .* \$$setup SCE of ' $(SDF_RUNS)/capture-early-case/timing.txt \
+	  || { echo "the run failed, but not on the setup time of scan_en"; exit 1; }
 
 # Lane power with routed delays
 # The locked bench's workload runs on sign-off's netlists of both levels

@@ -243,7 +243,9 @@ The delays come from an SDF that OpenSTA writes from the sign-off extraction. Ev
 timing check in it is applied, the SRAMs' own address, data and enable checks among them. At both
 corners the MBIST run finishes clean, in 10,300 cycles at slow and at fast (releases 1.4 and 1.5), and
 shows the fail bit of each of the 15 tables when that table holds a stuck cell, and capture loads no
-unknown. The timing checks that fire
+unknown. In capture ``scan_en`` falls 1 ns after the mean clock arrival of the top's own registers,
+which the session that writes the SDF measures, because the port budgets count from that mean. The
+timing checks that fire
 are the first flops of the ``reg_clk`` and ``clk`` synchronizers, the first clock edge at the slow
 corner, while reset is still asserted and the nets settle from unknown, and, in shift, the D inputs of
 scan flops, which do not load D then.

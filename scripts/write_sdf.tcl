@@ -34,3 +34,33 @@ report_parasitic_annotation -report_unannotated
 write_sdf -divider / -digits 4 -no_timestamp $::env(SDF_OUT)
 
 puts "sdf written: [llength $lanes] lanes, $::env(SDF_OUT)"
+
+# Mean clock arrival of the top's own registers
+# The port budgets count from this mean, and so does the scan bench's drop
+# of scan_en. The clock is defined only now, with an ideal edge at its pin
+# and no derate, so that the figure is timed with the SDF's own delays.
+create_clock -name clk -period 100 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $lanes [lindex [split $name /] 0]] >= 0} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+        puts "$name has no clock arrival"
+        exit 1
+    }
+    lappend arrivals $arrival
+}
+if {![llength $arrivals]} {
+    puts "$top has no register of its own on clk"
+    exit 1
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set file [open $::env(SDF_ARRIVAL_OUT) w]
+puts $file [format %.3f $mean]
+close $file
+puts [format "clock arrival written: mean %.3f ns over %d registers of %s, %.3f to %.3f" $mean [llength $arrivals] $top \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]

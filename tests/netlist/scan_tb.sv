@@ -257,7 +257,12 @@ module scan_tb;
   // input delay at which the layout times it at the core clock. Falling at half a core period, as the
   // other inputs change, it reached some of lane 0's flops within their setup time of the capture
   // edge on release 1.5's routed netlists.
+  //
+  // With routed delays the 1 ns counts from the mean clock arrival at the top's own registers
+  // (+clock_arrival_ns), as the port budgets do. Counted from the clock pin, scan_en fell before the
+  // last shift edge had reached four of the 4K top's flops at the slow corner.
   localparam realtime SCAN_EN_DELAY = 1.0;
+  real clock_arrival = 0.0;
 
   task automatic apply(input int n, input int capture);
     scan_en = n != capture;
@@ -279,7 +284,7 @@ module scan_tb;
       if (n == capture)
         $display("capture edge at %0.3f ns", $realtime);
       cycle_time = n + 1 == capture ? core_period : PERIOD;
-      apply_time = n + 1 == capture ? 3 * skew_step + SCAN_EN_DELAY : cycle_time / 2;
+      apply_time = n + 1 == capture ? 3 * skew_step + clock_arrival + SCAN_EN_DELAY : cycle_time / 2;
       fork
         #(cycle_time / 2) clk = 1'b0;
         #(apply_time) if (n + 1 < total) apply(n + 1, capture);
@@ -368,7 +373,15 @@ module scan_tb;
       fail("no core clock period for the capture edge, give +period_ns=NS");
       return;
     end
-    if (3 * skew_step + SCAN_EN_DELAY >= core_period) begin
+`ifdef ROUTED_DELAYS
+    if (!$value$plusargs("clock_arrival_ns=%f", clock_arrival)) begin
+      fail("no mean clock arrival to count the drop of scan_en from, give +clock_arrival_ns=NS");
+      return;
+    end
+    $display("scan_en falls %0g ns after the clock pin's last shift edge (clock arrival %0g ns)",
+             clock_arrival + SCAN_EN_DELAY, clock_arrival);
+`endif
+    if (3 * skew_step + clock_arrival + SCAN_EN_DELAY >= core_period) begin
       fail($sformatf("scan_en can't fall between the lanes' last shift edge and the capture edge at %0g ns",
                      core_period));
       return;
