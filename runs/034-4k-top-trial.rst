@@ -140,9 +140,14 @@ die goal.
 Not run
 -------
 
-DRC and LVS of the top: sign-off's deck run reads the lane's own sign-off report, which does not exist
-yet. The GDS holds every shape and cell of the database (sign-off's ``gds/wires`` and ``gds/cells``
-items pass on layout B). Not run either: the full sign-off of either level, flat timing across the
-levels, the drop, power, the netlist checks and the hand-off views. Layout B's lane is an experiment,
-checked at its own level only by the floorplan check, which it passes (57.1% at placement, 207 nets
-on 848 corridor tracks, 24%).
+DRC and LVS of the top did not complete. Sign-off's deck run reads the lane's own report, so on layout
+B the lane's DRC was run first (``--only drc``): clean in 509 s, with the 1024x32 macros as the kit's
+black boxes and density not checked. The top's DRC then ran for 2 h 9 min with 4 jobs beside other
+work on the machine. One of its extra-rule runs was stopped by the kernel for memory at 18 GB, the
+front-end, back-end and one more extra-rule run were ended with it, and no report was written. The parts
+that finished found nothing: the well rules and four extra-rule runs, 0 errors each. The GDS holds every
+shape and cell of the database (sign-off's ``gds/wires`` and ``gds/cells`` items pass on layout B).
+The top's DRC wants a run on its own, with the lane's full sign-off report. Not run either: LVS, the
+full sign-off of either level, flat timing across the levels, the drop, power, the netlist checks and
+the hand-off views. Layout B's lane is an experiment, checked at its own level only by the floorplan
+check, which it passes (57.1% at placement, 207 nets on 848 corridor tracks, 24%), and by the DRC above.

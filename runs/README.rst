@@ -313,7 +313,7 @@ placement wire estimates. Area is the level's die.
    * - `034 <034-4k-top-trial.rst>`_
      - 3b1a30c
      - maribo_iqc_4k at 8.68 ns with the 4K lane's first views, trial
-     - routed to GDS; sign-off's slack, electrical and layout checks, no DRC
+     - routed to GDS; sign-off's slack, electrical and layout checks, DRC not completed
      - \+0.277 (A), +0.188 (B)
      - 0
      - \+0.037 (A), +0.039 (B)
