@@ -115,6 +115,30 @@ dict for {name entry} $moved {
     }
 }
 
+# Lane clocks
+# A lane's registers stand its own tree behind its clk pin, and the top's
+# tree may reach that pin too early for them to meet the top's registers.
+# Where the settings give the lanes' inside latency, buffers go in front of
+# each lane's clk pin until its registers fall no more than the settings'
+# lead before the top's mean.
+if {[info exists lane_clock_insertion]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $lane_master_name} continue
+        set pin [get_pins [$inst getName]/clk]
+        set added 0
+        while {$added < $lane_clock_stages} {
+            set lead [expr {$mean - [get_property $pin arrival_max_rise] - $lane_clock_insertion}]
+            if {$lead <= $lane_clock_lead} break
+            insert_buffer -buffer_cell $lane_clock_buffer -load_pins [list [get_full_name $pin]] \
+                -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
+            estimate_parasitics -placement
+            incr added
+        }
+        set lead [expr {$mean - [get_property $pin arrival_max_rise] - $lane_clock_insertion}]
+        puts [format "lane clock %s: registers %.3f ns before the mean, %d buffers added" [get_full_name $pin] $lead $added]
+    }
+}
+
 report_clock_skew -setup
 report_clock_skew -hold
 report_checks -path_delay max -scenes slow -format slack_only
