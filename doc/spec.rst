@@ -611,9 +611,10 @@ reads and writes every word in every element.
    * - two passes
      - 10,248
 
-With the run control's start and end (23 cycles in the base product) a run takes about 10,270 cycles,
-against the limit of 12,000. The exact figure with the engine idle is fixed by the RTL and printed by
-the bench. The top's controller is the base product's and tests the three 64x64 macros in 640 cycles
+With the run control's start and end (23 cycles, as in the base product) a 4K run with the engine idle
+takes exactly 10,271 cycles, against the limit of 12,000: ``MBIST_STATUS.done`` is set and busy cleared
+in cycle 10,271, counting the cycle in which the start write is executed as cycle 0, as the 4K bench
+prints. The top's controller is the base product's and tests the three 64x64 macros in 640 cycles
 alongside. The base product keeps its port-by-port March and its run of exactly 10,263 cycles.
 
 Note that the write of one word and the read of the next fall in the same cycle. A coupling fault by
@@ -621,7 +622,12 @@ which that write disturbs the word being read is read before it acts, and that w
 the next cycle, so the element cannot see it. Each pass therefore walks the words in an order of its
 own, the position's bits rotated right by one in the first pass and by two in the second, so that
 neighbouring words are never taken in consecutive cycles and no pair of words is consecutive in both
-passes. A down element walks the same order backwards.
+passes. A down element walks the same order backwards. What is left is an idempotent coupling by which
+one port's write forces the word that the other port reads in the same cycle to the written value, in
+the pass in which that port writes: for words 512 apart (consecutive in the first pass, in which
+port B writes) and 256 apart (consecutive in the second, in which port A writes), such a fault of the
+writing port escapes. The unit test of ``iqc_march_dual`` plants these as its listed escapes, and
+catches the same pairs as faults of the cells.
 
 The run must catch each of these faults on either port of any lane macro, each setting that macro's
 fail bit alone:
