@@ -526,6 +526,29 @@ bench_21 = rm -rf $(1) && mkdir -p $(1) && \
 bench-2.1:
 	@$(call bench_21,$(BENCH_21),$(call design_files,maribo_iqc))
 
+# The same bench on the base's final netlists of both levels in place of the
+# RTL, with the cells' models and without their timing, each test as on the
+# RTL. BENCH_21_TESTS picks tests; all of them by default.
+.PHONY: bench-2.1-netlist
+bench-2.1-netlist: SIMULATE_BENCH = $(SIMULATE_NETLIST) --stop-after-errors 1
+bench-2.1-netlist: $(BUILD)/iqc_lane/final.v $(BUILD)/maribo_iqc/final.v
+	@test "$(PRODUCT)" = base || { echo "release 2.1's bench runs on the base product"; exit 1; }
+	@$(call bench_21,$(BENCH_21)-netlist,rtl/iqc_pkg.sv $(BUILD)/iqc_lane/final.v $(BUILD)/maribo_iqc/final.v,$(BENCH_21_TESTS))
+
+# The same bench on a lane netlist whose first exclusive-or is an or must fail
+# its workload test.
+.PHONY: bench-2.1-netlist-case
+bench-2.1-netlist-case: SIMULATE_BENCH = $(SIMULATE_NETLIST) --stop-after-errors 1
+bench-2.1-netlist-case: $(BUILD)/iqc_lane/final.v $(BUILD)/maribo_iqc/final.v
+	@test "$(PRODUCT)" = base || { echo "release 2.1's bench runs on the base product"; exit 1; }
+	@mkdir -p $(BENCH_21)-netlist-case-files
+	sed -f tests/cases/handoff_flat_gate.sed $(BUILD)/iqc_lane/final.v > $(BENCH_21)-netlist-case-files/iqc_lane.v
+	@test "$$(diff $(BUILD)/iqc_lane/final.v $(BENCH_21)-netlist-case-files/iqc_lane.v | grep -c '^>')" -eq 1 \
+	  || { echo "the recipe must change exactly one line of the netlist"; exit 1; }
+	@if $(call bench_21,$(BENCH_21)-netlist-case,rtl/iqc_pkg.sv $(BENCH_21)-netlist-case-files/iqc_lane.v $(BUILD)/maribo_iqc/final.v,workload); \
+	then echo "release 2.1's bench passed the broken netlist"; exit 1; fi; \
+	echo "refused, as it should be"
+
 # The same bench on a copy of the RTL whose MBIST fail bits show before done
 # must fail its mbist_faults test.
 BENCH_21_CASE := $(BENCH_21)-case
