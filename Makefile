@@ -856,15 +856,17 @@ netlist-sdf-capture-cycle-case: netlist-sdf-tool $(SDF_FILE) $(SDF_ARRIVAL) $(SD
 	@grep -q 'FAIL at .* D of u_lane1.u_datapath.ar_xi\[' $(SDF_RUNS)/capture-cycle-case/timing.txt \
 	  || { echo "the run failed, but not on the flops given the long setup time"; exit 1; }
 
-# scan_en dropped 1 ns after the clock pin's last shift edge, as the bench
-# once did, on the true SDF. At the 4K's slow corner it then reaches four of
-# the top's flops before that edge does, within their setup time of it. The
-# base's layouts, and the 4K's at fast, have no flop in that window, so the
-# case is listed for the 4K at slow alone.
+# scan_en dropped with the clock pin's last shift edge, on the true SDF, so
+# that it reaches the top's scan flops before that edge does. The bench once
+# dropped it 1 ns after the pin's edge, which reached four of the top's flops
+# within their setup time on the 4K's first layouts at slow (run 035), and
+# none on the released ones (run 036). The case is listed for the 4K at slow,
+# where it was first found.
+SCAN_EN_EARLY_ARRIVAL_NS := -1
 netlist-sdf-capture-early-case: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 	@test -n "$(SCAN_EN_EARLY_CASE_$(PRODUCT)_$(SDF_CORNER))" \
 	  || { echo "the early scan_en case is defined on the 4K's slow delays (PRODUCT=4k SDF_CORNER=slow)"; exit 1; }
-	@$(call sdf_case,capture-early-case,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture +clock_arrival_ns=0,$(SDF_FILE))
+	@$(call sdf_case,capture-early-case,scan_tb,$(SDF_DESIGN),$(SCAN_ARGS) +mode=capture +clock_arrival_ns=$(SCAN_EN_EARLY_ARRIVAL_NS),$(SDF_FILE))
 	@grep -q 'FAIL at .* \$$setup SCE of ' $(SDF_RUNS)/capture-early-case/timing.txt \
 	  || { echo "the run failed, but not on the setup time of scan_en"; exit 1; }
 
