@@ -483,7 +483,7 @@ Release 3.0: Maribo-IQC 4K
 The plan for the 4,096-point product was reviewed against the requirements and release 2.1's
 specification, RTL, constraints, run records and timing views, and the review found V1 to V4 below.
 L1 to L3 come from release 2.1's records, read again for the new product. The fixes are planned in the
-specification, and each row names the test or run that will show it. No result is claimed here.
+specification, and each row names the test or run that shows it. The results follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -573,3 +573,25 @@ specification, and each row names the test or run that will show it. No result i
      - Status, targets and weaknesses by product, the 4K's measured column left empty until its runs,
        the release table with a product column, and the older weaknesses under their releases.
      - The README, read against runs/ and the release table.
+
+Results of release 3.0:
+
+- V1: the 4K top routed with the 257 um band and no overflow in its trial (run 034) and in every
+  layout since. The utilization check prints the top's own 46.1% with its reason, and the README gives
+  it (run 036).
+- V2: the routed 4K lane clocks its macros 0.18 to 0.19 ns before its registers' mean, and the worst
+  read path meets with +0.234 ns (``make PRODUCT=4k read-paths``); the lane signs off with setup
+  +0.231 ns (run 036). The capture flop without scan was not needed.
+- V3: the 4K's MBIST run takes exactly 10,271 cycles with the engine idle; the 4K bench's planted
+  stuck, address and neighbour coupling faults on each port each set their macro's fail bit alone, as
+  do the 15 stuck cells on the routed netlists at both corners with routed delays (run 036). The unit
+  test of ``iqc_march_dual`` also plants the couplings that the March cannot see, as listed escapes.
+- V4: ``make base-identity`` passes: the base's netlists and DEFs from this source equal those of
+  commit 4c7d405 byte for byte (runs 032 and 036), and the base's release run is in run 037.
+- L1: the 4K's flat timing meets in every mode at both corners, shift setup +1.288 ns with the paths
+  between lanes, and the 4K's lane budgets table matches the 4K lane's constraints (run 036).
+- L2: the 4K lane's corridor holds 217 nets on 846 tracks at placement (26%), and ``make ci``'s
+  floorplan check on the 4K lane passes with no listed row.
+- L3: the README gives status, targets and weaknesses by product, with the older releases' items
+  under Releases.
+

@@ -446,9 +446,8 @@ Maribo-IQC 4K
 Maribo-IQC 4K serves the analyzer with a 4,096-point FFT on the 460.8 MS/s converter. It is one hard
 macro, ``maribo_iqc_4k``, with four ``iqc_lane_4k`` lanes inside, and its modules, GDS cells, abstracts
 and timing views carry those names, so that a chip's library can hold both products. Its function,
-registers, power grid and test protocol are the base product's with the differences below. Until its
-layouts are released, its outline is a target, and its pin places, power and test figures are given
-as they are measured.
+registers, power grid and test protocol are the base product's with the differences below. The
+figures are those of release 3.0's layouts (run 036 of the project's run records).
 
 .. list-table::
    :header-rows: 1
@@ -482,10 +481,10 @@ as they are measured.
      - the same names on the same edges
    * - die
      - 2,978.40 by 1,840.86 um
-     - at most 7,962,000 um2, about 3,570 by 2,230 um (1.60:1), a target
+     - 3,567.84 by 2,230.20 um, 7,957,097 um2 (1.600:1)
    * - MBIST run
      - exactly 10,263 cycles with the engine idle
-     - about 10,270 cycles, at most 12,000
+     - exactly 10,271 cycles with the engine idle, at most 12,000
    * - constraints
      - ``constraints/maribo_iqc.sdc``
      - ``constraints/maribo_iqc_4k.sdc``, by mode as under Constraints
@@ -501,14 +500,14 @@ the chip must take them from the 4K's LEF and not from the base product's.
 The test controller drives the 4K as the base product: the same modes, the same use of ``test_mode``
 and ``scan_en``, the capture pulse one core period after the last shift edge, ``clk`` and ``reg_clk``
 pulsed in separate capture cycles, and the MBIST fail bits read only with ``done``. The MBIST run takes
-about 10,270 cycles, so the controller should allow 12,000 core cycles before it takes a missing
+10,271 cycles with the engine idle, so the controller should allow 12,000 core cycles before it takes a missing
 ``done`` as a failure. The 4K's chain lengths and scan order come from its own layout and its own test
 description.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-This table is filled from the 4K's routed top.
+From the 4K's routed top and lane (``make PRODUCT=4k handoff`` and its checks).
 
 .. list-table::
    :header-rows: 1
@@ -518,31 +517,34 @@ This table is filled from the 4K's routed top.
      - measured
    * - die
      - at most 7,962,000 um2, about 1.6:1
-     -
+     - 3,567.84 by 2,230.20 um, 7,957,097 um2, 1.600:1
    * - lane outline
      - at most 1,760,000 um2, four in one orientation
-     -
+     - 889.44 by 1,973.16 um, 1,755,010 um2, all in orientation N with their origins at x = 0,
+       892.80, 1,785.60 and 2,678.40 um and y = 257.04 um, 3.36 um apart
    * - band
      - 257 um along the south edge
-     -
+     - 257.04 um
    * - ``in_`` pins, west edge
      - the beat input
-     -
+     - on the west edge, in release 1.5's order
    * - ``out_`` pins, east edge
      - the corrected beat
-     -
+     - on the east edge, in release 1.5's order
    * - ``reg_*``, ``clk``, ``rst_n`` and test pins, south edge
      - as in the base product
-     -
+     - on the south edge, in release 1.5's order; all 379 pins checked by ``make PRODUCT=4k
+       check-pins``, and the LEF's 379 pins match the GDS within 5 nm
    * - layers past the die
      - none
-     -
+     - none at either level
 
 Power by window
 ~~~~~~~~~~~~~~~
 
-This table is filled from the 4K's routed netlists at the typical corner, by the base product's method
-(``make PRODUCT=4k power-windows``). No power target is set for the 4K.
+From the 4K's routed netlists at the typical corner, by the base product's method (``make PRODUCT=4k
+power-windows``). No power target is set for the 4K. The top's own column holds its cells and its
+three 64x64 macros.
 
 .. list-table::
    :header-rows: 1
@@ -552,23 +554,23 @@ This table is filled from the 4K's routed netlists at the typical corner, by the
      - the top's own cells (mW)
      - block (mW)
    * - frames, while beats stream
-     -
-     -
-     -
+     - 34.563
+     - 15.102
+     - 153.355
    * - between frames
-     -
-     -
-     -
+     - 2.622
+     - 5.114
+     - 15.601
    * - whole workload run
-     -
-     -
-     -
+     - 26.493
+     - 12.566
+     - 118.536
 
 Test description
 ~~~~~~~~~~~~~~~~
 
-This table is filled from the 4K's final layout and its MBIST runs (``make PRODUCT=4k
-test-description``).
+From the 4K's final layout and its MBIST runs (``make PRODUCT=4k test-description``, and the
+netlist runs with routed delays).
 
 .. list-table::
    :header-rows: 1

@@ -320,6 +320,26 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 7,969,843 (A, over the goal), 7,961,279 (B, lane 889.92 um wide)
+   * - `035 <035-4k-first-full-pass.rst>`_
+     - e456c6b
+     - both 4K levels at 8.68 ns, first full pass
+     - routed and signed off in every mode, flat timing, own and netlist checks
+     - \-0.245 (top), +0.183 (lane)
+     - \-0.245 (top, one endpoint)
+     - \+0.036 (top), +0.031 (lane)
+     - 0
+     - 0
+     - 7,965,607 (top, over the goal), 1,756,901 (lane)
+   * - `036 <036-4k-closure.rst>`_
+     - 5c534fa
+     - both 4K levels at 8.68 ns, closure
+     - signed off with every own, hand-off and netlist check; attempt A failed the clock latency check
+     - \+0.430 (top), +0.231 (lane)
+     - 0
+     - \+0.044 (top), +0.044 (lane)
+     - 0
+     - 0
+     - 7,957,097 (top), 1,755,010 (lane)
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
@@ -338,4 +358,5 @@ is released in `030 <030-release-2.1.rst>`_; the lane's corridor at placement is
 `031 <031-lane-corridor.rst>`_. Release 3.0 adds the 4K product from the same source, and the base is
 held to release 2.1 byte for byte in `032 <032-base-identity.rst>`_. The 4K lane's first layouts, with
 its read paths and macro clocks, are in `033 <033-4k-lane-trial.rst>`_, and the 4K top's band is judged
-and the top first taken to GDS in `034 <034-4k-top-trial.rst>`_.
+and the top first taken to GDS in `034 <034-4k-top-trial.rst>`_. The 4K's first full pass is
+`035 <035-4k-first-full-pass.rst>`_ and its closure `036 <036-4k-closure.rst>`_.

@@ -71,9 +71,20 @@ Maribo-IQC 4K corrects a 4,096-point FFT, four bins per cycle at 115.2 MHz with 
 of 11 cycles. Each lane holds 1,024 bins in three 1024x32 SRAMs, and the top keeps its three 64x64
 SRAMs. It is built from the same source with `make PRODUCT=4k` (*Maribo-IQC specification*, Products).
 
-**Status: in development for release 3.0, neither laid out nor signed off. Every 4K figure below is a
-target. The lane trial at 8.68 ns with the 1024x32 views comes first, then the top trial, and the
-measured column is filled from their runs.**
+**Status: release 3.0. Both 4K levels give SIGNOFF PASS at 8.68 ns, `iqc_lane_4k` with setup
++0.231 ns and hold +0.044 ns and `maribo_iqc_4k` with setup +0.430 ns and hold +0.044 ns, on a die
+of 3,567.84 x 2,230.20 um (7,957,097 um2, 1.600:1) with lanes of 889.44 x 1,973.16 um, and every own,
+hand-off and netlist check of the 4K passes on those layouts, with every bad case refused
+([run 036](runs/036-4k-closure.rst)). The release run from a clean checkout is
+[run 037](runs/037-release-3.0.rst). `signoff/pending` lists no miss of the 4K.**
+
+The first full pass ([run 035](runs/035-4k-first-full-pass.rst)) missed the top's setup by 0.245 ns
+on one endpoint and its die goal by 3,607 um2, with the lanes clocked 0.49 to 0.61 ns before the top.
+The lane was narrowed by a site pair to 889.44 um, and the top's tree now puts two buffers in front of
+each lane's `clk` pin, so that the lanes' registers stand 0.068 to 0.083 ns after the top's at slow.
+The top's own cells and macros fill 46.1% of its band and channels, by design: the band keeps the base
+product's 257 um of routable height (design review V1 of release 3.0), and the lanes carry the
+difference at 57.3%, so that the block as a whole stands at 55.6% of its die.
 
 ## Targets and results
 
@@ -119,34 +130,39 @@ each commit named with the breakdown line or report that called for it.
 
 ### Maribo-IQC 4K
 
+The figures are sign-off's and the own checks' on the layouts that commit 5c534fa builds, signed off in
+run 036 and built again from a clean checkout in run 037.
+
 | target | specification | measured, release 3.0 | run |
 |---|---|---|---|
-| throughput | 4 bins per cycle | | |
-| latency, fixed | at most 12 cycles, 11 planned | | |
-| core clock, setup at the slow corner | 8.68 ns (115.2 MHz), 0.26 ns uncertainty, 5% OCV, extracted | | |
-| 1024x32 read to capture flop | met at slow, with the lane's macros clocked about 0.25 ns early | | |
-| hold at the fast corner | 0.05 ns uncertainty | | |
-| flat timing across both levels | setup and hold met in every mode, the scan paths between lanes included | | |
-| clock insertion delay | every register within 0.3 ns of its level's mean, each lane's mean within 0.3 ns of the top's, the lane's macros included | | |
-| signal transition | at most 2.0 ns | | |
-| hold buffers | under 10% of cell area | | |
-| die area | lane at most 1,760,000 um2, top at most 7,962,000 um2 | | |
-| outline | top about 1.6:1 (plan: 3,570 x 2,230 um, lanes 890 x 1,973 um) | | |
-| die edges | no layer past the die | | |
-| top pins | the base product's 379 pin names on its edges | | |
-| utilization | 56% over the whole block with spares counted, about 57% in a lane and about 46.5% for the top's own cells and macros, since the band keeps the base's 257 um (at 56% it would be 213 um, thinner than the 225 um band that did not route in run 009) | | |
-| spare cells | a group within about 200 um of every cell | | |
-| channels between lanes | at most 25 um | | |
-| lane corridor | at most 80% of its tracks | | |
-| MBIST run | at most 12,000 cycles, every port of 15 macros (about 10,270 planned), with a stuck read bit, an address fault and a neighbour coupling fault on each port each setting that macro's fail bit alone | | |
-| MBIST status | fail bits read with done | | |
-| scan chains | at most 600 flops, 149 in a lane segment | | |
-| IR drop, workload and MBIST | 2% in a lane, 1% at the top, of the nominal 1.20 V | | |
-| DRC and LVS | clean | | |
-| hand-off views | as the base product's, under the 4K's names | | |
-| power by window | recorded by the base product's method, no target | | |
-| `ID` | 0x4934030E | | |
-| size | planned at 23,000 cells a lane and 20,000 at the top, about twice release 2.1's synthesized counts | | |
+| throughput | 4 bins per cycle | 4.0 | [036](runs/036-4k-closure.rst) |
+| latency, fixed | at most 12 cycles, 11 planned | 11 on every beat | [036](runs/036-4k-closure.rst) |
+| core clock, setup at the slow corner | 8.68 ns (115.2 MHz), 0.26 ns uncertainty, 5% OCV, extracted | lane +0.231 ns, top +0.430 ns; `period_ns` 8.68 at both levels | [036](runs/036-4k-closure.rst) |
+| 1024x32 read to capture flop | met at slow, with the lane's macros clocked about 0.25 ns early | met: the routed lane's worst read slack +0.234 to +0.337 ns on the six macro ports, the macros clocked 0.177 to 0.189 ns before the registers' mean (`make PRODUCT=4k read-paths`, the flow's extraction) | [036](runs/036-4k-closure.rst) |
+| hold at the fast corner | 0.05 ns uncertainty | lane +0.044 ns, top +0.044 ns | [036](runs/036-4k-closure.rst) |
+| flat timing across both levels | setup and hold met in every mode, the scan paths between lanes included | met in every mode at both corners: setup +0.231 ns (func, mbist), +0.241 ns (capture), +1.288 ns (shift); hold +0.044 ns | [036](runs/036-4k-closure.rst) |
+| clock insertion delay | every register within 0.3 ns of its level's mean, each lane's mean within 0.3 ns of the top's, the lane's macros included | met at both corners: the top's registers within 0.151 ns of their mean and a lane's within 0.189 ns at slow; the lanes' means 0.068 to 0.083 ns after the top's at slow and 0.090 to 0.112 ns at fast; the lane's macros 0.18 to 0.19 ns before its mean | [036](runs/036-4k-closure.rst) |
+| signal transition | at most 2.0 ns | lane 1.71 ns, top 1.78 ns at slow, in every mode | [036](runs/036-4k-closure.rst) |
+| hold buffers | under 10% of cell area | lane 1.00%, top 1.51% | [036](runs/036-4k-closure.rst) |
+| die area | lane at most 1,760,000 um2, top at most 7,962,000 um2 | lane 889.44 x 1,973.16 um = 1,755,010 um2, top 3,567.84 x 2,230.20 um = 7,957,097 um2 | [036](runs/036-4k-closure.rst) |
+| outline | top about 1.6:1 (plan: 3,570 x 2,230 um, lanes 890 x 1,973 um) | 1.600:1 | [036](runs/036-4k-closure.rst) |
+| die edges | no layer past the die | none at either level (0 of 34 drawn layers of the lane, 0 of 40 of the top) | [036](runs/036-4k-closure.rst) |
+| top pins | the base product's 379 pin names on its edges | all 379 on release 1.5's edges in its order (`make PRODUCT=4k check-pins`) | [036](runs/036-4k-closure.rst) |
+| utilization | 56% over the whole block with spares counted, about 57% in a lane and about 46.5% for the top's own cells and macros, since the band keeps the base's 257 um (at 56% it would be 213 um, thinner than the 225 um band that did not route in run 009) | lane 57.3% (207,462 um2 of cells), the top's own 46.1% (274,214 um2 of cells and 151,467 um2 of macros), the block 55.6% of its die | [036](runs/036-4k-closure.rst) |
+| spare cells | a group within about 200 um of every cell | lane 19 groups, every cell within 180.6 um; top 22 groups, 201.4 um (the layout check holds 215 um) | [036](runs/036-4k-closure.rst) |
+| channels between lanes | at most 25 um | 3.36 um | [036](runs/036-4k-closure.rst) |
+| lane corridor | at most 80% of its tracks | 217 nets on 846 tracks at placement (26%), with no listed miss | [036](runs/036-4k-closure.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros (about 10,270 planned), with a stuck read bit, an address fault and a neighbour coupling fault on each port each setting that macro's fail bit alone | exactly 10,271 with the engine idle, 10,283 in sign-off's figure, 10,300 to the done read-back on the final netlists, each of the 15 stuck cells setting its own fail bit alone; every planted fault of the 4K bench caught by its own macro's fail bit | [036](runs/036-4k-closure.rst) |
+| MBIST status | fail bits read with done | the fail bits read 0 until done and are shown with it | [036](runs/036-4k-closure.rst) |
+| scan chains | at most 600 flops, 149 in a lane segment | 16 chains of at most 515 flops, 113 in a lane segment, 91 on `reg_clk`; shift and capture pass on the routed netlists, no unknown loaded | [036](runs/036-4k-closure.rst) |
+| IR drop, workload and MBIST | 2% in a lane, 1% at the top, of the nominal 1.20 V | workload: lane 0.060%, top 0.083%; MBIST with all 15 macros: lane 0.160%, top 0.125% | [036](runs/036-4k-closure.rst) |
+| DRC and LVS | clean | both levels clean, the kit's extra DRC rules included | [036](runs/036-4k-closure.rst) |
+| hand-off views | as the base product's, under the 4K's names | LEF: every pin within 5 nm, no layer past either die; Liberty: every arc within 9 ps at slow and 7 ps at fast; hand-off netlist proven equal to the RTL; a timing session from the hand-off files within 0.002 ns of sign-off in every mode | [036](runs/036-4k-closure.rst) |
+| power by window | recorded by the base product's method, no target | while beats stream 153.36 mW for the block (each lane 34.56 mW, the top's own cells and macros 15.10 mW), between frames 15.60 mW (2.62 and 5.11 mW), whole run 118.54 mW (26.49 and 12.57 mW); frames and rest weighted by length within 0.33% of the whole run at each level (`make PRODUCT=4k power-windows`) | [036](runs/036-4k-closure.rst) |
+| mutants | at least the base's bars on the 4K's draw | lane 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20, no survivor | [036](runs/036-4k-closure.rst) |
+| coverage | 90% of lines and branches | lane 99.6% and 97.6%, top 99.5% and 98.6% | [036](runs/036-4k-closure.rst) |
+| `ID` | 0x4934030E | 0x4934030E | [036](runs/036-4k-closure.rst) |
+| size | planned at 23,000 cells a lane and 20,000 at the top, about twice release 2.1's synthesized counts | 11,458 synthesized cells a lane and 9,904 at the top, at `IMAGE_COEF_WIDTH` 14 | [036](runs/036-4k-closure.rst) |
 
 ## Known weaknesses
 
@@ -228,14 +244,40 @@ releases under Releases.
 
 ### Maribo-IQC 4K
 
-- No layout of the 4K exists yet, so its timing, area, utilization and power are targets only.
-- The 1024x32 read leaves about 0.09 ns at 8.68 ns with the macros clocked with the registers, so the
-  plan clocks the lane's macros about 0.25 ns early (design review V2 of release 3.0). If the lane
-  trial shows that this is not enough, the next lever is a capture flop without scan.
-- The 4K's March reads one word while it writes another in the same cycle, so a coupling between
-  those two words is invisible in that element. Each pass walks the words in its own order so that
-  neighbours never meet in one cycle, and the bench's planted coupling faults judge it.
+- The lane's timing views are written in the layout's own mode, with `test_mode` held at 0, so they
+  have no arc through the lane's test-mode reset bypass. In shift and capture, sign-off at the top
+  therefore times `rst_n` into a lane only to the lane's pin, and only flat timing follows it to the
+  lane's reset pins. In run 035 that path was the worst of shift mode (+0.936 ns flat against
+  sign-off's +1.369 ns), and the hand-off timing check failed on it; on the released layouts the worst
+  shift path is the top's own (+1.288 ns in both), and the lanes' reset paths, met in flat timing, lie
+  above it. The base product's views, release 2.1's, have the same gap.
+- The two-port March misses an idempotent coupling by which one port's write forces the word that the
+  other port reads in the same cycle, in the pass in which that port writes, for words 512 apart (the
+  first pass, port B writing) and 256 apart (the second, port A writing). Neighbouring words are never
+  taken in consecutive cycles, and the bench's planted neighbour couplings are caught; the unit test of
+  `iqc_march_dual` plants the escaping pairs as listed escapes (*Maribo-IQC specification*, Two-port
+  March in the 4K).
+- The lanes' clocks are balanced against the top's by buffers in front of each lane's `clk` pin, whose
+  number the flow takes from the placement estimate at the tree stage; the routed lanes stood 0.13 to
+  0.19 ns earlier against the top than that estimate said (run 036). Each new layout is judged by the
+  clock latency check of `make checks`, which failed on the first attempt with four buffers a lane
+  (three lanes 0.300 to 0.344 ns after the top's mean).
+- The lane's macros are clocked 0.18 to 0.19 ns before its registers' mean once routed, less than the
+  0.25 ns planned: each leaf moves up at most two stages of the lane's tree, and the read paths meet
+  with +0.234 ns or more (run 036).
+- At-speed scan capture drops `scan_en` 1 ns after the top's registers' mean clock arrival, which lies
+  about 2.2 ns after the clock pin at slow. Counted from the clock pin, as the bench once did, it
+  reached four of the top's flops before their last shift edge at slow (run 035), and that timing
+  stays as a case that the runs with routed delays refuse.
+- The top's spares reach every cell within 201.4 um, over the specification's "about 200 um" and under
+  the layout check's 215 um.
+- The top's own utilization is 46.1%, low by design: the band keeps the base's 257 um (design review V1
+  of release 3.0).
 - The 4K has one grade, 115.2 MHz: at 8.138 ns the 1024x32 read leaves no time for the capture flop.
+- As in the base product: DRC runs without the density rules, LVS treats the SRAMs as black boxes,
+  drop is static with ideal supplies at each level's pins, `signoff run --release` leaves out the
+  kit's extra DRC rules for a design of over 10,000 cells, the sign-off RTL check rests compare points
+  on random cycles beside `make product-proofs`, and power is taken without routed delays.
 
 ## Building and testing
 
@@ -277,6 +319,7 @@ constraints, sign-off configurations and vectors (`tests/cases/4k/`), into its o
 | `make power-windows` | the workload run's frames and the rest read at each level's pins, sign-off's power of each window at the lane and then at the top with the lanes at the same window's figure, by class and by unit, and the check that the windows weighted by length give the whole run within 1% (`power-windows-case` must refuse the block's frames with the lanes at their whole-run figure) |
 | `make lane-power-delays` | the lane's power from the workload run on the routed netlists with the typical corner's delays and without, and the difference, the glitches that sign-off leaves out (`lane-power-delays-case` and `lane-power-delays-sdf-case` must refuse an activity with RTL names only and an SDF that applies no delay) |
 | `make pictures` | the routed pictures of both levels in `doc/images` |
+| `make bench-2.1`, `make bench-2.1-netlist` | release 2.1's bench as it stood at 4c7d405, with its models and vectors, on the base's RTL and on its final netlists of both levels (`bench-2.1-case` must fail on RTL whose MBIST fail bits show before done, `bench-2.1-netlist-case` on a lane netlist with one gate changed) |
 | `make base-identity` | the base product's synthesized netlists and DEFs from this checkout against those of commit 4c7d405, byte for byte |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
