@@ -580,10 +580,12 @@ netlist runs with routed delays).
      - measured
    * - scan chains and their lengths
      - at most 600 flops a chain, 149 a lane segment
-     -
+     - 16 chains: 14 of 515 flops, one of 514 and one of 91 on ``reg_clk``, with lane segments of
+       at most 113 flops (*Maribo-IQC 4K test description*)
    * - MBIST run with the engine idle
      - at most 12,000 cycles
-     -
+     - exactly 10,271 cycles
    * - MBIST run on the routed netlists, slow and fast
      - at most 12,000 cycles, each planted fault setting its own fail bit alone
-     -
+     - 10,316 cycles to the done read-back at both corners with routed delays, each of the 15 stuck
+       cells setting its own fail bit alone
