@@ -932,13 +932,39 @@ lane_power_run = mkdir -p $(1) && \
 	status=$$?; grep -q '^power run complete' $(1)/power.log || { grep -v '^Warning' $(1)/power.log | tail -20; echo "the power run did not reach its end"; exit 1; }; \
 	grep '^\(pass\|FAIL\)' $(1)/lane_power.txt; [ $$status -eq 0 ]
 
+# Both runs must carry the same workload: the bench's workload line, its
+# beats, tone updates and latency, equal but for its cycle count.
+lane_power_workload = sed -n 's/^workload: \(.*\), [0-9]* cycles$$/\1/p' $(1)/run.log
+lane_power_same = delays="$$($(call lane_power_workload,$(1)))"; plain="$$($(call lane_power_workload,$(2)))"; \
+	if [ -n "$$delays" ] && [ "$$delays" = "$$plain" ]; then echo "pass  both runs: $$delays"; \
+	else echo "FAIL  the runs' workloads differ: '$$delays' with delays, '$$plain' without"; exit 1; fi
+
 $(LANE_POWER_BUILD)/lane_power.txt: $(LANE_POWER_BUILD)/delays/lane0.saif $(LANE_POWER_BUILD)/no-delays/lane0.saif scripts/lane_power.tcl \
 	constraints/$(LANE).sdc $$(LANE_SIGNOFF)/layout/final.v $$(call lane_spef,$$(corner_typical))
+	@$(call lane_power_same,$(@D)/delays,$(@D)/no-delays)
 	@$(call lane_power_run,$(@D),$(call lane_power_entry,delays,$(@D)/delays) $(call lane_power_entry,no-delays,$(@D)/no-delays)) || { rm -f $@; exit 1; }
 
-.PHONY: lane-power-delays lane-power-delays-case lane-power-delays-sdf-case
+.PHONY: lane-power-delays lane-power-delays-case lane-power-delays-sdf-case lane-power-delays-span-case
 lane-power-delays: $(LANE_POWER_BUILD)/lane_power.txt
 	@sed -n '/^$$/,$$p' $<
+
+# The run with delays given another beat count in its workload line must be
+# refused by the workload comparison, and its activity stretched to a
+# duration 1% longer by the span comparison.
+.PHONY: lane-power-delays-span-case
+lane-power-delays-span-case: $(LANE_POWER_BUILD)/lane_power.txt
+	@mkdir -p $(LANE_POWER_BUILD)/span-case/delays
+	sed 's/^workload: \([0-9]*\) beats in/workload: 1\1 beats in/' $(LANE_POWER_BUILD)/delays/run.log > $(LANE_POWER_BUILD)/span-case/delays/run.log
+	@! cmp -s $(LANE_POWER_BUILD)/delays/run.log $(LANE_POWER_BUILD)/span-case/delays/run.log || { echo "the recipe changed nothing"; exit 1; }
+	@if ( $(call lane_power_same,$(LANE_POWER_BUILD)/span-case/delays,$(LANE_POWER_BUILD)/no-delays) ); then \
+	  echo "the workload comparison passed runs with different beats"; exit 1; fi
+	awk '/^\(DURATION [0-9]+\)$$/ { sub(/[0-9]+/, int($$2 * 1.01)) } { print }' $(LANE_POWER_BUILD)/delays/lane0.saif > $(LANE_POWER_BUILD)/span-case/delays/lane0.saif
+	@cp $(LANE_POWER_BUILD)/delays/run.log $(LANE_POWER_BUILD)/span-case/delays/run.log
+	@! cmp -s $(LANE_POWER_BUILD)/delays/lane0.saif $(LANE_POWER_BUILD)/span-case/delays/lane0.saif || { echo "the recipe changed nothing"; exit 1; }
+	@if ( $(call lane_power_run,$(LANE_POWER_BUILD)/span-case,$(call lane_power_entry,delays,$(LANE_POWER_BUILD)/span-case/delays) $(call lane_power_entry,no-delays,$(LANE_POWER_BUILD)/no-delays)) ); then \
+	  echo "the power run passed runs of different lengths"; exit 1; fi
+	@grep -q '^FAIL  delays and no-delays: runs of .* apart' $(LANE_POWER_BUILD)/span-case/lane_power.txt || { echo "the power run failed, but not on the runs' spans"; exit 1; }
+	@echo "refused, as it should be"
 
 # The activity with delays as a run of the RTL would give it: only nets that
 # keep an RTL name, which leaves out every net that synthesis and the layout

@@ -131,12 +131,20 @@ foreach run $::env(POWER_RUNS) {
     }
 }
 
-# Both runs must cover the same time.
+# Both runs must cover the same work over about the same time. The bench's
+# register accesses cross from reg_clk, which is asynchronous to clk, so a
+# run with routed delays can see a crossing one reg_clk edge later than a run
+# without and end a few core cycles apart (the Makefile has already held the
+# two runs' beats and tone updates equal). The spans may differ by at most
+# 0.1% of the first, a few core cycles in the workload's 11,000.
 set labels [lmap run $::env(POWER_RUNS) {lindex $run 0}]
 set first [lindex $labels 0]
+set span_tolerance 0.001
 foreach label [lrange $labels 1 end] {
-    verdict [expr {$spans($label) == $spans($first)}] \
-        [format "%s and %s: runs of %.3f and %.3f ns" $first $label $spans($first) $spans($label)]
+    set apart [expr {abs($spans($label) - $spans($first))}]
+    verdict [expr {$apart <= $span_tolerance * $spans($first)}] \
+        [format "%s and %s: runs of %.3f and %.3f ns, %.3f ns apart, at most %.1f%%" \
+            $first $label $spans($first) $spans($label) $apart [expr {100.0 * $span_tolerance}]]
 }
 
 # Figures

@@ -317,7 +317,7 @@ constraints, sign-off configurations and vectors (`tests/cases/4k/`), into its o
 | `make sim-cases` | bench runs on broken copies of the RTL, each of which must fail: the frame slip term tied low, a clear that wins over a slip, MBIST fail bits shown before done, and the A table word's clock gate left shut through an MBIST run |
 | `make product-proofs` | proofs of both levels' synthesized netlists that cover the compare points which sign-off rests on random cycles (`product-proofs-case` must refuse one changed gate in a product) |
 | `make power-windows` | the workload run's frames and the rest read at each level's pins, sign-off's power of each window at the lane and then at the top with the lanes at the same window's figure, by class and by unit, and the check that the windows weighted by length give the whole run within 1% (`power-windows-case` must refuse the block's frames with the lanes at their whole-run figure) |
-| `make lane-power-delays` | the lane's power from the workload run on the routed netlists with the typical corner's delays and without, and the difference, the glitches that sign-off leaves out (`lane-power-delays-case` and `lane-power-delays-sdf-case` must refuse an activity with RTL names only and an SDF that applies no delay) |
+| `make lane-power-delays` | the lane's power from the workload run on the routed netlists with the typical corner's delays and without, and the difference, the glitches that sign-off leaves out (`lane-power-delays-case` and `lane-power-delays-sdf-case` must refuse an activity with RTL names only and an SDF that applies no delay, and `lane-power-delays-span-case` runs whose workloads differ and a run 1% longer; the two runs must carry the same beats and tone updates and may end up to 0.1% apart, since the register port's crossings can land a `reg_clk` edge later with delays) |
 | `make pictures` | the routed pictures of both levels in `doc/images` |
 | `make bench-2.1`, `make bench-2.1-netlist` | release 2.1's bench as it stood at 4c7d405, with its models and vectors, on the base's RTL and on its final netlists of both levels (`bench-2.1-case` must fail on RTL whose MBIST fail bits show before done, `bench-2.1-netlist-case` on a lane netlist with one gate changed) |
 | `make base-identity` | the base product's synthesized netlists and DEFs from this checkout against those of commit 4c7d405, byte for byte |
