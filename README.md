@@ -16,14 +16,16 @@ above the 257.04 um band with its three 64x64 SRAMs (picture made by `make pictu
 
 ### Maribo-IQC
 
-**Status: release 2.1, the 122.88 MHz grade with clock gates, at commit 4c7d405 gives SIGNOFF PASS at
-both levels at 8.138 ns, normal and release bars, built from a clean checkout, and every own, hand-off
-and netlist check that `make signoff` and `make handoff` run passes on its layouts
-([run 030](runs/030-release-2.1.rst)). `signoff/pending` lists one miss of the project's own: the
+**Status: release 3.0, built from the source that it shares with Maribo-IQC 4K, is release 2.1 byte
+for byte: from a clean checkout at 5c534fa its synthesized netlists and DEFs equal those of release
+2.1's commit 4c7d405, it gives SIGNOFF PASS at both levels at 8.138 ns with normal and release bars and
+release 2.1's recorded figures, every own, hand-off and netlist check that `make signoff` and `make
+handoff` run passes, and release 2.1's bench passes on its RTL and netlists
+([run 037](runs/037-release-3.0.rst)). `signoff/pending` lists one miss of the project's own: the
 lane's corridor at placement, 199 nets on 232 tracks (86%, at most 80%), which `make ci`'s floorplan
 check prints as FAIL and accepts only as that listed row. Its cause is known and three attempts to
 mend it missed the lane's area instead ([run 031](runs/031-lane-corridor.rst)). The figures below
-come from that build; the commit that records them is in the release table.**
+come from release 2.1's build ([run 030](runs/030-release-2.1.rst)), and hold for release 3.0's.**
 
 Release 2.1 is release 2.0 with less power and more room at the top, and drops into release 2.0's
 place in the chip: the same function, register map, `ID` (0x4951020E), latency of 11 cycles, MBIST
@@ -61,9 +63,10 @@ class and unit is [run 028](runs/028-power-baseline.rst), the trial [run 029](ru
 
 From release 3.0 the base product is built from the source that it shares with Maribo-IQC 4K, and it
 must still come out as release 2.1: the same synthesized netlists, instance and net names included, and
-the same DEFs as commit 4c7d405 builds. `make base-identity` compares them, and release 2.1's bench as
-it stood is run once more on the base's RTL and netlists (design review V4 of release 3.0). The figures
-below are release 2.1's, and they hold for the base for as long as that comparison passes.
+the same DEFs as commit 4c7d405 builds. `make base-identity` compares them, and `make bench-2.1` and
+`make bench-2.1-netlist` run release 2.1's bench as it stood on the base's RTL and netlists (design
+review V4 of release 3.0). The figures below are release 2.1's, and they hold for the base for as long
+as that comparison passes; `make ci` runs it on every landing.
 
 ### Maribo-IQC 4K
 
@@ -344,9 +347,13 @@ commit holds the release's recorded figures and its run record.
 | 1.5 | Maribo-IQC | 115.2 MHz | 5086ce8 | 6502c5d | [024](runs/024-release-1.5.rst) |
 | 2.0 | Maribo-IQC | 122.88 MHz | d92db88 | f9677ba | [027](runs/027-release-2.0.rst) |
 | 2.1 | Maribo-IQC | 122.88 MHz, clock gates | 4c7d405 | 1e563b8 | [030](runs/030-release-2.1.rst) |
+| 3.0 | Maribo-IQC | 122.88 MHz, release 2.1's netlists and layouts from the shared source | 5c534fa | 1e563b8 | [032](runs/032-base-identity.rst), [037](runs/037-release-3.0.rst) |
+| 3.0 | Maribo-IQC 4K | 115.2 MHz, 4,096 points | 3df29ff | e408b05 | [036](runs/036-4k-closure.rst), [037](runs/037-release-3.0.rst) |
 
-Release 3.0 will add Maribo-IQC 4K and the base product built from the shared source, and their rows
-are added when the release is recorded.
+Release 3.0 builds both products from one source. Its base product is release 2.1 byte for byte, so
+its figures are release 2.1's, recorded in 1e563b8. The 4K's figures were recorded in e408b05, and
+later commits to the release record change only cases, checks and documents, which no layout or
+sign-off stage reads (run 037).
 
 Earlier releases:
 
