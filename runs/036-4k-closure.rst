@@ -172,3 +172,15 @@ registers' mean, and the six macro ports' worst read paths meet with +0.234 to +
 
 ``make PRODUCT=4k lane``: the 4K lane's floorplan check passes with no listed row, its corridor 217
 nets on 846 tracks (26%).
+
+``make PRODUCT=4k lane-power-delays`` with its cases: the first run **failed** on one item. The run
+with the typical corner's routed delays took 11,017 cycles and the run without 11,012, 43.4 ns apart,
+while the check wanted both runs to span the same time. Both carried the same 8,192 beats, 64 tone
+updates and latency of 11; the bench's register accesses cross from ``reg_clk``, which is asynchronous
+to ``clk``, so with delays a crossing can land a ``reg_clk`` edge later and the run ends a few cycles
+later. The check now holds the two runs' workload lines equal but for their cycles and their spans
+within 0.1% (71c9e06), and ``lane-power-delays-span-case`` must refuse runs whose beats differ and a
+run stretched by 1%. The lane then draws 32.714 mW with routed delays against 26.431 mW without
+(+6.283 mW, 19.2% of the total with delays: +4.667 mW combinational and +1.622 mW sequential), and
+every case is refused. The base's two runs span the same 7,066 cycles, and its figures are release
+2.1's (run 037).

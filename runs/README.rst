@@ -340,6 +340,16 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 7,957,097 (top), 1,755,010 (lane)
+   * - `037 <037-release-3.0.rst>`_
+     - 5c534fa (base), 3df29ff (4K)
+     - both products, release 3.0
+     - routed and signed off from clean checkouts, normal and release bars, hand-off, netlist runs with routed delays, power, release 2.1's bench on the base
+     - \+0.226 (top), +0.224 (lane); 4K +0.430 (top), +0.231 (lane)
+     - 0
+     - \+0.053 (top), +0.034 (lane); 4K +0.044 (top), +0.044 (lane)
+     - 0
+     - 0
+     - 5,482,817 and 1,175,321; 4K 7,957,097 and 1,755,010
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
@@ -359,4 +369,5 @@ is released in `030 <030-release-2.1.rst>`_; the lane's corridor at placement is
 held to release 2.1 byte for byte in `032 <032-base-identity.rst>`_. The 4K lane's first layouts, with
 its read paths and macro clocks, are in `033 <033-4k-lane-trial.rst>`_, and the 4K top's band is judged
 and the top first taken to GDS in `034 <034-4k-top-trial.rst>`_. The 4K's first full pass is
-`035 <035-4k-first-full-pass.rst>`_ and its closure `036 <036-4k-closure.rst>`_.
+`035 <035-4k-first-full-pass.rst>`_ and its closure `036 <036-4k-closure.rst>`_; release 3.0, both products from clean checkouts, is
+`037 <037-release-3.0.rst>`_.

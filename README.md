@@ -155,13 +155,14 @@ run 036 and built again from a clean checkout in run 037.
 | spare cells | a group within about 200 um of every cell | lane 19 groups, every cell within 180.6 um; top 22 groups, 201.4 um (the layout check holds 215 um) | [036](runs/036-4k-closure.rst) |
 | channels between lanes | at most 25 um | 3.36 um | [036](runs/036-4k-closure.rst) |
 | lane corridor | at most 80% of its tracks | 217 nets on 846 tracks at placement (26%), with no listed miss | [036](runs/036-4k-closure.rst) |
-| MBIST run | at most 12,000 cycles, every port of 15 macros (about 10,270 planned), with a stuck read bit, an address fault and a neighbour coupling fault on each port each setting that macro's fail bit alone | exactly 10,271 with the engine idle, 10,283 in sign-off's figure, 10,300 to the done read-back on the final netlists, each of the 15 stuck cells setting its own fail bit alone; every planted fault of the 4K bench caught by its own macro's fail bit | [036](runs/036-4k-closure.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros (about 10,270 planned), with a stuck read bit, an address fault and a neighbour coupling fault on each port each setting that macro's fail bit alone | exactly 10,271 with the engine idle, 10,283 in sign-off's figure, 10,300 to the done read-back on the final netlists and 10,316 with routed delays at both corners, each of the 15 stuck cells setting its own fail bit alone; every planted fault of the 4K bench caught by its own macro's fail bit | [036](runs/036-4k-closure.rst) |
 | MBIST status | fail bits read with done | the fail bits read 0 until done and are shown with it | [036](runs/036-4k-closure.rst) |
-| scan chains | at most 600 flops, 149 in a lane segment | 16 chains of at most 515 flops, 113 in a lane segment, 91 on `reg_clk`; shift and capture pass on the routed netlists, no unknown loaded | [036](runs/036-4k-closure.rst) |
+| scan chains | at most 600 flops, 149 in a lane segment | 16 chains of at most 515 flops, 113 in a lane segment, 91 on `reg_clk`; shift and capture pass on the routed netlists, capture at speed also with routed delays at both corners, no unknown loaded | [036](runs/036-4k-closure.rst) |
 | IR drop, workload and MBIST | 2% in a lane, 1% at the top, of the nominal 1.20 V | workload: lane 0.060%, top 0.083%; MBIST with all 15 macros: lane 0.160%, top 0.125% | [036](runs/036-4k-closure.rst) |
 | DRC and LVS | clean | both levels clean, the kit's extra DRC rules included | [036](runs/036-4k-closure.rst) |
 | hand-off views | as the base product's, under the 4K's names | LEF: every pin within 5 nm, no layer past either die; Liberty: every arc within 9 ps at slow and 7 ps at fast; hand-off netlist proven equal to the RTL; a timing session from the hand-off files within 0.002 ns of sign-off in every mode | [036](runs/036-4k-closure.rst) |
 | power by window | recorded by the base product's method, no target | while beats stream 153.36 mW for the block (each lane 34.56 mW, the top's own cells and macros 15.10 mW), between frames 15.60 mW (2.62 and 5.11 mW), whole run 118.54 mW (26.49 and 12.57 mW); frames and rest weighted by length within 0.33% of the whole run at each level (`make PRODUCT=4k power-windows`) | [036](runs/036-4k-closure.rst) |
+| lane power with routed delays | recorded, no target | 32.71 mW with the typical corner's routed delays against 26.43 mW without (+6.28 mW), the runs 11,017 and 11,012 cycles | [036](runs/036-4k-closure.rst) |
 | mutants | at least the base's bars on the 4K's draw | lane 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20, no survivor | [036](runs/036-4k-closure.rst) |
 | coverage | 90% of lines and branches | lane 99.6% and 97.6%, top 99.5% and 98.6% | [036](runs/036-4k-closure.rst) |
 | `ID` | 0x4934030E | 0x4934030E | [036](runs/036-4k-closure.rst) |
@@ -221,7 +222,9 @@ releases under Releases.
   that corrupts only the final read of that word set the fail bit alone on the synthesized netlists in
   a trial; it is not part of the benches.
 - At-speed scan capture asks the tester to drop `scan_en` within 1 ns of the last shift edge, which is
-  the budget at which the layout times it at the core clock; the scan bench does so.
+  the budget at which the layout times it at the core clock, counted from the top's registers' mean
+  clock arrival as the port budgets are. From release 3.0 the scan bench with routed delays drops it
+  so (about 1.8 ns after the clock pin at slow in the base), where it had counted from the clock pin.
 - The sign-off RTL check rests 216 lane and 72 top compare points on random cycles. `make product-proofs`
   proves the lane's netlist register by register, the top's from reset and its engine alone register by
   register, but not the top's points register by register in its own netlist (run 017).
@@ -277,10 +280,14 @@ releases under Releases.
 - The top's own utilization is 46.1%, low by design: the band keeps the base's 257 um (design review V1
   of release 3.0).
 - The 4K has one grade, 115.2 MHz: at 8.138 ns the 1024x32 read leaves no time for the capture flop.
+- Sign-off's power takes activity from a run without delays; with the typical corner's routed delays
+  the 4K lane draws 6.28 mW more (32.71 against 26.43 mW). The run with delays took 5 cycles more than
+  the run without, since the bench's register accesses cross from `reg_clk`, and the comparison allows
+  the runs 0.1% apart with the same beats and tone updates (run 036).
 - As in the base product: DRC runs without the density rules, LVS treats the SRAMs as black boxes,
   drop is static with ideal supplies at each level's pins, `signoff run --release` leaves out the
-  kit's extra DRC rules for a design of over 10,000 cells, the sign-off RTL check rests compare points
-  on random cycles beside `make product-proofs`, and power is taken without routed delays.
+  kit's extra DRC rules for a design of over 10,000 cells, and the sign-off RTL check rests compare
+  points on random cycles beside `make product-proofs`.
 
 ## Building and testing
 
