@@ -78,8 +78,9 @@ SRAMs. It is built from the same source with `make PRODUCT=4k` (*Maribo-IQC spec
 +0.231 ns and hold +0.044 ns and `maribo_iqc_4k` with setup +0.430 ns and hold +0.044 ns, on a die
 of 3,567.84 x 2,230.20 um (7,957,097 um2, 1.600:1) with lanes of 889.44 x 1,973.16 um, and every own,
 hand-off and netlist check of the 4K passes on those layouts, with every bad case refused
-([run 036](runs/036-4k-closure.rst)). The release run from a clean checkout is
-[run 037](runs/037-release-3.0.rst). `signoff/pending` lists no miss of the 4K.**
+([run 036](runs/036-4k-closure.rst)). Built again from a clean checkout at 3df29ff, both levels give
+SIGNOFF PASS with normal and release bars against the recorded figures, and every check passes again
+([run 037](runs/037-release-3.0.rst)). `signoff/pending` lists no miss of the 4K.**
 
 The first full pass ([run 035](runs/035-4k-first-full-pass.rst)) missed the top's setup by 0.245 ns
 on one endpoint and its die goal by 3,607 um2, with the lanes clocked 0.49 to 0.61 ns before the top.
