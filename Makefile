@@ -658,6 +658,14 @@ netlist-reset-case: netlist-tool $(call netlist_pair,$(NETLIST))
 # fails the first r0 already.
 MBIST_LAST_WORDS_base := 11:511 14:63
 MBIST_LAST_WORDS_4k := 10:1022 11:1023 14:63
+# The 4K's runs also plant a fault of one port at a time in lane table 4 (lane
+# 1's B table), each of which must set that table's fail bit alone: a read bit
+# of port A and of port B stuck, an address bit of each port stuck, and a write
+# of each port coupling into the next word (tests/netlist/netlist_macro_pkg.sv).
+MBIST_PORT_FAULTS_base :=
+MBIST_PORT_FAULTS_4k := 1 2 3 4 5 6
+MBIST_PORT_FAULTS := $(MBIST_PORT_FAULTS_$(PRODUCT))
+MBIST_PORT_TABLE := 4
 MBIST_LAST_WORDS ?= $(MBIST_LAST_WORDS_$(PRODUCT))
 LAST_READ_ARG_4k := +stuck_last_read
 last_word_args = +stuck=$${cell%:*} +stuck_address=$${cell\#*:} +stuck_value=1$(if $(LAST_READ_ARG_$(PRODUCT)), $(LAST_READ_ARG_$(PRODUCT)))
@@ -671,6 +679,10 @@ netlist-mbist: netlist-tool $(call netlist_pair,$(NETLIST))
 	done; \
 	for cell in $(MBIST_LAST_WORDS); do \
 	  $(call netlist_sim,mbist-$(NETLIST)-last$${cell%:*},mbist_tb,$(call netlist_pair,$(NETLIST)) $(NETLIST_MACROS),$(last_word_args)) \
+	    || failed=$$((failed + 1)); \
+	done; \
+	for fault in $(MBIST_PORT_FAULTS); do \
+	  $(call netlist_sim,mbist-$(NETLIST)-port$$fault,mbist_tb,$(call netlist_pair,$(NETLIST)) $(NETLIST_MACROS),+stuck=$(MBIST_PORT_TABLE) +port_fault=$$fault) \
 	    || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
 
@@ -809,6 +821,9 @@ netlist-sdf-mbist: netlist-sdf-tool $(SDF_FILE) $(SDF_MACRO_MODELS)
 	done; \
 	for cell in $(MBIST_LAST_WORDS); do \
 	  $(call sdf_sim,mbist-last$${cell%:*},mbist_tb,$(SDF_DESIGN),$(last_word_args),$(SDF_FILE)) || failed=$$((failed + 1)); \
+	done; \
+	for fault in $(MBIST_PORT_FAULTS); do \
+	  $(call sdf_sim,mbist-port$$fault,mbist_tb,$(SDF_DESIGN),+stuck=$(MBIST_PORT_TABLE) +port_fault=$$fault,$(SDF_FILE)) || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
 
 # Scan capture counts the drop of scan_en from the mean clock arrival of the

@@ -584,7 +584,9 @@ Results of release 3.0:
   +0.231 ns (run 036). The capture flop without scan was not needed.
 - V3: the 4K's MBIST run takes exactly 10,271 cycles with the engine idle; the 4K bench's planted
   stuck, address and neighbour coupling faults on each port each set their macro's fail bit alone, as
-  do the 15 stuck cells on the routed netlists at both corners with routed delays (run 036). The unit
+  do the 15 stuck cells and six faults of one port (a read bit, an address bit and a write coupling
+  into the next word, on each port of one lane table) on the routed netlists at both corners with
+  routed delays (run 036). The unit
   test of ``iqc_march_dual`` also plants the couplings that the March cannot see, as listed escapes.
 - V4: ``make base-identity`` passes: the base's netlists and DEFs from this source equal those of
   commit 4c7d405 byte for byte (runs 032 and 036), and the base's release run is in run 037.

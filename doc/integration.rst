@@ -588,4 +588,5 @@ netlist runs with routed delays).
    * - MBIST run on the routed netlists, slow and fast
      - at most 12,000 cycles, each planted fault setting its own fail bit alone
      - 10,316 cycles to the done read-back at both corners with routed delays, each of the 15 stuck
-       cells setting its own fail bit alone
+       cells and each of six faults of one port of a lane table (a read bit, an address bit and a
+       write coupling, on port A and on port B) setting its own fail bit alone

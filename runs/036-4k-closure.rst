@@ -161,6 +161,13 @@ dropped 1 ns after the top's registers' mean clock arrival (1.847 ns at slow, 0.
 slow-read, slow-shift and slow-capture cases are refused at both corners. The timing checks that the
 runs accept are those of the reset synchronizers' first stages (``*_sync.first``).
 
+The routed-delay MBIST runs then took faults of one port as well (tests/netlist, ``+port_fault``): in
+lane 1's B table a read bit of port A and of port B stuck, an address bit of each port stuck, and a
+write of each port inverting a bit of the next word. On the final netlists without delays and with
+the routed delays of both corners each of the six sets that table's fail bit alone (0010), in 10,300
+and 10,316 cycles (``make PRODUCT=4k netlist-mbist NETLIST=final`` and ``netlist-sdf-mbist``, run
+here with only these faults; the stuck cells' runs are those above).
+
 The early ``scan_en`` case at slow was **not refused** in this run: with the old timing, 1 ns after
 the clock pin's last shift edge, no flop of layout B sees ``scan_en`` within its setup time, since the
 top's tree is now shallower (its registers' mean 1.847 ns at slow). The case passed the run it must

@@ -53,11 +53,36 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   assign B_DOUT = netlist_macro_pkg::unknown_outputs ? 'x : b_data;
 
   function automatic logic [31:0] stuck(input logic [9:0] address, input logic [31:0] data, input bit read);
-    if (netlist_macro_pkg::is_target(name) && int'(address) == netlist_macro_pkg::stuck_address &&
+    if (netlist_macro_pkg::port_fault == 0 && netlist_macro_pkg::is_target(name) &&
+        int'(address) == netlist_macro_pkg::stuck_address &&
         netlist_macro_pkg::stuck_shows(read))
       data[netlist_macro_pkg::stuck_bit % 32] = netlist_macro_pkg::stuck_value;
     return data;
   endfunction
+
+  // Faults of one port (netlist_macro_pkg::port_fault): port 0 is A, 1 is B
+  function automatic bit port_armed(input int kind, input int port);
+    return netlist_macro_pkg::port_fault == kind + port && netlist_macro_pkg::is_target(name);
+  endfunction
+
+  function automatic logic [31:0] port_read(input int port, input logic [31:0] data);
+    if (port_armed(1, port))
+      data[netlist_macro_pkg::stuck_bit % 32] = netlist_macro_pkg::stuck_value;
+    return data;
+  endfunction
+
+  function automatic logic [9:0] port_address(input int port, input logic [9:0] address);
+    if (port_armed(3, port))
+      address[netlist_macro_pkg::stuck_bit % 10] = netlist_macro_pkg::stuck_value;
+    return address;
+  endfunction
+
+  task automatic port_couple(input int port, input logic [9:0] address);
+    int victim;
+    victim = netlist_macro_pkg::stuck_address + 1;
+    if (port_armed(5, port) && int'(address) == netlist_macro_pkg::stuck_address && victim < 1024)
+      memory[victim][netlist_macro_pkg::stuck_bit % 32] <= ~memory[victim][netlist_macro_pkg::stuck_bit % 32];
+  endtask
 
   // Access conditions of the timing checks, under the names that the SDF gives them
   wire A_RW_ACCESS = A_MEN && (A_WEN || A_REN);
@@ -74,7 +99,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   wire        a_men = A_BIST_EN ? A_BIST_MEN : A_MEN;
   wire        a_wen = A_BIST_EN ? A_BIST_WEN : A_WEN;
   wire        a_ren = A_BIST_EN ? A_BIST_REN : A_REN;
-  wire [9:0]  a_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [9:0]  a_addr = port_address(0, A_BIST_EN ? A_BIST_ADDR : A_ADDR);
   wire [31:0] a_din = A_BIST_EN ? A_BIST_DIN : A_DIN;
   wire [31:0] a_bm = A_BIST_EN ? A_BIST_BM : A_BM;
 
@@ -82,7 +107,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   wire        b_men = B_BIST_EN ? B_BIST_MEN : B_MEN;
   wire        b_wen = B_BIST_EN ? B_BIST_WEN : B_WEN;
   wire        b_ren = B_BIST_EN ? B_BIST_REN : B_REN;
-  wire [9:0]  b_addr = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
+  wire [9:0]  b_addr = port_address(1, B_BIST_EN ? B_BIST_ADDR : B_ADDR);
   wire [31:0] b_din = B_BIST_EN ? B_BIST_DIN : B_DIN;
   wire [31:0] b_bm = B_BIST_EN ? B_BIST_BM : B_BM;
 
@@ -91,10 +116,11 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     if (a_men && a_wen) begin
       data = stuck(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm), 1'b0);
       memory[a_addr] <= data;
+      port_couple(0, a_addr);
       if (a_ren)
-        a_data <= data;
+        a_data <= port_read(0, data);
     end else if (a_men && a_ren) begin
-      a_data <= stuck(a_addr, memory[a_addr], 1'b1);
+      a_data <= port_read(0, stuck(a_addr, memory[a_addr], 1'b1));
     end
   end
 
@@ -103,10 +129,11 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     if (b_men && b_wen) begin
       data = stuck(b_addr, (memory[b_addr] & ~b_bm) | (b_din & b_bm), 1'b0);
       memory[b_addr] <= data;
+      port_couple(1, b_addr);
       if (b_ren)
-        b_data <= data;
+        b_data <= port_read(1, data);
     end else if (b_men && b_ren) begin
-      b_data <= stuck(b_addr, memory[b_addr], 1'b1);
+      b_data <= port_read(1, stuck(b_addr, memory[b_addr], 1'b1));
     end
   end
 

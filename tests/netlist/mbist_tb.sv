@@ -148,6 +148,12 @@ module mbist_tb;
       netlist_macro_pkg::stuck_from_read = stuck < 12 ? 10 : 5;
     void'($value$plusargs("stuck_from_read=%d", netlist_macro_pkg::stuck_from_read));
 
+    // With +port_fault=KIND the lane table ID holds a fault of one port in place of its stuck cell
+    // (netlist_macro_pkg::port_fault), and that table's fail bit alone must be set.
+    void'($value$plusargs("port_fault=%d", netlist_macro_pkg::port_fault));
+    if (netlist_macro_pkg::port_fault != 0 && (stuck < 0 || stuck >= 12 || BEATS != 1024))
+      fail("a port fault is planted in a 4K lane table, given by +stuck");
+
     // Resets, the core reset held for four core cycles
     repeat (4) @(posedge clk);
     @(negedge clk);
@@ -167,6 +173,17 @@ module mbist_tb;
         found += netlist_macro_pkg::is_target(netlist_macro_pkg::instances[i]);
       if (found != 1)
         fail($sformatf("%0d SRAM models at %s", found, netlist_macro_pkg::stuck_path));
+      if (netlist_macro_pkg::port_fault != 0)
+        $display("port fault %0d (%s) at word %0d bit %0d value %0d of table %0d (%s)",
+                 netlist_macro_pkg::port_fault,
+                 netlist_macro_pkg::port_fault == 1 ? "port A read bit stuck" :
+                 netlist_macro_pkg::port_fault == 2 ? "port B read bit stuck" :
+                 netlist_macro_pkg::port_fault == 3 ? "port A address bit stuck" :
+                 netlist_macro_pkg::port_fault == 4 ? "port B address bit stuck" :
+                 netlist_macro_pkg::port_fault == 5 ? "port A write couples the next word" :
+                 "port B write couples the next word",
+                 stuck_address, stuck_bit, stuck_value, stuck, netlist_macro_pkg::stuck_path);
+      else
       $display("stuck-at-%0d at word %0d bit %0d of table %0d (%s)%s", stuck_value, stuck_address,
                stuck_bit, stuck, netlist_macro_pkg::stuck_path,
                netlist_macro_pkg::stuck_from_read > 0

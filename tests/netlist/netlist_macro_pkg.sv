@@ -15,6 +15,13 @@ package netlist_macro_pkg;
   int stuck_from_read = 0;
   int stuck_reads = 0;
 
+  // A fault of one port of the two-port model at stuck_path, in place of the stuck cell: 0 none,
+  // 1 and 2 a read bit of port A or B stuck (bit stuck_bit at stuck_value in every read of that
+  // port), 3 and 4 an address bit of port A or B stuck (address bit stuck_bit % 10 at stuck_value in
+  // every access of that port), 5 and 6 a coupling by which a write of port A or B to word
+  // stuck_address inverts bit stuck_bit of the next word.
+  int port_fault = 0;
+
   // Instance paths of every model, registered at time 0
   string instances [$];
 

@@ -156,7 +156,7 @@ run 036 and built again from a clean checkout in run 037.
 | spare cells | a group within about 200 um of every cell | lane 19 groups, every cell within 180.6 um; top 22 groups, 201.4 um (the layout check holds 215 um) | [036](runs/036-4k-closure.rst) |
 | channels between lanes | at most 25 um | 3.36 um | [036](runs/036-4k-closure.rst) |
 | lane corridor | at most 80% of its tracks | 217 nets on 846 tracks at placement (26%), with no listed miss | [036](runs/036-4k-closure.rst) |
-| MBIST run | at most 12,000 cycles, every port of 15 macros (about 10,270 planned), with a stuck read bit, an address fault and a neighbour coupling fault on each port each setting that macro's fail bit alone | exactly 10,271 with the engine idle, 10,283 in sign-off's figure, 10,300 to the done read-back on the final netlists and 10,316 with routed delays at both corners, each of the 15 stuck cells setting its own fail bit alone; every planted fault of the 4K bench caught by its own macro's fail bit | [036](runs/036-4k-closure.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros (about 10,270 planned), with a stuck read bit, an address fault and a neighbour coupling fault on each port each setting that macro's fail bit alone | exactly 10,271 with the engine idle, 10,283 in sign-off's figure, 10,300 to the done read-back on the final netlists and 10,316 with routed delays at both corners, each of the 15 stuck cells setting its own fail bit alone, and so each of six faults of one port in lane 1's B table (a read bit, an address bit and a write coupling into the next word, on port A and on port B); every planted fault of the 4K bench caught by its own macro's fail bit | [036](runs/036-4k-closure.rst) |
 | MBIST status | fail bits read with done | the fail bits read 0 until done and are shown with it | [036](runs/036-4k-closure.rst) |
 | scan chains | at most 600 flops, 149 in a lane segment | 16 chains of at most 515 flops, 113 in a lane segment, 91 on `reg_clk`; shift and capture pass on the routed netlists, capture at speed also with routed delays at both corners, no unknown loaded | [036](runs/036-4k-closure.rst) |
 | IR drop, workload and MBIST | 2% in a lane, 1% at the top, of the nominal 1.20 V | workload: lane 0.060%, top 0.083%; MBIST with all 15 macros: lane 0.160%, top 0.125% | [036](runs/036-4k-closure.rst) |
