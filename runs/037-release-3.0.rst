@@ -95,6 +95,8 @@ Not run
 
 - The kit's extra DRC rules under ``--release`` at either product: sign-off leaves them out for a
   design of over 10,000 cells, so they ran under the normal bars of ``make signoff`` alone.
+- The faults of one port in the 4K's netlist MBIST runs (d5f6ed2) came after these runs; they were run
+  in the main work folder on the same layouts and netlists (run 036), not in the clean checkout.
 - ``make pictures`` and ``make test-description`` in the clean checkouts: their outputs in the
   repository come from main's build of the same layouts, and ``make checks``' generated documents
   check found them current in both checkouts.
