@@ -88,7 +88,8 @@ hand-off and netlist checks with their cases).
 
 A clean checkout at 233bd7d ran ``.ci/run`` with an empty home folder: 6 steps passed, 0 failed, in
 10 min 56 s (the bench of both products 392 s, each product's lane through placement with its
-floorplan check 38 s and 42 s, the base's identity 177 s).
+floorplan check 38 s and 42 s, the base's identity 177 s). At 1732f1d, after the port faults of the
+netlist runs, it passed again, 6 of 6 in 9 min 59 s.
 
 Not run
 -------
