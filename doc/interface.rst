@@ -151,7 +151,8 @@ products, with ``out_frame_start`` set if ``in_frame_start`` was. There is no ba
 every forwarded beat leaves exactly 11 cycles after it came, and gaps in ``in_valid`` pass through
 unchanged. A beat is forwarded unless one of these holds, in which case it produces no output at all:
 
-- ``rst_n`` is low, or has not yet been released through the synchronizer;
+- the core is in reset when the beat would come out, or was when it came in. The core enters reset on
+  the third rising ``clk`` edge after ``rst_n`` falls and leaves it on the third after ``rst_n`` rises;
 - no frame start has been seen since the last reset or the last MBIST run;
 - an MBIST run is in progress, from the cycle after its start write is executed.
 
@@ -433,10 +434,13 @@ Requests that meet
      - ignored
    * - ``MBIST_STATUS`` read in the cycle that a run's result is taken
      - the fail bits read 0 until the read that shows ``done``, which shows them all
-   * - register request while ``rst_n`` is low
+   * - register request while the core is in reset
      - not acknowledged; executed after the reset ends
-   * - acknowledge already raised in the core when ``rst_n`` falls
-     - stays raised; the transfer completes with valid data
+   * - acknowledge already raised in the core when it enters reset
+     - stays raised; the transfer completes with valid data, and a table write is in the word it named
+   * - ``rst_n`` falling at any instant of a table access
+     - the access is either complete before the core enters reset or executed after the reset ends;
+       every table word holds its old value or the value written, and no other word changes
    * - ``reg_rst_n`` during a transfer
      - ``reg_ack`` falls; the core completes the access (see *Maribo-IQC specification*, Resets) but its
        acknowledge is never taken for a later request

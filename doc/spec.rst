@@ -513,16 +513,25 @@ request seen, an access executing or an acknowledge raised), synchronized into `
 
 The core's acknowledge level is not reset by ``rst_n``. A request pending when the core enters reset
 waits, and is executed once the reset ends. An acknowledge already raised when the core enters reset
-stays raised, so the transfer completes with its valid data.
+stays raised, so the transfer completes with its valid data. A lane table access is acknowledged when
+the table arbiter grants it, two edges before it reaches the macro, so the arbiter's access register and
+the lane's table port registers have no reset, and a granted write always lands in the word it named.
 
 Resets
 ------
 
-``rst_n`` is synchronized once at the top, with asynchronous assertion and synchronous release, and
-pipelined by one register to each lane and to the top's own ``clk`` logic, so that all of them leave
-reset on the same edge. ``reg_rst_n`` is synchronized in the same way in ``reg_clk``. In ``test_mode``
-every asynchronous reset, the lanes' included, comes straight from the ``rst_n`` pin, selected after the
-synchronizers and the lane reset registers, so no scan flop drives a reset.
+``rst_n`` is synchronized once at the top, assertion and release alike, and pipelined by one register
+to each lane and to the top's own ``clk`` logic, so that all of them enter and leave reset on the same
+edge. The ``clk`` logic enters reset on the third rising edge of ``clk`` after ``rst_n`` falls, and the
+reset reaches its flops just after that edge, like any other register output. We synchronize the
+assertion too because most SRAM pins follow state that the reset clears: an asynchronous assertion
+could move an enable, address or data pin inside a macro's setup or hold window and leave a word
+undefined. An access that a macro has been given on an edge is therefore always complete, and a table
+access granted before the core enters reset still reaches its macro (see Register port). ``reg_rst_n``
+is synchronized in ``reg_clk`` with asynchronous assertion and synchronous release, since the register
+port holds no SRAM. In ``test_mode`` every asynchronous reset, the lanes' included, comes straight from
+the ``rst_n`` pin, selected after the synchronizers and the lane reset registers, so no scan flop drives
+a reset.
 
 .. list-table::
    :header-rows: 1
@@ -530,9 +539,11 @@ synchronizers and the lane reset registers, so no scan flop drives a reset.
    * - event
      - effect
    * - ``rst_n`` low
-     - all ``clk`` state returns to its reset value: registers, beat index and lock, matcher, capture
-       buffer pointers, engine, dither register, MBIST status. The tables keep their contents. Beats are
-       dropped. A register request is not executed until the reset ends (see above).
+     - from the third rising ``clk`` edge after the fall, all ``clk`` state returns to its reset value:
+       registers, beat index and lock, matcher, capture buffer pointers, engine, dither register, MBIST
+       status. The tables keep their contents, and every table word is either as it was or as the last
+       access before that edge wrote it. Beats that have not come out by that edge are dropped. A
+       register request is not executed until the reset ends (see above).
    * - ``reg_rst_n`` low
      - ``reg_ack`` and ``reg_rdata`` go low and the port forgets the request it had. An access already
        executing in the core completes there (a write takes effect, read data is discarded), and one

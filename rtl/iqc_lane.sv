@@ -111,21 +111,14 @@ module iqc_lane
   logic [INDEX_WIDTH-1:0] table_index;
   logic [31:0] table_wdata;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_valid <= 1'b0;
-      table_enable <= '0;
-      table_write <= 1'b0;
-    end else begin
-      table_valid <= tbl_valid;
-      table_enable[0] <= tbl_valid && tbl_select == TABLE_A;
-      table_enable[1] <= tbl_valid && tbl_select == TABLE_B;
-      table_enable[2] <= tbl_valid && tbl_select == TABLE_SPUR;
-      table_write <= tbl_write;
-    end
-  end
-
+  // No reset, so that an access that the top has granted reaches the macro pins even when the
+  // lane enters reset behind it
   always_ff @(posedge clk) begin
+    table_valid <= tbl_valid;
+    table_enable[0] <= tbl_valid && tbl_select == TABLE_A;
+    table_enable[1] <= tbl_valid && tbl_select == TABLE_B;
+    table_enable[2] <= tbl_valid && tbl_select == TABLE_SPUR;
+    table_write <= tbl_write;
     table_index <= tbl_index;
     table_wdata <= tbl_wdata;
   end

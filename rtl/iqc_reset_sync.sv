@@ -1,6 +1,7 @@
-// Reset register chain with asynchronous assertion and synchronous release
+// Reset register chain with synchronous release, and with asynchronous or synchronous assertion
 module iqc_reset_sync #(
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter bit ASYNC_ASSERT = 1'b1
 ) (
   input  logic clk,
   input  logic reset_in_n,
@@ -11,11 +12,22 @@ module iqc_reset_sync #(
 
   logic [STAGES-1:0] stage;
 
-  always_ff @(posedge clk or negedge reset_in_n) begin
-    if (!reset_in_n) begin
-      stage <= '0;
-    end else begin
-      stage[0] <= 1'b1;
+  if (ASYNC_ASSERT) begin : g_async
+    always_ff @(posedge clk or negedge reset_in_n) begin
+      if (!reset_in_n) begin
+        stage <= '0;
+      end else begin
+        stage[0] <= 1'b1;
+        for (int i = 1; i < STAGES; i++) begin
+          stage[i] <= stage[i-1];
+        end
+      end
+    end
+  end else begin : g_sync
+    // The assertion is sampled too, so the logic behind the chain enters reset just after a
+    // clock edge and never in the middle of an SRAM access.
+    always_ff @(posedge clk) begin
+      stage[0] <= reset_in_n;
       for (int i = 1; i < STAGES; i++) begin
         stage[i] <= stage[i-1];
       end

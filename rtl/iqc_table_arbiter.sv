@@ -62,12 +62,11 @@ module iqc_table_arbiter
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tbl_valid <= '0;
-    end else begin
-      tbl_valid <= access;
-    end
+  // A granted access goes on to its table even if the core enters reset behind it, because the
+  // register port may already have acknowledged it. These flops have no reset for that reason,
+  // and no access is granted in reset.
+  always_ff @(posedge clk) begin
+    tbl_valid <= access;
   end
 
   // Command fields, gated by lane

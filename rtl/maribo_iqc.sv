@@ -44,13 +44,16 @@ module maribo_iqc
 );
 
   // Resets: one synchronizer, then one register for each lane and one for the top's own clk logic, so
-  // that all of them leave reset on the same edge
+  // that all of them enter and leave reset on the same edge
   logic reset_synced_n;
   logic core_rst_n;
   logic [LANES-1:0] lane_rst_n;
   logic register_rst_n;
 
-  iqc_reset_sync #(.STAGES(2)) u_reset_sync (
+  iqc_reset_sync #(
+    .STAGES      (2),
+    .ASYNC_ASSERT(1'b0)
+  ) u_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
@@ -58,7 +61,10 @@ module maribo_iqc
     .reset_out_n (reset_synced_n)
   );
 
-  iqc_reset_sync #(.STAGES(1)) u_core_reset (
+  iqc_reset_sync #(
+    .STAGES      (1),
+    .ASYNC_ASSERT(1'b0)
+  ) u_core_reset (
     .clk         (clk),
     .reset_in_n  (reset_synced_n),
     .test_mode   (test_mode),
@@ -66,7 +72,10 @@ module maribo_iqc
     .reset_out_n (core_rst_n)
   );
 
-  iqc_reset_sync #(.STAGES(1)) u_lane0_reset (
+  iqc_reset_sync #(
+    .STAGES      (1),
+    .ASYNC_ASSERT(1'b0)
+  ) u_lane0_reset (
     .clk         (clk),
     .reset_in_n  (reset_synced_n),
     .test_mode   (test_mode),
@@ -74,7 +83,10 @@ module maribo_iqc
     .reset_out_n (lane_rst_n[0])
   );
 
-  iqc_reset_sync #(.STAGES(1)) u_lane1_reset (
+  iqc_reset_sync #(
+    .STAGES      (1),
+    .ASYNC_ASSERT(1'b0)
+  ) u_lane1_reset (
     .clk         (clk),
     .reset_in_n  (reset_synced_n),
     .test_mode   (test_mode),
@@ -82,7 +94,10 @@ module maribo_iqc
     .reset_out_n (lane_rst_n[1])
   );
 
-  iqc_reset_sync #(.STAGES(1)) u_lane2_reset (
+  iqc_reset_sync #(
+    .STAGES      (1),
+    .ASYNC_ASSERT(1'b0)
+  ) u_lane2_reset (
     .clk         (clk),
     .reset_in_n  (reset_synced_n),
     .test_mode   (test_mode),
@@ -90,7 +105,10 @@ module maribo_iqc
     .reset_out_n (lane_rst_n[2])
   );
 
-  iqc_reset_sync #(.STAGES(1)) u_lane3_reset (
+  iqc_reset_sync #(
+    .STAGES      (1),
+    .ASYNC_ASSERT(1'b0)
+  ) u_lane3_reset (
     .clk         (clk),
     .reset_in_n  (reset_synced_n),
     .test_mode   (test_mode),

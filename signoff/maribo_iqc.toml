@@ -97,11 +97,11 @@ modes = ["capture"]
 reason = "test_mode selects the rst_n pin as every reset; the tester holds it inactive while it pulses the capture clocks"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 to = ["u_reset_sync.stage"]
 modes = ["func", "mbist"]
-reason = "rst_n asserts at once and is released through the two-stage reset synchronizer in clk"
+reason = "rst_n is sampled by the two-stage reset synchronizer in clk, assertion and release alike, so that no SRAM pin moves between clock edges"
 
 [[crossing]]
 scheme = "reset"
