@@ -140,8 +140,7 @@ if {$mode eq "shift"} {
 
 # Resets
 # rst_n and reg_rst_n are asynchronous to both clocks, and their hold checks
-# are cut because synchronizers take them in: rst_n at a flop's data input,
-# reg_rst_n at its clear, which is released synchronously. Outside test_mode they are
+# are cut because release is synchronous inside. Outside test_mode they are
 # bounded to one core period into the synchronizers. In test_mode rst_n
 # reaches every reset pin past the synchronizers, and the bound is the
 # tester's wait after rst_n changes. That wait is part of the test protocol,

@@ -169,9 +169,9 @@ Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and synchronized inside the block. Hold each
-low for at least 2 cycles of its clock with the clock running. ``rst_n`` takes effect on the third rising
-edge of ``clk`` after it falls, so the tables never hold a write that the reset cut, and ``reg_rst_n``
-takes effect at once. Either may be asserted alone: the effect
+low for at least 2 cycles of its clock with the clock running. ``rst_n`` takes effect on the second
+rising edge of ``clk`` after it falls, so the tables never hold a write that the reset cut, and
+``reg_rst_n`` takes effect at once. Either may be asserted alone: the effect
 of each, and of requests that meet a reset, is in *Maribo-IQC interface*, Requests that meet. In
 ``test_mode`` both come from the ``rst_n`` pin without synchronization, so the tester must hold ``rst_n``
 inactive around capture edges.

@@ -152,7 +152,7 @@ every forwarded beat leaves exactly 11 cycles after it came, and gaps in ``in_va
 unchanged. A beat is forwarded unless one of these holds, in which case it produces no output at all:
 
 - the core is in reset when the beat would come out, or was when it came in. The core enters reset on
-  the third rising ``clk`` edge after ``rst_n`` falls and leaves it on the third after ``rst_n`` rises;
+  the second rising ``clk`` edge after ``rst_n`` falls and leaves it on the third after ``rst_n`` rises;
 - no frame start has been seen since the last reset or the last MBIST run;
 - an MBIST run is in progress, from the cycle after its start write is executed.
 

@@ -30,8 +30,7 @@ The FFT size N is the one parameter that tells the products apart. The build def
 selects the 4K, and ``rtl/iqc_product.svh`` turns it into the FFT size (``IQC_FFT_POINTS``), the top
 and lane module names and the lane's SRAM cell. Package ``iqc_pkg`` derives everything else from the
 FFT size: ``FFT_POINTS``, ``BEATS`` (N/4), ``INDEX_WIDTH`` and the width of a bin number. Without the
-define the source builds the base product, which must come out as release 2.1 built it: the same
-synthesized netlists, instance and net names included, and so the same layouts.
+define the source builds the base product.
 
 .. list-table::
    :header-rows: 1
@@ -520,13 +519,14 @@ the lane's table port registers have no reset, and a granted write always lands 
 Resets
 ------
 
-``rst_n`` is synchronized once at the top, assertion and release alike, and pipelined by one register
-to each lane and to the top's own ``clk`` logic, so that all of them enter and leave reset on the same
-edge. The ``clk`` logic enters reset on the third rising edge of ``clk`` after ``rst_n`` falls, and the
-reset reaches its flops just after that edge, like any other register output. We synchronize the
-assertion too because most SRAM pins follow state that the reset clears: an asynchronous assertion
-could move an enable, address or data pin inside a macro's setup or hold window and leave a word
-undefined. An access that a macro has been given on an edge is therefore always complete, and a table
+``rst_n`` is synchronized once at the top and pipelined by one register to each lane and to the top's
+own ``clk`` logic, so that all of them enter and leave reset on the same edge. ``rst_n`` clears only the
+synchronizer's first stage at once, and the second stage takes the assertion on the next rising edge,
+so the ``clk`` logic enters reset on the second rising edge of ``clk`` after ``rst_n`` falls (the third,
+if the fall comes within a flop's setup time of the first edge), and the reset reaches its flops just
+after that edge, like any other register output. We synchronize the assertion as well as the release
+because most SRAM pins follow state that the reset clears: an asynchronous assertion could move an
+enable, address or data pin inside a macro's setup or hold window and leave a word undefined. An access that a macro has been given on an edge is therefore always complete, and a table
 access granted before the core enters reset still reaches its macro (see Register port). ``reg_rst_n``
 is synchronized in ``reg_clk`` with asynchronous assertion and synchronous release, since the register
 port holds no SRAM. In ``test_mode`` every asynchronous reset, the lanes' included, comes straight from
@@ -539,7 +539,7 @@ a reset.
    * - event
      - effect
    * - ``rst_n`` low
-     - from the third rising ``clk`` edge after the fall, all ``clk`` state returns to its reset value:
+     - from the second rising ``clk`` edge after the fall, all ``clk`` state returns to its reset value:
        registers, beat index and lock, matcher, capture buffer pointers, engine, dither register, MBIST
        status. The tables keep their contents, and every table word is either as it was or as the last
        access before that edge wrote it. Beats that have not come out by that edge are dropped. A

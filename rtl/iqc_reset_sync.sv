@@ -1,7 +1,8 @@
-// Reset register chain with synchronous release, and with asynchronous or synchronous assertion
+// Reset register chain with synchronous release. The first CLEARED stages are cleared at once by
+// reset_in_n and the rest take the assertion on a clock edge.
 module iqc_reset_sync #(
   parameter int STAGES = 2,
-  parameter bit ASYNC_ASSERT = 1'b1
+  parameter int CLEARED = STAGES
 ) (
   input  logic clk,
   input  logic reset_in_n,
@@ -12,24 +13,26 @@ module iqc_reset_sync #(
 
   logic [STAGES-1:0] stage;
 
-  if (ASYNC_ASSERT) begin : g_async
-    always_ff @(posedge clk or negedge reset_in_n) begin
-      if (!reset_in_n) begin
-        stage <= '0;
-      end else begin
-        stage[0] <= 1'b1;
-        for (int i = 1; i < STAGES; i++) begin
-          stage[i] <= stage[i-1];
+  for (genvar i = 0; i < STAGES; i++) begin : g_stage
+    logic previous;
+
+    if (i == 0) begin : g_first
+      assign previous = CLEARED > 0 ? 1'b1 : reset_in_n;
+    end else begin : g_next
+      assign previous = stage[i-1];
+    end
+
+    if (i < CLEARED) begin : g_cleared
+      always_ff @(posedge clk or negedge reset_in_n) begin
+        if (!reset_in_n) begin
+          stage[i] <= 1'b0;
+        end else begin
+          stage[i] <= previous;
         end
       end
-    end
-  end else begin : g_sync
-    // The assertion is sampled too, so the logic behind the chain enters reset just after a
-    // clock edge and never in the middle of an SRAM access.
-    always_ff @(posedge clk) begin
-      stage[0] <= reset_in_n;
-      for (int i = 1; i < STAGES; i++) begin
-        stage[i] <= stage[i-1];
+    end else begin : g_sampled
+      always_ff @(posedge clk) begin
+        stage[i] <= previous;
       end
     end
   end

@@ -50,9 +50,11 @@ module maribo_iqc
   logic [LANES-1:0] lane_rst_n;
   logic register_rst_n;
 
+  // Only the first stage is cleared by rst_n, so the logic behind the chain enters reset just after
+  // a clock edge and never moves an SRAM pin in the middle of a cycle.
   iqc_reset_sync #(
-    .STAGES      (2),
-    .ASYNC_ASSERT(1'b0)
+    .STAGES (2),
+    .CLEARED(1)
   ) u_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
@@ -62,8 +64,8 @@ module maribo_iqc
   );
 
   iqc_reset_sync #(
-    .STAGES      (1),
-    .ASYNC_ASSERT(1'b0)
+    .STAGES (1),
+    .CLEARED(0)
   ) u_core_reset (
     .clk         (clk),
     .reset_in_n  (reset_synced_n),
@@ -73,8 +75,8 @@ module maribo_iqc
   );
 
   iqc_reset_sync #(
-    .STAGES      (1),
-    .ASYNC_ASSERT(1'b0)
+    .STAGES (1),
+    .CLEARED(0)
   ) u_lane0_reset (
     .clk         (clk),
     .reset_in_n  (reset_synced_n),
@@ -84,8 +86,8 @@ module maribo_iqc
   );
 
   iqc_reset_sync #(
-    .STAGES      (1),
-    .ASYNC_ASSERT(1'b0)
+    .STAGES (1),
+    .CLEARED(0)
   ) u_lane1_reset (
     .clk         (clk),
     .reset_in_n  (reset_synced_n),
@@ -95,8 +97,8 @@ module maribo_iqc
   );
 
   iqc_reset_sync #(
-    .STAGES      (1),
-    .ASYNC_ASSERT(1'b0)
+    .STAGES (1),
+    .CLEARED(0)
   ) u_lane2_reset (
     .clk         (clk),
     .reset_in_n  (reset_synced_n),
@@ -106,8 +108,8 @@ module maribo_iqc
   );
 
   iqc_reset_sync #(
-    .STAGES      (1),
-    .ASYNC_ASSERT(1'b0)
+    .STAGES (1),
+    .CLEARED(0)
   ) u_lane3_reset (
     .clk         (clk),
     .reset_in_n  (reset_synced_n),

@@ -97,11 +97,11 @@ modes = ["capture"]
 reason = "test_mode selects the rst_n pin as every reset; the tester holds it inactive while it pulses the capture clocks"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage"]
 modes = ["func", "mbist"]
-reason = "rst_n is sampled by the two-stage reset synchronizer in clk, assertion and release alike, so that no SRAM pin moves between clock edges"
+reason = "rst_n clears the first stage of the two-stage reset synchronizer in clk at once; the second stage takes its assertion and release on clk edges"
 
 [[crossing]]
 scheme = "reset"

@@ -125,7 +125,8 @@ module reset_x_tb;
 
   // Both resets held for a few cycles of their own clock with the clocks running, then released at
   // falling edges, the core reset first. The outputs are checked from the third core cycle of reset,
-  // when the asynchronous assertion has reached every register, to 64 cycles after the release.
+  // when the assertion has passed the synchronizer and reached every register, to 64 cycles after
+  // the release.
   initial begin
     $timeformat(-9, 2, " ns", 1);
     repeat (3) @(posedge clk);
