@@ -118,6 +118,12 @@ set routing_adjustments {
     Metal4 0.15
     Metal5 0.15
 }
+# The corridor beside the A and B macros holds no rows, so its Metal2 is
+# adjusted like Metal4 (run 038: with Metal2 at 0.5 there the router counted
+# 165 tracks for the 200 nets that cross, and pushed one over the macros).
+set corridor_adjustments {
+    Metal2 0.15
+}
 set congestion_iterations 50
 set route_with_overflow 0
 set antenna_cell sg13g2_antennanp
