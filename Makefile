@@ -503,7 +503,9 @@ $(addprefix sim-case-,$(BENCH_CASES)): sim-case-%:
 	echo "$*: refused, as it should be"
 
 # Release 2.1's bench as it stood, with its SRAM models and vectors, on the
-# base's RTL of this checkout. bench_21 takes the bench from git into folder
+# base's RTL of this checkout. From the reset change after release 3.0 its
+# resets run fails on the beats that still leave in the cycles before the
+# core enters reset, which its model drops at rst_n's fall. bench_21 takes the bench from git into folder
 # $(1) and runs the tests $(3) on the RTL files $(2).
 BENCH_21_COMMIT := 4c7d405
 BENCH_21 := build/bench-2.1
@@ -563,8 +565,7 @@ bench-2.1-case:
 	echo "refused, as it should be"
 
 # Continuous integration: model, vectors, the bench of both products with
-# the tops' coverage and mutants, the flow of each product, and last the
-# base product's identity with release 2.1
+# the tops' coverage and mutants, and the flow of each product
 .PHONY: ci model-test vectors-check ci-bench
 model-test:
 	python3 model/test_iqc_model.py
@@ -588,7 +589,6 @@ CI_PRODUCTS := base 4k
 
 ci: model-test vectors-check ci-bench
 	$(foreach product,$(CI_PRODUCTS),$(MAKE) PRODUCT=$(product) ci-flow &&) true
-	$(MAKE) -j 2 base-identity
 
 # Netlist checks in the four-state simulator: no control output unknown after
 # reset, the full MBIST run, scan shift through every chain with the lanes'
@@ -2118,11 +2118,13 @@ docs-current-case: $(DOCS_CHECK)/generated.txt
 	@echo "refused, as it should be"
 
 # Release 2.1 identity of the base product
-# The base must come out of the shared source as release 2.1 built it.
+# Release 3.0's base came out of the shared source as release 2.1 built it.
 # Release 2.1's files are taken from git and built in a folder of their own,
 # the base is built from this checkout, and each level's synthesized
 # netlist, placed DEF with spares and final DEF must be the same byte for
-# byte. Run with -j 2 to build both at once.
+# byte. Run with -j 2 to build both at once. It passes at release 3.0's
+# commit 17a3432. The reset change after it gives the base new netlists, so
+# the check is kept for that release and is not run by CI.
 RELEASE_COMMIT := 4c7d405
 RELEASE_BUILD := build/release-2.1
 RELEASE_FLOW := $(RELEASE_BUILD)/build/flow
