@@ -41,7 +41,10 @@ puts "hold ECO: $inserted delay cells at [dict size $shortfalls] endpoints"
 
 # Slew ECO on the nets that sign-off's extraction reads over the target:
 # one buffer a net, halfway between its driver and the far loads, which
-# then stand on the buffer's net.
+# then stand on the buffer's net. Loads that are all SRAM pins get the
+# buffer beside their pins instead: such a net is over the pins' own limit,
+# and halfway along a lane's stack lies where no row is, so the buffer
+# landed 355 um from its spot and still left the pins over their limit.
 set file [open $::env(SLEW_LIST)]
 set slow_loads {}
 foreach line [split [read $file] \n] {
@@ -60,13 +63,24 @@ dict for {net pins} $slow_loads {
     lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x0 y0
     set x1 0
     set y1 0
+    set macro_loads 0
     foreach pin $pins {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] - x y
+            incr macro_loads
+        } else {
+            lassign [[$iterm getInst] getLocation] x y
+        }
         incr x1 $x
         incr y1 $y
     }
     set x1 [expr {$x1 / [llength $pins]}]
     set y1 [expr {$y1 / [llength $pins]}]
+    if {$macro_loads == [llength $pins]} {
+        set x0 $x1
+        set y0 $y1
+    }
     insert_buffer -buffer_cell $slew_cell -load_pins $pins -buffer_name slew_eco -net_name slew_eco
     set buffer [[sta::sta_to_db_pin [lindex [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"] 0]] getInst]
     $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
