@@ -221,14 +221,25 @@ module maribo_iqc_tb;
     if (reset_falls > 0)
       tb_macro_pkg::reset_done = 1'b1;
 
-  always @(negedge rst_n) begin
-    if (reset_falls == 0)
-      checking_from = cycle + 3;
+  always @(negedge rst_n)
+    reset_falls++;
+
+  // Core reset. rst_n is sampled at every rising edge, and the clk logic is in reset after an
+  // edge whose sample two edges earlier was low, which puts its entry on the third edge after
+  // the fall and its exit on the third after the rise.
+  logic [3:0] rst_samples = '1;
+  bit core_reset = 1'b0;
+  int reset_entries = 0;
+
+  // Beats that have not come out by the entry edge are dropped, and the model starts again
+  function automatic void enter_reset();
+    if (reset_entries == 0)
+      checking_from = cycle + 1;
     expected.delete();
     model_core_reset();
-    release_edges = 0;
-    reset_falls++;
-  end
+    reset_entries++;
+  endfunction
+
 
   bit trace = 1'b0;
   bit gap_watch = 1'b0;
@@ -243,14 +254,20 @@ module maribo_iqc_tb;
     if (trace && (in_valid === 1'b1 || out_valid === 1'b1))
       $display("cycle %0d in %b %b %h out %b %b %h", cycle, in_valid, in_frame_start, in_data,
                out_valid, out_frame_start, out_data);
-    if (rst_n === 1'b1 && release_edges < 1000000)
+    rst_samples = {rst_samples[2:0], rst_n === 1'b1};
+    if (rst_samples[0] && release_edges < 1000000)
       release_edges++;
+    else if (!rst_samples[0])
+      release_edges = 0;
     if (cycle == checking_from)
       checking = 1'b1;
-    if (checking && !gap_watch) begin
+    if (checking && !gap_watch)
       check_output();
+    if (!rst_samples[2] && !core_reset)
+      enter_reset();
+    core_reset = !rst_samples[2];
+    if (checking && !gap_watch)
       take_input();
-    end
     if (gap_watch)
       watch_gap();
   end
@@ -326,9 +343,10 @@ module maribo_iqc_tb;
   endtask
 
   task automatic take_input();
-    if (rst_n !== 1'b1 || in_valid !== 1'b1)
+    if (in_valid !== 1'b1)
       return;
-    // The first edges after rst_n rises still see the synchronized reset
+    // A beat is taken only with rst_n high at this edge and the three before it. The core takes
+    // beats in the two edges after a fall too, but they never come out and their tones are lost.
     if (release_edges <= 3 || mbist_window)
       return;
     if (locked && (in_frame_start === 1'b1) != (beat_index == FRAME_BEATS - 1))
@@ -1369,8 +1387,6 @@ module maribo_iqc_tb;
     task automatic run_resets();
       logic [31:0] read_data;
       logic [31:0] index_before;
-      logic [31:0] saved_a;
-      logic [31:0] saved_b;
       bit timed_out;
       int waited;
       int falls_before;
@@ -1401,28 +1417,35 @@ module maribo_iqc_tb;
       send_frame(100);
       idle(20);
 
-      // rst_n two edges after a tone beat, while its record is still on its way to the capture
-      // buffer. The tone is lost with the reset, so nothing may be captured or updated after it.
+      // The core enters reset on the edge after the one that takes a tone beat, while its record
+      // is still on its way to the capture buffer, so rst_n falls in the cycle before the beat.
+      // The tone is lost with the reset, so nothing may be captured or updated after it.
       tones.push_back(make_tone(0, 6, 9000, 2000));
       write_tones();
       set_ctrl(1'b0, 1'b1, 2);
       idle(8);
-      saved_a = lane_table[0][0][6];
-      saved_b = lane_table[1][1][6];
-      send_frame(7);
-      idle(2);
-      next_rst_n = 1'b0;
-      idle(2);
-      next_rst_n = 1'b1;
-      lane_table[0][0][6] = saved_a;
-      lane_table[1][1][6] = saved_b;
+      fork
+        begin
+          send_frame(7);
+          idle(2);
+        end
+        begin
+          repeat (6) @(posedge clk);
+          next_rst_n = 1'b0;
+          repeat (2) @(posedge clk);
+          next_rst_n = 1'b1;
+        end
+      join
       idle(60);
       check_reg(ADDR_CAL_COUNT, 32'h0);
       check_tone_words();
       tones.delete();
 
-      // A request raised in the first reg_clk cycle after rst_n rises, and one held across it
+      // A request raised in the first reg_clk cycle after rst_n rises, and one held across it.
+      // The held one is raised once the core is in reset, since the core still executes requests
+      // in the edges between the fall and its entry.
       next_rst_n = 1'b0;
+      wait (core_reset);
       @(posedge reg_clk);
       next_req = 1'b1;
       next_write = 1'b1;
@@ -1431,7 +1454,7 @@ module maribo_iqc_tb;
       repeat (20) begin
         @(negedge reg_clk);
         if (reg_ack !== 1'b0)
-          fail("a request was acknowledged while rst_n is low");
+          fail("a request was acknowledged while the core is in reset");
       end
       #0.7 next_rst_n = 1'b1;
       waited = 0;
