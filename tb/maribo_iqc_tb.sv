@@ -26,7 +26,9 @@ module maribo_iqc_tb;
   realtime clk_half = 4.34;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic edge_rst_n = 1'b1;
+  logic free_rst_n = 1'b1;
+  wire rst_n = edge_rst_n & free_rst_n;
   logic reg_rst_n = 1'b0;
 
   initial begin
@@ -85,7 +87,20 @@ module maribo_iqc_tb;
   // Resets also change at falling edges, which are asynchronous to the rising edges that
   // sample them
   always @(negedge clk)
-    rst_n <= next_rst_n;
+    edge_rst_n <= next_rst_n;
+
+  // A run can also pull rst_n low at any instant. It sets the delay and the length and counts
+  // the pulse up, and the pulse starts that long after the count.
+  realtime pulse_delay = 0.0;
+  realtime pulse_length = 0.0;
+  int pulses_asked = 0;
+  int pulses_done = 0;
+
+  always @(pulses_asked) begin
+    #(pulse_delay) free_rst_n = 1'b0;
+    #(pulse_length) free_rst_n = 1'b1;
+    pulses_done++;
+  end
 
   logic next_test_mode = 1'b0;
 
@@ -240,6 +255,11 @@ module maribo_iqc_tb;
     reset_entries++;
   endfunction
 
+  // rst_n when the acknowledge rose, which tells a write executed before the reset
+  bit ack_in_reset = 1'b0;
+
+  always @(posedge reg_ack)
+    ack_in_reset = rst_n === 1'b0;
 
   bit trace = 1'b0;
   bit gap_watch = 1'b0;
