@@ -1584,6 +1584,9 @@ module maribo_iqc_tb;
       if (outcomes[1] == 0)
         fail("rst_n never met an acknowledge on its way to reg_ack");
 
+      reset_sweep_lane();
+      reset_sweep_row();
+
       // reg_rst_n during a table read that MBIST holds in the core; the host drops its fields
       // at the reset and raises a write in the first cycle after it
       idle(4);
@@ -1664,6 +1667,243 @@ module maribo_iqc_tb;
       idle(4);
       send_frame(64);
       idle(20);
+    endtask
+
+    // Table writes against rst_n. rst_n falls at every nanosecond from a write's request to well
+    // past its acknowledge and stays low for three clk cycles. The request's phase against clk
+    // drifts from one point to the next, since requests start at reg_clk edges.
+    localparam int SWEEP_NS = 180;
+
+    // One TBL_DATA write with rst_n pulled low delay ns after its request rises. Returns once the
+    // reset has ended, with whether the acknowledge rose with rst_n low and the time from the
+    // request to the acknowledge seen.
+    task automatic write_across_reset(input logic [31:0] data, input int delay,
+                                      output bit in_reset, output int ack_ns);
+      int waited;
+      realtime request_time;
+      @(posedge reg_clk);
+      next_req = 1'b1;
+      next_write = 1'b1;
+      next_addr = ADDR_TBL_DATA;
+      next_wdata = data;
+      @(negedge reg_clk);
+      request_time = $realtime;
+      pulse_delay = delay;
+      pulse_length = 6.0 * clk_half;
+      pulses_asked++;
+      ack_in_reset = 1'b0;
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < reg_timeout);
+      in_reset = ack_in_reset;
+      ack_ns = int'($realtime - request_time);
+      if (reg_ack !== 1'b1)
+        fail($sformatf("write with rst_n low %0d ns after its request was not acknowledged",
+                       delay));
+      else if (reg_rdata !== '0)
+        fail($sformatf("reg_rdata %h on the acknowledge of a write", reg_rdata));
+      next_req = 1'b0;
+      next_write = 1'($urandom);
+      next_addr = 12'($urandom);
+      next_wdata = $urandom;
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 100);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack did not fall after the request was dropped");
+      wait (pulses_done == pulses_asked);
+      repeat (6) @(posedge clk);
+    endtask
+
+    task automatic read_raw(input logic [11:0] address, output logic [31:0] read_data);
+      logic [31:0] model_data;
+      bit known;
+      bit timed_out;
+      transfer(1'b0, address, '0, read_data, model_data, known, timed_out);
+    endtask
+
+    // The macro writes logged over one point: exactly the one expected
+    task automatic check_log(input string what, input int delay, input int id, input int address,
+                             input logic [63:0] data);
+      tb_macro_pkg::write_t entry;
+      bit wrong;
+      wrong = tb_macro_pkg::write_log.size() != 1;
+      if (!wrong) begin
+        entry = tb_macro_pkg::write_log[0];
+        wrong = entry.id != id || entry.address != address || entry.data !== data;
+      end
+      if (wrong) begin
+        fail($sformatf("%s, rst_n at %0d ns: %0d macro writes, not one of %h to table %0d word %0d",
+                       what, delay, tb_macro_pkg::write_log.size(), data, id, address));
+        foreach (tb_macro_pkg::write_log[i])
+          if (i < 4)
+            $display("  write of %h to table %0d word %0d at %0t", tb_macro_pkg::write_log[i].data,
+                     tb_macro_pkg::write_log[i].id, tb_macro_pkg::write_log[i].address,
+                     tb_macro_pkg::write_log[i].at);
+      end
+      tb_macro_pkg::write_log.delete();
+    endtask
+
+    // Lane 1 B word 77, with lane 0 A word 0 as the reset's window
+    task automatic reset_sweep_lane();
+      logic [31:0] old_word;
+      logic [31:0] old_window;
+      logic [31:0] value;
+      logic [31:0] word;
+      logic [31:0] window;
+      logic [31:0] index;
+      bit in_reset;
+      bit named;
+      int counts [2];
+      int ack_ns;
+      int ack_first;
+      int ack_last;
+      int acks_in_reset;
+      counts = '{0, 0};
+      ack_first = 1000;
+      ack_last = 0;
+      acks_in_reset = 0;
+      for (int delay = 0; delay <= SWEEP_NS; delay++) begin
+        old_word = random_b(1000);
+        old_window = random_a();
+        do
+          value = $urandom;
+        while (value == old_word || value == old_window);
+        set_window(0, 0);
+        write_reg(ADDR_TBL_DATA, old_window);
+        set_window(5, 77);
+        write_reg(ADDR_TBL_DATA, old_word);
+        write_reg(ADDR_TBL_INDEX, 77);
+        tb_macro_pkg::write_log.delete();
+        tb_macro_pkg::log_armed = 1'b1;
+        write_across_reset(value, delay, in_reset, ack_ns);
+        tb_macro_pkg::log_armed = 1'b0;
+
+        read_raw(ADDR_TBL_INDEX, index);
+        set_window(5, 77);
+        read_raw(ADDR_TBL_DATA, word);
+        set_window(0, 0);
+        read_raw(ADDR_TBL_DATA, window);
+        named = word === value && window === old_window;
+        if (!named && (word !== old_word || window !== value))
+          fail($sformatf(
+              "lane write cut by rst_n at %0d ns: word %h, window %h, old %h and %h, new %h",
+              delay, word, window, old_word, old_window, value));
+        else if (in_reset && !named)
+          fail($sformatf("lane write acknowledged with rst_n low (at %0d ns) went to the window",
+                         delay));
+        else if (index !== (named ? 0 : 1))
+          fail($sformatf("TBL_INDEX %0d after a write %s the reset", index,
+                         named ? "before" : "after"));
+        check_log("lane table write", delay, named ? 4 : 0, named ? 77 : 0, {32'd0, value});
+        counts[named]++;
+        acks_in_reset += in_reset;
+        ack_first = ack_ns < ack_first ? ack_ns : ack_first;
+        ack_last = ack_ns > ack_last ? ack_ns : ack_last;
+        lane_table[1][1][77] = word;
+        lane_table[0][0][0] = window;
+        lane_known[1][1][77] = 1'b1;
+        lane_known[0][0][0] = 1'b1;
+      end
+      $display("lane table write against rst_n: %0d points, %s", SWEEP_NS + 1,
+               $sformatf("%0d executed before the reset and %0d after it, %0d %s %0d to %0d ns",
+                         counts[1], counts[0], acks_in_reset,
+                         "acknowledged with rst_n low, acknowledge seen", ack_first, ack_last));
+      if (counts[0] == 0 || counts[1] == 0)
+        fail("the lane table sweep did not cross the write's execution");
+    endtask
+
+    // The high half of reference row 5, which writes the row, with row 0 and lane 0 A word 0 known
+    task automatic reset_sweep_row();
+      logic [63:0] old_first;
+      logic [63:0] old_row;
+      logic [31:0] old_window;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] first;
+      logic [63:0] row;
+      logic [31:0] window;
+      logic [31:0] index;
+      bit in_reset;
+      bit named;
+      int counts [2];
+      int ack_ns;
+      int ack_first;
+      int ack_last;
+      int acks_in_reset;
+      counts = '{0, 0};
+      ack_first = 1000;
+      ack_last = 0;
+      acks_in_reset = 0;
+      for (int delay = 0; delay <= SWEEP_NS; delay++) begin
+        old_first = {$urandom, $urandom};
+        old_row = {$urandom, $urandom};
+        old_window = random_a();
+        low = $urandom;
+        do
+          high = $urandom;
+        while (high == old_window || high == old_row[63:32]);
+        set_window(0, 0);
+        write_reg(ADDR_TBL_DATA, old_window);
+        set_window(SELECT_REFERENCE, 0);
+        write_reg(ADDR_TBL_DATA, old_first[31:0]);
+        write_reg(ADDR_TBL_DATA, old_first[63:32]);
+        write_reg(ADDR_TBL_INDEX, 10);
+        write_reg(ADDR_TBL_DATA, old_row[31:0]);
+        write_reg(ADDR_TBL_DATA, old_row[63:32]);
+        write_reg(ADDR_TBL_INDEX, 10);
+        write_reg(ADDR_TBL_DATA, low);
+        tb_macro_pkg::write_log.delete();
+        tb_macro_pkg::log_armed = 1'b1;
+        write_across_reset(high, delay, in_reset, ack_ns);
+        tb_macro_pkg::log_armed = 1'b0;
+
+        read_raw(ADDR_TBL_INDEX, index);
+        set_window(SELECT_REFERENCE, 0);
+        read_raw(ADDR_TBL_DATA, first[31:0]);
+        read_raw(ADDR_TBL_DATA, first[63:32]);
+        write_reg(ADDR_TBL_INDEX, 10);
+        read_raw(ADDR_TBL_DATA, row[31:0]);
+        read_raw(ADDR_TBL_DATA, row[63:32]);
+        set_window(0, 0);
+        read_raw(ADDR_TBL_DATA, window);
+        named = row === {high, low} && window === old_window;
+        if (first !== old_first)
+          fail($sformatf("reference row 0 %h after a write to row 5 cut by rst_n, expected %h",
+                         first, old_first));
+        else if (!named && (row !== old_row || window !== high))
+          fail($sformatf(
+              "row write cut by rst_n at %0d ns: row %h, window %h, old %h and %h, new %h",
+              delay, row, window, old_row, old_window, {high, low}));
+        else if (in_reset && !named)
+          fail($sformatf("row write acknowledged with rst_n low (at %0d ns) went to the window",
+                         delay));
+        else if (index !== (named ? 0 : 1))
+          fail($sformatf("TBL_INDEX %0d after a row write %s the reset", index,
+                         named ? "before" : "after"));
+        check_log("row write", delay, named ? 12 : 0, named ? 5 : 0,
+                  named ? {high, low} : {32'd0, high});
+        counts[named]++;
+        acks_in_reset += in_reset;
+        ack_first = ack_ns < ack_first ? ack_ns : ack_first;
+        ack_last = ack_ns > ack_last ? ack_ns : ack_last;
+        wide_table[0][0] = first;
+        wide_table[0][5] = row;
+        wide_known[0][0] = 1'b1;
+        wide_known[0][5] = 1'b1;
+        lane_table[0][0][0] = window;
+        lane_known[0][0][0] = 1'b1;
+      end
+      $display("reference row write against rst_n: %0d points, %s", SWEEP_NS + 1,
+               $sformatf("%0d executed before the reset and %0d after it, %0d %s %0d to %0d ns",
+                         counts[1], counts[0], acks_in_reset,
+                         "acknowledged with rst_n low, acknowledge seen", ack_first, ack_last));
+      if (counts[0] == 0 || counts[1] == 0)
+        fail("the reference row sweep did not cross the write's execution");
     endtask
 
     // MBIST with tones pending and table writes queued

@@ -49,6 +49,24 @@ package tb_macro_pkg;
     $error("%s", message);
   endfunction
 
+  // Functional writes of every macro while the bench has the log armed, by fail-bit index (-1
+  // before the macro's signature)
+  typedef struct {
+    int id;
+    int address;
+    logic [63:0] data;
+    realtime at;
+  } write_t;
+
+  bit log_armed = 1'b0;
+  write_t write_log [$];
+
+  function automatic void log_write(input int id, input int address, input logic [63:0] data,
+                                    input realtime at);
+    if (log_armed)
+      write_log.push_back('{id: id, address: address, data: data, at: at});
+  endfunction
+
   function automatic void register_owner(string name, logic [31:0] data);
     int id;
     id = int'(data[3:0]);

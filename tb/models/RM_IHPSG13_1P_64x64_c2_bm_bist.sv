@@ -132,6 +132,8 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
       memory[a_addr] <= data;
       if (a_ren)
         A_DOUT <= port_output(a_addr, data);
+      if (!A_BIST_EN)
+        tb_macro_pkg::log_write(id, int'(a_addr), data, $realtime);
       if (!A_BIST_EN && a_din[31:4] == tb_macro_pkg::SIGNATURE) begin
         id = int'(a_din[3:0]);
         tb_macro_pkg::register_owner(name, a_din[31:0]);

@@ -319,8 +319,10 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
       couple(tb_macro_pkg::PORT_A_COUPLING, word);
       if (a_ren)
         A_DOUT <= port_output(tb_macro_pkg::PORT_A_OUTPUT, a_addr, data);
-      if (!A_BIST_EN)
+      if (!A_BIST_EN) begin
         signature(a_din);
+        tb_macro_pkg::log_write(id, int'(word), {32'd0, data}, $realtime);
+      end
     end else if (a_men && a_ren) begin
       A_DOUT <= port_output(tb_macro_pkg::PORT_A_OUTPUT, a_addr, stuck(word, memory[word]));
     end
@@ -342,8 +344,10 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
       couple(tb_macro_pkg::PORT_B_COUPLING, word);
       if (b_ren)
         B_DOUT <= port_output(tb_macro_pkg::PORT_B_OUTPUT, b_addr, data);
-      if (!B_BIST_EN)
+      if (!B_BIST_EN) begin
         signature(b_din);
+        tb_macro_pkg::log_write(id, int'(word), {32'd0, data}, $realtime);
+      end
     end else if (b_men && b_ren) begin
       B_DOUT <= port_output(tb_macro_pkg::PORT_B_OUTPUT, b_addr, stuck(word, memory[word]));
     end

@@ -183,8 +183,10 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       memory[a_addr] <= data;
       if (a_ren)
         A_DOUT <= port_output(tb_macro_pkg::PORT_A_OUTPUT, a_addr, data);
-      if (!A_BIST_EN)
+      if (!A_BIST_EN) begin
         signature(a_din);
+        tb_macro_pkg::log_write(id, int'(a_addr), {32'd0, data}, $realtime);
+      end
     end else if (a_men && a_ren) begin
       A_DOUT <= port_output(tb_macro_pkg::PORT_A_OUTPUT, a_addr,
                              stuck(a_addr, memory[a_addr]));
@@ -206,8 +208,10 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       memory[b_addr] <= data;
       if (b_ren)
         B_DOUT <= port_output(tb_macro_pkg::PORT_B_OUTPUT, b_addr, data);
-      if (!B_BIST_EN)
+      if (!B_BIST_EN) begin
         signature(b_din);
+        tb_macro_pkg::log_write(id, int'(b_addr), {32'd0, data}, $realtime);
+      end
     end else if (b_men && b_ren) begin
       B_DOUT <= port_output(tb_macro_pkg::PORT_B_OUTPUT, b_addr,
                              stuck(b_addr, memory[b_addr]));
