@@ -2250,6 +2250,8 @@ module maribo_iqc_tb;
         if (select % 4 == 3)
           write_reg(ADDR_TBL_DATA, '1);
       end
+      // In test_mode the resets come straight from the pin, so the macros' pin check is off
+      tb_macro_pkg::pin_check = 1'b0;
       next_test_mode = 1'b1;
       sram_forced = 1'b1;
       idle(4);
@@ -2263,6 +2265,7 @@ module maribo_iqc_tb;
       next_test_mode = 1'b0;
       sram_forced = 1'b0;
       idle(4);
+      tb_macro_pkg::pin_check = 1'b1;
 
       // Counts below the list, whose entries past the count must not match, with bypass on and
       // calibration running. Entries 0 to 2 sit in the matcher's own flops, so counts of 0 and 2

@@ -67,6 +67,22 @@ package tb_macro_pkg;
       write_log.push_back('{id: id, address: address, data: data, at: at});
   endfunction
 
+  // Enable, address and data pins may move only at the macro's rising clock edge. The bench
+  // turns the check off around test_mode, where the resets come straight from the pin.
+  bit pin_check = 1'b1;
+
+  function automatic string pin_list(input string port, input bit [10:0] moved);
+    string names [11];
+    string list;
+    names = '{"MEN", "WEN", "REN", "ADDR", "DIN", "BIST_EN", "BIST_MEN", "BIST_WEN", "BIST_REN",
+              "BIST_ADDR", "BIST_DIN"};
+    list = "";
+    for (int i = 0; i < 11; i++)
+      if (moved[i])
+        list = {list, list == "" ? "" : " ", port, "_", names[i]};
+    return list;
+  endfunction
+
   function automatic void register_owner(string name, logic [31:0] data);
     int id;
     id = int'(data[3:0]);
