@@ -456,13 +456,17 @@ sim-model-error-case:
 
 # Bench runs on broken copies of the RTL, at the grade's period: the frame
 # slip term tied low, a clearing write that wins over a slip in the same
-# cycle, MBIST fail bits shown before done, and the A table word's clock
-# gate left shut through an MBIST run. Each recipe must change
+# cycle, MBIST fail bits shown before done, the A table word's clock
+# gate left shut through an MBIST run, rst_n asserted asynchronously again,
+# which the SRAM models' pin check must see, and the arbiter's access
+# register loaded again as the core enters reset, which loses granted writes
+# in the resets run's sweep. Each recipe must change
 # exactly one line, and each run must end on a line other than BENCH PASS or
 # with a non-zero exit status, with the bench reporting the fault named
 # here.
 BENCH_CASE := $(SIM_BUILD)/bench-case
-BENCH_CASES := frame_slip_cut frame_error_clear_wins mbist_fail_early mbist_capture_gate_shut
+BENCH_CASES := frame_slip_cut frame_error_clear_wins mbist_fail_early mbist_capture_gate_shut \
+	reset_assert_async table_grant_reset
 case_module_frame_slip_cut := iqc_distributor
 case_test_frame_slip_cut := frame_slips
 case_says_frame_slip_cut := register 002 reads
@@ -475,6 +479,12 @@ case_says_mbist_fail_early := during the run: fail bits set
 case_module_mbist_capture_gate_shut := iqc_lane
 case_test_mbist_capture_gate_shut := mbist
 case_says_mbist_capture_gate_shut := expected done with fail bits 0000
+case_module_reset_assert_async := iqc_reset_sync
+case_test_reset_assert_async := resets
+case_says_reset_assert_async := between clock edges
+case_module_table_grant_reset := iqc_table_arbiter
+case_test_table_grant_reset := resets
+case_says_table_grant_reset := lane write cut by rst_n
 
 # At 4,096 points also the two-port March with its descending elements in the
 # ascending order, which only the SRAM model's order check sees
