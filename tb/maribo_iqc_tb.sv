@@ -1748,6 +1748,21 @@ module maribo_iqc_tb;
       tb_macro_pkg::write_log.delete();
     endtask
 
+    // A sweep must have met both outcomes
+    task automatic sweep_summary(input string what, input int named, input int window,
+                                 input int lost, input int acks_in_reset, input int ack_first,
+                                 input int ack_last);
+      string line;
+      line = $sformatf("%s against rst_n: %0d points, %0d executed before the reset, ", what,
+                       SWEEP_NS + 1, named);
+      line = {line, $sformatf("%0d after it, %0d lost, %0d acknowledged with rst_n low, ", window,
+                              lost, acks_in_reset)};
+      line = {line, $sformatf("acknowledge seen %0d to %0d ns", ack_first, ack_last)};
+      $display("%s", line);
+      if (named == 0 || window == 0)
+        fail($sformatf("the %s sweep did not cross the write's execution", what));
+    endtask
+
     // Lane 1 B word 77, with lane 0 A word 0 as the reset's window
     task automatic reset_sweep_lane();
       logic [31:0] old_word;
@@ -1758,12 +1773,15 @@ module maribo_iqc_tb;
       logic [31:0] index;
       bit in_reset;
       bit named;
+      bit landed;
       int counts [2];
       int ack_ns;
       int ack_first;
       int ack_last;
       int acks_in_reset;
+      int lost;
       counts = '{0, 0};
+      lost = 0;
       ack_first = 1000;
       ack_last = 0;
       acks_in_reset = 0;
@@ -1789,7 +1807,9 @@ module maribo_iqc_tb;
         set_window(0, 0);
         read_raw(ADDR_TBL_DATA, window);
         named = word === value && window === old_window;
-        if (!named && (word !== old_word || window !== value))
+        landed = named || word === old_word && window === value;
+        lost += !landed;
+        if (!landed)
           fail($sformatf(
               "lane write cut by rst_n at %0d ns: word %h, window %h, old %h and %h, new %h",
               delay, word, window, old_word, old_window, value));
@@ -1809,12 +1829,8 @@ module maribo_iqc_tb;
         lane_known[1][1][77] = 1'b1;
         lane_known[0][0][0] = 1'b1;
       end
-      $display("lane table write against rst_n: %0d points, %s", SWEEP_NS + 1,
-               $sformatf("%0d executed before the reset and %0d after it, %0d %s %0d to %0d ns",
-                         counts[1], counts[0], acks_in_reset,
-                         "acknowledged with rst_n low, acknowledge seen", ack_first, ack_last));
-      if (counts[0] == 0 || counts[1] == 0)
-        fail("the lane table sweep did not cross the write's execution");
+      sweep_summary("lane table write", counts[1], counts[0] - lost, lost, acks_in_reset,
+                    ack_first, ack_last);
     endtask
 
     // The high half of reference row 5, which writes the row, with row 0 and lane 0 A word 0 known
@@ -1830,12 +1846,15 @@ module maribo_iqc_tb;
       logic [31:0] index;
       bit in_reset;
       bit named;
+      bit landed;
       int counts [2];
       int ack_ns;
       int ack_first;
       int ack_last;
       int acks_in_reset;
+      int lost;
       counts = '{0, 0};
+      lost = 0;
       ack_first = 1000;
       ack_last = 0;
       acks_in_reset = 0;
@@ -1872,10 +1891,12 @@ module maribo_iqc_tb;
         set_window(0, 0);
         read_raw(ADDR_TBL_DATA, window);
         named = row === {high, low} && window === old_window;
+        landed = first === old_first && (named || row === old_row && window === high);
+        lost += !landed;
         if (first !== old_first)
           fail($sformatf("reference row 0 %h after a write to row 5 cut by rst_n, expected %h",
                          first, old_first));
-        else if (!named && (row !== old_row || window !== high))
+        else if (!landed)
           fail($sformatf(
               "row write cut by rst_n at %0d ns: row %h, window %h, old %h and %h, new %h",
               delay, row, window, old_row, old_window, {high, low}));
@@ -1898,12 +1919,8 @@ module maribo_iqc_tb;
         lane_table[0][0][0] = window;
         lane_known[0][0][0] = 1'b1;
       end
-      $display("reference row write against rst_n: %0d points, %s", SWEEP_NS + 1,
-               $sformatf("%0d executed before the reset and %0d after it, %0d %s %0d to %0d ns",
-                         counts[1], counts[0], acks_in_reset,
-                         "acknowledged with rst_n low, acknowledge seen", ack_first, ack_last));
-      if (counts[0] == 0 || counts[1] == 0)
-        fail("the reference row sweep did not cross the write's execution");
+      sweep_summary("reference row write", counts[1], counts[0] - lost, lost, acks_in_reset,
+                    ack_first, ack_last);
     endtask
 
     // MBIST with tones pending and table writes queued
