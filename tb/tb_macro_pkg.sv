@@ -71,16 +71,28 @@ package tb_macro_pkg;
   // turns the check off around test_mode, where the resets come straight from the pin.
   bit pin_check = 1'b1;
 
-  function automatic string pin_list(input string port, input bit [10:0] moved);
+  // Names of the pins that moved, from a port's pins in the models' order: MEN, WEN, REN, ADDR,
+  // DIN, BIST_EN, BIST_MEN, BIST_WEN, BIST_REN, BIST_ADDR, BIST_DIN
+  function automatic string pin_list(input string port, input logic [159:0] moved,
+                                     input int address_bits, input int data_bits);
     string names [11];
+    int widths [11];
     string list;
-    names = '{"MEN", "WEN", "REN", "ADDR", "DIN", "BIST_EN", "BIST_MEN", "BIST_WEN", "BIST_REN",
-              "BIST_ADDR", "BIST_DIN"};
+    int low;
+    names = '{"BIST_DIN", "BIST_ADDR", "BIST_REN", "BIST_WEN", "BIST_MEN", "BIST_EN", "DIN", "ADDR",
+              "REN", "WEN", "MEN"};
+    widths = '{data_bits, address_bits, 1, 1, 1, 1, data_bits, address_bits, 1, 1, 1};
     list = "";
-    for (int i = 0; i < 11; i++)
-      if (moved[i])
-        list = {list, list == "" ? "" : " ", port, "_", names[i]};
-    return list;
+    low = 0;
+    for (int group = 0; group < 11; group++) begin
+      for (int i = low; i < low + widths[group]; i++)
+        if (moved[i] === 1'b1) begin
+          list = {port, "_", names[group], list == "" ? "" : " ", list};
+          break;
+        end
+      low += widths[group];
+    end
+    return list == "" ? $sformatf("%s pins from or to unknown", port) : list;
   endfunction
 
   function automatic void register_owner(string name, logic [31:0] data);

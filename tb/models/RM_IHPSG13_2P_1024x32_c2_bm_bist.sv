@@ -355,113 +355,57 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
 
   // Port A pin moves away from a rising clock edge, judged at the next edge, so that a move
   // in the edge's own time step passes in whichever order the simulator runs the two
+  wire [90:0] a_pins = {A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BIST_EN, A_BIST_MEN,
+                       A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN};
+  logic [90:0] a_pins_seen;
+  logic [90:0] a_pins_moved = '0;
   realtime a_rise = -1.0;
   realtime a_moved_at = -1.0;
-  bit [10:0] a_moved = '0;
 
-  task automatic a_pin(input int pin);
+  always @(a_pins) begin
     if (tb_macro_pkg::reset_done && tb_macro_pkg::pin_check && $realtime != a_rise) begin
-      if (a_moved == '0)
+      if (a_pins_moved === '0)
         a_moved_at = $realtime;
-      a_moved[pin] = 1'b1;
+      a_pins_moved = a_pins_moved | (a_pins ^ a_pins_seen);
     end
-  endtask
+    a_pins_seen = a_pins;
+  end
 
   always @(posedge A_CLK) begin
-    if (a_moved != '0 && a_moved_at != $realtime)
+    if (a_pins_moved !== '0 && a_moved_at != $realtime)
       tb_macro_pkg::model_error($sformatf("%m: %s moved at %0t, between clock edges",
-                                          tb_macro_pkg::pin_list("A", a_moved), a_moved_at));
-    a_moved = '0;
+                                          tb_macro_pkg::pin_list("A", a_pins_moved, 10, 32),
+                                          a_moved_at));
+    a_pins_moved = '0;
     a_rise = $realtime;
   end
 
-  always @(A_MEN)
-    a_pin(0);
-
-  always @(A_WEN)
-    a_pin(1);
-
-  always @(A_REN)
-    a_pin(2);
-
-  always @(A_ADDR)
-    a_pin(3);
-
-  always @(A_DIN)
-    a_pin(4);
-
-  always @(A_BIST_EN)
-    a_pin(5);
-
-  always @(A_BIST_MEN)
-    a_pin(6);
-
-  always @(A_BIST_WEN)
-    a_pin(7);
-
-  always @(A_BIST_REN)
-    a_pin(8);
-
-  always @(A_BIST_ADDR)
-    a_pin(9);
-
-  always @(A_BIST_DIN)
-    a_pin(10);
-
   // Port B pin moves away from a rising clock edge, judged at the next edge, so that a move
   // in the edge's own time step passes in whichever order the simulator runs the two
+  wire [90:0] b_pins = {B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BIST_EN, B_BIST_MEN,
+                       B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN};
+  logic [90:0] b_pins_seen;
+  logic [90:0] b_pins_moved = '0;
   realtime b_rise = -1.0;
   realtime b_moved_at = -1.0;
-  bit [10:0] b_moved = '0;
 
-  task automatic b_pin(input int pin);
+  always @(b_pins) begin
     if (tb_macro_pkg::reset_done && tb_macro_pkg::pin_check && $realtime != b_rise) begin
-      if (b_moved == '0)
+      if (b_pins_moved === '0)
         b_moved_at = $realtime;
-      b_moved[pin] = 1'b1;
+      b_pins_moved = b_pins_moved | (b_pins ^ b_pins_seen);
     end
-  endtask
-
-  always @(posedge B_CLK) begin
-    if (b_moved != '0 && b_moved_at != $realtime)
-      tb_macro_pkg::model_error($sformatf("%m: %s moved at %0t, between clock edges",
-                                          tb_macro_pkg::pin_list("B", b_moved), b_moved_at));
-    b_moved = '0;
-    b_rise = $realtime;
+    b_pins_seen = b_pins;
   end
 
-  always @(B_MEN)
-    b_pin(0);
-
-  always @(B_WEN)
-    b_pin(1);
-
-  always @(B_REN)
-    b_pin(2);
-
-  always @(B_ADDR)
-    b_pin(3);
-
-  always @(B_DIN)
-    b_pin(4);
-
-  always @(B_BIST_EN)
-    b_pin(5);
-
-  always @(B_BIST_MEN)
-    b_pin(6);
-
-  always @(B_BIST_WEN)
-    b_pin(7);
-
-  always @(B_BIST_REN)
-    b_pin(8);
-
-  always @(B_BIST_ADDR)
-    b_pin(9);
-
-  always @(B_BIST_DIN)
-    b_pin(10);
+  always @(posedge B_CLK) begin
+    if (b_pins_moved !== '0 && b_moved_at != $realtime)
+      tb_macro_pkg::model_error($sformatf("%m: %s moved at %0t, between clock edges",
+                                          tb_macro_pkg::pin_list("B", b_pins_moved, 10, 32),
+                                          b_moved_at));
+    b_pins_moved = '0;
+    b_rise = $realtime;
+  end
 
   // No enable in the cycles around a BIST_EN change
   tb_bist_guard u_guard_a (
