@@ -26,7 +26,9 @@ module maribo_iqc_tb;
   realtime clk_half = 4.34;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic edge_rst_n = 1'b1;
+  logic free_rst_n = 1'b1;
+  wire rst_n = edge_rst_n & free_rst_n;
   logic reg_rst_n = 1'b0;
 
   initial begin
@@ -85,7 +87,20 @@ module maribo_iqc_tb;
   // Resets also change at falling edges, which are asynchronous to the rising edges that
   // sample them
   always @(negedge clk)
-    rst_n <= next_rst_n;
+    edge_rst_n <= next_rst_n;
+
+  // A run can also pull rst_n low at any instant. It sets the delay and the length and counts
+  // the pulse up, and the pulse starts that long after the count.
+  realtime pulse_delay = 0.0;
+  realtime pulse_length = 0.0;
+  int pulses_asked = 0;
+  int pulses_done = 0;
+
+  always @(pulses_asked) begin
+    #(pulse_delay) free_rst_n = 1'b0;
+    #(pulse_length) free_rst_n = 1'b1;
+    pulses_done++;
+  end
 
   logic next_test_mode = 1'b0;
 
@@ -221,14 +236,30 @@ module maribo_iqc_tb;
     if (reset_falls > 0)
       tb_macro_pkg::reset_done = 1'b1;
 
-  always @(negedge rst_n) begin
-    if (reset_falls == 0)
-      checking_from = cycle + 3;
+  always @(negedge rst_n)
+    reset_falls++;
+
+  // Core reset. rst_n is sampled at every rising edge, and the clk logic is in reset after an
+  // edge whose sample two edges earlier was low, which puts its entry on the third edge after
+  // the fall and its exit on the third after the rise.
+  logic [3:0] rst_samples = '1;
+  bit core_reset = 1'b0;
+  int reset_entries = 0;
+
+  // Beats that have not come out by the entry edge are dropped, and the model starts again
+  function automatic void enter_reset();
+    if (reset_entries == 0)
+      checking_from = cycle + 1;
     expected.delete();
     model_core_reset();
-    release_edges = 0;
-    reset_falls++;
-  end
+    reset_entries++;
+  endfunction
+
+  // rst_n when the acknowledge rose, which tells a write executed before the reset
+  bit ack_in_reset = 1'b0;
+
+  always @(posedge reg_ack)
+    ack_in_reset = rst_n === 1'b0;
 
   bit trace = 1'b0;
   bit gap_watch = 1'b0;
@@ -243,14 +274,20 @@ module maribo_iqc_tb;
     if (trace && (in_valid === 1'b1 || out_valid === 1'b1))
       $display("cycle %0d in %b %b %h out %b %b %h", cycle, in_valid, in_frame_start, in_data,
                out_valid, out_frame_start, out_data);
-    if (rst_n === 1'b1 && release_edges < 1000000)
+    rst_samples = {rst_samples[2:0], rst_n === 1'b1};
+    if (rst_samples[0] && release_edges < 1000000)
       release_edges++;
+    else if (!rst_samples[0])
+      release_edges = 0;
     if (cycle == checking_from)
       checking = 1'b1;
-    if (checking && !gap_watch) begin
+    if (checking && !gap_watch)
       check_output();
+    if (!rst_samples[2] && !core_reset)
+      enter_reset();
+    core_reset = !rst_samples[2];
+    if (checking && !gap_watch)
       take_input();
-    end
     if (gap_watch)
       watch_gap();
   end
@@ -326,9 +363,10 @@ module maribo_iqc_tb;
   endtask
 
   task automatic take_input();
-    if (rst_n !== 1'b1 || in_valid !== 1'b1)
+    if (in_valid !== 1'b1)
       return;
-    // The first edges after rst_n rises still see the synchronized reset
+    // A beat is taken only with rst_n high at this edge and the three before it. The core takes
+    // beats in the two edges after a fall too, but they never come out and their tones are lost.
     if (release_edges <= 3 || mbist_window)
       return;
     if (locked && (in_frame_start === 1'b1) != (beat_index == FRAME_BEATS - 1))
@@ -1369,8 +1407,6 @@ module maribo_iqc_tb;
     task automatic run_resets();
       logic [31:0] read_data;
       logic [31:0] index_before;
-      logic [31:0] saved_a;
-      logic [31:0] saved_b;
       bit timed_out;
       int waited;
       int falls_before;
@@ -1401,28 +1437,35 @@ module maribo_iqc_tb;
       send_frame(100);
       idle(20);
 
-      // rst_n two edges after a tone beat, while its record is still on its way to the capture
-      // buffer. The tone is lost with the reset, so nothing may be captured or updated after it.
+      // The core enters reset on the edge after the one that takes a tone beat, while its record
+      // is still on its way to the capture buffer, so rst_n falls in the cycle before the beat.
+      // The tone is lost with the reset, so nothing may be captured or updated after it.
       tones.push_back(make_tone(0, 6, 9000, 2000));
       write_tones();
       set_ctrl(1'b0, 1'b1, 2);
       idle(8);
-      saved_a = lane_table[0][0][6];
-      saved_b = lane_table[1][1][6];
-      send_frame(7);
-      idle(2);
-      next_rst_n = 1'b0;
-      idle(2);
-      next_rst_n = 1'b1;
-      lane_table[0][0][6] = saved_a;
-      lane_table[1][1][6] = saved_b;
+      fork
+        begin
+          send_frame(7);
+          idle(2);
+        end
+        begin
+          repeat (6) @(posedge clk);
+          next_rst_n = 1'b0;
+          repeat (2) @(posedge clk);
+          next_rst_n = 1'b1;
+        end
+      join
       idle(60);
       check_reg(ADDR_CAL_COUNT, 32'h0);
       check_tone_words();
       tones.delete();
 
-      // A request raised in the first reg_clk cycle after rst_n rises, and one held across it
+      // A request raised in the first reg_clk cycle after rst_n rises, and one held across it.
+      // The held one is raised once the core is in reset, since the core still executes requests
+      // in the edges between the fall and its entry.
       next_rst_n = 1'b0;
+      wait (core_reset);
       @(posedge reg_clk);
       next_req = 1'b1;
       next_write = 1'b1;
@@ -1431,7 +1474,7 @@ module maribo_iqc_tb;
       repeat (20) begin
         @(negedge reg_clk);
         if (reg_ack !== 1'b0)
-          fail("a request was acknowledged while rst_n is low");
+          fail("a request was acknowledged while the core is in reset");
       end
       #0.7 next_rst_n = 1'b1;
       waited = 0;
@@ -1541,6 +1584,9 @@ module maribo_iqc_tb;
       if (outcomes[1] == 0)
         fail("rst_n never met an acknowledge on its way to reg_ack");
 
+      reset_sweep_lane();
+      reset_sweep_row();
+
       // reg_rst_n during a table read that MBIST holds in the core; the host drops its fields
       // at the reset and raises a write in the first cycle after it
       idle(4);
@@ -1621,6 +1667,260 @@ module maribo_iqc_tb;
       idle(4);
       send_frame(64);
       idle(20);
+    endtask
+
+    // Table writes against rst_n. rst_n falls at every nanosecond from a write's request to well
+    // past its acknowledge and stays low for three clk cycles. The request's phase against clk
+    // drifts from one point to the next, since requests start at reg_clk edges.
+    localparam int SWEEP_NS = 180;
+
+    // One TBL_DATA write with rst_n pulled low delay ns after its request rises. Returns once the
+    // reset has ended, with whether the acknowledge rose with rst_n low and the time from the
+    // request to the acknowledge seen.
+    task automatic write_across_reset(input logic [31:0] data, input int delay,
+                                      output bit in_reset, output int ack_ns);
+      int waited;
+      realtime request_time;
+      @(posedge reg_clk);
+      next_req = 1'b1;
+      next_write = 1'b1;
+      next_addr = ADDR_TBL_DATA;
+      next_wdata = data;
+      @(negedge reg_clk);
+      request_time = $realtime;
+      pulse_delay = delay;
+      pulse_length = 6.0 * clk_half;
+      pulses_asked++;
+      ack_in_reset = 1'b0;
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < reg_timeout);
+      in_reset = ack_in_reset;
+      ack_ns = int'($realtime - request_time);
+      if (reg_ack !== 1'b1)
+        fail($sformatf("write with rst_n low %0d ns after its request was not acknowledged",
+                       delay));
+      else if (reg_rdata !== '0)
+        fail($sformatf("reg_rdata %h on the acknowledge of a write", reg_rdata));
+      next_req = 1'b0;
+      next_write = 1'($urandom);
+      next_addr = 12'($urandom);
+      next_wdata = $urandom;
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 100);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack did not fall after the request was dropped");
+      wait (pulses_done == pulses_asked);
+      repeat (6) @(posedge clk);
+    endtask
+
+    task automatic read_raw(input logic [11:0] address, output logic [31:0] read_data);
+      logic [31:0] model_data;
+      bit known;
+      bit timed_out;
+      transfer(1'b0, address, '0, read_data, model_data, known, timed_out);
+    endtask
+
+    // The macro writes logged over one point: exactly the one expected
+    task automatic check_log(input string what, input int delay, input int id, input int address,
+                             input logic [63:0] data);
+      tb_macro_pkg::write_t entry;
+      bit wrong;
+      wrong = tb_macro_pkg::write_log.size() != 1;
+      if (!wrong) begin
+        entry = tb_macro_pkg::write_log[0];
+        wrong = entry.id != id || entry.address != address || entry.data !== data;
+      end
+      if (wrong) begin
+        fail($sformatf("%s, rst_n at %0d ns: %0d macro writes, not one of %h to table %0d word %0d",
+                       what, delay, tb_macro_pkg::write_log.size(), data, id, address));
+        foreach (tb_macro_pkg::write_log[i])
+          if (i < 4)
+            $display("  write of %h to table %0d word %0d at %0t", tb_macro_pkg::write_log[i].data,
+                     tb_macro_pkg::write_log[i].id, tb_macro_pkg::write_log[i].address,
+                     tb_macro_pkg::write_log[i].at);
+      end
+      tb_macro_pkg::write_log.delete();
+    endtask
+
+    // A sweep must have met both outcomes
+    task automatic sweep_summary(input string what, input int named, input int window,
+                                 input int lost, input int acks_in_reset, input int ack_first,
+                                 input int ack_last);
+      string line;
+      line = $sformatf("%s against rst_n: %0d points, %0d executed before the reset, ", what,
+                       SWEEP_NS + 1, named);
+      line = {line, $sformatf("%0d after it, %0d lost, %0d acknowledged with rst_n low, ", window,
+                              lost, acks_in_reset)};
+      line = {line, $sformatf("acknowledge seen %0d to %0d ns", ack_first, ack_last)};
+      $display("%s", line);
+      if (named == 0 || window == 0)
+        fail($sformatf("the %s sweep did not cross the write's execution", what));
+    endtask
+
+    // Lane 1 B word 77, with lane 0 A word 0 as the reset's window
+    task automatic reset_sweep_lane();
+      logic [31:0] old_word;
+      logic [31:0] old_window;
+      logic [31:0] value;
+      logic [31:0] word;
+      logic [31:0] window;
+      logic [31:0] index;
+      bit in_reset;
+      bit named;
+      bit landed;
+      int counts [2];
+      int ack_ns;
+      int ack_first;
+      int ack_last;
+      int acks_in_reset;
+      int lost;
+      counts = '{0, 0};
+      lost = 0;
+      ack_first = 1000;
+      ack_last = 0;
+      acks_in_reset = 0;
+      for (int delay = 0; delay <= SWEEP_NS; delay++) begin
+        old_word = random_b(1000);
+        old_window = random_a();
+        do
+          value = $urandom;
+        while (value == old_word || value == old_window);
+        set_window(0, 0);
+        write_reg(ADDR_TBL_DATA, old_window);
+        set_window(5, 77);
+        write_reg(ADDR_TBL_DATA, old_word);
+        write_reg(ADDR_TBL_INDEX, 77);
+        tb_macro_pkg::write_log.delete();
+        tb_macro_pkg::log_armed = 1'b1;
+        write_across_reset(value, delay, in_reset, ack_ns);
+        tb_macro_pkg::log_armed = 1'b0;
+
+        read_raw(ADDR_TBL_INDEX, index);
+        set_window(5, 77);
+        read_raw(ADDR_TBL_DATA, word);
+        set_window(0, 0);
+        read_raw(ADDR_TBL_DATA, window);
+        named = word === value && window === old_window;
+        landed = named || word === old_word && window === value;
+        lost += !landed;
+        if (!landed)
+          fail($sformatf(
+              "lane write cut by rst_n at %0d ns: word %h, window %h, old %h and %h, new %h",
+              delay, word, window, old_word, old_window, value));
+        else if (in_reset && !named)
+          fail($sformatf("lane write acknowledged with rst_n low (at %0d ns) went to the window",
+                         delay));
+        else if (index !== (named ? 0 : 1))
+          fail($sformatf("TBL_INDEX %0d after a write %s the reset", index,
+                         named ? "before" : "after"));
+        check_log("lane table write", delay, named ? 4 : 0, named ? 77 : 0, {32'd0, value});
+        counts[named]++;
+        acks_in_reset += in_reset;
+        ack_first = ack_ns < ack_first ? ack_ns : ack_first;
+        ack_last = ack_ns > ack_last ? ack_ns : ack_last;
+        lane_table[1][1][77] = word;
+        lane_table[0][0][0] = window;
+        lane_known[1][1][77] = 1'b1;
+        lane_known[0][0][0] = 1'b1;
+      end
+      sweep_summary("lane table write", counts[1], counts[0] - lost, lost, acks_in_reset,
+                    ack_first, ack_last);
+    endtask
+
+    // The high half of reference row 5, which writes the row, with row 0 and lane 0 A word 0 known
+    task automatic reset_sweep_row();
+      logic [63:0] old_first;
+      logic [63:0] old_row;
+      logic [31:0] old_window;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] first;
+      logic [63:0] row;
+      logic [31:0] window;
+      logic [31:0] index;
+      bit in_reset;
+      bit named;
+      bit landed;
+      int counts [2];
+      int ack_ns;
+      int ack_first;
+      int ack_last;
+      int acks_in_reset;
+      int lost;
+      counts = '{0, 0};
+      lost = 0;
+      ack_first = 1000;
+      ack_last = 0;
+      acks_in_reset = 0;
+      for (int delay = 0; delay <= SWEEP_NS; delay++) begin
+        old_first = {$urandom, $urandom};
+        old_row = {$urandom, $urandom};
+        old_window = random_a();
+        low = $urandom;
+        do
+          high = $urandom;
+        while (high == old_window || high == old_row[63:32]);
+        set_window(0, 0);
+        write_reg(ADDR_TBL_DATA, old_window);
+        set_window(SELECT_REFERENCE, 0);
+        write_reg(ADDR_TBL_DATA, old_first[31:0]);
+        write_reg(ADDR_TBL_DATA, old_first[63:32]);
+        write_reg(ADDR_TBL_INDEX, 10);
+        write_reg(ADDR_TBL_DATA, old_row[31:0]);
+        write_reg(ADDR_TBL_DATA, old_row[63:32]);
+        write_reg(ADDR_TBL_INDEX, 10);
+        write_reg(ADDR_TBL_DATA, low);
+        tb_macro_pkg::write_log.delete();
+        tb_macro_pkg::log_armed = 1'b1;
+        write_across_reset(high, delay, in_reset, ack_ns);
+        tb_macro_pkg::log_armed = 1'b0;
+
+        read_raw(ADDR_TBL_INDEX, index);
+        set_window(SELECT_REFERENCE, 0);
+        read_raw(ADDR_TBL_DATA, first[31:0]);
+        read_raw(ADDR_TBL_DATA, first[63:32]);
+        write_reg(ADDR_TBL_INDEX, 10);
+        read_raw(ADDR_TBL_DATA, row[31:0]);
+        read_raw(ADDR_TBL_DATA, row[63:32]);
+        set_window(0, 0);
+        read_raw(ADDR_TBL_DATA, window);
+        named = row === {high, low} && window === old_window;
+        landed = first === old_first && (named || row === old_row && window === high);
+        lost += !landed;
+        if (first !== old_first)
+          fail($sformatf("reference row 0 %h after a write to row 5 cut by rst_n, expected %h",
+                         first, old_first));
+        else if (!landed)
+          fail($sformatf(
+              "row write cut by rst_n at %0d ns: row %h, window %h, old %h and %h, new %h",
+              delay, row, window, old_row, old_window, {high, low}));
+        else if (in_reset && !named)
+          fail($sformatf("row write acknowledged with rst_n low (at %0d ns) went to the window",
+                         delay));
+        else if (index !== (named ? 0 : 1))
+          fail($sformatf("TBL_INDEX %0d after a row write %s the reset", index,
+                         named ? "before" : "after"));
+        check_log("row write", delay, named ? 12 : 0, named ? 5 : 0,
+                  named ? {high, low} : {32'd0, high});
+        counts[named]++;
+        acks_in_reset += in_reset;
+        ack_first = ack_ns < ack_first ? ack_ns : ack_first;
+        ack_last = ack_ns > ack_last ? ack_ns : ack_last;
+        wide_table[0][0] = first;
+        wide_table[0][5] = row;
+        wide_known[0][0] = 1'b1;
+        wide_known[0][5] = 1'b1;
+        lane_table[0][0][0] = window;
+        lane_known[0][0][0] = 1'b1;
+      end
+      sweep_summary("reference row write", counts[1], counts[0] - lost, lost, acks_in_reset,
+                    ack_first, ack_last);
     endtask
 
     // MBIST with tones pending and table writes queued
@@ -1967,6 +2267,8 @@ module maribo_iqc_tb;
         if (select % 4 == 3)
           write_reg(ADDR_TBL_DATA, '1);
       end
+      // In test_mode the resets come straight from the pin, so the macros' pin check is off
+      tb_macro_pkg::pin_check = 1'b0;
       next_test_mode = 1'b1;
       sram_forced = 1'b1;
       idle(4);
@@ -1980,6 +2282,7 @@ module maribo_iqc_tb;
       next_test_mode = 1'b0;
       sram_forced = 1'b0;
       idle(4);
+      tb_macro_pkg::pin_check = 1'b1;
 
       // Counts below the list, whose entries past the count must not match, with bypass on and
       // calibration running. Entries 0 to 2 sit in the matcher's own flops, so counts of 0 and 2

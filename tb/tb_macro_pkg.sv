@@ -49,6 +49,52 @@ package tb_macro_pkg;
     $error("%s", message);
   endfunction
 
+  // Functional writes of every macro while the bench has the log armed, by fail-bit index (-1
+  // before the macro's signature)
+  typedef struct {
+    int id;
+    int address;
+    logic [63:0] data;
+    realtime at;
+  } write_t;
+
+  bit log_armed = 1'b0;
+  write_t write_log [$];
+
+  function automatic void log_write(input int id, input int address, input logic [63:0] data,
+                                    input realtime at);
+    if (log_armed)
+      write_log.push_back('{id: id, address: address, data: data, at: at});
+  endfunction
+
+  // Enable, address and data pins may move only at the macro's rising clock edge. The bench
+  // turns the check off around test_mode, where the resets come straight from the pin.
+  bit pin_check = 1'b1;
+
+  // Names of the pins that moved, from a port's pins in the models' order: MEN, WEN, REN, ADDR,
+  // DIN, BIST_EN, BIST_MEN, BIST_WEN, BIST_REN, BIST_ADDR, BIST_DIN
+  function automatic string pin_list(input string port, input logic [159:0] moved,
+                                     input int address_bits, input int data_bits);
+    string names [11];
+    int widths [11];
+    string list;
+    int low;
+    names = '{"BIST_DIN", "BIST_ADDR", "BIST_REN", "BIST_WEN", "BIST_MEN", "BIST_EN", "DIN", "ADDR",
+              "REN", "WEN", "MEN"};
+    widths = '{data_bits, address_bits, 1, 1, 1, 1, data_bits, address_bits, 1, 1, 1};
+    list = "";
+    low = 0;
+    for (int group = 0; group < 11; group++) begin
+      for (int i = low; i < low + widths[group]; i++)
+        if (moved[i] === 1'b1) begin
+          list = {port, "_", names[group], list == "" ? "" : " ", list};
+          break;
+        end
+      low += widths[group];
+    end
+    return list == "" ? $sformatf("%s pins from or to unknown", port) : list;
+  endfunction
+
   function automatic void register_owner(string name, logic [31:0] data);
     int id;
     id = int'(data[3:0]);

@@ -132,6 +132,8 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
       memory[a_addr] <= data;
       if (a_ren)
         A_DOUT <= port_output(a_addr, data);
+      if (!A_BIST_EN)
+        tb_macro_pkg::log_write(id, int'(a_addr), data, $realtime);
       if (!A_BIST_EN && a_din[31:4] == tb_macro_pkg::SIGNATURE) begin
         id = int'(a_din[3:0]);
         tb_macro_pkg::register_owner(name, a_din[31:0]);
@@ -142,6 +144,33 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     end else if (a_men && a_ren) begin
       A_DOUT <= port_output(a_addr, stuck(a_addr, memory[a_addr]));
     end
+  end
+
+  // Port A pin moves away from a rising clock edge, judged at the next edge, so that a move
+  // in the edge's own time step passes in whichever order the simulator runs the two
+  wire [146:0] a_pins = {A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BIST_EN, A_BIST_MEN,
+                       A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN};
+  logic [146:0] a_pins_seen;
+  logic [146:0] a_pins_moved = '0;
+  realtime a_rise = -1.0;
+  realtime a_moved_at = -1.0;
+
+  always @(a_pins) begin
+    if (tb_macro_pkg::reset_done && tb_macro_pkg::pin_check && $realtime != a_rise) begin
+      if (a_pins_moved === '0)
+        a_moved_at = $realtime;
+      a_pins_moved = a_pins_moved | (a_pins ^ a_pins_seen);
+    end
+    a_pins_seen = a_pins;
+  end
+
+  always @(posedge A_CLK) begin
+    if (a_pins_moved !== '0 && a_moved_at != $realtime)
+      tb_macro_pkg::model_error($sformatf("%m: %s moved at %0t, between clock edges",
+                                          tb_macro_pkg::pin_list("A", a_pins_moved, 6, 64),
+                                          a_moved_at));
+    a_pins_moved = '0;
+    a_rise = $realtime;
   end
 
   // No enable in the cycles around a BIST_EN change

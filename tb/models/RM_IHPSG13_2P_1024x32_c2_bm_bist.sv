@@ -319,8 +319,10 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
       couple(tb_macro_pkg::PORT_A_COUPLING, word);
       if (a_ren)
         A_DOUT <= port_output(tb_macro_pkg::PORT_A_OUTPUT, a_addr, data);
-      if (!A_BIST_EN)
+      if (!A_BIST_EN) begin
         signature(a_din);
+        tb_macro_pkg::log_write(id, int'(word), {32'd0, data}, $realtime);
+      end
     end else if (a_men && a_ren) begin
       A_DOUT <= port_output(tb_macro_pkg::PORT_A_OUTPUT, a_addr, stuck(word, memory[word]));
     end
@@ -342,11 +344,67 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
       couple(tb_macro_pkg::PORT_B_COUPLING, word);
       if (b_ren)
         B_DOUT <= port_output(tb_macro_pkg::PORT_B_OUTPUT, b_addr, data);
-      if (!B_BIST_EN)
+      if (!B_BIST_EN) begin
         signature(b_din);
+        tb_macro_pkg::log_write(id, int'(word), {32'd0, data}, $realtime);
+      end
     end else if (b_men && b_ren) begin
       B_DOUT <= port_output(tb_macro_pkg::PORT_B_OUTPUT, b_addr, stuck(word, memory[word]));
     end
+  end
+
+  // Port A pin moves away from a rising clock edge, judged at the next edge, so that a move
+  // in the edge's own time step passes in whichever order the simulator runs the two
+  wire [90:0] a_pins = {A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BIST_EN, A_BIST_MEN,
+                       A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN};
+  logic [90:0] a_pins_seen;
+  logic [90:0] a_pins_moved = '0;
+  realtime a_rise = -1.0;
+  realtime a_moved_at = -1.0;
+
+  always @(a_pins) begin
+    if (tb_macro_pkg::reset_done && tb_macro_pkg::pin_check && $realtime != a_rise) begin
+      if (a_pins_moved === '0)
+        a_moved_at = $realtime;
+      a_pins_moved = a_pins_moved | (a_pins ^ a_pins_seen);
+    end
+    a_pins_seen = a_pins;
+  end
+
+  always @(posedge A_CLK) begin
+    if (a_pins_moved !== '0 && a_moved_at != $realtime)
+      tb_macro_pkg::model_error($sformatf("%m: %s moved at %0t, between clock edges",
+                                          tb_macro_pkg::pin_list("A", a_pins_moved, 10, 32),
+                                          a_moved_at));
+    a_pins_moved = '0;
+    a_rise = $realtime;
+  end
+
+  // Port B pin moves away from a rising clock edge, judged at the next edge, so that a move
+  // in the edge's own time step passes in whichever order the simulator runs the two
+  wire [90:0] b_pins = {B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BIST_EN, B_BIST_MEN,
+                       B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN};
+  logic [90:0] b_pins_seen;
+  logic [90:0] b_pins_moved = '0;
+  realtime b_rise = -1.0;
+  realtime b_moved_at = -1.0;
+
+  always @(b_pins) begin
+    if (tb_macro_pkg::reset_done && tb_macro_pkg::pin_check && $realtime != b_rise) begin
+      if (b_pins_moved === '0)
+        b_moved_at = $realtime;
+      b_pins_moved = b_pins_moved | (b_pins ^ b_pins_seen);
+    end
+    b_pins_seen = b_pins;
+  end
+
+  always @(posedge B_CLK) begin
+    if (b_pins_moved !== '0 && b_moved_at != $realtime)
+      tb_macro_pkg::model_error($sformatf("%m: %s moved at %0t, between clock edges",
+                                          tb_macro_pkg::pin_list("B", b_pins_moved, 10, 32),
+                                          b_moved_at));
+    b_pins_moved = '0;
+    b_rise = $realtime;
   end
 
   // No enable in the cycles around a BIST_EN change
