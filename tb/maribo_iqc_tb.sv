@@ -240,8 +240,8 @@ module maribo_iqc_tb;
     reset_falls++;
 
   // Core reset. rst_n is sampled at every rising edge, and the clk logic is in reset after an
-  // edge whose sample two edges earlier was low, which puts its entry on the third edge after
-  // the fall and its exit on the third after the rise.
+  // edge whose sample one edge earlier was low, which puts its entry on the second edge after
+  // the fall. Its exit comes on the third edge after the rise (release_edges below).
   logic [3:0] rst_samples = '1;
   bit core_reset = 1'b0;
   int reset_entries = 0;
@@ -283,9 +283,9 @@ module maribo_iqc_tb;
       checking = 1'b1;
     if (checking && !gap_watch)
       check_output();
-    if (!rst_samples[2] && !core_reset)
+    if (!rst_samples[1] && !core_reset)
       enter_reset();
-    core_reset = !rst_samples[2];
+    core_reset = !rst_samples[1];
     if (checking && !gap_watch)
       take_input();
     if (gap_watch)
@@ -366,7 +366,8 @@ module maribo_iqc_tb;
     if (in_valid !== 1'b1)
       return;
     // A beat is taken only with rst_n high at this edge and the three before it. The core takes
-    // beats in the two edges after a fall too, but they never come out and their tones are lost.
+    // beats in the edges up to its entry into reset too, but they never come out and their tones
+    // are lost.
     if (release_edges <= 3 || mbist_window)
       return;
     if (locked && (in_frame_start === 1'b1) != (beat_index == FRAME_BEATS - 1))
