@@ -137,6 +137,13 @@ module iqc_lane
     end
   end
 
+  // Port A reads of all three tables. In reset the enable is held low by rst_n itself, which
+  // leaves the top's lane reset register on a clock edge and is timed to the pins, while the
+  // flops behind it are cleared after the reset tree.
+  logic beat_read;
+
+  assign beat_read = beat_valid[3] && rst_n;
+
   // BIST pins of the A table
   logic bist_en;
   logic [1:0] bist_men;
@@ -151,7 +158,7 @@ module iqc_lane
 
   iqc_sram_2p u_table_a (
     .clk        (clk),
-    .a_men      (beat_valid[3]),
+    .a_men      (beat_read),
     .a_wen      (1'b0),
     .a_ren      (1'b1),
     .a_addr     (beat_index),
@@ -241,7 +248,7 @@ module iqc_lane
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .beat_read     (beat_valid[3]),
+    .beat_read     (beat_read),
     .beat_index    (beat_index),
     .b_enable      (table_enable[1]),
     .spur_enable   (table_enable[2]),

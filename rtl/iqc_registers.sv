@@ -364,7 +364,7 @@ module iqc_registers
   end
 
   // Reference entries 0 to 2 for the matcher
-  assign snoop_write = wide_done && wide_table == 2'd0 && wide_row < 6'd3;
+  assign snoop_write = wide_done && rst_n && wide_table == 2'd0 && wide_row < 6'd3;
   assign snoop_row = wide_row[1:0];
   assign snoop_bin = low_half[BIN_WIDTH-1:0];
 
@@ -412,8 +412,10 @@ module iqc_registers
   end
 
   // Acknowledge and busy levels towards reg_clk
+  // No access completes in reset. rst_n leaves its register on a clock edge, while the state
+  // behind complete is cleared after the reset tree, and the acknowledge has no reset.
   always_ff @(posedge clk) begin
-    core_ack <= complete || (core_ack && request_seen);
+    core_ack <= (complete && rst_n) || (core_ack && request_seen);
     core_busy <= request_seen || core_ack || state != IDLE;
   end
 

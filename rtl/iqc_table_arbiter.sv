@@ -63,10 +63,11 @@ module iqc_table_arbiter
   end
 
   // A granted access goes on to its table even if the core enters reset behind it, because the
-  // register port may already have acknowledged it. These flops have no reset for that reason,
-  // and no access is granted in reset.
+  // register port may already have acknowledged it. These flops have no reset for that reason.
+  // rst_n, which leaves its register on a clock edge, stops any access from the first edge of
+  // reset, while the requesters' state is still being cleared behind the reset tree.
   always_ff @(posedge clk) begin
-    tbl_valid <= access;
+    tbl_valid <= rst_n ? access : '0;
   end
 
   // Command fields, gated by lane

@@ -43,8 +43,11 @@ module iqc_wide_tables (
   logic reference_write;
   logic [5:0] reference_row;
 
+  // In reset each macro's enable is held low by rst_n itself, which leaves its register on a clock
+  // edge and is timed to the pins. The state behind the other pins is cleared after the reset tree,
+  // so those pins may still move in the first cycle of reset, with no access under way.
   assign register_reference = register_request && register_table == 2'd0 && !prefetch_read && !tone_read;
-  assign reference_enable = prefetch_read || tone_read || register_reference;
+  assign reference_enable = (prefetch_read || tone_read || register_reference) && rst_n;
   assign reference_write = register_reference && register_write;
   assign reference_row = prefetch_read ? prefetch_row : tone_read ? tone_row : register_row;
 
@@ -57,8 +60,8 @@ module iqc_wide_tables (
   logic [63:0] capture_din1;
 
   assign register_capture = register_request && register_table != 2'd0 && !capture_write && !record_read;
-  assign capture_enable[0] = capture_write || record_read || (register_capture && register_table == 2'd1);
-  assign capture_enable[1] = capture_write || record_read || (register_capture && register_table == 2'd2);
+  assign capture_enable[0] = (capture_write || record_read || (register_capture && register_table == 2'd1)) && rst_n;
+  assign capture_enable[1] = (capture_write || record_read || (register_capture && register_table == 2'd2)) && rst_n;
   assign capture_macro_write[0] = capture_write || (register_capture && register_write);
   assign capture_macro_write[1] = capture_write || (register_capture && register_write);
   assign capture_macro_row = capture_write ? capture_row : record_read ? record_row : register_row;
