@@ -1148,7 +1148,9 @@ $(CHECK_BUILD)/flat/%/timing.txt: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) scripts
 check-flat-timing: $(FLAT_RUNS)
 	@head -1 $< | cut -c7-
 	@grep -h '^\(pass\|FAIL\)' $^
-	@for run in $^; do grep -q '^pass  annotation' $$run && grep -q '^pass  hold' $$run && grep -q '^pass  setup' $$run || failed=1; done; \
+	@for run in $^; do grep -q '^pass  annotation' $$run && grep -q '^pass  hold' $$run && grep -q '^pass  setup' $$run || failed=1; \
+	  case $$run in */func_*|*/mbist_*) grep -q '^pass  reset setup' $$run && grep -q '^pass  reset hold' $$run \
+	    && ! grep -q '^FAIL  reset' $$run || failed=1;; esac; done; \
 	[ -z "$$failed" ] || { echo "flat timing: FAIL (worst paths across the lanes' boundaries in $(CHECK_BUILD)/flat/*/timing.txt)"; exit 1; }
 	@echo "flat timing: pass"
 
@@ -1157,14 +1159,19 @@ check-skew: $(CHECK_BUILD)/flat/func_slow/timing.txt $(CHECK_BUILD)/flat/func_fa
 	@! grep -q '^FAIL' $(foreach t,$^,$(dir $(t))timing.clocks.txt) || { echo "clock latency: FAIL"; exit 1; }
 	@echo "clock latency: pass"
 
-# The flat run with setup and hold uncertainty beyond the slacks found, and
-# with two nets cut from the lane's parasitics, one of them across the lane
-# boundary
+# The flat run with setup and hold uncertainty beyond the slacks found, with
+# the reset registers' paths bounded beyond theirs, and with two nets cut
+# from the lane's parasitics, one of them across the lane boundary
 check-flat-timing-case: $(CHECK_BUILD)/flat.sum $(TOP_NETLIST) $(FLAT_SDC_DIR)/$(TOP)_func.sdc
 	@$(call flat_run,$(CHECK_BUILD)/flat-case,func,slow,FLAT_EXTRA_SDC=tests/cases/flat_timing_tight.sdc)
 	@grep '^\(pass\|FAIL\)' $(CHECK_BUILD)/flat-case/timing.txt
 	@grep -q '^FAIL  setup' $(CHECK_BUILD)/flat-case/timing.txt && grep -q '^FAIL  hold' $(CHECK_BUILD)/flat-case/timing.txt \
 	  || { echo "flat timing passed constraints it can't meet"; exit 1; }
+	@echo "refused, as it should be"
+	@$(call flat_run,$(CHECK_BUILD)/flat-reset-case,func,slow,FLAT_EXTRA_SDC=tests/cases/flat_reset_late.sdc)
+	@grep '^\(pass\|FAIL\)  reset' $(CHECK_BUILD)/flat-reset-case/timing.txt
+	@grep -q '^FAIL  reset setup' $(CHECK_BUILD)/flat-reset-case/timing.txt && grep -q '^FAIL  reset hold' $(CHECK_BUILD)/flat-reset-case/timing.txt \
+	  || { echo "flat timing passed reset paths it can't meet"; exit 1; }
 	@echo "refused, as it should be"
 	@mkdir -p $(CHECK_BUILD)/annotation-case
 	awk -f tests/cases/spef_cut_nets.awk $(call lane_spef,$(corner_slow)) > $(CHECK_BUILD)/annotation-case/lane.spef

@@ -303,6 +303,77 @@ if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS)} {
     puts [exec cat $report.clocks.txt]
 }
 
+# Reset assertion
+# rst_n reaches the clk logic through the core and lane reset registers on a
+# clock edge. From that edge every SRAM enable is held low by the reset level
+# itself, on paths that are timed like any other (setup to the enables). The
+# flops that the reset clears change later, behind the reset tree, and the
+# access that the macros took on the entry edge must see none of that before
+# their hold time is over (hold through the clears to every SRAM pin). The
+# timer leaves clear arcs out of every path above, so they are switched on
+# here alone. The paths through the clears to other endpoints are reported,
+# not judged: they end in flops that the reset holds, or in flops without
+# reset whose next value nothing reads before the reset ends.
+if {$mode in {func mbist}} {
+    set sources [get_cells -quiet {u_core_reset.stage* u_lane*_reset.stage*}]
+    set srams [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    set sram_pins [get_pins -quiet -of_objects $srams -filter "direction == input"]
+    set enables {}
+    foreach pin $sram_pins {
+        if {[regexp {/[AB]_MEN$} [get_full_name $pin]]} {
+            lappend enables $pin
+        }
+    }
+    set clears [get_pins -quiet -hierarchical */RESET_B]
+    set summary [open $report.txt a]
+    set file [open $report.reset.txt w]
+    if {![llength $sources] || ![llength $enables] || ![llength $clears]} {
+        close $file
+        line [format "FAIL  reset %-7s %-16s found %d reset registers, %d SRAM enables, %d clear pins" \
+            $mode $corner [llength $sources] [llength $enables] [llength $clears]]
+        set failed 1
+    } else {
+        # Judged: setup to the enables at the first edge of reset, hold through the clears
+        set judged [list \
+            setup max enables [list -to $enables] "to the SRAM enables" \
+            hold min clears [list -through $clears -to $sram_pins] "through the clears to the SRAM pins"]
+        foreach {check side kind limits text} $judged {
+            set ::sta_preset_clear_arcs_enabled [expr {$kind eq "clears"}]
+            set paths [find_timing_paths -path_delay $side -from $sources {*}$limits -group_path_count 10 -sort_by_slack]
+            if {![llength $paths]} {
+                line [format "FAIL  reset %-5s %-7s %-16s no path from the reset registers %s" $check $mode $corner $text]
+                set failed 1
+                continue
+            }
+            set worst [get_property [lindex $paths 0] slack]
+            if {$worst < 0} {
+                set failed 1
+            }
+            line [format "%-5s reset %-5s %-7s %-16s worst %8.3f ns %s, %s" [expr {$worst < 0 ? "FAIL" : "pass"}] \
+                $check $mode $corner $worst $text [get_full_name [get_property [lindex $paths 0] endpoint]]]
+            foreach path $paths {
+                puts $file [format "%s %s %8.3f  %s -> %s" $check $kind [get_property $path slack] \
+                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            }
+        }
+
+        # Reported: setup through the clears, to the SRAM pins and to every endpoint
+        set ::sta_preset_clear_arcs_enabled 1
+        foreach {scope limits} [list "SRAM pins" [list -to $sram_pins] "every endpoint" {}] {
+            set paths [find_timing_paths -path_delay max -from $sources -through $clears {*}$limits -group_path_count 1 -sort_by_slack]
+            if {[llength $paths]} {
+                line [format "note  reset setup %-7s %-16s %8.3f ns through the clears to %s, %s (not judged)" $mode $corner \
+                    [get_property [lindex $paths 0] slack] $scope [get_full_name [get_property [lindex $paths 0] endpoint]]]
+            }
+        }
+        close $file
+        report_checks -path_delay min -from $sources -through $clears -to $sram_pins -fields {slew fanout} -digits 3 >> $report.reset.txt
+        set ::sta_preset_clear_arcs_enabled 0
+        report_checks -path_delay max -from $sources -to $enables -fields {slew fanout} -digits 3 >> $report.reset.txt
+    }
+    close $summary
+}
+
 # The make targets take a run as measured only when this line is printed.
 puts "flat run complete: $mode $corner"
 if {$failed} {
