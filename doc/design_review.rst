@@ -12,7 +12,8 @@ a run of the bench at 8.138 ns added T1 to T5. The review of release 2.0 added K
 of the plan for power and area recovery (release 2.1) added U1 to U5. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the test or run that covers it. The state
 of each test is in the README's results table and in runs/. The rows of release 3.0, which adds
-Maribo-IQC 4K, stand in a table of their own at the end.
+Maribo-IQC 4K, and of release 3.1, which mends the reset against table accesses, stand in tables of
+their own at the end.
 
 .. list-table::
    :header-rows: 1
@@ -597,3 +598,145 @@ Results of release 3.0:
 - L3: the README gives status, targets and weaknesses by product, with the older releases' items
   under Releases.
 
+
+Release 3.1: resets against table accesses
+------------------------------------------
+
+A sweep of ``rst_n`` across a register-port write showed a lane table write lost after its
+acknowledge, in both products (E1), and the same registers showed that the reset's assertion reached
+the SRAM pins at any point of the cycle (E2). The plan that mends both was reviewed against the
+requirements again, which added E3 to E15. A row with no fix in the design states the rule that the
+specification now gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The base product at 122.88 MHz: lane 1 B word 77 and lane 0 A word 0 hold known values, then a
+       ``TBL_DATA`` write of a new value to lane 1 B word 77 meets ``rst_n`` 46 to 64 ns after
+       ``reg_req``, held 3 cycles. ``reg_ack`` rises, but neither word holds the value: the register
+       block acknowledges a lane write at its grant, and the reset cleared the arbiter's access
+       register and the lane's table port registers before the write reached the macro.
+     - high
+     - Those registers have no reset, so a granted write reaches its macro whatever ``rst_n`` does
+       after the grant.
+     - Resets run: ``rst_n`` swept in 1 ns steps across a lane table write and its acknowledge, each
+       word read back and the macros' writes logged; bench case ``table_grant_reset``.
+   * - E2
+     - ``rst_n`` falls while a table write is under way. Its asynchronous assertion clears the lane's
+       ``B_MEN``, ``B_WEN`` and ``B_REN`` flops while the index and data flops keep their values, and
+       at the reference list it clears the register block's state and index, which give ``A_MEN``,
+       ``A_WEN`` and the row. The pins move inside the macro's setup or hold window (about 0.32 to
+       0.46 ns of setup on ``B_MEN`` at slow), so the word is left old, new or mixed, or the write
+       lands in entry 0, and nothing reports it.
+     - high
+     - ``rst_n`` clears only the synchronizer's first stage, and the second stage and the core and
+       lane reset registers take the assertion on clock edges, so the ``clk`` logic enters reset on
+       the second edge after the fall; the reset level holds the enables low from that edge (E5).
+     - The SRAM models flag any change of an enable, address or data pin away from the clock edge in
+       every bench run; the resets run's sweeps; bench case ``reset_assert_async``.
+   * - E3
+     - A ``TBL_DATA`` request still pending when the core enters reset is executed after the reset in
+       the window that the reset left, lane 0's A table at index 0, and not in the word that software
+       selected before it.
+     - medium
+     - No change in the design: the specification executes a pending request after the reset in the
+       window that the reset left, and the integration notes tell software to select the window
+       again after ``rst_n`` and to count such a write as landed there.
+     - The sweeps' points that execute after the reset, which must find the value in lane 0's A word
+       0 and nowhere else.
+   * - E4
+     - The handshake across the reset: if the request synchronizer or the busy level were reset, an
+       acknowledge could fall before the register port saw it, or a finished read could be taken for
+       the next request after both resets.
+     - high
+     - No change in the design: the acknowledge, busy level and request synchronizer have no reset,
+       as the specification now says, and the acknowledge follows the request down in reset too.
+     - Resets run: reads cut at every cycle, the acknowledge seen before, during and after ``rst_n``,
+       ``reg_rst_n`` during a read in flight, and one acknowledge for each transfer in the sweeps.
+   * - E5
+     - The assertion now leaves the reset registers on a clock edge, but the flops that it clears
+       change only after the reset tree, and the timer follows no clear arc. With the arcs followed,
+       the top's tree, built for its recovery checks, reaches the engine 7.1 ns after the clock, and
+       the capture macro's ``A_MEN`` moves 3.8 ns past the next edge's setup time; paths into flops
+       without reset, such as the arbiter's command registers, end up to 4.5 ns late.
+     - The reset level itself, on timed paths, holds every SRAM enable low from the entry edge, stops
+       the arbiter's new accesses and the register block's acknowledges and snoops. Flat timing judges
+       setup from the reset registers to the SRAM enables and hold through the clears to every SRAM
+       pin, in ``func`` and ``mbist`` at both corners.
+     - ``make check-flat-timing`` (its reset lines), which fails on the layouts without the gates,
+       and the bad case in ``check-flat-timing-case`` (run 038).
+   * - E6
+     - A 64x64 write could be acknowledged on one edge and reach its macro on a later one, like the
+       lane's.
+     - medium
+     - No change in the design: a 64x64 table is written on the edge that grants the write and raises
+       its acknowledge, as the specification now says.
+     - Resets run: the reference-list sweep.
+   * - E7
+     - The matcher's copies of reference entries 0 to 2 could be reset while the reference list keeps
+       its contents.
+     - medium
+     - No change in the design: the copies load only on their rows' writes and have no reset, as the
+       specification's Resets table now says.
+     - Existing: the reference-list rewrite test (``same_word``) and the resets run's tone checks.
+   * - E8
+     - ``rst_n`` during an MBIST run clears ``BIST_EN`` and the BIST enables together, against the
+       macros' rule of an idle edge on each side of a ``BIST_EN`` change.
+     - medium
+     - No change in the design: a reset during a run leaves the tables undefined, the one such case,
+       and the tables are loaded again after any run; the specification says so.
+     - MBIST run cut by ``rst_n`` and then a full run on every macro (``mbist``).
+   * - E9
+     - The top's equivalence proof holds ``rst_n`` for one tick of each clock, which no longer reaches
+       the core's reset pins through the synchronizer.
+     - medium
+     - No change in the design: the proofs compare register by register from free starting states
+       with ``rst_n`` free after the first tick, so the reset values are compared whenever the
+       reset reaches them.
+     - ``make handoff-check-equiv`` and the product proofs, with their bad cases (run 038).
+   * - E10
+     - A read granted as the core enters reset could return after a short reset and be taken for
+       the request that runs after it.
+     - medium
+     - No change in the design: a ``rst_n`` of the minimum 2 cycles keeps the core in reset over 3
+       edges, more than the 2 registers that a granted access still passes.
+     - Resets run: reads cut by ``rst_n`` at every cycle.
+   * - E11
+     - The register port holds a request raised while the core is in reset, for as long as the reset
+       lasts.
+     - low
+     - No change in the design: the request is neither executed nor acknowledged while the core is in
+       reset, as the interface states.
+     - Resets run: a request raised in reset and one held across it.
+   * - E12
+     - The chip team is not told that beats still come out for two cycles after ``rst_n`` falls, that
+       the outputs are unknown until the first reset has acted, or what changes in the views.
+     - medium
+     - Integration notes, Release 3.1 against release 3.0.
+     - The integration notes, read against run 038.
+   * - E13
+     - Scan shift and capture drive the SRAM pins from pattern bits, so the tables are undefined after
+       a scan test, and the resets' stages hold pattern bits when ``test_mode`` falls.
+     - medium
+     - The test description asks for the tables to be loaded again after scan, with ``rst_n`` low for
+       at least 2 cycles after ``test_mode`` falls.
+     - The test description (``make docs-current``).
+   * - E14
+     - The specification said that a lane table access is acknowledged at its grant, which holds for
+       writes only, and that ``rst_n`` ends an MBIST run at once.
+     - low
+     - Reworded: reads are acknowledged once their data is back, and a run ends when the core enters
+       reset.
+     - The specification.
+   * - E15
+     - A ``rst_n`` pulse shorter than the 2 cycles asked for is not described.
+     - low
+     - The specification: it may be missed or give a shorter reset.
+     - None, the pulse is outside the protocol.

@@ -510,11 +510,16 @@ and raises an acknowledge level, which crosses back through a two-flop synchroni
 the read data into its output register and raises ``reg_ack``. The core also reports a busy level (a
 request seen, an access executing or an acknowledge raised), synchronized into ``reg_clk``.
 
-The core's acknowledge level is not reset by ``rst_n``. A request pending when the core enters reset
-waits, and is executed once the reset ends. An acknowledge already raised when the core enters reset
-stays raised, so the transfer completes with its valid data. A lane table access is acknowledged when
-the table arbiter grants it, two edges before it reaches the macro, so the arbiter's access register and
-the lane's table port registers have no reset, and a granted write always lands in the word it named.
+The core's acknowledge level, its busy level and the request synchronizer are not reset by ``rst_n``.
+A request pending when the core enters reset waits, and is executed once the reset ends, in the table
+window that the reset left (lane 0's A table, index 0). An acknowledge already raised when the core
+enters reset stays raised, so the transfer completes with its valid data.
+
+A table write is acknowledged on the edge that grants it. A 64x64 table is written on that same edge,
+since its enables follow the register block's state. A lane table write passes the table arbiter's
+access register and the lane's table port registers and reaches the macro two edges later, so those
+registers have no reset, and a granted write lands in the word it named even when the core enters reset
+behind it. A table read is acknowledged once its data has come back.
 
 Resets
 ------
@@ -523,15 +528,28 @@ Resets
 own ``clk`` logic, so that all of them enter and leave reset on the same edge. ``rst_n`` clears only the
 synchronizer's first stage at once, and the second stage takes the assertion on the next rising edge,
 so the ``clk`` logic enters reset on the second rising edge of ``clk`` after ``rst_n`` falls (the third,
-if the fall comes within a flop's setup time of the first edge), and the reset reaches its flops just
-after that edge, like any other register output. We synchronize the assertion as well as the release
-because most SRAM pins follow state that the reset clears: an asynchronous assertion could move an
-enable, address or data pin inside a macro's setup or hold window and leave a word undefined. An access that a macro has been given on an edge is therefore always complete, and a table
-access granted before the core enters reset still reaches its macro (see Register port). ``reg_rst_n``
-is synchronized in ``reg_clk`` with asynchronous assertion and synchronous release, since the register
-port holds no SRAM. In ``test_mode`` every asynchronous reset, the lanes' included, comes straight from
-the ``rst_n`` pin, selected after the synchronizers and the lane reset registers, so no scan flop drives
-a reset.
+if the fall comes within a flop's setup time of the first edge). We synchronize the assertion as well
+as the release because most SRAM pins follow state that the reset clears, and an asynchronous
+assertion could move an enable, address or data pin inside a macro's setup or hold window and leave a
+word undefined.
+
+The reset level leaves its register just after the entry edge, and from there it reaches two kinds of
+pins. It clears the flops with a reset, through the reset tree, which is built for the release and
+can take most of a cycle, so their outputs and what follows from them, some SRAM addresses and data
+among them, settle only during the reset. It also reaches a few gates directly, on paths that are timed
+like any other: every SRAM enable is held low from the first edge of reset (the enables of the 64x64
+macros, and port A of the lane macros), the table arbiter takes no new access, and the register block
+raises no acknowledge and snoops no reference row. Port B of the lane macros needs no gate, since its
+pins come from registers without reset that move only on clock edges. So the access that the macros
+took on the entry edge is complete, the pins that still move do so with every enable low, and a table
+access granted before the entry edge still reaches its macro (see Register port). Flat timing checks
+both halves: setup from the reset registers to every SRAM enable, and hold from them through the
+clear pins to every SRAM pin (``make check-flat-timing``).
+
+``reg_rst_n`` is synchronized in ``reg_clk`` with asynchronous assertion and synchronous release,
+since the register port holds no SRAM. In ``test_mode`` every asynchronous reset, the lanes' included,
+comes straight from the ``rst_n`` pin, selected after the synchronizers and the lane reset registers,
+so no scan flop drives a reset.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +559,9 @@ a reset.
    * - ``rst_n`` low
      - from the second rising ``clk`` edge after the fall, all ``clk`` state returns to its reset value:
        registers, beat index and lock, matcher, capture buffer pointers, engine, dither register, MBIST
-       status. The tables keep their contents, and every table word is either as it was or as the last
-       access before that edge wrote it. Beats that have not come out by that edge are dropped. A
+       status. The tables keep their contents: every table word is either as it was or as the last
+       access before that edge wrote it. The matcher's copies of reference entries 0 to 2 follow their
+       rows and are kept too. Beats that have not come out by that edge are dropped. A
        register request is not executed until the reset ends (see above).
    * - ``reg_rst_n`` low
      - ``reg_ack`` and ``reg_rdata`` go low and the port forgets the request it had. An access already
@@ -558,7 +577,12 @@ bounded to one core period into their synchronizers.
 
 Both resets must be held for at least 2 cycles of their own clock, with the clocks running. The ``clk``
 logic leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises (two synchronizer stages and
-the reset register), so the first beat that can be accepted is the one sampled on the fourth edge.
+the reset register), so the first beat that can be accepted is the one sampled on the fourth edge. A
+``rst_n`` of 2 cycles keeps the ``clk`` logic in reset over at least 3 edges, more than the 2 registers
+that a granted lane table access still passes, so no access from before the reset is in flight after
+it, and read data from before it never returns after it. A shorter pulse may be missed or may give a
+shorter reset. At power-up the ``clk`` outputs are unknown until the second edge with ``rst_n`` low,
+since the reset clears them only then.
 
 Memory built-in self-test
 -------------------------
@@ -591,8 +615,11 @@ the fail bits some cycles before it set ``done``, and a read in between could se
 Functional traffic is dropped during the run, and the tables must be reloaded after it: their contents,
 the reference list and the capture buffer are lost, and the capture buffer is emptied. Beats are dropped
 after the run until the next frame start, and table accesses held during the run go ahead from the cycle
-after ``done`` is set. A ``rst_n`` during a run aborts it at once, with ``BIST_EN`` falling whatever the
-macros are doing, so their contents are undefined afterwards and ``done`` stays low until a new run.
+after ``done`` is set. A ``rst_n`` during a run ends it when the core enters reset, with ``BIST_EN``
+falling whatever the macros are doing, so their contents are undefined afterwards and ``done`` stays
+low until a new run. This is the one case in which a reset may leave a table word undefined, and the
+tables must be reloaded after any MBIST run. Outside a run the BIST pins hold their idle values, which
+are their reset values, so a reset does not move them.
 
 Two-port March in the 4K
 ~~~~~~~~~~~~~~~~~~~~~~~~

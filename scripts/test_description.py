@@ -530,8 +530,8 @@ def write_description(arguments, product, chains, latches, lane_places, timing, 
         ['a second start during the run', f'ignored; the run ends as if it had not been written, so a start '
          f'2,000 cycles in does not push the end past {number(RUN_LIMIT)} cycles', '``mbist``'],
         ['a start after a failing run', 'clears the fail bits and ``done``', '``mbist_faults``'],
-        ['``rst_n`` during the run', 'aborts it at once with ``BIST_EN`` falling; ``MBIST_STATUS`` reads 0, and '
-         'the macro contents are undefined', '``mbist``'],
+        ['``rst_n`` during the run', 'ends it on the second rising ``clk`` edge after the fall, with ``BIST_EN`` '
+         'falling; ``MBIST_STATUS`` reads 0, and the macro contents are undefined', '``mbist``'],
     ])
     lines += [
         'Scan',
@@ -628,7 +628,10 @@ def write_description(arguments, product, chains, latches, lane_places, timing, 
         f'flops of the register port{f" in chain {register_chains[0]}" if register_chains else ""}. '
         f'The constraints bound ``rst_n`` to every reset pin at {timing["reset_bound"]:g} ns, so after',
         f'it rises the tester waits at least that long before the next clock edge. Neither reset is used by',
-        'the scan patterns, and no test covers a reset pulse in ``test_mode``.',
+        'the scan patterns, and no test covers a reset pulse in ``test_mode``. Shift and capture load the table',
+        'port registers and the MBIST controllers with pattern bits, which drive the SRAM pins, so the tables',
+        'must be loaded again after a scan test, with ``rst_n`` held low for at least 2 ``clk`` cycles after',
+        '``test_mode`` falls.',
         '',
         'The paths between ``clk`` and ``reg_clk`` have no hold check in any mode, so a capture pulses one of',
         'the two clocks, or the pattern generator treats the flops fed across the boundary as unknown.',
