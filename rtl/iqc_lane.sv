@@ -64,11 +64,12 @@ module iqc_lane
   // open while a beat is anywhere between the pins and res_data, and for the
   // cycle that clears res_data, so every stage loads as it would ungated
   // while beats stream, and all of them hold once the pipeline is empty.
-  logic [9:3] beat_valid;
+  logic beat_read;
+  logic [9:4] beat_valid;
   logic pipeline_busy;
   logic pipeline_clk;
 
-  assign pipeline_busy = bin_valid || |beat_valid || res_valid;
+  assign pipeline_busy = bin_valid || beat_read || |beat_valid || res_valid;
 
   iqc_clock_gate u_pipeline_gate (
     .clk      (clk),
@@ -88,6 +89,15 @@ module iqc_lane
     beat_image <= bin_image;
   end
 
+  // Port A reads of all three tables (edge 3)
+  // The enable register has no reset and loads 0 from the first edge of
+  // reset, when rst_n leaves the top's lane reset register, so the enable
+  // moves only on clock edges while the flops behind it are cleared after the
+  // reset tree.
+  always_ff @(posedge clk) begin
+    beat_read <= bin_valid && rst_n;
+  end
+
   // Beat markers, indexed by the edge that loads them
   logic [9:3] beat_start;
   logic [8:3] beat_tap;
@@ -98,7 +108,7 @@ module iqc_lane
       beat_start <= '0;
       beat_tap <= '0;
     end else begin
-      beat_valid <= {beat_valid[8:3], bin_valid};
+      beat_valid <= {beat_valid[8:4], beat_read};
       beat_start <= {beat_start[8:3], bin_frame_start};
       beat_tap <= {beat_tap[7:3], bin_tap};
     end
@@ -136,13 +146,6 @@ module iqc_lane
       bist_request <= bist_start;
     end
   end
-
-  // Port A reads of all three tables. In reset the enable is held low by rst_n itself, which
-  // leaves the top's lane reset register on a clock edge and is timed to the pins, while the
-  // flops behind it are cleared after the reset tree.
-  logic beat_read;
-
-  assign beat_read = beat_valid[3] && rst_n;
 
   // BIST pins of the A table
   logic bist_en;
