@@ -88,14 +88,14 @@ set cts_max_skew 0.15
 # sizes.
 set sram_clock_advance 0.1
 set sram_leaf_sizes {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-# A lane's registers stand about 1.38 ns behind its clk pin at the slow
-# corner. With the reset-free table port the tree reached the lanes' pins
-# 0.62 to 0.67 ns after the clock and the top's registers at 2.34 ns, so the
-# lanes' means stood 0.29 to 0.34 ns before the top's, against the bound of
-# 0.3 ns (run 038). Buffers go in front of the lane pins as in the 4K top,
-# until the placement estimate puts the lanes' registers at least 0.15 ns
-# after the top's mean.
-set lane_clock_insertion 1.38
+# A lane's registers stand about 1.15 ns behind its clk pin at the slow
+# corner, on the lane of release 3.1. With the reset-free table port the
+# tree once reached the lanes' pins 0.62 to 0.67 ns after the clock and the
+# top's registers at 2.34 ns, so the lanes' means stood 0.29 to 0.34 ns
+# before the top's, against the bound of 0.3 ns (run 038). Buffers go in
+# front of the lane pins as in the 4K top, until the placement estimate puts
+# the lanes' registers at least 0.15 ns after the top's mean.
+set lane_clock_insertion 1.15
 set lane_clock_lead -0.15
 set lane_clock_buffer sg13g2_buf_4
 set lane_clock_stages 4
