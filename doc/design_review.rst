@@ -666,8 +666,9 @@ specification now gives.
        the top's tree, built for its recovery checks, reaches the engine 7.1 ns after the clock, and
        the capture macro's ``A_MEN`` moves 3.8 ns past the next edge's setup time; paths into flops
        without reset, such as the arbiter's command registers, end up to 4.5 ns late.
-     - The reset level itself, on timed paths, holds every SRAM enable low from the entry edge, stops
-       the arbiter's new accesses and the register block's acknowledges and snoops. Flat timing judges
+     - The reset level itself, on timed paths, holds the 64x64 enables low from the entry edge, gates
+       the lanes' port A enable register, and stops the arbiter's new accesses and the register
+       block's acknowledges and snoops. Flat timing judges
        setup from the reset registers to the SRAM enables and hold through the clears to every SRAM
        pin, in ``func`` and ``mbist`` at both corners.
      - ``make check-flat-timing`` (its reset lines), which fails on the layouts without the gates,

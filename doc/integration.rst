@@ -6,6 +6,43 @@ lanes placed inside it. The chip sees only the top's ports, listed with their ed
 interface*. This note covers what the chip team needs beyond the ports. Maribo-IQC 4K, the block for a
 4,096-point FFT, is a separate hard macro from the same source, and its own section stands at the end.
 
+Release 3.1 against release 3.0
+-------------------------------
+
+Release 3.1 mends the reset against table accesses in both products and takes release 3.0's place in
+the chip: the same function, register map and ``ID`` (0x4951020E, and 0x4934030E in the 4K, so
+software cannot tell the two releases apart), latency, die, outline, pins and test protocol. What
+differs is at ``rst_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+     - release 3.1
+   * - entry into reset
+     - as ``rst_n`` falls
+     - on the second rising ``clk`` edge after it falls; beats taken before that edge still come out
+       if they leave by it, register transfers may still complete, and ``clk`` must run
+   * - a lane table write acknowledged just before the reset
+     - can be lost
+     - always lands in the word it named
+   * - SRAM pins as the reset asserts
+     - can move at any point of the cycle, so a word can be left undefined
+     - the lanes' pins move only on clock edges, and the 64x64 macros' enables are held low from the
+       first edge of reset by the reset level itself, on timed paths, before their other pins move
+   * - ``clk`` outputs at power-up
+     - cleared as ``rst_n`` falls
+     - unknown until the second ``clk`` edge with ``rst_n`` low
+   * - timing views
+     - written from release 3.0's layouts
+     - written again from release 3.1's: time the chip with them
+
+After ``rst_n`` the table window is lane 0's A table at index 0. A ``TBL_DATA`` transfer that was
+still waiting when the core entered reset is executed after the reset in that window, so software
+that resets the block in the middle of table traffic selects the window again before it goes on, and
+counts such a write as landed in lane 0's A word 0 or in its own word, whichever it reads back.
+
 Release 2.1 against release 2.0
 -------------------------------
 

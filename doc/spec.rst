@@ -537,14 +537,16 @@ The reset level leaves its register just after the entry edge, and from there it
 pins. It clears the flops with a reset, through the reset tree, which is built for the release and
 can take most of a cycle, so their outputs and what follows from them, some SRAM addresses and data
 among them, settle only during the reset. It also reaches a few gates directly, on paths that are timed
-like any other: every SRAM enable is held low from the first edge of reset (the enables of the 64x64
-macros, and port A of the lane macros), the table arbiter takes no new access, and the register block
-raises no acknowledge and snoops no reference row. Port B of the lane macros needs no gate, since its
-pins come from registers without reset that move only on clock edges. So the access that the macros
-took on the entry edge is complete, the pins that still move do so with every enable low, and a table
-access granted before the entry edge still reaches its macro (see Register port). Flat timing checks
-both halves: setup from the reset registers to every SRAM enable, and hold from them through the
-clear pins to every SRAM pin (``make check-flat-timing``).
+like any other: the enables of the 64x64 macros are held low from the first edge of reset, the table
+arbiter takes no new access, and the register block raises no acknowledge and snoops no reference row.
+The lane macros need no gate at their pins, since both ports are driven by registers without reset
+that move only on clock edges: port A's enable register loads ``bin_valid`` gated by the lane's
+``rst_n``, so it loads 0 from the first edge of reset, and port B's registers carry an access granted
+before that edge to its macro. So the access that the macros took on the entry edge is complete, the
+pins that still move do so with every enable low, and a table access granted before the entry edge
+still reaches its macro (see Register port). Flat timing checks both halves: setup from the reset
+registers to the SRAM enables, and hold from them through the clear pins to every SRAM pin (``make
+check-flat-timing``).
 
 ``reg_rst_n`` is synchronized in ``reg_clk`` with asynchronous assertion and synchronous release,
 since the register port holds no SRAM. In ``test_mode`` every asynchronous reset, the lanes' included,

@@ -317,7 +317,7 @@ constraints, sign-off configurations and vectors (`tests/cases/4k/`), into its o
 | `make test-description` | the test description for the chip's test controller (*Maribo-IQC test description*), with its flat scan order, from the final layout's scan reports and DEFs and the MBIST runs |
 | `make netlist-sdf SDF_CORNER=slow` (or `fast`) | the MBIST run, clean, with a stuck cell in each table and in the last word read, and scan capture at speed, on sign-off's netlists with the routed delays of a corner at the constraints' period, and the timing checks of the cells and SRAMs |
 | `make check-pins` | the routed top's die area and every pin's name, direction, layer, shape, place and order against release 1.5's (`check-pins-case` must refuse a pin moved by 4 um) |
-| `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, insertion delay, transitions, hold buffers, utilization, channels, shape, drop under MBIST, the lane budgets table against the lane's constraints, the mutant proofs and tests, the product proofs, the timing correlation and the generated documents (`make checks-cases` runs the bad case of each) |
+| `make netlist`, `make checks` | own checks: reset, MBIST and scan on the netlists; flat timing, with the reset's paths from its registers to the SRAM enables and through the clears to every SRAM pin, insertion delay, transitions, hold buffers, utilization, channels, shape, drop under MBIST, the lane budgets table against the lane's constraints, the mutant proofs and tests, the product proofs, the timing correlation and the generated documents (`make checks-cases` runs the bad case of each) |
 | `make lane-budgets` | the lane budgets table (*Maribo-IQC lane budgets*) from the lane's constraints and the flat timing runs |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and scan order for integration, into `build/handoff` (see *Integration notes*, Hand-off views) |
 | `make mutant-proofs` | proofs of the mutants that survive the top's draw, each on the smallest unit around it (`mutant-proofs-case` must refuse a mutant that the bench catches and an address fault) |
@@ -325,13 +325,13 @@ constraints, sign-off configurations and vectors (`tests/cases/4k/`), into its o
 | `make timing-correlation` | the flow's 20 worst endpoints of each level, setup at slow in the flow's mode and in capture and hold at fast, beside sign-off's slack at the same endpoints in the same modes, within 50 ps or 5% of the path; endpoints that only the flow times are listed (`timing-correlation-case` must refuse slacks shifted by 1 ns) |
 | `make docs-current` | the test description, its flat scan order and the lane budgets table generated again from the final layout, which must equal the committed files (`docs-current-case` must refuse a changed scan position) |
 | `make check-slew` | each level's worst transition and load in every mode at both corners, against the specification's 2.0 ns (`check-slew-case` must refuse a 0.05 ns limit) |
-| `make sim-cases` | bench runs on broken copies of the RTL, each of which must fail: the frame slip term tied low, a clear that wins over a slip, MBIST fail bits shown before done, and the A table word's clock gate left shut through an MBIST run |
+| `make sim-cases` | bench runs on broken copies of the RTL, each of which must fail: the frame slip term tied low, a clear that wins over a slip, MBIST fail bits shown before done, the A table word's clock gate left shut through an MBIST run, every reset chain cleared at once by `rst_n` (the SRAM models' pin check), and the arbiter's access register cleared as the core enters reset (the resets run's lane write sweep) |
 | `make product-proofs` | proofs of both levels' synthesized netlists that cover the compare points which sign-off rests on random cycles (`product-proofs-case` must refuse one changed gate in a product) |
 | `make power-windows` | the workload run's frames and the rest read at each level's pins, sign-off's power of each window at the lane and then at the top with the lanes at the same window's figure, by class and by unit, and the check that the windows weighted by length give the whole run within 1% (`power-windows-case` must refuse the block's frames with the lanes at their whole-run figure) |
 | `make lane-power-delays` | the lane's power from the workload run on the routed netlists with the typical corner's delays and without, and the difference, the glitches that sign-off leaves out (`lane-power-delays-case` and `lane-power-delays-sdf-case` must refuse an activity with RTL names only and an SDF that applies no delay, and `lane-power-delays-span-case` runs whose workloads differ and a run 1% longer; the two runs must carry the same beats and tone updates and may end up to 0.1% apart, since the register port's crossings can land a `reg_clk` edge later with delays) |
 | `make pictures` | the routed pictures of both levels in `doc/images` |
-| `make bench-2.1`, `make bench-2.1-netlist` | release 2.1's bench as it stood at 4c7d405, with its models and vectors, on the base's RTL and on its final netlists of both levels (`bench-2.1-case` must fail on RTL whose MBIST fail bits show before done, `bench-2.1-netlist-case` on a lane netlist with one gate changed) |
-| `make base-identity` | the base product's synthesized netlists and DEFs from this checkout against those of commit 4c7d405, byte for byte |
+| `make bench-2.1`, `make bench-2.1-netlist` | release 2.1's bench as it stood at 4c7d405, with its models and vectors, on the base's RTL and on its final netlists of both levels (`bench-2.1-case` must fail on RTL whose MBIST fail bits show before done, `bench-2.1-netlist-case` on a lane netlist with one gate changed). All 12 runs pass at release 3.0's commit 17a3432; from release 3.1 its resets run fails on the two beats that leave between `rst_n`'s fall and the core's entry into reset, which its model drops at the fall |
+| `make base-identity` | the base product's synthesized netlists and DEFs from this checkout against those of commit 4c7d405, byte for byte. It passes at release 3.0's commit 17a3432; release 3.1 changes the netlists, so CI no longer runs it |
 
 The build needs the sign-off command `signoff`, the team's synthesis, layout, simulation and
 equivalence tools (their versions and the step each runs are in [tools/README.rst](tools/README.rst)),
