@@ -1868,10 +1868,11 @@ handoff-check-timing-case:
 # BIST address pins in cycles where no BIST port is enabled, which its
 # second proof shows to be the only change. 27, 94 and 107 survive release
 # 2.0's draw. Release 2.1's draw leaves 96 and 108, the same changes as 94
-# and 107 in other lanes.
+# and 107 in other lanes. The draw after the reset change leaves 109, the
+# same change as 108 in the same lane.
 MUTANT_BUILD := build/mutants$(PRODUCT_SUFFIX)
 MUTANT_RTL = $(LANE_RTL) tests/cases/mutants/iqc_lane_bist_used.sv
-MUTANT_PROOFS := 27 94 107-pins 107 96 108-pins 108
+MUTANT_PROOFS := 27 94 107-pins 107 96 108-pins 108 109-pins 109
 mutant_patch = $(firstword $(subst -, ,$(1)))
 mutant_unit_27 := iqc_lane_north
 mutant_path_27 := u_bist.u_march
@@ -1894,6 +1895,12 @@ mutant_verdict_108-pins := different
 mutant_unit_108 := iqc_lane_bist_used
 mutant_path_108 := u_bist.u_march
 mutant_verdict_108 := equal
+mutant_unit_109-pins := iqc_lane_bist
+mutant_path_109-pins := u_march
+mutant_verdict_109-pins := different
+mutant_unit_109 := iqc_lane_bist_used
+mutant_path_109 := u_bist.u_march
+mutant_verdict_109 := equal
 mutant_unit_2 := iqc_lane_bist
 mutant_path_2 := u_march
 mutant_unit_address := iqc_lane_bist_used
@@ -1991,7 +1998,7 @@ mutant-tests-case: $(foreach test,$(MUTANT_TESTS),$(MUTANT_TEST_BUILD)/$(test)/m
 # each must be covered by a proof or a directed test above, listed here. The
 # 4K's draw has left none so far. The case plants one more survivor in a
 # copy of the report.
-MUTANT_COVERED_base := 27 94 96 105 107 108
+MUTANT_COVERED_base := 27 94 96 105 107 108 109
 MUTANT_COVERED_4k :=
 MUTANT_SURVIVORS := $(CHECK_BUILD)/mutant-survivors
 mutant_survivors = mkdir -p $(MUTANT_SURVIVORS) && \
