@@ -458,15 +458,17 @@ sim-model-error-case:
 # slip term tied low, a clearing write that wins over a slip in the same
 # cycle, MBIST fail bits shown before done, the A table word's clock
 # gate left shut through an MBIST run, rst_n asserted asynchronously again,
-# which the SRAM models' pin check must see, and the arbiter's access
+# which the SRAM models' pin check must see, the arbiter's access
 # register loaded again as the core enters reset, which loses granted writes
-# in the resets run's sweep. Each recipe must change
+# in the resets run's sweep, and the capture's tone delay line kept through
+# the reset, which the sweep across an update sees as a count and writes
+# after the reset. Each recipe must change
 # exactly one line, and each run must end on a line other than BENCH PASS or
 # with a non-zero exit status, with the bench reporting the fault named
 # here.
 BENCH_CASE := $(SIM_BUILD)/bench-case
 BENCH_CASES := frame_slip_cut frame_error_clear_wins mbist_fail_early mbist_capture_gate_shut \
-	reset_assert_async table_grant_reset
+	reset_assert_async table_grant_reset capture_line_not_reset
 case_module_frame_slip_cut := iqc_distributor
 case_test_frame_slip_cut := frame_slips
 case_says_frame_slip_cut := register 002 reads
@@ -485,6 +487,9 @@ case_says_reset_assert_async := between clock edges
 case_module_table_grant_reset := iqc_table_arbiter
 case_test_table_grant_reset := resets
 case_says_table_grant_reset := lane write cut by rst_n
+case_module_capture_line_not_reset := iqc_capture
+case_test_capture_line_not_reset := resets
+case_says_capture_line_not_reset := after an update cut by rst_n
 
 # At 4,096 points also the two-port March with its descending elements in the
 # ascending order, which only the SRAM model's order check sees

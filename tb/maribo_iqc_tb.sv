@@ -1587,6 +1587,7 @@ module maribo_iqc_tb;
 
       reset_sweep_lane();
       reset_sweep_row();
+      reset_sweep_update();
 
       // reg_rst_n during a table read that MBIST holds in the core; the host drops its fields
       // at the reset and raises a write in the first cycle after it
@@ -1922,6 +1923,152 @@ module maribo_iqc_tb;
       end
       sweep_summary("reference row write", counts[1], counts[0] - lost, lost, acks_in_reset,
                     ack_first, ack_last);
+    endtask
+
+    // rst_n across one calibration update. A tone at lane 2 index 9, with calibration on, meets a
+    // reset of three cycles whose fall moves one cycle at a time from the cycle before the tone beat
+    // to past the engine's writes, at a phase that turns within the cycle. The first pass, without
+    // a reset, gives the words that the update writes and the macro writes it makes. After each
+    // reset the A word of the tone lane and the B word of its partner must each hold the old value
+    // or the new one, every macro write must be one of the first pass's, and CAL_COUNT must read 0.
+    localparam int UPDATE_LANE = 2;
+    localparam int UPDATE_INDEX = 9;
+
+    task automatic arm_update(input logic [31:0] old_a, input logic [31:0] old_b);
+      set_window(4 * UPDATE_LANE, UPDATE_INDEX);
+      write_reg(ADDR_TBL_DATA, old_a);
+      set_window(4 * (UPDATE_LANE ^ 1) + 1, UPDATE_INDEX);
+      write_reg(ADDR_TBL_DATA, old_b);
+      write_reg(ADDR_TONE_COUNT, 32'd1);
+      set_ctrl(1'b0, 1'b1, 2);
+      idle(4);
+    endtask
+
+    // One tone frame, with rst_n pulled low delay ns after the edge that comes one cycle before the
+    // tone beat is sampled (none for a negative delay). Returns the time of that edge.
+    task automatic update_frame(input real delay, output realtime start);
+      tb_macro_pkg::write_log.delete();
+      tb_macro_pkg::log_armed = 1'b1;
+      fork
+        begin
+          send_frame(UPDATE_INDEX + 1);
+          idle(90);
+        end
+        begin
+          repeat (UPDATE_INDEX + 1) @(posedge clk);
+          start = $realtime;
+          if (delay >= 0.0) begin
+            pulse_delay = delay;
+            pulse_length = 6.0 * clk_half;
+            pulses_asked++;
+            wait (pulses_done == pulses_asked);
+          end
+        end
+      join
+      tb_macro_pkg::log_armed = 1'b0;
+    endtask
+
+    task automatic read_update(output logic [31:0] a, output logic [31:0] b,
+                               output logic [31:0] count);
+      read_raw(ADDR_CAL_COUNT, count);
+      set_window(4 * UPDATE_LANE, UPDATE_INDEX);
+      read_raw(ADDR_TBL_DATA, a);
+      set_window(4 * (UPDATE_LANE ^ 1) + 1, UPDATE_INDEX);
+      read_raw(ADDR_TBL_DATA, b);
+    endtask
+
+    task automatic reset_sweep_update();
+      tb_macro_pkg::write_t reference [$];
+      logic [31:0] old_a;
+      logic [31:0] old_b;
+      logic [31:0] new_a;
+      logic [31:0] new_b;
+      logic [31:0] a;
+      logic [31:0] b;
+      logic [31:0] count;
+      realtime start;
+      realtime last_write;
+      int points;
+      int counts [3];
+      int found;
+      bit used [$];
+
+      tones.delete();
+      tones.push_back(make_tone(UPDATE_LANE, UPDATE_INDEX, 9000, 2000));
+      write_tones();
+      old_a = random_a();
+      old_b = random_b(300);
+
+      // Reference pass from a fresh reset, so that it starts as every point does: dither register
+      // at 1 and the capture buffer at row 0
+      next_rst_n = 1'b0;
+      repeat (3) @(posedge clk);
+      next_rst_n = 1'b1;
+      repeat (6) @(posedge clk);
+      arm_update(old_a, old_b);
+      update_frame(-1.0, start);
+      reference = tb_macro_pkg::write_log;
+      check_cal_count();
+      check_tone_words();
+      new_a = lane_table[UPDATE_LANE][0][UPDATE_INDEX];
+      new_b = lane_table[UPDATE_LANE ^ 1][1][UPDATE_INDEX];
+      last_write = start;
+      foreach (reference[i])
+        if (reference[i].at > last_write)
+          last_write = reference[i].at;
+      points = int'((last_write - start) / (2.0 * clk_half)) + 6;
+      if (new_a === old_a || new_b === old_b)
+        fail("bench: the update leaves its A or B word as it was");
+      if (reference.size() == 0)
+        fail("bench: the update wrote no macro word");
+
+      // Sweep
+      counts = '{0, 0, 0};
+      for (int step = 0; step < points; step++) begin
+        arm_update(old_a, old_b);
+        update_frame((real'(step) + 0.1 + 0.2 * real'(step % 5)) * 2.0 * clk_half, start);
+        read_update(a, b, count);
+        if (count !== '0)
+          fail($sformatf("CAL_COUNT %0d after an update cut by rst_n at %0d cycles", count, step));
+        if (a !== old_a && a !== new_a || b !== old_b && b !== new_b)
+          fail($sformatf("update cut by rst_n at %0d cycles: A %h and B %h, old %h and %h, new %h and %h",
+                         step, a, b, old_a, old_b, new_a, new_b));
+        else
+          counts[int'(a === new_a) + int'(b === new_b)]++;
+
+        // Every macro write is one of the reference pass's, each at most once
+        used = '{};
+        foreach (reference[i])
+          used.push_back(1'b0);
+        foreach (tb_macro_pkg::write_log[i]) begin
+          found = -1;
+          foreach (reference[r])
+            if (!used[r] && reference[r].id == tb_macro_pkg::write_log[i].id
+                && reference[r].address == tb_macro_pkg::write_log[i].address
+                && reference[r].data === tb_macro_pkg::write_log[i].data)
+              found = r;
+          if (found < 0) begin
+            fail($sformatf("update cut by rst_n at %0d cycles: write of %h to table %0d word %0d",
+                           step, tb_macro_pkg::write_log[i].data, tb_macro_pkg::write_log[i].id,
+                           tb_macro_pkg::write_log[i].address));
+          end else begin
+            used[found] = 1'b1;
+          end
+        end
+        lane_table[UPDATE_LANE][0][UPDATE_INDEX] = a;
+        lane_table[UPDATE_LANE ^ 1][1][UPDATE_INDEX] = b;
+      end
+
+      // The capture rows that the record may have reached
+      for (int row = 0; row < 2; row++) begin
+        wide_known[1][row] = 1'b0;
+        wide_known[2][row] = 1'b0;
+      end
+      tones.delete();
+      $display("update against rst_n: %0d points, %0d kept the old words, %0d took the new ones, %0d mixed A and B",
+               points, counts[0], counts[2], counts[1]);
+      if (counts[0] == 0 || counts[2] == 0)
+        fail("the update sweep did not cross the engine's writes");
     endtask
 
     // MBIST with tones pending and table writes queued
