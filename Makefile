@@ -492,13 +492,20 @@ case_test_capture_line_not_reset := resets
 case_says_capture_line_not_reset := after an update cut by rst_n
 
 # At 4,096 points also the two-port March with its descending elements in the
-# ascending order, which only the SRAM model's order check sees
+# ascending order, which only the SRAM model's order check sees, and the
+# MBIST controller's clock left running outside a run, after which the
+# two-port March's address pins move to their idle values with BIST_EN low.
+# The base's March ends a run on its idle address, so there the open clock
+# changes no pin.
 ifeq ($(PRODUCT),4k)
-BENCH_CASES += march_dual_down_ascending
+BENCH_CASES += march_dual_down_ascending bist_clock_always_on
 endif
 case_module_march_dual_down_ascending := iqc_march_dual
 case_test_march_dual_down_ascending := mbist
 case_says_march_dual_down_ascending := has port A
+case_module_bist_clock_always_on := iqc_lane_bist
+case_test_bist_clock_always_on := mbist
+case_says_bist_clock_always_on := BIST pins moved with BIST_EN low
 
 .PHONY: sim-cases $(addprefix sim-case-,$(BENCH_CASES))
 sim-cases: $(addprefix sim-case-,$(BENCH_CASES))

@@ -174,11 +174,12 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   end
 
   // No enable in the cycles around a BIST_EN change
-  tb_bist_guard u_guard (
+  tb_bist_guard #(.PINS(73)) u_guard (
     .clock(A_CLK),
     .bist_clock(A_BIST_CLK),
     .bist_en(A_BIST_EN),
-    .enables(A_MEN || A_BIST_MEN)
+    .enables(A_MEN || A_BIST_MEN),
+    .bist_pins({A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN})
   );
 
 endmodule

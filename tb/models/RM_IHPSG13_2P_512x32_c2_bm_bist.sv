@@ -273,18 +273,20 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   end
 
   // No enable in the cycles around a BIST_EN change
-  tb_bist_guard u_guard_a (
+  tb_bist_guard #(.PINS(44)) u_guard_a (
     .clock(A_CLK),
     .bist_clock(A_BIST_CLK),
     .bist_en(A_BIST_EN),
-    .enables(A_MEN || A_BIST_MEN)
+    .enables(A_MEN || A_BIST_MEN),
+    .bist_pins({A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN})
   );
 
-  tb_bist_guard u_guard_b (
+  tb_bist_guard #(.PINS(44)) u_guard_b (
     .clock(B_CLK),
     .bist_clock(B_BIST_CLK),
     .bist_en(B_BIST_EN),
-    .enables(B_MEN || B_BIST_MEN)
+    .enables(B_MEN || B_BIST_MEN),
+    .bist_pins({B_BIST_MEN, B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN})
   );
 
 endmodule
