@@ -1926,11 +1926,12 @@ module maribo_iqc_tb;
     endtask
 
     // rst_n across one calibration update. A tone at lane 2 index 9, with calibration on, meets a
-    // reset of three cycles whose fall moves one cycle at a time from the cycle before the tone beat
-    // to past the engine's writes, at a phase that turns within the cycle. The first pass, without
-    // a reset, gives the words that the update writes and the macro writes it makes. After each
-    // reset the A word of the tone lane and the B word of its partner must each hold the old value
-    // or the new one, every macro write must be one of the first pass's, and CAL_COUNT must read 0.
+    // reset of three cycles whose fall moves one cycle at a time from the cycle before the tone
+    // beat to past the engine's writes, at a phase that turns within the cycle. The first pass,
+    // without a reset, gives the words that the update writes and the macro writes it makes. After
+    // each reset the A word of the tone lane and the B word of its partner must each hold the old
+    // value or the new one, every macro write must be one of the first pass's, and CAL_COUNT must
+    // read 0.
     localparam int UPDATE_LANE = 2;
     localparam int UPDATE_INDEX = 9;
 
@@ -1992,6 +1993,7 @@ module maribo_iqc_tb;
       int counts [3];
       int found;
       bit used [$];
+      string line;
 
       tones.delete();
       tones.push_back(make_tone(UPDATE_LANE, UPDATE_INDEX, 9000, 2000));
@@ -2030,9 +2032,10 @@ module maribo_iqc_tb;
         read_update(a, b, count);
         if (count !== '0)
           fail($sformatf("CAL_COUNT %0d after an update cut by rst_n at %0d cycles", count, step));
-        if (a !== old_a && a !== new_a || b !== old_b && b !== new_b)
-          fail($sformatf("update cut by rst_n at %0d cycles: A %h and B %h, old %h and %h, new %h and %h",
-                         step, a, b, old_a, old_b, new_a, new_b));
+        if ((a !== old_a && a !== new_a) || (b !== old_b && b !== new_b))
+          fail($sformatf(
+              "update cut by rst_n at %0d cycles: A %h and B %h, old %h and %h, new %h and %h",
+              step, a, b, old_a, old_b, new_a, new_b));
         else
           counts[int'(a === new_a) + int'(b === new_b)]++;
 
@@ -2065,8 +2068,10 @@ module maribo_iqc_tb;
         wide_known[2][row] = 1'b0;
       end
       tones.delete();
-      $display("update against rst_n: %0d points, %0d kept the old words, %0d took the new ones, %0d mixed A and B",
-               points, counts[0], counts[2], counts[1]);
+      line = $sformatf("update against rst_n: %0d points, %0d kept the old words, ", points,
+                       counts[0]);
+      line = {line, $sformatf("%0d took the new ones, %0d mixed A and B", counts[2], counts[1])};
+      $display("%s", line);
       if (counts[0] == 0 || counts[2] == 0)
         fail("the update sweep did not cross the engine's writes");
     endtask
