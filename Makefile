@@ -2008,8 +2008,8 @@ mutant-tests-case: $(foreach test,$(MUTANT_TESTS),$(MUTANT_TEST_BUILD)/$(test)/m
 # Survivors of a product's own draw
 # Sign-off's report of the top names every mutant that the benches miss, and
 # each must be covered by a proof or a directed test above, listed here. The
-# 4K's draw has left none so far. The case plants one more survivor in a
-# copy of the report.
+# 4K's draw leaves none with this bench. The case plants one more survivor in
+# a copy of the report.
 MUTANT_COVERED_base := 27 94 96 105 107 108 109
 MUTANT_COVERED_4k :=
 MUTANT_SURVIVORS := $(CHECK_BUILD)/mutant-survivors
