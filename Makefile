@@ -458,15 +458,17 @@ sim-model-error-case:
 # slip term tied low, a clearing write that wins over a slip in the same
 # cycle, MBIST fail bits shown before done, the A table word's clock
 # gate left shut through an MBIST run, rst_n asserted asynchronously again,
-# which the SRAM models' pin check must see, and the arbiter's access
+# which the SRAM models' pin check must see, the arbiter's access
 # register loaded again as the core enters reset, which loses granted writes
-# in the resets run's sweep. Each recipe must change
+# in the resets run's sweep, and the capture's tone delay line kept through
+# the reset, which the sweep across an update sees as a count and writes
+# after the reset. Each recipe must change
 # exactly one line, and each run must end on a line other than BENCH PASS or
 # with a non-zero exit status, with the bench reporting the fault named
 # here.
 BENCH_CASE := $(SIM_BUILD)/bench-case
 BENCH_CASES := frame_slip_cut frame_error_clear_wins mbist_fail_early mbist_capture_gate_shut \
-	reset_assert_async table_grant_reset
+	reset_assert_async table_grant_reset capture_line_not_reset
 case_module_frame_slip_cut := iqc_distributor
 case_test_frame_slip_cut := frame_slips
 case_says_frame_slip_cut := register 002 reads
@@ -485,15 +487,25 @@ case_says_reset_assert_async := between clock edges
 case_module_table_grant_reset := iqc_table_arbiter
 case_test_table_grant_reset := resets
 case_says_table_grant_reset := lane write cut by rst_n
+case_module_capture_line_not_reset := iqc_capture
+case_test_capture_line_not_reset := resets
+case_says_capture_line_not_reset := after an update cut by rst_n
 
 # At 4,096 points also the two-port March with its descending elements in the
-# ascending order, which only the SRAM model's order check sees
+# ascending order, which only the SRAM model's order check sees, and the
+# MBIST controller's clock left running outside a run, after which the
+# two-port March's address pins move to their idle values with BIST_EN low.
+# The base's March ends a run on its idle address, so there the open clock
+# changes no pin.
 ifeq ($(PRODUCT),4k)
-BENCH_CASES += march_dual_down_ascending
+BENCH_CASES += march_dual_down_ascending bist_clock_always_on
 endif
 case_module_march_dual_down_ascending := iqc_march_dual
 case_test_march_dual_down_ascending := mbist
 case_says_march_dual_down_ascending := has port A
+case_module_bist_clock_always_on := iqc_lane_bist
+case_test_bist_clock_always_on := mbist
+case_says_bist_clock_always_on := BIST pins moved with BIST_EN low
 
 .PHONY: sim-cases $(addprefix sim-case-,$(BENCH_CASES))
 sim-cases: $(addprefix sim-case-,$(BENCH_CASES))
@@ -1868,10 +1880,11 @@ handoff-check-timing-case:
 # BIST address pins in cycles where no BIST port is enabled, which its
 # second proof shows to be the only change. 27, 94 and 107 survive release
 # 2.0's draw. Release 2.1's draw leaves 96 and 108, the same changes as 94
-# and 107 in other lanes.
+# and 107 in other lanes. The draw after the reset change leaves 109, the
+# same change as 108 in the same lane.
 MUTANT_BUILD := build/mutants$(PRODUCT_SUFFIX)
 MUTANT_RTL = $(LANE_RTL) tests/cases/mutants/iqc_lane_bist_used.sv
-MUTANT_PROOFS := 27 94 107-pins 107 96 108-pins 108
+MUTANT_PROOFS := 27 94 107-pins 107 96 108-pins 108 109-pins 109
 mutant_patch = $(firstword $(subst -, ,$(1)))
 mutant_unit_27 := iqc_lane_north
 mutant_path_27 := u_bist.u_march
@@ -1894,6 +1907,12 @@ mutant_verdict_108-pins := different
 mutant_unit_108 := iqc_lane_bist_used
 mutant_path_108 := u_bist.u_march
 mutant_verdict_108 := equal
+mutant_unit_109-pins := iqc_lane_bist
+mutant_path_109-pins := u_march
+mutant_verdict_109-pins := different
+mutant_unit_109 := iqc_lane_bist_used
+mutant_path_109 := u_bist.u_march
+mutant_verdict_109 := equal
 mutant_unit_2 := iqc_lane_bist
 mutant_path_2 := u_march
 mutant_unit_address := iqc_lane_bist_used
@@ -1989,9 +2008,9 @@ mutant-tests-case: $(foreach test,$(MUTANT_TESTS),$(MUTANT_TEST_BUILD)/$(test)/m
 # Survivors of a product's own draw
 # Sign-off's report of the top names every mutant that the benches miss, and
 # each must be covered by a proof or a directed test above, listed here. The
-# 4K's draw has left none so far. The case plants one more survivor in a
-# copy of the report.
-MUTANT_COVERED_base := 27 94 96 105 107 108
+# 4K's draw leaves none with this bench. The case plants one more survivor in
+# a copy of the report.
+MUTANT_COVERED_base := 27 94 96 105 107 108 109
 MUTANT_COVERED_4k :=
 MUTANT_SURVIVORS := $(CHECK_BUILD)/mutant-survivors
 mutant_survivors = mkdir -p $(MUTANT_SURVIVORS) && \
