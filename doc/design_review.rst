@@ -698,10 +698,11 @@ specification now gives.
      - The top's equivalence proof holds ``rst_n`` for one tick of each clock, which no longer reaches
        the core's reset pins through the synchronizer.
      - medium
-     - No change in the design: the proofs compare register by register from free starting states
-       with ``rst_n`` free after the first tick, so the reset values are compared whenever the
-       reset reaches them.
-     - ``make handoff-check-equiv`` and the product proofs, with their bad cases (run 038).
+     - No change in the design. Sign-off's equivalence and RTL checks compare every register's reset
+       with the RTL's, and in the project's own proofs ``rst_n`` is a free input after the first
+       tick, so a later reset passes the synchronizer as in operation.
+     - Sign-off's equiv and rtl checks (run 038). Not run: a case of the own proofs with one reset
+       value changed.
    * - E10
      - A read granted as the core enters reset could return after a short reset and be taken for
        the request that runs after it.
@@ -741,3 +742,21 @@ specification now gives.
      - low
      - The specification: it may be missed or give a shorter reset.
      - None, the pulse is outside the protocol.
+
+Results of release 3.1:
+
+- E1, E2: on release 3.0's RTL the resets run's lane write sweep loses the write at 18 of 181 points
+  in the base and 15 in the 4K, and the SRAM models flag 5,292 pin moves between edges in that run;
+  on release 3.1's RTL no write is lost and no pin moves, in both products, and both bench cases are
+  refused (run 038).
+- E3, E4, E6, E10, E11: the sweeps execute each write before the reset or after it, never twice and
+  never in a word that no access named, with one acknowledge for each transfer (base: 147 and 34 lane
+  writes, 148 and 33 row writes; 4K: 133 and 48, 132 and 49).
+- E5: flat timing's reset lines pass in func and mbist at both corners in both products (base: setup
+  to the SRAM enables +2.607 ns, hold through the clears +2.230 ns at slow and +0.817 ns at fast; 4K:
+  +3.561, +1.678 and +0.635 ns), and fail on the layouts without the gates.
+- E8: the MBIST run cut by ``rst_n`` is followed by a full run on every macro in the mbist run.
+- E12, E13, E14, E15: the integration notes, the test description and the specification say so.
+- A calibration update cut by ``rst_n`` at each cycle from its tone beat to past its write (31 points)
+  leaves the A and B words both old (21) or both new (10), never mixed, in both products.
+

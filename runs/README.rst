@@ -350,6 +350,16 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 5,482,817 and 1,175,321; 4K 7,957,097 and 1,755,010
+   * - `038 <038-release-3.1.rst>`_
+     - aae8169
+     - both products, release 3.1: the reset against table accesses
+     - laid out again and signed off from clean checkouts, hand-off, netlist runs with routed delays, power; failed attempts included
+     - \+0.112 (top), +0.272 (lane); 4K +0.413 (top), +0.216 (lane)
+     - 0
+     - \+0.031 (top), +0.033 (lane); 4K +0.041 (top), +0.028 (lane)
+     - 0
+     - 0
+     - 5,482,817 and 1,175,321; 4K 7,957,097 and 1,755,010
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
@@ -370,4 +380,5 @@ held to release 2.1 byte for byte in `032 <032-base-identity.rst>`_. The 4K lane
 its read paths and macro clocks, are in `033 <033-4k-lane-trial.rst>`_, and the 4K top's band is judged
 and the top first taken to GDS in `034 <034-4k-top-trial.rst>`_. The 4K's first full pass is
 `035 <035-4k-first-full-pass.rst>`_ and its closure `036 <036-4k-closure.rst>`_; release 3.0, both products from clean checkouts, is
-`037 <037-release-3.0.rst>`_.
+`037 <037-release-3.0.rst>`_. Release 3.1, the reset against table accesses in both products, is
+`038 <038-release-3.1.rst>`_.
