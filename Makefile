@@ -948,7 +948,7 @@ power_timing = $(SDF_TIMING_CHECKS) $(2)/run.log $(2)/violations.tsv --accepted 
 # below set those folders.
 $(LANE_POWER_BUILD)/delays/lane0.saif: $(SDF_BUILD)/typical.sdf $$(POWER_INPUTS)
 	@test -n "$(SIMULATE_SDF_SHELLS)" || { echo "SIMULATE_SDF_SHELLS, the simulator's command with delays, is not set"; exit 1; }
-	@$(call power_sim,$(SIMULATE_SDF_SHELLS),$(call sdf_annotate,$(SDF_TRIPLE_typical),maribo_iqc_tb.dut,$<,$(@D)/violations.tsv))
+	@$(call power_sim,$(SIMULATE_SDF_SHELLS),$(call sdf_annotate,$(SDF_TRIPLE_typical),maribo_iqc_tb.dut,$<,$(@D)/violations.tsv),+routed_delays)
 	@$(call power_timing,$<,$(@D)); status=$$?; cat $(@D)/timing.txt; [ $$status -eq 0 ] || { rm -f $@.part; exit 1; }
 	@mv $@.part $@
 

@@ -262,6 +262,7 @@ module maribo_iqc_tb;
     ack_in_reset = rst_n === 1'b0;
 
   bit trace = 1'b0;
+  bit routed_delays = 1'b0;
   bit gap_watch = 1'b0;
   realtime clk_rise = 0.0;
   int gaps;
@@ -2435,7 +2436,7 @@ module maribo_iqc_tb;
       next_test_mode = 1'b0;
       sram_forced = 1'b0;
       idle(4);
-      tb_macro_pkg::pin_check = 1'b1;
+      tb_macro_pkg::pin_check = !routed_delays;
 
       // Counts below the list, whose entries past the count must not match, with bypass on and
       // calibration running. Entries 0 to 2 sit in the matcher's own flops, so counts of 0 and 2
@@ -3014,6 +3015,10 @@ module maribo_iqc_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace = $test$plusargs("trace");
+    // With routed delays every pin moves some time after its edge, and the macros' own timing
+    // checks judge them, so the zero-delay pin check is off
+    routed_delays = $test$plusargs("routed_delays");
+    tb_macro_pkg::pin_check = !routed_delays;
     void'($value$plusargs("vectors=%s", vector_folder));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
