@@ -486,13 +486,13 @@ Maribo-IQC 4K serves the analyzer with a 4,096-point FFT on the 460.8 MS/s conve
 macro, ``maribo_iqc_4k``, with four ``iqc_lane_4k`` lanes inside, and its modules, GDS cells, abstracts
 and timing views carry those names, so that a chip's library can hold both products. Its function,
 registers, power grid and test protocol are the base product's with the differences below. The
-figures are those of release 3.0's layouts (run 036 of the project's run records).
+figures are those of release 3.1's layouts (run 038 of the project's run records).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - Maribo-IQC, release 2.1
+     - Maribo-IQC, release 3.1
      - Maribo-IQC 4K
    * - FFT, beats a frame, bins a lane
      - 2,048 points, 512, 512
@@ -593,17 +593,17 @@ three 64x64 macros.
      - the top's own cells (mW)
      - block (mW)
    * - frames, while beats stream
-     - 34.563
-     - 15.102
-     - 153.355
+     - 34.613
+     - 15.173
+     - 153.627
    * - between frames
-     - 2.622
-     - 5.114
-     - 15.601
+     - 2.604
+     - 5.233
+     - 15.648
    * - whole workload run
-     - 26.493
-     - 12.566
-     - 118.536
+     - 26.525
+     - 12.649
+     - 118.749
 
 Test description
 ~~~~~~~~~~~~~~~~

@@ -124,26 +124,27 @@ the difference at 57.3%.
 | hold buffers | under 10% of cell area | lane 0.99%, top 1.38% (release 2.1: 0.69% and 1.55%) | [038](runs/038-release-3.1.rst) |
 | flow against sign-off | the flow's worst 20 endpoints within 50 ps or 5% | met at both levels, 0 endpoints beyond | [038](runs/038-release-3.1.rst) |
 | die area | lane at most 1,176,000 um2, top at most 5,484,000 um2; release 1.5's die | lane 742.08 x 1,583.82 um = 1,175,321 um2, top 2,978.40 x 1,840.86 um = 5,482,817 um2, as in releases 1.5 to 3.0 | [038](runs/038-release-3.1.rst) |
-| outline | top about 1.6:1 | 1.618:1 | [030](runs/030-release-2.1.rst) |
-| die edges | no layer past the die | none at either level, wells and implants included (release 2.0: NWell 0.24 um and pSD 0.07 um past the top's west and east edges) | [030](runs/030-release-2.1.rst) |
-| top pins | where release 1.5 has them | all 379 pins with release 1.5's name, layer, shape, place and order (`make check-pins`); none moved | [030](runs/030-release-2.1.rst) |
+| outline | top about 1.6:1 | 1.618:1 | [038](runs/038-release-3.1.rst) |
+| die edges | no layer past the die | none at either level (0 of 34 drawn layers of the lane, 0 of 40 of the top) | [038](runs/038-release-3.1.rst) |
+| top pins | where release 1.5 has them | all 379 pins with release 1.5's name, layer, shape, place and order (`make check-pins`); none moved | [038](runs/038-release-3.1.rst) |
 | utilization | top at most 55.0% (release 2.1), lane 56%, spares counted | top 54.0% (264,246 um2 of cells); lane **missed, listed**: 56.1% (202,950 um2, 709 um2 over; release 2.1: 201,785, 456 under) | [038](runs/038-release-3.1.rst) |
 | spare cells | 16 groups at the top, 15 in a lane, a group within about 200 um of every cell; the layout check holds 215 um | **missed, listed** at both levels: top 16 groups, every cell within 227.8 um (release 2.1: 202.0 um); lane 15 groups, 221.6 um (211.6 um) | [038](runs/038-release-3.1.rst) |
-| channels between lanes | at most 25 um | 3.36 um | [030](runs/030-release-2.1.rst) |
+| channels between lanes | at most 25 um | 3.36 um | [038](runs/038-release-3.1.rst) |
 | lane corridor | at most 80% of its tracks, judged by the router | **missed, listed**: 89% (206 nets on 232 tracks) at placement, the routed lane without overflow (release 2.1: 86%, 199 nets; a trial of run 031: 72%) | [038](runs/038-release-3.1.rst), [031](runs/031-lane-corridor.rst) |
-| MBIST run | at most 12,000 cycles, every port of 15 macros; the locked bench's idle-engine run exactly 10,263 | 10,263 on the locked bench, 10,278 in sign-off's figure; 10,307 on the final netlists, 10,307 at both corners with routed delays, each of the 15 fail bits set alone by its planted fault, and by a stuck cell in the last word read | [030](runs/030-release-2.1.rst) |
-| MBIST status | fail bits read with done | the fail bits read 0 until done and are shown with it | [030](runs/030-release-2.1.rst) |
-| scan chains | at most 600 flops | 16 chains of at most 507 flops (506 or 507, and 91 on `reg_clk`); shift and capture pass on the routed netlists, capture at speed also with routed delays, no unknown | [030](runs/030-release-2.1.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros; the locked bench's idle-engine run exactly 10,263 | 10,263 on the locked bench, 10,278 in sign-off's figure; 10,307 on the final netlists, 10,297 at slow and 10,307 at fast with routed delays, each of the 15 fail bits set alone by its planted fault, and by a stuck cell in the last word read | [038](runs/038-release-3.1.rst) |
+| MBIST status | fail bits read with done | the fail bits read 0 until done and are shown with it | [038](runs/038-release-3.1.rst) |
+| the reset against table accesses | a reset at any instant leaves every table word as it was or as written, an acknowledged write lands, and no SRAM pin moves between clock edges | `rst_n` swept in 1 ns steps over 181 points across a lane table write (147 before the reset, 34 after, none lost) and a reference row write (148 and 33), and by the cycle across a calibration update (31 points, 21 old, 10 new, none mixed); no pin moved between edges in any bench run; flat timing's reset lines met (setup to the SRAM enables +2.607 ns, hold through the clears +2.230 ns at slow, +0.817 ns at fast) | [038](runs/038-release-3.1.rst) |
+| scan chains | at most 600 flops | 16 chains of at most 507 flops (506 or 507, and 91 on `reg_clk`); shift and capture pass on the routed netlists, capture at speed also with routed delays at both corners, no unknown | [038](runs/038-release-3.1.rst) |
 | IR drop, workload | 2% in a lane, 1% at the top, of the nominal 1.20 V | lane 0.060%, top 0.066% | [038](runs/038-release-3.1.rst) |
 | IR drop, MBIST | 2% in a lane, 1% at the top, of the nominal 1.20 V | lane 0.083%, top 0.060% | [038](runs/038-release-3.1.rst) |
 | DRC and LVS | clean | both levels clean, the kit's extra DRC rules included | [038](runs/038-release-3.1.rst) |
-| hand-off views | LEF and GDS agree, no layer past the die, Liberty within 50 ps or 5% of flat timing | LEF: every pin within 5 nm, no layer past either die; Liberty: every arc within 18 ps at slow and 13 ps at fast; hand-off netlist proven equal to the RTL; a timing session from the hand-off files within 0.02 ns of sign-off | [030](runs/030-release-2.1.rst) |
-| power while beats stream | the block at most 95% of release 2.0's 153.975 mW over the frames, typical corner | 145.193 mW, 94.3%; each lane 32.425 mW (33.295), the top's own cells 15.493 mW (20.794) | [030](runs/030-release-2.1.rst) |
-| power, whole workload run | at most 101.0 mW (goal `power_mw`), against release 2.0's 112.2 mW | 91.142 mW; each lane 19.951 mW | [038](runs/038-release-3.1.rst) |
-| power by window | frames and rest weighted by length give the whole run within 1% at each level | lane -0.65%, the top's own cells -0.26%, the block -0.55% (release 2.0 missed: +1.45% and +1.62%, run 028) | [030](runs/030-release-2.1.rst) |
+| hand-off views | LEF and GDS agree, no layer past the die, Liberty within 50 ps or 5% of flat timing | LEF: every pin within 5 nm, no layer past either die; Liberty: every arc within 18 ps at slow and 13 ps at fast; hand-off netlist proven equal to the RTL; the timing session from the hand-off files **missed, listed**: 20.3 ps from sign-off on the top's worst path (20 ps allowed), and 1.029 ns in shift, where the lanes' views leave out their test-mode reset bypass | [038](runs/038-release-3.1.rst) |
+| power while beats stream | the block at most 95% of release 2.0's 153.975 mW over the frames, typical corner | 144.808 mW, 94.0%; each lane 32.261 mW, the top's own cells 15.764 mW (release 2.1: 145.193, 32.425 and 15.493 mW) | [038](runs/038-release-3.1.rst) |
+| power, whole workload run | at most 101.0 mW (goal `power_mw`), against release 2.0's 112.2 mW | 91.142 mW, 81.2%; each lane 19.951 mW, the top's own cells 11.338 mW (release 2.1: 91.538, 20.103 and 11.127 mW) | [038](runs/038-release-3.1.rst) |
+| power by window | frames and rest weighted by length give the whole run within 1% at each level | lane -0.65%, the top's own cells -0.25%, the block -0.55% | [038](runs/038-release-3.1.rst) |
 | lane power with routed delays | a removal of registers only if it falls too | 25.289 mW with typical routed delays against 28.646 mW in release 2.0; no register removed | [030](runs/030-release-2.1.rst) |
-| mutants | 26 of 30 and 14 of 20 caught | lane 30 of 30 and 20 of 20, top 30 of 30 and 17 of 20; survivors 96 and 108 proven without effect, 105 caught by a directed test of the matcher | [029](runs/029-trial-gating.rst), [030](runs/030-release-2.1.rst) |
-| coverage | 90% of lines and branches | lane 99.5% and 97.3%, top 99.6% and 99.1% | [030](runs/030-release-2.1.rst) |
+| mutants | 26 of 30 and 14 of 20 caught | lane 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20; survivors 96 and 109 proven without effect, 0 (the engine's `tone_sampled` without reset) **open, listed** | [038](runs/038-release-3.1.rst) |
+| coverage | 90% of lines and branches | lane 99.5% and 97.2%, top 99.6% and 99.1% | [038](runs/038-release-3.1.rst) |
 | lane size | about 16,000 cells, `IMAGE_COEF_WIDTH` 10 to 14 | 11,364 synthesized cells at 14 | [001](runs/001-lane-trial-synthesis.rst), [038](runs/038-release-3.1.rst) |
 | top size | about 15,000 cells | 9,893 synthesized cells | [038](runs/038-release-3.1.rst) |
 
@@ -156,8 +157,8 @@ The figures are sign-off's and the own checks' on the layouts of release 3.1 (ru
 
 | target | specification | measured, release 3.1 | run |
 |---|---|---|---|
-| throughput | 4 bins per cycle | 4.0 | [036](runs/036-4k-closure.rst) |
-| latency, fixed | at most 12 cycles, 11 planned | 11 on every beat | [036](runs/036-4k-closure.rst) |
+| throughput | 4 bins per cycle | 4.0 | [038](runs/038-release-3.1.rst) |
+| latency, fixed | at most 12 cycles, 11 planned | 11 on every beat | [038](runs/038-release-3.1.rst) |
 | core clock, setup at the slow corner | 8.68 ns (115.2 MHz), 0.26 ns uncertainty, 5% OCV, extracted | lane +0.216 ns, top +0.413 ns; `period_ns` 8.68 at both levels | [038](runs/038-release-3.1.rst) |
 | 1024x32 read to capture flop | met at slow, with the lane's macros clocked about 0.25 ns early | met: the routed lane's worst read slack +0.216 to +0.289 ns on the six macro ports, the macros clocked 0.165 to 0.247 ns before the registers' mean (`make PRODUCT=4k read-paths`, the flow's extraction) | [038](runs/038-release-3.1.rst) |
 | hold at the fast corner | 0.05 ns uncertainty | lane +0.028 ns, top +0.041 ns | [038](runs/038-release-3.1.rst) |
@@ -173,16 +174,17 @@ The figures are sign-off's and the own checks' on the layouts of release 3.1 (ru
 | spare cells | a group within about 200 um of every cell | lane 19 groups, every cell within 196.0 um; top 22 groups, 204.7 um (the layout check holds 215 um) | [038](runs/038-release-3.1.rst) |
 | channels between lanes | at most 25 um | 3.36 um | [038](runs/038-release-3.1.rst) |
 | lane corridor | at most 80% of its tracks | 223 nets on 846 tracks at placement (26%), with no listed miss | [038](runs/038-release-3.1.rst) |
-| MBIST run | at most 12,000 cycles, every port of 15 macros (about 10,270 planned), with a stuck read bit, an address fault and a neighbour coupling fault on each port each setting that macro's fail bit alone | exactly 10,271 with the engine idle, 10,283 in sign-off's figure, 10,300 to the done read-back on the final netlists and 10,316 with routed delays at both corners, each of the 15 stuck cells setting its own fail bit alone, and so each of six faults of one port in lane 1's B table (a read bit, an address bit and a write coupling into the next word, on port A and on port B); every planted fault of the 4K bench caught by its own macro's fail bit | [036](runs/036-4k-closure.rst) |
-| MBIST status | fail bits read with done | the fail bits read 0 until done and are shown with it | [036](runs/036-4k-closure.rst) |
+| MBIST run | at most 12,000 cycles, every port of 15 macros (about 10,270 planned), with a stuck read bit, an address fault and a neighbour coupling fault on each port each setting that macro's fail bit alone | exactly 10,271 with the engine idle, 10,283 in sign-off's figure, 10,300 to the done read-back on the final netlists and 10,316 with routed delays at both corners, each of the 15 stuck cells setting its own fail bit alone, and so each of six faults of one port in lane 1's B table (a read bit, an address bit and a write coupling into the next word, on port A and on port B); every planted fault of the 4K bench caught by its own macro's fail bit | [038](runs/038-release-3.1.rst) |
+| MBIST status | fail bits read with done | the fail bits read 0 until done and are shown with it | [038](runs/038-release-3.1.rst) |
+| the reset against table accesses | as the base product's | `rst_n` swept in 1 ns steps over 181 points across a lane table write (133 before the reset, 48 after, none lost) and a reference row write (132 and 49), and by the cycle across a calibration update (31 points, 21 old, 10 new, none mixed); no pin moved between edges in any bench run; flat timing's reset lines met (setup to the SRAM enables +3.561 ns, hold through the clears +1.678 ns at slow, +0.635 ns at fast) | [038](runs/038-release-3.1.rst) |
 | scan chains | at most 600 flops, 149 in a lane segment | 16 chains of at most 515 flops, 91 on `reg_clk`; shift and capture pass on the routed netlists, capture at speed also with routed delays at both corners, no unknown loaded | [038](runs/038-release-3.1.rst) |
 | IR drop, workload and MBIST | 2% in a lane, 1% at the top, of the nominal 1.20 V | workload: lane 0.084%, top 0.092%; MBIST with all 15 macros: lane 0.160%, top 0.125% | [038](runs/038-release-3.1.rst) |
 | DRC and LVS | clean | both levels clean, the kit's extra DRC rules included | [038](runs/038-release-3.1.rst) |
-| hand-off views | as the base product's, under the 4K's names | LEF: every pin within 5 nm, no layer past either die; Liberty: every arc within 9 ps at slow and 7 ps at fast; hand-off netlist proven equal to the RTL; a timing session from the hand-off files within 0.002 ns of sign-off in every mode | [036](runs/036-4k-closure.rst) |
+| hand-off views | as the base product's, under the 4K's names | LEF: every pin within 5 nm, no layer past either die; Liberty: every arc within 22 ps at slow and 16 ps at fast; hand-off netlist proven equal to the RTL; the timing session from the hand-off files within 0.002 ns of sign-off in every mode but shift, **missed, listed**: 1.126 ns there, where the lanes' views leave out their test-mode reset bypass | [038](runs/038-release-3.1.rst) |
 | power by window | recorded by the base product's method, no target | while beats stream 153.36 mW for the block (each lane 34.56 mW, the top's own cells and macros 15.10 mW), between frames 15.60 mW (2.62 and 5.11 mW), whole run 118.54 mW (26.49 and 12.57 mW); frames and rest weighted by length within 0.33% of the whole run at each level (`make PRODUCT=4k power-windows`) | [036](runs/036-4k-closure.rst) |
 | lane power with routed delays | recorded, no target | 32.71 mW with the typical corner's routed delays against 26.43 mW without (+6.28 mW), the runs 11,017 and 11,012 cycles | [036](runs/036-4k-closure.rst) |
-| mutants | at least the base's bars on the 4K's draw | lane 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20, no survivor | [036](runs/036-4k-closure.rst) |
-| coverage | 90% of lines and branches | lane 99.6% and 97.6%, top 99.5% and 98.6% | [036](runs/036-4k-closure.rst) |
+| mutants | at least the base's bars on the 4K's draw | lane 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20, no survivor | [038](runs/038-release-3.1.rst) |
+| coverage | 90% of lines and branches | lane 99.5% and 97.5%, top 99.5% and 98.6% | [038](runs/038-release-3.1.rst) |
 | `ID` | 0x4934030E | 0x4934030E | [038](runs/038-release-3.1.rst) |
 | size | planned at 23,000 cells a lane and 20,000 at the top, about twice release 2.1's synthesized counts | 11,512 synthesized cells a lane and 9,922 at the top, at `IMAGE_COEF_WIDTH` 14 | [038](runs/038-release-3.1.rst) |
 
