@@ -25,14 +25,16 @@ every cell within 221.6 um in the lane and 227.8 um at the top against the layou
 lane's corridor carries 206 nets on 232 tracks at placement (89%, at most 80%), one mutant of the
 top's draw, a lost reset of the engine's `tone_sampled`, has neither a test nor a finished proof, and
 the hand-off timing session differs from sign-off in shift, where the lanes' views leave out their
-test-mode reset bypass, and by 20.3 ps (20 ps allowed) on the top's worst path in the other modes. Release 3.0's base, release 2.1 byte for byte,
-is still built from commit 17a3432 ([run 037](runs/037-release-3.0.rst)).**
+test-mode reset bypass, and by 20.3 ps (20 ps allowed) on the top's worst path in the other modes.
+Release 3.0's base, release 2.1 byte for byte, is still built from commit 17a3432
+([run 037](runs/037-release-3.0.rst)).**
 
 Release 3.1 drops into release 3.0's place in the chip: the same function, register map, `ID`
 (0x4951020E), latency, MBIST run, die, pins and test protocol. The core now enters reset on the
 second rising `clk` edge after `rst_n` falls, a lane table write that the register port has
-acknowledged always lands, and no SRAM pin moves between clock edges as the reset asserts (*Integration
-notes*, Release 3.1 against release 3.0; design review E1 to E15 of release 3.1):
+acknowledged always lands, and as the reset asserts no SRAM enable moves between clock edges and the
+other pins move only with their enables low (*Integration notes*, Release 3.1 against release 3.0;
+design review E1 to E15 of release 3.1):
 
 - RTL: the reset chain clears only its synchronizer's first stage at once (2679d45); the table
   arbiter's access register and the lane's table port registers have no reset (5d18718); the reset
