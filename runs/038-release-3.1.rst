@@ -326,3 +326,29 @@ The run with routed delays for ``make lane-power-delays`` stopped on 51,364 pin 
 models' new zero-delay pin check flagged: with delays every pin moves some time after its edge. That
 run now gives ``+routed_delays``, which turns the check off (2b99b68), and the macros' timing checks
 on the SDF judge the pins as in the netlist runs.
+
+Release bars and CI
+-------------------
+
+``signoff run --release`` of each level in the clean checkouts, each with its own ``--out``: SIGNOFF
+PASS at all four levels (lane 30 checks, top 31). As before, ``--release`` leaves out the kit's extra
+DRC rules for a design of over 10,000 cells, so those ran under the normal bars of ``make signoff``.
+
+``.ci/run`` from a clean clone with an empty home folder at 91f8a9a, with 6 threads beside the
+release runs: 5 steps passed, 0 failed, in 7 min 58 s (the bench of both products with the tops'
+coverage and mutants 405 s, each product's lane through placement with its floorplan check and
+equivalence 35 s and 34 s). The base's identity with release 2.1 is no longer a step.
+
+Not run or not met
+------------------
+
+- The own checks listed in ``signoff/pending``: the base lane's utilization (56.1%), corridor (89%) and
+  spare reach (221.6 um), the base top's spare reach (227.8 um), survivor 0 of the base top's draw,
+  and the hand-off timing session in shift for both products and by 20.3 ps in the base's other modes.
+- ``make lane-power-delays`` of both products ran after the fix of 2b99b68 in the clean checkouts moved
+  to 70efb9c; its figures are in the README when it completed, and the run is named there.
+- A case of the own equivalence proofs with one reset value changed (design review E9).
+- ``make base-identity`` and release 2.1's bench: release 3.1 changes the base's netlists by design,
+  and release 2.1's bench fails its resets run on the beats that leave before the core enters reset.
+- No test cuts an MBIST run with ``rst_n`` at every cycle; the one cut of the mbist run and the full
+  run after it stand for that case (design review E8).
