@@ -345,8 +345,12 @@ Not run or not met
 - The own checks listed in ``signoff/pending``: the base lane's utilization (56.1%), corridor (89%) and
   spare reach (221.6 um), the base top's spare reach (227.8 um), survivor 0 of the base top's draw,
   and the hand-off timing session in shift for both products and by 20.3 ps in the base's other modes.
-- ``make lane-power-delays`` of both products ran after the fix of 2b99b68 in the clean checkouts moved
-  to 70efb9c; its figures are in the README when it completed, and the run is named there.
+- ``make lane-power-delays`` ran after the fix of 2b99b68 in the clean checkouts moved to 70efb9c
+  (tb and Makefile only). The base passes with its three cases refused: the lane draws 25.349 mW with
+  typical routed delays against 19.933 mW without (+5.416 mW), the runs 57,507 ns each. The 4K's run was
+  still going when this record was written; the 4K's row in the README keeps release 3.0's figures.
+- ``make docs-current`` in the base's clean checkout at 70efb9c passes (the documents regenerated in
+  591d3f9).
 - A case of the own equivalence proofs with one reset value changed (design review E9).
 - ``make base-identity`` and release 2.1's bench: release 3.1 changes the base's netlists by design,
   and release 2.1's bench fails its resets run on the beats that leave before the core enters reset.

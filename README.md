@@ -144,7 +144,7 @@ the difference at 57.3%.
 | power while beats stream | the block at most 95% of release 2.0's 153.975 mW over the frames, typical corner | 144.808 mW, 94.0%; each lane 32.261 mW, the top's own cells 15.764 mW (release 2.1: 145.193, 32.425 and 15.493 mW) | [038](runs/038-release-3.1.rst) |
 | power, whole workload run | at most 101.0 mW (goal `power_mw`), against release 2.0's 112.2 mW | 91.142 mW, 81.2%; each lane 19.951 mW, the top's own cells 11.338 mW (release 2.1: 91.538, 20.103 and 11.127 mW) | [038](runs/038-release-3.1.rst) |
 | power by window | frames and rest weighted by length give the whole run within 1% at each level | lane -0.65%, the top's own cells -0.25%, the block -0.55% | [038](runs/038-release-3.1.rst) |
-| lane power with routed delays | a removal of registers only if it falls too | 25.289 mW with typical routed delays against 28.646 mW in release 2.0; no register removed | [030](runs/030-release-2.1.rst) |
+| lane power with routed delays | a removal of registers only if it falls too | 25.349 mW with typical routed delays against 19.933 mW without (+5.416 mW, release 2.1: 25.289 against 20.037); no register removed | [038](runs/038-release-3.1.rst) |
 | mutants | 26 of 30 and 14 of 20 caught | lane 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20; survivors 96 and 109 proven without effect, 0 (the engine's `tone_sampled` without reset) **open, listed** | [038](runs/038-release-3.1.rst) |
 | coverage | 90% of lines and branches | lane 99.5% and 97.2%, top 99.6% and 99.1% | [038](runs/038-release-3.1.rst) |
 | lane size | about 16,000 cells, `IMAGE_COEF_WIDTH` 10 to 14 | 11,364 synthesized cells at 14 | [001](runs/001-lane-trial-synthesis.rst), [038](runs/038-release-3.1.rst) |
@@ -184,7 +184,7 @@ The figures are sign-off's and the own checks' on the layouts of release 3.1 (ru
 | DRC and LVS | clean | both levels clean, the kit's extra DRC rules included | [038](runs/038-release-3.1.rst) |
 | hand-off views | as the base product's, under the 4K's names | LEF: every pin within 5 nm, no layer past either die; Liberty: every arc within 22 ps at slow and 16 ps at fast; hand-off netlist proven equal to the RTL; the timing session from the hand-off files within 0.002 ns of sign-off in every mode but shift, **missed, listed**: 1.126 ns there, where the lanes' views leave out their test-mode reset bypass | [038](runs/038-release-3.1.rst) |
 | power by window | recorded by the base product's method, no target | while beats stream 153.36 mW for the block (each lane 34.56 mW, the top's own cells and macros 15.10 mW), between frames 15.60 mW (2.62 and 5.11 mW), whole run 118.54 mW (26.49 and 12.57 mW); frames and rest weighted by length within 0.33% of the whole run at each level (`make PRODUCT=4k power-windows`) | [036](runs/036-4k-closure.rst) |
-| lane power with routed delays | recorded, no target | 32.71 mW with the typical corner's routed delays against 26.43 mW without (+6.28 mW), the runs 11,017 and 11,012 cycles | [036](runs/036-4k-closure.rst) |
+| lane power with routed delays | recorded, no target | 32.71 mW with the typical corner's routed delays against 26.43 mW without (+6.28 mW), the runs 11,017 and 11,012 cycles | [036](runs/036-4k-closure.rst); release 3.1's run not finished (run 038) |
 | mutants | at least the base's bars on the 4K's draw | lane 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20, no survivor | [038](runs/038-release-3.1.rst) |
 | coverage | 90% of lines and branches | lane 99.5% and 97.5%, top 99.5% and 98.6% | [038](runs/038-release-3.1.rst) |
 | `ID` | 0x4934030E | 0x4934030E | [038](runs/038-release-3.1.rst) |
