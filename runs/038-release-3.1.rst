@@ -337,7 +337,8 @@ DRC rules for a design of over 10,000 cells, so those ran under the normal bars 
 ``.ci/run`` from a clean clone with an empty home folder at 91f8a9a, with 6 threads beside the
 release runs: 5 steps passed, 0 failed, in 7 min 58 s (the bench of both products with the tops'
 coverage and mutants 405 s, each product's lane through placement with its floorplan check and
-equivalence 35 s and 34 s). The base's identity with release 2.1 is no longer a step.
+equivalence 35 s and 34 s). The base's identity with release 2.1 is no longer a step. At 70efb9c,
+alone on the machine but for the lane power runs, it passed again, 5 of 5 in 7 min 17 s.
 
 Not run or not met
 ------------------
