@@ -192,7 +192,8 @@ Registers
 The register map, the indirect table window and what software must do after reset and after an MBIST
 run are in *Maribo-IQC interface*, Register map. The port is a four-phase request and acknowledge
 interface in the ``reg_clk`` domain; every table access waits for the calibration engine, for a bounded
-time that the interface description states.
+time that the interface description states, except that an access to index 0 waits for as long as every
+beat is a frame start.
 
 Clocks
 ------

@@ -163,8 +163,13 @@ A transfer is four-phase. The host raises ``reg_req`` with ``reg_write``, ``reg_
 ``reg_wdata``, and holds them until ``reg_ack`` is high. The block raises ``reg_ack`` when the access has
 completed in the core, with ``reg_rdata`` valid for a read. The host then drops ``reg_req``, and the
 block drops ``reg_ack``. The host may raise the next request in any cycle after ``reg_ack`` has fallen.
-A request takes about 6 ``reg_clk`` cycles for a register and up to 8 ``clk`` cycles more for a table
-access; during an MBIST run a table access waits until the run has ended.
+A request takes about 6 ``reg_clk`` cycles for a register. Counted in the core from the start of an
+access to its completion, a register or a 64x64 low-half write takes 1 ``clk`` cycle, a lane-table write
+or a 64x64 high-half write 2, a 64x64 read 4 and a lane-table read 8, so a lane-table read takes 7 cycles
+more than a register. A lane-table access may wait up to 8 cycles more for the engine and the collision
+rule (a read up to 15 more than a register), except that an access to index 0 waits for as long as every
+beat is a frame start; a 64x64 access waits while the matcher, the capture or the engine uses its macro;
+during an MBIST run a table access waits until the run has ended.
 
 Register map
 ------------
@@ -200,7 +205,8 @@ like any other. Bits not listed read as 0.
      - RO, bits 2 and 4 W1C
      - 0 locked, 1 cal_active, 2 overflow, 3 mbist_busy, 4 frame_error
      - 0
-     - locked: a frame start was seen since reset or MBIST; cal_active: the current frame is matched;
+     - locked: a frame start was seen since the last reset or MBIST start (reads 0 during a run);
+       cal_active: the current frame is matched;
        overflow: a capture record was dropped (write 1 to clear; a drop in the same cycle as the
        clearing write leaves it set); frame_error: a frame slipped against the beat index, as
        *Maribo-IQC specification*, Frame errors, defines it (write 1 to clear; release 1.4 reads 0)
@@ -209,7 +215,8 @@ like any other. Bits not listed read as 0.
      - RW
      - 6:0
      - 0
-     - number of reference entries; a written value from 65 to 127 is stored as 64
+     - number of reference entries; bits 31:7 of a write are ignored, and a written value from 65 to
+       127 is stored as 64
    * - 0x004
      - CAL_COUNT
      - RO
@@ -410,11 +417,15 @@ Requests that meet
      - the top delays the access by one cycle, and again while the same index is read (only repeated
        frame starts do that)
    * - register-port and engine access to one lane's table port in one cycle
-     - the engine goes first; the register access waits (at most 8 cycles in all)
+     - the engine goes first; the register access waits (at most 8 cycles in all, except that an access
+       to index 0 waits for as long as every beat is a frame start)
    * - register write to an A or B word between the engine's read and write of it
      - the engine's write overwrites it
    * - register write to an A or B word before the engine reads it
      - the engine updates the written value
+   * - register write to a capture row before the engine has read that row's record
+     - the engine uses the row as written: it takes x, y, y_image, j, the lane and p from the rows when
+       it reads the record
    * - register access to the reference list or capture buffer while the matcher, the capture or the
        engine uses the macro
      - they go first; the register access waits
@@ -446,6 +457,9 @@ Requests that meet
        acknowledge is never taken for a later request
    * - first request after ``reg_rst_n`` rises
      - held (``reg_ack`` stays low) until the core has been idle for 4 ``reg_clk`` cycles, then executed
+   * - ``reg_req`` still high when ``reg_rst_n`` ends
+     - a new request: the port takes it once its 4-cycle wait is over. An access that the core had
+       already executed is made a second time, and a ``TBL_DATA`` write is written again at the next word
    * - first beat after ``rst_n`` rises
      - dropped unless it is a frame start; the beat index starts at that frame start
    * - reference list or ``TONE_COUNT`` written while calibration is enabled

@@ -415,8 +415,11 @@ and ``TONE_COUNT``; the frame is matched if calibration was enabled, and the ent
 
 At most one entry is consumed per beat. A frame start resets p even when entries are left, and those
 entries are not matched in that frame. The reference list and ``TONE_COUNT`` must be written while
-calibration is disabled; a write while it is enabled takes effect at a frame whose beat 0 comes at least
-8 cycles after the write is acknowledged, and the frame in between may use either.
+calibration is disabled, that is once ``STATUS.cal_active`` reads 0 after ``CTRL.cal_enable`` was
+cleared: ``cal_enable`` takes effect only at the next beat with index 0, so a frame that is matched when
+it is cleared goes on matching, and a list rewritten then is used by the rest of that frame. A write
+while calibration is enabled takes effect at a frame whose beat 0 comes at least 8 cycles after the write
+is acknowledged, and the frame in between may use either.
 
 Capture
 ~~~~~~~
@@ -493,9 +496,9 @@ n (0 to 63) is written about 64 + 6n + 12 cycles after the first capture. The la
 about 110 cycles ahead of its deadline, and in the 4K, whose frame is 512 beats longer, about 620 cycles.
 
 The engine's table accesses take priority over the register port's. A register-port table access waits
-at most 8 cycles for the engine and the collision rule together, except during an MBIST run. A register
-write to an A or B word that the engine is updating, between the engine's read and its write, is
-overwritten.
+at most 8 cycles for the engine and the collision rule together, except during an MBIST run and, for an
+access to index 0, for as long as every beat is a frame start. A register write to an A or B word that
+the engine is updating, between the engine's read and its write, is overwritten.
 
 Register port
 -------------
@@ -564,7 +567,10 @@ so no scan flop drives a reset.
        status. The tables keep their contents: every table word is either as it was or as the last
        access before that edge wrote it. The matcher's copies of reference entries 0 to 2 follow their
        rows and are kept too. Beats that have not come out by that edge are dropped. A
-       register request is not executed until the reset ends (see above).
+       register request is not executed until the reset ends (see above). A ``TBL_DATA`` access whose
+       request waited through the reset uses the reset ``TBL_SELECT`` and ``TBL_INDEX``: a write lands at
+       lane 0, table A, word 0, and a read returns that word; like any access to index 0, it also waits
+       while every beat is a frame start.
    * - ``reg_rst_n`` low
      - ``reg_ack`` and ``reg_rdata`` go low and the port forgets the request it had. An access already
        executing in the core completes there (a write takes effect, read data is discarded), and one
@@ -615,13 +621,15 @@ once, so a status read during the run never shows a partial result. In release 1
 the fail bits some cycles before it set ``done``, and a read in between could see them with ``done`` low.
 
 Functional traffic is dropped during the run, and the tables must be reloaded after it: their contents,
-the reference list and the capture buffer are lost, and the capture buffer is emptied. Beats are dropped
-after the run until the next frame start, and table accesses held during the run go ahead from the cycle
-after ``done`` is set. A ``rst_n`` during a run ends it when the core enters reset, with ``BIST_EN``
-falling whatever the macros are doing, so their contents are undefined afterwards and ``done`` stays
-low until a new run. This is the one case in which a reset may leave a table word undefined, and the
-tables must be reloaded after any MBIST run. Outside a run the BIST pins hold their idle values, which
-are their reset values, so a reset does not move them.
+the reference list and the capture buffer are lost, and the capture buffer is emptied. The start also
+clears ``STATUS.locked`` and ``STATUS.cal_active`` and returns the capture buffer's write slot to 0;
+``CAL_COUNT`` and the dither register keep their values. Beats are dropped after the run until the next
+frame start, and table accesses held during the run go ahead from the cycle after ``done`` is set. A
+``rst_n`` during a run ends it when the core enters reset, with ``BIST_EN`` falling whatever the macros
+are doing, so their contents are undefined afterwards and ``done`` stays low until a new run. This is
+the one case in which a reset may leave a table word undefined, and the tables must be reloaded after
+any MBIST run. Outside a run the BIST pins hold their idle values, which are their reset values, so a
+reset does not move them.
 
 Two-port March in the 4K
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -207,7 +207,11 @@ releases under Releases.
   but data that no enable uses, which the specification argues and no tool checks (design review E5
   of release 3.1, run 038).
 - A `TBL_DATA` transfer still waiting when the core enters reset runs after it in the reset's window,
-  lane 0's A word 0 (design review E3 of release 3.1).
+  lane 0's A word 0, as *Maribo-IQC specification*, Resets, states (design review E3 of release 3.1).
+- A lane-table access to index 0 waits for as long as every beat is a frame start, beyond the 8 cycles
+  that bound the wait otherwise; a 64x64 table access waits while the matcher, the capture or the
+  engine uses its macro, and the documents give that wait no bound (by reasoning, up to 64 back-to-back
+  captures of one frame; not measured).
 - Release 3.1's base lane misses three of its own targets, listed in `signoff/pending`: 56.1% of
   utilization (709 um2 over), spares within 221.6 um (215), and its corridor at 89% (80%); the top's
   spares reach 227.8 um. The lane stood at 56.0% with 456 um2 to spare before the reset mend, and the
