@@ -360,6 +360,16 @@ placement wire estimates. Area is the level's die.
      - 0
      - 0
      - 5,482,817 and 1,175,321; 4K 7,957,097 and 1,755,010
+   * - `039 <039-documents-and-4k-lane-power.rst>`_
+     - d0fd781
+     - both products, release 3.1, layouts of run 038
+     - the register port's latency counted in the RTL bench; the 4K lane's power with routed delays, failed on the runs' spans
+     - as run 038
+     - as run 038
+     - as run 038
+     - as run 038
+     - as run 038
+     - as run 038
 
 Bench, mutant and early sign-off runs are recorded in `003 <003-bench-and-mutants.rst>`_ and
 `006 <006-bench-survivors-coverage.rst>`_, the netlist checks in `005 <005-netlist-checks.rst>`_ and
@@ -381,4 +391,5 @@ its read paths and macro clocks, are in `033 <033-4k-lane-trial.rst>`_, and the 
 and the top first taken to GDS in `034 <034-4k-top-trial.rst>`_. The 4K's first full pass is
 `035 <035-4k-first-full-pass.rst>`_ and its closure `036 <036-4k-closure.rst>`_; release 3.0, both products from clean checkouts, is
 `037 <037-release-3.0.rst>`_. Release 3.1, the reset against table accesses in both products, is
-`038 <038-release-3.1.rst>`_.
+`038 <038-release-3.1.rst>`_, and its register port latency by kind and the 4K lane's power with routed
+delays are in `039 <039-documents-and-4k-lane-power.rst>`_.

@@ -97,10 +97,11 @@ SRAMs. It is built from the same source with `make PRODUCT=4k` (*Maribo-IQC spec
 **Status: release 3.1, with the same reset mend as the base product. Both 4K levels give SIGNOFF PASS
 at 8.68 ns, `iqc_lane_4k` with setup +0.216 ns and hold +0.028 ns and `maribo_iqc_4k` with setup
 +0.413 ns and hold +0.041 ns, on release 3.0's dies of 3,567.84 x 2,230.20 um (7,957,097 um2, 1.600:1)
-and 889.44 x 1,973.16 um ([run 038](runs/038-release-3.1.rst)). `signoff/pending` lists one miss of
+and 889.44 x 1,973.16 um ([run 038](runs/038-release-3.1.rst)). `signoff/pending` lists two misses of
 the 4K's own checks: the hand-off timing check in shift mode, where a lane's test-mode reset bypass,
 which the lane's timing views leave out, is now the worst path (+0.741 ns in flat timing against the
-top's +1.867 ns in sign-off).**
+top's +1.867 ns in sign-off), and the lane's power with routed delays, whose two workload runs end
+104.160 ns apart against the comparison's 0.1% ([run 039](runs/039-documents-and-4k-lane-power.rst)).**
 
 The first full pass ([run 035](runs/035-4k-first-full-pass.rst)) missed the top's setup by 0.245 ns
 on one endpoint and its die goal by 3,607 um2, with the lanes clocked 0.49 to 0.61 ns before the top.
@@ -184,7 +185,7 @@ The figures are sign-off's and the own checks' on the layouts of release 3.1 (ru
 | DRC and LVS | clean | both levels clean, the kit's extra DRC rules included | [038](runs/038-release-3.1.rst) |
 | hand-off views | as the base product's, under the 4K's names | LEF: every pin within 5 nm, no layer past either die; Liberty: every arc within 22 ps at slow and 16 ps at fast; hand-off netlist proven equal to the RTL; the timing session from the hand-off files within 0.002 ns of sign-off in every mode but shift, **missed, listed**: 1.126 ns there, where the lanes' views leave out their test-mode reset bypass | [038](runs/038-release-3.1.rst) |
 | power by window | recorded by the base product's method, no target | while beats stream 153.36 mW for the block (each lane 34.56 mW, the top's own cells and macros 15.10 mW), between frames 15.60 mW (2.62 and 5.11 mW), whole run 118.54 mW (26.49 and 12.57 mW); frames and rest weighted by length within 0.33% of the whole run at each level (`make PRODUCT=4k power-windows`) | [036](runs/036-4k-closure.rst) |
-| lane power with routed delays | recorded, no target | 32.71 mW with the typical corner's routed delays against 26.43 mW without (+6.28 mW), the runs 11,017 and 11,012 cycles | [036](runs/036-4k-closure.rst); release 3.1's run not finished (run 038) |
+| lane power with routed delays | recorded, no target | 32.742 mW with the typical corner's routed delays against 26.462 mW without (+6.279 mW), from the power reports; **missed, listed**: the runs' spans 104.160 ns apart (11,024 and 11,012 cycles) against the check's 0.1%, as the bench's register transfers cross from `reg_clk` | [039](runs/039-documents-and-4k-lane-power.rst) |
 | mutants | at least the base's bars on the 4K's draw | lane 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20, no survivor | [038](runs/038-release-3.1.rst) |
 | coverage | 90% of lines and branches | lane 99.5% and 97.5%, top 99.5% and 98.6% | [038](runs/038-release-3.1.rst) |
 | `ID` | 0x4934030E | 0x4934030E | [038](runs/038-release-3.1.rst) |
@@ -322,9 +323,12 @@ releases under Releases.
   of release 3.0).
 - The 4K has one grade, 115.2 MHz: at 8.138 ns the 1024x32 read leaves no time for the capture flop.
 - Sign-off's power takes activity from a run without delays; with the typical corner's routed delays
-  the 4K lane draws 6.28 mW more (32.71 against 26.43 mW). The run with delays took 5 cycles more than
-  the run without, since the bench's register accesses cross from `reg_clk`, and the comparison allows
-  the runs 0.1% apart with the same beats and tone updates (run 036).
+  the 4K lane draws 6.279 mW more (32.742 against 26.462 mW). `make PRODUCT=4k lane-power-delays`
+  fails: the run with delays took 12 cycles more than the run without (104.160 ns, against the 0.1%
+  that the comparison allows, 95.6 ns), since each of the bench's 117 register transfers crosses from
+  `reg_clk` and lasts a period more or less as the delays move the clocks' phase; the beats and tone
+  updates are equal. The item is listed in `signoff/pending`, and the check's two cases that need its
+  result could not run (run 039).
 - As in the base product: the reset's paths from the clears into registers without reset are only
   reported, DRC runs without the density rules, LVS treats the SRAMs as black boxes,
   drop is static with ideal supplies at each level's pins, `signoff run --release` leaves out the
