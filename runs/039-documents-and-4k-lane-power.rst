@@ -95,4 +95,5 @@ CI
 
 ``.ci/run`` from a clean clone with an empty home folder at d0fd781, beside the 4K lane power run:
 5 steps passed, 0 failed (bench of both products 360 s, the products' lanes through placement 32 s
-and 33 s).
+and 33 s). At d2a898a, which adds this record, alone on the machine: 5 of 5 passed again (352 s, 39 s
+and 36 s).
