@@ -151,8 +151,10 @@ products, with ``out_frame_start`` set if ``in_frame_start`` was. There is no ba
 every forwarded beat leaves exactly 11 cycles after it came, and gaps in ``in_valid`` pass through
 unchanged. A beat is forwarded unless one of these holds, in which case it produces no output at all:
 
-- the core is in reset when the beat would come out, or was when it came in. The core enters reset on
-  the second rising ``clk`` edge after ``rst_n`` falls and leaves it on the third after ``rst_n`` rises;
+- the core is in reset in any cycle from the one in which the beat came in to the one in which it would
+  come out. The core enters reset on the second rising ``clk`` edge after ``rst_n`` falls (the third, if
+  the fall comes within a flop's setup time of the first) and leaves it on the third after ``rst_n``
+  rises;
 - no frame start has been seen since the last reset or the last MBIST run;
 - an MBIST run is in progress, from the cycle after its start write is executed.
 
